@@ -1,0 +1,503 @@
+=====================================
+FRC block interface
+=====================================
+
+1 Overview
+==========
+
+The ``frc`` block captures analog computer video from a triple 8-bit ADC on
+``cap_clk``, stores frames in external DRAM over an AXI4 master on
+``core_clk``, and drives a programmable output raster, one pixel per
+``core_clk`` cycle, on the video port. Configuration and status travel as
+packets on a 32-bit valid/ready pair. This document gives what is seen at
+the ports and in the registers, and the outcome wherever two requests can
+meet on one address or resource.
+
+Pixels are 24 bits wide throughout: bits 23:16 are red, 15:8 green and 7:0
+blue.
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The block has two clocks, which are asynchronous to each other.
+
+==============  =====  ==========================================================
+Port            Dir    Description
+==============  =====  ==========================================================
+``core_clk``    in     Core clock, 7.50 ns (base) or 7.22 ns (raised revision)
+``core_rst_n``  in     Core reset, active low, asynchronous assert
+``cap_clk``     in     Capture clock from the pixel PLL, 12.12 ns or slower
+``cap_rst_n``   in     Capture reset, active low, asynchronous assert
+==============  =====  ==========================================================
+
+Each reset is released inside the block through a two-stage synchronizer
+of its own clock, so the first cycle in which logic runs is the third
+rising edge after the reset port rises. ``core_rst_n`` is also the AXI
+interface reset (ARESETn), and the interconnect port must be reset with it.
+
+2.2 ADC port
+------------
+
+The ADC port is sampled on the rising edge of ``cap_clk``. Each cycle
+carries two neighbouring pixels of one line, ``adc_pixel0`` first.
+
+================  =====  ======  ===============================================
+Port              Dir    Width   Description
+================  =====  ======  ===============================================
+``adc_pixel0``    in     24      First pixel of the pair
+``adc_pixel1``    in     24      Second pixel of the pair
+``adc_hsync``     in     1       Horizontal sync, either polarity
+``adc_vsync``     in     1       Vertical sync, either polarity
+================  =====  ======  ===============================================
+
+2.3 PLL port
+------------
+
+The PLL port runs on ``core_clk``. ``pll_lock`` is asynchronous and is
+synchronized inside the block.
+
+===============  =====  ======  ================================================
+Port             Dir    Width   Description
+===============  =====  ======  ================================================
+``pll_div``      out    12      Feedback divider, total pixels per source line
+``pll_phase``    out    5       Sampling phase, 32 steps
+``pll_lock``     in     1       PLL locked
+===============  =====  ======  ================================================
+
+The PLL gives a pixel clock of ``pll_div`` times the hsync rate, and
+``cap_clk`` is half of it, so a source line takes ``pll_div / 2`` capture
+cycles when the divider is right.
+
+2.4 AXI4 master
+---------------
+
+The AXI4 master has a 32-bit address and 64-bit data. It uses one ID per
+direction and has no ID, cache, protection, lock or QoS ports, so the
+interconnect ties them to zero. Every burst is INCR, 16 beats of 8 bytes,
+aligned to 128 bytes.
+
+=================  =====  ======  ==============================================
+Port               Dir    Width   Description
+=================  =====  ======  ==============================================
+``axi_awaddr``     out    32      Write address, bits 6:0 always zero
+``axi_awlen``      out    8       Always 15
+``axi_awsize``     out    3       Always 3 (8 bytes)
+``axi_awburst``    out    2       Always 1 (INCR)
+``axi_awvalid``    out    1
+``axi_awready``    in     1
+``axi_wdata``      out    64
+``axi_wstrb``      out    8       Always all ones
+``axi_wlast``      out    1       Set on the 16th beat of each burst
+``axi_wvalid``     out    1
+``axi_wready``     in     1
+``axi_bresp``      in     2       Anything but OKAY (0) is a write error
+``axi_bvalid``     in     1
+``axi_bready``     out    1
+``axi_araddr``     out    32      Read address, bits 6:0 always zero
+``axi_arlen``      out    8       Always 15
+``axi_arsize``     out    3       Always 3
+``axi_arburst``    out    2       Always 1
+``axi_arvalid``    out    1
+``axi_arready``    in     1
+``axi_rdata``      in     64
+``axi_rresp``      in     2       Anything but OKAY (0) is a read error
+``axi_rlast``      in     1       Not used, beats are counted
+``axi_rvalid``     in     1
+``axi_rready``     out    1       High whenever the block is out of reset
+=================  =====  ======  ==============================================
+
+Every AXI valid and ready output is low while ``core_rst_n`` is low and in
+the two cycles of its release. Write data never leads its address by more
+than one burst. Read bursts are issued only when the line buffers can take
+all 16 beats, so ``axi_rready`` never falls outside reset. At most 8 read
+bursts are outstanding.
+
+2.5 Video port
+--------------
+
+The video port is registered on ``core_clk`` and carries one pixel per
+cycle in active video. It never stalls.
+
+==============  =====  ======  =================================================
+Port            Dir    Width   Description
+==============  =====  ======  =================================================
+``vid_data``    out    24      Pixel in active video, zero elsewhere
+``vid_hsync``   out    1       Horizontal sync, polarity from ``OUT_POLARITY``
+``vid_vsync``   out    1       Vertical sync, polarity from ``OUT_POLARITY``
+``vid_de``      out    1       Active video
+==============  =====  ======  =================================================
+
+2.6 Configuration port
+----------------------
+
+The configuration port runs on ``core_clk``. A word moves in each cycle in
+which valid and ready are both high.
+
+=================  =====  ======  ==============================================
+Port               Dir    Width   Description
+=================  =====  ======  ==============================================
+``cfg_req_data``   in     32      Request word
+``cfg_req_valid``  in     1
+``cfg_req_ready``  out    1       Low in reset and while a request is served
+``cfg_rsp_data``   out    32      Response word
+``cfg_rsp_valid``  out    1
+``cfg_rsp_ready``  in     1
+=================  =====  ======  ==============================================
+
+2.7 Scan port
+-------------
+
+=================  =====  ======  ==============================================
+Port               Dir    Width   Description
+=================  =====  ======  ==============================================
+``scan_en``        in     1       Shift enable, also the clock gates' test enable
+``scan_mode``      in     1       Test mode, holds the internal resets inactive
+``scan_in``        in     8       Chain inputs
+``scan_out``       out    8       Chain outputs
+=================  =====  ======  ==============================================
+
+In functional operation ``scan_en`` and ``scan_mode`` must be 0. Chains 0
+to 5 are clocked by ``core_clk`` and chains 6 and 7 by ``cap_clk``.
+
+3 Configuration packets
+=======================
+
+3.1 Requests
+------------
+
+A request is a header word, followed by one data word for a write. The
+header holds the operation, a tag that is returned in the response, and
+the register address.
+
+========  ========================================================================
+Bits      Field
+========  ========================================================================
+31        ``write``: 1 for a write, 0 for a read
+30:24     Reserved, write as zero
+23:16     ``tag``, returned unchanged in the response
+15:8      Reserved, write as zero
+7:0       ``address``, the register word address
+========  ========================================================================
+
+3.2 Responses
+-------------
+
+Every request gets exactly one response header word, and a read also gets
+one data word after it. The header repeats the request header with bit 30
+set to report an error. An error is reported for an address that holds no
+register, a write to a read-only register and a read of a write-only
+register. A read with an error returns a data word of zero. A write with
+an error changes nothing.
+
+The port serves one request at a time. ``cfg_req_ready`` is low from the
+cycle after the last word of a request is taken until its last response
+word has been taken, so a master can never have two requests open.
+
+3.3 Order and timing
+--------------------
+
+A register write takes effect in the cycle after its data word is taken,
+and its response is sent after that. A read returns the value that the
+register holds in the cycle after its header is taken. A write to a
+coefficient register is an exception: its response is sent only when the
+coefficient word has been written into the memory, at the next blanking
+interval of its direction (section 4.6), and ``cfg_req_ready`` stays low
+until then.
+
+While ``core_rst_n`` is low, ``cfg_req_ready`` and ``cfg_rsp_valid`` are
+low, and no word is taken. A packet that is cut by a reset is lost, and
+the port starts at a new header after the reset.
+
+4 Registers
+===========
+
+4.1 Map
+-------
+
+The registers below are 32 bits wide. Fields that the table does not name
+read as zero and ignore writes. The access is RW (read and write), RO
+(read only) or WO (write only). Counters are RO and are cleared by a
+write of any value, which is the one exception to RO.
+
+=======  ======================  ======  ===========  ============================================
+Addr     Name                    Access  Reset        Fields
+=======  ======================  ======  ===========  ============================================
+0x00     ``ID``                  RO      0x46524301   Block identifier
+0x01     ``CONTROL``             RW      0x00000002   0 ``capture_enable``, 1 ``phase_search``
+0x02     ``STATUS``              RO      0            See section 4.2
+0x03     ``SLOT_BASE0``          RW      0            31:12 base address of slot 0
+0x04     ``SLOT_BASE1``          RW      0            31:12 base address of slot 1
+0x05     ``SLOT_BASE2``          RW      0            31:12 base address of slot 2
+0x06     ``BACKGROUND``          RW      0            23:0 background color
+0x07     ``SAFE_DIVIDER``        RW      0x000002A0   11:0 safe PLL divider
+0x08     ``PHASE``               RW      0            4:0 manual sampling phase
+0x09     ``V_OFFSET``            RW      0            17:0 vertical offset, 2.16 fixed point
+0x0A     ``H_OFFSET``            RW      0            17:0 horizontal offset, 2.16 fixed point
+0x10     ``OUT_H_TOTAL``         RW      2000         11:0 pixels per output line
+0x11     ``OUT_H_ACTIVE``        RW      1920         11:0 active pixels per line
+0x12     ``OUT_H_SYNC_START``    RW      1928         11:0 first pixel of hsync
+0x13     ``OUT_H_SYNC_END``      RW      1960         11:0 first pixel after hsync
+0x14     ``OUT_V_TOTAL``         RW      1111         10:0 lines per output frame
+0x15     ``OUT_V_ACTIVE``        RW      1080         10:0 active lines per frame
+0x16     ``OUT_V_SYNC_START``    RW      1098         10:0 first line of vsync
+0x17     ``OUT_V_SYNC_END``      RW      1106         10:0 first line after vsync
+0x18     ``OUT_POLARITY``        RW      0x00000001   0 hsync active high, 1 vsync active high
+0x20     ``MEAS_LINES``          RO      0            10:0 lines per source frame
+0x21     ``MEAS_HSYNC_PERIOD``   RO      0            15:0 hsync period in core cycles
+0x22     ``MEAS_SYNC_WIDTH``     RO      0            11:0 hsync width in capture cycles, 26:16 vsync width in lines
+0x23     ``MEAS_POLARITY``       RO      0            0 hsync active high, 1 vsync active high
+0x24     ``MEAS_ACTIVE_H``       RO      0            11:0 first active pixel, 27:16 last active pixel
+0x25     ``MEAS_ACTIVE_V``       RO      0            10:0 first active line, 26:16 last active line
+0x26     ``MEAS_SUM_RED``        RO      0            Sum of differences, red
+0x27     ``MEAS_SUM_GREEN``      RO      0            Sum of differences, green
+0x28     ``MEAS_SUM_BLUE``       RO      0            Sum of differences, blue
+0x29     ``HSTEP``               RO      0            17:0 horizontal step, 2.16 fixed point
+0x2A     ``VSTEP``               RO      0            17:0 vertical step, 2.16 fixed point
+0x30     ``COUNT_PUBLISHED``     RO      0            15:0 frames published
+0x31     ``COUNT_ABORTED``       RO      0            15:0 frames written but not published
+0x32     ``COUNT_SKIPPED``       RO      0            15:0 published frames never shown
+0x33     ``COUNT_REPEATED``      RO      0            15:0 output frames that repeated a slot
+0x34     ``COUNT_UNDERRUN``      RO      0            15:0 output lines with a substituted pixel
+0x35     ``COUNT_OVERFLOW``      RO      0            15:0 capture FIFO overflows
+0x36     ``COUNT_WRITE_ERROR``   RO      0            15:0 write responses other than OKAY
+0x37     ``COUNT_READ_ERROR``    RO      0            15:0 read beats other than OKAY
+0x38     ``COEF_SELECT``         RW      0            5:0 phase, 6 direction (0 vertical, 1 horizontal)
+0x39     ``COEF_DATA_LOW``       RW      0            Bits 31:0 of the coefficient word
+0x3A     ``COEF_DATA_HIGH``      WO      n/a          Bits 63:32; the write stores the word
+0x40+8i  ``MODE_LINES`` i        RW      0            10:0 lines, 12 hsync high, 13 vsync high, 15 valid
+0x41+8i  ``MODE_HPERIOD`` i      RW      0            15:0 nominal hsync period in core cycles
+0x42+8i  ``MODE_DIVIDER`` i      RW      0            11:0 PLL divider
+0x43+8i  ``MODE_H_WINDOW`` i     RW      0            11:0 first active pixel, 27:16 active width
+0x44+8i  ``MODE_V_WINDOW`` i     RW      0            10:0 first active line, 26:16 active height
+=======  ======================  ======  ===========  ============================================
+
+The mode table has 8 entries (i = 0 to 7) at addresses 0x40 to 0x7F.
+Addresses 0x45+8i to 0x47+8i hold no register. Counters saturate at
+0xFFFF.
+
+4.2 Status
+----------
+
+The ``STATUS`` register gathers the state of the controller and the slot
+manager.
+
+=======  ==========================================================================
+Bits     Field
+=======  ==========================================================================
+0        ``pll_locked``, synchronized ``pll_lock``
+1        ``mode_matched``, an entry matches the measured source
+2        ``capture_running``, capture is enabled and the FIFO is out of reset
+5:3      ``matched_entry``
+10:6     ``pll_phase``, the phase driven on the port
+15:11    ``best_phase``, the best phase of the last completed search
+16       ``phase_search_done``
+17       ``output_valid``, the reader shows a captured frame
+19:18    ``write_slot`` (W)
+21:20    ``newest_slot`` (N)
+23:22    ``read_slot`` (R)
+=======  ==========================================================================
+
+4.3 Source modes
+----------------
+
+Lines, sync widths, polarities and active edges are counted on
+``cap_clk``, where both syncs sit in one register, and cross to the core
+once per frame. A frame starts at the active edge of vsync. A line starts
+at the active edge of hsync, and the first capture cycle after that edge
+is pixel pair 0 (pixels 0 and 1). The active level of each sync is the
+level that it holds for less time, measured over the last line or frame.
+Active edges are the first and last pixel, and the first and last line
+counted from the vsync edge, in which any color sample exceeds 32.
+The sums of differences add, for each color, the absolute difference of
+every pair of horizontally neighbouring pixels in the active window of
+the frame, and saturate at 2^32 - 1.
+
+The hsync period is measured in core cycles between active edges of one
+synchronized copy of hsync. An entry matches when it is valid, its line
+count equals the measured one, its polarities equal the measured ones,
+and the measured period lies within ``(nominal >> 8) + (nominal >> 10)``
+core cycles of its nominal period (about 0.49%). The first matching entry,
+lowest index first, wins.
+
+The active window of an entry starts at pixel ``h_start`` (even) of each
+line and line ``v_start`` of each frame, and holds ``h_width`` pixels
+(a multiple of 8, at most 2048) of ``v_height`` lines (at most 1200).
+
+4.4 Mode change and PLL control
+-------------------------------
+
+After reset, and whenever capture is disabled, ``pll_div`` holds
+``SAFE_DIVIDER`` and capture is idle. The controller runs as follows.
+
+1. It waits for a frame measurement that matches an entry, with
+   ``CONTROL.capture_enable`` set.
+2. It writes the entry's divider to ``pll_div`` and waits for a whole
+   source frame in which ``pll_lock`` stays high and the entry still
+   matches.
+3. It enables capture. Both sides of the capture FIFO leave reset, and
+   capture starts at the next frame start.
+4. With ``CONTROL.phase_search`` set it steps ``pll_phase`` through 0 to
+   31, one step at each frame end. The frame after a step is measured for
+   that phase, and the phase with the largest sum of the three sums of
+   differences is kept (the lowest phase wins a tie) and driven from then
+   on. With ``phase_search`` clear, ``pll_phase`` follows ``PHASE``.
+
+At the first hsync period outside the matched window, when ``pll_lock``
+falls, or when ``CONTROL.capture_enable`` is cleared, the controller
+writes ``SAFE_DIVIDER`` to ``pll_div`` and disables capture in the same
+cycle. Disabling capture holds both sides of the capture FIFO in reset,
+so nothing captured at the old divider is kept, and the frame in progress
+is never published. The controller then starts again at step 1.
+
+``SAFE_DIVIDER`` must be chosen so that ``cap_clk`` stays below 82.5 MHz
+at the highest line rate in the table.
+
+The steps are ``HSTEP = h_width / OUT_H_ACTIVE`` and ``VSTEP = v_height /
+OUT_V_ACTIVE`` of the matched entry, truncated to 16 fraction bits. They
+are computed by a serial divider when an entry matches, before capture is
+enabled. Both must be at most 2.0.
+
+4.5 Frame buffer slots
+----------------------
+
+A source line is stored as a sequence of 8-pixel groups, each group being
+a red, a green and a blue 64-bit word in that order, with sample k of the
+group in bits 8k+7 to 8k. Line l of slot s starts at byte ``SLOT_BASEs +
+l * 6144``. A line of w pixels takes ``3w/8`` beats, written in 16-beat
+bursts, the last of which is padded with beats of zero data. A slot holds
+up to 1200 lines.
+
+The slot manager keeps three slots: W (written by capture), N (newest
+published) and R (read by the output). Each slot carries a descriptor
+(active width and height, ``HSTEP``, ``VSTEP``) taken from the controller
+at the first word of the frame written into it.
+
+- A frame is published when the write response of its last burst has
+  been received and every response of the frame was OKAY. N then becomes
+  W, and W becomes the slot that is neither R nor the new N.
+- At each output frame start the reader takes N if N has been published
+  since the last take, and otherwise repeats R (``COUNT_REPEATED``). If no
+  frame of the current mode has been published, the output shows the
+  background color.
+- A published frame that is replaced as N before it was taken counts in
+  ``COUNT_SKIPPED``.
+- A frame is aborted, and W is kept for the next frame, on a capture FIFO
+  overflow, a write error, a reset of either clock domain, or when capture
+  is disabled. ``COUNT_ABORTED`` counts these.
+- When an output frame start and a publication fall in one cycle, the
+  take is applied first and the publication second, each on the state
+  left by the other, so the reader never reads the slot being written.
+- When capture is disabled, N is dropped and, from the next output frame
+  start, the output shows the background color until a frame of the new
+  mode is published.
+
+After reset W = 0 and no slot holds a frame.
+
+4.6 Scaling
+-----------
+
+Output line y (0 to ``OUT_V_ACTIVE`` - 1) is taken from source position
+``ys = y * VSTEP + V_OFFSET``, and output pixel x of it from ``xs = x *
+HSTEP + H_OFFSET``, both unsigned with 16 fraction bits. The vertical
+taps are source lines ``floor(ys) - 1`` to ``floor(ys) + 2``, and the
+horizontal taps are columns ``floor(xs) + j - (HTAPS - 1) / 2`` for j = 0
+to HTAPS - 1 (integer division). Taps outside the frame are replaced by
+its first or last line or column. The phase of each direction is bits
+15:10 of its position.
+
+A coefficient word holds one signed 10-bit coefficient for each tap, tap
+j in bits ``10j + 9`` to ``10j``, and unity is 256. Each direction has 64
+words, one per phase, written through ``COEF_SELECT``, ``COEF_DATA_LOW``
+and ``COEF_DATA_HIGH``. Each filter sum is rounded and clamped to 8 bits
+per color: ``min(max((sum + 128) >> 8, 0), 255)`` with an arithmetic
+shift. The vertical filter runs first, on the stored samples, and the
+horizontal filter runs on its results.
+
+A coefficient word is written into its memory at the next blanking
+interval of its direction: vertical blanking for the vertical table and
+horizontal blanking for the horizontal one. Output lines in progress use
+the table as it was at their start, so no line mixes two tables.
+
+4.7 Output raster
+-----------------
+
+The raster counts pixels h from 0 to ``OUT_H_TOTAL`` - 1 and lines v from
+0 to ``OUT_V_TOTAL`` - 1. Video is active where h < ``OUT_H_ACTIVE`` and
+v < ``OUT_V_ACTIVE``. hsync is active where ``OUT_H_SYNC_START`` <= h <
+``OUT_H_SYNC_END``, and vsync on lines ``OUT_V_SYNC_START`` <= v <
+``OUT_V_SYNC_END``, changing at h = 0. The output frame start, at which
+the reader takes its slot, is the first cycle of line ``OUT_V_ACTIVE``.
+After reset the raster starts at h = 0, v = 0 with the background color.
+The raster registers must be at least: blanking of 64 pixels and 8
+lines, and ``OUT_H_ACTIVE`` <= 2048. A change takes effect at once and
+can give one irregular frame.
+
+In active video, a pixel that the scalers could not produce in time (a
+late source line) or that uses a sample read with an error is replaced by
+the background color, and the rest of that line is also background after
+a late pixel. ``COUNT_UNDERRUN`` counts each output line with any such
+pixel.
+
+5 Internal interfaces
+=====================
+
+The units exchange the signals below, all on ``core_clk`` unless noted.
+
+5.1 Raster timing
+-----------------
+
+The raster generator runs its counters ``PIXEL_LATENCY`` cycles ahead of
+the video port. ``pixel_request`` is high for ``OUT_H_ACTIVE`` cycles on
+each active line, and the horizontal scaler returns the pixel for each
+request ``PIXEL_LATENCY`` cycles later on ``pixel_data``.
+``output_line_start`` pulses with ``output_line`` = y at the first
+blanking cycle (h = ``OUT_H_ACTIVE``, in the lead counter) of the line
+before line y, so it comes at least 64 cycles ahead of the first request
+of line y. ``output_frame_start`` pulses at the lead counter's first cycle
+of line ``OUT_V_ACTIVE``.
+
+5.2 Reader descriptor and fetches
+---------------------------------
+
+``read_frame_valid`` and the descriptor (``read_width``, ``read_height``,
+``read_hstep``, ``read_vstep``) change only in the cycle after
+``output_frame_start`` and hold until the next one.
+
+The vertical scaler asks for one 16-beat burst at a time with
+``fetch_valid``, ``fetch_line`` (source line in the slot) and
+``fetch_burst`` (burst in the line, 0 to 47). The frame buffer turns it
+into an AXI read of slot R and returns the 16 beats in order on
+``beat_valid``, ``beat_data`` and ``beat_error``. The vertical scaler asks
+only for bursts that it can take at once.
+
+5.3 Samples
+-----------
+
+The vertical scaler gives the filtered samples of the line for each
+``output_line_start``, columns 0 to ``read_width`` - 1 in order, two to an
+entry: ``sample_data[23:0]`` is column 2k and ``sample_data[47:24]`` column
+2k + 1. ``sample_error`` marks an entry whose taps include a beat read
+with an error. An entry moves when ``sample_valid`` and ``sample_ready``
+are both high. At each ``output_line_start`` both scalers drop what is
+left of the previous line.
+
+5.4 Capture FIFO words
+----------------------
+
+The capture front end writes one 64-bit word per capture cycle of active
+video: bits 23:0 hold pixel 0 of the pair, bits 47:24 pixel 1, and bits
+63:48 a tag. Tag bit 0 marks the first word of a frame, bit 1 the first
+word of a line, bit 2 the last word of a frame, bit 3 an abort word that
+carries no pixels and ends the frame, and bit 4, with bit 3, an abort
+caused by a FIFO overflow. Other tag bits are zero.
+
+5.5 Frame measurement
+---------------------
+
+At each frame end the capture front end updates the ``measure_*`` bus and
+toggles ``measure_toggle``. The bus holds still for at least one frame
+after each toggle, so the controller samples it three core cycles after
+it sees the synchronized toggle change.
