@@ -1,0 +1,363 @@
+=====================================
+FRC block specification
+=====================================
+
+1 Design
+========
+
+The FRC block is the pixel-clock regenerator and frame-rate converter of a
+KVM capture bridge. It samples analog computer video from the chip's
+triple 8-bit ADC, regenerates the source pixel clock through an external
+PLL, stores frames in DRAM and rescales every source mode to a fixed
+1920 x 1080 output raster. It is implemented flat in IHP SG13G2 as one
+level named ``frc``, with 16 SRAM macros and about 30,000 cells.
+
+Two revisions are built from one RTL. The base revision drives the CVT
+reduced-blanking v2 raster (2000 x 1111 total) at 133.33 MHz (7.50 ns).
+The raised revision drives the v1 raster (2080 x 1111 total) at 138.5 MHz
+(7.22 ns) from the same RTL, floorplan, macros, pins and clock-tree
+structure, reached by timing ECO rounds on the routed base database. The
+RTL is therefore pipelined for 7.22 ns from its first synthesis.
+
+Ports, packets and registers are specified in the interface document
+(``doc/interface.rst``). This document gives the structure, clocking,
+memories, floorplan and budgets.
+
+2 Data path
+===========
+
+2.1 Units
+---------
+
+The block has eight units, each one SystemVerilog module instanced in
+``frc`` as ``u_<module>``.
+
+=====================  ==========  ==========================================================
+Module                 Clock       Function
+=====================  ==========  ==========================================================
+capture                cap_clk     ADC port registers, sync measurement, active window, sums of differences, FIFO write
+capture_fifo           both        Asynchronous FIFO, 256 x 64 bits in two 2P 256x32 macros
+timing_controller      core_clk    hsync period, mode match, PLL divider, phase search, step division
+frame_buffer           core_clk    Slot manager, AXI4 write engine, AXI4 read engine
+vertical_scaler        core_clk    12 line-buffer macros, line-buffer control, 4-tap vertical filter
+horizontal_scaler      core_clk    Tap delay line, phase accumulator, coefficient macro, filter
+raster_generator       core_clk    Programmable output timing, video port
+config_port            core_clk    Packet handling, register file, coefficient loads
+=====================  ==========  ==========================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_64x64``, ``clock_gate``,
+``sync_bit`` and ``reset_sync``.
+
+2.2 Rates
+---------
+
+Capture takes two pixels per ``cap_clk`` cycle, up to 165 Msample/s at
+82.5 MHz, and writes one 64-bit FIFO word per cycle of active video. The
+frame buffer packs four FIFO words (eight pixels) into three AXI beats
+and writes them to slot W. The read engine fetches source lines into the
+line buffers. The vertical scaler produces up to two source-width pixels
+per cycle into a 16-entry elastic FIFO, and the horizontal scaler emits
+exactly one output pixel per core cycle in active video.
+
+The bandwidth figures below follow from the worst source (2048 x 1200 at
+165 Msample/s) and the base raster.
+
+===============================================  ==================================  =======================
+Quantity                                         Derivation                          Value
+===============================================  ==================================  =======================
+AXI channel capacity, each direction             8 B x 133.33 MHz                    1,067 MB/s
+Capture write bandwidth                          165 Msample/s x 3 B                 495 MB/s (46%)
+Read bandwidth, two new lines per output line    2 x 6,144 B / 2,000 cycles          77% of the read channel
+Line-buffer macro cycles, worst line             (1,536 writes + 256 reads) / 2,000  90%
+Capture FIFO cover                               512 pixels / 165 Msample/s          3.1 us
+===============================================  ==================================  =======================
+
+2.3 Frame store
+---------------
+
+A line is a sequence of 8-pixel groups, each group a red, a green and a
+blue 64-bit word, with sample k in bits 8k+7 to 8k. The line pitch is
+6,144 bytes (256 groups), a slot holds 1,200 lines (7.37 MB), and the
+three slot bases are registers aligned to 4 KB. Bursts are INCR, 16
+beats, aligned to 128 bytes, with one ID per direction. The last burst of
+a line is padded. The largest source is 2048 x 1200 active pixels.
+
+The slot protocol (W, N, R, descriptors and the order of a take and a
+publication in one cycle) is given in section 4.5 of the interface
+document and model-checked as described in ``doc/slot_protocol.rst``.
+
+2.4 Scalers
+-----------
+
+The vertical scaler maps output line y to ``ys = y * vstep + voffset``
+and filters source lines floor(ys) - 1 to floor(ys) + 2. All 12 line-buffer
+macros are read at one address at once (four 192-bit words), each word is
+registered at its macro, and a 4:1 select beside the macro passes two
+samples per cycle into two filter lanes per color. A line that leaves the
+tap window is overwritten behind the current line's read address, and
+the next line's read waits for that write. The window advances by at most
+two lines per output line.
+
+The horizontal scaler has a tap delay line of ``HTAPS`` taps that shifts
+by 0, 1 or 2 samples per cycle. Its phase accumulator runs one step
+ahead, so that the shift count and the coefficient address leave
+registers, and the shift count is duplicated per color. The coefficient
+macro is read every cycle, and the tap snapshot is delayed to meet its
+word. ``HTAPS`` is the sizing parameter: planned 4, accepted 3 to 6, with
+throughput unchanged.
+
+The filters follow the bit-slice and function-slice organisation with
+row and column operand broadcast of *Modeling and Analysis of
+Arithmetic-Oriented eFPGA Architectures* (Neumann, RWTH Aachen, 2010),
+sections 3.3.3 and 4.2.2. Each tap is a function slice, sample bits form
+the bit slices, and a coefficient is broadcast along its slice.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two functional clocks, which are asynchronous to each
+other.
+
+============  ======================================  ====================================================
+Clock         Period                                  Contents
+============  ======================================  ====================================================
+core_clk      7.50 ns base, 7.22 ns raised            Every unit but capture, FIFO read port
+cap_clk       12.12 ns (82.5 MHz) or slower           Capture, FIFO write port
+============  ======================================  ====================================================
+
+The core period comes from the output pixel rate: 2000 x 1111 x 60 Hz is
+133.32 MHz, and 2080 x 1111 x 60 Hz is 138.65 MHz, rounded to 7.22 ns.
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset (``core_rst_n``, ``cap_rst_n``),
+asserted asynchronously and released through a two-stage reset
+synchronizer in its domain. Each side of the capture FIFO is reset from a
+synchronizer in its own domain whose input is ``core_rst_n & cap_rst_n &
+capture_enable``. A reset of either domain alone therefore empties the
+FIFO on both sides, including its pointer synchronizers, and the frame in
+progress is dropped and never published. Capture resumes at the next
+frame start after both sides are out of reset. ``core_rst_n`` is also the
+AXI interface reset (ARESETn). No port accepts a transfer while the logic
+behind it is in reset. While ``scan_mode`` is 1 the internal resets are
+held inactive.
+
+3.3 Crossings
+-------------
+
+Every signal that crosses between the clock domains uses one of the
+schemes below. Each crossing path is bounded by a
+``set_max_delay -ignore_clock_latency`` of one core_clk period, which is
+shorter than either source period, with a false path for hold.
+
+===============================  ==============  ================================================
+Signal                           Direction       Scheme
+===============================  ==============  ================================================
+FIFO write pointer, Gray, 9 b    cap to core     Two-stage synchronizer per bit
+FIFO read pointer, Gray, 9 b     core to cap     Two-stage synchronizer per bit
+FIFO words                       cap to core     Macro, read behind the synchronized pointer
+Frame measurement bus            cap to core     Qualified by a synchronized toggle
+Sampled hsync                    cap to core     Two-stage synchronizer
+``pll_lock``                     port to core    Two-stage synchronizer
+Active window                    core to cap     Static while capture runs
+``capture_enable``               core to both    Input of the FIFO side reset synchronizers
+===============================  ==============  ================================================
+
+3.4 Modes
+---------
+
+Two timing modes are signed off. In ``func`` (the main mode) ``scan_en``
+and ``scan_mode`` are 0. In ``shift`` both are 1 and both clock ports run
+at 40 ns (25 MHz). Scan is full scan with 8 chains, each on one clock
+only, with lengths balanced within 10% inside a domain. No chain ends on
+a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` cells
+behind the clock-gate wrapper, with ``scan_en`` on the test enable.
+
+4 Memories
+==========
+
+Every macro is used at its full size. BIST inputs are tied inactive, the
+bit masks are all ones, and the delay select is tied to 1 as the
+datasheet requires.
+
+=========  ===================================  ================  =======================================================
+Instances  Macro                                Wrapper           Use
+=========  ===================================  ================  =======================================================
+2          RM_IHPSG13_2P_256x32_c2_bm_bist      sram_2p_256x32    Capture FIFO, bits 31:0 and 63:32
+12         RM_IHPSG13_1P_256x64_c2_bm_bist      sram_1p_256x64    Line buffers 0 to 3, one macro per color
+2          RM_IHPSG13_1P_64x64_c2_bm_bist       sram_1p_64x64     Vertical and horizontal coefficients
+=========  ===================================  ================  =======================================================
+
+The macros' clock-to-output is 5.15 to 5.40 ns at the slow corner, 5.67 ns
+with the 5% derate, and their address, data and mask hold is up to
+1.38 ns at the slow corner. Every macro output therefore goes straight
+into a flop placed at its pins, and macro clock pins get no planned skew
+against the registers that feed and capture them.
+
+5 Timing budgets
+================
+
+5.1 Targets
+-----------
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV on
+cells and nets, and hold also at the fast corner. Setup uncertainty is 3%
+of the period and hold uncertainty 50 ps.
+
+5.2 Port budgets
+----------------
+
+Every input and output has a register at the port. The input and output
+delays are the specification's share of the port clock's period.
+
+====================  =========  ==========  ========  ===================  ===================
+Interface             Edge       Clock       Share     At 7.50 ns           At 7.22 ns
+====================  =========  ==========  ========  ===================  ===================
+AXI4                  north      core_clk    55%       4.13 ns              3.97 ns
+Video out             east       core_clk    40%       3.00 ns              2.89 ns
+Configuration         south      core_clk    45%       3.38 ns              3.25 ns
+PLL control           west       core_clk    35%       2.63 ns              2.53 ns
+ADC and syncs         west       cap_clk     40%       4.85 ns              4.85 ns
+Scan                  south      both        40%       16.0 ns in shift     16.0 ns in shift
+====================  =========  ==========  ========  ===================  ===================
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF.
+
+5.3 Internal paths
+------------------
+
+Paths that bind at 7.22 ns are closed by the RTL structure rather than by
+repair.
+
+- SRAM read to register: 5.67 ns with OCV leaves about 1.3 ns at 7.22 ns,
+  less 0.22 ns of uncertainty and the flop's setup, so about 1.0 ns for
+  the wire from the macro pin to the flop.
+- SRAM inputs: hold up to 1.38 ns at the slow corner, met by delay cells
+  on the macro side of each input register.
+- Horizontal phase accumulator to the delay-line shift: the look-ahead
+  accumulator gives a registered shift count, duplicated per color.
+- Filters: multiply, then add in a two-level tree, each level registered.
+- AXI, configuration and PLL ports: a register at every port.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The first outline comes from an estimate and is fixed at RTL freeze from
+the measured area. Utilization is the area of all placed cells and
+macros over the core area less the keep-out.
+
+==========================  ===========================================  ============
+Item                        Derivation                                   Value
+==========================  ===========================================  ============
+Scan flops                  5,000 x 69 um2                               0.345 mm2
+Other cells                 25,000 x 11 um2                              0.275 mm2
+Clock tree and repair       15% of cells                                 0.093 mm2
+Macros                      12 x 93,181 + 2 x 96,267 + 2 x 50,489 um2    1.412 mm2
+Placed area                                                              2.125 mm2
+Core less keep-out at 54%   2.125 / 0.54                                 3.94 mm2
+Outline at 1.3:1            2,405 x 1,850 um                             4.45 mm2
+Keep-out, south-west        700 x 635 um                                 0.44 mm2
+==========================  ===========================================  ============
+
+The sign-off figure ``utilisation_pct`` counts the keep-out in the core,
+so it reads lower than the utilization above for the same layout (48.5%
+against 54%).
+
+6.2 Macros
+----------
+
+The macros are placed from the data flow.
+
+- Line-buffer bank, x 496 to 2,385 um and y 660 to 1,655 um: two columns of
+  six macros (784.5 x 118.8 um), each column three facing pairs (upper
+  macro R0 with pins down, lower macro MX with pins up, an 80 um channel
+  between, 20 um between pairs). Row k of the bank holds the four line
+  buffers of color k, so each color's four taps arrive at one height. The
+  DOUT registers and the 4:1 selects sit in the channels. Six macros and
+  three channels and two gaps take 6 x 118.8 + 3 x 80 + 2 x 20 = 993 um.
+- Vertical filters in a 320 um central strip between the columns, each
+  color's multipliers at its row, as bit slices with the phase
+  coefficients broadcast along the strip. The last adder level and the
+  rounding lie below the bank at the strip's south end. The strip also
+  carries the line-buffer write data from the north and is the main
+  north-south route, because nothing crosses a macro but Metal5. The
+  estimated cell density in the strip is about 55%.
+- Capture FIFO macros in the west strip above the keep-out, turned (R90
+  and R270, 137 x 703 um each) as a facing pair with a 70 um channel that
+  holds the FIFO registers. The capture logic lies between them and the
+  ADC pins, and the ADC bus crosses the western macro on Metal5. Turned,
+  their Metal4 supply pins run east-west, parallel to Metal5, so they are
+  joined from TopMetal1 straps through via stacks. The timing controller
+  lies below them, beside the PLL ports.
+- Frame buffer manager and AXI register slices in the north strip between
+  the bank and the AXI pins.
+- Horizontal scaler, its coefficient macro and the raster generator in
+  the south-east, beside the video pins. The vertical coefficient macro
+  lies below the west column, beside the central strip's mouth and never
+  across it. The configuration port lies along the south edge.
+
+6.3 Pins
+--------
+
+AXI pins are on the north edge, video pins on the east edge,
+configuration and scan pins and ``core_clk`` and ``core_rst_n`` on the
+south edge (``core_clk`` at its middle), ADC pins on the west edge, and
+the PLL pins with ``cap_clk`` and ``cap_rst_n`` on the west edge beside the
+keep-out.
+
+6.4 Keep-out
+------------
+
+The south-west corner, about a tenth of the outline (700 x 635 um), is
+kept out for the pixel PLL and its guard ring. It holds no cells, macros,
+rows, grid or routing on any layer.
+
+7 Power
+=======
+
+Power is a Metal5 and TopMetal1 grid with Metal1 follow-pins. Macro grids
+join the macros' Metal4 pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!``)
+with Metal5 straps. Over the bank the Metal5 straps are spaced to leave
+tracks, because Metal5 is the only signal layer that crosses a macro. The
+TopMetal1 straps are the block's supply pins, and TopMetal2 is left to
+the chip. Signals stay on Metal1 to Metal5. The static IR drop must stay
+within 3% per rail.
+
+8 Clock trees
+=============
+
+The core_clk root is at the middle of the south edge, and its tree
+balances about 4,300 flops and 16 macro clock pins (12 line buffers, 2
+coefficient macros, 2 FIFO read ports). The cap_clk tree serves the west
+strip only. The leaf fanout is at most 8, as the Liberty requires. Skew
+at the macros and at the port registers is measured by a project script.
+
+9 Verification
+==============
+
+A Python reference model (``model/``) gives bit-exact output frames for
+source frames, coefficient tables and register settings, and the slot
+policy. The self-checking SystemVerilog testbench (``tb/``) is written
+from this specification and the interface document, runs in Verilator
+with at most 12 runs, and prints the two throughput figures below from
+its workload run, which captures at 165 Msample/s from a 2048-wide source
+with two-line vertical steps.
+
+===================================  =============================================================  =============
+Figure                               Meaning                                                        Bound
+===================================  =============================================================  =============
+``output_pixels_per_cycle``          Active-video cycles that carry a scaler pixel, over all        at least 1.0
+                                     active-video cycles
+``capture_dropped_samples``          ADC samples of the workload that did not reach DRAM            0
+===================================  =============================================================  =============
+
+Each fault of the design review (``doc/design_review.rst``) has its named
+test or run.
