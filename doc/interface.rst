@@ -381,7 +381,7 @@ at the first word of the frame written into it.
 - At each output frame start the reader takes N if N has been published
   since the last take, and otherwise repeats R (``COUNT_REPEATED``). If no
   frame of the current mode has been published, the output shows the
-  background color.
+  background color, and that output frame is not counted as a repeat.
 - A published frame that is replaced as N before it was taken counts in
   ``COUNT_SKIPPED``.
 - A frame is aborted, and W is kept for the next frame, on a capture FIFO
@@ -392,9 +392,13 @@ at the first word of the frame written into it.
   left by the other, so the reader never reads the slot being written.
 - When capture is disabled, N is dropped and, from the next output frame
   start, the output shows the background color until a frame of the new
-  mode is published.
+  mode is published. A newest frame dropped in this way is not counted in
+  ``COUNT_SKIPPED``.
 
-After reset W = 0 and no slot holds a frame.
+After reset W = 0 and no slot holds a frame. When the first frame is
+published, the new W is the lower-numbered free slot. Events that fall in
+one cycle are applied in the order: take, publication, abort, capture
+disable, start of a captured frame.
 
 4.6 Scaling
 -----------

@@ -1,0 +1,404 @@
+# ==========================================================================
+# frc_model.py  Bit-exact reference model of the FRC block
+# ==========================================================================
+
+import math
+from dataclasses import dataclass, field
+
+# --------------------------------------------------------------------------
+# Fixed-point and format constants
+# --------------------------------------------------------------------------
+
+FRACTION_BITS = 16
+STEP_LIMIT    = 2 << FRACTION_BITS
+OFFSET_LIMIT  = 1 << 18
+PHASES        = 64
+VTAPS         = 4
+COEF_BITS     = 10
+UNITY         = 256
+WORD_TAPS     = 6
+
+LINE_PITCH    = 6144
+SLOT_LINES    = 1200
+BURST_BEATS   = 16
+BURST_BYTES   = 128
+MAX_WIDTH     = 2048
+
+MASK32 = 0xFFFFFFFF
+
+
+def clamp(value, low, high):
+    return min(max(value, low), high)
+
+
+def round_clamp(total):
+    # Python's >> on a negative int is the arithmetic shift the filters use
+    return clamp((total + 128) >> 8, 0, 255)
+
+
+def split_colors(pixel):
+    return (pixel >> 16) & 0xFF, (pixel >> 8) & 0xFF, pixel & 0xFF
+
+
+def join_colors(red, green, blue):
+    return (red << 16) | (green << 8) | blue
+
+
+# --------------------------------------------------------------------------
+# Source pattern
+# --------------------------------------------------------------------------
+
+def hash_pixel(frame, line, column, seed):
+    h = (column * 0x9E3779B1 + line * 0x85EBCA77 + frame * 0xC2B2AE3D
+         + seed * 0x27D4EB2F) & MASK32
+    h ^= h >> 15
+    h = (h * 0x2C1B3C6D) & MASK32
+    h ^= h >> 12
+    return h & 0xFFFFFF
+
+
+def ramp_pixel(frame, line, column):
+    return join_colors((column + frame) & 255,
+                       (line + 2 * frame) & 255,
+                       (column + line) & 255)
+
+
+def source_frame(pattern, frame, width, height, seed=0):
+    """Active window of source frame `frame` as rows of 24-bit pixels."""
+    if pattern == "hash":
+        return [[hash_pixel(frame, line, column, seed) for column in range(width)]
+                for line in range(height)]
+    if pattern == "ramp":
+        return [[ramp_pixel(frame, line, column) for column in range(width)]
+                for line in range(height)]
+    raise ValueError(f"unknown pattern {pattern!r}")
+
+
+# --------------------------------------------------------------------------
+# Steps and coefficient words
+# --------------------------------------------------------------------------
+
+def scale_step(source_size, output_size):
+    """HSTEP or VSTEP as the block derives it, truncated to 16 fraction bits."""
+    step = (source_size << FRACTION_BITS) // output_size
+    if step > STEP_LIMIT:
+        raise ValueError(f"step {step:#x} above 2.0")
+    return step
+
+
+def encode_word(coefficients):
+    if len(coefficients) > WORD_TAPS:
+        raise ValueError("more taps than a coefficient word holds")
+    word = 0
+    for tap, value in enumerate(coefficients):
+        if not -512 <= value <= 511:
+            raise ValueError(f"coefficient {value} outside signed 10 bits")
+        word |= (value & 0x3FF) << (COEF_BITS * tap)
+    return word
+
+
+def decode_word(word, taps):
+    coefficients = []
+    for tap in range(taps):
+        value = (word >> (COEF_BITS * tap)) & 0x3FF
+        coefficients.append(value - 1024 if value & 0x200 else value)
+    return coefficients
+
+
+def write_table(path, table):
+    with open(path, "w") as handle:
+        for coefficients in table:
+            handle.write(f"{encode_word(coefficients):016x}\n")
+
+
+def read_words(path):
+    with open(path) as handle:
+        words = [int(text, 16) for text in handle.read().split()]
+    if len(words) != PHASES:
+        raise ValueError(f"{path}: {len(words)} words, expected {PHASES}")
+    return words
+
+
+# --------------------------------------------------------------------------
+# Coefficient tables
+# --------------------------------------------------------------------------
+
+def quantize(weights, centre):
+    """Weights to integers summing to UNITY, the error on tap `centre`."""
+    values = [math.floor(weight * UNITY + 0.5) for weight in weights]
+    values[centre] += UNITY - sum(values)
+    return values
+
+
+def unity_table(taps=VTAPS):
+    centre = (taps - 1) // 2
+    return [[UNITY if tap == centre else 0 for tap in range(taps)]
+            for _ in range(PHASES)]
+
+
+def bilinear_table():
+    return [[0, UNITY - 4 * phase, 4 * phase, 0] for phase in range(PHASES)]
+
+
+def cubic_table(a):
+    def kernel(x):
+        x = abs(x)
+        if x <= 1:
+            return (a + 2) * x ** 3 - (a + 3) * x ** 2 + 1
+        if x < 2:
+            return a * x ** 3 - 5 * a * x ** 2 + 8 * a * x - 4 * a
+        return 0.0
+
+    table = []
+    for phase in range(PHASES):
+        t = phase / PHASES
+        weights = [kernel(1 + t), kernel(t), kernel(1 - t), kernel(2 - t)]
+        table.append(quantize(weights, 1 if t < 0.5 else 2))
+    return table
+
+
+def lanczos2_table():
+    def sinc(x):
+        return 1.0 if x == 0 else math.sin(math.pi * x) / (math.pi * x)
+
+    table = []
+    for phase in range(PHASES):
+        t = phase / PHASES
+        weights = [sinc(x) * sinc(x / 2) for x in (1 + t, t, 1 - t, 2 - t)]
+        total = sum(weights)
+        table.append(quantize([weight / total for weight in weights],
+                              1 if t < 0.5 else 2))
+    return table
+
+
+def sharpen_range_table():
+    """Unsharp bilinear table; phases 0 and 32 hold the full signed range."""
+    table = []
+    for phase in range(PHASES):
+        t = phase / PHASES
+        first = math.floor(-96 * (1 - t) + 0.5)
+        last = math.floor(-96 * t + 0.5)
+        centre = math.floor(352 * (1 - t) + 0.5)
+        table.append([first, centre, UNITY - first - centre - last, last])
+    table[0] = [-512, 511, 511, -254]
+    table[32] = [511, -512, 511, -254]
+    return table
+
+
+# --------------------------------------------------------------------------
+# Scaler
+# --------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Descriptor:
+    width: int
+    height: int
+    hstep: int
+    vstep: int
+
+
+def tap_positions(position, taps, size, lead):
+    base = position >> FRACTION_BITS
+    return [clamp(base + tap - lead, 0, size - 1) for tap in range(taps)]
+
+
+def phase_of(position):
+    return (position >> 10) & (PHASES - 1)
+
+
+def vertical_line(planes, descriptor, y, v_offset, vertical_words):
+    position = y * descriptor.vstep + v_offset
+    lines = tap_positions(position, VTAPS, descriptor.height, 1)
+    coefficients = decode_word(vertical_words[phase_of(position)], VTAPS)
+    result = []
+    for plane in planes:
+        rows = [plane[line] for line in lines]
+        result.append([
+            round_clamp(sum(coefficient * row[column]
+                            for coefficient, row in zip(coefficients, rows)))
+            for column in range(descriptor.width)])
+    return result
+
+
+def horizontal_line(columns, descriptor, out_width, h_offset,
+                    horizontal_words, htaps):
+    lead = (htaps - 1) // 2
+    decoded = [decode_word(word, htaps) for word in horizontal_words]
+    pixels = []
+    for x in range(out_width):
+        position = x * descriptor.hstep + h_offset
+        taps = tap_positions(position, htaps, descriptor.width, lead)
+        coefficients = decoded[phase_of(position)]
+        colors = [round_clamp(sum(coefficient * samples[tap]
+                                  for coefficient, tap in zip(coefficients, taps)))
+                  for samples in columns]
+        pixels.append(join_colors(*colors))
+    return pixels
+
+
+def scale_frame(frame, descriptor, out_width, out_height, h_offset, v_offset,
+                vertical_words, horizontal_words, htaps=4):
+    """Output frame (rows of 24-bit pixels) for a stored source frame."""
+    if not 3 <= htaps <= WORD_TAPS:
+        raise ValueError("HTAPS must lie between 3 and 6")
+    if not (0 <= h_offset < OFFSET_LIMIT and 0 <= v_offset < OFFSET_LIMIT):
+        raise ValueError("offsets are unsigned 2.16 values")
+    if len(frame) < descriptor.height or len(frame[0]) < descriptor.width:
+        raise ValueError("frame smaller than its descriptor")
+
+    planes = [[[split_colors(pixel)[color] for pixel in row] for row in frame]
+              for color in range(3)]
+    output = []
+    for y in range(out_height):
+        columns = vertical_line(planes, descriptor, y, v_offset, vertical_words)
+        output.append(horizontal_line(columns, descriptor, out_width, h_offset,
+                                      horizontal_words, htaps))
+    return output
+
+
+# --------------------------------------------------------------------------
+# DRAM frame format
+# --------------------------------------------------------------------------
+
+def pack_line(pixels):
+    """Beats of one stored line, padded with zero beats to whole bursts."""
+    if len(pixels) % 8 or len(pixels) > MAX_WIDTH:
+        raise ValueError("line width must be a multiple of 8, at most 2048")
+    beats = []
+    for group in range(0, len(pixels), 8):
+        samples = [split_colors(pixel) for pixel in pixels[group:group + 8]]
+        for color in range(3):
+            beats.append(sum(sample[color] << (8 * k)
+                             for k, sample in enumerate(samples)))
+    beats.extend([0] * (-len(beats) % BURST_BEATS))
+    return beats
+
+
+def unpack_line(beats, width):
+    pixels = []
+    for group in range(width // 8):
+        red, green, blue = beats[3 * group:3 * group + 3]
+        for k in range(8):
+            shift = 8 * k
+            pixels.append(join_colors((red >> shift) & 0xFF,
+                                      (green >> shift) & 0xFF,
+                                      (blue >> shift) & 0xFF))
+    return pixels
+
+
+def line_address(slot_base, line):
+    if slot_base & 0xFFF:
+        raise ValueError("slot base must be aligned to 4 KB")
+    if not 0 <= line < SLOT_LINES:
+        raise ValueError("line outside the slot")
+    return slot_base + line * LINE_PITCH
+
+
+def line_bursts(slot_base, line, pixels):
+    """(address, beats) of every write burst of one source line."""
+    beats = pack_line(pixels)
+    start = line_address(slot_base, line)
+    return [(start + index * BURST_BYTES, beats[16 * index:16 * index + 16])
+            for index in range(len(beats) // BURST_BEATS)]
+
+
+# --------------------------------------------------------------------------
+# Slot manager
+# --------------------------------------------------------------------------
+
+@dataclass
+class SlotManager:
+    """Frame slots W, N and R, stepped once per core cycle.
+
+    Events of one cycle are applied in the order take (output frame
+    start), publication, abort, capture disable, frame start, each on the
+    state left by the one before.
+    """
+
+    write_slot: int = 0
+    newest_slot: int = 0
+    read_slot: int = 0
+    newest_fresh: bool = False
+    newest_valid: bool = False
+    read_current: bool = False
+    output_valid: bool = False
+    writing: bool = False
+    descriptors: list = field(default_factory=lambda: [None, None, None])
+    frames: list = field(default_factory=lambda: [None, None, None])
+    read_descriptor: Descriptor = None
+    read_frame: object = None
+    published: int = 0
+    aborted: int = 0
+    skipped: int = 0
+    repeated: int = 0
+
+    def reset(self):
+        self.__init__()
+
+    def step(self, take=False, publish=False, abort=False, disable=False,
+             start=None):
+        """One cycle. `start` is (descriptor, frame id) of a new frame."""
+        if take:
+            self._take()
+        if publish:
+            self._publish()
+        if abort:
+            self._abort()
+        if disable:
+            self._disable()
+        if start is not None:
+            self._start(*start)
+        self.check()
+
+    def _take(self):
+        if self.newest_fresh:
+            self.read_slot = self.newest_slot
+            self.newest_fresh = False
+            self.read_current = True
+            self.output_valid = True
+        elif self.read_current:
+            self.repeated = min(self.repeated + 1, 0xFFFF)
+        else:
+            self.output_valid = False
+        if self.output_valid:
+            self.read_descriptor = self.descriptors[self.read_slot]
+            self.read_frame = self.frames[self.read_slot]
+        else:
+            self.read_descriptor = None
+            self.read_frame = None
+
+    def _publish(self):
+        if not self.writing:
+            raise RuntimeError("publication without a frame in progress")
+        if self.newest_fresh:
+            self.skipped = min(self.skipped + 1, 0xFFFF)
+        self.newest_slot = self.write_slot
+        self.newest_fresh = True
+        self.newest_valid = True
+        self.write_slot = min({0, 1, 2} - {self.read_slot, self.newest_slot})
+        self.writing = False
+        self.published = min(self.published + 1, 0xFFFF)
+
+    def _abort(self):
+        if self.writing:
+            self.aborted = min(self.aborted + 1, 0xFFFF)
+        self.writing = False
+
+    def _disable(self):
+        self._abort()
+        self.newest_fresh = False
+        self.newest_valid = False
+        self.read_current = False
+
+    def _start(self, descriptor, frame):
+        if self.writing:
+            raise RuntimeError("frame start while a frame is in progress")
+        self.writing = True
+        self.descriptors[self.write_slot] = descriptor
+        self.frames[self.write_slot] = frame
+
+    def check(self):
+        if self.output_valid and self.read_slot == self.write_slot:
+            raise AssertionError("reader on the slot being written")
+        if self.newest_valid and self.newest_slot == self.write_slot:
+            raise AssertionError("newest frame on the slot being written")

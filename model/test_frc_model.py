@@ -1,0 +1,565 @@
+# ==========================================================================
+# test_frc_model.py  Hand-computed checks of the reference model
+# ==========================================================================
+
+import random
+from pathlib import Path
+
+import numpy
+import pytest
+
+import frc_model as model
+import make_cases
+
+ONE = 1 << 16
+
+
+def grey(value):
+    return model.join_colors(value, value, value)
+
+
+def words(table):
+    return [model.encode_word(coefficients) for coefficients in table]
+
+
+def single_phase(coefficients, taps=4):
+    """Table with one word on every phase."""
+    return words([list(coefficients) + [0] * (taps - len(coefficients))] * 64)
+
+
+def scale(frame, out_width, out_height, vertical, horizontal, hstep=ONE,
+          vstep=ONE, h_offset=0, v_offset=0, htaps=4):
+    descriptor = model.Descriptor(len(frame[0]), len(frame), hstep, vstep)
+    return model.scale_frame(frame, descriptor, out_width, out_height,
+                             h_offset, v_offset, vertical, horizontal, htaps)
+
+
+def plane(output, color):
+    return [[model.split_colors(pixel)[color] for pixel in row] for row in output]
+
+
+# --------------------------------------------------------------------------
+# Source pattern
+# --------------------------------------------------------------------------
+
+def test_hash_against_unsigned_32_bit_arithmetic():
+    def reference(frame, line, column, seed):
+        with numpy.errstate(over="ignore"):
+            h = (numpy.uint32(column) * numpy.uint32(0x9E3779B1)
+                 + numpy.uint32(line) * numpy.uint32(0x85EBCA77)
+                 + numpy.uint32(frame) * numpy.uint32(0xC2B2AE3D)
+                 + numpy.uint32(seed) * numpy.uint32(0x27D4EB2F))
+            h ^= h >> numpy.uint32(15)
+            h = h * numpy.uint32(0x2C1B3C6D)
+            h ^= h >> numpy.uint32(12)
+        return int(h) & 0xFFFFFF
+
+    assert model.hash_pixel(0, 0, 0, 0) == 0
+    for frame, line, column, seed in [(0, 0, 1, 0), (3, 1199, 2047, 1),
+                                      (1, 7, 100, 0xFFFFFFFF), (65535, 5, 9, 7)]:
+        assert model.hash_pixel(frame, line, column, seed) == \
+            reference(frame, line, column, seed)
+
+
+def test_ramp_pattern():
+    assert model.ramp_pixel(1, 2, 3) == 0x040405
+    assert model.ramp_pixel(0, 0, 300) == 0x2C002C
+    assert model.ramp_pixel(200, 100, 0) == 0xC8F464
+
+
+# --------------------------------------------------------------------------
+# Steps, positions and coefficient words
+# --------------------------------------------------------------------------
+
+def test_steps_truncate():
+    assert model.scale_step(1920, 1920) == 0x10000
+    assert model.scale_step(2048, 1920) == 69905
+    assert model.scale_step(640, 1920) == 21845
+    assert model.scale_step(12, 13) == 60494
+    assert model.scale_step(2160, 1080) == 0x20000
+    with pytest.raises(ValueError):
+        model.scale_step(2161, 1080)
+
+
+def test_phase_is_bits_15_to_10():
+    assert model.phase_of(0x18000) == 32
+    assert model.phase_of(0x103FF) == 0
+    assert model.phase_of(0x10400) == 1
+    assert model.phase_of(0x3FFFF) == 63
+
+
+@pytest.mark.parametrize("taps, expected", [
+    (3, [4, 5, 6]),
+    (4, [4, 5, 6, 7]),
+    (5, [3, 4, 5, 6, 7]),
+    (6, [3, 4, 5, 6, 7, 7]),
+])
+def test_horizontal_tap_positions(taps, expected):
+    position = 5 * ONE + 0x8000
+    assert model.tap_positions(position, taps, 8, (taps - 1) // 2) == expected
+
+
+def test_vertical_tap_positions_clamp():
+    assert model.tap_positions(0, 4, 10, 1) == [0, 0, 1, 2]
+    assert model.tap_positions(8 * ONE + 1, 4, 10, 1) == [7, 8, 9, 9]
+    assert model.tap_positions(11 * ONE, 4, 10, 1) == [9, 9, 9, 9]
+
+
+def test_coefficient_word_layout():
+    word = model.encode_word([-512, 511, -1, 0])
+    assert word == 0x3FF7FE00
+    assert model.decode_word(word, 4) == [-512, 511, -1, 0]
+    assert model.encode_word(model.unity_table()[0]) == 0x40000
+    assert model.decode_word(0xFFFFFFFFFFFFFFFF, 6) == [-1] * 6
+    with pytest.raises(ValueError):
+        model.encode_word([512])
+    with pytest.raises(ValueError):
+        model.encode_word([0] * 7)
+
+
+def test_round_and_clamp_boundaries():
+    cases = {-100000: 0, -129: 0, -128: 0, 127: 0, 128: 1, 383: 1, 384: 2,
+             65407: 255, 65408: 255, 97920: 255}
+    for total, expected in cases.items():
+        assert model.round_clamp(total) == expected
+
+
+# --------------------------------------------------------------------------
+# Scaler
+# --------------------------------------------------------------------------
+
+@pytest.mark.parametrize("htaps", [3, 4, 5, 6])
+def test_unity_reproduces_source(htaps):
+    frame = model.source_frame("hash", 2, 24, 6, seed=5)
+    output = scale(frame, 24, 6, words(model.unity_table()),
+                   words(model.unity_table(htaps)), htaps=htaps)
+    assert output == frame
+
+
+def test_unity_with_whole_offsets_shifts_and_replicates():
+    frame = model.source_frame("ramp", 0, 16, 4)
+    output = scale(frame, 16, 4, words(model.unity_table()),
+                   words(model.unity_table()), h_offset=2 * ONE, v_offset=ONE)
+    for y in range(4):
+        for x in range(16):
+            assert output[y][x] == frame[min(y + 1, 3)][min(x + 2, 15)]
+
+
+def test_box_downscale_by_two():
+    # red 10c + l, green 255 - red, blue 0, each 2x2 block averaged twice
+    frame = [[model.join_colors(10 * c + l, 255 - 10 * c - l, 0)
+              for c in range(8)] for l in range(4)]
+    box = single_phase([0, 128, 128, 0])
+    output = scale(frame, 4, 2, box, box, hstep=2 * ONE, vstep=2 * ONE)
+    assert plane(output, 0) == [[6, 26, 46, 66], [8, 28, 48, 68]]
+    assert plane(output, 1) == [[250, 230, 210, 190], [248, 228, 208, 188]]
+    assert plane(output, 2) == [[0] * 4, [0] * 4]
+
+
+def test_rounding_is_half_up():
+    frame = [[grey(1), grey(2)]]
+    half = single_phase([0, 128, 128, 0])
+    output = scale(frame, 1, 1, words(model.unity_table()), half)
+    assert output == [[grey(2)]]
+
+
+def test_negative_lobes_clamp_both_ends():
+    frame = [[grey(value) for value in (0, 0, 0, 255, 255, 0, 0, 0)]]
+    lobe = single_phase([-128, 384, 0, 0])
+    output = scale(frame, 8, 1, words(model.unity_table()), lobe)
+    assert plane(output, 0) == [[0, 0, 0, 255, 255, 0, 0, 0]]
+
+
+def test_vertical_result_is_clamped_before_horizontal():
+    # unclamped, column 0 would carry 383 into the horizontal sum and give 192
+    frame = [[grey(0)] * 4, [grey(value) for value in (255, 0, 255, 0)]]
+    vertical = single_phase([-128, 384, 0, 0])
+    horizontal = single_phase([128, 128, 0, 0])
+    output = scale(frame, 4, 2, vertical, horizontal)
+    assert plane(output, 0) == [[0, 0, 0, 0], [255, 128, 128, 128]]
+
+
+def test_edge_replication_horizontal():
+    flat = single_phase([64, 64, 64, 64])
+    unity = words(model.unity_table())
+    left = [[grey(200)] + [grey(0)] * 7]
+    right = [[grey(0)] * 7 + [grey(200)]]
+    assert plane(scale(left, 8, 1, unity, flat), 0)[0][:3] == [100, 50, 0]
+    assert plane(scale(right, 8, 1, unity, flat), 0)[0][5:] == [50, 100, 150]
+    beyond = scale(right, 4, 1, unity, flat, h_offset=0x3FFFF, hstep=2 * ONE)
+    assert plane(beyond, 0) == [[0, 50, 150, 200]]
+
+
+def test_edge_replication_vertical():
+    flat = single_phase([64, 64, 64, 64])
+    unity = words(model.unity_table())
+    frame = [[grey(200)] * 8] + [[grey(0)] * 8 for _ in range(5)]
+    top = plane(scale(frame, 8, 6, flat, unity), 0)
+    assert [row[0] for row in top] == [100, 50, 0, 0, 0, 0]
+    frame.reverse()
+    bottom = plane(scale(frame, 8, 6, flat, unity), 0)
+    assert [row[3] for row in bottom] == [0, 0, 0, 50, 100, 150]
+
+
+def test_phase_selects_word():
+    # word p passes 4p of the right neighbour, so the phase can be read back
+    table = [[0, 256 - 4 * p, 4 * p, 0] for p in range(64)]
+    frame = [[grey(0), grey(64)]]
+    position = 0x8400
+    output = scale(frame, 1, 1, words(model.unity_table()), words(table),
+                   h_offset=position)
+    phase = model.phase_of(position)
+    assert phase == 33
+    assert plane(output, 0) == [[(4 * phase * 64 + 128) >> 8]]
+
+
+def test_descriptor_width_limits_clamp():
+    frame = [[grey(10 * c) for c in range(16)]]
+    descriptor = model.Descriptor(8, 1, ONE, ONE)
+    unity = words(model.unity_table())
+    output = model.scale_frame(frame, descriptor, 12, 1, 0, 0, unity, unity)
+    assert plane(output, 0) == [[0, 10, 20, 30, 40, 50, 60, 70, 70, 70, 70, 70]]
+
+
+def numpy_scale(frame, descriptor, out_width, out_height, h_offset, v_offset,
+                vertical, horizontal, htaps):
+    pixels = numpy.array(frame, dtype=numpy.int64)
+    planes = numpy.stack([(pixels >> 16) & 255, (pixels >> 8) & 255, pixels & 255])
+
+    def filter_axis(samples, size, count, step, offset, table, taps, lead):
+        positions = numpy.arange(count, dtype=numpy.int64) * step + offset
+        index = numpy.clip((positions >> 16)[:, None] + numpy.arange(taps) - lead,
+                           0, size - 1)
+        coefficients = numpy.array(table)[(positions >> 10) & 63]
+        total = (coefficients[None, :, :, None] * samples[:, index, :]).sum(axis=2)
+        return numpy.clip((total + 128) >> 8, 0, 255)
+
+    vertical_table = [model.decode_word(word, 4) for word in vertical]
+    horizontal_table = [model.decode_word(word, htaps) for word in horizontal]
+    lines = filter_axis(planes, descriptor.height, out_height, descriptor.vstep,
+                        v_offset, vertical_table, 4, 1)
+    columns = filter_axis(lines.transpose(0, 2, 1), descriptor.width, out_width,
+                          descriptor.hstep, h_offset, horizontal_table, htaps,
+                          (htaps - 1) // 2).transpose(0, 2, 1)
+    return ((columns[0] << 16) | (columns[1] << 8) | columns[2]).tolist()
+
+
+@pytest.mark.parametrize("seed", range(12))
+def test_matches_vectorized_scaler(seed):
+    generator = random.Random(seed)
+    width, height = 8 * generator.randint(1, 6), generator.randint(1, 12)
+    htaps = generator.randint(3, 6)
+    out_width, out_height = generator.randint(1, 70), generator.randint(1, 20)
+    descriptor = model.Descriptor(width, height, generator.randint(0, 2 * ONE),
+                                  generator.randint(0, 2 * ONE))
+    h_offset, v_offset = generator.randrange(1 << 18), generator.randrange(1 << 18)
+    # odd seeds use the full coefficient range, even seeds tables near unity
+    limit = 511 if seed % 2 else 64
+
+    def random_word(taps):
+        values = [generator.randint(-limit, limit) for _ in range(taps)]
+        if limit < 511:
+            values[1] += 256 - sum(values)
+        return model.encode_word(values)
+
+    vertical = [random_word(4) for _ in range(64)]
+    horizontal = [random_word(htaps) for _ in range(64)]
+    frame = model.source_frame("hash", seed, width, height, seed=seed)
+    expected = numpy_scale(frame, descriptor, out_width, out_height, h_offset,
+                           v_offset, vertical, horizontal, htaps)
+    assert model.scale_frame(frame, descriptor, out_width, out_height, h_offset,
+                             v_offset, vertical, horizontal, htaps) == expected
+
+
+# --------------------------------------------------------------------------
+# DRAM frame format
+# --------------------------------------------------------------------------
+
+def test_pack_one_group():
+    pixels = [model.join_colors(k, 0x10 + k, 0x20 + k) for k in range(8)]
+    beats = model.pack_line(pixels)
+    assert beats[:3] == [0x0706050403020100, 0x1716151413121110,
+                         0x2726252423222120]
+    assert beats[3:] == [0] * 13
+    assert model.unpack_line(beats, 8) == pixels
+
+
+@pytest.mark.parametrize("width, bursts", [(2048, 48), (1920, 45), (808, 19),
+                                           (640, 15), (8, 1)])
+def test_line_beats_and_bursts(width, bursts):
+    pixels = model.source_frame("hash", 0, width, 1, seed=9)[0]
+    beats = model.pack_line(pixels)
+    assert len(beats) == 16 * bursts
+    assert beats[3 * width // 8:] == [0] * (16 * bursts - 3 * width // 8)
+    assert model.unpack_line(beats, width) == pixels
+
+
+def test_burst_addresses():
+    pixels = [0] * 808
+    bursts = model.line_bursts(0x0040_1000, 3, pixels)
+    assert model.line_address(0x0040_1000, 3) == 0x0040_5800
+    assert [address for address, _ in bursts][:3] == [0x405800, 0x405880,
+                                                      0x405900]
+    assert bursts[-1][0] == 0x405800 + 18 * 128
+    with pytest.raises(ValueError):
+        model.line_address(0x800, 0)
+    with pytest.raises(ValueError):
+        model.line_address(0, 1200)
+
+
+# --------------------------------------------------------------------------
+# Slot manager
+# --------------------------------------------------------------------------
+
+DESCRIPTOR = model.Descriptor(1920, 1080, ONE, ONE)
+OLD_MODE = model.Descriptor(1024, 768, 34952, 46603)
+
+
+def fill(slots, frame, descriptor=DESCRIPTOR):
+    slots.step(start=(descriptor, frame))
+    slots.step(publish=True)
+
+
+def state(slots):
+    return slots.write_slot, slots.newest_slot, slots.read_slot
+
+
+def test_reset_state_shows_background():
+    slots = model.SlotManager()
+    assert state(slots) == (0, 0, 0)
+    slots.step(take=True)
+    assert not slots.output_valid
+    assert slots.repeated == 0
+
+
+def test_rotation_through_three_slots():
+    slots = model.SlotManager()
+    shown = []
+    for frame in range(4):
+        fill(slots, frame)
+        slots.step(take=True)
+        shown.append((slots.read_slot, slots.read_frame))
+    assert shown == [(0, 0), (1, 1), (2, 2), (0, 3)]
+    assert slots.published == 4
+    assert slots.repeated == 0 and slots.skipped == 0
+
+
+def test_repeat_when_nothing_new():
+    slots = model.SlotManager()
+    fill(slots, 0)
+    slots.step(take=True)
+    slots.step(take=True)
+    slots.step(take=True)
+    assert slots.read_frame == 0
+    assert slots.repeated == 2
+
+
+def test_skip_when_replaced_before_take():
+    slots = model.SlotManager()
+    fill(slots, 0)
+    slots.step(take=True)
+    fill(slots, 1)
+    fill(slots, 2)
+    assert slots.skipped == 1
+    assert slots.write_slot != slots.read_slot
+    slots.step(take=True)
+    assert slots.read_frame == 2
+
+
+def test_take_and_publication_in_one_cycle():
+    slots = model.SlotManager()
+    fill(slots, 0)
+    slots.step(take=True)
+    fill(slots, 1)
+    slots.step(start=(DESCRIPTOR, 2))
+    read, newest, write = slots.read_slot, slots.newest_slot, slots.write_slot
+    assert len({read, newest, write}) == 3
+
+    slots.step(take=True, publish=True)
+    assert slots.read_slot == newest
+    assert slots.newest_slot == write
+    assert slots.write_slot == read
+    assert slots.read_frame == 1
+    assert slots.skipped == 0
+    slots.step(take=True)
+    assert slots.read_frame == 2
+
+
+def test_parallel_update_would_overwrite_the_shown_slot():
+    # both updates computed from the old state pick the taken slot as W
+    slots = model.SlotManager()
+    fill(slots, 0)
+    slots.step(take=True)
+    fill(slots, 1)
+    slots.step(start=(DESCRIPTOR, 2))
+    write, newest, read = state(slots)
+    parallel_read = newest
+    parallel_write = min({0, 1, 2} - {read, write})
+    assert parallel_write == parallel_read
+
+    slots.step(take=True, publish=True)
+    assert slots.read_slot == parallel_read
+    assert slots.write_slot != slots.read_slot
+
+
+def test_one_cycle_collision_without_new_frame_repeats():
+    slots = model.SlotManager()
+    fill(slots, 0)
+    slots.step(take=True)
+    slots.step(start=(DESCRIPTOR, 1))
+    slots.step(take=True, publish=True)
+    assert slots.read_frame == 0
+    assert slots.repeated == 1
+    slots.step(take=True)
+    assert slots.read_frame == 1
+
+
+def test_abort_keeps_write_slot():
+    slots = model.SlotManager()
+    fill(slots, 0)
+    slots.step(take=True)
+    write = slots.write_slot
+    slots.step(start=(DESCRIPTOR, 1))
+    slots.step(abort=True)
+    assert slots.write_slot == write
+    assert slots.aborted == 1
+    slots.step(abort=True)
+    assert slots.aborted == 1
+    slots.step(take=True)
+    assert slots.read_frame == 0 and slots.repeated == 1
+
+
+def test_disable_drops_newest_and_shows_background():
+    slots = model.SlotManager()
+    fill(slots, 0, OLD_MODE)
+    slots.step(take=True)
+    fill(slots, 1, OLD_MODE)
+    slots.step(start=(OLD_MODE, 2))
+    slots.step(disable=True)
+    assert slots.aborted == 1
+    assert slots.output_valid and slots.read_frame == 0
+
+    slots.step(take=True)
+    assert not slots.output_valid
+    assert slots.repeated == 0 and slots.skipped == 0
+    slots.step(take=True)
+    assert not slots.output_valid
+
+    fill(slots, 10)
+    slots.step(take=True)
+    assert slots.output_valid and slots.read_frame == 10
+    assert slots.read_descriptor == DESCRIPTOR
+
+
+def test_repeated_slot_keeps_its_descriptor():
+    slots = model.SlotManager()
+    fill(slots, 0, OLD_MODE)
+    slots.step(take=True)
+    slots.step(start=(DESCRIPTOR, 1))
+    slots.step(take=True)
+    assert slots.read_descriptor == OLD_MODE
+    slots.step(publish=True)
+    slots.step(take=True)
+    assert slots.read_descriptor == DESCRIPTOR
+
+
+def test_protocol_misuse_is_rejected():
+    slots = model.SlotManager()
+    with pytest.raises(RuntimeError):
+        slots.step(publish=True)
+    slots.step(start=(DESCRIPTOR, 0))
+    with pytest.raises(RuntimeError):
+        slots.step(start=(DESCRIPTOR, 1))
+
+
+def test_counters_saturate():
+    slots = model.SlotManager()
+    fill(slots, 0)
+    slots.step(take=True)
+    slots.repeated = 0xFFFE
+    slots.step(take=True)
+    slots.step(take=True)
+    assert slots.repeated == 0xFFFF
+
+
+def test_random_sequences_keep_reader_off_the_write_slot():
+    generator = random.Random(11)
+    slots = model.SlotManager()
+    frame = 0
+    for _ in range(20000):
+        take = generator.random() < 0.2
+        publish = slots.writing and generator.random() < 0.15
+        abort = slots.writing and not publish and generator.random() < 0.03
+        disable = generator.random() < 0.005
+        start = None
+        if generator.random() < 0.3 and (not slots.writing or publish or abort
+                                         or disable):
+            start = (DESCRIPTOR, frame)
+            frame += 1
+        previous = slots.read_frame
+        slots.step(take=take, publish=publish, abort=abort, disable=disable,
+                   start=start)
+        if slots.output_valid and previous is not None and not disable:
+            assert slots.read_frame >= previous
+        assert slots.write_slot in (0, 1, 2)
+    assert slots.published > 1000 and slots.skipped > 0 and slots.repeated > 0
+
+
+# --------------------------------------------------------------------------
+# Generated cases
+# --------------------------------------------------------------------------
+
+def test_nominal_hsync_periods():
+    assert make_cases.nominal_hperiod(2200, 7500) == 1778
+    assert make_cases.nominal_hperiod(2200, 7220) == 1847
+    assert make_cases.nominal_hperiod(800, 7500) == 646
+    assert make_cases.nominal_hperiod(1056, 7220) == 886
+
+
+def test_case_checks_reject_bad_timing():
+    case = dict(make_cases.CASES_TABLE["identity"])
+    make_cases.check_case("identity", case)
+    case["src_h_start"] = 193
+    with pytest.raises(ValueError):
+        make_cases.check_case("identity", case)
+    case = dict(make_cases.CASES_TABLE["identity"], out_v_total=15)
+    with pytest.raises(ValueError):
+        make_cases.check_case("identity", case)
+
+
+def test_identity_case_file_is_the_source():
+    folder = Path(make_cases.CASES) / "identity"
+    expected = (folder / "expected.hex").read_text().split()
+    case = make_cases.complete_case(make_cases.CASES_TABLE["identity"])
+    pixels = [f"{pixel:06x}"
+              for frame in range(case["frames"])
+              for row in model.source_frame("hash", frame, case["src_width"],
+                                            case["src_height"], case["seed"])
+              for pixel in row]
+    assert expected == pixels
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.CASES_TABLE))
+def test_case_files_match_vectorized_scaler(name):
+    case = make_cases.complete_case(make_cases.CASES_TABLE[name])
+    folder = Path(make_cases.CASES)
+    text = (folder / name / "case.txt").read_text().splitlines()
+    keys = dict(line.split() for line in text if line and not line.startswith("#"))
+    assert keys == {key: str(case[key]) for key in make_cases.KEY_ORDER}
+
+    tables = {key: model.read_words(folder / "coefficients" / f"{case[key]}.hex")
+              for key in ("vcoef", "hcoef")}
+    descriptor = model.Descriptor(case["src_width"], case["src_height"],
+                                  case["hstep"], case["vstep"])
+    expected = (folder / name / "expected.hex").read_text().split()
+    size = case["out_h_active"] * case["out_v_active"]
+    assert len(expected) == size * case["frames"]
+    for frame_index in range(case["frames"]):
+        frame = model.source_frame(case["pattern"], frame_index, case["src_width"],
+                                   case["src_height"], case["seed"])
+        output = numpy_scale(frame, descriptor, case["out_h_active"],
+                             case["out_v_active"], case["h_offset"],
+                             case["v_offset"], tables["vcoef"], tables["hcoef"],
+                             case["htaps"])
+        pixels = [f"{pixel:06x}" for row in output for pixel in row]
+        assert expected[frame_index * size:(frame_index + 1) * size] == pixels
