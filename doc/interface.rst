@@ -289,7 +289,7 @@ Bits     Field
 =======  ==========================================================================
 0        ``pll_locked``, synchronized ``pll_lock``
 1        ``mode_matched``, an entry matches the measured source
-2        ``capture_running``, capture is enabled and the FIFO is out of reset
+2        ``capture_running``, capture is enabled
 5:3      ``matched_entry``
 10:6     ``pll_phase``, the phase driven on the port
 15:11    ``best_phase``, the best phase of the last completed search
@@ -329,14 +329,18 @@ line and line ``v_start`` of each frame, and holds ``h_width`` pixels
 4.4 Mode change and PLL control
 -------------------------------
 
-After reset, and whenever capture is disabled, ``pll_div`` holds
-``SAFE_DIVIDER`` and capture is idle. The controller runs as follows.
+After reset ``pll_div`` holds ``SAFE_DIVIDER`` and capture is idle. The
+controller runs as follows.
 
 1. It waits for a frame measurement that matches an entry, with
-   ``CONTROL.capture_enable`` set.
-2. It writes the entry's divider to ``pll_div`` and waits for a whole
-   source frame in which ``pll_lock`` stays high and the entry still
-   matches.
+   ``CONTROL.capture_enable`` set. Lock is not needed for this step, and
+   ``pll_div`` follows ``SAFE_DIVIDER``.
+2. It latches the entry's window and divider, writes the divider to
+   ``pll_div`` and computes the steps. It then waits for a whole source
+   frame, from one frame measurement to the next, in which the
+   synchronized ``pll_lock`` stays high in every cycle and whose
+   measurement still matches the entry. A frame with a lock drop restarts
+   the wait.
 3. It enables capture. Both sides of the capture FIFO leave reset, and
    capture starts at the next frame start.
 4. With ``CONTROL.phase_search`` set it steps ``pll_phase`` through 0 to
@@ -345,12 +349,18 @@ After reset, and whenever capture is disabled, ``pll_div`` holds
    differences is kept (the lowest phase wins a tie) and driven from then
    on. With ``phase_search`` clear, ``pll_phase`` follows ``PHASE``.
 
-At the first hsync period outside the matched window, when ``pll_lock``
-falls, or when ``CONTROL.capture_enable`` is cleared, the controller
-writes ``SAFE_DIVIDER`` to ``pll_div`` and disables capture in the same
-cycle. Disabling capture holds both sides of the capture FIFO in reset,
-so nothing captured at the old divider is kept, and the frame in progress
-is never published. The controller then starts again at step 1.
+While capture runs, the mode is lost at the first hsync period outside
+the matched window, when the synchronized ``pll_lock`` falls, at a frame
+measurement that no longer matches the entry in use (line count or
+polarity), or when ``CONTROL.capture_enable`` is cleared. During step 2
+only a cleared ``CONTROL.capture_enable`` ends the wait at once, and a bad
+period or a non-matching frame counts only inside a frame of steady lock,
+because measurements taken while the PLL relocks are not valid. On a loss
+the controller writes ``SAFE_DIVIDER`` to ``pll_div`` and disables capture
+on the same clock edge. Disabling capture holds both sides of the capture
+FIFO in reset, so nothing captured at the old divider is kept, and the
+frame in progress is never published. The controller then starts again
+at step 1.
 
 ``SAFE_DIVIDER`` must be chosen so that ``cap_clk`` stays below 82.5 MHz
 at the highest line rate in the table.
@@ -358,7 +368,8 @@ at the highest line rate in the table.
 The steps are ``HSTEP = h_width / OUT_H_ACTIVE`` and ``VSTEP = v_height /
 OUT_V_ACTIVE`` of the matched entry, truncated to 16 fraction bits. They
 are computed by a serial divider when an entry matches, before capture is
-enabled. Both must be at most 2.0.
+enabled, so a change of ``OUT_H_ACTIVE`` or ``OUT_V_ACTIVE`` reaches them
+at the next match. Both must be at most 2.0.
 
 4.5 Frame buffer slots
 ----------------------

@@ -78,4 +78,297 @@ module timing_controller
   output logic [31:0]                 status_sum_blue
 );
 
+  typedef enum logic [1:0] {
+    WAIT_MATCH,
+    WAIT_LOCK,
+    RUNNING
+  } state_t;
+
+  state_t      state;
+
+  logic        lock;
+  logic        period_update;
+  logic        measure_loaded;
+
+  logic        frame_event;
+  logic        found;
+  logic [2:0]  found_entry;
+  logic        target_match;
+  logic [15:0] window_lower;
+  logic [16:0] window_upper;
+  logic        outside_window;
+
+  logic        accept;
+  logic        clean_frame;
+  logic        capture_start;
+  logic        trusted;
+  logic        period_lost;
+  logic        frame_lost;
+  logic        mode_lost;
+
+  logic        divide_start;
+  logic        divide_busy;
+  logic        window_clock;
+
+  logic [32:0] sum_partial;
+  logic [33:0] sum_total;
+  logic [33:0] best_sum;
+  logic [4:0]  best_candidate;
+  logic        better;
+  logic [4:0]  new_best;
+  logic        search_active;
+
+  // ------------------------------------------------------------------------
+  // Measurement
+  // ------------------------------------------------------------------------
+
+  sync_bit u_lock_sync (
+    .clock    (core_clk),
+    .reset_n  (reset_n),
+    .data_in  (pll_lock),
+    .data_out (lock)
+  );
+
+  assign status_pll_locked = lock;
+
+  timing_controller_period u_period (
+    .core_clk       (core_clk),
+    .reset_n        (reset_n),
+    .hsync_level    (hsync_level),
+    .hsync_polarity (status_hsync_polarity),
+    .period         (status_hsync_period),
+    .period_update  (period_update)
+  );
+
+  timing_controller_measure u_measure (
+    .core_clk               (core_clk),
+    .reset_n                (reset_n),
+    .scan_en                (scan_en),
+    .measure_toggle         (measure_toggle),
+    .measure_lines          (measure_lines),
+    .measure_hsync_width    (measure_hsync_width),
+    .measure_vsync_width    (measure_vsync_width),
+    .measure_hsync_polarity (measure_hsync_polarity),
+    .measure_vsync_polarity (measure_vsync_polarity),
+    .measure_active_first   (measure_active_first),
+    .measure_active_last    (measure_active_last),
+    .measure_active_top     (measure_active_top),
+    .measure_active_bottom  (measure_active_bottom),
+    .measure_sum_red        (measure_sum_red),
+    .measure_sum_green      (measure_sum_green),
+    .measure_sum_blue       (measure_sum_blue),
+    .loaded                 (measure_loaded),
+    .lines                  (status_lines),
+    .hsync_width            (status_hsync_width),
+    .vsync_width            (status_vsync_width),
+    .hsync_polarity         (status_hsync_polarity),
+    .vsync_polarity         (status_vsync_polarity),
+    .active_first           (status_active_first),
+    .active_last            (status_active_last),
+    .active_top             (status_active_top),
+    .active_bottom          (status_active_bottom),
+    .sum_red                (status_sum_red),
+    .sum_green              (status_sum_green),
+    .sum_blue               (status_sum_blue)
+  );
+
+  // ------------------------------------------------------------------------
+  // Mode match
+  // ------------------------------------------------------------------------
+
+  timing_controller_matcher u_matcher (
+    .core_clk            (core_clk),
+    .reset_n             (reset_n),
+    .start               (measure_loaded),
+    .lines               (status_lines),
+    .hsync_polarity      (status_hsync_polarity),
+    .vsync_polarity      (status_vsync_polarity),
+    .period              (status_hsync_period),
+    .mode_entry_valid    (mode_entry_valid),
+    .mode_lines          (mode_lines),
+    .mode_hsync_polarity (mode_hsync_polarity),
+    .mode_vsync_polarity (mode_vsync_polarity),
+    .mode_hsync_period   (mode_hsync_period),
+    .target_entry        (status_matched_entry),
+    .hold_window         (state != WAIT_MATCH),
+    .window_lower        (window_lower),
+    .window_upper        (window_upper),
+    .done                (frame_event),
+    .found               (found),
+    .found_entry         (found_entry),
+    .target_match        (target_match)
+  );
+
+  // period check of the entry in use
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      outside_window <= 1'b0;
+    end else begin
+      outside_window <= period_update
+                        && ((status_hsync_period < window_lower)
+                            || ({1'b0, status_hsync_period} > window_upper));
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Mode sequence
+  // ------------------------------------------------------------------------
+
+  assign accept = (state == WAIT_MATCH) && frame_event && found && control_capture_enable;
+
+  assign capture_start = (state == WAIT_LOCK) && frame_event && target_match
+                         && clean_frame && lock && !divide_busy;
+
+  // While the PLL relocks, cap_clk and with it the sampled hsync and the
+  // frame measurement cannot be trusted, so in WAIT_LOCK a period or a frame
+  // counts as a loss only inside a frame of steady lock. A frame that no
+  // longer matches the entry in use is a loss, because modes of equal line
+  // rate can differ only in lines or polarity.
+  assign trusted     = (state == RUNNING) || clean_frame;
+  assign period_lost = trusted && outside_window;
+  assign frame_lost  = trusted && lock && frame_event && !target_match;
+  assign mode_lost   = (state != WAIT_MATCH)
+                       && (!control_capture_enable
+                           || period_lost
+                           || frame_lost
+                           || ((state == RUNNING) && !lock));
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state          <= WAIT_MATCH;
+      pll_div        <= 12'h2A0;
+      capture_enable <= 1'b0;
+      clean_frame    <= 1'b0;
+      divide_start   <= 1'b0;
+    end else begin
+      divide_start <= accept;
+      if (mode_lost) begin
+        state          <= WAIT_MATCH;
+        pll_div        <= safe_divider;
+        capture_enable <= 1'b0;
+      end else if (state == WAIT_MATCH) begin
+        if (accept) begin
+          state       <= WAIT_LOCK;
+          pll_div     <= mode_divider[found_entry];
+          clean_frame <= 1'b0;
+        end else begin
+          pll_div <= safe_divider;
+        end
+      end else if (state == WAIT_LOCK) begin
+        if (capture_start) begin
+          state          <= RUNNING;
+          capture_enable <= 1'b1;
+        end else if (frame_event) begin
+          clean_frame <= lock;
+        end else if (!lock) begin
+          clean_frame <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // matched entry
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_mode_matched  <= 1'b0;
+      status_matched_entry <= '0;
+    end else if (frame_event && ((state == WAIT_MATCH) || frame_lost)) begin
+      status_mode_matched  <= found;
+      status_matched_entry <= found_entry;
+    end else if (period_lost && (state != WAIT_MATCH)) begin
+      status_mode_matched <= 1'b0;
+    end
+  end
+
+  // window of the entry in use
+  clock_gate u_window_gate (
+    .clock       (core_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clock (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_h_start  <= '0;
+      window_h_width  <= '0;
+      window_v_start  <= '0;
+      window_v_height <= '0;
+    end else begin
+      window_h_start  <= mode_h_start[found_entry];
+      window_h_width  <= mode_h_width[found_entry];
+      window_v_start  <= mode_v_start[found_entry];
+      window_v_height <= mode_v_height[found_entry];
+    end
+  end
+
+  // scale steps
+  timing_controller_divider u_divider (
+    .core_clk     (core_clk),
+    .reset_n      (reset_n),
+    .start        (divide_start),
+    .h_width      (window_h_width),
+    .out_h_active (out_h_active),
+    .v_height     (window_v_height),
+    .out_v_active (out_v_active),
+    .busy         (divide_busy),
+    .hstep        (mode_hstep),
+    .vstep        (mode_vstep)
+  );
+
+  // ------------------------------------------------------------------------
+  // Phase search
+  // ------------------------------------------------------------------------
+
+  // sum of the three colors, one adder a cycle
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sum_partial <= '0;
+      sum_total   <= '0;
+    end else begin
+      sum_partial <= {1'b0, status_sum_red} + {1'b0, status_sum_green};
+      sum_total   <= {1'b0, sum_partial} + {2'b00, status_sum_blue};
+    end
+  end
+
+  // The lowest phase wins a tie, so only a strictly larger sum replaces it.
+  assign better   = (pll_phase == 5'd0) || (sum_total > best_sum);
+  assign new_best = better ? pll_phase : best_candidate;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pll_phase                <= '0;
+      search_active            <= 1'b0;
+      status_phase_search_done <= 1'b0;
+      status_best_phase        <= '0;
+      best_candidate           <= '0;
+      best_sum                 <= '0;
+    end else if (!control_phase_search) begin
+      pll_phase                <= manual_phase;
+      search_active            <= 1'b0;
+      status_phase_search_done <= 1'b0;
+    end else if (mode_lost) begin
+      search_active            <= 1'b0;
+      status_phase_search_done <= 1'b0;
+    end else if (frame_event && ((state == RUNNING) || capture_start)) begin
+      if (search_active) begin
+        best_candidate <= new_best;
+        if (better) begin
+          best_sum <= sum_total;
+        end
+        if (pll_phase == 5'd31) begin
+          search_active            <= 1'b0;
+          status_phase_search_done <= 1'b1;
+          status_best_phase        <= new_best;
+          pll_phase                <= new_best;
+        end else begin
+          pll_phase <= pll_phase + 5'd1;
+        end
+      end else if (!status_phase_search_done) begin
+        search_active <= 1'b1;
+        pll_phase     <= '0;
+      end
+    end
+  end
+
 endmodule

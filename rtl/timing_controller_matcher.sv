@@ -1,0 +1,161 @@
+// ==========================================================================
+// timing_controller_matcher.sv  Serial mode table match
+// ==========================================================================
+
+module timing_controller_matcher
+  import frc_pkg::*;
+(
+  input  logic                       core_clk,
+  input  logic                       reset_n,
+
+  // measured source
+  input  logic                       start,
+  input  logic [LINE_BITS-1:0]       lines,
+  input  logic                       hsync_polarity,
+  input  logic                       vsync_polarity,
+  input  logic [15:0]                period,
+
+  // mode table
+  input  logic [7:0]                 mode_entry_valid,
+  input  logic [7:0][LINE_BITS-1:0]  mode_lines,
+  input  logic [7:0]                 mode_hsync_polarity,
+  input  logic [7:0]                 mode_vsync_polarity,
+  input  logic [7:0][15:0]           mode_hsync_period,
+
+  // entry in use and its period window
+  input  logic [2:0]                 target_entry,
+  input  logic                       hold_window,
+  output logic [15:0]                window_lower,
+  output logic [16:0]                window_upper,
+
+  // result, valid with done
+  output logic                       done,
+  output logic                       found,
+  output logic [2:0]                 found_entry,
+  output logic                       target_match
+);
+
+  logic                 scan_active;
+  logic [2:0]           scan_entry;
+
+  logic                 select_valid;
+  logic [2:0]           select_entry;
+  logic                 select_fields_match;
+  logic [15:0]          select_nominal;
+
+  logic                 tolerance_valid;
+  logic [2:0]           tolerance_entry;
+  logic                 tolerance_fields_match;
+  logic [15:0]          tolerance_nominal;
+  logic [8:0]           tolerance;
+
+  logic                 bounds_valid;
+  logic [2:0]           bounds_entry;
+  logic                 bounds_fields_match;
+  logic [15:0]          bounds_lower;
+  logic [16:0]          bounds_upper;
+
+  logic                 entry_match;
+
+  // entry scan
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      scan_active <= 1'b0;
+      scan_entry  <= '0;
+    end else if (start) begin
+      scan_active <= 1'b1;
+      scan_entry  <= '0;
+    end else if (scan_active) begin
+      scan_active <= (scan_entry != 3'd7);
+      scan_entry  <= scan_entry + 3'd1;
+    end
+  end
+
+  // select entry and compare lines and polarities
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      select_valid        <= 1'b0;
+      select_entry        <= '0;
+      select_fields_match <= 1'b0;
+      select_nominal      <= '0;
+    end else begin
+      select_valid        <= scan_active;
+      select_entry        <= scan_entry;
+      select_fields_match <= mode_entry_valid[scan_entry]
+                             && (mode_lines[scan_entry] == lines)
+                             && (mode_hsync_polarity[scan_entry] == hsync_polarity)
+                             && (mode_vsync_polarity[scan_entry] == vsync_polarity);
+      select_nominal      <= mode_hsync_period[scan_entry];
+    end
+  end
+
+  // tolerance, about 0.49% of the nominal period
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tolerance_valid        <= 1'b0;
+      tolerance_entry        <= '0;
+      tolerance_fields_match <= 1'b0;
+      tolerance_nominal      <= '0;
+      tolerance              <= '0;
+    end else begin
+      tolerance_valid        <= select_valid;
+      tolerance_entry        <= select_entry;
+      tolerance_fields_match <= select_fields_match;
+      tolerance_nominal      <= select_nominal;
+      tolerance              <= {1'b0, select_nominal[15:8]} + {3'b000, select_nominal[15:10]};
+    end
+  end
+
+  // window bounds
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bounds_valid        <= 1'b0;
+      bounds_entry        <= '0;
+      bounds_fields_match <= 1'b0;
+      bounds_lower        <= '0;
+      bounds_upper        <= '0;
+    end else begin
+      bounds_valid        <= tolerance_valid;
+      bounds_entry        <= tolerance_entry;
+      bounds_fields_match <= tolerance_fields_match;
+      bounds_lower        <= tolerance_nominal - {7'd0, tolerance};
+      bounds_upper        <= {1'b0, tolerance_nominal} + {8'd0, tolerance};
+    end
+  end
+
+  assign entry_match = bounds_fields_match
+                       && (period >= bounds_lower)
+                       && ({1'b0, period} <= bounds_upper);
+
+  // first match and the entry in use
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      done         <= 1'b0;
+      found        <= 1'b0;
+      found_entry  <= '0;
+      target_match <= 1'b0;
+      window_lower <= '0;
+      window_upper <= '0;
+    end else begin
+      done <= bounds_valid && (bounds_entry == 3'd7);
+      if (start) begin
+        found        <= 1'b0;
+        found_entry  <= '0;
+        target_match <= 1'b0;
+      end else if (bounds_valid) begin
+        if (entry_match && !found) begin
+          found       <= 1'b1;
+          found_entry <= bounds_entry;
+          if (!hold_window) begin
+            window_lower <= bounds_lower;
+            window_upper <= bounds_upper;
+          end
+        end
+        if (bounds_entry == target_entry) begin
+          target_match <= entry_match;
+        end
+      end
+    end
+  end
+
+endmodule

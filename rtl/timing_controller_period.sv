@@ -1,0 +1,76 @@
+// ==========================================================================
+// timing_controller_period.sv  Hsync period in core cycles
+// ==========================================================================
+
+module timing_controller_period (
+  input  logic        core_clk,
+  input  logic        reset_n,
+
+  input  logic        hsync_level,
+  input  logic        hsync_polarity,
+
+  output logic [15:0] period,
+  output logic        period_update
+);
+
+  logic        hsync_sync;
+  logic        hsync_last;
+  logic        polarity_last;
+  logic        active_edge;
+  logic        counting;
+  logic [15:0] count;
+
+  // synchronizer
+  sync_bit u_hsync_sync (
+    .clock    (core_clk),
+    .reset_n  (reset_n),
+    .data_in  (hsync_level),
+    .data_out (hsync_sync)
+  );
+
+  // active edge
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      hsync_last    <= 1'b0;
+      polarity_last <= 1'b0;
+    end else begin
+      hsync_last    <= hsync_sync;
+      polarity_last <= hsync_polarity;
+    end
+  end
+
+  assign active_edge = (hsync_sync != hsync_last) && (hsync_sync == hsync_polarity);
+
+  // period counter
+  // The first edge after reset or a polarity change only starts the count,
+  // because the interval before it is not a whole line. A missing hsync
+  // saturates the period at 0xFFFF, so no entry stays matched.
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      counting      <= 1'b0;
+      count         <= '0;
+      period        <= '0;
+      period_update <= 1'b0;
+    end else begin
+      period_update <= 1'b0;
+      if (hsync_polarity != polarity_last) begin
+        counting <= 1'b0;
+        count    <= '0;
+      end else if (active_edge) begin
+        counting <= 1'b1;
+        count    <= 16'd1;
+        if (counting) begin
+          period        <= count;
+          period_update <= 1'b1;
+        end
+      end else if (count == 16'hFFFE) begin
+        count         <= 16'hFFFF;
+        period        <= 16'hFFFF;
+        period_update <= 1'b1;
+      end else if (count != 16'hFFFF) begin
+        count <= count + 16'd1;
+      end
+    end
+  end
+
+endmodule
