@@ -494,10 +494,24 @@ only for bursts that it can take at once.
 The vertical scaler gives the filtered samples of the line for each
 ``output_line_start``, columns 0 to ``read_width`` - 1 in order, two to an
 entry: ``sample_data[23:0]`` is column 2k and ``sample_data[47:24]`` column
-2k + 1. ``sample_error`` marks an entry whose taps include a beat read
-with an error. An entry moves when ``sample_valid`` and ``sample_ready``
-are both high. At each ``output_line_start`` both scalers drop what is
-left of the previous line.
+2k + 1. An entry moves when ``sample_valid`` and ``sample_ready`` are both
+high, never in the cycle of ``output_line_start`` or
+``output_frame_start``. At each ``output_line_start`` both scalers drop
+what is left of the previous line.
+
+Each stored source line keeps the first and the last 8-pixel group that
+holds a beat read with an error. ``sample_error`` marks every entry whose
+group lies in that span for any of its four tap lines. This is exact for
+one run of bad beats in a line, such as one bad burst, and marks the
+groups between two separate runs as well.
+
+The vertical scaler takes ``V_OFFSET`` in the cycle after
+``output_frame_start`` and holds it for the frame. It accepts coefficient
+words from the cycle after ``output_frame_start`` up to and including the
+next ``output_line_start``, and a word taken in that cycle is used by
+that line. A fetch that was presented before an output frame start may
+be taken after it with the old frame's line number, and its beats are
+dropped. A descriptor with a width or height of zero counts as no frame.
 
 5.4 Capture FIFO words
 ----------------------
