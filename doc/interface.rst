@@ -464,8 +464,11 @@ The units exchange the signals below, all on ``core_clk`` unless noted.
 5.1 Raster timing
 -----------------
 
-The raster generator runs its counters ``PIXEL_LATENCY`` cycles ahead of
-the video port. ``pixel_request`` is high for ``OUT_H_ACTIVE`` cycles on
+The raster generator runs lead counters ahead of the video port. The
+port shows lead-counter cycle t in cycle t + ``PIXEL_LATENCY`` + 1
+(``PIXEL_LATENCY`` is 7, in ``frc_pkg``), and until the first lead cycle
+reaches it the port shows ``vid_de`` and ``vid_data`` at zero and both
+syncs inactive. ``pixel_request`` is high for ``OUT_H_ACTIVE`` cycles on
 each active line, and the horizontal scaler returns the pixel for each
 request ``PIXEL_LATENCY`` cycles later on ``pixel_data``.
 ``output_line_start`` pulses with ``output_line`` = y at the first

@@ -18,7 +18,7 @@ package frc_pkg;
   localparam int PHASES    = 64;
 
   // cycles from pixel_request to the pixel at the raster output stage
-  localparam int PIXEL_LATENCY = 16;
+  localparam int PIXEL_LATENCY = 7;
 
   // capture FIFO word tags, bits 63:48 of a word
   localparam int TAG_FRAME_START = 0;
