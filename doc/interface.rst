@@ -305,15 +305,34 @@ Bits     Field
 
 Lines, sync widths, polarities and active edges are counted on
 ``cap_clk``, where both syncs sit in one register, and cross to the core
-once per frame. A frame starts at the active edge of vsync. A line starts
-at the active edge of hsync, and the first capture cycle after that edge
-is pixel pair 0 (pixels 0 and 1). The active level of each sync is the
-level that it holds for less time, measured over the last line or frame.
-Active edges are the first and last pixel, and the first and last line
-counted from the vsync edge, in which any color sample exceeds 32.
-The sums of differences add, for each color, the absolute difference of
-every pair of horizontally neighbouring pixels in the active window of
-the frame, and saturate at 2^32 - 1.
+once per frame. Pixel pair 0 (pixels 0 and 1) is the ADC sample in which
+hsync first reads its active level. Line 0 of a frame is the first line
+whose hsync edge is sampled in the same cycle as the vsync edge or later,
+and samples between the vsync edge and line 0 belong to no frame. The
+line count is the number of hsync edges from one vsync edge (included) to
+the next (excluded), saturating at 2047.
+
+The active level of each sync is the level of the shorter of its last
+complete high and low runs (a tie reads as active low, and the value
+after reset is 0). The hsync width is the last active run in capture
+cycles (saturating at 4095), and the vsync width the last active run in
+lines (saturating at 2047). Active edges are the first and last pixel,
+and the first and last line, over whole lines, in which any color sample
+exceeds 32. A frame with no such sample reports first pixel 4095, first
+line 2047 and zero for the last pixel and line. The sums of differences
+add, for each color, the absolute difference of every pair of
+horizontally neighbouring pixels inside the active window of one line,
+and saturate at 2^32 - 1. The first vsync edge after a capture reset
+only opens a frame and reports nothing.
+
+The capture writer starts at the first vsync edge after its FIFO side
+leaves reset, including an edge in the first cycle. A word that meets a
+full FIFO is dropped, and the frame ends with an abort word (tag bits 3
+and 4) in the first later cycle with room. A vsync edge before the last
+word of a frame, or an hsync edge inside an unfinished window line, ends
+the frame with an abort word (tag bit 3 only). The writer then waits for
+the next frame start, so every frame in the FIFO is whole or ends with an
+abort word. The pixel bits of an abort word are zero.
 
 The hsync period is measured in core cycles between active edges of one
 synchronized copy of hsync. An entry matches when it is valid, its line

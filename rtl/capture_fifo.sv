@@ -25,4 +25,224 @@ module capture_fifo (
   input  logic        read_ready
 );
 
+  localparam int POINTER_BITS = 9;
+
+  // ------------------------------------------------------------------------
+  // Side resets
+  // ------------------------------------------------------------------------
+
+  // A reset of either domain, or capture disabled, empties both sides with
+  // their pointer synchronizers, so no side keeps a pointer the other lost.
+  // Scan mode masks capture_enable, a scan register, to keep shift from
+  // resetting the synchronizers.
+  logic fifo_reset_n;
+
+  assign fifo_reset_n = core_rst_n && cap_rst_n && (capture_enable || scan_mode);
+
+  reset_sync u_write_reset_sync (
+    .clock       (cap_clk),
+    .reset_in_n  (fifo_reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (write_reset_n)
+  );
+
+  reset_sync u_read_reset_sync (
+    .clock       (core_clk),
+    .reset_in_n  (fifo_reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (read_reset_n)
+  );
+
+  // ------------------------------------------------------------------------
+  // Write pointer, cap_clk
+  // ------------------------------------------------------------------------
+
+  logic [POINTER_BITS-1:0] write_binary;
+  logic [POINTER_BITS-1:0] write_binary_next;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_gray_next;
+  logic [POINTER_BITS-1:0] read_gray_write_side;
+  logic [POINTER_BITS-1:0] full_match;
+  logic [POINTER_BITS-1:0] read_binary;
+  logic [POINTER_BITS-1:0] read_gray;
+
+  assign write_binary_next = write_binary + POINTER_BITS'(write_valid);
+  assign write_gray_next   = write_binary_next ^ (write_binary_next >> 1);
+
+  // full when the write pointer is one lap ahead of the read pointer
+  assign full_match = {~read_gray_write_side[POINTER_BITS-1:POINTER_BITS-2],
+                       read_gray_write_side[POINTER_BITS-3:0]};
+
+  always_ff @(posedge cap_clk or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+      full         <= 1'b0;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_gray_next;
+      full         <= write_gray_next == full_match;
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin : g_read_pointer_sync
+    sync_bit u_sync (
+      .clock    (cap_clk),
+      .reset_n  (write_reset_n),
+      .data_in  (read_gray[bit_index]),
+      .data_out (read_gray_write_side[bit_index])
+    );
+  end
+
+  // ------------------------------------------------------------------------
+  // Memory, bits 31:0 and 63:32
+  // ------------------------------------------------------------------------
+
+  logic        read_enable;
+  logic [63:0] memory_data;
+
+  sram_2p_256x32 u_memory_low (
+    .write_clock   (cap_clk),
+    .write_enable  (write_valid),
+    .write_address (write_binary[7:0]),
+    .write_data    (write_data[31:0]),
+    .read_clock    (core_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_binary[7:0]),
+    .read_data     (memory_data[31:0])
+  );
+
+  sram_2p_256x32 u_memory_high (
+    .write_clock   (cap_clk),
+    .write_enable  (write_valid),
+    .write_address (write_binary[7:0]),
+    .write_data    (write_data[63:32]),
+    .read_clock    (core_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_binary[7:0]),
+    .read_data     (memory_data[63:32])
+  );
+
+  // ------------------------------------------------------------------------
+  // Read pointer, core_clk
+  // ------------------------------------------------------------------------
+
+  logic [POINTER_BITS-1:0] read_binary_next;
+  logic [POINTER_BITS-1:0] read_gray_next;
+  logic [POINTER_BITS-1:0] write_gray_read_side;
+  logic                    memory_empty;
+
+  assign memory_empty     = read_gray == write_gray_read_side;
+  assign read_binary_next = read_binary + POINTER_BITS'(read_enable);
+  assign read_gray_next   = read_binary_next ^ (read_binary_next >> 1);
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else begin
+      read_binary <= read_binary_next;
+      read_gray   <= read_gray_next;
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin : g_write_pointer_sync
+    sync_bit u_sync (
+      .clock    (core_clk),
+      .reset_n  (read_reset_n),
+      .data_in  (write_gray[bit_index]),
+      .data_out (write_gray_read_side[bit_index])
+    );
+  end
+
+  // ------------------------------------------------------------------------
+  // Output stage
+  // ------------------------------------------------------------------------
+
+  // The head word is in the skid register if it holds one, else in the
+  // register at the memory pins. The memory output holds between reads,
+  // so that register keeps its word until the next read lands. A read
+  // starts only if at most one word is held when it lands, so the skid
+  // register copies the memory word whenever it is empty and its load
+  // does not wait for read_ready.
+  logic [63:0] memory_word;
+  logic [63:0] skid_word;
+  logic        memory_word_valid;
+  logic        skid_word_valid;
+  logic        read_landing;
+  logic        take;
+  logic        skid_load;
+  logic [1:0]  held_words;
+
+  assign read_valid = memory_word_valid || skid_word_valid;
+  assign read_data  = skid_word_valid ? skid_word : memory_word;
+  assign take       = read_valid && read_ready;
+
+  assign held_words  = 2'(memory_word_valid) + 2'(skid_word_valid) + 2'(read_landing);
+  assign read_enable = !memory_empty && (held_words < 2'd2 || (held_words == 2'd2 && take));
+
+  assign skid_load = memory_word_valid && !skid_word_valid;
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      memory_word <= '0;
+    end else begin
+      memory_word <= memory_data;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_landing      <= 1'b0;
+      memory_word_valid <= 1'b0;
+      skid_word_valid   <= 1'b0;
+    end else begin
+      read_landing      <= read_enable;
+      memory_word_valid <= read_landing || (memory_word_valid && !(take && !skid_word_valid));
+      skid_word_valid   <= skid_word_valid ? !take : memory_word_valid && !take && read_landing;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      skid_word <= '0;
+    end else if (skid_load) begin
+      skid_word <= memory_word;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+
+  write_not_full: assert property (
+    @(posedge cap_clk) disable iff (!write_reset_n)
+    write_valid |-> !full
+  );
+
+  read_not_empty: assert property (
+    @(posedge core_clk) disable iff (!read_reset_n)
+    read_enable |-> !memory_empty
+  );
+
+  write_gray_step: assert property (
+    @(posedge cap_clk) disable iff (!write_reset_n)
+    $countones(write_gray ^ $past(write_gray)) <= 1
+  );
+
+  read_gray_step: assert property (
+    @(posedge core_clk) disable iff (!read_reset_n)
+    $countones(read_gray ^ $past(read_gray)) <= 1
+  );
+
+  output_room: assert property (
+    @(posedge core_clk) disable iff (!read_reset_n)
+    read_landing |-> !(memory_word_valid && skid_word_valid)
+  );
+
+  read_held: assert property (
+    @(posedge core_clk) disable iff (!read_reset_n)
+    read_valid && !read_ready |=> read_valid && $stable(read_data)
+  );
+
 endmodule

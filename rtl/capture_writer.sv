@@ -1,0 +1,137 @@
+// ==========================================================================
+// capture_writer.sv  Capture FIFO word writer with overflow abort
+// ==========================================================================
+
+module capture_writer
+  import frc_pkg::*;
+(
+  input  logic        cap_clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // present pixel pair and its place in the frame
+  input  logic [23:0] pixel0,
+  input  logic [23:0] pixel1,
+  input  logic        line_start,
+  input  logic        frame_start,
+  input  logic        in_window,
+  input  logic        line_first_word,
+  input  logic        line_last_word,
+  input  logic        frame_first_word,
+  input  logic        frame_last_word,
+
+  // FIFO write
+  output logic        fifo_write_valid,
+  output logic [63:0] fifo_write_data,
+  input  logic        fifo_full
+);
+
+  typedef enum logic [1:0] {
+    WAIT_FRAME,
+    WRITE_FRAME,
+    WRITE_ABORT
+  } writer_state_t;
+
+  writer_state_t state;
+  writer_state_t state_next;
+  logic          word_valid;
+  logic          word_valid_next;
+  logic          word_load;
+  logic [63:0]   word_next;
+  logic          line_open;
+  logic          line_open_next;
+  logic          word_dropped;
+  logic          frame_active;
+  logic          frame_cut;
+  logic          word_clock;
+
+  logic [15:0]   pixel_tag;
+  logic [15:0]   abort_tag;
+
+  // A word that meets a full FIFO is lost, which overflows the frame
+  assign fifo_write_valid = word_valid && !fifo_full;
+  assign word_dropped     = word_valid && fifo_full && state != WRITE_ABORT;
+
+  // A frame that ends early, or a line that ends inside the window, is
+  // aborted so that every frame in the FIFO is whole or ends in an abort
+  assign frame_active = state == WRITE_FRAME || (state == WAIT_FRAME && frame_start);
+  assign frame_cut    = state == WRITE_FRAME && (frame_start || (line_start && line_open));
+
+  // word tags
+  always_comb begin
+    pixel_tag                  = '0;
+    pixel_tag[TAG_FRAME_START] = frame_first_word;
+    pixel_tag[TAG_LINE_START]  = line_first_word;
+    pixel_tag[TAG_FRAME_END]   = frame_last_word;
+  end
+
+  always_comb begin
+    abort_tag               = '0;
+    abort_tag[TAG_ABORT]    = 1'b1;
+    abort_tag[TAG_OVERFLOW] = word_dropped;
+  end
+
+  // next word and state
+  always_comb begin
+    state_next      = state;
+    word_valid_next = 1'b0;
+    word_load       = 1'b0;
+    word_next       = {pixel_tag, pixel1, pixel0};
+    line_open_next  = line_open;
+
+    if (state == WRITE_ABORT) begin
+      word_valid_next = word_valid && fifo_full;
+      if (!fifo_full) begin
+        state_next = WAIT_FRAME;
+      end
+    end else if (word_dropped || frame_cut) begin
+      state_next      = WRITE_ABORT;
+      word_valid_next = 1'b1;
+      word_load       = 1'b1;
+      word_next       = {abort_tag, 48'd0};
+      line_open_next  = 1'b0;
+    end else if (frame_active) begin
+      state_next      = WRITE_FRAME;
+      word_valid_next = in_window;
+      word_load       = in_window;
+      if (line_first_word) begin
+        line_open_next = 1'b1;
+      end
+      if (line_last_word) begin
+        line_open_next = 1'b0;
+      end
+      if (frame_last_word) begin
+        state_next = WAIT_FRAME;
+      end
+    end
+  end
+
+  always_ff @(posedge cap_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state      <= WAIT_FRAME;
+      word_valid <= 1'b0;
+      line_open  <= 1'b0;
+    end else begin
+      state      <= state_next;
+      word_valid <= word_valid_next;
+      line_open  <= line_open_next;
+    end
+  end
+
+  // word register
+  clock_gate u_word_clock_gate (
+    .clock       (cap_clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fifo_write_data <= '0;
+    end else begin
+      fifo_write_data <= word_next;
+    end
+  end
+
+endmodule
