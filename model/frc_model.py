@@ -171,6 +171,29 @@ def lanczos2_table():
     return table
 
 
+def quadratic_table():
+    """Three-tap Lagrange interpolation; tap 0 carries the negative lobe."""
+    table = []
+    for phase in range(PHASES):
+        t = phase / PHASES
+        weights = [t * (t - 1) / 2, 1 - t * t, t * (t + 1) / 2]
+        table.append(quantize(weights, 1 if t < 0.5 else 2))
+    return table
+
+
+def sharpen_range3_table():
+    """Three-tap unsharp table; phases 0 and 32 hold the full signed range."""
+    table = []
+    for phase in range(PHASES):
+        t = phase / PHASES
+        first = math.floor(-64 * (1 - t) + 0.5)
+        last = math.floor(-64 * t + 0.5)
+        table.append([first, UNITY - first - last, last])
+    table[0] = [-512, 511, 257]
+    table[32] = [511, -512, 257]
+    return table
+
+
 def sharpen_range_table():
     """Unsharp bilinear table; phases 0 and 32 hold the full signed range."""
     table = []

@@ -28,6 +28,8 @@ TABLES = {
     "cubic_075":     model.cubic_table(-0.75),
     "lanczos2":      model.lanczos2_table(),
     "sharpen_range": model.sharpen_range_table(),
+    "quadratic":     model.quadratic_table(),
+    "sharpen_range3": model.sharpen_range3_table(),
 }
 
 # --------------------------------------------------------------------------
@@ -48,7 +50,7 @@ CASES_TABLE = {
         out_v_sync_start=9, out_v_sync_end=17,
         out_hsync_high=1, out_vsync_high=0,
         h_offset=0, v_offset=0x6A3D, background=0x203040,
-        vcoef="cubic_050", hcoef="cubic_075", htaps=4, frames=4),
+        vcoef="cubic_050", hcoef="quadratic", htaps=3, frames=4),
     "small": dict(
         pattern="ramp", seed=0,
         src_h_total=800, src_h_sync=96, src_h_start=144, src_width=640,
@@ -60,7 +62,7 @@ CASES_TABLE = {
         out_v_sync_start=14, out_v_sync_end=18,
         out_hsync_high=1, out_vsync_high=0,
         h_offset=0, v_offset=0, background=0x0000FF,
-        vcoef="bilinear", hcoef="lanczos2", htaps=4, frames=3),
+        vcoef="bilinear", hcoef="quadratic", htaps=3, frames=3),
     "offsets": dict(
         pattern="hash", seed=7,
         src_h_total=1056, src_h_sync=128, src_h_start=216, src_width=808,
@@ -72,7 +74,7 @@ CASES_TABLE = {
         out_v_sync_start=9, out_v_sync_end=13,
         out_hsync_high=0, out_vsync_high=1,
         h_offset=0x38155, v_offset=0x242AB, background=0xFF8000,
-        vcoef="sharpen_range", hcoef="sharpen_range", htaps=4, frames=2),
+        vcoef="sharpen_range", hcoef="sharpen_range3", htaps=3, frames=2),
     "identity": dict(
         pattern="hash", seed=3,
         src_h_total=2200, src_h_sync=44, src_h_start=192, src_width=1920,
@@ -84,7 +86,7 @@ CASES_TABLE = {
         out_v_sync_start=9, out_v_sync_end=13,
         out_hsync_high=1, out_vsync_high=1,
         h_offset=0, v_offset=0, background=0x000000,
-        vcoef="unity", hcoef="unity", htaps=4, frames=2),
+        vcoef="unity", hcoef="unity", htaps=3, frames=2),
 }
 
 KEY_ORDER = [

@@ -563,3 +563,24 @@ def test_case_files_match_vectorized_scaler(name):
                              case["htaps"])
         pixels = [f"{pixel:06x}" for row in output for pixel in row]
         assert expected[frame_index * size:(frame_index + 1) * size] == pixels
+
+
+# --------------------------------------------------------------------------
+# Three-tap tables
+# --------------------------------------------------------------------------
+
+def test_three_tap_tables_have_unity_gain():
+    for table in (model.quadratic_table(), model.sharpen_range3_table()):
+        assert len(table) == model.PHASES
+        for row in table:
+            assert len(row) == 3
+            assert all(-512 <= value <= 511 for value in row)
+    assert model.quadratic_table()[0] == [0, model.UNITY, 0]
+    assert all(sum(row) == model.UNITY for row in model.quadratic_table())
+
+
+def test_quadratic_table_interpolates_a_parabola():
+    table = model.quadratic_table()
+    row = table[32]
+    value = sum(c * s for c, s in zip(row, (0, 0, 64)))
+    assert abs(value / model.UNITY - 64 * 0.375) < 1

@@ -5,7 +5,7 @@
 module frc
   import frc_pkg::*;
 #(
-  parameter int HTAPS = 4
+  parameter int HTAPS = 3
 ) (
   // clocks and resets
   input  logic        core_clk,
