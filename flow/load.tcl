@@ -1,0 +1,126 @@
+# ==========================================================================
+# load.tcl  Libraries, design and constraints for a layout stage
+# ==========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+# Technology and cell views as sign-off reads them: the flow platform's,
+# and a macro's own where the platform has none
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    if {[file exists $platform/lef/$macro.lef]} {
+        read_lef $platform/lef/$macro.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+}
+
+# Placement is timed at the slow corner alone; behind the clock tree the
+# fast corner joins it, so that hold is repaired where it binds
+if {[info exists clock_tree_built]} {
+    define_corners slow fast
+    set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+} else {
+    set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C}}
+}
+dict for {corner names} $corner_libraries {
+    lassign $names cell_name sram_name
+    set option [expr {[info exists clock_tree_built] ? [list -corner $corner] : {}}]
+    read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_name.lib
+    foreach macro $macros {
+        read_liberty {*}$option $kit/sg13g2_sram/lib/${macro}_$sram_name.lib
+    }
+}
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
+    read_db $::env(FLOW_INPUT)
+} else {
+    read_verilog $::env(FLOW_INPUT)
+    link_design frc
+}
+
+# A constraints check stops at a pattern that matches nothing
+if {[info exists check_names]} {
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename $command ::unchecked_$command
+        proc $command {args} [string map [list COMMAND $command] {
+            set patterns {}
+            for {set i 0} {$i < [llength $args]} {incr i} {
+                set word [lindex $args $i]
+                if {$word in {-filter -of_objects -hsc}} { incr i; continue }
+                if {[string match -* $word]} continue
+                lappend patterns {*}$word
+            }
+            foreach pattern $patterns {
+                if {![llength [::unchecked_COMMAND -quiet $pattern]]} {
+                    error "COMMAND $pattern matches nothing"
+                }
+            }
+            return [::unchecked_COMMAND {*}$args]
+        }]
+    }
+}
+
+read_sdc $::env(FLOW_SDC)
+if {[info exists clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+
+# The flow leaves scan_en free, so that shift paths are timed and repaired
+# and scan_en gets a buffer tree. Sign-off holds it per mode. scan_mode
+# stays at 0, as it only switches the reset synchronizers.
+if {![info exists check_names]} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+
+if {[llength [$block getTrackGrids]]} {
+    set_routing_layers -signal $signal_layers
+}
+
+proc microns {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# Width and height of a library cell in microns
+proc cell_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+# The vertical filter strip between the bank's columns, in microns
+proc filter_strip {} {
+    lassign [cell_size RM_IHPSG13_1P_256x64_c2_bm_bist] width height
+    set x0 [expr {$::bank_x + $width}]
+    set y1 [expr {$::bank_y + 3 * (2 * $height + $::bank_channel) + 2 * $::bank_pair_gap}]
+    return [list $x0 $::bank_y [expr {$x0 + $::bank_strip}] $y1]
+}
+
+# Database and DEF after each stage
+proc save_stage {} {
+    write_db  $::env(FLOW_OUTPUT).odb
+    write_def $::env(FLOW_OUTPUT).def
+}
