@@ -2,38 +2,86 @@
   "top": "frc",
   "files": [
     "rtl/frc_pkg.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sync_bit.sv",
+    "rtl/capture.sv",
+    "rtl/capture_difference.sv",
+    "rtl/capture_fifo.sv",
+    "rtl/capture_sync_duty.sv",
+    "rtl/capture_writer.sv",
     "rtl/clock_gate.sv",
-    "rtl/sram_2p_256x32.sv",
+    "rtl/config_port.sv",
+    "rtl/config_port_counter.sv",
+    "rtl/config_port_register.sv",
+    "rtl/frame_buffer.sv",
+    "rtl/frame_buffer_reader.sv",
+    "rtl/frame_buffer_slice.sv",
+    "rtl/frame_buffer_slots.sv",
+    "rtl/frame_buffer_writer.sv",
+    "rtl/horizontal_scaler.sv",
+    "rtl/horizontal_scaler_filter.sv",
+    "rtl/raster_generator.sv",
+    "rtl/reset_sync.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_64x64.sv",
-    "rtl/capture.sv",
-    "rtl/capture_fifo.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sync_bit.sv",
     "rtl/timing_controller.sv",
-    "rtl/frame_buffer.sv",
+    "rtl/timing_controller_divider.sv",
+    "rtl/timing_controller_matcher.sv",
+    "rtl/timing_controller_measure.sv",
+    "rtl/timing_controller_period.sv",
     "rtl/vertical_scaler.sv",
-    "rtl/horizontal_scaler.sv",
-    "rtl/raster_generator.sv",
-    "rtl/config_port.sv",
+    "rtl/vertical_scaler_fetch.sv",
+    "rtl/vertical_scaler_filter.sv",
+    "rtl/vertical_scaler_line_port.sv",
+    "rtl/vertical_scaler_read.sv",
+    "rtl/vertical_scaler_sample_fifo.sv",
     "rtl/frc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "cap_clk", "period_ns": 12.12, "target_ns": 12.12}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "cap_clk",
+      "period_ns": 12.12,
+      "target_ns": 12.12
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cap_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cap_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "frc_tb",
-    "files": ["tb/frc_tb.sv"],
+    "files": [
+      "tb/frc_tb_pkg.sv",
+      "tb/pll_model.sv",
+      "tb/adc_source.sv",
+      "tb/axi_memory.sv",
+      "tb/config_master.sv",
+      "tb/video_monitor.sv",
+      "tb/frc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/frc_model.py",
@@ -43,7 +91,21 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/frc_func.sdc"]},
-  "goal": {"figure": "output_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Modeling and Analysis of Arithmetic-Oriented eFPGA Architectures"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/frc_func.sdc",
+      "constraints/frc_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "output_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Modeling and Analysis of Arithmetic-Oriented eFPGA Architectures"
+    ]
+  }
 }

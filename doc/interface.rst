@@ -296,8 +296,8 @@ Bits     Field
 16       ``phase_search_done``
 17       ``output_valid``, the reader shows a captured frame
 19:18    ``write_slot`` (W)
-21:20    ``newest_slot`` (N)
-23:22    ``read_slot`` (R)
+21:20    ``newest_slot`` (N), 3 while no slot is newest
+23:22    ``read_slot`` (R), 3 while the output shows the background
 =======  ==========================================================================
 
 4.3 Source modes
@@ -424,6 +424,14 @@ at the first word of the frame written into it.
   start, the output shows the background color until a frame of the new
   mode is published. A newest frame dropped in this way is not counted in
   ``COUNT_SKIPPED``.
+
+A frame is published at the second ``core_clk`` edge after the edge
+that transfers its last write response, and an output frame start sampled
+at that edge shares the cycle with it. On a write error the open burst is
+completed with beats of zero data and the rest of the frame is dropped,
+and every aborted frame's open burst is padded in the same way. A new
+captured frame waits in the FIFO until every write response of earlier
+frames has returned and no read burst is in flight to the new W.
 
 After reset W = 0 and no slot holds a frame. When the first frame is
 published, the new W is the lower-numbered free slot. Events that fall in
