@@ -227,7 +227,7 @@ Addr     Name                    Access  Reset        Fields
 =======  ======================  ======  ===========  ============================================
 0x00     ``ID``                  RO      0x46524301   Block identifier
 0x01     ``CONTROL``             RW      0x00000002   0 ``capture_enable``, 1 ``phase_search``
-0x02     ``STATUS``              RO      0            See section 4.2
+0x02     ``STATUS``              RO      0x00F00000   See section 4.2
 0x03     ``SLOT_BASE0``          RW      0            31:12 base address of slot 0
 0x04     ``SLOT_BASE1``          RW      0            31:12 base address of slot 1
 0x05     ``SLOT_BASE2``          RW      0            31:12 base address of slot 2
