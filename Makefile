@@ -13,8 +13,9 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all synth place route_estimate clock_tree route checks floorplan_check equivalence ci-flow \
-        check-floorplan-case clean FORCE
+.PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
+        signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-clocks-case check-cells-case \
+        handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks
@@ -72,6 +73,30 @@ clock_tree: $(BUILD)/11_post_cts.odb
 route: $(BUILD)/12_route.odb
 
 # ==========================================================================
+# Final views
+# ==========================================================================
+
+# DEF and netlist of the routed database, and the GDS merged from the DEF
+# with the kit's cell and SRAM layouts, read from the PDK at run time
+FINAL := $(BUILD)/final
+
+final: $(FINAL)/frc.gds
+
+$(FINAL)/frc.def: $(BUILD)/12_route.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/12_route.def $@
+	cp $(BUILD)/12_route.v $(FINAL)/frc.v
+
+$(FINAL)/frc.gds: $(FINAL)/frc.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(FINAL)/merge_gds.log 2>&1 \
+	    || (tail -20 $(FINAL)/merge_gds.log; exit 1)
+
+# Picture of the routed block for the documents
+picture: $(FINAL)/frc.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=doc/images/frc_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || (tail -20 $(FINAL)/picture.log; exit 1)
+
+# ==========================================================================
 # Checks
 # ==========================================================================
 
@@ -89,7 +114,44 @@ equivalence: $(BUILD)/8_detail_place.odb
 
 ci-flow: checks equivalence
 
-# The checker must reject this layout
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The sign-off command, then the project's own checks of the targets that
+# it does not measure, the scan shift simulation and the four-state reset
+# simulation. Every step runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := signoff-run check-floorplan check-clocks check-cells scan-check reset-check
+
+signoff: final
+	@failed=; for step in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
+
+signoff-run: final
+	signoff run signoff/frc.toml
+
+check-floorplan: final
+	python3 scripts/check_floorplan.py $(FINAL)/frc.def --settings flow/settings.tcl
+
+check-clocks: final
+	python3 scripts/check_clocks.py $(FINAL)/frc.def --settings flow/settings.tcl \
+	    --report $(FINAL)/clock_sinks.rpt
+
+# Logic as synthesized, before the layout's buffers and inverter pairs
+check-cells: $(BUILD)/synth/frc.v
+	python3 scripts/check_cells.py $< --settings flow/settings.tcl
+
+scan-check: final
+	scripts/scan_check.sh $(FINAL)/frc.v
+
+reset-check: final
+	scripts/reset_check.sh netlist $(FINAL)/frc.v
+
+# Each project check must reject its bad case
+check-cases: check-floorplan-case check-clocks-case check-cells-case
+
 check-floorplan-case:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
 	        --settings flow/settings.tcl; then \
@@ -97,6 +159,53 @@ check-floorplan-case:
 	else \
 	    echo "floorplan check rejected the bad layout, as it must"; \
 	fi
+
+# The placed design has no clock tree yet
+check-clocks-case: $(BUILD)/8_detail_place.odb
+	@if python3 scripts/check_clocks.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl; then \
+	    echo "clock check passed a design without clock trees"; exit 1; \
+	else \
+	    echo "clock check rejected the design without clock trees, as it must"; \
+	fi
+
+check-cells-case:
+	@if python3 scripts/check_cells.py tests/cases/cells_bad/frc.v --settings flow/settings.tcl; then \
+	    echo "cell check passed a netlist far off the plan"; exit 1; \
+	else \
+	    echo "cell check rejected the netlist far off the plan, as it must"; \
+	fi
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typ fast
+
+handoff: $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v $(HANDOFF)/frc.spef $(HANDOFF)/frc.sdc \
+         $(foreach corner,$(CORNERS),$(HANDOFF)/frc_$(corner).lib)
+
+$(HANDOFF)/frc.gds: $(FINAL)/frc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frc.v: $(FINAL)/frc.def
+	@mkdir -p $(@D)
+	cp $(FINAL)/frc.v $@
+
+# Abstract, parasitics and constraints of the routed database
+$(HANDOFF)/frc.lef $(HANDOFF)/frc.spef $(HANDOFF)/frc.sdc &: $(BUILD)/12_route.odb flow/views.tcl $(LOAD)
+	@mkdir -p $(@D)
+	$(call layout_stage,flow/views.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc,$(SDC))
+
+# Each corner's timing view in a session of its own, from constraints
+# without the driving cells, which name the slow library
+$(HANDOFF)/frc_ports.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_ports.sdc flow/timing_view.tcl $(LOAD)
+	FLOW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,$(HANDOFF)/frc_ports.sdc)
 
 clean:
 	rm -rf $(BUILD)

@@ -250,7 +250,7 @@ repair.
 6.1 Outline
 -----------
 
-The first outline comes from an estimate and is fixed at RTL freeze from
+The first outline came from an estimate and was fixed at RTL freeze from
 the measured area. Utilization is the area of all placed cells and
 macros over the core area less the keep-out.
 
@@ -263,33 +263,67 @@ Clock tree and repair       15% of cells                                 0.093 m
 Macros                      12 x 93,181 + 2 x 96,267 + 2 x 50,489 um2    1.412 mm2
 Placed area                                                              2.125 mm2
 Core less keep-out at 54%   2.125 / 0.54                                 3.94 mm2
-Outline at 1.3:1            2,405 x 1,850 um                             4.45 mm2
-Keep-out, south-west        700 x 635 um                                 0.44 mm2
+==========================  ===========================================  ============
+
+The layout holds about 8,300 scan flops and 0.95 mm2 of cells, so the
+outline was set from the measured area. Its figures are listed below.
+
+==========================  ===========================================  ============
+Item                        Derivation                                   Value
+==========================  ===========================================  ============
+Die                         2,525 x 1,945 um (1.30:1)                    4.911 mm2
+Core                        10.08 um inside the die                      4.822 mm2
+Keep-out inside the core    689.9 x 624.9 um                             0.431 mm2
+Core less keep-out                                                       4.390 mm2
+Placed cells and macros     0.950 + 1.412 mm2                            2.362 mm2
+Utilization                 2.362 / 4.390                                53.8%
 ==========================  ===========================================  ============
 
 The sign-off figure ``utilisation_pct`` counts the keep-out in the core,
-so it reads lower than the utilization above for the same layout (48.5%
-against 54%).
+so it reads lower than the utilization above for the same layout.
 
 6.2 Macros
 ----------
 
-The macros are placed from the data flow.
+The macros are placed from the data flow. Their lower left corners and
+orientations are listed below.
 
-- Line-buffer bank, x 496 to 2,385 um and y 660 to 1,655 um: two columns of
-  six macros (784.5 x 118.8 um), each column three facing pairs (upper
-  macro R0 with pins down, lower macro MX with pins up, an 80 um channel
-  between, 20 um between pairs). Row k of the bank holds the four line
-  buffers of color k, so each color's four taps arrive at one height. The
-  DOUT registers and the 4:1 selects sit in the channels. Six macros and
-  three channels and two gaps take 6 x 118.8 + 3 x 80 + 2 x 20 = 993 um.
-- Vertical filters in a 320 um central strip between the columns, each
-  color's multipliers at its row, as bit slices with the phase
-  coefficients broadcast along the strip. The last adder level and the
-  rounding lie below the bank at the strip's south end. The strip also
-  carries the line-buffer write data from the north and is the main
-  north-south route, because nothing crosses a macro but Metal5. The
-  estimated cell density in the strip is about 55%.
+========================  =======================  ===========  ======
+Instance group            x (um)                   y (um)       Orient
+========================  =======================  ===========  ======
+Line buffers, lower       554.72 and 1,663.20      723.62       MX
+(red, green, blue)                                 1,069.22
+                                                   1,414.82
+Line buffers, upper       554.72 and 1,663.20      943.20       R0
+(red, green, blue)                                 1,288.80
+                                                   1,634.40
+FIFO, bits 63:32          152.00                   920.00       R90
+FIFO, bits 31:0           358.97                   920.00       R270
+Vertical coefficients     1,663.20                 619.26       R0
+Horizontal coefficients   1,663.20                 30.00        MX
+========================  =======================  ===========  ======
+
+- Line-buffer bank, x 554.72 to 2,447.68 um and y 723.62 to 1,753.18 um:
+  two columns of six macros (784.48 x 118.78 um), each column three
+  facing pairs (upper macro R0 with pins down, lower macro MX with pins
+  up, a 100.8 um channel between, 7.24 um between pairs). Row k of the
+  bank holds the four line buffers of color k, so each color's four taps
+  arrive at one height. The DOUT registers and the 4:1 selects sit in the
+  channels. Six macros, three channels and two gaps take
+  6 x 118.78 + 3 x 100.8 + 2 x 7.24 = 1,029.56 um.
+- The channel is sized for its traffic. About 330 nets leave each channel
+  at the strip: the write and held data, and the read words that the 4:1
+  selects gather from bits 180 um apart along the macro. At 80 um the
+  channel mouths overflowed global routing. The macro edges that face a
+  channel or the strip lie on the 7.2 um global routing grid, and the
+  first 24 um of the strip beside each channel mouth hold no cells.
+- Vertical filters in a 324 um central strip between the columns (x
+  1,339.20 to 1,663.20 um), each color's multipliers at its row, as bit
+  slices with the phase coefficients broadcast along the strip. The last
+  adder level and the rounding lie below the bank at the strip's south
+  end. The strip also carries the line-buffer write data from the north
+  and is the main north-south route, because nothing crosses a macro but
+  Metal5. The placed cell density in the strip is about 50%.
 - Capture FIFO macros in the west strip above the keep-out, turned (R90
   and R270, 137 x 703 um each) as a facing pair with a 70 um channel that
   holds the FIFO registers. The capture logic lies between them and the
@@ -300,9 +334,10 @@ The macros are placed from the data flow.
 - Frame buffer manager and AXI register slices in the north strip between
   the bank and the AXI pins.
 - Horizontal scaler, its coefficient macro and the raster generator in
-  the south-east, beside the video pins. The vertical coefficient macro
-  lies below the west column, beside the central strip's mouth and never
-  across it. The configuration port lies along the south edge.
+  the south-east, beside the video pins. The keep-out leaves no room below
+  the west column, so the vertical coefficient macro lies below the east
+  column, 40 um under the bank, with its west end at the strip's mouth and
+  never across it. The configuration port lies along the south edge.
 
 6.3 Pins
 --------
@@ -316,9 +351,9 @@ keep-out.
 6.4 Keep-out
 ------------
 
-The south-west corner, about a tenth of the outline (700 x 635 um), is
-kept out for the pixel PLL and its guard ring. It holds no cells, macros,
-rows, grid or routing on any layer.
+The south-west corner, 700 x 635 um (about a tenth of the outline), is
+kept out for the pixel PLL and its guard ring. It holds no cells,
+macros, rows, grid or routing on any layer.
 
 7 Power
 =======

@@ -30,16 +30,24 @@ foreach macro $macros {
 }
 
 # Placement is timed at the slow corner alone; behind the clock tree the
-# fast corner joins it, so that hold is repaired where it binds
-if {[info exists clock_tree_built]} {
+# fast corner joins it, so that hold is repaired where it binds. A timing
+# view is written with its own corner alone.
+set corner_names {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner_libraries [list $::env(FLOW_CORNER) [dict get $corner_names $::env(FLOW_CORNER)]]
+} elseif {[info exists clock_tree_built]} {
     define_corners slow fast
-    set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+    set corner_libraries [dict filter $corner_names key slow fast]
 } else {
-    set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C}}
+    set corner_libraries [dict filter $corner_names key slow]
 }
 dict for {corner names} $corner_libraries {
     lassign $names cell_name sram_name
-    set option [expr {[info exists clock_tree_built] ? [list -corner $corner] : {}}]
+    set option [expr {[dict size $corner_libraries] > 1 ? [list -corner $corner] : {}}]
     read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_name.lib
     foreach macro $macros {
         read_liberty {*}$option $kit/sg13g2_sram/lib/${macro}_$sram_name.lib

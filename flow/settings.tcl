@@ -13,6 +13,10 @@ set die_height             1945.0
 set core_margin            10.08
 set site                   CoreSite
 
+# Width over height and its tolerance
+set aspect_target          1.3
+set aspect_tolerance       0.05
+
 # Pixel PLL and guard ring, south-west corner
 set keepout_width          700.0
 set keepout_height         635.0
@@ -24,12 +28,14 @@ set macro_halo             10.0
 # Macros (um)
 # --------------------------------------------------------------------------
 
-# Line-buffer bank: two columns of three facing pairs around the filter strip
-set bank_x                 556.0
-set bank_y                 720.0
-set bank_strip             320.0
-set bank_channel           80.0
-set bank_pair_gap          20.0
+# Line-buffer bank: two columns of three facing pairs around the filter
+# strip. The macro edges that face a channel or the strip lie on the 7.2 um
+# global routing grid, so no gcell at a channel mouth is cut by a macro.
+set bank_x                 554.72
+set bank_y                 723.62
+set bank_strip             324.0
+set bank_channel           100.8
+set bank_pair_gap          7.24
 
 # Capture FIFO: turned facing pair in the west strip
 set fifo_x                 152.0
@@ -68,13 +74,24 @@ set sram_m5_offset         10.0
 # Routing
 # --------------------------------------------------------------------------
 
-set signal_layers          Metal2-Metal5
+set signal_layers          Metal1-Metal5
 set track_pitch_x          0.48
 set track_pitch_y          0.42
 
-# Global routing capacity held back; crowding Metal2 slows detailed routing
-set route_adjustment       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing capacity held back. Cell pins are on Metal1 and reached on
+# Metal2, so those two keep the most; the upper layers only carry via stacks.
+set route_adjustment       {Metal1 0.5 Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+set antenna_diode          sg13g2_antennanp
+set antenna_margin         30
 set fill_cells             {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# --------------------------------------------------------------------------
+# Size
+# --------------------------------------------------------------------------
+
+# Planned logic cells, buffers, ties and fill aside
+set planned_cells          30000
+set cell_count_tolerance   0.10
 
 # --------------------------------------------------------------------------
 # Scan
@@ -92,6 +109,9 @@ set place_density          0.60
 set utilization_target     54.0
 set utilization_tolerance  6.0
 
+# Strip edge kept free of cells where each channel opens into it (um)
+set mouth_width            24.0
+
 # --------------------------------------------------------------------------
 # Clock tree and repair (ns, um)
 # --------------------------------------------------------------------------
@@ -99,6 +119,11 @@ set utilization_tolerance  6.0
 set clock_cluster_size     8
 set clock_cluster_diameter 60.0
 set clock_max_skew         0.15
+
+# Targets of the clock check, as shares of each clock's period: skew over
+# all sinks, macro clock pins included, and the latest insertion delay
+set clock_skew_share       0.05
+set clock_latency_share    0.30
 
 # Hold into the SRAMs needs the extra margin
 set setup_margin           0.0

@@ -197,6 +197,22 @@ def check_utilization(design, masters, settings, report):
                  f"utilization {utilization:.1f}% is off the target {target:.0f}% by more than {tolerance:.0f} points")
 
 
+def check_outline(design, settings, report):
+    dbu = design["dbu"]
+    width = (design["die"][2] - design["die"][0]) / dbu
+    height = (design["die"][3] - design["die"][1]) / dbu
+    aspect = width / height
+    report.figure("die_um", f"{width:.1f} x {height:.1f}")
+    report.figure("aspect_ratio", f"{aspect:.3f}")
+    target = float(settings["aspect_target"])
+    tolerance = float(settings["aspect_tolerance"])
+    report.check(abs(aspect - target) <= tolerance,
+                 f"aspect ratio {aspect:.3f} is off {target:.2f} by more than {tolerance:.2f}")
+    keepout = float(settings["keepout_width"]) * float(settings["keepout_height"])
+    share = keepout / (width * height)
+    report.figure("keepout_share", f"{share:.3f}")
+
+
 def check_keepout(design, masters, boxes, settings, report):
     dbu = design["dbu"]
     keepout = (0.0, 0.0, float(settings["keepout_width"]), float(settings["keepout_height"]))
@@ -434,6 +450,7 @@ def main():
     boxes = placed_boxes(design, masters)
 
     report = Report()
+    check_outline(design, settings, report)
     check_utilization(design, masters, settings, report)
     check_keepout(design, masters, boxes, settings, report)
     check_pins(design, settings, report)

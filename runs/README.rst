@@ -1,0 +1,44 @@
+.. ==========================================================================
+.. README.rst  Layout runs of the FRC block
+.. ==========================================================================
+
+Layout runs
+===========
+
+Every layout run of the base revision at 7.50 ns is listed below, with the
+furthest stage it reached. Setup and hold are the worst slack over both
+corners, after extraction where the run was routed and on global routes
+otherwise. Overflow is that of the first global route, in tracks. DRC is
+the router's own count at the end of detailed routing. Area is the placed
+cell area without macros and fill. The figures of r10 are those of its
+sign-off. Runs r01 to r10 used 8 threads.
+
+===  ======  ============  ========  ========  =========  ========  ==========  ==========
+Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
+===  ======  ============  ========  ========  =========  ========  ==========  ==========
+r01  41,393  routed        +0.84     0.00      -0.11      1,595     0           not kept
+r02  39,757  routed        +0.14     0.00      -0.23      3,882     0           not kept
+r03  39,757  routed        not kept  not kept  not kept   3,911     not kept    not kept
+r04  39,801  routed        +1.00     0.00      +0.06      39        0           not kept
+r05  39,801  routed        +1.00     0.00      +0.06      11,227    not kept    not kept
+r06  39,801  routed        +1.06     0.00      +0.05      1         0           not kept
+r07  39,801  global route  +1.11     0.00      +0.10      4         not routed  not kept
+r08  39,801  global route  +1.11     0.00      +0.10      3         not routed  not kept
+r09  39,801  global route  +0.40     0.00      +0.10      5         not routed  not kept
+r10  39,801  GDS           +0.84     0.00      +0.04      0         0           0.952
+===  ======  ============  ========  ========  =========  ========  ==========  ==========
+
+Runs r07 to r09 were stopped by the overflow check ahead of detailed
+routing, so their slack is that after the clock tree. Cells are those of
+the synthesized netlist, buffers and ties included. The sign-off of r10 is
+recorded in ``signoff_r10.rst``.
+
+The records below cover the runs that decided something.
+
+==========================  ==================================================
+Record                      Decision
+==========================  ==================================================
+``channel_mouths.rst``      channel width, Metal1 routing and soft blockages
+                            that cleared global route overflow (r02 to r10)
+``signoff_r10.rst``         full sign-off of r10 and the pending list
+==========================  ==================================================
