@@ -15,6 +15,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-clocks-case check-cells-case \
+        ci model-test bench-check early model scan-check-case reset-check-case \
         handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -115,6 +116,31 @@ equivalence: $(BUILD)/8_detail_place.odb
 ci-flow: checks equivalence
 
 # ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+# The reference model's own tests, the testbench with coverage and mutants,
+# the flow through placement with its constraint, macro and supply checks,
+# the equivalence of the placed netlist, the early sign-off of the placed
+# design and the floorplan check against its bad case
+SIGNOFF_CI := lock,design,bench,coverage,mutants
+
+ci: model-test bench-check ci-flow early check-floorplan-case
+
+model-test:
+	python3 -m pytest model
+
+bench-check:
+	signoff run signoff/frc.toml --only $(SIGNOFF_CI) --out build/signoff-ci
+
+early: $(BUILD)/8_detail_place.odb
+	signoff run signoff/frc.toml --early $(BUILD)/8_detail_place.def --out build/signoff-early
+
+# Slot protocol models, outside CI
+model:
+	model/slots/run.sh
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
@@ -150,7 +176,7 @@ reset-check: final
 	scripts/reset_check.sh netlist $(FINAL)/frc.v
 
 # Each project check must reject its bad case
-check-cases: check-floorplan-case check-clocks-case check-cells-case
+check-cases: check-floorplan-case check-clocks-case check-cells-case scan-check-case reset-check-case
 
 check-floorplan-case:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -167,6 +193,20 @@ check-clocks-case: $(BUILD)/8_detail_place.odb
 	else \
 	    echo "clock check rejected the design without clock trees, as it must"; \
 	fi
+
+# The scan check must reject each faulty copy of the placed netlist
+SCAN_CASES := $(sort $(wildcard tests/cases/scan_check/*.sed))
+
+scan-check-case: $(BUILD)/8_detail_place.odb
+	@[ -n "$(SCAN_CASES)" ] || { echo "no scan check cases"; exit 2; }
+	@failed=; for fault in $(SCAN_CASES); do \
+	    scripts/scan_check.sh case $$fault $(BUILD)/8_detail_place.v || failed="$$failed $$fault"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan check cases failed:$$failed"; exit 1; fi
+
+# The reset check must reject RTL whose response valid has no reset
+reset-check-case:
+	scripts/reset_check.sh case tests/cases/reset_check/config_port_no_reset.patch
 
 check-cells-case:
 	@if python3 scripts/check_cells.py tests/cases/cells_bad/frc.v --settings flow/settings.tcl; then \
