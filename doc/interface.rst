@@ -325,7 +325,10 @@ horizontally neighbouring pixels inside the active window of one line,
 and saturate at 2^32 - 1. The first vsync edge after a capture reset
 only opens a frame and reports nothing.
 
-The capture writer starts at the first vsync edge after its FIFO side
+While capture runs, line and frame starts follow the polarities of the
+matched entry rather than the measured ones, so a capture reset, which
+clears the measured polarities, does not move the first frame start after
+it. The capture writer starts at the first vsync edge after its FIFO side
 leaves reset, including an edge in the first cycle. A word that meets a
 full FIFO is dropped, and the frame ends with an abort word (tag bits 3
 and 4) in the first later cycle with room. A vsync edge before the last
@@ -374,9 +377,13 @@ measurement that no longer matches the entry in use (line count or
 polarity), or when ``CONTROL.capture_enable`` is cleared. During step 2
 only a cleared ``CONTROL.capture_enable`` ends the wait at once, and a bad
 period or a non-matching frame counts only inside a frame of steady lock,
-because measurements taken while the PLL relocks are not valid. On a loss
-the controller writes ``SAFE_DIVIDER`` to ``pll_div`` and disables capture
-on the same clock edge. Disabling capture holds both sides of the capture
+because measurements taken while the PLL relocks are not valid. A reset of
+the capture domain alone is not a loss. The controller ignores the hsync
+period and the frame measurement while ``cap_rst_n`` is seen low and for
+four core cycles after, and skips the first hsync edge after it, because
+the sampled hsync and the measurement bus are cleared by that reset. On a
+loss the controller writes ``SAFE_DIVIDER`` to ``pll_div`` and disables
+capture on the same clock edge. Disabling capture holds both sides of the capture
 FIFO in reset, so nothing captured at the old divider is kept, and the
 frame in progress is never published. The controller then starts again
 at step 1.

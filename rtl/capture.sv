@@ -21,6 +21,8 @@ module capture
   input  logic [PIXEL_BITS-1:0] window_h_width,
   input  logic [LINE_BITS-1:0]  window_v_start,
   input  logic [LINE_BITS-1:0]  window_v_height,
+  input  logic                  window_hsync_polarity,
+  input  logic                  window_vsync_polarity,
 
   // FIFO write
   output logic                  fifo_write_valid,
@@ -120,8 +122,16 @@ module capture
   );
 
   // active edges
-  assign line_start = hsync == hsync_polarity && hsync_previous != hsync_polarity;
-  assign vsync_edge = vsync == vsync_polarity && vsync_previous != vsync_polarity;
+  // While capture runs the matched entry's polarities are used. A capture
+  // reset clears the measured ones, and an active-high vsync would then
+  // move the first frame start after the reset by a whole frame.
+  logic hsync_active_level;
+  logic vsync_active_level;
+
+  assign hsync_active_level = fifo_reset_n ? window_hsync_polarity : hsync_polarity;
+  assign vsync_active_level = fifo_reset_n ? window_vsync_polarity : vsync_polarity;
+  assign line_start         = hsync == hsync_active_level && hsync_previous != hsync_active_level;
+  assign vsync_edge         = vsync == vsync_active_level && vsync_previous != vsync_active_level;
 
   // ------------------------------------------------------------------------
   // Position of the present pair

@@ -80,6 +80,7 @@ module frc
 
   logic core_reset_n;
   logic cap_reset_n;
+  logic cap_reset_core_n;
 
   reset_sync u_core_reset_sync (
     .clock       (core_clk),
@@ -93,6 +94,15 @@ module frc
     .reset_in_n  (cap_rst_n),
     .scan_mode   (scan_mode),
     .reset_out_n (cap_reset_n)
+  );
+
+  // The capture reset seen in the core domain, so that the controller can
+  // tell a capture reset from a change of the source
+  reset_sync u_cap_reset_core_sync (
+    .clock       (core_clk),
+    .reset_in_n  (cap_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (cap_reset_core_n)
   );
 
   // Scan chains are stitched after placement, so the ports stay idle here
@@ -173,6 +183,8 @@ module frc
   logic [PIXEL_BITS-1:0]        window_h_width;
   logic [LINE_BITS-1:0]         window_v_start;
   logic [LINE_BITS-1:0]         window_v_height;
+  logic                         window_hsync_polarity;
+  logic                         window_vsync_polarity;
   logic [STEP_BITS-1:0]         mode_hstep;
   logic [STEP_BITS-1:0]         mode_vstep;
 
@@ -253,6 +265,8 @@ module frc
     .window_h_width         (window_h_width),
     .window_v_start         (window_v_start),
     .window_v_height        (window_v_height),
+    .window_hsync_polarity  (window_hsync_polarity),
+    .window_vsync_polarity  (window_vsync_polarity),
     .fifo_write_valid       (fifo_write_valid),
     .fifo_write_data        (fifo_write_data),
     .fifo_full              (fifo_full),
@@ -297,6 +311,7 @@ module frc
     .core_clk                 (core_clk),
     .reset_n                  (core_reset_n),
     .scan_en                  (scan_en),
+    .capture_reset_n          (cap_reset_core_n),
     .pll_lock                 (pll_lock),
     .pll_div                  (pll_div),
     .pll_phase                (pll_phase),
@@ -335,6 +350,8 @@ module frc
     .window_h_width           (window_h_width),
     .window_v_start           (window_v_start),
     .window_v_height          (window_v_height),
+    .window_hsync_polarity    (window_hsync_polarity),
+    .window_vsync_polarity    (window_vsync_polarity),
     .mode_hstep               (mode_hstep),
     .mode_vstep               (mode_vstep),
     .status_pll_locked        (status_pll_locked),

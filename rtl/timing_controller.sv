@@ -8,6 +8,7 @@ module timing_controller
   input  logic                        core_clk,
   input  logic                        reset_n,
   input  logic                        scan_en,
+  input  logic                        capture_reset_n,
 
   // pixel PLL
   input  logic                        pll_lock,
@@ -54,6 +55,8 @@ module timing_controller
   output logic [PIXEL_BITS-1:0]       window_h_width,
   output logic [LINE_BITS-1:0]        window_v_start,
   output logic [LINE_BITS-1:0]        window_v_height,
+  output logic                        window_hsync_polarity,
+  output logic                        window_vsync_polarity,
   output logic [STEP_BITS-1:0]        mode_hstep,
   output logic [STEP_BITS-1:0]        mode_vstep,
 
@@ -131,9 +134,26 @@ module timing_controller
 
   assign status_pll_locked = lock;
 
+  // capture reset settle
+  // A capture reset clears the sampled hsync and the measurement bus, so
+  // both are ignored while it lasts and for four cycles after it.
+  logic [3:0] capture_settle;
+  logic       capture_steady;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_settle <= '0;
+    end else begin
+      capture_settle <= {capture_settle[2:0], capture_reset_n};
+    end
+  end
+
+  assign capture_steady = (&capture_settle) && capture_reset_n;
+
   timing_controller_period u_period (
     .core_clk       (core_clk),
     .reset_n        (reset_n),
+    .capture_steady (capture_steady),
     .hsync_level    (hsync_level),
     .hsync_polarity (status_hsync_polarity),
     .period         (status_hsync_period),
@@ -144,6 +164,7 @@ module timing_controller
     .core_clk               (core_clk),
     .reset_n                (reset_n),
     .scan_en                (scan_en),
+    .capture_steady         (capture_steady),
     .measure_toggle         (measure_toggle),
     .measure_lines          (measure_lines),
     .measure_hsync_width    (measure_hsync_width),
@@ -290,15 +311,19 @@ module timing_controller
 
   always_ff @(posedge window_clock or negedge reset_n) begin
     if (!reset_n) begin
-      window_h_start  <= '0;
-      window_h_width  <= '0;
-      window_v_start  <= '0;
-      window_v_height <= '0;
+      window_h_start        <= '0;
+      window_h_width        <= '0;
+      window_v_start        <= '0;
+      window_v_height       <= '0;
+      window_hsync_polarity <= 1'b0;
+      window_vsync_polarity <= 1'b0;
     end else begin
-      window_h_start  <= mode_h_start[found_entry];
-      window_h_width  <= mode_h_width[found_entry];
-      window_v_start  <= mode_v_start[found_entry];
-      window_v_height <= mode_v_height[found_entry];
+      window_h_start        <= mode_h_start[found_entry];
+      window_h_width        <= mode_h_width[found_entry];
+      window_v_start        <= mode_v_start[found_entry];
+      window_v_height       <= mode_v_height[found_entry];
+      window_hsync_polarity <= mode_hsync_polarity[found_entry];
+      window_vsync_polarity <= mode_vsync_polarity[found_entry];
     end
   end
 

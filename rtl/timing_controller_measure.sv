@@ -8,6 +8,7 @@ module timing_controller_measure
   input  logic                  core_clk,
   input  logic                  reset_n,
   input  logic                  scan_en,
+  input  logic                  capture_steady,
 
   // capture domain, held for a frame after each toggle
   input  logic                  measure_toggle,
@@ -55,6 +56,8 @@ module timing_controller_measure
   );
 
   // load three cycles after the change
+  // A capture reset clears the bus and its toggle, so a change seen while
+  // the capture side is not steady carries no frame and is dropped.
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       toggle_last <= 1'b0;
@@ -62,7 +65,7 @@ module timing_controller_measure
       loaded      <= 1'b0;
     end else begin
       toggle_last <= toggle_sync;
-      load_delay  <= {load_delay[1:0], toggle_sync != toggle_last};
+      load_delay  <= {load_delay[1:0], toggle_sync != toggle_last} & {3{capture_steady}};
       loaded      <= load;
     end
   end

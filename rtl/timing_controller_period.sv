@@ -5,6 +5,7 @@
 module timing_controller_period (
   input  logic        core_clk,
   input  logic        reset_n,
+  input  logic        capture_steady,
 
   input  logic        hsync_level,
   input  logic        hsync_polarity,
@@ -18,6 +19,7 @@ module timing_controller_period (
   logic        polarity_last;
   logic        active_edge;
   logic        counting;
+  logic        settling;
   logic [15:0] count;
 
   // synchronizer
@@ -43,19 +45,28 @@ module timing_controller_period (
 
   // period counter
   // The first edge after reset or a polarity change only starts the count,
-  // because the interval before it is not a whole line. A missing hsync
+  // because the interval before it is not a whole line. After a capture
+  // reset the first edge is skipped as well, since the sampled hsync can
+  // jump when the capture port registers leave reset. A missing hsync
   // saturates the period at 0xFFFF, so no entry stays matched.
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       counting      <= 1'b0;
+      settling      <= 1'b0;
       count         <= '0;
       period        <= '0;
       period_update <= 1'b0;
     end else begin
       period_update <= 1'b0;
-      if (hsync_polarity != polarity_last) begin
+      if (!capture_steady) begin
+        counting <= 1'b0;
+        settling <= 1'b1;
+        count    <= '0;
+      end else if (hsync_polarity != polarity_last) begin
         counting <= 1'b0;
         count    <= '0;
+      end else if (active_edge && settling) begin
+        settling <= 1'b0;
       end else if (active_edge) begin
         counting <= 1'b1;
         count    <= 16'd1;
