@@ -80,7 +80,13 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=mode_change",
+      "+test=sync_coincident",
+      "+test=slot_collision",
+      "+test=errors",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",
@@ -94,8 +100,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/frc_func.sdc",
-      "constraints/frc_shift.sdc"
+      "constraints/frc_func.sdc"
     ]
   },
   "goal": {

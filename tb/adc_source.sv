@@ -1,0 +1,215 @@
+// ==========================================================================
+// adc_source.sv  Analog video source sampled by the ADC on cap_clk
+// ==========================================================================
+
+module adc_source (
+  input  logic        cap_clk,
+  input  logic [4:0]  pll_phase,
+  output logic [23:0] adc_pixel0,
+  output logic [23:0] adc_pixel1,
+  output logic        adc_hsync,
+  output logic        adc_vsync,
+
+  // timing for the PLL model
+  output int          source_h_total,
+  output longint      source_pixel_ps,
+  output longint      source_origin_ps
+);
+
+  import frc_tb_pkg::*;
+
+  bit         enabled           = '0;
+  int         case_index        = '0;
+  test_case   source;
+  int         frame_index       = -1;
+  int         record_index      = -1;
+  bit         pattern_requested = '0;
+  bit         pattern_on        = '0;
+  bit         hold_pattern      = '0;
+  bit         check_phase       = '0;
+  int         pattern_first     = 0;
+  int         pattern_frame     = -1;
+  source_frame record;
+  longint     last_pixel_index  = -2;
+
+  // position of the last sample, for tests that act at a point of the frame
+  int         line_in_frame = '0;
+  int         pixel_in_line = '0;
+
+  initial begin
+    source_h_total   = 0;
+    source_pixel_ps  = 6060;
+    source_origin_ps = 0;
+    adc_pixel0       = '0;
+    adc_pixel1       = '0;
+    adc_hsync        = 1'b0;
+    adc_vsync        = 1'b0;
+  end
+
+  // ------------------------------------------------------------------------
+  // Control
+  // ------------------------------------------------------------------------
+
+  // The active edges of both syncs come lead_ps after now, at the end of
+  // frame 0 of the case, so measurement starts at once
+  task automatic start(int index, longint pixel_ps, longint lead_ps = 0);
+    if (record != null)
+      record.junk_allowed = 1'b1;
+    case_index       = index;
+    source           = cases[index];
+    source_pixel_ps  = pixel_ps;
+    source_origin_ps = now_ps() + lead_ps - longint'(source.src_h_total) * longint'(source.src_v_total) * pixel_ps;
+    if (lead_ps == 0)
+      source_origin_ps = now_ps();
+    source_h_total   = source.src_h_total;
+    frame_index      = -1;
+    last_pixel_index = -2;
+    pattern_on       = 1'b0;
+    pattern_frame    = -1;
+    enabled          = 1'b1;
+  endtask
+
+  // The source is black until the pattern starts, at the next frame; the
+  // pattern's frame index f counts from there
+  task automatic start_pattern();
+    pattern_requested = 1'b1;
+    while (pattern_requested)
+      @(posedge cap_clk);
+  endtask
+
+  function automatic bit [23:0] sample(int line, int pixel, int distance);
+    int l;
+    int c;
+    l = line - source.src_v_start;
+    c = pixel - source.src_h_start;
+    if (l < 0 || l >= source.src_height || pattern_frame < 0)
+      return '0;
+    if (distance == 0)
+      return (c >= 0 && c < source.src_width) ? source.pixel(pattern_frame, l, c) : 24'd0;
+    return blur((c >= 0 && c < source.src_width) ? source.pixel(pattern_frame, l, c) : 24'd0,
+                (c >= 1 && c <= source.src_width) ? source.pixel(pattern_frame, l, c - 1) : 24'd0,
+                distance);
+  endfunction
+
+  function automatic void add_edges(bit [23:0] value, int line, int pixel);
+    if (value[23:16] > 8'd32 || value[15:8] > 8'd32 || value[7:0] > 8'd32) begin
+      if (record.first_pixel < 0 || pixel < record.first_pixel)
+        record.first_pixel = pixel;
+      if (pixel > record.last_pixel)
+        record.last_pixel = pixel;
+      if (record.first_line < 0)
+        record.first_line = line;
+      record.last_line = line;
+    end
+  endfunction
+
+  function automatic void add_difference(bit [23:0] value, bit [23:0] previous);
+    for (int color = 0; color < 3; color++) begin
+      int a;
+      int b;
+      a = int'(value[color*8 +: 8]);
+      b = int'(previous[color*8 +: 8]);
+      record.sum[color] += longint'(a > b ? a - b : b - a);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Sampling
+  // ------------------------------------------------------------------------
+
+  // The ADC gives the pair at the time of each rising edge, and the block
+  // registers it at the next edge together with both syncs.
+  always @(posedge cap_clk) begin
+    longint now;
+    longint pixel_index;
+    longint line_index;
+    int     frame;
+    int     line;
+    int     pixel;
+    int     distance;
+    int     c;
+    bit     consecutive;
+    bit [23:0] value0;
+    bit [23:0] value1;
+    bit [23:0] previous;
+    if (!enabled) begin
+      adc_pixel0 <= '0;
+      adc_pixel1 <= '0;
+      adc_hsync  <= 1'b0;
+      adc_vsync  <= 1'b0;
+    end else begin
+      now         = now_ps();
+      pixel_index = (now - source_origin_ps) / source_pixel_ps;
+      line_index  = pixel_index / source.src_h_total;
+      frame       = int'(line_index / source.src_v_total);
+      line        = int'(line_index % source.src_v_total);
+      pixel       = int'(pixel_index % source.src_h_total);
+      consecutive = pixel_index == last_pixel_index + 2 && pixel_index % 2 == 0;
+      last_pixel_index = pixel_index;
+
+      // new frame record at the first sample of a frame
+      if (frame != frame_index) begin
+        if (record != null) begin
+          record.end_cycle = core_cycle;
+        end
+        frame_index = frame;
+        if (pattern_requested) begin
+          pattern_requested = 1'b0;
+          pattern_on        = 1'b1;
+          pattern_first     = frame;
+        end
+        // the expected frames are reused in turn
+        pattern_frame = pattern_on ? (frame - pattern_first) % source.frames : -1;
+        if (pattern_on && hold_pattern)
+          pattern_frame = 0;
+        record = new();
+        record.case_index = case_index;
+        record.frame = pattern_frame;
+        frames.push_back(record);
+        record_index = frames.size() - 1;
+      end
+      if (!consecutive)
+        record.junk_allowed = 1'b1;
+
+      distance = phase_distance(int'(pll_phase));
+      c = pixel - source.src_h_start;
+      if (line >= source.src_v_start && line < source.src_v_start + source.src_height &&
+          c >= 0 && c < source.src_width) begin
+        if (record.phase < 0) begin
+          record.phase        = int'(pll_phase);
+          record.distance     = distance;
+          record.active_cycle = core_cycle;
+          active_frame        = record_index;
+        end else if (record.phase != int'(pll_phase) && !record.phase_mixed) begin
+          record.phase_mixed = 1'b1;
+          record.junk_allowed = 1'b1;
+          if (source.src_v_start >= 1 && check_phase)
+            fail($sformatf("pll_phase changed from %0d to %0d inside the active lines of a source frame", record.phase, pll_phase));
+        end
+      end
+
+      value0 = sample(line, pixel, distance);
+      value1 = sample(line, pixel + 1, distance);
+      adc_pixel0 <= value0;
+      adc_pixel1 <= value1;
+      adc_hsync  <= (pixel < source.src_h_sync) ~^ source.src_hsync_high;
+      adc_vsync  <= (line < source.src_v_sync) ~^ source.src_vsync_high;
+      line_in_frame = line;
+      pixel_in_line = pixel;
+
+      // measurements the block must report for this frame
+      add_edges(value0, line, pixel);
+      add_edges(value1, line, pixel + 1);
+      if (line >= source.src_v_start && line < source.src_v_start + source.src_height) begin
+        if (c >= 1 && c <= source.src_width) begin
+          previous = sample(line, pixel - 1, distance);
+          if (c < source.src_width)
+            add_difference(value0, previous);
+        end
+        if (c >= 0 && c + 1 < source.src_width)
+          add_difference(value1, value0);
+      end
+    end
+  end
+
+endmodule

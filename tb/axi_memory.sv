@@ -1,0 +1,570 @@
+// ==========================================================================
+// axi_memory.sv  AXI4 slave memory with protocol and frame checks
+// ==========================================================================
+
+module axi_memory (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  input  logic [31:0] axi_awaddr,
+  input  logic [7:0]  axi_awlen,
+  input  logic [2:0]  axi_awsize,
+  input  logic [1:0]  axi_awburst,
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [63:0] axi_wdata,
+  input  logic [7:0]  axi_wstrb,
+  input  logic        axi_wlast,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  output logic [1:0]  axi_bresp,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  input  logic [31:0] axi_araddr,
+  input  logic [7:0]  axi_arlen,
+  input  logic [2:0]  axi_arsize,
+  input  logic [1:0]  axi_arburst,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  output logic [63:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+  output logic        axi_rlast,
+  output logic        axi_rvalid,
+  input  logic        axi_rready
+);
+
+  import frc_tb_pkg::*;
+
+  localparam int MAX_READS = 8;
+
+  // ------------------------------------------------------------------------
+  // Settings, changed by the tests
+  // ------------------------------------------------------------------------
+
+  int     aw_ready_percent     = 85;
+  int     w_ready_percent      = 90;
+  int     r_gap_percent        = 5;
+  int     b_latency_min        = 2;
+  int     b_latency_max        = 24;
+  int     r_latency_min        = 8;
+  int     r_latency_max        = 40;
+  bit     stall_writes         = '0;
+  int     write_errors_pending = '0;
+  int     read_errors_pending  = '0;
+  int     read_delay_pending   = '0;
+  bit     hold_last_response   = '0;
+  longint last_response_cycle  = '0;
+
+  // ------------------------------------------------------------------------
+  // State
+  // ------------------------------------------------------------------------
+
+  typedef struct {
+    bit [31:0] address;
+    int        slot;
+    int        frame;
+    int        line;
+    int        burst;
+    bit        last;
+    bit        error;
+  } write_burst_t;
+
+  typedef struct {
+    write_burst_t burst;
+    longint       ready_cycle;
+  } response_t;
+
+  typedef struct {
+    bit [31:0] address;
+    int        slot;
+    int        line;
+    longint    ready_cycle;
+  } read_burst_t;
+
+  bit [63:0]    memory[longint];
+  write_burst_t write_addresses[$];
+  bit [63:0]    write_beats[$];
+  response_t    responses[$];
+  read_burst_t  reads[$];
+
+  longint       cycles_out_of_reset   = '0;
+  int           read_beat             = '0;
+  int           reads_open            = '0;
+  longint       aw_count              = '0;
+  longint       w_count               = '0;
+  int           write_bursts_total[3] = '{default: 0};
+  int           write_bursts_acked[3] = '{default: 0};
+  bit           write_error_seen[3]   = '{default: 0};
+  int           next_line[3]          = '{default: 0};
+  int           next_burst[3]         = '{default: 0};
+  int           last_frame_written    = -1;
+  int           last_frame_slot       = -1;
+  bit           last_frame_failed     = '0;
+
+  // counted events, for the figures and the counters
+  longint       beats_written = '0;
+  longint       beats_read    = '0;
+
+  // previous cycle, for the stability checks
+  logic         aw_waiting      = '0;
+  logic [31:0]  aw_address_held = '0;
+  logic         w_waiting       = '0;
+  logic [64:0]  w_payload_held  = '0;
+  logic         ar_waiting      = '0;
+  logic [31:0]  ar_address_held = '0;
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99)) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Write address: order of bursts inside a frame and the slot rules
+  // ------------------------------------------------------------------------
+
+  function automatic write_burst_t accept_write_address(bit [31:0] address);
+    write_burst_t burst;
+    source_frame  record;
+    test_case     source;
+    int           offset;
+    burst.address = address;
+    burst.slot    = slot_of(address);
+    burst.frame   = -1;
+    if (burst.slot < 0) begin
+      fail($sformatf("write burst at 0x%08x lies in no slot", address));
+      return burst;
+    end
+    offset      = int'(address - slot_base[burst.slot]);
+    burst.line  = offset / LINE_PITCH;
+    burst.burst = (offset % LINE_PITCH) / 128;
+
+    if (burst.line == 0 && burst.burst == 0) begin
+      // first burst of a frame
+      if (last_frame_written >= 0 && slot_state[last_frame_slot] == SLOT_WRITING)
+        last_frame_failed = 1'b1;
+      if (last_frame_failed && last_frame_slot >= 0 && burst.slot != last_frame_slot)
+        fail($sformatf("frame after an abort starts in slot %0d, not in the kept slot %0d", burst.slot, last_frame_slot));
+      if (raster_locked && (burst.slot == display_slot || slot_read_cycle[burst.slot] > output_end_cycle))
+        fail($sformatf("capture starts a frame in slot %0d while the output reads it", burst.slot));
+      if (newest_frame >= 0 && slot_state[burst.slot] == SLOT_PUBLISHED && slot_frame[burst.slot] == newest_frame)
+        fail($sformatf("capture starts a frame in slot %0d, which holds the newest published frame", burst.slot));
+      // At a wrong divider capture may see frames anywhere; they count as
+      // the source frame of the moment, which is never published
+      if ((active_frame < 0 || frames[active_frame].written) && frames.size() > 0 && frames[frames.size() - 1].junk_allowed)
+        active_frame = frames.size() - 1;
+      if (active_frame < 0 || frames[active_frame].written) begin
+        fail($sformatf("frame starts in slot %0d with no new source frame in its active lines", burst.slot));
+      end else begin
+        if (slot_state[burst.slot] == SLOT_WRITING && slot_frame[burst.slot] >= 0)
+          abort_cycles.push_back(core_cycle);
+        record = frames[active_frame];
+        record.written = 1'b1;
+        trace_note($sformatf("frame %0d (f %0d) starts in slot %0d", active_frame, record.frame, burst.slot));
+        source = cases[record.case_index];
+        slot_frame[burst.slot]         = active_frame;
+        slot_state[burst.slot]         = SLOT_WRITING;
+        write_bursts_total[burst.slot] = source.src_height * source.bursts_per_line();
+        write_bursts_acked[burst.slot] = 0;
+        write_error_seen[burst.slot]   = 1'b0;
+        next_line[burst.slot]          = 0;
+        next_burst[burst.slot]         = 0;
+        last_frame_written             = active_frame;
+        last_frame_slot                = burst.slot;
+        last_frame_failed              = 1'b0;
+      end
+    end
+
+    if (slot_state[burst.slot] != SLOT_WRITING) begin
+      fail($sformatf("write burst at 0x%08x outside a frame in slot %0d", address, burst.slot));
+      return burst;
+    end
+    if (burst.line != next_line[burst.slot] || burst.burst != next_burst[burst.slot]) begin
+      fail($sformatf("write burst at line %0d burst %0d of slot %0d, expected line %0d burst %0d",
+                     burst.line, burst.burst, burst.slot, next_line[burst.slot], next_burst[burst.slot]));
+    end
+    burst.frame = slot_frame[burst.slot];
+    record = frames[burst.frame];
+    source = cases[record.case_index];
+    next_burst[burst.slot] = burst.burst + 1;
+    next_line[burst.slot]  = burst.line;
+    if (next_burst[burst.slot] == source.bursts_per_line()) begin
+      next_burst[burst.slot] = 0;
+      next_line[burst.slot]  = burst.line + 1;
+    end
+    burst.last = burst.line == source.src_height - 1 && burst.burst == source.bursts_per_line() - 1;
+    if (burst.line >= source.src_height)
+      fail($sformatf("write burst at line %0d beyond the %0d lines of the frame", burst.line, source.src_height));
+    if (write_errors_pending > 0 && burst.line >= 1) begin
+      burst.error = 1'b1;
+      write_errors_pending--;
+      record.abort_expected = 1'b1;
+    end
+    return burst;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Write data: every beat against the source frame
+  // ------------------------------------------------------------------------
+
+  function automatic void store_burst(write_burst_t burst);
+    source_frame record;
+    test_case    source;
+    bit [63:0]   beat;
+    bit [63:0]   expected;
+    bit [31:0]   address;
+    int          offset;
+    int          line;
+    int          word;
+    int          group;
+    int          color;
+    int          line_words;
+    for (int index = 0; index < 16; index++) begin
+      beat    = write_beats.pop_front();
+      address = burst.address + 32'(8 * index);
+      memory[longint'(address >> 3)] = beat;
+      beats_written++;
+      if (burst.frame < 0)
+        continue;
+      record     = frames[burst.frame];
+      source     = cases[record.case_index];
+      offset     = int'(address - slot_base[burst.slot]);
+      line       = offset / LINE_PITCH;
+      word       = (offset % LINE_PITCH) / 8;
+      line_words = source.src_width * 3 / 8;
+      expected   = '0;
+      if (word < line_words) begin
+        group = word / 3;
+        color = 2 - word % 3;
+        for (int k = 0; k < 8; k++) begin
+          bit [23:0] pixel;
+          pixel = sent_sample(record, line, group * 8 + k);
+          expected[8*k +: 8] = pixel[color*8 +: 8];
+        end
+      end
+      if (beat == expected) begin
+        if (word < line_words)
+          record.correct_pixels += 8;
+      end else if (record.junk_allowed) begin
+        // not a predictable frame: it must never be published
+      end else if (record.abort_expected && beat == '0) begin
+        // padding of a burst cut by an abort
+      end else begin
+        fail($sformatf("DRAM word at 0x%08x (slot %0d line %0d word %0d, source frame %0d) is %016x, expected %016x",
+                       address, burst.slot, line, word, record.frame, beat, expected));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Write response: publication
+  // ------------------------------------------------------------------------
+
+  function automatic void write_response_taken(write_burst_t burst);
+    source_frame record;
+    if (burst.error)
+      write_error_cycles.push_back(core_cycle);
+    if (burst.slot < 0 || burst.frame < 0 || slot_frame[burst.slot] != burst.frame)
+      return;
+    if (burst.error)
+      write_error_seen[burst.slot] = 1'b1;
+    write_bursts_acked[burst.slot]++;
+    if (write_bursts_acked[burst.slot] != write_bursts_total[burst.slot])
+      return;
+    record = frames[burst.frame];
+    if (write_error_seen[burst.slot]) begin
+      trace_note($sformatf("frame %0d aborted in slot %0d by a write error", burst.frame, burst.slot));
+      slot_state[burst.slot] = SLOT_ABORTED;
+      abort_cycles.push_back(core_cycle);
+      last_frame_failed = 1'b1;
+      return;
+    end
+    if (record.junk_allowed)
+      fail($sformatf("source frame %0d was complete in slot %0d although it was not captured at a locked, matched divider; it must not be published",
+                     record.frame, burst.slot));
+    trace_note($sformatf("frame %0d published in slot %0d", burst.frame, burst.slot));
+    slot_state[burst.slot] = SLOT_PUBLISHED;
+    record.published       = 1'b1;
+    record.publish_cycle   = core_cycle;
+    newest_frame           = burst.frame;
+    publish_cycles.push_back(core_cycle);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Read address: the reader takes only published, unwritten slots
+  // ------------------------------------------------------------------------
+
+  function automatic read_burst_t accept_read_address(bit [31:0] address);
+    read_burst_t  burst;
+    source_frame  record;
+    test_case     source;
+    int           offset;
+    burst.address     = address;
+    burst.slot        = slot_of(address);
+    burst.ready_cycle = core_cycle + longint'(random_range(r_latency_min, r_latency_max));
+    if (read_delay_pending > 0) begin
+      burst.ready_cycle += longint'(read_delay_pending);
+      read_delay_pending = 0;
+    end
+    if (burst.slot < 0) begin
+      fail($sformatf("read burst at 0x%08x lies in no slot", address));
+      return burst;
+    end
+    offset     = int'(address - slot_base[burst.slot]);
+    burst.line = offset / LINE_PITCH;
+    if (slot_state[burst.slot] != SLOT_PUBLISHED) begin
+      fail($sformatf("read burst at 0x%08x from slot %0d, which holds no published frame (state %0d)",
+                     address, burst.slot, slot_state[burst.slot]));
+      return burst;
+    end
+    record = frames[slot_frame[burst.slot]];
+    source = cases[record.case_index];
+    if (burst.line >= source.src_height || (offset % LINE_PITCH) / 128 >= source.bursts_per_line())
+      fail($sformatf("read burst at 0x%08x beyond the %0dx%0d frame in slot %0d",
+                     address, source.src_width, source.src_height, burst.slot));
+    slot_read_cycle[burst.slot] = core_cycle;
+    if (!raster_locked) begin
+      // the output frame is not known yet
+    end else if (display_slot < 0) begin
+      display_slot  = burst.slot;
+      display_frame = slot_frame[burst.slot];
+      trace_note($sformatf("output frame %0d shows frame %0d from slot %0d", output_frames, display_frame, display_slot));
+      record.displayed = 1'b1;
+      check_take(record);
+    end else if (burst.slot != display_slot) begin
+      fail($sformatf("reader moves from slot %0d to slot %0d inside one output frame", display_slot, burst.slot));
+    end
+    return burst;
+  endfunction
+
+  // The take happens at the raster's frame start, which lies a fixed
+  // distance after the last active pixel seen on the video port
+  function automatic void check_take(source_frame record);
+    if (newest_frame >= 0 && display_frame < newest_frame &&
+        frames[newest_frame].publish_cycle < take_cycle_estimate - 12)
+      fail($sformatf("output frame shows source frame %0d although frame %0d was published before the frame start",
+                     record.frame, frames[newest_frame].frame));
+    if (record.publish_cycle > take_cycle_estimate + 12)
+      fail($sformatf("output frame shows source frame %0d, published after the frame start", record.frame));
+  endfunction
+
+  function automatic void read_beat_error(read_burst_t burst);
+    test_case  source;
+    source_frame record;
+    int        height;
+    int        vstep;
+    longint    position;
+    int        centre;
+    int        tap;
+    read_error_cycles.push_back(core_cycle);
+    if (burst.slot < 0 || slot_frame[burst.slot] < 0)
+      return;
+    record = frames[slot_frame[burst.slot]];
+    source = cases[record.case_index];
+    height = source.src_height;
+    vstep  = int'((longint'(height) << 16) / longint'(model_v_active));
+    for (int y = 0; y < model_v_active; y++) begin
+      position = longint'(y) * longint'(vstep) + longint'(model_v_offset);
+      centre   = int'(position >> 16);
+      for (int j = -1; j <= 2; j++) begin
+        tap = centre + j;
+        if (tap < 0)
+          tap = 0;
+        if (tap > height - 1)
+          tap = height - 1;
+        if (tap == burst.line)
+          substitution_lines[y] = 1'b1;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Channels
+  // ------------------------------------------------------------------------
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n || !reset_done) begin
+      // the interconnect port is reset with the block
+      axi_awready <= 1'b0;
+      axi_wready  <= 1'b0;
+      axi_bvalid  <= 1'b0;
+      axi_bresp   <= 2'd0;
+      axi_arready <= 1'b0;
+      axi_rvalid  <= 1'b0;
+      axi_rdata   <= '0;
+      axi_rresp   <= 2'd0;
+      axi_rlast   <= 1'b0;
+      write_addresses.delete();
+      write_beats.delete();
+      responses.delete();
+      reads.delete();
+      read_beat  = 0;
+      reads_open = 0;
+      aw_count   = 0;
+      w_count    = 0;
+      aw_waiting <= 1'b0;
+      w_waiting  <= 1'b0;
+      ar_waiting <= 1'b0;
+
+      // after reset W = 0 and no slot holds a frame
+      for (int slot = 0; slot < 3; slot++) begin
+        slot_state[slot]      = SLOT_EMPTY;
+        slot_frame[slot]      = -1;
+        slot_read_cycle[slot] = -1;
+      end
+      newest_frame       = -1;
+      display_slot       = -1;
+      display_frame      = -1;
+      last_frame_written = -1;
+      last_frame_slot    = 0;
+      last_frame_failed  = 1'b1;
+      clear_counts();
+    end else begin
+      write_burst_t burst;
+      response_t    response;
+
+      // write address
+      if (axi_awvalid && axi_awready) begin
+        write_addresses.push_back(accept_write_address(axi_awaddr));
+        aw_count++;
+      end
+      axi_awready <= !stall_writes && chance(aw_ready_percent);
+
+      // write data, stored once its address is known
+      if (axi_wvalid && axi_wready) begin
+        write_beats.push_back(axi_wdata);
+        w_count++;
+        if (w_count > (aw_count + 1) * 16)
+          fail("write data leads its address by more than one burst");
+      end
+      axi_wready <= !stall_writes && chance(w_ready_percent);
+      if (write_addresses.size() > 0 && write_beats.size() >= 16) begin
+        burst = write_addresses.pop_front();
+        store_burst(burst);
+        response.burst       = burst;
+        response.ready_cycle = core_cycle + longint'(random_range(b_latency_min, b_latency_max));
+        if (burst.last && hold_last_response && last_response_cycle > response.ready_cycle)
+          response.ready_cycle = last_response_cycle;
+        responses.push_back(response);
+      end
+
+      // write response, in order
+      if (axi_bvalid && axi_bready) begin
+        response = responses.pop_front();
+        write_response_taken(response.burst);
+      end
+      if (axi_bvalid && !axi_bready) begin
+        // held until taken
+      end else if (responses.size() > 0 && responses[0].ready_cycle <= core_cycle) begin
+        axi_bvalid <= 1'b1;
+        axi_bresp  <= responses[0].burst.error ? 2'b10 : 2'b00;
+      end else begin
+        axi_bvalid <= 1'b0;
+        axi_bresp  <= 2'b00;
+      end
+
+      // read data, in order
+      if (axi_rvalid && axi_rready) begin
+        beats_read++;
+        if (read_beat == 15) begin
+          void'(reads.pop_front());
+          read_beat = 0;
+          reads_open--;
+        end else begin
+          read_beat++;
+        end
+      end
+
+      // read address
+      if (axi_arvalid && axi_arready) begin
+        if (reads_open >= MAX_READS)
+          fail($sformatf("read burst accepted with %0d bursts already open", reads_open));
+        reads.push_back(accept_read_address(axi_araddr));
+        reads_open++;
+      end
+      axi_arready <= chance(aw_ready_percent);
+
+      if (axi_rvalid && !axi_rready) begin
+        // held until taken
+      end else if (reads.size() > 0 && reads[0].ready_cycle <= core_cycle && !chance(r_gap_percent)) begin
+        axi_rvalid <= 1'b1;
+        axi_rlast  <= read_beat == 15;
+        if (read_errors_pending > 0 && reads[0].slot >= 0) begin
+          read_errors_pending--;
+          axi_rresp <= read_errors_pending % 2 == 0 ? 2'b10 : 2'b11;
+          axi_rdata <= 64'hDEAD_BEEF_0BAD_F00D;
+          read_beat_error(reads[0]);
+        end else begin
+          longint key;
+          key = longint'((reads[0].address + 32'(8 * read_beat)) >> 3);
+          axi_rresp <= 2'b00;
+          axi_rdata <= memory.exists(key) ? memory[key] : 64'd0;
+        end
+      end else begin
+        axi_rvalid <= 1'b0;
+        axi_rlast  <= 1'b0;
+        axi_rresp  <= 2'b00;
+      end
+
+      // stability of held requests
+      aw_waiting      <= axi_awvalid && !axi_awready;
+      aw_address_held <= axi_awaddr;
+      w_waiting       <= axi_wvalid && !axi_wready;
+      w_payload_held  <= {axi_wlast, axi_wdata};
+      ar_waiting      <= axi_arvalid && !axi_arready;
+      ar_address_held <= axi_araddr;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Protocol checks on the master's outputs
+  // ------------------------------------------------------------------------
+
+  int unsigned w_beat_in_burst = '0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      cycles_out_of_reset <= 0;
+    else
+      cycles_out_of_reset <= cycles_out_of_reset + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_done) begin
+      // not judged before the first reset
+    end else if (!core_rst_n || cycles_out_of_reset < 2) begin
+      // R2: every valid and ready output low in reset and its two release cycles
+      if (axi_awvalid || axi_wvalid || axi_bready || axi_arvalid || axi_rready)
+        fail($sformatf("AXI valid or ready output high in reset (aw %b w %b b %b ar %b r %b)",
+                       axi_awvalid, axi_wvalid, axi_bready, axi_arvalid, axi_rready));
+      w_beat_in_burst = 0;
+    end else begin
+      // R11: read data is always taken, from the first cycle after release
+      if (!axi_rready && cycles_out_of_reset >= 3)
+        fail("axi_rready low outside reset");
+
+      if (axi_awvalid && (axi_awlen != 8'd15 || axi_awsize != 3'd3 || axi_awburst != 2'd1 || axi_awaddr[6:0] != 7'd0))
+        fail($sformatf("write burst at 0x%08x with len %0d size %0d burst %0d", axi_awaddr, axi_awlen, axi_awsize, axi_awburst));
+      if (axi_arvalid && (axi_arlen != 8'd15 || axi_arsize != 3'd3 || axi_arburst != 2'd1 || axi_araddr[6:0] != 7'd0))
+        fail($sformatf("read burst at 0x%08x with len %0d size %0d burst %0d", axi_araddr, axi_arlen, axi_arsize, axi_arburst));
+      if (axi_wvalid && axi_wstrb != 8'hFF)
+        fail($sformatf("write strobes %02x", axi_wstrb));
+
+      if (aw_waiting && (!axi_awvalid || axi_awaddr != aw_address_held))
+        fail("axi_awvalid or its address changed before axi_awready");
+      if (w_waiting && (!axi_wvalid || {axi_wlast, axi_wdata} != w_payload_held))
+        fail("axi_wvalid or its data changed before axi_wready");
+      if (ar_waiting && (!axi_arvalid || axi_araddr != ar_address_held))
+        fail("axi_arvalid or its address changed before axi_arready");
+
+      if (axi_wvalid && axi_wready) begin
+        if (axi_wlast != (w_beat_in_burst == 15))
+          fail($sformatf("axi_wlast %b on beat %0d of a burst", axi_wlast, w_beat_in_burst + 1));
+        w_beat_in_burst = (w_beat_in_burst + 1) % 16;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1356 @@
+// ==========================================================================
+// frc_tb.sv  Self-checking testbench of the FRC block
+// ==========================================================================
+
+module frc_tb;
+
+  import frc_tb_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Clocks and resets
+  // ------------------------------------------------------------------------
+
+  logic core_clk   = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cap_clk;
+  logic cap_rst_n  = 1'b1;
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    core_period_ns = period_ns;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // ------------------------------------------------------------------------
+  // Block and its surroundings
+  // ------------------------------------------------------------------------
+
+  logic [23:0] adc_pixel0;
+  logic [23:0] adc_pixel1;
+  logic        adc_hsync;
+  logic        adc_vsync;
+  logic [11:0] pll_div;
+  logic [4:0]  pll_phase;
+  logic        pll_lock;
+  logic [31:0] axi_awaddr;
+  logic [7:0]  axi_awlen;
+  logic [2:0]  axi_awsize;
+  logic [1:0]  axi_awburst;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [63:0] axi_wdata;
+  logic [7:0]  axi_wstrb;
+  logic        axi_wlast;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [31:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [63:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [23:0] vid_data;
+  logic        vid_hsync;
+  logic        vid_vsync;
+  logic        vid_de;
+  logic [31:0] cfg_req_data;
+  logic        cfg_req_valid;
+  logic        cfg_req_ready;
+  logic [31:0] cfg_rsp_data;
+  logic        cfg_rsp_valid;
+  logic        cfg_rsp_ready;
+  logic [7:0]  scan_out;
+
+  int          source_h_total;
+  longint      source_pixel_ps;
+  longint      source_origin_ps;
+  logic        overclock_allowed = 1'b1;
+
+  frc dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cap_clk       (cap_clk),
+    .cap_rst_n     (cap_rst_n),
+    .adc_pixel0    (adc_pixel0),
+    .adc_pixel1    (adc_pixel1),
+    .adc_hsync     (adc_hsync),
+    .adc_vsync     (adc_vsync),
+    .pll_div       (pll_div),
+    .pll_phase     (pll_phase),
+    .pll_lock      (pll_lock),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .vid_data      (vid_data),
+    .vid_hsync     (vid_hsync),
+    .vid_vsync     (vid_vsync),
+    .vid_de        (vid_de),
+    .cfg_req_data  (cfg_req_data),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_ready (cfg_req_ready),
+    .cfg_rsp_data  (cfg_rsp_data),
+    .cfg_rsp_valid (cfg_rsp_valid),
+    .cfg_rsp_ready (cfg_rsp_ready),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  pll_model u_pll (
+    .pll_div           (pll_div),
+    .pll_lock          (pll_lock),
+    .cap_clk           (cap_clk),
+    .source_h_total    (source_h_total),
+    .source_pixel_ps   (source_pixel_ps),
+    .source_origin_ps  (source_origin_ps),
+    .overclock_allowed (overclock_allowed)
+  );
+
+  adc_source u_source (
+    .cap_clk          (cap_clk),
+    .pll_phase        (pll_phase),
+    .adc_pixel0       (adc_pixel0),
+    .adc_pixel1       (adc_pixel1),
+    .adc_hsync        (adc_hsync),
+    .adc_vsync        (adc_vsync),
+    .source_h_total   (source_h_total),
+    .source_pixel_ps  (source_pixel_ps),
+    .source_origin_ps (source_origin_ps)
+  );
+
+  axi_memory u_memory (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  config_master u_config (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_req_data  (cfg_req_data),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_ready (cfg_req_ready),
+    .cfg_rsp_data  (cfg_rsp_data),
+    .cfg_rsp_valid (cfg_rsp_valid),
+    .cfg_rsp_ready (cfg_rsp_ready)
+  );
+
+  video_monitor u_video (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .vid_data   (vid_data),
+    .vid_hsync  (vid_hsync),
+    .vid_vsync  (vid_vsync),
+    .vid_de     (vid_de)
+  );
+
+  // ------------------------------------------------------------------------
+  // Run settings
+  // ------------------------------------------------------------------------
+
+  string    test_name;
+  test_case main_case;
+  int       main_entry             = 2;
+  int       second_entry           = 5;
+  int       safe_divider           = '0;
+  longint   pixel_ps               = 6060;
+  longint   clear_cycle            = '0;
+  longint   counter_clear_cycle[8] = '{default: 0};
+  int       expected_overflows     = '0;
+  int       locked_divider         = -1;
+
+  // slots spread over the address space, not in slot order
+  localparam bit [31:0] SLOT_BASES[3] = '{32'h2100_0000, 32'h0080_0000, 32'h1340_0000};
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  function automatic int hsync_period_cycles(test_case source);
+    real line_ns;
+    line_ns = real'(source.src_h_total) * real'(pixel_ps) / 1000.0;
+    return int'(line_ns / core_period_ns);
+  endfunction
+
+  function automatic longint line_cycles(test_case source);
+    return longint'(hsync_period_cycles(source));
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Configuration
+  // ------------------------------------------------------------------------
+
+  task automatic write_mode_entry(int entry, test_case source, bit valid, int divider);
+    bit [7:0] base;
+    int       listed;
+    base = REG_MODE + 8'(8 * entry);
+    listed = core_period_ns < 7.4 ? source.hperiod_722 : source.hperiod_750;
+    if (pixel_ps == 6060 && source.has_expected && listed != hsync_period_cycles(source))
+      fail($sformatf("case %s lists hsync period %0d, the testbench derives %0d", source.name, listed, hsync_period_cycles(source)));
+    u_config.write_register(base + 0, {16'd0, valid, 1'b0, source.src_vsync_high, source.src_hsync_high, 1'b0, 11'(source.src_v_total)});
+    u_config.write_register(base + 1, 32'(hsync_period_cycles(source)));
+    u_config.write_register(base + 2, 32'(divider));
+    u_config.write_register(base + 3, {4'd0, 12'(source.src_width), 4'd0, 12'(source.src_h_start)});
+    u_config.write_register(base + 4, {5'd0, 11'(source.src_height), 5'd0, 11'(source.src_v_start)});
+  endtask
+
+  task automatic program_raster(test_case source);
+    u_config.write_register(REG_OUT_H_TOTAL,      32'(source.out_h_total));
+    u_config.write_register(REG_OUT_H_ACTIVE,     32'(source.out_h_active));
+    u_config.write_register(REG_OUT_H_SYNC_START, 32'(source.out_h_sync_start));
+    u_config.write_register(REG_OUT_H_SYNC_END,   32'(source.out_h_sync_end));
+    u_config.write_register(REG_OUT_V_TOTAL,      32'(source.out_v_total));
+    u_config.write_register(REG_OUT_V_ACTIVE,     32'(source.out_v_active));
+    u_config.write_register(REG_OUT_V_SYNC_START, 32'(source.out_v_sync_start));
+    u_config.write_register(REG_OUT_V_SYNC_END,   32'(source.out_v_sync_end));
+    u_config.write_register(REG_OUT_POLARITY,     {30'd0, source.out_vsync_high, source.out_hsync_high});
+    u_video.h_total      = source.out_h_total;
+    u_video.h_active     = source.out_h_active;
+    u_video.h_sync_start = source.out_h_sync_start;
+    u_video.h_sync_end   = source.out_h_sync_end;
+    u_video.v_total      = source.out_v_total;
+    u_video.v_active     = source.out_v_active;
+    u_video.v_sync_start = source.out_v_sync_start;
+    u_video.v_sync_end   = source.out_v_sync_end;
+    u_video.hsync_high   = source.out_hsync_high;
+    u_video.vsync_high   = source.out_vsync_high;
+    u_video.background   = 24'(source.background);
+  endtask
+
+  // A coefficient word is stored at the next blanking interval of its
+  // direction, so its response must not come in the middle of active video
+  task automatic load_coefficients(test_case source);
+    int margin;
+    margin = 32;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int phase = 0; phase < 64; phase++) begin
+        bit [63:0] word;
+        word = direction == 0 ? source.vcoef[phase] : source.hcoef[phase];
+        u_config.write_register(REG_COEF_SELECT, {25'd0, direction[0], 6'(phase)});
+        u_config.write_register(REG_COEF_DATA_LOW, word[31:0]);
+        u_config.write_register(REG_COEF_DATA_HIGH, word[63:32]);
+        if (raster_locked) begin
+          if (direction == 0 && u_config.response_v >= 1 && u_config.response_v < source.out_v_active - 1)
+            fail($sformatf("vertical coefficient stored during active line %0d", u_config.response_v));
+          if (direction == 1 && u_config.response_v < source.out_v_active &&
+              u_config.response_h >= margin && u_config.response_h < source.out_h_active - margin)
+            fail($sformatf("horizontal coefficient stored at active pixel %0d of line %0d", u_config.response_h, u_config.response_v));
+        end
+      end
+    end
+  endtask
+
+  task automatic configure(bit phase_search);
+    program_raster(main_case);
+    u_video.start();
+    u_config.write_register(REG_BACKGROUND, 32'(main_case.background));
+    for (int slot = 0; slot < 3; slot++) begin
+      u_config.write_register(REG_SLOT_BASE0 + 8'(slot), SLOT_BASES[slot]);
+      slot_base[slot] = SLOT_BASES[slot];
+    end
+    u_config.write_register(REG_SAFE_DIVIDER, 32'(safe_divider));
+    u_config.write_register(REG_H_OFFSET, 32'(main_case.h_offset));
+    u_config.write_register(REG_V_OFFSET, 32'(main_case.v_offset));
+    u_config.write_register(REG_PHASE, 32'(sharp_phase));
+    model_h_active = main_case.out_h_active;
+    model_v_active = main_case.out_v_active;
+    model_h_offset = main_case.h_offset;
+    model_v_offset = main_case.v_offset;
+    model_htaps    = main_case.htaps;
+    model_vcoef    = main_case.vcoef;
+    model_hcoef    = main_case.hcoef;
+    wait_cycles(4);
+    overclock_allowed = 1'b0;
+
+    // Entry 0 differs in hsync polarity, entry 1 is not valid and entry 3
+    // repeats the real one with another divider: only entry 2 may match
+    write_mode_entry(0, main_case, 1'b1, main_case.src_h_total);
+    u_config.write_register(REG_MODE + 0, {16'd0, 1'b1, 1'b0, main_case.src_vsync_high, ~main_case.src_hsync_high, 1'b0, 11'(main_case.src_v_total)});
+    write_mode_entry(1, main_case, 1'b0, main_case.src_h_total);
+    write_mode_entry(main_entry, main_case, 1'b1, main_case.src_h_total);
+    write_mode_entry(3, main_case, 1'b1, main_case.src_h_total + 2);
+    if (cases[1] != null)
+      write_mode_entry(second_entry, cases[1], 1'b1, cases[1].src_h_total);
+
+    // the PLL locks while the tables load; the source stays black until
+    // both are done, so no frame is scaled with a table half loaded
+    u_config.write_register(REG_CONTROL, {30'd0, phase_search, 1'b1});
+    load_coefficients(main_case);
+    note("configured");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run control
+  // ------------------------------------------------------------------------
+
+  // Both resets fall from high with the clocks running, so every
+  // asynchronous reset sees its edge, also behind closed clock gates
+  task automatic reset_block();
+    wait_cycles(32);
+    #(0.3 * core_period_ns);
+    reset_done = 1'b1;
+    core_rst_n = 1'b0;
+    cap_rst_n  = 1'b0;
+    u_video.stop();
+    wait_cycles(12);
+    #(1.3);
+    cap_rst_n = 1'b1;
+    #(2.1);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // wait for the first output frame that shows a captured frame
+  task automatic wait_for_output(int limit_frames);
+    int start;
+    start = output_frames;
+    while (u_video.checked_frames == 0 || output_frames == start) begin
+      @(posedge core_clk);
+      if (output_frames - start > limit_frames) begin
+        fail($sformatf("no captured frame shown after %0d output frames", limit_frames));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_published(int limit_frames);
+    int count;
+    int start;
+    count = publish_cycles.size();
+    start = frames.size();
+    while (publish_cycles.size() == count) begin
+      @(posedge core_clk);
+      if (frames.size() - start > limit_frames) begin
+        fail($sformatf("no frame published in %0d source frames", limit_frames));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_output_frames(int count);
+    int target;
+    target = output_frames + count;
+    while (output_frames < target)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_source_frames(int count);
+    int target;
+    target = frames.size() + count;
+    while (frames.size() < target)
+      @(posedge core_clk);
+  endtask
+
+  // wait for a source line, counted from the vsync edge
+  task automatic wait_source_line(int line);
+    while (u_source.line_in_frame != line)
+      @(posedge core_clk);
+  endtask
+
+  // counters are compared over what the testbench saw since this point,
+  // which lies early in an output frame whose reads have started
+  task automatic wait_output_line(int line);
+    while (!(raster_locked && raster_v == line && raster_h < 8))
+      @(posedge core_clk);
+  endtask
+
+  task automatic clear_counters();
+    wait_output_line(1);
+    for (int address = 8'h30; address <= 8'h37; address++) begin
+      u_config.write_register(8'(address), 32'h0);
+      counter_clear_cycle[address - 8'h30] = u_config.response_cycle;
+    end
+    substituted_lines = 0;
+    displayed_frames.delete();
+    clear_cycle = core_cycle;
+    u_video.active_cycles = 0;
+    u_video.scaler_pixels = 0;
+    u_video.checked_frames = 0;
+  endtask
+
+  task automatic check_counter(bit [7:0] address, string name, ref longint events[$]);
+    bit [31:0] value;
+    int        low;
+    int        high;
+    u_config.read_register(address, value);
+    if (!count_matches(events, counter_clear_cycle[address - 8'h30], u_config.header_cycle, int'(value), low, high))
+      fail($sformatf("%s is %0d, expected %0d to %0d", name, value, low, high));
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    int        repeated;
+    int        skipped;
+    int        shown[$];
+    bit        background_seen;
+    longint    published[$];
+    longint    aborted[$];
+    wait_output_line(1);
+    check_counter(REG_COUNT_PUBLISHED,   "COUNT_PUBLISHED",   publish_cycles);
+    // a frame left unfinished after its source frame ended was aborted
+    aborted = abort_cycles;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (slot_state[slot] == SLOT_WRITING && frames[slot_frame[slot]].end_cycle >= 0 &&
+          frames[slot_frame[slot]].end_cycle < core_cycle - 4000)
+        aborted.push_back(frames[slot_frame[slot]].end_cycle);
+    end
+    check_counter(REG_COUNT_ABORTED,     "COUNT_ABORTED",     aborted);
+    check_counter(REG_COUNT_WRITE_ERROR, "COUNT_WRITE_ERROR", write_error_cycles);
+    check_counter(REG_COUNT_READ_ERROR,  "COUNT_READ_ERROR",  read_error_cycles);
+    check_counter(REG_COUNT_UNDERRUN,    "COUNT_UNDERRUN",    underrun_cycles);
+    u_config.read_register(REG_COUNT_OVERFLOW, value);
+    if (int'(value) != expected_overflows)
+      fail($sformatf("COUNT_OVERFLOW is %0d, expected %0d", value, expected_overflows));
+
+    // repeats among the frames taken since the counters were cleared
+    shown = displayed_frames;
+    shown.push_back(display_frame);
+    repeated = 0;
+    background_seen = 1'b0;
+    foreach (shown[index]) begin
+      if (shown[index] < 0)
+        background_seen = 1'b1;
+      else if (index >= 1 && shown[index] == shown[index - 1])
+        repeated++;
+    end
+    u_config.read_register(REG_COUNT_REPEATED, value);
+    if (!background_seen && int'(value) != repeated)
+      fail($sformatf("COUNT_REPEATED is %0d, expected %0d", value, repeated));
+
+    // published frames replaced before they were taken
+    skipped = 0;
+    foreach (frames[index]) begin
+      if (frames[index].published)
+        published.push_back(longint'(index));
+    end
+    for (int index = 0; index + 1 < published.size(); index++) begin
+      source_frame replaced;
+      source_frame replacing;
+      replaced  = frames[published[index]];
+      replacing = frames[published[index + 1]];
+      if (replacing.publish_cycle > clear_cycle && !replaced.displayed)
+        skipped++;
+    end
+    u_config.read_register(REG_COUNT_SKIPPED, value);
+    if (int'(value) != skipped)
+      fail($sformatf("COUNT_SKIPPED is %0d, expected %0d", value, skipped));
+    note($sformatf("counters: published %0d, repeated %0d, skipped %0d, underrun lines %0d",
+                   publish_cycles.size(), repeated, skipped, substituted_lines));
+  endtask
+
+  // Measurements of the frame before the current one; the source is read
+  // in the middle of its active lines, far from both frame ends
+  task automatic check_measurements(bit check_phase);
+    bit [31:0]   value;
+    source_frame record;
+    longint      period;
+    longint      sum;
+    wait_source_line(main_case.src_v_start + main_case.src_height / 2);
+    record = frames[frames.size() - 2];
+    if (record.case_index != 0 || record.junk_allowed) begin
+      note("measurements not checked: the last frame was not captured at lock");
+      return;
+    end
+    u_config.read_register(REG_MEAS_LINES, value);
+    if (value != 32'(main_case.src_v_total))
+      fail($sformatf("MEAS_LINES is %0d, expected %0d", value, main_case.src_v_total));
+    u_config.read_register(REG_MEAS_HSYNC_PERIOD, value);
+    period = longint'(real'(main_case.src_h_total) * real'(pixel_ps) / 1000.0 / core_period_ns);
+    if (longint'(value) < period - 1 || longint'(value) > period + 2)
+      fail($sformatf("MEAS_HSYNC_PERIOD is %0d, expected about %0d", value, period));
+    u_config.read_register(REG_MEAS_SYNC_WIDTH, value);
+    if (value != {5'd0, 11'(main_case.src_v_sync), 4'd0, 12'(main_case.src_h_sync / 2)})
+      fail($sformatf("MEAS_SYNC_WIDTH is %08x, expected hsync %0d cycles and vsync %0d lines", value, main_case.src_h_sync / 2, main_case.src_v_sync));
+    u_config.read_register(REG_MEAS_POLARITY, value);
+    if (value != {30'd0, main_case.src_vsync_high, main_case.src_hsync_high})
+      fail($sformatf("MEAS_POLARITY is %0d", value));
+    if (record.first_pixel < 0) begin
+      record.first_pixel = 4095;
+      record.last_pixel  = 0;
+      record.first_line  = 2047;
+      record.last_line   = 0;
+    end
+    u_config.read_register(REG_MEAS_ACTIVE_H, value);
+    if (value != {4'd0, 12'(record.last_pixel), 4'd0, 12'(record.first_pixel)})
+      fail($sformatf("MEAS_ACTIVE_H is %08x, expected pixels %0d to %0d", value, record.first_pixel, record.last_pixel));
+    u_config.read_register(REG_MEAS_ACTIVE_V, value);
+    if (value != {5'd0, 11'(record.last_line), 5'd0, 11'(record.first_line)})
+      fail($sformatf("MEAS_ACTIVE_V is %08x, expected lines %0d to %0d", value, record.first_line, record.last_line));
+    for (int color = 0; color < 3; color++) begin
+      sum = record.sum[2 - color];
+      if (sum > 64'hFFFF_FFFF)
+        sum = 64'hFFFF_FFFF;
+      u_config.read_register(REG_MEAS_SUM_RED + 8'(color), value);
+      if (longint'(value) != sum)
+        fail($sformatf("MEAS_SUM register 0x%02x is %0d, expected %0d", REG_MEAS_SUM_RED + 8'(color), value, sum));
+    end
+    u_config.read_register(REG_HSTEP, value);
+    if (value != 32'(main_case.hstep))
+      fail($sformatf("HSTEP is 0x%05x, expected 0x%05x", value, main_case.hstep));
+    u_config.read_register(REG_VSTEP, value);
+    if (value != 32'(main_case.vstep))
+      fail($sformatf("VSTEP is 0x%05x, expected 0x%05x", value, main_case.vstep));
+    u_config.read_register(REG_STATUS, value);
+    if (value[2:0] != 3'b111 || value[5:3] != 3'(main_entry) || value[17] != 1'b1)
+      fail($sformatf("STATUS is %08x: expected locked, matched, running, entry %0d and output valid", value, main_entry));
+    if (check_phase && value[10:6] != pll_phase)
+      fail($sformatf("STATUS phase %0d, port %0d", value[10:6], pll_phase));
+    if (value[19:18] == value[23:22] || value[19:18] == value[21:20] || value[19:18] == 2'd3)
+      fail($sformatf("STATUS slots W %0d N %0d R %0d", value[19:18], value[21:20], value[23:22]));
+  endtask
+
+  // capture_dropped_samples over the frames from the first written one to
+  // the last one that ended well before now
+  function automatic longint dropped_samples(output int counted);
+    longint dropped;
+    int     first;
+    first   = -1;
+    dropped = 0;
+    counted = 0;
+    foreach (frames[index]) begin
+      if (first < 0 && frames[index].written)
+        first = index;
+      if (first >= 0 && frames[index].end_cycle >= 0 && frames[index].end_cycle < core_cycle - 4000 &&
+          !frames[index].abort_expected) begin
+        test_case source;
+        source = cases[frames[index].case_index];
+        dropped += longint'(source.src_width * source.src_height) - longint'(frames[index].correct_pixels / 3);
+        counted++;
+      end
+    end
+    return dropped;
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("%0d output frames, %0d checked, %0d unchecked pixels, %0d source frames",
+                   output_frames, u_video.checked_frames, u_video.unchecked_pixels, frames.size()));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Common start
+  // ------------------------------------------------------------------------
+
+  task automatic load_cases(string default_case, string default_second);
+    string name;
+    string second;
+    if (!$value$plusargs("case=%s", name))
+      name = default_case;
+    cases[0] = new();
+    cases[0].load(name);
+    main_case = cases[0];
+    if (!$value$plusargs("case2=%s", second))
+      second = default_second;
+    if (second != "") begin
+      cases[1] = new();
+      cases[1].load(second);
+      if (cases[1].out_h_active != main_case.out_h_active || cases[1].out_v_active != main_case.out_v_active ||
+          cases[1].h_offset != main_case.h_offset || cases[1].v_offset != main_case.v_offset ||
+          cases[1].vcoef_name != main_case.vcoef_name || cases[1].hcoef_name != main_case.hcoef_name ||
+          cases[1].background != main_case.background)
+        fail($sformatf("cases %s and %s differ in output settings", name, second));
+    end
+    safe_divider = main_case.src_h_total;
+    if (cases[1] != null && cases[1].src_h_total < safe_divider)
+      safe_divider = cases[1].src_h_total;
+    safe_divider = (safe_divider * 7 / 8) & ~1;
+  endtask
+
+  task automatic wait_capture_running(int limit_frames);
+    bit [31:0] status;
+    int        start;
+    start = frames.size();
+    do begin
+      wait_cycles(64);
+      u_config.read_register(REG_STATUS, status);
+      if (frames.size() - start > limit_frames) begin
+        fail($sformatf("capture not running %0d source frames after it was enabled", limit_frames));
+        finish_run();
+      end
+    end while (!status[2]);
+  endtask
+
+  // Short source modes and a short raster from the offsets case, checked
+  // against the testbench's scaler reference: a source frame takes 29 us
+  // and an output frame 31 us, so a run needs few milliseconds
+  function automatic test_case short_mode(test_case base, int h_total, int width, int v_total, int height);
+    test_case mode;
+    mode = new base;
+    mode.name             = {base.name, "_short"};
+    mode.src_h_total      = h_total;
+    mode.src_h_sync       = h_total / 10;
+    mode.src_h_start      = h_total / 6 & ~1;
+    mode.src_width        = width;
+    mode.src_v_total      = v_total;
+    mode.src_v_sync       = 2;
+    mode.src_v_start      = 3;
+    mode.src_height       = height;
+    mode.out_h_total      = 320;
+    mode.out_h_active     = 192;
+    mode.out_h_sync_start = 200;
+    mode.out_h_sync_end   = 216;
+    mode.out_v_total      = 13;
+    mode.out_v_active     = 5;
+    mode.out_v_sync_start = 6;
+    mode.out_v_sync_end   = 9;
+    mode.has_expected     = 1'b0;
+    return mode;
+  endfunction
+
+  // Lines stay above 256 core cycles, because below that the match window
+  // (nominal >> 8) + (nominal >> 10) is zero and one cycle of jitter drops
+  // the mode
+  task automatic load_short_modes();
+    load_cases("offsets", "");
+    cases[0] = short_mode(main_case, 400, 256, 12, 6);
+    cases[1] = short_mode(main_case, 340, 192, 14, 8);
+    main_case = cases[0];
+    use_model = 1'b1;
+    safe_divider = (cases[1].src_h_total * 7 / 8) & ~1;
+  endtask
+
+  // the pattern starts with the first frame that capture takes
+  task automatic start_capture(bit phase_search);
+    u_source.start(0, pixel_ps, 64'd20_000_000);
+    reset_block();
+    configure(phase_search);
+    wait_capture_running(24);
+    u_source.check_phase = 1'b1;
+    u_source.start_pattern();
+  endtask
+
+  // a point in the middle of the active lines of a source frame
+  task automatic wait_mid_frame();
+    wait_source_line(u_source.source.src_v_start + u_source.source.src_height / 2);
+    while (u_source.pixel_in_line < u_source.source.src_h_start + u_source.source.src_width / 3)
+      @(posedge core_clk);
+  endtask
+
+  always @(pll_div or pll_lock or pll_phase)
+    trace_note($sformatf("pll_div %0d lock %b phase %0d", pll_div, pll_lock, pll_phase));
+
+  // divider held from the first lock on, in runs without a mode change
+  bit watch_divider = '0;
+
+  always @(posedge core_clk) begin
+    if (watch_divider && pll_lock && locked_divider < 0)
+      locked_divider = int'(pll_div);
+    if (watch_divider && locked_divider >= 0 && (int'(pll_div) != locked_divider || !pll_lock)) begin
+      fail($sformatf("mode dropped: pll_div %0d, lock %b after lock at divider %0d", pll_div, pll_lock, locked_divider));
+      watch_divider = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // workload: sustained capture and output, figures and activity for power
+  // ------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real    ratio;
+    longint dropped;
+    int     counted;
+    load_cases("workload", "");
+    start_capture(1'b0);
+    watch_divider = 1'b1;
+    wait_for_output(8);
+    clear_counters();
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    wait_output_frames(1);
+    check_measurements(1'b1);
+    while (u_video.checked_frames < 3)
+      @(posedge core_clk);
+    check_counters();
+    dropped = dropped_samples(counted);
+    ratio = u_video.active_cycles == 0 ? 0.0 : real'(u_video.scaler_pixels) / real'(u_video.active_cycles);
+    note($sformatf("%0d checked output frames, %0d source frames counted for drops", u_video.checked_frames, counted));
+    if (u_video.checked_frames < 3 || counted < 2)
+      fail("workload too short for its figures");
+    $display("FIGURE output_pixels_per_cycle %.6f", ratio);
+    $display("FIGURE capture_dropped_samples %0d", dropped);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // resets (R1, R2): the capture reset alone, then the core reset alone,
+  // each in mid-traffic
+  // ------------------------------------------------------------------------
+
+  task automatic wait_axi_traffic(int limit);
+    // a write burst part sent and read bursts open, or at least writes
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      @(posedge core_clk);
+      if (u_memory.w_count % 16 >= 3 && u_memory.w_count % 16 <= 12 && u_memory.reads_open >= 1)
+        return;
+    end
+    note("no cycle with reads open inside a write burst; reset with writes only");
+    while (!(u_memory.w_count % 16 >= 3 && u_memory.w_count % 16 <= 12))
+      @(posedge core_clk);
+  endtask
+
+  task automatic check_reset_values(bit [7:0] first, bit [7:0] last);
+    bit [31:0] value;
+    for (int address = first; address <= last; address++) begin
+      register_t info;
+      info = register_info(8'(address));
+      if (!info.exists || !info.readable) begin
+        u_config.read_register(8'(address), value, 1'b1);
+      end else begin
+        u_config.read_register(8'(address), value);
+        if (value != info.reset)
+          fail($sformatf("register 0x%02x reads %08x after reset, expected %08x", address, value, info.reset));
+      end
+    end
+  endtask
+
+  // core reset with a write burst part sent and read bursts open, and a
+  // read request waiting at the port as the reset ends
+  task automatic reset_core_in_traffic();
+    bit [31:0] value;
+    wait_mid_frame();
+    wait_axi_traffic(20000);
+    frames[active_frame].abort_expected = 1'b1;
+    note($sformatf("core reset with %0d write beats of the burst sent and %0d read bursts open",
+                   u_memory.w_count % 16, u_memory.reads_open));
+    overclock_allowed = 1'b1;
+    watch_divider = 1'b0;
+    u_source.check_phase = 1'b0;
+    #(0.37 * core_period_ns);
+    core_rst_n = 1'b0;
+    u_video.stop();
+    wait_cycles(7);
+    #(0.41 * core_period_ns);
+    u_config.request_gap_percent = 0;
+    u_config.queue_read(REG_ID);
+    wait_cycles(3);
+    core_rst_n = 1'b1;
+    u_config.wait_idle();
+    value = u_config.read_data;
+    u_config.request_gap_percent = 20;
+    if (value != 32'h4652_4301)
+      fail($sformatf("ID reads %08x in the first request after reset", value));
+    if (pll_div != 12'h2A0)
+      fail($sformatf("pll_div %0d after reset, expected the reset SAFE_DIVIDER 672", pll_div));
+    check_reset_values(8'h01, 8'h18);
+    check_reset_values(8'h30, 8'h47);
+
+    // the block starts again from its registers
+    configure(1'b0);
+    wait_capture_running(24);
+    u_source.check_phase = 1'b1;
+    u_source.start_pattern();
+    wait_for_output(8);
+  endtask
+
+  // capture reset with writes held back, so the FIFO is part full and
+  // bursts are open; capture resumes at the next frame start
+  task automatic reset_cap_in_traffic();
+    int          aborted;
+    source_frame next;
+    wait_mid_frame();
+    u_memory.stall_writes = 1'b1;
+    wait_cycles(40);
+    aborted = active_frame;
+    frames[aborted].abort_expected = 1'b1;
+    note($sformatf("capture reset in source line %0d with %0d write beats of the burst sent",
+                   u_source.line_in_frame, u_memory.w_count % 16));
+    #(0.29 * core_period_ns);
+    cap_rst_n = 1'b0;
+    wait_cycles(3);
+    u_memory.stall_writes = 1'b0;
+    @(posedge cap_clk);
+    @(posedge cap_clk);
+    #(3.3);
+    cap_rst_n = 1'b1;
+    wait_source_frames(1);
+    wait_mid_frame();
+    next = frames[aborted + 1];
+    if (!next.written)
+      fail("capture did not resume at the first frame start after the capture reset");
+    wait_output_frames(2);
+    if (frames[aborted].published)
+      fail("the frame cut by the capture reset was published");
+  endtask
+
+  task automatic run_resets(bit capture_side, bit core_side);
+    load_short_modes();
+    start_capture(1'b0);
+    watch_divider = 1'b1;
+    wait_for_output(8);
+    if (capture_side) begin
+      clear_counters();
+      reset_cap_in_traffic();
+      check_counters();
+      wait_published(24);
+    end
+    if (core_side) begin
+      reset_core_in_traffic();
+      clear_counters();
+      wait_output_frames(2);
+      check_counters();
+    end
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // mode_change (R4, R5): the source line rate rises
+  // ------------------------------------------------------------------------
+
+  task automatic run_mode_change();
+    longint    switch_cycle;
+    longint    deadline;
+    longint    safe_cycle;
+    longint    lock_cycle;
+    longint    writes_at_safe;
+    int        output_at_safe;
+    bit        new_frame_shown;
+    bit [31:0] value;
+    test_case  after;
+    load_short_modes();
+    after = cases[1];
+    start_capture(1'b0);
+    wait_for_output(8);
+    clear_counters();
+    wait_output_frames(1);
+    wait_mid_frame();
+
+    // old divider at the new line rate: cap_clk runs too fast until the
+    // controller writes the safe divider
+    overclock_allowed = 1'b1;
+    switch_cycle = core_cycle;
+    u_source.start(1, pixel_ps);
+    deadline = switch_cycle + 3 * line_cycles(after) + 100;
+    while (int'(pll_div) != safe_divider && core_cycle < deadline)
+      @(posedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("pll_div is %0d %0d cycles after the line rate rose, expected the safe divider %0d",
+                     pll_div, deadline - switch_cycle, safe_divider));
+      while (int'(pll_div) != safe_divider)
+        @(posedge core_clk);
+    end
+    safe_cycle = core_cycle;
+    output_at_safe = displayed_frames.size();
+    note($sformatf("safe divider written %0d cycles after the change", safe_cycle - switch_cycle));
+    wait_cycles(8);
+    overclock_allowed = 1'b0;
+
+    // nothing is written from the safe divider until a whole locked frame
+    wait_cycles(200);
+    writes_at_safe = u_memory.aw_count;
+    while (!(pll_lock && int'(pll_div) == after.src_h_total)) begin
+      @(posedge core_clk);
+      if (core_cycle - safe_cycle > 4 * longint'(after.src_v_total) * line_cycles(after)) begin
+        fail("no relock at the new divider");
+        finish_run();
+      end
+    end
+    lock_cycle = core_cycle;
+    while (core_cycle < lock_cycle + longint'(after.src_v_total) * line_cycles(after))
+      @(posedge core_clk);
+    if (u_memory.aw_count != writes_at_safe)
+      fail($sformatf("%0d write bursts between the safe divider and a whole locked frame", u_memory.aw_count - writes_at_safe));
+    u_config.read_register(REG_HSTEP, value);
+    if (value != 32'((longint'(after.src_width) << 16) / longint'(main_case.out_h_active)))
+      fail($sformatf("HSTEP %0d for the new mode", value));
+    u_config.read_register(REG_VSTEP, value);
+    if (value != 32'((longint'(after.src_height) << 16) / longint'(main_case.out_v_active)))
+      fail($sformatf("VSTEP %0d for the new mode", value));
+
+    // background until the first frame of the new mode
+    wait_capture_running(24);
+    u_source.start_pattern();
+    for (int count = 0; count < 12 && !new_frame_shown; count++) begin
+      wait_output_frames(1);
+      if (displayed_frames.size() > 0 && displayed_frames[$] >= 0 && frames[displayed_frames[$]].case_index == 1)
+        new_frame_shown = 1'b1;
+    end
+    if (!new_frame_shown)
+      fail("no frame of the new mode shown");
+    wait_output_frames(1);
+    for (int index = output_at_safe + 1; index < displayed_frames.size(); index++) begin
+      if (displayed_frames[index] >= 0 && frames[displayed_frames[index]].case_index != 1)
+        fail($sformatf("output frame %0d after the mode change shows an old-mode frame", index));
+    end
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // sync_coincident (R6): vsync on the hsync edge, phase search
+  // ------------------------------------------------------------------------
+
+  task automatic run_sync_coincident();
+    bit [31:0] value;
+    longint    best_sum;
+    int        best;
+    int        first;
+    int        phase_frame[32];
+    load_short_modes();
+
+    // an output frame of twice the source frame, so about half of the
+    // published frames are skipped and the counters pass 16
+    main_case.out_v_total = 26;
+
+    // a pixel clock 0.1% slow moves the phase of the frame edges against
+    // core_clk from frame to frame
+    pixel_ps = 6067;
+    u_source.start(0, pixel_ps, 64'd5_000_000);
+    u_source.hold_pattern = 1'b1;
+    u_source.pattern_requested = 1'b1;
+    reset_block();
+    configure(1'b1);
+    watch_divider = 1'b1;
+    wait_capture_running(24);
+    u_source.check_phase = 1'b1;
+    clear_counters();
+    for (int phase = 0; phase < 32; phase++)
+      phase_frame[phase] = -1;
+
+    // 32 steps, one per frame, each read on its own frame
+    for (int count = 0; count < 40; count++) begin
+      wait_source_frames(1);
+      wait_mid_frame();
+      if (count % 8 == 0) begin
+        u_config.read_register(REG_MEAS_LINES, value);
+        if (value != 32'(main_case.src_v_total))
+          fail($sformatf("MEAS_LINES %0d, expected %0d", value, main_case.src_v_total));
+      end
+      u_config.read_register(REG_STATUS, value);
+      if (!value[1])
+        fail("mode_matched low during the phase search");
+      if (value[16])
+        break;
+    end
+    if (!value[16])
+      fail("phase search not done after 40 frames");
+    // the search frames run at phases 0 to 31 in turn; the phase is 0 from
+    // reset, so the frame before the first step is the one for phase 0
+    first = -1;
+    foreach (frames[index]) begin
+      if (first < 0 && index >= 1 && frames[index].phase == 1)
+        first = index - 1;
+    end
+    for (int phase = 0; phase < 32 && first >= 0 && first + phase < frames.size(); phase++) begin
+      if (frames[first + phase].phase != phase || frames[first + phase].phase_mixed)
+        fail($sformatf("source frame %0d of the search ran at phase %0d, expected %0d", phase, frames[first + phase].phase, phase));
+      else
+        phase_frame[phase] = first + phase;
+    end
+    best = -1;
+    best_sum = -1;
+    for (int phase = 0; phase < 32; phase++) begin
+      longint sum;
+      if (phase_frame[phase] < 0) begin
+        fail($sformatf("no frame captured at phase %0d", phase));
+        continue;
+      end
+      sum = frames[phase_frame[phase]].sum[0] + frames[phase_frame[phase]].sum[1] + frames[phase_frame[phase]].sum[2];
+      if (sum > best_sum) begin
+        best_sum = sum;
+        best = phase;
+      end
+    end
+    note($sformatf("phase search: best phase %0d (sharp %0d), block reports %0d", best, sharp_phase, value[15:11]));
+    if (int'(value[15:11]) != best || best != sharp_phase)
+      fail($sformatf("best_phase %0d, expected %0d", value[15:11], best));
+    wait_cycles(16);
+    if (int'(pll_phase) != best)
+      fail($sformatf("pll_phase %0d after the search, expected %0d", pll_phase, best));
+
+    // capture starts at a frame end, so at most one step comes before
+    // the first captured frame
+    foreach (frames[index]) begin
+      if (frames[index].written) begin
+        if (frames[index].phase > 1)
+          fail($sformatf("first captured frame ran at phase %0d; the search stepped before capture started", frames[index].phase));
+        break;
+      end
+    end
+
+    // sharp frames from here on
+    u_source.hold_pattern = 1'b0;
+    u_source.start_pattern();
+    wait_source_frames(1);
+    wait_output_frames(2);
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // slot_collision (R3): publication in the cycle of the output frame start
+  // ------------------------------------------------------------------------
+
+  task automatic run_slot_collision();
+    int     offset;
+    int     step;
+    int     hits;
+    int     held;
+    bit     taken;
+    longint target;
+    longint blanking;
+    longint window_end;
+    load_short_modes();
+    start_capture(1'b0);
+    watch_divider = 1'b1;
+    wait_for_output(8);
+    clear_counters();
+
+    // The last write response of a frame is held so that the publication
+    // meets the raster's frame start. The offset is searched for the cycle
+    // at which the reader stops taking the frame, which is the shared cycle.
+    blanking = longint'(main_case.src_v_total - main_case.src_height) * line_cycles(main_case);
+    offset = 0;
+    step   = 4;
+    for (int count = 0; count < 24 && hits < 5; count++) begin
+      wait_source_line(main_case.src_v_start + main_case.src_height - 1);
+      window_end = core_cycle + line_cycles(main_case);
+      target = core_cycle + u_video.cycles_to_frame_start() - u_video.PORT_DELAY - 2 + longint'(offset);
+      if (target > window_end + 100 && target < window_end + blanking) begin
+        held = active_frame;
+        u_memory.last_response_cycle = target;
+        u_memory.hold_last_response  = 1'b1;
+        hits++;
+        while (!(core_cycle > target + 4 && display_frame >= 0))
+          @(posedge core_clk);
+        taken = display_frame == held;
+        note($sformatf("publication at offset %0d from the estimated frame start: %s", offset, taken ? "taken" : "repeat"));
+        offset = taken ? offset + step : offset - step;
+        if (step > 1)
+          step = step / 2;
+        u_memory.hold_last_response = 1'b0;
+      end
+      wait_source_line(0);
+    end
+    u_memory.hold_last_response = 1'b0;
+    if (hits < 4)
+      fail($sformatf("only %0d publications placed at an output frame start", hits));
+    wait_output_frames(2);
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // errors: FIFO overflow, AXI error responses and an underrun in turn
+  // ------------------------------------------------------------------------
+
+  // cycles in which the active lines of the source fill the given number
+  // of FIFO words, one word per capture cycle of a window line
+  function automatic int fifo_words_cycles(int words);
+    real line_share;
+    line_share = real'(main_case.src_width) / real'(main_case.src_h_total);
+    return int'(real'(words) * 2.0 * real'(pixel_ps) / 1000.0 / core_period_ns / line_share);
+  endfunction
+
+  task automatic run_errors();
+    int overflowed;
+    int failed;
+    load_short_modes();
+    start_capture(1'b0);
+    watch_divider = 1'b1;
+    wait_for_output(8);
+    clear_counters();
+
+    // writes held back for about 220 of the 256 FIFO words: no overflow
+    wait_source_line(main_case.src_v_start + 1);
+    u_memory.stall_writes = 1'b1;
+    wait_cycles(fifo_words_cycles(220));
+    u_memory.stall_writes = 1'b0;
+    wait_source_frames(1);
+
+    // Writes held back until the capture FIFO overflows, while two read
+    // beats answer with errors: background on the lines that use them
+    wait_source_line(main_case.src_v_start + 1);
+    overflowed = active_frame;
+    frames[overflowed].abort_expected = 1'b1;
+    u_memory.stall_writes = 1'b1;
+    u_memory.read_errors_pending = 2;
+    wait_source_line(main_case.src_v_start + main_case.src_height);
+    u_memory.stall_writes = 1'b0;
+    expected_overflows = 1;
+
+    // a write error aborts the next frame, while held read data makes
+    // late lines whose rest is background
+    wait_source_frames(1);
+    wait_mid_frame();
+    if (frames[overflowed].published)
+      fail("the frame with a FIFO overflow was published");
+    if (!frames[overflowed + 1].written)
+      fail("capture did not resume at the frame after the overflow");
+    failed = active_frame;
+    u_memory.write_errors_pending = 1;
+    wait_output_line(2);
+    u_video.late_substitution = 1'b1;
+    u_memory.read_delay_pending = 3 * main_case.out_h_total;
+    wait_output_frames(1);
+    u_video.late_substitution = 1'b0;
+    if (underrun_cycles.size() == 0)
+      fail("held read data gave no late line");
+    wait_source_frames(1);
+    wait_mid_frame();
+    if (frames[failed].published)
+      fail("the frame with a write error was published");
+    if (read_error_cycles.size() != 2)
+      fail($sformatf("%0d read errors given, expected 2", read_error_cycles.size()));
+    wait_output_frames(1);
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // config: reset values, access rules, back-pressure, coefficient loads
+  // ------------------------------------------------------------------------
+
+  // The scaler reference against the expected frames of each case, for
+  // frame 0 of the pattern
+  task automatic check_model(string name);
+    test_case    source;
+    source_frame record;
+    int          mismatches;
+    source = new();
+    source.load(name);
+    cases[0] = source;
+    model_h_active = source.out_h_active;
+    model_v_active = source.out_v_active;
+    model_h_offset = source.h_offset;
+    model_v_offset = source.v_offset;
+    model_htaps    = source.htaps;
+    model_vcoef    = source.vcoef;
+    model_hcoef    = source.hcoef;
+    record = new();
+    record.case_index = 0;
+    record.frame      = 0;
+    build_model(record);
+    mismatches = 0;
+    for (int y = 0; y < source.out_v_active; y++) begin
+      for (int x = 0; x < source.out_h_active; x++) begin
+        if (record.model[y * source.out_h_active + x] != source.expected_pixel(0, y, x)) begin
+          if (mismatches == 0)
+            fail($sformatf("scaler reference gives %06x at (%0d, %0d) of case %s, expected.hex %06x",
+                           record.model[y * source.out_h_active + x], x, y, name, source.expected_pixel(0, y, x)));
+          mismatches++;
+        end
+      end
+    end
+    if ((longint'(source.src_width) << 16) / longint'(source.out_h_active) != longint'(source.hstep) ||
+        (longint'(source.src_height) << 16) / longint'(source.out_v_active) != longint'(source.vstep))
+      fail($sformatf("case %s lists other steps than the testbench derives", name));
+    note($sformatf("scaler reference on case %s: %0d of %0d pixels differ", name, mismatches, source.out_h_active * source.out_v_active));
+  endtask
+
+  task automatic run_config();
+    test_case  tall;
+    bit [31:0] value;
+    bit [31:0] pattern;
+    bit [7:0]  holes[14] = '{8'h0B, 8'h0F, 8'h19, 8'h1F, 8'h2B, 8'h2F, 8'h3B, 8'h3F, 8'h45, 8'h4E, 8'h7D, 8'h80, 8'hC3, 8'hFF};
+    bit [7:0]  read_only[5] = '{REG_ID, REG_STATUS, REG_MEAS_LINES, REG_MEAS_SUM_RED, REG_VSTEP};
+    check_model("workload");
+    check_model("small");
+    check_model("identity");
+    check_model("offsets");
+    load_cases("offsets", "");
+    u_config.response_ready_percent = 30;
+
+    // no source: every register holds its reset value
+    wait_cycles(32);
+    #(0.3 * core_period_ns);
+    reset_done = 1'b1;
+    core_rst_n = 1'b0;
+    cap_rst_n  = 1'b0;
+    wait_cycles(10);
+    cap_rst_n  = 1'b1;
+    u_config.request_gap_percent = 0;
+    u_config.queue_read(REG_ID);
+    wait_cycles(2);
+    #(0.2 * core_period_ns);
+    core_rst_n = 1'b1;
+    u_config.wait_idle();
+    value = u_config.read_data;
+    u_config.request_gap_percent = 20;
+    if (value != 32'h4652_4301)
+      fail($sformatf("ID reads %08x", value));
+    check_reset_values(8'h00, 8'hFF);
+    if (pll_div != 12'h2A0 || pll_phase != 5'd0)
+      fail($sformatf("pll_div %0d and pll_phase %0d after reset", pll_div, pll_phase));
+
+    // read and write fields
+    for (int address = 0; address < 256; address++) begin
+      register_t info;
+      info = register_info(8'(address));
+      if (!info.exists || !info.readable || !info.writable || info.counter)
+        continue;
+      // a pattern and its complement reach every bit both ways
+      pattern = $urandom();
+      for (int turn = 0; turn < 2; turn++) begin
+        u_config.write_register(8'(address), pattern);
+        u_config.read_register(8'(address), value);
+        if (value != (pattern & info.mask))
+          fail($sformatf("register 0x%02x reads %08x after writing %08x, expected %08x", address, value, pattern, pattern & info.mask));
+        pattern = ~pattern;
+      end
+      if (address == REG_CONTROL)
+        u_config.write_register(8'(address), 32'h0);
+    end
+
+    // PLL port follows SAFE_DIVIDER and PHASE while capture is off
+    u_config.write_register(REG_CONTROL, 32'h0);
+    u_config.write_register(REG_SAFE_DIVIDER, 32'h345);
+    u_config.write_register(REG_PHASE, 32'h15);
+    wait_cycles(8);
+    if (pll_div != 12'h345 || pll_phase != 5'h15)
+      fail($sformatf("pll_div %03x and pll_phase %02x, expected SAFE_DIVIDER 345 and PHASE 15", pll_div, pll_phase));
+
+    // errors: holes, writes to read-only registers, read of the write-only one
+    foreach (holes[index]) begin
+      u_config.write_register(holes[index], $urandom(), 1'b1);
+      u_config.read_register(holes[index], value, 1'b1);
+    end
+    foreach (read_only[index]) begin
+      bit [31:0] previous;
+      u_config.read_register(read_only[index], previous);
+      u_config.write_register(read_only[index], ~previous, 1'b1);
+      u_config.read_register(read_only[index], value);
+      if (value != previous)
+        fail($sformatf("read-only register 0x%02x changed by a write", read_only[index]));
+    end
+    u_config.read_register(REG_COEF_DATA_HIGH, value, 1'b1);
+    for (int address = 8'h30; address <= 8'h37; address++)
+      u_config.write_register(8'(address), $urandom());
+
+    // coefficient words wait for blanking
+    program_raster(main_case);
+    u_video.start();
+    while (!raster_locked)
+      @(posedge core_clk);
+    u_config.response_ready_percent = 75;
+    load_coefficients(main_case);
+
+    // a raster of more than 1024 lines, short lines to keep it quick
+    tall = new main_case;
+    tall.out_h_total      = 72;
+    tall.out_h_active     = 8;
+    tall.out_h_sync_start = 12;
+    tall.out_h_sync_end   = 20;
+    tall.out_v_total      = 1040;
+    tall.out_v_active     = 1024;
+    tall.out_v_sync_start = 1028;
+    tall.out_v_sync_end   = 1032;
+    u_video.stop();
+    program_raster(tall);
+    u_video.start();
+    while (!raster_locked)
+      @(posedge core_clk);
+    wait_output_frames(1);
+    while (raster_v < tall.out_v_sync_end + 2)
+      @(posedge core_clk);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test selection
+  // ------------------------------------------------------------------------
+
+  initial begin
+    longint limit_us;
+    real    period_ns;
+    $timeformat(-9, 1, " ns", 0);
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period_ns = period_ns;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("limit_us=%d", limit_us))
+      limit_us = 20000;
+    fork
+      begin
+        #(real'(limit_us) * 1000.0);
+        fail($sformatf("watchdog: run %s did not finish in %0d us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+    note($sformatf("run %s, core_clk %.3f ns", test_name, core_period_ns));
+    case (test_name)
+      "workload":        run_workload();
+      "resets":          run_resets(1'b1, 1'b1);
+      "reset_core":      run_resets(1'b0, 1'b1);
+      "reset_cap":       run_resets(1'b1, 1'b0);
+      "mode_change":     run_mode_change();
+      "sync_coincident": run_sync_coincident();
+      "slot_collision":  run_slot_collision();
+      "errors":          run_errors();
+      "config":          run_config();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// ==========================================================================
+// pll_model.sv  Pixel PLL model giving cap_clk and pll_lock
+// ==========================================================================
+
+module pll_model (
+  input  logic [11:0] pll_div,
+  output logic        pll_lock,
+  output logic        cap_clk,
+
+  // source timing, from the ADC source
+  input  int          source_h_total,
+  input  longint      source_pixel_ps,
+  input  longint      source_origin_ps,
+
+  // a test allows cap_clk above 82.5 MHz only between a source change and
+  // the deadline for the safe divider
+  input  logic        overclock_allowed
+);
+
+  import frc_tb_pkg::*;
+
+  localparam longint FASTEST_PERIOD_PS = 12120;
+  localparam longint IDLE_PERIOD_PS    = 100000;
+
+  longint lock_delay_ps = 30000;
+  longint last_rise_ps  = '0;
+  longint period_ps     = '0;
+  longint high_ps       = '0;
+  bit     aligned       = '0;
+  int     lock_request  = '0;
+
+  initial begin
+    pll_lock = 1'b0;
+    cap_clk  = 1'b0;
+  end
+
+  // ------------------------------------------------------------------------
+  // Lock
+  // ------------------------------------------------------------------------
+
+  // The loss of lock follows every divider change. At a source change the
+  // loop keeps tracking with the old divider, so lock stays high and the
+  // clock follows the new line rate.
+  always @(pll_div) begin
+    pll_lock = 1'b0;
+    lock_request++;
+    if (pll_div == source_h_total[11:0] && source_h_total != 0)
+      lock_after_delay(lock_request);
+  end
+
+  task automatic lock_after_delay(int request);
+    #(real'(lock_delay_ps) / 1000.0);
+    if (request == lock_request && pll_div == source_h_total[11:0])
+      pll_lock = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Clock
+  // ------------------------------------------------------------------------
+
+  function automatic longint next_rise(longint now);
+    longint line_ps;
+    longint pair_ps;
+    longint grid;
+    line_ps = longint'(source_h_total) * source_pixel_ps;
+    pair_ps = 2 * source_pixel_ps;
+    aligned = 1'b0;
+    if (source_h_total == 0 || pll_div < 12'd64)
+      return last_rise_ps + IDLE_PERIOD_PS;
+    if (pll_div == source_h_total[11:0]) begin
+      // rising edges at a quarter of the pair, so the ADC takes whole pairs
+      aligned = 1'b1;
+      grid = (last_rise_ps + pair_ps - source_origin_ps - source_pixel_ps / 2 + pair_ps - 1) / pair_ps;
+      if (grid < 0)
+        grid = 0;
+      return source_origin_ps + grid * pair_ps + source_pixel_ps / 2;
+    end
+    return last_rise_ps + 2 * line_ps / longint'(pll_div);
+  endfunction
+
+  initial begin
+    longint now;
+    longint rise;
+    last_rise_ps = 0;
+    forever begin
+      now = now_ps();
+      rise = next_rise(now);
+      if (rise < now)
+        rise = now;
+      if (rise - now > 200000)
+        trace_note($sformatf("cap_clk waits %0d ps (div %0d, aligned %b, last %0d, origin %0d)", rise - now, pll_div, aligned, last_rise_ps, source_origin_ps));
+      #(real'(rise - now) / 1000.0);
+      period_ps = rise - last_rise_ps;
+      if (last_rise_ps > 0 && period_ps < FASTEST_PERIOD_PS && !overclock_allowed)
+        fail($sformatf("cap_clk period %0d ps is above 82.5 MHz (pll_div %0d)", period_ps, pll_div));
+      high_ps = last_rise_ps == 0 ? FASTEST_PERIOD_PS / 2 : period_ps / 2;
+      last_rise_ps = rise;
+      cap_clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      cap_clk = 1'b0;
+    end
+  end
+
+endmodule
