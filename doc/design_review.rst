@@ -10,15 +10,16 @@ working concrete cases through it: ordinary operation, limits with errors
 and mode changes, and the budgets. Each fault below was shown with a
 failing case, and the plan was fixed. No requirement was eased. The last
 column names the testbench run (``+test=NAME``) or the layout run that
-covers the fault.
+covers the fault. Faults R8 to R10 are layout faults, covered by the
+layout runs recorded in ``runs/``.
 
 =====  ========  ===========================================================  ===========================================================  ==================================
 ID     Severity  Failing case                                                 Fix                                                          Test or run
 =====  ========  ===========================================================  ===========================================================  ==================================
-R1     high      ``cap_rst_n`` pulses at write pointer 200, read pointer      Each reset is also synchronized into the other domain and    ``reset_cap``, ``reset_core``
+R1     high      ``cap_rst_n`` pulses at write pointer 200, read pointer      Each reset is also synchronized into the other domain and    ``resets``
                  190: the Gray write pointer clears four bits at once, the    resets that FIFO side with its pointer synchronizers. The
                  core side sees 322 words and re-reads stale words            frame in progress is dropped.
-R2     high      A core reset with 7 of 16 W beats sent and 8 read bursts     ``core_rst_n`` is the AXI interface reset (ARESETn). Every   ``reset_core``, AXI reset assertion
+R2     high      A core reset with 7 of 16 W beats sent and 8 read bursts     ``core_rst_n`` is the AXI interface reset (ARESETn). Every   ``resets``, AXI reset assertion
                  open: WLAST is off by 9 after release and 128 stale R        AXI valid and ready output is low in reset.
                  beats fill the new frame
 R3     high      Publication and output frame start in one cycle give         W is chosen only at publication, abort or reset, and held.   ``slot_collision``, ``make model``

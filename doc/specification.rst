@@ -292,31 +292,32 @@ orientations are listed below.
 Instance group            x (um)                   y (um)       Orient
 ========================  =======================  ===========  ======
 Line buffers, lower       554.72 and 1,663.20      723.62       MX
-(red, green, blue)                                 1,069.22
-                                                   1,414.82
-Line buffers, upper       554.72 and 1,663.20      943.20       R0
-(red, green, blue)                                 1,288.80
-                                                   1,634.40
+(red, green, blue)                                 1,083.62
+                                                   1,443.62
+Line buffers, upper       554.72 and 1,663.20      957.60       R0
+(red, green, blue)                                 1,317.60
+                                                   1,677.60
 FIFO, bits 63:32          152.00                   920.00       R90
 FIFO, bits 31:0           358.97                   920.00       R270
 Vertical coefficients     1,663.20                 619.26       R0
 Horizontal coefficients   1,663.20                 30.00        MX
 ========================  =======================  ===========  ======
 
-- Line-buffer bank, x 554.72 to 2,447.68 um and y 723.62 to 1,753.18 um:
+- Line-buffer bank, x 554.72 to 2,447.68 um and y 723.62 to 1,796.38 um:
   two columns of six macros (784.48 x 118.78 um), each column three
   facing pairs (upper macro R0 with pins down, lower macro MX with pins
-  up, a 100.8 um channel between, 7.24 um between pairs). Row k of the
+  up, a 115.2 um channel between, 7.24 um between pairs). Row k of the
   bank holds the four line buffers of color k, so each color's four taps
   arrive at one height. The DOUT registers and the 4:1 selects sit in the
   channels. Six macros, three channels and two gaps take
-  6 x 118.78 + 3 x 100.8 + 2 x 7.24 = 1,029.56 um.
+  6 x 118.78 + 3 x 115.2 + 2 x 7.24 = 1,072.76 um.
 - The channel is sized for its traffic. About 330 nets leave each channel
   at the strip: the write and held data, and the read words that the 4:1
-  selects gather from bits 180 um apart along the macro. At 80 um the
-  channel mouths overflowed global routing. The macro edges that face a
-  channel or the strip lie on the 7.2 um global routing grid, and the
-  first 24 um of the strip beside each channel mouth hold no cells.
+  selects gather from bits 180 um apart along the macro. At 80 um, and
+  again at 100.8 um after a small RTL change, the channel mouths
+  overflowed global routing. The macro edges that face a channel or the
+  strip lie on the 7.2 um global routing grid, and the first 24 um of
+  the strip beside each channel mouth hold no cells.
 - Vertical filters in a 324 um central strip between the columns (x
   1,339.20 to 1,663.20 um), each color's multipliers at its row, as bit
   slices with the phase coefficients broadcast along the strip. The last

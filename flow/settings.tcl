@@ -34,7 +34,7 @@ set macro_halo             10.0
 set bank_x                 554.72
 set bank_y                 723.62
 set bank_strip             324.0
-set bank_channel           100.8
+set bank_channel           115.2
 set bank_pair_gap          7.24
 
 # Capture FIFO: turned facing pair in the west strip

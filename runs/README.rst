@@ -11,7 +11,7 @@ corners, after extraction where the run was routed and on global routes
 otherwise. Overflow is that of the first global route, in tracks. DRC is
 the router's own count at the end of detailed routing. Area is the placed
 cell area without macros and fill. The figures of r10 are those of its
-sign-off. Runs r01 to r10 used 8 threads.
+sign-off. Runs r01 to r10 used 8 threads, and r11 to r23 4 threads.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -26,6 +26,19 @@ r07  39,801  global route  +1.11     0.00      +0.10      4         not routed  
 r08  39,801  global route  +1.11     0.00      +0.10      3         not routed  not kept
 r09  39,801  global route  +0.40     0.00      +0.10      5         not routed  not kept
 r10  39,801  GDS           +0.84     0.00      +0.04      0         0           0.952
+r11  39,821  global route  not kept  not kept  not kept   56        not routed  not kept
+r12  39,821  global route  not kept  not kept  not kept   55        not routed  not kept
+r13  39,821  global route  not kept  not kept  not kept   10        not routed  not kept
+r14  39,821  global route  not kept  not kept  not kept   14        not routed  not kept
+r15  39,821  global route  not kept  not kept  not kept   58        not routed  not kept
+r16  39,821  global route  not kept  not kept  not kept   2         not routed  not kept
+r17  39,821  global route  not kept  not kept  not kept   17        not routed  not kept
+r18  39,821  global route  not kept  not kept  not kept   0         not routed  not kept
+r19  39,821  global route  not kept  not kept  not kept   13        not routed  not kept
+r20  39,821  global route  not kept  not kept  not kept   0         not routed  not kept
+r21  39,821  routed        not kept  not kept  not kept   0         not kept    not kept
+r22  39,821  global route  not kept  not kept  not kept   1         not routed  not kept
+r23  39,821  routed        +1.15     0.00      +0.03      0         0           not kept
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -40,5 +53,7 @@ Record                      Decision
 ==========================  ==================================================
 ``channel_mouths.rst``      channel width, Metal1 routing and soft blockages
                             that cleared global route overflow (r02 to r10)
+``channel_mouths_r11.rst``  115.2 um channels and hard mouth blockages after
+                            a small RTL change tipped the mouths (r11 to r23)
 ``signoff_r10.rst``         full sign-off of r10 and the pending list
 ==========================  ==================================================

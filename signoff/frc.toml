@@ -88,8 +88,8 @@ reason = "frame measurements are held on cap_clk for a whole frame after the tog
 
 [[crossing]]
 scheme = "static"
-from   = ["u_timing_controller.window_h_start", "u_timing_controller.window_h_width", "u_timing_controller.window_v_start", "u_timing_controller.window_v_height"]
-reason = "the window registers load only when a mode entry is accepted, while capture_enable is low and the FIFO and capture are held idle; capture starts after the PLL has relocked, frames later"
+from   = ["u_timing_controller.window_h_start", "u_timing_controller.window_h_width", "u_timing_controller.window_v_start", "u_timing_controller.window_v_height", "u_timing_controller.window_hsync_polarity", "u_timing_controller.window_vsync_polarity"]
+reason = "the window and polarity registers load only when a mode entry is accepted, while capture_enable is low and the FIFO and capture are held idle; capture starts after the PLL has relocked, frames later"
 
 # --------------------------------------------------------------------------
 # Structure
