@@ -11,7 +11,8 @@ corners, after extraction where the run was routed and on global routes
 otherwise. Overflow is that of the first global route, in tracks. DRC is
 the router's own count at the end of detailed routing. Area is the placed
 cell area without macros and fill. The figures of r10 are those of its
-sign-off. Runs r01 to r10 used 8 threads, and r11 to r23 4 threads.
+sign-off, and so are those of r24. Runs r01 to r10 and r24 used 8 threads,
+and r11 to r23 4 threads.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -39,6 +40,7 @@ r20  39,821  global route  not kept  not kept  not kept   0         not routed  
 r21  39,821  routed        not kept  not kept  not kept   0         not kept    not kept
 r22  39,821  global route  not kept  not kept  not kept   1         not routed  not kept
 r23  39,821  routed        +1.15     0.00      +0.03      0         0           not kept
+r24  39,821  GDS           +1.13     0.00      +0.007     0         0           0.961
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -56,4 +58,5 @@ Record                      Decision
 ``channel_mouths_r11.rst``  115.2 um channels and hard mouth blockages after
                             a small RTL change tipped the mouths (r11 to r23)
 ``signoff_r10.rst``         full sign-off of r10 and the pending list
+``signoff_r24.rst``         full sign-off of r24, the layout of record
 ==========================  ==================================================
