@@ -86,7 +86,8 @@
       "+test=sync_coincident",
       "+test=slot_collision",
       "+test=errors",
-      "+test=config"
+      "+test=config",
+      "+test=irregular"
     ]
   },
   "spec": "doc/specification.rst",

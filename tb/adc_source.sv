@@ -29,6 +29,8 @@ module adc_source (
   bit         check_phase       = '0;
   int         pattern_first     = 0;
   int         pattern_frame     = -1;
+  bit         mark_abort        = '0;
+  bit         mark_junk         = '0;
   source_frame record;
   longint     last_pixel_index  = -2;
 
@@ -165,6 +167,8 @@ module adc_source (
         record = new();
         record.case_index = case_index;
         record.frame = pattern_frame;
+        record.abort_expected = mark_abort;
+        record.junk_allowed   = mark_junk;
         frames.push_back(record);
         record_index = frames.size() - 1;
       end
@@ -193,7 +197,8 @@ module adc_source (
       adc_pixel0 <= value0;
       adc_pixel1 <= value1;
       adc_hsync  <= (pixel < source.src_h_sync) ~^ source.src_hsync_high;
-      adc_vsync  <= (line < source.src_v_sync) ~^ source.src_vsync_high;
+      adc_vsync  <= (int'((pixel_index - longint'(source.vsync_delay)) / source.src_h_total % source.src_v_total) < source.src_v_sync) ~^
+                    source.src_vsync_high;
       line_in_frame = line;
       pixel_in_line = pixel;
 

@@ -52,6 +52,8 @@ module axi_memory (
   int     write_errors_pending = '0;
   int     read_errors_pending  = '0;
   int     read_delay_pending   = '0;
+  int     read_error_burst     = '0;
+  int     read_error_line      = -1;
   bit     hold_last_response   = '0;
   longint last_response_cycle  = '0;
 
@@ -358,9 +360,12 @@ module axi_memory (
     longint    position;
     int        centre;
     int        tap;
+    int        group;
     read_error_cycles.push_back(core_cycle);
     if (burst.slot < 0 || slot_frame[burst.slot] < 0)
       return;
+    group = (int'((burst.address - slot_base[burst.slot]) % LINE_PITCH) / 8 + read_beat) / 3;
+    trace_note($sformatf("read error in slot %0d line %0d group %0d", burst.slot, burst.line, group));
     record = frames[slot_frame[burst.slot]];
     source = cases[record.case_index];
     height = source.src_height;
@@ -374,8 +379,13 @@ module axi_memory (
           tap = 0;
         if (tap > height - 1)
           tap = height - 1;
-        if (tap == burst.line)
+        if (tap == burst.line) begin
+          if (!substitution_lines.exists(y) || substitution_first[y] > 8 * group)
+            substitution_first[y] = 8 * group;
+          if (!substitution_lines.exists(y) || substitution_last[y] < 8 * group + 7)
+            substitution_last[y] = 8 * group + 7;
           substitution_lines[y] = 1'b1;
+        end
       end
     end
   endfunction
@@ -491,7 +501,9 @@ module axi_memory (
       end else if (reads.size() > 0 && reads[0].ready_cycle <= core_cycle && !chance(r_gap_percent)) begin
         axi_rvalid <= 1'b1;
         axi_rlast  <= read_beat == 15;
-        if (read_errors_pending > 0 && reads[0].slot >= 0) begin
+        if (read_errors_pending > 0 && reads[0].slot >= 0 &&
+            int'((reads[0].address - slot_base[reads[0].slot]) % LINE_PITCH) / 128 >= read_error_burst &&
+            (read_error_line < 0 || (raster_locked && raster_v == read_error_line))) begin
           read_errors_pending--;
           axi_rresp <= read_errors_pending % 2 == 0 ? 2'b10 : 2'b11;
           axi_rdata <= 64'hDEAD_BEEF_0BAD_F00D;

@@ -244,6 +244,12 @@ module frc_tb;
   // Configuration
   // ------------------------------------------------------------------------
 
+  // A vsync edge inside the hsync pulse comes after the hsync edge of its
+  // line, so the block counts line 0 from the next source line
+  function automatic int line_shift(test_case source);
+    return source.vsync_delay > 0 ? 1 : 0;
+  endfunction
+
   task automatic write_mode_entry(int entry, test_case source, bit valid, int divider);
     bit [7:0] base;
     int       listed;
@@ -255,7 +261,7 @@ module frc_tb;
     u_config.write_register(base + 1, 32'(hsync_period_cycles(source)));
     u_config.write_register(base + 2, 32'(divider));
     u_config.write_register(base + 3, {4'd0, 12'(source.src_width), 4'd0, 12'(source.src_h_start)});
-    u_config.write_register(base + 4, {5'd0, 11'(source.src_height), 5'd0, 11'(source.src_v_start)});
+    u_config.write_register(base + 4, {5'd0, 11'(source.src_height), 5'd0, 11'(source.src_v_start - line_shift(source))});
   endtask
 
   task automatic program_raster(test_case source);
@@ -509,6 +515,7 @@ module frc_tb;
     source_frame record;
     longint      period;
     longint      sum;
+    longint      step;
     wait_source_line(main_case.src_v_start + main_case.src_height / 2);
     record = frames[frames.size() - 2];
     if (record.case_index != 0 || record.junk_allowed) begin
@@ -538,6 +545,10 @@ module frc_tb;
     if (value != {4'd0, 12'(record.last_pixel), 4'd0, 12'(record.first_pixel)})
       fail($sformatf("MEAS_ACTIVE_H is %08x, expected pixels %0d to %0d", value, record.first_pixel, record.last_pixel));
     u_config.read_register(REG_MEAS_ACTIVE_V, value);
+    if (record.first_line != 2047) begin
+      record.first_line -= line_shift(main_case);
+      record.last_line  -= line_shift(main_case);
+    end
     if (value != {5'd0, 11'(record.last_line), 5'd0, 11'(record.first_line)})
       fail($sformatf("MEAS_ACTIVE_V is %08x, expected lines %0d to %0d", value, record.first_line, record.last_line));
     for (int color = 0; color < 3; color++) begin
@@ -548,12 +559,14 @@ module frc_tb;
       if (longint'(value) != sum)
         fail($sformatf("MEAS_SUM register 0x%02x is %0d, expected %0d", REG_MEAS_SUM_RED + 8'(color), value, sum));
     end
+    step = (longint'(main_case.src_width) << 16) / longint'(main_case.out_h_active);
     u_config.read_register(REG_HSTEP, value);
-    if (value != 32'(main_case.hstep))
-      fail($sformatf("HSTEP is 0x%05x, expected 0x%05x", value, main_case.hstep));
+    if (longint'(value) != step)
+      fail($sformatf("HSTEP is 0x%05x, expected 0x%05x", value, step));
+    step = (longint'(main_case.src_height) << 16) / longint'(main_case.out_v_active);
     u_config.read_register(REG_VSTEP, value);
-    if (value != 32'(main_case.vstep))
-      fail($sformatf("VSTEP is 0x%05x, expected 0x%05x", value, main_case.vstep));
+    if (longint'(value) != step)
+      fail($sformatf("VSTEP is 0x%05x, expected 0x%05x", value, step));
     u_config.read_register(REG_STATUS, value);
     if (value[2:0] != 3'b111 || value[5:3] != 3'(main_entry) || value[17] != 1'b1)
       fail($sformatf("STATUS is %08x: expected locked, matched, running, entry %0d and output valid", value, main_entry));
@@ -912,11 +925,15 @@ module frc_tb;
         finish_run();
       end
     end
+    // Capture is enabled at the end of the first whole frame after the lock
+    // and starts at the frame start after that, so at least two frame ends
+    // pass before the first write
     lock_cycle = core_cycle;
-    while (core_cycle < lock_cycle + longint'(after.src_v_total) * line_cycles(after))
+    while (core_cycle < lock_cycle + 5 * longint'(after.src_v_total) * line_cycles(after) / 2)
       @(posedge core_clk);
     if (u_memory.aw_count != writes_at_safe)
-      fail($sformatf("%0d write bursts between the safe divider and a whole locked frame", u_memory.aw_count - writes_at_safe));
+      fail($sformatf("%0d write bursts between the safe divider and the frame start after a whole locked frame",
+                     u_memory.aw_count - writes_at_safe));
     u_config.read_register(REG_HSTEP, value);
     if (value != 32'((longint'(after.src_width) << 16) / longint'(main_case.out_h_active)))
       fail($sformatf("HSTEP %0d for the new mode", value));
@@ -1132,6 +1149,8 @@ module frc_tb;
     frames[overflowed].abort_expected = 1'b1;
     u_memory.stall_writes = 1'b1;
     u_memory.read_errors_pending = 2;
+    u_memory.read_error_burst    = 4;
+    u_memory.read_error_line     = 0;
     wait_source_line(main_case.src_v_start + main_case.src_height);
     u_memory.stall_writes = 1'b0;
     expected_overflows = 1;
@@ -1160,6 +1179,130 @@ module frc_tb;
     if (read_error_cycles.size() != 2)
       fail($sformatf("%0d read errors given, expected 2", read_error_cycles.size()));
     wait_output_frames(1);
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // irregular: windows that the source lines and frames cut short
+  // ------------------------------------------------------------------------
+
+  function automatic int written_frames();
+    int count;
+    count = 0;
+    foreach (frames[index])
+      if (frames[index].written)
+        count++;
+    return count;
+  endfunction
+
+  // Every frame started in the window must end with an abort word, so
+  // frames are counted as aborted and none is published
+  task automatic check_cut_frames(string name, int written_before);
+    bit [31:0] value;
+    int        written;
+    int        aborted;
+    written = written_frames() - written_before;
+    if (written < 2)
+      fail($sformatf("%s: only %0d frames started in the window", name, written));
+    if (publish_cycles.size() != 0)
+      fail($sformatf("%s: %0d frames published", name, publish_cycles.size()));
+    u_config.read_register(REG_COUNT_PUBLISHED, value);
+    if (value != 0)
+      fail($sformatf("%s: COUNT_PUBLISHED is %0d, expected 0", name, value));
+    u_config.read_register(REG_COUNT_ABORTED, value);
+    aborted = int'(value);
+    if (aborted < written - 1 || aborted > written + 1)
+      fail($sformatf("%s: COUNT_ABORTED is %0d after %0d frames started", name, aborted, written));
+    u_config.read_register(REG_COUNT_OVERFLOW, value);
+    if (value != 0)
+      fail($sformatf("%s: COUNT_OVERFLOW is %0d, expected 0", name, value));
+    u_config.read_register(REG_STATUS, value);
+    if (value[2:0] != 3'b111 || value[5:3] != 3'(main_entry) || value[17] || value[23:20] != 4'hF)
+      fail($sformatf("%s: STATUS is %08x, expected running on entry %0d with no frame published", name, value, main_entry));
+    note($sformatf("%s: %0d frames started, %0d aborted", name, written, aborted));
+  endtask
+
+  task automatic enter_window(int height, int width);
+    u_config.write_register(REG_CONTROL, 32'h0);
+    wait_cycles(16);
+    main_case.src_height = height;
+    main_case.src_width  = width;
+    write_mode_entry(main_entry, main_case, 1'b1, main_case.src_h_total);
+    clear_counters();
+    u_config.write_register(REG_CONTROL, 32'h1);
+    wait_capture_running(24);
+  endtask
+
+  task automatic run_irregular();
+    int        height;
+    int        width;
+    int        written;
+    int        overflowed;
+    bit [31:0] offset;
+    load_short_modes();
+    height = main_case.src_height;
+    width  = main_case.src_width;
+
+    // The vsync edge comes inside the hsync pulse, so the frame is measured
+    // during an active hsync run
+    main_case.vsync_delay = main_case.src_h_sync / 4 * 2;
+
+    // window lines past the end of the frame: the vsync edge cuts it
+    main_case.src_height = main_case.src_v_total - main_case.src_v_start + 2;
+    u_source.mark_abort = 1'b1;
+    start_capture(1'b0);
+    clear_counters();
+    written = written_frames();
+    wait_source_frames(8);
+    check_cut_frames("window below the frame", written);
+
+    // window pixels past the end of the line: the next hsync edge cuts it
+    // inside a window line, where the data of the cut group is not known
+    u_source.mark_abort = 1'b0;
+    u_source.mark_junk  = 1'b1;
+    enter_window(height, (main_case.src_h_total - main_case.src_h_start + 24) & ~7);
+    written = written_frames();
+    wait_source_frames(8);
+    check_cut_frames("window past the line end", written);
+
+    // the regular window again: frames publish and measure as sent
+    u_source.mark_junk = 1'b0;
+    enter_window(height, width);
+    wait_for_output(8);
+    clear_counters();
+    wait_output_frames(1);
+    check_measurements(1'b1);
+
+    // V_OFFSET written after an output frame start applies from the next
+    // frame start, so the frame that follows keeps the old offset
+    wait_output_line(main_case.out_v_active + 1);
+    offset = main_case.v_offset + 32'h6000;
+    u_config.write_register(REG_V_OFFSET, offset);
+    wait_output_frames(1);
+    model_v_offset = int'(offset);
+    foreach (frames[index])
+      frames[index].model.delete();
+    wait_output_frames(2);
+    check_counters();
+
+    // An overflow one window line later than in the errors run, so the
+    // FIFO pointers meet in the other half of the pointer range
+    clear_counters();
+    wait_source_line(main_case.src_v_start + 2);
+    overflowed = active_frame;
+    frames[overflowed].abort_expected = 1'b1;
+    u_memory.stall_writes = 1'b1;
+    wait_source_line(main_case.src_v_start + main_case.src_height);
+    u_memory.stall_writes = 1'b0;
+    expected_overflows = 1;
+    wait_source_frames(1);
+    wait_mid_frame();
+    if (frames[overflowed].published)
+      fail("the frame with a FIFO overflow was published");
+    if (!frames[overflowed + 1].written)
+      fail("capture did not resume at the frame after the overflow");
+    wait_output_frames(2);
     check_counters();
     finish_run();
   endtask
@@ -1346,6 +1489,7 @@ module frc_tb;
       "slot_collision":  run_slot_collision();
       "errors":          run_errors();
       "config":          run_config();
+      "irregular":       run_irregular();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -195,6 +195,7 @@ package frc_tb_pkg;
     int    hperiod_750;
     int    hperiod_722;
     bit    has_expected = 1'b1;
+    int    vsync_delay  = 0;
 
     bit [63:0] vcoef[64];
     bit [63:0] hcoef[64];
@@ -535,6 +536,8 @@ package frc_tb_pkg;
   int     raster_v            = '0;
   int     displayed_frames[$];
   bit     substitution_lines[int];
+  int     substitution_first[int];
+  int     substitution_last[int];
   int     substituted_lines   = '0;
   longint underrun_cycles[$];
 

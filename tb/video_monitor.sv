@@ -132,6 +132,22 @@ module video_monitor (
     compare_pixel(x, y, pixel, source.expected_pixel(record.frame, y, x), record, source);
   endfunction
 
+  // A read error marks the 8-pixel groups of its beats; the pixels whose
+  // taps reach those columns, with three groups of margin, may be background
+  function automatic bit error_in_taps(int x, int y, test_case source);
+    longint hstep;
+    longint position;
+    int     column;
+    hstep    = (longint'(source.src_width) << 16) / longint'(h_active);
+    position = longint'(x) * hstep + longint'(model_h_offset);
+    for (int j = 0; j < model_htaps; j++) begin
+      column = clamp_index(int'(position >> 16) + j - (model_htaps - 1) / 2, source.src_width);
+      if (column >= substitution_first[y] - 24 && column <= substitution_last[y] + 24)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void compare_pixel(int x, int y, bit [23:0] pixel, bit [23:0] expected, source_frame record, test_case source);
     frame_checked = 1'b1;
     frame_cycles++;
@@ -149,6 +165,13 @@ module video_monitor (
       return;
     end
     if (pixel == background && (late_substitution || substitution_lines.exists(y))) begin
+      if (!late_substitution && use_model && !error_in_taps(x, y, source)) begin
+        frame_errors++;
+        if (frame_errors <= 3)
+          fail($sformatf("pixel (%0d, %0d) of source frame %0d is background, but no tap lies near the read error in columns %0d to %0d",
+                         x, y, record.frame, substitution_first[y], substitution_last[y]));
+        return;
+      end
       line_substituted = 1'b1;
       if (late_substitution && !substitution_lines.exists(y))
         line_late = 1'b1;
@@ -187,6 +210,8 @@ module video_monitor (
         frame_cycles        = 0;
         frame_scaler_pixels = 0;
         substitution_lines.delete();
+        substitution_first.delete();
+        substitution_last.delete();
         note("video monitor locked to the output raster");
       end
     end
@@ -209,6 +234,7 @@ module video_monitor (
         raster_h++;
         if (raster_v < v_active && raster_h == h_active) begin
           if (line_substituted) begin
+            trace_note($sformatf("output line %0d substituted", raster_v));
             substituted_lines++;
             underrun_cycles.push_back(core_cycle);
           end
@@ -251,6 +277,8 @@ module video_monitor (
     frame_cycles        = 0;
     frame_scaler_pixels = 0;
     substitution_lines.delete();
+    substitution_first.delete();
+    substitution_last.delete();
   endfunction
 
 endmodule
