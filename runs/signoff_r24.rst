@@ -92,7 +92,18 @@ them.
 - The raster's line-start compare, which shifts the line pulse by one
   line without a visible change in a short raster.
 
-5 Not checked
+5 After the run
+---------------
+
+The bench then gained the irregular-source run and sharper error and
+mode checks (commit 50f98c4). ``signoff run signoff/frc.toml --only
+mutants`` on that commit caught 24 of 30 mutants and 14 of 20 control
+mutants, so the control bar is met. Mutant 0 (the capture enable at
+accept), 13 (the hsync low run), 24 (the frame cut) and 101 (the frame
+setup) are now caught. The layout, timing and deck figures above do not
+depend on the bench.
+
+6 Not checked
 -------------
 
 The IR drop is fed at all TopMetal1 pins, not at real bump positions.

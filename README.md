@@ -36,11 +36,11 @@ source.
 | Output pixels per cycle | >= 1.0 | 1.000 | testbench workload, sign-off of r24 |
 | Dropped capture samples | 0 | 0 | testbench workload, sign-off of r24 |
 | Coverage | 90% of lines and branches | 99.6% and 98.7% | sign-off of r24 |
-| Mutants caught | 85% of 30, 70% of 20 control | 80% and 65%, open | sign-off of r24 |
+| Mutants caught | 85% of 30, 70% of 20 control | 80% (24 of 30), open; 70% (14 of 20) | `signoff run --only mutants` on commit 50f98c4 |
 | Scan | full scan, 8 chains | 7 x 1,093-1,094 (core_clk), 1 x 697 (cap_clk) | `make scan-check`, r24 |
 
 The block is **not signed off**. The open items stand in `signoff/pending` with
-their figures: the two mutant bars and the cell count. The raised revision
+their figures: the mutant bar over all modules and the cell count. The raised revision
 (7.22 ns) and its ECO rounds are not started.
 
 ## RTL freeze
