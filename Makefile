@@ -136,8 +136,9 @@ bench-check:
 early: $(BUILD)/8_detail_place.odb
 	signoff run signoff/frc.toml --early $(BUILD)/8_detail_place.def --out build/signoff-early
 
-# Slot protocol models, outside CI
+# Slot protocol models, outside CI; the model checker comes from Debian
 model:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
 	model/slots/run.sh
 
 # ==========================================================================
