@@ -10,7 +10,7 @@ pixel per core clock. It is a flat block in IHP SG13G2 with 16 SRAM macros,
 closed at 7.50 ns (CVT reduced-blanking v2 raster) for a later raise to 7.22 ns
 by timing ECO rounds.
 
-![Routed layout of run r10](doc/images/frc_layout.png)
+![Routed layout of run r24](doc/images/frc_layout.png)
 
 ## Targets and results
 
@@ -40,8 +40,10 @@ source.
 | Scan | full scan, 8 chains | 7 x 1,093-1,094 (core_clk), 1 x 697 (cap_clk) | `make scan-check`, r24 |
 
 The block is **not signed off**. The open items stand in `signoff/pending` with
-their figures: the mutant bar over all modules and the cell count. The raised revision
-(7.22 ns) and its ECO rounds are not started.
+their figures: the mutant bar over all modules and the cell count. The raised
+revision (7.22 ns) and its ECO rounds are not started. The IR drop is fed at
+the block's TopMetal1 pins rather than at real bump positions, and the kit's
+extra DRC rules and density rules were not run.
 
 ## RTL freeze
 
