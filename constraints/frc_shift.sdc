@@ -96,7 +96,7 @@ set_input_delay  {*}$cap_outside -min 0.0 [get_ports cap_rst_n]
 # from unrelated clocks
 set crossing_bound 7.22
 
-# Resets assert asynchronously and are released through reset synchronizers
+# Each reset port enters a synchronizer of its own domain only
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n cap_rst_n}]
 # Resets have no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n cap_rst_n}]

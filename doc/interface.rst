@@ -30,13 +30,30 @@ Port            Dir    Description
 ``core_clk``    in     Core clock, 7.50 ns (base) or 7.22 ns (raised revision)
 ``core_rst_n``  in     Core reset, active low, asynchronous assert
 ``cap_clk``     in     Capture clock from the pixel PLL, 12.12 ns or slower
-``cap_rst_n``   in     Capture reset, active low, asynchronous assert
+``cap_rst_n``   in     Capture reset, active low, sampled on ``cap_clk``
 ==============  =====  ==========================================================
 
 Each reset is released inside the block through a two-stage synchronizer
 of its own clock, so the first cycle in which logic runs is the third
-rising edge after the reset port rises. ``core_rst_n`` is also the AXI
-interface reset (ARESETn), and the interconnect port must be reset with it.
+rising edge after the reset port rises. ``core_rst_n`` asserts the core
+logic asynchronously and is also the AXI interface reset (ARESETn), and
+the interconnect port must be reset with it. ``cap_rst_n`` asserts as well
+as ends through its synchronizer, so it must be held low for at least two
+rising edges of a running ``cap_clk``, and a shorter pulse may be ignored.
+
+A reset never reaches the other domain as an asynchronous reset. The
+other domain sees it through a bit synchronizer and acts on it at its own
+clock edges, so its logic keeps running on consistent state.
+
+- A core reset clears ``capture_enable``. The capture side of the FIFO and
+  the capture writer clear two to four ``cap_clk`` cycles later, and the
+  capture measurement runs on.
+- A capture reset stops the capture writer and restarts the measurement
+  on ``cap_clk``. The FIFO pointers are kept. While the reset is seen in
+  the core domain, the read pointer follows the write pointer, so the
+  words of the cut frame are dropped, and the frame buffer aborts the
+  frame it is writing. The controller does not treat the reset as a mode
+  loss (section 4.4).
 
 2.2 ADC port
 ------------
@@ -70,6 +87,13 @@ Port             Dir    Width   Description
 The PLL gives a pixel clock of ``pll_div`` times the hsync rate, and
 ``cap_clk`` is half of it, so a source line takes ``pll_div / 2`` capture
 cycles when the divider is right.
+
+The PLL must drop ``pll_lock`` within one source frame of a divider change
+that unlocks it. A divider write that does not change the frequency need
+not drop lock. The controller ignores lock for the frame in which it
+writes a divider and then needs a whole frame of steady lock (section
+4.4), so a lock detector that reacts late, or not at all, neither loops
+nor hangs the controller.
 
 2.4 AXI4 master
 ---------------
@@ -323,7 +347,10 @@ line 2047 and zero for the last pixel and line. The sums of differences
 add, for each color, the absolute difference of every pair of
 horizontally neighbouring pixels inside the active window of one line,
 and saturate at 2^32 - 1. The first vsync edge after a capture reset
-only opens a frame and reports nothing.
+only opens a frame and reports nothing. The ADC port registers and the
+measurement bus have no reset, so a capture reset changes neither the
+sampled hsync that the core times nor a measurement that the core is
+loading.
 
 While capture runs, line and frame starts follow the polarities of the
 matched entry rather than the measured ones, so a capture reset, which
@@ -358,13 +385,19 @@ controller runs as follows.
    ``CONTROL.capture_enable`` set. Lock is not needed for this step, and
    ``pll_div`` follows ``SAFE_DIVIDER``.
 2. It latches the entry's window and divider, writes the divider to
-   ``pll_div`` and computes the steps. It then waits for a whole source
-   frame, from one frame measurement to the next, in which the
-   synchronized ``pll_lock`` stays high in every cycle and whose
-   measurement still matches the entry. A frame with a lock drop restarts
-   the wait.
-3. It enables capture. Both sides of the capture FIFO leave reset, and
-   capture starts at the next frame start.
+   ``pll_div`` at that measurement (M0) and computes the steps. Lock is not
+   looked at until the next measurement (M1), so a lock detector that
+   reacts late within that frame is not seen. The controller then waits
+   for a whole source frame, from one frame measurement to the next (M1
+   to M2 at the earliest), in which the synchronized ``pll_lock`` stays
+   high in every cycle and whose measurement still matches the entry. A
+   frame with a lock drop restarts the wait. With a PLL that drops lock
+   within one frame of a divider change this happens only when the PLL
+   loses lock for another reason.
+3. It enables capture at M2 or a later measurement. Both sides of the
+   capture FIFO leave reset, and capture starts at the next frame start,
+   so the first captured frame is the third after the divider write at
+   the earliest.
 4. With ``CONTROL.phase_search`` set it steps ``pll_phase`` through 0 to
    31, one step at each frame end. The frame after a step is measured for
    that phase, and the phase with the largest sum of the three sums of
@@ -379,17 +412,35 @@ only a cleared ``CONTROL.capture_enable`` ends the wait at once, and a bad
 period or a non-matching frame counts only inside a frame of steady lock,
 because measurements taken while the PLL relocks are not valid. A reset of
 the capture domain alone is not a loss. The controller ignores the hsync
-period and the frame measurement while ``cap_rst_n`` is seen low and for
-four core cycles after, and skips the first hsync edge after it, because
-the sampled hsync and the measurement bus are cleared by that reset. On a
+period and the frame measurement while the capture reset is seen low and
+for four core cycles after, and skips the first hsync edge after it,
+because the reset restarts the measurement and toggles its qualifier. On a
 loss the controller writes ``SAFE_DIVIDER`` to ``pll_div`` and disables
-capture on the same clock edge. Disabling capture holds both sides of the capture
-FIFO in reset, so nothing captured at the old divider is kept, and the
-frame in progress is never published. The controller then starts again
-at step 1.
+capture on the same clock edge. Disabling capture holds both sides of the
+capture FIFO in reset, so nothing captured at the old divider is kept, and
+the frame in progress is never published. The controller then starts
+again at step 1.
+
+A mode change of equal line rate, such as 640x480 at 60 Hz to 720x400 at
+70 Hz (both 31.47 kHz), keeps the hsync period inside the window and the
+PLL locked. It is found at the first frame measurement of the new mode,
+whose line count or polarity no longer matches the entry in use. A frame
+is published before its own measurement arrives, so the first frame of
+the new mode is published if the old entry's window fits inside it (a
+taller new mode, such as 720x400 to 640x480). That frame is captured with
+the old divider and window. It is dropped at the loss, as N is, and can
+be shown for at most one output frame.
 
 ``SAFE_DIVIDER`` must be chosen so that ``cap_clk`` stays below 82.5 MHz
-at the highest line rate in the table.
+at the highest line rate in the table. Between a change of the source and
+the write of ``SAFE_DIVIDER``, ``cap_clk`` can run faster than the capture
+logic is timed for, so capture registers can take any value. No such state
+survives, because every capture register either is loaded again from the
+ADC port within one source frame (port registers, line and pixel counts,
+sync runs, active edges, sums and the measurement bus) or is held in reset
+while capture is disabled (capture writer and the capture side of the
+FIFO). The measurement qualifier is a toggle, which any value leaves
+working, and its core end runs on ``core_clk``.
 
 The steps are ``HSTEP = h_width / OUT_H_ACTIVE`` and ``VSTEP = v_height /
 OUT_V_ACTIVE`` of the matched entry, truncated to 16 fraction bits. They
@@ -436,7 +487,12 @@ A frame is published at the second ``core_clk`` edge after the edge
 that transfers its last write response, and an output frame start sampled
 at that edge shares the cycle with it. On a write error the open burst is
 completed with beats of zero data and the rest of the frame is dropped,
-and every aborted frame's open burst is padded in the same way. A new
+and every aborted frame's open burst is padded in the same way. Padding
+starts in the cycle after the abort and sends a beat in every cycle that
+the write data slice has room, so a burst is never left waiting for data
+that a capture reset, a disable or a mode loss has removed, and every
+accepted write address gets its 16 beats. A write address enters its
+slice together with the first beat of its burst. A new
 captured frame waits in the FIFO until every write response of earlier
 frames has returned and no read burst is in flight to the new W.
 

@@ -135,17 +135,34 @@ The core period comes from the output pixel rate: 2000 x 1111 x 60 Hz is
 3.2 Resets
 ----------
 
-Each domain has its own active-low reset (``core_rst_n``, ``cap_rst_n``),
-asserted asynchronously and released through a two-stage reset
-synchronizer in its domain. Each side of the capture FIFO is reset from a
-synchronizer in its own domain whose input is ``core_rst_n & cap_rst_n &
-capture_enable``. A reset of either domain alone therefore empties the
-FIFO on both sides, including its pointer synchronizers, and the frame in
-progress is dropped and never published. Capture resumes at the next
-frame start after both sides are out of reset. ``core_rst_n`` is also the
-AXI interface reset (ARESETn). No port accepts a transfer while the logic
-behind it is in reset. While ``scan_mode`` is 1 the internal resets are
-held inactive.
+Each domain has its own active-low reset. ``core_rst_n`` asserts the core
+logic asynchronously and is released through a two-stage reset
+synchronizer of ``core_clk``. ``cap_rst_n`` is sampled by a two-stage
+synchronizer of ``cap_clk``, so the capture reset asserts and ends on
+``cap_clk`` edges. No reset reaches a reset pin of the other domain, which
+sees it only through a bit synchronizer and acts on it at its own edges.
+This keeps a domain that is not reset on consistent state, and the
+project's reset domain check (``make check-reset-domains``) holds the
+synthesized netlist to it.
+
+The capture FIFO sides are cleared as follows.
+
+- The read side is cleared from a reset synchronizer of ``core_clk``
+  whose input is ``core_rst_n & capture_enable``.
+- The write side is cleared from a reset synchronizer of ``cap_clk`` whose
+  input is ``capture_enable`` after a bit synchronizer, so a core reset
+  or a capture disable clears it two to four ``cap_clk`` cycles later.
+- A capture reset clears the capture writer but neither pointer, because
+  a write pointer cleared under a running read side would cross as a
+  multi-bit jump. While the core sees the capture reset, the read pointer
+  follows the synchronized write pointer, so the words of the cut frame
+  are dropped, and the frame buffer aborts the frame it is writing.
+
+The frame in progress is dropped and never published after a reset of
+either domain, and capture resumes at the next frame start. A capture
+reset is not a mode loss. ``core_rst_n`` is also the AXI interface reset
+(ARESETn). No port accepts a transfer while the logic behind it is in
+reset. While ``scan_mode`` is 1 the internal resets are held inactive.
 
 3.3 Crossings
 -------------
@@ -165,7 +182,8 @@ Frame measurement bus            cap to core     Qualified by a synchronized tog
 Sampled hsync                    cap to core     Two-stage synchronizer
 ``pll_lock``                     port to core    Two-stage synchronizer
 Active window                    core to cap     Static while capture runs
-``capture_enable``               core to both    Input of the FIFO side reset synchronizers
+``capture_enable``               core to cap     Two-stage synchronizer, then the write side reset
+Sampled capture reset            cap to core     Two-stage synchronizer
 ===============================  ==============  ================================================
 
 3.4 Modes

@@ -65,22 +65,15 @@ module capture
   logic        hsync_previous;
   logic        vsync_previous;
 
-  always_ff @(posedge cap_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      pixel0         <= '0;
-      pixel1         <= '0;
-      hsync          <= 1'b0;
-      vsync          <= 1'b0;
-      hsync_previous <= 1'b0;
-      vsync_previous <= 1'b0;
-    end else begin
-      pixel0         <= adc_pixel0;
-      pixel1         <= adc_pixel1;
-      hsync          <= adc_hsync;
-      vsync          <= adc_vsync;
-      hsync_previous <= hsync;
-      vsync_previous <= vsync;
-    end
+  // The port registers have no reset, so the sampled hsync that the core
+  // times runs on through a capture reset instead of jumping to zero
+  always_ff @(posedge cap_clk) begin
+    pixel0         <= adc_pixel0;
+    pixel1         <= adc_pixel1;
+    hsync          <= adc_hsync;
+    vsync          <= adc_vsync;
+    hsync_previous <= hsync;
+    vsync_previous <= vsync;
   end
 
   assign hsync_level = hsync;
@@ -321,28 +314,25 @@ module capture
 
   always_ff @(posedge measure_clock or negedge reset_n) begin
     if (!reset_n) begin
-      measure_toggle         <= 1'b0;
-      measure_lines          <= '0;
-      measure_hsync_width    <= '0;
-      measure_vsync_width    <= '0;
-      measure_hsync_polarity <= 1'b0;
-      measure_vsync_polarity <= 1'b0;
-      measure_active_first   <= '0;
-      measure_active_last    <= '0;
-      measure_active_top     <= '0;
-      measure_active_bottom  <= '0;
+      measure_toggle <= 1'b0;
     end else begin
-      measure_toggle         <= !measure_toggle;
-      measure_lines          <= line_valid ? line_increment : '0;
-      measure_hsync_width    <= hsync_width;
-      measure_vsync_width    <= vsync_width;
-      measure_hsync_polarity <= hsync_polarity;
-      measure_vsync_polarity <= vsync_polarity;
-      measure_active_first   <= active_first;
-      measure_active_last    <= active_last;
-      measure_active_top     <= active_top;
-      measure_active_bottom  <= active_bottom;
+      measure_toggle <= !measure_toggle;
     end
+  end
+
+  // The bus has no reset, so a capture reset cannot change it while the
+  // core loads it. The core loads it only after a toggle, which follows a
+  // whole frame.
+  always_ff @(posedge measure_clock) begin
+    measure_lines          <= line_valid ? line_increment : '0;
+    measure_hsync_width    <= hsync_width;
+    measure_vsync_width    <= vsync_width;
+    measure_hsync_polarity <= hsync_polarity;
+    measure_vsync_polarity <= vsync_polarity;
+    measure_active_first   <= active_first;
+    measure_active_last    <= active_last;
+    measure_active_top     <= active_top;
+    measure_active_bottom  <= active_bottom;
   end
 
   // ------------------------------------------------------------------------

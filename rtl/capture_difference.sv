@@ -60,12 +60,9 @@ module capture_difference (
     end
   end
 
-  always_ff @(posedge measure_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      measure_sum <= '0;
-    end else begin
-      measure_sum <= sum_next;
-    end
+  // no reset, as for the rest of the measurement bus
+  always_ff @(posedge measure_clock) begin
+    measure_sum <= sum_next;
   end
 
 endmodule

@@ -5,8 +5,9 @@
 module capture_fifo (
   input  logic        cap_clk,
   input  logic        core_clk,
-  input  logic        cap_rst_n,
+  input  logic        cap_reset_n,
   input  logic        core_rst_n,
+  input  logic        capture_reset_n,
   input  logic        capture_enable,
   input  logic        scan_mode,
 
@@ -31,24 +32,41 @@ module capture_fifo (
   // Side resets
   // ------------------------------------------------------------------------
 
-  // A reset of either domain, or capture disabled, empties both sides with
-  // their pointer synchronizers, so no side keeps a pointer the other lost.
-  // Scan mode masks capture_enable, a scan register, to keep shift from
-  // resetting the synchronizers.
-  logic fifo_reset_n;
+  // Each side is cleared only on its own clock. A core reset or a capture
+  // disable reaches the write side through a synchronizer, so a running
+  // capture domain never sees a reset that asserts between its edges. A
+  // capture reset stops the capture writer but keeps the pointers, because
+  // a write pointer cleared under a running read side would cross as a
+  // multi-bit jump. Scan mode masks capture_enable, a scan register, so
+  // that shift does not clear the side reset synchronizers.
+  logic capture_enable_write_side;
+  logic write_side_enable_n;
+  logic read_side_enable_n;
+  logic pointer_reset_n;
 
-  assign fifo_reset_n = core_rst_n && cap_rst_n && (capture_enable || scan_mode);
+  sync_bit u_enable_sync (
+    .clock    (cap_clk),
+    .reset_n  (1'b1),
+    .data_in  (capture_enable),
+    .data_out (capture_enable_write_side)
+  );
+
+  assign write_side_enable_n = capture_enable_write_side || scan_mode;
+  assign read_side_enable_n  = core_rst_n && (capture_enable || scan_mode);
 
   reset_sync u_write_reset_sync (
     .clock       (cap_clk),
-    .reset_in_n  (fifo_reset_n),
+    .reset_in_n  (write_side_enable_n),
     .scan_mode   (scan_mode),
-    .reset_out_n (write_reset_n)
+    .reset_out_n (pointer_reset_n)
   );
+
+  // Both terms change on cap_clk edges, so the writer stops on an edge
+  assign write_reset_n = pointer_reset_n && cap_reset_n;
 
   reset_sync u_read_reset_sync (
     .clock       (core_clk),
-    .reset_in_n  (fifo_reset_n),
+    .reset_in_n  (read_side_enable_n),
     .scan_mode   (scan_mode),
     .reset_out_n (read_reset_n)
   );
@@ -73,8 +91,8 @@ module capture_fifo (
   assign full_match = {~read_gray_write_side[POINTER_BITS-1:POINTER_BITS-2],
                        read_gray_write_side[POINTER_BITS-3:0]};
 
-  always_ff @(posedge cap_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge cap_clk or negedge pointer_reset_n) begin
+    if (!pointer_reset_n) begin
       write_binary <= '0;
       write_gray   <= '0;
       full         <= 1'b0;
@@ -88,7 +106,7 @@ module capture_fifo (
   for (genvar bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin : g_read_pointer_sync
     sync_bit u_sync (
       .clock    (cap_clk),
-      .reset_n  (write_reset_n),
+      .reset_n  (pointer_reset_n),
       .data_in  (read_gray[bit_index]),
       .data_out (read_gray_write_side[bit_index])
     );
@@ -136,10 +154,26 @@ module capture_fifo (
   assign read_binary_next = read_binary + POINTER_BITS'(read_enable);
   assign read_gray_next   = read_binary_next ^ (read_binary_next >> 1);
 
+  // While a capture reset is seen the read pointer follows the write
+  // pointer, so the words of the frame it cut are dropped. The writer is
+  // stopped from before the reset is seen until after it is seen to end,
+  // so no word written after the reset is dropped.
+  logic [POINTER_BITS-1:0] write_binary_read_side;
+
+  always_comb begin
+    write_binary_read_side[POINTER_BITS-1] = write_gray_read_side[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--) begin
+      write_binary_read_side[bit_index] = write_binary_read_side[bit_index+1] ^ write_gray_read_side[bit_index];
+    end
+  end
+
   always_ff @(posedge core_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_binary <= '0;
       read_gray   <= '0;
+    end else if (!capture_reset_n) begin
+      read_binary <= write_binary_read_side;
+      read_gray   <= write_gray_read_side;
     end else begin
       read_binary <= read_binary_next;
       read_gray   <= read_gray_next;
@@ -179,7 +213,8 @@ module capture_fifo (
   assign take       = read_valid && read_ready;
 
   assign held_words  = 2'(memory_word_valid) + 2'(skid_word_valid) + 2'(read_landing);
-  assign read_enable = !memory_empty && (held_words < 2'd2 || (held_words == 2'd2 && take));
+  assign read_enable = !memory_empty && capture_reset_n
+                       && (held_words < 2'd2 || (held_words == 2'd2 && take));
 
   assign skid_load = memory_word_valid && !skid_word_valid;
 
@@ -193,6 +228,10 @@ module capture_fifo (
 
   always_ff @(posedge core_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
+      read_landing      <= 1'b0;
+      memory_word_valid <= 1'b0;
+      skid_word_valid   <= 1'b0;
+    end else if (!capture_reset_n) begin
       read_landing      <= 1'b0;
       memory_word_valid <= 1'b0;
       skid_word_valid   <= 1'b0;
@@ -216,7 +255,7 @@ module capture_fifo (
   // ------------------------------------------------------------------------
 
   write_not_full: assert property (
-    @(posedge cap_clk) disable iff (!write_reset_n)
+    @(posedge cap_clk) disable iff (!pointer_reset_n)
     write_valid |-> !full
   );
 
@@ -226,13 +265,13 @@ module capture_fifo (
   );
 
   write_gray_step: assert property (
-    @(posedge cap_clk) disable iff (!write_reset_n)
+    @(posedge cap_clk) disable iff (!pointer_reset_n)
     $countones(write_gray ^ $past(write_gray)) <= 1
   );
 
   read_gray_step: assert property (
     @(posedge core_clk) disable iff (!read_reset_n)
-    $countones(read_gray ^ $past(read_gray)) <= 1
+    $past(capture_reset_n) |-> $countones(read_gray ^ $past(read_gray)) <= 1
   );
 
   output_room: assert property (
@@ -240,8 +279,16 @@ module capture_fifo (
     read_landing |-> !(memory_word_valid && skid_word_valid)
   );
 
+  // The write side clears two to four cap_clk cycles after a drop, so a
+  // drop must last until the write side has cleared
+  enable_drop_held: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    $rose(capture_enable) |-> !$past(capture_enable, 2) && !$past(capture_enable, 8)
+                              && !$past(capture_enable, 16)
+  );
+
   read_held: assert property (
-    @(posedge core_clk) disable iff (!read_reset_n)
+    @(posedge core_clk) disable iff (!read_reset_n || !capture_reset_n)
     read_valid && !read_ready |=> read_valid && $stable(read_data)
   );
 

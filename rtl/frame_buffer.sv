@@ -11,6 +11,7 @@ module frame_buffer
 
   // capture FIFO read side
   input  logic                  fifo_reset_n,
+  input  logic                  capture_reset_n,
   input  logic                  fifo_read_valid,
   input  logic [63:0]           fifo_read_data,
   output logic                  fifo_read_ready,
@@ -96,8 +97,8 @@ module frame_buffer
   logic        word_ready;
   logic [63:0] word_data;
 
-  // fifo_reset_n falls asynchronously with a capture reset, so it is
-  // synchronized before the write control reads it
+  // fifo_reset_n is a reset, so it is registered twice before the write
+  // control reads it as data
   sync_bit u_fifo_reset_sync (
     .clock    (core_clk),
     .reset_n  (reset_n),
@@ -108,7 +109,9 @@ module frame_buffer
   // The FIFO is held in reset while capture is disabled, and a word already
   // in the slice belongs to the dropped frame. No word is taken until the
   // synchronized reset has ended, so the first word of a frame is not lost.
-  assign fifo_down       = !fifo_running || !capture_enable;
+  // A capture reset keeps the FIFO words, and those left after it are
+  // discarded up to the next frame start.
+  assign fifo_down       = !fifo_running || !capture_enable || !capture_reset_n;
   assign word_in_valid   = fifo_read_valid && !fifo_down;
   assign fifo_read_ready = word_in_ready && !fifo_down;
 

@@ -89,20 +89,30 @@ module frc
     .reset_out_n (core_reset_n)
   );
 
-  reset_sync u_cap_reset_sync (
-    .clock       (cap_clk),
-    .reset_in_n  (cap_rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (cap_reset_n)
+  // The capture domain samples its reset, so the reset asserts on a cap_clk
+  // edge as well as ends on one. The capture FIFO pointers stay out of this
+  // reset, and the capture writer that feeds them must stop on an edge.
+  logic cap_reset_sampled_n;
+
+  sync_bit u_cap_reset_sync (
+    .clock    (cap_clk),
+    .reset_n  (1'b1),
+    .data_in  (cap_rst_n),
+    .data_out (cap_reset_sampled_n)
   );
 
+  // Scan mode holds the capture reset inactive, as reset_sync does
+  assign cap_reset_n = cap_reset_sampled_n || scan_mode;
+
   // The capture reset seen in the core domain, so that the controller can
-  // tell a capture reset from a change of the source
-  reset_sync u_cap_reset_core_sync (
-    .clock       (core_clk),
-    .reset_in_n  (cap_rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (cap_reset_core_n)
+  // tell a capture reset from a change of the source and the frame buffer
+  // can drop the frame in progress. Both of its edges are synchronized,
+  // because the core keeps running through it.
+  sync_bit u_cap_reset_core_sync (
+    .clock    (core_clk),
+    .reset_n  (core_reset_n),
+    .data_in  (cap_reset_n),
+    .data_out (cap_reset_core_n)
   );
 
   // Scan chains are stitched after placement, so the ports stay idle here
@@ -287,20 +297,21 @@ module frc
   );
 
   capture_fifo u_capture_fifo (
-    .cap_clk        (cap_clk),
-    .core_clk       (core_clk),
-    .cap_rst_n      (cap_rst_n),
-    .core_rst_n     (core_rst_n),
-    .capture_enable (capture_enable),
-    .scan_mode      (scan_mode),
-    .write_reset_n  (fifo_write_reset_n),
-    .read_reset_n   (fifo_read_reset_n),
-    .write_valid    (fifo_write_valid),
-    .write_data     (fifo_write_data),
-    .full           (fifo_full),
-    .read_valid     (fifo_read_valid),
-    .read_data      (fifo_read_data),
-    .read_ready     (fifo_read_ready)
+    .cap_clk         (cap_clk),
+    .core_clk        (core_clk),
+    .cap_reset_n     (cap_reset_n),
+    .core_rst_n      (core_rst_n),
+    .capture_reset_n (cap_reset_core_n),
+    .capture_enable  (capture_enable),
+    .scan_mode       (scan_mode),
+    .write_reset_n   (fifo_write_reset_n),
+    .read_reset_n    (fifo_read_reset_n),
+    .write_valid     (fifo_write_valid),
+    .write_data      (fifo_write_data),
+    .full            (fifo_full),
+    .read_valid      (fifo_read_valid),
+    .read_data       (fifo_read_data),
+    .read_ready      (fifo_read_ready)
   );
 
   // ------------------------------------------------------------------------
@@ -379,6 +390,7 @@ module frc
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
     .fifo_reset_n       (fifo_read_reset_n),
+    .capture_reset_n    (cap_reset_core_n),
     .fifo_read_valid    (fifo_read_valid),
     .fifo_read_data     (fifo_read_data),
     .fifo_read_ready    (fifo_read_ready),
