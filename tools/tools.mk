@@ -27,6 +27,9 @@ define synthesize
 	    $(1)/synth_cells.rpt | tee $(1)/synth_counts.rpt
 endef
 
+# Repair options of the timing rounds that only the layout tool has
+ECO_HOOK := tools/eco_repair.tcl
+
 # --------------------------------------------------------------------------
 # Layout stage: $(call layout_stage,SCRIPT,INPUT,OUTPUT_PREFIX,SDC)
 # --------------------------------------------------------------------------
@@ -59,3 +62,21 @@ define equivalence
 endef
 
 comma := ,
+
+# --------------------------------------------------------------------------
+# Equivalence of two layout netlists: $(call netlist_equivalence,DIR,GOLDEN,CANDIDATE)
+# --------------------------------------------------------------------------
+
+# Register by register in every mode, scan included, with the macros
+# compared at their pins
+define netlist_equivalence
+	@rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	cd $$(realpath $(1)) && $(EQCHECK) in/golden.v in/candidate.v --top frc \
+	    $(addprefix --lib ,$(CELL_LIB) $(SRAM_LIBS)) --paired --clock core_clk --clock cap_clk \
+	    --threads $(THREADS) --wall 1800 --report report.json --log eqcheck.log > eqcheck.out 2>&1 \
+	    || (tail -30 eqcheck.out; exit 1)
+	@tail -3 $(1)/eqcheck.out
+endef
+
