@@ -127,6 +127,55 @@ proc filter_strip {} {
     return [list $x0 $::bank_y [expr {$x0 + $::bank_strip}] $y1]
 }
 
+# Strip edge where each channel opens into it, kept free of cells
+proc mouth_regions {} {
+    lassign [cell_size RM_IHPSG13_1P_256x64_c2_bm_bist] width height
+    set pair_pitch [expr {2 * $height + $::bank_channel + $::bank_pair_gap}]
+    lassign [filter_strip] strip_x0 strip_y0 strip_x1 strip_y1
+    set regions {}
+    for {set pair 0} {$pair < 3} {incr pair} {
+        set y0 [expr {$::bank_y + $pair * $pair_pitch + $height}]
+        set y1 [expr {$y0 + $::bank_channel}]
+        lappend regions [list $strip_x0 $y0 [expr {$strip_x0 + $::mouth_width}] $y1]
+        lappend regions [list [expr {$strip_x1 - $::mouth_width}] $y0 $strip_x1 $y1]
+    }
+    return $regions
+}
+
+# Nets named in a violation marker of the router's report
+proc violation_nets {file} {
+    if {![file exists $file]} { return {} }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend nets [string map {\\ {}} $name]
+    }
+    return [lsort -unique $nets]
+}
+
+# Detailed routing. A knot that the router leaves, such as two pin wires at
+# a macro edge, is opened by routing its nets again from their guides.
+proc route_in_detail {drc_report} {
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    set options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+                     -output_drc $drc_report -verbose 1]
+    detailed_route {*}$options
+    for {set attempt 1} {$attempt <= $::reroute_attempts} {incr attempt} {
+        set nets [violation_nets $drc_report]
+        if {![llength $nets]} { break }
+        puts "reroute $attempt: [llength $nets] nets in violations: $nets"
+        foreach name $nets {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} { continue }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        detailed_route {*}$options
+    }
+}
+
 # Database and DEF after each stage
 proc save_stage {} {
     write_db  $::env(FLOW_OUTPUT).odb

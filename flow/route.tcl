@@ -24,13 +24,13 @@ dict for {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# An overflow stops the flow ahead of detailed routing. The report is
-# written only when routes are left congested.
+# The report is written only when routes are left congested. Edges left
+# over capacity here are routed again by the incremental route after the
+# repairs, and any still over capacity there stop the flow ahead of
+# detailed routing.
 file delete $report.congestion.rpt $report.congestion_repair.rpt
 global_route -allow_congestion -verbose -congestion_report_file $report.congestion.rpt
-if {[overflow_edges $report.congestion.rpt]} {
-    error "global routing leaves [overflow_edges $report.congestion.rpt] gcell edges over capacity"
-}
+puts "first global route: [overflow_edges $report.congestion.rpt] gcell edges over capacity"
 
 # --------------------------------------------------------------------------
 # Repair on global routes
@@ -39,6 +39,14 @@ if {[overflow_edges $report.congestion.rpt]} {
 # Both corners are loaded, so hold is repaired at the slow corner too, where
 # the SRAM inputs need up to 1.38 ns
 estimate_parasitics -global_routing
+
+# The first route's markers stay in the database and would be written
+# again into the report of an incremental route that stores none
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -67,9 +75,9 @@ check_placement
 # Detailed routing
 # --------------------------------------------------------------------------
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $report.drc.rpt -verbose 1
+# Antenna faults were seen left while a router violation stood, so the
+# knots are opened before the antenna check
+route_in_detail $report.drc.rpt
 check_antennas -report_file $report.antenna.rpt
 
 save_stage

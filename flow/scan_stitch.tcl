@@ -61,9 +61,20 @@ proc serpentine {insts} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
-# A chain never ends on the first stage of a synchronizer
-proc first_stage {inst} {
-    return [string match *first_stage* [$inst getName]]
+# A chain ends on a flop that is reset, so scan_out is known once reset has
+# acted, and never on the first stage of a synchronizer. A flop without a
+# reset has its reset pin tied high.
+proc chain_end {inst} {
+    if {[string match *first_stage* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" &&
+            [[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # --------------------------------------------------------------------------
@@ -121,9 +132,9 @@ proc stitch {clock chains insts} {
         set members [lrange $ordered $start [expr {$end - 1}]]
         set start $end
 
-        # Move a synchronizer first stage away from the end of the chain
+        # Move the nearest flop that may end the chain to its end
         set last [expr {[llength $members] - 1}]
-        while {[first_stage [lindex $members $last]] && $last > 0} { incr last -1 }
+        while {![chain_end [lindex $members $last]] && $last > 0} { incr last -1 }
         if {$last < [llength $members] - 1} {
             set members [concat [lrange $members 0 $last-1] \
                                 [lrange $members $last+1 end] \

@@ -82,6 +82,7 @@ set track_pitch_y          0.42
 # Metal2, so those two keep the most; the upper layers only carry via stacks.
 set route_adjustment       {Metal1 0.5 Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.1}
 set antenna_diode          sg13g2_antennanp
+set reroute_attempts       2
 set antenna_margin         30
 set fill_cells             {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
