@@ -16,6 +16,9 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 .PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-clocks-case check-cells-case \
         ci model-test bench-check early model scan-check-case reset-check-case \
+        check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
+        signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
+        raised-handoff \
         handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -28,10 +31,14 @@ all: checks
 # A step runs again when the digest of its inputs changes, whatever their
 # dates, so an unchanged upstream result stops the rebuild there. A database
 # counts by its DEF.
-$(BUILD)/%.digest: FORCE
+define digest
 	@mkdir -p $(@D)
 	@sha256sum $(patsubst %.odb,%.def,$(filter-out FORCE,$^)) | sed 's/ .*//' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/%.digest: FORCE
+	$(digest)
 
 # ==========================================================================
 # Synthesis
@@ -105,7 +112,7 @@ picture: $(FINAL)/frc.def flow/picture.tcl
 $(BUILD)/checks_%.rpt: $(BUILD)/8_detail_place.odb constraints/frc_%.sdc flow/checks.tcl $(LOAD)
 	$(call layout_stage,flow/checks.tcl,$<,$(basename $@),constraints/frc_$*.sdc)
 
-checks: $(foreach mode,$(MODES),$(BUILD)/checks_$(mode).rpt) floorplan_check
+checks: $(foreach mode,$(MODES),$(BUILD)/checks_$(mode).rpt) floorplan_check check-reset-domains
 
 floorplan_check: $(BUILD)/8_detail_place.odb scripts/check_floorplan.py flow/settings.tcl
 	python3 scripts/check_floorplan.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl
@@ -125,7 +132,7 @@ ci-flow: checks equivalence
 # design and the floorplan check against its bad case
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
-ci: model-test bench-check ci-flow early check-floorplan-case
+ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case
 
 model-test:
 	python3 -m pytest model
@@ -147,11 +154,12 @@ model:
 
 # The sign-off command, then the project's own checks of the targets that
 # it does not measure, the scan shift simulation and the four-state reset
-# simulation. Every step runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := signoff-run check-floorplan check-clocks check-cells scan-check reset-check
+# simulation, for the base revision and then the raised one. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := signoff-run check-floorplan check-clocks check-cells check-reset-domains scan-check reset-check
 
-signoff: final
-	@failed=; for step in $(SIGNOFF_CHECKS); do \
+signoff: final raised
+	@failed=; for step in $(SIGNOFF_CHECKS) $(RAISED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
@@ -166,6 +174,10 @@ check-clocks: final
 	python3 scripts/check_clocks.py $(FINAL)/frc.def --settings flow/settings.tcl \
 	    --report $(FINAL)/clock_sinks.rpt
 
+# Asynchronous set and clear pins fed only from their own clock domain
+check-reset-domains: $(BUILD)/synth/frc.v
+	python3 scripts/check_reset_domains.py $<
+
 # Logic as synthesized, before the layout's buffers and inverter pairs
 check-cells: $(BUILD)/synth/frc.v
 	python3 scripts/check_cells.py $< --settings flow/settings.tcl
@@ -177,7 +189,8 @@ reset-check: final
 	scripts/reset_check.sh netlist $(FINAL)/frc.v
 
 # Each project check must reject its bad case
-check-cases: check-floorplan-case check-clocks-case check-cells-case scan-check-case reset-check-case
+check-cases: check-floorplan-case check-clocks-case check-cells-case scan-check-case reset-check-case \
+	    check-reset-domains-case
 
 check-floorplan-case:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -204,6 +217,17 @@ scan-check-case: $(BUILD)/8_detail_place.odb
 	    scripts/scan_check.sh case $$fault $(BUILD)/8_detail_place.v || failed="$$failed $$fault"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "scan check cases failed:$$failed"; exit 1; fi
+
+# Status 1 is a rejection, and any other status means the check did not run
+check-reset-domains-case:
+	@python3 scripts/check_reset_domains.py tests/cases/reset_domains/cross_domain_clear.v \
+	    --top cross_domain_clear --sdc tests/cases/reset_domains/cross_domain_clear.sdc; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "reset domain check rejected the cross-domain clear, as it must"; \
+	else \
+	    echo "reset domain check gave status $$status on the cross-domain clear"; exit 1; \
+	fi
 
 # The reset check must reject RTL whose response valid has no reset
 reset-check-case:
@@ -248,7 +272,96 @@ $(HANDOFF)/frc_ports.sdc: $(SDC)
 $(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_ports.sdc flow/timing_view.tcl $(LOAD)
 	FLOW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,$(HANDOFF)/frc_ports.sdc)
 
+# ==========================================================================
+# Raised revision
+# ==========================================================================
+
+# Timing rounds at 7.22 ns, each a run of eco/round.tcl on the database of
+# the round before, the first on the base routed database. The base RTL,
+# scripts and database stay as they are, so make rebuilds the base first.
+RAISED         := build/frc_raised
+RAISED_FINAL   := $(RAISED)/final
+RAISED_HANDOFF := $(RAISED)/handoff
+RAISED_ENV     := CORE_PERIOD=7.22 CORE_UNCERTAINTY=0.225
+ECO_ROUNDS     := 1
+LAST_ROUND     := $(RAISED)/round_$(lastword $(ECO_ROUNDS))
+
+$(RAISED)/%.digest: FORCE
+	$(digest)
+
+define eco_round
+$(RAISED)/round_$(1).digest: eco/round.tcl eco/settings.tcl $(ECO_HOOK) $(LOAD) $(2)
+$(RAISED)/round_$(1).odb: $(RAISED)/round_$(1).digest
+	$(RAISED_ENV) ECO_ROUND=$(1) ECO_HOOK=$(ECO_HOOK) $$(call layout_stage,eco/round.tcl,$(2),$(RAISED)/round_$(1),$(SDC))
+endef
+
+$(eval $(call eco_round,1,$(BUILD)/12_route.odb))
+
+raised: $(RAISED_FINAL)/frc.gds
+
+$(RAISED_FINAL)/frc.def: $(LAST_ROUND).odb
+	@mkdir -p $(@D)
+	cp $(LAST_ROUND).def $@
+	cp $(LAST_ROUND).v $(RAISED_FINAL)/frc.v
+
+$(RAISED_FINAL)/frc.gds: $(RAISED_FINAL)/frc.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(RAISED_FINAL)/merge_gds.log 2>&1 \
+	    || (tail -20 $(RAISED_FINAL)/merge_gds.log; exit 1)
+
+# Each round's netlist against the frozen base netlist
+raised-equivalence: $(foreach round,$(ECO_ROUNDS),$(RAISED)/equivalence_$(round)/report.json)
+
+$(RAISED)/equivalence_%/report.json: $(RAISED)/round_%.odb $(FINAL)/frc.def
+	$(call netlist_equivalence,$(@D),$(FINAL)/frc.v,$(RAISED)/round_$*.v)
+
+# Sign-off of the raised revision and the project's checks on its layout
+RAISED_CHECKS := signoff-raised-run raised-equivalence check-floorplan-raised check-clocks-raised \
+                 scan-check-raised reset-check-raised
+
+signoff-raised: final raised
+	@failed=; for step in $(RAISED_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "raised sign-off steps failed:$$failed"; exit 1; fi
+
+signoff-raised-run: final raised
+	signoff run signoff/frc_raised.toml
+
+check-floorplan-raised: raised
+	python3 scripts/check_floorplan.py $(RAISED_FINAL)/frc.def --settings flow/settings.tcl
+
+check-clocks-raised: raised
+	python3 scripts/check_clocks.py $(RAISED_FINAL)/frc.def --settings flow/settings.tcl \
+	    --period core_clk=7.22 --report $(RAISED_FINAL)/clock_sinks.rpt
+
+scan-check-raised: raised
+	scripts/scan_check.sh $(RAISED_FINAL)/frc.v
+
+reset-check-raised: raised
+	scripts/reset_check.sh netlist $(RAISED_FINAL)/frc.v
+
+# Hand-off views of the raised revision, constrained at 7.22 ns
+raised-handoff: $(RAISED_HANDOFF)/frc.gds $(RAISED_HANDOFF)/frc.lef $(RAISED_HANDOFF)/frc.v \
+                $(RAISED_HANDOFF)/frc.spef $(RAISED_HANDOFF)/frc.sdc \
+                $(foreach corner,$(CORNERS),$(RAISED_HANDOFF)/frc_$(corner).lib)
+
+$(RAISED_HANDOFF)/frc.gds: $(RAISED_FINAL)/frc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(RAISED_HANDOFF)/frc.v: $(RAISED_FINAL)/frc.def
+	@mkdir -p $(@D)
+	cp $(RAISED_FINAL)/frc.v $@
+
+$(RAISED_HANDOFF)/frc.lef $(RAISED_HANDOFF)/frc.spef $(RAISED_HANDOFF)/frc.sdc &: $(LAST_ROUND).odb flow/views.tcl $(LOAD)
+	@mkdir -p $(@D)
+	$(RAISED_ENV) $(call layout_stage,flow/views.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc,$(SDC))
+
+$(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(HANDOFF)/frc_ports.sdc flow/timing_view.tcl $(LOAD)
+	@mkdir -p $(@D)
+	$(RAISED_ENV) FLOW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(HANDOFF)/frc_ports.sdc)
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(RAISED)
 
 FORCE:

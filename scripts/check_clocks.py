@@ -108,11 +108,18 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--report", help="file for the arrival of every sink")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="period of a clock other than design.json's, as for the raised revision")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     with open(args.design) as file:
         periods = {clock["port"]: float(clock["period_ns"]) for clock in json.load(file)["clocks"]}
+    for entry in args.period:
+        clock, _, value = entry.partition("=")
+        if clock not in periods or not value:
+            sys.exit(f"check_clocks: --period {entry} names no clock of the design")
+        periods[clock] = float(value)
     skew_share = float(settings["clock_skew_share"])
     latency_share = float(settings["clock_latency_share"])
 

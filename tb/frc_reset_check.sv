@@ -139,6 +139,15 @@ module frc_reset_check;
       release_edges <= release_edges + 1;
   end
 
+  // The capture reset is sampled on cap_clk, so capture-domain outputs (the
+  // cap_clk scan chain's end) are judged once it has been seen at two edges
+  int unsigned capture_reset_edges = 0;
+
+  always @(posedge cap_clk) begin
+    if (!cap_rst_n && capture_reset_edges < 2)
+      capture_reset_edges <= capture_reset_edges + 1;
+  end
+
   // ------------------------------------------------------------------------
   // Checks, sampled mid-cycle
   // ------------------------------------------------------------------------
@@ -182,7 +191,8 @@ module frc_reset_check;
     expect_known("cfg_rsp_valid", cfg_rsp_valid);
     expect_known("pll_div", pll_div);
     expect_known("pll_phase", pll_phase);
-    expect_known("scan_out", scan_out);
+    if (capture_reset_edges >= 2)
+      expect_known("scan_out", scan_out);
 
     // data where its qualifier marks it valid
     if (axi_awvalid === 1'b1)
