@@ -87,7 +87,11 @@
       "+test=slot_collision",
       "+test=errors",
       "+test=config",
-      "+test=irregular"
+      "+test=irregular",
+      "+test=same_rate",
+      "+test=pll_relock",
+      "+test=burst_abort",
+      "+test=overspeed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,7 @@ module adc_source (
   int         pattern_frame     = -1;
   bit         mark_abort        = '0;
   bit         mark_junk         = '0;
+  bit         mark_unseen       = '0;
   source_frame record;
   longint     last_pixel_index  = -2;
 
@@ -69,6 +70,28 @@ module adc_source (
     pattern_on       = 1'b0;
     pattern_frame    = -1;
     enabled          = 1'b1;
+  endtask
+
+  // A mode change at the source's own frame end: the frame in progress is
+  // sent whole, and with an equal line time the hsync edges keep their
+  // period across the change. The pattern runs on from frame 0 of the new
+  // mode.
+  task automatic switch_at_frame_end(int index, longint pixel_ps);
+    longint frame_ps;
+    longint boundary_ps;
+    longint now;
+    now         = now_ps();
+    frame_ps    = longint'(source.src_h_total) * longint'(source.src_v_total) * source_pixel_ps;
+    boundary_ps = source_origin_ps + ((now - source_origin_ps) / frame_ps + 1) * frame_ps;
+    #(real'(boundary_ps - now) / 1000.0);
+    case_index       = index;
+    source           = cases[index];
+    source_pixel_ps  = pixel_ps;
+    source_origin_ps = boundary_ps;
+    source_h_total   = source.src_h_total;
+    frame_index      = -1;
+    last_pixel_index = -2;
+    pattern_first    = 0;
   endtask
 
   // The source is black until the pattern starts, at the next frame; the
@@ -169,6 +192,7 @@ module adc_source (
         record.frame = pattern_frame;
         record.abort_expected = mark_abort;
         record.junk_allowed   = mark_junk;
+        record.change_unseen  = mark_unseen;
         frames.push_back(record);
         record_index = frames.size() - 1;
       end

@@ -57,6 +57,10 @@ module axi_memory (
   bit     hold_last_response   = '0;
   longint last_response_cycle  = '0;
 
+  // write data held after this beat of a burst, until the test releases it
+  int     hold_data_at_beat    = -1;
+  bit     data_held            = '0;
+
   // ------------------------------------------------------------------------
   // State
   // ------------------------------------------------------------------------
@@ -283,7 +287,7 @@ module axi_memory (
       last_frame_failed = 1'b1;
       return;
     end
-    if (record.junk_allowed)
+    if (record.junk_allowed && !record.change_unseen)
       fail($sformatf("source frame %0d was complete in slot %0d although it was not captured at a locked, matched divider; it must not be published",
                      record.frame, burst.slot));
     trace_note($sformatf("frame %0d published in slot %0d", burst.frame, burst.slot));
@@ -448,8 +452,10 @@ module axi_memory (
         w_count++;
         if (w_count > (aw_count + 1) * 16)
           fail("write data leads its address by more than one burst");
+        if (hold_data_at_beat >= 0 && w_count % 16 == longint'(hold_data_at_beat))
+          data_held = 1'b1;
       end
-      axi_wready <= !stall_writes && chance(w_ready_percent);
+      axi_wready <= !stall_writes && !data_held && chance(w_ready_percent);
       if (write_addresses.size() > 0 && write_beats.size() >= 16) begin
         burst = write_addresses.pop_front();
         store_burst(burst);

@@ -221,6 +221,7 @@ module frc_tb;
   longint   counter_clear_cycle[8] = '{default: 0};
   int       expected_overflows     = '0;
   int       locked_divider         = -1;
+  longint   disable_cycles[$];
 
   // slots spread over the address space, not in slot order
   localparam bit [31:0] SLOT_BASES[3] = '{32'h2100_0000, 32'h0080_0000, 32'h1340_0000};
@@ -232,7 +233,7 @@ module frc_tb;
 
   function automatic int hsync_period_cycles(test_case source);
     real line_ns;
-    line_ns = real'(source.src_h_total) * real'(pixel_ps) / 1000.0;
+    line_ns = real'(source.src_h_total) * real'(source.pixel_ps != 0 ? source.pixel_ps : pixel_ps) / 1000.0;
     return int'(line_ns / core_period_ns);
   endfunction
 
@@ -447,6 +448,14 @@ module frc_tb;
       fail($sformatf("%s is %0d, expected %0d to %0d", name, value, low, high));
   endtask
 
+  // a newest frame dropped when capture is disabled is not a skip
+  function automatic bit disabled_between(longint first, longint last);
+    foreach (disable_cycles[index])
+      if (disable_cycles[index] > first && disable_cycles[index] < last)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic check_counters();
     bit [31:0] value;
     int        repeated;
@@ -498,7 +507,8 @@ module frc_tb;
       source_frame replacing;
       replaced  = frames[published[index]];
       replacing = frames[published[index + 1]];
-      if (replacing.publish_cycle > clear_cycle && !replaced.displayed)
+      if (replacing.publish_cycle > clear_cycle && !replaced.displayed &&
+          !disabled_between(replaced.publish_cycle, replacing.publish_cycle))
         skipped++;
     end
     u_config.read_register(REG_COUNT_SKIPPED, value);
@@ -1457,6 +1467,501 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // PLL port and capture as seen at the ports
+  // ------------------------------------------------------------------------
+
+  // every value of pll_div since the last core reset, with pll_lock as the
+  // PLL model left it once the value had reached it
+  int     divider_values[$];
+  bit     divider_locks[$];
+  int     lock_rise_frame = -1;
+  int     lock_falls      = '0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      divider_values.delete();
+      divider_locks.delete();
+    end else if (reset_done && (divider_values.size() == 0 || int'(pll_div) != divider_values[$])) begin
+      divider_values.push_back(int'(pll_div));
+      divider_locks.push_back(pll_lock);
+    end
+  end
+
+  always @(posedge pll_lock)
+    lock_rise_frame = frames.size() - 1;
+
+  always @(negedge pll_lock)
+    lock_falls++;
+
+  function automatic string divider_text(int first);
+    string text;
+    text = "";
+    for (int index = first; index < divider_values.size(); index++)
+      text = {text, $sformatf(" %0d", divider_values[index])};
+    return text;
+  endfunction
+
+  function automatic bit dividers_are(int first, int expected[$]);
+    if (divider_values.size() - first != expected.size())
+      return 1'b0;
+    foreach (expected[index])
+      if (divider_values[first + index] != expected[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int first_written(int from);
+    for (int index = from; index < frames.size(); index++)
+      if (frames[index].written)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic longint frame_cycles(test_case source);
+    return longint'(source.src_v_total) * line_cycles(source);
+  endfunction
+
+  // Core reset alone, with cap_rst_n high from time zero, so the capture
+  // domain runs from whatever state the simulator gives it
+  task automatic reset_core_alone();
+    wait_cycles(32);
+    #(0.3 * core_period_ns);
+    reset_done = 1'b1;
+    core_rst_n = 1'b0;
+    u_video.stop();
+    wait_cycles(12);
+    #(2.1);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Modes at their own line rates
+  // ------------------------------------------------------------------------
+
+  // Pixels per line, sync width and window of a real mode at its own pixel
+  // period, with one sync line and two window lines in a frame
+  function automatic test_case scaled_mode(test_case base, string name, longint mode_pixel_ps,
+                                           int h_total, int h_sync, int h_start, int width,
+                                           int v_total, bit hsync_high, bit vsync_high);
+    test_case mode;
+    mode = new base;
+    mode.name           = name;
+    mode.pixel_ps       = mode_pixel_ps;
+    mode.src_h_total    = h_total;
+    mode.src_h_sync     = h_sync;
+    mode.src_h_start    = h_start;
+    mode.src_width      = width;
+    mode.src_v_total    = v_total;
+    mode.src_v_sync     = 1;
+    mode.src_v_start    = 1;
+    mode.src_height     = 2;
+    mode.src_hsync_high = hsync_high;
+    mode.src_vsync_high = vsync_high;
+    mode.has_expected   = 1'b0;
+    return mode;
+  endfunction
+
+  // two output lines, so an output frame is short against a source frame
+  function automatic void narrow_raster(test_case mode, int h_active);
+    mode.out_h_total      = h_active + 64;
+    mode.out_h_active     = h_active;
+    mode.out_h_sync_start = h_active + 8;
+    mode.out_h_sync_end   = h_active + 32;
+    mode.out_v_total      = 10;
+    mode.out_v_active     = 2;
+    mode.out_v_sync_start = 3;
+    mode.out_v_sync_end   = 6;
+    mode.v_offset         = 32'h8000;
+  endfunction
+
+  task automatic start_scaled(test_case old_mode, test_case new_mode, bit capture_reset);
+    cases[0]     = old_mode;
+    cases[1]     = new_mode;
+    main_case    = old_mode;
+    use_model    = 1'b1;
+    pixel_ps     = old_mode.pixel_ps;
+    safe_divider = (new_mode.src_h_total * 7 / 8) & ~1;
+    u_source.start(0, pixel_ps, 64'd20_000_000);
+    if (capture_reset)
+      reset_block();
+    else
+      reset_core_alone();
+    configure(1'b0);
+    wait_capture_running(24);
+    u_source.check_phase = 1'b1;
+    u_source.start_pattern();
+  endtask
+
+  task automatic wait_new_mode_shown(int index, int limit_frames);
+    for (int count = 0; count < limit_frames; count++) begin
+      wait_output_frames(1);
+      if (displayed_frames.size() > 0 && displayed_frames[$] >= 0 &&
+          frames[displayed_frames[$]].case_index == index && !frames[displayed_frames[$]].junk_allowed)
+        return;
+    end
+    fail($sformatf("no frame of mode %s shown in %0d output frames", cases[index].name, limit_frames));
+    finish_run();
+  endtask
+
+  task automatic check_steps(test_case source);
+    bit [31:0] value;
+    u_config.read_register(REG_HSTEP, value);
+    if (value != 32'((longint'(source.src_width) << 16) / longint'(main_case.out_h_active)))
+      fail($sformatf("HSTEP is 0x%05x for mode %s", value, source.name));
+    u_config.read_register(REG_VSTEP, value);
+    if (value != 32'((longint'(source.src_height) << 16) / longint'(main_case.out_v_active)))
+      fail($sformatf("VSTEP is 0x%05x for mode %s", value, source.name));
+  endtask
+
+  task automatic check_entry(int entry, string name);
+    bit [31:0] value;
+    u_config.read_register(REG_STATUS, value);
+    if (value[2:0] != 3'b111 || int'(value[5:3]) != entry)
+      fail($sformatf("%s: STATUS is %08x, expected locked, matched and running on entry %0d", name, value, entry));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // same_rate: a mode change at one line rate, as a server entering its BIOS
+  // ------------------------------------------------------------------------
+
+  // The source changes at its frame end, so hsync keeps its period and only
+  // the frame measurement shows the change. The frames sent before that
+  // measurement can be captured whole with the old entry's settings.
+  task automatic change_at_same_rate(int index, int entry);
+    test_case mode;
+    longint   change_cycle;
+    longint   deadline;
+    int       first_value;
+    int       change_frame;
+    int       shown_from;
+    mode = cases[index];
+    wait_mid_frame();
+    u_source.mark_unseen = 1'b1;
+    u_source.switch_at_frame_end(index, mode.pixel_ps);
+    change_cycle = core_cycle;
+    change_frame = frames.size();
+    first_value  = divider_values.size();
+    note($sformatf("source changes to %s", mode.name));
+
+    // loss at the first frame measurement of the new mode
+    deadline = change_cycle + frame_cycles(mode) + 3 * line_cycles(mode);
+    while (int'(pll_div) != safe_divider && core_cycle < deadline)
+      @(posedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("pll_div is %0d one frame of %s after the change, expected the safe divider %0d",
+                     pll_div, mode.name, safe_divider));
+      finish_run();
+    end
+    note($sformatf("safe divider written %0d cycles after the change", core_cycle - change_cycle));
+    disable_cycles.push_back(core_cycle);
+    u_source.mark_unseen = 1'b0;
+    for (int frame = change_frame; frame < frames.size(); frame++)
+      if (!frames[frame].published)
+        frames[frame].change_unseen = 1'b0;
+    shown_from = displayed_frames.size() + 1;
+
+    // the new entry matches and its divider is written once
+    deadline = core_cycle + 5 * frame_cycles(mode);
+    while (!(pll_lock && int'(pll_div) == mode.src_h_total)) begin
+      @(posedge core_clk);
+      if (core_cycle > deadline) begin
+        fail($sformatf("no lock at divider %0d of %s", mode.src_h_total, mode.name));
+        finish_run();
+      end
+    end
+    wait_capture_running(8);
+    check_entry(entry, mode.name);
+    check_steps(mode);
+    wait_new_mode_shown(index, 40);
+    wait_output_frames(1);
+    if (!dividers_are(first_value, '{safe_divider, mode.src_h_total}))
+      fail($sformatf("pll_div took the values%s after the change, expected %0d %0d",
+                     divider_text(first_value), safe_divider, mode.src_h_total));
+
+    // from the output frame after the loss, background or the new mode
+    for (int frame = shown_from; frame < displayed_frames.size(); frame++) begin
+      if (displayed_frames[frame] >= 0 && (frames[displayed_frames[frame]].case_index != index ||
+                                           frames[displayed_frames[frame]].junk_allowed))
+        fail($sformatf("output frame %0d after the loss shows source frame %0d, not a frame of %s",
+                       frame, displayed_frames[frame], mode.name));
+    end
+  endtask
+
+  // 640x480 at 60 Hz (hsync and vsync active low) and 720x400 at 70 Hz
+  // (vsync active high), scaled to 4 and 3 lines per frame. Their pixel
+  // periods are 9 and 8 times 4413 ps, so both lines take 31.7736 us.
+  task automatic run_same_rate();
+    test_case old_mode;
+    test_case new_mode;
+    load_cases("offsets", "");
+    old_mode = scaled_mode(main_case, "vga_640x480", 39717, 800, 96, 144, 640, 4, 1'b0, 1'b0);
+    new_mode = scaled_mode(main_case, "text_720x400", 35304, 900, 108, 162, 720, 3, 1'b0, 1'b1);
+    narrow_raster(old_mode, 384);
+    narrow_raster(new_mode, 384);
+    start_scaled(old_mode, new_mode, 1'b1);
+    clear_counters();
+    change_at_same_rate(1, second_entry);
+    change_at_same_rate(0, main_entry);
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // pll_relock: a late lock detector, and a divider that needs no relock
+  // ------------------------------------------------------------------------
+
+  task automatic run_pll_relock();
+    longint frame_ps;
+    int     first;
+    int     enable_frame;
+    int     values;
+    int     falls;
+    load_short_modes();
+    frame_ps = longint'(main_case.src_h_total) * longint'(main_case.src_v_total) * pixel_ps;
+
+    // The loop locks at any divider. After a change its detector holds
+    // pll_lock high for a third of a frame, and the loop relocks a sixth
+    // of a frame after the drop.
+    u_pll.lock_any_divider  = 1'b1;
+    u_pll.detector_delay_ps = frame_ps / 3;
+    u_pll.lock_delay_ps     = frame_ps / 6;
+    u_source.start(0, pixel_ps, 64'd20_000_000);
+    reset_block();
+    configure(1'b0);
+
+    // The entry's divider is written while the stale lock is still high.
+    // The drop that follows restarts the wait for a locked frame.
+    wait_capture_running(12);
+    u_source.check_phase = 1'b1;
+    u_source.start_pattern();
+    wait_published(8);
+    first = first_written(0);
+    note($sformatf("late detector: lock rose in source frame %0d, capture took frame %0d", lock_rise_frame, first));
+    if (first < lock_rise_frame + 3)
+      fail($sformatf("capture took source frame %0d, but pll_lock rose last in frame %0d; a whole locked frame must pass first",
+                     first, lock_rise_frame));
+    wait_source_frames(3);
+    if (!dividers_are(0, '{672, safe_divider, main_case.src_h_total}))
+      fail($sformatf("pll_div took the values%s after reset, expected 672 %0d %0d",
+                     divider_text(0), safe_divider, main_case.src_h_total));
+    else if (!divider_locks[2])
+      fail("pll_lock was low when the entry's divider was written, so the late detector was not exercised");
+    check_entry(main_entry, "late detector");
+    wait_for_output(8);
+
+    // An entry divider equal to SAFE_DIVIDER: pll_div keeps its value and
+    // pll_lock never falls, and capture starts after one locked frame
+    u_config.write_register(REG_CONTROL, 32'h0);
+    disable_cycles.push_back(u_config.response_cycle);
+    u_config.write_register(REG_SAFE_DIVIDER, 32'(main_case.src_h_total));
+    wait_source_frames(2);
+    if (!pll_lock || int'(pll_div) != main_case.src_h_total)
+      fail($sformatf("pll_div %0d, lock %b with capture disabled, expected the new SAFE_DIVIDER %0d and lock",
+                     pll_div, pll_lock, main_case.src_h_total));
+    values = divider_values.size();
+    falls  = lock_falls;
+    wait_mid_frame();
+    u_config.write_register(REG_CONTROL, 32'h1);
+    enable_frame = frames.size() - 1;
+    wait_published(8);
+    first = first_written(enable_frame);
+    note($sformatf("divider kept: enabled in source frame %0d, capture took frame %0d", enable_frame, first));
+    if (first < enable_frame + 3)
+      fail($sformatf("capture took source frame %0d after the enable in frame %0d; a whole locked frame after the match must pass first",
+                     first, enable_frame));
+    wait_for_output(8);
+    if (divider_values.size() != values || lock_falls != falls)
+      fail($sformatf("pll_div took the values%s and pll_lock fell %0d times after the enable, expected neither",
+                     divider_text(values), lock_falls - falls));
+    check_entry(main_entry, "divider kept");
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // burst_abort: a write burst cut after six beats
+  // ------------------------------------------------------------------------
+
+  // The memory holds the seventh beat of a burst until the test has acted,
+  // so exactly six beats of an accepted address are in
+  task automatic cut_burst(output longint burst);
+    u_memory.hold_data_at_beat = 6;
+    do
+      @(negedge core_clk);
+    while (!(u_memory.data_held && u_memory.aw_count * 16 > u_memory.w_count));
+    burst = u_memory.w_count / 16;
+  endtask
+
+  // with wready high from the event on, the rest of the burst follows at once
+  task automatic close_burst(longint burst, longint event_cycle, string name);
+    u_memory.hold_data_at_beat = -1;
+    u_memory.data_held         = 1'b0;
+    u_memory.w_ready_percent   = 100;
+    while (u_memory.w_count < 16 * (burst + 1) && core_cycle < event_cycle + 64)
+      @(negedge core_clk);
+    if (u_memory.w_count < 16 * (burst + 1))
+      fail($sformatf("%s: the cut burst has %0d of 16 beats 64 cycles after the event",
+                     name, u_memory.w_count - 16 * burst));
+    else
+      note($sformatf("%s: last beat of the cut burst taken %0d cycles after the event", name, core_cycle - event_cycle));
+    u_memory.w_ready_percent = 90;
+  endtask
+
+  task automatic check_whole_bursts(string name);
+    if (u_memory.w_count != 16 * u_memory.aw_count)
+      fail($sformatf("%s: %0d write beats for %0d write addresses", name, u_memory.w_count, u_memory.aw_count));
+  endtask
+
+  task automatic run_burst_abort();
+    longint burst;
+    longint event_cycle;
+    longint allowed;
+    int     aborted;
+    load_short_modes();
+    start_capture(1'b0);
+    wait_for_output(8);
+    clear_counters();
+
+    // capture reset alone, held past the deadline of the burst
+    wait_mid_frame();
+    cut_burst(burst);
+    aborted = active_frame;
+    frames[aborted].abort_expected = 1'b1;
+    #(0.21 * core_period_ns);
+    cap_rst_n   = 1'b0;
+    event_cycle = core_cycle;
+    close_burst(burst, event_cycle, "capture reset");
+    while (core_cycle < event_cycle + 150)
+      @(negedge core_clk);
+    cap_rst_n = 1'b1;
+    check_whole_bursts("capture reset");
+    allowed = u_memory.aw_count;
+    wait_source_frames(1);
+    if (u_memory.aw_count != allowed)
+      fail($sformatf("%0d write bursts of the frame cut by the capture reset", u_memory.aw_count - allowed));
+    wait_mid_frame();
+    if (!frames[aborted + 1].written)
+      fail("capture did not resume at the frame start after the capture reset");
+    wait_published(4);
+    if (frames[aborted].published)
+      fail("the frame cut by the capture reset was published");
+    wait_output_frames(1);
+    check_counters();
+
+    // A line rate 2% low leaves the matched window: a mode loss. Capture
+    // stays disabled while the source runs at that rate.
+    clear_counters();
+    wait_mid_frame();
+    cut_burst(burst);
+    aborted = active_frame;
+    frames[aborted].abort_expected = 1'b1;
+    overclock_allowed = 1'b1;
+    u_source.start(0, pixel_ps * 102 / 100);
+    event_cycle = core_cycle;
+    while (int'(pll_div) != safe_divider && core_cycle < event_cycle + 2 * line_cycles(main_case))
+      @(negedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("pll_div is %0d two lines after the line rate fell, expected the safe divider %0d", pll_div, safe_divider));
+      finish_run();
+    end
+    note($sformatf("mode loss %0d cycles after the line rate fell", core_cycle - event_cycle));
+    disable_cycles.push_back(core_cycle);
+
+    // a write address presented before the loss may still be taken
+    event_cycle = core_cycle;
+    allowed = u_memory.aw_count + (axi_awvalid ? 1 : 0);
+    close_burst(burst, event_cycle, "mode loss");
+    wait_cycles(8);
+    overclock_allowed = 1'b0;
+    wait_source_frames(2);
+    check_whole_bursts("mode loss");
+
+    // back to the entry's line rate: match, relock and capture
+    overclock_allowed = 1'b1;
+    u_source.start(0, pixel_ps);
+    wait_cycles(8);
+    overclock_allowed = 1'b0;
+    wait_capture_running(12);
+    if (u_memory.aw_count > allowed)
+      fail($sformatf("%0d write addresses issued while capture was disabled after the loss", u_memory.aw_count - allowed));
+    u_source.start_pattern();
+    wait_published(8);
+    if (frames[aborted].published)
+      fail("the frame cut by the mode loss was published");
+    wait_output_frames(2);
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // overspeed: the old divider at a higher line rate, no capture reset
+  // ------------------------------------------------------------------------
+
+  // 1600x1200 at 60 Hz (2160 pixels, 75 kHz) changes to 1280x1024 at 85 Hz
+  // (1728 pixels, 91.1 kHz), both scaled to a few lines per frame. Until
+  // the safe divider takes effect the PLL runs at 2160 x 91.1 kHz / 2,
+  // 98.4 MHz. cap_rst_n stays high from time zero on.
+  task automatic run_overspeed();
+    test_case old_mode;
+    test_case new_mode;
+    longint   change_cycle;
+    longint   deadline;
+    int       first_value;
+    load_cases("offsets", "");
+    old_mode = scaled_mode(main_case, "uxga_1600x1200", 6173, 2160, 192, 496, 1600, 5, 1'b1, 1'b1);
+    new_mode = scaled_mode(main_case, "sxga_1280x1024_85", 6352, 1728, 160, 384, 1280, 4, 1'b1, 1'b1);
+    narrow_raster(old_mode, 832);
+    narrow_raster(new_mode, 832);
+    start_scaled(old_mode, new_mode, 1'b0);
+    wait_for_output(24);
+    clear_counters();
+    wait_source_frames(1);
+    wait_mid_frame();
+
+    overclock_allowed = 1'b1;
+    first_value  = divider_values.size();
+    change_cycle = core_cycle;
+    u_source.start(1, new_mode.pixel_ps);
+    repeat (4)
+      @(posedge cap_clk);
+    if (u_pll.period_ps >= 12120)
+      fail($sformatf("cap_clk period %0d ps after the change; the old divider should overspeed it", u_pll.period_ps));
+    deadline = change_cycle + 3 * line_cycles(new_mode) + 100;
+    while (int'(pll_div) != safe_divider && core_cycle < deadline)
+      @(posedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("pll_div is %0d three lines after the line rate rose, expected the safe divider %0d", pll_div, safe_divider));
+      finish_run();
+    end
+    note($sformatf("safe divider written %0d cycles after the change", core_cycle - change_cycle));
+    disable_cycles.push_back(core_cycle);
+    wait_cycles(8);
+    overclock_allowed = 1'b0;
+
+    // recovery without a capture reset
+    deadline = core_cycle + 6 * frame_cycles(new_mode);
+    while (!(pll_lock && int'(pll_div) == new_mode.src_h_total)) begin
+      @(posedge core_clk);
+      if (core_cycle > deadline) begin
+        fail($sformatf("no lock at divider %0d of %s", new_mode.src_h_total, new_mode.name));
+        finish_run();
+      end
+    end
+    wait_capture_running(12);
+    check_entry(second_entry, new_mode.name);
+    check_steps(new_mode);
+    u_source.start_pattern();
+    wait_new_mode_shown(1, 40);
+    wait_output_frames(1);
+    if (!dividers_are(first_value, '{safe_divider, new_mode.src_h_total}))
+      fail($sformatf("pll_div took the values%s after the change, expected %0d %0d",
+                     divider_text(first_value), safe_divider, new_mode.src_h_total));
+    check_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Test selection
   // ------------------------------------------------------------------------
 
@@ -1490,6 +1995,10 @@ module frc_tb;
       "errors":          run_errors();
       "config":          run_config();
       "irregular":       run_irregular();
+      "same_rate":       run_same_rate();
+      "pll_relock":      run_pll_relock();
+      "burst_abort":     run_burst_abort();
+      "overspeed":       run_overspeed();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -197,6 +197,9 @@ package frc_tb_pkg;
     bit    has_expected = 1'b1;
     int    vsync_delay  = 0;
 
+    // source pixel period of a mode with its own line rate, else 0
+    longint pixel_ps = 0;
+
     bit [63:0] vcoef[64];
     bit [63:0] hcoef[64];
     bit [23:0] expected[];
@@ -355,6 +358,9 @@ package frc_tb_pkg;
     int      first_line  = -1;
     int      last_line   = -1;
     bit      junk_allowed;
+    // taken after a source change that shows only at the frame end, so it
+    // may be published with the old entry's settings
+    bit      change_unseen;
     bit      abort_expected;
     bit      written;
     bit      published;

@@ -29,6 +29,11 @@ module pll_model (
   bit     aligned       = '0;
   int     lock_request  = '0;
 
+  // A lock detector that reports the loss only after detector_delay_ps,
+  // and a loop that also locks at a divider that does not fit the source
+  longint detector_delay_ps = 0;
+  bit     lock_any_divider  = '0;
+
   initial begin
     pll_lock = 1'b0;
     cap_clk  = 1'b0;
@@ -42,15 +47,33 @@ module pll_model (
   // loop keeps tracking with the old divider, so lock stays high and the
   // clock follows the new line rate.
   always @(pll_div) begin
-    pll_lock = 1'b0;
+    bit stale;
     lock_request++;
-    if (pll_div == source_h_total[11:0] && source_h_total != 0)
-      lock_after_delay(lock_request);
+    stale = pll_lock && detector_delay_ps > 0;
+    if (!stale)
+      pll_lock = 1'b0;
+    fork
+      automatic int request = lock_request;
+      automatic bit held    = stale;
+      relock(request, held);
+    join_none
   end
 
-  task automatic lock_after_delay(int request);
+  function automatic bit lockable();
+    if (source_h_total == 0)
+      return 1'b0;
+    return lock_any_divider || pll_div == source_h_total[11:0];
+  endfunction
+
+  task automatic relock(int request, bit stale);
+    if (stale) begin
+      #(real'(detector_delay_ps) / 1000.0);
+      if (request != lock_request)
+        return;
+      pll_lock = 1'b0;
+    end
     #(real'(lock_delay_ps) / 1000.0);
-    if (request == lock_request && pll_div == source_h_total[11:0])
+    if (request == lock_request && lockable())
       pll_lock = 1'b1;
   endtask
 
