@@ -19,8 +19,15 @@ set cap_period 12.12
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cap_clk  -period $cap_period  [get_ports cap_clk]
 
-# Setup uncertainty is 3% of the period, rounded up to the picosecond
-set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks core_clk]
+# Setup uncertainty is 3% of the period, rounded up to the picosecond. The
+# raised revision keeps the base revision's 0.225 ns, the specification's
+# least value, through CORE_UNCERTAINTY.
+if {[info exists ::env(CORE_UNCERTAINTY)]} {
+    set core_uncertainty $::env(CORE_UNCERTAINTY)
+} else {
+    set core_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+}
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {ceil(30.0 * $cap_period) / 1000.0}]  [get_clocks cap_clk]
 set_clock_uncertainty -hold  0.05                                         [get_clocks {core_clk cap_clk}]
 
@@ -130,8 +137,8 @@ set_output_delay {*}$cap_outside -min 0.0                         [get_ports {sc
 # is shorter than either source period at both revisions
 set crossing_bound 7.22
 
-# Resets assert asynchronously and are released through reset synchronizers
-# in both domains, so only a bound on their wire is needed
+# Each reset port enters a synchronizer of its own domain only, so only a
+# bound on its wire is needed
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n cap_rst_n}]
 # Resets have no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n cap_rst_n}]
@@ -147,8 +154,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cap_clk] -
 # Capture to core crossings have no hold relation
 set_false_path -hold -from [get_clocks cap_clk] -to [get_clocks core_clk]
 
-# Gray read pointer, FIFO side reset and the static window settings from core
-# to capture
+# Gray read pointer, the capture enable synchronizer and the static window
+# settings from core to capture
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_clk]
 # Core to capture crossings have no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_clk]
