@@ -16,9 +16,10 @@ layout runs recorded in ``runs/``.
 =====  ========  ===========================================================  ===========================================================  ==================================
 ID     Severity  Failing case                                                 Fix                                                          Test or run
 =====  ========  ===========================================================  ===========================================================  ==================================
-R1     high      ``cap_rst_n`` pulses at write pointer 200, read pointer      Each reset is also synchronized into the other domain and    ``resets``
-                 190: the Gray write pointer clears four bits at once, the    resets that FIFO side with its pointer synchronizers. The
-                 core side sees 322 words and re-reads stale words            frame in progress is dropped.
+R1     high      ``cap_rst_n`` pulses at write pointer 200, read pointer      A capture reset keeps both pointers. The core sees it        ``resets``
+                 190: the Gray write pointer clears four bits at once, the    through a bit synchronizer, the read pointer follows the
+                 core side sees 322 words and re-reads stale words            write pointer while it lasts, and the frame is dropped
+                                                                              (see R16).
 R2     high      A core reset with 7 of 16 W beats sent and 8 read bursts     ``core_rst_n`` is the AXI interface reset (ARESETn). Every   ``resets``, AXI reset assertion
                  open: WLAST is off by 9 after release and 128 stale R        AXI valid and ready output is low in reset.
                  beats fill the new frame
@@ -48,3 +49,34 @@ The review also corrected three figures without a fault: the SRAM read
 path is 5.67 ns with the 5% derate (about 1.0 ns left at 7.22 ns), SRAM
 input hold reaches 1.38 ns at the slow corner, and core_clk has 16 macro
 clock pins.
+
+2 Second review
+===============
+
+A second review of the plan, by the same method, found the five faults
+below. The design as it stood already handled R12 to R15. The
+specification now states their rules, and the runs named below show
+them. R16 was present in the RTL and was fixed there.
+
+=====  ========  ===========================================================  ===========================================================  ==================================
+ID     Severity  Failing case                                                 Fix                                                          Test or run
+=====  ========  ===========================================================  ===========================================================  ==================================
+R12    high      640x480 at 60 Hz to 720x400 at 70 Hz keeps the 31.47 kHz     A frame measurement whose line count or polarity no longer   ``same_rate``
+                 hsync period and the lock, so neither trigger of the plan    matches the entry in use is a mode loss. Open: the first
+                 fires and the old divider and window stay                    frame of a taller new mode can be published before its
+                                                                              measurement and shown for one output frame.
+R13    high      After a divider write the lock detector is late: a wait      Lock is ignored in the frame of the divider write, then a    ``pll_relock``
+                 for a high level resumes at once and then loops on the       whole frame of steady lock is needed. A lock drop in the
+                 fall, and a wait for a fall hangs when the divider does      wait restarts it and is not a loss. The PLL must drop lock
+                 not change                                                   within one frame of a change.
+R14    high      A capture reset or mode loss after 6 of 16 W beats leaves    An aborted frame's open burst is padded with zero beats at   ``burst_abort``
+                 10 beats without data: the write channel is held through     once, and a write address enters its slice with the first
+                 relock, or WLAST never comes                                 beat of its burst.
+R15    medium    cap_clk reaches 98.4 MHz before the safe divider takes       Every capture register is loaded again from the ADC port     ``overspeed``, gate-level runs from
+                 effect, and capture state or the measurement handshake       within a frame or held in reset while capture is disabled,   random starts
+                 corrupted by setup misses is never reset                     and the measurement qualifier is a toggle.
+R16    high      cap_rst_n falls just before a core_clk edge: the FIFO read   No reset reaches the other domain's reset pins. Capture      ``make check-reset-domains`` (CI),
+                 pointer clears at once under a running frame buffer, and     enable and the sampled capture reset cross through bit       ``resets``
+                 core_rst_n alone clears capture flops between their edges    synchronizers and act on the receiving clock. The capture
+                                                                              reset is sampled on cap_clk and keeps the FIFO pointers.
+=====  ========  ===========================================================  ===========================================================  ==================================

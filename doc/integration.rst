@@ -18,8 +18,10 @@ revision, 138.5 MHz for the raised one) and enters at the middle of the
 south edge. ``cap_clk`` is half the pixel clock of the PLL and enters on
 the west edge beside the keep-out. The two clocks are asynchronous.
 
-``core_rst_n`` and ``cap_rst_n`` are asserted asynchronously and released
-inside the block through synchronizers. ``core_rst_n`` is also the AXI
+``core_rst_n`` asserts the core logic asynchronously and is released inside
+the block through a synchronizer. ``cap_rst_n`` is sampled on ``cap_clk``,
+so it must be held low for at least two edges of a running ``cap_clk``.
+Either may be asserted alone. ``core_rst_n`` is also the AXI
 interface reset (ARESETn): the interconnect port that the block masters
 must be reset with it, or a burst cut by a reset leaves the interconnect
 out of step with the block.
@@ -43,7 +45,8 @@ and is synchronized inside the block. After reset, and on every mode
 change, the block writes ``SAFE_DIVIDER`` to ``pll_div``. Software must
 choose that value so that ``cap_clk`` stays below 82.5 MHz at the highest
 line rate that any table entry accepts, because the capture logic is
-closed only to 12.12 ns.
+closed only to 12.12 ns. The PLL must drop ``pll_lock`` within one source
+frame of a divider change that unlocks it.
 
 1.4 Power
 ---------

@@ -262,6 +262,23 @@ repair.
 - Filters: multiply, then add in a two-level tree, each level registered.
 - AXI, configuration and PLL ports: a register at every port.
 
+5.4 Raised revision
+-------------------
+
+The raised revision is built from the base revision's routed database by
+timing rounds. Each round is a run of ``eco/round.tcl`` on the database of
+the round before, with the constraints at 7.22 ns and the setup
+uncertainty kept at the locked 0.225 ns. It locks every placed cell,
+repairs setup and hold to the margins of ``eco/settings.tcl`` by sizing
+and buffering only, legalizes the new and resized cells, and routes again
+the nets whose pins were added, changed or moved. Logic cones, the clock
+tree and the other cells stay as they are. Each round's netlist is proved
+equal to the base netlist register by register, and
+``signoff/frc_raised.toml`` checks the frozen logic, ports, pins, outline
+and clock tree against the base layout. At most 3% of the instances may
+move, 1,621 of the 54,051 placed instances of the base database, fill
+aside.
+
 6 Floorplan
 ===========
 

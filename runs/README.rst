@@ -11,8 +11,10 @@ corners, after extraction where the run was routed and on global routes
 otherwise. Overflow is that of the first global route, in tracks. DRC is
 the router's own count at the end of detailed routing. Area is the placed
 cell area without macros and fill. The figures of r10 are those of its
-sign-off, and so are those of r24. Runs r01 to r10 and r24 used 8 threads,
-and r11 to r23 4 threads.
+sign-off, and so are those of r24 and r30. Runs r01 to r10 and r24 to r30
+used 8 threads, and r11 to r23 4 threads. From r25 on, the RTL is that of
+the reset-domain fix, and the overflow of the first global route no longer
+stops the flow: only edges left after the repairs do.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -41,12 +43,28 @@ r21  39,821  routed        not kept  not kept  not kept   0         not kept    
 r22  39,821  global route  not kept  not kept  not kept   1         not routed  not kept
 r23  39,821  routed        +1.15     0.00      +0.03      0         0           not kept
 r24  39,821  GDS           +1.13     0.00      +0.007     0         0           0.961
+r25  39,905  global route  not kept  not kept  not kept   2         not routed  not kept
+r26  39,905  global route  not kept  not kept  not kept   19        not routed  not kept
+r27  39,905  global route  not kept  not kept  not kept   1         not routed  not kept
+r28  39,905  global route  not kept  not kept  not kept   2         not routed  not kept
+r29  39,905  routed        +0.81     0.00      +0.06      2         1           not kept
+r30  39,905  GDS           +0.70     0.00      +0.056     2         0           0.959
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
 routing, so their slack is that after the clock tree. Cells are those of
 the synthesized netlist, buffers and ties included. The sign-off of r10 is
 recorded in ``signoff_r10.rst``.
+
+The raised revision's timing rounds are listed below. Each starts from
+the database named in its first column, and its figures come from its
+sign-off at 7.22 ns.
+
+=====  ======  =========================  ========  =========  ================  ==========
+Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved     DRC
+=====  ======  =========================  ========  =========  ================  ==========
+1      r30     0.60 / 0.00                +0.918    +0.057     39 / 0            0
+=====  ======  =========================  ========  =========  ================  ==========
 
 The records below cover the runs that decided something.
 
@@ -58,5 +76,11 @@ Record                      Decision
 ``channel_mouths_r11.rst``  115.2 um channels and hard mouth blockages after
                             a small RTL change tipped the mouths (r11 to r23)
 ``signoff_r10.rst``         full sign-off of r10 and the pending list
-``signoff_r24.rst``         full sign-off of r24, the layout of record
+``signoff_r24.rst``         full sign-off of r24
+``route_knots_r25.rst``     stale congestion markers and a router knot at a
+                            FIFO macro's pins after the reset-domain fix
+                            (r25 to r30)
+``signoff_r30.rst``         full sign-off of r30, the base layout of record
+``raised_round_1.rst``      the raised revision's first timing round and its
+                            sign-off at 7.22 ns
 ==========================  ==================================================

@@ -7,49 +7,65 @@ external PLL (divider, 32-step phase search), triple-buffers frames in DRAM
 over a 64-bit AXI4 master, and rescales every source mode to a fixed
 1920 x 1080 raster with a 4-tap vertical and a 3-tap horizontal filter, one
 pixel per core clock. It is a flat block in IHP SG13G2 with 16 SRAM macros,
-closed at 7.50 ns (CVT reduced-blanking v2 raster) for a later raise to 7.22 ns
-by timing ECO rounds.
+closed at 7.50 ns (CVT reduced-blanking v2 raster) and raised to 7.22 ns by a
+timing ECO round on the routed base database. Both revisions pass the sign-off
+command, but the block is not signed off in full: the project's cell-count
+check misses (see below).
 
-![Routed layout of run r24](doc/images/frc_layout.png)
+![Routed layout of run r30](doc/images/frc_layout.png)
 
 ## Targets and results
 
-The table gives the specification's targets against the results of layout run
-r24 (commit ceac532, RTL frozen at commit 81d7f78), signed off by
-`signoff run signoff/frc.toml` and recorded in
-[runs/signoff_r24.rst](runs/signoff_r24.rst), unless the row names another
-source.
+The table gives the specification's targets against the results of the base
+layout r30 and the raised revision's round 1, both built from commit 456358a
+and signed off by `signoff run signoff/frc.toml` and `signoff run
+signoff/frc_raised.toml` (SIGNOFF PASS for both), recorded in
+[runs/signoff_r30.rst](runs/signoff_r30.rst) and
+[runs/raised_round_1.rst](runs/raised_round_1.rst), unless the row names
+another source.
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Setup, func, slow corner with 5% OCV | >= 0 at 7.50 ns | +1.132 ns, TNS 0 | sign-off of r24 |
-| Hold, every mode and corner | >= 0 | +0.007 ns (fast corner) | sign-off of r24 |
-| Setup, shift at 40 ns | >= 0 | +1.827 ns | sign-off of r24 |
-| Static IR drop per rail | <= 3% | 0.07% (0.87 mV), fed at all TopMetal1 pins | sign-off of r24 |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS pass | sign-off of r24 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off of r24 |
-| Utilization, core less keep-out | about 54% | 54.1% (sign-off figure 49.3%) | `make check-floorplan`, r24 |
-| Outline | near 1.3:1 | 2525 x 1945 um (1.298:1) | `make check-floorplan`, r24 |
-| Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty | `make check-floorplan`, r24 |
-| Clock skew, macro pins included | | core_clk 0.237 ns, cap_clk 0.081 ns (slow) | `make check-clocks`, r24 |
-| Size | about 30,000 cells | 38,027 logic cells (HTAPS 3), open | `make check-cells` |
-| Output pixels per cycle | >= 1.0 | 1.000 | testbench workload, sign-off of r24 |
-| Dropped capture samples | 0 | 0 | testbench workload, sign-off of r24 |
-| Coverage | 90% of lines and branches | 99.6% and 98.7% | sign-off of r24 |
-| Mutants caught | 85% of 30, 70% of 20 control | 80% (24 of 30), open; 70% (14 of 20) | `signoff run --only mutants` on commit 50f98c4 |
-| Scan | full scan, 8 chains | 7 x 1,093-1,094 (core_clk), 1 x 697 (cap_clk) | `make scan-check`, r24 |
+| Target | Specification | Base, 7.50 ns (r30) | Raised, 7.22 ns (round 1) | Source |
+|---|---|---|---|---|
+| Setup, func, slow corner with 5% OCV | >= 0 | +0.696 ns, TNS 0 | +0.918 ns, TNS 0 | sign-off |
+| Hold, every mode and corner | >= 0 | +0.056 ns (fast) | +0.057 ns (fast) | sign-off |
+| Setup, shift at 40 ns | >= 0 | +1.674 ns | +1.674 ns | sign-off |
+| Static IR drop per rail | <= 3% | 0.07% (0.84 mV) | 0.07% (0.88 mV) | sign-off, fed at all TopMetal1 pins |
+| DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
+| Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
+| Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 39 added, 0 moved | sign-off `frozen`, `goals` |
+| Round equal to frozen netlist | proved | | equivalent, register by register | `make raised-equivalence` |
+| Utilization, core less keep-out | about 54% | 54.0% (sign-off figure 49.3%) | 54.0% | `make check-floorplan` |
+| Outline | near 1.3:1 | 2525 x 1945 um (1.298:1) | same | `make check-floorplan` |
+| Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty | same | `make check-floorplan` |
+| Clock skew, macro pins included | | core_clk 0.267 ns, cap_clk 0.095 ns (slow) | same | `make check-clocks` |
+| Size | about 30,000 cells | 38,045 logic cells (HTAPS 3), open | same netlist | `make check-cells` |
+| Output pixels per cycle | >= 1.0 | 1.000 | 1.000 | testbench workload |
+| Dropped capture samples | 0 | 0 | 0 | testbench workload |
+| Coverage | 90% of lines and branches | 99.6% and 98.7% | same | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | same | sign-off |
+| Scan | full scan, 8 chains | 7 x 1,093-1,094 (core_clk), 1 x 699 (cap_clk) | same | `make scan-check` |
+| Power, workload | | 41.4 mW | 42.4 mW | sign-off |
 
-The block is **not signed off**. The open items stand in `signoff/pending` with
-their figures: the mutant bar over all modules and the cell count. The raised
-revision (7.22 ns) and its ECO rounds are not started. The IR drop is fed at
-the block's TopMetal1 pins rather than at real bump positions, and the kit's
-extra DRC rules and density rules were not run.
+Timed at 7.22 ns, the base layout already has +0.416 ns of setup slack on a
+line-buffer address path; round 1 buffers that path and raises the margin to
++0.918 ns, with 39 cells added and none moved.
+
+`make signoff` gives SIGNOFF PASS for both revisions, and every project check
+passes but one: the cell count, 27% over the planned 30,000, stands in
+`signoff/pending`, so the block is **not signed off** in full. A frame of a taller new mode at an unchanged line rate can
+still be published once before its own measurement shows the change
+(design review R12). The IR drop is fed at the block's TopMetal1 pins rather
+than at real bump positions, and the kit's extra DRC rules and density rules
+were not run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 81d7f78. From there an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. At freeze the
-placed cells take 0.961 mm2 and the macros 1.412 mm2. At 54% utilization of the
+The RTL was frozen at commit 81d7f78. The second design review then found
+that resets crossed between the clock domains asynchronously (R16), and the
+RTL changed at commit 2775298 to fix it, with no change of ports, macros or
+floorplan. An RTL change needs a reason from a report, a review or a failing
+test, named in its commit. At freeze the placed cells took 0.961 mm2 and the
+macros 1.412 mm2. At 54% utilization of the
 core less the keep-out this needs 4.39 mm2 of core less keep-out, so with the
 700 x 635 um keep-out (0.44 mm2) and a 10 um core margin the outline at 1.3:1 is
 2525 x 1945 um, the outline of r24.
@@ -68,8 +84,10 @@ The tools the project needs are installed on the build machine:
 |---|---|
 | `make ci` | The test command: model tests, testbench with coverage and mutants, flow through placement with its checks, equivalence, early sign-off, floorplan check |
 | `make final` | Synthesis to routed database and GDS in `build/frc/final/` |
-| `make signoff` | `make final`, the full sign-off command and the project's own checks |
+| `make raised` | The raised revision's timing rounds on the base routed database, to GDS in `build/frc_raised/final/` |
+| `make signoff` | Both revisions, the full sign-off command on each and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/frc/handoff/` |
+| `make raised-handoff` | The same views of the raised revision, constrained at 7.22 ns, in `build/frc_raised/handoff/` |
 | `make model` | The slot-protocol models, outside CI |
 | `make check-cases` | Each of the project's own checks rejecting its bad input |
 
@@ -86,6 +104,7 @@ committed files.
 | `tests/cases/` | Generated test cases and the hand-written bad inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout stages and settings |
+| `eco/` | Timing rounds of the raised revision and their margins |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and pending list |
 | `doc/` | Specification, interface, design review, slot protocol, integration notes |
