@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 60000                       # ceiling, twice the planned 30,000
+cells = 60000                       # size ceiling; first estimate about 30,000
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -95,3 +95,11 @@ min    = 1.0
 [[goal]]
 figure = "bench_capture_dropped_samples"
 max    = 0
+
+# ------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 54% of the core less the keep-out, 1.3:1
+# ------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4911200                    # 2,525 x 1,945 um
