@@ -14,7 +14,7 @@ MODES := func shift
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
-        signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-clocks-case check-cells-case \
+        signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case \
         ci model-test bench-check early model scan-check-case reset-check-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
@@ -115,7 +115,7 @@ $(BUILD)/checks_%.rpt: $(BUILD)/8_detail_place.odb constraints/frc_%.sdc flow/ch
 checks: $(foreach mode,$(MODES),$(BUILD)/checks_$(mode).rpt) floorplan_check check-reset-domains
 
 floorplan_check: $(BUILD)/8_detail_place.odb scripts/check_floorplan.py flow/settings.tcl
-	python3 scripts/check_floorplan.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl --stage placed
 
 equivalence: $(BUILD)/8_detail_place.odb
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/8_detail_place.v,$(BUILD)/synth/stages,$(RTL))
@@ -168,7 +168,7 @@ signoff-run: final
 	signoff run signoff/frc.toml
 
 check-floorplan: final
-	python3 scripts/check_floorplan.py $(FINAL)/frc.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py $(FINAL)/frc.def --settings flow/settings.tcl --stage routed
 
 check-clocks: final
 	python3 scripts/check_clocks.py $(FINAL)/frc.def --settings flow/settings.tcl \
@@ -192,13 +192,33 @@ reset-check: final
 check-cases: check-floorplan-case check-clocks-case check-cells-case scan-check-case reset-check-case \
 	    check-reset-domains-case
 
-check-floorplan-case:
+check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
-	        --settings flow/settings.tcl; then \
+	        --settings flow/settings.tcl --stage placed; then \
 	    echo "floorplan check passed a bad layout"; exit 1; \
 	else \
 	    echo "floorplan check rejected the bad layout, as it must"; \
 	fi
+
+# Each bound must reject the placed layout when the layout misses it by an
+# amount that the earlier, looser bounds accepted: judged as routed (1.3
+# points under the target), an outline at 1.32:1 and a keep-out share of
+# 0.115. The failure must name the bound.
+FLOORPLAN_BOUNDS := "--stage routed|utilization" \
+                    "--stage placed --set aspect_target=1.32|aspect ratio" \
+                    "--stage placed --set keepout_share=0.115|keep-out share"
+
+check-floorplan-bounds-case: $(BUILD)/8_detail_place.odb
+	@failed=; for case in $(FLOORPLAN_BOUNDS); do \
+	    options=$${case%|*}; name=$${case#*|}; \
+	    python3 scripts/check_floorplan.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl \
+	        $$options > $(BUILD)/floorplan_bound.log; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL $$name" $(BUILD)/floorplan_bound.log; then \
+	        echo "floorplan check rejected the layout on its $$name bound, as it must"; \
+	    else \
+	        echo "floorplan check gave status $$status without a $$name failure"; failed=1; \
+	    fi; \
+	done; [ -z "$$failed" ]
 
 # The placed design has no clock tree yet
 check-clocks-case: $(BUILD)/8_detail_place.odb
@@ -328,7 +348,7 @@ signoff-raised-run: final raised
 	signoff run signoff/frc_raised.toml
 
 check-floorplan-raised: raised
-	python3 scripts/check_floorplan.py $(RAISED_FINAL)/frc.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py $(RAISED_FINAL)/frc.def --settings flow/settings.tcl --stage routed
 
 check-clocks-raised: raised
 	python3 scripts/check_clocks.py $(RAISED_FINAL)/frc.def --settings flow/settings.tcl \

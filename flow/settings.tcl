@@ -13,9 +13,12 @@ set die_height             1945.0
 set core_margin            10.08
 set site                   CoreSite
 
-# Width over height and its tolerance
+# Width over height, and the keep-out's share of the outline. The outline
+# is rounded to 5 um, which moves the ratio by less than 0.01.
 set aspect_target          1.3
-set aspect_tolerance       0.05
+set aspect_tolerance       0.01
+set keepout_share          0.10
+set keepout_share_tolerance 0.01
 
 # Pixel PLL and guard ring, south-west corner
 set keepout_width          700.0
@@ -107,8 +110,15 @@ set scan_balance           0.10
 # --------------------------------------------------------------------------
 
 set place_density          0.60
-set utilization_target     54.0
-set utilization_tolerance  6.0
+
+# Utilization of the core less the keep-out. The outline follows from the
+# cell area behind the clock tree, rounded to 5 um, which moves the figure
+# by less than a point. A placed layout lacks the clock tree and the repair
+# buffers, which added 1.3 points in r30 (52.7% placed, 54.0% routed), so
+# the placed stage may lie up to 3 points lower.
+set utilization_target           54.0
+set utilization_tolerance        1.0
+set utilization_placed_allowance 2.0
 
 # Strip edge kept free of cells where each channel opens into it (um)
 set mouth_width            24.0

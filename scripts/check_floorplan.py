@@ -173,7 +173,7 @@ def placed_boxes(design, masters):
             if component["placed"] and component["master"] in masters}
 
 
-def check_utilization(design, masters, settings, report):
+def check_utilization(design, masters, settings, stage, report):
     cell_area = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -193,8 +193,11 @@ def check_utilization(design, masters, settings, report):
     report.figure("utilization_pct", f"{utilization:.1f}")
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
-    report.check(abs(utilization - target) <= tolerance,
-                 f"utilization {utilization:.1f}% is off the target {target:.0f}% by more than {tolerance:.0f} points")
+    low = target - tolerance
+    if stage == "placed":
+        low -= float(settings["utilization_placed_allowance"])
+    report.check(low <= utilization <= target + tolerance,
+                 f"utilization {utilization:.1f}% of the {stage} layout lies outside {low:.1f}% to {target + tolerance:.1f}%")
 
 
 def check_outline(design, settings, report):
@@ -207,10 +210,14 @@ def check_outline(design, settings, report):
     target = float(settings["aspect_target"])
     tolerance = float(settings["aspect_tolerance"])
     report.check(abs(aspect - target) <= tolerance,
-                 f"aspect ratio {aspect:.3f} is off {target:.2f} by more than {tolerance:.2f}")
+                 f"aspect ratio {aspect:.3f} is off {target:.3f} by more than {tolerance:.3f}")
     keepout = float(settings["keepout_width"]) * float(settings["keepout_height"])
     share = keepout / (width * height)
     report.figure("keepout_share", f"{share:.3f}")
+    target = float(settings["keepout_share"])
+    tolerance = float(settings["keepout_share_tolerance"])
+    report.check(abs(share - target) <= tolerance,
+                 f"keep-out share {share:.3f} is off {target:.3f} by more than {tolerance:.3f}")
 
 
 def check_keepout(design, masters, boxes, settings, report):
@@ -439,19 +446,28 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--stage", choices=("placed", "routed"), required=True)
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="replace one setting, for the check's own bad cases")
     args = parser.parse_args()
 
     lefs = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(KIT, "sg13g2_sram", "lef", f"{macro}.lef") for macro in MACROS.values()]
     masters = read_lef(lefs)
     settings = read_settings(args.settings)
+    for item in args.set:
+        name, _, value = item.partition("=")
+        if name not in settings:
+            print(f"FAIL setting {name} is not in {args.settings}")
+            return 2
+        settings[name] = value
     design = read_def(args.def_file)
 
     boxes = placed_boxes(design, masters)
 
     report = Report()
     check_outline(design, settings, report)
-    check_utilization(design, masters, settings, report)
+    check_utilization(design, masters, settings, args.stage, report)
     check_keepout(design, masters, boxes, settings, report)
     check_pins(design, settings, report)
     check_macros(design, masters, boxes, settings, report)
