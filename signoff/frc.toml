@@ -38,3 +38,12 @@ fails = "bench:run/test=pll_relock"
 [[fault]]
 patch = "tests/cases/faults/padding_waits_for_capture.patch"
 fails = "bench:run/test=burst_abort"
+
+# --------------------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------------------
+
+# The kit's extra DRC rules take over an hour at this size, as at a
+# release. They run on their own through signoff/frc_drc_extra.toml.
+[decks]
+extra_rules = false

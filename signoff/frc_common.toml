@@ -88,10 +88,3 @@ reason = "every burst is INCR of 16 beats of 8 bytes with all byte lanes, aligne
 what   = "unread_input"
 names  = ["axi_rlast"]
 reason = "the read engine counts the 16 beats of each burst itself and issues a burst only when the line buffer can take all of them, so RLAST adds nothing"
-
-# --------------------------------------------------------------------------
-# Decks
-# --------------------------------------------------------------------------
-
-[decks]
-extra_rules = false

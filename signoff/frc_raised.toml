@@ -56,3 +56,12 @@ max    = 7.22
 [[goal]]
 figure = "cells_moved"
 max    = 1621
+
+# --------------------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------------------
+
+# The kit's extra DRC rules take over an hour at this size, as at a
+# release. They run on their own through signoff/frc_drc_extra.toml.
+[decks]
+extra_rules = false
