@@ -14,7 +14,7 @@ MODES := func shift
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
-        signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case \
+        signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         ci model-test bench-check early model scan-check-case reset-check-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
@@ -132,7 +132,8 @@ ci-flow: checks equivalence
 # design and the floorplan check against its bad case
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
-ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case
+ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
+    unit-cells-case
 
 model-test:
 	python3 -m pytest model
@@ -182,6 +183,10 @@ check-reset-domains: $(BUILD)/synth/frc.v
 check-cells: $(BUILD)/synth/frc.v
 	python3 scripts/check_cells.py $< --settings flow/settings.tcl
 
+# Logic cells and flops of each unit, for the specification's size table
+unit-cells: $(BUILD)/synth/frc.v
+	python3 scripts/unit_cells.py $< | tee $(BUILD)/synth/unit_cells.rpt
+
 scan-check: final
 	scripts/scan_check.sh $(FINAL)/frc.v
 
@@ -189,7 +194,7 @@ reset-check: final
 	scripts/reset_check.sh netlist $(FINAL)/frc.v
 
 # Each project check must reject its bad case
-check-cases: check-floorplan-case check-clocks-case check-cells-case scan-check-case reset-check-case \
+check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case scan-check-case reset-check-case \
 	    check-reset-domains-case
 
 check-floorplan-case: check-floorplan-bounds-case
@@ -252,6 +257,14 @@ check-reset-domains-case:
 # The reset check must reject RTL whose response valid has no reset
 reset-check-case:
 	scripts/reset_check.sh case tests/cases/reset_check/config_port_no_reset.patch
+
+unit-cells-case:
+	@python3 scripts/unit_cells.py tests/cases/unit_cells_bad/frc.v; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "unit count rejected the register of no known unit, as it must"; \
+	else \
+	    echo "unit count gave status $$status on a register of no known unit"; exit 1; \
+	fi
 
 check-cells-case:
 	@if python3 scripts/check_cells.py tests/cases/cells_bad/frc.v --settings flow/settings.tcl; then \
