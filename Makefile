@@ -244,11 +244,17 @@ check-cells-case:
 # Hand-off views
 # ==========================================================================
 
-HANDOFF := $(BUILD)/handoff
-CORNERS := slow typ fast
+# GDS, netlist, abstract, parasitics at each corner's RC, constraints of
+# each mode and a timing model at each corner
+HANDOFF  := $(BUILD)/handoff
+CORNERS  := slow typ fast
+VIEWS     = $(1)/frc.gds $(1)/frc.lef $(1)/frc.v \
+            $(foreach corner,$(CORNERS),$(1)/frc_$(corner).spef $(1)/frc_$(corner).lib) \
+            $(foreach mode,$(MODES),$(1)/frc_$(mode).sdc)
 
-handoff: $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v $(HANDOFF)/frc.spef $(HANDOFF)/frc.sdc \
-         $(foreach corner,$(CORNERS),$(HANDOFF)/frc_$(corner).lib)
+.PHONY: abstract-picture
+
+handoff: $(call VIEWS,$(HANDOFF))
 
 $(HANDOFF)/frc.gds: $(FINAL)/frc.gds
 	@mkdir -p $(@D)
@@ -258,19 +264,32 @@ $(HANDOFF)/frc.v: $(FINAL)/frc.def
 	@mkdir -p $(@D)
 	cp $(FINAL)/frc.v $@
 
-# Abstract, parasitics and constraints of the routed database
-$(HANDOFF)/frc.lef $(HANDOFF)/frc.spef $(HANDOFF)/frc.sdc &: $(BUILD)/12_route.odb flow/views.tcl $(LOAD)
+# Abstract and the parasitics of every corner from one extraction
+$(HANDOFF)/frc.lef $(foreach corner,$(CORNERS),$(HANDOFF)/frc_$(corner).spef) &: \
+        $(BUILD)/12_route.odb flow/views.tcl $(LOAD)
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/views.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc,$(SDC))
 
-# Each corner's timing view in a session of its own, from constraints
-# without the driving cells, which name the slow library
-$(HANDOFF)/frc_ports.sdc: $(SDC)
+# Constraints of each mode as the routed block reads them
+$(HANDOFF)/frc_%.sdc: $(BUILD)/12_route.odb constraints/frc_%.sdc flow/constraints_view.tcl $(LOAD)
+	@mkdir -p $(@D)
+	FLOW_MODE=$* $(call layout_stage,flow/constraints_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,constraints/frc_$*.sdc)
+
+# Each corner's timing view in a session of its own, on that corner's
+# parasitics, from constraints without the driving cells, which name the
+# slow library
+$(BUILD)/timing_view.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_ports.sdc flow/timing_view.tcl $(LOAD)
-	FLOW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,$(HANDOFF)/frc_ports.sdc)
+$(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl $(LOAD)
+	FLOW_CORNER=$* FLOW_SPEF=$(HANDOFF)/frc_$*.spef \
+	    $(call layout_stage,flow/timing_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
+
+# Picture of the abstract for the documents, with the shapes that the LEF
+# reader finds in the keep-out
+abstract-picture: $(HANDOFF)/frc.lef flow/abstract_picture.py
+	python3 flow/abstract_picture.py $< doc/images/frc_abstract.png
 
 # ==========================================================================
 # Raised revision
@@ -341,9 +360,7 @@ reset-check-raised: raised
 	scripts/reset_check.sh netlist $(RAISED_FINAL)/frc.v
 
 # Hand-off views of the raised revision, constrained at 7.22 ns
-raised-handoff: $(RAISED_HANDOFF)/frc.gds $(RAISED_HANDOFF)/frc.lef $(RAISED_HANDOFF)/frc.v \
-                $(RAISED_HANDOFF)/frc.spef $(RAISED_HANDOFF)/frc.sdc \
-                $(foreach corner,$(CORNERS),$(RAISED_HANDOFF)/frc_$(corner).lib)
+raised-handoff: $(call VIEWS,$(RAISED_HANDOFF))
 
 $(RAISED_HANDOFF)/frc.gds: $(RAISED_FINAL)/frc.gds
 	@mkdir -p $(@D)
@@ -353,13 +370,19 @@ $(RAISED_HANDOFF)/frc.v: $(RAISED_FINAL)/frc.def
 	@mkdir -p $(@D)
 	cp $(RAISED_FINAL)/frc.v $@
 
-$(RAISED_HANDOFF)/frc.lef $(RAISED_HANDOFF)/frc.spef $(RAISED_HANDOFF)/frc.sdc &: $(LAST_ROUND).odb flow/views.tcl $(LOAD)
+$(RAISED_HANDOFF)/frc.lef $(foreach corner,$(CORNERS),$(RAISED_HANDOFF)/frc_$(corner).spef) &: \
+        $(LAST_ROUND).odb flow/views.tcl $(LOAD)
 	@mkdir -p $(@D)
 	$(RAISED_ENV) $(call layout_stage,flow/views.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc,$(SDC))
 
-$(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(HANDOFF)/frc_ports.sdc flow/timing_view.tcl $(LOAD)
+$(RAISED_HANDOFF)/frc_%.sdc: $(LAST_ROUND).odb constraints/frc_%.sdc flow/constraints_view.tcl $(LOAD)
 	@mkdir -p $(@D)
-	$(RAISED_ENV) FLOW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(HANDOFF)/frc_ports.sdc)
+	$(RAISED_ENV) FLOW_MODE=$* \
+	    $(call layout_stage,flow/constraints_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,constraints/frc_$*.sdc)
+
+$(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(RAISED_HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl $(LOAD)
+	$(RAISED_ENV) FLOW_CORNER=$* FLOW_SPEF=$(RAISED_HANDOFF)/frc_$*.spef \
+	    $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
 
 clean:
 	rm -rf $(BUILD) $(RAISED)

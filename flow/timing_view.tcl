@@ -7,7 +7,8 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+# The hand-off parasitics of the same corner
+read_spef $::env(FLOW_SPEF)
 
 # Functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -1,16 +1,104 @@
 # ==========================================================================
-# views.tcl  Abstract, parasitics and constraints of the routed block
+# views.tcl  Abstract and parasitics of the routed block
 # ==========================================================================
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
-# Every layer in use is blocked over the die but for the pins
-write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT).lef
+# --------------------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------------------
 
+# The abstract keeps the size and pins that the tool writes. Its own
+# obstructions cover each layer in use over the whole die, keep-out
+# included, so they are replaced by the L shape of the block on every
+# layer up to the grid's TopMetal1. TopVia2 and TopMetal2 stay free for
+# the chip, and the OVERLAP layer gives the L shape for placement.
+set abstract_top_layer TopMetal1
+write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT).pins.lef
+
+set channel [open $::env(FLOW_OUTPUT).pins.lef]
+set abstract [read $channel]
+close $channel
+set design [$block getName]
+if {![regsub "\n  OBS\n.*?\n  END\n(END $design\n)" $abstract "\n@OBS@\\1" abstract]} {
+    error "no obstructions in the tool's abstract"
+}
+
+proc um {value} {
+    return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+set die [$block getDieArea]
+set die_x [um [$die xMax]]
+set die_y [um [$die yMax]]
+set keepout_x [um [microns $keepout_width]]
+set keepout_y [um [microns $keepout_height]]
+set zero [um 0]
+set l_shape [list \
+    "RECT $keepout_x $zero $die_x $keepout_y ;" \
+    "RECT $zero $keepout_y $die_x $die_y ;"]
+
+set obstructions [list "  OBS" \
+    "    LAYER OVERLAP ;" \
+    "      POLYGON $keepout_x $zero $die_x $zero $die_x $die_y $zero $die_y $zero $keepout_y $keepout_x $keepout_y ;"]
+set first_layer [[$tech findRoutingLayer 1] getNumber]
+set top_layer   [[$tech findLayer $abstract_top_layer] getNumber]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    if {[$layer getNumber] < $first_layer || [$layer getNumber] > $top_layer} continue
+    lappend obstructions "    LAYER [$layer getName] ;"
+    foreach rect $l_shape {
+        lappend obstructions "      $rect"
+    }
+}
+lappend obstructions "  END"
+
+set channel [open $::env(FLOW_OUTPUT).lef w]
+puts -nonewline $channel [string map [list @OBS@ [join $obstructions \n]\n] $abstract]
+close $channel
+file delete $::env(FLOW_OUTPUT).pins.lef
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# Sign-off extracts once with the kit's nominal rules and scales the
+# capacitance for its RC corners: maximum at the slow corner, minimum at
+# the fast one. The cut layers get back the resistance of the technology
+# LEF, which setRC.tcl lowers for the flow's estimates.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+set channel [open $platform/lef/sg13g2_tech.lef]
+set technology [read $channel]
+close $channel
+foreach section [split [string map {"\nLAYER " \x01} $technology] \x01] {
+    if {[regexp {^(\S+)\s+TYPE\s+CUT\s*;} $section -> name]
+        && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $section -> ohms]} {
+        [$tech findLayer $name] setResistance $ohms
+    }
+}
+
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT).spef
+write_spef $::env(FLOW_OUTPUT).nominal.spef
 
-# Functional mode, as the constraints give it
-set_case_analysis 0 [get_ports scan_en]
-write_sdc -no_timestamp $::env(FLOW_OUTPUT).sdc
+# Each corner's file is the nominal one with its capacitance unit scaled
+dict for {corner scale} $corner_capacitance {
+    set source [open $::env(FLOW_OUTPUT).nominal.spef]
+    set target [open $::env(FLOW_OUTPUT)_$corner.spef w]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $target "*C_UNIT [expr {$value * $scale}] $unit"
+            break
+        }
+        puts $target $line
+    }
+    if {[eof $source]} {
+        error "no capacitance unit in the extracted parasitics"
+    }
+    fcopy $source $target
+    close $source
+    close $target
+}
+file delete $::env(FLOW_OUTPUT).nominal.spef
