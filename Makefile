@@ -245,14 +245,16 @@ check-cells-case:
 # ==========================================================================
 
 # GDS, netlist, abstract, parasitics at each corner's RC, constraints of
-# each mode and a timing model at each corner
+# each mode and a timing model at each corner. handoff-check reads them all
+# back, and handoff-check-case must see it reject each planted fault.
 HANDOFF  := $(BUILD)/handoff
 CORNERS  := slow typ fast
 VIEWS     = $(1)/frc.gds $(1)/frc.lef $(1)/frc.v \
             $(foreach corner,$(CORNERS),$(1)/frc_$(corner).spef $(1)/frc_$(corner).lib) \
             $(foreach mode,$(MODES),$(1)/frc_$(mode).sdc)
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_check/*/*.sed))
 
-.PHONY: abstract-picture
+.PHONY: handoff-check handoff-check-case raised-handoff-check abstract-picture
 
 handoff: $(call VIEWS,$(HANDOFF))
 
@@ -290,6 +292,29 @@ $(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_%.spef $(BUILD)/timin
 # reader finds in the keep-out
 abstract-picture: $(HANDOFF)/frc.lef flow/abstract_picture.py
 	python3 flow/abstract_picture.py $< doc/images/frc_abstract.png
+
+# Every view read back, the timing views at each corner in sessions of
+# their own
+handoff-check: handoff
+	python3 scripts/check_handoff.py $(HANDOFF) --out $(BUILD)/handoff_check
+
+# Each planted fault must be rejected: status 1, where 2 means the check
+# could not run
+handoff-check-case: handoff
+	@[ -n "$(HANDOFF_CASES)" ] || { echo "no hand-off check cases"; exit 2; }
+	@failed=; for fault in $(HANDOFF_CASES); do \
+	    name=$$(basename $$(dirname $$fault))_$$(basename $$fault .sed); \
+	    python3 scripts/check_handoff.py $(HANDOFF) --case $$fault --out $(BUILD)/handoff_case/$$name \
+	        > $(BUILD)/handoff_case_$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ]; then \
+	        echo "hand-off check rejected $$fault, as it must"; grep '^FAIL' $(BUILD)/handoff_case_$$name.log; \
+	    else \
+	        echo "hand-off check gave status $$status on $$fault"; tail -5 $(BUILD)/handoff_case_$$name.log; \
+	        failed="$$failed $$fault"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off check cases failed:$$failed"; exit 1; fi
 
 # ==========================================================================
 # Raised revision
@@ -383,6 +408,9 @@ $(RAISED_HANDOFF)/frc_%.sdc: $(LAST_ROUND).odb constraints/frc_%.sdc flow/constr
 $(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(RAISED_HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl $(LOAD)
 	$(RAISED_ENV) FLOW_CORNER=$* FLOW_SPEF=$(RAISED_HANDOFF)/frc_$*.spef \
 	    $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
+
+raised-handoff-check: raised-handoff
+	python3 scripts/check_handoff.py $(RAISED_HANDOFF) --out $(RAISED)/handoff_check
 
 clean:
 	rm -rf $(BUILD) $(RAISED)

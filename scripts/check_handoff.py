@@ -1,0 +1,663 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_handoff.py  Read-back of the hand-off views
+# ==========================================================================
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+MACROS = [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+]
+
+# Kit libraries of each corner: cells, SRAMs
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+MODES = ["func", "shift"]
+DESIGN = "frc"
+
+# The chip's layers above the block
+FREE_LAYERS = ["TopVia2", "TopMetal2"]
+# Layers the block blocks over its L shape
+BLOCKED_FROM, BLOCKED_TO = "Metal1", "TopMetal1"
+
+SESSION_TIMEOUT = 1800
+
+# Largest difference of a boundary slack between model and netlist (ns)
+MODEL_TOLERANCE = 0.02
+
+
+def views():
+    return ([f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v"]
+            + [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
+            + [f"{DESIGN}_{mode}.sdc" for mode in MODES]
+            + [f"{DESIGN}_{corner}.lib" for corner in CORNERS])
+
+
+class CannotRun(Exception):
+    pass
+
+
+# --------------------------------------------------------------------------
+# Readers
+# --------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def technology_layers(path):
+    """Routing, cut and overlap layers of the technology LEF, bottom up."""
+    layers = []
+    name = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if len(words) == 2 and words[0] == "LAYER" and name is None:
+                name = words[1]
+            elif name and words[:1] == ["TYPE"]:
+                if words[1].rstrip(";") in ("ROUTING", "CUT", "OVERLAP"):
+                    layers.append(name)
+            elif name and words == ["END", name]:
+                name = None
+    return layers
+
+
+def netlist_ports(path):
+    """Bit names and declarations of the top module's ports."""
+    with open(path) as file:
+        text = file.read()
+    match = re.search(r"\bmodule\s+" + DESIGN + r"\b(.*?)\bendmodule\b", text, re.S)
+    if not match:
+        raise CannotRun(f"no module {DESIGN} in {path}")
+    bits = {}
+    declarations = []
+    for direction, left, right, names in re.findall(
+            r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", match.group(1), re.M):
+        for name in [name.strip() for name in names.split(",")]:
+            declarations.append((direction, left, right, name))
+            if left:
+                low, high = sorted((int(left), int(right)))
+                for index in range(low, high + 1):
+                    bits[f"{name}[{index}]"] = direction
+            else:
+                bits[name] = direction
+    if not bits:
+        raise CannotRun(f"no ports in module {DESIGN} of {path}")
+    return bits, declarations
+
+
+def read_abstract(path):
+    """Size, pins and obstructions of the design's macro in a LEF file."""
+    with open(path) as file:
+        tokens = re.findall(r";|[^\s;]+", re.sub(r"#.*", "", file.read()))
+    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": []}
+    found = False
+    index = 0
+    section = None
+    pin = None
+    layer = None
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "MACRO" and tokens[index + 1] == DESIGN:
+            found = True
+            index += 2
+            continue
+        if not found:
+            index += 1
+            continue
+        if word == "END" and index + 1 < len(tokens) and tokens[index + 1] == DESIGN:
+            break
+        if word == "SIZE":
+            macro["size"] = (float(tokens[index + 1]), float(tokens[index + 3]))
+        elif word == "ORIGIN":
+            macro["origin"] = (float(tokens[index + 1]), float(tokens[index + 2]))
+        elif word == "PIN" and section is None:
+            pin = tokens[index + 1]
+            macro["pins"][pin] = {"use": "SIGNAL", "shapes": []}
+            section = "pin"
+        elif word == "USE" and section == "pin":
+            macro["pins"][pin]["use"] = tokens[index + 1]
+        elif word == "OBS" and section is None:
+            section = "obs"
+        elif word == "LAYER" and section in ("pin", "obs"):
+            layer = tokens[index + 1]
+        elif word in ("RECT", "POLYGON") and section in ("pin", "obs"):
+            end = tokens.index(";", index)
+            values = [float(value) for value in tokens[index + 1:end] if value != "MASK"]
+            if word == "RECT":
+                x0, y0, x1, y1 = values[-4:]
+                points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+            else:
+                points = list(zip(values[0::2], values[1::2]))
+            shape = (layer, points)
+            if section == "pin":
+                macro["pins"][pin]["shapes"].append(shape)
+            else:
+                macro["obstructions"].append(shape)
+            index = end
+        elif word == "END" and section == "pin" and tokens[index + 1] == pin:
+            section = None
+            index += 1
+        elif word == "END" and section == "obs":
+            section = None
+        index += 1
+    if not found or macro["size"] is None:
+        raise CannotRun(f"no macro {DESIGN} with a size in {path}")
+    return macro
+
+
+# --------------------------------------------------------------------------
+# Geometry
+# --------------------------------------------------------------------------
+
+def area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def clip(points, box):
+    """Part of a polygon inside a rectangle (x0, y0, x1, y1)."""
+    x0, y0, x1, y1 = box
+    edges = [
+        (lambda p: p[0] >= x0, lambda a, b: (x0, a[1] + (b[1] - a[1]) * (x0 - a[0]) / (b[0] - a[0]))),
+        (lambda p: p[0] <= x1, lambda a, b: (x1, a[1] + (b[1] - a[1]) * (x1 - a[0]) / (b[0] - a[0]))),
+        (lambda p: p[1] >= y0, lambda a, b: (a[0] + (b[0] - a[0]) * (y0 - a[1]) / (b[1] - a[1]), y0)),
+        (lambda p: p[1] <= y1, lambda a, b: (a[0] + (b[0] - a[0]) * (y1 - a[1]) / (b[1] - a[1]), y1)),
+    ]
+    for inside, cross in edges:
+        result = []
+        for current, following in zip(points, points[1:] + points[:1]):
+            if inside(current):
+                result.append(current)
+                if not inside(following):
+                    result.append(cross(current, following))
+            elif inside(following):
+                result.append(cross(current, following))
+        points = result
+        if not points:
+            break
+    return points
+
+
+def overlap(points, box):
+    inside = clip(points, box)
+    return area(inside) if len(inside) >= 3 else 0.0
+
+
+# --------------------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------------------
+
+def check_abstract(folder, settings, ports, report):
+    macro = read_abstract(os.path.join(folder, f"{DESIGN}.lef"))
+    layers = technology_layers(os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"))
+    if not layers:
+        raise CannotRun("no layers in the technology LEF")
+    failures = []
+    width, height = macro["size"]
+    origin_x, origin_y = macro["origin"]
+    die = (-origin_x, -origin_y, width - origin_x, height - origin_y)
+    keepout = (die[0], die[1], die[0] + float(settings["keepout_width"]),
+               die[1] + float(settings["keepout_height"]))
+    l_area = width * height - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+
+    shapes = [(layer, points, "OBS") for layer, points in macro["obstructions"]]
+    for name, pin in macro["pins"].items():
+        shapes += [(layer, points, f"PIN {name}") for layer, points in pin["shapes"]]
+    unknown = sorted({layer for layer, _, _ in shapes} - set(layers))
+    if unknown:
+        failures.append(f"layers unknown to the technology: {' '.join(unknown)}")
+
+    report.append(f"abstract: die {width:g} x {height:g} um, keep-out {keepout[2] - keepout[0]:g} x "
+                  f"{keepout[3] - keepout[1]:g} um at the south-west corner")
+    report.append("  layer        in keep-out                    obstructed outside it (um2)")
+    for layer in layers:
+        inside = [(owner, overlap(points, keepout)) for name, points, owner in shapes if name == layer]
+        inside = [(owner, value) for owner, value in inside if value > 0]
+        blocked = sum(overlap(points, die) for name, points, owner in shapes
+                      if name == layer and owner == "OBS")
+        text = "nothing" if not inside else ", ".join(f"{owner} {value:g} um2" for owner, value in inside[:4])
+        if len(inside) > 4:
+            text += f" and {len(inside) - 4} more"
+        report.append(f"  {layer:<12} {text:<30} {blocked:.0f}")
+        if inside:
+            failures.append(f"{layer} covers the keep-out: {text}")
+
+    # The L shape for placement
+    outline = [points for name, points, owner in shapes if name == "OVERLAP" and owner == "OBS"]
+    outline_area = sum(area(points) for points in outline)
+    outline_in_die = sum(overlap(points, die) for points in outline)
+    if not outline:
+        failures.append("no OVERLAP outline")
+    elif abs(outline_area - l_area) > 1e-3 or abs(outline_in_die - l_area) > 1e-3:
+        failures.append(f"OVERLAP outline covers {outline_area:.0f} um2, {outline_in_die:.0f} in the die, "
+                        f"not the L shape of {l_area:.0f} um2")
+
+    # Layers of the chip, and those the block uses
+    for layer in FREE_LAYERS:
+        if any(name == layer for name, _, _ in shapes):
+            failures.append(f"{layer} is not free")
+    if BLOCKED_FROM in layers and BLOCKED_TO in layers:
+        for layer in layers[layers.index(BLOCKED_FROM):layers.index(BLOCKED_TO) + 1]:
+            blocked = sum(overlap(points, die) for name, points, owner in shapes
+                          if name == layer and owner == "OBS")
+            if blocked + 1e-3 < l_area:
+                failures.append(f"{layer} is blocked over {blocked:.0f} um2 of the {l_area:.0f} um2 L shape")
+    else:
+        failures.append(f"no {BLOCKED_FROM} or {BLOCKED_TO} in the technology LEF")
+
+    # Pins against the netlist
+    signals = {name for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supplies = {pin["use"] for pin in macro["pins"].values()} & {"POWER", "GROUND"}
+    missing = sorted(set(ports) - signals)
+    extra = sorted(signals - set(ports))
+    if missing:
+        failures.append(f"{len(missing)} ports without a pin, such as {missing[0]}")
+    if extra:
+        failures.append(f"{len(extra)} pins that are no port, such as {extra[0]}")
+    if supplies != {"POWER", "GROUND"}:
+        failures.append("no power or no ground pin")
+    report.append(f"  pins: {len(signals)} signal pins for {len(ports)} ports, "
+                  f"supplies {' '.join(sorted(name for name, pin in macro['pins'].items() if name not in signals))}")
+    return failures
+
+
+# --------------------------------------------------------------------------
+# Timing sessions
+# --------------------------------------------------------------------------
+
+NETLIST_SESSION = """
+fconfigure stdout -buffering line
+if {[catch {
+    foreach library {@LIBRARIES@} { read_liberty $library }
+    read_verilog {@NETLIST@}
+    link_design @DESIGN@
+    read_spef {@SPEF@}
+    read_sdc {@SDC@}
+} message]} {
+    puts "CHECK-ERROR $message"
+    puts "CHECK-END"
+    exit
+}
+puts "CHECK-READ"
+
+# Unannotated drivers with a load fail; those of a dangling output are counted
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set loaded 0
+set dangling 0
+foreach line [lrange [split $text \\n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    set loads 0
+    foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net eq "NULL"} continue
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+        incr loaded
+        puts "CHECK-LOADED $name"
+    } else {
+        incr dangling
+    }
+}
+puts "CHECK-ANNOTATION $loaded $dangling"
+
+with_output_to_variable text { check_setup -verbose }
+puts $text
+puts "CHECK-SETUP [llength [regexp -all -inline -line {^Warning} $text]] [string length [string trim $text]]"
+
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+# Worst slack of the paths from the inputs and of those to the outputs
+proc boundary {delay args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return [expr {$worst eq "" ? "none" : $worst}]
+}
+puts "CHECK-BOUNDARY [boundary max -from [all_inputs -no_clocks]] [boundary min -from [all_inputs -no_clocks]]\
+    [boundary max -to [all_outputs]] [boundary min -to [all_outputs]]"
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+puts "CHECK-END"
+"""
+
+MODEL_SESSION = """
+fconfigure stdout -buffering line
+if {[catch {
+    foreach library {@LIBRARIES@} { read_liberty $library }
+    read_liberty {@LIBERTY@}
+    set cell [get_lib_cells -quiet */@DESIGN@]
+    if {![llength $cell]} { error "no cell @DESIGN@ in the model" }
+    read_verilog {@WRAPPER@}
+    link_design @DESIGN@_wrapper
+    read_sdc {@SDC@}
+} message]} {
+    puts "CHECK-ERROR $message"
+    puts "CHECK-END"
+    exit
+}
+puts "CHECK-READ"
+
+puts "CHECK-LIBRARY [[$cell liberty_library] name]"
+foreach port [get_lib_pins -of_objects $cell] {
+    if {![$port is_bus]} { puts "CHECK-PIN [get_full_name $port] [get_property $port direction]" }
+}
+set roles {}
+foreach arcs [$cell timing_arc_sets] { dict incr roles [$arcs role] }
+dict for {role count} $roles { puts "CHECK-ARCS $count $role" }
+
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+# Worst slack of the paths from the inputs and of those to the outputs
+proc boundary {delay args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return [expr {$worst eq "" ? "none" : $worst}]
+}
+puts "CHECK-BOUNDARY [boundary max -from [all_inputs -no_clocks]] [boundary min -from [all_inputs -no_clocks]]\
+    [boundary max -to [all_outputs]] [boundary min -to [all_outputs]]"
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+puts "CHECK-END"
+"""
+
+
+def fill(template, **values):
+    for key, value in values.items():
+        template = template.replace(f"@{key}@", value)
+    return template
+
+
+def run_session(out, name, script):
+    path = os.path.join(out, f"{name}.tcl")
+    with open(path, "w") as file:
+        file.write(script)
+    log = os.path.join(out, f"{name}.log")
+    start = time.time()
+    try:
+        with open(log, "w") as file:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", path], stdout=file,
+                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{name}: timing session ran past {SESSION_TIMEOUT} s, see {log}")
+    with open(log) as file:
+        lines = file.read().splitlines()
+    if result.returncode != 0 or "CHECK-END" not in lines:
+        raise CannotRun(f"{name}: timing session stopped (status {result.returncode}), see {log}")
+    return lines, time.time() - start
+
+
+def read_phase(lines):
+    """Errors and warnings while the views were read."""
+    problems = [line[len("CHECK-ERROR "):] for line in lines if line.startswith("CHECK-ERROR")]
+    if "CHECK-READ" in lines:
+        problems += [line for line in lines[:lines.index("CHECK-READ")]
+                     if line.startswith(("Warning", "Error"))]
+    return problems
+
+
+def figure(lines, pattern):
+    for line in lines:
+        match = re.match(pattern, line)
+        if match:
+            return float(match.group(1))
+    return None
+
+
+def slacks(lines, name):
+    setup = figure(lines, r"worst slack max (\S+)")
+    hold = figure(lines, r"worst slack min (\S+)")
+    if setup is None or hold is None:
+        raise CannotRun(f"{name}: no worst slack in the timing session")
+    return setup, hold
+
+
+def kit_libraries(corner):
+    cells, srams = CORNERS[corner]
+    libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cells}.lib")]
+    return libraries + [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_{srams}.lib") for macro in MACROS]
+
+
+def boundary(lines, name):
+    values = [line.split()[1:] for line in lines if line.startswith("CHECK-BOUNDARY")]
+    if not values or len(values[0]) != 4:
+        raise CannotRun(f"{name}: no boundary slack in the timing session")
+    return [None if value == "none" else float(value) for value in values[0]]
+
+
+def check_netlist(folder, out, corner, mode, report, sdc=None):
+    """Netlist with its parasitics and constraints; the wrapper's constraints
+    instead give the boundary slack that the model must reproduce."""
+    views_read = [f"{DESIGN}.v", f"{DESIGN}_{corner}.spef", f"{DESIGN}_{mode}.sdc"]
+    name = f"netlist_{corner}_{mode}" if sdc is None else f"boundary_{corner}"
+    lines, seconds = run_session(out, name, fill(
+        NETLIST_SESSION, LIBRARIES=" ".join(kit_libraries(corner)), DESIGN=DESIGN,
+        NETLIST=os.path.join(folder, views_read[0]), SPEF=os.path.join(folder, views_read[1]),
+        SDC=sdc or os.path.join(folder, views_read[2])))
+    if sdc is not None:
+        views_read[2] = f"ports of {views_read[2]}"
+    label = f"{' '.join(views_read):<44} {corner:<5} {mode if sdc is None else 'ports':<6}"
+    failures = [f"read: {problem}" for problem in read_phase(lines)]
+    if failures:
+        report.append(f"{label} FAIL  read failed ({seconds:.0f} s)")
+        return failures, None
+
+    annotation = [line.split()[1:] for line in lines if line.startswith("CHECK-ANNOTATION")]
+    setup_check = [line.split()[1:] for line in lines if line.startswith("CHECK-SETUP")]
+    if not annotation or not setup_check:
+        raise CannotRun(f"{name}: no annotation or constraint report")
+    loaded, dangling = (int(value) for value in annotation[0])
+    loaded_pins = [line.split()[1] for line in lines if line.startswith("CHECK-LOADED")]
+    if loaded:
+        failures.append(f"{loaded} driven nets without parasitics, such as {loaded_pins[0]}")
+    if sdc is None and int(setup_check[0][1]):
+        failures.append(f"check_setup reports {setup_check[0][0]} warnings, see {name}.log")
+    setup, hold = slacks(lines, name)
+    result = "FAIL" if failures else "pass"
+    if sdc is None:
+        figures = f"setup {setup:7.3f}  hold {hold:7.3f}"
+    else:
+        figures = "boundary slack for the model"
+    report.append(f"{label} {result:<5} {figures}  unannotated {loaded} loaded, {dangling} dangling  ({seconds:.0f} s)")
+    return failures, boundary(lines, name)
+
+
+def wrapper_files(folder, out, declarations):
+    wrapper = os.path.join(out, f"{DESIGN}_wrapper.v")
+    names = [name for _, _, _, name in declarations]
+    with open(wrapper, "w") as file:
+        file.write(f"module {DESIGN}_wrapper ({', '.join(names)});\n")
+        for direction, left, right, name in declarations:
+            width = f"[{left}:{right}] " if left else ""
+            file.write(f"  {direction} {width}{name};\n")
+        connections = ", ".join(f".{name}({name})" for name in names)
+        file.write(f"  {DESIGN} u_{DESIGN} ({connections});\n")
+        file.write("endmodule\n")
+
+    # The reference pins name registers inside the block, which the model
+    # does not have, so the ports are timed against the clock ports, in the
+    # wrapper and in the netlist alike
+    sdc = os.path.join(out, f"{DESIGN}_ports_func.sdc")
+    with open(os.path.join(folder, f"{DESIGN}_func.sdc")) as source, open(sdc, "w") as target:
+        text = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", source.read())
+        target.write(re.sub(r"^current_design .*$", "", text, flags=re.M))
+    return wrapper, sdc
+
+
+def check_model(folder, out, corner, ports, declarations, report):
+    wrapper, sdc = wrapper_files(folder, out, declarations)
+    failures, flat = check_netlist(folder, out, corner, "func", report, sdc)
+    name = f"model_{corner}"
+    view = f"{DESIGN}_{corner}.lib"
+    lines, seconds = run_session(out, name, fill(
+        MODEL_SESSION, LIBRARIES=" ".join(kit_libraries(corner)[:1]), LIBERTY=os.path.join(folder, view),
+        DESIGN=DESIGN, WRAPPER=wrapper, SDC=sdc))
+    label = f"{view:<44} {corner:<5} {'model':<6}"
+    problems = [f"read: {problem}" for problem in read_phase(lines)]
+    if problems:
+        report.append(f"{label} FAIL  read failed ({seconds:.0f} s)")
+        return failures + problems
+
+    library = [line.split()[1] for line in lines if line.startswith("CHECK-LIBRARY")]
+    pins = dict(line.split()[1:3] for line in lines if line.startswith("CHECK-PIN"))
+    arcs = {" ".join(line.split()[2:]): int(line.split()[1]) for line in lines if line.startswith("CHECK-ARCS")}
+    if library != [f"{DESIGN}_{corner}"]:
+        failures.append(f"library named {' '.join(library)}, not {DESIGN}_{corner}")
+    missing = sorted(set(ports) - set(pins))
+    extra = sorted(set(pins) - set(ports))
+    wrong = sorted(pin for pin in set(ports) & set(pins) if pins[pin] != ports[pin])
+    if missing:
+        failures.append(f"{len(missing)} ports without a pin, such as {missing[0]}")
+    if extra:
+        failures.append(f"{len(extra)} pins that are no port, such as {extra[0]}")
+    if wrong:
+        failures.append(f"{len(wrong)} pins of another direction, such as {wrong[0]}")
+    for role in ("setup", "hold", "Reg Clk to Q"):
+        if not arcs.get(role):
+            failures.append(f"no {role} arcs")
+
+    # The model against the netlist on the same port constraints
+    model = boundary(lines, name)
+    kinds = ["input setup", "input hold", "output setup", "output hold"]
+    differences = []
+    for kind, netlist_slack, model_slack in zip(kinds, flat or [None] * 4, model):
+        if netlist_slack is None or model_slack is None:
+            failures.append(f"no {kind} path in the {'model' if model_slack is None else 'netlist'}")
+            continue
+        differences.append(f"{kind} {model_slack:.3f} ({model_slack - netlist_slack:+.3f})")
+        if abs(model_slack - netlist_slack) > MODEL_TOLERANCE:
+            failures.append(f"{kind} slack {model_slack:.3f} ns in the model, {netlist_slack:.3f} in the netlist")
+    result = "FAIL" if failures else "pass"
+    counts = ", ".join(f"{count} {role}" for role, count in sorted(arcs.items()))
+    report.append(f"{label} {result:<5} {len(pins)} pins, arcs: {counts}  ({seconds:.0f} s)")
+    report.append(f"{'':<44} {'':<5} {'':<6}       port slack against the netlist: {', '.join(differences)}")
+    return failures
+
+
+# --------------------------------------------------------------------------
+# Fault cases
+# --------------------------------------------------------------------------
+
+def plant_fault(fault, folder, out):
+    """Copy of the views with one of them edited by a sed script."""
+    view = os.path.basename(os.path.dirname(fault))
+    if view not in views():
+        raise CannotRun(f"case folder {view} names no view")
+    case = os.path.join(out, "views")
+    shutil.rmtree(case, ignore_errors=True)
+    os.makedirs(case)
+    for name in views():
+        source = os.path.join(folder, name)
+        if name != view and os.path.exists(source):
+            os.symlink(os.path.abspath(source), os.path.join(case, name))
+    with open(os.path.join(case, view), "w") as file:
+        result = subprocess.run(["sed", "-f", fault, os.path.join(folder, view)], stdout=file)
+    if result.returncode != 0:
+        raise CannotRun(f"sed could not apply {fault}")
+    with open(os.path.join(folder, view), "rb") as original, open(os.path.join(case, view), "rb") as edited:
+        if original.read() == edited.read():
+            raise CannotRun(f"{fault} changes nothing in {view}")
+    return case, view
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Read the hand-off views back and check them.")
+    parser.add_argument("handoff", help="folder of the hand-off views")
+    parser.add_argument("--out", required=True, help="folder for the sessions and the report, emptied first")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--case", help="sed script in a folder named as the view it edits")
+    args = parser.parse_args()
+
+    shutil.rmtree(args.out, ignore_errors=True)
+    os.makedirs(args.out)
+    folder = args.handoff
+    only = None
+    if args.case:
+        folder, only = plant_fault(args.case, args.handoff, args.out)
+        print(f"check_handoff: case {args.case} on {only}")
+
+    report = [f"hand-off views in {os.path.abspath(args.handoff)}"]
+    failures = []
+    missing = [name for name in views()
+               if not os.path.isfile(os.path.join(folder, name)) or not os.path.getsize(os.path.join(folder, name))]
+    for name in views():
+        state = "missing or empty" if name in missing else "present"
+        if name.endswith(".gds") and name not in missing:
+            state += ", not read here"
+        report.append(f"  {name:<16} {state}")
+    failures += [f"{name} is missing or empty" for name in missing]
+
+    def wanted(*names):
+        return not any(name in missing for name in names) and (only is None or only in names)
+
+    if f"{DESIGN}.v" in missing:
+        ports, declarations = {}, []
+    else:
+        ports, declarations = netlist_ports(os.path.join(folder, f"{DESIGN}.v"))
+    if wanted(f"{DESIGN}.lef", f"{DESIGN}.v"):
+        failures += [f"{DESIGN}.lef: {failure}" for failure in
+                     check_abstract(folder, read_settings(args.settings), ports, report)]
+
+    report.append("views read                                   corner mode  result slack (ns) and notes")
+    for corner in CORNERS:
+        for mode in MODES:
+            names = (f"{DESIGN}.v", f"{DESIGN}_{corner}.spef", f"{DESIGN}_{mode}.sdc")
+            if wanted(*names):
+                failures += [f"{corner} {mode}: {failure}" for failure in
+                             check_netlist(folder, args.out, corner, mode, report)[0]]
+    for corner in CORNERS:
+        names = (f"{DESIGN}_{corner}.lib", f"{DESIGN}.v", f"{DESIGN}_func.sdc")
+        if wanted(*names) and (only is None or only == names[0]):
+            failures += [f"{corner} model: {failure}" for failure in
+                         check_model(folder, args.out, corner, ports, declarations, report)]
+
+    report += [f"FAIL {failure}" for failure in failures]
+    report.append(f"check_handoff: {'FAIL' if failures else 'PASS'}")
+    with open(os.path.join(args.out, "handoff_check.rpt"), "w") as file:
+        file.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    return 1 if failures else 0
+
+
+# Status 1 is kept for views that were read and found wrong, so a crash of
+# the check itself ends with 2 and can never pass for a rejection
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"check_handoff: could not run: {type(error).__name__}: {error}", file=sys.stderr)
+        sys.exit(2)
