@@ -277,11 +277,19 @@ check-cells-case:
 # Hand-off views
 # ==========================================================================
 
-HANDOFF := $(BUILD)/handoff
-CORNERS := slow typ fast
+# GDS, netlist, abstract, parasitics at each corner's RC, constraints of
+# each mode and a timing model at each corner. handoff-check reads them all
+# back, and handoff-check-case must see it reject each planted fault.
+HANDOFF  := $(BUILD)/handoff
+CORNERS  := slow typ fast
+VIEWS     = $(1)/frc.gds $(1)/frc.lef $(1)/frc.v \
+            $(foreach corner,$(CORNERS),$(1)/frc_$(corner).spef $(1)/frc_$(corner).lib) \
+            $(foreach mode,$(MODES),$(1)/frc_$(mode).sdc)
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_check/*/*.sed))
 
-handoff: $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v $(HANDOFF)/frc.spef $(HANDOFF)/frc.sdc \
-         $(foreach corner,$(CORNERS),$(HANDOFF)/frc_$(corner).lib)
+.PHONY: handoff-check handoff-check-case raised-handoff-check abstract-picture
+
+handoff: $(call VIEWS,$(HANDOFF))
 
 $(HANDOFF)/frc.gds: $(FINAL)/frc.gds
 	@mkdir -p $(@D)
@@ -291,19 +299,55 @@ $(HANDOFF)/frc.v: $(FINAL)/frc.def
 	@mkdir -p $(@D)
 	cp $(FINAL)/frc.v $@
 
-# Abstract, parasitics and constraints of the routed database
-$(HANDOFF)/frc.lef $(HANDOFF)/frc.spef $(HANDOFF)/frc.sdc &: $(BUILD)/12_route.odb flow/views.tcl $(LOAD)
+# Abstract and the parasitics of every corner from one extraction
+$(HANDOFF)/frc.lef $(foreach corner,$(CORNERS),$(HANDOFF)/frc_$(corner).spef) &: \
+        $(BUILD)/12_route.odb flow/views.tcl $(LOAD)
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/views.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc,$(SDC))
 
-# Each corner's timing view in a session of its own, from constraints
-# without the driving cells, which name the slow library
-$(HANDOFF)/frc_ports.sdc: $(SDC)
+# Constraints of each mode as the routed block reads them
+$(HANDOFF)/frc_%.sdc: $(BUILD)/12_route.odb constraints/frc_%.sdc flow/constraints_view.tcl $(LOAD)
+	@mkdir -p $(@D)
+	FLOW_MODE=$* $(call layout_stage,flow/constraints_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,constraints/frc_$*.sdc)
+
+# Each corner's timing view in a session of its own, on that corner's
+# parasitics, from constraints without the driving cells, which name the
+# slow library
+$(BUILD)/timing_view.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_ports.sdc flow/timing_view.tcl $(LOAD)
-	FLOW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,$(HANDOFF)/frc_ports.sdc)
+$(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl $(LOAD)
+	FLOW_CORNER=$* FLOW_SPEF=$(HANDOFF)/frc_$*.spef \
+	    $(call layout_stage,flow/timing_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
+
+# Picture of the abstract for the documents, with the shapes that the LEF
+# reader finds in the keep-out
+abstract-picture: $(HANDOFF)/frc.lef flow/abstract_picture.py
+	python3 flow/abstract_picture.py $< doc/images/frc_abstract.png
+
+# Every view read back, the timing views at each corner in sessions of
+# their own
+handoff-check: handoff
+	python3 scripts/check_handoff.py $(HANDOFF) --out $(BUILD)/handoff_check
+
+# Each planted fault must be rejected: status 1, where 2 means the check
+# could not run
+handoff-check-case: handoff
+	@[ -n "$(HANDOFF_CASES)" ] || { echo "no hand-off check cases"; exit 2; }
+	@failed=; for fault in $(HANDOFF_CASES); do \
+	    name=$$(basename $$(dirname $$fault))_$$(basename $$fault .sed); \
+	    python3 scripts/check_handoff.py $(HANDOFF) --case $$fault --out $(BUILD)/handoff_case/$$name \
+	        > $(BUILD)/handoff_case_$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ]; then \
+	        echo "hand-off check rejected $$fault, as it must"; grep '^FAIL' $(BUILD)/handoff_case_$$name.log; \
+	    else \
+	        echo "hand-off check gave status $$status on $$fault"; tail -5 $(BUILD)/handoff_case_$$name.log; \
+	        failed="$$failed $$fault"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off check cases failed:$$failed"; exit 1; fi
 
 # ==========================================================================
 # Raised revision
@@ -374,9 +418,7 @@ reset-check-raised: raised
 	scripts/reset_check.sh netlist $(RAISED_FINAL)/frc.v
 
 # Hand-off views of the raised revision, constrained at 7.22 ns
-raised-handoff: $(RAISED_HANDOFF)/frc.gds $(RAISED_HANDOFF)/frc.lef $(RAISED_HANDOFF)/frc.v \
-                $(RAISED_HANDOFF)/frc.spef $(RAISED_HANDOFF)/frc.sdc \
-                $(foreach corner,$(CORNERS),$(RAISED_HANDOFF)/frc_$(corner).lib)
+raised-handoff: $(call VIEWS,$(RAISED_HANDOFF))
 
 $(RAISED_HANDOFF)/frc.gds: $(RAISED_FINAL)/frc.gds
 	@mkdir -p $(@D)
@@ -386,13 +428,22 @@ $(RAISED_HANDOFF)/frc.v: $(RAISED_FINAL)/frc.def
 	@mkdir -p $(@D)
 	cp $(RAISED_FINAL)/frc.v $@
 
-$(RAISED_HANDOFF)/frc.lef $(RAISED_HANDOFF)/frc.spef $(RAISED_HANDOFF)/frc.sdc &: $(LAST_ROUND).odb flow/views.tcl $(LOAD)
+$(RAISED_HANDOFF)/frc.lef $(foreach corner,$(CORNERS),$(RAISED_HANDOFF)/frc_$(corner).spef) &: \
+        $(LAST_ROUND).odb flow/views.tcl $(LOAD)
 	@mkdir -p $(@D)
 	$(RAISED_ENV) $(call layout_stage,flow/views.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc,$(SDC))
 
-$(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(HANDOFF)/frc_ports.sdc flow/timing_view.tcl $(LOAD)
+$(RAISED_HANDOFF)/frc_%.sdc: $(LAST_ROUND).odb constraints/frc_%.sdc flow/constraints_view.tcl $(LOAD)
 	@mkdir -p $(@D)
-	$(RAISED_ENV) FLOW_CORNER=$* $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(HANDOFF)/frc_ports.sdc)
+	$(RAISED_ENV) FLOW_MODE=$* \
+	    $(call layout_stage,flow/constraints_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,constraints/frc_$*.sdc)
+
+$(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(RAISED_HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl $(LOAD)
+	$(RAISED_ENV) FLOW_CORNER=$* FLOW_SPEF=$(RAISED_HANDOFF)/frc_$*.spef \
+	    $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
+
+raised-handoff-check: raised-handoff
+	python3 scripts/check_handoff.py $(RAISED_HANDOFF) --out $(RAISED)/handoff_check
 
 clean:
 	rm -rf $(BUILD) $(RAISED)
