@@ -2,85 +2,427 @@
 FRC block integration notes
 =====================================
 
-1 Connection
-============
+1 Design
+========
 
-The FRC block is a flat hard macro named ``frc``. It is placed with its
-south-west corner against the pixel PLL, whose guard ring takes the
-block's keep-out (about 700 x 635 um). The block draws no cells, macros,
-rows, grid or wires there.
+The FRC block (``frc``) is the pixel-clock regenerator and frame-rate
+converter of the KVM capture bridge. It is a flat hard macro in IHP SG13G2
+with 16 SRAM macros. It captures the triple ADC on ``cap_clk``, stores
+frames in DRAM through a 64-bit AXI4 master and drives a 1920 x 1080
+raster on ``core_clk``. Two revisions are built from one RTL, floorplan,
+pin placement and clock tree. The base revision runs at 7.50 ns
+(133.33 MHz, CVT reduced-blanking v2 raster), and the raised revision at
+7.22 ns (138.5 MHz, v1 raster) is a timing ECO round on the routed base
+layout. Outline, pins and abstract are the same in both, so the chip can
+take either revision without a change of floorplan. Both pass the sign-off
+command (``runs/signoff_r30.rst``, ``runs/raised_round_1.rst``), but the
+block's own cell-count target is missed and stands in ``signoff/pending``.
+Ports, registers and packets are specified in the interface document.
 
-1.1 Clocks and resets
----------------------
+2 Outline, keep-out and PLL
+===========================
 
-``core_clk`` comes from the output pixel clock (133.33 MHz for the base
-revision, 138.5 MHz for the raised one) and enters at the middle of the
-south edge. ``cap_clk`` is half the pixel clock of the PLL and enters on
-the west edge beside the keep-out. The two clocks are asynchronous.
+2.1 Outline and keep-out
+------------------------
 
-``core_rst_n`` asserts the core logic asynchronously and is released inside
-the block through a synchronizer. ``cap_rst_n`` is sampled on ``cap_clk``,
-so it must be held low for at least two edges of a running ``cap_clk``.
-Either may be asserted alone. ``core_rst_n`` is also the AXI
-interface reset (ARESETn): the interconnect port that the block masters
-must be reset with it, or a burst cut by a reset leaves the interconnect
-out of step with the block.
+The outline is 2,525 x 1,945 um, with its origin at the south-west corner.
+That corner, 700 x 635 um (9.1% of the outline), is kept out for the pixel
+PLL and its guard ring. The block has no cells, macros, rows, grid, pins
+or wires there on any layer, as ``make check-floorplan`` confirms on the
+routed layout, so the chip places the PLL with its guard ring inside this
+corner and wires it there on any layer.
 
-1.2 AXI4 master
----------------
+The LEF abstract describes the block as an L shape. Its OVERLAP polygon is
+(700, 0) (2525, 0) (2525, 1945) (0, 1945) (0, 635) (700, 635) in um. Every
+layer from Metal1 to TopMetal1 (Metal1, Via1 to Via4, Metal2 to Metal5,
+TopVia1 and TopMetal1) is obstructed by two rectangles that cover the L
+shape, (700, 0) to (2525, 635) and (0, 635) to (2525, 1945). TopVia2 and
+TopMetal2 carry nothing and are free for the chip over the whole block.
+The abstract has 427 signal pins (Metal2 on the north and south edges,
+Metal3 on the east and west edges) and the VDD and VSS straps on
+TopMetal1 (section 5).
 
-The block has no ID, cache, protection, lock or QoS ports. The
-interconnect ties them to zero, and the block uses one ID per direction.
-The block keeps ``axi_rready`` high outside reset and never issues a read
-burst that it cannot take in full, so it never holds a shared DRAM
-controller. It expects a write response for every burst and publishes a
-frame only after the response of its last burst.
+.. figure:: images/frc_abstract.png
+   :width: 100%
 
-1.3 PLL
--------
+   LEF abstract of the block, drawn from ``frc.lef`` by
+   ``make abstract-picture``.
 
-The PLL multiplies the hsync rate by ``pll_div`` and steps its sampling
-phase with ``pll_phase`` (32 steps). ``pll_lock`` may change at any time
-and is synchronized inside the block. After reset, and on every mode
-change, the block writes ``SAFE_DIVIDER`` to ``pll_div``. Software must
-choose that value so that ``cap_clk`` stays below 82.5 MHz at the highest
-line rate that any table entry accepts, because the capture logic is
-closed only to 12.12 ns. The PLL must drop ``pll_lock`` within one source
-frame of a divider change that unlocks it.
+2.2 Pins at the keep-out
+------------------------
 
-1.4 Power
----------
+The PLL control pins, ``cap_clk`` and ``cap_rst_n`` sit on the west edge
+just north of the keep-out. The positions below are taken from the PINS
+section of the routed DEF. Each pin is a Metal3 rectangle at x = 0, 0.72 um
+deep and 0.20 um wide.
 
-The supply pins are the TopMetal1 straps of the block's grid (VDD and
-VSS). TopMetal2 belongs to the chip and is free over the whole block.
-The block's static IR drop limit of 3% per rail covers the block's own
-grid from its TopMetal1 pins. Any drop in the chip grid above those pins
-adds to it, so the chip grid must keep its own share within the chip's
-budget.
+=========================================  ==================  ===========
+Port                                       y, centre (um)      Direction
+=========================================  ==================  ===========
+``cap_clk``                                700.14              in
+``cap_rst_n``                              709.80              in
+``pll_div[0]``, ``[10]``, ``[11]``,        720.72 to 729.96,   out
+``[1]`` to ``[9]``, in that order          0.84 apart
+``pll_lock``                               730.80              in
+``pll_phase[0]`` to ``pll_phase[4]``       731.64 to 735.00,   out
+                                           0.84 apart
+=========================================  ==================  ===========
 
-1.5 Test
---------
+These pins lie 65 to 100 um north of the keep-out. Because the L shape is
+obstructed up to TopMetal1, they are reached from outside the west edge,
+and the PLL nets run there from the keep-out. On the south edge,
+``scan_mode`` (x 720.00 um), ``core_rst_n`` (x 720.96 um) and
+``scan_in[0]`` to ``scan_in[5]`` (x 721.92 to 726.72 um) lie 20 to 27 um
+east of the keep-out.
 
-The block has full scan with 8 chains. Chains 0 to 5 are clocked by
-``core_clk`` and chains 6 and 7 by ``cap_clk``. In shift both clocks run
-at 25 MHz with ``scan_en`` and ``scan_mode`` high. ``scan_mode`` holds the
-internal resets inactive. The SRAM BIST ports are tied inactive inside
-the block.
+3 Ports and budgets
+===================
 
-2 Hand-off views
+Every functional input and output has a register at the port. The
+budgets below are
+the outside share of the port clock's period set by
+``constraints/frc_func.sdc`` and ``constraints/frc_shift.sdc``. The func
+columns give the input and output delay at each revision's core period,
+and the shift column gives 40% of the 40 ns shift period.
+
+==================  =============================================  =====  ========  ========  ========  ========  =======
+Interface           Ports                                          Edge   Clock     Func      7.50 ns   7.22 ns   Shift
+                                                                                    share
+==================  =============================================  =====  ========  ========  ========  ========  =======
+AXI4 master         ``axi_aw*``, ``axi_w*``, ``axi_b*``,           north  core_clk  55% in,   4.125 ns  3.971 ns  16.0 ns
+                    ``axi_ar*``, ``axi_r*``                                         55% out
+Video out           ``vid_data[23:0]``, ``vid_hsync``,             east   core_clk  40% out   3.000 ns  2.888 ns  16.0 ns
+                    ``vid_vsync``, ``vid_de``
+Configuration       ``cfg_req_data[31:0]``, ``cfg_req_valid``,     south  core_clk  45% in,   3.375 ns  3.249 ns  16.0 ns
+                    ``cfg_req_ready``, ``cfg_rsp_data[31:0]``,                      45% out
+                    ``cfg_rsp_valid``, ``cfg_rsp_ready``
+PLL control         ``pll_div[11:0]``, ``pll_phase[4:0]``,         west   core_clk  35% in,   2.625 ns  2.527 ns  16.0 ns
+                    ``pll_lock``                                                    35% out
+ADC                 ``adc_pixel0[23:0]``, ``adc_pixel1[23:0]``,    west   cap_clk   40% in    4.848 ns  4.848 ns  16.0 ns
+                    ``adc_hsync``, ``adc_vsync``
+Scan, chains 0      ``scan_en``, ``scan_mode``,                    south  core_clk  40% in,   3.000 ns  2.888 ns  16.0 ns
+to 6                ``scan_in[6:0]``, ``scan_out[6:0]``                             40% out
+Scan, chain 7       ``scan_in[7]``, ``scan_out[7]``                south  cap_clk   40% in,   4.848 ns  4.848 ns  16.0 ns
+                                                                                    40% out
+Core reset          ``core_rst_n``                                 south  core_clk  0% in     0 ns      0 ns      0 ns
+Capture reset       ``cap_rst_n``                                  west   cap_clk   0% in     0 ns      0 ns      0 ns
+==================  =============================================  =====  ========  ========  ========  ========  =======
+
+The ADC budget is against ``cap_clk`` at 12.12 ns in both revisions. In
+shift, ``pll_lock`` has an input delay of 0 ns, as the resets do. The
+minimum input and output delay is 0 ns on every port. Inputs are driven
+by ``sg13g2_buf_4`` and outputs carry 20 fF. The delays are set against
+the clock at one register clock pin of the block, chosen nearest the mean
+insertion delay (``-reference_pin``), not against the clock port. The
+chip's registers on these paths must therefore be clocked in step with
+the block's registers, which lag the clock port by the insertion delay of
+section 4.2. The AXI master has no ID, cache, protection, lock or QoS
+ports, and the interconnect ties them to zero.
+
+The asynchronous inputs and the crossings between the two clocks are
+bounded as listed below, in both modes and at both revisions. Each bound
+is a ``set_max_delay -ignore_clock_latency`` of 7.22 ns, the raised core
+period, which is shorter than either source period.
+
+======================================  ======================================  ==============
+From                                    To                                      Hold
+======================================  ======================================  ==============
+``core_rst_n``, ``cap_rst_n``           First synchronizer stage of own domain  false path
+``pll_lock``                            Bit synchronizer on ``core_clk``        false path
+``cap_clk`` registers                   ``core_clk`` registers                  false path
+``core_clk`` registers                  ``cap_clk`` registers                   false path
+======================================  ======================================  ==============
+
+These four hold checks are the only false paths. No setup path is false
+and no clock group is declared, so every crossing is timed against its
+bound. The block needs no timing of ``core_rst_n``, ``cap_rst_n`` or
+``pll_lock`` against either clock.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The block has two functional clocks, asynchronous to each other, listed
+below. Hold uncertainty is 0.05 ns on both, and timing is signed off with
+5% OCV on cells and nets.
+
+============  ====================  ============================  ===========  ====================
+Clock         Port                  Period, func                  Period,      Setup uncertainty
+                                                                  shift
+============  ====================  ============================  ===========  ====================
+core_clk      South edge,           7.50 ns base, 7.22 ns raised  40 ns        0.225 ns (func),
+              x 1262.4 um                                                      1.2 ns (shift)
+cap_clk       West edge,            12.12 ns (82.5 MHz) or        40 ns        0.364 ns (func),
+              y 700.14 um           slower                                     1.2 ns (shift)
+============  ====================  ============================  ===========  ====================
+
+``core_clk`` is the output pixel clock. ``cap_clk`` is half the PLL's
+pixel clock, which is ``pll_div`` times the source line rate. The PLL must
+drop ``pll_lock`` within one source frame of a divider change that
+unlocks it.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The figures below were measured on the base routed layout in the build
+cache (``build/frc/final/frc.def``, built from the current sources) by
+``scripts/check_clocks.py`` (``make check-clocks``), which passed. Skew is
+taken over every sink, macro clock pins included. The mean is that of the
+register sinks in the check's per-sink report. The typical corner is not
+measured. The clock tree is frozen in the raised revision, and its
+figures were not measured here.
+
+========  ======  =========  =====  ==================  ========  ========
+Clock     Corner  Registers  Macro  Insertion delay     Mean      Skew
+                             pins
+========  ======  =========  =====  ==================  ========  ========
+core_clk  slow    7,657      16     1.827 to 2.093 ns   1.934 ns  0.267 ns
+core_clk  fast    7,657      16     0.852 to 0.984 ns   0.923 ns  0.132 ns
+cap_clk   slow    699        2      1.054 to 1.149 ns   1.102 ns  0.095 ns
+cap_clk   fast    699        2      0.456 to 0.520 ns   0.499 ns  0.064 ns
+========  ======  =========  =====  ==================  ========  ========
+
+4.3 Resets
+----------
+
+Each domain has its own active-low reset. ``core_rst_n`` asserts the core
+logic asynchronously and is released through a two-stage reset
+synchronizer of ``core_clk``. ``cap_rst_n`` is sampled by a two-stage
+synchronizer of ``cap_clk``, so the capture reset asserts as well as ends
+on ``cap_clk`` edges. No reset reaches the other domain as an asynchronous
+reset. The other domain sees it through a bit synchronizer and acts on it
+at its own edges.
+
+``core_rst_n`` is also the AXI interface reset (ARESETn). The interconnect
+port that the block masters must be reset with it, because a burst cut by
+a core reset would otherwise leave the interconnect out of step with the
+block. Because the interconnect needs ARESETn released on an edge of its
+clock, the chip drives ``core_rst_n`` from a reset synchronizer of
+``core_clk``. Every AXI valid and ready output of the block is low while
+``core_rst_n`` is low and for two cycles after its release.
+
+At power-up the resets are applied as follows.
+
+1. ``core_rst_n`` and ``cap_rst_n`` are held low. The core is reset at
+   once, without a clock, and ``pll_div`` holds 0x2A0, the reset value of
+   ``SAFE_DIVIDER``.
+2. ``cap_rst_n`` stays low for at least two rising edges of a running
+   ``cap_clk``. A shorter pulse may be ignored.
+3. The two resets are released in either order. Each domain runs from the
+   third rising edge of its clock after its reset port rises.
+
+A reset of one domain alone has the effects listed below. The frame in
+progress is dropped and never published in both cases.
+
+==================  ==============================================  ==============================================
+Reset               Own domain                                      Other domain
+==================  ==============================================  ==============================================
+``core_rst_n``      Core logic, register file and AXI port reset.   ``capture_enable`` is cleared, and the capture
+alone               ``pll_div`` returns to 0x2A0. Software must     side of the FIFO and the capture writer clear
+                    run the start sequence again.                   two to four ``cap_clk`` cycles later. The
+                                                                    capture measurement runs on.
+``cap_rst_n``       The capture writer stops and the measurement    The read pointer follows the write pointer,
+alone               restarts. The FIFO pointers are kept.           so the cut frame's words are dropped, and the
+                                                                    frame buffer aborts the frame. This is not a
+                                                                    mode loss, so ``pll_div`` is kept, and capture
+                                                                    resumes at the next frame start.
+==================  ==============================================  ==============================================
+
+4.4 Start sequence
+------------------
+
+After reset, ``pll_div`` holds ``SAFE_DIVIDER``, capture is idle and the
+raster runs with the background color. Software starts the block as
+follows.
+
+1. Write ``SLOT_BASE0`` to ``SLOT_BASE2`` (aligned to 4 KB, 7.37 MB per
+   slot) and ``BACKGROUND``. For the raised revision, write the v1
+   raster's counts (2080 x 1111 total) to the ``OUT_*`` registers, whose
+   reset values give the base raster (2000 x 1111).
+2. Load the coefficient tables through ``COEF_SELECT``, ``COEF_DATA_LOW``
+   and ``COEF_DATA_HIGH``. Each word is stored at the next blanking of its
+   direction.
+3. Write the mode table entries. ``MODE_HPERIOD`` is counted in
+   ``core_clk`` cycles, so its values differ between the revisions.
+4. Write ``SAFE_DIVIDER`` so that ``cap_clk`` stays below 82.5 MHz at the
+   highest line rate in the table, that is ``SAFE_DIVIDER`` x line rate
+   below 165 MHz. The reset value, 672, holds for line rates up to about
+   245 kHz.
+5. Set ``CONTROL.capture_enable``. ``CONTROL.phase_search`` is set at
+   reset, and with it clear the phase follows ``PHASE``.
+
+The controller then waits for a measurement that matches an entry, writes
+the entry's divider to ``pll_div``, waits for a whole source frame of
+steady lock and enables capture, so the first captured frame is the third
+after the divider write at the earliest. The phase search then takes 32
+frames. On a mode loss the controller writes ``SAFE_DIVIDER`` back and
+starts again by itself.
+
+5 Supply pins and IR drop
+=========================
+
+The supply pins are the TopMetal1 straps of the block's grid. They run
+north-south across the core from y 11 to 1932 um, and those over the
+keep-out's columns start at y 636.64 um. The straps are 2.2 um wide at a
+pitch of 37.8 um for each net (``flow/settings.tcl``), with each VDD strap
+18.9 um east of a VSS strap, 66 of each net. The chip connects its grid on
+TopMetal2 through TopVia2 wherever it crosses the straps.
+
+The specification limits the static IR drop to 3% per rail, 36.0 mV of the
+1.20 V nominal supply (the kit's typical corner). Sign-off computes the
+block's own drop with the supply applied at all of its TopMetal1 pins, so
+any drop above those pins, in the chip grid and its vias, takes the rest
+of the budget. The shares are listed below.
+
+======================================  ====================  ====================
+Share per rail                          Base (r30)            Raised (round 1)
+======================================  ====================  ====================
+Limit                                   3% (36.0 mV)          3% (36.0 mV)
+Block, from its TopMetal1 pins          0.07% (0.84 mV)       0.07% (0.88 mV)
+Left for the chip grid                  2.93% (35.16 mV)      2.93% (35.12 mV)
+======================================  ====================  ====================
+
+The block's figures are from ``runs/signoff_r30.rst`` and
+``runs/raised_round_1.rst``.
+
+6 Test
+======
+
+The block has full scan with 8 chains. Scan flops are stitched after
+placement, and the chains below were traced through the routed netlist
+(``build/frc/final/frc.v``) by ``scripts/scan_chains.py``. All 8,356 scan
+flops are on a chain, no chain inverts between its ports, and the clock of
+each chain agrees with the constraints (chain 7 is timed on ``cap_clk``).
+
+=====  ========  =====  ============  =============
+Chain  Clock     Flops  Scan in       Scan out
+=====  ========  =====  ============  =============
+0      core_clk  1,093  scan_in[0]    scan_out[0]
+1      core_clk  1,094  scan_in[1]    scan_out[1]
+2      core_clk  1,094  scan_in[2]    scan_out[2]
+3      core_clk  1,094  scan_in[3]    scan_out[3]
+4      core_clk  1,094  scan_in[4]    scan_out[4]
+5      core_clk  1,094  scan_in[5]    scan_out[5]
+6      core_clk  1,094  scan_in[6]    scan_out[6]
+7      cap_clk   699    scan_in[7]    scan_out[7]
+=====  ========  =====  ============  =============
+
+Shift runs at 25 MHz (40 ns) on both clocks with ``scan_en`` and
+``scan_mode`` high. ``scan_en`` is also the test enable of the clock
+gates. ``scan_mode`` holds the internal resets inactive, but
+``core_rst_n`` still clears its own reset synchronizer and that of the
+FIFO read side, whose flops are on chain 3, so it must be held high in
+test. Only the func and
+shift modes are timed. In functional operation ``scan_en`` and
+``scan_mode`` must be 0.
+
+The SRAM test pins are tied inside the block, in the SRAM wrappers, as
+listed below. The port A pins are tied on all 16 macros, and the port B
+pins on the two 2P 256x32 macros of the capture FIFO. The bit masks
+``A_BM`` and ``B_BM`` are tied to all ones.
+
+================  ==================  =========
+Port A pin        Port B pin (2P)     Value
+================  ==================  =========
+``A_DLY``         ``B_DLY``           1
+``A_BIST_EN``     ``B_BIST_EN``       0
+``A_BIST_CLK``    ``B_BIST_CLK``      0
+``A_BIST_MEN``    ``B_BIST_MEN``      0
+``A_BIST_WEN``    ``B_BIST_WEN``      0
+``A_BIST_REN``    ``B_BIST_REN``      0
+``A_BIST_ADDR``   ``B_BIST_ADDR``     all zeros
+``A_BIST_DIN``    ``B_BIST_DIN``      all zeros
+``A_BIST_BM``     ``B_BIST_BM``       all zeros
+================  ==================  =========
+
+The block therefore has no memory test port, and the macro arrays are
+reached only through the functional logic.
+
+7 Raised revision
+=================
+
+The raised revision changes only the core period, to 7.22 ns. The setup
+uncertainty stays at 0.225 ns, the locked limit, which is more than 3% of
+7.22 ns. The capture clock, the shift mode, the port shares and the
+crossing bounds are those of the base revision.
+
+The revision is made by ECO rounds, each a run of ``eco/round.tcl`` on the
+routed database of the round before, the first on the base routed
+database. A round may resize cells, insert buffers and move up to 3% of
+the instances (1,621 of the 54,051 placed instances of the base layout,
+fill aside). It locks every placed cell, repairs setup and then hold to
+the margins of ``eco/settings.tcl``, legalizes only new and resized cells
+and routes again the nets whose pins were added, changed or moved. The
+RTL, floorplan, macros, ports, pins and their order, outline, logic and
+clock tree are frozen. ``signoff/frc_raised.toml`` checks them against the
+base layout, and ``make raised-equivalence`` proves each round's netlist
+equal to the base netlist register by register.
+
+One round has been run. Its margins and figures are listed below, from
+``eco/settings.tcl`` and ``runs/raised_round_1.rst``. The slack before
+the round is sign-off's on the base layout r30 at 7.22 ns.
+
+=================================  ====================  ====================
+Figure                             Before (r30)          Round 1
+=================================  ====================  ====================
+Setup margin                                             0.60 ns
+Hold margin                                              0.00 ns
+Hold buffers, at most                                    1% of instances
+Instances added                                          39 (35 for setup,
+                                                         4 for hold)
+Instances resized                                        0
+Instances moved                                          0
+Setup, func, slow                  +0.416 ns             +0.918 ns
+Setup, func, fast                  +2.336 ns             +2.336 ns
+Hold, func, fast                   +0.057 ns             +0.057 ns
+=================================  ====================  ====================
+
+8 Hand-off views
 ================
 
-The views below are built by ``make handoff`` from a clean checkout for
-each revision. They are generated, so none of them is kept in the
-repository.
+Each revision's views are generated by make and are not kept in the
+repository. They are listed below with the make target that builds
+them.
 
-===========================  =========================================================
-View                         Content
-===========================  =========================================================
-GDS                          Merged layout with the kit's cells and SRAM macros
-LEF                          Abstract with pins, obstructions and the keep-out
-Liberty                      Timing views at the slow, typical and fast corners
-Netlist                      Final Verilog netlist with scan
-SPEF                         Parasitics at the slow and fast corners
-SDC                          Constraints for the ``func`` and ``shift`` modes
-===========================  =========================================================
+=========  ====================================  ==========================================
+View       Base, ``make handoff``                Raised, ``make raised-handoff``
+=========  ====================================  ==========================================
+GDS        ``build/frc/handoff/frc.gds``         ``build/frc_raised/handoff/frc.gds``
+LEF        ``build/frc/handoff/frc.lef``         ``build/frc_raised/handoff/frc.lef``
+Netlist    ``build/frc/handoff/frc.v``           ``build/frc_raised/handoff/frc.v``
+SPEF       ``frc_slow.spef``, ``frc_typ.spef``,  The same names in
+           ``frc_fast.spef`` in the same folder  ``build/frc_raised/handoff/``
+SDC        ``frc_func.sdc``, ``frc_shift.sdc``   The same names, func at 7.22 ns with
+                                                 0.225 ns setup uncertainty
+Liberty    ``frc_slow.lib``, ``frc_typ.lib``,    The same names
+           ``frc_fast.lib``
+=========  ====================================  ==========================================
+
+The GDS merges the routed layout with the kit's cells and SRAM macros. The
+netlist is the routed one, with scan. The LEF is the abstract of
+section 2. The three SPEF files come from one extraction with the kit's
+nominal rules and the technology LEF's cut resistances, as sign-off
+extracts, with the capacitance scaled by 1.12 at the slow corner (maximum
+RC), 1.0 at the typical corner and 0.88 at the fast corner (minimum RC).
+The SDC files are each mode's constraints as the routed block reads them,
+with the driving cells left without a library name. Each Liberty file
+(library ``frc_slow``, ``frc_typ`` or ``frc_fast``, cell ``frc``) is a
+func-mode timing model written in a session with only its corner's
+libraries loaded and its own corner's SPEF. The corners are slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM
+models at -55 C). Shift-mode timing
+is given by the netlist with ``frc_shift.sdc``, not by the Liberty.
+
+``make handoff-check`` (``make raised-handoff-check`` for the raised
+revision) reads every view back except the GDS. It checks that the LEF
+leaves the keep-out free on every layer, covers the L shape on Metal1 to
+TopMetal1 with the OVERLAP outline, leaves TopVia2 and TopMetal2 free and
+has a pin for every netlist port and both supplies. It times the netlist
+with each corner's SPEF and each mode's SDC in a session of its own and
+fails on a driven net without parasitics or a constraint warning. It links
+each corner's Liberty in a wrapper and compares its port slacks with the
+netlist's within 0.02 ns. ``make handoff-check-case`` must see it reject
+four planted faults. No result of these checks is kept in ``runs/``, so
+none is quoted here.
