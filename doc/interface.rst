@@ -184,7 +184,8 @@ Port               Dir    Width   Description
 =================  =====  ======  ==============================================
 
 In functional operation ``scan_en`` and ``scan_mode`` must be 0. Chains 0
-to 5 are clocked by ``core_clk`` and chains 6 and 7 by ``cap_clk``.
+to 6 are clocked by ``core_clk`` and chain 7 by ``cap_clk``, as the
+routed netlist and the constraints have them.
 
 3 Configuration packets
 =======================
