@@ -94,7 +94,6 @@ module vertical_scaler
 
   logic                     line_begin;
   logic                     line_stop;
-  logic                     line_active;
   logic [POSITION_BITS-1:0] line_position;
   logic [POSITION_BITS-1:0] position_next;
   logic [12:0]              current_base;
@@ -108,14 +107,10 @@ module vertical_scaler
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      line_active   <= 1'b0;
       current_base  <= '0;
       current_phase <= '0;
       position_next <= '0;
     end else begin
-      if (line_stop) begin
-        line_active <= line_begin;
-      end
       if (frame_setup) begin
         position_next <= POSITION_BITS'(v_offset);
       end else if (line_begin) begin
@@ -237,6 +232,7 @@ module vertical_scaler
   // Line fetch and line-buffer writes
   // ------------------------------------------------------------------------
 
+  logic              line_active;
   logic [MACROS-1:0] write_strobe;
   logic [7:0]        write_address;
   logic              group_ready;
@@ -292,6 +288,7 @@ module vertical_scaler
     .line_stop         (line_stop),
     .line_begin        (line_begin),
     .groups_per_line   (groups_per_line),
+    .line_active       (line_active),
     .group_ready       (group_ready),
     .group_error       (group_error),
     .read_group        (read_group),

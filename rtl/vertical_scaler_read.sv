@@ -12,6 +12,7 @@ module vertical_scaler_read #(
   input  logic       line_stop,
   input  logic       line_begin,
   input  logic [8:0] groups_per_line,
+  output logic       line_active,
 
   // line-buffer state at the read group
   input  logic       group_ready,
@@ -41,7 +42,6 @@ module vertical_scaler_read #(
   // Each read reserves its four entries in the FIFO, so the pipeline never
   // stalls. A read holds the read data register for four cycles, which also
   // spaces reads four cycles apart.
-  logic       line_active;
   logic [4:0] reserved;
   logic [1:0] spacing;
   logic       read_go;
