@@ -45,7 +45,10 @@ module vertical_scaler_read #(
   logic [4:0] reserved;
   logic [1:0] spacing;
   logic       read_go;
+  logic [9:1] progress_high;
 
+  // read_progress is three times read_group, so both share bit 0
+  assign read_progress  = {progress_high, read_group[0]};
   assign line_read_done = line_active & (read_group == groups_per_line);
 
   assign read_go = line_active & ~line_stop & ~line_read_done & (spacing == 2'd0)
@@ -55,19 +58,19 @@ module vertical_scaler_read #(
     if (!reset_n) begin
       line_active   <= 1'b0;
       read_group    <= '0;
-      read_progress <= '0;
+      progress_high <= '0;
       reserved      <= '0;
       spacing       <= '0;
     end else begin
       if (line_stop) begin
         line_active   <= line_begin;
         read_group    <= '0;
-        read_progress <= '0;
+        progress_high <= '0;
         reserved      <= '0;
       end else begin
         if (read_go) begin
           read_group    <= read_group + 1'b1;
-          read_progress <= read_progress + 10'd3;
+          progress_high <= 9'((read_progress + 10'd3) >> 1);
         end
         reserved <= reserved + (read_go ? 5'(PAIRS) : 5'd0) - (sample_pop ? 5'd1 : 5'd0);
       end
@@ -115,8 +118,10 @@ module vertical_scaler_read #(
   // Entry valid and error along the pipeline
   // ------------------------------------------------------------------------
 
-  // stages: access, read data, group held, select, product, pair sum, total
-  logic [2:0] access_valid;
+  // Stages: access, read data, group held, select, product, pair sum,
+  // total. read_strobe is the valid bit of the access stage, because
+  // read_go is low in every cycle of line_stop.
+  logic [2:1] access_valid;
   logic [2:0] access_error;
   logic       group_valid;
   logic       group_marked;
@@ -136,7 +141,7 @@ module vertical_scaler_read #(
       group_valid  <= 1'b0;
       entry_valid  <= '0;
     end else begin
-      access_valid <= {access_valid[1:0], read_go};
+      access_valid <= {access_valid[1], read_strobe};
       access_error <= {access_error[1:0], group_error};
       if (read_data_load) begin
         group_valid  <= access_valid[2];
