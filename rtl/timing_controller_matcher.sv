@@ -54,6 +54,8 @@ module timing_controller_matcher
   logic                 bounds_fields_match;
   logic [15:0]          bounds_lower;
   logic [16:0]          bounds_upper;
+  logic [16:1]          bounds_upper_high;
+  logic [16:1]          window_upper_high;
 
   logic                 entry_match;
 
@@ -106,20 +108,24 @@ module timing_controller_matcher
     end
   end
 
-  // window bounds
+  // Window bounds. Nominal plus and minus the tolerance differ by twice
+  // the tolerance, so each upper bound takes bit 0 from its lower bound.
+  assign bounds_upper = {bounds_upper_high, bounds_lower[0]};
+  assign window_upper = {window_upper_high, window_lower[0]};
+
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       bounds_valid        <= 1'b0;
       bounds_entry        <= '0;
       bounds_fields_match <= 1'b0;
       bounds_lower        <= '0;
-      bounds_upper        <= '0;
+      bounds_upper_high   <= '0;
     end else begin
       bounds_valid        <= tolerance_valid;
       bounds_entry        <= tolerance_entry;
       bounds_fields_match <= tolerance_fields_match;
       bounds_lower        <= tolerance_nominal - {7'd0, tolerance};
-      bounds_upper        <= {1'b0, tolerance_nominal} + {8'd0, tolerance};
+      bounds_upper_high   <= 16'(({1'b0, tolerance_nominal} + {8'd0, tolerance}) >> 1);
     end
   end
 
@@ -130,12 +136,12 @@ module timing_controller_matcher
   // first match and the entry in use
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      done         <= 1'b0;
-      found        <= 1'b0;
-      found_entry  <= '0;
-      target_match <= 1'b0;
-      window_lower <= '0;
-      window_upper <= '0;
+      done              <= 1'b0;
+      found             <= 1'b0;
+      found_entry       <= '0;
+      target_match      <= 1'b0;
+      window_lower      <= '0;
+      window_upper_high <= '0;
     end else begin
       done <= bounds_valid && (bounds_entry == 3'd7);
       if (start) begin
@@ -147,8 +153,8 @@ module timing_controller_matcher
           found       <= 1'b1;
           found_entry <= bounds_entry;
           if (!hold_window) begin
-            window_lower <= bounds_lower;
-            window_upper <= bounds_upper;
+            window_lower      <= bounds_lower;
+            window_upper_high <= bounds_upper_high;
           end
         end
         if (bounds_entry == target_entry) begin
