@@ -32,7 +32,7 @@ module horizontal_scaler_filter
   localparam int PRODUCT_BITS = 8 + COEF_BITS;
   localparam int PAIR_BITS    = PRODUCT_BITS + 1;
   localparam int TOTAL_BITS   = PRODUCT_BITS + 3;
-  localparam int PAIRS        = (HTAPS + 1) / 2;
+  localparam int PAIRS        = HTAPS / 2;
 
   // ------------------------------------------------------------------------
   // Delay line control
@@ -204,6 +204,7 @@ module horizontal_scaler_filter
 
   logic signed [PRODUCT_BITS-1:0] product  [HTAPS];
   logic signed [PAIR_BITS-1:0]    pair_sum [PAIRS];
+  logic signed [TOTAL_BITS-1:0]   unpaired_term;
   logic signed [TOTAL_BITS-1:0]   total;
   logic signed [TOTAL_BITS-1:0]   total_next;
 
@@ -219,13 +220,28 @@ module horizontal_scaler_filter
         pair_sum[p] <= '0;
       end
     end else begin
-      for (int p = 0; p < HTAPS / 2; p++) begin
+      for (int p = 0; p < PAIRS; p++) begin
         pair_sum[p] <= PAIR_BITS'(product[2*p]) + PAIR_BITS'(product[2*p+1]);
       end
-      if (HTAPS % 2 == 1) begin
-        pair_sum[PAIRS-1] <= PAIR_BITS'(product[HTAPS-1]);
+    end
+  end
+
+  // The last tap of an odd count has no partner. It is held at product
+  // width and sign-extended into the total.
+  if (HTAPS % 2 == 1) begin : g_unpaired
+    logic signed [PRODUCT_BITS-1:0] unpaired_product;
+
+    always_ff @(posedge core_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        unpaired_product <= '0;
+      end else begin
+        unpaired_product <= product[HTAPS-1];
       end
     end
+
+    assign unpaired_term = TOTAL_BITS'(unpaired_product);
+  end else begin : g_paired
+    assign unpaired_term = '0;
   end
 
   always_comb begin
@@ -233,6 +249,7 @@ module horizontal_scaler_filter
     for (int p = 0; p < PAIRS; p++) begin
       total_next = total_next + TOTAL_BITS'(pair_sum[p]);
     end
+    total_next = total_next + unpaired_term;
   end
 
   always_ff @(posedge core_clk or negedge reset_n) begin
