@@ -142,6 +142,7 @@ module capture
   logic                 frame_pending;
   logic                 frame_seen;
   logic                 frame_end;
+  logic [LINE_BITS-1:0] frame_lines;
 
   assign pair           = line_start ? '0 : pair_next;
   assign line_increment = line == LINE_MAX ? LINE_MAX : line + 1'b1;
@@ -176,7 +177,8 @@ module capture
   end
 
   // The first vsync edge after reset opens a frame but closes none
-  assign frame_end = vsync_edge && frame_seen;
+  assign frame_end   = vsync_edge && frame_seen;
+  assign frame_lines = line_valid ? line_increment : '0;
 
   // ------------------------------------------------------------------------
   // Active window
@@ -235,21 +237,24 @@ module capture
   // ------------------------------------------------------------------------
 
   capture_writer u_writer (
-    .cap_clk          (cap_clk),
-    .reset_n          (fifo_reset_n),
-    .scan_en          (scan_en),
-    .pixel0           (pixel0),
-    .pixel1           (pixel1),
-    .line_start       (line_start),
-    .frame_start      (vsync_edge),
-    .in_window        (in_window),
-    .line_first_word  (line_first_word),
-    .line_last_word   (line_last_word),
-    .frame_first_word (frame_first_word),
-    .frame_last_word  (frame_last_word),
-    .fifo_write_valid (fifo_write_valid),
-    .fifo_write_data  (fifo_write_data),
-    .fifo_full        (fifo_full)
+    .cap_clk              (cap_clk),
+    .reset_n              (fifo_reset_n),
+    .scan_en              (scan_en),
+    .pixel0               (pixel0),
+    .pixel1               (pixel1),
+    .line_start           (line_start),
+    .frame_start          (vsync_edge),
+    .in_window            (in_window),
+    .line_first_word      (line_first_word),
+    .line_last_word       (line_last_word),
+    .frame_first_word     (frame_first_word),
+    .frame_last_word      (frame_last_word),
+    .close_lines          (frame_lines),
+    .close_hsync_polarity (hsync_polarity),
+    .close_vsync_polarity (vsync_polarity),
+    .fifo_write_valid     (fifo_write_valid),
+    .fifo_write_data      (fifo_write_data),
+    .fifo_full            (fifo_full)
   );
 
   // ------------------------------------------------------------------------
@@ -324,7 +329,7 @@ module capture
   // core loads it. The core loads it only after a toggle, which follows a
   // whole frame.
   always_ff @(posedge measure_clock) begin
-    measure_lines          <= line_valid ? line_increment : '0;
+    measure_lines          <= frame_lines;
     measure_hsync_width    <= hsync_width;
     measure_vsync_width    <= vsync_width;
     measure_hsync_polarity <= hsync_polarity;

@@ -23,6 +23,11 @@ module frame_buffer
   input  logic [STEP_BITS-1:0]  frame_hstep,
   input  logic [STEP_BITS-1:0]  frame_vstep,
 
+  // entry in use, static while capture is enabled
+  input  logic [LINE_BITS-1:0]  window_lines,
+  input  logic                  window_hsync_polarity,
+  input  logic                  window_vsync_polarity,
+
   // slot bases, address bits 31:12
   input  logic [2:0][19:0]      slot_base,
 
@@ -202,30 +207,33 @@ module frame_buffer
   logic [64:0] w_data;
 
   frame_buffer_writer u_writer (
-    .core_clk          (core_clk),
-    .reset_n           (reset_n),
-    .scan_en           (scan_en),
-    .word_valid        (word_valid),
-    .word_ready        (word_ready),
-    .word_data         (word_data),
-    .fifo_down         (fifo_down),
-    .write_base        (write_base),
-    .write_busy        (write_busy),
-    .address_valid     (aw_valid),
-    .address_ready     (aw_ready),
-    .address           (aw_address),
-    .data_valid        (w_valid),
-    .data_ready        (w_ready),
-    .data              (w_data),
-    .axi_bresp         (axi_bresp),
-    .axi_bvalid        (axi_bvalid),
-    .axi_bready        (axi_bready),
-    .start             (start),
-    .publish           (publish),
-    .event_published   (event_published),
-    .event_aborted     (event_aborted),
-    .event_overflow    (event_overflow),
-    .event_write_error (event_write_error)
+    .core_clk              (core_clk),
+    .reset_n               (reset_n),
+    .scan_en               (scan_en),
+    .word_valid            (word_valid),
+    .word_ready            (word_ready),
+    .word_data             (word_data),
+    .fifo_down             (fifo_down),
+    .window_lines          (window_lines),
+    .window_hsync_polarity (window_hsync_polarity),
+    .window_vsync_polarity (window_vsync_polarity),
+    .write_base            (write_base),
+    .write_busy            (write_busy),
+    .address_valid         (aw_valid),
+    .address_ready         (aw_ready),
+    .address               (aw_address),
+    .data_valid            (w_valid),
+    .data_ready            (w_ready),
+    .data                  (w_data),
+    .axi_bresp             (axi_bresp),
+    .axi_bvalid            (axi_bvalid),
+    .axi_bready            (axi_bready),
+    .start                 (start),
+    .publish               (publish),
+    .event_published       (event_published),
+    .event_aborted         (event_aborted),
+    .event_overflow        (event_overflow),
+    .event_write_error     (event_write_error)
   );
 
   // The AW port holds a single address, because the writer offers the next

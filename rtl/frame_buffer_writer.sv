@@ -5,42 +5,47 @@
 module frame_buffer_writer
   import frc_pkg::*;
 (
-  input  logic        core_clk,
-  input  logic        reset_n,
-  input  logic        scan_en,
+  input  logic                 core_clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
 
   // capture words from the input slice
-  input  logic        word_valid,
-  output logic        word_ready,
-  input  logic [63:0] word_data,
-  input  logic        fifo_down,
+  input  logic                 word_valid,
+  output logic                 word_ready,
+  input  logic [63:0]          word_data,
+  input  logic                 fifo_down,
+
+  // entry in use, for the close word
+  input  logic [LINE_BITS-1:0] window_lines,
+  input  logic                 window_hsync_polarity,
+  input  logic                 window_vsync_polarity,
 
   // slot W
-  input  logic [19:0] write_base,
-  input  logic        write_busy,
+  input  logic [19:0]          write_base,
+  input  logic                 write_busy,
 
   // write address, bits 31:7, and data into their slices
-  output logic        address_valid,
-  input  logic        address_ready,
-  output logic [24:0] address,
-  output logic        data_valid,
-  input  logic        data_ready,
-  output logic [64:0] data,
+  output logic                 address_valid,
+  input  logic                 address_ready,
+  output logic [24:0]          address,
+  output logic                 data_valid,
+  input  logic                 data_ready,
+  output logic [64:0]          data,
 
   // AXI4 write response
-  input  logic [1:0]  axi_bresp,
-  input  logic        axi_bvalid,
-  output logic        axi_bready,
+  input  logic [1:0]           axi_bresp,
+  input  logic                 axi_bvalid,
+  output logic                 axi_bready,
 
   // frame events of this cycle, to the slot manager
-  output logic        start,
-  output logic        publish,
+  output logic                 start,
+  output logic                 publish,
 
   // counted events
-  output logic        event_published,
-  output logic        event_aborted,
-  output logic        event_overflow,
-  output logic        event_write_error
+  output logic                 event_published,
+  output logic                 event_aborted,
+  output logic                 event_overflow,
+  output logic                 event_write_error
 );
 
   localparam int WRITE_LIMIT = 16;
@@ -87,8 +92,14 @@ module frame_buffer_writer
   logic        head_line;
   logic        head_last;
   logic        head_abort;
+  logic        head_close;
   logic        in_frame;
   logic        clean;
+  logic        closed;
+  logic        close_wait;
+  logic        close_take;
+  logic        close_match;
+  logic        word_abort;
   logic        abort;
   logic        pack;
   logic        pack_ready;
@@ -101,15 +112,27 @@ module frame_buffer_writer
   assign head_line  = word_valid && tag[TAG_LINE_START];
   assign head_last  = word_valid && tag[TAG_FRAME_END];
   assign head_abort = word_valid && tag[TAG_ABORT];
+  assign head_close = word_valid && tag[TAG_CLOSE];
 
   assign in_frame = state == WRITER_FRAME || state == WRITER_DRAIN;
   assign clean    = group_count == 2'd0 && beat_index == 4'd0;
 
-  // The last response publishes the frame even in a cycle that brings a
-  // FIFO reset, and a disable in that cycle then drops N again
-  assign publish = state == WRITER_DRAIN && outstanding == '0 && clean;
+  // close word
+  // After the frame end word only a close word or an abort word can
+  // follow. A close word that differs from the entry in use aborts the
+  // frame, and once the frame is closed the next words wait for idle.
+  assign close_wait  = state == WRITER_DRAIN && !closed;
+  assign close_take  = close_wait && head_close && !fifo_down;
+  assign close_match = word_data[LINE_BITS-1:0] == window_lines
+                       && word_data[CLOSE_HSYNC_HIGH] == window_hsync_polarity
+                       && word_data[CLOSE_VSYNC_HIGH] == window_vsync_polarity;
+  assign word_abort  = (state == WRITER_FRAME || close_wait) && head_abort;
+
+  // Publication wins over every abort cause in its cycle, a FIFO reset
+  // included, and a disable in that cycle then drops N again
+  assign publish = state == WRITER_DRAIN && closed && outstanding == '0 && clean;
   assign abort   = in_frame && !publish
-                   && (fifo_down || write_error || (state == WRITER_FRAME && head_abort));
+                   && (fifo_down || write_error || word_abort || (close_take && !close_match));
 
   // A frame start waits for the responses of earlier frames and for the
   // reads still in flight to W from before the last take
@@ -128,7 +151,7 @@ module frame_buffer_writer
         WRITER_IDLE,
         WRITER_DISCARD: word_ready = head_first ? start : 1'b1;
         WRITER_FRAME:   word_ready = head_abort || pack;
-        default:        word_ready = 1'b0;
+        WRITER_DRAIN:   word_ready = close_take || word_abort;
       endcase
     end
   end
@@ -138,7 +161,7 @@ module frame_buffer_writer
     if (publish) begin
       state_next = WRITER_IDLE;
     end else if (abort) begin
-      if (fifo_down || (state == WRITER_FRAME && head_abort)) begin
+      if (fifo_down || word_abort || close_take) begin
         state_next = WRITER_IDLE;
       end else begin
         state_next = WRITER_DISCARD;
@@ -156,9 +179,11 @@ module frame_buffer_writer
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      state <= WRITER_IDLE;
+      state  <= WRITER_IDLE;
+      closed <= 1'b0;
     end else begin
-      state <= state_next;
+      state  <= state_next;
+      closed <= !start && !abort && !publish && (closed || (close_take && close_match));
     end
   end
 
@@ -349,5 +374,15 @@ module frame_buffer_writer
       event_write_error <= write_error;
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+
+  // The capture writer closes only a frame whose last word it wrote
+  close_after_frame_end: assert property (
+    @(posedge core_clk) disable iff (!reset_n)
+    head_close |-> state != WRITER_FRAME
+  );
 
 endmodule

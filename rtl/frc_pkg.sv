@@ -26,5 +26,10 @@ package frc_pkg;
   localparam int TAG_FRAME_END   = 2;
   localparam int TAG_ABORT       = 3;
   localparam int TAG_OVERFLOW    = 4;
+  localparam int TAG_CLOSE       = 5;
+
+  // close word fields, line count in bits 10:0
+  localparam int CLOSE_HSYNC_HIGH = 12;
+  localparam int CLOSE_VSYNC_HIGH = 13;
 
 endpackage

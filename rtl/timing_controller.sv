@@ -55,6 +55,7 @@ module timing_controller
   output logic [PIXEL_BITS-1:0]       window_h_width,
   output logic [LINE_BITS-1:0]        window_v_start,
   output logic [LINE_BITS-1:0]        window_v_height,
+  output logic [LINE_BITS-1:0]        window_lines,
   output logic                        window_hsync_polarity,
   output logic                        window_vsync_polarity,
   output logic [STEP_BITS-1:0]        mode_hstep,
@@ -107,6 +108,7 @@ module timing_controller
   logic        trusted;
   logic        period_lost;
   logic        frame_lost;
+  logic        frame_timeout;
   logic        mode_lost;
 
   logic        divide_start;
@@ -252,6 +254,7 @@ module timing_controller
                        && (!control_capture_enable
                            || period_lost
                            || frame_lost
+                           || frame_timeout
                            || ((state == RUNNING) && !lock));
 
   always_ff @(posedge core_clk or negedge reset_n) begin
@@ -296,10 +299,29 @@ module timing_controller
     end else if (frame_event && ((state == WAIT_MATCH) || frame_lost)) begin
       status_mode_matched  <= found;
       status_matched_entry <= found_entry;
-    end else if (period_lost && (state != WAIT_MATCH)) begin
+    end else if ((period_lost || frame_timeout) && (state != WAIT_MATCH)) begin
       status_mode_matched <= 1'b0;
     end
   end
+
+  // frame timeout
+  // A source that stops vsync but keeps hsync (DPMS suspend) keeps the
+  // period and the lock, so twice the entry's lines without a frame
+  // measurement is a loss. The first vsync edge after a capture reset
+  // closes no frame, so the count restarts at the end of the reset.
+  logic [LINE_BITS:0] timeout_lines;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      timeout_lines <= '0;
+    end else if (state != RUNNING || !capture_steady || measure_loaded) begin
+      timeout_lines <= '0;
+    end else if (period_update) begin
+      timeout_lines <= timeout_lines + 1'b1;
+    end
+  end
+
+  assign frame_timeout = (state == RUNNING) && (timeout_lines == {window_lines, 1'b0});
 
   // window of the entry in use
   clock_gate u_window_gate (
@@ -315,6 +337,7 @@ module timing_controller
       window_h_width        <= '0;
       window_v_start        <= '0;
       window_v_height       <= '0;
+      window_lines          <= '0;
       window_hsync_polarity <= 1'b0;
       window_vsync_polarity <= 1'b0;
     end else begin
@@ -322,6 +345,7 @@ module timing_controller
       window_h_width        <= mode_h_width[found_entry];
       window_v_start        <= mode_v_start[found_entry];
       window_v_height       <= mode_v_height[found_entry];
+      window_lines          <= mode_lines[found_entry];
       window_hsync_polarity <= mode_hsync_polarity[found_entry];
       window_vsync_polarity <= mode_vsync_polarity[found_entry];
     end
