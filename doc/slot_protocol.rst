@@ -7,7 +7,9 @@ FRC frame-slot protocol
 
 The frame buffer keeps three frame slots in DRAM. Capture writes slot W,
 the newest whole frame is slot N, and the output reads slot R. A frame is
-published, and becomes N, only after the write response of its last burst.
+published, and becomes N, only after the write response of its last burst
+and after its close word, the frame's own line count and sync polarities,
+has matched the entry in use.
 The reader takes N at an output frame start if N was published since the
 last take, and otherwise repeats R. W is chosen at publication as the slot
 that is neither R nor the new N, and it is held until a frame in it is
@@ -37,29 +39,36 @@ fresh             N was published since the last take
 stale             Capture was disabled since the last take
 descriptor 0..2   Descriptor of the frame in each slot
 outstanding       Write bursts whose response has not yet been received
+closed            The frame's close word was read in the drain state and matched
 read bursts       Read bursts in flight to each slot
 writer            Write control state: idle, frame, drain or discard
 ================  =====================================================================
 
 The write control moves between its states as follows.
 
-=========  ==========================================  ==========
-State      Leaves on                                   To
-=========  ==========================================  ==========
-idle       first word of a frame, taken                frame
-frame      last word of the frame, taken               drain
-frame      abort word, FIFO reset or capture disabled  idle
-frame      write error                                 discard
-drain      last response, all OKAY (publication)       idle
-drain      FIFO reset or capture disabled              idle
-drain      write error                                 discard
-discard    first word of a frame, taken                frame
-discard    abort word, FIFO reset or capture disabled  idle
-=========  ==========================================  ==========
+=========  =================================================  ==========
+State      Leaves on                                          To
+=========  =================================================  ==========
+idle       first word of a frame, taken                       frame
+frame      last word of the frame, taken                      drain
+frame      abort word, FIFO reset or capture disabled         idle
+frame      write error                                        discard
+drain      closed, last response, all OKAY (publication)      idle
+drain      close word that differs from the entry, taken      idle
+drain      abort word before the close word, taken            idle
+drain      FIFO reset or capture disabled                     idle
+drain      write error                                        discard
+discard    first word of a frame, taken                       frame
+discard    abort word, FIFO reset or capture disabled         idle
+=========  =================================================  ==========
 
 In the idle and discard states every word but the first word of a frame
-is dropped. An abort word carries no pixels, so the frame's open burst is
-completed with zero beats before the state changes.
+is dropped, close words included. In the drain state only a close word or
+an abort word is taken, and only until the frame is closed. A matching
+close word sets closed. An abort word there stands for a close word lost
+to a full FIFO. Once the frame is closed, the next frame's words wait for
+the idle state. An abort word carries no pixels, so the frame's open
+burst is completed with zero beats before the state changes.
 
 3 Events and order
 ==================
@@ -85,20 +94,28 @@ publication chooses W after R has moved. Applying both on the state before
 the cycle does (section 4.6).
 
 A frame is published at the second rising edge of ``core_clk`` after the
-edge that transfers its last write response, so an ``output_frame_start``
-sampled at that edge shares the cycle with the publication.
+edge that transfers its last write response, or at the first edge after
+the edge that takes its matching close word, whichever is later. An
+``output_frame_start`` sampled at that edge shares the cycle with the
+publication.
 
 3.2 Rules decided by the design
 -------------------------------
 
-The interface leaves the following to the design. The first three rules
+The interface leaves the following to the design. The first four rules
 are part of both models.
 
-- A first word of a frame waits in the FIFO until every write response of
-  earlier frames has been received and no read burst is in flight to W.
-  The first condition gives each response to the frame that wrote it. The
-  second is needed because a read burst issued before a take can still be
-  in flight when its slot becomes W at the next publication.
+- A first word of a frame is taken only in the idle and discard states,
+  so it waits until the previous frame has been published or aborted. It
+  also waits until every write response of earlier frames has been
+  received and no read burst is in flight to W. The response condition
+  gives each response to the frame that wrote it. The read condition is
+  needed because a read burst issued before a take can still be in
+  flight when its slot becomes W at the next publication.
+- The close condition is set only by a matching close word read in the
+  drain state and is cleared at every publication, abort and frame start.
+  A frame stays open until its publication edge, so every abort cause up
+  to that edge aborts it.
 - A frame whose publication falls in the cycle in which capture is
   disabled is published, and N is then dropped in the same cycle.
 - A FIFO reset (a reset of either clock domain, or capture disabled) in
@@ -123,7 +140,8 @@ are part of both models.
 message or event: capture words into the FIFO, the writer taking a word,
 bursts reaching memory and their responses, publication, the take, read
 bursts, capture overflow and aborts, capture disable and relock, and each
-domain's reset. A word that the writer can never take in its state is an
+domain's reset. A close word either matches the entry or, while faults
+last, differs from it. A word that the writer can never take in its state is an
 error. Write responses come back in order, as with one AXI ID.
 
 4.2 Slot manager
@@ -147,6 +165,7 @@ the frame held in each slot and the slots published since the last take.
 ============  ===============================================================================
 Property      Check
 ============  ===============================================================================
+Close         A frame is published only after a matching close word, and only on the close word written after its own first word (a ghost bit marks each frame and its close word)
 Ownership     R differs from W and N differs from W in every state, and no write burst is in flight to R, to N or to a slot with a read burst in flight
 Data          R and N hold a frame whose every burst got an OKAY response, with no write begun in the slot since
 Order         A take only moves R to a frame published after the previous take
@@ -163,9 +182,11 @@ The models are run at the smallest size at which the requests collide:
 1 read burst in flight. They leave out the following.
 
 - Pixels, addresses, lines and burst beats. A frame is two FIFO words,
-  each carrying one write burst, so the zero-beat padding and the AW and W
-  channel timing are not modeled. A burst reaches memory in the cycle in
-  which it is issued.
+  each carrying one write burst, and a close word, so the zero-beat
+  padding and the AW and W channel timing are not modeled. A burst reaches
+  memory in the cycle in which it is issued.
+- The measurement itself. A close word matches or differs by choice, and
+  a difference is a fault, so none comes after the faults end.
 - In ``messages.m`` the FIFO holds one word, a reset or a mode change acts
   in one step on both sides, and a capture disable reaches the write
   control and the slot manager in the same step.
@@ -183,9 +204,12 @@ The runs below used two threads and the verifier built with
 ==============  ===========  =============  ======  ========
 Model           States       Rules fired    Time    Result
 ==============  ===========  =============  ======  ========
-messages.m      643,412      4,051,748      15 s    no error
-manager.m       291,468      10,535,684     83 s    no error
+messages.m      1,884,784    12,187,088     42 s    no error
+manager.m       805,016      29,668,104     213 s   no error
 ==============  ===========  =============  ======  ========
+
+The ghost bit that ties a close word to its frame about doubles the
+state count of each model.
 
 4.6 Broken variants
 -------------------
@@ -193,13 +217,15 @@ manager.m       291,468      10,535,684     83 s    no error
 Each variant in ``tests/cases/slots`` is a patch to one model that breaks
 one rule, and ``run.sh`` requires it to fail with the error that it names.
 
-===============================  ==========  ========================================================
+===============================  ==========  ============================================================
 Variant                          Model       Failure
-===============================  ==========  ========================================================
+===============================  ==========  ============================================================
 publication_before_take          manager.m   Ownership, R = W after a shared cycle
+publication_before_close         manager.m   Close, frame published before its close word
 frame_start_during_reads         messages.m  Ownership, write burst to a slot with a read in flight
 responses_lost_in_discard        messages.m  Deadlock, next frame start waits for ever
-===============================  ==========  ========================================================
+close_outside_drain              messages.m  Close, frame published on the close word of an aborted frame
+===============================  ==========  ============================================================
 
 In ``publication_before_take`` the first frame after reset is published
 in slot 0, so W = 1 and R is not valid. The last response of the frame in

@@ -5,7 +5,9 @@
 -- One rule firing is one core_clk cycle. Its parameters are the inputs of
 -- that cycle, and its body computes every register of the next cycle from
 -- the registers of this one. A frame is two FIFO words, its first and its
--- last, and each word carries the pixels of one write burst.
+-- last, and each word carries the pixels of one write burst. A close word
+-- follows the last word, and its measurement matches the entry in use or
+-- differs from it.
 const
   SLOTS       : 3;
   MODES       : 2;
@@ -16,8 +18,9 @@ type
   slot_t    : 0..SLOTS-1;
   mode_t    : 0..MODES-1;
   writer_t  : enum { WRITER_IDLE, WRITER_FRAME, WRITER_DRAIN, WRITER_DISCARD };
-  word_t    : enum { NO_WORD, FIRST_WORD, LAST_WORD, ABORT_WORD, OVERFLOW_WORD };
-  capture_t : enum { CAPTURE_WAIT, CAPTURE_FRAME };
+  word_t    : enum { NO_WORD, FIRST_WORD, LAST_WORD, MATCH_WORD, DIFFER_WORD,
+                     ABORT_WORD, OVERFLOW_WORD };
+  capture_t : enum { CAPTURE_WAIT, CAPTURE_FRAME, CAPTURE_CLOSE };
 
   -- inputs of a cycle
   level_t    : enum { LEVEL_RUN, LEVEL_FIFO_RESET, LEVEL_DISABLED };
@@ -29,6 +32,7 @@ var
   capture    : capture_t;
   word       : word_t;
   word_mode  : mode_t;
+  word_frame : boolean;
 
   -- timing controller: capture_enable of the last cycle and the mode
   enable     : boolean;
@@ -44,6 +48,7 @@ var
   writer      : writer_t;
   outstanding : 0..WRITE_LIMIT;
   frame_mode  : mode_t;
+  closed      : boolean;
 
   -- slot manager
   write_slot   : slot_t;
@@ -65,6 +70,9 @@ var
   content_ok   : array [slot_t] of boolean;
   newer        : array [slot_t] of boolean;
   quiet        : boolean;
+  capture_tag  : boolean;
+  frame_tag    : boolean;
+  close_tag    : boolean;
 
 -- ==========================================================================
 -- Functions
@@ -87,6 +95,7 @@ begin
   capture := CAPTURE_WAIT;
   word := NO_WORD;
   undefine word_mode;
+  undefine word_frame;
   enable := false;
   slave_count := 0;
   undefine slave_slot;
@@ -95,6 +104,9 @@ begin
   writer := WRITER_IDLE;
   outstanding := 0;
   undefine frame_mode;
+  closed := false;
+  undefine frame_tag;
+  undefine close_tag;
   write_slot := 0;
   newest_valid := false;
   undefine newest_slot;
@@ -122,6 +134,7 @@ begin
   mode := 0;
   reset_core();
   quiet := false;
+  capture_tag := false;
 end;
 
 -- the core reset is also the AXI reset and holds the FIFO in reset
@@ -158,13 +171,16 @@ ruleset take : boolean; level : level_t; response : response_t;
 rule "cycle"
   -- inputs the environment can give in this cycle
   (!quiet | (level = LEVEL_RUN & response != RESPONSE_SLVERR
-             & arrival != ABORT_WORD & arrival != OVERFLOW_WORD))
+             & arrival != ABORT_WORD & arrival != OVERFLOW_WORD & arrival != DIFFER_WORD))
   & (response = NO_RESPONSE | slave_count > 0)
   & (reader != READ_FETCH | (read_valid & read_count < READ_LIMIT))
   & (reader != READ_DONE | read_count > 0)
   & (arrival = NO_WORD
      | (capture = CAPTURE_WAIT & (arrival = FIRST_WORD | arrival = OVERFLOW_WORD))
-     | (capture = CAPTURE_FRAME & arrival != FIRST_WORD))
+     | (capture = CAPTURE_FRAME
+        & (arrival = LAST_WORD | arrival = ABORT_WORD | arrival = OVERFLOW_WORD))
+     | (capture = CAPTURE_CLOSE
+        & (arrival = MATCH_WORD | arrival = DIFFER_WORD | arrival = OVERFLOW_WORD)))
 ==>
 var
   fifo_down      : boolean;
@@ -172,6 +188,10 @@ var
   publish        : boolean;
   write_error    : boolean;
   abort_word     : boolean;
+  close_word     : boolean;
+  close_wait     : boolean;
+  close_take     : boolean;
+  word_abort     : boolean;
   abort          : boolean;
   start          : boolean;
   issue          : boolean;
@@ -201,14 +221,21 @@ begin
     if word = ABORT_WORD & writer = WRITER_IDLE then
       error "abort outside a frame";
     end;
+    if (word = MATCH_WORD | word = DIFFER_WORD) & writer = WRITER_FRAME then
+      error "close word inside a frame";
+    end;
   end;
 
   -- write control
-  publish := writer = WRITER_DRAIN & outstanding = 0;
+  publish := writer = WRITER_DRAIN & outstanding = 0 & closed;
   write_error := b_valid & b_error;
   abort_word := word = ABORT_WORD | word = OVERFLOW_WORD;
+  close_word := word = MATCH_WORD | word = DIFFER_WORD;
+  close_wait := writer = WRITER_DRAIN & !closed;
+  close_take := close_wait & close_word & !fifo_down;
+  word_abort := (writer = WRITER_FRAME | close_wait) & abort_word;
   abort := (writer = WRITER_FRAME | writer = WRITER_DRAIN) & !publish
-           & (fifo_down | write_error | (writer = WRITER_FRAME & abort_word));
+           & (fifo_down | write_error | word_abort | (close_take & word = DIFFER_WORD));
   start := (writer = WRITER_IDLE | writer = WRITER_DISCARD) & !fifo_down
            & word = FIRST_WORD & outstanding = 0 & reads[write_slot] = 0;
   issue := start
@@ -217,6 +244,9 @@ begin
   pop := !fifo_down
          & (issue
             | (writer != WRITER_DRAIN & abort_word)
+            | word_abort
+            | close_take
+            | ((writer = WRITER_IDLE | writer = WRITER_DISCARD) & close_word)
             | (writer = WRITER_DISCARD & word = LAST_WORD));
 
   if publish then
@@ -275,6 +305,8 @@ begin
   -- publication second, on the state the take left
   next_write := write_slot;
   if publish then
+    assert closed "close: frame published without a matching close word";
+    assert close_tag = frame_tag "close: frame published on another frame's close word";
     assert descriptor[write_slot] = frame_mode "descriptor: slot written with another mode";
     content_mode[write_slot] := frame_mode;
     content_ok[write_slot] := true;
@@ -291,6 +323,16 @@ begin
     undefine frame_mode;
   end;
 
+  -- the close condition clears at every publication, abort and start
+  if publish | abort | start then
+    closed := false;
+    undefine frame_tag;
+    undefine close_tag;
+  elsif close_take & word = MATCH_WORD then
+    closed := true;
+    close_tag := word_frame;
+  end;
+
   -- capture disabled drops N
   if !enabled then
     newest_valid := false;
@@ -303,6 +345,7 @@ begin
   if start then
     descriptor[write_slot] := mode;
     frame_mode := word_mode;
+    frame_tag := word_frame;
     content_ok[write_slot] := false;
     undefine content_mode[write_slot];
   end;
@@ -342,16 +385,25 @@ begin
   if pop then
     word := NO_WORD;
     undefine word_mode;
+    undefine word_frame;
   end;
   if fifo_down then
     word := NO_WORD;
     undefine word_mode;
+    undefine word_frame;
     capture := CAPTURE_WAIT;
   elsif arrival != NO_WORD & word = NO_WORD then
     word := arrival;
     if arrival = FIRST_WORD then
+      capture_tag := !capture_tag;
       word_mode := mode;
+      word_frame := capture_tag;
       capture := CAPTURE_FRAME;
+    elsif arrival = LAST_WORD then
+      capture := CAPTURE_CLOSE;
+    elsif arrival = MATCH_WORD | arrival = DIFFER_WORD then
+      word_frame := capture_tag;
+      capture := CAPTURE_WAIT;
     else
       capture := CAPTURE_WAIT;
     end;

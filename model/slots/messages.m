@@ -3,7 +3,8 @@
 -- ==========================================================================
 
 -- A frame is two FIFO words, its first and its last, and each word carries
--- the pixels of one write burst.
+-- the pixels of one write burst. A close word follows the last word and
+-- carries whether the frame's own measurement matched the entry in use.
 const
   SLOTS       : 3;
   MODES       : 2;
@@ -13,16 +14,19 @@ const
 type
   slot_t     : 0..SLOTS-1;
   mode_t     : 0..MODES-1;
-  kind_t     : enum { FRAME_START, FRAME_END, ABORT };
+  kind_t     : enum { FRAME_START, FRAME_END, CLOSE, ABORT };
   response_t : enum { PENDING, OKAY, SLVERR };
-  capture_t  : enum { CAPTURE_RESET, CAPTURE_WAIT, CAPTURE_FRAME, CAPTURE_OVERFLOW };
+  capture_t  : enum { CAPTURE_RESET, CAPTURE_WAIT, CAPTURE_FRAME, CAPTURE_CLOSE, CAPTURE_OVERFLOW };
   writer_t   : enum { WRITER_IDLE, WRITER_FRAME, WRITER_DRAIN, WRITER_DISCARD };
 
-  -- mode is the ghost mode of a frame start, overflow marks an abort word
+  -- mode is the ghost mode of a frame start, overflow marks an abort word,
+  -- match a close word, and frame is the ghost frame of both
   word_t : record
     kind     : kind_t;
     mode     : mode_t;
     overflow : boolean;
+    match    : boolean;
+    frame    : boolean;
   end;
 
   write_t : record
@@ -44,6 +48,7 @@ var
   -- write engine
   writer      : writer_t;
   frame_mode  : mode_t;
+  closed      : boolean;
   write_count : 0..WRITE_LIMIT;
   writes      : array [0..WRITE_LIMIT-1] of write_t;
 
@@ -62,25 +67,36 @@ var
   read_count : 0..READ_LIMIT;
   reads      : array [slot_t] of 0..READ_LIMIT;
 
-  -- ghosts: content of each slot, publications since the last take, faults
-  content_mode : array [slot_t] of mode_t;
-  content_ok   : array [slot_t] of boolean;
-  newer        : array [slot_t] of boolean;
-  quiet        : boolean;
+  -- ghosts: content of each slot, publications since the last take, faults,
+  -- and the frame bits of the capture, the open frame and its close word
+  content_mode  : array [slot_t] of mode_t;
+  content_ok    : array [slot_t] of boolean;
+  newer         : array [slot_t] of boolean;
+  quiet         : boolean;
+  capture_frame : boolean;
+  frame_tag     : boolean;
+  close_tag     : boolean;
 
 -- ==========================================================================
 -- Functions
 -- ==========================================================================
 
-procedure fifo_put(kind : kind_t; overflow : boolean);
+procedure fifo_put(kind : kind_t; flag : boolean);
 begin
   assert !fifo_full "FIFO written while full";
   fifo.kind := kind;
   if kind = FRAME_START then
+    capture_frame := !capture_frame;
     fifo.mode := mode;
   end;
+  if kind = FRAME_START | kind = CLOSE then
+    fifo.frame := capture_frame;
+  end;
   if kind = ABORT then
-    fifo.overflow := overflow;
+    fifo.overflow := flag;
+  end;
+  if kind = CLOSE then
+    fifo.match := flag;
   end;
   fifo_full := true;
 end;
@@ -92,12 +108,12 @@ begin
 end;
 
 -- a word that finds the FIFO full is lost, and an abort word follows
-procedure capture_write(kind : kind_t; next : capture_t);
+procedure capture_write(kind : kind_t; flag : boolean; next : capture_t);
 begin
   if fifo_full then
     capture_state := CAPTURE_OVERFLOW;
   else
-    fifo_put(kind, false);
+    fifo_put(kind, flag);
     capture_state := next;
   end;
 end;
@@ -113,6 +129,9 @@ procedure abort_frame(next : writer_t);
 begin
   writer := next;
   undefine frame_mode;
+  closed := false;
+  undefine frame_tag;
+  undefine close_tag;
 end;
 
 function read_pending(slot : slot_t) : boolean;
@@ -144,6 +163,9 @@ begin
   enable := false;
   writer := WRITER_IDLE;
   undefine frame_mode;
+  closed := false;
+  undefine frame_tag;
+  undefine close_tag;
   write_count := 0;
   undefine writes;
   write_slot := 0;
@@ -173,6 +195,7 @@ begin
   capture_state := CAPTURE_RESET;
   fifo_take();
   fifo_reset := false;
+  capture_frame := false;
   mode := 0;
   core_reset();
   quiet := false;
@@ -186,14 +209,25 @@ rule "capture frame start"
   capture_state = CAPTURE_WAIT & (!fifo_full | !quiet)
 ==>
 begin
-  capture_write(FRAME_START, CAPTURE_FRAME);
+  capture_write(FRAME_START, false, CAPTURE_FRAME);
 end;
 
 rule "capture frame end"
   capture_state = CAPTURE_FRAME & (!fifo_full | !quiet)
 ==>
 begin
-  capture_write(FRAME_END, CAPTURE_WAIT);
+  capture_write(FRAME_END, false, CAPTURE_CLOSE);
+end;
+
+-- the vsync edge after the last word, with a measurement that matches
+-- the entry in use or, while faults last, one that differs
+ruleset match : boolean do
+  rule "capture close"
+    capture_state = CAPTURE_CLOSE & (!fifo_full | !quiet) & (match | !quiet)
+  ==>
+  begin
+    capture_write(CLOSE, match, CAPTURE_WAIT);
+  end;
 end;
 
 -- the capture ends a frame early on its own (window or sync fault)
@@ -276,6 +310,7 @@ rule "writer meets unexpected word"
   fifo_full & !fifo_reset
   & ((fifo.kind = FRAME_START & writer = WRITER_FRAME)
      | (fifo.kind = FRAME_END & (writer = WRITER_IDLE | writer = WRITER_DRAIN))
+     | (fifo.kind = CLOSE & writer = WRITER_FRAME)
      | (fifo.kind = ABORT & writer = WRITER_IDLE & !fifo.overflow))
 ==>
 begin
@@ -289,6 +324,9 @@ rule "writer takes frame start"
 begin
   writer := WRITER_FRAME;
   frame_mode := fifo.mode;
+  frame_tag := fifo.frame;
+  closed := false;
+  undefine close_tag;
   descriptor[write_slot] := mode;
   content_ok[write_slot] := false;
   undefine content_mode[write_slot];
@@ -308,8 +346,28 @@ begin
   fifo_take();
 end;
 
+-- A close word is taken only in the drain state, and one that differs
+-- from the entry aborts the frame. In idle or discard it is dropped.
+rule "writer takes close"
+  fifo_full & fifo.kind = CLOSE & !fifo_reset
+  & (writer = WRITER_IDLE | writer = WRITER_DISCARD | (writer = WRITER_DRAIN & !closed))
+==>
+begin
+  if writer = WRITER_DRAIN then
+    if fifo.match then
+      closed := true;
+      close_tag := fifo.frame;
+    else
+      abort_frame(WRITER_IDLE);
+    end;
+  end;
+  fifo_take();
+end;
+
+-- in the drain state an abort word stands for a lost close word, and once
+-- the frame is closed it belongs to the next frame and waits
 rule "writer takes abort"
-  fifo_full & fifo.kind = ABORT & !fifo_reset & writer != WRITER_DRAIN
+  fifo_full & fifo.kind = ABORT & !fifo_reset & (writer != WRITER_DRAIN | !closed)
 ==>
 begin
   abort_frame(WRITER_IDLE);
@@ -357,9 +415,11 @@ end;
 -- ==========================================================================
 
 rule "publish"
-  writer = WRITER_DRAIN & write_count = 0
+  writer = WRITER_DRAIN & write_count = 0 & closed
 ==>
 begin
+  assert closed "close: frame published without a matching close word";
+  assert close_tag = frame_tag "close: frame published on another frame's close word";
   assert descriptor[write_slot] = frame_mode "descriptor: slot written with another mode";
   content_mode[write_slot] := frame_mode;
   content_ok[write_slot] := true;
