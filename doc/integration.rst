@@ -34,7 +34,8 @@ interconnect ties them to zero, and the block uses one ID per direction.
 The block keeps ``axi_rready`` high outside reset and never issues a read
 burst that it cannot take in full, so it never holds a shared DRAM
 controller. It expects a write response for every burst and publishes a
-frame only after the response of its last burst.
+frame only after the response of its last burst has returned and the
+frame's own end-of-frame measurement has matched the mode entry in use.
 
 1.3 PLL
 -------

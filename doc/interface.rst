@@ -362,7 +362,21 @@ and 4) in the first later cycle with room. A vsync edge before the last
 word of a frame, or an hsync edge inside an unfinished window line, ends
 the frame with an abort word (tag bit 3 only). The writer then waits for
 the next frame start, so every frame in the FIFO is whole or ends with an
-abort word. The pixel bits of an abort word are zero.
+abort word. The pixel bits of an abort word are zero. An edge that cuts a
+frame starts none, so the next frame starts at the following edge. An
+entry whose ``v_start + v_height`` exceeds its line count therefore has
+every frame cut, and each of them counts in ``COUNT_ABORTED``.
+
+The vsync edge that follows the last word of a whole frame writes one
+close word (tag bit 5) and starts the next frame. The close word carries
+the values that the measurement bus loads at that edge: the frame's line
+count and the measured hsync and vsync polarities (section 5.4). No close
+word is written at an edge with no frame open, which is the first edge
+after the FIFO side or the capture domain leaves reset and the first edge
+after an aborted frame. A close word that meets a full FIFO is lost like
+any other word, and an abort word with the overflow bit follows it. A
+window that starts at pixel 0 of line 0 puts its first word in the cycle
+of the close word, so such a frame is not captured.
 
 The hsync period is measured in core cycles between active edges of one
 synchronized copy of hsync. An entry matches when it is valid, its line
@@ -407,10 +421,11 @@ controller runs as follows.
 While capture runs, the mode is lost at the first hsync period outside
 the matched window, when the synchronized ``pll_lock`` falls, at a frame
 measurement that no longer matches the entry in use (line count or
-polarity), or when ``CONTROL.capture_enable`` is cleared. During step 2
-only a cleared ``CONTROL.capture_enable`` ends the wait at once, and a bad
-period or a non-matching frame counts only inside a frame of steady lock,
-because measurements taken while the PLL relocks are not valid. A reset of
+polarity), at a frame timeout, or when ``CONTROL.capture_enable`` is
+cleared. During step 2 only a cleared ``CONTROL.capture_enable`` ends the
+wait at once, and a bad period or a non-matching frame counts only inside
+a frame of steady lock, because measurements taken while the PLL relocks
+are not valid. A reset of
 the capture domain alone is not a loss. The controller ignores the hsync
 period and the frame measurement while the capture reset is seen low and
 for four core cycles after, and skips the first hsync edge after it,
@@ -421,15 +436,27 @@ capture FIFO in reset, so nothing captured at the old divider is kept, and
 the frame in progress is never published. The controller then starts
 again at step 1.
 
+The frame timeout catches a source that stops vsync but keeps hsync, as in
+DPMS suspend, which keeps the period in the window and the PLL locked. It
+fires when twice the line count of the entry in use has been counted in
+active hsync edges without a frame measurement. The edges are those that
+the period measurement counts. The count restarts at every frame
+measurement and while the capture reset is ignored as above, because the
+first vsync edge after a capture reset closes no frame and the next
+measurement can then come up to two frames later.
+
 A mode change of equal line rate, such as 640x480 at 60 Hz to 720x400 at
 70 Hz (both 31.47 kHz), keeps the hsync period inside the window and the
 PLL locked. It is found at the first frame measurement of the new mode,
-whose line count or polarity no longer matches the entry in use. A frame
-is published before its own measurement arrives, so the first frame of
-the new mode is published if the old entry's window fits inside it (a
-taller new mode, such as 720x400 to 640x480). That frame is captured with
-the old divider and window. It is dropped at the loss, as N is, and can
-be shown for at most one output frame.
+whose line count or polarity no longer matches the entry in use. The frame
+that the source changed under was captured with the old divider and
+window, and its close word carries that same measurement, so the frame is
+aborted and never published (section 4.5). The loss follows a few cycles
+later.
+
+A change inside a frame to a mode of equal hsync period, line count and
+polarities, such as 1360x768 to 1366x768 at 60 Hz, cannot be told from
+the entry in use. A frame torn by such a change matches and is published.
 
 ``SAFE_DIVIDER`` must be chosen so that ``cap_clk`` stays below 82.5 MHz
 at the highest line rate in the table. Between a change of the source and
@@ -463,8 +490,10 @@ published) and R (read by the output). Each slot carries a descriptor
 (active width and height, ``HSTEP``, ``VSTEP``) taken from the controller
 at the first word of the frame written into it.
 
-- A frame is published when the write response of its last burst has
-  been received and every response of the frame was OKAY. N then becomes
+- A frame is published when both of these have happened, in either
+  order: every write response of the frame has been received OKAY, and
+  its close word has been read from the capture FIFO with a line count
+  and both polarities equal to those of the entry in use. N then becomes
   W, and W becomes the slot that is neither R nor the new N.
 - At each output frame start the reader takes N if N has been published
   since the last take, and otherwise repeats R (``COUNT_REPEATED``). If no
@@ -473,8 +502,11 @@ at the first word of the frame written into it.
 - A published frame that is replaced as N before it was taken counts in
   ``COUNT_SKIPPED``.
 - A frame is aborted, and W is kept for the next frame, on a capture FIFO
-  overflow, a write error, a reset of either clock domain, or when capture
-  is disabled. ``COUNT_ABORTED`` counts these.
+  overflow (a lost close word included), a write error, a close word that
+  differs from the entry in use, a reset of either clock domain, or when
+  capture is disabled. ``COUNT_ABORTED`` counts these. A frame stays open
+  until the edge that publishes it, so any of these causes up to that edge
+  aborts it.
 - When an output frame start and a publication fall in one cycle, the
   take is applied first and the publication second, each on the state
   left by the other, so the reader never reads the slot being written.
@@ -483,18 +515,38 @@ at the first word of the frame written into it.
   mode is published. A newest frame dropped in this way is not counted in
   ``COUNT_SKIPPED``.
 
-A frame is published at the second ``core_clk`` edge after the edge
-that transfers its last write response, and an output frame start sampled
-at that edge shares the cycle with it. On a write error the open burst is
-completed with beats of zero data and the rest of the frame is dropped,
-and every aborted frame's open burst is padded in the same way. Padding
+A frame is published at the second ``core_clk`` edge after the edge that
+transfers its last write response, or at the first edge after the edge
+that takes its close word from the FIFO, whichever is later. An output
+frame start sampled at that edge shares the cycle with it. The close word
+is read about 60 ns after the vsync edge that ends the frame (simulated at
+7.50 ns and 82.5 MHz), so no frame is published before its source frame
+has ended.
+
+A close word is taken only after the last word of a frame and before its
+publication. A close word read at any other time belongs to a frame that
+was already aborted (by a write error, or by a capture reset that the
+close word crossed) and is dropped. The close condition is cleared at
+every frame start and every abort, so a close word never publishes a
+later frame.
+
+On a write error the open burst is completed with beats of zero data and
+the rest of the frame is dropped, and every aborted frame's open burst is
+padded in the same way. Padding
 starts in the cycle after the abort and sends a beat in every cycle that
 the write data slice has room, so a burst is never left waiting for data
 that a capture reset, a disable or a mode loss has removed, and every
 accepted write address gets its 16 beats. A write address enters its
-slice together with the first beat of its burst. A new
-captured frame waits in the FIFO until every write response of earlier
-frames has returned and no read burst is in flight to the new W.
+slice together with the first beat of its burst. A new captured frame
+waits in the FIFO until the previous frame has been published or aborted,
+every write response of earlier frames has returned and no read burst is
+in flight to the new W.
+
+``core_rst_n`` is also the AXI interface reset (section 2.1), so a core
+reset ends every open burst and outstanding response at the interconnect
+port as well. The frame buffer neither pads a burst nor waits for a
+response across a core reset, and the interconnect port must be reset
+with it.
 
 After reset W = 0 and no slot holds a frame. When the first frame is
 published, the new W is the lower-numbered free slot. Events that fall in
@@ -613,8 +665,21 @@ The capture front end writes one 64-bit word per capture cycle of active
 video: bits 23:0 hold pixel 0 of the pair, bits 47:24 pixel 1, and bits
 63:48 a tag. Tag bit 0 marks the first word of a frame, bit 1 the first
 word of a line, bit 2 the last word of a frame, bit 3 an abort word that
-carries no pixels and ends the frame, and bit 4, with bit 3, an abort
-caused by a FIFO overflow. Other tag bits are zero.
+carries no pixels and ends the frame, bit 4, with bit 3, an abort caused
+by a FIFO overflow, and bit 5 a close word. Other tag bits are zero.
+
+A close word follows the last word of a frame, one per whole frame, and
+carries no pixels. Its fields are listed below, and its other bits are
+zero.
+
+=======  ===============================================================
+Bits     Field
+=======  ===============================================================
+10:0     Line count of the frame (section 4.3), as on ``measure_lines``
+12       Measured hsync polarity, 1 for active high
+13       Measured vsync polarity, 1 for active high
+53       Tag bit 5
+=======  ===============================================================
 
 5.5 Frame measurement
 ---------------------

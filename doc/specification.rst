@@ -53,12 +53,13 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 ---------
 
 Capture takes two pixels per ``cap_clk`` cycle, up to 165 Msample/s at
-82.5 MHz, and writes one 64-bit FIFO word per cycle of active video. The
-frame buffer packs four FIFO words (eight pixels) into three AXI beats
-and writes them to slot W. The read engine fetches source lines into the
-line buffers. The vertical scaler produces up to two source-width pixels
-per cycle into a 16-entry elastic FIFO, and the horizontal scaler emits
-exactly one output pixel per core cycle in active video.
+82.5 MHz, and writes one 64-bit FIFO word per cycle of active video and a
+close word after each whole frame. The frame buffer packs four FIFO words
+(eight pixels) into three AXI beats and writes them to slot W. The read
+engine fetches source lines into the line buffers. The vertical scaler
+produces up to two source-width pixels per cycle into a 16-entry elastic
+FIFO, and the horizontal scaler emits exactly one output pixel per core
+cycle in active video.
 
 The bandwidth figures below follow from the worst source (2048 x 1200 at
 165 Msample/s) and the base raster.
@@ -85,7 +86,12 @@ a line is padded. The largest source is 2048 x 1200 active pixels.
 
 The slot protocol (W, N, R, descriptors and the order of a take and a
 publication in one cycle) is given in section 4.5 of the interface
-document and model-checked as described in ``doc/slot_protocol.rst``.
+document and model-checked as described in ``doc/slot_protocol.rst``. A
+frame is published only when every write response of it has returned OKAY
+and its close word has matched the entry in use. The close word is written
+at the vsync edge that ends the frame and carries the frame's own line
+count and sync polarities, so a frame that the source changed under is
+aborted rather than shown.
 
 2.4 Scalers
 -----------
@@ -162,7 +168,10 @@ The frame in progress is dropped and never published after a reset of
 either domain, and capture resumes at the next frame start. A capture
 reset is not a mode loss. ``core_rst_n`` is also the AXI interface reset
 (ARESETn). No port accepts a transfer while the logic behind it is in
-reset. While ``scan_mode`` is 1 the internal resets are held inactive.
+reset. The AXI engines are reset with the core, so they neither pad a
+burst nor wait for a response across a core reset, and the interconnect
+port must be reset with ``core_rst_n``. While ``scan_mode`` is 1 the
+internal resets are held inactive.
 
 3.3 Crossings
 -------------
