@@ -39,6 +39,10 @@ fails = "bench:run/test=pll_relock"
 patch = "tests/cases/faults/padding_waits_for_capture.patch"
 fails = "bench:run/test=burst_abort"
 
+[[fault]]
+patch = "tests/cases/faults/publish_before_close.patch"
+fails = "bench:run/test=same_rate"
+
 # --------------------------------------------------------------------------
 # Decks
 # --------------------------------------------------------------------------
