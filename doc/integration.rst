@@ -117,7 +117,12 @@ insertion delay (``-reference_pin``), not against the clock port. The
 chip's registers on these paths must therefore be clocked in step with
 the block's registers, which lag the clock port by the insertion delay of
 section 4.2. The AXI master has no ID, cache, protection, lock or QoS
-ports, and the interconnect ties them to zero.
+ports, and the interconnect ties them to zero. The block uses one ID per
+direction. It keeps ``axi_rready`` high outside reset and issues a read
+burst only when it can take all of its beats, so it never holds a shared
+DRAM controller. It expects a write response for every burst. A frame is
+published only after the response of its last burst has returned and the
+frame's own end-of-frame measurement has matched the mode entry in use.
 
 The asynchronous inputs and the crossings between the two clocks are
 bounded as listed below, in both modes and at both revisions. Each bound
