@@ -155,12 +155,18 @@ module capture_writer
     .gated_clock (word_clock)
   );
 
+  // Tag bits above the last one in use are always zero, so they are tied
+  // rather than registered
+  logic [48+TAG_USED-1:0] word;
+
   always_ff @(posedge word_clock or negedge reset_n) begin
     if (!reset_n) begin
-      fifo_write_data <= '0;
+      word <= '0;
     end else begin
-      fifo_write_data <= word_next;
+      word <= word_next[48+TAG_USED-1:0];
     end
   end
+
+  assign fifo_write_data = {{(16-TAG_USED){1'b0}}, word};
 
 endmodule

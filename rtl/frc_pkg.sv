@@ -27,6 +27,7 @@ package frc_pkg;
   localparam int TAG_ABORT       = 3;
   localparam int TAG_OVERFLOW    = 4;
   localparam int TAG_CLOSE       = 5;
+  localparam int TAG_USED        = 6;
 
   // close word fields, line count in bits 10:0
   localparam int CLOSE_HSYNC_HIGH = 12;
