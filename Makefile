@@ -266,11 +266,16 @@ unit-cells-case:
 	    echo "unit count gave status $$status on a register of no known unit"; exit 1; \
 	fi
 
-check-cells-case:
+check-cells-case: $(BUILD)/synth/frc.v
 	@if python3 scripts/check_cells.py tests/cases/cells_bad/frc.v --settings flow/settings.tcl; then \
 	    echo "cell check passed a netlist far off the plan"; exit 1; \
 	else \
 	    echo "cell check rejected the netlist far off the plan, as it must"; \
+	fi
+	@if python3 scripts/check_cells.py $< --settings tests/cases/cells_bad/planned_off.tcl; then \
+	    echo "cell check passed a netlist 7% off the plan"; exit 1; \
+	else \
+	    echo "cell check rejected the netlist 7% off the plan, as it must"; \
 	fi
 
 # ==========================================================================

@@ -309,8 +309,8 @@ Placed area                                                              2.125 m
 Core less keep-out at 54%   2.125 / 0.54                                 3.94 mm2
 ==========================  ===========================================  ============
 
-The layout holds about 8,300 scan flops and 0.95 mm2 of cells, so the
-outline was set from the measured area. Its figures are listed below.
+The layout holds about 8,400 scan flops and 0.95 mm2 of cells (section
+6.5), so the outline was set from the measured area. Its figures are listed below.
 
 ==========================  ===========================================  ============
 Item                        Derivation                                   Value
@@ -400,6 +400,58 @@ The south-west corner, 700 x 635 um (about a tenth of the outline), is
 kept out for the pixel PLL and its guard ring. It holds no cells,
 macros, rows, grid or routing on any layer.
 
+6.5 Size
+--------
+
+The plan estimated about 30,000 cells (5,000 scan flops and 25,000 other
+cells) for the whole block, before the RTL existed, and gave no figure
+for each unit. The synthesized netlist holds 38,293 logic cells, so the
+planned size is now that count, with a tolerance of 5%, and the estimate
+is kept below for comparison. Logic cells are all standard cells except
+buffers, tie cells, antenna diodes and fill, and the 16 macros are counted
+apart. ``make unit-cells`` assigns each register, clock gate and macro to
+the unit that holds it, and every other cell to the unit whose registers
+it feeds. The counts of each unit are listed below.
+
+==========================  ===========  ======  ============  ==============================================
+Unit                        Logic cells  Flops   Clock gates   Largest register groups (flops)
+==========================  ===========  ======  ============  ==============================================
+``capture``                 2,742        646     2             Sums of differences (264), word register (54),
+                                                               port registers (48), measurement bus
+``capture_fifo``            436          190     0             Pointers and their synchronizers, skid word
+``timing_controller``       2,688        626     2             Measurement bank (185), phase search sums
+                                                               (101)
+``frame_buffer``            2,942        1,191   14            Pack and beat registers (336), AXI slices
+                                                               (286), slot descriptors (236)
+``vertical_scaler``         18,974       3,455   35            Filter registers (3 x 350), sample FIFO
+                                                               (784), line-port read words (768)
+``horizontal_scaler``       6,439        947     2             Filter registers (3 x 254)
+``raster_generator``        522          99      0             Counters and timing delay line
+``config_port``             3,449        1,206   65            Mode table (704), event counters (128)
+Wrappers, synchronizers     101          6       0             Reset and lock synchronizers
+Total                       38,293       8,366   120
+Estimate                    30,000       5,000
+==========================  ===========  ======  ============  ==============================================
+
+The count is 28% over the estimate. The flops are 67% over it and the
+other cells 20%. Each color of the vertical scaler holds a 4-tap filter
+with eight 9 x 10 bit multipliers, two pairs per tap, and its pipeline
+registers, and the scaler buffers 16 entries of samples and one 64-bit
+read word at each of the 12 line-buffer macros, so this unit alone holds
+half of the cells and 41% of the flops. The mode table holds eight
+entries of 88 bits in flops. The frame buffer packs three colors into
+64-bit beats and keeps a descriptor for each slot and the reader. These
+registers are needed for one pixel per clock with the stated tap counts,
+and the estimate had not counted them. Of the 8,366 flops, 7,677 are on
+``core_clk`` and 689 on ``cap_clk``, and every flop is a scan flop.
+
+A review of the table removed registers that duplicated another register
+of the same unit exactly, and the capture word's unused tag bits. The
+per-color coefficient copies of the vertical filter and the beat counters
+that the vertical scaler's fetch keeps beside the frame buffer's reader
+stay, because each unit counts its own beats and each filter color sits
+in its own part of the strip.
+
 7 Power
 =======
 
@@ -415,7 +467,7 @@ within 3% per rail.
 =============
 
 The core_clk root is at the middle of the south edge, and its tree
-balances about 4,300 flops and 16 macro clock pins (12 line buffers, 2
+balances about 7,700 flops and 16 macro clock pins (12 line buffers, 2
 coefficient macros, 2 FIFO read ports). The cap_clk tree serves the west
 strip only. The leaf fanout is at most 8, as the Liberty requires. Skew
 at the macros and at the port registers is measured by a project script.

@@ -93,9 +93,10 @@ set fill_cells             {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fil
 # Size
 # --------------------------------------------------------------------------
 
-# Planned logic cells, buffers, ties and fill aside
-set planned_cells          30000
-set cell_count_tolerance   0.10
+# Planned logic cells, buffers, ties and fill aside: the synthesized
+# count of the specification's size table (the first estimate was 30,000)
+set planned_cells          38293
+set cell_count_tolerance   0.05
 
 # --------------------------------------------------------------------------
 # Scan
