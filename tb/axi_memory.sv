@@ -54,6 +54,7 @@ module axi_memory (
   int     read_delay_pending   = '0;
   int     read_error_burst     = '0;
   int     read_error_line      = -1;
+  int     read_error_sources[$];
   bit     hold_last_response   = '0;
   longint last_response_cycle  = '0;
 
@@ -394,6 +395,19 @@ module axi_memory (
     end
   endfunction
 
+  // one bad beat in each listed source line, in burst read_error_burst or later
+  function automatic bit source_error_due(read_burst_t burst);
+    if (burst.slot < 0 || int'((burst.address - slot_base[burst.slot]) % LINE_PITCH) / 128 < read_error_burst)
+      return 1'b0;
+    foreach (read_error_sources[index]) begin
+      if (read_error_sources[index] == burst.line) begin
+        read_error_sources.delete(index);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // ------------------------------------------------------------------------
   // Channels
   // ------------------------------------------------------------------------
@@ -512,6 +526,10 @@ module axi_memory (
             (read_error_line < 0 || (raster_locked && raster_v == read_error_line))) begin
           read_errors_pending--;
           axi_rresp <= read_errors_pending % 2 == 0 ? 2'b10 : 2'b11;
+          axi_rdata <= 64'hDEAD_BEEF_0BAD_F00D;
+          read_beat_error(reads[0]);
+        end else if (source_error_due(reads[0])) begin
+          axi_rresp <= 2'b10;
           axi_rdata <= 64'hDEAD_BEEF_0BAD_F00D;
           read_beat_error(reads[0]);
         end else begin

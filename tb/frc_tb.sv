@@ -1190,6 +1190,7 @@ module frc_tb;
       fail($sformatf("%0d read errors given, expected 2", read_error_cycles.size()));
     wait_output_frames(1);
     check_counters();
+    check_error_span();
     finish_run();
   endtask
 
@@ -2005,5 +2006,27 @@ module frc_tb;
       end
     endcase
   end
+
+  // ------------------------------------------------------------------------
+  // errors: one bad beat in each of four neighbouring lines
+  // ------------------------------------------------------------------------
+
+  // The bad beats lie in group 10 of source lines 2 to 5, which sit in four
+  // different line buffers. Each line keeps an exact span of one group, so
+  // a background pixel whose taps lie far from group 10 is an error.
+  task automatic check_error_span();
+    int given;
+    clear_counters();
+    expected_overflows = 0;
+    given = read_error_cycles.size();
+    u_memory.read_error_burst = 2;
+    u_memory.read_error_sources = '{2, 3, 4, 5};
+    wait_output_frames(2);
+    if (read_error_cycles.size() != given + 4)
+      fail($sformatf("%0d of 4 bad beats given in source lines 2 to 5", read_error_cycles.size() - given));
+    if (substituted_lines == 0)
+      fail("no output line substituted after bad beats in source lines 2 to 5");
+    check_counters();
+  endtask
 
 endmodule
