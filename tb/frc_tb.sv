@@ -1315,6 +1315,7 @@ module frc_tb;
       fail("capture did not resume at the frame after the overflow");
     wait_output_frames(2);
     check_counters();
+    check_single_pixel_lines();
     finish_run();
   endtask
 
@@ -2026,6 +2027,29 @@ module frc_tb;
       fail($sformatf("%0d of 4 bad beats given in source lines 2 to 5", read_error_cycles.size() - given));
     if (substituted_lines == 0)
       fail("no output line substituted after bad beats in source lines 2 to 5");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // irregular: lines of one active pixel
+  // ------------------------------------------------------------------------
+
+  // The steps of the match stay as they are, so each output line shows the
+  // pixel at H_OFFSET of its own source line position. The line start then
+  // falls in the second cycle of the line before. The register is written
+  // in vertical blanking, where it moves no edge of the video port.
+  task automatic check_single_pixel_lines();
+    wait_output_line(main_case.out_v_active + 1);
+    u_config.write_register(REG_OUT_H_ACTIVE, 32'd1);
+    u_video.h_active = 1;
+    model_h_active = 1;
+    foreach (frames[index])
+      frames[index].model.delete();
+    clear_counters();
+    expected_overflows = 0;
+    wait_output_frames(2);
+    if (u_video.checked_frames < 2)
+      fail($sformatf("%0d output frames of one-pixel lines checked, expected 2", u_video.checked_frames));
     check_counters();
   endtask
 
