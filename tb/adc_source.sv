@@ -4,6 +4,7 @@
 
 module adc_source (
   input  logic        cap_clk,
+  input  logic        cap_rst_n,
   input  logic [4:0]  pll_phase,
   output logic [23:0] adc_pixel0,
   output logic [23:0] adc_pixel1,
@@ -207,6 +208,7 @@ module adc_source (
           record.phase        = int'(pll_phase);
           record.distance     = distance;
           record.active_cycle = core_cycle;
+          record.active_ps    = now;
           active_frame        = record_index;
         end else if (record.phase != int'(pll_phase) && !record.phase_mixed) begin
           record.phase_mixed = 1'b1;
@@ -240,5 +242,119 @@ module adc_source (
       end
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Frame measurement as the block takes it
+  // ------------------------------------------------------------------------
+
+  // While capture runs, line and frame starts follow the entry's
+  // polarities, so the counting runs once for each pair of them
+  localparam int LINE_MAX = 2047;
+
+  sync_runs hsync_runs = new(4095);
+  sync_runs vsync_runs[4];
+  bit       measure_started       = '0;
+  bit       hsync_previous        = '0;
+  bit       vsync_previous        = '0;
+  int       reset_margin          = '0;
+  int       count_line[4]         = '{default: 0};
+  bit       count_line_valid[4]   = '{default: 0};
+  bit       count_pending[4]      = '{default: 0};
+  bit       count_frame_seen[4]   = '{default: 0};
+  longint   count_frame_start[4]  = '{default: 0};
+
+  initial
+    for (int pair = 0; pair < 4; pair++)
+      vsync_runs[pair] = new(LINE_MAX);
+
+  // The block registers the levels that the port holds at this edge. Its
+  // capture reset is released through two cap_clk stages, so counts that
+  // start within four edges of the release are not taken as exact.
+  always @(posedge cap_clk) begin
+    bit     hsync_level;
+    bit     vsync_level;
+    bit     counted;
+    longint now;
+    hsync_level = adc_hsync;
+    vsync_level = adc_vsync;
+    now         = now_ps();
+    if (!cap_rst_n)
+      reset_margin = 4;
+    else if (reset_margin > 0)
+      reset_margin--;
+    counted = measure_started && cap_rst_n && reset_margin == 0;
+    if (!measure_started) begin
+      hsync_previous = hsync_level;
+      vsync_previous = vsync_level;
+    end
+
+    for (int pair = 0; pair < 4; pair++) begin
+      if (counted) begin
+        count_frame(pair, hsync_level, vsync_level, now);
+      end else begin
+        count_line[pair]       = 0;
+        count_line_valid[pair] = 1'b0;
+        count_pending[pair]    = 1'b0;
+        count_frame_seen[pair] = 1'b0;
+        vsync_runs[pair].clear();
+      end
+    end
+    if (counted)
+      hsync_runs.step(hsync_level, hsync_previous, 1'b1, 1'b1);
+    else
+      hsync_runs.clear();
+
+    hsync_previous  = hsync_level;
+    vsync_previous  = vsync_level;
+    measure_started = 1'b1;
+  end
+
+  // one edge of the counting for pair {hsync active, vsync active}
+  function automatic void count_frame(int pair, bit hsync_level, bit vsync_level, longint now);
+    bit line_start;
+    bit vsync_edge;
+    line_start = hsync_level == pair[1] && hsync_previous != pair[1];
+    vsync_edge = vsync_level == pair[0] && vsync_previous != pair[0];
+
+    // frame end: lines from line 0 of the frame, polarities as registered
+    if (vsync_edge && count_frame_seen[pair]) begin
+      measured_frame_t measured;
+      measured.start_ps   = count_frame_start[pair];
+      measured.end_ps     = now;
+      measured.end_cycle  = core_cycle;
+      measured.lines      = count_line_valid[pair] ? (count_line[pair] == LINE_MAX ? LINE_MAX : count_line[pair] + 1) : 0;
+      measured.hsync_high = hsync_runs.polarity;
+      measured.vsync_high = vsync_runs[pair].polarity;
+      measured.exact      = hsync_runs.polarity_exact && vsync_runs[pair].polarity_exact;
+      measured_frames[pair].push_back(measured);
+      judge_pending();
+    end
+    vsync_runs[pair].step(vsync_level, vsync_previous, line_start, 1'b1);
+
+    // line 0 is the first line start with or after the vsync edge
+    if (line_start) begin
+      count_line_valid[pair] = vsync_edge || count_pending[pair] || count_line_valid[pair];
+      if (vsync_edge || count_pending[pair])
+        count_line[pair] = 0;
+      else if (count_line[pair] != LINE_MAX)
+        count_line[pair]++;
+    end else if (vsync_edge) begin
+      count_line_valid[pair] = 1'b0;
+    end
+    count_pending[pair] = (vsync_edge || count_pending[pair]) && !line_start;
+    if (vsync_edge) begin
+      count_frame_seen[pair]  = 1'b1;
+      count_frame_start[pair] = now;
+    end
+  endfunction
+
+  // last frame closed for a pair of polarities
+  function automatic measured_frame_t last_measured(bit hsync_active, bit vsync_active);
+    measured_frame_t none;
+    none = '{default: 0};
+    if (measured_frames[{hsync_active, vsync_active}].size() == 0)
+      return none;
+    return measured_frames[{hsync_active, vsync_active}][$];
+  endfunction
 
 endmodule

@@ -134,7 +134,6 @@ module axi_memory (
   function automatic write_burst_t accept_write_address(bit [31:0] address);
     write_burst_t burst;
     source_frame  record;
-    test_case     source;
     int           offset;
     burst.address = address;
     burst.slot    = slot_of(address);
@@ -151,6 +150,9 @@ module axi_memory (
       // first burst of a frame
       if (last_frame_written >= 0 && slot_state[last_frame_slot] == SLOT_WRITING)
         last_frame_failed = 1'b1;
+      if (last_frame_written >= 0 && slot_state[last_frame_slot] == SLOT_PUBLISHED &&
+          slot_frame[last_frame_slot] == last_frame_written)
+        resolve_publication(burst.slot);
       if (last_frame_failed && last_frame_slot >= 0 && burst.slot != last_frame_slot)
         fail($sformatf("frame after an abort starts in slot %0d, not in the kept slot %0d", burst.slot, last_frame_slot));
       if (raster_locked && (burst.slot == display_slot || slot_read_cycle[burst.slot] > output_end_cycle))
@@ -169,10 +171,10 @@ module axi_memory (
         record = frames[active_frame];
         record.written = 1'b1;
         trace_note($sformatf("frame %0d (f %0d) starts in slot %0d", active_frame, record.frame, burst.slot));
-        source = cases[record.case_index];
+        take_entry(record);
         slot_frame[burst.slot]         = active_frame;
         slot_state[burst.slot]         = SLOT_WRITING;
-        write_bursts_total[burst.slot] = source.src_height * source.bursts_per_line();
+        write_bursts_total[burst.slot] = record.entry_height * record.entry_bursts_per_line();
         write_bursts_acked[burst.slot] = 0;
         write_error_seen[burst.slot]   = 1'b0;
         next_line[burst.slot]          = 0;
@@ -193,16 +195,15 @@ module axi_memory (
     end
     burst.frame = slot_frame[burst.slot];
     record = frames[burst.frame];
-    source = cases[record.case_index];
     next_burst[burst.slot] = burst.burst + 1;
     next_line[burst.slot]  = burst.line;
-    if (next_burst[burst.slot] == source.bursts_per_line()) begin
+    if (next_burst[burst.slot] == record.entry_bursts_per_line()) begin
       next_burst[burst.slot] = 0;
       next_line[burst.slot]  = burst.line + 1;
     end
-    burst.last = burst.line == source.src_height - 1 && burst.burst == source.bursts_per_line() - 1;
-    if (burst.line >= source.src_height)
-      fail($sformatf("write burst at line %0d beyond the %0d lines of the frame", burst.line, source.src_height));
+    burst.last = burst.line == record.entry_height - 1 && burst.burst == record.entry_bursts_per_line() - 1;
+    if (burst.line >= record.entry_height)
+      fail($sformatf("write burst at line %0d beyond the %0d lines of the frame", burst.line, record.entry_height));
     if (write_errors_pending > 0 && burst.line >= 1) begin
       burst.error = 1'b1;
       write_errors_pending--;
@@ -211,13 +212,65 @@ module axi_memory (
     return burst;
   endfunction
 
+  // The window and the measurement a frame is held to are those of the
+  // entry in use, which need not be the source's own mode
+  function automatic void take_entry(source_frame record);
+    test_case entry;
+    entry = cases[entry_case];
+    record.entry_name       = entry.name;
+    record.entry_width      = entry.src_width;
+    record.entry_height     = entry.src_height;
+    record.entry_lines      = entry.src_v_total;
+    record.entry_hsync_high = entry.src_hsync_high;
+    record.entry_vsync_high = entry.src_vsync_high;
+  endfunction
+
+  // A publication moves W, and nothing else moves it outside a core reset,
+  // so the next frame shows whether the last whole frame was published: it
+  // starts in another slot if so, and in the same slot if not
+  function automatic void resolve_publication(int slot);
+    source_frame record;
+    int          position;
+    int          pair;
+    record = frames[last_frame_written];
+    if (slot != last_frame_slot) begin
+      publication_seen(last_frame_written, $sformatf("the next frame starts in slot %0d, not in its slot %0d", slot, last_frame_slot));
+      return;
+    end
+
+    // Not published: allowed only for a frame whose own measurement differs
+    // from its entry. It is dropped at the mode loss that the measurement
+    // causes, which counts as an abort.
+    position = measured_index(record, pair);
+    if (position < 0 || !measured_frames[pair][position].exact ||
+        (measured_frames[pair][position].lines == record.entry_lines &&
+         measured_frames[pair][position].hsync_high == record.entry_hsync_high &&
+         measured_frames[pair][position].vsync_high == record.entry_vsync_high)) begin
+      fail($sformatf("source frame %0d was whole in slot %0d, but the next frame starts in the same slot, so it was never published",
+                     last_frame_written, slot));
+      return;
+    end
+    trace_note($sformatf("frame %0d in slot %0d dropped at its own measurement", last_frame_written, slot));
+    foreach (publish_cycles[index])
+      if (publish_cycles[index] == record.publish_cycle) begin
+        publish_cycles.delete(index);
+        break;
+      end
+    abort_cycles.push_back(measured_frames[pair][position].end_cycle);
+    record.published     = 1'b0;
+    record.publish_cycle = -1;
+    slot_state[slot]     = SLOT_ABORTED;
+    if (newest_frame == last_frame_written)
+      newest_frame = -1;
+    last_frame_failed = 1'b1;
+  endfunction
+
   // ------------------------------------------------------------------------
   // Write data: every beat against the source frame
   // ------------------------------------------------------------------------
 
   function automatic void store_burst(write_burst_t burst);
     source_frame record;
-    test_case    source;
     bit [63:0]   beat;
     bit [63:0]   expected;
     bit [31:0]   address;
@@ -235,11 +288,10 @@ module axi_memory (
       if (burst.frame < 0)
         continue;
       record     = frames[burst.frame];
-      source     = cases[record.case_index];
       offset     = int'(address - slot_base[burst.slot]);
       line       = offset / LINE_PITCH;
       word       = (offset % LINE_PITCH) / 8;
-      line_words = source.src_width * 3 / 8;
+      line_words = record.entry_width * 3 / 8;
       expected   = '0;
       if (word < line_words) begin
         group = word / 3;
@@ -305,7 +357,6 @@ module axi_memory (
   function automatic read_burst_t accept_read_address(bit [31:0] address);
     read_burst_t  burst;
     source_frame  record;
-    test_case     source;
     int           offset;
     burst.address     = address;
     burst.slot        = slot_of(address);
@@ -326,10 +377,10 @@ module axi_memory (
       return burst;
     end
     record = frames[slot_frame[burst.slot]];
-    source = cases[record.case_index];
-    if (burst.line >= source.src_height || (offset % LINE_PITCH) / 128 >= source.bursts_per_line())
+    if (burst.line >= record.entry_height || (offset % LINE_PITCH) / 128 >= record.entry_bursts_per_line())
       fail($sformatf("read burst at 0x%08x beyond the %0dx%0d frame in slot %0d",
-                     address, source.src_width, source.src_height, burst.slot));
+                     address, record.entry_width, record.entry_height, burst.slot));
+    publication_seen(slot_frame[burst.slot], $sformatf("read burst at 0x%08x from its slot %0d", address, burst.slot));
     slot_read_cycle[burst.slot] = core_cycle;
     if (!raster_locked) begin
       // the output frame is not known yet
@@ -357,7 +408,6 @@ module axi_memory (
   endfunction
 
   function automatic void read_beat_error(read_burst_t burst);
-    test_case  source;
     source_frame record;
     int        height;
     int        vstep;
@@ -371,8 +421,7 @@ module axi_memory (
     group = (int'((burst.address - slot_base[burst.slot]) % LINE_PITCH) / 8 + read_beat) / 3;
     trace_note($sformatf("read error in slot %0d line %0d group %0d", burst.slot, burst.line, group));
     record = frames[slot_frame[burst.slot]];
-    source = cases[record.case_index];
-    height = source.src_height;
+    height = record.entry_height;
     vstep  = int'((longint'(height) << 16) / longint'(model_v_active));
     for (int y = 0; y < model_v_active; y++) begin
       position = longint'(y) * longint'(vstep) + longint'(model_v_offset);

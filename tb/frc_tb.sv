@@ -147,6 +147,7 @@ module frc_tb;
 
   adc_source u_source (
     .cap_clk          (cap_clk),
+    .cap_rst_n        (cap_rst_n),
     .pll_phase        (pll_phase),
     .adc_pixel0       (adc_pixel0),
     .adc_pixel1       (adc_pixel1),
@@ -611,6 +612,8 @@ module frc_tb;
   task automatic finish_run();
     note($sformatf("%0d output frames, %0d checked, %0d unchecked pixels, %0d source frames",
                    output_frames, u_video.checked_frames, u_video.unchecked_pixels, frames.size()));
+    note($sformatf("publications held to their own measurement: %0d judged, %0d not exactly measured, %0d still open",
+                   publications_judged, publications_unjudged, pending_judgements.size()));
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -720,6 +723,12 @@ module frc_tb;
 
   always @(pll_div or pll_lock or pll_phase)
     trace_note($sformatf("pll_div %0d lock %b phase %0d", pll_div, pll_lock, pll_phase));
+
+  // the entry in use follows the divider that the controller writes
+  always @(posedge core_clk)
+    for (int index = 0; index < 2; index++)
+      if (cases[index] != null && int'(pll_div) == cases[index].src_h_total)
+        entry_case = index;
 
   // divider held from the first lock on, in runs without a mode change
   bit watch_divider = '0;
@@ -1625,17 +1634,38 @@ module frc_tb;
   // same_rate: a mode change at one line rate, as a server entering its BIOS
   // ------------------------------------------------------------------------
 
+  // The loss comes from the frame that the block closed last with the old
+  // entry's polarities. Its registers must show the same frame as the
+  // testbench's count, which the publication check relies on.
+  task automatic check_loss_measurement(test_case old_entry);
+    measured_frame_t measured;
+    bit [31:0]       value;
+    measured = u_source.last_measured(old_entry.src_hsync_high, old_entry.src_vsync_high);
+    u_config.read_register(REG_MEAS_LINES, value);
+    if (int'(value) != measured.lines)
+      fail($sformatf("MEAS_LINES is %0d after the loss, the testbench counted %0d lines", value, measured.lines));
+    u_config.read_register(REG_MEAS_POLARITY, value);
+    if (value != {30'd0, measured.vsync_high, measured.hsync_high})
+      fail($sformatf("MEAS_POLARITY is %0d after the loss, the testbench measured hsync active %s and vsync active %s",
+                     value, level_text(measured.hsync_high), level_text(measured.vsync_high)));
+    note($sformatf("loss at a frame of %0d lines, hsync active %s, vsync active %s, against %0d lines of %s",
+                   measured.lines, level_text(measured.hsync_high), level_text(measured.vsync_high),
+                   old_entry.src_v_total, old_entry.name));
+  endtask
+
   // The source changes at its frame end, so hsync keeps its period and only
   // the frame measurement shows the change. The frames sent before that
   // measurement can be captured whole with the old entry's settings.
   task automatic change_at_same_rate(int index, int entry);
     test_case mode;
+    test_case old_entry;
     longint   change_cycle;
     longint   deadline;
     int       first_value;
     int       change_frame;
     int       shown_from;
     mode = cases[index];
+    old_entry = cases[entry_case];
     wait_mid_frame();
     u_source.mark_unseen = 1'b1;
     u_source.switch_at_frame_end(index, mode.pixel_ps);
@@ -1655,6 +1685,7 @@ module frc_tb;
     end
     note($sformatf("safe divider written %0d cycles after the change", core_cycle - change_cycle));
     disable_cycles.push_back(core_cycle);
+    check_loss_measurement(old_entry);
     u_source.mark_unseen = 1'b0;
     for (int frame = change_frame; frame < frames.size(); frame++)
       if (!frames[frame].published)
@@ -1691,9 +1722,18 @@ module frc_tb;
   // 640x480 at 60 Hz (hsync and vsync active low) and 720x400 at 70 Hz
   // (vsync active high), scaled to 4 and 3 lines per frame. Their pixel
   // periods are 9 and 8 times 4413 ps, so both lines take 31.7736 us.
+  //
+  // Frame starts follow the old entry's vsync polarity, so the block's last
+  // frame before the change also spans the new mode's first vsync pulse and
+  // is one line longer than the entry in both directions. With the text
+  // mode's vsync active low the frame edges stay where the source puts
+  // them, and the first frame of the new mode is captured with the old
+  // window. Every publication is held to its own measurement (design
+  // review R12).
   task automatic run_same_rate();
     test_case old_mode;
     test_case new_mode;
+    test_case text_low;
     load_cases("offsets", "");
     old_mode = scaled_mode(main_case, "vga_640x480", 39717, 800, 96, 144, 640, 4, 1'b0, 1'b0);
     new_mode = scaled_mode(main_case, "text_720x400", 35304, 900, 108, 162, 720, 3, 1'b0, 1'b1);
@@ -1701,6 +1741,15 @@ module frc_tb;
     narrow_raster(new_mode, 384);
     start_scaled(old_mode, new_mode, 1'b1);
     clear_counters();
+    change_at_same_rate(1, second_entry);
+    change_at_same_rate(0, main_entry);
+
+    // same frame edges: the new mode's first frame fits the old window
+    // when it is taller
+    text_low = scaled_mode(old_mode, "text_720x400_vsync_low", 35304, 900, 108, 162, 720, 3, 1'b0, 1'b0);
+    narrow_raster(text_low, 384);
+    cases[1] = text_low;
+    write_mode_entry(second_entry, text_low, 1'b1, text_low.src_h_total);
     change_at_same_rate(1, second_entry);
     change_at_same_rate(0, main_entry);
     check_counters();

@@ -368,6 +368,27 @@ package frc_tb_pkg;
     longint  publish_cycle = -1;
     int      correct_pixels;
     bit [23:0] model[];
+
+    // first window sample, which places the frame among the frames that
+    // the block delimits
+    longint  active_ps = -1;
+
+    // table entry in use when the first burst was written
+    string   entry_name       = "";
+    int      entry_width      = 0;
+    int      entry_height     = 0;
+    int      entry_lines      = 0;
+    bit      entry_hsync_high = 1'b0;
+    bit      entry_vsync_high = 1'b0;
+
+    // publication as the ports show it, and its judgement
+    bit      publish_seen     = 1'b0;
+    string   publish_evidence = "";
+    bit      measure_judged   = 1'b0;
+
+    function automatic int entry_bursts_per_line();
+      return (entry_width * 3 / 8 + 15) / 16;
+    endfunction
   endclass
 
   source_frame frames[$];
@@ -405,6 +426,136 @@ package frc_tb_pkg;
     if (record.distance == 0)
       return raw_sample(record, l, c);
     return blur(raw_sample(record, l, c), raw_sample(record, l, c - 1), record.distance);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Frame measurements as the block takes them
+  // ------------------------------------------------------------------------
+
+  // Run lengths of one sync as the block's duty counter keeps them. A
+  // length is exact when its run began after the last capture reset.
+  class sync_runs;
+    int max_run;
+    int run            = 0;
+    bit run_exact      = 1'b0;
+    int length[2]      = '{0, 0};
+    bit exact[2]       = '{1'b0, 1'b0};
+    bit polarity       = 1'b0;
+    bit polarity_exact = 1'b0;
+
+    function new(int max_run);
+      this.max_run = max_run;
+    endfunction
+
+    function automatic void clear();
+      run            = 0;
+      run_exact      = 1'b0;
+      length         = '{0, 0};
+      exact          = '{1'b0, 1'b0};
+      polarity       = 1'b0;
+      polarity_exact = 1'b0;
+    endfunction
+
+    // the polarity register takes the lengths as they were before the edge
+    function automatic void step(bit level, bit previous, bit count, bit counted);
+      polarity       = length[1] < length[0];
+      polarity_exact = exact[0] && exact[1];
+      if (level != previous) begin
+        length[previous] = run;
+        exact[previous]  = run_exact;
+        run              = int'(count);
+        run_exact        = counted;
+      end else if (count && run != max_run) begin
+        run++;
+      end
+    endfunction
+  endclass
+
+  // case whose table entry the block captures with, from the divider last
+  // written to pll_div
+  int entry_case = 0;
+
+  typedef struct {
+    longint start_ps;
+    longint end_ps;
+    longint end_cycle;
+    int     lines;
+    bit     hsync_high;
+    bit     vsync_high;
+    bit     exact;
+  } measured_frame_t;
+
+  // Closed frames for each pair of entry polarities, index
+  // {hsync_high, vsync_high}. A frame is exact when every count behind it
+  // started after the last capture reset.
+  measured_frame_t measured_frames[4][$];
+
+  int  pending_judgements[$];
+  int  publications_judged   = 0;
+  int  publications_unjudged = 0;
+
+  function automatic string level_text(bit high);
+    return high ? "high" : "low";
+  endfunction
+
+  // closed frame in which the record's window started, -1 while it is open
+  function automatic int measured_index(source_frame record, output int pair);
+    pair = {record.entry_hsync_high, record.entry_vsync_high};
+    for (int index = measured_frames[pair].size() - 1; index >= 0; index--) begin
+      if (measured_frames[pair][index].start_ps <= record.active_ps)
+        return measured_frames[pair][index].end_ps > record.active_ps ? index : -1;
+    end
+    return -1;
+  endfunction
+
+  // R12: a published frame's own measurement matches the entry it was
+  // captured under, in lines and both polarities
+  function automatic bit judge_publication(int index);
+    source_frame     record;
+    measured_frame_t measured;
+    int              position;
+    int              pair;
+    record = frames[index];
+    if (!record.publish_seen || record.measure_judged)
+      return 1'b1;
+    position = measured_index(record, pair);
+    if (position < 0)
+      return 1'b0;
+    record.measure_judged = 1'b1;
+    measured = measured_frames[pair][position];
+    if (!measured.exact) begin
+      publications_unjudged++;
+      return 1'b1;
+    end
+    publications_judged++;
+    if (measured.lines != record.entry_lines || measured.hsync_high != record.entry_hsync_high ||
+        measured.vsync_high != record.entry_vsync_high)
+      fail($sformatf("source frame %0d (%s, pattern frame %0d) was published, as %s, but its own measurement reads %0d lines, hsync active %s and vsync active %s, while the entry of %s that it was captured under holds %0d lines, hsync active %s and vsync active %s",
+                     index, cases[record.case_index].name, record.frame, record.publish_evidence,
+                     measured.lines, level_text(measured.hsync_high), level_text(measured.vsync_high),
+                     record.entry_name, record.entry_lines, level_text(record.entry_hsync_high),
+                     level_text(record.entry_vsync_high)));
+    return 1'b1;
+  endfunction
+
+  function automatic void publication_seen(int index, string evidence);
+    source_frame record;
+    record = frames[index];
+    if (record.publish_seen)
+      return;
+    record.publish_seen     = 1'b1;
+    record.publish_evidence = evidence;
+    trace_note($sformatf("frame %0d seen published: %s", index, evidence));
+    if (!judge_publication(index))
+      pending_judgements.push_back(index);
+  endfunction
+
+  function automatic void judge_pending();
+    int waiting[$];
+    foreach (pending_judgements[position])
+      if (!judge_publication(pending_judgements[position]))
+        waiting.push_back(pending_judgements[position]);
+    pending_judgements = waiting;
   endfunction
 
   // ------------------------------------------------------------------------
