@@ -248,15 +248,16 @@ module axi_memory (
          measured_frames[pair][position].vsync_high == record.entry_vsync_high)) begin
       fail($sformatf("source frame %0d was whole in slot %0d, but the next frame starts in the same slot, so it was never published",
                      last_frame_written, slot));
-      return;
+      abort_cycles.push_back(core_cycle);
+    end else begin
+      trace_note($sformatf("frame %0d in slot %0d dropped at its own measurement", last_frame_written, slot));
+      abort_cycles.push_back(measured_frames[pair][position].end_cycle);
     end
-    trace_note($sformatf("frame %0d in slot %0d dropped at its own measurement", last_frame_written, slot));
     foreach (publish_cycles[index])
       if (publish_cycles[index] == record.publish_cycle) begin
         publish_cycles.delete(index);
         break;
       end
-    abort_cycles.push_back(measured_frames[pair][position].end_cycle);
     record.published     = 1'b0;
     record.publish_cycle = -1;
     slot_state[slot]     = SLOT_ABORTED;
