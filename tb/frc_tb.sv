@@ -352,6 +352,37 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // RTL assertions
+  // ------------------------------------------------------------------------
+
+  // The block's assertions are disabled by its own synchronized resets,
+  // which random initial values can leave released before any reset has
+  // acted. Concurrent assertions are held off from time zero and armed four
+  // cap_clk edges after the core reset is released, when both sides of the
+  // capture FIFO have taken their resets. The simulator applies the control
+  // to every instance, whatever the scope given, and takes its types only
+  // as literals: 4 off and 3 on, for concurrent assertions (1) of every
+  // directive (7).
+  bit assertions_armed = 1'b0;
+
+  initial
+    $assertcontrol(4, 1, 7, 0, dut);
+
+  task automatic arm_assertions();
+    fork
+      begin
+        repeat (4)
+          @(posedge cap_clk);
+        if (!assertions_armed) begin
+          $assertcontrol(3, 1, 7, 0, dut);
+          assertions_armed = 1'b1;
+          note("RTL assertions armed");
+        end
+      end
+    join_none
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run control
   // ------------------------------------------------------------------------
 
@@ -369,6 +400,7 @@ module frc_tb;
     cap_rst_n = 1'b1;
     #(2.1);
     core_rst_n = 1'b1;
+    arm_assertions();
     wait_cycles(4);
   endtask
 
@@ -614,6 +646,8 @@ module frc_tb;
                    output_frames, u_video.checked_frames, u_video.unchecked_pixels, frames.size()));
     note($sformatf("publications held to their own measurement: %0d judged, %0d not exactly measured, %0d still open",
                    publications_judged, publications_unjudged, pending_judgements.size()));
+    if (!assertions_armed)
+      fail("the RTL assertions were never armed");
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1393,6 +1427,7 @@ module frc_tb;
     wait_cycles(2);
     #(0.2 * core_period_ns);
     core_rst_n = 1'b1;
+    arm_assertions();
     u_config.wait_idle();
     value = u_config.read_data;
     u_config.request_gap_percent = 20;
@@ -1541,6 +1576,7 @@ module frc_tb;
     wait_cycles(12);
     #(2.1);
     core_rst_n = 1'b1;
+    arm_assertions();
     wait_cycles(4);
   endtask
 

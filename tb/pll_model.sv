@@ -21,6 +21,7 @@ module pll_model (
 
   localparam longint FASTEST_PERIOD_PS = 12120;
   localparam longint IDLE_PERIOD_PS    = 100000;
+  localparam longint FREE_PERIOD_PS    = 20000;
 
   longint lock_delay_ps = 30000;
   longint last_rise_ps  = '0;
@@ -88,7 +89,10 @@ module pll_model (
     line_ps = longint'(source_h_total) * source_pixel_ps;
     pair_ps = 2 * source_pixel_ps;
     aligned = 1'b0;
-    if (source_h_total == 0 || pll_div < 12'd64)
+    // With no source the loop runs free, so a capture reset still acts
+    if (source_h_total == 0)
+      return last_rise_ps + FREE_PERIOD_PS;
+    if (pll_div < 12'd64)
       return last_rise_ps + IDLE_PERIOD_PS;
     if (pll_div == source_h_total[11:0]) begin
       // rising edges at a quarter of the pair, so the ADC takes whole pairs
