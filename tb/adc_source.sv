@@ -247,105 +247,149 @@ module adc_source (
   // Frame measurement as the block takes it
   // ------------------------------------------------------------------------
 
-  // While capture runs, line and frame starts follow the entry's
-  // polarities, so the counting runs once for each pair of them
+  // The block counts on the levels sampled at cap_clk. While capture runs,
+  // line and frame starts follow the entry's polarities, so frames are kept
+  // for each pair {hsync active, vsync active}, and vsync runs, which count
+  // line starts, for each hsync polarity. Counts change only at sync edges,
+  // so lengths are taken from edge and line-start counts there. A length is
+  // exact when its run began after the last capture reset.
   localparam int LINE_MAX = 2047;
+  localparam int RUN_MAX  = 4095;
 
-  sync_runs hsync_runs = new(4095);
-  sync_runs vsync_runs[4];
-  bit       measure_started       = '0;
-  bit       hsync_previous        = '0;
-  bit       vsync_previous        = '0;
-  int       reset_margin          = '0;
-  int       count_line[4]         = '{default: 0};
-  bit       count_line_valid[4]   = '{default: 0};
-  bit       count_pending[4]      = '{default: 0};
-  bit       count_frame_seen[4]   = '{default: 0};
-  longint   count_frame_start[4]  = '{default: 0};
+  longint   edge_count          = '0;
+  bit       measure_on          = '0;
+  int       reset_margin        = '0;
+  bit       hsync_previous      = '0;
+  bit       vsync_previous      = '0;
+  longint   line_starts[2]      = '{default: 0};
 
-  initial
-    for (int pair = 0; pair < 4; pair++)
-      vsync_runs[pair] = new(LINE_MAX);
+  // hsync runs in cap_clk cycles
+  longint   hsync_run_edge      = '0;
+  bit       hsync_run_exact     = '0;
+  longint   hsync_change_edge   = '0;
+  int       hsync_length[2]     = '{default: 0};
+  bit       hsync_exact[2]      = '{default: 0};
+  int       hsync_length_old[2] = '{default: 0};
+  bit       hsync_exact_old[2]  = '{default: 0};
+
+  // vsync runs in lines, index hsync polarity then level
+  longint   vsync_run_lines[2]     = '{default: 0};
+  bit       vsync_run_exact        = '0;
+  longint   vsync_change_edge      = '0;
+  int       vsync_length[2][2]     = '{default: '{default: 0}};
+  bit       vsync_exact[2][2]      = '{default: '{default: 0}};
+  int       vsync_length_old[2][2] = '{default: '{default: 0}};
+  bit       vsync_exact_old[2][2]  = '{default: '{default: 0}};
+
+  // open frame of each pair
+  bit       frame_open[4]       = '{default: 0};
+  longint   frame_lines_at[4]   = '{default: 0};
+  longint   frame_start_ps[4]   = '{default: 0};
+
+  // The polarity register takes the lengths as they were before the
+  // previous edge, so a change in that edge is not seen yet
+  function automatic void hsync_polarity(output bit high, output bit exact);
+    if (hsync_change_edge == edge_count - 1) begin
+      high  = hsync_length_old[1] < hsync_length_old[0];
+      exact = hsync_exact_old[0] && hsync_exact_old[1];
+    end else begin
+      high  = hsync_length[1] < hsync_length[0];
+      exact = hsync_exact[0] && hsync_exact[1];
+    end
+  endfunction
+
+  function automatic void vsync_polarity(int line_polarity, output bit high, output bit exact);
+    if (vsync_change_edge == edge_count - 1) begin
+      high  = vsync_length_old[line_polarity][1] < vsync_length_old[line_polarity][0];
+      exact = vsync_exact_old[line_polarity][0] && vsync_exact_old[line_polarity][1];
+    end else begin
+      high  = vsync_length[line_polarity][1] < vsync_length[line_polarity][0];
+      exact = vsync_exact[line_polarity][0] && vsync_exact[line_polarity][1];
+    end
+  endfunction
+
+  function automatic int saturate(longint value, int limit);
+    return value > longint'(limit) ? limit : int'(value);
+  endfunction
 
   // The block registers the levels that the port holds at this edge. Its
   // capture reset is released through two cap_clk stages, so counts that
   // start within four edges of the release are not taken as exact.
   always @(posedge cap_clk) begin
-    bit     hsync_level;
-    bit     vsync_level;
-    bit     counted;
-    longint now;
+    bit hsync_level;
+    bit vsync_level;
     hsync_level = adc_hsync;
     vsync_level = adc_vsync;
-    now         = now_ps();
+    edge_count++;
     if (!cap_rst_n)
       reset_margin = 4;
     else if (reset_margin > 0)
       reset_margin--;
-    counted = measure_started && cap_rst_n && reset_margin == 0;
-    if (!measure_started) begin
-      hsync_previous = hsync_level;
-      vsync_previous = vsync_level;
-    end
 
-    for (int pair = 0; pair < 4; pair++) begin
-      if (counted) begin
-        count_frame(pair, hsync_level, vsync_level, now);
-      end else begin
-        count_line[pair]       = 0;
-        count_line_valid[pair] = 1'b0;
-        count_pending[pair]    = 1'b0;
-        count_frame_seen[pair] = 1'b0;
-        vsync_runs[pair].clear();
-      end
+    if (!cap_rst_n || reset_margin > 0 || !measure_on) begin
+      frame_open      = '{default: 0};
+      hsync_run_exact = 1'b0;
+      vsync_run_exact = 1'b0;
+      hsync_exact     = '{default: 0};
+      vsync_exact     = '{default: '{default: 0}};
+      measure_on      = cap_rst_n && reset_margin == 0;
+    end else if (hsync_level != hsync_previous || vsync_level != vsync_previous) begin
+      sync_edge(hsync_level, vsync_level);
     end
-    if (counted)
-      hsync_runs.step(hsync_level, hsync_previous, 1'b1, 1'b1);
-    else
-      hsync_runs.clear();
-
-    hsync_previous  = hsync_level;
-    vsync_previous  = vsync_level;
-    measure_started = 1'b1;
+    hsync_previous = hsync_level;
+    vsync_previous = vsync_level;
   end
 
-  // one edge of the counting for pair {hsync active, vsync active}
-  function automatic void count_frame(int pair, bit hsync_level, bit vsync_level, longint now);
-    bit line_start;
-    bit vsync_edge;
-    line_start = hsync_level == pair[1] && hsync_previous != pair[1];
-    vsync_edge = vsync_level == pair[0] && vsync_previous != pair[0];
+  function automatic void sync_edge(bit hsync_level, bit vsync_level);
+    longint now;
+    now = now_ps();
 
-    // frame end: lines from line 0 of the frame, polarities as registered
-    if (vsync_edge && count_frame_seen[pair]) begin
-      measured_frame_t measured;
-      measured.start_ps   = count_frame_start[pair];
-      measured.end_ps     = now;
-      measured.end_cycle  = core_cycle;
-      measured.lines      = count_line_valid[pair] ? (count_line[pair] == LINE_MAX ? LINE_MAX : count_line[pair] + 1) : 0;
-      measured.hsync_high = hsync_runs.polarity;
-      measured.vsync_high = vsync_runs[pair].polarity;
-      measured.exact      = hsync_runs.polarity_exact && vsync_runs[pair].polarity_exact;
-      measured_frames[pair].push_back(measured);
+    // frame ends and starts; line starts of this edge belong to the new frame
+    if (vsync_level != vsync_previous) begin
+      for (int line_polarity = 0; line_polarity < 2; line_polarity++) begin
+        int pair;
+        pair = 2 * line_polarity + int'(vsync_level);
+        if (frame_open[pair]) begin
+          measured_frame_t measured;
+          bit              hsync_exact_now;
+          bit              vsync_exact_now;
+          measured.start_ps  = frame_start_ps[pair];
+          measured.end_ps    = now;
+          measured.end_cycle = core_cycle;
+          measured.lines     = saturate(line_starts[line_polarity] - frame_lines_at[pair], LINE_MAX);
+          hsync_polarity(measured.hsync_high, hsync_exact_now);
+          vsync_polarity(line_polarity, measured.vsync_high, vsync_exact_now);
+          measured.exact = hsync_exact_now && vsync_exact_now;
+          measured_frames[pair].push_back(measured);
+        end
+        frame_open[pair]     = 1'b1;
+        frame_lines_at[pair] = line_starts[line_polarity];
+        frame_start_ps[pair] = now;
+
+        // the new run counts the line start of this edge
+        vsync_length_old[line_polarity] = vsync_length[line_polarity];
+        vsync_exact_old[line_polarity]  = vsync_exact[line_polarity];
+        vsync_length[line_polarity][vsync_previous] = saturate(line_starts[line_polarity] - vsync_run_lines[line_polarity], LINE_MAX);
+        vsync_exact[line_polarity][vsync_previous]  = vsync_run_exact;
+        vsync_run_lines[line_polarity] = line_starts[line_polarity];
+      end
+      vsync_run_exact   = 1'b1;
+      vsync_change_edge = edge_count;
+    end
+
+    if (hsync_level != hsync_previous) begin
+      line_starts[hsync_level]++;
+      hsync_length_old = hsync_length;
+      hsync_exact_old  = hsync_exact;
+      hsync_length[hsync_previous] = saturate(edge_count - hsync_run_edge, RUN_MAX);
+      hsync_exact[hsync_previous]  = hsync_run_exact;
+      hsync_run_edge    = edge_count;
+      hsync_run_exact   = 1'b1;
+      hsync_change_edge = edge_count;
+    end
+
+    if (vsync_level != vsync_previous)
       judge_pending();
-    end
-    vsync_runs[pair].step(vsync_level, vsync_previous, line_start, 1'b1);
-
-    // line 0 is the first line start with or after the vsync edge
-    if (line_start) begin
-      count_line_valid[pair] = vsync_edge || count_pending[pair] || count_line_valid[pair];
-      if (vsync_edge || count_pending[pair])
-        count_line[pair] = 0;
-      else if (count_line[pair] != LINE_MAX)
-        count_line[pair]++;
-    end else if (vsync_edge) begin
-      count_line_valid[pair] = 1'b0;
-    end
-    count_pending[pair] = (vsync_edge || count_pending[pair]) && !line_start;
-    if (vsync_edge) begin
-      count_frame_seen[pair]  = 1'b1;
-      count_frame_start[pair] = now;
-    end
   endfunction
 
   // last frame closed for a pair of polarities

@@ -381,7 +381,8 @@ module axi_memory (
     if (burst.line >= record.entry_height || (offset % LINE_PITCH) / 128 >= record.entry_bursts_per_line())
       fail($sformatf("read burst at 0x%08x beyond the %0dx%0d frame in slot %0d",
                      address, record.entry_width, record.entry_height, burst.slot));
-    publication_seen(slot_frame[burst.slot], $sformatf("read burst at 0x%08x from its slot %0d", address, burst.slot));
+    if (!record.publish_seen)
+      publication_seen(slot_frame[burst.slot], $sformatf("read burst at 0x%08x from its slot %0d", address, burst.slot));
     slot_read_cycle[burst.slot] = core_cycle;
     if (!raster_locked) begin
       // the output frame is not known yet

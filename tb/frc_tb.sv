@@ -759,7 +759,7 @@ module frc_tb;
     trace_note($sformatf("pll_div %0d lock %b phase %0d", pll_div, pll_lock, pll_phase));
 
   // the entry in use follows the divider that the controller writes
-  always @(posedge core_clk)
+  always @(pll_div)
     for (int index = 0; index < 2; index++)
       if (cases[index] != null && int'(pll_div) == cases[index].src_h_total)
         entry_case = index;

@@ -432,45 +432,6 @@ package frc_tb_pkg;
   // Frame measurements as the block takes them
   // ------------------------------------------------------------------------
 
-  // Run lengths of one sync as the block's duty counter keeps them. A
-  // length is exact when its run began after the last capture reset.
-  class sync_runs;
-    int max_run;
-    int run            = 0;
-    bit run_exact      = 1'b0;
-    int length[2]      = '{0, 0};
-    bit exact[2]       = '{1'b0, 1'b0};
-    bit polarity       = 1'b0;
-    bit polarity_exact = 1'b0;
-
-    function new(int max_run);
-      this.max_run = max_run;
-    endfunction
-
-    function automatic void clear();
-      run            = 0;
-      run_exact      = 1'b0;
-      length         = '{0, 0};
-      exact          = '{1'b0, 1'b0};
-      polarity       = 1'b0;
-      polarity_exact = 1'b0;
-    endfunction
-
-    // the polarity register takes the lengths as they were before the edge
-    function automatic void step(bit level, bit previous, bit count, bit counted);
-      polarity       = length[1] < length[0];
-      polarity_exact = exact[0] && exact[1];
-      if (level != previous) begin
-        length[previous] = run;
-        exact[previous]  = run_exact;
-        run              = int'(count);
-        run_exact        = counted;
-      end else if (count && run != max_run) begin
-        run++;
-      end
-    endfunction
-  endclass
-
   // case whose table entry the block captures with, from the divider last
   // written to pll_div
   int entry_case = 0;
