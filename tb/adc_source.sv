@@ -4,6 +4,7 @@
 
 module adc_source (
   input  logic        cap_clk,
+  input  logic        cap_rst_n,
   input  logic [4:0]  pll_phase,
   output logic [23:0] adc_pixel0,
   output logic [23:0] adc_pixel1,
@@ -207,6 +208,7 @@ module adc_source (
           record.phase        = int'(pll_phase);
           record.distance     = distance;
           record.active_cycle = core_cycle;
+          record.active_ps    = now;
           active_frame        = record_index;
         end else if (record.phase != int'(pll_phase) && !record.phase_mixed) begin
           record.phase_mixed = 1'b1;
@@ -240,5 +242,163 @@ module adc_source (
       end
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Frame measurement as the block takes it
+  // ------------------------------------------------------------------------
+
+  // The block counts on the levels sampled at cap_clk. While capture runs,
+  // line and frame starts follow the entry's polarities, so frames are kept
+  // for each pair {hsync active, vsync active}, and vsync runs, which count
+  // line starts, for each hsync polarity. Counts change only at sync edges,
+  // so lengths are taken from edge and line-start counts there. A length is
+  // exact when its run began after the last capture reset.
+  localparam int LINE_MAX = 2047;
+  localparam int RUN_MAX  = 4095;
+
+  longint   edge_count          = '0;
+  bit       measure_on          = '0;
+  int       reset_margin        = '0;
+  bit       hsync_previous      = '0;
+  bit       vsync_previous      = '0;
+  longint   line_starts[2]      = '{default: 0};
+
+  // hsync runs in cap_clk cycles
+  longint   hsync_run_edge      = '0;
+  bit       hsync_run_exact     = '0;
+  longint   hsync_change_edge   = '0;
+  int       hsync_length[2]     = '{default: 0};
+  bit       hsync_exact[2]      = '{default: 0};
+  int       hsync_length_old[2] = '{default: 0};
+  bit       hsync_exact_old[2]  = '{default: 0};
+
+  // vsync runs in lines, index hsync polarity then level
+  longint   vsync_run_lines[2]     = '{default: 0};
+  bit       vsync_run_exact        = '0;
+  longint   vsync_change_edge      = '0;
+  int       vsync_length[2][2]     = '{default: '{default: 0}};
+  bit       vsync_exact[2][2]      = '{default: '{default: 0}};
+  int       vsync_length_old[2][2] = '{default: '{default: 0}};
+  bit       vsync_exact_old[2][2]  = '{default: '{default: 0}};
+
+  // open frame of each pair
+  bit       frame_open[4]       = '{default: 0};
+  longint   frame_lines_at[4]   = '{default: 0};
+  longint   frame_start_ps[4]   = '{default: 0};
+
+  // The polarity register takes the lengths as they were before the
+  // previous edge, so a change in that edge is not seen yet
+  function automatic void hsync_polarity(output bit high, output bit exact);
+    if (hsync_change_edge == edge_count - 1) begin
+      high  = hsync_length_old[1] < hsync_length_old[0];
+      exact = hsync_exact_old[0] && hsync_exact_old[1];
+    end else begin
+      high  = hsync_length[1] < hsync_length[0];
+      exact = hsync_exact[0] && hsync_exact[1];
+    end
+  endfunction
+
+  function automatic void vsync_polarity(int line_polarity, output bit high, output bit exact);
+    if (vsync_change_edge == edge_count - 1) begin
+      high  = vsync_length_old[line_polarity][1] < vsync_length_old[line_polarity][0];
+      exact = vsync_exact_old[line_polarity][0] && vsync_exact_old[line_polarity][1];
+    end else begin
+      high  = vsync_length[line_polarity][1] < vsync_length[line_polarity][0];
+      exact = vsync_exact[line_polarity][0] && vsync_exact[line_polarity][1];
+    end
+  endfunction
+
+  function automatic int saturate(longint value, int limit);
+    return value > longint'(limit) ? limit : int'(value);
+  endfunction
+
+  // The block registers the levels that the port holds at this edge. Its
+  // capture reset is released through two cap_clk stages, so counts that
+  // start within four edges of the release are not taken as exact.
+  always @(posedge cap_clk) begin
+    bit hsync_level;
+    bit vsync_level;
+    hsync_level = adc_hsync;
+    vsync_level = adc_vsync;
+    edge_count++;
+    if (!cap_rst_n)
+      reset_margin = 4;
+    else if (reset_margin > 0)
+      reset_margin--;
+
+    if (!cap_rst_n || reset_margin > 0 || !measure_on) begin
+      frame_open      = '{default: 0};
+      hsync_run_exact = 1'b0;
+      vsync_run_exact = 1'b0;
+      hsync_exact     = '{default: 0};
+      vsync_exact     = '{default: '{default: 0}};
+      measure_on      = cap_rst_n && reset_margin == 0;
+    end else if (hsync_level != hsync_previous || vsync_level != vsync_previous) begin
+      sync_edge(hsync_level, vsync_level);
+    end
+    hsync_previous = hsync_level;
+    vsync_previous = vsync_level;
+  end
+
+  function automatic void sync_edge(bit hsync_level, bit vsync_level);
+    longint now;
+    now = now_ps();
+
+    // frame ends and starts; line starts of this edge belong to the new frame
+    if (vsync_level != vsync_previous) begin
+      for (int line_polarity = 0; line_polarity < 2; line_polarity++) begin
+        int pair;
+        pair = 2 * line_polarity + int'(vsync_level);
+        if (frame_open[pair]) begin
+          measured_frame_t measured;
+          bit              hsync_exact_now;
+          bit              vsync_exact_now;
+          measured.start_ps  = frame_start_ps[pair];
+          measured.end_ps    = now;
+          measured.end_cycle = core_cycle;
+          measured.lines     = saturate(line_starts[line_polarity] - frame_lines_at[pair], LINE_MAX);
+          hsync_polarity(measured.hsync_high, hsync_exact_now);
+          vsync_polarity(line_polarity, measured.vsync_high, vsync_exact_now);
+          measured.exact = hsync_exact_now && vsync_exact_now;
+          measured_frames[pair].push_back(measured);
+        end
+        frame_open[pair]     = 1'b1;
+        frame_lines_at[pair] = line_starts[line_polarity];
+        frame_start_ps[pair] = now;
+
+        // the new run counts the line start of this edge
+        vsync_length_old[line_polarity] = vsync_length[line_polarity];
+        vsync_exact_old[line_polarity]  = vsync_exact[line_polarity];
+        vsync_length[line_polarity][vsync_previous] = saturate(line_starts[line_polarity] - vsync_run_lines[line_polarity], LINE_MAX);
+        vsync_exact[line_polarity][vsync_previous]  = vsync_run_exact;
+        vsync_run_lines[line_polarity] = line_starts[line_polarity];
+      end
+      vsync_run_exact   = 1'b1;
+      vsync_change_edge = edge_count;
+    end
+
+    if (hsync_level != hsync_previous) begin
+      line_starts[hsync_level]++;
+      hsync_length_old = hsync_length;
+      hsync_exact_old  = hsync_exact;
+      hsync_length[hsync_previous] = saturate(edge_count - hsync_run_edge, RUN_MAX);
+      hsync_exact[hsync_previous]  = hsync_run_exact;
+      hsync_run_edge    = edge_count;
+      hsync_run_exact   = 1'b1;
+      hsync_change_edge = edge_count;
+    end
+
+    if (vsync_level != vsync_previous)
+      judge_pending();
+  endfunction
+
+  // last frame closed for a pair of polarities
+  function automatic measured_frame_t last_measured(bit hsync_active, bit vsync_active);
+    measured_frame_t none;
+    none = '{default: 0};
+    if (measured_frames[{hsync_active, vsync_active}].size() == 0)
+      return none;
+    return measured_frames[{hsync_active, vsync_active}][$];
+  endfunction
 
 endmodule
