@@ -54,17 +54,19 @@ clock pins.
 ===============
 
 A second review of the plan, by the same method, found the five faults
-below. The design as it stood already handled R12 to R15. The
-specification now states their rules, and the runs named below show
-them. R16 was present in the RTL and was fixed there.
+below. The design as it stood already handled R13 to R15, and R12 in
+part. The specification now states their rules, and the runs named below
+show them. R16 was present in the RTL and was fixed there, and so was the
+rest of R12 after the review of section 3.
 
 =====  ========  ===========================================================  ===========================================================  ==================================
 ID     Severity  Failing case                                                 Fix                                                          Test or run
 =====  ========  ===========================================================  ===========================================================  ==================================
-R12    high      640x480 at 60 Hz to 720x400 at 70 Hz keeps the 31.47 kHz     A frame measurement whose line count or polarity no longer   ``same_rate``
-                 hsync period and the lock, so neither trigger of the plan    matches the entry in use is a mode loss. Open: the first
-                 fires and the old divider and window stay                    frame of a taller new mode can be published before its
-                                                                              measurement and shown for one output frame.
+R12    high      640x480 at 60 Hz to 720x400 at 70 Hz keeps the 31.47 kHz     A frame measurement whose line count or polarity no longer   ``same_rate``, planted fault
+                 hsync period and the lock, so neither trigger of the plan    matches the entry in use is a mode loss. A frame is          ``publish_before_close``
+                 fires and the old divider and window stay. The first frame   published only after its own close word, carrying its
+                 of a taller new mode could be published before its own       measurement, has matched the entry (section 3).
+                 measurement and shown for one output frame
 R13    high      After a divider write the lock detector is late: a wait      Lock is ignored in the frame of the divider write, then a    ``pll_relock``
                  for a high level resumes at once and then loops on the       whole frame of steady lock is needed. A lock drop in the
                  fall, and a wait for a fall hangs when the divider does      wait restarts it and is not a loss. The PLL must drop lock
@@ -80,3 +82,51 @@ R16    high      cap_rst_n falls just before a core_clk edge: the FIFO read   No
                  core_rst_n alone clears capture flops between their edges    synchronizers and act on the receiving clock. The capture
                                                                               reset is sampled on cap_clk and keeps the FIFO pointers.
 =====  ========  ===========================================================  ===========================================================  ==================================
+
+3 Review of the publication rule
+================================
+
+Closing R12 changed the publication rule, so the changed rule was reviewed
+by the same method before its RTL, against the requirements and the rule
+alone. The capture writer follows a frame's last word with a close word at
+the vsync edge that ends the frame, carrying the frame's line count and
+sync polarities, and the frame buffer publishes the frame only when every
+write response has returned and the close word matches the entry in use.
+The review worked mode changes in both directions, resets of each domain
+at each step of a frame's end, losses during the front porch, a full FIFO
+and the latency against every table mode. It found the faults below.
+
+=====  ========  ===========================================================  ===========================================================  ==================================
+ID     Severity  Failing case                                                 Fix or reason for none                                       Test or run
+=====  ========  ===========================================================  ===========================================================  ==================================
+P1     high      The last response of frame k returns while frame k+1's       None needed in the design: a frame starts only from the      ``make model``
+                 first word waits, and frame k+1 starts in W before the       writer's idle or discard state, so it waits until frame k
+                 publication moves W                                          is published or aborted. The specification states it.
+P2     high      A core reset alone with 9 of 16 W beats sent and three B     None: ``core_rst_n`` is the AXI interface reset (ARESETn),   ``resets`` (R2)
+                 responses open leaves the interconnect expecting 7 beats     so the interconnect port is reset with the block, as the
+                                                                              integration notes require.
+P3     high      Inside a frame the source changes to a mode of equal         None in this change. The mode table cannot tell such modes   Not tested
+                 period, line count and polarity (1360x768 to 1366x768 at     apart, so a frame whose own measurement matches is
+                 1792 x 795): the torn frame's measurement matches and it     published. Listed as a limitation in the interface
+                 is published                                                 specification.
+P4     medium    The PLL loses lock after the close word matched and before   A frame stays open until its publication edge, and every     ``make model``; no run aims a loss
+                 the last response: the rule left open whether it is          abort cause up to that edge aborts it. Publication wins a    between the close word and the
+                 published                                                    tie in its cycle.                                            publication
+P5     medium    A write error aborts frame k in the core, and its close      The frame buffer takes a close word only after the frame     ``errors``, ``make model``
+                 word, still written by capture, closes frame k+1 early       end word of an open frame, drops it in idle or discard,      (``close_outside_drain``)
+                                                                              and clears the close condition at every start and abort.
+P6     medium    A vsync edge cuts a frame inside its window (640x480 to      The capture writer aborts a frame cut by a vsync edge, and   ``mode_change``, ``same_rate``
+                 720x400, or an entry taller than its frame): the writer's    the next frame starts at the following edge. An entry whose
+                 behaviour was not stated                                     window is taller than its frame has every frame aborted.
+P7     medium    vsync stops while hsync runs (DPMS suspend): no close word   A frame timeout: while capture runs, twice the entry's line  ``mode_change``
+                 and no loss, so the old picture repeats indefinitely         count of hsync periods without a frame measurement is a
+                                                                              mode loss. The line count saturates.
+=====  ========  ===========================================================  ===========================================================  ==================================
+
+The review found no fault in the same-rate changes of both directions, in
+a capture reset between the last word and the close word or in the cycle
+of publication, in a close word that meets a full FIFO, in the first frame
+after capture is enabled, or in the latency, which adds the front porch
+and two to four core cycles to each publication and leaves the output at
+one pixel per cycle.
+
