@@ -153,20 +153,26 @@ model:
 # Sign-off
 # ==========================================================================
 
-# The sign-off command, then the project's own checks of the targets that
-# it does not measure, the scan shift simulation and the four-state reset
-# simulation, for the base revision and then the raised one. Every step
-# runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := signoff-run check-floorplan check-clocks check-cells check-reset-domains scan-check reset-check
+# The sign-off command on both revisions side by side, then the project's
+# own checks of the targets that it does not measure, the scan shift
+# simulation and the four-state reset simulation. Every step runs, and the
+# target fails if any of them failed. SIGNOFF_FLAGS may add --release or
+# --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 7
+SIGNOFF_CHECKS := check-floorplan check-clocks check-cells unit-cells check-reset-domains scan-check reset-check
 
 signoff: final raised
-	@failed=; for step in $(SIGNOFF_CHECKS) $(RAISED_CHECKS); do \
+	@failed=; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-run signoff-raised-run || failed=" signoff-run or signoff-raised-run"; \
+	for step in $(SIGNOFF_CHECKS) $(RAISED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
 
 signoff-run: final
-	signoff run signoff/frc.toml
+	signoff run signoff/frc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc.log 2>&1; \
+	    status=$$?; tail -40 build/signoff-frc.log; exit $$status
 
 check-floorplan: final
 	python3 scripts/check_floorplan.py $(FINAL)/frc.def --settings flow/settings.tcl --stage routed
@@ -397,17 +403,18 @@ $(RAISED)/equivalence_%/report.json: $(RAISED)/round_%.odb $(FINAL)/frc.def
 	$(call netlist_equivalence,$(@D),$(FINAL)/frc.v,$(RAISED)/round_$*.v)
 
 # Sign-off of the raised revision and the project's checks on its layout
-RAISED_CHECKS := signoff-raised-run raised-equivalence check-floorplan-raised check-clocks-raised \
+RAISED_CHECKS := raised-equivalence check-floorplan-raised check-clocks-raised \
                  scan-check-raised reset-check-raised
 
 signoff-raised: final raised
-	@failed=; for step in $(RAISED_CHECKS); do \
+	@failed=; for step in signoff-raised-run $(RAISED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "raised sign-off steps failed:$$failed"; exit 1; fi
 
 signoff-raised-run: final raised
-	signoff run signoff/frc_raised.toml
+	signoff run signoff/frc_raised.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc_raised.log 2>&1; \
+	    status=$$?; tail -40 build/signoff-frc_raised.log; exit $$status
 
 check-floorplan-raised: raised
 	python3 scripts/check_floorplan.py $(RAISED_FINAL)/frc.def --settings flow/settings.tcl --stage routed
