@@ -32,7 +32,6 @@ module adc_source (
   int         pattern_frame     = -1;
   bit         mark_abort        = '0;
   bit         mark_junk         = '0;
-  bit         mark_unseen       = '0;
   source_frame record;
   longint     last_pixel_index  = -2;
 
@@ -193,7 +192,6 @@ module adc_source (
         record.frame = pattern_frame;
         record.abort_expected = mark_abort;
         record.junk_allowed   = mark_junk;
-        record.change_unseen  = mark_unseen;
         frames.push_back(record);
         record_index = frames.size() - 1;
       end
@@ -262,6 +260,10 @@ module adc_source (
   bit       hsync_previous      = '0;
   bit       vsync_previous      = '0;
   longint   line_starts[2]      = '{default: 0};
+
+  // last sync edge, for the cap_clk period at a frame end
+  longint   sync_edge_ps        = '0;
+  longint   sync_edge_count     = '0;
 
   // hsync runs in cap_clk cycles
   longint   hsync_run_edge      = '0;
@@ -340,9 +342,15 @@ module adc_source (
     vsync_previous = vsync_level;
   end
 
+  // The cap_clk period is taken as the mean since the last sync edge,
+  // which is exact while the divider and the source stay as they are
   function automatic void sync_edge(bit hsync_level, bit vsync_level);
     longint now;
-    now = now_ps();
+    longint cap_period_ps;
+    now             = now_ps();
+    cap_period_ps   = (now - sync_edge_ps) / (edge_count - sync_edge_count);
+    sync_edge_ps    = now;
+    sync_edge_count = edge_count;
 
     // frame ends and starts; line starts of this edge belong to the new frame
     if (vsync_level != vsync_previous) begin
@@ -353,10 +361,11 @@ module adc_source (
           measured_frame_t measured;
           bit              hsync_exact_now;
           bit              vsync_exact_now;
-          measured.start_ps  = frame_start_ps[pair];
-          measured.end_ps    = now;
-          measured.end_cycle = core_cycle;
-          measured.lines     = saturate(line_starts[line_polarity] - frame_lines_at[pair], LINE_MAX);
+          measured.start_ps      = frame_start_ps[pair];
+          measured.end_ps        = now;
+          measured.end_cycle     = core_cycle;
+          measured.cap_period_ps = cap_period_ps;
+          measured.lines         = saturate(line_starts[line_polarity] - frame_lines_at[pair], LINE_MAX);
           hsync_polarity(measured.hsync_high, hsync_exact_now);
           vsync_polarity(line_polarity, measured.vsync_high, vsync_exact_now);
           measured.exact = hsync_exact_now && vsync_exact_now;

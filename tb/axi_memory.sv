@@ -108,6 +108,10 @@ module axi_memory (
   int           last_frame_slot       = -1;
   bit           last_frame_failed     = '0;
 
+  // output frame and slot of the last read from an unpublished slot
+  int           unpublished_read_frame = -1;
+  int           unpublished_read_slot  = -1;
+
   // counted events, for the figures and the counters
   longint       beats_written = '0;
   longint       beats_read    = '0;
@@ -149,13 +153,17 @@ module axi_memory (
 
     if (burst.line == 0 && burst.burst == 0) begin
       // first burst of a frame
+      follow_open_frame();
       if (last_frame_written >= 0 && slot_state[last_frame_slot] == SLOT_WRITING)
         last_frame_failed = 1'b1;
       if (last_frame_written >= 0 && slot_state[last_frame_slot] == SLOT_PUBLISHED &&
           slot_frame[last_frame_slot] == last_frame_written)
         resolve_publication(burst.slot);
-      if (last_frame_failed && last_frame_slot >= 0 && burst.slot != last_frame_slot)
+      if (last_frame_failed && last_frame_slot >= 0 && burst.slot != last_frame_slot) begin
         fail($sformatf("frame after an abort starts in slot %0d, not in the kept slot %0d", burst.slot, last_frame_slot));
+        if (last_frame_written >= 0)
+          publication_seen(last_frame_written, $sformatf("the next frame starts in slot %0d, not in its slot %0d", burst.slot, last_frame_slot));
+      end
       if (raster_locked && (burst.slot == display_slot || slot_read_cycle[burst.slot] > output_end_cycle))
         fail($sformatf("capture starts a frame in slot %0d while the output reads it", burst.slot));
       if (newest_frame >= 0 && slot_state[burst.slot] == SLOT_PUBLISHED && slot_frame[burst.slot] == newest_frame)
@@ -168,9 +176,11 @@ module axi_memory (
         fail($sformatf("frame starts in slot %0d with no new source frame in its active lines", burst.slot));
       end else begin
         if (slot_state[burst.slot] == SLOT_WRITING && slot_frame[burst.slot] >= 0)
-          abort_cycles.push_back(core_cycle);
+          if (!frames[slot_frame[burst.slot]].aborted)
+            abort_frame(burst.slot, core_cycle, core_cycle, "left open at the next frame start");
         record = frames[active_frame];
-        record.written = 1'b1;
+        record.written     = 1'b1;
+        record.start_cycle = core_cycle;
         trace_note($sformatf("frame %0d (f %0d) starts in slot %0d", active_frame, record.frame, burst.slot));
         take_entry(record);
         slot_frame[burst.slot]         = active_frame;
@@ -231,40 +241,138 @@ module axi_memory (
   // starts in another slot if so, and in the same slot if not
   function automatic void resolve_publication(int slot);
     source_frame record;
-    int          position;
-    int          pair;
+    longint      stop;
     record = frames[last_frame_written];
     if (slot != last_frame_slot) begin
       publication_seen(last_frame_written, $sformatf("the next frame starts in slot %0d, not in its slot %0d", slot, last_frame_slot));
       return;
     end
 
-    // Not published: allowed only for a frame whose own measurement differs
-    // from its entry. It is dropped at the mode loss that the measurement
-    // causes, which counts as an abort.
-    position = measured_index(record, pair);
-    if (position < 0 || !measured_frames[pair][position].exact ||
-        (measured_frames[pair][position].lines == record.entry_lines &&
-         measured_frames[pair][position].hsync_high == record.entry_hsync_high &&
-         measured_frames[pair][position].vsync_high == record.entry_vsync_high)) begin
-      fail($sformatf("source frame %0d was whole in slot %0d, but the next frame starts in the same slot, so it was never published",
-                     last_frame_written, slot));
-      abort_cycles.push_back(core_cycle);
+    // Not published: allowed only for a capture stop that met the
+    // publication window, since a frame stays open until it is published.
+    // Either way the frame is taken as aborted, so that the slot checks that
+    // follow see the block's state and repeat no error.
+    stop = capture_stop(record.publish_early - 4, record.publish_cycle + 1);
+    if (stop < 0) begin
+      fail($sformatf("source frame %0d was due for publication in cycles %0d to %0d, but the next frame starts in the same slot %0d, so it was never published",
+                     last_frame_written, record.publish_early, record.publish_cycle, slot));
+      note_abort(record.publish_early, core_cycle);
     end else begin
-      trace_note($sformatf("frame %0d in slot %0d dropped at its own measurement", last_frame_written, slot));
-      abort_cycles.push_back(measured_frames[pair][position].end_cycle);
+      trace_note($sformatf("frame %0d in slot %0d aborted by the capture stop in cycle %0d", last_frame_written, slot, stop));
+      note_abort(stop, stop);
     end
     foreach (publish_cycles[index])
-      if (publish_cycles[index] == record.publish_cycle) begin
+      if (publish_cycles[index] == record.publish_cycle && publish_early_cycles[index] == record.publish_early) begin
         publish_cycles.delete(index);
+        publish_early_cycles.delete(index);
         break;
       end
     record.published     = 1'b0;
+    record.aborted       = 1'b1;
+    record.publish_early = -1;
     record.publish_cycle = -1;
     slot_state[slot]     = SLOT_ABORTED;
     if (newest_frame == last_frame_written)
       newest_frame = -1;
     last_frame_failed = 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Publication: every response OKAY and a close word that matches
+  // ------------------------------------------------------------------------
+
+  // An open frame is aborted in the given window, or at the first stop of
+  // capture after its start if that comes first
+  function automatic void abort_frame(int slot, longint early, longint late, string cause);
+    source_frame record;
+    longint      stop;
+    record = frames[slot_frame[slot]];
+    stop   = capture_stop(record.start_cycle, late);
+    if (stop >= 0 && stop < early) begin
+      early = stop;
+      late  = stop;
+    end
+    trace_note($sformatf("frame %0d aborted in slot %0d in cycles %0d to %0d: %s", slot_frame[slot], slot, early, late, cause));
+    note_abort(early, late);
+    record.aborted    = 1'b1;
+    last_frame_failed = 1'b1;
+  endfunction
+
+  function automatic void publish_frame(int slot);
+    source_frame record;
+    record = frames[slot_frame[slot]];
+    if (record.junk_allowed)
+      fail($sformatf("source frame %0d was published in slot %0d although it was not captured at a locked, matched divider",
+                     record.frame, slot));
+    trace_note($sformatf("frame %0d published in slot %0d in cycles %0d to %0d", slot_frame[slot], slot,
+                         record.publish_early, record.publish_cycle));
+    slot_state[slot] = SLOT_PUBLISHED;
+    record.published = 1'b1;
+    newest_frame     = slot_frame[slot];
+    publish_early_cycles.push_back(record.publish_early);
+    publish_cycles.push_back(record.publish_cycle);
+  endfunction
+
+  // The frame in W takes its close word from the measurement of the vsync
+  // edge that ends it, and is published at the second edge after the later
+  // of that word and its last response. A close word that differs from the
+  // entry, or a capture stop before the publication, aborts it.
+  function automatic void follow_open_frame();
+    source_frame     record;
+    measured_frame_t measured;
+    int              position;
+    int              pair;
+    int              slot;
+    longint          early;
+    longint          late;
+    longint          stop;
+    slot = last_frame_slot;
+    if (last_frame_written < 0 || slot < 0 || slot_state[slot] != SLOT_WRITING || slot_frame[slot] != last_frame_written)
+      return;
+    record = frames[last_frame_written];
+    if (record.aborted)
+      return;
+
+    // close word
+    if (record.close_cycle < 0) begin
+      position = measured_index(record, pair);
+      if (position < 0)
+        return;
+      measured = measured_frames[pair][position];
+      close_window(measured, early, late);
+      record.close_early = early;
+      record.close_cycle = late;
+      record.close_match = measured.lines == record.entry_lines && measured.hsync_high == record.entry_hsync_high &&
+                           measured.vsync_high == record.entry_vsync_high;
+      trace_note($sformatf("frame %0d closed with %0d lines, hsync active %s, vsync active %s, read in cycles %0d to %0d",
+                           last_frame_written, measured.lines, level_text(measured.hsync_high),
+                           level_text(measured.vsync_high), early, late));
+      if (!record.close_match) begin
+        abort_frame(slot, early, late, "close word differs from the entry");
+        if (record.whole_cycle >= 0)
+          slot_state[slot] = SLOT_ABORTED;
+        return;
+      end
+    end
+    if (record.whole_cycle < 0)
+      return;
+
+    // publication
+    if (record.publish_cycle < 0) begin
+      record.publish_early = (record.whole_cycle > record.close_early ? record.whole_cycle : record.close_early) + 2;
+      record.publish_cycle = (record.whole_cycle > record.close_cycle ? record.whole_cycle : record.close_cycle) + 2;
+    end
+    if (core_cycle < record.publish_early)
+      return;
+    stop = capture_stop(record.start_cycle, core_cycle);
+    if (stop >= 0) begin
+      abort_frame(slot, stop, stop, "capture stopped before the publication");
+      record.publish_early = -1;
+      record.publish_cycle = -1;
+      slot_state[slot]     = SLOT_ABORTED;
+      return;
+    end
+    publish_frame(slot);
   endfunction
 
   // ------------------------------------------------------------------------
@@ -319,14 +427,14 @@ module axi_memory (
   endfunction
 
   // ------------------------------------------------------------------------
-  // Write response: publication
+  // Write response: the frame is whole at its last one
   // ------------------------------------------------------------------------
 
   function automatic void write_response_taken(write_burst_t burst);
     source_frame record;
     if (burst.error)
       write_error_cycles.push_back(core_cycle);
-    if (burst.slot < 0 || burst.frame < 0 || slot_frame[burst.slot] != burst.frame)
+    if (burst.slot < 0 || burst.frame < 0 || slot_frame[burst.slot] != burst.frame || slot_state[burst.slot] != SLOT_WRITING)
       return;
     if (burst.error)
       write_error_seen[burst.slot] = 1'b1;
@@ -334,22 +442,17 @@ module axi_memory (
     if (write_bursts_acked[burst.slot] != write_bursts_total[burst.slot])
       return;
     record = frames[burst.frame];
-    if (write_error_seen[burst.slot]) begin
-      trace_note($sformatf("frame %0d aborted in slot %0d by a write error", burst.frame, burst.slot));
+    if (record.aborted) begin
       slot_state[burst.slot] = SLOT_ABORTED;
-      abort_cycles.push_back(core_cycle);
-      last_frame_failed = 1'b1;
       return;
     end
-    if (record.junk_allowed && !record.change_unseen)
-      fail($sformatf("source frame %0d was complete in slot %0d although it was not captured at a locked, matched divider; it must not be published",
-                     record.frame, burst.slot));
-    trace_note($sformatf("frame %0d published in slot %0d", burst.frame, burst.slot));
-    slot_state[burst.slot] = SLOT_PUBLISHED;
-    record.published       = 1'b1;
-    record.publish_cycle   = core_cycle;
-    newest_frame           = burst.frame;
-    publish_cycles.push_back(core_cycle);
+    if (write_error_seen[burst.slot]) begin
+      abort_frame(burst.slot, core_cycle, core_cycle, "write error");
+      slot_state[burst.slot] = SLOT_ABORTED;
+      return;
+    end
+    trace_note($sformatf("frame %0d whole in slot %0d", burst.frame, burst.slot));
+    record.whole_cycle = core_cycle;
   endfunction
 
   // ------------------------------------------------------------------------
@@ -373,9 +476,17 @@ module axi_memory (
     end
     offset     = int'(address - slot_base[burst.slot]);
     burst.line = offset / LINE_PITCH;
+    // The reader reads only published slots, so the frame in the slot is
+    // held to its own measurement all the same. The error is given once
+    // per output frame and slot, so that one bad take does not end the run.
     if (slot_state[burst.slot] != SLOT_PUBLISHED) begin
-      fail($sformatf("read burst at 0x%08x from slot %0d, which holds no published frame (state %0d)",
-                     address, burst.slot, slot_state[burst.slot]));
+      if (slot_frame[burst.slot] >= 0)
+        publication_seen(slot_frame[burst.slot], $sformatf("read burst at 0x%08x from its slot %0d", address, burst.slot));
+      if (unpublished_read_frame != output_frames || unpublished_read_slot != burst.slot)
+        fail($sformatf("read burst at 0x%08x from slot %0d, which holds no published frame (state %0d)",
+                       address, burst.slot, slot_state[burst.slot]));
+      unpublished_read_frame = output_frames;
+      unpublished_read_slot  = burst.slot;
       return burst;
     end
     record = frames[slot_frame[burst.slot]];
@@ -400,13 +511,14 @@ module axi_memory (
   endfunction
 
   // The take happens at the raster's frame start, which lies a fixed
-  // distance after the last active pixel seen on the video port
+  // distance after the last active pixel seen on the video port. A
+  // publication counts as before or after it only with its whole window.
   function automatic void check_take(source_frame record);
     if (newest_frame >= 0 && display_frame < newest_frame &&
         frames[newest_frame].publish_cycle < take_cycle_estimate - 12)
       fail($sformatf("output frame shows source frame %0d although frame %0d was published before the frame start",
                      record.frame, frames[newest_frame].frame));
-    if (record.publish_cycle > take_cycle_estimate + 12)
+    if (record.publish_early > take_cycle_estimate + 12)
       fail($sformatf("output frame shows source frame %0d, published after the frame start", record.frame));
   endfunction
 
@@ -536,6 +648,7 @@ module axi_memory (
         response = responses.pop_front();
         write_response_taken(response.burst);
       end
+      follow_open_frame();
       if (axi_bvalid && !axi_bready) begin
         // held until taken
       end else if (responses.size() > 0 && responses[0].ready_cycle <= core_cycle) begin

@@ -222,7 +222,6 @@ module frc_tb;
   longint   counter_clear_cycle[8] = '{default: 0};
   int       expected_overflows     = '0;
   int       locked_divider         = -1;
-  longint   disable_cycles[$];
 
   // slots spread over the address space, not in slot order
   localparam bit [31:0] SLOT_BASES[3] = '{32'h2100_0000, 32'h0080_0000, 32'h1340_0000};
@@ -472,13 +471,17 @@ module frc_tb;
     u_video.checked_frames = 0;
   endtask
 
-  task automatic check_counter(bit [7:0] address, string name, ref longint events[$]);
+  task automatic check_counter_window(bit [7:0] address, string name, ref longint early[$], ref longint late[$]);
     bit [31:0] value;
     int        low;
     int        high;
     u_config.read_register(address, value);
-    if (!count_matches(events, counter_clear_cycle[address - 8'h30], u_config.header_cycle, int'(value), low, high))
+    if (!count_window_matches(early, late, counter_clear_cycle[address - 8'h30], u_config.header_cycle, int'(value), low, high))
       fail($sformatf("%s is %0d, expected %0d to %0d", name, value, low, high));
+  endtask
+
+  task automatic check_counter(bit [7:0] address, string name, ref longint events[$]);
+    check_counter_window(address, name, events, events);
   endtask
 
   // a newest frame dropped when capture is disabled is not a skip
@@ -497,16 +500,29 @@ module frc_tb;
     bit        background_seen;
     longint    published[$];
     longint    aborted[$];
+    longint    aborted_early[$];
     wait_output_line(1);
-    check_counter(REG_COUNT_PUBLISHED,   "COUNT_PUBLISHED",   publish_cycles);
-    // a frame left unfinished after its source frame ended was aborted
-    aborted = abort_cycles;
+    check_counter_window(REG_COUNT_PUBLISHED, "COUNT_PUBLISHED", publish_early_cycles, publish_cycles);
+
+    // A frame left open after its source frame ended was aborted, at the
+    // first capture stop after its start if there was one
+    aborted       = abort_cycles;
+    aborted_early = abort_early_cycles;
     for (int slot = 0; slot < 3; slot++) begin
-      if (slot_state[slot] == SLOT_WRITING && frames[slot_frame[slot]].end_cycle >= 0 &&
-          frames[slot_frame[slot]].end_cycle < core_cycle - 4000)
-        aborted.push_back(frames[slot_frame[slot]].end_cycle);
+      source_frame record;
+      longint      cycle;
+      if (slot_state[slot] != SLOT_WRITING)
+        continue;
+      record = frames[slot_frame[slot]];
+      if (!record.aborted && record.end_cycle >= 0 && record.end_cycle < core_cycle - 4000) begin
+        cycle = capture_stop(record.start_cycle, core_cycle);
+        if (cycle < 0)
+          cycle = record.end_cycle;
+        aborted.push_back(cycle);
+        aborted_early.push_back(cycle);
+      end
     end
-    check_counter(REG_COUNT_ABORTED,     "COUNT_ABORTED",     aborted);
+    check_counter_window(REG_COUNT_ABORTED, "COUNT_ABORTED", aborted_early, aborted);
     check_counter(REG_COUNT_WRITE_ERROR, "COUNT_WRITE_ERROR", write_error_cycles);
     check_counter(REG_COUNT_READ_ERROR,  "COUNT_READ_ERROR",  read_error_cycles);
     check_counter(REG_COUNT_UNDERRUN,    "COUNT_UNDERRUN",    underrun_cycles);
@@ -763,6 +779,14 @@ module frc_tb;
     for (int index = 0; index < 2; index++)
       if (cases[index] != null && int'(pll_div) == cases[index].src_h_total)
         entry_case = index;
+
+  // A capture reset aborts the frame that is open. A core reset also
+  // disables capture, and drops N like a disable.
+  always @(negedge cap_rst_n)
+    capture_reset_cycles.push_back(core_cycle);
+
+  always @(negedge core_rst_n)
+    disable_cycles.push_back(core_cycle);
 
   // divider held from the first lock on, in runs without a mode change
   bit watch_divider = '0;
@@ -1127,23 +1151,33 @@ module frc_tb;
     longint target;
     longint blanking;
     longint window_end;
+    longint close_end;
     load_short_modes();
+
+    // The window ends with the source frame, so the close word follows its
+    // last line and the last response can be held over the whole gap to
+    // the next window
+    main_case.src_v_start = main_case.src_v_total - main_case.src_height;
     start_capture(1'b0);
     watch_divider = 1'b1;
     wait_for_output(8);
     clear_counters();
 
     // The last write response of a frame is held so that the publication
-    // meets the raster's frame start. The offset is searched for the cycle
-    // at which the reader stops taking the frame, which is the shared cycle.
+    // meets the raster's frame start. It is held past the frame's close
+    // word, which comes at the frame end, so that the response sets the
+    // cycle of the publication. The offset is searched for the cycle at
+    // which the reader stops taking the frame, which is the shared cycle.
     blanking = longint'(main_case.src_v_total - main_case.src_height) * line_cycles(main_case);
     offset = 0;
     step   = 4;
     for (int count = 0; count < 24 && hits < 5; count++) begin
       wait_source_line(main_case.src_v_start + main_case.src_height - 1);
       window_end = core_cycle + line_cycles(main_case);
+      close_end  = core_cycle + longint'(main_case.src_v_total - main_case.src_v_start - main_case.src_height + 1) *
+                   line_cycles(main_case) + 32;
       target = core_cycle + u_video.cycles_to_frame_start() - u_video.PORT_DELAY - 2 + longint'(offset);
-      if (target > window_end + 100 && target < window_end + blanking) begin
+      if (target > close_end && target < window_end + blanking) begin
         held = active_frame;
         u_memory.last_response_cycle = target;
         u_memory.hold_last_response  = 1'b1;
@@ -1693,22 +1727,20 @@ module frc_tb;
 
   // The source changes at its frame end, so hsync keeps its period and only
   // the frame measurement shows the change. The frames sent before that
-  // measurement can be captured whole with the old entry's settings.
+  // measurement can be captured whole with the old entry's settings, and
+  // only their close words keep them from being published.
   task automatic change_at_same_rate(int index, int entry);
     test_case mode;
     test_case old_entry;
     longint   change_cycle;
     longint   deadline;
     int       first_value;
-    int       change_frame;
     int       shown_from;
     mode = cases[index];
     old_entry = cases[entry_case];
     wait_mid_frame();
-    u_source.mark_unseen = 1'b1;
     u_source.switch_at_frame_end(index, mode.pixel_ps);
     change_cycle = core_cycle;
-    change_frame = frames.size();
     first_value  = divider_values.size();
     note($sformatf("source changes to %s", mode.name));
 
@@ -1724,10 +1756,6 @@ module frc_tb;
     note($sformatf("safe divider written %0d cycles after the change", core_cycle - change_cycle));
     disable_cycles.push_back(core_cycle);
     check_loss_measurement(old_entry);
-    u_source.mark_unseen = 1'b0;
-    for (int frame = change_frame; frame < frames.size(); frame++)
-      if (!frames[frame].published)
-        frames[frame].change_unseen = 1'b0;
     shown_from = displayed_frames.size() + 1;
 
     // the new entry matches and its divider is written once

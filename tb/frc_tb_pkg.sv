@@ -358,16 +358,17 @@ package frc_tb_pkg;
     int      first_line  = -1;
     int      last_line   = -1;
     bit      junk_allowed;
-    // taken after a source change that shows only at the frame end, so it
-    // may be published with the old entry's settings
-    bit      change_unseen;
     bit      abort_expected;
     bit      written;
     bit      published;
     bit      displayed;
-    longint  publish_cycle = -1;
     int      correct_pixels;
     bit [23:0] model[];
+
+    // Publication falls in these cycles. The close word's crossing is
+    // known only to a few cycles, so a publication is known to a window.
+    longint  publish_early = -1;
+    longint  publish_cycle = -1;
 
     // first window sample, which places the frame among the frames that
     // the block delimits
@@ -380,6 +381,15 @@ package frc_tb_pkg;
     int      entry_lines      = 0;
     bit      entry_hsync_high = 1'b0;
     bit      entry_vsync_high = 1'b0;
+
+    // frame buffer model: first burst, last response, close word read
+    // (a window, as for the publication) and abort
+    longint  start_cycle = -1;
+    longint  whole_cycle = -1;
+    longint  close_early = -1;
+    longint  close_cycle = -1;
+    bit      close_match = 1'b0;
+    bit      aborted     = 1'b0;
 
     // publication as the ports show it, and its judgement
     bit      publish_seen     = 1'b0;
@@ -440,6 +450,7 @@ package frc_tb_pkg;
     longint start_ps;
     longint end_ps;
     longint end_cycle;
+    longint cap_period_ps;
     int     lines;
     bit     hsync_high;
     bit     vsync_high;
@@ -450,6 +461,20 @@ package frc_tb_pkg;
   // {hsync_high, vsync_high}. A frame is exact when every count behind it
   // started after the last capture reset.
   measured_frame_t measured_frames[4][$];
+
+  // The close word of a frame is read from the FIFO two cap_clk cycles
+  // after the ADC port sample that brings the vsync edge ending the frame
+  // (close word and FIFO write), plus CLOSE_EARLY to CLOSE_LATE core
+  // cycles for the pointer crossing of two to four cycles and the read
+  localparam int CLOSE_EARLY = 2;
+  localparam int CLOSE_LATE  = 8;
+
+  function automatic void close_window(measured_frame_t measured, output longint early, output longint late);
+    real capture_cycles;
+    capture_cycles = 2.0 * real'(measured.cap_period_ps) / 1000.0 / core_period_ns;
+    early = measured.end_cycle + longint'($floor(capture_cycles)) + CLOSE_EARLY;
+    late  = measured.end_cycle + longint'($ceil(capture_cycles)) + CLOSE_LATE;
+  endfunction
 
   int  pending_judgements[$];
   int  publications_judged   = 0;
@@ -627,10 +652,33 @@ package frc_tb_pkg;
   longint    slot_read_cycle[3] = '{-1, -1, -1};
   int        newest_frame       = -1;
 
+  // Capture disabled (a mode loss, CONTROL or a core reset) and capture
+  // resets; either aborts a frame that is still open
+  longint disable_cycles[$];
+  longint capture_reset_cycles[$];
+
+  // Counted events. Publications and aborts are known to a window, whose
+  // first cycles are kept beside the last ones.
   longint publish_cycles[$];
+  longint publish_early_cycles[$];
   longint abort_cycles[$];
+  longint abort_early_cycles[$];
   longint write_error_cycles[$];
   longint read_error_cycles[$];
+
+  // first cycle after first, up to last, at which capture stopped, or -1
+  function automatic longint capture_stop(longint first, longint last);
+    longint stop;
+    stop = -1;
+    foreach (disable_cycles[index])
+      if (disable_cycles[index] > first && disable_cycles[index] <= last && (stop < 0 || disable_cycles[index] < stop))
+        stop = disable_cycles[index];
+    foreach (capture_reset_cycles[index])
+      if (capture_reset_cycles[index] > first && capture_reset_cycles[index] <= last &&
+          (stop < 0 || capture_reset_cycles[index] < stop))
+        stop = capture_reset_cycles[index];
+    return stop;
+  endfunction
 
   function automatic int slot_of(bit [31:0] address);
     for (int slot = 0; slot < 3; slot++) begin
@@ -661,26 +709,40 @@ package frc_tb_pkg;
 
   function automatic void clear_counts();
     publish_cycles.delete();
+    publish_early_cycles.delete();
     abort_cycles.delete();
+    abort_early_cycles.delete();
     write_error_cycles.delete();
     read_error_cycles.delete();
     underrun_cycles.delete();
     substituted_lines = 0;
   endfunction
 
+  function automatic void note_abort(longint early, longint late);
+    abort_early_cycles.push_back(early);
+    abort_cycles.push_back(late);
+  endfunction
+
   // Events counted between a clear and a read of a counter; within a few
-  // cycles of either point an event may or may not be counted yet
-  function automatic bit count_matches(ref longint events[$], input longint clear_cycle, input longint read_cycle,
-                                       input int value, output int low, output int high);
+  // cycles of either point an event may or may not be counted yet. An
+  // event known to a window counts for sure only if the whole window lies
+  // inside.
+  function automatic bit count_window_matches(ref longint early[$], ref longint late[$], input longint clear_cycle,
+                                              input longint read_cycle, input int value, output int low, output int high);
     low  = 0;
     high = 0;
-    foreach (events[index]) begin
-      if (events[index] > clear_cycle + 4 && events[index] < read_cycle - 8)
+    foreach (late[index]) begin
+      if (early[index] > clear_cycle + 4 && late[index] < read_cycle - 8)
         low++;
-      if (events[index] > clear_cycle - 4 && events[index] <= read_cycle + 4)
+      if (late[index] > clear_cycle - 4 && early[index] <= read_cycle + 4)
         high++;
     end
     return value >= low && value <= high;
+  endfunction
+
+  function automatic bit count_matches(ref longint events[$], input longint clear_cycle, input longint read_cycle,
+                                       input int value, output int low, output int high);
+    return count_window_matches(events, events, clear_cycle, read_cycle, value, low, high);
   endfunction
 
 endpackage
