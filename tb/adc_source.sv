@@ -32,6 +32,9 @@ module adc_source (
   int         pattern_frame     = -1;
   bit         mark_abort        = '0;
   bit         mark_junk         = '0;
+
+  // vsync held inactive while hsync runs on, as in DPMS suspend
+  bit         vsync_stopped     = '0;
   source_frame record;
   longint     last_pixel_index  = -2;
 
@@ -221,8 +224,8 @@ module adc_source (
       adc_pixel0 <= value0;
       adc_pixel1 <= value1;
       adc_hsync  <= (pixel < source.src_h_sync) ~^ source.src_hsync_high;
-      adc_vsync  <= (int'((pixel_index - longint'(source.vsync_delay)) / source.src_h_total % source.src_v_total) < source.src_v_sync) ~^
-                    source.src_vsync_high;
+      adc_vsync  <= (int'((pixel_index - longint'(source.vsync_delay)) / source.src_h_total % source.src_v_total) < source.src_v_sync &&
+                     !vsync_stopped) ~^ source.src_vsync_high;
       line_in_frame = line;
       pixel_in_line = pixel;
 

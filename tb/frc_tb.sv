@@ -951,7 +951,7 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // mode_change (R4, R5): the source line rate rises
+  // mode_change (R4, R5): the source line rate rises, then vsync stops
   // ------------------------------------------------------------------------
 
   task automatic run_mode_change();
@@ -1034,7 +1034,74 @@ module frc_tb;
         fail($sformatf("output frame %0d after the mode change shows an old-mode frame", index));
     end
     check_counters();
+
+    stop_vsync(after);
     finish_run();
+  endtask
+
+  // Frame timeout: vsync stops after the window of a frame while hsync runs
+  // on (DPMS suspend). The whole frame waits for its close word, and twice
+  // the entry's line count of hsync periods after the last frame
+  // measurement the mode is lost. The frame is aborted, and the output
+  // shows the background from the next output frame start.
+  task automatic stop_vsync(test_case mode);
+    measured_frame_t last;
+    longint          due;
+    longint          deadline;
+    int              held;
+    int              first_value;
+    int              shown_from;
+    clear_counters();
+    wait_source_line(mode.src_v_start + mode.src_height + 1);
+    held = active_frame;
+    if (!frames[held].written)
+      fail($sformatf("source frame %0d, before vsync stops, was not captured", held));
+    u_source.vsync_stopped = 1'b1;
+    first_value = divider_values.size();
+    last = u_source.last_measured(mode.src_hsync_high, mode.src_vsync_high);
+    due  = last.end_cycle + longint'(2.0 * real'(mode.src_v_total * mode.src_h_total) * real'(pixel_ps) / 1000.0 / core_period_ns);
+    note($sformatf("vsync stops in source line %0d, %0d cycles after the last frame measurement",
+                   u_source.line_in_frame, core_cycle - last.end_cycle));
+
+    // The loss comes with the last of those hsync periods. One period
+    // early is allowed for the edge that brought the last measurement.
+    deadline = due + 64;
+    while (int'(pll_div) != safe_divider && core_cycle < deadline)
+      @(posedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("pll_div is %0d %0d hsync periods after the last frame measurement, expected the safe divider %0d",
+                     pll_div, 2 * mode.src_v_total, safe_divider));
+      finish_run();
+    end
+    if (core_cycle < due - line_cycles(mode))
+      fail($sformatf("frame timeout %0d cycles after the last frame measurement, expected %0d hsync periods of %0d cycles",
+                     core_cycle - last.end_cycle, 2 * mode.src_v_total, line_cycles(mode)));
+    note($sformatf("frame timeout %0d cycles after the last frame measurement", core_cycle - last.end_cycle));
+    disable_cycles.push_back(core_cycle);
+
+    // background from the output frame after the loss, for as long as
+    // vsync stays away
+    shown_from = displayed_frames.size() + 1;
+    wait_output_frames(3);
+    for (int frame = shown_from; frame < displayed_frames.size(); frame++)
+      if (displayed_frames[frame] >= 0)
+        fail($sformatf("output frame %0d after the frame timeout shows source frame %0d, not the background",
+                       frame, displayed_frames[frame]));
+    if (frames[held].published || frames[held].publish_seen)
+      fail($sformatf("source frame %0d, whole when vsync stopped, was published", held));
+
+    // vsync back: match, relock and capture
+    u_source.vsync_stopped = 1'b0;
+    wait_capture_running(12);
+    check_entry(second_entry, {mode.name, " after the frame timeout"});
+    wait_new_mode_shown(1, 24);
+    wait_output_frames(1);
+    if (!dividers_are(first_value, '{safe_divider, mode.src_h_total}))
+      fail($sformatf("pll_div took the values%s after the frame timeout, expected %0d %0d",
+                     divider_text(first_value), safe_divider, mode.src_h_total));
+    if (frames[held].published || frames[held].publish_seen)
+      fail($sformatf("source frame %0d, whole when vsync stopped, was published after vsync returned", held));
+    check_counters();
   endtask
 
   // ------------------------------------------------------------------------
