@@ -15,8 +15,8 @@ pin placement and clock tree. The base revision runs at 7.50 ns
 7.22 ns (138.5 MHz, v1 raster) is a timing ECO round on the routed base
 layout. Outline, pins and abstract are the same in both, so the chip can
 take either revision without a change of floorplan. Both pass the sign-off
-command (``runs/signoff_r30.rst``, ``runs/raised_round_1.rst``), but the
-block's own cell-count target is missed and stands in ``signoff/pending``.
+command and every project check (``runs/signoff_r31.rst``,
+``runs/raised_r31.rst``).
 Ports, registers and packets are specified in the interface document.
 
 2 Outline, keep-out and PLL
@@ -171,8 +171,7 @@ unlocks it.
 4.2 Insertion delay and skew
 ----------------------------
 
-The figures below were measured on the base routed layout in the build
-cache (``build/frc/final/frc.def``, built from the current sources) by
+The figures below were measured on the base layout r31 by
 ``scripts/check_clocks.py`` (``make check-clocks``), which passed. Skew is
 taken over every sink, macro clock pins included. The mean is that of the
 register sinks in the check's per-sink report. The typical corner is not
@@ -183,10 +182,10 @@ figures were not measured here.
 Clock     Corner  Registers  Macro  Insertion delay     Mean      Skew
                              pins
 ========  ======  =========  =====  ==================  ========  ========
-core_clk  slow    7,657      16     1.827 to 2.093 ns   1.934 ns  0.267 ns
-core_clk  fast    7,657      16     0.852 to 0.984 ns   0.923 ns  0.132 ns
-cap_clk   slow    699        2      1.054 to 1.149 ns   1.102 ns  0.095 ns
-cap_clk   fast    699        2      0.456 to 0.520 ns   0.499 ns  0.064 ns
+core_clk  slow    7,677      16     1.549 to 1.801 ns   1.677 ns  0.252 ns
+core_clk  fast    7,677      16     0.740 to 0.863 ns   0.799 ns  0.124 ns
+cap_clk   slow    689        2      1.050 to 1.157 ns   1.123 ns  0.107 ns
+cap_clk   fast    689        2      0.466 to 0.524 ns   0.505 ns  0.058 ns
 ========  ======  =========  =====  ==================  ========  ========
 
 4.3 Resets
@@ -282,36 +281,36 @@ any drop above those pins, in the chip grid and its vias, takes the rest
 of the budget. The shares are listed below.
 
 ======================================  ====================  ====================
-Share per rail                          Base (r30)            Raised (round 1)
+Share per rail                          Base (r31)            Raised (round 1)
 ======================================  ====================  ====================
 Limit                                   3% (36.0 mV)          3% (36.0 mV)
-Block, from its TopMetal1 pins          0.07% (0.84 mV)       0.07% (0.88 mV)
-Left for the chip grid                  2.93% (35.16 mV)      2.93% (35.12 mV)
+Block, from its TopMetal1 pins          0.05% (0.60 mV)       0.05% (0.62 mV)
+Left for the chip grid                  2.95% (35.40 mV)      2.95% (35.38 mV)
 ======================================  ====================  ====================
 
-The block's figures are from ``runs/signoff_r30.rst`` and
-``runs/raised_round_1.rst``.
+The block's figures are from the sign-off of r31 and of its raised
+revision (``runs/signoff_r31.rst``).
 
 6 Test
 ======
 
 The block has full scan with 8 chains. Scan flops are stitched after
 placement, and the chains below were traced through the routed netlist
-(``build/frc/final/frc.v``) by ``scripts/scan_chains.py``. All 8,356 scan
+(``build/frc/final/frc.v``) by ``scripts/scan_chains.py``. All 8,366 scan
 flops are on a chain, no chain inverts between its ports, and the clock of
 each chain agrees with the constraints (chain 7 is timed on ``cap_clk``).
 
 =====  ========  =====  ============  =============
 Chain  Clock     Flops  Scan in       Scan out
 =====  ========  =====  ============  =============
-0      core_clk  1,093  scan_in[0]    scan_out[0]
-1      core_clk  1,094  scan_in[1]    scan_out[1]
-2      core_clk  1,094  scan_in[2]    scan_out[2]
-3      core_clk  1,094  scan_in[3]    scan_out[3]
-4      core_clk  1,094  scan_in[4]    scan_out[4]
-5      core_clk  1,094  scan_in[5]    scan_out[5]
-6      core_clk  1,094  scan_in[6]    scan_out[6]
-7      cap_clk   699    scan_in[7]    scan_out[7]
+0      core_clk  1,096  scan_in[0]    scan_out[0]
+1      core_clk  1,097  scan_in[1]    scan_out[1]
+2      core_clk  1,097  scan_in[2]    scan_out[2]
+3      core_clk  1,096  scan_in[3]    scan_out[3]
+4      core_clk  1,097  scan_in[4]    scan_out[4]
+5      core_clk  1,097  scan_in[5]    scan_out[5]
+6      core_clk  1,097  scan_in[6]    scan_out[6]
+7      cap_clk   689    scan_in[7]    scan_out[7]
 =====  ========  =====  ============  =============
 
 Shift runs at 25 MHz (40 ns) on both clocks with ``scan_en`` and
@@ -356,7 +355,7 @@ crossing bounds are those of the base revision.
 The revision is made by ECO rounds, each a run of ``eco/round.tcl`` on the
 routed database of the round before, the first on the base routed
 database. A round may resize cells, insert buffers and move up to 3% of
-the instances (1,621 of the 54,051 placed instances of the base layout,
+the instances (1,619 of the 53,988 placed instances of the base layout,
 fill aside). It locks every placed cell, repairs setup and then hold to
 the margins of ``eco/settings.tcl``, legalizes only new and resized cells
 and routes again the nets whose pins were added, changed or moved. The
@@ -365,23 +364,25 @@ clock tree are frozen. ``signoff/frc_raised.toml`` checks them against the
 base layout, and ``make raised-equivalence`` proves each round's netlist
 equal to the base netlist register by register.
 
-One round has been run. Its margins and figures are listed below, from
-``eco/settings.tcl`` and ``runs/raised_round_1.rst``. The slack before
-the round is sign-off's on the base layout r30 at 7.22 ns.
+One round is kept. Its margins and figures are listed below, from
+``eco/settings.tcl`` and ``runs/raised_r31.rst``. The slack before the
+round is sign-off's on the base layout r31 at 7.22 ns. A second round
+with a setup margin of 1.10 ns inserted 252 buffers and left the worst
+path, a line-buffer read with no cell between macro and register, at the
+same slack, so it was dropped.
 
 =================================  ====================  ====================
-Figure                             Before (r30)          Round 1
+Figure                             Before (r31)          Round 1
 =================================  ====================  ====================
 Setup margin                                             0.60 ns
 Hold margin                                              0.00 ns
 Hold buffers, at most                                    1% of instances
-Instances added                                          39 (35 for setup,
-                                                         4 for hold)
+Instances added                                          6 (for hold)
 Instances resized                                        0
 Instances moved                                          0
-Setup, func, slow                  +0.416 ns             +0.918 ns
-Setup, func, fast                  +2.336 ns             +2.336 ns
-Hold, func, fast                   +0.057 ns             +0.057 ns
+Setup, func, slow                  +0.909 ns             +0.909 ns
+Setup, func, fast                  +2.280 ns             +2.280 ns
+Hold, func, fast                   +0.023 ns             +0.076 ns
 =================================  ====================  ====================
 
 8 Hand-off views

@@ -52,10 +52,11 @@ reason = "the raised revision is a timing ECO on the base routed database"
 figure = "period_ns"
 max    = 7.22
 
-# 3% of the 54,051 placed instances of the base routed database, fill aside
+# 3% of the 53,988 placed instances of the base routed database r31, fill
+# aside
 [[goal]]
 figure = "cells_moved"
-max    = 1621
+max    = 1619
 
 # --------------------------------------------------------------------------
 # Decks
