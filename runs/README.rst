@@ -14,7 +14,9 @@ cell area without macros and fill. The figures of r10 are those of its
 sign-off, and so are those of r24 and r30. Runs r01 to r10 and r24 to r30
 used 8 threads, and r11 to r23 4 threads. From r25 on, the RTL is that of
 the reset-domain fix, and the overflow of the first global route no longer
-stops the flow: only edges left after the repairs do.
+stops the flow: only edges left after the repairs do. r31 is built from
+the RTL that closed design review R12 and the size table's removals, and
+is the base layout of the release.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -49,6 +51,7 @@ r27  39,905  global route  not kept  not kept  not kept   1         not routed  
 r28  39,905  global route  not kept  not kept  not kept   2         not routed  not kept
 r29  39,905  routed        +0.81     0.00      +0.06      2         1           not kept
 r30  39,905  GDS           +0.70     0.00      +0.056     2         0           0.959
+r31  40,186  GDS           +1.19     0.00      +0.023     2         0           0.963
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -64,7 +67,14 @@ sign-off at 7.22 ns.
 Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved     DRC
 =====  ======  =========================  ========  =========  ================  ==========
 1      r30     0.60 / 0.00                +0.918    +0.057     39 / 0            0
+1      r31     0.60 / 0.00                +0.909    +0.076     6 / 0             0
+2      r31     1.10 / 0.00                +0.909    +0.076     254 / 0           not run
 =====  ======  =========================  ========  =========  ================  ==========
+
+Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
+read with no cell between macro and register, kept the same slack
+(``raised_r31.rst``). Its slack is sign-off's slack check on its routed
+database.
 
 The records below cover the runs that decided something.
 
@@ -83,4 +93,17 @@ Record                      Decision
 ``signoff_r30.rst``         full sign-off of r30, the base layout of record
 ``raised_round_1.rst``      the raised revision's first timing round and its
                             sign-off at 7.22 ns
+``mutants_r30.rst``         tests for the mutant survivors of r30, and the
+                            argument for each that no run can catch
+``random_start_bench.rst``  the testbench from random initial values, with
+                            the RTL assertions armed from its own resets
+``signoff_r31.rst``         full sign-off and release of r31 and its raised
+                            revision, the base and raised layouts of release
+                            1.0
+``raised_r31.rst``          round 1 on r31, and a second round that was
+                            tried and dropped
+``drc_extra_r31.rst``       the kit's extra DRC rules on both release
+                            layouts
+``handoff_r31.rst``         the hand-off views of both revisions read back
+                            at every corner
 ==========================  ==================================================
