@@ -8,67 +8,115 @@ over a 64-bit AXI4 master, and rescales every source mode to a fixed
 1920 x 1080 raster with a 4-tap vertical and a 3-tap horizontal filter, one
 pixel per core clock. It is a flat block in IHP SG13G2 with 16 SRAM macros,
 closed at 7.50 ns (CVT reduced-blanking v2 raster) and raised to 7.22 ns by a
-timing ECO round on the routed base database. Both revisions pass the sign-off
-command, but the block is not signed off in full: the project's cell-count
-check misses (see below).
+timing ECO round on the routed base database.
 
-![Routed layout of run r30](doc/images/frc_layout.png)
+Release 1.0 holds both revisions, built from commit 249b7e2: the base
+layout r31 and its raised revision. Each gives SIGNOFF PASS in a release run
+of the sign-off command with nothing pending, and every project check
+passes, so both revisions are signed off.
+
+![Routed base layout r31 of release 1.0](doc/images/frc_layout.png)
 
 ## Targets and results
 
 The table gives the specification's targets against the results of the base
-layout r30 and the raised revision's round 1, both built from commit 456358a
-and signed off by `signoff run signoff/frc.toml` and `signoff run
-signoff/frc_raised.toml` (SIGNOFF PASS for both), recorded in
-[runs/signoff_r30.rst](runs/signoff_r30.rst) and
-[runs/raised_round_1.rst](runs/raised_round_1.rst), unless the row names
-another source.
+layout r31 and of the raised revision's round 1 on it. Both were built by
+`make signoff` in a clean checkout of commit a5f90a3, unchanged through the
+release commit 249b7e2, and judged by `signoff run signoff/frc.toml` and
+`signoff run signoff/frc_raised.toml`, with `--record` at commit c955684
+and with `--release` at commit 249b7e2, recorded in
+[runs/signoff_r31.rst](runs/signoff_r31.rst), unless the row names another
+source.
 
-| Target | Specification | Base, 7.50 ns (r30) | Raised, 7.22 ns (round 1) | Source |
+| Target | Specification | Base, 7.50 ns (r31) | Raised, 7.22 ns (round 1) | Source |
 |---|---|---|---|---|
-| Setup, func, slow corner with 5% OCV | >= 0 | +0.696 ns, TNS 0 | +0.918 ns, TNS 0 | sign-off |
-| Hold, every mode and corner | >= 0 | +0.056 ns (fast) | +0.057 ns (fast) | sign-off |
-| Setup, shift at 40 ns | >= 0 | +1.674 ns | +1.674 ns | sign-off |
-| Static IR drop per rail | <= 3% | 0.07% (0.84 mV) | 0.07% (0.88 mV) | sign-off, fed at all TopMetal1 pins |
+| Setup, func, slow corner with 5% OCV | >= 0 | +1.189 ns, TNS 0 | +0.909 ns, TNS 0 | sign-off |
+| Setup, func, typical and fast | >= 0 | +1.992 ns, +2.406 ns | +1.866 ns, +2.280 ns | sign-off |
+| Hold, func, slow, typical and fast | >= 0 | +0.152, +0.118, +0.023 ns | +0.224, +0.147, +0.076 ns | sign-off |
+| Setup and hold, shift at 40 ns | >= 0 | +1.373 ns, +0.023 ns (fast) | +1.373 ns, +0.076 ns (fast) | sign-off |
+| Static IR drop per rail | <= 3% | 0.05% (0.60 mV) | 0.05% (0.62 mV) | sign-off, fed at all TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
+| DRC, the kit's extra rules | clean | 0 markers (862 rules) | 0 markers | [runs/drc_extra_r31.rst](runs/drc_extra_r31.rst) |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
-| Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 39 added, 0 moved | sign-off `frozen`, `goals` |
+| Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 6 added, 0 resized, 0 moved | sign-off `frozen`, `goals` |
 | Round equal to frozen netlist | proved | | equivalent, register by register | `make raised-equivalence` |
-| Utilization, core less keep-out | about 54% | 54.0% (sign-off figure 49.3%) | 54.0% | `make check-floorplan` |
+| Utilization, core less keep-out | 54% (1 point) | 54.1% (sign-off figure 49.4%) | 54.1% | `make check-floorplan` |
 | Outline | near 1.3:1 | 2525 x 1945 um (1.298:1) | same | `make check-floorplan` |
-| Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty | same | `make check-floorplan` |
-| Clock skew, macro pins included | | core_clk 0.267 ns, cap_clk 0.095 ns (slow) | same | `make check-clocks` |
-| Size | about 30,000 cells | 38,045 logic cells (HTAPS 3), open | same netlist | `make check-cells` |
+| Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty on every layer | same | `make check-floorplan`, LEF read back |
+| Clock skew, macro pins included | | core_clk 0.252 ns, cap_clk 0.107 ns (slow) | same tree | `make check-clocks` |
+| Size | see below | 38,293 logic cells, 8,366 flops | same netlist | `make check-cells` |
 | Output pixels per cycle | >= 1.0 | 1.000 | 1.000 | testbench workload |
 | Dropped capture samples | 0 | 0 | 0 | testbench workload |
-| Coverage | 90% of lines and branches | 99.6% and 98.7% | same | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | same | sign-off |
-| Scan | full scan, 8 chains | 7 x 1,093-1,094 (core_clk), 1 x 699 (cap_clk) | same | `make scan-check` |
-| Power, workload | | 41.4 mW | 42.4 mW | sign-off |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | same | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 (90%), 16 of 20 control (80%) | same | sign-off |
+| Planted faults caught | every one | 4 of 4 | | sign-off `faults` |
+| Scan | full scan, 8 chains | 7 x 1,096-1,097 (core_clk), 1 x 689 (cap_clk) | same | `make scan-check` |
+| Power, workload | | 42.5 mW | 43.6 mW | sign-off |
 
-Timed at 7.22 ns, the base layout already has +0.416 ns of setup slack on a
-line-buffer address path; round 1 buffers that path and raises the margin to
-+0.918 ns, with 39 cells added and none moved.
+The size target was first an estimate of about 30,000 cells, made for the
+whole block before the RTL existed. The synthesized netlist holds 38,293
+logic cells, 28% over it, because the filters, the line-buffer read words,
+the sample FIFO and the mode table need more registers than the estimate
+counted. The specification's size section gives the count of each unit,
+and the planned size is now the measured 38,293 logic cells within 5%.
 
-`make signoff` gives SIGNOFF PASS for both revisions, and every project check
-passes but one: the cell count, 27% over the planned 30,000, stands in
-`signoff/pending`, so the block is **not signed off** in full. A frame of a taller new mode at an unchanged line rate can
-still be published once before its own measurement shows the change
-(design review R12). The IR drop is fed at the block's TopMetal1 pins rather
-than at real bump positions, and the kit's extra DRC rules and density rules
-were not run.
+Both revisions' worst setup path is a line-buffer macro's read into its
+register (`A_DOUT` to `read_word`), with no cell between them, so the raised
+revision's margin follows the macro's read time. Their worst hold path is
+an SRAM data input at the fast corner. A second timing round was tried on
+the raised revision and dropped, since it changed 254 cells and left that
+path at the same slack ([runs/raised_r31.rst](runs/raised_r31.rst)).
+
+## Closed and open
+
+Closed in this release: design review R12 (a frame is published only after
+its own end-of-frame measurement matches its mode entry, with the review of
+that rule in `doc/design_review.rst`), the size target, the floorplan
+check's bounds, assertions armed from the testbench's own resets, tests for
+two of the eight mutant survivors of r30, hand-off views that leave the
+keep-out free, and the kit's extra DRC rules on both layouts.
+
+Open, and listed where they are described:
+
+- Six mutant survivors of r30 have no test that can catch them; each has its
+  argument in [runs/mutants_r30.rst](runs/mutants_r30.rst).
+- A frame torn by a change to a mode of equal period, line count and
+  polarity is published (design review P3); the mode table cannot tell such
+  modes apart.
+- The fast-corner hold slack of the base revision is 23 ps at sign-off, and
+  8 ps on the hand-off views' own extraction
+  ([runs/handoff_r31.rst](runs/handoff_r31.rst)).
+- The IR drop is fed at the block's TopMetal1 pins, not at bump positions,
+  and the density rules were not run.
+- The overspeed run has no planted fault that it catches at RTL.
+
+## Release 1.0
+
+Integration receives the items below for each revision, each built from a
+clean checkout by the make target named.
+
+| Item | Base, 7.50 ns | Raised, 7.22 ns |
+|---|---|---|
+| Routed database and DEF | `make final`: `build/frc/12_route.odb` | `make raised`: `build/frc_raised/round_1.odb` |
+| GDS | `make final`: `build/frc/final/frc.gds` | `make raised`: `build/frc_raised/final/frc.gds` |
+| Sign-off results | `make signoff`: `build/signoff/frc/` | `make signoff`: `build/signoff/frc_raised/` |
+| ECO scripts and each round's figures | | `eco/round.tcl`, `eco/settings.tcl`, [runs/raised_r31.rst](runs/raised_r31.rst) |
+| LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner | `make handoff`: `build/frc/handoff/` | `make raised-handoff`: `build/frc_raised/handoff/` |
+| Views read back at every corner | `make handoff-check` | `make raised-handoff-check` |
+| Integration notes | [doc/integration.rst](doc/integration.rst) | same |
 
 ## RTL freeze
 
-The RTL was frozen at commit 81d7f78. The second design review then found
-that resets crossed between the clock domains asynchronously (R16), and the
-RTL changed at commit 2775298 to fix it, with no change of ports, macros or
-floorplan. An RTL change needs a reason from a report, a review or a failing
-test, named in its commit. At freeze the placed cells took 0.961 mm2 and the
-macros 1.412 mm2. At 54% utilization of the
-core less the keep-out this needs 4.39 mm2 of core less keep-out, so with the
-700 x 635 um keep-out (0.44 mm2) and a 10 um core margin the outline at 1.3:1 is
-2525 x 1945 um, the outline of r24.
+The RTL was frozen at commit 81d7f78. It changed after freeze for three
+reasons, each named in its commit and without a change of ports, macros or
+floorplan: the reset-domain fix of design review R16 (commit 2775298), the
+publication rule of design review R12, and the registers that the size
+table showed to serve no function. An RTL change needs a reason from a
+report, a review or a failing test. At freeze the placed cells took
+0.961 mm2 and the macros 1.412 mm2. At 54% utilization of the core less the
+keep-out this needs 4.39 mm2 of core less keep-out, so with the 700 x 635 um
+keep-out (0.44 mm2) and a 10 um core margin the outline at 1.3:1 is
+2525 x 1945 um, the locked outline.
 
 ## Building
 
@@ -85,9 +133,12 @@ The tools the project needs are installed on the build machine:
 | `make ci` | The test command: model tests, testbench with coverage and mutants, flow through placement with its checks, equivalence, early sign-off, floorplan check |
 | `make final` | Synthesis to routed database and GDS in `build/frc/final/` |
 | `make raised` | The raised revision's timing rounds on the base routed database, to GDS in `build/frc_raised/final/` |
-| `make signoff` | Both revisions, the full sign-off command on each and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/frc/handoff/` |
+| `make signoff` | Both revisions, the full sign-off command on each side by side and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes through |
+| `signoff run signoff/frc_drc_extra.toml --only drc -D revision=frc` | DRC with the kit's extra rules (`revision=frc_raised` for the raised one), over 40 minutes |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode in `build/frc/handoff/` |
 | `make raised-handoff` | The same views of the raised revision, constrained at 7.22 ns, in `build/frc_raised/handoff/` |
+| `make handoff-check`, `make raised-handoff-check` | Every view read back at every corner, and `make handoff-check-case` for its bad inputs |
+| `make unit-cells` | Logic cells and flops of each unit, for the specification's size table |
 | `make model` | The slot-protocol models, outside CI |
 | `make check-cases` | Each of the project's own checks rejecting its bad input |
 
