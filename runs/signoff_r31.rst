@@ -133,7 +133,16 @@ Seven mutants survive: the six of r30 that ``mutants_r30.rst`` argues no
 run can catch, and survivor 1, ``u_horizontal_scaler.edge_error`` never
 reset. Survivor 1 was proved to change no output in the r30 draw and
 counted as equivalent; in this draw the proof ran out of its time and the
-mutant counts as a survivor. No test was written for it.
+mutant counts as a survivor. No test can catch it: ``edge_error`` is read
+only while ``right_pad`` is 1, ``right_pad`` is reset to 0 and rises only
+after a cycle in which it is 0, and in that cycle ``edge_error`` is loaded
+from ``sample_error``, so its value from before any load is never read
+(``rtl/horizontal_scaler.sv``). This argument was worked from the RTL and
+was not proved.
+
+The bench took 33 to 35 s of its 40 s in these runs. A run of the bench
+group on a machine under a load of about 16 took 41.3 s, so the bench can
+miss its time limit when the machine is crowded.
 
 5 Not checked
 -------------
