@@ -78,8 +78,11 @@ keep-out free, and the kit's extra DRC rules on both layouts.
 
 Open, and listed where they are described:
 
-- Six mutant survivors of r30 have no test that can catch them; each has its
-  argument in [runs/mutants_r30.rst](runs/mutants_r30.rst).
+- Seven mutants survive in the r31 draw, and no test can catch them: six
+  have their argument in [runs/mutants_r30.rst](runs/mutants_r30.rst) and
+  the seventh in [runs/signoff_r31.rst](runs/signoff_r31.rst).
+- The bench takes 33 to 35 s of its 40 s limit, and took 41.3 s once on a
+  machine under a load of about 16.
 - A frame torn by a change to a mode of equal period, line count and
   polarity is published (design review P3); the mode table cannot tell such
   modes apart.
