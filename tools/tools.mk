@@ -27,8 +27,10 @@ define synthesize
 	    $(1)/synth_cells.rpt | tee $(1)/synth_counts.rpt
 endef
 
-# Repair options of the timing rounds that only the layout tool has
-ECO_HOOK := tools/eco_repair.tcl
+# Repair options of the timing rounds and of the hold round that only the
+# layout tool has
+ECO_HOOK  := tools/eco_repair.tcl
+HOLD_HOOK := tools/hold_repair.tcl
 
 # --------------------------------------------------------------------------
 # Layout stage: $(call layout_stage,SCRIPT,INPUT,OUTPUT_PREFIX,SDC)
