@@ -133,7 +133,7 @@ ci-flow: checks equivalence
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
-    unit-cells-case
+    unit-cells-case check-loads-case
 
 model-test:
 	python3 -m pytest model
@@ -160,7 +160,8 @@ model:
 # --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 7
-SIGNOFF_CHECKS := check-floorplan check-clocks check-cells unit-cells check-reset-domains scan-check reset-check
+SIGNOFF_CHECKS := check-floorplan check-clocks check-cells unit-cells check-reset-domains scan-check reset-check \
+                  check-loads
 
 signoff: final raised
 	@failed=; \
@@ -180,6 +181,10 @@ check-floorplan: final
 check-clocks: final
 	python3 scripts/check_clocks.py $(FINAL)/frc.def --settings flow/settings.tcl \
 	    --report $(FINAL)/clock_sinks.rpt
+
+# Every standard cell drives a load; unused macro outputs are listed
+check-loads: final
+	python3 scripts/check_loads.py $(FINAL)/frc.v --report $(FINAL)/loads.rpt
 
 # Asynchronous set and clear pins fed only from their own clock domain
 check-reset-domains: $(BUILD)/synth/frc.v
@@ -201,7 +206,7 @@ reset-check: final
 
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case scan-check-case reset-check-case \
-	    check-reset-domains-case
+	    check-reset-domains-case check-loads-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -263,6 +268,15 @@ check-reset-domains-case:
 # The reset check must reject RTL whose response valid has no reset
 reset-check-case:
 	scripts/reset_check.sh case tests/cases/reset_check/config_port_no_reset.patch
+
+# Status 1 is a rejection, and any other status means the check did not run
+check-loads-case:
+	@python3 scripts/check_loads.py tests/cases/check_loads/unloaded_buffer.v; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "load check rejected the buffer without a load, as it must"; \
+	else \
+	    echo "load check gave status $$status on a buffer without a load"; exit 1; \
+	fi
 
 unit-cells-case:
 	@python3 scripts/unit_cells.py tests/cases/unit_cells_bad/frc.v; status=$$?; \
@@ -404,7 +418,7 @@ $(RAISED)/equivalence_%/report.json: $(RAISED)/round_%.odb $(FINAL)/frc.def
 
 # Sign-off of the raised revision and the project's checks on its layout
 RAISED_CHECKS := raised-equivalence check-floorplan-raised check-clocks-raised \
-                 scan-check-raised reset-check-raised
+                 scan-check-raised reset-check-raised check-loads-raised
 
 signoff-raised: final raised
 	@failed=; for step in signoff-raised-run $(RAISED_CHECKS); do \
@@ -422,6 +436,9 @@ check-floorplan-raised: raised
 check-clocks-raised: raised
 	python3 scripts/check_clocks.py $(RAISED_FINAL)/frc.def --settings flow/settings.tcl \
 	    --period core_clk=7.22 --report $(RAISED_FINAL)/clock_sinks.rpt
+
+check-loads-raised: raised
+	python3 scripts/check_loads.py $(RAISED_FINAL)/frc.v --report $(RAISED_FINAL)/loads.rpt
 
 scan-check-raised: raised
 	scripts/scan_check.sh $(RAISED_FINAL)/frc.v

@@ -106,19 +106,58 @@ proc output_net {inst} {
     return $net
 }
 
-# The RTL ties the scan outputs low; the tie cell goes once the chain drives
-# the port
+# A net that reaches no input pin and no port
+proc unloaded {net} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    return 1
+}
+
+# Removes a cell whose outputs all drive nothing, then the drivers of its
+# inputs that are left without a load
+proc remove_unloaded {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ![unloaded $net]} return
+        } elseif {[$iterm isInputSignal] && $net ne "NULL"} {
+            lappend inputs $net
+        }
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+    }
+    puts "removed [$inst getName] ([[$inst getMaster] getName]), left without a load"
+    odb::dbInst_destroy $inst
+    foreach net $outputs { odb::dbNet_destroy $net }
+    foreach net [lsort -unique $inputs] {
+        if {![unloaded $net]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { remove_unloaded [$iterm getInst] }
+        }
+    }
+}
+
+# The RTL drives the scan outputs low through buffers or tie cells, which
+# go once the chain drives the port
 proc drive_port {name net} {
     set bterm [$::block findBTerm $name]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
-    if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] > 1} return
+    if {$old eq "NULL"} return
+    set drivers {}
     foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} { odb::dbInst_destroy $inst }
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
     }
-    odb::dbNet_destroy $old
+    if {![llength [$old getITerms]]} {
+        odb::dbNet_destroy $old
+    }
+    foreach inst $drivers { remove_unloaded $inst }
 }
 
 proc stitch {clock chains insts} {
