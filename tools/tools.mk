@@ -27,10 +27,10 @@ define synthesize
 	    $(1)/synth_cells.rpt | tee $(1)/synth_counts.rpt
 endef
 
-# Repair options of the timing rounds and of the hold round that only the
+# Repair options of the timing rounds and of the routed round that only the
 # layout tool has
-ECO_HOOK  := tools/eco_repair.tcl
-HOLD_HOOK := tools/hold_repair.tcl
+ECO_HOOK    := tools/eco_repair.tcl
+ROUTED_HOOK := tools/routed_repair.tcl
 
 # --------------------------------------------------------------------------
 # Layout stage: $(call layout_stage,SCRIPT,INPUT,OUTPUT_PREFIX,SDC)
