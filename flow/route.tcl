@@ -7,12 +7,21 @@ source [file join [file dirname [info script]] load.tcl]
 
 set report $::env(FLOW_OUTPUT)
 
-# Gcell edges left over capacity in a congestion report
+# Gcell edges left over capacity in a congestion report. The report also
+# lists edges used exactly to their capacity, which leave the detailed
+# router no spare track but no overflow either.
 proc overflow_edges {file} {
     if {![file exists $file]} { return 0 }
     set channel [open $file]
-    set count [regexp -all {congestion:\d+} [read $channel]]
+    set text [read $channel]
     close $channel
+    set count 0
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+        if {$usage > $capacity} { incr count }
+    }
+    if {$count == 0 && [regexp -all {congestion:\d+} $text] != [llength [regexp -all -inline {capacity:\d+ usage:\d+} $text]]} {
+        error "unread lines in the congestion report $file"
+    }
     return $count
 }
 
