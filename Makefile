@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         ci model-test bench-check early model scan-check-case reset-check-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
@@ -75,10 +75,20 @@ $(eval $(call stage,10_clock_tree,clock_tree,$(BUILD)/8_detail_place.odb))
 $(eval $(call stage,11_post_cts,post_cts,$(BUILD)/10_clock_tree.odb))
 $(eval $(call stage,12_route,route,$(BUILD)/11_post_cts.odb))
 
+# The timing round on the routed block takes the layout tool's own repair
+# options from its hook
+$(BUILD)/13_repair.digest: flow/repair_routed.tcl $(LOAD) $(ROUTED_HOOK) $(BUILD)/12_route.odb
+$(BUILD)/13_repair.odb: $(BUILD)/13_repair.digest
+	FLOW_HOOK=$(ROUTED_HOOK) $(call layout_stage,flow/repair_routed.tcl,$(BUILD)/12_route.odb,$(BUILD)/13_repair,$(SDC))
+
 place: $(BUILD)/8_detail_place.odb
 route_estimate: $(BUILD)/9_route_estimate.odb
 clock_tree: $(BUILD)/11_post_cts.odb
 route: $(BUILD)/12_route.odb
+repair: $(BUILD)/13_repair.odb
+
+# The routed block as delivered
+ROUTED := $(BUILD)/13_repair
 
 # ==========================================================================
 # Final views
@@ -90,10 +100,10 @@ FINAL := $(BUILD)/final
 
 final: $(FINAL)/frc.gds
 
-$(FINAL)/frc.def: $(BUILD)/12_route.odb
+$(FINAL)/frc.def: $(ROUTED).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/12_route.def $@
-	cp $(BUILD)/12_route.v $(FINAL)/frc.v
+	cp $(ROUTED).def $@
+	cp $(ROUTED).v $(FINAL)/frc.v
 
 $(FINAL)/frc.gds: $(FINAL)/frc.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(FINAL)/merge_gds.log 2>&1 \
@@ -326,14 +336,14 @@ $(HANDOFF)/frc.v: $(FINAL)/frc.def
 
 # Abstract and the parasitics of every corner from one extraction
 $(HANDOFF)/frc.lef $(foreach corner,$(CORNERS),$(HANDOFF)/frc_$(corner).spef) &: \
-        $(BUILD)/12_route.odb flow/views.tcl $(LOAD)
+        $(ROUTED).odb flow/views.tcl $(LOAD)
 	@mkdir -p $(@D)
-	$(call layout_stage,flow/views.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc,$(SDC))
+	$(call layout_stage,flow/views.tcl,$(ROUTED).odb,$(HANDOFF)/frc,$(SDC))
 
 # Constraints of each mode as the routed block reads them
-$(HANDOFF)/frc_%.sdc: $(BUILD)/12_route.odb constraints/frc_%.sdc flow/constraints_view.tcl $(LOAD)
+$(HANDOFF)/frc_%.sdc: $(ROUTED).odb constraints/frc_%.sdc flow/constraints_view.tcl $(LOAD)
 	@mkdir -p $(@D)
-	FLOW_MODE=$* $(call layout_stage,flow/constraints_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,constraints/frc_$*.sdc)
+	FLOW_MODE=$* $(call layout_stage,flow/constraints_view.tcl,$(ROUTED).odb,$(HANDOFF)/frc_$*,constraints/frc_$*.sdc)
 
 # Each corner's timing view in a session of its own, on that corner's
 # parasitics, from constraints without the driving cells, which name the
@@ -342,9 +352,9 @@ $(BUILD)/timing_view.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/frc_%.lib: $(BUILD)/12_route.odb $(HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl $(LOAD)
+$(HANDOFF)/frc_%.lib: $(ROUTED).odb $(HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl $(LOAD)
 	FLOW_CORNER=$* FLOW_SPEF=$(HANDOFF)/frc_$*.spef \
-	    $(call layout_stage,flow/timing_view.tcl,$(BUILD)/12_route.odb,$(HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
+	    $(call layout_stage,flow/timing_view.tcl,$(ROUTED).odb,$(HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
 
 # Picture of the abstract for the documents, with the shapes that the LEF
 # reader finds in the keep-out
@@ -397,7 +407,7 @@ $(RAISED)/round_$(1).odb: $(RAISED)/round_$(1).digest
 	$(RAISED_ENV) ECO_ROUND=$(1) ECO_HOOK=$(ECO_HOOK) $$(call layout_stage,eco/round.tcl,$(2),$(RAISED)/round_$(1),$(SDC))
 endef
 
-$(eval $(call eco_round,1,$(BUILD)/12_route.odb))
+$(eval $(call eco_round,1,$(ROUTED).odb))
 
 raised: $(RAISED_FINAL)/frc.gds
 

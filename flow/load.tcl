@@ -45,10 +45,17 @@ if {[info exists ::env(FLOW_CORNER)]} {
 } else {
     set corner_libraries [dict filter $corner_names key slow]
 }
+# The timing round reads the slow corner's cells from the platform, whose
+# cell views are an older revision than the kit's and are the ones that
+# sign-off times setup with
 dict for {corner names} $corner_libraries {
     lassign $names cell_name sram_name
     set option [expr {[dict size $corner_libraries] > 1 ? [list -corner $corner] : {}}]
-    read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_name.lib
+    if {$corner eq "slow" && [info exists slow_cells_as_signoff]} {
+        read_liberty {*}$option $platform/lib/sg13g2_stdcell_$cell_name.lib
+    } else {
+        read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_name.lib
+    }
     foreach macro $macros {
         read_liberty {*}$option $kit/sg13g2_sram/lib/${macro}_$sram_name.lib
     }
@@ -174,6 +181,48 @@ proc route_in_detail {drc_report} {
         }
         detailed_route {*}$options
     }
+}
+
+# Parasitics of the routed block for each corner, as sign-off forms them:
+# one extraction with the kit's nominal rules, the capacitance scaled up at
+# the slow corner and down at the fast one. The cut layers get back the
+# resistance of the technology LEF, which setRC.tcl lowers for the flow's
+# estimates.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+proc write_corner_parasitics {prefix} {
+    set channel [open $::platform/lef/sg13g2_tech.lef]
+    set technology [read $channel]
+    close $channel
+    foreach section [split [string map {"\nLAYER " \x01} $technology] \x01] {
+        if {[regexp {^(\S+)\s+TYPE\s+CUT\s*;} $section -> name]
+            && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $section -> ohms]} {
+            [$::tech findLayer $name] setResistance $ohms
+        }
+    }
+
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $prefix.nominal.spef
+
+    dict for {corner scale} $::corner_capacitance {
+        set source [open $prefix.nominal.spef]
+        set target [open ${prefix}_$corner.spef w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $target "*C_UNIT [expr {$value * $scale}] $unit"
+                break
+            }
+            puts $target $line
+        }
+        if {[eof $source]} {
+            error "no capacitance unit in the extracted parasitics"
+        }
+        fcopy $source $target
+        close $source
+        close $target
+    }
+    file delete $prefix.nominal.spef
 }
 
 # Database and DEF after each stage

@@ -140,3 +140,13 @@ set clock_latency_share    0.30
 # Hold into the SRAMs needs the extra margin
 set setup_margin           0.0
 set hold_margin            0.1
+
+# The timing round after routing judges each corner on the routed block's
+# own extraction, setup at the slow corner with sign-off's cell views and
+# hold at the fast corner with the kit's, which the hand-off views are
+# timed with and which read hold 15 ps thinner. The hold margin covers the
+# 30 ps that the views must show and 20 ps for the round's own routing. The
+# setup margin keeps every path within 0.05 ns of the 1.189 ns that sign-off
+# gave the released layout r31.
+set post_route_setup_margin 1.15
+set post_route_hold_margin  0.05

@@ -63,42 +63,5 @@ file delete $::env(FLOW_OUTPUT).pins.lef
 # Parasitics
 # --------------------------------------------------------------------------
 
-# Sign-off extracts once with the kit's nominal rules and scales the
-# capacitance for its RC corners: maximum at the slow corner, minimum at
-# the fast one. The cut layers get back the resistance of the technology
-# LEF, which setRC.tcl lowers for the flow's estimates.
-set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
-
-set channel [open $platform/lef/sg13g2_tech.lef]
-set technology [read $channel]
-close $channel
-foreach section [split [string map {"\nLAYER " \x01} $technology] \x01] {
-    if {[regexp {^(\S+)\s+TYPE\s+CUT\s*;} $section -> name]
-        && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $section -> ohms]} {
-        [$tech findLayer $name] setResistance $ohms
-    }
-}
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT).nominal.spef
-
-# Each corner's file is the nominal one with its capacitance unit scaled
-dict for {corner scale} $corner_capacitance {
-    set source [open $::env(FLOW_OUTPUT).nominal.spef]
-    set target [open $::env(FLOW_OUTPUT)_$corner.spef w]
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-            puts $target "*C_UNIT [expr {$value * $scale}] $unit"
-            break
-        }
-        puts $target $line
-    }
-    if {[eof $source]} {
-        error "no capacitance unit in the extracted parasitics"
-    }
-    fcopy $source $target
-    close $source
-    close $target
-}
-file delete $::env(FLOW_OUTPUT).nominal.spef
+# Each corner's file from one extraction, as sign-off scales it
+write_corner_parasitics $::env(FLOW_OUTPUT)

@@ -1,0 +1,146 @@
+# ==========================================================================
+# repair_routed.tcl  Timing round on the extracted routed block
+# ==========================================================================
+
+set clock_tree_built 1
+set slow_cells_as_signoff 1
+source [file join [file dirname [info script]] load.tcl]
+
+set setup_options {}
+set hold_options {}
+if {[info exists ::env(FLOW_HOOK)]} {
+    source $::env(FLOW_HOOK)
+}
+
+set report $::env(FLOW_OUTPUT)
+
+# Functional mode for the reports, with scan_en held at 0
+proc report_hold {prefix} {
+    set_case_analysis 0 [get_ports scan_en]
+    report_worst_slack -max                                           > $prefix.wns.rpt
+    report_worst_slack -min                                           > $prefix.hold_wns.rpt
+    report_tns                                                        > $prefix.tns.rpt
+    report_checks -path_delay max -group_path_count 10                > $prefix.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack > $prefix.hold.rpt
+    unset_case_analysis [get_ports scan_en]
+}
+
+# --------------------------------------------------------------------------
+# Parasitics of each corner
+# --------------------------------------------------------------------------
+
+# Hold is judged on the extraction of the routed wires with each corner's
+# capacitance, as the hand-off views and sign-off read it, not on the global
+# routes that the route stage repaired on
+write_corner_parasitics $report.parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $report.parasitics_$corner.spef
+}
+report_hold $report.before
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Masters and places of the cells as they stand
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+
+# The route stage pads hold on estimated wires, and where a delay cell
+# serves a net shared by a late branch, such as an AXI input that also
+# enables a clock gate, it costs that branch its setup. Such delay cells
+# become buffers, and the hold repair below pads only the branches that
+# need it.
+set_case_analysis 0 [get_ports scan_en]
+set swapped 0
+foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set path [find_timing_paths -through $output -path_delay max -group_path_count 1]
+    if {[llength $path] && [get_property [lindex $path 0] slack] < $post_route_setup_margin} {
+        replace_cell $cell sg13g2_buf_1
+        incr swapped
+    }
+}
+puts "timing round: $swapped delay cells on late paths made buffers"
+
+# Setup in the functional mode only: the scan enable tree has the margin of
+# its shift budget and is left as the route stage built it
+repair_timing -setup -setup_margin $post_route_setup_margin {*}$setup_options
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold  -hold_margin  $post_route_hold_margin -setup_margin $post_route_setup_margin \
+    -max_buffer_percent 1 {*}$hold_options
+
+# New and resized cells are legalized; the others stay locked
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets whose pins were added, changed or moved are routed again
+set changed {}
+set touched_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* $name]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    lappend changed $name
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched_nets [$net getName] $net
+    }
+}
+dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "timing round: [llength $changed] cells added, resized or moved, [dict size $touched_nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
+# --------------------------------------------------------------------------
+# Fill and detailed routing
+# --------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+route_in_detail $report.drc.rpt
+check_antennas -report_file $report.antenna.rpt
+
+save_stage
+write_verilog $report.v
+
+# --------------------------------------------------------------------------
+# Timing after the round
+# --------------------------------------------------------------------------
+
+write_corner_parasitics $report.parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $report.parasitics_$corner.spef
+}
+report_hold $report
