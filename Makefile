@@ -15,6 +15,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
+        power-units power-units-case \
         ci model-test bench-check early model scan-check-case reset-check-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
@@ -133,7 +134,7 @@ ci-flow: checks equivalence
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
-    unit-cells-case
+    unit-cells-case power-units-case
 
 model-test:
 	python3 -m pytest model
@@ -193,6 +194,18 @@ check-cells: $(BUILD)/synth/frc.v
 unit-cells: $(BUILD)/synth/frc.v
 	python3 scripts/unit_cells.py $< | tee $(BUILD)/synth/unit_cells.rpt
 
+# Sign-off power of each unit, ungated register group and clock gate. It
+# reads a finished sign-off run and builds nothing, so a missing input stops
+# it with status 2. Set POWER_SIGNOFF and POWER_NETLIST for the raised
+# revision or another run.
+POWER_SIGNOFF ?= build/signoff/frc
+POWER_NETLIST ?= $(FINAL)/frc.v
+
+power-units:
+	@mkdir -p build
+	@python3 scripts/power_units.py $(POWER_SIGNOFF) $(POWER_NETLIST) > build/power_units_$(notdir $(POWER_SIGNOFF)).rpt; \
+	status=$$?; cat build/power_units_$(notdir $(POWER_SIGNOFF)).rpt; exit $$status
+
 scan-check: final
 	scripts/scan_check.sh $(FINAL)/frc.v
 
@@ -200,8 +213,8 @@ reset-check: final
 	scripts/reset_check.sh netlist $(FINAL)/frc.v
 
 # Each project check must reject its bad case
-check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case scan-check-case reset-check-case \
-	    check-reset-domains-case
+check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
+	    reset-check-case check-reset-domains-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -270,6 +283,17 @@ unit-cells-case:
 	    echo "unit count rejected the register of no known unit, as it must"; \
 	else \
 	    echo "unit count gave status $$status on a register of no known unit"; exit 1; \
+	fi
+
+power-units-case:
+	@mkdir -p build
+	@python3 scripts/power_units.py tests/cases/power_units/signoff tests/cases/power_units/frc.v \
+	    --top-rtl tests/cases/power_units/frc.sv > build/power_units_case.rpt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL sequential: instances sum to" build/power_units_case.rpt; then \
+	    echo "power breakdown rejected the per-instance file that disagrees with report.json, as it must"; \
+	else \
+	    cat build/power_units_case.rpt; \
+	    echo "power breakdown gave status $$status on a per-instance file that disagrees with report.json"; exit 1; \
 	fi
 
 check-cells-case: $(BUILD)/synth/frc.v
