@@ -197,13 +197,14 @@ unit-cells: $(BUILD)/synth/frc.v
 # Sign-off power of each unit, ungated register group and clock gate. It
 # reads a finished sign-off run and builds nothing, so a missing input stops
 # it with status 2. Set POWER_SIGNOFF and POWER_NETLIST for the raised
-# revision or another run.
+# revision or another run, and POWER_FLAGS for more register groups or sums.
 POWER_SIGNOFF ?= build/signoff/frc
 POWER_NETLIST ?= $(FINAL)/frc.v
+POWER_FLAGS   ?=
 
 power-units:
 	@mkdir -p build
-	@python3 scripts/power_units.py $(POWER_SIGNOFF) $(POWER_NETLIST) > build/power_units_$(notdir $(POWER_SIGNOFF)).rpt; \
+	@python3 scripts/power_units.py $(POWER_SIGNOFF) $(POWER_NETLIST) $(POWER_FLAGS) > build/power_units_$(notdir $(POWER_SIGNOFF)).rpt; \
 	status=$$?; cat build/power_units_$(notdir $(POWER_SIGNOFF)).rpt; exit $$status
 
 scan-check: final
