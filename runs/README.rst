@@ -106,4 +106,7 @@ Record                      Decision
                             layouts
 ``handoff_r31.rst``         the hand-off views of both revisions read back
                             at every corner
+``power_r31.rst``           the power of both release layouts by unit, clock
+                            gate and ungated register group, and the five
+                            largest savings for power recovery
 ==========================  ==================================================
