@@ -115,7 +115,7 @@ def read_clock_groups(folder):
                     raise Failure(f"{path}: unreadable line: {line.strip()}")
                 groups[fields[1]].add(fields[2])
             elif fields[:1] == ["CLOCK"]:
-                if len(fields) != 4:
+                if len(fields) != 4 or not re.fullmatch(r"[0-9.eE+-]+", fields[2]):
                     raise Failure(f"{path}: unreadable line: {line.strip()}")
                 sources[fields[1]] = float(fields[2])
             elif fields[:2] == ["SCRIPT", "FINISHED"]:
