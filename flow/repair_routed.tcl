@@ -77,6 +77,57 @@ puts "timing round: $swapped delay cells on late paths made buffers"
 # Setup in the functional mode only: the scan enable tree has the margin of
 # its shift budget and is left as the route stage built it
 repair_timing -setup -setup_margin $post_route_setup_margin {*}$setup_options
+
+# A late path that is still short of the margin has its slowest stage's
+# driver relieved. Strong buffers beside the driver take the net's far
+# loads: one those on late paths, one those whose own paths keep 0.3 ns over
+# the margin, enough for the buffer's delay. The driver keeps its near loads.
+proc pin_distance {from to} {
+    set a [[sta::sta_to_db_inst [$from instance]] getBBox]
+    set b [[sta::sta_to_db_inst [$to instance]] getBBox]
+    return [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($::dbu)}]
+}
+
+set relieved {}
+foreach path [find_timing_paths -path_delay max -slack_max $post_route_setup_margin -group_path_count 10 \
+                  -endpoint_path_count 1] {
+    set worst_stage 0.3
+    set worst_pin ""
+    set last ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+        set arrival [get_property $point arrival]
+        if {$last ne "" && $arrival - $last > $worst_stage} {
+            set worst_stage [expr {$arrival - $last}]
+            set worst_pin $pin
+        }
+        set last $arrival
+    }
+    if {$worst_pin eq ""} continue
+    set net [get_nets -of_objects $worst_pin]
+    if {[dict exists $relieved [get_full_name $net]]} continue
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set late {}
+    set spare {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $load slack_max] > $post_route_setup_margin + 0.3} {
+            lappend spare $load
+        } elseif {[pin_distance $driver $load] > 50.0} {
+            lappend late $load
+        }
+    }
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    foreach loads [list $late $spare] {
+        if {[llength $loads]} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $place \
+                -buffer_name relief -net_name relieved
+        }
+    }
+    dict set relieved [get_full_name $net] [list [llength $late] [llength $spare]]
+}
+puts "timing round: [dict size $relieved] drivers of late paths relieved of their other loads"
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold  -hold_margin  $post_route_hold_margin -setup_margin $post_route_setup_margin \
     -max_buffer_percent 1 {*}$hold_options
