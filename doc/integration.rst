@@ -344,6 +344,21 @@ Port A pin        Port B pin (2P)     Value
 The block therefore has no memory test port, and the macro arrays are
 reached only through the functional logic.
 
+The macro outputs below drive nothing. Every other output of a macro and
+every standard cell of both routed netlists drives a load, which ``make
+check-loads`` and ``make check-loads-raised`` check on each build
+(``scripts/check_loads.py``).
+
+==============================================  =================  ====  ===========================================================
+Macro instance                                  Pins               Bits  Reason
+==============================================  =================  ====  ===========================================================
+``u_capture_fifo.u_memory_low.u_macro``         ``A_DOUT[31:0]``   32    Port A is the FIFO's write port on ``cap_clk``
+``u_capture_fifo.u_memory_high.u_macro``        ``A_DOUT[31:0]``   32    Port A is the FIFO's write port on ``cap_clk``
+``u_capture_fifo.u_memory_high.u_macro``        ``B_DOUT[31:22]``  10    The capture word has 54 bits; bits 63 to 54 are stored as 0
+``u_horizontal_scaler.u_coefficients.u_macro``  ``A_DOUT[63:30]``  34    A word holds three 10-bit coefficients
+``u_vertical_scaler.u_coefficients.u_macro``    ``A_DOUT[63:40]``  24    A word holds four 10-bit coefficients
+==============================================  =================  ====  ===========================================================
+
 7 Raised revision
 =================
 
