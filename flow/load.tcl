@@ -33,21 +33,27 @@ foreach macro $macros {
 # fast corner joins it, so that hold is repaired where it binds. A timing
 # view is written with its own corner alone.
 set corner_names {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ  {typ_1p20V_25C   typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
+    slow     {slow_1p08V_125C slow_1p08V_125C}
+    typ      {typ_1p20V_25C   typ_1p20V_25C}
+    fast     {fast_1p32V_m40C fast_1p32V_m55C}
+    slow_kit {slow_1p08V_125C slow_1p08V_125C}
 }
 if {[info exists ::env(FLOW_CORNER)]} {
     set corner_libraries [list $::env(FLOW_CORNER) [dict get $corner_names $::env(FLOW_CORNER)]]
+} elseif {[info exists slow_cells_as_signoff]} {
+    define_corners slow slow_kit fast
+    set corner_libraries [dict filter $corner_names key slow slow_kit fast]
 } elseif {[info exists clock_tree_built]} {
     define_corners slow fast
     set corner_libraries [dict filter $corner_names key slow fast]
 } else {
     set corner_libraries [dict filter $corner_names key slow]
 }
+
 # The timing round reads the slow corner's cells from the platform, whose
 # cell views are an older revision than the kit's and are the ones that
-# sign-off times setup with
+# sign-off times setup with. The kit's own slow cells, which the hand-off
+# views are timed with, then form a corner of their own.
 dict for {corner names} $corner_libraries {
     lassign $names cell_name sram_name
     set option [expr {[dict size $corner_libraries] > 1 ? [list -corner $corner] : {}}]

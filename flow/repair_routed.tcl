@@ -33,8 +33,8 @@ proc report_hold {prefix} {
 # capacitance, as the hand-off views and sign-off read it, not on the global
 # routes that the route stage repaired on
 write_corner_parasitics $report.parasitics
-foreach corner {slow fast} {
-    read_spef -corner $corner $report.parasitics_$corner.spef
+foreach corner {slow slow_kit fast} {
+    read_spef -corner $corner $report.parasitics_[string map {_kit {}} $corner].spef
 }
 report_hold $report.before
 
@@ -66,7 +66,7 @@ set_case_analysis 0 [get_ports scan_en]
 set swapped 0
 foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
-    set path [find_timing_paths -through $output -path_delay max -group_path_count 1]
+    set path [find_timing_paths -through $output -path_delay max -corner slow -group_path_count 1]
     if {[llength $path] && [get_property [lindex $path 0] slack] < $post_route_setup_margin} {
         replace_cell $cell sg13g2_buf_1
         incr swapped
@@ -76,7 +76,21 @@ puts "timing round: $swapped delay cells on late paths made buffers"
 
 # Setup in the functional mode only: the scan enable tree has the margin of
 # its shift budget and is left as the route stage built it
-repair_timing -setup -setup_margin $post_route_setup_margin {*}$setup_options
+# Judged with the kit's cells, the repair also buffers the nets of the SRAM
+# pins, which lengthens their read paths at sign-off; those nets are left
+# as they are
+set macro_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend macro_nets [$net getName] }
+    }
+}
+set macro_nets [get_nets [lsort -unique $macro_nets]]
+set_dont_touch $macro_nets
+repair_timing -setup -setup_margin $post_route_kit_setup_margin {*}$setup_options
+unset_dont_touch $macro_nets
 
 # A late path that is still short of the margin has its slowest stage's
 # driver relieved. Strong buffers beside the driver take the net's far
@@ -89,8 +103,8 @@ proc pin_distance {from to} {
 }
 
 set relieved {}
-foreach path [find_timing_paths -path_delay max -slack_max $post_route_setup_margin -group_path_count 10 \
-                  -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $post_route_setup_margin \
+                  -group_path_count 10 -endpoint_path_count 1] {
     set worst_stage 0.3
     set worst_pin ""
     set last ""
@@ -129,7 +143,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $post_route_setup_mar
 }
 puts "timing round: [dict size $relieved] drivers of late paths relieved of their other loads"
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold  -hold_margin  $post_route_hold_margin -setup_margin $post_route_setup_margin \
+repair_timing -hold  -hold_margin  $post_route_hold_margin -setup_margin $post_route_kit_setup_margin \
     -max_buffer_percent 1 {*}$hold_options
 
 # New and resized cells are legalized; the others stay locked
@@ -191,7 +205,7 @@ write_verilog $report.v
 # --------------------------------------------------------------------------
 
 write_corner_parasitics $report.parasitics
-foreach corner {slow fast} {
-    read_spef -corner $corner $report.parasitics_$corner.spef
+foreach corner {slow slow_kit fast} {
+    read_spef -corner $corner $report.parasitics_[string map {_kit {}} $corner].spef
 }
 report_hold $report

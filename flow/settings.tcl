@@ -143,10 +143,12 @@ set hold_margin            0.1
 
 # The timing round after routing judges each corner on the routed block's
 # own extraction, setup at the slow corner with sign-off's cell views and
-# hold at the fast corner with the kit's, which the hand-off views are
-# timed with and which read hold 15 ps thinner. The hold margin covers the
-# 30 ps that the views must show and 20 ps for the round's own routing. The
-# setup margin keeps every path within 0.05 ns of the 1.189 ns that sign-off
-# gave the released layout r31.
-set post_route_setup_margin 1.15
-set post_route_hold_margin  0.05
+# with the kit's, and hold at the fast corner with the kit's, which the
+# hand-off views are timed with and which read hold 15 ps thinner. The
+# setup margins keep every path within 0.05 ns of the released layout r31,
+# which had 1.189 ns at sign-off and 1.065 ns on its views. The hold margin
+# covers the 30 ps that the views must show and 20 ps for the round's own
+# routing.
+set post_route_setup_margin     1.15
+set post_route_kit_setup_margin 1.02
+set post_route_hold_margin      0.05
