@@ -370,7 +370,7 @@ crossing bounds are those of the base revision.
 The revision is made by ECO rounds, each a run of ``eco/round.tcl`` on the
 routed database of the round before, the first on the base routed
 database. A round may resize cells, insert buffers and move up to 3% of
-the instances (1,619 of the 53,988 placed instances of the base layout,
+the instances (1,650 of the 55,029 placed instances of the base layout,
 fill aside). It locks every placed cell, repairs setup and then hold to
 the margins of ``eco/settings.tcl``, legalizes only new and resized cells
 and routes again the nets whose pins were added, changed or moved. The

@@ -52,11 +52,11 @@ reason = "the raised revision is a timing ECO on the base routed database"
 figure = "period_ns"
 max    = 7.22
 
-# 3% of the 53,988 placed instances of the base routed database r31, fill
+# 3% of the 55,029 placed instances of the base routed database r32, fill
 # aside
 [[goal]]
 figure = "cells_moved"
-max    = 1619
+max    = 1650
 
 # --------------------------------------------------------------------------
 # Decks
