@@ -74,6 +74,12 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
 }
 puts "timing round: $swapped delay cells on late paths made buffers"
 
+# Capacitance and slew limits on the extracted wires. The route stage met
+# them on global routes at nominal capacitance, and one net of r32 came out
+# 2 fF over its 300 fF limit at sign-off's slow corner. The margin covers
+# the few percent by which the two extractions differ net by net.
+repair_design -cap_margin 5 -slew_margin 5
+
 # Setup in the functional mode only: the scan enable tree has the margin of
 # its shift budget and is left as the route stage built it
 # Judged with the kit's cells, the repair also buffers the nets of the SRAM
