@@ -16,7 +16,12 @@ used 8 threads, and r11 to r23 4 threads. From r25 on, the RTL is that of
 the reset-domain fix, and the overflow of the first global route no longer
 stops the flow: only edges left after the repairs do. r31 is built from
 the RTL that closed design review R12 and the size table's removals, and
-is the base layout of the release.
+is the base layout of release 1.0. From r32 on, the scan stitch removes the
+cells it leaves without a load, and a timing round on the extracted routed
+block (stage 13) follows the route stage; r32 is the base layout of release
+1.1. Runs r33 and r34, which changed the route stage's hold margin and the
+mouth blockages, stopped at global route and were dropped, so their slack
+is that after the clock tree.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -52,6 +57,9 @@ r28  39,905  global route  not kept  not kept  not kept   2         not routed  
 r29  39,905  routed        +0.81     0.00      +0.06      2         1           not kept
 r30  39,905  GDS           +0.70     0.00      +0.056     2         0           0.959
 r31  40,186  GDS           +1.19     0.00      +0.023     2         0           0.963
+r32  40,186  GDS           +1.17     0.00      +0.068     1         0           0.969
+r33  40,186  global route  +0.84     0.00      +0.05      3         not routed  not kept
+r34  40,186  global route  +0.78     0.00      +0.05      2         not routed  not kept
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -69,6 +77,7 @@ Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved    
 1      r30     0.60 / 0.00                +0.918    +0.057     39 / 0            0
 1      r31     0.60 / 0.00                +0.909    +0.076     6 / 0             0
 2      r31     1.10 / 0.00                +0.909    +0.076     254 / 0           not run
+1      r32     0.60 / 0.00                +0.888    +0.068     5 / 0             0
 =====  ======  =========================  ========  =========  ================  ==========
 
 Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
@@ -106,6 +115,10 @@ Record                      Decision
                             layouts
 ``handoff_r31.rst``         the hand-off views of both revisions read back
                             at every corner
+``routed_round_r32.rst``    why the hand-off views read hold thinner than
+                            sign-off, the timing round on the routed block,
+                            the cells without a load, and the rebuilt base
+                            layout r32 (r32 to r34)
 ``power_r31.rst``           the power of both release layouts by unit, clock
                             gate and ungated register group, and the five
                             largest savings for power recovery
