@@ -18,7 +18,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
         ci model-test bench-check early model scan-check-case reset-check-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
-        raised-handoff \
+        raised-handoff mutant-proof mutant-proof-case \
         handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -201,7 +201,7 @@ reset-check: final
 
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case scan-check-case reset-check-case \
-	    check-reset-domains-case
+	    check-reset-domains-case mutant-proof-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -263,6 +263,20 @@ check-reset-domains-case:
 # The reset check must reject RTL whose response valid has no reset
 reset-check-case:
 	scripts/reset_check.sh case tests/cases/reset_check/config_port_no_reset.patch
+
+# Mutant survivors that no test can catch, each proved to change no output
+# from reset on. The case changes an output, and the proof must reject it.
+MUTANT_PROOFS     := tests/cases/mutant_proof/edge_error_no_reset.patch
+MUTANT_PROOF_CASE := tests/cases/mutant_proof/video_enable_no_reset.patch
+
+mutant-proof:
+	@failed=; for patch in $(MUTANT_PROOFS); do \
+	    scripts/mutant_proof.sh $$patch || failed="$$failed $$patch"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs failed or undecided:$$failed"; exit 1; fi
+
+mutant-proof-case:
+	scripts/mutant_proof.sh case $(MUTANT_PROOF_CASE)
 
 unit-cells-case:
 	@python3 scripts/unit_cells.py tests/cases/unit_cells_bad/frc.v; status=$$?; \
