@@ -106,4 +106,7 @@ Record                      Decision
                             layouts
 ``handoff_r31.rst``         the hand-off views of both revisions read back
                             at every corner
+``mutants_r31.rst``         the proof that mutant survivor 1 of r31 changes
+                            no output, after longer time-outs of the
+                            sign-off command did not decide it
 ==========================  ==================================================

@@ -79,8 +79,9 @@ keep-out free, and the kit's extra DRC rules on both layouts.
 Open, and listed where they are described:
 
 - Seven mutants survive in the r31 draw, and no test can catch them: six
-  have their argument in [runs/mutants_r30.rst](runs/mutants_r30.rst) and
-  the seventh in [runs/signoff_r31.rst](runs/signoff_r31.rst).
+  have their argument in [runs/mutants_r30.rst](runs/mutants_r30.rst), and
+  the seventh is proved to change no output (`make mutant-proof`,
+  [runs/mutants_r31.rst](runs/mutants_r31.rst)).
 - The bench takes 33 to 35 s of its 40 s limit, and took 41.3 s once on a
   machine under a load of about 16.
 - A frame torn by a change to a mode of equal period, line count and
@@ -144,6 +145,7 @@ The tools the project needs are installed on the build machine:
 | `make unit-cells` | Logic cells and flops of each unit, for the specification's size table |
 | `make model` | The slot-protocol models, outside CI |
 | `make check-cases` | Each of the project's own checks rejecting its bad input |
+| `make mutant-proof` | Proof that each mutant survivor listed in the Makefile changes no output from reset on |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
 committed files.
