@@ -310,7 +310,7 @@ CORNERS  := slow typ fast
 VIEWS     = $(1)/frc.gds $(1)/frc.lef $(1)/frc.v \
             $(foreach corner,$(CORNERS),$(1)/frc_$(corner).spef $(1)/frc_$(corner).lib) \
             $(foreach mode,$(MODES),$(1)/frc_$(mode).sdc)
-HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_check/*/*.sed))
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_check/*/*.sed tests/cases/handoff_check/*/*.edit))
 
 .PHONY: handoff-check handoff-check-case raised-handoff-check abstract-picture
 
@@ -352,18 +352,18 @@ abstract-picture: $(HANDOFF)/frc.lef flow/abstract_picture.py
 	python3 flow/abstract_picture.py $< doc/images/frc_abstract.png
 
 # Every view read back, the timing views at each corner in sessions of
-# their own
-handoff-check: handoff
-	python3 scripts/check_handoff.py $(HANDOFF) --out $(BUILD)/handoff_check
+# their own, and the GDS against the routed DEF's die and pins
+handoff-check: handoff $(FINAL)/frc.def
+	python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL)/frc.def --out $(BUILD)/handoff_check
 
 # Each planted fault must be rejected: status 1, where 2 means the check
-# could not run
-handoff-check-case: handoff
+# could not run. A GDS fault is a list of edits instead of a sed script.
+handoff-check-case: handoff $(FINAL)/frc.def
 	@[ -n "$(HANDOFF_CASES)" ] || { echo "no hand-off check cases"; exit 2; }
 	@failed=; for fault in $(HANDOFF_CASES); do \
-	    name=$$(basename $$(dirname $$fault))_$$(basename $$fault .sed); \
-	    python3 scripts/check_handoff.py $(HANDOFF) --case $$fault --out $(BUILD)/handoff_case/$$name \
-	        > $(BUILD)/handoff_case_$$name.log 2>&1; \
+	    case_file=$$(basename $$fault); name=$$(basename $$(dirname $$fault))_$${case_file%.*}; \
+	    python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL)/frc.def --case $$fault \
+	        --out $(BUILD)/handoff_case/$$name > $(BUILD)/handoff_case_$$name.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 1 ]; then \
 	        echo "hand-off check rejected $$fault, as it must"; grep '^FAIL' $(BUILD)/handoff_case_$$name.log; \
@@ -468,8 +468,8 @@ $(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(RAISED_HANDOFF)/frc_%.spef $(BU
 	$(RAISED_ENV) FLOW_CORNER=$* FLOW_SPEF=$(RAISED_HANDOFF)/frc_$*.spef \
 	    $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
 
-raised-handoff-check: raised-handoff
-	python3 scripts/check_handoff.py $(RAISED_HANDOFF) --out $(RAISED)/handoff_check
+raised-handoff-check: raised-handoff $(RAISED_FINAL)/frc.def
+	python3 scripts/check_handoff.py $(RAISED_HANDOFF) --def $(RAISED_FINAL)/frc.def --out $(RAISED)/handoff_check
 
 clean:
 	rm -rf $(BUILD) $(RAISED)

@@ -422,13 +422,18 @@ models at -55 C). Shift-mode timing
 is given by the netlist with ``frc_shift.sdc``, not by the Liberty.
 
 ``make handoff-check`` (``make raised-handoff-check`` for the raised
-revision) reads every view back except the GDS. It checks that the LEF
-leaves the keep-out free on every layer, covers the L shape on Metal1 to
-TopMetal1 with the OVERLAP outline, leaves TopVia2 and TopMetal2 free and
-has a pin for every netlist port and both supplies. It times the netlist
-with each corner's SPEF and each mode's SDC in a session of its own and
-fails on a driven net without parasitics or a constraint warning. It links
-each corner's Liberty in a wrapper and compares its port slacks with the
-netlist's within 0.02 ns. ``make handoff-check-case`` must see it reject
-four planted faults. No result of these checks is kept in ``runs/``, so
-none is quoted here.
+revision) reads every view back. It checks that the LEF leaves the
+keep-out free on every layer, covers the L shape on Metal1 to TopMetal1
+with the OVERLAP outline, leaves TopVia2 and TopMetal2 free and has a pin
+for every netlist port and both supplies. It reads the GDS with KLayout
+and checks that it has one top cell named ``frc``, that its boundary
+rectangle (layer 189/4) is the routed DEF's die area and the LEF's size,
+that every layer in use is one of the kit's and none is TopVia2 or
+TopMetal2, and that every pin of the LEF and of the DEF has a label of its
+name inside its pin shape. It times the netlist with each corner's SPEF
+and each mode's SDC in a session of its own and fails on a driven net
+without parasitics or a constraint warning. It links each corner's
+Liberty in a wrapper and compares its port slacks with the netlist's
+within 0.02 ns. ``make handoff-check-case`` must see it reject ten
+planted faults. The results on r31 are recorded in
+``runs/handoff_r31.rst``.

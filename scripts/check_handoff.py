@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import math
 import os
 import re
 import shutil
@@ -12,6 +13,8 @@ import sys
 import time
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+KIT_LAYERS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech",
+                          "sg13g2.lyp")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 MACROS = [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
@@ -34,6 +37,9 @@ FREE_LAYERS = ["TopVia2", "TopMetal2"]
 BLOCKED_FROM, BLOCKED_TO = "Metal1", "TopMetal1"
 
 SESSION_TIMEOUT = 1800
+
+# KLayout's Python module reads the GDS, in PYTHON_EXE where python3 lacks it
+GDS_PYTHON = os.environ.get("PYTHON_EXE") or sys.executable
 
 # Largest difference of a boundary slack between model and netlist (ns)
 MODEL_TOLERANCE = 0.02
@@ -398,22 +404,29 @@ def fill(template, **values):
     return template
 
 
-def run_session(out, name, script):
-    path = os.path.join(out, f"{name}.tcl")
+def run_session(out, name, script, arguments=()):
+    """A timing session in sta, or a layout session in Python for a .py name."""
+    python = name.endswith(".py")
+    path = os.path.join(out, name if python else f"{name}.tcl")
+    name = os.path.splitext(name)[0] if python else name
     with open(path, "w") as file:
         file.write(script)
     log = os.path.join(out, f"{name}.log")
+    command = [GDS_PYTHON, path] if python else ["sta", "-no_init", "-no_splash", "-exit", path]
+    kind = "layout" if python else "timing"
     start = time.time()
     try:
         with open(log, "w") as file:
-            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", path], stdout=file,
-                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
+            result = subprocess.run(command + list(arguments), stdout=file, stderr=subprocess.STDOUT,
+                                    timeout=SESSION_TIMEOUT)
     except subprocess.TimeoutExpired:
-        raise CannotRun(f"{name}: timing session ran past {SESSION_TIMEOUT} s, see {log}")
+        raise CannotRun(f"{name}: {kind} session ran past {SESSION_TIMEOUT} s, see {log}")
     with open(log) as file:
         lines = file.read().splitlines()
     if result.returncode != 0 or "CHECK-END" not in lines:
-        raise CannotRun(f"{name}: timing session stopped (status {result.returncode}), see {log}")
+        raise CannotRun(f"{name}: {kind} session stopped (status {result.returncode}), see {log}")
+    if any(line.startswith("CHECK-NOMODULE") for line in lines):
+        raise CannotRun(f"{name}: no KLayout module in {GDS_PYTHON}; set PYTHON_EXE to a Python that has it")
     return lines, time.time() - start
 
 
@@ -565,11 +578,358 @@ def check_model(folder, out, corner, ports, declarations, report):
 
 
 # --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+GDS_SESSION = """
+import sys
+
+try:
+    import klayout.db as db
+except ImportError as error:
+    print(f"CHECK-NOMODULE {error}")
+    print("CHECK-END")
+    sys.exit(0)
+
+path = sys.argv[1]
+shape_layers = set(sys.argv[2:])
+layout = db.Layout()
+try:
+    layout.read(path)
+except Exception as error:
+    print(f"CHECK-ERROR {error}")
+    print("CHECK-END")
+    sys.exit(0)
+print("CHECK-READ")
+
+tops = layout.top_cells()
+for cell in tops:
+    print(f"CHECK-TOP {cell.name}")
+if len(tops) == 1:
+    top = tops[0]
+    box = top.dbbox()
+    print(f"CHECK-BOX {box.left:.4f} {box.bottom:.4f} {box.right:.4f} {box.top:.4f}")
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layer = f"{info.layer}/{info.datatype}"
+        if not top.bbox_per_layer(index).empty():
+            print(f"CHECK-LAYER {layer}")
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            text = shape.dtext
+            print(f"CHECK-TEXT {layer} {text.x:.4f} {text.y:.4f} {text.string}")
+        if layer in shape_layers:
+            for shape in top.shapes(index).each():
+                if shape.is_text():
+                    continue
+                points = " ".join(f"{point.x:.4f} {point.y:.4f}" for point in shape.dpolygon.each_point_hull())
+                print(f"CHECK-SHAPE {layer} {points}")
+print("CHECK-END")
+"""
+
+# A planted GDS fault is a list of edits, one a line: rename_top NAME,
+# move_label NAME DX DY, delete_label NAME, delete_shapes LAYER and
+# add_box LAYER X0 Y0 X1 Y1, in um on the top cell
+GDS_EDIT_SESSION = """
+import sys
+
+import klayout.db as db
+
+source, target, edits = sys.argv[1:4]
+layout = db.Layout()
+layout.read(source)
+top = layout.top_cell()
+
+
+def layer(name):
+    number, datatype = (int(value) for value in name.split("/"))
+    return layout.layer(number, datatype)
+
+
+def labels(name):
+    found = [shape for index in layout.layer_indexes()
+             for shape in top.shapes(index).each(db.Shapes.STexts) if shape.text.string == name]
+    if not found:
+        sys.exit(f"no label {name}")
+    return found
+
+
+for line in open(edits):
+    words = line.split()
+    if not words or words[0].startswith("#"):
+        continue
+    operation, values = words[0], words[1:]
+    if operation == "rename_top":
+        top.name = values[0]
+    elif operation == "move_label":
+        for shape in labels(values[0]):
+            shape.dtext = shape.dtext.moved(float(values[1]), float(values[2]))
+    elif operation == "delete_label":
+        for shape in labels(values[0]):
+            shape.delete()
+    elif operation == "delete_shapes":
+        if top.shapes(layer(values[0])).is_empty():
+            sys.exit(f"no shapes on {values[0]}")
+        top.shapes(layer(values[0])).clear()
+    elif operation == "add_box":
+        top.shapes(layer(values[0])).insert(db.DBox(*(float(value) for value in values[1:5])))
+    else:
+        sys.exit(f"unknown edit {operation}")
+    print(f"CHECK-EDIT {line.strip()}")
+
+layout.write(target)
+print("CHECK-END")
+"""
+
+
+def stream_map(path):
+    """Pin, label and outline layers of the stream map that the merge reads,
+    and the GDS layer number of each LEF layer."""
+    pins, labels, outline, numbers = {}, {}, None, {}
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if len(words) != 4 or words[0].startswith("#"):
+                continue
+            name, purposes, number, datatype = words
+            layer = f"{number}/{datatype}"
+            if name == "NAME" and purposes.endswith("/PIN"):
+                labels[layer] = purposes[:-len("/PIN")]
+            elif name == "DIEAREA":
+                outline = layer
+            elif name != "NAME":
+                numbers[name] = number
+                if set(purposes.split(",")) == {"PIN", "LEFPIN"}:
+                    pins[layer] = name
+    if not pins or not labels or outline is None:
+        raise CannotRun(f"no pin, label or outline layer in {path}")
+    return pins, labels, outline, numbers
+
+
+def kit_layers(path):
+    with open(path) as file:
+        text = file.read()
+    layers = {source: name for name, source in
+              re.findall(r"<name>([^<]*)</name>\s*<source>(\d+/\d+)</source>", text)}
+    if not layers:
+        raise CannotRun(f"no layers in {path}")
+    return layers
+
+
+def read_pins(path):
+    """Die area and placed pin rectangles of a DEF, in um."""
+    units = None
+    die = None
+    text = []
+    with open(path) as file:
+        in_pins = False
+        for line in file:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                die = [int(value) for value in re.findall(r"-?\d+", line)]
+            elif words[:1] == ["PINS"]:
+                in_pins = True
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif in_pins:
+                text.append(line)
+    if units is None or die is None or not text:
+        raise CannotRun(f"no units, die area or pins in {path}")
+    if len(die) != 4:
+        raise CannotRun(f"the die area of {path} is not a rectangle")
+    die = tuple(value / units for value in die)
+
+    # Each port's rectangles lie around its placement point and turn with it
+    turns = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+             "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y)}
+    pins = {}
+    tokens = re.findall(r"[()]|;|[^\s();]+", "".join(text))
+    index = 0
+    name = None
+    ports = []
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "-" and name is None:
+            name = tokens[index + 1]
+            ports = [{"rects": [], "place": None}]
+            index += 2
+            continue
+        if name is None:
+            index += 1
+            continue
+        if word == "PORT":
+            if ports[-1]["rects"] or ports[-1]["place"]:
+                ports.append({"rects": [], "place": None})
+        elif word in ("POLYGON", "VIA"):
+            raise CannotRun(f"pin {name} of {path} has a {word}, which this check does not read")
+        elif word == "LAYER":
+            # MASK, SPACING and DESIGNRULEWIDTH each take one value
+            cursor = index + 2
+            while cursor < len(tokens) and tokens[cursor] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                cursor += 2
+            corners = tokens[cursor:cursor + 8]
+            if len(corners) != 8 or [corners[0], corners[3], corners[4], corners[7]] != ["(", ")", "(", ")"]:
+                raise CannotRun(f"pin {name} of {path}: unread LAYER rectangle")
+            numbers = [int(value) / units for value in (corners[1], corners[2], corners[5], corners[6])]
+            ports[-1]["rects"].append((tokens[index + 1], numbers))
+            index = cursor + 8
+            continue
+        elif word in ("PLACED", "FIXED", "COVER"):
+            x, y, orient = tokens[index + 2], tokens[index + 3], tokens[index + 5]
+            if orient not in turns:
+                raise CannotRun(f"pin {name} of {path} has orientation {orient}, which this check does not read")
+            ports[-1]["place"] = (int(x) / units, int(y) / units, orient)
+            index += 6
+            continue
+        elif word == ";":
+            shapes = []
+            for port in ports:
+                if port["rects"] and port["place"] is None:
+                    raise CannotRun(f"pin {name} of {path} is not placed")
+                for layer, (x0, y0, x1, y1) in port["rects"]:
+                    px, py, orient = port["place"]
+                    corners = [turns[orient](x, y) for x, y in ((x0, y0), (x1, y1))]
+                    xs = sorted(px + x for x, _ in corners)
+                    ys = sorted(py + y for _, y in corners)
+                    shapes.append((layer, [(xs[0], ys[0]), (xs[1], ys[0]), (xs[1], ys[1]), (xs[0], ys[1])]))
+            pins[name] = shapes
+            name = None
+        index += 1
+    return die, pins
+
+
+def inside(point, points, margin=1e-4):
+    """Point in a polygon, its edges included."""
+    x, y = point
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        cross = (x1 - x0) * (y - y0) - (y1 - y0) * (x - x0)
+        length = math.hypot(x1 - x0, y1 - y0)
+        if length and abs(cross) / length <= margin and \
+                min(x0, x1) - margin <= x <= max(x0, x1) + margin and min(y0, y1) - margin <= y <= max(y0, y1) + margin:
+            return True
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (x1 - x0) * (y - y0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def check_gds(folder, out, def_file, report):
+    pin_layers, label_layers, outline_layer, numbers = stream_map(os.path.join(PLATFORM, "sg13g2.map"))
+    layers = kit_layers(KIT_LAYERS)
+    macro = read_abstract(os.path.join(folder, f"{DESIGN}.lef"))
+    die, def_pins = read_pins(def_file)
+    lines, seconds = run_session(out, "gds_read.py", GDS_SESSION,
+                                 [os.path.join(folder, f"{DESIGN}.gds")] + sorted(pin_layers) + [outline_layer])
+    problems = [line[len("CHECK-ERROR "):] for line in lines if line.startswith("CHECK-ERROR")]
+    if problems or "CHECK-READ" not in lines:
+        report.append(f"gds: read failed ({seconds:.0f} s)")
+        return [f"read: {problem}" for problem in problems] or ["read: no result"]
+
+    failures = []
+    tops = [line.split(None, 1)[1] for line in lines if line.startswith("CHECK-TOP")]
+    if tops != [DESIGN]:
+        failures.append(f"top cells {' '.join(tops) or 'none'}, not one named {DESIGN}")
+        report.append(f"gds: top cells {' '.join(tops) or 'none'} ({seconds:.0f} s)")
+        return failures
+    box = [float(value) for line in lines if line.startswith("CHECK-BOX") for value in line.split()[1:]]
+    used = [line.split()[1] for line in lines if line.startswith("CHECK-LAYER")]
+    texts = [line.split(None, 4)[1:] for line in lines if line.startswith("CHECK-TEXT")]
+    shapes = {}
+    for line in lines:
+        if line.startswith("CHECK-SHAPE"):
+            words = line.split()
+            values = [float(value) for value in words[2:]]
+            shapes.setdefault(words[1], []).append(list(zip(values[0::2], values[1::2])))
+
+    # Boundary against the DEF's die area and the LEF's size
+    width, height = macro["size"]
+    boundary = shapes.get(outline_layer, [])
+    outlines = []
+    for points in boundary:
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        outlines.append((min(xs), min(ys), max(xs), max(ys), len(points)))
+    report.append(f"gds: top cell {DESIGN}, read in {seconds:.0f} s")
+    if len(outlines) != 1 or outlines[0][4] != 4:
+        failures.append(f"{len(outlines)} shapes on the outline layer {outline_layer}, not one rectangle")
+    else:
+        x0, y0, x1, y1, _ = outlines[0]
+        report.append(f"  outline {x1 - x0:g} x {y1 - y0:g} um at ({x0:g}, {y0:g}) on {outline_layer}; "
+                      f"DEF die {die[2] - die[0]:g} x {die[3] - die[1]:g} um at ({die[0]:g}, {die[1]:g}), "
+                      f"LEF size {width:g} x {height:g} um")
+        if max(abs(a - b) for a, b in zip((x0, y0, x1, y1), die)) > 1e-3:
+            failures.append(f"outline ({x0:g}, {y0:g}) ({x1:g}, {y1:g}) is not the DEF's die area "
+                            f"({die[0]:g}, {die[1]:g}) ({die[2]:g}, {die[3]:g})")
+        if abs(x1 - x0 - width) > 1e-3 or abs(y1 - y0 - height) > 1e-3:
+            failures.append(f"outline {x1 - x0:g} x {y1 - y0:g} um is not the LEF's size {width:g} x {height:g}")
+    if len(box) != 4 or box[0] < die[0] - 1e-3 or box[1] < die[1] - 1e-3 or box[2] > die[2] + 1e-3 \
+            or box[3] > die[3] + 1e-3:
+        failures.append(f"shapes reach outside the die: bounding box {' '.join(f'{value:g}' for value in box)}")
+
+    # Layers against the kit's layer table, and the chip's layers left free
+    unknown = sorted(set(used) - set(layers), key=lambda name: [int(value) for value in name.split("/")])
+    if unknown:
+        failures.append(f"layers the kit does not define: {' '.join(unknown)}")
+    taken = []
+    for name in FREE_LAYERS:
+        if name not in numbers:
+            raise CannotRun(f"no {name} in the stream map")
+        on_layer = [layer for layer in used if layer.split("/")[0] == numbers[name]]
+        if on_layer:
+            failures.append(f"{name} is not free: shapes on {' '.join(on_layer)}")
+        taken += on_layer
+    report.append(f"  layers: {len(used)} in use, {len(unknown)} not in the kit's layer table, "
+                  f"{len(taken)} of {' or '.join(FREE_LAYERS)}")
+
+    # Labels against the LEF and DEF pins and their shapes
+    origin_x, origin_y = macro["origin"]
+    lef_pins = {name: [(layer, [(x + origin_x + die[0], y + origin_y + die[1]) for x, y in points])
+                       for layer, points in pin["shapes"]]
+                for name, pin in macro["pins"].items()}
+    pin_layer_of = {metal: layer for layer, metal in pin_layers.items()}
+    labelled = {}
+    misplaced = []
+    for layer, x, y, name in texts:
+        metal = label_layers.get(layer) or pin_layers.get(layer)
+        if metal is None:
+            continue
+        labelled[name] = labelled.get(name, 0) + 1
+        point = (float(x), float(y))
+        views = [("LEF", lef_pins.get(name)), ("DEF", def_pins.get(name)),
+                 ("GDS", [(metal, points) for points in shapes.get(pin_layer_of.get(metal), [])])]
+        outside = [view for view, pin_shapes in views if pin_shapes is not None and not any(
+            inside(point, points) for shape_layer, points in pin_shapes if shape_layer == metal)]
+        if outside:
+            misplaced.append(f"{name} at ({point[0]:g}, {point[1]:g}) on {metal}, outside its "
+                             f"{' and '.join(outside)} pin shapes")
+    missing_lef = sorted(set(lef_pins) - set(labelled))
+    missing_def = sorted(set(def_pins) - set(labelled))
+    extra = sorted(set(labelled) - set(lef_pins) - set(def_pins))
+    report.append(f"  labels: {sum(labelled.values())} on {len(labelled)} names, LEF {len(lef_pins)} pins, "
+                  f"DEF {len(def_pins)} pins, {len(misplaced)} off their pin shapes")
+    if missing_lef or missing_def:
+        names = missing_lef or missing_def
+        failures.append(f"{len(missing_lef)} LEF pins and {len(missing_def)} DEF pins without a label, "
+                        f"such as {names[0]}")
+    if extra:
+        failures.append(f"{len(extra)} labels that name no pin, such as {extra[0]}")
+    if set(lef_pins) != set(def_pins):
+        failures.append(f"the LEF and the DEF name different pins, such as "
+                        f"{sorted(set(lef_pins) ^ set(def_pins))[0]}")
+    if misplaced:
+        failures.append(f"{len(misplaced)} labels off their pin, such as {misplaced[0]}")
+    return failures
+
+
+# --------------------------------------------------------------------------
 # Fault cases
 # --------------------------------------------------------------------------
 
 def plant_fault(fault, folder, out):
-    """Copy of the views with one of them edited by a sed script."""
+    """Copy of the views with one of them edited by a sed script, or the GDS
+    by a list of edits."""
     view = os.path.basename(os.path.dirname(fault))
     if view not in views():
         raise CannotRun(f"case folder {view} names no view")
@@ -580,6 +940,14 @@ def plant_fault(fault, folder, out):
         source = os.path.join(folder, name)
         if name != view and os.path.exists(source):
             os.symlink(os.path.abspath(source), os.path.join(case, name))
+    if view.endswith(".gds") and fault.endswith(".edit"):
+        lines, _ = run_session(out, "gds_edit.py", GDS_EDIT_SESSION,
+                               [os.path.join(folder, view), os.path.join(case, view), fault])
+        if not any(line.startswith("CHECK-EDIT") for line in lines):
+            raise CannotRun(f"{fault} holds no edit")
+        return case, view
+    if not fault.endswith(".sed"):
+        raise CannotRun(f"{fault} is neither a sed script nor a list of GDS edits")
     with open(os.path.join(case, view), "w") as file:
         result = subprocess.run(["sed", "-f", fault, os.path.join(folder, view)], stdout=file)
     if result.returncode != 0:
@@ -598,8 +966,10 @@ def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back and check them.")
     parser.add_argument("handoff", help="folder of the hand-off views")
     parser.add_argument("--out", required=True, help="folder for the sessions and the report, emptied first")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="routed DEF of the views, for the die area and the placed pins")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--case", help="sed script in a folder named as the view it edits")
+    parser.add_argument("--case", help="sed script, or GDS edit list, in a folder named as the view it edits")
     args = parser.parse_args()
 
     shutil.rmtree(args.out, ignore_errors=True)
@@ -616,8 +986,6 @@ def main():
                if not os.path.isfile(os.path.join(folder, name)) or not os.path.getsize(os.path.join(folder, name))]
     for name in views():
         state = "missing or empty" if name in missing else "present"
-        if name.endswith(".gds") and name not in missing:
-            state += ", not read here"
         report.append(f"  {name:<16} {state}")
     failures += [f"{name} is missing or empty" for name in missing]
 
@@ -631,6 +999,10 @@ def main():
     if wanted(f"{DESIGN}.lef", f"{DESIGN}.v"):
         failures += [f"{DESIGN}.lef: {failure}" for failure in
                      check_abstract(folder, read_settings(args.settings), ports, report)]
+    if wanted(f"{DESIGN}.gds", f"{DESIGN}.lef"):
+        if not os.path.isfile(args.def_file):
+            raise CannotRun(f"no DEF {args.def_file}")
+        failures += [f"{DESIGN}.gds: {failure}" for failure in check_gds(folder, args.out, args.def_file, report)]
 
     report.append("views read                                   corner mode  result slack (ns) and notes")
     for corner in CORNERS:
