@@ -84,4 +84,55 @@ raised revision, whose round padded such paths, has 53 ps.
 The 140 drivers without a load include buffers left by the flow's repair
 (eight ``sg13g2_buf_1`` on the layout before r31); they change no
 function and were not counted on r31. The GDS is copied from the sign-off
-build and was not read back by this check.
+build and was not read back by this check in the run of section 1
+(section 5 reads it back).
+
+5 GDS read back
+---------------
+
+The check was then extended to read the GDS back with KLayout's Python
+module. It takes the outline layer (189/4, the DIEAREA of the stream map
+that the merge reads), the pin layers (datatype 2) and the label layers
+(datatype 25) from that map, and the kit's layers from the PDK's KLayout
+layer table. It was run on the r31 views of both revisions, those of the
+release build, whose DEF files are byte for byte those of the release
+run::
+
+    make handoff-check handoff-check-case THREADS=3
+    python3 scripts/check_handoff.py RAISED_HANDOFF --def RAISED_FINAL/frc.def --out OUT
+
+Here ``RAISED_HANDOFF`` and ``RAISED_FINAL`` are the release build's
+``frc_raised/handoff`` and ``frc_raised/final``. Both checks passed, and
+both GDS files read back alike::
+
+    gds: top cell frc, read in 3 s
+      outline 2525 x 1945 um at (0, 0) on 189/4; DEF die 2525 x 1945 um at (0, 0), LEF size 2525 x 1945 um
+      layers: 34 in use, 0 not in the kit's layer table, 0 of TopVia2 or TopMetal2
+      labels: 429 on 429 names, LEF 429 pins, DEF 429 pins, 0 off their pin shapes
+
+The 429 labels are the 427 signal pins on Metal2 and Metal3 and the VDD
+and VSS pins on TopMetal1. Each lies inside its pin's shape in the LEF, in
+the DEF and on the GDS pin layer. The GDS part takes about 4 s, DEF
+included, of the base check's 258 s, in which the timing sessions take
+the rest.
+
+The six GDS faults below are lists of edits that the check applies with
+KLayout to a copy of the GDS. Each was rejected with status 1, in about
+9 s, and the four earlier faults were rejected as before.
+
+====================  ==============================  ==================================================================
+Case                  Edit                            Failure
+====================  ==============================  ==================================================================
+``top_renamed``       top cell renamed ``frc_core``   top cells frc_core, not one named frc
+``outline_short``     boundary 2525 x 1900 um         outline is not the DEF's die area, nor the LEF's size
+``unknown_layer``     a box on 255/0                  layers the kit does not define: 255/0
+``top_metal2_shape``  a box on 134/0                  TopMetal2 is not free: shapes on 134/0
+``label_off_pin``     ``vid_de`` label 2 um west      1 labels off their pin, outside its LEF and DEF and GDS pin shapes
+``label_missing``     ``axi_rdata[0]`` label deleted  1 LEF pins and 1 DEF pins without a label
+====================  ==============================  ==================================================================
+
+The check does not compare the GDS's wires and cells with the DEF, which
+sign-off's DRC and LVS checks do, nor the labels inside the kit's cells and
+macros. The views were copied from the release build and not written
+again, and ``make raised-handoff-check`` was not run as a make target.
+
