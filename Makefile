@@ -19,7 +19,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
         ci model-test bench-check early model scan-check-case reset-check-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
-        raised-handoff \
+        raised-handoff mutant-proof mutant-proof-case \
         handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -230,7 +230,7 @@ reset-check: final
 
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
-	    reset-check-case check-reset-domains-case check-loads-case
+	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -302,6 +302,20 @@ check-loads-case:
 	    echo "load check gave status $$status on a buffer without a load"; exit 1; \
 	fi
 
+# Mutant survivors that no test can catch, each proved to change no output
+# from reset on. The case changes an output, and the proof must reject it.
+MUTANT_PROOFS     := tests/cases/mutant_proof/edge_error_no_reset.patch
+MUTANT_PROOF_CASE := tests/cases/mutant_proof/video_enable_no_reset.patch
+
+mutant-proof:
+	@failed=; for patch in $(MUTANT_PROOFS); do \
+	    scripts/mutant_proof.sh $$patch || failed="$$failed $$patch"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs failed or undecided:$$failed"; exit 1; fi
+
+mutant-proof-case:
+	scripts/mutant_proof.sh case $(MUTANT_PROOF_CASE)
+
 unit-cells-case:
 	@python3 scripts/unit_cells.py tests/cases/unit_cells_bad/frc.v; status=$$?; \
 	if [ $$status -eq 1 ]; then \
@@ -345,7 +359,7 @@ CORNERS  := slow typ fast
 VIEWS     = $(1)/frc.gds $(1)/frc.lef $(1)/frc.v \
             $(foreach corner,$(CORNERS),$(1)/frc_$(corner).spef $(1)/frc_$(corner).lib) \
             $(foreach mode,$(MODES),$(1)/frc_$(mode).sdc)
-HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_check/*/*.sed))
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_check/*/*.sed tests/cases/handoff_check/*/*.edit))
 
 .PHONY: handoff-check handoff-check-case raised-handoff-check abstract-picture
 
@@ -387,18 +401,18 @@ abstract-picture: $(HANDOFF)/frc.lef flow/abstract_picture.py
 	python3 flow/abstract_picture.py $< doc/images/frc_abstract.png
 
 # Every view read back, the timing views at each corner in sessions of
-# their own
-handoff-check: handoff
-	python3 scripts/check_handoff.py $(HANDOFF) --out $(BUILD)/handoff_check
+# their own, and the GDS against the routed DEF's die and pins
+handoff-check: handoff $(FINAL)/frc.def
+	python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL)/frc.def --out $(BUILD)/handoff_check
 
 # Each planted fault must be rejected: status 1, where 2 means the check
-# could not run
-handoff-check-case: handoff
+# could not run. A GDS fault is a list of edits instead of a sed script.
+handoff-check-case: handoff $(FINAL)/frc.def
 	@[ -n "$(HANDOFF_CASES)" ] || { echo "no hand-off check cases"; exit 2; }
 	@failed=; for fault in $(HANDOFF_CASES); do \
-	    name=$$(basename $$(dirname $$fault))_$$(basename $$fault .sed); \
-	    python3 scripts/check_handoff.py $(HANDOFF) --case $$fault --out $(BUILD)/handoff_case/$$name \
-	        > $(BUILD)/handoff_case_$$name.log 2>&1; \
+	    case_file=$$(basename $$fault); name=$$(basename $$(dirname $$fault))_$${case_file%.*}; \
+	    python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL)/frc.def --case $$fault \
+	        --out $(BUILD)/handoff_case/$$name > $(BUILD)/handoff_case_$$name.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 1 ]; then \
 	        echo "hand-off check rejected $$fault, as it must"; grep '^FAIL' $(BUILD)/handoff_case_$$name.log; \
@@ -506,8 +520,8 @@ $(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(RAISED_HANDOFF)/frc_%.spef $(BU
 	$(RAISED_ENV) FLOW_CORNER=$* FLOW_SPEF=$(RAISED_HANDOFF)/frc_$*.spef \
 	    $(call layout_stage,flow/timing_view.tcl,$(LAST_ROUND).odb,$(RAISED_HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
 
-raised-handoff-check: raised-handoff
-	python3 scripts/check_handoff.py $(RAISED_HANDOFF) --out $(RAISED)/handoff_check
+raised-handoff-check: raised-handoff $(RAISED_FINAL)/frc.def
+	python3 scripts/check_handoff.py $(RAISED_HANDOFF) --def $(RAISED_FINAL)/frc.def --out $(RAISED)/handoff_check
 
 clean:
 	rm -rf $(BUILD) $(RAISED)

@@ -122,4 +122,7 @@ Record                      Decision
 ``power_r31.rst``           the power of both release layouts by unit, clock
                             gate and ungated register group, and the five
                             largest savings for power recovery
+``mutants_r31.rst``         the proof that mutant survivor 1 of r31 changes
+                            no output, after longer time-outs of the
+                            sign-off command did not decide it
 ==========================  ==================================================
