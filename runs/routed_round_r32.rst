@@ -136,7 +136,8 @@ same, its other loads behind a buffer                   not run     not run    +
 same, far loads behind two buffers                      +1.169      +0.068     kit's cells: +0.916 on the views
 and setup to 1.02 ns on the kit's cells too             +1.083      +0.068     490 buffers, one on an SRAM read
 same, sizing only                                       not run     not run    +0.92 on the kit's cells, no gain
-same, SRAM pins' nets untouched (kept)                  +1.168      +0.068     478 buffers; +1.124 on the views
+same, SRAM pins' nets untouched                         +1.168      +0.068     478 buffers; +1.124 on the views
+and capacitance and slew limits repaired (kept)         +1.166      +0.068     2 buffers more; +1.122 on the views
 ======================================================  ==========  =========  ============================================
 
 Judged with the kit's cells, the multiplier paths of the vertical filters
@@ -158,8 +159,8 @@ its raised round, against release 1.0 (ns):
 =======================  ===========  ==========  ============  ==========
 Figure                   Base, r31    Base, r32   Raised, r31   Raised, r32
 =======================  ===========  ==========  ============  ==========
-Setup, func, slow        +1.189       +1.168      +0.909        +0.888
-Setup, func, typ         +1.992       +2.098      +1.866        +1.972
+Setup, func, slow        +1.189       +1.166      +0.909        +0.886
+Setup, func, typ         +1.992       +2.097      +1.866        +1.971
 Setup, func, fast        +2.406       +2.474      +2.280        +2.348
 Setup, shift, slow       +1.373       +1.620      +1.373        +1.620
 Hold, fast, func/shift   +0.023       +0.068      +0.076        +0.068
@@ -169,11 +170,19 @@ The same layouts timed from their hand-off views (``make handoff-check``,
 ``make raised-handoff-check``), against the views of release 1.0
 (``handoff_r31.rst``), in ns:
 
-VIEWS_TABLE
+======================  =========  =========  ===========  ===========
+Figure                  Base, r31  Base, r32  Raised, r31  Raised, r32
+======================  =========  =========  ===========  ===========
+Setup, func, slow       +1.065     +1.122     +0.785       +0.842
+Setup, func, typ        +1.951     +2.041     +1.825       +1.915
+Setup, func, fast       +2.372     +2.441     +2.246       +2.315
+Setup, shift, slow      +1.136     +1.391     +1.136       +1.391
+Hold, fast, func/shift  +0.008     +0.052     +0.053       +0.052
+======================  =========  =========  ===========  ===========
 
-The round on r32 added 487 cells (478 setup buffers, 2 buffers relieving
-the AR input's NAND gate, 7 hold buffers) and made two delay cells
-buffers. The raised revision's round 1 added 5 cells (hold) and moved
+The round on r32 added 489 cells (478 setup buffers, 2 buffers for the
+one net over its capacitance limit, 2 buffers relieving the AR input's
+NAND gate, 7 hold buffers) and made two delay cells buffers. The raised revision's round 1 added 5 cells (hold) and moved
 none. The worst setup path of both revisions is again a line-buffer read
 (``u_line_buffer_0_green`` ``A_DOUT[56]`` to ``read_word[56]``), and the
 worst hold path the capture FIFO's ``A_DIN[2]``.
