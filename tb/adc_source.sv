@@ -42,10 +42,10 @@ module adc_source (
   int         line_in_frame = '0;
   int         pixel_in_line = '0;
 
+  // The timing outputs are left at their zero start, because a test may
+  // start the source at time zero and an initial assignment here would race
+  // with it
   initial begin
-    source_h_total   = 0;
-    source_pixel_ps  = 6060;
-    source_origin_ps = 0;
     adc_pixel0       = '0;
     adc_pixel1       = '0;
     adc_hsync        = 1'b0;
