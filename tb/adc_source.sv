@@ -42,6 +42,9 @@ module adc_source (
   int         line_in_frame = '0;
   int         pixel_in_line = '0;
 
+  // samples sent inside the source's window, one capture word each
+  longint     window_words  = '0;
+
   // The timing outputs are left at their zero start, because a test may
   // start the source at time zero and an initial assignment here would race
   // with it
@@ -205,6 +208,7 @@ module adc_source (
       c = pixel - source.src_h_start;
       if (line >= source.src_v_start && line < source.src_v_start + source.src_height &&
           c >= 0 && c < source.src_width) begin
+        window_words++;
         if (record.phase < 0) begin
           record.phase        = int'(pll_phase);
           record.distance     = distance;

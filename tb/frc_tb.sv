@@ -214,6 +214,7 @@ module frc_tb;
 
   string    test_name;
   test_case main_case;
+  longint   release_cycle          = '0;
   int       main_entry             = 2;
   int       second_entry           = 5;
   int       safe_divider           = '0;
@@ -399,6 +400,7 @@ module frc_tb;
     cap_rst_n = 1'b1;
     #(2.1);
     core_rst_n = 1'b1;
+    release_cycle = core_cycle;
     arm_assertions();
     wait_cycles(4);
   endtask
@@ -450,15 +452,18 @@ module frc_tb;
       @(posedge core_clk);
   endtask
 
-  // counters are compared over what the testbench saw since this point,
-  // which lies early in an output frame whose reads have started
+  // Counters are compared over what the testbench saw since this point,
+  // which lies early in an output frame whose reads have started, or in a
+  // run that sets counter_line, in the blanking after the frame start
+  int counter_line = 1;
+
   task automatic wait_output_line(int line);
     while (!(raster_locked && raster_v == line && raster_h < 8))
       @(posedge core_clk);
   endtask
 
   task automatic clear_counters();
-    wait_output_line(1);
+    wait_output_line(counter_line);
     for (int address = 8'h30; address <= 8'h37; address++) begin
       u_config.write_register(8'(address), 32'h0);
       counter_clear_cycle[address - 8'h30] = u_config.response_cycle;
@@ -501,7 +506,7 @@ module frc_tb;
     longint    published[$];
     longint    aborted[$];
     longint    aborted_early[$];
-    wait_output_line(1);
+    wait_output_line(counter_line);
     check_counter_window(REG_COUNT_PUBLISHED, "COUNT_PUBLISHED", publish_early_cycles, publish_cycles);
 
     // A frame left open after its source frame ended was aborted, at the
@@ -754,6 +759,20 @@ module frc_tb;
     safe_divider = (cases[1].src_h_total * 7 / 8) & ~1;
   endtask
 
+  // The capture front end takes the level of the shorter of the last high
+  // and low runs of each sync as active, and counts vsync runs in line
+  // starts. If the run before the first vsync edge holds fewer line starts
+  // than the pulse, an active-low vsync is taken as active high for one
+  // frame and the first frame is measured one frame late. The first line
+  // start can be lost while the hsync level is learned, so the lead is the
+  // pulse and two lines.
+  function automatic longint source_lead(test_case source);
+    longint lead_ps;
+    lead_ps = longint'(source.src_v_sync + 2) * longint'(source.src_h_total) *
+              (source.pixel_ps != 0 ? source.pixel_ps : pixel_ps);
+    return lead_ps > 64'd20_000_000 ? lead_ps : 64'd20_000_000;
+  endfunction
+
   // the pattern starts with the first frame that capture takes
   task automatic start_capture(bit phase_search);
     u_source.start(0, pixel_ps, 64'd20_000_000);
@@ -804,26 +823,141 @@ module frc_tb;
   // workload: sustained capture and output, figures and activity for power
   // ------------------------------------------------------------------------
 
+  // Every captured frame meets the memory's longest write stall: both write
+  // channels held for the time in which the window fills 220 of the 256
+  // FIFO words, the hold of the errors run, from the start of a window line
+  // in the middle of the frame
+  localparam int LONGEST_STALL_WORDS = 220;
+  localparam int FIFO_WORDS          = 256;
+
+  bit     probe_on            = '0;
+  longint probe_words_start   = '0;
+  longint probe_beats_start   = '0;
+  longint backlog_peak        = '0;
+  longint backlog_peak_ns     = '0;
+  longint write_stall         = '0;
+  longint write_stall_longest = '0;
+
+  // Capture backlog: window words sent to the ADC port less the words that
+  // have left on the AXI write channel, four words to three beats. It bounds
+  // the capture FIFO's fill from above, because the words in the capture
+  // registers and in the frame buffer's packing and write slice count too.
+  always @(posedge core_clk) begin
+    if (probe_on) begin
+      longint backlog;
+      backlog = (u_source.window_words - probe_words_start) - (u_memory.w_count - probe_beats_start) * 4 / 3;
+      if (backlog > backlog_peak) begin
+        backlog_peak    = backlog;
+        backlog_peak_ns = now_ps() / 1000;
+      end
+
+      // cycles in a row in which a write address or beat waits for ready
+      if ((axi_awvalid && !axi_awready) || (axi_wvalid && !axi_wready))
+        write_stall++;
+      else
+        write_stall = 0;
+      if (write_stall > write_stall_longest)
+        write_stall_longest = write_stall;
+    end
+  end
+
+  task automatic hold_writes_each_frame();
+    forever begin
+      wait_source_line(main_case.src_v_start + main_case.src_height / 2);
+      while (u_source.pixel_in_line < main_case.src_h_start)
+        @(posedge core_clk);
+      u_memory.stall_writes = 1'b1;
+      wait_cycles(fifo_words_cycles(LONGEST_STALL_WORDS));
+      u_memory.stall_writes = 1'b0;
+      wait_source_line(0);
+    end
+  endtask
+
+  // Held outside the task, because a forked process that reads a task's own
+  // variables keeps this module apart from the top in the sign-off bench
+  // build, and its compile then takes minutes instead of seconds
+  longint aligned_lead_ps  = '0;
+  longint aligned_delay_ps = '0;
+
+  // The first captured frame ends at the source's fifth vsync edge: the
+  // first opens a frame, then come the match, the locked frame, the enable
+  // and the captured frame. The source starts late enough that this frame
+  // is published 10 us ahead of an output frame start, which saves waiting
+  // for the take. The raster runs from the third edge after the core reset.
+  // The source frame is longer than the output frame, so later frames can
+  // still be repeated.
+  task automatic start_aligned_capture();
+    longint core_ps;
+    longint frame_ps;
+    longint raster_ps;
+    longint take_ps;
+    longint publish_ps;
+    reset_block();
+    core_ps    = longint'(core_period_ns * 1000.0);
+    frame_ps   = longint'(main_case.src_v_total) * longint'(main_case.src_h_total) * pixel_ps;
+    raster_ps  = longint'(main_case.out_v_total) * longint'(main_case.out_h_total) * core_ps;
+    take_ps    = (release_cycle + 3 + longint'(main_case.out_v_active) * longint'(main_case.out_h_total)) * core_ps;
+    aligned_lead_ps  = source_lead(main_case);
+    publish_ps       = now_ps() + aligned_lead_ps + 5 * frame_ps + 64'd10_000_000;
+    aligned_delay_ps = ((take_ps - publish_ps) % raster_ps + raster_ps) % raster_ps;
+    fork
+      begin
+        #(real'(aligned_delay_ps) / 1000.0);
+        u_source.start(0, pixel_ps, aligned_lead_ps);
+      end
+    join_none
+    configure(1'b0);
+    wait_capture_running(24);
+    u_source.check_phase = 1'b1;
+    u_source.start_pattern();
+  endtask
+
   task automatic run_workload();
     real    ratio;
     longint dropped;
     int     counted;
+    longint window_edges;
+    longint window_start_ps;
     load_cases("workload", "");
-    start_capture(1'b0);
+    start_aligned_capture();
     watch_divider = 1'b1;
-    wait_for_output(8);
+
+    // capture starts with this frame
+    probe_words_start = u_source.window_words;
+    probe_beats_start = u_memory.w_count;
+    probe_on = 1'b1;
+    fork
+      hold_writes_each_frame();
+    join_none
+
+    // The figures count from before the first captured frame is shown. The
+    // counters are cleared and read two lines after the output frame start,
+    // so that the run ends soon after its third checked frame.
+    counter_line = main_case.out_v_active + 2;
     clear_counters();
-    $display("FIGURE workload_start_ns %0d", longint'($realtime));
-    wait_output_frames(1);
+    window_edges    = u_pll.rise_count;
+    window_start_ps = u_pll.last_rise_ps;
+    u_pll.clear_period_range();
+    $display("FIGURE workload_start_ns %0d", now_ps() / 1000);
+    wait_for_output(8);
     check_measurements(1'b1);
     while (u_video.checked_frames < 3)
       @(posedge core_clk);
     check_counters();
+    window_edges = u_pll.rise_count - window_edges;
     dropped = dropped_samples(counted);
     ratio = u_video.active_cycles == 0 ? 0.0 : real'(u_video.scaler_pixels) / real'(u_video.active_cycles);
     note($sformatf("%0d checked output frames, %0d source frames counted for drops", u_video.checked_frames, counted));
     if (u_video.checked_frames < 3 || counted < 2)
       fail("workload too short for its figures");
+    u_pll.report_periods(16);
+    note($sformatf("cap_clk in the counted window: %0d edges, %0d to %0d ps", window_edges, u_pll.shortest_ps, u_pll.longest_ps));
+    note($sformatf("capture backlog at most %0d of %0d FIFO words, at %0d ns; longest write stall %0d cycles",
+                   backlog_peak, FIFO_WORDS, backlog_peak_ns, write_stall_longest));
+    $display("FIGURE workload_end_ns %0d", now_ps() / 1000);
+    $display("FIGURE workload_cap_clk_ns %.4f", real'(u_pll.last_rise_ps - window_start_ps) / real'(window_edges) / 1000.0);
+    $display("FIGURE workload_backlog_words %0d", backlog_peak);
+    $display("FIGURE workload_write_stall_cycles %0d", write_stall_longest);
     $display("FIGURE output_pixels_per_cycle %.6f", ratio);
     $display("FIGURE capture_dropped_samples %0d", dropped);
     finish_run();
@@ -1292,7 +1426,7 @@ module frc_tb;
     // writes held back for about 220 of the 256 FIFO words: no overflow
     wait_source_line(main_case.src_v_start + 1);
     u_memory.stall_writes = 1'b1;
-    wait_cycles(fifo_words_cycles(220));
+    wait_cycles(fifo_words_cycles(LONGEST_STALL_WORDS));
     u_memory.stall_writes = 1'b0;
     wait_source_frames(1);
 
@@ -1592,12 +1726,13 @@ module frc_tb;
     u_config.response_ready_percent = 75;
     load_coefficients(main_case);
 
-    // a raster of more than 1024 lines, short lines to keep it quick
+    // a raster of more than 1024 lines, with the shortest lines allowed, one
+    // active pixel and 64 of blanking, to keep it quick
     tall = new main_case;
-    tall.out_h_total      = 72;
-    tall.out_h_active     = 8;
-    tall.out_h_sync_start = 12;
-    tall.out_h_sync_end   = 20;
+    tall.out_h_total      = 65;
+    tall.out_h_active     = 1;
+    tall.out_h_sync_start = 5;
+    tall.out_h_sync_end   = 13;
     tall.out_v_total      = 1040;
     tall.out_v_active     = 1024;
     tall.out_v_sync_start = 1028;
@@ -1730,7 +1865,7 @@ module frc_tb;
     use_model    = 1'b1;
     pixel_ps     = old_mode.pixel_ps;
     safe_divider = (new_mode.src_h_total * 7 / 8) & ~1;
-    u_source.start(0, pixel_ps, 64'd20_000_000);
+    u_source.start(0, pixel_ps, source_lead(old_mode));
     if (capture_reset)
       reset_block();
     else
@@ -1805,7 +1940,6 @@ module frc_tb;
     int       shown_from;
     mode = cases[index];
     old_entry = cases[entry_case];
-    wait_mid_frame();
     u_source.switch_at_frame_end(index, mode.pixel_ps);
     change_cycle = core_cycle;
     first_value  = divider_values.size();
@@ -1854,7 +1988,10 @@ module frc_tb;
 
   // 640x480 at 60 Hz (hsync and vsync active low) and 720x400 at 70 Hz
   // (vsync active high), scaled to 4 and 3 lines per frame. Their pixel
-  // periods are 9 and 8 times 4413 ps, so both lines take 31.7736 us.
+  // periods are 9 and 8 times 2206 ps, half the real ones, so both lines
+  // take 15.8832 us. The two modes keep one line rate, which is all that
+  // the case needs, in half the simulated time, and their source frames
+  // stay longer than the output frame.
   //
   // Frame starts follow the old entry's vsync polarity, so the block's last
   // frame before the change also spans the new mode's first vsync pulse and
@@ -1868,8 +2005,8 @@ module frc_tb;
     test_case new_mode;
     test_case text_low;
     load_cases("offsets", "");
-    old_mode = scaled_mode(main_case, "vga_640x480", 39717, 800, 96, 144, 640, 4, 1'b0, 1'b0);
-    new_mode = scaled_mode(main_case, "text_720x400", 35304, 900, 108, 162, 720, 3, 1'b0, 1'b1);
+    old_mode = scaled_mode(main_case, "vga_640x480", 19854, 800, 96, 144, 640, 4, 1'b0, 1'b0);
+    new_mode = scaled_mode(main_case, "text_720x400", 17648, 900, 108, 162, 720, 3, 1'b0, 1'b1);
     narrow_raster(old_mode, 384);
     narrow_raster(new_mode, 384);
     start_scaled(old_mode, new_mode, 1'b1);
@@ -1879,7 +2016,7 @@ module frc_tb;
 
     // same frame edges: the new mode's first frame fits the old window
     // when it is taller
-    text_low = scaled_mode(old_mode, "text_720x400_vsync_low", 35304, 900, 108, 162, 720, 3, 1'b0, 1'b0);
+    text_low = scaled_mode(old_mode, "text_720x400_vsync_low", 17648, 900, 108, 162, 720, 3, 1'b0, 1'b0);
     narrow_raster(text_low, 384);
     cases[1] = text_low;
     write_mode_entry(second_entry, text_low, 1'b1, text_low.src_h_total);

@@ -536,12 +536,16 @@ package frc_tb_pkg;
       pending_judgements.push_back(index);
   endfunction
 
+  // judged in place, since a local queue costs every cap_clk cycle
   function automatic void judge_pending();
-    int waiting[$];
-    foreach (pending_judgements[position])
-      if (!judge_publication(pending_judgements[position]))
-        waiting.push_back(pending_judgements[position]);
-    pending_judgements = waiting;
+    int position;
+    position = 0;
+    while (position < pending_judgements.size()) begin
+      if (judge_publication(pending_judgements[position]))
+        pending_judgements.delete(position);
+      else
+        position++;
+    end
   endfunction
 
   // ------------------------------------------------------------------------
@@ -584,6 +588,12 @@ package frc_tb_pkg;
     return int'($signed(field));
   endfunction
 
+  // The sample arrays of the reference stay outside the function, because
+  // the simulator builds a function's arrays anew in every cycle of the
+  // process that calls it, also in the cycles that do not call it
+  bit [23:0] model_lines[];
+  bit [23:0] model_row[];
+
   function automatic void build_model(source_frame record);
     test_case  source;
     int        width;
@@ -594,18 +604,16 @@ package frc_tb_pkg;
     int        centre;
     int        phase;
     int        sum;
-    bit [23:0] lines[];
-    bit [23:0] row[];
     source = cases[record.case_index];
     width  = source.src_width;
     height = source.src_height;
     hstep  = (longint'(width) << 16) / longint'(model_h_active);
     vstep  = (longint'(height) << 16) / longint'(model_v_active);
-    lines  = new[width * height];
-    row    = new[width];
+    model_lines = new[width * height];
+    model_row   = new[width];
     for (int l = 0; l < height; l++)
       for (int c = 0; c < width; c++)
-        lines[l * width + c] = sent_sample(record, l, c);
+        model_lines[l * width + c] = sent_sample(record, l, c);
     record.model = new[model_h_active * model_v_active];
     for (int y = 0; y < model_v_active; y++) begin
       position = longint'(y) * vstep + longint'(model_v_offset);
@@ -616,8 +624,8 @@ package frc_tb_pkg;
           sum = 0;
           for (int j = 0; j < 4; j++)
             sum += tap_coefficient(model_vcoef[phase], j) *
-                   int'(lines[clamp_index(centre - 1 + j, height) * width + c][color*8 +: 8]);
-          row[c][color*8 +: 8] = round_clamp(sum);
+                   int'(model_lines[clamp_index(centre - 1 + j, height) * width + c][color*8 +: 8]);
+          model_row[c][color*8 +: 8] = round_clamp(sum);
         end
       end
       for (int x = 0; x < model_h_active; x++) begin
@@ -629,7 +637,7 @@ package frc_tb_pkg;
           sum = 0;
           for (int j = 0; j < model_htaps; j++)
             sum += tap_coefficient(model_hcoef[phase], j) *
-                   int'(row[clamp_index(centre + j - (model_htaps - 1) / 2, width)][color*8 +: 8]);
+                   int'(model_row[clamp_index(centre + j - (model_htaps - 1) / 2, width)][color*8 +: 8]);
           pixel[color*8 +: 8] = round_clamp(sum);
         end
         record.model[y * model_h_active + x] = pixel;

@@ -35,6 +35,22 @@ module pll_model (
   longint detector_delay_ps = 0;
   bit     lock_any_divider  = '0;
 
+  // rising edges, and the shortest and longest period since a test cleared
+  // the range, for the capture rate of a window
+  longint rise_count     = '0;
+  longint shortest_ps    = '0;
+  longint longest_ps     = '0;
+
+  // runs of equal periods, for the period over a whole run
+  typedef struct {
+    longint start_ps;
+    longint end_ps;
+    longint period_ps;
+    longint edges;
+  } period_run_t;
+
+  period_run_t period_runs[$];
+
   initial begin
     pll_lock = 1'b0;
     cap_clk  = 1'b0;
@@ -64,6 +80,36 @@ module pll_model (
     if (source_h_total == 0)
       return 1'b0;
     return lock_any_divider || pll_div == source_h_total[11:0];
+  endfunction
+
+  function automatic void clear_period_range();
+    shortest_ps = '0;
+    longest_ps  = '0;
+  endfunction
+
+  function automatic void add_period(longint rise, longint period);
+    rise_count++;
+    if (period <= 0)
+      return;
+    if (shortest_ps == 0 || period < shortest_ps)
+      shortest_ps = period;
+    if (period > longest_ps)
+      longest_ps = period;
+    if (period_runs.size() > 0 && period_runs[$].period_ps == period) begin
+      period_runs[$].end_ps = rise;
+      period_runs[$].edges++;
+    end else begin
+      period_runs.push_back('{rise - period, rise, period, 1});
+    end
+  endfunction
+
+  // runs of at least min_edges periods, in order
+  function automatic void report_periods(longint min_edges);
+    foreach (period_runs[index])
+      if (period_runs[index].edges >= min_edges)
+        note($sformatf("cap_clk period %0d ps from %0d ns to %0d ns, %0d edges",
+                       period_runs[index].period_ps, period_runs[index].start_ps / 1000,
+                       period_runs[index].end_ps / 1000, period_runs[index].edges));
   endfunction
 
   task automatic relock(int request, bit stale);
@@ -118,6 +164,7 @@ module pll_model (
         trace_note($sformatf("cap_clk waits %0d ps (div %0d, aligned %b, last %0d, origin %0d)", rise - now, pll_div, aligned, last_rise_ps, source_origin_ps));
       #(real'(rise - now) / 1000.0);
       period_ps = rise - last_rise_ps;
+      add_period(rise, last_rise_ps > 0 ? period_ps : 0);
       if (last_rise_ps > 0 && period_ps < FASTEST_PERIOD_PS && !overclock_allowed)
         fail($sformatf("cap_clk period %0d ps is above 82.5 MHz (pll_div %0d)", period_ps, pll_div));
       high_ps = last_rise_ps == 0 ? FASTEST_PERIOD_PS / 2 : period_ps / 2;
