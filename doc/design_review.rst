@@ -109,9 +109,10 @@ P3     high      Inside a frame the source changes to a mode of equal         No
                  period, line count and polarity (1360x768 to 1366x768 at     apart, so a frame whose own measurement matches is
                  1792 x 795): the torn frame's measurement matches and it     published. Listed as a limitation in the interface
                  is published                                                 specification.
-P4     medium    The PLL loses lock after the close word matched and before   A frame stays open until its publication edge, and every     ``make model``; no run aims a loss
-                 the last response: the rule left open whether it is          abort cause up to that edge aborts it. Publication wins a    between the close word and the
-                 published                                                    tie in its cycle.                                            publication
+P4     medium    The PLL loses lock after the close word matched and before   A frame stays open until its publication edge, and every     ``make model``, ``slot_collision``
+                 the last response: the rule left open whether it is          abort cause up to that edge aborts it. Publication wins a    (loss one cycle before and in the
+                 published                                                    tie in its cycle.                                            publication cycle), planted fault
+                                                                                                                                           ``abort_wins_publication_tie``
 P5     medium    A write error aborts frame k in the core, and its close      The frame buffer takes a close word only after the frame     ``errors``, ``make model``
                  word, still written by capture, closes frame k+1 early       end word of an open frame, drops it in idle or discard,      (``close_outside_drain``)
                                                                               and clears the close condition at every start and abort.

@@ -507,7 +507,15 @@ at the first word of the frame written into it.
   differs from the entry in use, a reset of either clock domain, or when
   capture is disabled. ``COUNT_ABORTED`` counts these. A frame stays open
   until the edge that publishes it, so any of these causes up to that edge
-  aborts it.
+  aborts it, and a cause in the publication's own cycle loses to it.
+- A capture disable, such as a mode loss when ``pll_lock`` falls after the
+  close word has matched, acts in the cycle after the edge at which the
+  controller writes ``SAFE_DIVIDER`` to ``pll_div`` (section 4.4). If that
+  edge comes one edge before the publication edge, the frame is published
+  and counted in ``COUNT_PUBLISHED``, W moves, and N is dropped on the
+  same edge, so the frame is never shown and is not counted in
+  ``COUNT_SKIPPED``. If it comes two or more edges before, the frame is
+  aborted and W is kept.
 - When an output frame start and a publication fall in one cycle, the
   take is applied first and the publication second, each on the state
   left by the other, so the reader never reads the slot being written.

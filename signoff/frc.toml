@@ -24,7 +24,7 @@ sdc  = ["constraints/frc_shift.sdc"]
 
 
 # --------------------------------------------------------------------------
-# Faults of the second design review
+# Faults of the design reviews
 # --------------------------------------------------------------------------
 
 [[fault]]
@@ -42,6 +42,10 @@ fails = "bench:run/test=burst_abort"
 [[fault]]
 patch = "tests/cases/faults/publish_before_close.patch"
 fails = "bench:run/test=same_rate"
+
+[[fault]]
+patch = "tests/cases/faults/abort_wins_publication_tie.patch"
+fails = "bench:run/test=slot_collision"
 
 # --------------------------------------------------------------------------
 # Decks

@@ -362,9 +362,11 @@ module axi_memory (
       record.publish_early = (record.whole_cycle > record.close_early ? record.whole_cycle : record.close_early) + 2;
       record.publish_cycle = (record.whole_cycle > record.close_cycle ? record.whole_cycle : record.close_cycle) + 2;
     end
+    // A stop aborts the frame only from a cycle before its publication
+    // cycle, because the publication wins a stop in its own cycle
     if (core_cycle < record.publish_early)
       return;
-    stop = capture_stop(record.start_cycle, core_cycle);
+    stop = capture_stop(record.start_cycle, core_cycle - 1);
     if (stop >= 0) begin
       abort_frame(slot, stop, stop, "capture stopped before the publication");
       record.publish_early = -1;

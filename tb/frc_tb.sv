@@ -489,10 +489,11 @@ module frc_tb;
     check_counter_window(address, name, events, events);
   endtask
 
-  // a newest frame dropped when capture is disabled is not a skip
+  // A newest frame dropped when capture is disabled is not a skip, also when
+  // the disable falls in its publication cycle
   function automatic bit disabled_between(longint first, longint last);
     foreach (disable_cycles[index])
-      if (disable_cycles[index] > first && disable_cycles[index] < last)
+      if (disable_cycles[index] >= first && disable_cycles[index] < last)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -1399,7 +1400,134 @@ module frc_tb;
       fail($sformatf("only %0d publications placed at an output frame start", hits));
     wait_output_frames(2);
     check_counters();
+    lose_lock_at_publication();
     finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // slot_collision (P4): lock lost between the close word and the publication
+  // ------------------------------------------------------------------------
+
+  // The last write response of a frame is held past its close word, so the
+  // publication falls two cycles after the cycle that transfers it. pll_lock
+  // falls so that capture is first disabled (pll_div shows SAFE_DIVIDER) one
+  // cycle before the publication cycle, and then in that cycle itself. The
+  // disable one cycle early must abort the frame and keep W. In the
+  // publication cycle the publication wins: the frame is counted as
+  // published, W moves, and N is dropped at once, so the frame is never
+  // shown. The lock loss is placed from the latencies of the loss and of the
+  // response that the previous try measured: three cycles from the fall of
+  // pll_lock to the disable, and one from the release of the response to
+  // its transfer, at first.
+  localparam int LOCK_LOSS_TRIES = 4;
+
+  task automatic lose_lock_at_publication();
+    int          latency;
+    int          response_delay;
+    bit          done[2];
+    bit [31:0]   status_before;
+    bit [31:0]   status_after;
+    bit [31:0]   published_before;
+    bit [31:0]   aborted_before;
+    bit [31:0]   value;
+    longint      held_cycle;
+    longint      drop_cycle;
+    longint      loss_cycle;
+    longint      publish_cycle;
+    int          offset;
+    int          held;
+    int          caught[$];
+    bit          published;
+    source_frame record;
+    latency        = 3;
+    response_delay = 1;
+    watch_divider  = 1'b0;
+    clear_counters();
+    for (int attempt = 0; attempt < LOCK_LOSS_TRIES && !(done[0] && done[1]); attempt++) begin
+      int target;
+      target = done[0] ? 0 : -1;
+
+      // A captured frame in its last window line. After a relock, capture
+      // starts at the frame start after the enable.
+      wait_capture_running(24);
+      wait_source_line(main_case.src_v_start + main_case.src_height - 1);
+      if (!frames[active_frame].written) begin
+        wait_source_frames(1);
+        wait_source_line(main_case.src_v_start + main_case.src_height - 1);
+      end
+      held   = active_frame;
+      record = frames[held];
+      if (!record.written) begin
+        fail($sformatf("source frame %0d, before the lock loss, was not captured", held));
+        continue;
+      end
+      u_config.read_register(REG_STATUS, status_before);
+      u_config.read_register(REG_COUNT_PUBLISHED, published_before);
+      u_config.read_register(REG_COUNT_ABORTED, aborted_before);
+
+      // the publication cycle is the second after the transfer
+      held_cycle = core_cycle + line_cycles(main_case) + 64;
+      u_memory.last_response_cycle = held_cycle;
+      u_memory.hold_last_response  = 1'b1;
+      drop_cycle = held_cycle + response_delay + 2 + target - latency;
+      while (core_cycle < drop_cycle)
+        @(negedge core_clk);
+      u_pll.lose_lock();
+      while (int'(pll_div) != safe_divider && core_cycle < drop_cycle + 64)
+        @(negedge core_clk);
+      loss_cycle = core_cycle;
+      disable_cycles.push_back(loss_cycle);
+      while (record.whole_cycle < 0 && core_cycle < held_cycle + 64)
+        @(negedge core_clk);
+      u_memory.hold_last_response = 1'b0;
+      if (int'(pll_div) != safe_divider || record.whole_cycle < 0) begin
+        fail($sformatf("lock loss: pll_div %0d, last response of source frame %0d %s 64 cycles on",
+                       pll_div, held, record.whole_cycle < 0 ? "not taken" : "taken"));
+        finish_run();
+      end
+      latency        = int'(loss_cycle - drop_cycle);
+      response_delay = int'(record.whole_cycle - held_cycle);
+      publish_cycle  = record.whole_cycle + 2;
+      offset         = int'(loss_cycle - publish_cycle);
+
+      // the outcome at the ports and in the registers
+      wait_cycles(16);
+      u_config.read_register(REG_STATUS, status_after);
+      u_config.read_register(REG_COUNT_PUBLISHED, value);
+      published = status_after[19:18] != status_before[19:18];
+      note($sformatf("lock loss disables capture %0d cycles from the publication cycle of source frame %0d: %s",
+                     offset, held, published ? "published" : "aborted"));
+      if (offset == -1 || offset == 0)
+        done[offset + 1] = 1'b1;
+      if (published)
+        caught.push_back(held);
+      if (published != (offset >= 0))
+        fail($sformatf("capture disabled %0d cycles from the publication cycle, but the frame was %s (W %0d, then %0d)",
+                       offset, published ? "published" : "aborted", status_before[19:18], status_after[19:18]));
+      if (int'(value - published_before) != (offset >= 0 ? 1 : 0))
+        fail($sformatf("COUNT_PUBLISHED rose by %0d with capture disabled %0d cycles from the publication cycle",
+                       value - published_before, offset));
+      u_config.read_register(REG_COUNT_ABORTED, value);
+      if (int'(value - aborted_before) != (offset >= 0 ? 0 : 1))
+        fail($sformatf("COUNT_ABORTED rose by %0d with capture disabled %0d cycles from the publication cycle",
+                       value - aborted_before, offset));
+      if (status_after[21:20] != 2'd3)
+        fail($sformatf("STATUS is %08x after the lock loss, expected no newest slot", status_after));
+      wait_cycles(8);
+      if (record.published != (offset >= 0))
+        fail($sformatf("the testbench's slot model %s source frame %0d, capture disabled %0d cycles from its publication cycle",
+                       record.published ? "published" : "aborted", held, offset));
+    end
+    if (!(done[0] && done[1]))
+      fail($sformatf("lock loss not placed one cycle before and in the publication cycle in %0d tries", LOCK_LOSS_TRIES));
+
+    // A frame published as capture was disabled would be taken at the next
+    // output frame start, so two output frames show that it never is
+    wait_output_frames(2);
+    foreach (caught[index])
+      if (frames[caught[index]].displayed)
+        fail($sformatf("source frame %0d, published in the cycle that capture was disabled, was shown", caught[index]));
+    check_counters();
   endtask
 
   // ------------------------------------------------------------------------

@@ -82,6 +82,13 @@ module pll_model (
     return lock_any_divider || pll_div == source_h_total[11:0];
   endfunction
 
+  // The loop loses lock at once, as on a disturbance of the reference,
+  // and locks again only at the next divider that fits the source
+  function automatic void lose_lock();
+    lock_request++;
+    pll_lock = 1'b0;
+  endfunction
+
   function automatic void clear_period_range();
     shortest_ps = '0;
     longest_ps  = '0;
