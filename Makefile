@@ -15,7 +15,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth place route_estimate clock_tree route final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
-        ci model-test bench-check early model scan-check-case reset-check-case \
+        ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
         raised-handoff \
@@ -201,7 +201,7 @@ reset-check: final
 
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case scan-check-case reset-check-case \
-	    check-reset-domains-case
+	    check-reset-domains-case bench-sim-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -259,6 +259,14 @@ check-reset-domains-case:
 	else \
 	    echo "reset domain check gave status $$status on the cross-domain clear"; exit 1; \
 	fi
+
+# The testbench's runs in the team's simulator, as the sign-off bench gives
+# them; the case must fail on the planted fault of the publication tie
+bench-sim:
+	scripts/bench_sim.sh rtl
+
+bench-sim-case:
+	scripts/bench_sim.sh case tests/cases/faults/abort_wins_publication_tie.patch slot_collision
 
 # The reset check must reject RTL whose response valid has no reset
 reset-check-case:
