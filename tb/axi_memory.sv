@@ -58,6 +58,9 @@ module axi_memory (
   bit     hold_last_response   = '0;
   longint last_response_cycle  = '0;
 
+  // read addresses refused until one has waited this many cycles
+  int     read_address_hold    = '0;
+
   // write data held after this beat of a burst, until the test releases it
   int     hold_data_at_beat    = -1;
   bit     data_held            = '0;
@@ -680,7 +683,13 @@ module axi_memory (
         reads.push_back(accept_read_address(axi_araddr));
         reads_open++;
       end
-      axi_arready <= chance(aw_ready_percent);
+      if (read_address_hold > 0) begin
+        axi_arready <= 1'b0;
+        if (axi_arvalid)
+          read_address_hold--;
+      end else begin
+        axi_arready <= chance(aw_ready_percent);
+      end
 
       if (axi_rvalid && !axi_rready) begin
         // held until taken

@@ -940,6 +940,14 @@ module frc_tb;
     window_start_ps = u_pll.last_rise_ps;
     u_pll.clear_period_range();
     $display("FIGURE workload_start_ns %0d", now_ps() / 1000);
+
+    // Read addresses refused from the last active line before the first
+    // captured frame is taken, so that the first of its fetches, which
+    // come back to back for four new lines, waits 24 cycles and the
+    // following ones back up behind the full address slice. The blanking
+    // leaves thousands of cycles for the fetch.
+    wait_output_line(main_case.out_v_active - 1);
+    u_memory.read_address_hold = 24;
     wait_for_output(8);
     check_measurements(1'b1);
     while (u_video.checked_frames < 3)
