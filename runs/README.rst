@@ -106,4 +106,8 @@ Record                      Decision
                             layouts
 ``handoff_r31.rst``         the hand-off views of both revisions read back
                             at every corner
+``bench_r31.rst``           the workload's capture rate and FIFO fill under
+                            the longest write stall, the bench cut to about
+                            28 s, the close word window kept, and the run of
+                            design review P4
 ==========================  ==================================================
