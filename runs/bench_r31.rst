@@ -55,7 +55,7 @@ the counted window, but it moves the recorded power figure, so it is left
 to the sign-off configuration.
 
 The raised revision's power run (``test=workload +period_ns=7.22``) passes
-with the same bench binary. Its window runs from 1,589.2 to 2,744.4 us at
+with the final bench binary (``build/final_run2``). Its window runs from 1,589.2 to 2,744.4 us at
 12,120 ps, with no dropped sample and one output pixel per cycle.
 
 2.2 Capture FIFO under the longest stall
@@ -81,7 +81,7 @@ the FIFO's fill. The figures are listed below.
 Figure                               7.50 ns             7.22 ns
 ===================================  ==================  ==================
 Capture backlog, peak                238 of 256 words    238 of 256 words
-Longest write stall seen (cycles)    369                 382
+Longest write stall seen (cycles)    369                 381
 Dropped samples                      0 (3 frames)        0 (3 frames)
 ``COUNT_OVERFLOW``                   0                   0
 ===================================  ==================  ==================
