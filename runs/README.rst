@@ -125,4 +125,8 @@ Record                      Decision
 ``mutants_r31.rst``         the proof that mutant survivor 1 of r31 changes
                             no output, after longer time-outs of the
                             sign-off command did not decide it
+``bench_r31.rst``           the workload's capture rate and FIFO fill under
+                            the longest write stall, the bench cut to about
+                            28 s, the close word window kept, and the run of
+                            design review P4
 ==========================  ==================================================

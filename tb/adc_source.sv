@@ -42,10 +42,13 @@ module adc_source (
   int         line_in_frame = '0;
   int         pixel_in_line = '0;
 
+  // samples sent inside the source's window, one capture word each
+  longint     window_words  = '0;
+
+  // The timing outputs are left at their zero start, because a test may
+  // start the source at time zero and an initial assignment here would race
+  // with it
   initial begin
-    source_h_total   = 0;
-    source_pixel_ps  = 6060;
-    source_origin_ps = 0;
     adc_pixel0       = '0;
     adc_pixel1       = '0;
     adc_hsync        = 1'b0;
@@ -205,6 +208,7 @@ module adc_source (
       c = pixel - source.src_h_start;
       if (line >= source.src_v_start && line < source.src_v_start + source.src_height &&
           c >= 0 && c < source.src_width) begin
+        window_words++;
         if (record.phase < 0) begin
           record.phase        = int'(pll_phase);
           record.distance     = distance;

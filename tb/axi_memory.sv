@@ -58,6 +58,9 @@ module axi_memory (
   bit     hold_last_response   = '0;
   longint last_response_cycle  = '0;
 
+  // read addresses refused until one has waited this many cycles
+  int     read_address_hold    = '0;
+
   // write data held after this beat of a burst, until the test releases it
   int     hold_data_at_beat    = -1;
   bit     data_held            = '0;
@@ -362,9 +365,11 @@ module axi_memory (
       record.publish_early = (record.whole_cycle > record.close_early ? record.whole_cycle : record.close_early) + 2;
       record.publish_cycle = (record.whole_cycle > record.close_cycle ? record.whole_cycle : record.close_cycle) + 2;
     end
+    // A stop aborts the frame only from a cycle before its publication
+    // cycle, because the publication wins a stop in its own cycle
     if (core_cycle < record.publish_early)
       return;
-    stop = capture_stop(record.start_cycle, core_cycle);
+    stop = capture_stop(record.start_cycle, core_cycle - 1);
     if (stop >= 0) begin
       abort_frame(slot, stop, stop, "capture stopped before the publication");
       record.publish_early = -1;
@@ -678,7 +683,13 @@ module axi_memory (
         reads.push_back(accept_read_address(axi_araddr));
         reads_open++;
       end
-      axi_arready <= chance(aw_ready_percent);
+      if (read_address_hold > 0) begin
+        axi_arready <= 1'b0;
+        if (axi_arvalid)
+          read_address_hold--;
+      end else begin
+        axi_arready <= chance(aw_ready_percent);
+      end
 
       if (axi_rvalid && !axi_rready) begin
         // held until taken
