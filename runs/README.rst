@@ -119,12 +119,16 @@ Record                      Decision
                             sign-off, the timing round on the routed block,
                             the cells without a load, and the rebuilt base
                             layout r32 (r32 to r34)
-``power_r31.rst``           the power of both release layouts by unit, clock
-                            gate and ungated register group, and the five
-                            largest savings for power recovery
+``power_r31.rst``           the power of both release 1.0 layouts by unit,
+                            clock gate and ungated register group, and the
+                            five largest savings for power recovery
 ``mutants_r31.rst``         the proof that mutant survivor 1 of r31 changes
                             no output, after longer time-outs of the
                             sign-off command did not decide it
+``signoff_r32.rst``         full sign-off and release 1.1 of r32 and its
+                            raised revision, with the extra DRC rules
+``power_r32.rst``           the power of both release 1.1 layouts by unit
+                            and clock gate
 ``bench_r31.rst``           the workload's capture rate and FIFO fill under
                             the longest write stall, the bench cut to about
                             28 s, the close word window kept, and the run of

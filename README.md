@@ -10,48 +10,50 @@ pixel per core clock. It is a flat block in IHP SG13G2 with 16 SRAM macros,
 closed at 7.50 ns (CVT reduced-blanking v2 raster) and raised to 7.22 ns by a
 timing ECO round on the routed base database.
 
-Release 1.0 holds both revisions, built from commit 249b7e2: the base
-layout r31 and its raised revision. Each gives SIGNOFF PASS in a release run
+Release 1.1 holds both revisions, built from commit af67dc6: the base
+layout r32 and its raised revision. Each gives SIGNOFF PASS in a release run
 of the sign-off command with nothing pending, and every project check
 passes, so both revisions are signed off.
 
-![Routed base layout r31 of release 1.0](doc/images/frc_layout.png)
+![Routed base layout r32 of release 1.1](doc/images/frc_layout.png)
 
 ## Targets and results
 
 The table gives the specification's targets against the results of the base
-layout r31 and of the raised revision's round 1 on it. Both were built by
-`make signoff` in a clean checkout of commit a5f90a3, unchanged through the
-release commit 249b7e2, and judged by `signoff run signoff/frc.toml` and
-`signoff run signoff/frc_raised.toml`, with `--record` at commit c955684
-and with `--release` at commit 249b7e2, recorded in
-[runs/signoff_r31.rst](runs/signoff_r31.rst), unless the row names another
+layout r32 and of the raised revision's round 1 on it. Both were built by
+`make signoff` in a clean checkout of commit db07b4d, unchanged through the
+release commit af67dc6, and judged by `signoff run signoff/frc.toml` and
+`signoff run signoff/frc_raised.toml`, with `--record` at commit db07b4d
+and with `--release` at commit af67dc6, recorded in
+[runs/signoff_r32.rst](runs/signoff_r32.rst), unless the row names another
 source.
 
-| Target | Specification | Base, 7.50 ns (r31) | Raised, 7.22 ns (round 1) | Source |
+| Target | Specification | Base, 7.50 ns (r32) | Raised, 7.22 ns (round 1) | Source |
 |---|---|---|---|---|
-| Setup, func, slow corner with 5% OCV | >= 0 | +1.189 ns, TNS 0 | +0.909 ns, TNS 0 | sign-off |
-| Setup, func, typical and fast | >= 0 | +1.992 ns, +2.406 ns | +1.866 ns, +2.280 ns | sign-off |
-| Hold, func, slow, typical and fast | >= 0 | +0.152, +0.118, +0.023 ns | +0.224, +0.147, +0.076 ns | sign-off |
-| Setup and hold, shift at 40 ns | >= 0 | +1.373 ns, +0.023 ns (fast) | +1.373 ns, +0.076 ns (fast) | sign-off |
-| Static IR drop per rail | <= 3% | 0.05% (0.60 mV) | 0.05% (0.62 mV) | sign-off, fed at all TopMetal1 pins |
+| Setup, func, slow corner with 5% OCV | >= 0 | +1.166 ns, TNS 0 | +0.886 ns, TNS 0 | sign-off |
+| Setup, func, typical and fast | >= 0 | +2.040 ns, +2.453 ns | +1.914 ns, +2.327 ns | sign-off |
+| Hold, func, slow, typical and fast | >= 0 | +0.238, +0.159, +0.068 ns | +0.238, +0.159, +0.068 ns | sign-off |
+| Setup and hold, shift at 40 ns | >= 0 | +1.620 ns, +0.068 ns (fast) | +1.620 ns, +0.068 ns (fast) | sign-off |
+| Hold on the hand-off views, fast | >= 0 | +0.052 ns (setup +1.122, +2.041, +2.441 ns) | +0.052 ns (setup +0.842, +1.915, +2.315 ns) | `make handoff-check`, `make raised-handoff-check` |
+| Static IR drop per rail | <= 3% | 0.05% (0.58 mV) | 0.05% (0.60 mV) | sign-off, fed at all TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
-| DRC, the kit's extra rules | clean | 0 markers (862 rules) | 0 markers | [runs/drc_extra_r31.rst](runs/drc_extra_r31.rst) |
+| DRC, the kit's extra rules | clean | 0 markers (862 rules) | 0 markers | [runs/signoff_r32.rst](runs/signoff_r32.rst) |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
-| Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 6 added, 0 resized, 0 moved | sign-off `frozen`, `goals` |
+| Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 5 added, 0 resized, 0 moved | sign-off `frozen`, `goals` |
 | Round equal to frozen netlist | proved | | equivalent, register by register | `make raised-equivalence` |
-| Utilization, core less keep-out | 54% (1 point) | 54.1% (sign-off figure 49.4%) | 54.1% | `make check-floorplan` |
+| Cells without a load | none | 0 (132 unused macro output bits, listed) | 0 (the same 132 bits) | `make check-loads`, `make check-loads-raised` |
+| Utilization, core less keep-out | 54% (1 point) | 54.2% (sign-off figure 49.5%) | 54.2% | `make check-floorplan` |
 | Outline | near 1.3:1 | 2525 x 1945 um (1.298:1) | same | `make check-floorplan` |
-| Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty on every layer | same | `make check-floorplan`, LEF read back |
-| Clock skew, macro pins included | | core_clk 0.252 ns, cap_clk 0.107 ns (slow) | same tree | `make check-clocks` |
+| Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty on every layer | same | `make check-floorplan`, LEF and GDS read back |
+| Clock skew, macro pins included | | core_clk 0.255 ns, cap_clk 0.117 ns (slow) | same tree | `make check-clocks` |
 | Size | see below | 38,293 logic cells, 8,366 flops | same netlist | `make check-cells` |
-| Output pixels per cycle | >= 1.0 | 1.000 | 1.000 | testbench workload |
-| Dropped capture samples | 0 | 0 | 0 | testbench workload |
+| Output pixels per cycle | >= 1.0 | 1.000 | 1.000 | testbench workload, cap_clk 12.12 ns in the counted window |
+| Dropped capture samples | 0 | 0 (FIFO backlog at most 238 of 256 words) | 0 | testbench workload |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | same | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 (90%), 16 of 20 control (80%) | same | sign-off |
-| Planted faults caught | every one | 4 of 4 | | sign-off `faults` |
+| Planted faults caught | every one | 5 of 5 | | sign-off `faults` |
 | Scan | full scan, 8 chains | 7 x 1,096-1,097 (core_clk), 1 x 689 (cap_clk) | same | `make scan-check` |
-| Power, workload | | 42.5 mW | 43.6 mW | sign-off |
+| Power, workload | | 43.1 mW | 43.7 mW | sign-off |
 
 The size target was first an estimate of about 30,000 cells, made for the
 whole block before the RTL existed. The synthesized netlist holds 38,293
@@ -63,51 +65,71 @@ and the planned size is now the measured 38,293 logic cells within 5%.
 Both revisions' worst setup path is a line-buffer macro's read into its
 register (`A_DOUT` to `read_word`), with no cell between them, so the raised
 revision's margin follows the macro's read time. Their worst hold path is
-an SRAM data input at the fast corner. A second timing round was tried on
-the raised revision and dropped, since it changed 254 cells and left that
-path at the same slack ([runs/raised_r31.rst](runs/raised_r31.rst)).
+the capture FIFO's data input at the fast corner. The base layout ends with
+a timing round on its routed, extracted database that judges setup with
+both the kit's and sign-off's cell views and hold with the kit's, which the
+hand-off views are timed with ([runs/routed_round_r32.rst](runs/routed_round_r32.rst)).
+
+## Release history
+
+| Release | Commit | Change |
+|---|---|---|
+| 1.0 | 249b7e2 | Base layout r31 and its raised revision signed off; design review R12 closed, hand-off views, extra DRC rules |
+| 1.1 | af67dc6 | Base layout r32: a timing round on the routed block gives 52 ps of fast-corner hold on the hand-off views (8 ps before), no cell without a load, the GDS read back, the workload counted at 12.12 ns with the FIFO's backlog, the bench 16% shorter (about 22 s idle), design review P4 run, mutant survivor 1 proved, the power broken down by unit |
 
 ## Closed and open
 
-Closed in this release: design review R12 (a frame is published only after
-its own end-of-frame measurement matches its mode entry, with the review of
-that rule in `doc/design_review.rst`), the size target, the floorplan
-check's bounds, assertions armed from the testbench's own resets, tests for
-two of the eight mutant survivors of r30, hand-off views that leave the
-keep-out free, and the kit's extra DRC rules on both layouts.
+Closed in release 1.1: hold on the hand-off views (the difference to
+sign-off was the two revisions of the kit's cell views, 15 to 17 ps, and
+the two extractions, 1.4 ps), cells without a load (eight scan-output
+buffers and two inverters, now removed at the scan stitch and checked on
+both routed netlists), the workload's capture rate (its counted window
+runs at 12.12 ns, and every captured frame meets the bench memory's
+longest write stall), the bench time, design review P4 (the outcome is
+stated in the interface specification), mutant survivor 1 (proved to
+change no output, [runs/mutants_r31.rst](runs/mutants_r31.rst)), and the
+GDS read back by the hand-off check.
 
 Open, and listed where they are described:
 
-- Seven mutants survive in the r31 draw, and no test can catch them: six
-  have their argument in [runs/mutants_r30.rst](runs/mutants_r30.rst), and
-  the seventh is proved to change no output (`make mutant-proof`,
-  [runs/mutants_r31.rst](runs/mutants_r31.rst)).
-- The bench takes 33 to 35 s of its 40 s limit, and took 41.3 s once on a
-  machine under a load of about 16.
+- Six mutants survive in the draw, and no test can catch them; their
+  arguments are in [runs/mutants_r30.rst](runs/mutants_r30.rst) and were
+  not proved. Survivor 1 is proved equivalent by `make mutant-proof`, but
+  sign-off's own proof runs out of time, so it still counts as a survivor
+  there.
+- The bench's wall time moves by up to 4 s from one call to the next on
+  the build machine: three idle runs took 21.6 to 24.4 s, and those of
+  release 1.0's testbench 22.1 to 26.0 s, so its 16% fewer instructions are
+  the measure of the change ([runs/signoff_r32.rst](runs/signoff_r32.rst)).
 - A frame torn by a change to a mode of equal period, line count and
   polarity is published (design review P3); the mode table cannot tell such
   modes apart.
-- The fast-corner hold slack of the base revision is 23 ps at sign-off, and
-  8 ps on the hand-off views' own extraction
-  ([runs/handoff_r31.rst](runs/handoff_r31.rst)).
+- The power figure is taken over the whole workload run, whose capture
+  clock runs at 13.858 ns before lock, not over the counted window alone.
+  The breakdown by unit and the five largest savings for the next job are
+  in [runs/power_r32.rst](runs/power_r32.rst).
 - The IR drop is fed at the block's TopMetal1 pins, not at bump positions,
   and the density rules were not run.
-- The overspeed run has no planted fault that it catches at RTL.
+- The overspeed run has no planted fault that it catches at RTL, and
+  cannot pass in four states in the team's simulator (it never pulses
+  `cap_rst_n`).
 
-## Release 1.0
+## Release 1.1
 
 Integration receives the items below for each revision, each built from a
 clean checkout by the make target named.
 
 | Item | Base, 7.50 ns | Raised, 7.22 ns |
 |---|---|---|
-| Routed database and DEF | `make final`: `build/frc/12_route.odb` | `make raised`: `build/frc_raised/round_1.odb` |
+| Routed database and DEF | `make final`: `build/frc/13_repair.odb` | `make raised`: `build/frc_raised/round_1.odb` |
 | GDS | `make final`: `build/frc/final/frc.gds` | `make raised`: `build/frc_raised/final/frc.gds` |
 | Sign-off results | `make signoff`: `build/signoff/frc/` | `make signoff`: `build/signoff/frc_raised/` |
-| ECO scripts and each round's figures | | `eco/round.tcl`, `eco/settings.tcl`, [runs/raised_r31.rst](runs/raised_r31.rst) |
+| ECO scripts and each round's figures | | `eco/round.tcl`, `eco/settings.tcl`, [runs/routed_round_r32.rst](runs/routed_round_r32.rst) |
 | LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner | `make handoff`: `build/frc/handoff/` | `make raised-handoff`: `build/frc_raised/handoff/` |
-| Views read back at every corner | `make handoff-check` | `make raised-handoff-check` |
+| Views read back at every corner, GDS included | `make handoff-check` | `make raised-handoff-check` |
 | Integration notes | [doc/integration.rst](doc/integration.rst) | same |
+
+Release 1.0 stays buildable at its commit 249b7e2.
 
 ## RTL freeze
 
@@ -135,7 +157,7 @@ The tools the project needs are installed on the build machine:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, testbench with coverage and mutants, flow through placement with its checks, equivalence, early sign-off, floorplan check |
-| `make final` | Synthesis to routed database and GDS in `build/frc/final/` |
+| `make final` | Synthesis to routed database, the timing round on it, and GDS in `build/frc/final/` |
 | `make raised` | The raised revision's timing rounds on the base routed database, to GDS in `build/frc_raised/final/` |
 | `make signoff` | Both revisions, the full sign-off command on each side by side and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes through |
 | `signoff run signoff/frc_drc_extra.toml --only drc -D revision=frc` | DRC with the kit's extra rules (`revision=frc_raised` for the raised one), over 40 minutes |
@@ -146,6 +168,9 @@ The tools the project needs are installed on the build machine:
 | `make model` | The slot-protocol models, outside CI |
 | `make check-cases` | Each of the project's own checks rejecting its bad input |
 | `make mutant-proof` | Proof that each mutant survivor listed in the Makefile changes no output from reset on |
+| `make check-loads`, `make check-loads-raised` | Every standard cell of the routed netlist drives a load; unused macro outputs listed |
+| `make power-units POWER_SIGNOFF=... POWER_NETLIST=...` | Sign-off's power by group, unit, ungated register and clock gate |
+| `make bench-sim` | The testbench's twelve runs in the team's simulator |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
 committed files.
