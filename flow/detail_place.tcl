@@ -11,7 +11,66 @@ source [file join [file dirname [info script]] load.tcl]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# --------------------------------------------------------------------------
+# Clock gates by their registers
+# --------------------------------------------------------------------------
+
+# The placer leaves a clock gate near its enable logic, 190 um from the
+# registers it clocks on average in r32, and the tree builder then starts
+# the gated subtree there. Each gate is moved to the centre of its sinks
+# before legalization, so that the subtree is built from among them.
+proc sink_centre {net} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} { return {} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+proc gate_distances {} {
+    set distances {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+        set centre [sink_centre [[$inst findITerm GCLK] getNet]]
+        if {$centre eq {}} continue
+        set box [$inst getBBox]
+        lassign $centre x y
+        lappend distances [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) \
+                                  + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / $::dbu}]
+    }
+    return $distances
+}
+
+proc distance_summary {distances} {
+    set sorted [lsort -real $distances]
+    set count [llength $sorted]
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$sorted] / max($count, 1)}]
+    return [format "gates %d mean %.1f median %.1f max %.1f um" $count $mean \
+                [lindex $sorted [expr {$count / 2}]] [lindex $sorted end]]
+}
+
+set gate_report [open $::env(FLOW_OUTPUT).gates.rpt w]
+puts $gate_report "before  [distance_summary [gate_distances]]"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set centre [sink_centre [[$inst findITerm GCLK] getNet]]
+    if {$centre eq {}} continue
+    lassign $centre x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] \
+                      [expr {round($y - [$master getHeight] / 2.0)}]
+}
 detailed_placement
+puts $gate_report "after   [distance_summary [gate_distances]]"
+close $gate_report
 check_placement -verbose
 
 # --------------------------------------------------------------------------

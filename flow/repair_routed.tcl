@@ -57,6 +57,33 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Cells added and resized by each step, for the round's record
+proc cell_masters {} {
+    set masters {}
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+set step_file [open $report.steps.rpt w]
+set step_masters [cell_masters]
+proc step_done {step} {
+    set now [cell_masters]
+    set added 0
+    set resized 0
+    dict for {name master} $now {
+        if {![dict exists $::step_masters $name]} {
+            incr added
+        } elseif {[dict get $::step_masters $name] ne $master} {
+            incr resized
+        }
+    }
+    puts $::step_file [format "%-28s added %5d  resized %5d" $step $added $resized]
+    puts "timing round: $step added $added cells and resized $resized"
+    set ::step_masters $now
+}
+
 # The route stage pads hold on estimated wires, and where a delay cell
 # serves a net shared by a late branch, such as an AXI input that also
 # enables a clock gate, it costs that branch its setup. Such delay cells
@@ -73,12 +100,14 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
     }
 }
 puts "timing round: $swapped delay cells on late paths made buffers"
+step_done delay_cells_to_buffers
 
 # Capacitance and slew limits on the extracted wires. The route stage met
 # them on global routes at nominal capacitance, and one net of r32 came out
 # 2 fF over its 300 fF limit at sign-off's slow corner. The margin covers
 # the few percent by which the two extractions differ net by net.
 repair_design -cap_margin 5 -slew_margin 5
+step_done capacitance_and_slew
 
 # Setup in the functional mode only: the scan enable tree has the margin of
 # its shift budget and is left as the route stage built it
@@ -97,6 +126,7 @@ set macro_nets [get_nets [lsort -unique $macro_nets]]
 set_dont_touch $macro_nets
 repair_timing -setup -setup_margin $post_route_kit_setup_margin {*}$setup_options
 unset_dont_touch $macro_nets
+step_done setup
 
 # A late path that is still short of the margin has its slowest stage's
 # driver relieved. Strong buffers beside the driver take the net's far
@@ -148,9 +178,12 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $post_ro
     dict set relieved [get_full_name $net] [list [llength $late] [llength $spare]]
 }
 puts "timing round: [dict size $relieved] drivers of late paths relieved of their other loads"
+step_done relief_of_late_drivers
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold  -hold_margin  $post_route_hold_margin -setup_margin $post_route_kit_setup_margin \
     -max_buffer_percent 1 {*}$hold_options
+step_done hold
+close $step_file
 
 # New and resized cells are legalized; the others stay locked
 foreach inst [$block getInsts] {

@@ -129,6 +129,7 @@ set mouth_width            24.0
 # --------------------------------------------------------------------------
 
 set clock_cluster_size     8
+set clock_gate_cell        sg13g2_slgcp_1
 set clock_cluster_diameter 60.0
 set clock_max_skew         0.15
 
@@ -145,10 +146,10 @@ set hold_margin            0.1
 # own extraction, setup at the slow corner with sign-off's cell views and
 # with the kit's, and hold at the fast corner with the kit's, which the
 # hand-off views are timed with and which read hold 15 ps thinner. The
-# setup margins keep every path within 0.05 ns of the released layout r31,
-# which had 1.189 ns at sign-off and 1.065 ns on its views. The hold margin
-# covers the 30 ps that the views must show and 20 ps for the round's own
-# routing.
-set post_route_setup_margin     1.15
-set post_route_kit_setup_margin 1.02
+# release needs 0.10 ns of setup and 0.030 ns of hold at sign-off and on
+# the views, twice the 0.045 ns by which the two timings of release 1.1
+# differed. The round repairs to twice that setup, and to 20 ps more hold,
+# to leave room for its own routing and for the two extractions.
+set post_route_setup_margin     0.20
+set post_route_kit_setup_margin 0.20
 set post_route_hold_margin      0.05
