@@ -22,6 +22,13 @@ proc report_hold {prefix} {
     report_tns                                                        > $prefix.tns.rpt
     report_checks -path_delay max -group_path_count 10                > $prefix.setup.rpt
     report_checks -path_delay min -group_path_count 10 -sort_by_slack > $prefix.hold.rpt
+
+    # Clock gate enables, whose clock arrives a tree level ahead of the
+    # registers they gate
+    set enables [get_pins -of_objects [get_cells -filter "ref_name == $::clock_gate_cell"] \
+                     -filter "lib_pin_name == GATE"]
+    report_checks -path_delay max -to $enables -group_path_count 20 -endpoint_path_count 1 \
+        -format end                                                   > $prefix.enables.rpt
     unset_case_analysis [get_ports scan_en]
 }
 
