@@ -15,7 +15,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
-        power-units power-units-case \
+        power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
@@ -221,6 +221,59 @@ power-units:
 	@mkdir -p build
 	@python3 scripts/power_units.py $(POWER_SIGNOFF) $(POWER_NETLIST) $(POWER_FLAGS) > build/power_units_$(notdir $(POWER_SIGNOFF)).rpt; \
 	status=$$?; cat build/power_units_$(notdir $(POWER_SIGNOFF)).rpt; exit $$status
+
+# ==========================================================================
+# Power over the workload's counted window
+# ==========================================================================
+
+# Power of a routed layout at the typical corner from the workload run on its
+# own netlist, once over the whole run and once over the counted window. It
+# reads a finished layout and builds nothing. Any layout is given by its
+# database, netlist, typical parasitics and core period, and POWER_CALIBRATE
+# names the sign-off folder of the same layout to compare the whole run with.
+POWER_DB        ?= $(ROUTED).odb
+POWER_SPEF      ?= $(ROUTED).parasitics_typ.spef
+POWER_PERIOD    ?= 7.5
+POWER_OUT       ?= build/power_window/frc
+POWER_THREADS   ?= 4
+POWER_CALIBRATE ?=
+POWER_STEP_FLAGS ?= --groups 6 --sum u_vertical_scaler.u_filter_ --sum u_horizontal_scaler.u_filter_
+
+power-window power-window-case: THREADS = $(POWER_THREADS)
+
+# $(call power_step,ACTIVITY,OUTPUT_PREFIX)
+define power_step
+	POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(1) POWER_SCOPE=frc_tb/dut FLOW_CORNER=typ CORE_PERIOD=$(POWER_PERIOD) \
+	    $(call layout_stage,flow/power.tcl,$(POWER_DB),$(2),$(SDC))
+endef
+
+power-window:
+	@for file in $(POWER_DB) $(POWER_NETLIST) $(POWER_SPEF); do \
+	    [ -f $$file ] || { echo "power-window: missing $$file"; exit 2; }; done
+	SIM_THREADS=$(POWER_THREADS) scripts/power_activity.sh $(POWER_NETLIST) $(POWER_PERIOD) $(POWER_OUT)
+	$(call power_step,$(POWER_OUT)/whole.saif,$(POWER_OUT)/whole)
+	$(call power_step,$(POWER_OUT)/window.saif,$(POWER_OUT)/window)
+	@grep -h annotated $(POWER_OUT)/whole.log $(POWER_OUT)/window.log
+	python3 scripts/power_units.py --step $(POWER_OUT)/whole $(POWER_NETLIST) $(POWER_STEP_FLAGS) \
+	    $(if $(POWER_CALIBRATE),--calibrate $(POWER_CALIBRATE)) > $(POWER_OUT)/whole.rpt \
+	    || (cat $(POWER_OUT)/whole.rpt; exit 1)
+	python3 scripts/power_units.py --step $(POWER_OUT)/window $(POWER_NETLIST) $(POWER_STEP_FLAGS) \
+	    > $(POWER_OUT)/window.rpt || (cat $(POWER_OUT)/window.rpt; exit 1)
+	@sed -n '/^Power groups/,/^total/p' $(POWER_OUT)/whole.rpt $(POWER_OUT)/window.rpt
+
+# The step must refuse activity that annotates under 95% of the cell pins
+power-window-case:
+	@mkdir -p build/power_window_case
+	@for file in $(POWER_DB) $(POWER_SPEF); do \
+	    [ -f $$file ] || { echo "power-window-case: missing $$file"; exit 2; }; done
+	@status=0; $(call power_step,tests/cases/power_window/few_pins.saif,build/power_window_case/few_pins) \
+	    || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "annotates .* of the cell pins, under 95.0%" build/power_window_case/few_pins.log; then \
+	    echo "power step rejected the activity of a few pins, as it must"; \
+	else \
+	    tail -5 build/power_window_case/few_pins.log; \
+	    echo "power step gave status $$status on the activity of a few pins"; exit 1; \
+	fi
 
 scan-check: final
 	scripts/scan_check.sh $(FINAL)/frc.v

@@ -170,6 +170,7 @@ The tools the project needs are installed on the build machine:
 | `make mutant-proof` | Proof that each mutant survivor listed in the Makefile changes no output from reset on |
 | `make check-loads`, `make check-loads-raised` | Every standard cell of the routed netlist drives a load; unused macro outputs listed |
 | `make power-units POWER_SIGNOFF=... POWER_NETLIST=...` | Sign-off's power by group, unit, ungated register and clock gate |
+| `make power-window` | Power of a routed layout from the workload on its own netlist, over the whole run and over the counted window, by group, unit and part of the clock tree; `make power-window-case` for its bad input |
 | `make bench-sim` | The testbench's twelve runs in the team's simulator |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
