@@ -73,8 +73,8 @@ def read_figures(folder):
     return figures, run, power.get("status")
 
 
-def read_instances(folder):
-    path = need(os.path.join(folder, "power", "instances.tsv"))
+def read_instances(folder, path=None):
+    path = need(path or os.path.join(folder, "power", "instances.tsv"))
     header = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
     instances = {}
     with open(path) as file:
@@ -149,6 +149,79 @@ def read_activity(folder):
     if not activity:
         raise Failure(f"{path} sets no activity")
     return activity
+
+
+# --------------------------------------------------------------------------
+# Power step of the flow
+# --------------------------------------------------------------------------
+
+STEP_FIGURES = {"leakage": "leakage_mw", "total": "power_mw"}
+
+
+def read_step_figures(prefix):
+    path = need(f"{prefix}.summary")
+    values = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) == 2:
+                values[fields[0]] = fields[1]
+    figures = {}
+    for group, key in STEP_FIGURES.items():
+        try:
+            figures[group] = float(values[key])
+        except (KeyError, ValueError):
+            raise Failure(f"{path} has no figure {key}")
+    run = f"{values.get('annotated_pct', '?')}% of {values.get('pins', '?')} cell pins annotated"
+    return figures, run
+
+
+def read_step_activity(prefix):
+    """Toggle rate (transitions per second) and duty of each cell pin, as the step timed them."""
+    path = need(f"{prefix}.pins.tsv")
+    activity = {}
+    with open(path) as file:
+        if file.readline().split() != ["pin", "density", "duty", "origin"]:
+            raise Failure(f"{path} has no header line")
+        for number, line in enumerate(file, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                activity[fields[0]] = (float(fields[1]), float(fields[2]))
+            except (IndexError, ValueError):
+                raise Failure(f"{path}:{number}: unreadable activity line")
+    if not activity:
+        raise Failure(f"{path} lists no pin")
+    return activity
+
+
+def step_clock_groups(cells, find, loads, sources):
+    """Clock and sequential groups by the rule sign-off states: cells with a clock on an output, then registers."""
+    clock = set()
+    for source in sources:
+        stack = [find(source)]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for index, pin in loads[net]:
+                master, name, pins = cells[index]
+                if (CLOCK_GATE.match(master) and pin == "CLK") or BUFFER.match(master):
+                    clock.add(plain(name))
+                    stack.extend(find(bit) for bit in output_bits(pins))
+    sequential = {plain(name) for master, name, pins in cells
+                  if REGISTER.match(master) and plain(name) not in clock}
+    return {"clock": clock, "sequential": sequential}
+
+
+def design_clocks(path="design.json"):
+    with open(need(path)) as file:
+        clocks = json.load(file).get("clocks", [])
+    ports = [clock.get("port") for clock in clocks if clock.get("port")]
+    if not ports:
+        raise Failure(f"{path} lists no clock port")
+    return ports
 
 
 # --------------------------------------------------------------------------
@@ -316,9 +389,14 @@ class Design:
         # Cycle rate of each clock, from the toggle rate of its source
         self.frequency = {}
         for source in sources:
-            if source not in activity or activity[source][0] <= 0:
+            rate = activity.get(source, (0.0, 0.0))[0]
+            # The step times cell pins alone, so a clock port takes the rate of its net's loads
+            if getattr(args, "step", False) and source not in activity:
+                rate = max((activity.get(f"{self.name(index)}.{pin}", (0.0, 0.0))[0]
+                            for index, pin in loads[find(source)]), default=0.0)
+            if rate <= 0:
                 raise Failure(f"no toggle rate for the clock source {source}")
-            self.frequency[source] = activity[source][0] / 2
+            self.frequency[source] = rate / 2
 
         units, port_owner = unit_cells.read_top_rtl(args.top_rtl)
         dead = unloaded(self.cells, find, loads, port_bits)
@@ -458,6 +536,45 @@ def tree_table(design):
     return out, leaf_share
 
 
+def clock_split(design):
+    """Clock power from the root to the gates, below the gates, and in the leaves of ungated flops."""
+    parts = ["root to gates", "below gates", "ungated leaves"]
+    power = dict.fromkeys(parts, 0.0)
+    counts = dict.fromkeys(parts, 0)
+    for index, (master, name, pins) in enumerate(design.cells):
+        if CLOCK_GATE.match(master):
+            power["below gates"] += design.power([index])
+            counts["below gates"] += 1
+    for index in design.tree:
+        total = design.power([index])
+        children = design.children[index]
+        if design.gate_of[index] is not None:
+            power["below gates"] += total
+            counts["below gates"] += 1
+        elif any(child in design.tree for child in children):
+            power["root to gates"] += total
+            counts["root to gates"] += 1
+        else:
+            flops = sum(1 for child in children if REGISTER.match(design.cells[child][0]))
+            power["ungated leaves"] += total * flops / len(children)
+            power["root to gates"] += total * (len(children) - flops) / len(children)
+            counts["ungated leaves" if flops else "root to gates"] += 1
+
+    clock_total = sum(power.values())
+    out = ruled("Clock power by part of the tree (mW)")
+    out.append("Root to gates holds the buffers above the clock gates that drive other buffers, and the share")
+    out.append("of leaf buffers above no gate that drives clock gates and macros. Below gates holds the clock")
+    out.append("gates and every buffer below one. Ungated leaves holds the share of leaf buffers above no gate")
+    out.append("that drives flops. A leaf buffer is shared equally among its sinks.")
+    out.append("")
+    out.append(f"{'Part':20s}{'cells':>8s}{'mW':>10s}{'share':>9s}")
+    for part in parts:
+        out.append(f"{part:20s}{counts[part]:8d}{mw(power[part]):10.4f}"
+                   f"{power[part] / clock_total * 100 if clock_total else 0.0:8.1f}%")
+    out.append(f"{'Total':20s}{sum(counts.values()):8d}{mw(clock_total):10.4f}")
+    return out, clock_total
+
+
 def ungated_table(design, leaf_share, groups, prefixes):
     ungated = [index for index in design.flops if design.gate_of[index] is None]
 
@@ -566,23 +683,72 @@ def gate_table(design):
     return out
 
 
+def step_group_table(instances, clock_groups, figures):
+    """Groups of the step's per-instance power; the total and leakage are held to the step's own sums."""
+    sums = dict.fromkeys(GROUPS + ["leakage", "total"], 0.0)
+    for name, (cell, internal, switching, leakage, total) in instances.items():
+        sums[power_group(name, cell, clock_groups)] += total
+        sums["leakage"] += leakage
+        sums["total"] += total
+
+    lines = [f"{'Group':16s}{'summed mW':>12s}{'step mW':>14s}{'difference':>12s}"]
+    failures = []
+    for group in GROUPS + ["leakage", "total"]:
+        summed = mw(sums[group])
+        if group not in figures:
+            lines.append(f"{group:16s}{summed:12.4f}")
+            continue
+        reference = figures[group]
+        relative = abs(summed - reference) / reference if reference else (0.0 if summed == 0 else math.inf)
+        lines.append(f"{group:16s}{summed:12.4f}{reference:14.4f}{relative * 100:11.4f}%")
+        if relative > TOLERANCE:
+            failures.append(f"{group}: instances sum to {summed:.6g} mW, the step has {reference:.6g} mW")
+    return lines, failures, sums
+
+
+def calibration_table(sums, folder):
+    """The step's groups against sign-off's figures of the same layout."""
+    figures, run, status = read_figures(folder)
+    out = ruled(f"Step against sign-off {folder} (mW)")
+    out.append(f"{'Group':16s}{'step':>12s}{'sign-off':>12s}{'difference':>12s}{'relative':>10s}")
+    for group in GROUPS + ["leakage", "total"]:
+        step, reference = mw(sums[group]), figures[group]
+        relative = (step - reference) / reference * 100 if reference else 0.0
+        out.append(f"{group:16s}{step:12.4f}{reference:12.4f}{step - reference:+12.4f}{relative:+9.2f}%")
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser(description="Break the sign-off power of a block down by unit and clock gate.")
-    parser.add_argument("signoff", help="sign-off folder (build/signoff/NAME)")
-    parser.add_argument("netlist", help="routed netlist that the sign-off run judged")
+    parser.add_argument("signoff", help="sign-off folder (build/signoff/NAME), or with --step the power step's "
+                                        "output prefix")
+    parser.add_argument("netlist", help="routed netlist that the sign-off run or the step judged")
     parser.add_argument("--top-rtl", default="rtl/frc.sv")
     parser.add_argument("--groups", type=int, default=4, help="largest ungated register groups listed per unit")
     parser.add_argument("--sum", action="append", default=[], metavar="PREFIX",
                         help="ungated flops whose instance name starts with PREFIX, summed")
+    parser.add_argument("--step", action="store_true",
+                        help="read the flow's power step (PREFIX.instances.tsv, .pins.tsv, .summary)")
+    parser.add_argument("--calibrate", metavar="SIGNOFF",
+                        help="with --step, compare the groups with this sign-off folder's figures")
     args = parser.parse_args()
 
     try:
         need(args.netlist)
         need(args.top_rtl)
-        figures, run, status = read_figures(args.signoff)
-        instances = read_instances(args.signoff)
-        clock_groups, sources = read_clock_groups(args.signoff)
-        activity = read_activity(args.signoff)
+        if args.step:
+            figures, run = read_step_figures(args.signoff)
+            status = "step"
+            instances = read_instances(None, f"{args.signoff}.instances.tsv")
+            activity = read_step_activity(args.signoff)
+            sources = dict.fromkeys(design_clocks())
+        else:
+            figures, run, status = read_figures(args.signoff)
+            instances = read_instances(args.signoff)
+            clock_groups, sources = read_clock_groups(args.signoff)
+            activity = read_activity(args.signoff)
+        if args.calibrate and not args.step:
+            raise Failure("--calibrate needs --step")
     except Missing as error:
         print(f"FAIL missing input {error}")
         return 2
@@ -590,20 +756,39 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    print(f"Sign-off folder {args.signoff}, power check {status}: {run}")
+    if args.step:
+        print(f"Power step {args.signoff}: {run}")
+    else:
+        print(f"Sign-off folder {args.signoff}, power check {status}: {run}")
     print(f"Netlist {args.netlist}")
     try:
-        lines, failures, sums = group_table(instances, clock_groups, figures)
-        print("\n".join(ruled("Power groups as sign-off forms them") + lines))
+        if args.step:
+            cells, port_bits, alias_pairs = unit_cells.read_netlist(args.netlist)
+            find, loads = connectivity(cells, alias_pairs)
+            clock_groups = step_clock_groups(cells, find, loads, sources)
+            lines, failures, sums = step_group_table(instances, clock_groups, figures)
+            title = "Power groups by the sign-off rule"
+        else:
+            lines, failures, sums = group_table(instances, clock_groups, figures)
+            title = "Power groups as sign-off forms them"
+        print("\n".join(ruled(title) + lines))
         if failures:
             for line in failures:
                 print(f"FAIL {line}")
-            raise Failure(f"the per-instance power differs from sign-off's figures by more than {TOLERANCE:.1%}")
+            raise Failure(f"the per-instance power differs from the run's figures by more than {TOLERANCE:.1%}")
+        if args.calibrate:
+            print("\n".join(calibration_table(sums, args.calibrate)))
 
         design = Design(args, instances, clock_groups, sources, activity)
         out = unit_table(design, sums["total"])
         lines, leaf_share = tree_table(design)
         out += lines
+        if args.step:
+            lines, clock_total = clock_split(design)
+            out += lines
+            if abs(clock_total - sums["clock"]) > TOLERANCE * sums["clock"]:
+                raise Failure(f"the clock parts sum to {mw(clock_total):.4f} mW, the clock group to "
+                              f"{mw(sums['clock']):.4f} mW")
         out += ungated_table(design, leaf_share, args.groups, args.sum)
         out += gate_table(design)
         print("\n".join(out))
