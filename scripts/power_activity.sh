@@ -99,12 +99,12 @@ plusargs=(+test=workload "+period_ns=$period")
 
 # Whole run, which also gives the counted window
 status=0
-tools/simulate_activity.sh "$list" "$out/whole.nets.saif" - - "${plusargs[@]}" > "$out/whole.log" 2>&1 ||
+tools/simulate_activity.sh "$list" "$out/whole.nets.saif" - - "${plusargs[@]}" > "$out/whole.sim.log" 2>&1 ||
   status=$?
-[ $status -eq 0 ] || fail "the simulator ended with status $status (see $out/whole.log)"
-check_run "$out/whole.log"
-start=$(figure workload_start_ns "$out/whole.log")
-end=$(figure workload_end_ns "$out/whole.log")
+[ $status -eq 0 ] || fail "the simulator ended with status $status (see $out/whole.sim.log)"
+check_run "$out/whole.sim.log"
+start=$(figure workload_start_ns "$out/whole.sim.log")
+end=$(figure workload_end_ns "$out/whole.sim.log")
 [ "$start" -lt "$end" ] || fail "window from $start ns to $end ns is empty"
 
 # The window run repeats the same run and stops just behind the end figure,
@@ -112,10 +112,10 @@ end=$(figure workload_end_ns "$out/whole.log")
 # and end, so the window is the one of the whole run.
 status=0
 tools/simulate_activity.sh "$list" "$out/window.nets.saif" "$start" "$((end + 1))" "${plusargs[@]}" \
-  > "$out/window.log" 2>&1 || status=$?
-[ $status -eq 0 ] || fail "the simulator ended with status $status (see $out/window.log)"
-[ "$(figure workload_start_ns "$out/window.log")" = "$start" ] || fail "the window run starts its count elsewhere"
-[ "$(figure workload_end_ns "$out/window.log")" = "$end" ] || fail "the window run ends its count elsewhere"
+  > "$out/window.sim.log" 2>&1 || status=$?
+[ $status -eq 0 ] || fail "the simulator ended with status $status (see $out/window.sim.log)"
+[ "$(figure workload_start_ns "$out/window.sim.log")" = "$start" ] || fail "the window run starts its count elsewhere"
+[ "$(figure workload_end_ns "$out/window.sim.log")" = "$end" ] || fail "the window run ends its count elsewhere"
 # The bench may finish inside the last nanosecond, before the stop
 duration=$(sed -n 's/^(DURATION \([0-9][0-9]*\))$/\1/p' "$out/window.nets.saif")
 [ -n "$duration" ] && [ "$duration" -ge $(((end - start) * 1000)) ] &&
