@@ -54,6 +54,7 @@ source.
 | Planted faults caught | every one | 5 of 5 | | sign-off `faults` |
 | Scan | full scan, 8 chains | 7 x 1,096-1,097 (core_clk), 1 x 689 (cap_clk) | same | `make scan-check` |
 | Power, workload | | 43.1 mW | 43.7 mW | sign-off |
+| Power, counted window | | 45.4 mW (whole run 33.7 mW) | 47.2 mW (whole run 33.8 mW) | `make power-window`, its own counting |
 
 The size target was first an estimate of about 30,000 cells, made for the
 whole block before the RTL existed. The synthesized netlist holds 38,293
@@ -104,10 +105,15 @@ Open, and listed where they are described:
 - A frame torn by a change to a mode of equal period, line count and
   polarity is published (design review P3); the mode table cannot tell such
   modes apart.
-- The power figure is taken over the whole workload run, whose capture
-  clock runs at 13.858 ns before lock, not over the counted window alone.
-  The breakdown by unit and the five largest savings for the next job are
-  in [runs/power_r32.rst](runs/power_r32.rst).
+- Sign-off's power figure is taken over the whole workload run, whose
+  capture clock runs at 13.858 ns before lock. The flow's power step times
+  the counted window as well, but its counting lies 22% below sign-off's
+  over the whole run, because sign-off's timing engine counts the flops'
+  clock-pin internal power about twice, so its window figures do not
+  compare with sign-off's
+  ([runs/power_window_r32.rst](runs/power_window_r32.rst)). The breakdown
+  by unit and the five largest savings for the next job are in
+  [runs/power_r32.rst](runs/power_r32.rst).
 - The IR drop is fed at the block's TopMetal1 pins, not at bump positions,
   and the density rules were not run.
 - The overspeed run has no planted fault that it catches at RTL, and
