@@ -93,7 +93,12 @@ Leakage          0.0150      0.0150      +0.02%      0.0150      0.0150      +0.
 Total            33.6594     43.1289     -21.96%     33.7893     43.6571     -22.60%
 ===============  ==========  ==========  ==========  ==========  ==========  ==========
 
-The cause was found on the base layout by taking one input at a time.
+The cause was found on the base layout by changing one input at a time.
+``flow/power.tcl`` was run again on the base run's whole-run activity
+with ``POWER_SPEF`` set to sign-off's ``parasitics/typ_1p20V_25C.spef``,
+and the per-instance files of the step and of sign-off were summed by cell
+kind (tree buffers, clock gates, flops, macros, other logic) with a short
+script that is not kept.
 
 - Parasitics. With sign-off's own typical SPEF in place of the flow's, the
   step gives 33.4811 mW, and the switching power of the clock buffers is
@@ -109,8 +114,8 @@ The cause was found on the base layout by taking one input at a time.
 The flop ``u_capture.frame_seen$_DFF_PP0_`` (``sg13g2_sdfrbpq_1``) shows
 the cause. Its clock pin toggles 1.617e8 times a second in both runs, and
 the same pin activity gives 1.769 uW in the router's timing engine and
-3.417 uW in OpenROAD reading sign-off's database and SPEF, which is
-sign-off's instance figure. The cell's clock pin has conditional
+3.417 uW in OpenROAD reading sign-off's database and SPEF (a short script,
+not kept), which is sign-off's instance figure. The cell's clock pin has conditional
 internal-power tables (data and output equal, scan, reset) and one table
 without a condition, each about 0.0107 pJ a transition at the pin's slew.
 One transition's energy at that rate is 1.73 uW, the router's figure.
