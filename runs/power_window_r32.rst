@@ -188,8 +188,10 @@ The clock power is split into three parts by the rule below.
 - Root to gates: every tree buffer above no clock gate that drives another
   buffer, and the share of each leaf buffer above no gate that drives
   clock gates and macros. The charge of a gate's clock pin is switching
-  power of the buffer that drives it and falls in this part, while the
-  gate's own internal power stays with the gate.
+  power of the buffer that drives it and falls in this part. The gate's
+  internal power at that pin stays with the gate, because the step gives
+  power by instance and not by pin (the 120 gates draw 0.251 mW in the
+  base whole run).
 - Below gates: the clock gates themselves and every buffer below a gate.
 - Ungated leaves: the share of each leaf buffer above no gate that drives
   flops.
