@@ -31,7 +31,10 @@ the two power steps and breakdowns under half a minute together.
 The base command first stopped at the window check, which then wanted the
 window file to reach 1 ns past the end figure, while the bench finishes
 earlier. The check was widened to the range in section 2 before commit
-e74006f, and the base run was repeated with the same recipe.
+e74006f, and the base run was repeated with the same recipe. Both
+commands were run again at commit 90578f2, the base one into
+``build/power_window/r32_base_check``, and gave the same figures in every
+table, in 10 min 34 s (base) and 10 min 15 s (raised).
 
 2 Activity and window
 ---------------------
@@ -39,10 +42,10 @@ e74006f, and the base run was repeated with the same recipe.
 The workload (``+test=workload``, ``+period_ns`` of the revision, seed 1)
 runs on the routed netlist with the kit's cell and macro models, cell
 timing off and registers from zero, and ends with BENCH PASS on both
-netlists. The base run gives one output pixel per cycle and no dropped
-sample. The raised run's simulation log was overwritten by the step's own
-log, which took the same name until commit d5b7481, so its figures were not
-kept. The simulator writes the
+netlists, with one output pixel per cycle and no dropped sample. In the
+first raised run the step's own log overwrote the simulation log, which
+had the same name until commit d5b7481, and the figures come from the
+second run. The simulator writes the
 time high and the toggle count of every net of the netlist, and
 ``scripts/saif_pins.py`` puts each net's figures onto the cell pins that it
 joins. This annotates 192,246 cell pins, every pin on a net and the count
@@ -54,14 +57,14 @@ its ``workload_end_ns``, both read from the first run's log. The second
 run must print the same two figures, and its file must cover between
 end minus start and 1 ns more. The bench finishes 0.75 ns after the end
 figure, so the window file of the base run covers 1,200,007.75 ns. The
-window times are listed below.
+window times and the bench's ``cycles`` figure are listed below.
 
-==========  ==================  ================  =====================
-Revision    workload_start_ns   workload_end_ns   Window activity (ns)
-==========  ==================  ================  =====================
-Base        1,350,821           2,550,828         1,200,007.75
-Raised      1,589,205           2,744,426         1,155,221.69
-==========  ==================  ================  =====================
+==========  ==================  ================  =====================  ========
+Revision    workload_start_ns   workload_end_ns   Window activity (ns)   cycles
+==========  ==================  ================  =====================  ========
+Base        1,350,821           2,550,828         1,200,007.75           340,110
+Raised      1,589,205           2,744,426         1,155,221.69           380,114
+==========  ==================  ================  =====================  ========
 
 Sign-off's activity run of the base netlist in its own simulator counts
 from 1,350,836 to 2,550,813 ns, a window 30 ns shorter, and its bench
@@ -127,6 +130,13 @@ conditional ones. Sign-off's figure stays the
 signed-off one, and the step's figures below are its own, so they compare
 with each other and with later runs of the step, not with sign-off's
 groups.
+
+On sign-off's counting the window would draw about 55.2 mW (base) and
+57.5 mW (raised). This is an estimate, not a run. Sign-off's extra energy
+is one transition's worth at every flop clock pin, so it grows with the
+flops' clock-pin toggles, which the step's pin files give as 2.3% (base)
+and 2.8% (raised) more in the window than over the whole run. The whole
+run's extra of 9.63 and 10.03 mW then becomes 9.85 and 10.31 mW.
 
 4 Groups
 --------
