@@ -45,11 +45,10 @@ timing off and registers from zero, and ends with BENCH PASS on both
 netlists, with one output pixel per cycle and no dropped sample. In the
 first raised run the step's own log overwrote the simulation log, which
 had the same name until commit d5b7481, and the figures come from the
-second run. The simulator writes the
-time high and the toggle count of every net of the netlist, and
-``scripts/saif_pins.py`` puts each net's figures onto the cell pins that it
-joins. This annotates 192,246 cell pins, every pin on a net and the count
-that sign-off's power check gives.
+second run. The simulator writes the time high and the toggle count of
+every net of the netlist, and ``scripts/saif_pins.py`` puts each net's
+figures onto the cell pins that it joins. This annotates 192,246 cell
+pins, every pin on a net and the count that sign-off's power check gives.
 
 The window is taken by a second run of the same test, in which the count
 starts at the bench's ``workload_start_ns`` and the run stops 1 ns behind
@@ -118,25 +117,25 @@ The flop ``u_capture.frame_seen$_DFF_PP0_`` (``sg13g2_sdfrbpq_1``) shows
 the cause. Its clock pin toggles 1.617e8 times a second in both runs, and
 the same pin activity gives 1.769 uW in the router's timing engine and
 3.417 uW in OpenROAD reading sign-off's database and SPEF (a short script,
-not kept), which is sign-off's instance figure. The cell's clock pin has conditional
-internal-power tables (data and output equal, scan, reset) and one table
-without a condition, each about 0.0107 pJ a transition at the pin's slew.
-One transition's energy at that rate is 1.73 uW, the router's figure.
-OpenROAD adds the table without a condition to the conditional ones, so
-sign-off counts about two transitions' energy on every flop's clock pin.
-The router uses that table only for the states that no condition covers,
-which is the usual reading of a table without a condition beside
-conditional ones. Sign-off's figure stays the
-signed-off one, and the step's figures below are its own, so they compare
-with each other and with later runs of the step, not with sign-off's
-groups.
+not kept), which is sign-off's instance figure. The cell's clock pin has
+conditional internal-power tables (data and output equal, scan, reset) and
+one table without a condition, each about 0.0107 pJ a transition at the
+pin's slew. One transition's energy at that rate is 1.73 uW, the router's
+figure. OpenROAD adds the table without a condition to the conditional
+ones, so sign-off counts about two transitions' energy on every flop's
+clock pin. The router uses that table only for the states that no
+condition covers, which is the usual reading of a table without a
+condition beside conditional ones. Sign-off's figure stays the signed-off
+one, and the step's figures below are its own, so they compare with each
+other and with later runs of the step, not with sign-off's groups.
 
 On sign-off's counting the window would draw about 55.2 mW (base) and
 57.5 mW (raised). This is an estimate, not a run. Sign-off's extra energy
 is one transition's worth at every flop clock pin, so it grows with the
 flops' clock-pin toggles, which the step's pin files give as 2.3% (base)
-and 2.8% (raised) more in the window than over the whole run. The whole
-run's extra of 9.63 and 10.03 mW then becomes 9.85 and 10.31 mW.
+and 2.8% (raised) more in the window than over the whole run (summed with
+the same short script). The whole run's extra of 9.63 and 10.03 mW then
+becomes 9.85 and 10.31 mW.
 
 4 Groups
 --------
