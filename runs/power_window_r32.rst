@@ -47,8 +47,9 @@ first raised run the step's own log overwrote the simulation log, which
 had the same name until commit d5b7481, and the figures come from the
 second run. The simulator writes the time high and the toggle count of
 every net of the netlist, and ``scripts/saif_pins.py`` puts each net's
-figures onto the cell pins that it joins. This annotates 192,246 cell
-pins, every pin on a net and the count that sign-off's power check gives.
+figures onto the cell pins that it joins. This annotates every cell pin
+on a net, 192,246 in the base netlist and 192,256 in the raised one, the
+counts that sign-off's power check gives.
 
 The window is taken by a second run of the same test, in which the count
 starts at the bench's ``workload_start_ns`` and the run stops 1 ns behind
