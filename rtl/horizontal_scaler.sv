@@ -384,6 +384,28 @@ module horizontal_scaler
   end
 
   // ------------------------------------------------------------------------
+  // Filter stage enables
+  // ------------------------------------------------------------------------
+
+  // The delay line shifts only in the cycle after a live line cycle, and
+  // each later stage changes only in the cycle after the stage before it
+  // has loaded or a coefficient word has arrived. The enables are taken
+  // from this flop chain rather than from the shift select, because the
+  // phase accumulator to shift select path has no room for a gate.
+  logic [2:0] live_stage;
+  logic [2:0] product_stage;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      live_stage    <= '0;
+      product_stage <= '0;
+    end else begin
+      live_stage    <= {live_stage[1:0], line_live};
+      product_stage <= {product_stage[1:0], live_stage[2] | read_valid};
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Filters
   // ------------------------------------------------------------------------
 
@@ -396,6 +418,13 @@ module horizontal_scaler
   ) u_filter_red (
     .core_clk          (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .delay_line_enable (live_stage[0]),
+    .snapshot_enable   (live_stage[1]),
+    .delayed_enable    (live_stage[2]),
+    .product_enable    (product_stage[0]),
+    .sum_enable        (product_stage[1]),
+    .total_enable      (product_stage[2]),
     .shift_select_next (shift_select_next),
     .queue_count_next  (queue_count_next),
     .left_pad_next     (left_pad_next),
@@ -412,6 +441,13 @@ module horizontal_scaler
   ) u_filter_green (
     .core_clk          (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .delay_line_enable (live_stage[0]),
+    .snapshot_enable   (live_stage[1]),
+    .delayed_enable    (live_stage[2]),
+    .product_enable    (product_stage[0]),
+    .sum_enable        (product_stage[1]),
+    .total_enable      (product_stage[2]),
     .shift_select_next (shift_select_next),
     .queue_count_next  (queue_count_next),
     .left_pad_next     (left_pad_next),
@@ -428,6 +464,13 @@ module horizontal_scaler
   ) u_filter_blue (
     .core_clk          (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .delay_line_enable (live_stage[0]),
+    .snapshot_enable   (live_stage[1]),
+    .delayed_enable    (live_stage[2]),
+    .product_enable    (product_stage[0]),
+    .sum_enable        (product_stage[1]),
+    .total_enable      (product_stage[2]),
     .shift_select_next (shift_select_next),
     .queue_count_next  (queue_count_next),
     .left_pad_next     (left_pad_next),

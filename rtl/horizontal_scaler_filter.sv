@@ -9,6 +9,15 @@ module horizontal_scaler_filter
 ) (
   input  logic                       core_clk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
+
+  // clock enables of the pipeline stages
+  input  logic                       delay_line_enable,
+  input  logic                       snapshot_enable,
+  input  logic                       delayed_enable,
+  input  logic                       product_enable,
+  input  logic                       sum_enable,
+  input  logic                       total_enable,
 
   // delay line control for the next cycle
   input  logic [1:0]                 shift_select_next,
@@ -126,11 +135,19 @@ module horizontal_scaler_filter
 
   assign extended = {queue, taps};
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  logic delay_line_clock;
+  logic edge_clock;
+
+  clock_gate u_delay_line_gate (
+    .clock       (core_clk),
+    .enable      (delay_line_enable),
+    .test_enable (scan_en),
+    .gated_clock (delay_line_clock)
+  );
+
+  always_ff @(posedge delay_line_clock or negedge reset_n) begin
     if (!reset_n) begin
-      taps        <= '0;
-      queue       <= '0;
-      edge_column <= '0;
+      taps <= '0;
     end else begin
       for (int i = 0; i < HTAPS; i++) begin
         if (shift_select[0]) begin
@@ -139,10 +156,30 @@ module horizontal_scaler_filter
           taps[i] <= extended[i+2];
         end
       end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      queue <= '0;
+    end else begin
       queue <= queue_next;
-      if (!right_pad) begin
-        edge_column <= sample_pair[15:8];
-      end
+    end
+  end
+
+  // last column of the line, held for the right edge
+  clock_gate u_edge_gate (
+    .clock       (core_clk),
+    .enable      (~right_pad),
+    .test_enable (scan_en),
+    .gated_clock (edge_clock)
+  );
+
+  always_ff @(posedge edge_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      edge_column <= '0;
+    end else begin
+      edge_column <= sample_pair[15:8];
     end
   end
 
@@ -152,13 +189,35 @@ module horizontal_scaler_filter
 
   logic [HTAPS-1:0][7:0] snapshot;
   logic [HTAPS-1:0][7:0] snapshot_delayed;
+  logic                  snapshot_clock;
+  logic                  delayed_clock;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  clock_gate u_snapshot_gate (
+    .clock       (core_clk),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .gated_clock (snapshot_clock)
+  );
+
+  clock_gate u_delayed_gate (
+    .clock       (core_clk),
+    .enable      (delayed_enable),
+    .test_enable (scan_en),
+    .gated_clock (delayed_clock)
+  );
+
+  always_ff @(posedge snapshot_clock or negedge reset_n) begin
     if (!reset_n) begin
-      snapshot         <= '0;
+      snapshot <= '0;
+    end else begin
+      snapshot <= taps;
+    end
+  end
+
+  always_ff @(posedge delayed_clock or negedge reset_n) begin
+    if (!reset_n) begin
       snapshot_delayed <= '0;
     end else begin
-      snapshot         <= taps;
       snapshot_delayed <= snapshot;
     end
   end
@@ -184,7 +243,16 @@ module horizontal_scaler_filter
     end
   end
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  logic product_clock;
+
+  clock_gate u_product_gate (
+    .clock       (core_clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clock (product_clock)
+  );
+
+  always_ff @(posedge product_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i < HTAPS; i++) begin
         product_low[i]  <= '0;
@@ -207,6 +275,8 @@ module horizontal_scaler_filter
   logic signed [TOTAL_BITS-1:0]   unpaired_term;
   logic signed [TOTAL_BITS-1:0]   total;
   logic signed [TOTAL_BITS-1:0]   total_next;
+  logic                           sum_clock;
+  logic                           total_clock;
 
   always_comb begin
     for (int i = 0; i < HTAPS; i++) begin
@@ -214,7 +284,21 @@ module horizontal_scaler_filter
     end
   end
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  clock_gate u_sum_gate (
+    .clock       (core_clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clock (sum_clock)
+  );
+
+  clock_gate u_total_gate (
+    .clock       (core_clk),
+    .enable      (total_enable),
+    .test_enable (scan_en),
+    .gated_clock (total_clock)
+  );
+
+  always_ff @(posedge sum_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int p = 0; p < PAIRS; p++) begin
         pair_sum[p] <= '0;
@@ -231,7 +315,7 @@ module horizontal_scaler_filter
   if (HTAPS % 2 == 1) begin : g_unpaired
     logic signed [PRODUCT_BITS-1:0] unpaired_product;
 
-    always_ff @(posedge core_clk or negedge reset_n) begin
+    always_ff @(posedge sum_clock or negedge reset_n) begin
       if (!reset_n) begin
         unpaired_product <= '0;
       end else begin
@@ -252,7 +336,7 @@ module horizontal_scaler_filter
     total_next = total_next + unpaired_term;
   end
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge total_clock or negedge reset_n) begin
     if (!reset_n) begin
       total <= '0;
     end else begin
