@@ -11,12 +11,14 @@ module sram_1p_64x64 (
   output logic [63:0] read_data
 );
 
-  // Delay select high and BIST idle, as the macro datasheet requires
+  // The macro draws read energy on every clock edge while A_REN is high,
+  // even with A_MEN low, so the read enable follows the memory enable.
+  // Delay select high and BIST idle, as the macro datasheet requires.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clock),
     .A_MEN       (enable),
     .A_WEN       (write_enable),
-    .A_REN       (~write_enable),
+    .A_REN       (enable & ~write_enable),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
