@@ -304,6 +304,7 @@ module horizontal_scaler
   logic [63:0] macro_write_data;
   logic [63:0] macro_read_data;
   logic        read_valid;
+  logic        coefficient_read;
   logic        write_data_clock;
   logic        coefficient_clock;
 
@@ -311,6 +312,12 @@ module horizontal_scaler
 
   assign coef_write_ready  = pipeline_empty & ~pixel_request;
   assign coef_write_accept = coef_write_valid & coef_write_ready;
+
+  // Only a request of a live line can leave the filter unsubstituted, so
+  // no other request reads the macro. Substitution is decided a cycle
+  // after the request, so the frame flag is taken at its source, one
+  // cycle ahead of the local copy.
+  assign coefficient_read = pixel_request & line_open & ~late & read_frame_valid;
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -330,7 +337,7 @@ module horizontal_scaler
       end else begin
         pipeline_empty <= 1'b1;
       end
-      macro_enable <= pixel_request | coef_write_accept;
+      macro_enable <= coefficient_read | coef_write_accept;
       macro_write  <= coef_write_accept;
       if (coef_write_accept) begin
         macro_address <= coef_write_phase;
