@@ -57,11 +57,28 @@ module horizontal_scaler
   // The step and the frame flag feed the shift decision, so they are taken
   // into local registers to keep the wire from the frame buffer out of that
   // path. Both hold still from the cycle after output_frame_start, long
-  // before the next line start.
+  // before the next line start, so the copy is clocked only in that cycle.
   logic [STEP_BITS-1:0] hstep;
   logic                 frame_valid;
+  logic                 frame_start_delayed;
+  logic                 descriptor_clock;
 
   always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_start_delayed <= 1'b0;
+    end else begin
+      frame_start_delayed <= output_frame_start;
+    end
+  end
+
+  clock_gate u_descriptor_gate (
+    .clock       (core_clk),
+    .enable      (frame_start_delayed),
+    .test_enable (scan_en),
+    .gated_clock (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock or negedge reset_n) begin
     if (!reset_n) begin
       hstep       <= '0;
       frame_valid <= 1'b0;
