@@ -141,8 +141,18 @@ module timing_controller
   // both are ignored while it lasts and for four cycles after it.
   logic [3:0] capture_settle;
   logic       capture_steady;
+  logic       settle_clock;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  assign capture_steady = (&capture_settle) && capture_reset_n;
+
+  clock_gate u_settle_gate (
+    .clock       (core_clk),
+    .enable      (!capture_steady),
+    .test_enable (scan_en),
+    .gated_clock (settle_clock)
+  );
+
+  always_ff @(posedge settle_clock or negedge reset_n) begin
     if (!reset_n) begin
       capture_settle <= '0;
     end else begin
@@ -150,11 +160,10 @@ module timing_controller
     end
   end
 
-  assign capture_steady = (&capture_settle) && capture_reset_n;
-
   timing_controller_period u_period (
     .core_clk       (core_clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .capture_steady (capture_steady),
     .hsync_level    (hsync_level),
     .hsync_polarity (status_hsync_polarity),
@@ -202,6 +211,7 @@ module timing_controller
   timing_controller_matcher u_matcher (
     .core_clk            (core_clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .start               (measure_loaded),
     .lines               (status_lines),
     .hsync_polarity      (status_hsync_polarity),
@@ -260,7 +270,6 @@ module timing_controller
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       state          <= WAIT_MATCH;
-      pll_div        <= 12'h2A0;
       capture_enable <= 1'b0;
       clean_frame    <= 1'b0;
       divide_start   <= 1'b0;
@@ -268,15 +277,11 @@ module timing_controller
       divide_start <= accept;
       if (mode_lost) begin
         state          <= WAIT_MATCH;
-        pll_div        <= safe_divider;
         capture_enable <= 1'b0;
       end else if (state == WAIT_MATCH) begin
         if (accept) begin
           state       <= WAIT_LOCK;
-          pll_div     <= mode_divider[found_entry];
           clean_frame <= 1'b0;
-        end else begin
-          pll_div <= safe_divider;
         end
       end else if (state == WAIT_LOCK) begin
         if (capture_start) begin
@@ -288,6 +293,26 @@ module timing_controller
           clean_frame <= 1'b0;
         end
       end
+    end
+  end
+
+  // PLL divider
+  logic divider_clock;
+
+  clock_gate u_divider_gate (
+    .clock       (core_clk),
+    .enable      (mode_lost || (state == WAIT_MATCH)),
+    .test_enable (scan_en),
+    .gated_clock (divider_clock)
+  );
+
+  always_ff @(posedge divider_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pll_div <= 12'h2A0;
+    end else if (accept && !mode_lost) begin
+      pll_div <= mode_divider[found_entry];
+    end else begin
+      pll_div <= safe_divider;
     end
   end
 
@@ -310,13 +335,24 @@ module timing_controller
   // measurement is a loss. The first vsync edge after a capture reset
   // closes no frame, so the count restarts at the end of the reset.
   logic [LINE_BITS:0] timeout_lines;
+  logic               timeout_clear;
+  logic               timeout_clock;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  assign timeout_clear = (state != RUNNING) || !capture_steady || measure_loaded;
+
+  clock_gate u_timeout_gate (
+    .clock       (core_clk),
+    .enable      (timeout_clear || period_update),
+    .test_enable (scan_en),
+    .gated_clock (timeout_clock)
+  );
+
+  always_ff @(posedge timeout_clock or negedge reset_n) begin
     if (!reset_n) begin
       timeout_lines <= '0;
-    end else if (state != RUNNING || !capture_steady || measure_loaded) begin
+    end else if (timeout_clear) begin
       timeout_lines <= '0;
-    end else if (period_update) begin
+    end else begin
       timeout_lines <= timeout_lines + 1'b1;
     end
   end
@@ -355,6 +391,7 @@ module timing_controller
   timing_controller_divider u_divider (
     .core_clk     (core_clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .start        (divide_start),
     .h_width      (window_h_width),
     .out_h_active (out_h_active),
@@ -370,13 +407,47 @@ module timing_controller
   // ------------------------------------------------------------------------
 
   // sum of the three colors, one adder a cycle
+  // The bank loads once a frame, so the partial sum is clocked in the cycle
+  // after it and the total in the two cycles after it.
+  logic sum_delay;
+  logic partial_clock;
+  logic total_clock;
+
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
+      sum_delay <= 1'b0;
+    end else begin
+      sum_delay <= measure_loaded;
+    end
+  end
+
+  clock_gate u_partial_gate (
+    .clock       (core_clk),
+    .enable      (measure_loaded),
+    .test_enable (scan_en),
+    .gated_clock (partial_clock)
+  );
+
+  clock_gate u_total_gate (
+    .clock       (core_clk),
+    .enable      (measure_loaded || sum_delay),
+    .test_enable (scan_en),
+    .gated_clock (total_clock)
+  );
+
+  always_ff @(posedge partial_clock or negedge reset_n) begin
+    if (!reset_n) begin
       sum_partial <= '0;
-      sum_total   <= '0;
     end else begin
       sum_partial <= {1'b0, status_sum_red} + {1'b0, status_sum_green};
-      sum_total   <= {1'b0, sum_partial} + {2'b00, status_sum_blue};
+    end
+  end
+
+  always_ff @(posedge total_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sum_total <= '0;
+    end else begin
+      sum_total <= {1'b0, sum_partial} + {2'b00, status_sum_blue};
     end
   end
 
@@ -384,16 +455,23 @@ module timing_controller
   assign better   = (pll_phase == 5'd0) || (sum_total > best_sum);
   assign new_best = better ? pll_phase : best_candidate;
 
+  // search steps, one a frame
+  logic search_frame;
+  logic search_begin;
+  logic search_step;
+  logic search_last;
+
+  assign search_frame = control_phase_search && !mode_lost && frame_event
+                        && ((state == RUNNING) || capture_start);
+  assign search_begin = search_frame && !search_active && !status_phase_search_done;
+  assign search_step  = search_frame && search_active;
+  assign search_last  = search_step && (pll_phase == 5'd31);
+
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      pll_phase                <= '0;
       search_active            <= 1'b0;
       status_phase_search_done <= 1'b0;
-      status_best_phase        <= '0;
-      best_candidate           <= '0;
-      best_sum                 <= '0;
     end else if (!control_phase_search) begin
-      pll_phase                <= manual_phase;
       search_active            <= 1'b0;
       status_phase_search_done <= 1'b0;
     end else if (mode_lost) begin
@@ -401,21 +479,63 @@ module timing_controller
       status_phase_search_done <= 1'b0;
     end else if (frame_event && ((state == RUNNING) || capture_start)) begin
       if (search_active) begin
-        best_candidate <= new_best;
-        if (better) begin
-          best_sum <= sum_total;
-        end
         if (pll_phase == 5'd31) begin
           search_active            <= 1'b0;
           status_phase_search_done <= 1'b1;
-          status_best_phase        <= new_best;
-          pll_phase                <= new_best;
-        end else begin
-          pll_phase <= pll_phase + 5'd1;
         end
       end else if (!status_phase_search_done) begin
         search_active <= 1'b1;
-        pll_phase     <= '0;
+      end
+    end
+  end
+
+  // phase in use
+  logic phase_clock;
+
+  clock_gate u_phase_gate (
+    .clock       (core_clk),
+    .enable      (frame_event || !control_phase_search),
+    .test_enable (scan_en),
+    .gated_clock (phase_clock)
+  );
+
+  always_ff @(posedge phase_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pll_phase <= '0;
+    end else if (!control_phase_search) begin
+      pll_phase <= manual_phase;
+    end else if (search_last) begin
+      pll_phase <= new_best;
+    end else if (search_step) begin
+      pll_phase <= pll_phase + 5'd1;
+    end else if (search_begin) begin
+      pll_phase <= '0;
+    end
+  end
+
+  // The best phase and its sum change only with a frame, so their gate
+  // opens on the frame event and the 34-bit compare stays in the data path.
+  logic best_clock;
+
+  clock_gate u_best_gate (
+    .clock       (core_clk),
+    .enable      (frame_event),
+    .test_enable (scan_en),
+    .gated_clock (best_clock)
+  );
+
+  always_ff @(posedge best_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      best_candidate    <= '0;
+      best_sum          <= '0;
+      status_best_phase <= '0;
+    end else if (search_step) begin
+      best_candidate <= new_best;
+      if (better) begin
+        best_sum <= sum_total;
+      end
+      if (search_last) begin
+        status_best_phase <= new_best;
       end
     end
   end

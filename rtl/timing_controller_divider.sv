@@ -7,6 +7,7 @@ module timing_controller_divider
 (
   input  logic                  core_clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   input  logic                  start,
   input  logic [PIXEL_BITS-1:0] h_width,
@@ -48,7 +49,16 @@ module timing_controller_divider
   assign next_remainder = quotient_bit ? 12'(shifted - {1'b0, divisor}) : shifted[11:0];
 
   // restoring division, one quotient bit a cycle
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  logic divider_clock;
+
+  clock_gate u_gate (
+    .clock       (core_clk),
+    .enable      (start || busy),
+    .test_enable (scan_en),
+    .gated_clock (divider_clock)
+  );
+
+  always_ff @(posedge divider_clock or negedge reset_n) begin
     if (!reset_n) begin
       busy      <= 1'b0;
       vertical  <= 1'b0;

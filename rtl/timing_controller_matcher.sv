@@ -7,6 +7,7 @@ module timing_controller_matcher
 (
   input  logic                       core_clk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
 
   // measured source
   input  logic                       start,
@@ -59,29 +60,61 @@ module timing_controller_matcher
 
   logic                 entry_match;
 
+  logic                 scan_clock;
+  logic                 select_clock;
+  logic                 tolerance_clock;
+  logic                 bounds_clock;
+  logic                 result_clock;
+
   // entry scan
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  clock_gate u_scan_gate (
+    .clock       (core_clk),
+    .enable      (start || scan_active),
+    .test_enable (scan_en),
+    .gated_clock (scan_clock)
+  );
+
+  always_ff @(posedge scan_clock or negedge reset_n) begin
     if (!reset_n) begin
       scan_active <= 1'b0;
       scan_entry  <= '0;
     end else if (start) begin
       scan_active <= 1'b1;
       scan_entry  <= '0;
-    end else if (scan_active) begin
+    end else begin
       scan_active <= (scan_entry != 3'd7);
       scan_entry  <= scan_entry + 3'd1;
     end
   end
 
-  // select entry and compare lines and polarities
+  // Each stage below is clocked only while its input is valid, and a stale
+  // stage is never read, because its valid travels ungated beside it.
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      select_valid        <= 1'b0;
+      select_valid    <= 1'b0;
+      tolerance_valid <= 1'b0;
+      bounds_valid    <= 1'b0;
+    end else begin
+      select_valid    <= scan_active;
+      tolerance_valid <= select_valid;
+      bounds_valid    <= tolerance_valid;
+    end
+  end
+
+  // select entry and compare lines and polarities
+  clock_gate u_select_gate (
+    .clock       (core_clk),
+    .enable      (scan_active),
+    .test_enable (scan_en),
+    .gated_clock (select_clock)
+  );
+
+  always_ff @(posedge select_clock or negedge reset_n) begin
+    if (!reset_n) begin
       select_entry        <= '0;
       select_fields_match <= 1'b0;
       select_nominal      <= '0;
     end else begin
-      select_valid        <= scan_active;
       select_entry        <= scan_entry;
       select_fields_match <= mode_entry_valid[scan_entry]
                              && (mode_lines[scan_entry] == lines)
@@ -92,15 +125,20 @@ module timing_controller_matcher
   end
 
   // tolerance, about 0.49% of the nominal period
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  clock_gate u_tolerance_gate (
+    .clock       (core_clk),
+    .enable      (select_valid),
+    .test_enable (scan_en),
+    .gated_clock (tolerance_clock)
+  );
+
+  always_ff @(posedge tolerance_clock or negedge reset_n) begin
     if (!reset_n) begin
-      tolerance_valid        <= 1'b0;
       tolerance_entry        <= '0;
       tolerance_fields_match <= 1'b0;
       tolerance_nominal      <= '0;
       tolerance              <= '0;
     end else begin
-      tolerance_valid        <= select_valid;
       tolerance_entry        <= select_entry;
       tolerance_fields_match <= select_fields_match;
       tolerance_nominal      <= select_nominal;
@@ -113,15 +151,20 @@ module timing_controller_matcher
   assign bounds_upper = {bounds_upper_high, bounds_lower[0]};
   assign window_upper = {window_upper_high, window_lower[0]};
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  clock_gate u_bounds_gate (
+    .clock       (core_clk),
+    .enable      (tolerance_valid),
+    .test_enable (scan_en),
+    .gated_clock (bounds_clock)
+  );
+
+  always_ff @(posedge bounds_clock or negedge reset_n) begin
     if (!reset_n) begin
-      bounds_valid        <= 1'b0;
       bounds_entry        <= '0;
       bounds_fields_match <= 1'b0;
       bounds_lower        <= '0;
       bounds_upper_high   <= '0;
     end else begin
-      bounds_valid        <= tolerance_valid;
       bounds_entry        <= tolerance_entry;
       bounds_fields_match <= tolerance_fields_match;
       bounds_lower        <= tolerance_nominal - {7'd0, tolerance};
@@ -136,30 +179,41 @@ module timing_controller_matcher
   // first match and the entry in use
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      done              <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= bounds_valid && (bounds_entry == 3'd7);
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clock       (core_clk),
+    .enable      (start || bounds_valid),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge reset_n) begin
+    if (!reset_n) begin
       found             <= 1'b0;
       found_entry       <= '0;
       target_match      <= 1'b0;
       window_lower      <= '0;
       window_upper_high <= '0;
+    end else if (start) begin
+      found        <= 1'b0;
+      found_entry  <= '0;
+      target_match <= 1'b0;
     end else begin
-      done <= bounds_valid && (bounds_entry == 3'd7);
-      if (start) begin
-        found        <= 1'b0;
-        found_entry  <= '0;
-        target_match <= 1'b0;
-      end else if (bounds_valid) begin
-        if (entry_match && !found) begin
-          found       <= 1'b1;
-          found_entry <= bounds_entry;
-          if (!hold_window) begin
-            window_lower      <= bounds_lower;
-            window_upper_high <= bounds_upper_high;
-          end
+      if (entry_match && !found) begin
+        found       <= 1'b1;
+        found_entry <= bounds_entry;
+        if (!hold_window) begin
+          window_lower      <= bounds_lower;
+          window_upper_high <= bounds_upper_high;
         end
-        if (bounds_entry == target_entry) begin
-          target_match <= entry_match;
-        end
+      end
+      if (bounds_entry == target_entry) begin
+        target_match <= entry_match;
       end
     end
   end

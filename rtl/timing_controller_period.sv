@@ -5,6 +5,7 @@
 module timing_controller_period (
   input  logic        core_clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        capture_steady,
 
   input  logic        hsync_level,
@@ -49,15 +50,22 @@ module timing_controller_period (
   // reset the first edge is skipped as well, since the sampled hsync can
   // jump when the capture port registers leave reset. A missing hsync
   // saturates the period at 0xFFFF, so no entry stays matched.
+  logic count_end;
+  logic period_load;
+  logic period_clock;
+
+  assign count_end   = count == 16'hFFFE;
+  assign period_load = capture_steady && (hsync_polarity == polarity_last)
+                       && ((active_edge && counting && !settling) || (!active_edge && count_end));
+
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       counting      <= 1'b0;
       settling      <= 1'b0;
       count         <= '0;
-      period        <= '0;
       period_update <= 1'b0;
     end else begin
-      period_update <= 1'b0;
+      period_update <= period_load;
       if (!capture_steady) begin
         counting <= 1'b0;
         settling <= 1'b1;
@@ -70,17 +78,27 @@ module timing_controller_period (
       end else if (active_edge) begin
         counting <= 1'b1;
         count    <= 16'd1;
-        if (counting) begin
-          period        <= count;
-          period_update <= 1'b1;
-        end
-      end else if (count == 16'hFFFE) begin
-        count         <= 16'hFFFF;
-        period        <= 16'hFFFF;
-        period_update <= 1'b1;
+      end else if (count_end) begin
+        count <= 16'hFFFF;
       end else if (count != 16'hFFFF) begin
         count <= count + 16'd1;
       end
+    end
+  end
+
+  // measured period, loaded with each update
+  clock_gate u_period_gate (
+    .clock       (core_clk),
+    .enable      (active_edge || count_end),
+    .test_enable (scan_en),
+    .gated_clock (period_clock)
+  );
+
+  always_ff @(posedge period_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      period <= '0;
+    end else if (period_load) begin
+      period <= active_edge ? count : 16'hFFFF;
     end
   end
 
