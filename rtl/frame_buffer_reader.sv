@@ -7,6 +7,7 @@ module frame_buffer_reader
 (
   input  logic                  core_clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   // fetch requests, read from slot R
   input  logic                  fetch_valid,
@@ -66,37 +67,77 @@ module frame_buffer_reader
 
   // The burst offset in 128-byte units (line * 48 + burst) fits 16 bits for
   // 1200 lines, and the slot base is added one stage later
+  logic line_clock;
+  logic offset_clock;
+  logic address_clock;
+
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       line_valid    <= 1'b0;
-      line          <= '0;
-      burst         <= '0;
-      line_base     <= '0;
       offset_valid  <= 1'b0;
-      offset        <= '0;
-      offset_base   <= '0;
       address_valid <= 1'b0;
-      address       <= '0;
     end else begin
-      line_valid <= fetch_accept;
-      if (fetch_accept) begin
-        line      <= fetch_line;
-        burst     <= fetch_burst;
-        line_base <= read_base;
-      end
-
+      line_valid   <= fetch_accept;
       offset_valid <= line_valid;
-      if (line_valid) begin
-        offset      <= {line, 5'd0} + {1'b0, line, 4'd0} + 16'(burst);
-        offset_base <= line_base;
-      end
-
       if (offset_valid) begin
         address_valid <= 1'b1;
-        address       <= {offset_base + 20'(offset[15:5]), offset[4:0]};
       end else if (address_ready) begin
         address_valid <= 1'b0;
       end
+    end
+  end
+
+  // fetch stage
+  clock_gate u_line_gate (
+    .clock       (core_clk),
+    .enable      (fetch_accept),
+    .test_enable (scan_en),
+    .gated_clock (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      line      <= '0;
+      burst     <= '0;
+      line_base <= '0;
+    end else begin
+      line      <= fetch_line;
+      burst     <= fetch_burst;
+      line_base <= read_base;
+    end
+  end
+
+  // offset stage
+  clock_gate u_offset_gate (
+    .clock       (core_clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .gated_clock (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      offset      <= '0;
+      offset_base <= '0;
+    end else begin
+      offset      <= {line, 5'd0} + {1'b0, line, 4'd0} + 16'(burst);
+      offset_base <= line_base;
+    end
+  end
+
+  // address stage
+  clock_gate u_address_gate (
+    .clock       (core_clk),
+    .enable      (offset_valid),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      address <= '0;
+    end else begin
+      address <= {offset_base + 20'(offset[15:5]), offset[4:0]};
     end
   end
 
@@ -116,23 +157,29 @@ module frame_buffer_reader
   assign burst_done    = beat_valid && beat_count == 4'd15;
   assign pipeline_busy = line_valid || offset_valid || address_valid;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  // burst list, changed only by a fetch or the end of a burst
+  logic list_clock;
+  logic slot_clock;
+  logic beat_clock;
+
+  clock_gate u_list_gate (
+    .clock       (core_clk),
+    .enable      (fetch_accept || burst_done),
+    .test_enable (scan_en),
+    .gated_clock (list_clock)
+  );
+
+  always_ff @(posedge list_clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_write_pointer <= '0;
       slot_read_pointer  <= '0;
       in_flight          <= '0;
-      beat_count         <= '0;
-      fetch_ready        <= 1'b0;
-      for (int entry = 0; entry < READ_LIMIT; entry++) begin
-        burst_slot[entry] <= '0;
-      end
       for (int slot = 0; slot < 3; slot++) begin
         slot_count[slot] <= '0;
       end
     end else begin
       if (fetch_accept) begin
-        burst_slot[slot_write_pointer] <= read_slot;
-        slot_write_pointer             <= slot_write_pointer + 3'd1;
+        slot_write_pointer <= slot_write_pointer + 3'd1;
       end
       if (burst_done) begin
         slot_read_pointer <= slot_read_pointer + 3'd1;
@@ -144,12 +191,46 @@ module frame_buffer_reader
                             + 4'(fetch_accept && read_slot == 2'(slot))
                             - 4'(burst_done && burst_slot[slot_read_pointer] == 2'(slot));
       end
+    end
+  end
 
-      if (beat_valid) begin
-        beat_count <= beat_count + 4'd1;
+  clock_gate u_slot_gate (
+    .clock       (core_clk),
+    .enable      (fetch_accept),
+    .test_enable (scan_en),
+    .gated_clock (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int entry = 0; entry < READ_LIMIT; entry++) begin
+        burst_slot[entry] <= '0;
       end
+    end else begin
+      burst_slot[slot_write_pointer] <= read_slot;
+    end
+  end
 
-      // A new fetch waits until the previous one has left for the AR slice
+  clock_gate u_beat_gate (
+    .clock       (core_clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_count <= '0;
+    end else begin
+      beat_count <= beat_count + 4'd1;
+    end
+  end
+
+  // A new fetch waits until the previous one has left for the AR slice
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fetch_ready <= 1'b0;
+    end else begin
       fetch_ready <= !fetch_accept && !pipeline_busy
                      && in_flight + 4'(fetch_accept) - 4'(burst_done) < 4'(READ_LIMIT);
     end

@@ -28,6 +28,7 @@ module frame_buffer_writer
   output logic                 address_valid,
   input  logic                 address_ready,
   output logic [24:0]          address,
+  output logic                 address_moved,
   output logic                 data_valid,
   input  logic                 data_ready,
   output logic [64:0]          data,
@@ -307,13 +308,9 @@ module frame_buffer_writer
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      word_index    <= '0;
-      group_count   <= '0;
-      beat_index    <= '0;
-      line_unit     <= '0;
-      burst_unit    <= '0;
-      frame_base    <= '0;
-      outstanding   <= '0;
+      word_index  <= '0;
+      group_count <= '0;
+      beat_index  <= '0;
     end else begin
       // words
       if (abort) begin
@@ -331,23 +328,95 @@ module frame_buffer_writer
         group_count <= group_count - 2'd1;
       end
 
-      // lines
-      if (start) begin
-        frame_base <= write_base;
-        line_unit  <= '0;
-        burst_unit <= '0;
-      end else if (pack && head_line) begin
-        line_unit  <= line_unit_next;
-        burst_unit <= {line_unit_next, 4'd0};
-      end else if (beat_send && burst_last) begin
-        burst_unit <= burst_unit + 16'd1;
-      end
-
-      // beats and bursts
+      // beats
       if (beat_send) begin
         beat_index <= beat_index + 4'd1;
       end
+    end
+  end
+
+  // frame base, taken at the frame start word
+  logic frame_clock;
+  logic line_clock;
+  logic burst_clock;
+  logic outstanding_clock;
+
+  clock_gate u_frame_gate (
+    .clock       (core_clk),
+    .enable      (head_first),
+    .test_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_base <= '0;
+    end else if (start) begin
+      frame_base <= write_base;
+    end
+  end
+
+  // lines
+  clock_gate u_line_gate (
+    .clock       (core_clk),
+    .enable      (head_first || head_line),
+    .test_enable (scan_en),
+    .gated_clock (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      line_unit <= '0;
+    end else if (start) begin
+      line_unit <= '0;
+    end else if (pack && head_line) begin
+      line_unit <= line_unit_next;
+    end
+  end
+
+  // bursts
+  clock_gate u_burst_gate (
+    .clock       (core_clk),
+    .enable      (head_first || head_line || burst_last),
+    .test_enable (scan_en),
+    .gated_clock (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      burst_unit <= '0;
+    end else if (start) begin
+      burst_unit <= '0;
+    end else if (pack && head_line) begin
+      burst_unit <= {line_unit_next, 4'd0};
+    end else if (beat_send && burst_last) begin
+      burst_unit <= burst_unit + 16'd1;
+    end
+  end
+
+  // bursts waiting for their response
+  clock_gate u_outstanding_gate (
+    .clock       (core_clk),
+    .enable      (address_valid || response_valid),
+    .test_enable (scan_en),
+    .gated_clock (outstanding_clock)
+  );
+
+  always_ff @(posedge outstanding_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      outstanding <= '0;
+    end else begin
       outstanding <= outstanding + 5'(address_valid) - 5'(response_valid);
+    end
+  end
+
+  // The address port reloads only after the frame base or the burst
+  // moves, because its register is gated on this flag
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      address_moved <= 1'b0;
+    end else begin
+      address_moved <= head_first || head_line || burst_last || (address_moved && !address_ready);
     end
   end
 
