@@ -94,6 +94,7 @@ module capture
   ) u_hsync_duty (
     .cap_clk        (cap_clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .level          (hsync),
     .level_previous (hsync_previous),
     .count_enable   (1'b1),
@@ -107,6 +108,7 @@ module capture
   ) u_vsync_duty (
     .cap_clk        (cap_clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .level          (vsync),
     .level_previous (vsync_previous),
     .count_enable   (line_start),
@@ -162,13 +164,29 @@ module capture
 
   always_ff @(posedge cap_clk or negedge reset_n) begin
     if (!reset_n) begin
-      pair_next     <= '0;
+      pair_next <= '0;
+    end else begin
+      pair_next <= pair == PAIR_MAX ? PAIR_MAX : pair + 1'b1;
+    end
+  end
+
+  // line position, moved only by a sync edge
+  logic line_clock;
+
+  clock_gate u_line_gate (
+    .clock       (cap_clk),
+    .enable      (line_start || vsync_edge),
+    .test_enable (scan_en),
+    .gated_clock (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge reset_n) begin
+    if (!reset_n) begin
       line          <= '0;
       line_valid    <= 1'b0;
       frame_pending <= 1'b0;
       frame_seen    <= 1'b0;
     end else begin
-      pair_next     <= pair == PAIR_MAX ? PAIR_MAX : pair + 1'b1;
       line          <= current_line;
       line_valid    <= current_line_valid;
       frame_pending <= (vsync_edge || frame_pending) && !line_start;
@@ -290,7 +308,17 @@ module capture
   assign top_base    = frame_end ? LINE_MAX : active_top;
   assign bottom_base = frame_end ? '0 : active_bottom;
 
-  always_ff @(posedge cap_clk or negedge reset_n) begin
+  // The edges move only with a bright sample or a frame end
+  logic edge_clock;
+
+  clock_gate u_edge_gate (
+    .clock       (cap_clk),
+    .enable      (bright || frame_end),
+    .test_enable (scan_en),
+    .gated_clock (edge_clock)
+  );
+
+  always_ff @(posedge edge_clock or negedge reset_n) begin
     if (!reset_n) begin
       active_first  <= PIXEL_MAX;
       active_last   <= '0;
@@ -356,6 +384,7 @@ module capture
     .cap_clk       (cap_clk),
     .measure_clock (measure_clock),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .sample0       (pixel0[23:16]),
     .sample1       (pixel1[23:16]),
     .inner_enable  (inner_enable),
@@ -368,6 +397,7 @@ module capture
     .cap_clk       (cap_clk),
     .measure_clock (measure_clock),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .sample0       (pixel0[15:8]),
     .sample1       (pixel1[15:8]),
     .inner_enable  (inner_enable),
@@ -380,6 +410,7 @@ module capture
     .cap_clk       (cap_clk),
     .measure_clock (measure_clock),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .sample0       (pixel0[7:0]),
     .sample1       (pixel1[7:0]),
     .inner_enable  (inner_enable),

@@ -6,6 +6,7 @@ module capture_difference (
   input  logic        cap_clk,
   input  logic        measure_clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // one color of the pixel pair
   input  logic [7:0]  sample0,
@@ -50,7 +51,17 @@ module capture_difference (
   assign sum_total = {1'b0, sum} + 33'(inner_difference) + 33'(cross_difference);
   assign sum_next  = sum_total[32] ? 32'hFFFF_FFFF : sum_total[31:0];
 
-  always_ff @(posedge cap_clk or negedge reset_n) begin
+  // The sum moves only with a difference or a frame end
+  logic sum_clock;
+
+  clock_gate u_sum_gate (
+    .clock       (cap_clk),
+    .enable      (frame_end || (|inner_difference) || (|cross_difference)),
+    .test_enable (scan_en),
+    .gated_clock (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock or negedge reset_n) begin
     if (!reset_n) begin
       sum <= '0;
     end else if (frame_end) begin

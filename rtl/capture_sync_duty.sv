@@ -7,6 +7,7 @@ module capture_sync_duty #(
 ) (
   input  logic             cap_clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic             level,
   input  logic             level_previous,
@@ -23,30 +24,58 @@ module capture_sync_duty #(
   logic [WIDTH-1:0] high_length;
   logic [WIDTH-1:0] low_length;
 
+  logic             run_clock;
+  logic             high_clock;
+  logic             low_clock;
+
   assign transition = level != level_previous;
 
   // run of the present level
-  always_ff @(posedge cap_clk or negedge reset_n) begin
+  clock_gate u_run_gate (
+    .clock       (cap_clk),
+    .enable      (transition || count_enable),
+    .test_enable (scan_en),
+    .gated_clock (run_clock)
+  );
+
+  always_ff @(posedge run_clock or negedge reset_n) begin
     if (!reset_n) begin
       run_length <= '0;
     end else if (transition) begin
       run_length <= WIDTH'(count_enable);
-    end else if (count_enable && run_length != RUN_MAX) begin
+    end else if (run_length != RUN_MAX) begin
       run_length <= run_length + 1'b1;
     end
   end
 
   // last complete run of each level
-  always_ff @(posedge cap_clk or negedge reset_n) begin
+  clock_gate u_high_gate (
+    .clock       (cap_clk),
+    .enable      (transition && level_previous),
+    .test_enable (scan_en),
+    .gated_clock (high_clock)
+  );
+
+  clock_gate u_low_gate (
+    .clock       (cap_clk),
+    .enable      (transition && !level_previous),
+    .test_enable (scan_en),
+    .gated_clock (low_clock)
+  );
+
+  always_ff @(posedge high_clock or negedge reset_n) begin
     if (!reset_n) begin
       high_length <= '0;
-      low_length  <= '0;
-    end else if (transition) begin
-      if (level_previous) begin
-        high_length <= run_length;
-      end else begin
-        low_length <= run_length;
-      end
+    end else begin
+      high_length <= run_length;
+    end
+  end
+
+  always_ff @(posedge low_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      low_length <= '0;
+    end else begin
+      low_length <= run_length;
     end
   end
 
