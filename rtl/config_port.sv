@@ -194,15 +194,16 @@ module config_port
   // ------------------------------------------------------------------------
 
   // Bit 30 carries the error flag in the response, so it is not stored.
-  always_ff @(posedge core_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      request_write  <= 1'b0;
-      request_fields <= '0;
-    end else if ((state == HEADER) && cfg_req_ready && cfg_req_valid) begin
-      request_write  <= cfg_req_data[31];
-      request_fields <= cfg_req_data[29:0];
-    end
-  end
+  config_port_register #(
+    .WIDTH (31)
+  ) u_request (
+    .core_clk (core_clk),
+    .reset_n  (reset_n),
+    .scan_en  (scan_en),
+    .write    ((state == HEADER) && cfg_req_ready && cfg_req_valid),
+    .data_in  ({cfg_req_data[31], cfg_req_data[29:0]}),
+    .value    ({request_write, request_fields})
+  );
 
   assign address         = request_fields[7:0];
   assign counter_address = (address[7:3] == 5'b00110);
@@ -226,7 +227,6 @@ module config_port
       state             <= HEADER;
       cfg_req_ready     <= 1'b0;
       cfg_rsp_valid     <= 1'b0;
-      cfg_rsp_data      <= '0;
       vcoef_write_valid <= 1'b0;
       hcoef_write_valid <= 1'b0;
     end else begin
@@ -252,14 +252,12 @@ module config_port
             end else begin
               state         <= RESPONSE_HEADER;
               cfg_rsp_valid <= 1'b1;
-              cfg_rsp_data  <= response_header;
             end
           end
         end
         READ: begin
           state         <= RESPONSE_HEADER;
           cfg_rsp_valid <= 1'b1;
-          cfg_rsp_data  <= response_header;
         end
         COEF_WAIT: begin
           if (coef_accepted) begin
@@ -267,7 +265,6 @@ module config_port
             vcoef_write_valid <= 1'b0;
             hcoef_write_valid <= 1'b0;
             cfg_rsp_valid     <= 1'b1;
-            cfg_rsp_data      <= response_header;
           end
         end
         RESPONSE_HEADER: begin
@@ -277,8 +274,7 @@ module config_port
               cfg_req_ready <= 1'b1;
               cfg_rsp_valid <= 1'b0;
             end else begin
-              state        <= RESPONSE_DATA;
-              cfg_rsp_data <= data_word;
+              state <= RESPONSE_DATA;
             end
           end
         end
@@ -293,6 +289,34 @@ module config_port
           state <= HEADER;
         end
       endcase
+    end
+  end
+
+  // response word
+  // The port register is clocked in the states that can load it, and the
+  // handshake that picks the word stays in its data path.
+  logic response_state;
+  logic response_clock;
+
+  assign response_state = (state == DATA) || (state == READ)
+                          || (state == COEF_WAIT) || (state == RESPONSE_HEADER);
+
+  clock_gate u_response_gate (
+    .clock       (core_clk),
+    .enable      (response_state),
+    .test_enable (scan_en),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      cfg_rsp_data <= '0;
+    end else if ((state == READ)
+                 || ((state == DATA) && cfg_req_valid && !coef_store)
+                 || ((state == COEF_WAIT) && coef_accepted)) begin
+      cfg_rsp_data <= response_header;
+    end else if ((state == RESPONSE_HEADER) && cfg_rsp_ready && !request_write) begin
+      cfg_rsp_data <= data_word;
     end
   end
 
@@ -317,7 +341,16 @@ module config_port
   // ------------------------------------------------------------------------
 
   // narrow fields
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  logic narrow_clock;
+
+  clock_gate u_narrow_gate (
+    .clock       (core_clk),
+    .enable      (write_strobe),
+    .test_enable (scan_en),
+    .gated_clock (narrow_clock)
+  );
+
+  always_ff @(posedge narrow_clock or negedge reset_n) begin
     if (!reset_n) begin
       control_capture_enable <= 1'b0;
       control_phase_search   <= 1'b1;
@@ -325,7 +358,7 @@ module config_port
       out_hsync_polarity     <= 1'b1;
       out_vsync_polarity     <= 1'b0;
       coef_select            <= '0;
-    end else if (write_strobe) begin
+    end else begin
       if (address == ADDRESS_CONTROL) begin
         control_capture_enable <= cfg_req_data[0];
         control_phase_search   <= cfg_req_data[1];
