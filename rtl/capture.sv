@@ -90,7 +90,8 @@ module capture
   logic                 vsync_edge;
 
   capture_sync_duty #(
-    .WIDTH (12)
+    .WIDTH     (12),
+    .RUN_GATED (1'b0)
   ) u_hsync_duty (
     .cap_clk        (cap_clk),
     .reset_n        (reset_n),

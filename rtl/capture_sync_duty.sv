@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module capture_sync_duty #(
-  parameter int WIDTH = 12
+  parameter int WIDTH     = 12,
+  parameter bit RUN_GATED = 1'b1
 ) (
   input  logic             cap_clk,
   input  logic             reset_n,
@@ -31,19 +32,25 @@ module capture_sync_duty #(
   assign transition = level != level_previous;
 
   // run of the present level
-  clock_gate u_run_gate (
-    .clock       (cap_clk),
-    .enable      (transition || count_enable),
-    .test_enable (scan_en),
-    .gated_clock (run_clock)
-  );
+  // A run counted on every clock has no cycle to skip, so its gate is
+  // left out rather than held open.
+  if (RUN_GATED) begin : g_run_gate
+    clock_gate u_run_gate (
+      .clock       (cap_clk),
+      .enable      (transition || count_enable),
+      .test_enable (scan_en),
+      .gated_clock (run_clock)
+    );
+  end else begin : g_run_clock
+    assign run_clock = cap_clk;
+  end
 
   always_ff @(posedge run_clock or negedge reset_n) begin
     if (!reset_n) begin
       run_length <= '0;
     end else if (transition) begin
       run_length <= WIDTH'(count_enable);
-    end else if (run_length != RUN_MAX) begin
+    end else if (count_enable && run_length != RUN_MAX) begin
       run_length <= run_length + 1'b1;
     end
   end
