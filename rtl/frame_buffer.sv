@@ -202,8 +202,6 @@ module frame_buffer
   logic        aw_ready;
   logic [24:0] aw_address;
   logic [24:0] aw_port;
-  logic        aw_moved;
-  logic        aw_clock;
   logic        w_valid;
   logic        w_ready;
   logic [64:0] w_data;
@@ -224,7 +222,6 @@ module frame_buffer
     .address_valid         (aw_valid),
     .address_ready         (aw_ready),
     .address               (aw_address),
-    .address_moved         (aw_moved),
     .data_valid            (w_valid),
     .data_ready            (w_ready),
     .data                  (w_data),
@@ -246,28 +243,12 @@ module frame_buffer
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       axi_awvalid <= 1'b0;
+      aw_port     <= '0;
     end else if (!axi_awvalid) begin
       axi_awvalid <= aw_valid;
+      aw_port     <= aw_address;
     end else if (axi_awready) begin
       axi_awvalid <= 1'b0;
-    end
-  end
-
-  // The address register follows the writer's address while the port is
-  // idle, so it is clocked only when that address has moved since the
-  // last load. The enable leaves flops, never the AXI ready port.
-  clock_gate u_aw_gate (
-    .clock       (core_clk),
-    .enable      (aw_moved && !axi_awvalid),
-    .test_enable (scan_en),
-    .gated_clock (aw_clock)
-  );
-
-  always_ff @(posedge aw_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      aw_port <= '0;
-    end else begin
-      aw_port <= aw_address;
     end
   end
 

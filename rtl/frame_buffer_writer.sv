@@ -28,7 +28,6 @@ module frame_buffer_writer
   output logic                 address_valid,
   input  logic                 address_ready,
   output logic [24:0]          address,
-  output logic                 address_moved,
   output logic                 data_valid,
   input  logic                 data_ready,
   output logic [64:0]          data,
@@ -407,16 +406,6 @@ module frame_buffer_writer
       outstanding <= '0;
     end else begin
       outstanding <= outstanding + 5'(address_valid) - 5'(response_valid);
-    end
-  end
-
-  // The address port reloads only after the frame base or the burst
-  // moves, because its register is gated on this flag
-  always_ff @(posedge core_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      address_moved <= 1'b0;
-    end else begin
-      address_moved <= head_first || head_line || burst_last || (address_moved && !address_ready);
     end
   end
 

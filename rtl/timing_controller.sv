@@ -407,47 +407,13 @@ module timing_controller
   // ------------------------------------------------------------------------
 
   // sum of the three colors, one adder a cycle
-  // The bank loads once a frame, so the partial sum is clocked in the cycle
-  // after it and the total in the two cycles after it.
-  logic sum_delay;
-  logic partial_clock;
-  logic total_clock;
-
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      sum_delay <= 1'b0;
-    end else begin
-      sum_delay <= measure_loaded;
-    end
-  end
-
-  clock_gate u_partial_gate (
-    .clock       (core_clk),
-    .enable      (measure_loaded),
-    .test_enable (scan_en),
-    .gated_clock (partial_clock)
-  );
-
-  clock_gate u_total_gate (
-    .clock       (core_clk),
-    .enable      (measure_loaded || sum_delay),
-    .test_enable (scan_en),
-    .gated_clock (total_clock)
-  );
-
-  always_ff @(posedge partial_clock or negedge reset_n) begin
-    if (!reset_n) begin
       sum_partial <= '0;
+      sum_total   <= '0;
     end else begin
       sum_partial <= {1'b0, status_sum_red} + {1'b0, status_sum_green};
-    end
-  end
-
-  always_ff @(posedge total_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      sum_total <= '0;
-    end else begin
-      sum_total <= {1'b0, sum_partial} + {2'b00, status_sum_blue};
+      sum_total   <= {1'b0, sum_partial} + {2'b00, status_sum_blue};
     end
   end
 
