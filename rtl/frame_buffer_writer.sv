@@ -342,7 +342,7 @@ module frame_buffer_writer
 
   clock_gate u_frame_gate (
     .clock       (core_clk),
-    .enable      (head_first),
+    .enable      (start),
     .test_enable (scan_en),
     .gated_clock (frame_clock)
   );
@@ -350,7 +350,7 @@ module frame_buffer_writer
   always_ff @(posedge frame_clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_base <= '0;
-    end else if (start) begin
+    end else begin
       frame_base <= write_base;
     end
   end

@@ -49,6 +49,8 @@ module timing_controller_divider
   assign next_remainder = quotient_bit ? 12'(shifted - {1'b0, divisor}) : shifted[11:0];
 
   // restoring division, one quotient bit a cycle
+  // The gate opens only at the start and while busy, so every other
+  // clock is a division step.
   logic divider_clock;
 
   clock_gate u_gate (
@@ -71,7 +73,7 @@ module timing_controller_divider
       vertical  <= 1'b0;
       bit_count <= '0;
       remainder <= {2'b00, h_width[11:2]};
-    end else if (busy) begin
+    end else begin
       if (vertical) begin
         vstep <= {vstep[STEP_BITS-2:0], quotient_bit};
       end else begin
