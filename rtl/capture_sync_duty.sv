@@ -3,10 +3,12 @@
 // ==========================================================================
 
 module capture_sync_duty #(
-  parameter int WIDTH = 12
+  parameter int WIDTH     = 12,
+  parameter bit RUN_GATED = 1'b1
 ) (
   input  logic             cap_clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic             level,
   input  logic             level_previous,
@@ -23,10 +25,27 @@ module capture_sync_duty #(
   logic [WIDTH-1:0] high_length;
   logic [WIDTH-1:0] low_length;
 
+  logic             run_clock;
+  logic             high_clock;
+  logic             low_clock;
+
   assign transition = level != level_previous;
 
   // run of the present level
-  always_ff @(posedge cap_clk or negedge reset_n) begin
+  // A run counted on every clock has no cycle to skip, so its gate is
+  // left out rather than held open.
+  if (RUN_GATED) begin : g_run_gate
+    clock_gate u_run_gate (
+      .clock       (cap_clk),
+      .enable      (transition || count_enable),
+      .test_enable (scan_en),
+      .gated_clock (run_clock)
+    );
+  end else begin : g_run_clock
+    assign run_clock = cap_clk;
+  end
+
+  always_ff @(posedge run_clock or negedge reset_n) begin
     if (!reset_n) begin
       run_length <= '0;
     end else if (transition) begin
@@ -37,16 +56,33 @@ module capture_sync_duty #(
   end
 
   // last complete run of each level
-  always_ff @(posedge cap_clk or negedge reset_n) begin
+  clock_gate u_high_gate (
+    .clock       (cap_clk),
+    .enable      (transition && level_previous),
+    .test_enable (scan_en),
+    .gated_clock (high_clock)
+  );
+
+  clock_gate u_low_gate (
+    .clock       (cap_clk),
+    .enable      (transition && !level_previous),
+    .test_enable (scan_en),
+    .gated_clock (low_clock)
+  );
+
+  always_ff @(posedge high_clock or negedge reset_n) begin
     if (!reset_n) begin
       high_length <= '0;
-      low_length  <= '0;
-    end else if (transition) begin
-      if (level_previous) begin
-        high_length <= run_length;
-      end else begin
-        low_length <= run_length;
-      end
+    end else begin
+      high_length <= run_length;
+    end
+  end
+
+  always_ff @(posedge low_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      low_length <= '0;
+    end else begin
+      low_length <= run_length;
     end
   end
 

@@ -285,6 +285,7 @@ module frame_buffer
   frame_buffer_reader u_reader (
     .core_clk         (core_clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .fetch_valid      (fetch_valid),
     .fetch_ready      (fetch_ready),
     .fetch_line       (fetch_line),

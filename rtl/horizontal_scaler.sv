@@ -57,11 +57,28 @@ module horizontal_scaler
   // The step and the frame flag feed the shift decision, so they are taken
   // into local registers to keep the wire from the frame buffer out of that
   // path. Both hold still from the cycle after output_frame_start, long
-  // before the next line start.
+  // before the next line start, so the copy is clocked only in that cycle.
   logic [STEP_BITS-1:0] hstep;
   logic                 frame_valid;
+  logic                 frame_start_delayed;
+  logic                 descriptor_clock;
 
   always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_start_delayed <= 1'b0;
+    end else begin
+      frame_start_delayed <= output_frame_start;
+    end
+  end
+
+  clock_gate u_descriptor_gate (
+    .clock       (core_clk),
+    .enable      (frame_start_delayed),
+    .test_enable (scan_en),
+    .gated_clock (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock or negedge reset_n) begin
     if (!reset_n) begin
       hstep       <= '0;
       frame_valid <= 1'b0;
@@ -304,6 +321,7 @@ module horizontal_scaler
   logic [63:0] macro_write_data;
   logic [63:0] macro_read_data;
   logic        read_valid;
+  logic        coefficient_read;
   logic        write_data_clock;
   logic        coefficient_clock;
 
@@ -311,6 +329,12 @@ module horizontal_scaler
 
   assign coef_write_ready  = pipeline_empty & ~pixel_request;
   assign coef_write_accept = coef_write_valid & coef_write_ready;
+
+  // Only a request of a live line can leave the filter unsubstituted, so
+  // no other request reads the macro. Substitution is decided a cycle
+  // after the request, so the frame flag is taken at its source, one
+  // cycle ahead of the local copy.
+  assign coefficient_read = pixel_request & line_open & ~late & read_frame_valid;
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -330,7 +354,7 @@ module horizontal_scaler
       end else begin
         pipeline_empty <= 1'b1;
       end
-      macro_enable <= pixel_request | coef_write_accept;
+      macro_enable <= coefficient_read | coef_write_accept;
       macro_write  <= coef_write_accept;
       if (coef_write_accept) begin
         macro_address <= coef_write_phase;
@@ -384,6 +408,28 @@ module horizontal_scaler
   end
 
   // ------------------------------------------------------------------------
+  // Filter stage enables
+  // ------------------------------------------------------------------------
+
+  // The delay line shifts only in the cycle after a live line cycle, and
+  // each later stage changes only in the cycle after the stage before it
+  // has loaded or a coefficient word has arrived. The enables are taken
+  // from this flop chain rather than from the shift select, because the
+  // phase accumulator to shift select path has no room for a gate.
+  logic [2:0] live_stage;
+  logic [2:0] product_stage;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      live_stage    <= '0;
+      product_stage <= '0;
+    end else begin
+      live_stage    <= {live_stage[1:0], line_live};
+      product_stage <= {product_stage[1:0], live_stage[2] | read_valid};
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Filters
   // ------------------------------------------------------------------------
 
@@ -396,6 +442,13 @@ module horizontal_scaler
   ) u_filter_red (
     .core_clk          (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .delay_line_enable (live_stage[0]),
+    .snapshot_enable   (live_stage[1]),
+    .delayed_enable    (live_stage[2]),
+    .product_enable    (product_stage[0]),
+    .sum_enable        (product_stage[1]),
+    .total_enable      (product_stage[2]),
     .shift_select_next (shift_select_next),
     .queue_count_next  (queue_count_next),
     .left_pad_next     (left_pad_next),
@@ -412,6 +465,13 @@ module horizontal_scaler
   ) u_filter_green (
     .core_clk          (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .delay_line_enable (live_stage[0]),
+    .snapshot_enable   (live_stage[1]),
+    .delayed_enable    (live_stage[2]),
+    .product_enable    (product_stage[0]),
+    .sum_enable        (product_stage[1]),
+    .total_enable      (product_stage[2]),
     .shift_select_next (shift_select_next),
     .queue_count_next  (queue_count_next),
     .left_pad_next     (left_pad_next),
@@ -428,6 +488,13 @@ module horizontal_scaler
   ) u_filter_blue (
     .core_clk          (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .delay_line_enable (live_stage[0]),
+    .snapshot_enable   (live_stage[1]),
+    .delayed_enable    (live_stage[2]),
+    .product_enable    (product_stage[0]),
+    .sum_enable        (product_stage[1]),
+    .total_enable      (product_stage[2]),
     .shift_select_next (shift_select_next),
     .queue_count_next  (queue_count_next),
     .left_pad_next     (left_pad_next),

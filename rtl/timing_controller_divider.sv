@@ -7,6 +7,7 @@ module timing_controller_divider
 (
   input  logic                  core_clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   input  logic                  start,
   input  logic [PIXEL_BITS-1:0] h_width,
@@ -48,7 +49,18 @@ module timing_controller_divider
   assign next_remainder = quotient_bit ? 12'(shifted - {1'b0, divisor}) : shifted[11:0];
 
   // restoring division, one quotient bit a cycle
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  // The gate opens only at the start and while busy, so every other
+  // clock is a division step.
+  logic divider_clock;
+
+  clock_gate u_gate (
+    .clock       (core_clk),
+    .enable      (start || busy),
+    .test_enable (scan_en),
+    .gated_clock (divider_clock)
+  );
+
+  always_ff @(posedge divider_clock or negedge reset_n) begin
     if (!reset_n) begin
       busy      <= 1'b0;
       vertical  <= 1'b0;
@@ -61,7 +73,7 @@ module timing_controller_divider
       vertical  <= 1'b0;
       bit_count <= '0;
       remainder <= {2'b00, h_width[11:2]};
-    end else if (busy) begin
+    end else begin
       if (vertical) begin
         vstep <= {vstep[STEP_BITS-2:0], quotient_bit};
       end else begin
