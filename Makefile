@@ -275,6 +275,25 @@ power-window-case:
 	    echo "power step gave status $$status on the activity of a few pins"; exit 1; \
 	fi
 
+# ==========================================================================
+# Clock gating against the last release
+# ==========================================================================
+
+# Each unit's files in the release's tree, proved to change no output from
+# reset on, with library clock gates read as enables. GATING_UNITS narrows
+# the list, and whole adds the entire tree.
+GATING_RELEASE ?= af67dc6
+GATING_UNITS   ?=
+
+gating-proof:
+	PROOF_THREADS=$(or $(PROOF_THREADS),4) scripts/gating_proof.sh $(GATING_RELEASE) $(GATING_UNITS)
+
+# The proof must reject a phase gate that stays shut while the phase
+# search is off
+gating-proof-case:
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/gating_proof.sh case $(GATING_RELEASE) timing_controller \
+	    tests/cases/gating_proof/phase_gate_misses_manual_phase.patch
+
 scan-check: final
 	scripts/scan_check.sh $(FINAL)/frc.v
 
@@ -283,7 +302,8 @@ reset-check: final
 
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
-	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case
+	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
+	    gating-proof-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
