@@ -281,6 +281,7 @@ module vertical_scaler
   logic       sample_pop;
   logic       sample_push;
   logic       sample_push_error;
+  logic [3:0] filter_stage_load;
 
   vertical_scaler_read u_read (
     .core_clk          (core_clk),
@@ -300,7 +301,8 @@ module vertical_scaler
     .pair_select       (pair_select),
     .sample_pop        (sample_pop),
     .sample_push       (sample_push),
-    .sample_push_error (sample_push_error)
+    .sample_push_error (sample_push_error),
+    .filter_load       (filter_stage_load)
   );
 
   // ------------------------------------------------------------------------
@@ -743,6 +745,7 @@ module vertical_scaler
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .samples          ({pair_samples[9], pair_samples[6], pair_samples[3], pair_samples[0]}),
+    .stage_load       (filter_stage_load),
     .coefficient_load (filter_load),
     .coefficients     (buffer_coefficient),
     .result           (red_result)
@@ -753,6 +756,7 @@ module vertical_scaler
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .samples          ({pair_samples[10], pair_samples[7], pair_samples[4], pair_samples[1]}),
+    .stage_load       (filter_stage_load),
     .coefficient_load (filter_load),
     .coefficients     (buffer_coefficient),
     .result           (green_result)
@@ -763,6 +767,7 @@ module vertical_scaler
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .samples          ({pair_samples[11], pair_samples[8], pair_samples[5], pair_samples[2]}),
+    .stage_load       (filter_stage_load),
     .coefficient_load (filter_load),
     .coefficients     (buffer_coefficient),
     .result           (blue_result)

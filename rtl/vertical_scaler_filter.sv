@@ -9,8 +9,9 @@ module vertical_scaler_filter
   input  logic                            reset_n,
   input  logic                            scan_en,
 
-  // two lanes from each line buffer
+  // two lanes from each line buffer, and the load of each stage
   input  logic [VTAPS-1:0][15:0]          samples,
+  input  logic [3:0]                      stage_load,
 
   // coefficients of the line, ordered by line buffer
   input  logic                            coefficient_load,
@@ -45,13 +46,52 @@ module vertical_scaler_filter
   end
 
   // ------------------------------------------------------------------------
+  // Stage clocks
+  // ------------------------------------------------------------------------
+
+  // A stage loads only when a valid pair enters it. Values left in a stage
+  // without a valid pair never reach the sample FIFO.
+  logic sample_clock;
+  logic product_clock;
+  logic pair_sum_clock;
+  logic total_clock;
+
+  clock_gate u_sample_gate (
+    .clock       (core_clk),
+    .enable      (stage_load[0]),
+    .test_enable (scan_en),
+    .gated_clock (sample_clock)
+  );
+
+  clock_gate u_product_gate (
+    .clock       (core_clk),
+    .enable      (stage_load[1]),
+    .test_enable (scan_en),
+    .gated_clock (product_clock)
+  );
+
+  clock_gate u_pair_sum_gate (
+    .clock       (core_clk),
+    .enable      (stage_load[2]),
+    .test_enable (scan_en),
+    .gated_clock (pair_sum_clock)
+  );
+
+  clock_gate u_total_gate (
+    .clock       (core_clk),
+    .enable      (stage_load[3]),
+    .test_enable (scan_en),
+    .gated_clock (total_clock)
+  );
+
+  // ------------------------------------------------------------------------
   // Samples and multiply
   // ------------------------------------------------------------------------
 
   logic [VTAPS-1:0][15:0]                  sample;
   logic [1:0][VTAPS-1:0][PRODUCT_BITS-1:0] product;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge sample_clock or negedge reset_n) begin
     if (!reset_n) begin
       sample <= '0;
     end else begin
@@ -59,7 +99,7 @@ module vertical_scaler_filter
     end
   end
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge product_clock or negedge reset_n) begin
     if (!reset_n) begin
       product <= '0;
     end else begin
@@ -78,7 +118,7 @@ module vertical_scaler_filter
   logic [1:0][1:0][PRODUCT_BITS:0] pair_sum;
   logic [1:0][PRODUCT_BITS+1:0]    total;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge pair_sum_clock or negedge reset_n) begin
     if (!reset_n) begin
       pair_sum <= '0;
     end else begin
@@ -90,7 +130,7 @@ module vertical_scaler_filter
     end
   end
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge total_clock or negedge reset_n) begin
     if (!reset_n) begin
       total <= '0;
     end else begin

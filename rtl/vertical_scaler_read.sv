@@ -30,7 +30,10 @@ module vertical_scaler_read #(
   // sample FIFO
   input  logic       sample_pop,
   output logic       sample_push,
-  output logic       sample_push_error
+  output logic       sample_push_error,
+
+  // filter stage loads: sample, product, pair sum, total
+  output logic [3:0] filter_load
 );
 
   localparam int PAIRS = 4;
@@ -153,6 +156,7 @@ module vertical_scaler_read #(
   end
 
   assign sample_push       = entry_valid[3];
+  assign filter_load       = {entry_valid[2:0], group_valid & pair_active};
   assign sample_push_error = entry_error[3];
 
 endmodule
