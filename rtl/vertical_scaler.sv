@@ -66,12 +66,8 @@ module vertical_scaler
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      frame_setup     <= 1'b0;
-      frame_ready     <= 1'b0;
-      frame_offset    <= '0;
-      groups_per_line <= '0;
-      bursts_per_line <= '0;
-      last_line       <= '0;
+      frame_setup <= 1'b0;
+      frame_ready <= 1'b0;
     end else begin
       frame_setup <= output_frame_start;
       if (output_frame_start) begin
@@ -79,12 +75,30 @@ module vertical_scaler
       end else if (frame_setup) begin
         frame_ready <= read_frame_valid & (read_width != '0) & (read_height != '0);
       end
-      if (frame_setup) begin
-        frame_offset    <= v_offset;
-        groups_per_line <= frame_groups;
-        bursts_per_line <= 6'((frame_beats + 11'd15) >> 4);
-        last_line       <= read_height - 1'b1;
-      end
+    end
+  end
+
+  // frame descriptor
+  logic frame_clock;
+
+  clock_gate u_frame_gate (
+    .clock       (core_clk),
+    .enable      (frame_setup),
+    .test_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_offset    <= '0;
+      groups_per_line <= '0;
+      bursts_per_line <= '0;
+      last_line       <= '0;
+    end else begin
+      frame_offset    <= v_offset;
+      groups_per_line <= frame_groups;
+      bursts_per_line <= 6'((frame_beats + 11'd15) >> 4);
+      last_line       <= read_height - 1'b1;
     end
   end
 
