@@ -119,7 +119,16 @@ module vertical_scaler
   assign line_position = (output_line == '0) ? POSITION_BITS'(frame_offset) : position_next;
   assign next_base     = position_next[POSITION_BITS-1:FRACTION_BITS];
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  logic position_clock;
+
+  clock_gate u_position_gate (
+    .clock       (core_clk),
+    .enable      (frame_setup | line_begin),
+    .test_enable (scan_en),
+    .gated_clock (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge reset_n) begin
     if (!reset_n) begin
       current_base  <= '0;
       current_phase <= '0;
