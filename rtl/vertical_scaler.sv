@@ -177,7 +177,6 @@ module vertical_scaler
       filter_load               <= 1'b0;
       coefficient_enable        <= 1'b0;
       coefficient_write_enable  <= 1'b0;
-      coefficient_address       <= '0;
     end else begin
       if (output_frame_start) begin
         coefficient_window <= 1'b1;
@@ -190,11 +189,25 @@ module vertical_scaler
       filter_load               <= coefficient_load;
       coefficient_enable        <= coefficient_write | coefficient_fetch;
       coefficient_write_enable  <= coefficient_write;
-      if (coefficient_write) begin
-        coefficient_address <= coef_write_phase;
-      end else if (coefficient_fetch) begin
-        coefficient_address <= current_phase;
-      end
+    end
+  end
+
+  logic coefficient_address_clock;
+
+  clock_gate u_coefficient_address_gate (
+    .clock       (core_clk),
+    .enable      (coefficient_write | coefficient_fetch),
+    .test_enable (scan_en),
+    .gated_clock (coefficient_address_clock)
+  );
+
+  always_ff @(posedge coefficient_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      coefficient_address <= '0;
+    end else if (coefficient_write) begin
+      coefficient_address <= coef_write_phase;
+    end else begin
+      coefficient_address <= current_phase;
     end
   end
 
