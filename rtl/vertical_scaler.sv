@@ -357,17 +357,9 @@ module vertical_scaler
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      collision              <= 1'b0;
-      write_address_register <= '0;
-      held_address           <= '0;
+      collision <= 1'b0;
     end else begin
       collision <= read_strobe & (write_strobe != '0);
-      if (write_strobe != '0) begin
-        write_address_register <= write_address;
-      end
-      if (collision) begin
-        held_address <= write_address_register;
-      end
     end
   end
 
@@ -380,9 +372,11 @@ module vertical_scaler
 
   always_ff @(posedge write_data_clock or negedge reset_n) begin
     if (!reset_n) begin
-      write_data <= '0;
+      write_address_register <= '0;
+      write_data             <= '0;
     end else begin
-      write_data <= beat_data;
+      write_address_register <= write_address;
+      write_data             <= beat_data;
     end
   end
 
@@ -395,9 +389,11 @@ module vertical_scaler
 
   always_ff @(posedge held_data_clock or negedge reset_n) begin
     if (!reset_n) begin
-      held_data <= '0;
+      held_address <= '0;
+      held_data    <= '0;
     end else begin
-      held_data <= write_data;
+      held_address <= write_address_register;
+      held_data    <= write_data;
     end
   end
 
