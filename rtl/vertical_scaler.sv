@@ -280,6 +280,7 @@ module vertical_scaler
   vertical_scaler_fetch u_fetch (
     .core_clk        (core_clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .frame_start     (output_frame_start),
     .frame_setup     (frame_setup),
     .first_line      (13'(v_offset[STEP_BITS-1:FRACTION_BITS])),

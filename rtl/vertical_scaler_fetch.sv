@@ -9,6 +9,7 @@ module vertical_scaler_fetch
 ) (
   input  logic                  core_clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   // frame
   input  logic                  frame_start,
@@ -253,10 +254,7 @@ module vertical_scaler_fetch
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      allocate_line      <= '0;
       buffer_valid       <= '0;
-      buffer_line        <= '0;
-      buffer_source      <= '0;
       buffer_issued      <= '0;
       buffer_outstanding <= '0;
       buffer_groups      <= '0;
@@ -265,28 +263,15 @@ module vertical_scaler_fetch
       held_marked        <= '0;
       held_first         <= '0;
       held_last          <= '0;
-      replaced_marked    <= '0;
-      replaced_first     <= '0;
-      replaced_last      <= '0;
     end else begin
-      if (frame_setup) begin
-        allocate_line <= first_line;
-      end
-
       // allocation
       if (allocate) begin
-        allocate_line                      <= allocate_line + 1'b1;
         buffer_valid[allocate_buffer]      <= 1'b1;
-        buffer_line[allocate_buffer]       <= allocate_line;
-        buffer_source[allocate_buffer]     <= allocate_source;
         buffer_issued[allocate_buffer]     <= '0;
         buffer_groups[allocate_buffer]     <= '0;
         buffer_color[allocate_buffer]      <= '0;
         buffer_behind[allocate_buffer]     <= allocate_behind;
         held_marked[allocate_buffer]       <= 1'b0;
-        replaced_marked[allocate_buffer]   <= held_marked[allocate_buffer] & buffer_valid[allocate_buffer];
-        replaced_first[allocate_buffer]    <= held_first[allocate_buffer];
-        replaced_last[allocate_buffer]     <= held_last[allocate_buffer];
       end
 
       // requests
@@ -327,6 +312,39 @@ module vertical_scaler_fetch
         buffer_valid       <= '0;
         buffer_behind      <= '0;
         buffer_outstanding <= '0;
+      end
+    end
+  end
+
+  // line of each buffer
+  logic allocate_clock;
+
+  clock_gate u_allocate_gate (
+    .clock       (core_clk),
+    .enable      (allocate | frame_setup),
+    .test_enable (scan_en),
+    .gated_clock (allocate_clock)
+  );
+
+  always_ff @(posedge allocate_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      allocate_line   <= '0;
+      buffer_line     <= '0;
+      buffer_source   <= '0;
+      replaced_marked <= '0;
+      replaced_first  <= '0;
+      replaced_last   <= '0;
+    end else begin
+      if (frame_setup) begin
+        allocate_line <= first_line;
+      end
+      if (allocate) begin
+        allocate_line                    <= allocate_line + 1'b1;
+        buffer_line[allocate_buffer]     <= allocate_line;
+        buffer_source[allocate_buffer]   <= allocate_source;
+        replaced_marked[allocate_buffer] <= held_marked[allocate_buffer] & buffer_valid[allocate_buffer];
+        replaced_first[allocate_buffer]  <= held_first[allocate_buffer];
+        replaced_last[allocate_buffer]   <= held_last[allocate_buffer];
       end
     end
   end
