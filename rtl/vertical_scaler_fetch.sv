@@ -260,9 +260,6 @@ module vertical_scaler_fetch
       buffer_groups      <= '0;
       buffer_color       <= '0;
       buffer_behind      <= '0;
-      held_marked        <= '0;
-      held_first         <= '0;
-      held_last          <= '0;
     end else begin
       // allocation
       if (allocate) begin
@@ -271,7 +268,6 @@ module vertical_scaler_fetch
         buffer_groups[allocate_buffer]     <= '0;
         buffer_color[allocate_buffer]      <= '0;
         buffer_behind[allocate_buffer]     <= allocate_behind;
-        held_marked[allocate_buffer]       <= 1'b0;
       end
 
       // requests
@@ -293,13 +289,6 @@ module vertical_scaler_fetch
           buffer_groups[head_buffer] <= buffer_groups[head_buffer] + 1'b1;
         end else begin
           buffer_color[head_buffer] <= buffer_color[head_buffer] + 1'b1;
-        end
-        if (beat_error && buffer_groups[head_buffer] < groups_per_line) begin
-          held_marked[head_buffer] <= 1'b1;
-          held_last[head_buffer]   <= buffer_groups[head_buffer][7:0];
-          if (!held_marked[head_buffer]) begin
-            held_first[head_buffer] <= buffer_groups[head_buffer][7:0];
-          end
         end
       end
 
@@ -345,6 +334,35 @@ module vertical_scaler_fetch
         replaced_marked[allocate_buffer] <= held_marked[allocate_buffer] & buffer_valid[allocate_buffer];
         replaced_first[allocate_buffer]  <= held_first[allocate_buffer];
         replaced_last[allocate_buffer]   <= held_last[allocate_buffer];
+      end
+    end
+  end
+
+  // error span of each buffer, written by error beats
+  logic error_clock;
+
+  clock_gate u_error_gate (
+    .clock       (core_clk),
+    .enable      (allocate | (beat_valid & beat_error)),
+    .test_enable (scan_en),
+    .gated_clock (error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_marked <= '0;
+      held_first  <= '0;
+      held_last   <= '0;
+    end else begin
+      if (allocate) begin
+        held_marked[allocate_buffer] <= 1'b0;
+      end
+      if (beat_write && beat_error && buffer_groups[head_buffer] < groups_per_line) begin
+        held_marked[head_buffer] <= 1'b1;
+        held_last[head_buffer]   <= buffer_groups[head_buffer][7:0];
+        if (!held_marked[head_buffer]) begin
+          held_first[head_buffer] <= buffer_groups[head_buffer][7:0];
+        end
       end
     end
   end
