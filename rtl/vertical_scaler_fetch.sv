@@ -171,12 +171,8 @@ module vertical_scaler_fetch
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       fetch_valid <= 1'b0;
-      fetch_line  <= '0;
-      fetch_burst <= '0;
     end else if (issue) begin
       fetch_valid <= 1'b1;
-      fetch_line  <= buffer_source[issue_buffer];
-      fetch_burst <= buffer_issued[issue_buffer];
     end else if (fetch_ready) begin
       fetch_valid <= 1'b0;
     end
@@ -204,20 +200,44 @@ module vertical_scaler_fetch
   assign burst_done  = beat_valid & (beat_count == 4'd15);
   assign beat_write  = beat_valid & ~head_stale;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  // burst requests
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clock       (core_clk),
+    .enable      (issue | frame_start),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge reset_n) begin
     if (!reset_n) begin
+      fetch_line     <= '0;
+      fetch_burst    <= '0;
       request_buffer <= '0;
       request_stale  <= '0;
       request_write  <= '0;
-      request_read   <= '0;
-      request_count  <= '0;
-      beat_count     <= '0;
     end else begin
       if (issue) begin
+        fetch_line                    <= buffer_source[issue_buffer];
+        fetch_burst                   <= buffer_issued[issue_buffer];
         request_buffer[request_write] <= issue_buffer;
         request_stale[request_write]  <= 1'b0;
         request_write                 <= request_write + 1'b1;
       end
+      if (frame_start) begin
+        request_stale <= '1;
+      end
+    end
+  end
+
+  // burst and beat counts
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      request_read  <= '0;
+      request_count <= '0;
+      beat_count    <= '0;
+    end else begin
       if (beat_valid) begin
         beat_count <= beat_count + 1'b1;
       end
@@ -228,9 +248,6 @@ module vertical_scaler_fetch
         request_count <= request_count + 1'b1;
       end else if (burst_done && !issue) begin
         request_count <= request_count - 1'b1;
-      end
-      if (frame_start) begin
-        request_stale <= '1;
       end
     end
   end
