@@ -271,32 +271,16 @@ module vertical_scaler_fetch
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      buffer_valid       <= '0;
-      buffer_issued      <= '0;
-      buffer_outstanding <= '0;
-      buffer_groups      <= '0;
-      buffer_color       <= '0;
-      buffer_behind      <= '0;
+      buffer_valid  <= '0;
+      buffer_groups <= '0;
+      buffer_color  <= '0;
+      buffer_behind <= '0;
     end else begin
-      // allocation
       if (allocate) begin
-        buffer_valid[allocate_buffer]      <= 1'b1;
-        buffer_issued[allocate_buffer]     <= '0;
-        buffer_groups[allocate_buffer]     <= '0;
-        buffer_color[allocate_buffer]      <= '0;
-        buffer_behind[allocate_buffer]     <= allocate_behind;
-      end
-
-      // requests
-      if (issue) begin
-        buffer_issued[issue_buffer] <= buffer_issued[issue_buffer] + 1'b1;
-      end
-      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-        if (issue && issue_buffer == 2'(buffer) && !(burst_done && !head_stale && head_buffer == 2'(buffer))) begin
-          buffer_outstanding[buffer] <= buffer_outstanding[buffer] + 1'b1;
-        end else if (burst_done && !head_stale && head_buffer == 2'(buffer) && !(issue && issue_buffer == 2'(buffer))) begin
-          buffer_outstanding[buffer] <= buffer_outstanding[buffer] - 1'b1;
-        end
+        buffer_valid[allocate_buffer]  <= 1'b1;
+        buffer_groups[allocate_buffer] <= '0;
+        buffer_color[allocate_buffer]  <= '0;
+        buffer_behind[allocate_buffer] <= allocate_behind;
       end
 
       // beats
@@ -315,8 +299,41 @@ module vertical_scaler_fetch
       end
 
       if (frame_start) begin
-        buffer_valid       <= '0;
-        buffer_behind      <= '0;
+        buffer_valid  <= '0;
+        buffer_behind <= '0;
+      end
+    end
+  end
+
+  // bursts of each buffer
+  logic burst_clock;
+
+  clock_gate u_burst_gate (
+    .clock       (core_clk),
+    .enable      (allocate | issue | burst_done | frame_start),
+    .test_enable (scan_en),
+    .gated_clock (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      buffer_issued      <= '0;
+      buffer_outstanding <= '0;
+    end else begin
+      if (allocate) begin
+        buffer_issued[allocate_buffer] <= '0;
+      end
+      if (issue) begin
+        buffer_issued[issue_buffer] <= buffer_issued[issue_buffer] + 1'b1;
+      end
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        if (issue && issue_buffer == 2'(buffer) && !(burst_done && !head_stale && head_buffer == 2'(buffer))) begin
+          buffer_outstanding[buffer] <= buffer_outstanding[buffer] + 1'b1;
+        end else if (burst_done && !head_stale && head_buffer == 2'(buffer) && !(issue && issue_buffer == 2'(buffer))) begin
+          buffer_outstanding[buffer] <= buffer_outstanding[buffer] - 1'b1;
+        end
+      end
+      if (frame_start) begin
         buffer_outstanding <= '0;
       end
     end
