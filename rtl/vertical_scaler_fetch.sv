@@ -272,25 +272,11 @@ module vertical_scaler_fetch
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       buffer_valid  <= '0;
-      buffer_groups <= '0;
-      buffer_color  <= '0;
       buffer_behind <= '0;
     end else begin
       if (allocate) begin
         buffer_valid[allocate_buffer]  <= 1'b1;
-        buffer_groups[allocate_buffer] <= '0;
-        buffer_color[allocate_buffer]  <= '0;
         buffer_behind[allocate_buffer] <= allocate_behind;
-      end
-
-      // beats
-      if (beat_write) begin
-        if (buffer_color[head_buffer] == 2'd2) begin
-          buffer_color[head_buffer]  <= 2'd0;
-          buffer_groups[head_buffer] <= buffer_groups[head_buffer] + 1'b1;
-        end else begin
-          buffer_color[head_buffer] <= buffer_color[head_buffer] + 1'b1;
-        end
       end
 
       // writes wait only behind the line being read
@@ -335,6 +321,36 @@ module vertical_scaler_fetch
       end
       if (frame_start) begin
         buffer_outstanding <= '0;
+      end
+    end
+  end
+
+  // write position of each buffer
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clock       (core_clk),
+    .enable      (allocate | beat_valid),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      buffer_groups <= '0;
+      buffer_color  <= '0;
+    end else begin
+      if (allocate) begin
+        buffer_groups[allocate_buffer] <= '0;
+        buffer_color[allocate_buffer]  <= '0;
+      end
+      if (beat_write) begin
+        if (buffer_color[head_buffer] == 2'd2) begin
+          buffer_color[head_buffer]  <= 2'd0;
+          buffer_groups[head_buffer] <= buffer_groups[head_buffer] + 1'b1;
+        end else begin
+          buffer_color[head_buffer] <= buffer_color[head_buffer] + 1'b1;
+        end
       end
     end
   end
