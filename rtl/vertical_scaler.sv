@@ -321,25 +321,26 @@ module vertical_scaler
   logic [3:0] filter_stage_load;
 
   vertical_scaler_read u_read (
-    .core_clk          (core_clk),
-    .reset_n           (reset_n),
-    .line_stop         (line_stop),
-    .line_begin        (line_begin),
-    .groups_per_line   (groups_per_line),
-    .line_active       (line_active),
-    .group_ready       (group_ready),
-    .group_error       (group_error),
-    .read_group        (read_group),
-    .read_progress     (read_progress),
-    .line_read_done    (line_read_done),
-    .read_strobe       (read_strobe),
-    .read_address      (read_address),
-    .read_data_load    (read_data_load),
-    .pair_select       (pair_select),
-    .sample_pop        (sample_pop),
-    .sample_push       (sample_push),
-    .sample_push_error (sample_push_error),
-    .filter_load       (filter_stage_load)
+    .core_clk           (core_clk),
+    .reset_n            (reset_n),
+    .line_stop          (line_stop),
+    .line_begin         (line_begin),
+    .groups_per_line    (groups_per_line),
+    .line_active        (line_active),
+    .group_ready        (group_ready),
+    .group_error        (group_error),
+    .read_group         (read_group),
+    .read_progress      (read_progress),
+    .line_read_done     (line_read_done),
+    .read_strobe        (read_strobe),
+    .read_address       (read_address),
+    .read_data_load     (read_data_load),
+    .pair_select        (pair_select),
+    .sample_pop         (sample_pop),
+    .sample_push        (sample_push),
+    .sample_push_error  (sample_push_error),
+    .coefficient_change (filter_load),
+    .stage_load         (filter_stage_load)
   );
 
   // ------------------------------------------------------------------------

@@ -49,8 +49,6 @@ module vertical_scaler_filter
   // Stage clocks
   // ------------------------------------------------------------------------
 
-  // A stage loads only when a valid pair enters it. Values left in a stage
-  // without a valid pair never reach the sample FIFO.
   logic sample_clock;
   logic product_clock;
   logic pair_sum_clock;

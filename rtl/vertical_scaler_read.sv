@@ -33,7 +33,8 @@ module vertical_scaler_read #(
   output logic       sample_push_error,
 
   // filter stage loads: sample, product, pair sum, total
-  output logic [3:0] filter_load
+  input  logic       coefficient_change,
+  output logic [3:0] stage_load
 );
 
   localparam int PAIRS = 4;
@@ -156,7 +157,29 @@ module vertical_scaler_read #(
   end
 
   assign sample_push       = entry_valid[3];
-  assign filter_load       = {entry_valid[2:0], group_valid & pair_active};
   assign sample_push_error = entry_error[3];
+
+  // ------------------------------------------------------------------------
+  // Filter stage loads
+  // ------------------------------------------------------------------------
+
+  // A filter stage is clocked in each cycle after its input may have
+  // changed: a new read word or pair select for the samples, new
+  // coefficients for the products. Every stage then holds exactly the
+  // values that it held when clocked on every cycle.
+  logic [3:0] stage_moved;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_moved <= '0;
+    end else begin
+      stage_moved[0] <= read_data_load | pair_active;
+      stage_moved[1] <= stage_moved[0] | coefficient_change;
+      stage_moved[2] <= stage_moved[1];
+      stage_moved[3] <= stage_moved[2];
+    end
+  end
+
+  assign stage_load = stage_moved;
 
 endmodule
