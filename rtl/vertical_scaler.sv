@@ -136,7 +136,7 @@ module vertical_scaler
     end else begin
       if (frame_setup) begin
         position_next <= POSITION_BITS'(v_offset);
-      end else if (line_begin) begin
+      end else begin
         current_base  <= line_position[POSITION_BITS-1:FRACTION_BITS];
         current_phase <= line_position[FRACTION_BITS-1:FRACTION_BITS-6];
         position_next <= line_position + POSITION_BITS'(read_vstep);
