@@ -66,12 +66,8 @@ module vertical_scaler
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      frame_setup     <= 1'b0;
-      frame_ready     <= 1'b0;
-      frame_offset    <= '0;
-      groups_per_line <= '0;
-      bursts_per_line <= '0;
-      last_line       <= '0;
+      frame_setup <= 1'b0;
+      frame_ready <= 1'b0;
     end else begin
       frame_setup <= output_frame_start;
       if (output_frame_start) begin
@@ -79,12 +75,30 @@ module vertical_scaler
       end else if (frame_setup) begin
         frame_ready <= read_frame_valid & (read_width != '0) & (read_height != '0);
       end
-      if (frame_setup) begin
-        frame_offset    <= v_offset;
-        groups_per_line <= frame_groups;
-        bursts_per_line <= 6'((frame_beats + 11'd15) >> 4);
-        last_line       <= read_height - 1'b1;
-      end
+    end
+  end
+
+  // frame descriptor
+  logic frame_clock;
+
+  clock_gate u_frame_gate (
+    .clock       (core_clk),
+    .enable      (frame_setup),
+    .test_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_offset    <= '0;
+      groups_per_line <= '0;
+      bursts_per_line <= '0;
+      last_line       <= '0;
+    end else begin
+      frame_offset    <= v_offset;
+      groups_per_line <= frame_groups;
+      bursts_per_line <= 6'((frame_beats + 11'd15) >> 4);
+      last_line       <= read_height - 1'b1;
     end
   end
 
@@ -105,7 +119,16 @@ module vertical_scaler
   assign line_position = (output_line == '0) ? POSITION_BITS'(frame_offset) : position_next;
   assign next_base     = position_next[POSITION_BITS-1:FRACTION_BITS];
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  logic position_clock;
+
+  clock_gate u_position_gate (
+    .clock       (core_clk),
+    .enable      (frame_setup | line_begin),
+    .test_enable (scan_en),
+    .gated_clock (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge reset_n) begin
     if (!reset_n) begin
       current_base  <= '0;
       current_phase <= '0;
@@ -113,7 +136,7 @@ module vertical_scaler
     end else begin
       if (frame_setup) begin
         position_next <= POSITION_BITS'(v_offset);
-      end else if (line_begin) begin
+      end else begin
         current_base  <= line_position[POSITION_BITS-1:FRACTION_BITS];
         current_phase <= line_position[FRACTION_BITS-1:FRACTION_BITS-6];
         position_next <= line_position + POSITION_BITS'(read_vstep);
@@ -154,7 +177,6 @@ module vertical_scaler
       filter_load               <= 1'b0;
       coefficient_enable        <= 1'b0;
       coefficient_write_enable  <= 1'b0;
-      coefficient_address       <= '0;
     end else begin
       if (output_frame_start) begin
         coefficient_window <= 1'b1;
@@ -167,11 +189,25 @@ module vertical_scaler
       filter_load               <= coefficient_load;
       coefficient_enable        <= coefficient_write | coefficient_fetch;
       coefficient_write_enable  <= coefficient_write;
-      if (coefficient_write) begin
-        coefficient_address <= coef_write_phase;
-      end else if (coefficient_fetch) begin
-        coefficient_address <= current_phase;
-      end
+    end
+  end
+
+  logic coefficient_address_clock;
+
+  clock_gate u_coefficient_address_gate (
+    .clock       (core_clk),
+    .enable      (coefficient_write | coefficient_fetch),
+    .test_enable (scan_en),
+    .gated_clock (coefficient_address_clock)
+  );
+
+  always_ff @(posedge coefficient_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      coefficient_address <= '0;
+    end else if (coefficient_write) begin
+      coefficient_address <= coef_write_phase;
+    end else begin
+      coefficient_address <= current_phase;
     end
   end
 
@@ -244,6 +280,7 @@ module vertical_scaler
   vertical_scaler_fetch u_fetch (
     .core_clk        (core_clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .frame_start     (output_frame_start),
     .frame_setup     (frame_setup),
     .first_line      (13'(v_offset[STEP_BITS-1:FRACTION_BITS])),
@@ -281,26 +318,29 @@ module vertical_scaler
   logic       sample_pop;
   logic       sample_push;
   logic       sample_push_error;
+  logic [3:0] filter_stage_load;
 
   vertical_scaler_read u_read (
-    .core_clk          (core_clk),
-    .reset_n           (reset_n),
-    .line_stop         (line_stop),
-    .line_begin        (line_begin),
-    .groups_per_line   (groups_per_line),
-    .line_active       (line_active),
-    .group_ready       (group_ready),
-    .group_error       (group_error),
-    .read_group        (read_group),
-    .read_progress     (read_progress),
-    .line_read_done    (line_read_done),
-    .read_strobe       (read_strobe),
-    .read_address      (read_address),
-    .read_data_load    (read_data_load),
-    .pair_select       (pair_select),
-    .sample_pop        (sample_pop),
-    .sample_push       (sample_push),
-    .sample_push_error (sample_push_error)
+    .core_clk           (core_clk),
+    .reset_n            (reset_n),
+    .line_stop          (line_stop),
+    .line_begin         (line_begin),
+    .groups_per_line    (groups_per_line),
+    .line_active        (line_active),
+    .group_ready        (group_ready),
+    .group_error        (group_error),
+    .read_group         (read_group),
+    .read_progress      (read_progress),
+    .line_read_done     (line_read_done),
+    .read_strobe        (read_strobe),
+    .read_address       (read_address),
+    .read_data_load     (read_data_load),
+    .pair_select        (pair_select),
+    .sample_pop         (sample_pop),
+    .sample_push        (sample_push),
+    .sample_push_error  (sample_push_error),
+    .coefficient_change (filter_load),
+    .stage_load         (filter_stage_load)
   );
 
   // ------------------------------------------------------------------------
@@ -319,17 +359,9 @@ module vertical_scaler
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      collision              <= 1'b0;
-      write_address_register <= '0;
-      held_address           <= '0;
+      collision <= 1'b0;
     end else begin
       collision <= read_strobe & (write_strobe != '0);
-      if (write_strobe != '0) begin
-        write_address_register <= write_address;
-      end
-      if (collision) begin
-        held_address <= write_address_register;
-      end
     end
   end
 
@@ -342,9 +374,11 @@ module vertical_scaler
 
   always_ff @(posedge write_data_clock or negedge reset_n) begin
     if (!reset_n) begin
-      write_data <= '0;
+      write_address_register <= '0;
+      write_data             <= '0;
     end else begin
-      write_data <= beat_data;
+      write_address_register <= write_address;
+      write_data             <= beat_data;
     end
   end
 
@@ -357,9 +391,11 @@ module vertical_scaler
 
   always_ff @(posedge held_data_clock or negedge reset_n) begin
     if (!reset_n) begin
-      held_data <= '0;
+      held_address <= '0;
+      held_data    <= '0;
     end else begin
-      held_data <= write_data;
+      held_address <= write_address_register;
+      held_data    <= write_data;
     end
   end
 
@@ -743,6 +779,7 @@ module vertical_scaler
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .samples          ({pair_samples[9], pair_samples[6], pair_samples[3], pair_samples[0]}),
+    .stage_load       (filter_stage_load),
     .coefficient_load (filter_load),
     .coefficients     (buffer_coefficient),
     .result           (red_result)
@@ -753,6 +790,7 @@ module vertical_scaler
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .samples          ({pair_samples[10], pair_samples[7], pair_samples[4], pair_samples[1]}),
+    .stage_load       (filter_stage_load),
     .coefficient_load (filter_load),
     .coefficients     (buffer_coefficient),
     .result           (green_result)
@@ -763,6 +801,7 @@ module vertical_scaler
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .samples          ({pair_samples[11], pair_samples[8], pair_samples[5], pair_samples[2]}),
+    .stage_load       (filter_stage_load),
     .coefficient_load (filter_load),
     .coefficients     (buffer_coefficient),
     .result           (blue_result)

@@ -9,6 +9,7 @@ module vertical_scaler_fetch
 ) (
   input  logic                  core_clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   // frame
   input  logic                  frame_start,
@@ -170,12 +171,8 @@ module vertical_scaler_fetch
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       fetch_valid <= 1'b0;
-      fetch_line  <= '0;
-      fetch_burst <= '0;
     end else if (issue) begin
       fetch_valid <= 1'b1;
-      fetch_line  <= buffer_source[issue_buffer];
-      fetch_burst <= buffer_issued[issue_buffer];
     end else if (fetch_ready) begin
       fetch_valid <= 1'b0;
     end
@@ -203,20 +200,44 @@ module vertical_scaler_fetch
   assign burst_done  = beat_valid & (beat_count == 4'd15);
   assign beat_write  = beat_valid & ~head_stale;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  // burst requests
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clock       (core_clk),
+    .enable      (issue | frame_start),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge reset_n) begin
     if (!reset_n) begin
+      fetch_line     <= '0;
+      fetch_burst    <= '0;
       request_buffer <= '0;
       request_stale  <= '0;
       request_write  <= '0;
-      request_read   <= '0;
-      request_count  <= '0;
-      beat_count     <= '0;
     end else begin
       if (issue) begin
+        fetch_line                    <= buffer_source[issue_buffer];
+        fetch_burst                   <= buffer_issued[issue_buffer];
         request_buffer[request_write] <= issue_buffer;
         request_stale[request_write]  <= 1'b0;
         request_write                 <= request_write + 1'b1;
       end
+      if (frame_start) begin
+        request_stale <= '1;
+      end
+    end
+  end
+
+  // burst and beat counts
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      request_read  <= '0;
+      request_count <= '0;
+      beat_count    <= '0;
+    end else begin
       if (beat_valid) begin
         beat_count <= beat_count + 1'b1;
       end
@@ -227,9 +248,6 @@ module vertical_scaler_fetch
         request_count <= request_count + 1'b1;
       end else if (burst_done && !issue) begin
         request_count <= request_count - 1'b1;
-      end
-      if (frame_start) begin
-        request_stale <= '1;
       end
     end
   end
@@ -253,43 +271,44 @@ module vertical_scaler_fetch
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
-      allocate_line      <= '0;
-      buffer_valid       <= '0;
-      buffer_line        <= '0;
-      buffer_source      <= '0;
+      buffer_valid  <= '0;
+      buffer_behind <= '0;
+    end else begin
+      if (allocate) begin
+        buffer_valid[allocate_buffer]  <= 1'b1;
+        buffer_behind[allocate_buffer] <= allocate_behind;
+      end
+
+      // writes wait only behind the line being read
+      if (line_start) begin
+        buffer_behind <= '0;
+      end
+
+      if (frame_start) begin
+        buffer_valid  <= '0;
+        buffer_behind <= '0;
+      end
+    end
+  end
+
+  // bursts of each buffer
+  logic burst_clock;
+
+  clock_gate u_burst_gate (
+    .clock       (core_clk),
+    .enable      (allocate | issue | burst_done | frame_start),
+    .test_enable (scan_en),
+    .gated_clock (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock or negedge reset_n) begin
+    if (!reset_n) begin
       buffer_issued      <= '0;
       buffer_outstanding <= '0;
-      buffer_groups      <= '0;
-      buffer_color       <= '0;
-      buffer_behind      <= '0;
-      held_marked        <= '0;
-      held_first         <= '0;
-      held_last          <= '0;
-      replaced_marked    <= '0;
-      replaced_first     <= '0;
-      replaced_last      <= '0;
     end else begin
-      if (frame_setup) begin
-        allocate_line <= first_line;
-      end
-
-      // allocation
       if (allocate) begin
-        allocate_line                      <= allocate_line + 1'b1;
-        buffer_valid[allocate_buffer]      <= 1'b1;
-        buffer_line[allocate_buffer]       <= allocate_line;
-        buffer_source[allocate_buffer]     <= allocate_source;
-        buffer_issued[allocate_buffer]     <= '0;
-        buffer_groups[allocate_buffer]     <= '0;
-        buffer_color[allocate_buffer]      <= '0;
-        buffer_behind[allocate_buffer]     <= allocate_behind;
-        held_marked[allocate_buffer]       <= 1'b0;
-        replaced_marked[allocate_buffer]   <= held_marked[allocate_buffer] & buffer_valid[allocate_buffer];
-        replaced_first[allocate_buffer]    <= held_first[allocate_buffer];
-        replaced_last[allocate_buffer]     <= held_last[allocate_buffer];
+        buffer_issued[allocate_buffer] <= '0;
       end
-
-      // requests
       if (issue) begin
         buffer_issued[issue_buffer] <= buffer_issued[issue_buffer] + 1'b1;
       end
@@ -300,8 +319,31 @@ module vertical_scaler_fetch
           buffer_outstanding[buffer] <= buffer_outstanding[buffer] - 1'b1;
         end
       end
+      if (frame_start) begin
+        buffer_outstanding <= '0;
+      end
+    end
+  end
 
-      // beats
+  // write position of each buffer
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clock       (core_clk),
+    .enable      (allocate | beat_valid),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      buffer_groups <= '0;
+      buffer_color  <= '0;
+    end else begin
+      if (allocate) begin
+        buffer_groups[allocate_buffer] <= '0;
+        buffer_color[allocate_buffer]  <= '0;
+      end
       if (beat_write) begin
         if (buffer_color[head_buffer] == 2'd2) begin
           buffer_color[head_buffer]  <= 2'd0;
@@ -309,24 +351,68 @@ module vertical_scaler_fetch
         end else begin
           buffer_color[head_buffer] <= buffer_color[head_buffer] + 1'b1;
         end
-        if (beat_error && buffer_groups[head_buffer] < groups_per_line) begin
-          held_marked[head_buffer] <= 1'b1;
-          held_last[head_buffer]   <= buffer_groups[head_buffer][7:0];
-          if (!held_marked[head_buffer]) begin
-            held_first[head_buffer] <= buffer_groups[head_buffer][7:0];
-          end
+      end
+    end
+  end
+
+  // line of each buffer
+  logic allocate_clock;
+
+  clock_gate u_allocate_gate (
+    .clock       (core_clk),
+    .enable      (allocate | frame_setup),
+    .test_enable (scan_en),
+    .gated_clock (allocate_clock)
+  );
+
+  always_ff @(posedge allocate_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      allocate_line   <= '0;
+      buffer_line     <= '0;
+      buffer_source   <= '0;
+      replaced_marked <= '0;
+      replaced_first  <= '0;
+      replaced_last   <= '0;
+    end else begin
+      if (frame_setup) begin
+        allocate_line <= first_line;
+      end
+      if (allocate) begin
+        allocate_line                    <= allocate_line + 1'b1;
+        buffer_line[allocate_buffer]     <= allocate_line;
+        buffer_source[allocate_buffer]   <= allocate_source;
+        replaced_marked[allocate_buffer] <= held_marked[allocate_buffer] & buffer_valid[allocate_buffer];
+        replaced_first[allocate_buffer]  <= held_first[allocate_buffer];
+        replaced_last[allocate_buffer]   <= held_last[allocate_buffer];
+      end
+    end
+  end
+
+  // error span of each buffer, written by error beats
+  logic error_clock;
+
+  clock_gate u_error_gate (
+    .clock       (core_clk),
+    .enable      (allocate | (beat_valid & beat_error)),
+    .test_enable (scan_en),
+    .gated_clock (error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_marked <= '0;
+      held_first  <= '0;
+      held_last   <= '0;
+    end else begin
+      if (allocate) begin
+        held_marked[allocate_buffer] <= 1'b0;
+      end
+      if (beat_write && beat_error && buffer_groups[head_buffer] < groups_per_line) begin
+        held_marked[head_buffer] <= 1'b1;
+        held_last[head_buffer]   <= buffer_groups[head_buffer][7:0];
+        if (!held_marked[head_buffer]) begin
+          held_first[head_buffer] <= buffer_groups[head_buffer][7:0];
         end
-      end
-
-      // writes wait only behind the line being read
-      if (line_start) begin
-        buffer_behind <= '0;
-      end
-
-      if (frame_start) begin
-        buffer_valid       <= '0;
-        buffer_behind      <= '0;
-        buffer_outstanding <= '0;
       end
     end
   end
