@@ -52,11 +52,11 @@ reason = "the raised revision is a timing ECO on the base routed database"
 figure = "period_ns"
 max    = 7.22
 
-# 3% of the 55,029 placed instances of the base routed database r32, fill
+# 3% of the 54,835 placed instances of the base routed database r37, fill
 # aside
 [[goal]]
 figure = "cells_moved"
-max    = 1650
+max    = 1645
 
 # --------------------------------------------------------------------------
 # Decks
