@@ -15,8 +15,7 @@ pin placement and clock tree. The base revision runs at 7.50 ns
 7.22 ns (138.5 MHz, v1 raster) is a timing ECO round on the routed base
 layout. Outline, pins and abstract are the same in both, so the chip can
 take either revision without a change of floorplan. Both pass the sign-off
-command and every project check (``runs/signoff_r32.rst``,
-``runs/routed_round_r32.rst``).
+command and every project check (``runs/signoff_r37.rst``).
 Ports, registers and packets are specified in the interface document.
 
 2 Outline, keep-out and PLL
@@ -171,7 +170,7 @@ unlocks it.
 4.2 Insertion delay and skew
 ----------------------------
 
-The figures below were measured on the base layout r32 by
+The figures below were measured on the base layout r37 by
 ``scripts/check_clocks.py`` (``make check-clocks``), which passed. Skew is
 taken over every sink, macro clock pins included. The mean is that of the
 register sinks in the check's per-sink report. The typical corner is not
@@ -182,10 +181,10 @@ corner figures there are the same.
 Clock     Corner  Registers  Macro  Insertion delay     Skew
                              pins
 ========  ======  =========  =====  ==================  ========
-core_clk  slow    7,677      16     1.558 to 1.813 ns   0.255 ns
-core_clk  fast    7,677      16     0.744 to 0.860 ns   0.117 ns
-cap_clk   slow    689        2      1.056 to 1.173 ns   0.117 ns
-cap_clk   fast    689        2      0.470 to 0.535 ns   0.064 ns
+core_clk  slow    7,688      16     1.723 to 2.047 ns   0.324 ns
+core_clk  fast    7,688      16     0.882 to 1.040 ns   0.159 ns
+cap_clk   slow    689        2      1.010 to 1.115 ns   0.104 ns
+cap_clk   fast    689        2      0.447 to 0.506 ns   0.058 ns
 ========  ======  =========  =====  ==================  ========
 
 4.3 Resets
@@ -281,15 +280,16 @@ any drop above those pins, in the chip grid and its vias, takes the rest
 of the budget. The shares are listed below.
 
 ======================================  ====================  ====================
-Share per rail                          Base (r32)            Raised (round 1)
+Share per rail                          Base (r37)            Raised (round 1)
 ======================================  ====================  ====================
 Limit                                   3% (36.0 mV)          3% (36.0 mV)
-Block, from its TopMetal1 pins          0.05% (0.58 mV)       0.05% (0.60 mV)
-Left for the chip grid                  2.95% (35.42 mV)      2.95% (35.40 mV)
+Block, from its TopMetal1 pins          0.06% (0.74 mV)       0.06% (0.76 mV)
+Left for the chip grid                  2.94% (35.26 mV)      2.94% (35.24 mV)
 ======================================  ====================  ====================
 
-The block's figures are from the sign-off of r32 and of its raised
-revision (``runs/signoff_r32.rst``).
+The block's figures are from the sign-off of r37 and of its raised
+revision (``runs/signoff_r37.rst``). The block draws 21.4 mW (base) and
+21.1 mW (raised) on the sign-off workload at the typical corner.
 
 6 Test
 ======
@@ -370,7 +370,7 @@ crossing bounds are those of the base revision.
 The revision is made by ECO rounds, each a run of ``eco/round.tcl`` on the
 routed database of the round before, the first on the base routed
 database. A round may resize cells, insert buffers and move up to 3% of
-the instances (1,650 of the 55,029 placed instances of the base layout,
+the instances (1,645 of the 54,835 placed instances of the base layout,
 fill aside). It locks every placed cell, repairs setup and then hold to
 the margins of ``eco/settings.tcl``, legalizes only new and resized cells
 and routes again the nets whose pins were added, changed or moved. The
@@ -380,27 +380,26 @@ base layout, and ``make raised-equivalence`` proves each round's netlist
 equal to the base netlist register by register.
 
 One round is kept. Its margins and figures are listed below, from
-``eco/settings.tcl`` and ``runs/routed_round_r32.rst``. The slack before
-the round is sign-off's on the base layout r32 at 7.22 ns. The base layout
-comes out of its own timing round on the routed block, which leaves the
-raised period nothing to repair, so round 1 only pads five hold ends that
-its own view reads narrow. On r31 a second round with a setup margin of
+``eco/settings.tcl`` and ``runs/signoff_r37.rst``. The slack before the
+round is the round's own view of the base layout r37 at 7.22 ns, and the
+slack after it is sign-off's. On r31 a second round with a setup margin of
 1.10 ns inserted 252 buffers and left the worst path, a line-buffer read
 with no cell between macro and register, at the same slack, so it was
 dropped.
 
 =================================  ====================  ====================
-Figure                             Before (r32)          Round 1
+Figure                             Before (r37)          Round 1
 =================================  ====================  ====================
 Setup margin                                             0.60 ns
 Hold margin                                              0.00 ns
 Hold buffers, at most                                    1% of instances
-Instances added                                          5 (for hold)
+Instances added                                          446 (445 setup,
+                                                         1 hold)
 Instances resized                                        0
 Instances moved                                          0
-Setup, func, slow                  +0.886 ns             +0.886 ns
-Setup, func, fast                  +2.348 ns             +2.348 ns
-Hold, func, fast                   +0.068 ns             +0.068 ns
+Setup, func, slow                  +0.48 ns (round)      +0.463 ns
+Setup, func, fast                                        +2.126 ns
+Hold, func, fast                   +0.08 ns (round)      +0.094 ns
 =================================  ====================  ====================
 
 8 Hand-off views
