@@ -21,7 +21,12 @@ cells it leaves without a load, and a timing round on the extracted routed
 block (stage 13) follows the route stage; r32 is the base layout of release
 1.1. Runs r33 and r34, which changed the route stage's hold margin and the
 mouth blockages, stopped at global route and were dropped, so their slack
-is that after the clock tree.
+is that after the clock tree. From r35 on, each clock gate is placed among the
+registers that it clocks, and the timing round after routing repairs to
+the release margins; r35 is built from r32's RTL and r36 from part of the
+clock gating of release 1.2, and their slack is the flow's own on the
+extracted block. r37 gates every register group of release 1.2 and is its
+base layout.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -60,6 +65,9 @@ r31  40,186  GDS           +1.19     0.00      +0.023     2         0           
 r32  40,186  GDS           +1.17     0.00      +0.068     1         0           0.969
 r33  40,186  global route  +0.84     0.00      +0.05      3         not routed  not kept
 r34  40,186  global route  +0.78     0.00      +0.05      2         not routed  not kept
+r35  40,186  routed        +0.73     0.00      +0.05      not kept  not kept    not kept
+r36  39,872  routed        +0.41     0.00      +0.06      1         0           not kept
+r37  39,736  GDS           +0.744    0.00      +0.094     1         0           0.974
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -78,6 +86,7 @@ Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved    
 1      r31     0.60 / 0.00                +0.909    +0.076     6 / 0             0
 2      r31     1.10 / 0.00                +0.909    +0.076     254 / 0           not run
 1      r32     0.60 / 0.00                +0.888    +0.068     5 / 0             0
+1      r37     0.60 / 0.00                +0.463    +0.094     446 / 0           0
 =====  ======  =========================  ========  =========  ================  ==========
 
 Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
@@ -129,6 +138,14 @@ Record                      Decision
                             raised revision, with the extra DRC rules
 ``power_r32.rst``           the power of both release 1.1 layouts by unit
                             and clock gate
+``power_window_r32.rst``    the flow's power step over the counted window,
+                            and its calibration against sign-off
+``power_r37.rst``           power of release 1.2 by group, unit and part of
+                            the clock tree, and each saving against its
+                            estimate
+``signoff_r37.rst``         full sign-off and release 1.2 of r37 and its
+                            raised revision, the gate placement, the routed
+                            round's margins and the proofs of the new RTL
 ``bench_r31.rst``           the workload's capture rate and FIFO fill under
                             the longest write stall, the bench cut to about
                             28 s, the close word window kept, and the run of
