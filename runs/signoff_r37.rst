@@ -242,6 +242,7 @@ Figure                         Base r37                    Raised, round 1
 Power (workload, typical)      21.37 mW (43.13 in r32)     21.10 mW (43.66)
 Router violations              0                           0
 DRC markers                    0 (main rules)              0
+DRC, extra rules               0 (862 rules, 2,460 s)      0 (862 rules, 2,469 s)
 LVS                            pass                        pass
 Static IR drop                 0.74 mV (0.06%)             0.76 mV (0.06%)
 Utilization (core less         54.4% (``utilisation_pct``  54.4%
@@ -267,8 +268,11 @@ Workload                       1.000 pixels per cycle, 0   same
 
 The IR drop rose by 0.16 mV while the power halved, because the gated
 subtrees now stand among their registers, so the peak lies under a
-cluster of clock buffers and flops. The kit's extra DRC rules were not run
-on r37 (section 8).
+cluster of clock buffers and flops. The kit's extra DRC rules ran on
+their own (``signoff run signoff/frc_drc_extra.toml --only drc -D
+revision=...``, 3 threads each, side by side) on the working build's
+copies of the same layouts, whose DEF equals the release checkout's byte
+for byte and whose GDS KLayout's comparison finds identical.
 
 7 Mutant survivors
 ------------------
@@ -287,7 +291,7 @@ written for it, so it is listed.
 8 Not checked
 -------------
 
-The kit's extra DRC rules were not run on r37. The IR drop is fed at all
+The IR drop is fed at all
 TopMetal1 pins, not at real bump positions, and density rules were not
 run. S1's proof and the horizontal scaler's proof were not decided, and
 the read enable and the coefficient read are not proved at the block's

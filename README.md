@@ -41,7 +41,7 @@ source.
 | Power, counted window | | 28.9 mW (45.4 in release 1.1) | 30.1 mW (47.2) | `make power-window`, its own counting |
 | Static IR drop per rail | <= 3% | 0.06% (0.74 mV) | 0.06% (0.76 mV) | sign-off, fed at all TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
-| DRC, the kit's extra rules | clean | not run on r37 (0 markers on r32) | not run | [runs/signoff_r37.rst](runs/signoff_r37.rst) |
+| DRC, the kit's extra rules | clean | 0 markers (862 rules) | 0 markers | [runs/signoff_r37.rst](runs/signoff_r37.rst) |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
 | Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 446 added, 0 resized, 0 moved (goal 1,645) | sign-off `frozen`, `goals` |
 | Round equal to frozen netlist | proved | | equivalent, register by register | `make raised-equivalence` |
@@ -115,7 +115,6 @@ Open, and listed where they are described:
   sign-off's scale.
 - core_clk's skew rose from 0.255 to 0.324 ns with 77 new gated subtrees,
   under the clock check's bound of 0.375 ns.
-- The kit's extra DRC rules were not run on r37; they found nothing on r32.
 - The bench's twelve runs took 35.0 and 37.0 s in the release runs, and
   41 s once in a working build's sign-off under load, over the 40 s that
   sign-off notes; the bench is locked for this release.
