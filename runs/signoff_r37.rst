@@ -277,23 +277,22 @@ for byte and whose GDS KLayout's comparison finds identical.
 7 Mutant survivors
 ------------------
 
-Seven mutants survive, as in release 1.1, and the scores are the same.
-Six are those of release 1.1 under new numbers (1, 13 for 16, 27, 95 for
-94, 100 for 99 and 105); release 1.1's survivor 98 (the horizontal
-scaler's ``frame_valid`` never reset) is no longer among them. Survivor 99 is new:
+Seven mutants survive, as in release 1.1, and the scores are the same. Six
+are those of release 1.1 under new numbers (1, 13 for 16, 27, 95 for 94,
+100 for 99 and 105); release 1.1's survivor 98 (the horizontal scaler's
+``frame_valid`` never reset) is no longer among them. Survivor 99 is new:
 ``!search_active`` inverted in ``search_begin`` of the timing controller,
-so the PLL phase is not cleared when a phase search begins while one is
-running. The locked bench runs one phase search from reset, in which the
-phase is already zero, so no run can catch it; it needs a search that
-restarts from a nonzero phase. No test outside the locked bench was
-written for it, so it is listed.
+so the PLL phase is not cleared when a phase search begins. The locked
+bench runs one phase search from reset, in which the phase is already
+zero, so no run can catch it; it needs a search that restarts from a
+nonzero phase. No test outside the locked bench was written for it, so it
+is listed.
 
 8 Not checked
 -------------
 
-The IR drop is fed at all
-TopMetal1 pins, not at real bump positions, and density rules were not
-run. S1's proof and the horizontal scaler's proof were not decided, and
+The IR drop is fed at all TopMetal1 pins, not at real bump positions,
+and density rules were not run. S1's proof and the horizontal scaler's proof were not decided, and
 the read enable and the coefficient read are not proved at the block's
 ports (section 5). The bench took 37.0 s (base) and 35.0 s (raised) over
 its twelve runs in the release runs, and 41 s once in the working build's
