@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all p3-rtl synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -51,6 +51,25 @@ $(BUILD)/synth.digest: $(RTL) $(SDC) tools/synthesize.tcl
 
 $(BUILD)/synth/frc.v: $(BUILD)/synth.digest
 	$(call synthesize,$(BUILD)/synth,$(SDC),$(RTL))
+
+# ==========================================================================
+# Release 1.3 RTL
+# ==========================================================================
+
+# rtl/ holds the frozen RTL of release 1.2, from which the base database
+# r37 is rebuilt. The mode-width change of release 1.3 is a patch that is
+# applied to a copy, and eco/p3/design.json names the patched files.
+P3        := build/p3
+P3_PATCH  := eco/p3/rtl.patch
+P3_SOURCE := $(P3)/source
+
+p3-rtl: $(P3_SOURCE)/applied
+
+$(P3_SOURCE)/applied: $(RTL) $(P3_PATCH)
+	rm -rf $(P3_SOURCE) && mkdir -p $(P3_SOURCE)
+	cp -r rtl $(P3_SOURCE)/rtl
+	patch --quiet --batch --forward -p1 -d $(P3_SOURCE) < $(P3_PATCH)
+	touch $@
 
 # ==========================================================================
 # Layout stages
@@ -149,7 +168,7 @@ ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domain
 model-test:
 	python3 -m pytest model
 
-bench-check:
+bench-check: p3-rtl
 	signoff run signoff/frc.toml --only $(SIGNOFF_CI) --out build/signoff-ci
 
 early: $(BUILD)/8_detail_place.odb

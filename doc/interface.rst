@@ -293,7 +293,7 @@ Addr     Name                    Access  Reset        Fields
 0x39     ``COEF_DATA_LOW``       RW      0            Bits 31:0 of the coefficient word
 0x3A     ``COEF_DATA_HIGH``      WO      n/a          Bits 63:32; the write stores the word
 0x40+8i  ``MODE_LINES`` i        RW      0            10:0 lines, 12 hsync high, 13 vsync high, 15 valid
-0x41+8i  ``MODE_HPERIOD`` i      RW      0            15:0 nominal hsync period in core cycles
+0x41+8i  ``MODE_HPERIOD`` i      RW      0            15:0 nominal hsync period, 27:16 hsync width, in core cycles
 0x42+8i  ``MODE_DIVIDER`` i      RW      0            11:0 PLL divider
 0x43+8i  ``MODE_H_WINDOW`` i     RW      0            11:0 first active pixel, 27:16 active width
 0x44+8i  ``MODE_V_WINDOW`` i     RW      0            10:0 first active line, 26:16 active height
@@ -383,8 +383,42 @@ The hsync period is measured in core cycles between active edges of one
 synchronized copy of hsync. An entry matches when it is valid, its line
 count equals the measured one, its polarities equal the measured ones,
 and the measured period lies within ``(nominal >> 8) + (nominal >> 10)``
-core cycles of its nominal period (about 0.49%). The first matching entry,
-lowest index first, wins.
+core cycles of its nominal period (about 0.49%). An entry whose hsync
+width field is not zero must also match the measured hsync width, as
+below. The first matching entry, lowest index first, wins.
+
+The hsync width is measured in core cycles on the same synchronized copy
+of hsync as the period. It is the number of cycles in which that copy
+shows the active level, from a counted active edge to the next inactive
+edge, saturating at 4095, and it is updated at every such inactive edge.
+The first active edge after a core reset, a capture reset or a change of
+the measured polarity starts no width, as for the period. The width is not
+readable, so the table value is computed from the mode's timing: hsync
+pixels divided by the pixel clock, in core periods of the revision
+(``W``). A width of zero turns the check off, so an entry that leaves it
+at zero matches exactly as in release 1.2.
+
+The measured width must lie within ``T = (P >> 7) + 2`` core cycles of
+``W``, where ``P`` is the entry's nominal period. The bound follows from
+what the width passes through on its way to the core. The ADC port
+register samples hsync on ``cap_clk``, so each edge is delayed by less
+than one capture period ``Tc``, and the two-flop synchronizer adds less
+than one core period to each, so the count is off by less than
+``Tc / Tcore + 1``. A phase step that falls inside the pulse moves one
+capture edge by less than one pixel period (``Tc / 2``). With ``Tc / Tcore
+= 2P / D`` for the divider ``D`` in force, the error is under ``3P / D +
+1``, which ``T`` covers with one core cycle of jitter to spare whenever
+``D`` is at least 384. That holds for the entry's divider while capture
+runs and must hold for ``SAFE_DIVIDER`` (reset value 672), which is in
+force when an entry is first matched. ``P`` and ``W`` are both counted in
+core cycles, so the raised revision's 7.22 ns period raises both by 3.9%
+and ``T`` follows ``P``: each revision's table holds its own values. At
+640x480 and 60 Hz (``P`` = 4238 at 7.50 ns) ``T`` is 35 cycles, or 263 ns.
+
+Two entries that differ only in width are told apart when their widths
+differ by more than ``2T``. A measured width that lies in both windows
+matches the lower index. A window that reaches 4095 also matches a
+saturated width, and the lower bound of a window stops at zero.
 
 The active window of an entry starts at pixel ``h_start`` (even) of each
 line and line ``v_start`` of each frame, and holds ``h_width`` pixels
@@ -420,13 +454,14 @@ controller runs as follows.
    on. With ``phase_search`` clear, ``pll_phase`` follows ``PHASE``.
 
 While capture runs, the mode is lost at the first hsync period outside
-the matched window, when the synchronized ``pll_lock`` falls, at a frame
-measurement that no longer matches the entry in use (line count or
-polarity), at a frame timeout, or when ``CONTROL.capture_enable`` is
-cleared. During step 2 only a cleared ``CONTROL.capture_enable`` ends the
-wait at once, and a bad period or a non-matching frame counts only inside
-a frame of steady lock, because measurements taken while the PLL relocks
-are not valid. A reset of
+the matched window, at the first hsync width outside the entry's width
+window (an entry with a width set), when the synchronized ``pll_lock``
+falls, at a frame measurement that no longer matches the entry in use
+(line count, polarity, period or width), at a frame timeout, or when
+``CONTROL.capture_enable`` is cleared. During step 2 only a cleared
+``CONTROL.capture_enable`` ends the wait at once, and a bad period or
+width or a non-matching frame counts only inside a frame of steady lock,
+because measurements taken while the PLL relocks are not valid. A reset of
 the capture domain alone is not a loss. The controller ignores the hsync
 period and the frame measurement while the capture reset is seen low and
 for four core cycles after, and skips the first hsync edge after it,
@@ -455,9 +490,25 @@ window, and its close word carries that same measurement, so the frame is
 aborted and never published (section 4.5). The loss follows a few cycles
 later.
 
-A change inside a frame to a mode of equal hsync period, line count and
-polarities, such as 1360x768 to 1366x768 at 60 Hz, cannot be told from
-the entry in use. A frame torn by such a change matches and is published.
+A change to a mode of equal hsync period, line count and polarities,
+such as 640x480 at 60 Hz (25.175 MHz, 800 x 525, hsync 96 pixels) to
+720x480 at 59.94 Hz (27.000 MHz, 858 x 525, hsync 62 pixels), whose hsync
+periods lie 7 ppm apart, is found by the hsync width when both entries
+have it set. At 7.50 ns the widths are 508 and 306 core cycles, with
+``T`` of 35. The first hsync pulse of the new mode that ends while
+capture runs is a loss, so a frame torn inside its lines is aborted and
+never published, ``SAFE_DIVIDER`` is written, and the controller matches
+the new mode's entry at the next frame measurement. A change in the
+vertical blanking before the vsync edge aborts the frame that the edge
+would close as well, although its active lines are whole. A change in
+the last line before the vsync edge can leave the first new pulse ending
+after that frame's close word is read, and such a frame, whose active
+lines are all of the old mode, may then be published.
+
+Modes that agree in period window, line count, polarities and hsync
+width within ``2T`` cannot be told apart, nor can any two modes if either
+entry leaves its width at zero. A frame torn by such a change matches and
+is published. The vsync width and the pixel clock are not compared.
 
 ``SAFE_DIVIDER`` must be chosen so that ``cap_clk`` stays below 82.5 MHz
 at the highest line rate in the table. Between a change of the source and

@@ -93,7 +93,47 @@ at the vsync edge that ends the frame and carries the frame's own line
 count and sync polarities, so a frame that the source changed under is
 aborted rather than shown.
 
-2.4 Scalers
+2.4 Mode detection
+------------------
+
+The controller matches each frame measurement against an eight-entry mode
+table by line count, sync polarities and hsync period, and from release
+1.3 by hsync width where an entry states one. The width closes the case
+of design review P3: 640x480 at 60 Hz and 720x480 at 59.94 Hz have hsync
+periods 7 ppm apart and equal line counts and polarities, and differ in
+hsync width (96 and 62 pixels, 3.81 and 2.30 us).
+
+Three width measurements were weighed by what each depends on before and
+after lock.
+
+======================================  ===========================================  ==================================================
+Measurement                             Before lock (PLL at ``SAFE_DIVIDER``)        While capture runs
+======================================  ===========================================  ==================================================
+hsync width in capture cycles           Scales with the divider in force, so an      Exact to one capture cycle, but only at the
+(``MEAS_SYNC_WIDTH``)                   entry cannot be matched by it                entry's own divider
+vsync width in lines                    Independent of the PLL                       Known only when the vsync pulse ends, lines after
+                                                                                     the edge that closes a torn frame
+hsync width in core cycles              Independent of the divider, coarser by one   Known at every line, before the torn frame's
+                                        capture period                               close word is read
+======================================  ===========================================  ==================================================
+
+A capture-cycle width would let the first match choose the wrong entry,
+lose it once capture runs and choose it again at every retry. A vsync
+width would find the change one frame late, after the torn frame has been
+published. The hsync width in core cycles is counted beside the period,
+on the same synchronized hsync, so it is chosen. An entry's width window
+is ``W +/- ((P >> 7) + 2)`` core cycles, about 0.78% of the line period.
+It covers one capture period of sampling, one core period of
+synchronization and a phase step of one pixel for any divider of 384 or
+more (interface specification, section 4.3). A width outside the window
+of the entry in use is a loss at once, as an hsync period is, so the
+frame in progress is aborted by the capture disable and not by its close
+word.
+
+The change was made after sign-off of release 1.2, as a functional ECO on
+both routed databases (section 10).
+
+2.5 Scalers
 -----------
 
 The vertical scaler maps output line y to ``ys = y * vstep + voffset``

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
-design  = "design.json"
+design  = "eco/p3/design.json"
 
 [files]
 synth = "build/frc/synth/frc.v"
