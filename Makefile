@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all p3-rtl synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all p3-rtl eco frozen-except synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -63,6 +63,8 @@ P3        := build/p3
 P3_PATCH  := eco/p3/rtl.patch
 P3_SOURCE := $(P3)/source
 
+P3_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/p3/design.json"))["files"]))')
+
 p3-rtl: $(P3_SOURCE)/applied
 
 $(P3_SOURCE)/applied: $(RTL) $(P3_PATCH)
@@ -70,6 +72,15 @@ $(P3_SOURCE)/applied: $(RTL) $(P3_PATCH)
 	cp -r rtl $(P3_SOURCE)/rtl
 	patch --quiet --batch --forward -p1 -d $(P3_SOURCE) < $(P3_PATCH)
 	touch $@
+
+$(P3_RTL): $(P3_SOURCE)/applied
+
+# The patched RTL through the same synthesis script
+$(P3)/synth.digest: $(P3_RTL) $(SDC) tools/synthesize.tcl FORCE
+	$(digest)
+
+$(P3)/synth/frc.v: $(P3)/synth.digest
+	$(call synthesize,$(P3)/synth,$(SDC),$(P3_RTL))
 
 # ==========================================================================
 # Layout stages
@@ -107,18 +118,68 @@ clock_tree: $(BUILD)/11_post_cts.odb
 route: $(BUILD)/12_route.odb
 repair: $(BUILD)/13_repair.odb
 
-# The routed block as delivered
-ROUTED := $(BUILD)/13_repair
+# The routed base database of release 1.2, r37, from the frozen RTL
+R37 := $(BUILD)/13_repair
+
+# ==========================================================================
+# Functional ECO of release 1.3 on r37
+# ==========================================================================
+
+# The endpoints whose function the patched RTL changes, by register
+# comparison of the two synthesized netlists; then the edit list that
+# carries the new cones into r37
+PLATFORM_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+STDCELL_LEF      := $(PLATFORM_LEF)/sg13g2_stdcell.lef
+SRAM_LEFS        := $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) \
+                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
+TYPICAL_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+P3_LEFS           = $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef))
+
+$(P3)/changed.txt: $(BUILD)/synth/frc.v $(P3)/synth/frc.v eco/p3/cones.py tools/changed_points.sh
+	THREADS=$(THREADS) tools/changed_points.sh $(BUILD)/synth/frc.v $(P3)/synth/frc.v $(P3)/changed $@
+
+$(P3)/edits.txt: $(P3)/changed.txt $(R37).odb eco/p3/cones.py
+	python3 eco/p3/cones.py edits --old $(BUILD)/synth/frc.v --new $(P3)/synth/frc.v --routed $(R37).v \
+	    --liberty $(TYPICAL_CELL_LIB) $(P3_LEFS) --changed $< --edits $@ --report $(P3)/cones.rpt
+
+# The patch on the routed database, then the routed timing round with the
+# release margins
+$(P3)/%.digest: FORCE
+	$(digest)
+
+$(P3)/14_eco.digest: eco/p3/patch.tcl eco/p3/settings.tcl $(LOAD) $(P3)/edits.txt $(R37).odb
+$(P3)/14_eco.odb: $(P3)/14_eco.digest
+	ECO_EDITS=$(P3)/edits.txt $(call layout_stage,eco/p3/patch.tcl,$(R37).odb,$(P3)/14_eco,$(SDC))
+
+$(P3)/15_repair.digest: flow/repair_routed.tcl $(LOAD) $(ROUTED_HOOK) $(P3)/14_eco.odb
+$(P3)/15_repair.odb: $(P3)/15_repair.digest
+	FLOW_HOOK=$(ROUTED_HOOK) $(call layout_stage,flow/repair_routed.tcl,$(P3)/14_eco.odb,$(P3)/15_repair,$(SDC))
+
+eco: $(P3)/15_repair.odb
+
+# The base sign-off's frozen exceptions, committed, from the ECO's figures
+frozen-except: $(P3)/14_eco.odb
+	python3 eco/p3/frozen_except.py $(P3)/14_eco.figures.rpt signoff/frc_eco_frozen.toml
+
+# The routed base database as delivered
+ROUTED := $(P3)/15_repair
 
 # ==========================================================================
 # Final views
 # ==========================================================================
 
-# DEF and netlist of the routed database, and the GDS merged from the DEF
-# with the kit's cell and SRAM layouts, read from the PDK at run time
-FINAL := $(BUILD)/final
+# DEF and netlist of a routed database, and the GDS merged from the DEF
+# with the kit's cell and SRAM layouts, read from the PDK at run time. r37's
+# DEF is the start of the ECO's frozen comparison.
+R37_FINAL := $(BUILD)/final
+FINAL     := $(P3)/final
 
-final: $(FINAL)/frc.gds
+final: $(R37_FINAL)/frc.def $(FINAL)/frc.gds
+
+$(R37_FINAL)/frc.def: $(R37).odb
+	@mkdir -p $(@D)
+	cp $(R37).def $@
+	cp $(R37).v $(R37_FINAL)/frc.v
 
 $(FINAL)/frc.def: $(ROUTED).odb
 	@mkdir -p $(@D)
@@ -217,16 +278,17 @@ check-loads: final
 	python3 scripts/check_loads.py $(FINAL)/frc.v --report $(FINAL)/loads.rpt
 
 # Asynchronous set and clear pins fed only from their own clock domain
-check-reset-domains: $(BUILD)/synth/frc.v
+check-reset-domains: $(P3)/synth/frc.v
 	python3 scripts/check_reset_domains.py $<
 
-# Logic as synthesized, before the layout's buffers and inverter pairs
-check-cells: $(BUILD)/synth/frc.v
+# Logic as synthesized from the release 1.3 RTL, before the layout's
+# buffers and inverter pairs
+check-cells: $(P3)/synth/frc.v
 	python3 scripts/check_cells.py $< --settings flow/settings.tcl
 
 # Logic cells and flops of each unit, for the specification's size table
-unit-cells: $(BUILD)/synth/frc.v
-	python3 scripts/unit_cells.py $< | tee $(BUILD)/synth/unit_cells.rpt
+unit-cells: $(P3)/synth/frc.v
+	python3 scripts/unit_cells.py $< | tee $(P3)/synth/unit_cells.rpt
 
 # Sign-off power of each unit, ungated register group and clock gate. It
 # reads a finished sign-off run and builds nothing, so a missing input stops
@@ -383,7 +445,7 @@ check-reset-domains-case:
 
 # The testbench's runs in the team's simulator, as the sign-off bench gives
 # them; the case must fail on the planted fault of the publication tie
-bench-sim:
+bench-sim: p3-rtl
 	scripts/bench_sim.sh rtl
 
 bench-sim-case:

@@ -2,13 +2,13 @@
 # frc.toml  Sign-off of the base revision at 7.50 ns
 # ==========================================================================
 
-include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
+include = ["signoff/frc.limits.toml", "signoff/frc_common.toml", "signoff/frc_eco_frozen.toml"]
 design  = "eco/p3/design.json"
 
 [files]
-synth = "build/frc/synth/frc.v"
-def   = "build/frc/final/frc.def"
-gds   = "build/frc/final/frc.gds"
+synth = "build/p3/synth/frc.v"
+def   = "build/p3/final/frc.def"
+gds   = "build/p3/final/frc.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -46,6 +46,19 @@ fails = "bench:run/test=same_rate"
 [[fault]]
 patch = "tests/cases/faults/abort_wins_publication_tie.patch"
 fails = "bench:run/test=slot_collision"
+
+# --------------------------------------------------------------------------
+# Frozen design
+# --------------------------------------------------------------------------
+
+# Release 1.3 is a functional ECO on the routed base database r37 of
+# release 1.2. Cells of r37 keep their places and the clock tree its cells.
+# The removed cells and the new clock sinks are excepted in
+# signoff/frc_eco_frozen.toml.
+[frozen]
+start  = "build/frc/final/frc.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the mode-width change is a functional ECO on the routed base database r37"
 
 # --------------------------------------------------------------------------
 # Decks

@@ -3,15 +3,16 @@
 # ==========================================================================
 
 # signoff run signoff/frc_drc_extra.toml --only drc -D revision=frc_raised
+# (the base revision, the ECO of release 1.3, lies in build/p3)
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 name    = "frc-drc-extra-$revision"
-design  = "design.json"
+design  = "eco/p3/design.json"
 
 [vars]
-revision = "frc"
+revision = "p3"
 
 [files]
-synth = "build/frc/synth/frc.v"
+synth = "build/p3/synth/frc.v"
 def   = "build/$revision/final/frc.def"
 gds   = "build/$revision/final/frc.gds"
 
