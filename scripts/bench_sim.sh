@@ -46,9 +46,11 @@ need_file() {
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-need_file design.json
-macros=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))')
-[ -n "$macros" ] || { echo "bench_sim: design.json lists no macros" >&2; exit 2; }
+# The RTL of release 1.3 is the patched copy that make p3-rtl writes
+design=${DESIGN:-eco/p3/design.json}
+need_file "$design"
+macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
+[ -n "$macros" ] || { echo "bench_sim: $design lists no macros" >&2; exit 2; }
 
 kit_files=(
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -59,7 +61,8 @@ for macro in $macros; do
 done
 kit_files+=("$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v")
 
-# A patched case runs on a copy of rtl/, so the files under test never change
+# A patched case runs on a copy of rtl/, with the release 1.3 patch applied
+# after the case, so the files under test never change
 source_root=$repo
 build=$repo/build/bench_sim/$mode
 rm -rf "$build"
@@ -70,14 +73,17 @@ if [ "$mode" = case ]; then
   mkdir -p "$source_root"
   cp -r rtl "$source_root/rtl"
   patch --quiet --batch --forward -p1 -d "$source_root" < "$patch_file"
+  patch --quiet --batch --forward -p1 -d "$source_root" < eco/p3/rtl.patch
 fi
 
 list=$build/files.f
-python3 - "$source_root" > "$build/design_files.txt" <<'EOF'
+python3 - "$source_root" "$design" "$mode" > "$build/design_files.txt" <<'EOF'
 import json, sys
-design = json.load(open("design.json"))
-root = sys.argv[1]
+root, path, mode = sys.argv[1:]
+design = json.load(open(path))
 for name in design["files"]:
+    if mode == "case":
+        name = name.replace("build/p3/source/", "", 1)
     print(f"{root}/{name}")
 for name in design["bench"]["files"]:
     print(f"{name}")
@@ -100,13 +106,13 @@ EOF
 # Runs
 # ==========================================================================
 
-# Each run of design.json, or the runs named, with the first clock's
+# Each run of the design file, or the runs named, with the first clock's
 # period last, as the sign-off bench gives it
-python3 - "${wanted[@]}" > "$build/runs.txt" <<'EOF'
+python3 - "$design" "${wanted[@]}" > "$build/runs.txt" <<'EOF'
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
 period = design["clocks"][0]["period_ns"]
-wanted = sys.argv[1:]
+wanted = sys.argv[2:]
 for plusargs in design["bench"]["plusargs"]:
     name = ",".join(word.lstrip("+") for word in plusargs.split())
     if wanted and name.split("=", 1)[-1] not in wanted and name not in wanted:

@@ -42,12 +42,13 @@ sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 need_file "$netlist"
-need_file design.json
+design=${DESIGN:-eco/p3/design.json}
+need_file "$design"
 mkdir -p "$out"
 rm -f "$out"/*.saif "$out"/*.log "$out"/window.txt
 
-macros=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))')
-[ -n "$macros" ] || { echo "power_activity: design.json lists no macros" >&2; exit 2; }
+macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
+[ -n "$macros" ] || { echo "power_activity: $design lists no macros" >&2; exit 2; }
 
 list=$out/files.f
 {
@@ -66,7 +67,7 @@ list=$out/files.f
     need_file "$file"
     echo "$file"
   done
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' |
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design" |
     while read -r file; do
       need_file "$file"
       echo "$PWD/$file"

@@ -49,9 +49,11 @@ need_file() {
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-need_file design.json
-macros=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))')
-[ -n "$macros" ] || { echo "reset_check: design.json lists no macros" >&2; exit 2; }
+# The RTL of release 1.3 is the patched copy that make p3-rtl writes
+design=${DESIGN:-eco/p3/design.json}
+need_file "$design"
+macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
+[ -n "$macros" ] || { echo "reset_check: $design lists no macros" >&2; exit 2; }
 
 # The macro models take their behavioural core under FUNCTIONAL, without
 # the delayed-signal timing shell
@@ -68,8 +70,11 @@ kit_files+=("$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v")
 # Design files
 # ==========================================================================
 
-# A patched case runs on a copy of rtl/, so the files under test never change
+# A patched case runs on a copy of rtl/, with the release 1.3 patch applied
+# after the case, so the files under test never change
 source_root=$repo
+design_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+rtl_dir=$(dirname "$(echo "$design_files" | head -1)")
 if [ "$mode" = case ]; then
   patch_file=$input
   need_file "$patch_file"
@@ -78,12 +83,14 @@ if [ "$mode" = case ]; then
   mkdir -p "$source_root"
   cp -r rtl "$source_root/rtl"
   patch --quiet --batch --forward -p1 -d "$source_root" < "$patch_file"
+  patch --quiet --batch --forward -p1 -d "$source_root" < eco/p3/rtl.patch
+  design_files=$(echo "$design_files" | sed 's|^build/p3/source/||')
+  rtl_dir=rtl
 fi
 
 build=$repo/build/reset_check/$mode
 mkdir -p "$build"
 list=$build/files.f
-design_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 
 {
   echo "+define+FUNCTIONAL"
@@ -97,7 +104,7 @@ design_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.j
     echo "$input"
   else
     # Unit parts that design.json leaves out are found by module name
-    echo "-y $source_root/rtl"
+    echo "-y $source_root/$rtl_dir"
     echo "+libext+.sv"
     for file in $design_files; do
       need_file "$source_root/$file"

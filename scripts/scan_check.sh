@@ -91,9 +91,10 @@ fi
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-need_file design.json
-macros=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))')
-[ -n "$macros" ] || { echo "scan_check: design.json lists no macros" >&2; exit 2; }
+design=${DESIGN:-eco/p3/design.json}
+need_file "$design"
+macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
+[ -n "$macros" ] || { echo "scan_check: $design lists no macros" >&2; exit 2; }
 
 # The macro models take their behavioural core under FUNCTIONAL, without
 # the delayed-signal timing shell
