@@ -131,3 +131,66 @@ after capture is enabled, or in the latency, which adds the front porch
 and two to four core cycles to each publication and leaves the output at
 one pixel per cycle.
 
+
+4 Review of the hsync width check
+=================================
+
+Release 1.3 adds an hsync width in core cycles to each mode table entry,
+and a width outside the entry's window is a mode loss. The change was
+worked through by the same method, against the requirements, the
+interface specification and the plan. Its RTL and testbench were not
+read. The cases were the 640x480 and 720x480 pair and a table of common
+modes with entries at 7.50 ns and 7.22 ns, one step of jitter, the
+tolerance at several dividers and line rates, relock and the phase
+search, capture resets, saturated and stuck widths, entries equal but
+for width, and the latency from a change to the loss and to publication.
+Section numbers in the table are those of the interface specification
+unless the specification is named. The faults found are listed below.
+
+=====  ========  ===========================================================  ===========================================================  ==================================
+ID     Severity  Failing case                                                 Fix or reason for none                                       Test or run
+=====  ========  ===========================================================  ===========================================================  ==================================
+W1     medium    1400x1050 and 1680x1050 at 60 Hz (CVT) both have 1089        Open                                                         Open
+                 lines, hsync low, vsync high and periods of 2041 and 2042
+                 core cycles at 7.50 ns. Their hsync widths are 158 and 160
+                 cycles with T of 17, because CVT sets hsync to 8% of the
+                 line. The lower index matches either source, a change
+                 between them is no loss, the torn frame is published and
+                 the wrong divider (1864 or 2240) stays. Section 2.4 of the
+                 specification says that the width closes P3, but it
+                 separates no CVT pair of equal line rate.
+W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Open                                                         Open
+                 ends at line 524, which section 4.3 allows. The source
+                 changes to 720x480 at pixel 300 of line 524, and its next
+                 hsync edge comes with the vsync edge. The close word
+                 carries 525 lines and is read and matched within a few
+                 capture cycles of that edge, and the first new pulse ends
+                 306 cycles (2.3 us) after it. With the write responses back
+                 by then, a frame with new-mode pixels in line 524 is
+                 published, although section 4.4 says that such a frame
+                 holds only old-mode lines.
+W3     medium    A 640x480 source is unplugged and both syncs stay low,       Open                                                         Open
+                 their active level. Without an hsync edge the core takes no
+                 width, no period and no timeout count, and without a vsync
+                 edge no frame measurement. Only ``pll_lock`` can end the
+                 mode, and section 2.3 asks for a lock drop only after a
+                 divider change. With a PLL that holds lock without a
+                 reference, the last frame repeats and the saturated width
+                 count is never compared.
+W4     low       An MSX source at 15.7 kHz has 342 pixels per line. An entry  Open                                                         Open
+                 for it with D = 342 and a width set is accepted. At 7.50 ns
+                 its P is 8493 and T is 68, but the bound of section 4.3
+                 (3P/D + 1) is 75.5 cycles, so a width 69 to 75 cycles off
+                 during the phase search lies within the bound and is still
+                 a loss. Section 4.3 states that D >= 384 holds for the
+                 entry's divider, but no rule requires it.
+=====  ========  ===========================================================  ===========================================================  ==================================
+
+Mode timings are those of the VESA Display Monitor Timing standard and
+of CTA-861 for 720x480, and the MSX line is that of the TMS9918 video
+processor. One figure of section 4.3 is wrong without a fault. At
+7.50 ns, 800 pixels at 25.175 MHz are 4237 core cycles, not 4238, and
+``T`` stays 35. The bound of section 4.3 lies within ``T`` at
+``SAFE_DIVIDER`` 672 and at the table's own dividers at both core
+periods, from 15.7 kHz to 67.5 kHz, and no fault was found in the widths
+during relock, the phase search or a capture reset.
