@@ -9,12 +9,61 @@
 [frozen]
 except = [
     "_35762_",
+    "_36879_",
+    "_36882_",
+    "_36883_",
+    "_36886_",
+    "_36887_",
+    "_36890_",
+    "_36891_",
+    "_36894_",
+    "_36895_",
+    "_36897_",
+    "_36898_",
+    "_36899_",
+    "_36900_",
+    "_36901_",
+    "_36902_",
+    "_36903_",
+    "_36904_",
+    "_36906_",
+    "_36907_",
     "_36908_",
+    "_36911_",
+    "_36912_",
+    "_36915_",
+    "_36916_",
+    "_36917_",
+    "_36918_",
+    "_36919_",
+    "_36920_",
+    "_36921_",
+    "_36922_",
+    "_36923_",
+    "_36924_",
+    "_36925_",
+    "_36926_",
+    "_36927_",
+    "_36928_",
+    "_36930_",
+    "_36933_",
+    "_36934_",
+    "_36935_",
+    "_36936_",
+    "_36937_",
+    "_36938_",
+    "_36939_",
+    "_36940_",
+    "_36941_",
+    "_36942_",
+    "_36943_",
     "_36944_",
     "_36945_",
     "_36946_",
     "_36947_",
     "_36950_",
+    "_37049_",
+    "_38051_",
     "_38691_",
     "_38700_",
     "_38701_",
@@ -23,37 +72,192 @@ except = [
     "_38704_",
     "_38705_",
     "_38706_",
+    "_38920_",
+    "_39003_",
+    "_39012_",
+    "_39932_",
+    "_39933_",
+    "_39934_",
+    "_39935_",
+    "_39936_",
+    "_39937_",
+    "_39940_",
+    "_39941_",
+    "_39942_",
+    "_39943_",
+    "_39944_",
+    "_39945_",
+    "_39946_",
+    "_39947_",
+    "_39948_",
+    "_39951_",
+    "_39952_",
+    "_39953_",
+    "_39954_",
+    "_39956_",
+    "_39957_",
+    "_39958_",
+    "_39959_",
+    "_39960_",
+    "_39961_",
+    "_39962_",
+    "_39963_",
+    "_39964_",
+    "_39965_",
+    "_39966_",
+    "_39967_",
+    "_39968_",
+    "_39969_",
+    "_39970_",
     "_39971_",
+    "_39972_",
+    "_39973_",
+    "_39974_",
+    "_39975_",
+    "_39976_",
+    "_39978_",
+    "_39980_",
+    "_39981_",
+    "_39982_",
+    "_39983_",
+    "_39984_",
     "_39985_",
     "_39986_",
     "_39987_",
+    "_39988_",
+    "_39989_",
+    "_39990_",
+    "_39991_",
+    "_39992_",
+    "_39995_",
+    "_39998_",
+    "_40001_",
+    "_40004_",
+    "_40005_",
+    "_40006_",
+    "_40007_",
+    "_40008_",
     "_40009_",
     "_40010_",
+    "_40011_",
+    "_40012_",
+    "_40013_",
+    "_40014_",
     "_40015_",
     "_40016_",
     "_40017_",
+    "_40018_",
+    "_40019_",
+    "_40020_",
+    "_40021_",
+    "_40022_",
+    "_40023_",
+    "_40024_",
+    "_40025_",
+    "_40026_",
+    "_40027_",
     "_40028_",
+    "_40029_",
+    "_40030_",
+    "_40031_",
     "_40032_",
+    "_40035_",
+    "_40036_",
+    "_40037_",
+    "_40038_",
     "_40039_",
     "_40040_",
     "_40041_",
+    "_40042_",
+    "_40043_",
+    "_40044_",
+    "_40045_",
+    "_40046_",
+    "_40047_",
+    "_40048_",
+    "_40049_",
+    "_40050_",
+    "_40051_",
+    "_40052_",
+    "_40053_",
+    "_40054_",
+    "_40055_",
+    "_40057_",
+    "_40058_",
+    "_40059_",
+    "_40060_",
+    "_40061_",
     "_40062_",
     "_40063_",
     "_40064_",
     "_40065_",
+    "_40066_",
+    "_40068_",
+    "_40069_",
+    "_40070_",
+    "_40071_",
+    "_40072_",
+    "_40073_",
+    "_40074_",
+    "_40075_",
+    "_40076_",
+    "_40077_",
+    "_40078_",
+    "_40079_",
+    "_40080_",
+    "_40081_",
     "_40082_",
     "_40083_",
+    "_40085_",
     "_40086_",
     "_40087_",
     "_40088_",
     "_40089_",
     "_40090_",
+    "_40091_",
+    "_40093_",
+    "_40094_",
+    "_40095_",
     "_40096_",
+    "_40097_",
+    "_40098_",
+    "_40099_",
+    "_40100_",
+    "_40101_",
+    "_40102_",
+    "_40103_",
+    "_40104_",
+    "_40105_",
+    "_40106_",
     "_40107_",
+    "_40108_",
+    "_40109_",
+    "_40110_",
+    "_40111_",
+    "_40112_",
     "_40113_",
     "_40114_",
     "_40115_",
     "_40116_",
+    "_40117_",
+    "_40118_",
+    "_40119_",
+    "_40120_",
+    "_40121_",
+    "_40122_",
+    "_40123_",
+    "_40124_",
+    "_40125_",
+    "_40126_",
+    "_40127_",
+    "_40128_",
+    "_40129_",
+    "_40130_",
+    "_40131_",
+    "_40132_",
+    "_40133_",
+    "_40134_",
+    "_40135_",
     "_40136_",
     "_40137_",
     "_40138_",
@@ -61,6 +265,19 @@ except = [
     "_40140_",
     "_40141_",
     "_40142_",
+    "_40143_",
+    "_40144_",
+    "_40145_",
+    "_40146_",
+    "_40147_",
+    "_40148_",
+    "_40149_",
+    "_40150_",
+    "_40151_",
+    "_40152_",
+    "_40153_",
+    "_40154_",
+    "_40155_",
     "_40156_",
     "_40157_",
     "_40158_",
@@ -68,15 +285,58 @@ except = [
     "_40160_",
     "_40161_",
     "_40162_",
+    "_40163_",
+    "_40164_",
+    "_40165_",
+    "_40166_",
+    "_40167_",
+    "_40168_",
+    "_40169_",
+    "_40170_",
+    "_40171_",
+    "_40172_",
+    "_40173_",
+    "_40174_",
+    "_40175_",
+    "_40176_",
+    "_40177_",
+    "_40178_",
     "_40179_",
     "_40180_",
+    "_40181_",
     "_40182_",
     "_40183_",
     "_40184_",
     "_40185_",
+    "_40186_",
+    "_40187_",
+    "_40188_",
+    "_40189_",
+    "_40190_",
+    "_40191_",
+    "_40192_",
+    "_40193_",
+    "_40194_",
+    "_40195_",
     "_40196_",
+    "_40197_",
+    "_40198_",
+    "_40199_",
+    "_40200_",
+    "_40201_",
+    "_40202_",
+    "_40203_",
+    "_40204_",
     "_40205_",
+    "_40206_",
     "_40207_",
+    "_40208_",
+    "_40209_",
+    "_40210_",
+    "_40211_",
+    "_40212_",
+    "_40213_",
+    "_40214_",
     "_40215_",
     "_40216_",
     "_40217_",
@@ -113,12 +373,14 @@ except = [
     "_61304_",
     "_61305_",
     "_61306_",
+    "_61307_",
     "_61308_",
     "_61309_",
     "_61310_",
     "_61311_",
     "_61312_",
     "_61313_",
+    "_61314_",
     "_61315_",
     "_61316_",
     "_61317_",
@@ -131,7 +393,9 @@ except = [
     "_61325_",
     "_61326_",
     "_61327_",
+    "_61328_",
     "_61329_",
+    "_61330_",
     "_61331_",
     "_61332_",
     "_61333_",
@@ -139,6 +403,7 @@ except = [
     "_61336_",
     "_61337_",
     "_61338_",
+    "_61339_",
     "_61340_",
     "_61341_",
     "_61342_",
@@ -147,16 +412,87 @@ except = [
     "_61345_",
     "_61346_",
     "_61347_",
+    "_61700_",
+    "_61701_",
+    "_61702_",
+    "_61703_",
+    "_61704_",
+    "_61705_",
+    "_61706_",
+    "_61707_",
+    "_61708_",
+    "_61709_",
+    "_61710_",
+    "_61711_",
+    "_61712_",
+    "_61713_",
+    "_61714_",
+    "_61715_",
+    "_61716_",
+    "_61717_",
+    "_61718_",
+    "_61719_",
+    "_61720_",
+    "_61721_",
+    "_61722_",
+    "_61723_",
+    "_61724_",
+    "_61725_",
+    "_61727_",
+    "_61728_",
+    "_61730_",
+    "_61732_",
+    "_61733_",
+    "_61734_",
+    "_61735_",
+    "_61736_",
+    "_61737_",
+    "_61738_",
+    "_61739_",
+    "_61740_",
+    "_61741_",
+    "_61742_",
+    "_61743_",
+    "_61744_",
+    "_61745_",
+    "_61746_",
+    "_61747_",
+    "_61748_",
+    "_61749_",
     "_62863_",
     "_62865_",
     "_62869_",
     "_62932_",
     "hold17887",
     "hold20371",
+    "rebuffer10169",
+    "rebuffer10562",
+    "rebuffer10567",
+    "rebuffer15335",
+    "rebuffer15336",
+    "rebuffer15541",
+    "rebuffer15560",
+    "rebuffer15583",
+    "rebuffer15585",
+    "rebuffer15586",
+    "rebuffer15591",
+    "rebuffer15613",
     "rebuffer15671",
     "rebuffer4007",
     "rebuffer4008",
+    "rebuffer4813",
+    "rebuffer5033",
+    "rebuffer5073",
+    "rebuffer5074",
+    "rebuffer5076",
+    "rebuffer5078",
+    "rebuffer5100",
+    "rebuffer5232",
+    "rebuffer5245",
+    "rebuffer5263",
     "rebuffer5264",
+    "rebuffer5311",
+    "rebuffer5350",
     "rebuffer5351",
     "rebuffer5664",
     "rebuffer5665",

@@ -10,12 +10,12 @@ Synthesis maps the whole flat design again after a local change, so the
 two netlists differ in structure far from the change. Nets are therefore
 compared by function: every register, macro and port output gets the same
 random patterns in both netlists, named by instance and pin, and every
-gate output the patterns that its cell's function gives. An endpoint pin
-whose patterns differ has a changed cone. The cone is copied from the new
-netlist down to the first nets whose patterns a net of the old netlist
-also has, where the routed database still holds that net under its old
-name and driver. Equal patterns are no proof, so the result is held to
-the new netlist by the equivalence check of sign-off.
+gate output the patterns that its cell's function gives. The endpoints
+come from the register comparison (tools/changed_points.sh); the patterns
+only cross-check them. A changed cone is copied from the new netlist down
+to the first nets whose structure, cell by cell to the registers and
+ports, the old netlist also has, where the routed database still holds
+that net under its old name and driver.
 """
 
 import argparse
@@ -170,6 +170,52 @@ def patterns_of(key):
 
 ALL_ONES = numpy.full(WORDS, numpy.uint64(2**64 - 1), dtype=numpy.uint64)
 ALL_ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
+
+
+def structures(netlist):
+    """Structural digest of every net: a register, macro or port output is
+    named by instance and pin, and a gate output by its cell and the
+    digests of its inputs. Equal digests are equal functions by
+    construction."""
+    digests = {}
+
+    def leaf(net):
+        if net in netlist.inputs:
+            return "port:" + net
+        source = netlist.driver.get(net)
+        if source is None:
+            return "undriven:" + net
+        instance, pin = source
+        master = netlist.cells[instance][0]
+        if SEQUENTIAL.match(master):
+            return f"out:{base_name(instance)}/{pin}"
+        if master in TIE:
+            return "tie:" + TIE[master]
+        return None
+
+    for root in list(netlist.driver) + list(netlist.inputs):
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in digests:
+                stack.pop()
+                continue
+            name = leaf(net)
+            if name is not None:
+                digests[net] = name
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[net]
+            master, connections = netlist.cells[instance]
+            inputs = {p: n for p, n in connections.items() if netlist.is_input(master, p)}
+            pending = [n for n in inputs.values() if n not in digests]
+            if pending:
+                stack.extend(pending)
+                continue
+            text = f"{master}/{pin}(" + ",".join(f"{p}={digests[n]}" for p, n in sorted(inputs.items())) + ")"
+            digests[net] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+    return digests
 
 
 def signatures(netlist, functions):
@@ -362,17 +408,25 @@ def main():
     old_digest = signatures(old, functions)
     new_digest = signatures(new, functions)
 
-    # Old nets by their patterns, where the routed database holds them under the same
-    # name and driver
+    # Old nets by their structure, where the routed database holds them
+    # under the same name and driver. Only a structure proves a function;
+    # equal patterns alone were seen to pair a rarely true decode with
+    # another one.
+    # Repairs of the routed database re-drive some nets through inverter
+    # pairs and leave the old name on the other polarity, so the net of
+    # that name must also carry the old net's patterns there.
+    old_structure = structures(old)
+    new_structure = structures(new)
+    routed_patterns = signatures(routed, functions)
     reusable = {}
-    for net, digest in old_digest.items():
+    for net, digest in old_structure.items():
         source = old.driver.get(net)
         if source is None or net in old.inputs:
             continue
         master = old.cells[source[0]][0]
         if SEQUENTIAL.match(master) or master in TIE:
             continue
-        if routed.driver.get(net, (None,))[0] == source[0]:
+        if routed.driver.get(net, (None,))[0] == source[0] and routed_patterns.get(net) == old_digest[net]:
             reusable.setdefault(digest, net)
 
     # Registers, gates and macros by base name in the routed database
@@ -431,8 +485,8 @@ def main():
             if base in routed_base:
                 return "pin", f"{routed_base[base]}/{pin}"
             return "net", new_net(net)
-        if new_digest[net] in reusable:
-            return "net", reusable[new_digest[net]]
+        if new_structure[net] in reusable:
+            return "net", reusable[new_structure[net]]
         if stack is None:
             copy(instance)
         else:
