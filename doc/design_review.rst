@@ -150,18 +150,18 @@ unless the specification is named. The faults found are listed below.
 =====  ========  ===========================================================  ===========================================================  ==================================
 ID     Severity  Failing case                                                 Fix or reason for none                                       Test or run
 =====  ========  ===========================================================  ===========================================================  ==================================
-W1     medium    1400x1050 and 1680x1050 at 60 Hz (CVT) both have 1089        Open                                                         Open
-                 lines, hsync low, vsync high and periods of 2041 and 2042
-                 core cycles at 7.50 ns. Their hsync widths are 158 and 160
-                 cycles with T of 17, because CVT sets hsync to 8% of the
-                 line. The lower index matches either source, a change
-                 between them is no loss, the torn frame is published and
-                 the wrong divider (1864 or 2240) stays. Section 2.4 of the
+W1     medium    1400x1050 and 1680x1050 at 60 Hz (CVT) both have 1089        None in this change. The hsync width cannot separate modes   Model test
+                 lines, hsync low, vsync high and periods of 2041 and 2042    whose hsync is the same share of one line, so such CVT       test_cvt_pair_not_separated
+                 core cycles at 7.50 ns. Their hsync widths are 158 and 160   pairs stay a limitation of the interface specification
+                 cycles with T of 17, because CVT sets hsync to 8% of the     (section 4.4), and the plan no longer says that the width
+                 line. The lower index matches either source, a change        closes P3 as a whole. A vsync width carried in the close
+                 between them is no loss, the torn frame is published and     word would stop the frames after the torn one and is left
+                 the wrong divider (1864 or 2240) stays. Section 2.4 of the   to a later change.
                  specification says that the width closes P3, but it
                  separates no CVT pair of equal line rate.
-W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Open                                                         Open
-                 ends at line 524, which section 4.3 allows. The source
-                 changes to 720x480 at pixel 300 of line 524, and its next
+W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Specification rule (section 4.3): an entry with a width set  Not tested
+                 ends at line 524, which section 4.3 allows. The source       ends its window before the frame's last line, so a change
+                 changes to 720x480 at pixel 300 of line 524, and its next    in that line leaves no new-mode pixel in the window.
                  hsync edge comes with the vsync edge. The close word
                  carries 525 lines and is read and matched within a few
                  capture cycles of that edge, and the first new pulse ends
@@ -169,17 +169,17 @@ W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Op
                  by then, a frame with new-mode pixels in line 524 is
                  published, although section 4.4 says that such a frame
                  holds only old-mode lines.
-W3     medium    A 640x480 source is unplugged and both syncs stay low,       Open                                                         Open
-                 their active level. Without an hsync edge the core takes no
-                 width, no period and no timeout count, and without a vsync
-                 edge no frame measurement. Only ``pll_lock`` can end the
+W3     medium    A 640x480 source is unplugged and both syncs stay low,       None needed in the design. With no active hsync edge for     Open
+                 their active level. Without an hsync edge the core takes no  65,535 core cycles the period saturates at 0xFFFF, which no
+                 width, no period and no timeout count, and without a vsync   window holds, so the mode is lost within 0.5 ms. The
+                 edge no frame measurement. Only ``pll_lock`` can end the     specification now states it (section 4.3).
                  mode, and section 2.3 asks for a lock drop only after a
                  divider change. With a PLL that holds lock without a
                  reference, the last frame repeats and the saturated width
                  count is never compared.
-W4     low       An MSX source at 15.7 kHz has 342 pixels per line. An entry  Open                                                         Open
-                 for it with D = 342 and a width set is accepted. At 7.50 ns
-                 its P is 8493 and T is 68, but the bound of section 4.3
+W4     low       An MSX source at 15.7 kHz has 342 pixels per line. An entry  Specification rule (section 4.3): an entry with a width      Model test
+                 for it with D = 342 and a width set is accepted. At 7.50 ns  set, and SAFE_DIVIDER while any entry has one, use a         test_width_bound_within_tolerance
+                 its P is 8493 and T is 68, but the bound of section 4.3      divider of 384 or more.
                  (3P/D + 1) is 75.5 cycles, so a width 69 to 75 cycles off
                  during the phase search lies within the bound and is still
                  a loss. Section 4.3 states that D >= 384 holds for the
@@ -188,9 +188,9 @@ W4     low       An MSX source at 15.7 kHz has 342 pixels per line. An entry  Op
 
 Mode timings are those of the VESA Display Monitor Timing standard and
 of CTA-861 for 720x480, and the MSX line is that of the TMS9918 video
-processor. One figure of section 4.3 is wrong without a fault. At
+processor. One figure of section 4.3 was wrong without a fault. At
 7.50 ns, 800 pixels at 25.175 MHz are 4237 core cycles, not 4238, and
-``T`` stays 35. The bound of section 4.3 lies within ``T`` at
+``T`` stays 35; the figure is corrected. The bound of section 4.3 lies within ``T`` at
 ``SAFE_DIVIDER`` 672 and at the table's own dividers at both core
 periods, from 15.7 kHz to 67.5 kHz, and no fault was found in the widths
 during relock, the phase search or a capture reset.

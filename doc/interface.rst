@@ -410,10 +410,21 @@ capture edge by less than one pixel period (``Tc / 2``). With ``Tc / Tcore
 1``, which ``T`` covers with one core cycle of jitter to spare whenever
 ``D`` is at least 384. That holds for the entry's divider while capture
 runs and must hold for ``SAFE_DIVIDER`` (reset value 672), which is in
-force when an entry is first matched. ``P`` and ``W`` are both counted in
+force when an entry is first matched. An entry with a width set must
+therefore have a divider of 384 or more, and so must ``SAFE_DIVIDER``
+while any entry has one. ``P`` and ``W`` are both counted in
 core cycles, so the raised revision's 7.22 ns period raises both by 3.9%
 and ``T`` follows ``P``: each revision's table holds its own values. At
-640x480 and 60 Hz (``P`` = 4238 at 7.50 ns) ``T`` is 35 cycles, or 263 ns.
+640x480 and 60 Hz (``P`` = 4237 at 7.50 ns) ``T`` is 35 cycles, or 263 ns.
+
+An entry with a width set must also end its window before the last line
+of the frame (``v_start + v_height`` less than the line count), so that a
+change in that line, whose first new pulse can end after the close word,
+leaves no new-mode pixel in the window.
+
+With no active hsync edge for 65,535 core cycles the period reads
+0xFFFF, which lies in no entry's window, so a source whose hsync stops at
+either level is lost within 0.5 ms, whether or not a width is set.
 
 Two entries that differ only in width are told apart when their widths
 differ by more than ``2T``. A measured width that lies in both windows
@@ -503,12 +514,17 @@ vertical blanking before the vsync edge aborts the frame that the edge
 would close as well, although its active lines are whole. A change in
 the last line before the vsync edge can leave the first new pulse ending
 after that frame's close word is read, and such a frame, whose active
-lines are all of the old mode, may then be published.
+lines are all of the old mode, may then be published (section 4.3 keeps
+that line out of the window).
 
 Modes that agree in period window, line count, polarities and hsync
 width within ``2T`` cannot be told apart, nor can any two modes if either
 entry leaves its width at zero. A frame torn by such a change matches and
-is published. The vsync width and the pixel clock are not compared.
+is published. The vsync width and the pixel clock are not compared, so
+CVT modes of one line rate, whose hsync is 8% of the line in each, stay
+apart only by their vsync widths and are not told apart (1400x1050 and
+1680x1050 at 60 Hz: widths of 158 and 160 cycles with ``T`` of 17), nor
+are 640x400 and 720x400 at 70 Hz, which agree in every field.
 
 ``SAFE_DIVIDER`` must be chosen so that ``cap_clk`` stays below 82.5 MHz
 at the highest line rate in the table. Between a change of the source and

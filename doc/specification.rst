@@ -98,10 +98,12 @@ aborted rather than shown.
 
 The controller matches each frame measurement against an eight-entry mode
 table by line count, sync polarities and hsync period, and from release
-1.3 by hsync width where an entry states one. The width closes the case
-of design review P3: 640x480 at 60 Hz and 720x480 at 59.94 Hz have hsync
-periods 7 ppm apart and equal line counts and polarities, and differ in
-hsync width (96 and 62 pixels, 3.81 and 2.30 us).
+1.3 by hsync width where an entry states one. The width separates the
+failing case of design review P3: 640x480 at 60 Hz and 720x480 at 59.94 Hz
+have hsync periods 7 ppm apart and equal line counts and polarities, and
+differ in hsync width (96 and 62 pixels, 3.81 and 2.30 us). It does not
+separate modes whose hsync is the same share of an equal line, such as
+CVT pairs of one line rate (design review W1).
 
 Three width measurements were weighed by what each depends on before and
 after lock.
