@@ -523,6 +523,14 @@ except = [
     "clkbuf_leaf_p3_28",
     "clkbuf_leaf_p3_29",
     "clkbuf_leaf_p3_3",
+    "clkbuf_leaf_p3_30",
+    "clkbuf_leaf_p3_31",
+    "clkbuf_leaf_p3_32",
+    "clkbuf_leaf_p3_33",
+    "clkbuf_leaf_p3_34",
+    "clkbuf_leaf_p3_35",
+    "clkbuf_leaf_p3_36",
+    "clkbuf_leaf_p3_37",
     "clkbuf_leaf_p3_4",
     "clkbuf_leaf_p3_5",
     "clkbuf_leaf_p3_6",
@@ -681,6 +689,10 @@ except = [
     "u_timing_controller.u_matcher.tolerance_width[7]$_DFF_PP0_",
     "u_timing_controller.u_matcher.tolerance_width[8]$_DFF_PP0_",
     "u_timing_controller.u_matcher.tolerance_width[9]$_DFF_PP0_",
+    "u_timing_controller.u_matcher.u_bounds_gate.u_cell_p3",
+    "u_timing_controller.u_matcher.u_result_gate.u_cell_p3",
+    "u_timing_controller.u_matcher.u_select_gate.u_cell_p3",
+    "u_timing_controller.u_matcher.u_tolerance_gate.u_cell_p3",
     "u_timing_controller.u_matcher.width_lower[0]$_DFFE_PP0P_",
     "u_timing_controller.u_matcher.width_lower[10]$_DFFE_PP0P_",
     "u_timing_controller.u_matcher.width_lower[11]$_DFFE_PP0P_",

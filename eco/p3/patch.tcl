@@ -8,6 +8,7 @@
 # the database locked, and only the nets whose pins changed are routed
 # again.
 set clock_tree_built 1
+set slow_cells_as_signoff 1
 source [file join [file dirname [file normalize [info script]]] .. .. flow load.tcl]
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
@@ -304,24 +305,29 @@ foreach name [dict keys $new_cells] {
 # --------------------------------------------------------------------------
 
 # New sinks join the nearest leaf net of their clock that has room under
-# the fanout limit, within a reach. The others form clusters of
+# the fanout limit, within a reach; new clock gates join leaves that feed
+# old gates. The others form clusters of
 # their own, each behind a new leaf buffer on the nearest net of the same
 # tree with room that drives old leaf buffers, so the
 # new leaves see the latency of the old ones and the tree above stays as
 # it is.
+# Nets of a clock tree, each with its depth in buffers below the root
 proc tree_nets {root_net} {
     set nets {}
-    set queue [list $root_net]
+    set queue [list [list $root_net 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net depth
         set queue [lrange $queue 1 end]
         lappend nets $net
+        set ::net_depth([$net getName]) $depth
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[string match clkbuf* [$inst getName]]} {
                 foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] [expr {$depth + 1}]]
+                    }
                 }
             }
         }
@@ -386,6 +392,70 @@ foreach item $clocks {
 }
 
 set reach [microns $clock_join_reach]
+
+# New registers behind an old gate that lie beyond the reach of its tree get
+# a copy of the gate beside them, on the gate's own enable and test enable
+# nets. The copy joins the clock tree as a new gate does, so these
+# registers see a gate's latency rather than the old subtree's and a long
+# wire.
+proc clock_root {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} { return $net }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set gate_copies {}
+set copied_roots {}
+dict for {root_name sinks} $root_sinks {
+    set root [$block findNet $root_name]
+    set gate ""
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || [dict exists $new_cells [$gate getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [inst_centre [lindex $sink 0]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [inst_centre $gate] gate_x gate_y
+    if {abs($gate_x - $x) + abs($gate_y - $y) <= $reach} continue
+
+    set name "[$gate getName]_p3"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block "${name}_gclk"]
+    [$copy findITerm GCLK] connect $output
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict set new_cells $name gate
+    lappend gate_copies $name
+    dict set copied_roots $root_name [$output getName]
+    dict lappend root_sinks [[clock_root [[$gate findITerm CLK] getNet]] getName] [list $copy CLK]
+}
+dict for {root_name copy_root} $copied_roots {
+    dict set root_sinks $copy_root [dict get $root_sinks $root_name]
+    dict unset root_sinks $root_name
+}
+if {[llength $gate_copies]} {
+    detailed_placement
+    foreach name $gate_copies { [find_inst $name] setPlacementStatus LOCKED }
+}
+
 set leaf_count 0
 dict for {root_name sinks} $root_sinks {
     set root [$block findNet $root_name]
@@ -405,11 +475,45 @@ dict for {root_name sinks} $root_sinks {
     }
     set leaf_parents [lsort -unique $leaf_parents]
 
+    # A new clock gate joins a net of the tree at a depth where old gates
+    # hang, whose latency the tree builder set for a gate and its subtree
+    set gate_depths {}
+    foreach leaf $leaves {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+                dict set gate_depths $net_depth([$leaf getName]) 1
+                break
+            }
+        }
+    }
+    set gate_leaves [lmap net $nets { expr {[dict exists $gate_depths $net_depth([$net getName])] ? $net : [continue]} }]
+    set gate_parents [lmap net $nets { expr {[dict exists $gate_depths [expr {$net_depth([$net getName]) + 1}]] ? $net : [continue]} }]
+
     set left {}
     foreach sink $sinks {
         lassign $sink inst pin_name
         lassign [inst_centre $inst] x y
-        set leaf [nearest_with_room $leaves $x $y $reach]
+        set is_gate [expr {[[$inst getMaster] getName] eq $clock_gate_cell && [llength $gate_leaves]}]
+        if {$is_gate} {
+            set leaf [nearest_with_room $gate_leaves $x $y $reach]
+        } else {
+            set leaf [nearest_with_room $leaves $x $y $reach]
+        }
+        if {$leaf eq "" && $is_gate} {
+            # A gate with no such net in reach gets a leaf buffer of its own
+            # beside it, one level above the gates' depth
+            set parent [nearest_with_room $gate_parents $x $y 1e30]
+            if {$parent eq ""} { error "no net of the tree of $root_name has room for a gate's leaf buffer" }
+            set name "clkbuf_leaf_p3_[incr leaf_count]"
+            set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
+            set leaf [odb::dbNet_create $block "clknet_leaf_p3_$leaf_count"]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm X] connect $leaf
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            dict set new_cells $name clock
+        }
         if {$leaf eq ""} {
             lappend left [list $x $y $sink]
             continue
@@ -472,9 +576,8 @@ dict for {root_name sinks} $root_sinks {
 # Scan
 # --------------------------------------------------------------------------
 
-# New scan flops take the scan enable net of the nearest old scan flop and
-# are stitched into that flop's chain behind it, in the order of a walk
-# from it
+# New scan flops and clock gates take the scan enable net of the nearest
+# old scan flop
 proc nearest_scan_flop {x y} {
     set best ""
     set best_distance 1e30
@@ -504,83 +607,142 @@ foreach inst [dict keys $new_cells] {
     $sce connect [[$neighbour findITerm SCE] getNet]
 }
 
-set stitches {}
-if {[llength $new_flops]} {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $new_flops {
-        lassign [inst_centre $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set anchor [nearest_scan_flop [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]]
-
-    # Walk from the anchor, nearest flop next
-    set order {}
-    set left $new_flops
-    lassign [inst_centre $anchor] x y
-    while {[llength $left]} {
-        set best_index 0
-        set best_distance 1e30
-        for {set index 0} {$index < [llength $left]} {incr index} {
-            lassign [inst_centre [lindex $left $index]] flop_x flop_y
-            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-            if {$distance < $best_distance} {
-                set best_index $index
-                set best_distance $distance
-            }
-        }
-        set next [lindex $left $best_index]
-        lappend order $next
-        set left [lreplace $left $best_index $best_index]
-        lassign [inst_centre $next] x y
-    }
-
-    # The anchor's successor: the scan data pin or scan output port that its
-    # output reaches, past the buffers and delay cells of repairs
-    set anchor_net [[$anchor findITerm Q] getNet]
-    set successor_pins {}
-    set successor_ports {}
-    set queue [list $anchor_net]
+# Scan successor of a net: the scan data pins or scan output ports that it
+# reaches, past the buffers and delay cells of repairs
+proc scan_successors {net} {
+    set pins {}
+    set ports {}
+    set queue [list $net]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend successor_pins $iterm
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins $iterm
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} {
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
             }
         }
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend successor_ports $bterm }
+            if {[string match scan_out* [$bterm getName]]} { lappend ports $bterm }
         }
     }
-    if {[llength $successor_pins] + [llength $successor_ports] != 1} {
-        error "scan anchor [$anchor getName] reaches [llength $successor_pins] scan data pins and [llength $successor_ports] ports"
-    }
+    return [list $pins $ports]
+}
 
-    set previous $anchor_net
-    foreach inst $order {
-        [$inst findITerm SCD] connect $previous
-        set previous [[$inst findITerm Q] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-            [$inst findITerm Q] connect $previous
+# Chain of each old scan flop, walked from the scan inputs
+set chain_of {}
+set chain_length {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+        lassign [scan_successors $net] pins ports
+        if {[llength $ports]} break
+        if {[llength $pins] != 1} { error "scan chain $chain reaches [llength $pins] scan data pins after $length flops" }
+        set flop [[lindex $pins 0] getInst]
+        dict set chain_of [$flop getName] $chain
+        incr length
+        set net [[$flop findITerm Q] getNet]
+    }
+    dict set chain_length $chain $length
+}
+
+# The new flops are shared out among the core clock's chains in strips
+# across the die, each strip behind the old flop of its own chain that lies
+# nearest to it, so the chains stay even
+set core_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain ni $scan_cap_chains} { lappend core_chains $chain }
+}
+set stitches {}
+if {[llength $new_flops]} {
+    set keyed {}
+    foreach inst $new_flops {
+        lassign [inst_centre $inst] x y
+        lappend keyed [list $x $y $inst]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [llength $core_chains]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    set free_chains $core_chains
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lmap item [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $item 2 }]
+        if {![llength $members]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [inst_centre $inst] x y
+            incr sum_x $x
+            incr sum_y $y
         }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+
+        # Nearest old flop of a chain not yet taken
+        set anchor ""
+        set best_distance 1e30
+        dict for {name chain} $chain_of {
+            if {$chain ni $free_chains} continue
+            lassign [inst_centre [$block findInst $name]] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $best_distance} {
+                set anchor [$block findInst $name]
+                set best_distance $distance
+            }
+        }
+        set chain [dict get $chain_of [$anchor getName]]
+        set free_chains [lsearch -all -inline -not $free_chains $chain]
+
+        # Walk from the anchor, nearest flop next
+        set order {}
+        set left $members
+        lassign [inst_centre $anchor] x y
+        while {[llength $left]} {
+            set best_index 0
+            set best_distance 1e30
+            for {set index 0} {$index < [llength $left]} {incr index} {
+                lassign [inst_centre [lindex $left $index]] flop_x flop_y
+                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best_index $index
+                    set best_distance $distance
+                }
+            }
+            set next [lindex $left $best_index]
+            lappend order $next
+            set left [lreplace $left $best_index $best_index]
+            lassign [inst_centre $next] x y
+        }
+
+        set anchor_net [[$anchor findITerm Q] getNet]
+        lassign [scan_successors $anchor_net] successor_pins successor_ports
+        if {[llength $successor_pins] + [llength $successor_ports] != 1} {
+            error "scan anchor [$anchor getName] reaches [llength $successor_pins] scan data pins and [llength $successor_ports] ports"
+        }
+        set previous $anchor_net
+        foreach inst $order {
+            [$inst findITerm SCD] connect $previous
+            set previous [[$inst findITerm Q] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                [$inst findITerm Q] connect $previous
+            }
+        }
+        foreach iterm $successor_pins {
+            $iterm disconnect
+            $iterm connect $previous
+        }
+        foreach bterm $successor_ports {
+            $bterm disconnect
+            $bterm connect $previous
+        }
+        lappend stitches [list $chain [$anchor getName] [llength $order] \
+                              [expr {[dict get $chain_length $chain] + [llength $order]}]]
     }
-    foreach iterm $successor_pins {
-        $iterm disconnect
-        $iterm connect $previous
-    }
-    foreach bterm $successor_ports {
-        $bterm disconnect
-        $bterm connect $previous
-    }
-    set stitches [list [$anchor getName] [llength $order]]
 }
 
 # --------------------------------------------------------------------------
@@ -633,6 +795,178 @@ global_connect
 check_placement
 
 route_in_detail $report.drc.rpt
+
+# --------------------------------------------------------------------------
+# Repair on routed wires
+# --------------------------------------------------------------------------
+
+# The new cones' wires weave through the old routing, so their delays are
+# judged again on extracted wires. Only new cells are sized, buffered or
+# rebuilt, and only they move; their changed nets are routed again.
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+set routed_pins [net_pins]
+set routed_cells {}
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# Parasitics as the routed round forms them, for each corner
+write_corner_parasitics $report.parasitics
+foreach corner {slow slow_kit fast} {
+    read_spef -corner $corner $report.parasitics_[string map {_kit {}} $corner].spef
+}
+report_worst_slack -max > $report.routed.wns.rpt
+
+# New leaves are brought within the clock latency of the old registers on
+# extracted wires: a leaf whose registers arrive early gets a buffer in
+# front of its leaf buffer, and one whose registers arrive late moves its
+# leaf buffer a level up the tree. The window is the old registers' own,
+# less a margin at each end.
+proc register_clock_pins {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match clkbuf* [$inst getName]] || $master eq $::clock_gate_cell} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } elseif {[$inst findITerm SCD] ne "NULL"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc clock_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [get_property [get_pins [string map {\\ {}} $name]] arrival_max_rise]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set core_root [[$block findBTerm core_clk] getNet]
+set old_arrivals {}
+foreach iterm [register_clock_pins $core_root] {
+    if {[dict exists $new_cells [[$iterm getInst] getName]]} continue
+    lappend old_arrivals [clock_arrival $iterm]
+}
+set old_arrivals [lsort -real $old_arrivals]
+set window_low  [expr {[lindex $old_arrivals 0] + $clock_window_margin}]
+set window_high [expr {[lindex $old_arrivals end] - $clock_window_margin}]
+set delay_count 0
+set latency_steps {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_p3_* [$net getName]]} continue
+    set pins [register_clock_pins $net]
+    if {![llength $pins]} continue
+    set sum 0.0
+    foreach iterm $pins { set sum [expr {$sum + [clock_arrival $iterm]}] }
+    set arrival [expr {$sum / [llength $pins]}]
+    set buffer [driver_of $net]
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    set step none
+    if {$arrival < $window_low} {
+        # Buffers in series, each worth about one leaf buffer's delay
+        set count [expr {int(ceil((($window_low + $window_high) / 2.0 - $arrival) / $clock_step_delay))}]
+        set count [expr {max(1, min($count, 3))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set name "clkbuf_p3_delay_[incr delay_count]"
+            set delay [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
+            set between [odb::dbNet_create $block "clknet_p3_delay_$delay_count"]
+            $between setSigType CLOCK
+            [$delay findITerm A] connect $parent
+            [$delay findITerm X] connect $between
+            $input disconnect
+            $input connect $between
+            $delay setLocation {*}[inst_centre $buffer]
+            $delay setPlacementStatus PLACED
+            dict set new_cells $name clock
+            set parent $between
+        }
+        set step "$count delay"
+    } elseif {$arrival > $window_high && [info exists net_depth([$parent getName])]} {
+        # The nearest net with room a level nearer the root
+        set depth [expr {$net_depth([$parent getName]) - 1}]
+        set upper_nets {}
+        foreach name [array names net_depth] {
+            if {$net_depth($name) == $depth} { lappend upper_nets [$block findNet $name] }
+        }
+        lassign [inst_centre $buffer] x y
+        set upper [nearest_with_room $upper_nets $x $y 1e30]
+        if {$upper ne ""} {
+            $input disconnect
+            $input connect $upper
+            set step up
+        }
+    }
+    lappend latency_steps [list [$net getName] [format %.3f $arrival] $step]
+}
+
+
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+set_dont_touch [get_cells *]
+foreach name [dict keys $new_cells] {
+    if {![catch {find_inst $name} inst]} {
+        unset_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_routed_setup_margin
+unset_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+    if {![dict exists $routed_cells [$inst getName]]} { dict set new_cells [$inst getName] repair }
+}
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+dict for {name pins} [net_pins] {
+    set net [$block findNet $name]
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $routed_cells [$inst getName]]
+            && [lrange [dict get $routed_cells [$inst getName]] 1 2] ne [$inst getLocation]} { set moved 1 }
+    }
+    if {!$moved && [dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $pins} continue
+    dict set touched $name $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report.congestion_routed.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+route_in_detail $report.drc.rpt
 check_antennas -report_file $report.antenna.rpt
 
 save_stage
@@ -662,8 +996,14 @@ puts $figures [format "%-28s %6d" "cells of r37 moved" $moved]
 puts $figures [format "%-28s %6d" "endpoints reconnected" [llength [lsort -unique $changed_endpoints]]]
 puts $figures [format "%-28s %6d" "nets routed again" [dict size $touched]]
 puts $figures [format "%-28s %6d" "new scan flops" [llength $new_flops]]
-if {[llength $stitches]} {
-    puts $figures "stitched behind [lindex $stitches 0]"
+puts $figures [format "\nclock window of the old registers on extracted wires: %.3f to %.3f ns" $window_low $window_high]
+puts $figures "latency steps (leaf net, mean arrival ns, step)"
+foreach step $latency_steps {
+    puts $figures [format "  %-32s %7s  %s" {*}$step]
+}
+puts $figures "\nscan chains gaining new flops (chain, behind, new flops, length)"
+foreach stitch $stitches {
+    puts $figures [format "  %d  %-60s %4d %6d" {*}$stitch]
 }
 puts $figures "\nclock joins (cell, leaf net, distance um)"
 foreach join $clock_joins {

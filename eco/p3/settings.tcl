@@ -16,3 +16,16 @@ set clock_gate_leaf_buffer sg13g2_buf_8
 # How far a new sink may lie from the driver of the old leaf that it joins
 # (um); a leaf wire of this length costs less than a level of the tree
 set clock_join_reach 150.0
+
+# Setup margin of the repair of the new cones on routed wires (ns), the
+# routed round's margin with room for its own extraction
+set eco_routed_setup_margin 0.40
+
+# New leaves keep their registers' mean clock arrival inside the old
+# registers' range less this margin at each end (ns), judged on extracted
+# wires
+set clock_window_margin 0.08
+
+# Delay of one leaf buffer in series on extracted wires at the slow corner
+# (ns), for the number of buffers that an early leaf needs
+set clock_step_delay 0.15
