@@ -4,6 +4,7 @@
 
 import math
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 # --------------------------------------------------------------------------
 # Fixed-point and format constants
@@ -425,3 +426,108 @@ class SlotManager:
             raise AssertionError("reader on the slot being written")
         if self.newest_valid and self.newest_slot == self.write_slot:
             raise AssertionError("newest frame on the slot being written")
+
+
+# --------------------------------------------------------------------------
+# Mode table
+# --------------------------------------------------------------------------
+
+MODE_ENTRIES = 8
+WIDTH_LIMIT  = 4095
+
+
+@dataclass(frozen=True)
+class ModeEntry:
+    lines: int
+    period: int
+    width: int = 0
+    hsync_high: bool = False
+    vsync_high: bool = False
+    valid: bool = True
+
+    def hperiod_word(self):
+        """MODE_HPERIOD as written: width in bits 27:16, period in 15:0."""
+        if not 0 <= self.width <= WIDTH_LIMIT or not 0 <= self.period <= 0xFFFF:
+            raise ValueError("width or period outside its field")
+        return (self.width << 16) | self.period
+
+
+@dataclass(frozen=True)
+class Measurement:
+    lines: int
+    period: int
+    width: int
+    hsync_high: bool = False
+    vsync_high: bool = False
+
+
+def pixel_ps_of(clock_hz):
+    return Fraction(10 ** 12, clock_hz)
+
+
+def core_cycles(pixels, pixel_ps, core_ps):
+    """A span of pixels in core cycles, rounded to the nearest."""
+    return math.floor(Fraction(pixels) * Fraction(pixel_ps) / core_ps + Fraction(1, 2))
+
+
+def measured_width(cycles):
+    return min(cycles, WIDTH_LIMIT)
+
+
+def period_window(nominal):
+    return (nominal >> 8) + (nominal >> 10)
+
+
+def width_tolerance(period):
+    return (period >> 7) + 2
+
+
+def width_window(entry):
+    """Lowest and highest measured width that the entry accepts."""
+    tolerance = width_tolerance(entry.period)
+    return max(entry.width - tolerance, 0), entry.width + tolerance
+
+
+def width_error_bound(period, divider):
+    """Bound on the width error: a capture period, a core period and a phase step."""
+    return Fraction(3 * period, divider) + 1
+
+
+def period_matches(entry, period):
+    return abs(period - entry.period) <= period_window(entry.period)
+
+
+def width_matches(entry, width):
+    if entry.width == 0:
+        return True
+    low, high = width_window(entry)
+    return low <= measured_width(width) <= high
+
+
+def entry_matches(entry, measurement):
+    return (entry.valid
+            and entry.lines == measurement.lines
+            and entry.hsync_high == measurement.hsync_high
+            and entry.vsync_high == measurement.vsync_high
+            and period_matches(entry, measurement.period)
+            and width_matches(entry, measurement.width))
+
+
+def match_entry(table, measurement):
+    """Index of the first matching entry, or None."""
+    for index, entry in enumerate(table):
+        if entry is not None and entry_matches(entry, measurement):
+            return index
+    return None
+
+
+def hsync_loss(entry, period=None, width=None):
+    """Loss while capture runs, at one hsync period or one hsync width."""
+    if period is not None and not period_matches(entry, period):
+        return True
+    return width is not None and not width_matches(entry, width)
+
+
+def frame_loss(entry, measurement):
+    """Loss at a frame measurement that no longer matches the entry in use."""
+    return not entry_matches(entry, measurement)

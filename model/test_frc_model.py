@@ -2,6 +2,7 @@
 # test_frc_model.py  Hand-computed checks of the reference model
 # ==========================================================================
 
+import math
 import random
 from pathlib import Path
 
@@ -584,3 +585,174 @@ def test_quadratic_table_interpolates_a_parabola():
     row = table[32]
     value = sum(c * s for c, s in zip(row, (0, 0, 64)))
     assert abs(value / model.UNITY - 64 * 0.375) < 1
+
+
+# --------------------------------------------------------------------------
+# Mode table
+# --------------------------------------------------------------------------
+
+VGA_CLOCK = 25_175_000
+SD_CLOCK = 27_000_000
+
+
+def real_entry(h_total, h_sync, clock_hz, core_ps, width_set=True):
+    pixel_ps = model.pixel_ps_of(clock_hz)
+    return model.ModeEntry(lines=525,
+                           period=model.core_cycles(h_total, pixel_ps, core_ps),
+                           width=model.core_cycles(h_sync, pixel_ps, core_ps) if width_set else 0)
+
+
+def measure(entry, width=None, period=None):
+    return model.Measurement(lines=entry.lines,
+                             period=entry.period if period is None else period,
+                             width=entry.width if width is None else width,
+                             hsync_high=entry.hsync_high, vsync_high=entry.vsync_high)
+
+
+@pytest.mark.parametrize("core_ps, period, vga_width, sd_width, tolerance", [
+    (7500, 4237, 508, 306, 35),
+    (7220, 4401, 528, 318, 36),
+])
+def test_vga_and_sd_480_line_figures(core_ps, period, vga_width, sd_width, tolerance):
+    vga = real_entry(800, 96, VGA_CLOCK, core_ps)
+    sd = real_entry(858, 62, SD_CLOCK, core_ps)
+    assert (vga.period, vga.width) == (period, vga_width)
+    assert (sd.period, sd.width) == (period, sd_width)
+    assert model.width_tolerance(period) == tolerance
+    assert model.width_tolerance(period + 1) == tolerance
+    assert abs(vga.width - sd.width) > 2 * tolerance
+
+    # the hsync periods lie 7 ppm apart, far inside the period window
+    vga_line = 800 * model.pixel_ps_of(VGA_CLOCK)
+    sd_line = 858 * model.pixel_ps_of(SD_CLOCK)
+    assert 6e-6 < float(sd_line / vga_line - 1) < 8e-6
+    assert model.period_matches(vga, sd.period)
+
+
+def test_width_window_bounds():
+    entry = model.ModeEntry(lines=525, period=4237, width=508)
+    assert model.width_window(entry) == (473, 543)
+    assert model.width_matches(entry, 473) and model.width_matches(entry, 543)
+    assert not model.width_matches(entry, 472) and not model.width_matches(entry, 544)
+
+    # lower bound stops at zero
+    narrow = model.ModeEntry(lines=525, period=1000, width=5)
+    assert model.width_tolerance(1000) == 9
+    assert model.width_window(narrow) == (0, 14)
+    assert model.width_matches(narrow, 0)
+
+    # a window that reaches 4095 takes a saturated width
+    wide = model.ModeEntry(lines=525, period=4237, width=4080)
+    assert model.width_matches(wide, 4095) and model.width_matches(wide, 9000)
+    assert not model.width_matches(model.ModeEntry(lines=525, period=4237, width=4000), 9000)
+
+
+def test_width_zero_is_not_checked():
+    entry = model.ModeEntry(lines=525, period=4237)
+    for width in (0, 306, 508, 4095):
+        assert model.width_matches(entry, width)
+    assert model.hsync_loss(entry, period=4237, width=306) is False
+    assert model.ModeEntry(lines=525, period=4237, width=508).hperiod_word() == 0x01FC108D
+    assert entry.hperiod_word() == 4237
+    with pytest.raises(ValueError):
+        model.ModeEntry(lines=525, period=4237, width=4096).hperiod_word()
+
+
+def test_period_window():
+    entry = model.ModeEntry(lines=525, period=4237)
+    assert model.period_window(4237) == 20
+    assert model.period_matches(entry, 4217) and model.period_matches(entry, 4257)
+    assert not model.period_matches(entry, 4216) and not model.period_matches(entry, 4258)
+    assert model.period_window(255) == 0
+
+
+def test_two_entries_equal_but_for_width():
+    vga = real_entry(800, 96, VGA_CLOCK, 7500)
+    sd = real_entry(858, 62, SD_CLOCK, 7500)
+    sd = model.ModeEntry(lines=vga.lines, period=vga.period, width=sd.width)
+    table = [None, None, vga, sd]
+    assert model.match_entry(table, measure(vga)) == 2
+    assert model.match_entry(table, measure(sd)) == 3
+    assert model.match_entry(table, measure(vga, width=vga.width + 35)) == 2
+    assert model.match_entry(table, measure(sd, width=sd.width - 35)) == 3
+    assert model.match_entry(table, measure(vga, width=400)) is None
+
+    # the lower index wins in both windows; a gap of 2T + 1 leaves none
+    tolerance = model.width_tolerance(vga.period)
+    close = model.ModeEntry(lines=vga.lines, period=vga.period, width=vga.width - 2 * tolerance)
+    table = [None, None, vga, close]
+    assert model.match_entry(table, measure(vga, width=vga.width - tolerance)) == 2
+    assert model.match_entry(table, measure(vga, width=vga.width - tolerance - 1)) == 3
+    apart = model.ModeEntry(lines=vga.lines, period=vga.period, width=vga.width - 2 * tolerance - 1)
+    for width in range(apart.width - tolerance, vga.width + tolerance + 1):
+        expected = 0 if width >= vga.width - tolerance else 1
+        assert model.match_entry([vga, apart], measure(vga, width=width)) == expected
+
+
+def test_first_matching_entry_wins_and_unset_width_matches_all():
+    vga = real_entry(800, 96, VGA_CLOCK, 7500)
+    sd = model.ModeEntry(lines=vga.lines, period=vga.period,
+                         width=real_entry(858, 62, SD_CLOCK, 7500).width)
+    unset_vga = model.ModeEntry(lines=vga.lines, period=vga.period)
+    unset_sd = model.ModeEntry(lines=vga.lines, period=vga.period)
+
+    # release 1.2: the first entry takes both sources
+    assert model.match_entry([unset_vga, unset_sd], measure(sd)) == 0
+    assert model.match_entry([unset_vga, sd], measure(sd)) == 0
+    assert model.match_entry([vga, unset_sd], measure(vga)) == 0
+    assert model.match_entry([vga, unset_sd], measure(sd)) == 1
+
+    # an invalid entry, or one of other lines or polarity, is passed over
+    hidden = model.ModeEntry(lines=vga.lines, period=vga.period, valid=False)
+    other = model.ModeEntry(lines=vga.lines, period=vga.period, hsync_high=True)
+    assert model.match_entry([hidden, other, sd], measure(sd)) == 2
+    assert model.match_entry([hidden, other], measure(sd)) is None
+
+
+def test_loss_at_a_width_or_period_outside_the_entry():
+    vga = real_entry(800, 96, VGA_CLOCK, 7500)
+    sd = real_entry(858, 62, SD_CLOCK, 7500)
+    assert not model.hsync_loss(vga, period=vga.period, width=vga.width)
+    assert model.hsync_loss(vga, width=sd.width)
+    assert model.hsync_loss(sd, width=vga.width)
+    assert model.hsync_loss(vga, period=vga.period + 21)
+    assert not model.hsync_loss(real_entry(800, 96, VGA_CLOCK, 7500, width_set=False),
+                                period=sd.period, width=sd.width)
+    assert model.frame_loss(vga, measure(vga, width=sd.width))
+    assert model.frame_loss(vga, model.Measurement(lines=526, period=vga.period, width=vga.width))
+    assert not model.frame_loss(vga, measure(vga))
+
+
+@pytest.mark.parametrize("divider", [384, 672, 800, 858, 2200, 4095])
+def test_tolerance_covers_the_width_error(divider):
+    # the count is an integer under the bound, with a cycle of jitter left
+    for period in range(256, 1 << 16, 7):
+        bound = model.width_error_bound(period, divider)
+        largest_error = math.ceil(bound) - 1
+        assert model.width_tolerance(period) >= largest_error + 1
+
+
+def test_tolerance_falls_short_below_divider_384():
+    assert any(model.width_tolerance(period) < math.ceil(model.width_error_bound(period, 300))
+               for period in range(256, 1 << 16, 7))
+
+
+def test_mode_width_case_file():
+    keys = make_cases.width_case()
+    text = (Path(make_cases.CASES) / "mode_width" / "modes.txt").read_text().splitlines()
+    listed = dict(line.split() for line in text if line and not line.startswith("#"))
+    assert listed == {key: str(value) for key, value in keys.items()}
+
+    # equal line times, widths told apart, and release 1.2 behaviour unset
+    first, second = make_cases.WIDTH_MODES["first"], make_cases.WIDTH_MODES["second"]
+    assert first["h_total"] * first["pixel_ps"] == second["h_total"] * second["pixel_ps"]
+    for suffix in ("750", "722"):
+        assert keys[f"first_hperiod_{suffix}"] == keys[f"second_hperiod_{suffix}"]
+        assert abs(keys[f"first_hwidth_{suffix}"] - keys[f"second_hwidth_{suffix}"]) > \
+            2 * keys[f"first_tolerance_{suffix}"]
+        assert keys[f"match_second_unset_{suffix}"] == keys["first_entry"]
+        assert keys[f"match_second_set_{suffix}"] == keys["second_entry"]
+        assert keys[f"loss_first_second_unset_{suffix}"] == 0
+        assert keys[f"loss_first_second_set_{suffix}"] == 1
+    assert (keys["first_hperiod_750"], keys["first_hwidth_750"], keys["second_hwidth_750"]) == \
+        (1052, 126, 76)
