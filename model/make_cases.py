@@ -179,9 +179,9 @@ def case_text(name, case):
 # 23 ps, about a quarter of the real ones, so both lines take exactly
 # 7.8936 us and the periods cannot tell them apart. A frame holds 5 lines.
 WIDTH_MODES = {
-    "first":  dict(name="vga_640x480", pixel_ps=9867, h_total=800, h_sync=96,
+    "first":  dict(name="vga_640x480_quarter", pixel_ps=9867, h_total=800, h_sync=96,
                    h_start=144, width=640),
-    "second": dict(name="sd_720x480", pixel_ps=9200, h_total=858, h_sync=62,
+    "second": dict(name="sd_720x480_quarter", pixel_ps=9200, h_total=858, h_sync=62,
                    h_start=122, width=720),
 }
 WIDTH_FRAME = dict(v_total=5, hsync_high=0, vsync_high=0)

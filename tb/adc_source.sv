@@ -100,6 +100,34 @@ module adc_source (
     pattern_first    = 0;
   endtask
 
+  // A mode change at the start of a line of the frame in progress, between
+  // modes of one line time: the hsync edges keep their period and the new
+  // mode goes on from the same line, so the frame keeps its record and
+  // holds lines of both modes. Such a frame must never be published.
+  task automatic switch_at_line(int index, longint pixel_ps, int line);
+    longint line_ps;
+    longint frame_ps;
+    longint boundary_ps;
+    longint now;
+    now         = now_ps();
+    line_ps     = longint'(source.src_h_total) * source_pixel_ps;
+    frame_ps    = line_ps * longint'(source.src_v_total);
+    boundary_ps = source_origin_ps + (now - source_origin_ps) / frame_ps * frame_ps + longint'(line) * line_ps;
+    if (boundary_ps <= now)
+      boundary_ps += frame_ps;
+    #(real'(boundary_ps - now) / 1000.0);
+    if (record != null)
+      record.junk_allowed = 1'b1;
+    case_index       = index;
+    source           = cases[index];
+    source_pixel_ps  = pixel_ps;
+    source_origin_ps = boundary_ps - longint'(line) * longint'(source.src_h_total) * pixel_ps;
+    source_h_total   = source.src_h_total;
+    frame_index      = 0;
+    last_pixel_index = -2;
+    pattern_first    = 0;
+  endtask
+
   // The source is black until the pattern starts, at the next frame; the
   // pattern's frame index f counts from there
   task automatic start_pattern();

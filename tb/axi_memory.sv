@@ -304,7 +304,7 @@ module axi_memory (
   function automatic void publish_frame(int slot);
     source_frame record;
     record = frames[slot_frame[slot]];
-    if (record.junk_allowed)
+    if (record.junk_allowed && !junk_publication_allowed)
       fail($sformatf("source frame %0d was published in slot %0d although it was not captured at a locked, matched divider",
                      record.frame, slot));
     trace_note($sformatf("frame %0d published in slot %0d in cycles %0d to %0d", slot_frame[slot], slot,

@@ -1345,7 +1345,53 @@ module frc_tb;
     wait_source_frames(1);
     wait_output_frames(2);
     check_counters();
+    restart_phase_search();
     finish_run();
+  endtask
+
+  // A search that starts again from a manual phase must begin at phase 0.
+  // CONTROL is written in the vertical blanking, because with phase_search
+  // clear the phase follows PHASE at once.
+  localparam int MANUAL_PHASE  = 23;
+  localparam int RESTART_STEPS = 3;
+
+  task automatic restart_phase_search();
+    bit [31:0] value;
+    int        restart;
+    u_config.write_register(REG_PHASE, 32'(MANUAL_PHASE));
+    wait_source_line(main_case.src_v_start + main_case.src_height + 1);
+    restart = frames.size() - 1;
+    u_config.write_register(REG_CONTROL, 32'h1);
+    wait_cycles(4);
+    u_config.read_register(REG_STATUS, value);
+    if (int'(pll_phase) != MANUAL_PHASE || int'(value[10:6]) != MANUAL_PHASE || value[16])
+      fail($sformatf("pll_phase %0d, STATUS phase %0d and search done %b with phase_search clear, expected PHASE %0d and not done",
+                     pll_phase, value[10:6], value[16], MANUAL_PHASE));
+
+    // one step a frame from phase 0, from the frame after the set
+    u_config.write_register(REG_CONTROL, 32'h3);
+    if (u_source.line_in_frame < main_case.src_v_start + main_case.src_height || frames.size() - 1 != restart)
+      fail("phase_search was not set again in the vertical blanking of one source frame");
+    wait_source_frames(RESTART_STEPS + 1);
+    wait_mid_frame();
+    for (int step = 1; step <= RESTART_STEPS; step++) begin
+      if (frames[restart + step].phase != step - 1 || frames[restart + step].phase_mixed)
+        fail($sformatf("source frame %0d after phase_search was set again from phase %0d ran at phase %0d%s, expected %0d",
+                       step, MANUAL_PHASE, frames[restart + step].phase,
+                       frames[restart + step].phase_mixed ? " and changed" : "", step - 1));
+    end
+    u_config.read_register(REG_STATUS, value);
+    if (int'(value[10:6]) != RESTART_STEPS || value[16])
+      fail($sformatf("STATUS phase %0d and search done %b, expected phase %0d in a search", value[10:6], value[16], RESTART_STEPS));
+    note($sformatf("phase search set again at phase %0d: source frames %0d to %0d ran at phases 0 to %0d",
+                   MANUAL_PHASE, restart + 1, restart + RESTART_STEPS, RESTART_STEPS - 1));
+
+    // cleared in mid-search, the phase returns to PHASE
+    wait_source_line(main_case.src_v_start + main_case.src_height + 1);
+    u_config.write_register(REG_CONTROL, 32'h1);
+    wait_cycles(4);
+    if (int'(pll_phase) != MANUAL_PHASE)
+      fail($sformatf("pll_phase %0d after phase_search was cleared in a search, expected PHASE %0d", pll_phase, MANUAL_PHASE));
   endtask
 
   // ------------------------------------------------------------------------
@@ -2159,7 +2205,261 @@ module frc_tb;
     change_at_same_rate(1, second_entry);
     change_at_same_rate(0, main_entry);
     check_counters();
+    run_width_pair(old_mode);
     finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Modes that only the hsync width tells apart (design review P3)
+  // ------------------------------------------------------------------------
+
+  // The pair, its table values and the model's verdicts come from the
+  // reference model. Keys of the core period in use end in 750 or 722.
+  string width_keys[string];
+
+  task automatic load_width_keys();
+    int    fd;
+    string line;
+    string key;
+    string value;
+    fd = $fopen({case_directory, "/mode_width/modes.txt"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s/mode_width/modes.txt", case_directory));
+      finish_run();
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%s %s", key, value) == 2)
+        width_keys[key] = value;
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic int width_key(string key);
+    if (!width_keys.exists(key)) begin
+      fail($sformatf("mode_width/modes.txt has no key %s", key));
+      return 0;
+    end
+    return width_keys[key].atoi();
+  endfunction
+
+  function automatic string core_suffix();
+    return core_period_ns < 7.4 ? "722" : "750";
+  endfunction
+
+  function automatic test_case width_mode(test_case base, string role);
+    test_case mode;
+    mode = scaled_mode(base, width_keys[{role, "_name"}], longint'(width_key({role, "_pixel_ps"})),
+                       width_key({role, "_h_total"}), width_key({role, "_h_sync"}), width_key({role, "_h_start"}),
+                       width_key({role, "_width"}), width_key("v_total"), width_key("hsync_high") != 0,
+                       width_key("vsync_high") != 0);
+    narrow_raster(mode, 384);
+    return mode;
+  endfunction
+
+  // the whole entry, then MODE_HPERIOD with the model's period and width
+  task automatic write_width_entry(test_case mode, string role, bit width_set);
+    int entry;
+    int period;
+    int width;
+    entry  = width_key({role, "_entry"});
+    period = width_key({role, "_hperiod_", core_suffix()});
+    width  = width_set ? width_key({role, "_hwidth_", core_suffix()}) : 0;
+    if (period != hsync_period_cycles(mode))
+      fail($sformatf("the model gives %s an hsync period of %0d cycles, the testbench %0d",
+                     mode.name, period, hsync_period_cycles(mode)));
+    write_mode_entry(entry, mode, 1'b1, mode.src_h_total);
+    u_config.write_register(REG_MODE + 8'(8 * entry) + 8'd1, {4'd0, 12'(width), 16'(period)});
+  endtask
+
+  // The new entry matches and its divider follows the safe one. From the
+  // output frame after the loss only background or frames of the new mode
+  // are shown, and with wait_shown set one of them is.
+  task automatic recover_on_entry(int index, int entry, int first_value, int shown_from, string name, bit wait_shown);
+    test_case mode;
+    longint   deadline;
+    mode = cases[index];
+    deadline = core_cycle + 5 * frame_cycles(mode);
+    while (!(pll_lock && int'(pll_div) == mode.src_h_total)) begin
+      @(posedge core_clk);
+      if (core_cycle > deadline) begin
+        fail($sformatf("%s: no lock at divider %0d of %s", name, mode.src_h_total, mode.name));
+        finish_run();
+      end
+    end
+    wait_capture_running(8);
+    check_entry(entry, name);
+    check_steps(mode);
+    if (wait_shown)
+      wait_new_mode_shown(index, 24);
+    if (!dividers_are(first_value, '{safe_divider, mode.src_h_total}))
+      fail($sformatf("%s: pll_div took the values%s, expected %0d %0d",
+                     name, divider_text(first_value), safe_divider, mode.src_h_total));
+    for (int frame = shown_from; frame < displayed_frames.size(); frame++) begin
+      if (displayed_frames[frame] >= 0 && (frames[displayed_frames[frame]].case_index != index ||
+                                           frames[displayed_frames[frame]].junk_allowed))
+        fail($sformatf("%s: output frame %0d shows source frame %0d, not a frame of %s",
+                       name, frame, displayed_frames[frame], mode.name));
+    end
+  endtask
+
+  // a frame in progress that capture writes, so that a change tears it
+  task automatic wait_captured_frame();
+    while (u_source.record_index < 0 || !frames[u_source.record_index].written)
+      @(posedge core_clk);
+  endtask
+
+  function automatic bit frame_shown(int index);
+    foreach (displayed_frames[frame])
+      if (displayed_frames[frame] == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // With a width in both entries the first pulse of the new mode that ends
+  // while capture runs is a loss, so the frame in progress is aborted
+  task automatic change_width(int index, string role, string old_role, int line, string place);
+    test_case mode;
+    string    name;
+    string    suffix;
+    longint   change_cycle;
+    longint   early;
+    longint   late;
+    int       entry;
+    int       first_value;
+    int       shown_from;
+    int       torn;
+    mode   = cases[index];
+    suffix = core_suffix();
+    name   = $sformatf("%s in %s", mode.name, place);
+    entry  = width_key({"match_", role, "_set_", suffix});
+    if (width_key({"loss_", old_role, "_", role, "_set_", suffix}) != 1)
+      fail($sformatf("%s: the model finds no loss, so the case tests nothing", name));
+    first_value = divider_values.size();
+    wait_captured_frame();
+    u_source.switch_at_line(index, mode.pixel_ps, line);
+    change_cycle = core_cycle;
+    torn         = u_source.record_index;
+    note($sformatf("source changes to %s at line %0d, in source frame %0d", mode.name, line, torn));
+
+    // The new pulse reaches the core through the port register and the
+    // synchronizer, and its width is compared when it ends. The window
+    // allows the tolerance for that path and 24 cycles for the compare.
+    early = change_cycle + width_key({role, "_hwidth_", suffix}) - width_key({old_role, "_tolerance_", suffix});
+    late  = change_cycle + width_key({role, "_hwidth_", suffix}) + width_key({old_role, "_tolerance_", suffix}) + 24;
+    while (int'(pll_div) != safe_divider && core_cycle < late)
+      @(posedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("%s: pll_div is %0d %0d cycles after the change, expected the safe divider %0d at the end of the first hsync pulse",
+                     name, pll_div, core_cycle - change_cycle, safe_divider));
+      finish_run();
+    end
+    if (core_cycle < early)
+      fail($sformatf("%s: loss %0d cycles after the change, before the first hsync pulse of the new mode ended",
+                     name, core_cycle - change_cycle));
+    note($sformatf("%s: safe divider written %0d cycles after the change", name, core_cycle - change_cycle));
+    disable_cycles.push_back(core_cycle);
+    shown_from = displayed_frames.size() + 1;
+
+    recover_on_entry(index, entry, first_value, shown_from, name, 1'b1);
+    if (frames[torn].published || frames[torn].publish_seen)
+      fail($sformatf("%s: source frame %0d, which holds lines of both modes, was published", name, torn));
+    if (frame_shown(torn))
+      fail($sformatf("%s: source frame %0d, which holds lines of both modes, was shown", name, torn));
+  endtask
+
+  // 640x480 at 60 Hz and 720x480 at 59.94 Hz at one line time, equal line
+  // counts and polarities. With both widths unset the first entry takes
+  // both modes, as in release 1.2: the torn frame is published and the
+  // other mode is captured at the first entry's divider and window. With
+  // both widths set each change is a loss, inside the active lines and in
+  // the vertical blanking, where the frame that the next vsync edge would
+  // close is aborted although its active lines are whole.
+  task automatic run_width_pair(test_case base);
+    test_case  first;
+    test_case  second;
+    string     suffix;
+    int        first_value;
+    int        shown_from;
+    int        torn;
+    int        wrong;
+    longint    deadline;
+    load_width_keys();
+    suffix = core_suffix();
+    first  = width_mode(base, "first");
+    second = width_mode(base, "second");
+    cases[1] = first;
+    write_width_entry(first, "first", 1'b0);
+    write_width_entry(second, "second", 1'b0);
+
+    // about half the line time at the same divider: a loss at the first
+    // short period, then the first mode's entry
+    first_value = divider_values.size();
+    u_source.start(1, first.pixel_ps);
+    deadline = core_cycle + 2 * line_cycles(first) + 64;
+    while (int'(pll_div) != safe_divider && core_cycle < deadline)
+      @(posedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("pll_div is %0d two lines after the change to %s, expected the safe divider %0d",
+                     pll_div, first.name, safe_divider));
+      finish_run();
+    end
+    disable_cycles.push_back(core_cycle);
+    shown_from = displayed_frames.size() + 1;
+    recover_on_entry(1, width_key({"match_first_unset_", suffix}), first_value, shown_from, first.name, 1'b0);
+    cases[0] = second;
+    clear_counters();
+
+    // widths unset: no loss, the torn frame is published
+    if (width_key({"loss_first_second_unset_", suffix}) != 0 ||
+        width_key({"match_second_unset_", suffix}) != width_key("first_entry"))
+      fail("the model does not give release 1.2 behaviour with the widths unset");
+    junk_publication_allowed = 1'b1;
+    first_value = divider_values.size();
+    wait_captured_frame();
+    u_source.switch_at_line(0, second.pixel_ps, 2);
+    torn = u_source.record_index;
+    note($sformatf("source changes to %s at line 2 with both widths unset, in source frame %0d", second.name, torn));
+    deadline = core_cycle + 3 * frame_cycles(second);
+    while (!frames[torn].publish_seen && core_cycle < deadline)
+      @(posedge core_clk);
+    if (!frames[torn].publish_seen)
+      fail($sformatf("source frame %0d, torn with both widths unset, was not published", torn));
+
+    // the other mode stays on the first entry
+    wait_source_frames(1);
+    wait_mid_frame();
+    wrong = -1;
+    for (int index = torn + 1; index < frames.size(); index++)
+      if (frames[index].case_index == 0 && frames[index].written && frames[index].publish_seen &&
+          frames[index].entry_name == first.name)
+        wrong = index;
+    if (wrong < 0)
+      fail($sformatf("no frame of %s was captured and published on the entry of %s", second.name, first.name));
+    check_entry(width_key({"match_second_unset_", suffix}), {second.name, " with both widths unset"});
+    if (divider_values.size() != first_value)
+      fail($sformatf("pll_div took the values%s with both widths unset, expected no change", divider_text(first_value)));
+    note($sformatf("widths unset: source frame %0d published, %s captured on entry %0d up to frame %0d",
+                   torn, second.name, width_key("first_entry"), wrong));
+
+    // Widths set. A write to the entry in use need not act before the next
+    // match, so a capture disable makes the controller match again.
+    write_width_entry(first, "first", 1'b1);
+    write_width_entry(second, "second", 1'b1);
+    first_value = divider_values.size();
+    shown_from  = displayed_frames.size() + 1;
+    u_config.write_register(REG_CONTROL, 32'h0);
+    disable_cycles.push_back(u_config.response_cycle);
+    u_config.write_register(REG_CONTROL, 32'h1);
+    wait_cycles(64);
+    junk_publication_allowed = 1'b0;
+    recover_on_entry(0, width_key({"match_second_set_", suffix}), first_value, shown_from,
+                     {second.name, " after the widths were set"}, 1'b0);
+
+    change_width(1, "first", "second", 2, "the active lines");
+    change_width(0, "second", "first", 3, "the vertical blanking");
+    check_counters();
   endtask
 
   // ------------------------------------------------------------------------

@@ -140,7 +140,7 @@ package frc_tb_pkg;
         if (address >= 8'h40 && address <= 8'h7F && address[2:0] <= 3'd4) begin
           case (address[2:0])
             3'd0: info.mask = 32'h0000_B7FF;
-            3'd1: info.mask = 32'h0000_FFFF;
+            3'd1: info.mask = 32'h0FFF_FFFF;
             3'd2: info.mask = 32'h0000_0FFF;
             3'd3: info.mask = 32'h0FFF_0FFF;
             default: info.mask = 32'h07FF_07FF;
@@ -403,6 +403,11 @@ package frc_tb_pkg;
 
   source_frame frames[$];
   int          active_frame = -1;
+
+  // A frame torn by a change between modes that only the hsync width tells
+  // apart is published when neither entry sets a width, so such frames may
+  // be published while this is set
+  bit junk_publication_allowed = 1'b0;
 
   // sampling sharpness from the PLL phase
   int sharp_phase = 11;
