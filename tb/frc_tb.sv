@@ -1374,17 +1374,17 @@ module frc_tb;
       fail("phase_search was not set again in the vertical blanking of one source frame");
     wait_source_frames(RESTART_STEPS + 1);
     wait_mid_frame();
+    note($sformatf("phase_search set again at phase %0d in source frame %0d", MANUAL_PHASE, restart));
     for (int step = 1; step <= RESTART_STEPS; step++) begin
-      if (frames[restart + step].phase != step - 1 || frames[restart + step].phase_mixed)
-        fail($sformatf("source frame %0d after phase_search was set again from phase %0d ran at phase %0d%s, expected %0d",
-                       step, MANUAL_PHASE, frames[restart + step].phase,
-                       frames[restart + step].phase_mixed ? " and changed" : "", step - 1));
+      if (frames[restart + step].phase != step - 1)
+        fail($sformatf("source frame %0d after phase_search was set again from phase %0d ran at phase %0d, expected %0d",
+                       step, MANUAL_PHASE, frames[restart + step].phase, step - 1));
+      else if (frames[restart + step].phase_mixed)
+        fail($sformatf("the phase changed inside the window of source frame %0d after phase_search was set again", step));
     end
     u_config.read_register(REG_STATUS, value);
     if (int'(value[10:6]) != RESTART_STEPS || value[16])
       fail($sformatf("STATUS phase %0d and search done %b, expected phase %0d in a search", value[10:6], value[16], RESTART_STEPS));
-    note($sformatf("phase search set again at phase %0d: source frames %0d to %0d ran at phases 0 to %0d",
-                   MANUAL_PHASE, restart + 1, restart + RESTART_STEPS, RESTART_STEPS - 1));
 
     // cleared in mid-search, the phase returns to PHASE
     wait_source_line(main_case.src_v_start + main_case.src_height + 1);
