@@ -2397,6 +2397,7 @@ module frc_tb;
     // short period, then the first mode's entry
     first_value = divider_values.size();
     u_source.start(1, first.pixel_ps);
+    note($sformatf("source changes to %s with both widths unset", first.name));
     deadline = core_cycle + 2 * line_cycles(first) + 64;
     while (int'(pll_div) != safe_divider && core_cycle < deadline)
       @(posedge core_clk);
