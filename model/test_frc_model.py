@@ -755,4 +755,4 @@ def test_mode_width_case_file():
         assert keys[f"loss_first_second_unset_{suffix}"] == 0
         assert keys[f"loss_first_second_set_{suffix}"] == 1
     assert (keys["first_hperiod_750"], keys["first_hwidth_750"], keys["second_hwidth_750"]) == \
-        (1052, 126, 76)
+        (732, 88, 53)

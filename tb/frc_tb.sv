@@ -1372,9 +1372,9 @@ module frc_tb;
     u_config.write_register(REG_CONTROL, 32'h3);
     if (u_source.line_in_frame < main_case.src_v_start + main_case.src_height || frames.size() - 1 != restart)
       fail("phase_search was not set again in the vertical blanking of one source frame");
-    wait_source_frames(RESTART_STEPS + 1);
-    wait_mid_frame();
     note($sformatf("phase_search set again at phase %0d in source frame %0d", MANUAL_PHASE, restart));
+    wait_source_frames(RESTART_STEPS);
+    wait_source_line(main_case.src_v_start + main_case.src_height + 1);
     for (int step = 1; step <= RESTART_STEPS; step++) begin
       if (frames[restart + step].phase != step - 1)
         fail($sformatf("source frame %0d after phase_search was set again from phase %0d ran at phase %0d, expected %0d",
@@ -1383,11 +1383,11 @@ module frc_tb;
         fail($sformatf("the phase changed inside the window of source frame %0d after phase_search was set again", step));
     end
     u_config.read_register(REG_STATUS, value);
-    if (int'(value[10:6]) != RESTART_STEPS || value[16])
-      fail($sformatf("STATUS phase %0d and search done %b, expected phase %0d in a search", value[10:6], value[16], RESTART_STEPS));
+    if (int'(value[10:6]) != RESTART_STEPS - 1 || value[16])
+      fail($sformatf("STATUS phase %0d and search done %b, expected phase %0d in a search",
+                     value[10:6], value[16], RESTART_STEPS - 1));
 
-    // cleared in mid-search, the phase returns to PHASE
-    wait_source_line(main_case.src_v_start + main_case.src_height + 1);
+    // cleared in mid-search, in the same blanking, the phase returns to PHASE
     u_config.write_register(REG_CONTROL, 32'h1);
     wait_cycles(4);
     if (int'(pll_phase) != MANUAL_PHASE)
@@ -2375,7 +2375,8 @@ module frc_tb;
   // other mode is captured at the first entry's divider and window. With
   // both widths set each change is a loss, inside the active lines and in
   // the vertical blanking, where the frame that the next vsync edge would
-  // close is aborted although its active lines are whole.
+  // close is aborted although its active lines are whole. The pair's frames
+  // are shorter than an output frame, so some published frames are skipped.
   task automatic run_width_pair(test_case base);
     test_case  first;
     test_case  second;
@@ -2393,7 +2394,7 @@ module frc_tb;
     write_width_entry(first, "first", 1'b0);
     write_width_entry(second, "second", 1'b0);
 
-    // about half the line time at the same divider: a loss at the first
+    // a third of the line time at the same divider: a loss at the first
     // short period, then the first mode's entry
     first_value = divider_values.size();
     u_source.start(1, first.pixel_ps);
@@ -2410,7 +2411,6 @@ module frc_tb;
     shown_from = displayed_frames.size() + 1;
     recover_on_entry(1, width_key({"match_first_unset_", suffix}), first_value, shown_from, first.name, 1'b0);
     cases[0] = second;
-    clear_counters();
 
     // widths unset: no loss, the torn frame is published
     if (width_key({"loss_first_second_unset_", suffix}) != 0 ||
@@ -2429,19 +2429,16 @@ module frc_tb;
       fail($sformatf("source frame %0d, torn with both widths unset, was not published", torn));
 
     // the other mode stays on the first entry
-    wait_source_frames(1);
-    wait_mid_frame();
-    wrong = -1;
-    for (int index = torn + 1; index < frames.size(); index++)
-      if (frames[index].case_index == 0 && frames[index].written && frames[index].publish_seen &&
-          frames[index].entry_name == first.name)
-        wrong = index;
-    if (wrong < 0)
-      fail($sformatf("no frame of %s was captured and published on the entry of %s", second.name, first.name));
+    wrong = torn + 1;
+    while (!(frames.size() > wrong && frames[wrong].publish_seen) && core_cycle < deadline)
+      @(posedge core_clk);
+    if (frames.size() <= wrong || !(frames[wrong].case_index == 0 && frames[wrong].written &&
+                                    frames[wrong].publish_seen && frames[wrong].entry_name == first.name))
+      fail($sformatf("source frame %0d of %s was not captured and published on the entry of %s", wrong, second.name, first.name));
     check_entry(width_key({"match_second_unset_", suffix}), {second.name, " with both widths unset"});
     if (divider_values.size() != first_value)
       fail($sformatf("pll_div took the values%s with both widths unset, expected no change", divider_text(first_value)));
-    note($sformatf("widths unset: source frame %0d published, %s captured on entry %0d up to frame %0d",
+    note($sformatf("widths unset: source frame %0d published, %s captured on entry %0d in frame %0d",
                    torn, second.name, width_key("first_entry"), wrong));
 
     // Widths set. A write to the entry in use need not act before the next
