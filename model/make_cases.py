@@ -176,7 +176,7 @@ def case_text(name, case):
 
 # 640x480 at 60 Hz and 720x480 at 59.94 Hz keep their pixels per line and
 # their hsync widths in pixels. Their pixel periods are 429 and 400 times
-# 16 ps, 5.79 times shorter than the real ones, so both lines take exactly
+# 16 ps, the real ones divided by 5.79, so both lines take exactly
 # 5.4912 us and the periods cannot tell them apart. A frame holds 5 lines.
 WIDTH_MODES = {
     "first":  dict(name="vga_640x480_fast", pixel_ps=6864, h_total=800, h_sync=96,

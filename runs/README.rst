@@ -150,4 +150,8 @@ Record                      Decision
                             the longest write stall, the bench cut to about
                             28 s, the close word window kept, and the run of
                             design review P4
+``bench_1_3.rst``           the model and runs for the hsync width check of
+                            release 1.3 (design review P3), its planted
+                            fault, and the restarted phase search for
+                            mutant survivor 99
 ==========================  ==================================================
