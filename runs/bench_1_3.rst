@@ -259,7 +259,12 @@ apart from the three lines below.
   follow from it were seen. The phase stayed fixed in same_rate, so the
   phase step that the tolerance allows for was not met inside a pulse.
 - The real modes' vsync widths (2 and 6 lines) were not kept.
-- Coverage, mutants and the gate-level runs were not run on this bench.
+- The mutants check and the gate-level runs were not run on this bench.
+  Coverage was (``--only coverage -j 4``, 114 s) and gave 99.605% of lines
+  (1,767 of 1,774) and 98.677% of branches (746 of 756). A saturated width
+  (``timing_controller_period.sv`` line 147, a pulse over 4,095 core
+  cycles) is among the branches not reached, and so is the saturated
+  window that section 4.3 of the interface specification describes.
 - The raised revision's values (keys ending in 722) were run only with
   the team's simulator, for same_rate, sync_coincident and config at
   ``+period_ns=7.22``, which passed.
