@@ -105,10 +105,12 @@ P1     high      The last response of frame k returns while frame k+1's       No
 P2     high      A core reset alone with 9 of 16 W beats sent and three B     None: ``core_rst_n`` is the AXI interface reset (ARESETn),   ``resets`` (R2)
                  responses open leaves the interconnect expecting 7 beats     so the interconnect port is reset with the block, as the
                                                                               integration notes require.
-P3     high      Inside a frame the source changes to a mode of equal         None in this change. The mode table cannot tell such modes   Not tested
-                 period, line count and polarity (1360x768 to 1366x768 at     apart, so a frame whose own measurement matches is
-                 1792 x 795): the torn frame's measurement matches and it     published. Listed as a limitation in the interface
-                 is published                                                 specification.
+P3     high      Inside a frame the source changes to a mode of equal         Release 1.3: an entry states its hsync width, measured in    same_rate (switch both ways in the
+                 period, line count and polarity (1360x768 to 1366x768 at     core cycles beside the period with a window of (P >> 7) + 2  active lines and in the blanking,
+                 1792 x 795): the torn frame's measurement matches and it     cycles, and a width outside it is a loss at once, so a torn  and with the widths unset),
+                 is published                                                 frame is aborted (interface specification, sections 4.3 and  planted fault width_check_removed
+                                                                              4.4). Modes that agree in width as well stay a limitation
+                                                                              (W1).
 P4     medium    The PLL loses lock after the close word matched and before   A frame stays open until its publication edge, and every     ``make model``, ``slot_collision``
                  the last response: the rule left open whether it is          abort cause up to that edge aborts it. Publication wins a    (loss one cycle before and in the
                  published                                                    tie in its cycle.                                            publication cycle), planted fault
@@ -178,9 +180,9 @@ W3     medium    A 640x480 source is unplugged and both syncs stay low,       No
                  reference, the last frame repeats and the saturated width
                  count is never compared.
 W4     low       An MSX source at 15.7 kHz has 342 pixels per line. An entry  Specification rule (section 4.3): an entry with a width      Model test
-                 for it with D = 342 and a width set is accepted. At 7.50 ns  set, and SAFE_DIVIDER while any entry has one, use a         test_width_bound_within_tolerance
-                 its P is 8493 and T is 68, but the bound of section 4.3      divider of 384 or more.
-                 (3P/D + 1) is 75.5 cycles, so a width 69 to 75 cycles off
+                 for it with D = 342 and a width set is accepted. At 7.50 ns  set, and SAFE_DIVIDER while any entry has one, use a         test_tolerance_covers_the_width_error,
+                 its P is 8493 and T is 68, but the bound of section 4.3      divider of 384 or more.                                      test_tolerance_falls_short_below_
+                 (3P/D + 1) is 75.5 cycles, so a width 69 to 75 cycles off                                                                 divider_384
                  during the phase search lies within the bound and is still
                  a loss. Section 4.3 states that D >= 384 holds for the
                  entry's divider, but no rule requires it.

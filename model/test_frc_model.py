@@ -756,3 +756,18 @@ def test_mode_width_case_file():
         assert keys[f"loss_first_second_set_{suffix}"] == 1
     assert (keys["first_hperiod_750"], keys["first_hwidth_750"], keys["second_hwidth_750"]) == \
         (732, 88, 53)
+
+
+def test_cvt_pair_not_separated():
+    # 1400x1050 and 1680x1050 at 60 Hz (CVT): 1089 lines each, hsync at
+    # the same share of the line, so the width leaves them apart by less
+    # than 2T and the lower entry takes both sources (design review W1)
+    low = model.ModeEntry(lines=1089, period=model.core_cycles(1864, model.pixel_ps_of(121_750_000), 7500),
+                          width=model.core_cycles(144, model.pixel_ps_of(121_750_000), 7500))
+    high = model.ModeEntry(lines=1089, period=model.core_cycles(2240, model.pixel_ps_of(146_250_000), 7500),
+                           width=model.core_cycles(176, model.pixel_ps_of(146_250_000), 7500))
+    assert abs(low.period - high.period) <= model.period_window(low.period)
+    assert model.width_tolerance(low.period) == 17
+    assert abs(low.width - high.width) <= 2 * model.width_tolerance(low.period)
+    assert model.match_entry([low, high], measure(low)) == 0
+    assert model.match_entry([low, high], measure(high)) == 0
