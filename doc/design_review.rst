@@ -153,7 +153,7 @@ unless the specification is named. The faults found are listed below.
 ID     Severity  Failing case                                                 Fix or reason for none                                       Test or run
 =====  ========  ===========================================================  ===========================================================  ==================================
 W1     medium    1400x1050 and 1680x1050 at 60 Hz (CVT) both have 1089        None in this change. The hsync width cannot separate modes   Model test
-                 lines, hsync low, vsync high and periods of 2041 and 2042    whose hsync is the same share of one line, so such CVT       test_cvt_pair_not_separated
+                 lines, hsync low, vsync high and periods of 2041 and 2042    whose hsync is the same share of one line, so such CVT       ``test_cvt_pair_not_separated``
                  core cycles at 7.50 ns. Their hsync widths are 158 and 160   pairs stay a limitation of the interface specification
                  cycles with T of 17, because CVT sets hsync to 8% of the     (section 4.4), and the plan no longer says that the width
                  line. The lower index matches either source, a change        closes P3 as a whole. A vsync width carried in the close
@@ -180,9 +180,9 @@ W3     medium    A 640x480 source is unplugged and both syncs stay low,       No
                  reference, the last frame repeats and the saturated width
                  count is never compared.
 W4     low       An MSX source at 15.7 kHz has 342 pixels per line. An entry  Specification rule (section 4.3): an entry with a width      Model test
-                 for it with D = 342 and a width set is accepted. At 7.50 ns  set, and SAFE_DIVIDER while any entry has one, use a         test_tolerance_covers_the_width_error,
-                 its P is 8493 and T is 68, but the bound of section 4.3      divider of 384 or more.                                      test_tolerance_falls_short_below_
-                 (3P/D + 1) is 75.5 cycles, so a width 69 to 75 cycles off                                                                 divider_384
+                 for it with D = 342 and a width set is accepted. At 7.50 ns  set, and SAFE_DIVIDER while any entry has one, use a         ``test_tolerance_*``
+                 its P is 8493 and T is 68, but the bound of section 4.3      divider of 384 or more.
+                 (3P/D + 1) is 75.5 cycles, so a width 69 to 75 cycles off
                  during the phase search lies within the bound and is still
                  a loss. Section 4.3 states that D >= 384 holds for the
                  entry's divider, but no rule requires it.
