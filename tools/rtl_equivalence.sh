@@ -5,8 +5,8 @@
 
 set -euo pipefail
 
-if [ $# -ne 3 ]; then
-  echo "usage: tools/rtl_equivalence.sh GOLDEN_TREE CANDIDATE_TREE OUT_DIR" >&2
+if [ $# -lt 3 ] || [ $# -eq 4 ]; then
+  echo "usage: tools/rtl_equivalence.sh GOLDEN_TREE CANDIDATE_TREE OUT_DIR [TOP HARNESS_FILE ...]" >&2
   exit 2
 fi
 
@@ -30,6 +30,17 @@ for macro in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 done
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$repo/design.json")
 
+# A harness around the block, read after the tree's files on both sides,
+# takes the place of frc as the top
+top=frc
+if [ $# -gt 3 ]; then
+  top=$4
+  for file in "${@:5}"; do
+    [ -f "$file" ] || { echo "rtl_equivalence: missing $file" >&2; exit 2; }
+    files="$files $(realpath "$file")"
+  done
+fi
+
 # --------------------------------------------------------------------------
 # References
 # --------------------------------------------------------------------------
@@ -37,7 +48,7 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 # Both trees are written as word-level references, from their own folder so
 # that the file names match
 reference() {
-  (cd "$1" && gatesyn ref --top frc ${libs[@]/#/--lib } --threads "$threads" \
+  (cd "$1" && gatesyn ref --top "$top" ${libs[@]/#/--lib } --threads "$threads" \
       --findings "$2.findings" -o "$2" $files) > "$2.log" 2>&1 \
     || { tail -20 "$2.log" >&2; echo "rtl_equivalence: reference of $1 failed" >&2; exit 4; }
 }
@@ -58,7 +69,7 @@ gates() {
   {
     for lib in "${libs[@]}"; do echo "read_liberty -lib $lib"; done
     echo "read_verilog -icells $1"
-    echo "hierarchy -top frc"
+    echo "hierarchy -top $top"
     echo "techmap"
     echo "setundef -zero"
     echo "opt_clean"
@@ -83,7 +94,7 @@ prove() {
   gates "$candidate_reference" "$dir/in/candidate.v"
   cp "$candidate_reference.boxes" "$dir/in/candidate.v.boxes"
   lib_list=$(printf "'%s', " "${libs[@]}")
-  sed -e "s|@LIBS@|${lib_list%, }|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
+  sed -e "s|@LIBS@|${lib_list%, }|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" -e "s|@TOP@|$top|" \
     "$repo/tools/rtl_equivalence.yaml" > "$dir/job.yaml"
   local start=$SECONDS status=0
   (cd "$dir" && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$?
