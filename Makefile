@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all p3-rtl synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all p3-rtl p3-proof p3-proof-case synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -70,6 +70,21 @@ $(P3_SOURCE)/applied: $(RTL) $(P3_PATCH)
 	cp -r rtl $(P3_SOURCE)/rtl
 	patch --quiet --batch --forward -p1 -d $(P3_SOURCE) < $(P3_PATCH)
 	touch $@
+
+# The patched block, with the width field of every MODE_HPERIOD write
+# cleared, proved to change no output from reset on against rtl/, and so
+# are its timing controller with the width input tied to zero and its
+# configuration port behind the same filter. P3_PROOFS names some of them
+# (whole, timing_controller, config_port). The case gives an entry without
+# a width a narrow window, and the proof must reject it.
+P3_PROOFS     ?=
+P3_PROOF_CASE := tests/cases/p3_proof/unset_width_checked.patch
+
+p3-proof:
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/p3_proof.sh $(P3_PROOFS)
+
+p3-proof-case:
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/p3_proof.sh case timing_controller $(P3_PROOF_CASE)
 
 # ==========================================================================
 # Layout stages
@@ -322,7 +337,7 @@ reset-check: final
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
-	    gating-proof-case
+	    gating-proof-case p3-proof-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
