@@ -540,3 +540,53 @@ Figure                               Meaning                                    
 
 Each fault of the design review (``doc/design_review.rst``) has its named
 test or run.
+
+10 Functional ECO of release 1.3
+================================
+
+The mode-width change (section 2.4) was made after sign-off of release
+1.2 as a functional ECO on its routed base database r37. The RTL of r37
+stays in ``rtl/``, so that ``make final`` rebuilds r37 first, and the
+change is the patch ``eco/p3/rtl.patch``, which make applies to a copy.
+The raised revision's timing round then runs on the ECO's database.
+
+The ECO takes these steps, each a stage of the flow with its own
+database.
+
+=====  ======================================  ==============================================================
+Step   Script                                  Action
+=====  ======================================  ==============================================================
+1      synthesis script                        The patched RTL is synthesized with release 1.2's script
+2      ``tools/changed_points.sh``             The two synthesized netlists are compared register by
+                                               register; the points that differ are the changed endpoints
+3      ``eco/p3/cones.py``                     Each changed endpoint's cone is copied from the new netlist
+                                               down to nets that r37 still holds, with the same structure
+4      ``eco/p3/patch.tcl``                    New cells go in, changed endpoints are reconnected and dead
+                                               gates swept; new cells are placed in free sites with every
+                                               r37 cell locked, clocked, stitched and repaired, and the
+                                               touched nets are routed
+5      ``flow/repair_routed.tcl``              The routed timing round with release 1.2's margins
+=====  ======================================  ==============================================================
+
+Synthesis maps the whole flat design again after a local change, so the
+two netlists differ in structure far from it. The changed endpoints
+therefore come from a functional comparison, not from the structure, and
+a net of r37 is taken into a new cone only where its structure, cell by
+cell back to registers and ports, is that of the new netlist's net and
+its simulated patterns in r37 agree, since repairs of r37 left some net
+names on the other polarity of an inverter pair.
+
+New registers are scan flops. They share the scan enable net of their
+nearest old scan flop and are stitched into the seven ``core_clk`` chains
+in strips across the die, so that the chains stay even. A new register
+joins a leaf of its clock tree that has room under the fanout limit of 8
+within 150 um, and a group without one gets a leaf buffer of its own on
+the net that drives the old leaves. New clock gates hang at the depth of
+the tree where the old gates hang. Registers of an old gate that lie
+beyond its tree's reach get a copy of the gate beside them, on the same
+enable and test enable nets. After the first route, a new leaf whose
+registers' mean clock arrival lies outside the old registers' range, less
+80 ps at each end, gets buffers in series or moves a level up the tree.
+The frozen comparison of sign-off lists the swept cells and the new clock
+sinks as exceptions (``signoff/frc_eco_frozen.toml``, written from the
+ECO's figures).

@@ -537,6 +537,17 @@ except = [
     "clkbuf_leaf_p3_7",
     "clkbuf_leaf_p3_8",
     "clkbuf_leaf_p3_9",
+    "clkbuf_p3_delay_1",
+    "clkbuf_p3_delay_10",
+    "clkbuf_p3_delay_11",
+    "clkbuf_p3_delay_2",
+    "clkbuf_p3_delay_3",
+    "clkbuf_p3_delay_4",
+    "clkbuf_p3_delay_5",
+    "clkbuf_p3_delay_6",
+    "clkbuf_p3_delay_7",
+    "clkbuf_p3_delay_8",
+    "clkbuf_p3_delay_9",
     "u_config_port.g_mode[0].u_hsync_width.u_gate.u_cell",
     "u_config_port.g_mode[0].u_hsync_width.value[0]$_DFF_PP0_",
     "u_config_port.g_mode[0].u_hsync_width.value[10]$_DFF_PP0_",

@@ -118,9 +118,19 @@ proc tie_net {value} {
 proc signal_net {kind value} {
     switch $kind {
         port {
+            # An input reaches logic through the flow's port buffer
             set bterm [$::block findBTerm $value]
             if {$bterm eq "NULL"} { error "no port $value" }
-            return [$bterm getNet]
+            set net [$bterm getNet]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
+                }
+            }
+            return $net
         }
         pin {
             set inst_name [string range $value 0 [expr {[string last / $value] - 1}]]
@@ -860,6 +870,14 @@ proc clock_arrival {iterm} {
     return [get_property [get_pins [string map {\\ {}} $name]] arrival_max_rise]
 }
 
+# Clock arrival at a net's driver output, or at its port
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [clock_arrival $iterm] }
+    }
+    return 0.0
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -875,7 +893,7 @@ foreach iterm [register_clock_pins $core_root] {
 }
 set old_arrivals [lsort -real $old_arrivals]
 set window_low  [expr {[lindex $old_arrivals 0] + $clock_window_margin}]
-set window_high [expr {[lindex $old_arrivals end] - $clock_window_margin}]
+set window_high [expr {[lindex $old_arrivals end] - $clock_window_late_margin}]
 set delay_count 0
 set latency_steps {}
 foreach net [$block getNets] {
@@ -908,20 +926,38 @@ foreach net [$block getNets] {
             set parent $between
         }
         set step "$count delay"
-    } elseif {$arrival > $window_high && [info exists net_depth([$parent getName])]} {
-        # The nearest net with room a level nearer the root
-        set depth [expr {$net_depth([$parent getName]) - 1}]
-        set upper_nets {}
-        foreach name [array names net_depth] {
-            if {$net_depth($name) == $depth} { lappend upper_nets [$block findNet $name] }
+    } elseif {$arrival > $window_high} {
+        # Behind a gate of its own, the gate's clock moves instead
+        set gate [driver_of $parent]
+        if {$gate ne "" && [[$gate getMaster] getName] eq $clock_gate_cell} {
+            set input [$gate findITerm CLK]
+            set parent [$input getNet]
+            set buffer $gate
         }
+    }
+    if {$arrival > $window_high && [info exists net_depth([$parent getName])]} {
+        # The nearest net with room a level nearer the root, again while the
+        # arrival that the drivers' own arrivals predict is still late and
+        # would not fall early
+        set levels 0
         lassign [inst_centre $buffer] x y
-        set upper [nearest_with_room $upper_nets $x $y 1e30]
-        if {$upper ne ""} {
+        while {$arrival > $window_high && [info exists net_depth([$parent getName])]} {
+            set depth [expr {$net_depth([$parent getName]) - 1}]
+            set upper_nets {}
+            foreach name [array names net_depth] {
+                if {$net_depth($name) == $depth} { lappend upper_nets [$block findNet $name] }
+            }
+            set upper [nearest_with_room $upper_nets $x $y 1e30]
+            if {$upper eq ""} break
+            set predicted [expr {$arrival - [net_arrival $parent] + [net_arrival $upper]}]
+            if {$predicted < $window_low} break
+            set arrival $predicted
             $input disconnect
             $input connect $upper
-            set step up
+            set parent $upper
+            incr levels
         }
+        if {$levels} { set step "$levels up" }
     }
     lappend latency_steps [list [$net getName] [format %.3f $arrival] $step]
 }
@@ -942,7 +978,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_routed_setup_margin
 unset_dont_touch [get_cells *]
 foreach inst [$block getInsts] {
-    if {![dict exists $routed_cells [$inst getName]]} { dict set new_cells [$inst getName] repair }
+    if {![dict exists $routed_cells [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
+        dict set new_cells [$inst getName] repair
+    }
 }
 detailed_placement
 check_placement

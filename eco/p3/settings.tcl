@@ -22,9 +22,11 @@ set clock_join_reach 150.0
 set eco_routed_setup_margin 0.40
 
 # New leaves keep their registers' mean clock arrival inside the old
-# registers' range less this margin at each end (ns), judged on extracted
-# wires
-set clock_window_margin 0.08
+# registers' range less these margins at its early and late ends (ns),
+# judged on the flow's extracted wires. The late margin is the wider, as
+# the flow reads the new leaves up to 40 ps earlier than the clock check.
+set clock_window_margin      0.08
+set clock_window_late_margin 0.12
 
 # Delay of one leaf buffer in series on extracted wires at the slow corner
 # (ns), for the number of buffers that an early leaf needs
