@@ -21,6 +21,8 @@ mkdir -p "$3"
 out=$(realpath "$3")
 threads=${PROOF_THREADS:-2}
 wall=${PROOF_WALL_S:-1800}
+top=${PROOF_TOP:-frc}
+job=${PROOF_JOB:-$repo/tools/rtl_equivalence.yaml}
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -29,6 +31,7 @@ for macro in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
   libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$repo/design.json")
+files+=" ${PROOF_FILES:-}"
 
 # --------------------------------------------------------------------------
 # References
@@ -37,7 +40,7 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 # Both trees are written as word-level references, from their own folder so
 # that the file names match
 reference() {
-  (cd "$1" && gatesyn ref --top frc ${libs[@]/#/--lib } --threads "$threads" \
+  (cd "$1" && gatesyn ref --top "$top" ${libs[@]/#/--lib } --threads "$threads" \
       --findings "$2.findings" -o "$2" $files) > "$2.log" 2>&1 \
     || { tail -20 "$2.log" >&2; echo "rtl_equivalence: reference of $1 failed" >&2; exit 4; }
 }
@@ -46,6 +49,15 @@ rm -rf "$out/golden" "$out/candidate"
 mkdir -p "$out/golden/in" "$out/candidate/in"
 reference "$golden" "$out/golden/reference.v"
 reference "$candidate" "$out/candidate/reference.v"
+
+# Box pins left out of the comparison (INSTANCE/PIN) are tied to 0 on both
+# sides, so that an intended difference at one pin leaves the rest provable
+for point in ${PROOF_UNCOMPARED:-}; do
+  for side in golden candidate; do
+    python3 "$repo/tools/tie_box_pin.py" "$out/$side/reference.v" "${point%/*}" "${point#*/}" \
+      || { echo "rtl_equivalence: cannot tie $point in the $side reference" >&2; exit 4; }
+  done
+done
 
 # --------------------------------------------------------------------------
 # Gate form of a reference
@@ -58,7 +70,7 @@ gates() {
   {
     for lib in "${libs[@]}"; do echo "read_liberty -lib $lib"; done
     echo "read_verilog -icells $1"
-    echo "hierarchy -top frc"
+    echo "hierarchy -top $top"
     echo "techmap"
     echo "setundef -zero"
     echo "opt_clean"
@@ -84,7 +96,7 @@ prove() {
   cp "$candidate_reference.boxes" "$dir/in/candidate.v.boxes"
   lib_list=$(printf "'%s', " "${libs[@]}")
   sed -e "s|@LIBS@|${lib_list%, }|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
-    "$repo/tools/rtl_equivalence.yaml" > "$dir/job.yaml"
+    -e "s|@TOP@|$top|" "$job" > "$dir/job.yaml"
   local start=$SECONDS status=0
   (cd "$dir" && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$?
   echo "rtl_equivalence: $(basename "$dir") exit $status after $((SECONDS - start)) s" >&2
