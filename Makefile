@@ -19,7 +19,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
-        raised-handoff mutant-proof mutant-proof-case \
+        raised-handoff mutant-proof mutant-proof-case module-proof module-proof-case \
         handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -294,6 +294,18 @@ gating-proof-case:
 	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/gating_proof.sh case $(GATING_RELEASE) timing_controller \
 	    tests/cases/gating_proof/phase_gate_misses_manual_phase.patch
 
+# Changed modules of the scalers against the last release, inputs free
+MODULE_GROUPS ?=
+
+module-proof:
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) PROOF_JOBS=$(or $(PROOF_JOBS),3) \
+	    scripts/module_proof.sh $(GATING_RELEASE) $(MODULE_GROUPS)
+
+# The proof must reject a delay line that shifts a cycle late
+module-proof-case:
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/module_proof.sh case $(GATING_RELEASE) horizontal_s3 \
+	    tests/cases/module_proof/delay_line_opens_late.patch
+
 scan-check: final
 	scripts/scan_check.sh $(FINAL)/frc.v
 
@@ -303,7 +315,7 @@ reset-check: final
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
-	    gating-proof-case
+	    gating-proof-case module-proof-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \

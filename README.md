@@ -192,6 +192,7 @@ The tools the project needs are installed on the build machine:
 | `make check-loads`, `make check-loads-raised` | Every standard cell of the routed netlist drives a load; unused macro outputs listed |
 | `make power-units POWER_SIGNOFF=... POWER_NETLIST=...` | Sign-off's power by group, unit, ungated register and clock gate |
 | `make gating-proof` | Each unit's RTL in the last release's tree, proved to change no output from reset on; `make gating-proof-case` for its bad input |
+| `make module-proof` | The changed scaler modules, one change group at a time, proved alone against the last release with free inputs; `make module-proof-case` for its bad input |
 | `make power-window` | Power of a routed layout from the workload on its own netlist, over the whole run and over the counted window, by group, unit and part of the clock tree; `make power-window-case` for its bad input |
 | `make bench-sim` | The testbench's twelve runs in the team's simulator |
 
