@@ -38,9 +38,12 @@ files+=" ${PROOF_FILES:-}"
 # --------------------------------------------------------------------------
 
 # Both trees are written as word-level references, from their own folder so
-# that the file names match
+# that the file names match. Modules named in PROOF_BOXES become boxes,
+# compared at their pins alone.
+boxes=(${PROOF_BOXES:-})
+
 reference() {
-  (cd "$1" && gatesyn ref --top "$top" ${libs[@]/#/--lib } --threads "$threads" \
+  (cd "$1" && gatesyn ref --top "$top" ${libs[@]/#/--lib } ${boxes[@]/#/--blackbox } --threads "$threads" \
       --findings "$2.findings" -o "$2" $files) > "$2.log" 2>&1 \
     || { tail -20 "$2.log" >&2; echo "rtl_equivalence: reference of $1 failed" >&2; exit 4; }
 }
@@ -69,6 +72,7 @@ done
 gates() {
   {
     for lib in "${libs[@]}"; do echo "read_liberty -lib $lib"; done
+    [ ${#boxes[@]} -eq 0 ] || echo "read_verilog -lib $1.boxes"
     echo "read_verilog -icells $1"
     echo "hierarchy -top $top"
     echo "techmap"
