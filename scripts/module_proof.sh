@@ -23,53 +23,82 @@ declare -A group_top=(
   [horizontal_copy]=horizontal_scaler
   [horizontal_s3_copy]=horizontal_scaler
   [horizontal_unit]=horizontal_scaler
+  [horizontal_read]=horizontal_scaler
   [horizontal_copy_frame_rule]=horizontal_scaler_frame_rule
   [horizontal_s3_copy_frame_rule]=horizontal_scaler_frame_rule
   [horizontal_unit_frame_rule]=horizontal_scaler_frame_rule
+  [horizontal_read_requested_pixels]=horizontal_scaler_requested_pixels
+  [horizontal_unit_requested_pixels]=horizontal_scaler_requested_pixels
   [vertical_s1_sample]=vertical_scaler
   [vertical_s1_product]=vertical_scaler
   [vertical_s1_pair_sum]=vertical_scaler
   [vertical_s1_total]=vertical_scaler
   [vertical_s1]=vertical_scaler
+  [vertical_s1_sample_boxed]=vertical_scaler
+  [vertical_s1_boxed]=vertical_scaler
 )
 declare -A group_change=(
   [horizontal_s3]="c842973"
   [horizontal_copy]="5d45a69"
   [horizontal_s3_copy]="c842973 5d45a69"
   [horizontal_unit]=unit
+  [horizontal_read]="029823c"
   [horizontal_copy_frame_rule]="5d45a69"
   [horizontal_s3_copy_frame_rule]="c842973 5d45a69"
   [horizontal_unit_frame_rule]=unit
+  [horizontal_read_requested_pixels]="029823c"
+  [horizontal_unit_requested_pixels]=unit
   [vertical_s1_sample]="a0bda6d afc38b9"
   [vertical_s1_product]="a0bda6d afc38b9"
   [vertical_s1_pair_sum]="a0bda6d afc38b9"
   [vertical_s1_total]="a0bda6d afc38b9"
   [vertical_s1]="a0bda6d afc38b9"
+  [vertical_s1_sample_boxed]="a0bda6d afc38b9"
+  [vertical_s1_boxed]="a0bda6d afc38b9"
 )
 
 # One S1 stage keeps its gate, and the enables of the other three are tied
 # high, so those stages load on every cycle as in the release
 declare -A kept_stage=(
   [vertical_s1_sample]=0
+  [vertical_s1_sample_boxed]=0
   [vertical_s1_product]=1
   [vertical_s1_pair_sum]=2
   [vertical_s1_total]=3
 )
 
 # The coefficient read is meant to differ at the macro's memory enable, so
-# that pin is left out of the unit's comparison
+# that pin is left out of the comparison wherever the read is applied
 declare -A uncompared=(
   [horizontal_unit]="u_coefficients.u_macro/A_MEN"
+  [horizontal_read]="u_coefficients.u_macro/A_MEN"
   [horizontal_unit_frame_rule]="u_scaler.u_coefficients.u_macro/A_MEN"
+  [horizontal_read_requested_pixels]="u_rule.u_scaler.u_coefficients.u_macro/A_MEN"
+  [horizontal_unit_requested_pixels]="u_rule.u_scaler.u_coefficients.u_macro/A_MEN"
 )
 
 # The descriptor copy holds only under the frame buffer's take, so those
 # groups prove the scaler inside a harness that drives the source frame's
-# valid flag and step from registers loaded at output_frame_start
+# valid flag and step from registers loaded at output_frame_start. The
+# coefficient read also changes pixel_data in cycles that carry no
+# requested pixel, which the raster generator never samples, so its groups
+# add a harness that shows pixel_data in the sampled cycles alone.
+frame_rule=tb/horizontal_scaler_frame_rule.sv
+requested_pixels="$frame_rule tb/horizontal_scaler_requested_pixels.sv"
+
 declare -A harness=(
-  [horizontal_copy_frame_rule]=tb/horizontal_scaler_frame_rule.sv
-  [horizontal_s3_copy_frame_rule]=tb/horizontal_scaler_frame_rule.sv
-  [horizontal_unit_frame_rule]=tb/horizontal_scaler_frame_rule.sv
+  [horizontal_copy_frame_rule]=$frame_rule
+  [horizontal_s3_copy_frame_rule]=$frame_rule
+  [horizontal_unit_frame_rule]=$frame_rule
+  [horizontal_read_requested_pixels]=$requested_pixels
+  [horizontal_unit_requested_pixels]=$requested_pixels
+)
+
+# The line fetch and the sample FIFO, which S1 leaves as they are, can be
+# made boxes, compared at their pins in every cycle
+declare -A boxed=(
+  [vertical_s1_sample_boxed]="vertical_scaler_fetch vertical_scaler_sample_fifo"
+  [vertical_s1_boxed]="vertical_scaler_fetch vertical_scaler_sample_fifo"
 )
 
 mode=proof
@@ -96,7 +125,7 @@ rm -rf "$golden" && mkdir -p "$golden"
 git archive "$release" rtl design.json | tar -x -C "$golden" \
   || { echo "module_proof: cannot read release $release" >&2; exit 2; }
 mkdir -p "$golden/tb"
-cp tb/horizontal_scaler_frame_rule.sv "$golden/tb/"
+cp $requested_pixels "$golden/tb/"
 
 # ==========================================================================
 # Trees
@@ -141,7 +170,7 @@ make_tree() {
 prove_group() {
   local group=$1 dir=$build/$1 status=0
   PROOF_TOP=${group_top[$group]} PROOF_JOB=$repo/tools/module_equivalence.yaml \
-    PROOF_UNCOMPARED=${uncompared[$group]:-} PROOF_FILES=${harness[$group]:-} \
+    PROOF_UNCOMPARED=${uncompared[$group]:-} PROOF_FILES=${harness[$group]:-} PROOF_BOXES=${boxed[$group]:-} \
     tools/rtl_equivalence.sh "$golden" "$dir/tree" "$dir/equivalence" > "$dir/proof.log" 2>&1 || status=$?
   echo $status > "$dir/status"
 }
@@ -186,6 +215,8 @@ for group in $(printf '%s\n' "${groups[@]}" | sort); do
        undecided=1 ;;
   esac
   [ -z "${uncompared[$group]:-}" ] || echo "  not compared: ${uncompared[$group]}"
+  [ -z "${harness[$group]:-}" ] || echo "  harness: ${harness[$group]}"
+  [ -z "${boxed[$group]:-}" ] || echo "  boxes: ${boxed[$group]}"
 done
 
 # A case must change an output, so the proof is seen to fail on it
