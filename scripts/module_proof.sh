@@ -36,6 +36,11 @@ declare -A group_top=(
   [vertical_s1]=vertical_scaler
   [vertical_s1_sample_boxed]=vertical_scaler
   [vertical_s1_boxed]=vertical_scaler
+  [vertical_filter_sample]=vertical_scaler_filter_moves
+  [vertical_filter_product]=vertical_scaler_filter_moves
+  [vertical_filter_pair_sum]=vertical_scaler_filter_moves
+  [vertical_filter_total]=vertical_scaler_filter_moves
+  [vertical_filter]=vertical_scaler_filter_moves
 )
 declare -A group_change=(
   [horizontal_s3]="c842973"
@@ -55,6 +60,11 @@ declare -A group_change=(
   [vertical_s1]="a0bda6d afc38b9"
   [vertical_s1_sample_boxed]="a0bda6d afc38b9"
   [vertical_s1_boxed]="a0bda6d afc38b9"
+  [vertical_filter_sample]="a0bda6d afc38b9"
+  [vertical_filter_product]="a0bda6d afc38b9"
+  [vertical_filter_pair_sum]="a0bda6d afc38b9"
+  [vertical_filter_total]="a0bda6d afc38b9"
+  [vertical_filter]="a0bda6d afc38b9"
 )
 
 # One S1 stage keeps its gate, and the enables of the other three are tied
@@ -65,6 +75,10 @@ declare -A kept_stage=(
   [vertical_s1_product]=1
   [vertical_s1_pair_sum]=2
   [vertical_s1_total]=3
+  [vertical_filter_sample]=0
+  [vertical_filter_product]=1
+  [vertical_filter_pair_sum]=2
+  [vertical_filter_total]=3
 )
 
 # The coefficient read is meant to differ at the macro's memory enable, so
@@ -80,11 +94,13 @@ declare -A uncompared=(
 # The descriptor copy holds only under the frame buffer's take, so those
 # groups prove the scaler inside a harness that drives the source frame's
 # valid flag and step from registers loaded at output_frame_start. The
-# coefficient read also changes pixel_data in cycles that carry no
-# requested pixel, which the raster generator never samples, so its groups
-# add a harness that shows pixel_data in the sampled cycles alone.
+# coefficient read changes pixel_data with free inputs, so its groups add a
+# harness that shows pixel_data only in the cycles that the raster
+# generator samples. The S1 filter groups feed the filter alone from a
+# harness whose samples move only when its stage chain is told so.
 frame_rule=tb/horizontal_scaler_frame_rule.sv
 requested_pixels="$frame_rule tb/horizontal_scaler_requested_pixels.sv"
+filter_moves=tb/vertical_scaler_filter_moves.sv
 
 declare -A harness=(
   [horizontal_copy_frame_rule]=$frame_rule
@@ -92,6 +108,11 @@ declare -A harness=(
   [horizontal_unit_frame_rule]=$frame_rule
   [horizontal_read_requested_pixels]=$requested_pixels
   [horizontal_unit_requested_pixels]=$requested_pixels
+  [vertical_filter_sample]=$filter_moves
+  [vertical_filter_product]=$filter_moves
+  [vertical_filter_pair_sum]=$filter_moves
+  [vertical_filter_total]=$filter_moves
+  [vertical_filter]=$filter_moves
 )
 
 # The line fetch and the sample FIFO, which S1 leaves as they are, can be
@@ -127,6 +148,12 @@ git archive "$release" rtl design.json | tar -x -C "$golden" \
 mkdir -p "$golden/tb"
 cp $requested_pixels "$golden/tb/"
 
+# The release's filter has no stage_load port, so the golden copy of the
+# filter harness leaves that connection out
+grep -v '\.stage_load ' $filter_moves > "$golden/$filter_moves"
+[ "$(diff $filter_moves "$golden/$filter_moves" | grep -c '^<')" -eq 1 ] \
+  || { echo "module_proof: stage_load connection of $filter_moves not found" >&2; exit 2; }
+
 # ==========================================================================
 # Trees
 # ==========================================================================
@@ -136,6 +163,7 @@ make_tree() {
   local group=$1 tree=$build/$1/tree
   rm -rf "$tree" && mkdir -p "$tree"
   cp -r "$golden/rtl" "$golden/tb" "$golden/design.json" "$tree/"
+  cp $filter_moves "$tree/tb/"
 
   if [ "${group_change[$group]}" = unit ]; then
     cp rtl/horizontal_scaler*.sv "$tree/rtl/"
