@@ -301,10 +301,13 @@ module-proof:
 	PROOF_THREADS=$(or $(PROOF_THREADS),2) PROOF_JOBS=$(or $(PROOF_JOBS),3) \
 	    scripts/module_proof.sh $(GATING_RELEASE) $(MODULE_GROUPS)
 
-# The proof must reject a delay line that shifts a cycle late
+# The proof must reject a horizontal delay line and a vertical sample stage
+# that are clocked a cycle late
 module-proof-case:
 	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/module_proof.sh case $(GATING_RELEASE) horizontal_s3 \
 	    tests/cases/module_proof/delay_line_opens_late.patch
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/module_proof.sh case $(GATING_RELEASE) vertical_filter_sample \
+	    tests/cases/module_proof/sample_gate_opens_late.patch
 
 scan-check: final
 	scripts/scan_check.sh $(FINAL)/frc.v
