@@ -105,6 +105,7 @@ prove() {
   (cd "$dir" && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$?
   echo "rtl_equivalence: $(basename "$dir") exit $status after $((SECONDS - start)) s" >&2
   grep 'Verdict:' "$dir/eqcheck.out" | tail -1 >&2 || true
+  grep -m 2 'Found difference for\|suspect:' "$dir/eqcheck.out" >&2 || true
   return $status
 }
 
