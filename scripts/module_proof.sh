@@ -236,7 +236,7 @@ for group in $(printf '%s\n' "${groups[@]}" | sort); do
   case $status in
     0) echo "module_proof: $group ($top) changes no output from reset on, proved in $seconds s" ;;
     1) echo "module_proof: $group ($top) changes an output, found in $seconds s"
-       grep -m 2 'Found difference for\|suspect:' "$dir/equivalence/proof/eqcheck.out" | sed 's/^/  /'
+       sed -n '/^rtl_equivalence: proof exit/,$p' "$dir/proof.log" | sed -n '2,4s/^/  /p'
        failed=1 ;;
     *) echo "module_proof: $group ($top) undecided (status $status after ${seconds:-?} s," \
             "wall budget ${PROOF_WALL_S:-1800} s)"
