@@ -150,4 +150,9 @@ Record                      Decision
                             the longest write stall, the bench cut to about
                             28 s, the close word window kept, and the run of
                             design review P4
+``module_proof_1_3.rst``    the changed scaler modules proved alone against
+                            release 1.1 with free inputs: S3 proved, the
+                            descriptor copy proved under the frame buffer's
+                            take, the coefficient read and S1 undecided but
+                            for S1's sample stage
 ==========================  ==================================================

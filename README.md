@@ -45,7 +45,7 @@ source.
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
 | Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 446 added, 0 resized, 0 moved (goal 1,645) | sign-off `frozen`, `goals` |
 | Round equal to frozen netlist | proved | | equivalent, register by register | `make raised-equivalence` |
-| New RTL against release 1.1 | no output changed from reset on | 4 units and the 9 groups of S2 proved; S1 and S3 undecided; the macro enables differ at macro pins, as intended | same RTL | `make gating-proof`, [runs/signoff_r37.rst](runs/signoff_r37.rst) |
+| New RTL against release 1.1 | no output changed from reset on | 4 units and the 9 groups of S2 proved; S3 proved on its module with free inputs, the descriptor copy under the frame buffer's take; S1 undecided but for its sample stage; the macro enables differ at macro pins, as intended | same RTL | `make gating-proof`, `make module-proof`, [runs/signoff_r37.rst](runs/signoff_r37.rst), [runs/module_proof_1_3.rst](runs/module_proof_1_3.rst) |
 | Cells without a load | none | 0 (132 unused macro output bits, listed) | 0 (the same 132 bits) | `make check-loads`, `make check-loads-raised` |
 | Utilization, core less keep-out | 54% (1 point) | 54.4% (sign-off figure 49.6%) | 54.4% | `make check-floorplan` |
 | Outline | near 1.3:1 | 2525 x 1945 um (1.298:1) | same | `make check-floorplan` |
@@ -95,13 +95,22 @@ added no cell on r37), and the clock gates' placement.
 
 Open, and listed where they are described:
 
-- The vertical filter pipelines' gating (S1) and the horizontal filter
-  pipelines' gating (S3) are not proved against release 1.1: the
-  sequential proof stayed undecided at 1,384 s and 1,480 s. They rest on
-  the bench, the gate-level runs and the mutants. The read enable of the
-  single-port macros and the horizontal coefficient macro's read differ from
-  release 1.1 at macro pins, as intended, and are not proved at the block's
-  ports ([runs/signoff_r37.rst](runs/signoff_r37.rst) section 5).
+- The vertical filter pipelines' gating (S1) is not proved against release
+  1.1: the proof stayed undecided at 1,384 s at the block's ports and at
+  about 1,680 s on the vertical scaler alone, stage by stage and whole.
+  Only the sample stage's gate is proved, on the filter alone fed as the
+  read sequence feeds it. S1 rests on the bench, the gate-level runs and
+  the mutants. The horizontal
+  filter pipelines' gating (S3) is proved on the horizontal scaler alone
+  with free inputs, and the scaler's descriptor copy under the frame
+  buffer's take ([runs/module_proof_1_3.rst](runs/module_proof_1_3.rst)).
+  The read enable of the single-port macros and the horizontal coefficient
+  macro's read differ from release 1.1 at macro pins, as intended, and are
+  not proved at the block's ports
+  ([runs/signoff_r37.rst](runs/signoff_r37.rst) section 5). With that pin
+  left out, the coefficient read still changes the scaler's output pixel
+  with free inputs, and the proof at the pixels that the raster generator
+  samples stayed undecided.
 - Seven mutants survive in the draw. Six are release 1.1's survivors, with
   their arguments in [runs/mutants_r30.rst](runs/mutants_r30.rst) (survivor
   1 proved by `make mutant-proof`); the new survivor 99, the PLL phase not
