@@ -154,4 +154,9 @@ Record                      Decision
                             release 1.3 (design review P3), its planted
                             fault, and the restarted phase search for
                             mutant survivor 99
+``module_proof_1_3.rst``    the changed scaler modules proved alone against
+                            release 1.1 with free inputs: S3 proved, the
+                            descriptor copy proved under the frame buffer's
+                            take, the coefficient read and S1 undecided but
+                            for S1's sample stage
 ==========================  ==================================================
