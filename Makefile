@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all p3-rtl p3-proof p3-proof-case eco frozen-except synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all p3-rtl p3-proof p3-proof-case eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -204,6 +204,10 @@ $(FINAL)/frc.def: $(ROUTED).odb
 $(FINAL)/frc.gds: $(FINAL)/frc.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(FINAL)/merge_gds.log 2>&1 \
 	    || (tail -20 $(FINAL)/merge_gds.log; exit 1)
+
+# Placement picture of the ECO with the cells that r37 lacks marked
+eco-picture: $(FINAL)/frc.def $(R37_FINAL)/frc.def eco/p3/picture.py
+	python3 eco/p3/picture.py $(FINAL)/frc.def $(R37_FINAL)/frc.def doc/images/frc_eco_p3.png $(P3_LEFS)
 
 # Picture of the routed block for the documents
 picture: $(FINAL)/frc.def flow/picture.tcl

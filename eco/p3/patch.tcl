@@ -765,17 +765,38 @@ foreach name [dict keys $new_cells] {
 }
 detailed_placement
 
+# Repairs may size, buffer and rebuild the new cells and the nets that
+# reach them; every other cell and net of r37 is held as it is
+proc hold_old_logic {} {
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    set nets {}
+    foreach name [dict keys $::new_cells] {
+        if {[catch {find_inst $name} inst]} continue
+        unset_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] 1 }
+        }
+    }
+    foreach name [dict keys $nets] {
+        unset_dont_touch [get_nets [string map {\\ {}} $name]]
+    }
+}
+
+proc release_old_logic {} {
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+}
+
 # The copied cones are gates as synthesis mapped them, before the sizing
 # and buffering that the flow gave the rest. They are repaired on placed
 # wires here, with every cell of r37 held as it is.
-set_dont_touch [get_cells *]
-foreach name [dict keys $new_cells] {
-    unset_dont_touch [get_cells [string map {\\ {}} $name]]
-}
+hold_old_logic
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-unset_dont_touch [get_cells *]
+release_old_logic
 detailed_placement
 check_placement
 foreach inst [$block getInsts] {
@@ -967,16 +988,13 @@ remove_fillers
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-set_dont_touch [get_cells *]
 foreach name [dict keys $new_cells] {
-    if {![catch {find_inst $name} inst]} {
-        unset_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
-        $inst setPlacementStatus PLACED
-    }
+    if {![catch {find_inst $name} inst]} { $inst setPlacementStatus PLACED }
 }
+hold_old_logic
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_routed_setup_margin
-unset_dont_touch [get_cells *]
+release_old_logic
 foreach inst [$block getInsts] {
     if {![dict exists $routed_cells [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
         dict set new_cells [$inst getName] repair
