@@ -52,11 +52,11 @@ reason = "the raised revision is a timing ECO on the base routed database"
 figure = "period_ns"
 max    = 7.22
 
-# 3% of the 54,835 placed instances of the base routed database r37, fill
-# aside
+# 3% of the 56,026 placed instances of the base routed database of release
+# 1.3 (the ECO on r37), fill aside
 [[goal]]
 figure = "cells_moved"
-max    = 1645
+max    = 1680
 
 # --------------------------------------------------------------------------
 # Decks
