@@ -247,12 +247,17 @@ follows.
 2. Load the coefficient tables through ``COEF_SELECT``, ``COEF_DATA_LOW``
    and ``COEF_DATA_HIGH``. Each word is stored at the next blanking of its
    direction.
-3. Write the mode table entries. ``MODE_HPERIOD`` is counted in
-   ``core_clk`` cycles, so its values differ between the revisions.
+3. Write the mode table entries. ``MODE_HPERIOD`` holds the hsync period
+   and, from release 1.3, the hsync width, both counted in ``core_clk``
+   cycles, so its values differ between the revisions. Set the width of
+   every entry that shares its period, line count and polarities with
+   another, such as 640x480 at 60 Hz and 720x480 at 59.94 Hz. Such an
+   entry needs a divider of 384 or more, and its window must end before
+   the frame's last line. A width of zero matches as in release 1.2.
 4. Write ``SAFE_DIVIDER`` so that ``cap_clk`` stays below 82.5 MHz at the
    highest line rate in the table, that is ``SAFE_DIVIDER`` x line rate
-   below 165 MHz. The reset value, 672, holds for line rates up to about
-   245 kHz.
+   below 165 MHz, and at 384 or more while any entry has a width. The
+   reset value, 672, holds for line rates up to about 245 kHz.
 5. Set ``CONTROL.capture_enable``. ``CONTROL.phase_search`` is set at
    reset, and with it clear the phase follows ``PHASE``.
 

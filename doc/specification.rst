@@ -449,9 +449,11 @@ The plan estimated about 30,000 cells (5,000 scan flops and 25,000 other
 cells) for the whole block, before the RTL existed, and gave no figure
 for each unit. The synthesized netlist of release 1.1 held 38,293 logic
 cells, so the planned size is that count, with a tolerance of 5%, and the
-estimate is kept below for comparison. The counts below are those of
-release 1.2, whose clock gating left 37,921 logic cells, 1% under the
-planned size. Logic cells are all standard cells except
+estimate is kept below for comparison. The counts below are those of the
+synthesized netlist of release 1.3, 38,626 logic cells, 1% over the
+planned size (37,921 in release 1.2). The routed base database holds r37's
+cells with those of the functional ECO (section 10), not this netlist.
+Logic cells are all standard cells except
 buffers, tie cells, antenna diodes and fill, and the 16 macros are counted
 apart. ``make unit-cells`` assigns each register, clock gate and macro to
 the unit that holds it, and every other cell to the unit whose registers
@@ -460,36 +462,36 @@ it feeds. The counts of each unit are listed below.
 ==========================  ===========  ======  ============  ==============================================
 Unit                        Logic cells  Flops   Clock gates   Largest register groups (flops)
 ==========================  ===========  ======  ============  ==============================================
-``capture``                 2,684        646     12            Sums of differences (264), word register (54),
+``capture``                 2,701        646     12            Sums of differences (264), word register (54),
                                                                port registers (48), measurement bus
-``capture_fifo``            439          190     0             Pointers and their synchronizers, skid word
-``timing_controller``       2,646        626     14            Measurement bank (185), phase search sums
-                                                               (101)
-``frame_buffer``            2,801        1,191   24            Pack and beat registers (336), AXI slices
+``capture_fifo``            436          190     0             Pointers and their synchronizers, skid word
+``timing_controller``       3,080        722     15            Measurement bank (185), phase search sums
+                                                               (101), width windows (82)
+``frame_buffer``            2,797        1,191   24            Pack and beat registers (336), AXI slices
                                                                (286), slot descriptors (236)
-``vertical_scaler``         18,924       3,459   55            Filter registers (3 x 350), sample FIFO
+``vertical_scaler``         18,978       3,459   55            Filter registers (3 x 350), sample FIFO
                                                                (784), line-port read words (768)
-``horizontal_scaler``       6,470        954     24            Filter registers (3 x 254)
+``horizontal_scaler``       6,495        954     24            Filter registers (3 x 254)
 ``raster_generator``        522          99      0             Counters and timing delay line
-``config_port``             3,336        1,206   68            Mode table (704), event counters (128)
-Wrappers, synchronizers     99           6       0             Reset and lock synchronizers
-Total                       37,921       8,377   197
+``config_port``             3,517        1,302   76            Mode table (800), event counters (128)
+Wrappers, synchronizers     100          6       0             Reset and lock synchronizers
+Total                       38,626       8,569   206
 Estimate                    30,000       5,000
 ==========================  ===========  ======  ============  ==============================================
 
-The count is 26% over the estimate. The flops are 68% over it and the
-other cells 18%. Each color of the vertical scaler holds a 4-tap filter
+The count is 29% over the estimate. The flops are 71% over it and the
+other cells 20%. Each color of the vertical scaler holds a 4-tap filter
 with eight 9 x 10 bit multipliers, two pairs per tap, and its pipeline
 registers, and the scaler buffers 16 entries of samples and one 64-bit
 read word at each of the 12 line-buffer macros, so this unit alone holds
-half of the cells and 41% of the flops. The mode table holds eight
-entries of 88 bits in flops. The frame buffer packs three colors into
+half of the cells and 40% of the flops. The mode table holds eight
+entries of 100 bits in flops. The frame buffer packs three colors into
 64-bit beats and keeps a descriptor for each slot and the reader. These
 registers are needed for one pixel per clock with the stated tap counts,
-and the estimate had not counted them. Of the 8,377 flops, 7,688 are on
+and the estimate had not counted them. Of the 8,569 flops, 7,880 are on
 ``core_clk`` and 689 on ``cap_clk``, and every flop is a scan flop. Of
-them, 7,264 sit behind one of the 197 clock gates, which each open only
-with their register group's load condition, and 1,113 are clocked on
+them, 7,454 sit behind one of the 206 clock gates, which each open only
+with their register group's load condition, and 1,115 are clocked on
 every cycle.
 
 A review of the table removed registers that duplicated another register
