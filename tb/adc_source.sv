@@ -35,6 +35,16 @@ module adc_source (
 
   // vsync held inactive while hsync runs on, as in DPMS suspend
   bit         vsync_stopped     = '0;
+
+  // Both syncs stop at the first hsync edge to the level asked for that
+  // falls in a line of the vsync level asked for, as for an unplugged
+  // cable. The pixels read zero from then on.
+  bit         stop_requested    = '0;
+  bit         stop_hsync_active = '0;
+  bit         stop_vsync_active = '0;
+  bit         syncs_stopped     = '0;
+  longint     stop_cycle        = '0;
+  longint     hsync_active_cycle = '0;
   source_frame record;
   longint     last_pixel_index  = -2;
 
@@ -191,7 +201,12 @@ module adc_source (
     bit [23:0] value0;
     bit [23:0] value1;
     bit [23:0] previous;
-    if (!enabled) begin
+    bit        hsync_next;
+    bit        vsync_next;
+    if (syncs_stopped) begin
+      adc_pixel0 <= '0;
+      adc_pixel1 <= '0;
+    end else if (!enabled) begin
       adc_pixel0 <= '0;
       adc_pixel1 <= '0;
       adc_hsync  <= 1'b0;
@@ -255,9 +270,24 @@ module adc_source (
       value1 = sample(line, pixel + 1, distance);
       adc_pixel0 <= value0;
       adc_pixel1 <= value1;
-      adc_hsync  <= (pixel < source.src_h_sync) ~^ source.src_hsync_high;
-      adc_vsync  <= (int'((pixel_index - longint'(source.vsync_delay)) / source.src_h_total % source.src_v_total) < source.src_v_sync &&
-                     !vsync_stopped) ~^ source.src_vsync_high;
+      hsync_next = (pixel < source.src_h_sync) ~^ source.src_hsync_high;
+      vsync_next = (int'((pixel_index - longint'(source.vsync_delay)) / source.src_h_total % source.src_v_total) < source.src_v_sync &&
+                    !vsync_stopped) ~^ source.src_vsync_high;
+      adc_hsync <= hsync_next;
+      adc_vsync <= vsync_next;
+      if (hsync_next != adc_hsync && hsync_next == source.src_hsync_high)
+        hsync_active_cycle = core_cycle;
+
+      // stop after this edge
+      if (stop_requested && hsync_next != adc_hsync &&
+          (hsync_next == source.src_hsync_high) == stop_hsync_active &&
+          (vsync_next == source.src_vsync_high) == stop_vsync_active) begin
+        stop_requested = 1'b0;
+        syncs_stopped  = 1'b1;
+        stop_cycle     = core_cycle;
+        record.end_cycle    = core_cycle;
+        record.junk_allowed = 1'b1;
+      end
       line_in_frame = line;
       pixel_in_line = pixel;
 

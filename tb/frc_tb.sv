@@ -1179,6 +1179,7 @@ module frc_tb;
     check_counters();
 
     stop_vsync(after);
+    stop_syncs(after, 1'b0, 1'b0);
     finish_run();
   endtask
 
@@ -1244,6 +1245,81 @@ module frc_tb;
                      divider_text(first_value), safe_divider, mode.src_h_total));
     if (frames[held].published || frames[held].publish_seen)
       fail($sformatf("source frame %0d, whole when vsync stopped, was published after vsync returned", held));
+    check_counters();
+  endtask
+
+  // Unplugged source (design review W3): both syncs stop, and with no sync
+  // edge there is no width, no frame measurement and no frame timeout, and
+  // the PLL model keeps its lock. Only the hsync period, which reads 0xFFFF
+  // 65,535 cycles after the last active edge, can end the mode, and the
+  // specification bounds the loss at 0.5 ms from that edge.
+  function automatic string activity_text(bit active);
+    return active ? "active" : "inactive";
+  endfunction
+
+  task automatic stop_syncs(test_case mode, bit hsync_active, bit vsync_active);
+    string     name;
+    longint    last_edge;
+    longint    early;
+    longint    deadline;
+    longint    writes_at_loss;
+    int        published_at_loss;
+    int        open_frame;
+    int        shown_from;
+    bit [31:0] value;
+    name = {mode.name, " with hsync stopped ", activity_text(hsync_active), " and vsync ", activity_text(vsync_active)};
+    wait_captured_frame();
+    if (!vsync_active)
+      wait_source_line(mode.src_v_start + 1);
+    u_source.stop_hsync_active = hsync_active;
+    u_source.stop_vsync_active = vsync_active;
+    u_source.stop_requested    = 1'b1;
+    while (!u_source.syncs_stopped)
+      @(posedge core_clk);
+    open_frame = u_source.record_index;
+    last_edge  = u_source.hsync_active_cycle;
+    note($sformatf("%s: stopped in source line %0d of frame %0d, %0d cycles after the last active hsync edge",
+                   name, u_source.line_in_frame, open_frame, u_source.stop_cycle - last_edge));
+
+    // safe divider between the saturated period and 0.5 ms
+    early    = last_edge + 65535;
+    deadline = last_edge + longint'($ceil(500000.0 / core_period_ns));
+    while (int'(pll_div) != safe_divider && core_cycle < deadline)
+      @(posedge core_clk);
+    if (int'(pll_div) != safe_divider) begin
+      fail($sformatf("%s: pll_div is %0d 0.5 ms after the last active hsync edge, expected the safe divider %0d",
+                     name, pll_div, safe_divider));
+      finish_run();
+    end
+    if (core_cycle < early)
+      fail($sformatf("%s: loss %0d cycles after the last active hsync edge, before the period could saturate",
+                     name, core_cycle - last_edge));
+    note($sformatf("%s: safe divider written %0d cycles after the last active hsync edge", name, core_cycle - last_edge));
+    disable_cycles.push_back(core_cycle);
+    published_at_loss = publish_cycles.size();
+    shown_from = displayed_frames.size() + 1;
+    wait_cycles(4);
+    writes_at_loss = u_memory.aw_count;
+
+    // capture disabled, nothing published, background shown
+    u_config.read_register(REG_STATUS, value);
+    if (value[2])
+      fail($sformatf("%s: STATUS is %08x after the loss, capture still runs", name, value));
+    wait_output_frames(2);
+    for (int frame = shown_from; frame < displayed_frames.size(); frame++)
+      if (displayed_frames[frame] >= 0)
+        fail($sformatf("%s: output frame %0d after the loss shows source frame %0d, not the background",
+                       name, frame, displayed_frames[frame]));
+    u_config.read_register(REG_STATUS, value);
+    if (value[23:22] != 2'd3)
+      fail($sformatf("%s: STATUS is %08x, expected the background with read slot 3", name, value));
+    if (publish_cycles.size() != published_at_loss)
+      fail($sformatf("%s: %0d frames published after the loss", name, publish_cycles.size() - published_at_loss));
+    if (u_memory.aw_count != writes_at_loss)
+      fail($sformatf("%s: %0d write bursts after the loss", name, u_memory.aw_count - writes_at_loss));
+    for (int index = open_frame; index < frames.size(); index++)
+      if (frames[index].published || frames[index].publish_seen || frame_shown(index))
+        fail($sformatf("%s: source frame %0d, open when the syncs stopped, was published", name, index));
     check_counters();
   endtask
 
@@ -2458,6 +2534,7 @@ module frc_tb;
     change_width(1, "first", "second", 2, "the active lines");
     change_width(0, "second", "first", 3, "the vertical blanking");
     check_counters();
+    stop_syncs(second, 1'b1, 1'b1);
   endtask
 
   // ------------------------------------------------------------------------
