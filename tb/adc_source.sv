@@ -45,6 +45,10 @@ module adc_source (
   bit         syncs_stopped     = '0;
   longint     stop_cycle        = '0;
   longint     hsync_active_cycle = '0;
+
+  // one hsync pulse of another length, in the next line of that number
+  int         odd_pulse_line    = -1;
+  int         odd_pulse_pixels  = 0;
   source_frame record;
   longint     last_pixel_index  = -2;
 
@@ -270,7 +274,9 @@ module adc_source (
       value1 = sample(line, pixel + 1, distance);
       adc_pixel0 <= value0;
       adc_pixel1 <= value1;
-      hsync_next = (pixel < source.src_h_sync) ~^ source.src_hsync_high;
+      hsync_next = (pixel < (line == odd_pulse_line ? odd_pulse_pixels : source.src_h_sync)) ~^ source.src_hsync_high;
+      if (line == odd_pulse_line && pixel >= source.src_h_sync && pixel >= odd_pulse_pixels)
+        odd_pulse_line = -1;
       vsync_next = (int'((pixel_index - longint'(source.vsync_delay)) / source.src_h_total % source.src_v_total) < source.src_v_sync &&
                     !vsync_stopped) ~^ source.src_vsync_high;
       adc_hsync <= hsync_next;

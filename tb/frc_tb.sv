@@ -2534,7 +2534,38 @@ module frc_tb;
     change_width(1, "first", "second", 2, "the active lines");
     change_width(0, "second", "first", 3, "the vertical blanking");
     check_counters();
+    short_pulse_after_capture_reset(second);
     stop_syncs(second, 1'b1, 1'b1);
+  endtask
+
+  // A capture reset in line 1, then a pulse of half the width in line 3.
+  // The edge of line 2 is skipped and the edge of line 3 only starts the
+  // period count, so no width runs from it and the short pulse is no loss.
+  // The line 4 pulse is the first width compared.
+  task automatic short_pulse_after_capture_reset(test_case mode);
+    string     name;
+    int        first_value;
+    bit [31:0] value;
+    name = {mode.name, " with a short hsync pulse after a capture reset"};
+    first_value = divider_values.size();
+    wait_source_line(1);
+    while (u_source.pixel_in_line < mode.src_h_total / 2)
+      @(posedge core_clk);
+    u_source.odd_pulse_pixels = mode.src_h_sync / 2;
+    u_source.odd_pulse_line   = 3;
+    cap_rst_n = 1'b0;
+    @(posedge cap_clk);
+    @(posedge cap_clk);
+    #(3.3);
+    cap_rst_n = 1'b1;
+    wait_source_line(4);
+    wait_source_line(0);
+    if (divider_values.size() != first_value || int'(pll_div) != mode.src_h_total)
+      fail($sformatf("%s: pll_div took the values%s, expected no loss", name, divider_text(first_value)));
+    u_config.read_register(REG_STATUS, value);
+    if (value[2:0] != 3'b111)
+      fail($sformatf("%s: STATUS is %08x, expected locked, matched and running", name, value));
+    note($sformatf("%s: no loss", name));
   endtask
 
   // ------------------------------------------------------------------------
