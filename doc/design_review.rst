@@ -171,13 +171,13 @@ W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Sp
                  by then, a frame with new-mode pixels in line 524 is
                  published, although section 4.4 says that such a frame
                  holds only old-mode lines.
-W3     medium    A 640x480 source is unplugged and both syncs stay low,       None needed in the design. With no active hsync edge for     Open
-                 their active level. Without an hsync edge the core takes no  65,535 core cycles the period saturates at 0xFFFF, which no
-                 width, no period and no timeout count, and without a vsync   window holds, so the mode is lost within 0.5 ms. The
-                 edge no frame measurement. Only ``pll_lock`` can end the     specification now states it (section 4.3).
-                 mode, and section 2.3 asks for a lock drop only after a
-                 divider change. With a PLL that holds lock without a
-                 reference, the last frame repeats and the saturated width
+W3     medium    A 640x480 source is unplugged and both syncs stay low,       None needed in the design. With no active hsync edge for     ``same_rate`` (both syncs stop at
+                 their active level. Without an hsync edge the core takes no  65,535 core cycles the period saturates at 0xFFFF, which no  the active level, width set) and
+                 width, no period and no timeout count, and without a vsync   window holds, so the mode is lost within 0.5 ms. The         ``mode_change`` (both inactive,
+                 edge no frame measurement. Only ``pll_lock`` can end the     specification now states it (section 4.3).                   no width): safe divider 65,535
+                 mode, and section 2.3 asks for a lock drop only after a                                                                   cycles to 0.5 ms after the last
+                 divider change. With a PLL that holds lock without a                                                                      active edge, capture disabled,
+                 reference, the last frame repeats and the saturated width                                                                 nothing published after the loss
                  count is never compared.
 W4     low       An MSX source at 15.7 kHz has 342 pixels per line. An entry  Specification rule (section 4.3): an entry with a width      Model test
                  for it with D = 342 and a width set is accepted. At 7.50 ns  set, and SAFE_DIVIDER while any entry has one, use a         ``test_tolerance_*``
