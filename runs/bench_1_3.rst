@@ -259,7 +259,8 @@ apart from the three lines below.
   follow from it were seen. The phase stayed fixed in same_rate, so the
   phase step that the tolerance allows for was not met inside a pulse.
 - The real modes' vsync widths (2 and 6 lines) were not kept.
-- The mutants check and the gate-level runs were not run on this bench.
+- The gate-level runs were not run on this bench. The mutants check was
+  run after the second round (section 9.3).
   Coverage was (``--only coverage -j 4``, 114 s) and gave 99.605% of lines
   (1,767 of 1,774) and 98.677% of branches (746 of 756). A saturated width
   (``timing_controller_period.sv`` line 147, a pulse over 4,095 core
@@ -268,3 +269,141 @@ apart from the three lines below.
 - The raised revision's values (keys ending in 722) were run only with
   the team's simulator, for same_rate, sync_coincident and config at
   ``+period_ns=7.22``, which passed.
+
+9 Stopped syncs and the width survivor
+--------------------------------------
+
+9.1 Stopped syncs (design review W3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A source that is unplugged leaves both syncs at one level. With no sync
+edge the block takes no width, no frame measurement and no frame timeout
+count, and the PLL model keeps its lock, so only the hsync period, which
+reads 0xFFFF once no active edge has come for 65,535 core cycles, can end
+the mode. ``adc_source.sv`` can now stop both syncs after the first hsync
+edge to a chosen level that falls in a line of a chosen vsync level. The
+pixels then read zero and the open frame is marked as junk. The task
+``stop_syncs`` of ``frc_tb.sv`` requires ``SAFE_DIVIDER`` on ``pll_div``
+no earlier than 65,535 cycles and no later than 0.5 ms after the last
+active hsync edge at the ADC port. It then requires ``STATUS`` to show
+capture stopped, the background from the next output frame with read
+slot 3, no publication and no write burst after the loss, that the frame
+open at the stop is never published or shown, and the counters of the
+slot model. Two runs end with it.
+
+=============  ==============================  =======  ================================
+Run            Stop                            Width    Loss after the last active edge
+=============  ==============================  =======  ================================
+mode_change    hsync inactive, vsync inactive  unset    65,540 cycles (0.49 ms)
+               (line 4, after the frame
+               timeout and its recovery)
+same_rate      hsync active, vsync active      set      65,540 cycles (0.49 ms)
+               (line 0, at the vsync edge)
+=============  ==============================  =======  ================================
+
+In same_rate the stop edge is also the vsync edge that closes the frame
+before it, which may then be published. Only frames from the one that the
+edge opens must stay unpublished. A copy of the patched tree whose period
+never saturates (the ``count_end`` term removed from ``period_load``) fails
+both runs::
+
+    ERROR: offsets_short with hsync stopped inactive and vsync inactive: pll_div is 340 0.5 ms after the last active hsync edge, expected the safe divider 296
+    ERROR: sd_720x480_fast with hsync stopped active and vsync active: pll_div is 858 0.5 ms after the last active hsync edge, expected the safe divider 786
+
+9.2 Width survivor
+~~~~~~~~~~~~~~~~~~
+
+The mutant that inverts ``active_edge`` in the ``width_open`` condition of
+``timing_controller_period.sv`` was planted by hand in a copy of the
+patched tree under ``build/scratch/``. All twelve runs passed on it. The
+mutant opens the width in every cycle that is not an active edge while
+the period counts, so every width it measures has the right value. It
+differs only in the pulse that starts at the edge that starts the period
+count: the second edge after a capture reset, or the first after a change
+of the measured polarity. The specification measures a width only from a
+counted active edge, and that edge loads no period.
+
+same_rate now pulses ``cap_rst_n`` in line 1 of a width pair frame, with
+entry 6 in use and its width set, and the source sends a pulse of half
+the width (31 of 62 pixels) in line 3. The edge of line 2 is skipped and
+the edge of line 3 starts the count, so the short pulse must be no loss,
+and ``pll_div`` and ``STATUS`` are checked a frame later. The patched RTL
+passes and the mutant fails::
+
+    ERROR: sd_720x480_fast with a short hsync pulse after a capture reset: pll_div took the values 786, expected no loss
+    ERROR: sd_720x480_fast with a short hsync pulse after a capture reset: STATUS is 00f402f0, expected locked, matched and running
+
+Section 4.3 of the interface specification says that the first active
+edge after a capture reset starts no width, as for the period, and section
+4.4 that the controller skips the first edge after it. Which edge starts
+the first width after a capture reset is read here from "counted active
+edge", and the specification would be clearer if it named the third.
+
+9.3 Mutants check
+~~~~~~~~~~~~~~~~~
+
+The mutants check was run once after both changes::
+
+    signoff run signoff/frc.toml --only mutants --out build/signoff-mutants -j 4
+
+It passed in 560 s with 27 of 30 drawn mutants caught (bar 26, one
+hung run counted as caught, one set aside) and 17 of 20 in control logic
+(bar 14, one proved equivalent). The survivor above is mutant 102, now
+caught by same_rate. None of the six survivors lies in the width or
+period logic of release 1.3.
+
+======  =======  =============================================================
+Number  Draw     Change
+======  =======  =============================================================
+1       all      ``u_horizontal_scaler.edge_error`` never reset
+14      all      ``u_line_port_0_blue.pending`` never reset
+                 (``vertical_scaler_line_port.sv``)
+27      all      ``u_write_reset_sync.first_stage`` stuck at 1
+                 (``reset_sync.sv`` in the capture FIFO)
+95      control  ``!divide_busy`` stuck at 1 in ``capture_start``
+                 (``timing_controller.sv`` line 268)
+100     control  ``line_open`` stuck at 1 in ``line_live``
+                 (``horizontal_scaler.sv``)
+106     control  ``u_read.read_group`` never reset
+                 (``vertical_scaler_read.sv``)
+======  =======  =============================================================
+
+The survivors were not worked on in this round.
+
+9.4 Bench time
+~~~~~~~~~~~~~~
+
+Only mode_change and same_rate changed. Each stop waits 65,540 cycles for
+the loss, and the short pulse adds about one frame. The table below gives
+the cycles, the seconds measured by the sign-off bench group before
+(``build/signoff-bench-before``) and after (``build/signoff-bench-after``),
+and an idle estimate. The measured totals are the sign-off figure
+``rtl_simulation_s``, not the sum of the runs. The estimate scales the idle estimate of section 6
+by the cycles of each changed run, because callgrind was not run in this
+round.
+
+================  =========  =========  ========  ========  =======  =======
+Run               Cycles     Cycles     Measured  Measured  Idle s   Idle s
+                  before     after      before s  after s   before   after
+================  =========  =========  ========  ========  =======  =======
+workload          340,108    340,108    7.90      11.11     7.08     7.08
+resets            80,530     80,530     1.42      2.24      1.67     1.67
+mode_change       121,073    195,951    2.55      5.11      2.49     4.03
+sync_coincident   190,300    190,300    4.79      5.33      3.99     3.99
+slot_collision    146,032    146,032    2.51      4.57      3.03     3.03
+errors            66,991     66,991     1.34      1.82      1.39     1.39
+config            181,371    181,371    3.97      3.90      3.46     3.46
+irregular         179,311    179,311    3.76      5.22      3.71     3.71
+same_rate         390,321    475,438    7.47      9.92      6.65     8.10
+pll_relock        71,147     71,147     1.04      2.16      1.47     1.47
+burst_abort       87,785     87,785     2.01      2.06      1.79     1.79
+overspeed         162,288    162,288    3.39      4.23      3.27     3.27
+Total             2,017,257  2,177,252  41.72     56.75     39.99    42.99
+================  =========  =========  ========  ========  =======  =======
+
+The load average stood at 11 to 15 on 15 cores, and the unchanged runs
+took 32% longer in the second measurement, so the measured totals do not
+compare. By the estimate the bench now runs about 43 s, 3 s over the 40 s
+that the bench check notes. The stop in mode_change accounts for 1.5 s of
+that and could be left out, which would leave the stop at the inactive
+level and the entry without a width unchecked.
