@@ -39,16 +39,17 @@ module adc_source (
   // Both syncs stop at the first hsync edge to the level asked for that
   // falls in a line of the vsync level asked for, as for an unplugged
   // cable. The pixels read zero from then on.
-  bit         stop_requested    = '0;
-  bit         stop_hsync_active = '0;
-  bit         stop_vsync_active = '0;
-  bit         syncs_stopped     = '0;
-  longint     stop_cycle        = '0;
+  bit         stop_requested     = '0;
+  bit         stop_hsync_active  = '0;
+  bit         stop_vsync_active  = '0;
+  bit         syncs_stopped      = '0;
+  longint     stop_cycle         = '0;
   longint     hsync_active_cycle = '0;
 
   // one hsync pulse of another length, in the next line of that number
-  int         odd_pulse_line    = -1;
-  int         odd_pulse_pixels  = 0;
+  int         odd_pulse_line     = -1;
+  int         odd_pulse_pixels   = 0;
+
   source_frame record;
   longint     last_pixel_index  = -2;
 
@@ -288,9 +289,9 @@ module adc_source (
       if (stop_requested && hsync_next != adc_hsync &&
           (hsync_next == source.src_hsync_high) == stop_hsync_active &&
           (vsync_next == source.src_vsync_high) == stop_vsync_active) begin
-        stop_requested = 1'b0;
-        syncs_stopped  = 1'b1;
-        stop_cycle     = core_cycle;
+        stop_requested      = 1'b0;
+        syncs_stopped       = 1'b1;
+        stop_cycle          = core_cycle;
         record.end_cycle    = core_cycle;
         record.junk_allowed = 1'b1;
       end
