@@ -391,8 +391,9 @@ The hsync width is measured in core cycles on the same synchronized copy
 of hsync as the period. It is the number of cycles in which that copy
 shows the active level, from a counted active edge to the next inactive
 edge, saturating at 4095, and it is updated at every such inactive edge.
-The first active edge after a core reset, a capture reset or a change of
-the measured polarity starts no width, as for the period. The width is not
+Only an edge at which a period count runs on starts a width, so the first
+active edge after a core reset or a change of the measured polarity, and
+the first two after a capture reset, start none. The width is not
 readable, so the table value is computed from the mode's timing: hsync
 pixels divided by the pixel clock, in core periods of the revision
 (``W``). A width of zero turns the check off, so an entry that leaves it
