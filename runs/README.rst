@@ -26,7 +26,9 @@ registers that it clocks, and the timing round after routing repairs to
 the release margins; r35 is built from r32's RTL and r36 from part of the
 clock gating of release 1.2, and their slack is the flow's own on the
 extracted block. r37 gates every register group of release 1.2 and is its
-base layout.
+base layout. r38 is no new flow run: it is the functional ECO of release
+1.3 on r37 (``eco_p3.rst``), its cells those of the new synthesized
+netlist, and its figures those of its sign-off.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -68,6 +70,7 @@ r34  40,186  global route  +0.78     0.00      +0.05      2         not routed  
 r35  40,186  routed        +0.73     0.00      +0.05      not kept  not kept    not kept
 r36  39,872  routed        +0.41     0.00      +0.06      1         0           not kept
 r37  39,736  GDS           +0.744    0.00      +0.094     1         0           0.974
+r38  40,446  GDS (ECO)     +0.562    0.00      +0.077     ECO       0           0.996
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -87,6 +90,7 @@ Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved    
 2      r31     1.10 / 0.00                +0.909    +0.076     254 / 0           not run
 1      r32     0.60 / 0.00                +0.888    +0.068     5 / 0             0
 1      r37     0.60 / 0.00                +0.463    +0.094     446 / 0           0
+1      r38     0.60 / 0.00                +0.426    +0.077     493 / 0           0
 =====  ======  =========================  ========  =========  ================  ==========
 
 Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
@@ -154,6 +158,13 @@ Record                      Decision
                             release 1.3 (design review P3), its planted
                             fault, and the restarted phase search for
                             mutant survivor 99
+``p3_proof.rst``            release 1.3's RTL with no mode width written
+                            proved to change no output against release 1.2
+``eco_p3.rst``              the functional ECO of the hsync width check on
+                            r37: endpoints, cones, placement, clocks, scan
+                            and the timing on the way
+``signoff_r38.rst``         full sign-off and release 1.3 of r38 and its
+                            raised revision, against release 1.2
 ``module_proof_1_3.rst``    the changed scaler modules proved alone against
                             release 1.1 with free inputs: S3 proved, the
                             descriptor copy proved under the frame buffer's

@@ -10,71 +10,76 @@ pixel per core clock. It is a flat block in IHP SG13G2 with 16 SRAM macros,
 closed at 7.50 ns (CVT reduced-blanking v2 raster) and raised to 7.22 ns by a
 timing ECO round on the routed base database.
 
-Release 1.2 holds both revisions, built from commit 8f89cbd: the base
-layout r37 and its raised revision. Each gives SIGNOFF PASS in a release run
-of the sign-off command with nothing pending, and every project check
-passes, so both revisions are signed off. Release 1.2 halves the power of
-release 1.1 by clock gating in the RTL.
+Release 1.3 holds both revisions, judged in a release run at commit
+762b59d: the base layout r38 and its raised revision. r38 is a functional
+ECO of release 1.2's routed base database r37 that adds the hsync width
+to the mode table (design review P3), with every cell of r37 left in
+place. Each revision gives SIGNOFF PASS in a release run of the sign-off
+command with nothing pending, and every project check passes, so both
+revisions are signed off.
 
-![Routed base layout r37 of release 1.2](doc/images/frc_layout.png)
+![Routed base layout r38 of release 1.3](doc/images/frc_layout.png)
+
+The cells that the ECO added to r37 are marked in
+[doc/images/frc_eco_p3.png](doc/images/frc_eco_p3.png).
 
 ## Targets and results
 
 The table gives the specification's targets against the results of the base
-layout r37 and of the raised revision's round 1 on it. Both were built by
-`make signoff` in a clean checkout of commit 8f89cbd, unchanged through the
-release commit 516d9ad, and judged by `signoff run signoff/frc.toml` and
-`signoff run signoff/frc_raised.toml`, with `--record` at commit 8f89cbd
-and with `--release` at commit 516d9ad, recorded in
-[runs/signoff_r37.rst](runs/signoff_r37.rst), unless the row names another
-source.
+layout r38 and of the raised revision's round 1 on it. Both were built by
+`make signoff` in a clean checkout and judged by `signoff run
+signoff/frc.toml` and `signoff run signoff/frc_raised.toml`, with
+`--record` at commit 709eaf7 and with `--release` at commit 762b59d (the
+layouts' inputs are the same at both), recorded in
+[runs/signoff_r38.rst](runs/signoff_r38.rst), unless the row names another
+source. Release 1.2's figures (r37) are given where they moved.
 
-| Target | Specification | Base, 7.50 ns (r37) | Raised, 7.22 ns (round 1) | Source |
+| Target | Specification | Base, 7.50 ns (r38) | Raised, 7.22 ns (round 1) | Source |
 |---|---|---|---|---|
-| Setup, func, slow corner with 5% OCV | >= 0, release 1.2: >= +0.10 ns | +0.744 ns, TNS 0 | +0.463 ns, TNS 0 | sign-off |
-| Setup, func, typical and fast | >= 0 | +1.760 ns, +2.252 ns | +1.634 ns, +2.126 ns | sign-off |
-| Hold, func, slow, typical and fast | >= 0, release 1.2: >= +0.030 ns fast | +0.259, +0.182, +0.094 ns | +0.259, +0.182, +0.094 ns | sign-off |
-| Setup and hold, shift at 40 ns | >= 0 | +1.209 ns, +0.094 ns (fast) | +1.206 ns, +0.094 ns (fast) | sign-off |
-| Timing on the hand-off views | >= 0, release 1.2: setup >= +0.10 ns slow, hold >= +0.030 ns fast | setup +0.606, +1.705, +2.200 ns; hold +0.237, +0.162, +0.075 ns | setup +0.325, +1.579, +2.074 ns; hold +0.237, +0.161, +0.075 ns | `make handoff-check`, `make raised-handoff-check` |
-| Power, workload, typical | release 1.2: <= 34.5 mW base, <= 34.9 mW raised | 21.37 mW (43.13 in release 1.1) | 21.10 mW (43.66) | sign-off |
-| Power by group: clock, sequential, combinational, macros, leakage | | 7.57, 9.21, 2.28, 2.31, 0.015 mW | 7.73, 9.17, 2.15, 2.05, 0.015 mW | sign-off, [runs/power_r37.rst](runs/power_r37.rst) |
-| Power, counted window | | 28.9 mW (45.4 in release 1.1) | 30.1 mW (47.2) | `make power-window`, its own counting |
+| Setup, func, slow corner with 5% OCV | >= 0, release 1.3: >= +0.10 ns | +0.562 ns, TNS 0 (r37 +0.744) | +0.426 ns, TNS 0 (+0.463) | sign-off |
+| Setup, func, typical and fast | >= 0 | +1.743 ns, +2.237 ns | +1.615 ns, +2.111 ns | sign-off |
+| Hold, func, slow, typical and fast | >= 0, release 1.3: >= +0.030 ns fast | +0.259, +0.172, +0.077 ns (r37 fast +0.094) | +0.259, +0.172, +0.077 ns | sign-off |
+| Setup and hold, shift at 40 ns | >= 0 | +1.207 ns, +0.077 ns (fast) | +1.206 ns, +0.077 ns (fast) | sign-off |
+| Timing on the hand-off views | >= 0, release 1.3: setup >= +0.10 ns slow, hold >= +0.030 ns fast | setup +0.421, +1.737, +2.222 ns; hold +0.237, +0.140, +0.051 ns | setup +0.263, +1.609, +2.096 ns; hold +0.237, +0.140, +0.051 ns | `make handoff-check`, `make raised-handoff-check` |
+| Power, workload, typical | release 1.3: within 3% of release 1.2 (21.37 and 21.10 mW) | 21.56 mW (+0.9%) | 21.30 mW (+0.9%) | sign-off |
+| Power by group: clock, sequential, combinational, macros, leakage | | 7.72, 9.24, 2.30, 2.31, 0.016 mW | 7.88, 9.19, 2.17, 2.05, 0.016 mW | sign-off |
 | Static IR drop per rail | <= 3% | 0.06% (0.74 mV) | 0.06% (0.76 mV) | sign-off, fed at all TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
-| DRC, the kit's extra rules | clean | 0 markers (862 rules) | 0 markers | [runs/signoff_r37.rst](runs/signoff_r37.rst) |
+| DRC, the kit's extra rules | clean | see [runs/signoff_r38.rst](runs/signoff_r38.rst) | see there | `signoff/frc_drc_extra.toml` |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
-| Frozen design, instances moved | RTL, floorplan, pins, tree frozen; <= 3% moved | | 0 changes; 446 added, 0 resized, 0 moved (goal 1,645) | sign-off `frozen`, `goals` |
-| Round equal to frozen netlist | proved | | equivalent, register by register | `make raised-equivalence` |
-| New RTL against release 1.1 | no output changed from reset on | 4 units and the 9 groups of S2 proved; S3 proved on its module with free inputs, the descriptor copy under the frame buffer's take; S1 undecided but for its sample stage; the macro enables differ at macro pins, as intended | same RTL | `make gating-proof`, `make module-proof`, [runs/signoff_r37.rst](runs/signoff_r37.rst), [runs/module_proof_1_3.rst](runs/module_proof_1_3.rst) |
+| Frozen design against its start | ports, pins, outline, placement and clock tree; raised: <= 3% moved | r37 kept: 1,683 cells added, 492 dead cells removed, 0 resized, 0 moved; the removed cells and 253 new clock sinks and buffers excepted | r38 kept: 493 added, 0 resized, 0 moved (goal 1,680; 446 on r37) | sign-off `frozen`, `goals`, [runs/eco_p3.rst](runs/eco_p3.rst) |
+| Layout netlist against the new RTL and its synthesized netlist | equal | `equiv` and `rtl` pass | pass | sign-off |
+| Round equal to its start's netlist | proved | | equivalent, register by register | `make raised-equivalence` |
+| Release 1.3 RTL, widths never written, against release 1.2 | no output changed from reset on | proved: whole block 160 s, timing controller 34 s, configuration port 86 s | same RTL | `make p3-proof`, [runs/p3_proof.rst](runs/p3_proof.rst) |
+| Clock gating of release 1.2 against release 1.1 | no output changed from reset on | 4 units and the 9 groups of S2 proved; S3 proved on its module with free inputs, the descriptor copy under the frame buffer's take; S1 undecided but for its sample stage; the macro enables differ at macro pins, as intended | same RTL | `make gating-proof`, `make module-proof`, [runs/module_proof_1_3.rst](runs/module_proof_1_3.rst) |
 | Cells without a load | none | 0 (132 unused macro output bits, listed) | 0 (the same 132 bits) | `make check-loads`, `make check-loads-raised` |
-| Utilization, core less keep-out | 54% (1 point) | 54.4% (sign-off figure 49.6%) | 54.4% | `make check-floorplan` |
+| Utilization, core less keep-out | 54% (1 point) | 54.8% (sign-off figure 50.1%) | 54.8% | `make check-floorplan` |
 | Outline | near 1.3:1 | 2525 x 1945 um (1.298:1) | same | `make check-floorplan` |
 | Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty on every layer | same | `make check-floorplan`, LEF and GDS read back |
-| Clock skew, macro pins included | | core_clk 0.324 ns, cap_clk 0.104 ns (slow) | same tree | `make check-clocks` |
-| Clock gates, ungated flops | | 197 gates, 1,113 of 8,377 flops ungated (120 and 3,942 in release 1.1) | same | `make power-units` |
-| Size | see below | 37,921 logic cells, 8,377 flops | same netlist | `make check-cells` |
+| Clock skew, macro pins included | bound 0.375 ns (base), 0.361 ns (raised) | core_clk 0.347 ns (r37 0.324), cap_clk 0.105 ns (slow) | same tree | `make check-clocks` |
+| Clock gates, ungated flops | | 206 gates, 1,115 of 8,569 flops ungated | same | synthesized netlist |
+| Size | see below | 38,626 logic cells, 8,569 flops | same netlist | `make check-cells`, `make unit-cells` |
 | Output pixels per cycle | >= 1.0 | 1.000 | 1.000 | testbench workload, cap_clk 12.12 ns in the counted window |
 | Dropped capture samples | 0 | 0 (FIFO backlog at most 238 of 256 words) | 0 | testbench workload |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | same | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 (90%), 16 of 20 control (80%) | same | sign-off |
-| Planted faults caught | every one | 5 of 5 | | sign-off `faults` |
-| Scan | full scan, 8 chains | 7 x 1,098-1,099 (core_clk), 1 x 689 (cap_clk) | same | `make scan-check` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | same | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | see [runs/signoff_r38.rst](runs/signoff_r38.rst) | same | sign-off |
+| Planted faults caught | every one | 6 of 6 (the width comparison removed among them) | | sign-off `faults` |
+| Scan | full scan, 8 chains | 7 x 1,123-1,127 (core_clk), 1 x 689 (cap_clk) | same | `make scan-check` |
 
 The size target was first an estimate of about 30,000 cells, made for the
 whole block before the RTL existed. The synthesized netlist of release 1.1
 held 38,293 logic cells, 28% over it, because the filters, the line-buffer
 read words, the sample FIFO and the mode table need more registers than the
-estimate counted, and the planned size is that count within 5%. The clock
-gating of release 1.2 leaves 37,921 logic cells, 1% under it.
+estimate counted, and the planned size is that count within 5%. The
+synthesized netlist of release 1.3 holds 38,626 logic cells, 1% over it.
 
-Both revisions' worst setup path is the vertical scaler's write data into
-a line buffer (`write_data` to `A_DIN`), whose registers are now clocked
-behind the write-data gate; their worst hold path is the capture FIFO's
-data input at the fast corner. Each clock gate is placed among the
-registers it clocks before the tree is built, and the timing round on the
-routed, extracted base database repairs to twice the release's setup
-margin, which it found met on r37, so it added no cell
-([runs/signoff_r37.rst](runs/signoff_r37.rst)).
+The base revision's worst setup path runs from the configuration port's
+request register to its read word through the new read of
+`MODE_HPERIOD`; the raised revision's is a line-buffer write as in
+release 1.2. Their worst hold path is the capture FIFO's data input at the
+fast corner. The ECO's new logic lies beside the timing controller and the
+configuration port in the free sites that r37 left, with the clock tree's
+latency given to each new leaf ([runs/eco_p3.rst](runs/eco_p3.rst)).
 
 ## Release history
 
@@ -83,81 +88,80 @@ margin, which it found met on r37, so it added no cell
 | 1.0 | 249b7e2 | Base layout r31 and its raised revision signed off; design review R12 closed, hand-off views, extra DRC rules |
 | 1.1 | af67dc6 | Base layout r32: a timing round on the routed block gives 52 ps of fast-corner hold on the hand-off views (8 ps before), no cell without a load, the GDS read back, the workload counted at 12.12 ns with the FIFO's backlog, the bench 16% shorter (about 22 s idle), design review P4 run, mutant survivor 1 proved, the power broken down by unit |
 | 1.2 | 516d9ad | Base layout r37: clock gating of the filter pipelines and quiet registers (197 gates, 1,113 flops left ungated), macro read enables with the memory enable, gates placed among their registers, the routed round sized by the release margins; power 21.4 mW (base) and 21.1 mW (raised) against 43.1 and 43.7 mW, the counted window measured by the flow's power step |
+| 1.3 | 762b59d | Base layout r38, a functional ECO of r37: the mode table's hsync width (design review P3), 1,683 cells added and every r37 cell in place, the RTL change held as a patch and proved against release 1.2 with no width written, its review round (W1 to W4), mutant survivor 99 caught, the horizontal filters' gating proved on the scaler alone |
+
+Release 1.2 stays buildable at its commit 516d9ad.
 
 ## Closed and open
 
-Closed in release 1.2: the power of both revisions (21.37 and 21.10 mW
-against goals of 34.5 and 34.9 mW, [runs/power_r37.rst](runs/power_r37.rst)),
-the power over the counted window (the flow's power step,
-[runs/power_window_r32.rst](runs/power_window_r32.rst)), the routed round's
-setup buffers (the round now repairs to twice the release's margin and
-added no cell on r37), and the clock gates' placement.
+Closed in release 1.3: design review P3, a change between two modes of
+equal hsync period, line count and polarities (640x480 at 60 Hz and
+720x480 at 59.94 Hz), now told apart by the hsync width, with the torn
+frame aborted (`same_rate`, planted fault `width_check_removed`); the
+review of the change, whose rules for W2 and W4 entered the interface
+specification and whose W3 is run (`mode_change`, `same_rate`); mutant
+survivor 99, the phase not cleared when a search restarts, caught by
+`sync_coincident`; and the gating of the horizontal filters (S3), proved
+on the horizontal scaler alone with free inputs
+([runs/module_proof_1_3.rst](runs/module_proof_1_3.rst)).
 
 Open, and listed where they are described:
 
+- Modes that agree in period, line count, polarities and hsync width
+  within twice the tolerance stay indistinguishable, such as CVT pairs of
+  one line rate (1400x1050 and 1680x1050 at 60 Hz, design review W1); a
+  vsync width carried in the close word would stop the frames after a
+  torn one, and is not part of this release.
 - The vertical filter pipelines' gating (S1) is not proved against release
-  1.1: the proof stayed undecided at 1,384 s at the block's ports and at
-  about 1,680 s on the vertical scaler alone, stage by stage and whole.
-  Only the sample stage's gate is proved, on the filter alone fed as the
-  read sequence feeds it. S1 rests on the bench, the gate-level runs and
-  the mutants. The horizontal
-  filter pipelines' gating (S3) is proved on the horizontal scaler alone
-  with free inputs, and the scaler's descriptor copy under the frame
-  buffer's take ([runs/module_proof_1_3.rst](runs/module_proof_1_3.rst)).
-  The read enable of the single-port macros and the horizontal coefficient
-  macro's read differ from release 1.1 at macro pins, as intended, and are
-  not proved at the block's ports
-  ([runs/signoff_r37.rst](runs/signoff_r37.rst) section 5). With that pin
-  left out, the coefficient read still changes the scaler's output pixel
-  with free inputs, and the proof at the pixels that the raster generator
-  samples stayed undecided.
-- Seven mutants survive in the draw. Six are release 1.1's survivors, with
-  their arguments in [runs/mutants_r30.rst](runs/mutants_r30.rst) (survivor
-  1 proved by `make mutant-proof`); the new survivor 99, the PLL phase not
-  cleared when a phase search restarts, needs a run that the locked bench
-  lacks and has no check of its own.
-- The flow's power step counts a flop's clock-pin power once a transition
-  and reads 17% under sign-off over the whole run, where sign-off's timing
-  engine adds the pin's table without a condition to the conditional ones
-  ([runs/power_window_r32.rst](runs/power_window_r32.rst)). Which reading
-  the cell library intends was not settled, so the window has no figure on
-  sign-off's scale.
-- core_clk's skew rose from 0.255 to 0.324 ns with 77 new gated subtrees,
-  under the clock check's bound of 0.375 ns.
-- The bench's twelve runs took 35.0 and 37.0 s in the release runs, and
-  41 s once in a working build's sign-off under load, over the 40 s that
-  sign-off notes; the bench is locked for this release.
-- The hand-off views read setup 0.138 ns under sign-off at the slow corner
-  (0.045 ns in release 1.1), because the kit's cell views are slower on the
-  vertical filters' paths; both keep over +0.10 ns.
-- A frame torn by a change to a mode of equal period, line count and
-  polarity is published (design review P3); the mode table cannot tell such
-  modes apart.
+  1.1: the proofs stayed undecided at about 1,680 s on the vertical scaler
+  alone, stage by stage and whole, and only the sample stage is proved, on
+  the filter alone fed as the read sequence feeds it. The horizontal
+  scaler's descriptor copy is proved only under the frame buffer's take,
+  read from the RTL and not proved, and the horizontal coefficient read
+  changes the scaler's output pixel in cycles that the raster generator
+  does not sample; its proof at the sampled pixels stayed undecided
+  ([runs/module_proof_1_3.rst](runs/module_proof_1_3.rst)). The read
+  enables of the single-port macros rest on the macro's operation table.
+- Six mutants of release 1.1 survive in the draw, with their arguments in
+  [runs/mutants_r30.rst](runs/mutants_r30.rst) (survivor 1 proved by
+  `make mutant-proof`).
+- The bench's twelve runs take about 43 s by an idle estimate
+  ([runs/bench_1_3.rst](runs/bench_1_3.rst)), over the 40 s that sign-off
+  notes; the two stopped-sync checks of W3 wait 65,535 core cycles each.
+- The ECO's new cells sit in the free sites that the legalizer found with
+  every r37 cell locked, scattered over about 470 x 295 um; the base's
+  worst setup path fell from +0.744 to +0.562 ns and core_clk's skew rose
+  from 0.324 to 0.347 ns, both inside their bounds.
+- The flow's power step reads 17% under sign-off, where sign-off's timing
+  engine adds the clock pin's table without a condition to the
+  conditional ones ([runs/power_window_r32.rst](runs/power_window_r32.rst));
+  it was not run on r38.
+- The hand-off views read setup 0.14 ns (base) and 0.16 ns (raised) under
+  sign-off at the slow corner, because the kit's cell views are slower on
+  the vertical filters' paths; both keep over +0.10 ns.
 - The IR drop is fed at the block's TopMetal1 pins, not at bump positions,
   and the density rules were not run.
 - The overspeed run has no planted fault that it catches at RTL, and
   cannot pass in four states in the team's simulator (it never pulses
   `cap_rst_n`).
 
-## Release 1.2
+## Release 1.3
 
 Integration receives the items below for each revision, each built from a
 clean checkout by the make target named.
 
 | Item | Base, 7.50 ns | Raised, 7.22 ns |
 |---|---|---|
-| Routed database and DEF | `make final`: `build/frc/13_repair.odb` | `make raised`: `build/frc_raised/round_1.odb` |
-| GDS | `make final`: `build/frc/final/frc.gds` | `make raised`: `build/frc_raised/final/frc.gds` |
+| Routed database and DEF | `make final`: `build/p3/15_repair.odb` (r37 first, in `build/frc/`) | `make raised`: `build/frc_raised/round_1.odb` |
+| GDS | `make final`: `build/p3/final/frc.gds` | `make raised`: `build/frc_raised/final/frc.gds` |
 | Sign-off results | `make signoff`: `build/signoff/frc/` | `make signoff`: `build/signoff/frc_raised/` |
-| ECO scripts and each round's figures | | `eco/round.tcl`, `eco/settings.tcl`, [runs/signoff_r37.rst](runs/signoff_r37.rst) |
+| ECO scripts and their figures | `eco/p3/` (patch of the RTL, endpoint and cone finder, patch on the routed database), [runs/eco_p3.rst](runs/eco_p3.rst) | `eco/round.tcl`, `eco/settings.tcl`, [runs/signoff_r38.rst](runs/signoff_r38.rst) |
 | LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner | `make handoff`: `build/frc/handoff/` | `make raised-handoff`: `build/frc_raised/handoff/` |
 | Views read back at every corner, GDS included | `make handoff-check` | `make raised-handoff-check` |
 | Integration notes | [doc/integration.rst](doc/integration.rst) | same |
 
-Releases 1.0 and 1.1 stay buildable at their commits 249b7e2 and af67dc6.
-A sign-off run of either in this workspace fails the lock's file
-comparison, since the testbench of release 1.1 is now locked and release
-1.0's differs.
+Releases 1.0 to 1.2 stay buildable at their commits 249b7e2, af67dc6 and
+516d9ad.
 
 ## RTL freeze
 
@@ -168,7 +172,11 @@ publication rule of design review R12, the registers that the size
 table showed to serve no function, and the clock gating of release 1.2,
 each group's commit naming the power report (section and saving) that
 gives its reason. An RTL change needs a reason from a report, a review or
-a failing test. At freeze the placed cells took
+a failing test. Release 1.3's change, the mode table's hsync width of
+design review P3, was made after sign-off as a functional ECO: `rtl/`
+holds release 1.2's RTL, from which `make final` rebuilds r37, and the
+change is the patch `eco/p3/rtl.patch`, which make applies to a copy in
+`build/p3/source/`, named by `eco/p3/design.json`. At freeze the placed cells took
 0.961 mm2 and the macros 1.412 mm2. At 54% utilization of the core less the
 keep-out this needs 4.39 mm2 of core less keep-out, so with the 700 x 635 um
 keep-out (0.44 mm2) and a 10 um core margin the outline at 1.3:1 is
@@ -187,10 +195,13 @@ The tools the project needs are installed on the build machine:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, testbench with coverage and mutants, flow through placement with its checks, equivalence, early sign-off, floorplan check |
-| `make final` | Synthesis to routed database, the timing round on it, and GDS in `build/frc/final/` |
+| `make final` | r37 from the RTL of `rtl/` (synthesis to routed database and the timing round on it), then the functional ECO of release 1.3 on it and its routed timing round, to GDS in `build/p3/final/` |
 | `make raised` | The raised revision's timing rounds on the base routed database, to GDS in `build/frc_raised/final/` |
+| `make p3-rtl` | The release 1.3 RTL: `eco/p3/rtl.patch` applied to a copy of `rtl/` |
+| `make p3-proof` | Release 1.3's RTL with no mode width written, proved to change no output from reset on against `rtl/`; `make p3-proof-case` for its bad input |
+| `make frozen-except`, `make eco-picture` | The base sign-off's frozen exceptions from the ECO's figures, and the picture of the cells that the ECO added |
 | `make signoff` | Both revisions, the full sign-off command on each side by side and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes through |
-| `signoff run signoff/frc_drc_extra.toml --only drc -D revision=frc` | DRC with the kit's extra rules (`revision=frc_raised` for the raised one), over 40 minutes |
+| `signoff run signoff/frc_drc_extra.toml --only drc -D revision=p3` | DRC with the kit's extra rules on the base (`revision=frc_raised` for the raised one), over 40 minutes |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode in `build/frc/handoff/` |
 | `make raised-handoff` | The same views of the raised revision, constrained at 7.22 ns, in `build/frc_raised/handoff/` |
 | `make handoff-check`, `make raised-handoff-check` | Every view read back at every corner, and `make handoff-check-case` for its bad inputs |
@@ -218,7 +229,7 @@ committed files.
 | `tests/cases/` | Generated test cases and the hand-written bad inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout stages and settings |
-| `eco/` | Timing rounds of the raised revision and their margins |
+| `eco/` | The functional ECO of release 1.3 (`eco/p3/`), and the raised revision's timing rounds and their margins |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and pending list |
 | `doc/` | Specification, interface, design review, slot protocol, integration notes |
