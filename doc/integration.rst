@@ -14,8 +14,10 @@ pin placement and clock tree. The base revision runs at 7.50 ns
 (133.33 MHz, CVT reduced-blanking v2 raster), and the raised revision at
 7.22 ns (138.5 MHz, v1 raster) is a timing ECO round on the routed base
 layout. Outline, pins and abstract are the same in both, so the chip can
-take either revision without a change of floorplan. Both pass the sign-off
-command and every project check (``runs/signoff_r37.rst``).
+take either revision without a change of floorplan. The base layout of
+release 1.3, r38, is a functional ECO of release 1.2's r37 that adds the
+mode table's hsync width. Both revisions pass the sign-off command and
+every project check (``runs/signoff_r38.rst``).
 Ports, registers and packets are specified in the interface document.
 
 2 Outline, keep-out and PLL
@@ -170,7 +172,7 @@ unlocks it.
 4.2 Insertion delay and skew
 ----------------------------
 
-The figures below were measured on the base layout r37 by
+The figures below were measured on the base layout r38 by
 ``scripts/check_clocks.py`` (``make check-clocks``), which passed. Skew is
 taken over every sink, macro clock pins included. The mean is that of the
 register sinks in the check's per-sink report. The typical corner is not
@@ -181,10 +183,10 @@ corner figures there are the same.
 Clock     Corner  Registers  Macro  Insertion delay     Skew
                              pins
 ========  ======  =========  =====  ==================  ========
-core_clk  slow    7,688      16     1.723 to 2.047 ns   0.324 ns
-core_clk  fast    7,688      16     0.882 to 1.040 ns   0.159 ns
-cap_clk   slow    689        2      1.010 to 1.115 ns   0.104 ns
-cap_clk   fast    689        2      0.447 to 0.506 ns   0.058 ns
+core_clk  slow    7,880      16     1.730 to 2.078 ns   0.347 ns
+core_clk  fast    7,880      16     0.870 to 1.046 ns   0.175 ns
+cap_clk   slow    689        2      1.011 to 1.115 ns   0.105 ns
+cap_clk   fast    689        2      0.448 to 0.506 ns   0.058 ns
 ========  ======  =========  =====  ==================  ========
 
 4.3 Resets
@@ -285,36 +287,36 @@ any drop above those pins, in the chip grid and its vias, takes the rest
 of the budget. The shares are listed below.
 
 ======================================  ====================  ====================
-Share per rail                          Base (r37)            Raised (round 1)
+Share per rail                          Base (r38)            Raised (round 1)
 ======================================  ====================  ====================
 Limit                                   3% (36.0 mV)          3% (36.0 mV)
 Block, from its TopMetal1 pins          0.06% (0.74 mV)       0.06% (0.76 mV)
 Left for the chip grid                  2.94% (35.26 mV)      2.94% (35.24 mV)
 ======================================  ====================  ====================
 
-The block's figures are from the sign-off of r37 and of its raised
-revision (``runs/signoff_r37.rst``). The block draws 21.4 mW (base) and
-21.1 mW (raised) on the sign-off workload at the typical corner.
+The block's figures are from the sign-off of r38 and of its raised
+revision (``runs/signoff_r38.rst``). The block draws 21.6 mW (base) and
+21.3 mW (raised) on the sign-off workload at the typical corner.
 
 6 Test
 ======
 
 The block has full scan with 8 chains. Scan flops are stitched after
 placement, and the chains below were traced through the routed netlist
-(``build/frc/final/frc.v``) by ``scripts/scan_chains.py``. All 8,366 scan
+(``build/p3/final/frc.v``) by ``scripts/scan_chains.py``. All 8,569 scan
 flops are on a chain, no chain inverts between its ports, and the clock of
 each chain agrees with the constraints (chain 7 is timed on ``cap_clk``).
 
 =====  ========  =====  ============  =============
 Chain  Clock     Flops  Scan in       Scan out
 =====  ========  =====  ============  =============
-0      core_clk  1,096  scan_in[0]    scan_out[0]
-1      core_clk  1,097  scan_in[1]    scan_out[1]
-2      core_clk  1,097  scan_in[2]    scan_out[2]
-3      core_clk  1,096  scan_in[3]    scan_out[3]
-4      core_clk  1,097  scan_in[4]    scan_out[4]
-5      core_clk  1,097  scan_in[5]    scan_out[5]
-6      core_clk  1,097  scan_in[6]    scan_out[6]
+0      core_clk  1,126  scan_in[0]    scan_out[0]
+1      core_clk  1,126  scan_in[1]    scan_out[1]
+2      core_clk  1,126  scan_in[2]    scan_out[2]
+3      core_clk  1,127  scan_in[3]    scan_out[3]
+4      core_clk  1,126  scan_in[4]    scan_out[4]
+5      core_clk  1,126  scan_in[5]    scan_out[5]
+6      core_clk  1,123  scan_in[6]    scan_out[6]
 7      cap_clk   689    scan_in[7]    scan_out[7]
 =====  ========  =====  ============  =============
 
@@ -385,26 +387,26 @@ base layout, and ``make raised-equivalence`` proves each round's netlist
 equal to the base netlist register by register.
 
 One round is kept. Its margins and figures are listed below, from
-``eco/settings.tcl`` and ``runs/signoff_r37.rst``. The slack before the
-round is the round's own view of the base layout r37 at 7.22 ns, and the
+``eco/settings.tcl`` and ``runs/signoff_r38.rst``. The slack before the
+round is the round's own view of the base layout r38 at 7.22 ns, and the
 slack after it is sign-off's. On r31 a second round with a setup margin of
 1.10 ns inserted 252 buffers and left the worst path, a line-buffer read
 with no cell between macro and register, at the same slack, so it was
 dropped.
 
 =================================  ====================  ====================
-Figure                             Before (r37)          Round 1
+Figure                             Before (r38)          Round 1
 =================================  ====================  ====================
 Setup margin                                             0.60 ns
 Hold margin                                              0.00 ns
 Hold buffers, at most                                    1% of instances
-Instances added                                          446 (445 setup,
-                                                         1 hold)
+Instances added                                          493 (482 setup,
+                                                         11 hold)
 Instances resized                                        0
 Instances moved                                          0
-Setup, func, slow                  +0.48 ns (round)      +0.463 ns
-Setup, func, fast                                        +2.126 ns
-Hold, func, fast                   +0.08 ns (round)      +0.094 ns
+Setup, func, slow                  +0.53 ns (round)      +0.426 ns
+Setup, func, fast                                        +2.111 ns
+Hold, func, fast                   +0.07 ns (round)      +0.077 ns
 =================================  ====================  ====================
 
 8 Hand-off views
