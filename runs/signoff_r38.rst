@@ -19,15 +19,24 @@ working build from the same sources (SHA-256 882fc68a... for the base,
 between 709eaf7 and the release run's commit; the bench gained the checks
 of review W3 and of the width mutant in between.
 
-==========  =======  ======================================  =========================
-Commit      Flags    Base, ``signoff/frc.toml``              Raised, ``frc_raised.toml``
-==========  =======  ======================================  =========================
-709eaf7     record   SIGNOFF PASS, 31 checks                 SIGNOFF PASS, 30 checks
-762b59d     release  RELEASE_BASE                            RELEASE_RAISED
-==========  =======  ======================================  =========================
+==========  =======  =======================================  ============================
+Commit      Flags    Base, ``signoff/frc.toml``               Raised, ``frc_raised.toml``
+==========  =======  =======================================  ============================
+709eaf7     record   SIGNOFF PASS, 31 checks                  SIGNOFF PASS, 30 checks
+762b59d     release  SIGNOFF PASS, 32 checks                  SIGNOFF PASS, 31 checks
+==========  =======  =======================================  ============================
 
 ``runs/signoff.csv`` was committed from the record run in 762b59d, and the
-release run judged the same layouts with it. Every project check of
+release run at that commit judged the same layouts with it in 36 min
+50 s (layouts not built again). The release run's closing lines::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 162 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS frc: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS frc_raised: 31 passed; not applicable: rebuilt, levels, faults
+
+Every project check of
 ``make signoff`` passed in both calls, for both revisions (floorplan,
 clocks, cells, reset domains, scan shift through all eight chains,
 four-state reset, cells without a load), with ``make raised-equivalence``
@@ -56,14 +65,14 @@ The release asks for at least +0.10 ns of setup at the slow corner and
 views. Both revisions meet it. The views were written and read back by
 ``make handoff-check`` and ``make raised-handoff-check`` (both PASS):
 
-=====  =====  ================  ================  ================  ================
-Mode   Corner Base setup        Base hold         Raised setup      Raised hold
-=====  =====  ================  ================  ================  ================
-func   slow   +0.421 (+0.606)   +0.237 (+0.237)   +0.263 (+0.325)   +0.237 (+0.237)
-func   typ    +1.737 (+1.705)   +0.140 (+0.162)   +1.609 (+1.579)   +0.140 (+0.161)
-func   fast   +2.222 (+2.200)   +0.051 (+0.075)   +2.096 (+2.074)   +0.051 (+0.075)
-shift  slow   +0.971 (+0.974)   +0.237            +0.971 (+0.971)   +0.237
-=====  =====  ================  ================  ================  ================
+=====  ======  ================  ================  ================  ================
+Mode   Corner  Base setup        Base hold         Raised setup      Raised hold
+=====  ======  ================  ================  ================  ================
+func   slow    +0.421 (+0.606)   +0.237 (+0.237)   +0.263 (+0.325)   +0.237 (+0.237)
+func   typ     +1.737 (+1.705)   +0.140 (+0.162)   +1.609 (+1.579)   +0.140 (+0.161)
+func   fast    +2.222 (+2.200)   +0.051 (+0.075)   +2.096 (+2.074)   +0.051 (+0.075)
+shift  slow    +0.971 (+0.974)   +0.237            +0.971 (+0.971)   +0.237
+=====  ======  ================  ================  ================  ================
 
 The fast-corner hold fell by 17 ps at sign-off and 24 ps on the views:
 the new registers' clock leaves hang on the old tree with the latency of
@@ -122,8 +131,13 @@ their entry or an update of the width.
 The bench's twelve runs passed on the RTL, and on the synthesized and
 routed netlists from three random starts and from all ones (gate-level,
 24 items). Coverage reached 99.6% of lines and 98.7% of branches; the
-saturated-width branch of the period counter is never reached. MUTANTS
-All six planted faults were caught, among them the width comparison
+saturated-width branch of the period counter is never reached. The
+mutants check caught 27 of 30 drawn mutants (90%; 1 set aside by rule)
+and 17 of 20 in control logic (85%; 1 proved equivalent), against 27 and
+16 in release 1.2. Survivor 99 of release 1.2 is caught by
+``sync_coincident`` and the width mutant of the new logic (``width_open``
+on the wrong edge) by ``same_rate``; the survivors are six of release
+1.1's (``mutants_r30.rst``). All six planted faults were caught, among them the width comparison
 removed (``same_rate``).
 
 6 Not checked
@@ -131,6 +145,6 @@ removed (``same_rate``).
 
 The IR drop is fed at all TopMetal1 pins, not at real bump positions,
 and density rules were not run. The power step of the flow was not run
-on r38. The bench took BENCH_TIME in the release run, over the 40 s that
+on r38. The bench took 44 s in the release run, over the 40 s that
 sign-off notes. The proofs that stayed undecided are listed in
 ``module_proof_1_3.rst``.

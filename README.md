@@ -62,7 +62,7 @@ source. Release 1.2's figures (r37) are given where they moved.
 | Output pixels per cycle | >= 1.0 | 1.000 | 1.000 | testbench workload, cap_clk 12.12 ns in the counted window |
 | Dropped capture samples | 0 | 0 (FIFO backlog at most 238 of 256 words) | 0 | testbench workload |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | same | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | see [runs/signoff_r38.rst](runs/signoff_r38.rst) | same | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 (90%), 17 of 20 control (85%; release 1.2: 80%) | same | sign-off |
 | Planted faults caught | every one | 6 of 6 (the width comparison removed among them) | | sign-off `faults` |
 | Scan | full scan, 8 chains | 7 x 1,123-1,127 (core_clk), 1 x 689 (cap_clk) | same | `make scan-check` |
 
@@ -125,9 +125,9 @@ Open, and listed where they are described:
 - Six mutants of release 1.1 survive in the draw, with their arguments in
   [runs/mutants_r30.rst](runs/mutants_r30.rst) (survivor 1 proved by
   `make mutant-proof`).
-- The bench's twelve runs take about 43 s by an idle estimate
-  ([runs/bench_1_3.rst](runs/bench_1_3.rst)), over the 40 s that sign-off
-  notes; the two stopped-sync checks of W3 wait 65,535 core cycles each.
+- The bench's twelve runs took 44 s in the release run (about 43 s by an
+  idle estimate, [runs/bench_1_3.rst](runs/bench_1_3.rst)), over the 40 s
+  that sign-off notes; the two stopped-sync checks of W3 wait 65,535 core cycles each.
 - The ECO's new cells sit in the free sites that the legalizer found with
   every r37 cell locked, scattered over about 470 x 295 um; the base's
   worst setup path fell from +0.744 to +0.562 ns and core_clk's skew rose
