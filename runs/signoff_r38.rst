@@ -63,7 +63,8 @@ shift  fast_1p32V_m40C   +4.899 (+4.899)   +0.077 (+0.094)   +4.899 (+4.898)   +
 The release asks for at least +0.10 ns of setup at the slow corner and
 +0.030 ns of hold at the fast corner, at sign-off and on the hand-off
 views. Both revisions meet it. The views were written and read back by
-``make handoff-check`` and ``make raised-handoff-check`` (both PASS):
+``make handoff-check`` and ``make raised-handoff-check`` in the release
+checkout after the release run (both PASS, 8 min 8 s together):
 
 =====  ======  ================  ================  ================  ================
 Mode   Corner  Base setup        Base hold         Raised setup      Raised hold
