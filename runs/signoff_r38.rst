@@ -141,8 +141,18 @@ on the wrong edge) by ``same_rate``; the survivors are six of release
 1.1's (``mutants_r30.rst``). All six planted faults were caught, among them the width comparison
 removed (``same_rate``).
 
+The kit's extra DRC rules ran on their own (``signoff run
+signoff/frc_drc_extra.toml --only drc -D revision=p3`` and
+``revision=frc_raised``, 3 threads each, side by side with the release
+run) on the release checkout's GDS of both revisions: 862 rules, 0
+markers each, in 50 min 31 s and 50 min 34 s, with the GDS equal to the
+database in wires and cells::
+
+    PASS  drc          3 of 3 items passed, 3028 s
+            note: density was not checked
+
 6 Not checked
--------------
+--------------
 
 The IR drop is fed at all TopMetal1 pins, not at real bump positions,
 and density rules were not run. The power step of the flow was not run

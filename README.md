@@ -45,7 +45,7 @@ source. Release 1.2's figures (r37) are given where they moved.
 | Power by group: clock, sequential, combinational, macros, leakage | | 7.72, 9.24, 2.30, 2.31, 0.016 mW | 7.88, 9.19, 2.17, 2.05, 0.016 mW | sign-off |
 | Static IR drop per rail | <= 3% | 0.06% (0.74 mV) | 0.06% (0.76 mV) | sign-off, fed at all TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
-| DRC, the kit's extra rules | clean | see [runs/signoff_r38.rst](runs/signoff_r38.rst) | see there | `signoff/frc_drc_extra.toml` |
+| DRC, the kit's extra rules | clean | 0 markers (862 rules) | 0 markers | `signoff/frc_drc_extra.toml`, [runs/signoff_r38.rst](runs/signoff_r38.rst) |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
 | Frozen design against its start | ports, pins, outline, placement and clock tree; raised: <= 3% moved | r37 kept: 1,683 cells added, 492 dead cells removed, 0 resized, 0 moved; the removed cells and 253 new clock sinks and buffers excepted | r38 kept: 493 added, 0 resized, 0 moved (goal 1,680; 446 on r37) | sign-off `frozen`, `goals`, [runs/eco_p3.rst](runs/eco_p3.rst) |
 | Layout netlist against the new RTL and its synthesized netlist | equal | `equiv` and `rtl` pass | pass | sign-off |
