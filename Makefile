@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all p3-rtl p3-proof p3-proof-case eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all p3-rtl p3-proof p3-proof-case eco spares frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -175,6 +175,25 @@ eco: $(P3)/15_repair.odb
 # The base sign-off's frozen exceptions, committed, from the ECO's figures
 frozen-except: $(P3)/14_eco.odb
 	python3 eco/p3/frozen_except.py $(P3)/14_eco.figures.rpt signoff/frc_eco_frozen.toml
+
+# The routed base database of release 1.3, r38
+R38 := $(P3)/15_repair
+
+# ==========================================================================
+# Spare cells: base layout r39
+# ==========================================================================
+
+# Clusters of spare cells go into r38's free sites, every r38 cell in place
+P4 := build/p4
+
+$(P4)/%.digest: FORCE
+	$(digest)
+
+$(P4)/16_spares.digest: eco/p4/spares.tcl eco/p4/settings.tcl $(LOAD) $(R38).odb
+$(P4)/16_spares.odb: $(P4)/16_spares.digest
+	$(call layout_stage,eco/p4/spares.tcl,$(R38).odb,$(P4)/16_spares,$(SDC))
+
+spares: $(P4)/16_spares.odb
 
 # The routed base database as delivered
 ROUTED := $(P3)/15_repair

@@ -501,6 +501,61 @@ that the vertical scaler's fetch keeps beside the frame buffer's reader
 stay, because each unit counts its own beats and each filter color sits
 in its own part of the strip.
 
+6.6 Spare cells
+---------------
+
+From release 1.4 the base layout carries spare cells, so that a logic fix
+found late can be made by a change of the metal and via layers alone. A
+spare is a standard cell placed in a free site of the routed layout, its
+inputs tied through tie cells of its own cluster and its output open. The
+spares are placed in clusters, and each cluster holds the cells below.
+
+=====================  =====  ==================================================
+Cell                   Count  Use in a fix
+=====================  =====  ==================================================
+``sg13g2_inv_2``       2      Inversion, and a stronger driver on a net that a
+                              fix stretches
+``sg13g2_nand2_1``     3      With the NOR gates and inverters, any function of
+``sg13g2_nor2_1``      3      a few inputs
+``sg13g2_a21oi_1``     1      A qualifying term added to an existing enable or
+``sg13g2_o21ai_1``     1      select, in one cell
+``sg13g2_xor2_1``      1      Compare, parity and count fixes
+``sg13g2_mux2_1``      1      A new select or a load condition on a register
+``sg13g2_buf_4``       1      A net that a fix carries between units
+``sg13g2_sdfrbpq_1``   1      New state, as the design's only flop type (scan,
+                              asynchronous reset)
+``sg13g2_tielo``       4      Inputs, eight pins to a tie cell
+``sg13g2_tiehi``       1      The flop's reset pin
+=====================  =====  ==================================================
+
+Most logic fixes add a condition to an enable, a select or a state
+transition, or a register that remembers an event. Two-input NAND and NOR
+gates with inverters build any such term, the AND-OR and OR-AND gates add
+a term to an existing signal in one cell, and the flop holds the new
+state. The buffer and the stronger inverters are there because the units
+that a control fix joins lie up to 1.3 mm apart (the timing controller
+below the capture FIFO, the frame buffer manager in the north strip). A
+spare flop's clock, data, scan data and scan enable pins are tied low and
+its reset high, so it is off the clock tree and the scan chains until a
+fix connects it.
+
+A cluster is placed at each point of a 300 um grid over the core that
+lies in a row and more than 15 um from a macro (25 points, the bank's
+channels and the vertical filter strip included). Eight more clusters lie
+around the registers of the control logic that a late fix is most likely
+to touch: three by the timing controller, two by the configuration port,
+two by the frame buffer's writer and one by its slot manager. Each extra
+cluster is placed 60 um from its unit's register centre. The 33 clusters
+hold 627 cells (462 logic cells and 165 tie cells), 1.6% of the 38,626
+logic cells of the synthesized netlist.
+
+Every spare instance is named ``spare_cNN_CELL_K`` and every tie net
+``spare_cNN_low_K`` or ``spare_cNN_high_0``, and the project's checks
+(unloaded cells, cell counts, scan chains) know spares by that prefix
+alone. ``eco/p4/spares.tcl`` places them into r38 with every r38 cell
+locked, so the legalizer moves only the spares into the nearest free
+sites, and routes their tie nets. The result is the base layout r39.
+
 7 Power
 =======
 
