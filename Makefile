@@ -20,7 +20,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
         raised-handoff mutant-proof mutant-proof-case module-proof module-proof-case \
-        handoff clean FORCE
+        spare-scan-case handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks
@@ -437,7 +437,7 @@ reset-check: final
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
-	    gating-proof-case p3-proof-case module-proof-case
+	    gating-proof-case p3-proof-case module-proof-case spare-scan-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -515,6 +515,26 @@ check-loads-case:
 	    echo "load check rejected the buffer without a load, as it must"; \
 	else \
 	    echo "load check gave status $$status on a buffer without a load"; exit 1; \
+	fi
+	@python3 scripts/check_loads.py tests/cases/check_loads/joined_spare_unloaded.v > build/check_loads_case.log; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL other logic: spare_c01_nand2_1_1 " build/check_loads_case.log \
+	        && [ $$(grep -c "^FAIL other logic" build/check_loads_case.log) -eq 1 ]; then \
+	    echo "load check rejected the joined spare without a load, and only it, as it must"; \
+	else \
+	    echo "load check gave status $$status on a joined spare without a load"; exit 1; \
+	fi
+
+# A spare flop joined to a net other than its tie net must be on a chain:
+# the case renames one cluster's tie net in the delivered base layout
+spare-scan-case: final
+	@sed 's/^    - spare_c01_low_3 /    - spare_c01_joined /' $(FINAL)/frc.def > build/spare_scan_case.def
+	@python3 scripts/check_floorplan.py build/spare_scan_case.def --settings flow/settings.tcl --stage routed \
+	    > build/spare_scan_case.log; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL 1 scan flops are on no chain" build/spare_scan_case.log; then \
+	    echo "floorplan check rejected the joined spare flop off the chains, as it must"; \
+	else \
+	    echo "floorplan check gave status $$status on a joined spare flop off the chains"; exit 1; \
 	fi
 
 # Mutant survivors that no test can catch, each proved to change no output

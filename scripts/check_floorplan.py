@@ -7,6 +7,8 @@ import argparse
 import os
 import re
 import sys
+
+from spares import is_idle_spare, is_spare
 from collections import defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -174,7 +176,10 @@ def placed_boxes(design, masters):
 
 
 def check_utilization(design, masters, settings, stage, report):
+    # Spares are sites kept for later fixes, so the target applies to the
+    # design's own cells and the spares get a figure of their own
     cell_area = 0.0
+    spare_area = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         report.check(master is not None, f"{name}: master {component['master']} unknown")
@@ -182,7 +187,10 @@ def check_utilization(design, masters, settings, stage, report):
         if re.match(r"sg13g2_(fill|decap)", component["master"]):
             continue
         if master and component["placed"]:
-            cell_area += master["size"][0] * master["size"][1]
+            if is_spare(name):
+                spare_area += master["size"][0] * master["size"][1]
+            else:
+                cell_area += master["size"][0] * master["size"][1]
     core = [float(settings["core_margin"]), float(settings["core_margin"]),
             float(settings["die_width"]) - float(settings["core_margin"]),
             float(settings["die_height"]) - float(settings["core_margin"])]
@@ -191,6 +199,7 @@ def check_utilization(design, masters, settings, stage, report):
     area = (core[2] - core[0]) * (core[3] - core[1]) - keepout
     utilization = 100.0 * cell_area / area
     report.figure("utilization_pct", f"{utilization:.1f}")
+    report.figure("utilization_with_spares_pct", f"{100.0 * (cell_area + spare_area) / area:.1f}")
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
     low = target - tolerance
@@ -411,7 +420,11 @@ def check_scan(design, masters, settings, report):
     widest = max((sum(1 for _, pin in data["connections"] if pin == "SCE") for data in nets.values()), default=0)
     report.check(widest <= 8, f"a scan enable net drives {widest} flops")
 
-    flops = [name for name in components if is_flop(name)]
+    # A spare flop that no fix has joined is off the chains
+    def idle(name):
+        return is_idle_spare(name, [net_of.get((name, pin)) for pin in ("D", "SCD", "SCE", "CLK", "RESET_B")])
+
+    flops = [name for name in components if is_flop(name) and not idle(name)]
     plain = [name for name, component in components.items()
              if component["master"].startswith("sg13g2_df")]
     report.check(not plain, f"{len(plain)} flops have no scan, such as {plain[:3]}")

@@ -14,6 +14,8 @@ import os
 import re
 import sys
 
+from spares import is_idle_spare
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
@@ -212,8 +214,20 @@ def main():
         entries[:] = [entry for entry in entries if entry[0] != pin]
         entries.append((pin, net, loads[net] > 0 and not net.startswith(("1'", "0'"))))
 
+    # A spare that no fix has joined has open outputs by design
+    input_nets = {}
+    for master, name, pins in instances:
+        if master == "assign" or masters[master]["block"]:
+            continue
+        nets = []
+        for pin, direction in masters[master]["pins"].items():
+            if direction == "INPUT":
+                nets.extend(pins.get(pin, [None]))
+        input_nets[name] = nets
+
     cells = collections.Counter()
     unloaded_cells = []
+    idle_spares = 0
     macro_groups = collections.defaultdict(list)
     for (master, name), pins in sorted(by_cell.items()):
         if master == "assign":
@@ -224,12 +238,16 @@ def main():
                     macro_groups[(name, master, re.sub(r"\[\d+\]$", "", pin))].append(pin)
             continue
         if not any(loaded for _, _, loaded in pins):
+            if is_idle_spare(name, input_nets.get(name)):
+                idle_spares += 1
+                continue
             kind = "buffers" if BUFFER.match(master) else "other logic"
             cells[kind] += 1
             unloaded_cells.append((kind, master, name))
 
     print(f"check_loads: {design}, {len(instances)} instances, {len(outputs)} outputs")
     print(f"  unloaded standard cells: {len(unloaded_cells)}")
+    print(f"  idle spare cells: {idle_spares}")
     for kind in ("buffers", "other logic"):
         print(f"    {kind:<14} {cells[kind]}")
     bits = sum(len(pins) for pins in macro_groups.values())

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from spares import is_idle_spare
+
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_MODELS = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_*.v")
@@ -315,16 +317,22 @@ def main():
             failures.append(f"{clock} chains differ by {100 * spread:.1f}%, limit {100 * balance:.0f}%")
 
     # Full scan
-    scan_flops = [name for name in design.instances if design.is_scan_flop(name)]
+    # A spare flop that no fix has joined is off the chains and the clock
+    def idle(name):
+        pins = design.instances[name][1]
+        return is_idle_spare(name, [pins.get(pin) for pin in ("D", "SCD", "SCE", "CLK", "RESET_B")])
+
+    idle_spares = [name for name in design.instances if design.is_scan_flop(name) and idle(name)]
+    scan_flops = [name for name in design.instances if design.is_scan_flop(name) and not idle(name)]
     plain = [name for name, (master, _) in design.instances.items() if PLAIN_STORAGE.match(master)]
     off_chain = [name for name in scan_flops if name not in owner]
     first_stages = [name for name in scan_flops if FIRST_STAGE.search(name.lstrip("\\"))]
     print(f"scan_chains: {len(scan_flops)} scan flops, {len(owner)} on chains, "
-          f"{len(first_stages)} synchronizer first stages")
+          f"{len(first_stages)} synchronizer first stages, {len(idle_spares)} idle spare flops")
 
     # Scan enable of every scan flop and clock gate
     for name, (master, pins) in design.instances.items():
-        if "SCE" not in pins:
+        if "SCE" not in pins or name in idle_spares:
             continue
         kind, source = design.source_of(pins["SCE"])
         if (kind, source) != ("port", "scan_en"):
