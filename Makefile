@@ -195,6 +195,19 @@ $(P4)/16_spares.odb: $(P4)/16_spares.digest
 
 spares: $(P4)/16_spares.odb
 
+# r39 as judged by its own sign-off configuration, signoff/frc_spares.toml
+R39       := $(P4)/16_spares
+R39_FINAL := $(P4)/spares
+
+$(R39_FINAL)/frc.def: $(R39).odb
+	@mkdir -p $(@D)
+	cp $(R39).def $@
+	cp $(R39).v $(R39_FINAL)/frc.v
+
+$(R39_FINAL)/frc.gds: $(R39_FINAL)/frc.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(R39_FINAL)/merge_gds.log 2>&1 \
+	    || (tail -20 $(R39_FINAL)/merge_gds.log; exit 1)
+
 # The routed base database as delivered
 ROUTED := $(P3)/15_repair
 
@@ -208,7 +221,7 @@ ROUTED := $(P3)/15_repair
 R37_FINAL := $(BUILD)/final
 FINAL     := $(P3)/final
 
-final: $(R37_FINAL)/frc.def $(FINAL)/frc.gds
+final: $(R37_FINAL)/frc.def $(FINAL)/frc.gds $(R39_FINAL)/frc.gds
 
 $(R37_FINAL)/frc.def: $(R37).odb
 	@mkdir -p $(@D)
