@@ -14,6 +14,6 @@ def is_spare(name):
 
 def is_idle_spare(name, input_nets):
     """A spare that no fix has joined: every input still on a tie net of its cluster."""
-    if not is_spare(name) or not input_nets:
+    if not is_spare(name) or input_nets is None:
         return False
     return all(net is not None and SPARE_TIE_NET.match(net.lstrip("\\")) for net in input_nets)

@@ -26,10 +26,12 @@ sdc  = ["constraints/frc_shift.sdc"]
 # Frozen design
 # --------------------------------------------------------------------------
 
-# The spares take free sites of r38. Every r38 cell keeps its place, and
-# the clock tree its cells and sinks, since the spare flops' clocks are
-# tied.
+# The spares take free sites of r38, and every r38 cell keeps its place.
+# The clock tree keeps its cells and sinks. The check counts each spare
+# flop as an added register, although its clock pin is tied low and no
+# clock net reaches it, so the spare flops are excepted by their name.
 [frozen]
 start  = "build/p3/final/frc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "spare cells are placed into the free sites of the routed base database r38"
+except = ["spare_c*_sdfrbpq_1_*"]
+reason = "spare cells are placed into the free sites of the routed base database r38; spare flops have their clock pin tied low and are on no clock net"
