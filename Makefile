@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all p3-rtl p3-proof p3-proof-case eco spares frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all p3-rtl p3-proof p3-proof-case eco spares metal-eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -207,6 +207,44 @@ $(R39_FINAL)/frc.def: $(R39).odb
 $(R39_FINAL)/frc.gds: $(R39_FINAL)/frc.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(R39_FINAL)/merge_gds.log 2>&1 \
 	    || (tail -20 $(R39_FINAL)/merge_gds.log; exit 1)
+
+# ==========================================================================
+# Metal-only ECO: base layout r40
+# ==========================================================================
+
+# The release 1.4 change is wired from r39's spares. Each round assigns
+# spares and routes the touched nets with every other net held; a spare at
+# whose pins the router leaves a violation is passed over in the next
+# round. The routes are then spliced into the edited DEF.
+R40          := $(P4)/17_metal
+METAL_ROUNDS := 1 2 3 4 5
+
+$(P4)/17_metal.digest: eco/p4/metal_eco.tcl eco/p4/metal_route.tcl eco/p4/metal_settings.tcl eco/p4/blocked_spares.py \
+    eco/p4/splice_routes.py eco/p4/read_routed.tcl eco/p4/metal_final.tcl $(LOAD) $(R39).odb
+
+$(R40).odb: $(P4)/17_metal.digest
+	@rm -f $(P4)/17_metal.passed_over && touch $(P4)/17_metal.passed_over
+	@for round in $(METAL_ROUNDS); do \
+	    echo "metal ECO round $$round"; \
+	    ECO_EXCLUDE=$(P4)/17_metal.passed_over \
+	        $(call layout_stage,eco/p4/metal_eco.tcl,$(R39).odb,$(P4)/17_metal_edit,$(SDC)) || exit 1; \
+	    ECO_TOUCHED=$(P4)/17_metal_edit.touched \
+	        $(call layout_stage,eco/p4/metal_route.tcl,$(P4)/17_metal_edit.def,$(P4)/17_metal_route,) || exit 1; \
+	    python3 eco/p4/blocked_spares.py $(P4)/17_metal_route.drc.rpt $(P4)/17_metal_edit.spares \
+	        $(P4)/17_metal_edit.touched > $(P4)/17_metal.blocked; status=$$?; \
+	    cat $(P4)/17_metal.blocked; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 1 ] || [ $$round = $(lastword $(METAL_ROUNDS)) ]; then \
+	        echo "metal ECO: violations left after round $$round"; exit 1; \
+	    fi; \
+	    cat $(P4)/17_metal.blocked >> $(P4)/17_metal.passed_over; \
+	done
+	python3 eco/p4/splice_routes.py $(P4)/17_metal_edit.def $(P4)/17_metal_route.def $(P4)/17_metal_edit.touched \
+	    $(P4)/17_metal_spliced.def
+	$(call layout_stage,eco/p4/read_routed.tcl,$(P4)/17_metal_spliced.def,$(P4)/17_metal_spliced,)
+	$(call layout_stage,eco/p4/metal_final.tcl,$(P4)/17_metal_spliced.odb,$(R40),$(SDC))
+
+metal-eco: $(R40).odb
 
 # The routed base database as delivered
 ROUTED := $(P3)/15_repair

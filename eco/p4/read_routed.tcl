@@ -1,0 +1,16 @@
+# ==========================================================================
+# read_routed.tcl  Spliced DEF of the metal-only ECO to a database
+# ==========================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    if {[file exists $platform/lef/$macro.lef]} {
+        read_lef $platform/lef/$macro.lef
+    } else {
+        read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$macro.lef
+    }
+}
+read_def $::env(FLOW_INPUT)
+write_db $::env(FLOW_OUTPUT).odb
