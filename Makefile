@@ -7,13 +7,12 @@ SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
 include tools/tools.mk
 
 BUILD ?= build/frc
-RTL   ?= rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC   := constraints/frc_func.sdc
 MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all p3-rtl p3-proof p3-proof-case eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all release-sources release-sources-case release-manifests p3-rtl p3-proof p3-proof-case eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -42,6 +41,90 @@ $(BUILD)/%.digest: FORCE
 	$(digest)
 
 # ==========================================================================
+# Release sources
+# ==========================================================================
+
+# rtl/ holds the newest release. Each older release's tree is derived from
+# the next newer one by reversing the newer one's patch, and must match its
+# manifest in eco/sources before anything reads it. Releases are listed
+# oldest first as NAME:FOLDER:PATCH, where PATCH takes the release before
+# to this one, and the tree lies in FOLDER/source/rtl.
+RELEASE_CHAIN := 1_2:build/frc \
+                 1_3:build/p3:eco/p3/rtl.patch
+
+release_name   = $(word 1,$(subst :, ,$(1)))
+release_folder = $(word 2,$(subst :, ,$(1)))
+release_patch  = $(word 3,$(subst :, ,$(1)))
+release_check  = $(call release_folder,$(1))/source.checked
+
+# The tree is built beside its place and moved there only once it matches,
+# so a tree that failed is never read
+# $(call derive_source,RELEASE,FROM_TREE,REVERSED_PATCH,PREREQUISITES)
+define derive_source
+$(call release_check,$(1)): $(4) $(3) eco/sources/release_$(call release_name,$(1)).sha256 scripts/release_manifest.py
+	rm -rf $$@ $$(@D)/source $$(@D)/source.new && mkdir -p $$(@D)/source.new
+	cp -r $(strip $(2)) $$(@D)/source.new/rtl
+	$(if $(strip $(3)),patch --quiet --batch --reverse --no-backup-if-mismatch -p1 -d $$(@D)/source.new < $(strip $(3)))
+	python3 scripts/release_manifest.py check eco/sources/release_$(call release_name,$(1)).sha256 $$(@D)/source.new
+	mv $$(@D)/source.new $$(@D)/source
+	touch $$@
+endef
+
+# The newest tree is a copy of rtl/. The folder itself is a prerequisite,
+# so that a file added to or removed from rtl/ derives the trees again.
+NEWEST_RELEASE := $(lastword $(RELEASE_CHAIN))
+$(eval $(call derive_source,$(NEWEST_RELEASE),rtl,,rtl $(wildcard rtl/*)))
+
+# Each older tree from the next newer one
+OLDER_RELEASES := $(wordlist 2,$(words $(RELEASE_CHAIN)),older $(RELEASE_CHAIN))
+NEWER_RELEASES := $(wordlist 2,$(words $(RELEASE_CHAIN)),$(RELEASE_CHAIN))
+$(foreach pair,$(join $(OLDER_RELEASES),$(addprefix >,$(NEWER_RELEASES))), \
+    $(eval $(call derive_source,$(word 1,$(subst >, ,$(pair))), \
+        $(call release_folder,$(word 2,$(subst >, ,$(pair))))/source/rtl, \
+        $(call release_patch,$(word 2,$(subst >, ,$(pair)))), \
+        $(call release_check,$(word 2,$(subst >, ,$(pair)))))))
+
+release-sources: $(foreach release,$(RELEASE_CHAIN),$(call release_check,$(release)))
+
+# The manifests come from the release commits and need the git history
+release-manifests:
+	python3 scripts/release_manifest.py write
+
+# The check must reject a copy of the base tree with one byte changed, one
+# file removed and one file added. Status 1 is a rejection, and any other
+# status means the check did not run.
+BASE_RELEASE  := $(firstword $(RELEASE_CHAIN))
+BASE_SOURCE   := $(call release_folder,$(BASE_RELEASE))/source
+BASE_MANIFEST := eco/sources/release_$(call release_name,$(BASE_RELEASE)).sha256
+SOURCE_CASES  := build/release_sources_case
+
+release-sources-case: $(call release_check,$(BASE_RELEASE))
+	@rm -rf $(SOURCE_CASES) && mkdir -p $(SOURCE_CASES)
+	@for case in one_byte missing extra; do cp -r $(BASE_SOURCE) $(SOURCE_CASES)/$$case; done
+	@sed -i -f tests/cases/release_sources/one_byte.sed $(SOURCE_CASES)/one_byte/rtl/config_port.sv
+	@[ "$$(cmp -l $(BASE_SOURCE)/rtl/config_port.sv $(SOURCE_CASES)/one_byte/rtl/config_port.sv | wc -l)" -eq 1 ] \
+	    || { echo "release sources case: one_byte.sed does not change exactly one byte"; exit 2; }
+	@rm $(SOURCE_CASES)/missing/rtl/sync_bit.sv
+	@cp $(BASE_SOURCE)/rtl/sync_bit.sv $(SOURCE_CASES)/extra/rtl/sync_bit_copy.sv
+	@failed=; for case in one_byte missing extra; do \
+	    python3 scripts/release_manifest.py check $(BASE_MANIFEST) $(SOURCE_CASES)/$$case \
+	        > $(SOURCE_CASES)/$$case.log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ]; then \
+	        echo "release manifest check rejected the $$case tree, as it must"; grep '^FAIL' $(SOURCE_CASES)/$$case.log; \
+	    else \
+	        echo "release manifest check gave status $$status on the $$case tree"; cat $(SOURCE_CASES)/$$case.log; \
+	        failed=1; \
+	    fi; \
+	done; [ -z "$$failed" ]
+
+# The base database r37 is synthesized from the oldest tree, in the order
+# of the manifest with the package first
+RTL_NAMES := $(sort $(filter %.sv,$(shell sed -n 's/^[0-9a-f]\{64\}  //p' $(BASE_MANIFEST))))
+RTL       ?= $(addprefix $(BASE_SOURCE)/,rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(RTL_NAMES)))
+
+$(RTL): $(call release_check,$(BASE_RELEASE))
+
+# ==========================================================================
 # Synthesis
 # ==========================================================================
 
@@ -56,34 +139,25 @@ $(BUILD)/synth/frc.v: $(BUILD)/synth.digest
 # Release 1.3 RTL
 # ==========================================================================
 
-# rtl/ holds the frozen RTL of release 1.2, from which the base database
-# r37 is rebuilt. The mode-width change of release 1.3 is a patch that is
-# applied to a copy, and eco/p3/design.json names the patched files.
-P3        := build/p3
-P3_PATCH  := eco/p3/rtl.patch
-P3_SOURCE := $(P3)/source
+# The mode-width change of release 1.3 is an ECO on r37. Its tree is derived
+# with the other releases, and eco/p3/design.json names its files.
+P3     := build/p3
+P3_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/p3/design.json"))["files"]))')
 
-P3_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/p3/design.json"))["files"]))')
+p3-rtl: $(call release_check,1_3:$(P3))
 
-p3-rtl: $(P3_SOURCE)/applied
+$(P3_RTL): $(call release_check,1_3:$(P3))
 
-$(P3_SOURCE)/applied: $(RTL) $(P3_PATCH)
-	rm -rf $(P3_SOURCE) && mkdir -p $(P3_SOURCE)
-	cp -r rtl $(P3_SOURCE)/rtl
-	patch --quiet --batch --forward -p1 -d $(P3_SOURCE) < $(P3_PATCH)
-	touch $@
-
-$(P3_RTL): $(P3_SOURCE)/applied
-
-# The patched RTL through the same synthesis script
+# The release 1.3 tree through the same synthesis script
 $(P3)/synth.digest: $(P3_RTL) $(SDC) tools/synthesize.tcl FORCE
 	$(digest)
 
 $(P3)/synth/frc.v: $(P3)/synth.digest
 	$(call synthesize,$(P3)/synth,$(SDC),$(P3_RTL))
 
-# The patched block, with the width field of every MODE_HPERIOD write
-# cleared, proved to change no output from reset on against rtl/, and so
+# The release 1.3 tree, with the width field of every MODE_HPERIOD write
+# cleared, proved to change no output from reset on against the release 1.2
+# tree, and so
 # are its timing controller with the width input tied to zero and its
 # configuration port behind the same filter. P3_PROOFS names some of them
 # (whole, timing_controller, config_port). The case gives an entry without
@@ -91,10 +165,10 @@ $(P3)/synth/frc.v: $(P3)/synth.digest
 P3_PROOFS     ?=
 P3_PROOF_CASE := tests/cases/p3_proof/unset_width_checked.patch
 
-p3-proof:
+p3-proof: $(call release_check,$(BASE_RELEASE)) $(call release_check,1_3:$(P3))
 	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/p3_proof.sh $(P3_PROOFS)
 
-p3-proof-case:
+p3-proof-case: $(call release_check,$(BASE_RELEASE)) $(call release_check,1_3:$(P3))
 	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/p3_proof.sh case timing_controller $(P3_PROOF_CASE)
 
 # ==========================================================================
@@ -239,16 +313,17 @@ ci-flow: checks equivalence
 # The reference model's own tests, the testbench with coverage and mutants,
 # the flow through placement with its constraint, macro and supply checks,
 # the equivalence of the placed netlist, the early sign-off of the placed
-# design and the floorplan check against its bad case
+# design, the floorplan check against its bad case and the release
+# manifest check against its changed trees
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
-    unit-cells-case check-loads-case power-units-case
+    unit-cells-case check-loads-case power-units-case release-sources-case
 
 model-test:
 	python3 -m pytest model
 
-bench-check: p3-rtl
+bench-check:
 	signoff run signoff/frc.toml --only $(SIGNOFF_CI) --out build/signoff-ci
 
 early: $(BUILD)/8_detail_place.odb
@@ -381,24 +456,30 @@ power-window-case:
 
 # Each unit's files in the release's tree, proved to change no output from
 # reset on, with library clock gates read as enables. GATING_UNITS narrows
-# the list, and whole adds the entire tree.
+# the list, and whole adds the entire tree. The units' files come from the
+# release 1.2 tree, whose clock gating is proved against release 1.1, and
+# GATING_SOURCE=. takes them from rtl/ instead.
 GATING_RELEASE ?= af67dc6
 GATING_UNITS   ?=
+GATING_SOURCE  ?= $(BASE_SOURCE)
+GATING_TREE    := $(if $(filter $(BASE_SOURCE),$(GATING_SOURCE)),$(call release_check,$(BASE_RELEASE)))
 
-gating-proof:
-	PROOF_THREADS=$(or $(PROOF_THREADS),4) scripts/gating_proof.sh $(GATING_RELEASE) $(GATING_UNITS)
+gating-proof: $(GATING_TREE)
+	PROOF_THREADS=$(or $(PROOF_THREADS),4) RTL_SOURCE=$(GATING_SOURCE) \
+	    scripts/gating_proof.sh $(GATING_RELEASE) $(GATING_UNITS)
 
 # The proof must reject a phase gate that stays shut while the phase
 # search is off
-gating-proof-case:
-	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/gating_proof.sh case $(GATING_RELEASE) timing_controller \
+gating-proof-case: $(GATING_TREE)
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) RTL_SOURCE=$(GATING_SOURCE) scripts/gating_proof.sh case $(GATING_RELEASE) timing_controller \
 	    tests/cases/gating_proof/phase_gate_misses_manual_phase.patch
 
-# Changed modules of the scalers against the last release, inputs free
+# Changed modules of the scalers against the last release, inputs free,
+# the unit groups with the files of GATING_SOURCE
 MODULE_GROUPS ?=
 
-module-proof:
-	PROOF_THREADS=$(or $(PROOF_THREADS),2) PROOF_JOBS=$(or $(PROOF_JOBS),3) \
+module-proof: $(GATING_TREE)
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) PROOF_JOBS=$(or $(PROOF_JOBS),3) RTL_SOURCE=$(GATING_SOURCE) \
 	    scripts/module_proof.sh $(GATING_RELEASE) $(MODULE_GROUPS)
 
 # The proof must reject a horizontal delay line and a vertical sample stage
@@ -418,7 +499,7 @@ reset-check: final
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
-	    gating-proof-case p3-proof-case module-proof-case
+	    gating-proof-case p3-proof-case module-proof-case release-sources-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -479,7 +560,7 @@ check-reset-domains-case:
 
 # The testbench's runs in the team's simulator, as the sign-off bench gives
 # them; the case must fail on the planted fault of the publication tie
-bench-sim: p3-rtl
+bench-sim:
 	scripts/bench_sim.sh rtl
 
 bench-sim-case:

@@ -45,6 +45,7 @@ module config_port
   output logic [7:0]                  mode_hsync_polarity,
   output logic [7:0]                  mode_vsync_polarity,
   output logic [7:0][15:0]            mode_hsync_period,
+  output logic [7:0][11:0]            mode_hsync_width,
   output logic [7:0][11:0]            mode_divider,
   output logic [7:0][PIXEL_BITS-1:0]  mode_h_start,
   output logic [7:0][PIXEL_BITS-1:0]  mode_h_width,
@@ -582,6 +583,17 @@ module config_port
 
     config_port_register #(
       .WIDTH (12)
+    ) u_hsync_width (
+      .core_clk (core_clk),
+      .reset_n  (reset_n),
+      .scan_en  (scan_en),
+      .write    (entry_write && (mode_word == MODE_HPERIOD)),
+      .data_in  (cfg_req_data[27:16]),
+      .value    (mode_hsync_width[entry])
+    );
+
+    config_port_register #(
+      .WIDTH (12)
     ) u_divider (
       .core_clk (core_clk),
       .reset_n  (reset_n),
@@ -658,7 +670,8 @@ module config_port
         MODE_LINES:    read_value = {16'd0, mode_lines_word[mode_entry][13], 1'b0,
                                      mode_lines_word[mode_entry][12:11], 1'b0,
                                      mode_lines_word[mode_entry][10:0]};
-        MODE_HPERIOD:  read_value = {16'd0, mode_hsync_period[mode_entry]};
+        MODE_HPERIOD:  read_value = {4'd0, mode_hsync_width[mode_entry],
+                                     mode_hsync_period[mode_entry]};
         MODE_DIVIDER:  read_value = {20'd0, mode_divider[mode_entry]};
         MODE_H_WINDOW: read_value = {4'd0, mode_h_window_word[mode_entry][23:12],
                                      4'd0, mode_h_window_word[mode_entry][11:0]};

@@ -146,6 +146,7 @@ module frc
   logic [7:0]                   mode_hsync_polarity;
   logic [7:0]                   mode_vsync_polarity;
   logic [7:0][15:0]             mode_hsync_period;
+  logic [7:0][11:0]             mode_hsync_width;
   logic [7:0][11:0]             mode_divider;
   logic [7:0][PIXEL_BITS-1:0]   mode_h_start;
   logic [7:0][PIXEL_BITS-1:0]   mode_h_width;
@@ -352,6 +353,7 @@ module frc
     .mode_hsync_polarity      (mode_hsync_polarity),
     .mode_vsync_polarity      (mode_vsync_polarity),
     .mode_hsync_period        (mode_hsync_period),
+    .mode_hsync_width         (mode_hsync_width),
     .mode_divider             (mode_divider),
     .mode_h_start             (mode_h_start),
     .mode_h_width             (mode_h_width),
@@ -567,6 +569,7 @@ module frc
     .mode_hsync_polarity      (mode_hsync_polarity),
     .mode_vsync_polarity      (mode_vsync_polarity),
     .mode_hsync_period        (mode_hsync_period),
+    .mode_hsync_width         (mode_hsync_width),
     .mode_divider             (mode_divider),
     .mode_h_start             (mode_h_start),
     .mode_h_width             (mode_h_width),

@@ -43,6 +43,7 @@ module timing_controller
   input  logic [7:0]                  mode_hsync_polarity,
   input  logic [7:0]                  mode_vsync_polarity,
   input  logic [7:0][15:0]            mode_hsync_period,
+  input  logic [7:0][11:0]            mode_hsync_width,
   input  logic [7:0][11:0]            mode_divider,
   input  logic [7:0][PIXEL_BITS-1:0]  mode_h_start,
   input  logic [7:0][PIXEL_BITS-1:0]  mode_h_width,
@@ -92,6 +93,8 @@ module timing_controller
 
   logic        lock;
   logic        period_update;
+  logic [11:0] sync_width;
+  logic        width_update;
   logic        measure_loaded;
 
   logic        frame_event;
@@ -100,6 +103,8 @@ module timing_controller
   logic        target_match;
   logic [15:0] window_lower;
   logic [16:0] window_upper;
+  logic [11:0] width_lower;
+  logic [11:0] width_upper;
   logic        outside_window;
 
   logic        accept;
@@ -168,7 +173,9 @@ module timing_controller
     .hsync_level    (hsync_level),
     .hsync_polarity (status_hsync_polarity),
     .period         (status_hsync_period),
-    .period_update  (period_update)
+    .period_update  (period_update),
+    .width          (sync_width),
+    .width_update   (width_update)
   );
 
   timing_controller_measure u_measure (
@@ -217,29 +224,38 @@ module timing_controller
     .hsync_polarity      (status_hsync_polarity),
     .vsync_polarity      (status_vsync_polarity),
     .period              (status_hsync_period),
+    .width               (sync_width),
     .mode_entry_valid    (mode_entry_valid),
     .mode_lines          (mode_lines),
     .mode_hsync_polarity (mode_hsync_polarity),
     .mode_vsync_polarity (mode_vsync_polarity),
     .mode_hsync_period   (mode_hsync_period),
+    .mode_hsync_width    (mode_hsync_width),
     .target_entry        (status_matched_entry),
     .hold_window         (state != WAIT_MATCH),
     .window_lower        (window_lower),
     .window_upper        (window_upper),
+    .width_lower         (width_lower),
+    .width_upper         (width_upper),
     .done                (frame_event),
     .found               (found),
     .found_entry         (found_entry),
     .target_match        (target_match)
   );
 
-  // period check of the entry in use
+  // period and width checks of the entry in use
+  // A width outside its window takes the path of a period outside its
+  // window, so both are trusted alike and clear the matched status alike.
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       outside_window <= 1'b0;
     end else begin
-      outside_window <= period_update
-                        && ((status_hsync_period < window_lower)
-                            || ({1'b0, status_hsync_period} > window_upper));
+      outside_window <= (period_update
+                         && ((status_hsync_period < window_lower)
+                             || ({1'b0, status_hsync_period} > window_upper)))
+                        || (width_update
+                            && ((sync_width < width_lower)
+                                || (sync_width > width_upper)));
     end
   end
 

@@ -15,6 +15,7 @@ module timing_controller_matcher
   input  logic                       hsync_polarity,
   input  logic                       vsync_polarity,
   input  logic [15:0]                period,
+  input  logic [11:0]                width,
 
   // mode table
   input  logic [7:0]                 mode_entry_valid,
@@ -22,12 +23,15 @@ module timing_controller_matcher
   input  logic [7:0]                 mode_hsync_polarity,
   input  logic [7:0]                 mode_vsync_polarity,
   input  logic [7:0][15:0]           mode_hsync_period,
+  input  logic [7:0][11:0]           mode_hsync_width,
 
-  // entry in use and its period window
+  // entry in use and its period and width windows
   input  logic [2:0]                 target_entry,
   input  logic                       hold_window,
   output logic [15:0]                window_lower,
   output logic [16:0]                window_upper,
+  output logic [11:0]                width_lower,
+  output logic [11:0]                width_upper,
 
   // result, valid with done
   output logic                       done,
@@ -43,12 +47,15 @@ module timing_controller_matcher
   logic [2:0]           select_entry;
   logic                 select_fields_match;
   logic [15:0]          select_nominal;
+  logic [11:0]          select_width;
 
   logic                 tolerance_valid;
   logic [2:0]           tolerance_entry;
   logic                 tolerance_fields_match;
   logic [15:0]          tolerance_nominal;
   logic [8:0]           tolerance;
+  logic [11:0]          tolerance_width;
+  logic [9:0]           width_tolerance;
 
   logic                 bounds_valid;
   logic [2:0]           bounds_entry;
@@ -57,6 +64,10 @@ module timing_controller_matcher
   logic [16:0]          bounds_upper;
   logic [16:1]          bounds_upper_high;
   logic [16:1]          window_upper_high;
+  logic [12:0]          width_sum;
+  logic [12:0]          width_difference;
+  logic [11:0]          bounds_width_lower;
+  logic [11:0]          bounds_width_upper;
 
   logic                 entry_match;
 
@@ -114,6 +125,7 @@ module timing_controller_matcher
       select_entry        <= '0;
       select_fields_match <= 1'b0;
       select_nominal      <= '0;
+      select_width        <= '0;
     end else begin
       select_entry        <= scan_entry;
       select_fields_match <= mode_entry_valid[scan_entry]
@@ -121,10 +133,11 @@ module timing_controller_matcher
                              && (mode_hsync_polarity[scan_entry] == hsync_polarity)
                              && (mode_vsync_polarity[scan_entry] == vsync_polarity);
       select_nominal      <= mode_hsync_period[scan_entry];
+      select_width        <= mode_hsync_width[scan_entry];
     end
   end
 
-  // tolerance, about 0.49% of the nominal period
+  // tolerances, about 0.49% and 0.78% of the nominal period
   clock_gate u_tolerance_gate (
     .clock       (core_clk),
     .enable      (select_valid),
@@ -138,11 +151,15 @@ module timing_controller_matcher
       tolerance_fields_match <= 1'b0;
       tolerance_nominal      <= '0;
       tolerance              <= '0;
+      tolerance_width        <= '0;
+      width_tolerance        <= '0;
     end else begin
       tolerance_entry        <= select_entry;
       tolerance_fields_match <= select_fields_match;
       tolerance_nominal      <= select_nominal;
       tolerance              <= {1'b0, select_nominal[15:8]} + {3'b000, select_nominal[15:10]};
+      tolerance_width        <= select_width;
+      width_tolerance        <= {1'b0, select_nominal[15:7]} + 10'd2;
     end
   end
 
@@ -150,6 +167,12 @@ module timing_controller_matcher
   // the tolerance, so each upper bound takes bit 0 from its lower bound.
   assign bounds_upper = {bounds_upper_high, bounds_lower[0]};
   assign window_upper = {window_upper_high, window_lower[0]};
+
+  // Width bounds stop at 0 and 4095, where the measured width saturates.
+  // An entry without a width gets the whole range, so its width always
+  // matches.
+  assign width_sum        = {1'b0, tolerance_width} + {3'b000, width_tolerance};
+  assign width_difference = {1'b0, tolerance_width} - {3'b000, width_tolerance};
 
   clock_gate u_bounds_gate (
     .clock       (core_clk),
@@ -164,17 +187,23 @@ module timing_controller_matcher
       bounds_fields_match <= 1'b0;
       bounds_lower        <= '0;
       bounds_upper_high   <= '0;
+      bounds_width_lower  <= '0;
+      bounds_width_upper  <= 12'hFFF;
     end else begin
       bounds_entry        <= tolerance_entry;
       bounds_fields_match <= tolerance_fields_match;
       bounds_lower        <= tolerance_nominal - {7'd0, tolerance};
       bounds_upper_high   <= 16'(({1'b0, tolerance_nominal} + {8'd0, tolerance}) >> 1);
+      bounds_width_lower  <= width_difference[12] ? 12'd0 : width_difference[11:0];
+      bounds_width_upper  <= (width_sum[12] || (tolerance_width == 12'd0)) ? 12'hFFF : width_sum[11:0];
     end
   end
 
   assign entry_match = bounds_fields_match
                        && (period >= bounds_lower)
-                       && ({1'b0, period} <= bounds_upper);
+                       && ({1'b0, period} <= bounds_upper)
+                       && (width >= bounds_width_lower)
+                       && (width <= bounds_width_upper);
 
   // first match and the entry in use
   always_ff @(posedge core_clk or negedge reset_n) begin
@@ -199,6 +228,8 @@ module timing_controller_matcher
       target_match      <= 1'b0;
       window_lower      <= '0;
       window_upper_high <= '0;
+      width_lower       <= '0;
+      width_upper       <= 12'hFFF;
     end else if (start) begin
       found        <= 1'b0;
       found_entry  <= '0;
@@ -210,6 +241,8 @@ module timing_controller_matcher
         if (!hold_window) begin
           window_lower      <= bounds_lower;
           window_upper_high <= bounds_upper_high;
+          width_lower       <= bounds_width_lower;
+          width_upper       <= bounds_width_upper;
         end
       end
       if (bounds_entry == target_entry) begin

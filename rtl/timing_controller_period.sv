@@ -12,7 +12,9 @@ module timing_controller_period (
   input  logic        hsync_polarity,
 
   output logic [15:0] period,
-  output logic        period_update
+  output logic        period_update,
+  output logic [11:0] width,
+  output logic        width_update
 );
 
   logic        hsync_sync;
@@ -99,6 +101,50 @@ module timing_controller_period (
       period <= '0;
     end else if (period_load) begin
       period <= active_edge ? count : 16'hFFFF;
+    end
+  end
+
+  // hsync width
+  // The count restarted at the active edge is the width at the inactive
+  // edge. Only a pulse that starts at an edge that loads a period is
+  // measured, so the edges that the period skips start no width.
+  logic inactive_edge;
+  logic width_open;
+  logic width_load;
+  logic width_clock;
+
+  assign inactive_edge = (hsync_sync != hsync_last) && (hsync_sync != hsync_polarity);
+  assign width_load    = capture_steady && (hsync_polarity == polarity_last)
+                         && inactive_edge && width_open;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      width_open   <= 1'b0;
+      width_update <= 1'b0;
+    end else begin
+      width_update <= width_load;
+      if (!capture_steady || (hsync_polarity != polarity_last)) begin
+        width_open <= 1'b0;
+      end else if (active_edge) begin
+        width_open <= counting && !settling;
+      end else if (inactive_edge) begin
+        width_open <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_width_gate (
+    .clock       (core_clk),
+    .enable      (width_load),
+    .test_enable (scan_en),
+    .gated_clock (width_clock)
+  );
+
+  always_ff @(posedge width_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      width <= '0;
+    end else begin
+      width <= (count > 16'd4095) ? 12'hFFF : count[11:0];
     end
   end
 
