@@ -46,8 +46,8 @@ need_file() {
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# The RTL of release 1.3 is the patched copy that make p3-rtl writes
-design=${DESIGN:-eco/p3/design.json}
+# rtl/ holds the newest release, which design.json names
+design=${DESIGN:-design.json}
 need_file "$design"
 macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
 [ -n "$macros" ] || { echo "bench_sim: $design lists no macros" >&2; exit 2; }
@@ -61,8 +61,9 @@ for macro in $macros; do
 done
 kit_files+=("$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v")
 
-# A patched case runs on a copy of rtl/, with the release 1.3 patch applied
-# after the case, so the files under test never change
+# A patched case runs on a copy of the design's RTL folder, placed as rtl/
+# for the patch, so the files under test never change
+design_folder=$(python3 -c 'import json, os, sys; print(os.path.dirname(json.load(open(sys.argv[1]))["files"][0]))' "$design")
 source_root=$repo
 build=$repo/build/bench_sim/$mode
 rm -rf "$build"
@@ -71,19 +72,18 @@ if [ "$mode" = case ]; then
   need_file "$patch_file"
   source_root=$build/source
   mkdir -p "$source_root"
-  cp -r rtl "$source_root/rtl"
+  cp -r "$design_folder" "$source_root/rtl"
   patch --quiet --batch --forward -p1 -d "$source_root" < "$patch_file"
-  patch --quiet --batch --forward -p1 -d "$source_root" < eco/p3/rtl.patch
 fi
 
 list=$build/files.f
-python3 - "$source_root" "$design" "$mode" > "$build/design_files.txt" <<'EOF'
+python3 - "$source_root" "$design" "$mode" "$design_folder" > "$build/design_files.txt" <<'EOF'
 import json, sys
-root, path, mode = sys.argv[1:]
+root, path, mode, folder = sys.argv[1:]
 design = json.load(open(path))
 for name in design["files"]:
     if mode == "case":
-        name = name.replace("build/p3/source/", "", 1)
+        name = "rtl/" + name[len(folder) + 1:]
     print(f"{root}/{name}")
 for name in design["bench"]["files"]:
     print(f"{name}")

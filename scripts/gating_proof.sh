@@ -16,8 +16,12 @@ cd "$(dirname "$0")/.."
 repo=$PWD
 
 # Units by their files; a unit's proof takes the release tree with that
-# unit's files from the working tree, so each change is judged in the
-# release's own context
+# unit's files from RTL_SOURCE, the folder that holds the candidate rtl/
+# (the working tree unless set), so each change is judged in the release's
+# own context
+source_root=${RTL_SOURCE:-.}
+[ -d "$source_root/rtl" ] || { echo "gating_proof: no rtl/ in $source_root" >&2; exit 2; }
+
 declare -A unit_files=(
   [capture]="rtl/capture*.sv"
   [config_port]="rtl/config_port*.sv"
@@ -61,11 +65,11 @@ for unit in $(printf '%s\n' "${units[@]}" | sort); do
   tree=$build/$unit
   rm -rf "$tree" && mkdir -p "$tree"
   if [ "$unit" = whole ]; then
-    cp -r rtl design.json "$tree/"
+    cp -r "$source_root/rtl" design.json "$tree/"
   else
     [ -n "${unit_files[$unit]:-}" ] || { echo "gating_proof: unknown unit $unit" >&2; exit 2; }
     cp -r "$golden/rtl" "$golden/design.json" "$tree/"
-    for file in ${unit_files[$unit]}; do
+    for file in ${unit_files[$unit]/#/$source_root/}; do
       cp "$file" "$tree/rtl/"
     done
     if [ $mode = case ]; then

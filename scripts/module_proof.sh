@@ -17,7 +17,11 @@ repo=$PWD
 
 # Each group names the module that is proved and the commits that make its
 # change, applied to the release's files alone. "unit" takes the horizontal
-# scaler's files from the working tree instead.
+# scaler's files from RTL_SOURCE instead, the folder that holds the
+# candidate rtl/ (the working tree unless set).
+source_root=${RTL_SOURCE:-.}
+[ -d "$source_root/rtl" ] || { echo "module_proof: no rtl/ in $source_root" >&2; exit 2; }
+
 declare -A group_top=(
   [horizontal_s3]=horizontal_scaler
   [horizontal_copy]=horizontal_scaler
@@ -166,7 +170,7 @@ make_tree() {
   cp $filter_moves "$tree/tb/"
 
   if [ "${group_change[$group]}" = unit ]; then
-    cp rtl/horizontal_scaler*.sv "$tree/rtl/"
+    cp "$source_root"/rtl/horizontal_scaler*.sv "$tree/rtl/"
   else
     for commit in ${group_change[$group]}; do
       git show --format= "$commit" -- rtl | patch --quiet --batch --forward -p1 -d "$tree" \

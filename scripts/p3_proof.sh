@@ -40,20 +40,24 @@ repo=$PWD
 # Trees
 # ==========================================================================
 
-# The golden tree is the committed rtl/ of release 1.2. The candidate is
-# that tree with the release 1.3 patch, and a case adds its own patch on
-# top. Each unit gets trees of its own, so units can run side by side.
+# The golden tree is release 1.2's and the candidate release 1.3's, both as
+# make derived and checked them, and a case adds its own patch on top of
+# the candidate. Each unit gets copies of its own, so units can run side by
+# side.
 name=width_unset
 [ $mode = proof ] || name=$(basename "$case_patch" .patch)
+
+release_1_2=build/frc/source
+release_1_3=build/p3/source
+for tree in $release_1_2 $release_1_3; do
+  [ -f "$tree.checked" ] || { echo "p3_proof: $tree is not derived, run make release-sources" >&2; exit 2; }
+done
 
 trees() {
   local build=$1
   rm -rf "$build" && mkdir -p "$build/golden" "$build/candidate"
-  git archive HEAD rtl | tar -x -C "$build/golden" \
-    || { echo "p3_proof: cannot read rtl/ at HEAD" >&2; exit 2; }
-  cp -r "$build/golden/rtl" "$build/candidate/"
-  patch --quiet --batch --forward -p1 -d "$build/candidate" < eco/p3/rtl.patch \
-    || { echo "p3_proof: eco/p3/rtl.patch does not apply" >&2; exit 2; }
+  cp -r "$release_1_2/rtl" "$build/golden/"
+  cp -r "$release_1_3/rtl" "$build/candidate/"
   if [ $mode = case ]; then
     cp -r "$build/candidate/rtl" "$build/release_1_3"
     patch --quiet --batch --forward -p1 -d "$build/candidate" < "$case_patch" \
@@ -74,7 +78,8 @@ trees() {
 # every MODE_HPERIOD write, and the timing controller's ties its width
 # input to zero. Every output of the harness is compared in every cycle
 # from reset on. The units locate a difference that the block shows.
-echo "p3_proof: $name at $(git rev-parse --short HEAD), patch sha256 $(sha256sum eco/p3/rtl.patch | cut -c1-12)"
+commit=$(git rev-parse --short HEAD 2> /dev/null || echo "no commit")
+echo "p3_proof: $name at $commit, release 1.3 against release 1.2"
 
 # Status 0 is a proof, 1 a difference, anything else undecided
 failed=0

@@ -42,7 +42,7 @@ sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 need_file "$netlist"
-design=${DESIGN:-eco/p3/design.json}
+design=${DESIGN:-design.json}
 need_file "$design"
 mkdir -p "$out"
 rm -f "$out"/*.saif "$out"/*.log "$out"/window.txt

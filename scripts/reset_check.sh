@@ -49,8 +49,8 @@ need_file() {
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# The RTL of release 1.3 is the patched copy that make p3-rtl writes
-design=${DESIGN:-eco/p3/design.json}
+# rtl/ holds the newest release, which design.json names
+design=${DESIGN:-design.json}
 need_file "$design"
 macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
 [ -n "$macros" ] || { echo "reset_check: $design lists no macros" >&2; exit 2; }
@@ -70,8 +70,8 @@ kit_files+=("$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v")
 # Design files
 # ==========================================================================
 
-# A patched case runs on a copy of rtl/, with the release 1.3 patch applied
-# after the case, so the files under test never change
+# A patched case runs on a copy of the design's RTL folder, placed as rtl/
+# for the patch, so the files under test never change
 source_root=$repo
 design_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 rtl_dir=$(dirname "$(echo "$design_files" | head -1)")
@@ -81,10 +81,9 @@ if [ "$mode" = case ]; then
   source_root=$repo/build/reset_check/case/source
   rm -rf "$source_root"
   mkdir -p "$source_root"
-  cp -r rtl "$source_root/rtl"
+  cp -r "$rtl_dir" "$source_root/rtl"
   patch --quiet --batch --forward -p1 -d "$source_root" < "$patch_file"
-  patch --quiet --batch --forward -p1 -d "$source_root" < eco/p3/rtl.patch
-  design_files=$(echo "$design_files" | sed 's|^build/p3/source/||')
+  design_files=$(echo "$design_files" | sed "s|^$rtl_dir/|rtl/|")
   rtl_dir=rtl
 fi
 

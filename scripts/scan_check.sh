@@ -91,7 +91,7 @@ fi
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-design=${DESIGN:-eco/p3/design.json}
+design=${DESIGN:-design.json}
 need_file "$design"
 macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
 [ -n "$macros" ] || { echo "scan_check: $design lists no macros" >&2; exit 2; }
