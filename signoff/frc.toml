@@ -3,7 +3,7 @@
 # ==========================================================================
 
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml", "signoff/frc_eco_frozen.toml"]
-design  = "eco/p3/design.json"
+design  = "design.json"
 
 [files]
 synth = "build/p3/synth/frc.v"
@@ -27,37 +27,29 @@ sdc  = ["constraints/frc_shift.sdc"]
 # Faults of the design reviews
 # --------------------------------------------------------------------------
 
-# The bench reads the release 1.3 copy of the RTL, so each fault in rtl/
-# is followed by make p3-rtl, which patches the faulted copy again. The
-# width check exists only in that copy, so its fault is planted there.
+# Each fault patches rtl/, which the bench reads directly
 [[fault]]
 patch = "tests/cases/faults/frame_mismatch_ignored.patch"
-build = "make p3-rtl"
 fails = "bench:run/test=same_rate"
 
 [[fault]]
 patch = "tests/cases/faults/capture_without_steady_frame.patch"
-build = "make p3-rtl"
 fails = "bench:run/test=pll_relock"
 
 [[fault]]
 patch = "tests/cases/faults/padding_waits_for_capture.patch"
-build = "make p3-rtl"
 fails = "bench:run/test=burst_abort"
 
 [[fault]]
 patch = "tests/cases/faults/publish_before_close.patch"
-build = "make p3-rtl"
 fails = "bench:run/test=same_rate"
 
 [[fault]]
 patch = "tests/cases/faults/abort_wins_publication_tie.patch"
-build = "make p3-rtl"
 fails = "bench:run/test=slot_collision"
 
 [[fault]]
-name  = "width_check_removed"
-build = "make p3-rtl && patch -p1 < tests/cases/faults/width_check_removed.patch"
+patch = "tests/cases/faults/width_check_removed.patch"
 fails = "bench:run/test=same_rate"
 
 # --------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # (the base revision, the ECO of release 1.3, lies in build/p3)
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 name    = "frc-drc-extra-$revision"
-design  = "eco/p3/design.json"
+design  = "design.json"
 
 [vars]
 revision = "p3"

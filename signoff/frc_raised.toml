@@ -3,7 +3,7 @@
 # ==========================================================================
 
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
-design  = "eco/p3/design.json"
+design  = "design.json"
 
 [files]
 synth = "build/p3/synth/frc.v"
