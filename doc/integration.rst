@@ -16,8 +16,9 @@ pin placement and clock tree. The base revision runs at 7.50 ns
 layout. Outline, pins and abstract are the same in both, so the chip can
 take either revision without a change of floorplan. The base layout of
 release 1.3, r38, is a functional ECO of release 1.2's r37 that adds the
-mode table's hsync width. Both revisions pass the sign-off command and
-every project check (``runs/signoff_r38.rst``).
+mode table's hsync width. ``rtl/`` holds the RTL of release 1.3, and the
+build derives that of release 1.2 from it. Both revisions pass the
+sign-off command and every project check (``runs/signoff_r38.rst``).
 Ports, registers and packets are specified in the interface document.
 
 2 Outline, keep-out and PLL

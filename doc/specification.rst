@@ -547,10 +547,13 @@ test or run.
 ================================
 
 The mode-width change (section 2.4) was made after sign-off of release
-1.2 as a functional ECO on its routed base database r37. The RTL of r37
-stays in ``rtl/``, so that ``make final`` rebuilds r37 first, and the
-change is the patch ``eco/p3/rtl.patch``, which make applies to a copy.
-The raised revision's timing round then runs on the ECO's database.
+1.2 as a functional ECO on its routed base database r37. ``rtl/`` holds
+the newest release, 1.3. The change is kept as the patch
+``eco/p3/rtl.patch``, and make derives the RTL of release 1.2 from a copy
+of ``rtl/`` by reversing it, so that ``make final`` rebuilds r37 first.
+Each derived tree must match the file hashes of its release in
+``eco/sources`` before it is read. The raised revision's timing round then
+runs on the ECO's database.
 
 The ECO takes these steps, each a stage of the flow with its own
 database.
