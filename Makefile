@@ -50,7 +50,8 @@ $(BUILD)/%.digest: FORCE
 # oldest first as NAME:FOLDER:PATCH, where PATCH takes the release before
 # to this one, and the tree lies in FOLDER/source/rtl.
 RELEASE_CHAIN := 1_2:build/frc \
-                 1_3:build/p3:eco/p3/rtl.patch
+                 1_3:build/p3:eco/p3/rtl.patch \
+                 1_4:build/p4:eco/p4/rtl.patch
 
 release_name   = $(word 1,$(subst :, ,$(1)))
 release_folder = $(word 2,$(subst :, ,$(1)))
@@ -155,6 +156,28 @@ $(P3)/synth.digest: $(P3_RTL) $(SDC) tools/synthesize.tcl FORCE
 $(P3)/synth/frc.v: $(P3)/synth.digest
 	$(call synthesize,$(P3)/synth,$(SDC),$(P3_RTL))
 
+# ==========================================================================
+# Release 1.4 RTL
+# ==========================================================================
+
+# rtl/ holds release 1.4, whose width confirmation is a metal-only ECO on
+# r39. design.json names its files.
+P4     := build/p4
+P4_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(P4)/%.digest: FORCE
+	$(digest)
+
+$(P4)/synth.digest: $(P4_RTL) $(SDC) tools/synthesize.tcl
+
+$(P4)/synth/frc.v: $(P4)/synth.digest
+	$(call synthesize,$(P4)/synth,$(SDC),$(P4_RTL))
+
+# The endpoints whose function release 1.4 changes against release 1.3,
+# for the record of the metal-only ECO
+$(P4)/changed.txt: $(P3)/synth/frc.v $(P4)/synth/frc.v eco/p3/cones.py tools/changed_points.sh
+	THREADS=$(THREADS) tools/changed_points.sh $(P3)/synth/frc.v $(P4)/synth/frc.v $(P4)/changed $@
+
 # The release 1.3 tree, with the width field of every MODE_HPERIOD write
 # cleared, proved to change no output from reset on against the release 1.2
 # tree, and so
@@ -258,11 +281,6 @@ R38 := $(P3)/15_repair
 # ==========================================================================
 
 # Clusters of spare cells go into r38's free sites, every r38 cell in place
-P4 := build/p4
-
-$(P4)/%.digest: FORCE
-	$(digest)
-
 $(P4)/16_spares.digest: eco/p4/spares.tcl eco/p4/settings.tcl $(LOAD) $(R38).odb
 $(P4)/16_spares.odb: $(P4)/16_spares.digest
 	$(call layout_stage,eco/p4/spares.tcl,$(R38).odb,$(P4)/16_spares,$(SDC))
@@ -318,27 +336,38 @@ $(R40).odb: $(P4)/17_metal.digest
 	$(call layout_stage,eco/p4/read_routed.tcl,$(P4)/17_metal_spliced.def,$(P4)/17_metal_spliced,)
 	$(call layout_stage,eco/p4/metal_final.tcl,$(P4)/17_metal_spliced.odb,$(R40),$(SDC))
 
-metal-eco: $(R40).odb
+metal-eco: $(R40).odb $(P4)/changed.txt
 
 # The routed base database as delivered
-ROUTED := $(P3)/15_repair
+ROUTED := $(R40)
 
 # ==========================================================================
 # Final views
 # ==========================================================================
 
 # DEF and netlist of a routed database, and the GDS merged from the DEF
-# with the kit's cell and SRAM layouts, read from the PDK at run time. r37's
-# DEF is the start of the ECO's frozen comparison.
+# with the kit's cell and SRAM layouts, read from the PDK at run time. Each
+# earlier base layout is the start of the next one's frozen comparison:
+# r37 of r38, r38 of r39 and r39 of the delivered r40.
 R37_FINAL := $(BUILD)/final
-FINAL     := $(P3)/final
+R38_FINAL := $(P3)/final
+FINAL     := $(P4)/final
 
-final: $(R37_FINAL)/frc.def $(FINAL)/frc.gds $(R39_FINAL)/frc.gds
+final: $(R37_FINAL)/frc.def $(R38_FINAL)/frc.gds $(R39_FINAL)/frc.gds $(FINAL)/frc.gds
 
 $(R37_FINAL)/frc.def: $(R37).odb
 	@mkdir -p $(@D)
 	cp $(R37).def $@
 	cp $(R37).v $(R37_FINAL)/frc.v
+
+$(R38_FINAL)/frc.def: $(R38).odb
+	@mkdir -p $(@D)
+	cp $(R38).def $@
+	cp $(R38).v $(R38_FINAL)/frc.v
+
+$(R38_FINAL)/frc.gds: $(R38_FINAL)/frc.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(R38_FINAL)/merge_gds.log 2>&1 \
+	    || (tail -20 $(R38_FINAL)/merge_gds.log; exit 1)
 
 $(FINAL)/frc.def: $(ROUTED).odb
 	@mkdir -p $(@D)
@@ -350,8 +379,8 @@ $(FINAL)/frc.gds: $(FINAL)/frc.def flow/merge_gds.py
 	    || (tail -20 $(FINAL)/merge_gds.log; exit 1)
 
 # Placement picture of the ECO with the cells that r37 lacks marked
-eco-picture: $(FINAL)/frc.def $(R37_FINAL)/frc.def eco/p3/picture.py
-	python3 eco/p3/picture.py $(FINAL)/frc.def $(R37_FINAL)/frc.def doc/images/frc_eco_p3.png $(P3_LEFS)
+eco-picture: $(R38_FINAL)/frc.def $(R37_FINAL)/frc.def eco/p3/picture.py
+	python3 eco/p3/picture.py $(R38_FINAL)/frc.def $(R37_FINAL)/frc.def doc/images/frc_eco_p3.png $(P3_LEFS)
 
 # Picture of the routed block for the documents
 picture: $(FINAL)/frc.def flow/picture.tcl

@@ -25,6 +25,8 @@ module frame_buffer
 
   // entry in use, static while capture is enabled
   input  logic [LINE_BITS-1:0]  window_lines,
+  input  logic                  width_held,
+  input  logic                  width_passed,
   input  logic                  window_hsync_polarity,
   input  logic                  window_vsync_polarity,
 
@@ -215,6 +217,8 @@ module frame_buffer
     .word_data             (word_data),
     .fifo_down             (fifo_down),
     .window_lines          (window_lines),
+    .width_held            (width_held),
+    .width_passed          (width_passed),
     .window_hsync_polarity (window_hsync_polarity),
     .window_vsync_polarity (window_vsync_polarity),
     .write_base            (write_base),

@@ -17,6 +17,8 @@ module frame_buffer_writer
 
   // entry in use, for the close word
   input  logic [LINE_BITS-1:0] window_lines,
+  input  logic                 width_held,
+  input  logic                 width_passed,
   input  logic                 window_hsync_polarity,
   input  logic                 window_vsync_polarity,
 
@@ -93,6 +95,8 @@ module frame_buffer_writer
   logic        head_last;
   logic        head_abort;
   logic        head_close;
+  logic        close_release;
+  logic        width_confirmed;
   logic        in_frame;
   logic        clean;
   logic        closed;
@@ -112,9 +116,26 @@ module frame_buffer_writer
   assign head_line  = word_valid && tag[TAG_LINE_START];
   assign head_last  = word_valid && tag[TAG_FRAME_END];
   assign head_abort = word_valid && tag[TAG_ABORT];
-  assign head_close = word_valid && tag[TAG_CLOSE];
+  assign head_close = word_valid && tag[TAG_CLOSE] && close_release;
 
   assign in_frame = state == WRITER_FRAME || state == WRITER_DRAIN;
+
+  // width confirmation
+  // Where the entry in use checks hsync widths, a close word waits at the
+  // head until a width measured while it waits lies in the window. The
+  // frame's last line may hold a mode change that only the next pulse's
+  // width shows, and that pulse starts at the vsync edge that writes the
+  // close word. A width outside the window clears capture_enable, which
+  // aborts the waiting frame before it is published.
+  assign close_release = !width_held || width_confirmed;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      width_confirmed <= 1'b0;
+    end else begin
+      width_confirmed <= word_valid && tag[TAG_CLOSE] && (width_confirmed || width_passed);
+    end
+  end
   assign clean    = group_count == 2'd0 && beat_index == 4'd0;
 
   // close word

@@ -199,6 +199,8 @@ module frc
   logic                         window_vsync_polarity;
   logic [STEP_BITS-1:0]         mode_hstep;
   logic [STEP_BITS-1:0]         mode_vstep;
+  logic                         width_held;
+  logic                         width_passed;
 
   // controller status
   logic                         status_pll_locked;
@@ -369,6 +371,8 @@ module frc
     .window_vsync_polarity    (window_vsync_polarity),
     .mode_hstep               (mode_hstep),
     .mode_vstep               (mode_vstep),
+    .width_held               (width_held),
+    .width_passed             (width_passed),
     .status_pll_locked        (status_pll_locked),
     .status_mode_matched      (status_mode_matched),
     .status_matched_entry     (status_matched_entry),
@@ -404,6 +408,8 @@ module frc
     .frame_hstep           (mode_hstep),
     .frame_vstep           (mode_vstep),
     .window_lines          (window_lines),
+    .width_held            (width_held),
+    .width_passed          (width_passed),
     .window_hsync_polarity (window_hsync_polarity),
     .window_vsync_polarity (window_vsync_polarity),
     .slot_base             (slot_base),

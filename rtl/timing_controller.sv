@@ -62,6 +62,10 @@ module timing_controller
   output logic [STEP_BITS-1:0]        mode_hstep,
   output logic [STEP_BITS-1:0]        mode_vstep,
 
+  // hsync width of the entry in use, for the frame buffer's publication
+  output logic                        width_held,
+  output logic                        width_passed,
+
   // status
   output logic                        status_pll_locked,
   output logic                        status_mode_matched,
@@ -258,6 +262,27 @@ module timing_controller
                                 || (sync_width > width_upper)));
     end
   end
+
+  // A frame of an entry that checks widths is published only once a width
+  // measured after its close word lies in the window. width_passed marks a
+  // width in the window in the cycle that outside_window judges it, so a
+  // width outside the window never confirms a frame. An entry without a
+  // width has the whole range as its window, and its frames are not held.
+  // width_held is registered because it crosses to the frame buffer's
+  // writer, and the window changes only while no frame is captured.
+  logic width_checked;
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      width_checked <= 1'b0;
+      width_held    <= 1'b0;
+    end else begin
+      width_checked <= width_update;
+      width_held    <= (width_upper != 12'hFFF);
+    end
+  end
+
+  assign width_passed = width_checked && !outside_window;
 
   // ------------------------------------------------------------------------
   // Mode sequence

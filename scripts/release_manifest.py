@@ -15,10 +15,13 @@ import subprocess
 import sys
 import tempfile
 
-# Release commits, each with the patches that make applied to rtl/ there
+# Release commits, each with the patches that make applied to rtl/ there.
+# The newest release has no release commit while it is being made, so its
+# manifest is read from the checkout's own rtl/ (commit None).
 RELEASES = {
     "1_2": ("516d9ad", []),
     "1_3": ("762b59d", ["eco/p3/rtl.patch"]),
+    "1_4": (None, []),
 }
 
 FOLDER = "eco/sources"
@@ -66,6 +69,14 @@ def git(*arguments):
 
 def release_tree(release, root):
     commit, patches = RELEASES[release]
+    if commit is None:
+        for name in sorted(os.listdir(TREE)):
+            path = os.path.join(root, TREE, name)
+            os.makedirs(os.path.dirname(path), exist_ok=True)
+            with open(os.path.join(TREE, name), "rb") as source, open(path, "wb") as file:
+                file.write(source.read())
+        return commit, patches
+
     names = git("ls-tree", "-r", "--name-only", commit, "--", TREE).decode().split("\n")
     names = [name for name in names if name]
     if not names:
@@ -89,7 +100,7 @@ def write(release):
         commit, patches = release_tree(release, root)
         hashes = tree_hashes(root)
 
-    origin = f"{TREE}/ at {commit}"
+    origin = f"{TREE}/ at {commit}" if commit else f"{TREE}/ of the checkout"
     if patches:
         origin += " with " + " and ".join(patches) + " applied"
     name = os.path.basename(manifest_path(release))

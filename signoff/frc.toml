@@ -2,13 +2,13 @@
 # frc.toml  Sign-off of the base revision at 7.50 ns
 # ==========================================================================
 
-include = ["signoff/frc.limits.toml", "signoff/frc_common.toml", "signoff/frc_eco_frozen.toml"]
+include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/p3/synth/frc.v"
-def   = "build/p3/final/frc.def"
-gds   = "build/p3/final/frc.gds"
+synth = "build/p4/synth/frc.v"
+def   = "build/p4/final/frc.def"
+gds   = "build/p4/final/frc.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -56,14 +56,18 @@ fails = "bench:run/test=same_rate"
 # Frozen design
 # --------------------------------------------------------------------------
 
-# Release 1.3 is a functional ECO on the routed base database r37 of
-# release 1.2. Cells of r37 keep their places and the clock tree its cells.
-# The removed cells and the new clock sinks are excepted in
-# signoff/frc_eco_frozen.toml.
+# Release 1.4 is a metal-only ECO on r39, the routed base database of
+# release 1.3 with spare cells. Every cell, fill included, keeps its master
+# and place. The change's nets run from the timing controller to the frame
+# buffer's writer, 1.5 mm apart, and reach the spares' Metal1 pins, so
+# wires and vias of every signal layer may change: Metal1 to Metal5 and
+# Via1 to Via4. TopMetal1 and TopMetal2, which hold the grid and the chip's
+# wiring, and the layers below Metal1 may not.
 [frozen]
-start  = "build/frc/final/frc.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the mode-width change is a functional ECO on the routed base database r37"
+start  = "build/p4/spares/frc.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "the width confirmation is a metal-only ECO on the spare cells of the routed base database r39"
 
 # --------------------------------------------------------------------------
 # Decks

@@ -3,16 +3,16 @@
 # ==========================================================================
 
 # signoff run signoff/frc_drc_extra.toml --only drc -D revision=frc_raised
-# (the base revision, the ECO of release 1.3, lies in build/p3)
+# (the base revision, the metal-only ECO of release 1.4, lies in build/p4)
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 name    = "frc-drc-extra-$revision"
 design  = "design.json"
 
 [vars]
-revision = "p3"
+revision = "p4"
 
 [files]
-synth = "build/p3/synth/frc.v"
+synth = "build/p4/synth/frc.v"
 def   = "build/$revision/final/frc.def"
 gds   = "build/$revision/final/frc.gds"
 
