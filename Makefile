@@ -12,7 +12,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all release-sources release-sources-case release-manifests p3-rtl p3-proof p3-proof-case eco spares metal-eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all release-sources release-sources-case release-manifests p3-rtl p3-proof p3-proof-case eco spares metal-eco frozen-except eco-picture spare-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -381,6 +381,10 @@ $(FINAL)/frc.gds: $(FINAL)/frc.def flow/merge_gds.py
 # Placement picture of the ECO with the cells that r37 lacks marked
 eco-picture: $(R38_FINAL)/frc.def $(R37_FINAL)/frc.def eco/p3/picture.py
 	python3 eco/p3/picture.py $(R38_FINAL)/frc.def $(R37_FINAL)/frc.def doc/images/frc_eco_p3.png $(P3_LEFS)
+
+# Placement picture of r40 with its idle and joined spares marked
+spare-picture: $(FINAL)/frc.def eco/p4/picture.py eco/p3/picture.py
+	python3 eco/p4/picture.py $(FINAL)/frc.def doc/images/frc_spares_r40.png $(P3_LEFS)
 
 # Picture of the routed block for the documents
 picture: $(FINAL)/frc.def flow/picture.tcl

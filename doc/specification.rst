@@ -603,9 +603,11 @@ test or run.
 
 The mode-width change (section 2.4) was made after sign-off of release
 1.2 as a functional ECO on its routed base database r37. ``rtl/`` holds
-the newest release, 1.3. The change is kept as the patch
-``eco/p3/rtl.patch``, and make derives the RTL of release 1.2 from a copy
-of ``rtl/`` by reversing it, so that ``make final`` rebuilds r37 first.
+the newest release (1.4 from section 11 on). Each release's change is kept
+as a patch (``eco/p3/rtl.patch`` from 1.2 to 1.3, ``eco/p4/rtl.patch``
+from 1.3 to 1.4), and make derives the RTL of each older release from a
+copy of ``rtl/`` by reversing the newer patches, so that ``make final``
+rebuilds r37 first.
 Each derived tree must match the file hashes of its release in
 ``eco/sources`` before it is read. The raised revision's timing round then
 runs on the ECO's database.
@@ -649,4 +651,53 @@ registers' mean clock arrival lies outside the old registers' range, less
 80 ps at each end, gets buffers in series or moves a level up the tree.
 The frozen comparison of sign-off lists the swept cells and the new clock
 sinks as exceptions (``signoff/frc_eco_frozen.toml``, written from the
-ECO's figures).
+ECO's figures), which release 1.3's sign-off read.
+
+11 Metal-only ECO of release 1.4
+================================
+
+The width confirmation (section 2.4) is made in the metal and via layers
+alone, on the spare cells of r39 (section 6.6). No cell is added,
+removed, moved or resized, fill included, and every net that the change
+does not touch keeps its wiring. The result is the base layout r40.
+
+The ECO takes these steps, each a stage of the flow with its own
+database.
+
+=====  ======================================  ==============================================================
+Step   Script                                  Action
+=====  ======================================  ==============================================================
+1      synthesis script                        Release 1.4 is synthesized, and its netlist is compared with
+                                               release 1.3's register by register
+                                               (``tools/changed_points.sh``) for the record
+2      ``eco/p4/metal_eco.tcl``                The change, written as a table of spare types and the nets
+                                               they join, takes idle spares; their ties are cut and their
+                                               pins joined, and the wiring of every touched net is removed
+3      ``eco/p4/metal_route.tcl``              In a scratch session from the edited DEF, every other net's
+                                               wiring becomes fixed special wiring, and only the touched
+                                               nets are routed, antennas cured by metal bridges alone
+4      ``eco/p4/blocked_spares.py``            A spare at whose pins the router left a violation is passed
+                                               over, and steps 2 and 3 run again (five rounds at most)
+5      ``eco/p4/splice_routes.py``             The touched nets' routes are copied into the edited DEF
+6      ``eco/p4/metal_final.tcl``              Placement, wiring and antenna checks, parasitics and timing
+=====  ======================================  ==============================================================
+
+The change was mapped by hand onto the spare types and is proved by the
+sign-off's ``equiv`` (against the synthesized release 1.4 netlist) and
+``rtl`` (against ``rtl/``) checks. Each cell of the change takes the idle
+spare of its type nearest to the pins that it joins, in the order of the
+table, so that a cell is placed beside the cells of its own unit that it
+drives or reads. The two nets that cross from the timing controller to
+the frame buffer's writer (1.5 mm) are driven by spare buffers and kept to
+Metal4 and Metal5, so the wire at each gate is short on the lower layers.
+``width_held`` is registered at the writer's end of its net, because the
+OR of the 12 window flops, the long net and the writer's logic ahead of
+the word slice's clock gate missed setup in one cycle.
+
+A spare flop joins the nearest leaf of the ungated ``core_clk`` tree with
+room under the fanout limit of 8, the reset and scan enable nets of
+``core_clk`` registers beside it with room, and the nearest ``core_clk``
+scan link: the link's scan input moves to the spare's output, and the
+spare's scan input takes the link's net. The loads of the close-word tag
+register move to the gated tag, except its scan successor and the
+change's own cells.

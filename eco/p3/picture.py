@@ -18,7 +18,7 @@ def lef_sizes(paths):
     sizes = {}
     for path in paths:
         text = open(path).read()
-        for match in re.finditer(r"MACRO (\S+)(.*?)END \1", text, re.S):
+        for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
