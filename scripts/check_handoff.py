@@ -333,6 +333,26 @@ with_output_to_variable text { check_setup -verbose }
 puts $text
 puts "CHECK-SETUP [llength [regexp -all -inline -line {^Warning} $text]] [string length [string trim $text]]"
 
+# Idle spare flops have their clock pin on a tie net of their cluster
+set unclocked 0
+set idle_spares 0
+set listing 0
+foreach line [split $text \\n] {
+    if {[regexp {^Warning} $line]} {
+        set listing [regexp {unclocked register/latch pins} $line]
+        continue
+    }
+    if {!$listing || ![regexp {^\\s+(\\S+)$} $line -> name]} continue
+    incr unclocked
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[regexp {^(spare_c\\d\\d)_} $name -> cluster] && [llength $net]
+        && [regexp {^(spare_c\\d\\d)_(low|high)_\\d+$} [get_full_name $net] -> net_cluster]
+        && $cluster eq $net_cluster} {
+        incr idle_spares
+    }
+}
+puts "CHECK-SPARE-CLOCKS $unclocked $idle_spares"
+
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 # Worst slack of the paths from the inputs and of those to the outputs
@@ -493,8 +513,15 @@ def check_netlist(folder, out, corner, mode, report, sdc=None):
     loaded_pins = [line.split()[1] for line in lines if line.startswith("CHECK-LOADED")]
     if loaded:
         failures.append(f"{loaded} driven nets without parasitics, such as {loaded_pins[0]}")
-    if sdc is None and int(setup_check[0][1]):
-        failures.append(f"check_setup reports {setup_check[0][0]} warnings, see {name}.log")
+    spare_clocks = [line.split()[1:] for line in lines if line.startswith("CHECK-SPARE-CLOCKS")]
+    if not spare_clocks:
+        raise CannotRun(f"{name}: no count of unclocked spare flops")
+    unclocked, idle_spares = (int(value) for value in spare_clocks[0])
+    warnings = int(setup_check[0][0])
+    if unclocked and unclocked == idle_spares:
+        warnings -= 1
+    if sdc is None and (warnings or (int(setup_check[0][1]) and not unclocked)):
+        failures.append(f"check_setup reports {warnings} warnings beyond idle spare flops, see {name}.log")
     setup, hold = slacks(lines, name)
     result = "FAIL" if failures else "pass"
     if sdc is None:
