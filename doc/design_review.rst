@@ -161,11 +161,11 @@ W1     medium    1400x1050 and 1680x1050 at 60 Hz (CVT) both have 1089        No
                  the wrong divider (1864 or 2240) stays. Section 2.4 of the   to a later change.
                  specification says that the width closes P3, but it
                  separates no CVT pair of equal line rate.
-W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Specification rule (section 4.3): an entry with a width set  Not tested
-                 ends at line 524, which section 4.3 allows. The source       ends its window before the frame's last line, so a change
-                 changes to 720x480 at pixel 300 of line 524, and its next    in that line leaves no new-mode pixel in the window.
-                 hsync edge comes with the vsync edge. The close word
-                 carries 525 lines and is read and matched within a few
+W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Release 1.4: while the entry in use checks widths (W + T     bench run (release 1.4), and
+                 ends at line 524, which section 4.3 allows. The source       below 4095), its close word waits until a width measured     ``make p4-proof`` (no width
+                 changes to 720x480 at pixel 300 of line 524, and its next    while it waits lies in the window, so a change in the last   written, nothing changes)
+                 hsync edge comes with the vsync edge. The close word         line is a loss before publication. The rule of section 4.3
+                 carries 525 lines and is read and matched within a few       is lifted (sections 4.3 and 4.5).
                  capture cycles of that edge, and the first new pulse ends
                  306 cycles (2.3 us) after it. With the write responses back
                  by then, a frame with new-mode pixels in line 524 is

@@ -397,7 +397,7 @@ the first two after a capture reset, start none. The width is not
 readable, so the table value is computed from the mode's timing: hsync
 pixels divided by the pixel clock, in core periods of the revision
 (``W``). A width of zero turns the check off, so an entry that leaves it
-at zero matches exactly as in release 1.2.
+at zero matches, and has its frames published, exactly as in release 1.2.
 
 The measured width must lie within ``T = (P >> 7) + 2`` core cycles of
 ``W``, where ``P`` is the entry's nominal period. The bound follows from
@@ -418,14 +418,33 @@ core cycles, so the raised revision's 7.22 ns period raises both by 3.9%
 and ``T`` follows ``P``: each revision's table holds its own values. At
 640x480 and 60 Hz (``P`` = 4237 at 7.50 ns) ``T`` is 35 cycles, or 263 ns.
 
-An entry with a width set must also end its window before the last line
-of the frame (``v_start + v_height`` less than the line count), so that a
-change in that line, whose first new pulse can end after the close word,
-leaves no new-mode pixel in the window.
+An entry checks widths when its width field is not zero and ``W + T`` is
+below 4095. While the entry in use checks widths, a frame is published
+only after an hsync width has been measured, while the frame's close word
+waits at the read end of the capture FIFO, and found inside the window
+(timing in section 4.5). The first pulse that starts at or after the vsync
+edge ending the frame is measured after the close word has been written,
+so a mode change anywhere in the frame's last line shows in the width of
+that pulse, or of an earlier one, and is a loss before the frame can be
+published. The window of such an entry may therefore end at the last line
+of the frame. The exception is a sample inside an hsync pulse that is
+under way at the vsync edge, because that pulse can still confirm the
+frame, and a window that starts after the hsync pulse of each line holds
+no such sample. An entry whose window reaches the saturated width
+(``W + T`` of 4095 or more, an hsync of about 30 us) is checked against
+its window as any other, but its frames are not held.
+
+A width outside the window while the close word waits is a loss as in
+section 4.4, and the capture disable aborts the frame. Every other abort
+cause of section 4.5 aborts a waiting frame as it would before its close
+word was written. A source whose hsync stops while the close word waits
+leaves the frame unpublished until the period saturates and the mode is
+lost, as below.
 
 With no active hsync edge for 65,535 core cycles the period reads
 0xFFFF, which lies in no entry's window, so a source whose hsync stops at
-either level is lost within 0.5 ms, whether or not a width is set.
+either level is lost within 0.5 ms, whether or not a width is set. A
+frame whose close word is waiting for a width is then aborted.
 
 Two entries that differ only in width are told apart when their widths
 differ by more than ``2T``. A measured width that lies in both windows
@@ -513,10 +532,10 @@ never published, ``SAFE_DIVIDER`` is written, and the controller matches
 the new mode's entry at the next frame measurement. A change in the
 vertical blanking before the vsync edge aborts the frame that the edge
 would close as well, although its active lines are whole. A change in
-the last line before the vsync edge can leave the first new pulse ending
-after that frame's close word is read, and such a frame, whose active
-lines are all of the old mode, may then be published (section 4.3 keeps
-that line out of the window).
+the last line before the vsync edge can end its first new pulse after
+that frame's close word has been written, but the close word waits for a
+width (section 4.3), so that frame is aborted as well, even where its
+window holds the last line.
 
 Modes that agree in period window, line count, polarities and hsync
 width within ``2T`` cannot be told apart, nor can any two modes if either
@@ -599,6 +618,18 @@ frame start sampled at that edge shares the cycle with it. The close word
 is read about 60 ns after the vsync edge that ends the frame (simulated at
 7.50 ns and 82.5 MHz), so no frame is published before its source frame
 has ended.
+
+While the entry in use checks widths (section 4.3), the close word waits
+at the read end of the FIFO for a width inside the window. It is taken at
+the fourth ``core_clk`` edge after the edge at which the synchronized
+hsync shows the end of the first pulse that ends while the close word
+waits and whose width is inside the window. That pulse is normally the one
+that starts at the vsync edge, so publication comes about ``W`` core
+cycles later than for an entry without a width (508 cycles or 3.8 us for
+640x480 at 7.50 ns). A close word that reaches the read end after that
+pulse has ended, behind a backlog in the FIFO, waits for the next line's
+pulse, up to one line period more. The words behind the close word stay in
+the FIFO while it waits.
 
 A close word is taken only after the last word of a frame and before its
 publication. A close word read at any other time belongs to a frame that

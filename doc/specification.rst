@@ -93,6 +93,23 @@ at the vsync edge that ends the frame and carries the frame's own line
 count and sync polarities, so a frame that the source changed under is
 aborted rather than shown.
 
+From release 1.4, while the entry in use checks hsync widths, the close
+word waits for a width inside the window, and publication comes about one
+hsync width (``W`` core cycles, section 2.4) after the vsync edge that
+ends the frame (3.8 us for 640x480 at 7.50 ns), or up to one line later
+behind a FIFO backlog. The take, repeat and skip rules are unchanged, so
+the wait only moves the edge at which a frame becomes N. An output frame
+start that falls inside the wait repeats R where release 1.3 took the new
+frame, and the frame is taken at the next output frame start instead, or
+skipped if the next source frame is published first. A frame therefore
+reaches the output at the same output frame start as in release 1.3 or one
+later, and the rates of repeats and skips, which the source and output
+frame rates set, do not change. The next frame's words wait behind the
+close word in the capture FIFO. A window that starts at line 1 or later
+puts none there before the pulse that the close word waits for has ended,
+so only a backlog that the write path already had draws on the FIFO cover
+of section 2.2.
+
 2.4 Mode detection
 ------------------
 
@@ -134,6 +151,38 @@ word.
 
 The change was made after sign-off of release 1.2, as a functional ECO on
 both routed databases (section 10).
+
+Release 1.4 closes design review W2. A change in the last line of a frame
+shows first in the width of the pulse that starts at the vsync edge, and
+release 1.3 read the close word written at that edge and published the
+frame before that pulse had ended. The close word now waits at the head
+of the frame buffer's write path until a width measured while it waits
+lies in the window of the entry in use. The wait is placed in the core
+domain, where the width is judged. A close word held back by the capture
+writer would be timed in capture cycles, which scale with the divider,
+and could still reach the core ahead of the verdict, which follows the
+end of the pulse by a two-stage synchronizer and two registers. It would
+also add capture registers that the overspeed rule of interface
+specification section 4.4 must cover. In the core, a width outside the
+window is already a loss that aborts the frame through the capture
+disable, and the writer already aborts on every cause while it waits for
+a close word, so holding the close word adds no abort path. A width
+confirms the frame only if the ``outside_window`` register is clear in
+the cycle after the width is measured, so a width outside the window
+never confirms one. One register of the writer (``width_confirmed``)
+keeps the confirmation while the close word stays at the head, so only
+widths measured during the wait count.
+
+The change must be carried into the routed databases by an ECO like that
+of section 10, so it is held to the fewest new cells. The hold is
+therefore decoded from the upper bound of the width window in use
+(``width_held``, set while the bound is below 4095) rather than kept in a
+stored flag. The bound is a register that exists already and stays static
+while capture runs, while a flag would be a new scan register with its own
+clock leaf and load enable. The price is that an entry with
+``W + (P >> 7) + 2`` of 4095 or more, an hsync of 30 us or longer, is not
+held. An entry without a width has the bound 4095, so with no width
+written the block behaves as release 1.3 from reset on.
 
 2.5 Scalers
 -----------
