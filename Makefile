@@ -13,7 +13,7 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all p3-rtl p3-proof p3-proof-case eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+.PHONY: all p3-rtl p3-proof p3-proof-case p4-trees p4-proof p4-proof-case eco frozen-except eco-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
         signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
@@ -96,6 +96,38 @@ p3-proof:
 
 p3-proof-case:
 	PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/p3_proof.sh case timing_controller $(P3_PROOF_CASE)
+
+# ==========================================================================
+# Release 1.4 proof
+# ==========================================================================
+
+# Release 1.4 holds a frame's close word for an hsync width only where the
+# entry in use has one, so with no width written it must change no output
+# from reset on against release 1.3. P4_GOLDEN (release 1.3), P4_CANDIDATE
+# (release 1.4) and P4_BASE (release 1.2) name the trees, each a folder
+# that holds rtl/, and P4_PROOFS some of the proofs (whole_via_1_2,
+# timing_controller, frame_buffer, and whole and whole_boxed, which prove
+# the block directly). The cases hold every frame, once by width_held and
+# once in the writer, and must be rejected.
+P4_BASE       ?= .
+P4_GOLDEN     ?= $(P3_SOURCE)
+P4_CANDIDATE  ?=
+P4_PROOFS     ?=
+P4_PROOF_CASE := timing_controller:tests/cases/p4_proof/every_frame_held.patch \
+                 frame_buffer:tests/cases/p4_proof/close_released_by_width_alone.patch
+
+p4-trees: $(if $(filter $(P3_SOURCE),$(P4_GOLDEN)),$(P3_SOURCE)/applied)
+	@test -n "$(P4_CANDIDATE)" || { echo "p4-proof: P4_CANDIDATE must name the release 1.4 tree"; exit 2; }
+
+p4-proof: p4-trees
+	PROOF_THREADS=$(or $(PROOF_THREADS),2) PROOF_JOBS=$(or $(PROOF_JOBS),3) \
+	    scripts/p4_proof.sh --base $(P4_BASE) $(P4_GOLDEN) $(P4_CANDIDATE) $(P4_PROOFS)
+
+p4-proof-case: p4-trees
+	@for case in $(P4_PROOF_CASE); do \
+	    PROOF_THREADS=$(or $(PROOF_THREADS),2) scripts/p4_proof.sh case $(P4_GOLDEN) $(P4_CANDIDATE) \
+	        $${case%%:*} $${case#*:} || exit 1; \
+	done
 
 # ==========================================================================
 # Layout stages
@@ -418,7 +450,7 @@ reset-check: final
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
-	    gating-proof-case p3-proof-case module-proof-case
+	    gating-proof-case p3-proof-case module-proof-case p4-proof-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
