@@ -420,19 +420,19 @@ and ``T`` follows ``P``: each revision's table holds its own values. At
 
 An entry checks widths when its width field is not zero and ``W + T`` is
 below 4095. While the entry in use checks widths, a frame is published
-only after an hsync width has been measured, while the frame's close word
-waits at the read end of the capture FIFO, and found inside the window
-(timing in section 4.5). The first pulse that starts at or after the vsync
-edge ending the frame is measured after the close word has been written,
-so a mode change anywhere in the frame's last line shows in the width of
-that pulse, or of an earlier one, and is a loss before the frame can be
-published. The window of such an entry may therefore end at the last line
-of the frame. The exception is a sample inside an hsync pulse that is
-under way at the vsync edge, because that pulse can still confirm the
-frame, and a window that starts after the hsync pulse of each line holds
-no such sample. An entry whose window reaches the saturated width
-(``W + T`` of 4095 or more, an hsync of about 30 us) is checked against
-its window as any other, but its frames are not held.
+only after its close word, waiting at the read end of the capture FIFO,
+has seen an hsync width measured inside the window (timing in section
+4.5). The first pulse that starts at or after the vsync edge ending the
+frame is measured after the close word has been written, so a mode change
+anywhere in the frame's last line shows in the width of that pulse, or of
+an earlier one, and is a loss before the frame can be published. The
+window of such an entry may therefore end at the last line of the frame.
+The exception is a sample inside an hsync pulse that is under way at the
+vsync edge, because that pulse can still confirm the frame, and a window
+that starts after the hsync pulse of each line holds no such sample. An
+entry whose window reaches the saturated width (``W + T`` of 4095 or more,
+an hsync of about 30 us) is checked against its window as any other, but
+its frames are not held.
 
 A width outside the window while the close word waits is a loss as in
 section 4.4, and the capture disable aborts the frame. Every other abort
@@ -532,10 +532,10 @@ never published, ``SAFE_DIVIDER`` is written, and the controller matches
 the new mode's entry at the next frame measurement. A change in the
 vertical blanking before the vsync edge aborts the frame that the edge
 would close as well, although its active lines are whole. A change in
-the last line before the vsync edge can end its first new pulse after
-that frame's close word has been written, but the close word waits for a
-width (section 4.3), so that frame is aborted as well, even where its
-window holds the last line.
+the last line before the vsync edge can leave the first new pulse ending
+after that frame's close word has been written, but the close word waits
+for a width (section 4.3), so that frame is aborted as well, even where
+its window holds the last line.
 
 Modes that agree in period window, line count, polarities and hsync
 width within ``2T`` cannot be told apart, nor can any two modes if either
