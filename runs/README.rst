@@ -160,6 +160,10 @@ Record                      Decision
                             mutant survivor 99
 ``p3_proof.rst``            release 1.3's RTL with no mode width written
                             proved to change no output against release 1.2
+``p4_proof.rst``            release 1.4's RTL with no mode width written
+                            proved to change no output against release 1.3,
+                            through release 1.2, and its units; the direct
+                            proof of the block undecided
 ``eco_p3.rst``              the functional ECO of the hsync width check on
                             r37: endpoints, cones, placement, clocks, scan
                             and the timing on the way
