@@ -130,19 +130,18 @@ whole_boxed              1,800                   undecided, 1,181 s
 whole                    3,600                   undecided, 2,320 s
 =======================  ======================  ==========================
 
-The checker's list of open points for the same job (``eqcheck open``,
-120 s) shows where it stops. Its relation proved 39,822 of 39,834 goals,
-and the twelve left are the next states of release 1.3's word slice in
-the frame buffer and of that slice's clock gates. They hold only if
-release 1.4's writer releases the close word as release 1.3 takes it,
-that is, if release 1.4's upper width bound is 4095 in every reachable
-state. That constant rests on a chain of registers from the
-configuration port's width fields through the matcher, which both
-releases hold. The checker does not say why it finds no such constant,
-but it finds them where the chain has no partner: against release 1.2,
-which has no width registers, release 1.4 was proved in 118 s, as release
-1.3 was for its own proof. The proof through release 1.2 was written for
-that reason.
+The checker's list of open points for the same job, written in a run of
+120 s, shows where it stops. Its relation proved 39,822 of 39,834 goals,
+and the twelve left are the next states of release 1.3's word slice in the
+frame buffer and of that slice's clock gates. They hold only if release
+1.4's writer releases the close word as release 1.3 takes it, that is, if
+release 1.4's upper width bound is 4095 in every reachable state. That
+constant rests on a chain of registers from the configuration port's width
+fields through the matcher, which both releases hold. The checker does not
+say why it finds no such constant, but it finds them where the chain has
+no partner: against release 1.2, which has no width registers, release 1.4
+was proved in 118 s, as release 1.3 was for its own proof. The proof
+through release 1.2 was written for that reason.
 
 The case ``every_frame_held.patch`` against the block (release 1.2
 against the patched release 1.4) was run at fa890eb with::
