@@ -196,3 +196,104 @@ processor. One figure of section 4.3 was wrong without a fault. At
 ``SAFE_DIVIDER`` 672 and at the table's own dividers at both core
 periods, from 15.7 kHz to 67.5 kHz, and no fault was found in the widths
 during relock, the phase search or a capture reset.
+
+
+5 Review of the held close word
+===============================
+
+Release 1.4 holds a frame's close word at the read end of the capture
+FIFO, while the entry in use checks widths, until a width measured during
+the wait lies in the window, and lifts the rule that such an entry's
+window ends before the frame's last line. The change was worked through
+by the same method, against the requirements, the interface specification
+(sections 4.3 to 4.5) and the plan (sections 2.3 and 2.4). Its RTL,
+testbench and model were not read. The cases were a steady source, mode
+changes at early, middle and late pixels of the window's last line, in the
+first line and in the vertical blanking, a width at the window's edge,
+relock and the phase search, resets during the wait, a FIFO backlog ahead
+of the close word, and the wait against the take, repeat and skip rules
+and against the next frame's first words, at 7.50 ns and 7.22 ns. Section
+numbers in the table are those of the interface specification unless the
+specification is named. The faults found are listed below. None of the
+tests in the last column has been written yet.
+
+=====  ========  ===========================================================  ===========================================================  ==================================
+ID     Severity  Failing case                                                 Fix or reason for none                                       Test or run
+=====  ========  ===========================================================  ===========================================================  ==================================
+X1     medium    A 720x480 entry (P 4237, W 306 and T 35 at 7.50 ns, so       Keep the rule of release 1.3 for every entry with a width    To be written: a case in the
+                 widths 271 to 341) with ``v_start`` 45 and ``v_height`` 480  set: the window ends before the frame's last line, so a      ``same_rate`` run with this
+                 may now end at line 524. The source changes to 1024x768 at   change in that line leaves no new-mode pixel in a frame.     switch. Window to line 524: the
+                 60 Hz (65 MHz, hsync 136 pixels or 279 cycles, both syncs    The wait can stay, but it closes a change in the last line   frame is published. Window to line
+                 active low as in 720x480) at pixel 780 of line 524, and its  only toward a mode whose width lies outside the window, and  523: no published frame holds a
+                 hsync and vsync edges come together where the next 720x480   sections 4.3 and 4.4 should say so. An entry with ``W + T``  new-mode pixel.
+                 line would start, 31.78 us after the edge of line 524        of 4095 or more, which is not held, lost the rule as well.
+                 (within the period window of 20 cycles). Line count,
+                 polarities, the period at that edge and the new pulse's
+                 width all match, so the frame, with 62 new-mode pixels in
+                 line 524, is published about 2.2 us after the vsync edge.
+                 The loss comes only at the next hsync edge, 20.68 us later
+                 (period 2757), and an output frame start in between shows
+                 the frame. Section 4.4 says that it is aborted. At 7.22 ns
+                 the width is 290 against 282 to 354.
+X2     low       ``v_start`` 0 is allowed (only ``h_start`` 0 on line 0 is    Specification rule (section 4.3): an entry with a width set  To be written: bench run with this
+                 not captured). A 1680x1050 reduced-blanking entry at 60 Hz   starts its window at line 1 or later. The hold then keeps    entry and an AXI write stall over
+                 (119 MHz, 1840 x 1080, hsync 32 pixels, P 2062, W 36, T 18   the next frame's first word waiting only when the backlog    the vsync edge (overflow counted),
+                 at 7.50 ns) with ``v_start`` 0, ``v_height`` 1080,           outlasts the hsync pulse of line ``v_start``, which needs a  and with ``v_start`` 1 (none).
+                 ``h_start`` 112 and ``h_width`` 1680 ends at the last line,  write stall of more than one line. Section 2.3 of the
+                 0.41 us before the vsync edge. A write stall of about 1 us   specification claims this for windows from line 1 on but
+                 that ends 0.5 us after the edge leaves about 60 words ahead  states no rule.
+                 of the close word, which reaches the read end about 1 us
+                 after the edge, after the 0.27 us pulse has ended. It then
+                 waits for the pulse of line 1 (15.7 us). Line 0, 840 words
+                 from 0.94 us on, fills the 256-word FIFO in 4.3 us, so the
+                 next frame overflows and is aborted. Release 1.3 read the
+                 close word at about 1 us and drained line 0.
+X3     low       The wait is about W after the vsync edge, or a line more     None needed in the design: the extra repeat and skip follow  To be written: model test of the
+                 behind a backlog, so publication moves by up to a line,      a backlog at the close word, which needs a window at or      slot policy with these publication
+                 more than the output frame start drifts per source frame. A  near the last line, and cost one source frame. Section 2.3   times and output frame starts (two
+                 640x480 source (59.94 Hz) feeds the 7.50 ns raster (60.006   of the specification should state them, and also that a      repeats and one skip, against one
+                 Hz), whose frame start comes 18.3 us earlier against the     start inside the wait takes an older N that is still         repeat).
+                 vsync edge in each frame. With the W2 entry (window to line  untaken rather than repeating R. With the rule of X1 the
+                 524), a write stall until 4 us after the vsync edge of       backlog needs a write stall of more than one line.
+                 frame k, and the next output frame start 30 us after that
+                 edge, frame k is published at about 35.7 us and that start
+                 repeats. Frame k+1 is published 7.8 us before the following
+                 start and taken, so frame k is skipped, and the regular
+                 repeat follows at the start after. Release 1.3 with the
+                 same stall takes frame k there. Section 2.3 of the
+                 specification says that a frame reaches the output at the
+                 same start as in release 1.3 or one later and that the
+                 rates of repeats and skips do not change.
+=====  ========  ===========================================================  ===========================================================  ==================================
+
+The review found no fault in the cases below.
+
+- A steady 640x480 source at 7.50 ns is published about 520 core cycles
+  (3.9 us) after the vsync edge instead of about 9. At 7.22 ns ``W`` is
+  528 and ``T`` is 36.
+- A change at an early or middle pixel of the window's last line toward a
+  mode whose width lies outside the window, such as 640x480 and 720x480
+  in either direction, is a loss before publication wherever the window
+  ends. A change after the window's last pixel leaves a frame of old-mode
+  lines, whether it is published or aborted.
+- A change in line 0 that cuts the confirming pulse is a loss and aborts a
+  whole frame, and a merged pulse inside the window publishes it. Either
+  frame holds old-mode lines only. A change in the vertical blanking acts
+  as in release 1.3.
+- The confirmation and the loss read the same ``outside_window`` register,
+  so a width at the window's edge either confirms the frame or is a loss.
+- The phase step at each frame end falls inside the confirming pulse, and
+  its error stays under ``3P/D + 1`` (17 cycles for 640x480 at divider
+  800), within ``T``. No close word is written while capture is disabled
+  for relock.
+- A capture reset during the wait drops the close word with its frame,
+  which is aborted although whole, as section 4.3 states. A stopped hsync
+  aborts the waiting frame within 0.5 ms.
+
+As the slot-protocol document describes them, the models cover the hold
+only as a close word that arrives later, and ``width_confirmed`` is not in
+them, so the testbench should include a capture reset that the core sees
+between the confirming width and the take. One figure is wrong without a
+fault. Section 2.4 of the specification gives 30 us as the shortest hsync
+that is not held. That holds at 7.50 ns, but at 7.22 ns a 15.7 kHz entry
+(``T`` of 70) is not held from ``W`` of 4025 cycles, or 29.1 us.
