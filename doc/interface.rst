@@ -424,15 +424,22 @@ only after its close word, waiting at the read end of the capture FIFO,
 has seen an hsync width measured inside the window (timing in section
 4.5). The first pulse that starts at or after the vsync edge ending the
 frame is measured after the close word has been written, so a mode change
-anywhere in the frame's last line shows in the width of that pulse, or of
-an earlier one, and is a loss before the frame can be published. The
-window of such an entry may therefore end at the last line of the frame.
-The exception is a sample inside an hsync pulse that is under way at the
-vsync edge, because that pulse can still confirm the frame, and a window
-that starts after the hsync pulse of each line holds no such sample. An
-entry whose window reaches the saturated width (``W + T`` of 4095 or more,
-an hsync of about 30 us) is checked against its window as any other, but
-its frames are not held.
+anywhere in the frame's last line toward a mode whose width lies outside
+the window shows in the width of that pulse, or of an earlier one, and is
+a loss before the frame can be published. A change toward a mode whose
+width lies inside the window, and whose first edges keep the line period,
+is seen only at the next hsync edge, after the frame has been published
+(design review X1). The rule of release 1.3 therefore stays: the window
+of an entry with a width set must end before the frame's last line, so
+that a change in that line leaves no new-mode pixel in the frame. The
+wait covers an entry that breaks the rule only for a change toward a
+mode whose width lies outside the window. Such an entry must also start
+its window at line 1 or later, because a window from line 0 fills the
+capture FIFO while a close word that missed the first pulse waits for
+the next line's pulse (design review X2). An entry whose window reaches
+the saturated width (``W + T`` of 4095 or more, an hsync of 4095 core
+cycles or more) is checked against its window as any other, but its
+frames are not held.
 
 A width outside the window while the close word waits is a loss as in
 section 4.4, and the capture disable aborts the frame. Every other abort
@@ -534,8 +541,9 @@ vertical blanking before the vsync edge aborts the frame that the edge
 would close as well, although its active lines are whole. A change in
 the last line before the vsync edge can leave the first new pulse ending
 after that frame's close word has been written, but the close word waits
-for a width (section 4.3), so that frame is aborted as well, even where
-its window holds the last line.
+for a width (section 4.3), so that frame is aborted as well, also where
+an entry breaks the rule of section 4.3 and its window holds the last
+line.
 
 Modes that agree in period window, line count, polarities and hsync
 width within ``2T`` cannot be told apart, nor can any two modes if either

@@ -99,16 +99,24 @@ hsync width (``W`` core cycles, section 2.4) after the vsync edge that
 ends the frame (3.8 us for 640x480 at 7.50 ns), or up to one line later
 behind a FIFO backlog. The take, repeat and skip rules are unchanged, so
 the wait only moves the edge at which a frame becomes N. An output frame
-start that falls inside the wait repeats R where release 1.3 took the new
-frame, and the frame is taken at the next output frame start instead, or
-skipped if the next source frame is published first. A frame therefore
-reaches the output at the same output frame start as in release 1.3 or one
-later, and the rates of repeats and skips, which the source and output
-frame rates set, do not change. The next frame's words wait behind the
-close word in the capture FIFO. A window that starts at line 1 or later
-puts none there before the pulse that the close word waits for has ended,
-so only a backlog that the write path already had draws on the FIFO cover
-of section 2.2.
+start that falls inside the wait takes the newest frame already published
+and not yet taken, or repeats R if there is none, where release 1.3 took
+the new frame, and the new frame is taken at the next output frame start
+instead, or skipped if the next source frame is published first. Without
+a backlog the wait is the same in every frame, so a frame reaches the
+output at the same output frame start as in release 1.3 or one later, and
+the rates of repeats and skips, which the source and output frame rates
+set, do not change. A backlog at the close word moves publication by up
+to a line, more than the output frame start drifts against the source in
+one frame (18.3 us for 640x480 at 59.94 Hz into the 60.006 Hz raster), so
+it can add one repeat and one skip (design review X3). With the window
+ending before the last line (interface specification section 4.3) such a
+backlog needs a write stall of more than one line. The next frame's words
+wait behind the close word in the capture FIFO. A window that starts at
+line 1 or later, as section 4.3 of the interface specification requires
+of an entry with a width set, puts none there before the pulse that the
+close word waits for has ended, so only a backlog that the write path
+already had draws on the FIFO cover of section 2.2.
 
 2.4 Mode detection
 ------------------
@@ -180,8 +188,8 @@ therefore decoded from the upper bound of the width window in use
 stored flag. The bound is a register that exists already and stays static
 while capture runs, while a flag would be a new scan register with its own
 clock leaf and load enable. The price is that an entry with
-``W + (P >> 7) + 2`` of 4095 or more, an hsync of 30 us or longer, is not
-held. An entry without a width has the bound 4095, so with no width
+``W + (P >> 7) + 2`` of 4095 or more, an hsync of 4095 core cycles or more
+(29.6 us at 7.22 ns, 30.7 us at 7.50 ns), is not held. An entry without a width has the bound 4095, so with no width
 written the block behaves as release 1.3 from reset on.
 
 2.5 Scalers
