@@ -255,8 +255,10 @@ follows.
    cycles, so its values differ between the revisions. Set the width of
    every entry that shares its period, line count and polarities with
    another, such as 640x480 at 60 Hz and 720x480 at 59.94 Hz. Such an
-   entry needs a divider of 384 or more, and its window must end before
-   the frame's last line. A width of zero matches as in release 1.2.
+   entry needs a divider of 384 or more, and its window must start at
+   line 1 or later and end before the frame's last line. From release 1.4
+   such an entry's frames are published about one hsync width after the
+   vsync edge that ends them. A width of zero matches as in release 1.2.
 4. Write ``SAFE_DIVIDER`` so that ``cap_clk`` stays below 82.5 MHz at the
    highest line rate in the table, that is ``SAFE_DIVIDER`` x line rate
    below 165 MHz, and at 384 or more while any entry has a width. The
