@@ -61,12 +61,12 @@ fails = "bench:run/test=same_rate"
 # and place. The change's nets run from the timing controller to the frame
 # buffer's writer, 1.5 mm apart, and reach the spares' Metal1 pins, so
 # wires and vias of every signal layer may change: Metal1 to Metal5 and
-# Via1 to Via4. TopMetal1 and TopMetal2, which hold the grid and the chip's
-# wiring, and the layers below Metal1 may not.
+# Via1 to Via4. The grid's layers above them, TopVia1, TopMetal1 and
+# TopVia2, and TopMetal2, which belongs to the chip, are held unchanged.
 [frozen]
 start  = "build/p4/spares/frc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the width confirmation is a metal-only ECO on the spare cells of the routed base database r39"
 
 # --------------------------------------------------------------------------

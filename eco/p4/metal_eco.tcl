@@ -61,7 +61,8 @@ set change {
 set gated_tag_register u_frame_buffer.u_word_slice.out_data[53]
 set gated_tag_cell     tag_close
 
-# Registers that anchor each unit's cells
+# Registers that anchor each unit's cells; the first also names the reset
+# tree that the unit's spare flops join
 set unit_registers {
     timing {u_timing_controller.u_period.width_update u_timing_controller.outside_window
             u_timing_controller.u_matcher.width_upper*}
@@ -276,16 +277,50 @@ proc nearest_net {nets point} {
     return [list $best [expr {$best_distance / double($::dbu)}]]
 }
 
-# Reset and scan enable nets of the core_clk registers on the ungated tree
-set reset_nets {}
+# Scan enable nets of the core_clk registers on the ungated tree
 set enable_nets {}
 foreach net $ungated_leaves {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
-        dict set reset_nets [[$inst findITerm RESET_B] getNet] 1
         dict set enable_nets [[$inst findITerm SCE] getNet] 1
     }
+}
+
+# Reset nets of a unit: the buffer tree that drives the reset pin of the
+# unit's first register, from the synchronized reset down. The raw reset
+# that clears the synchronizer's own stages lies beside the timing
+# controller and must never be taken.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc reset_tree {register} {
+    set net [[$register findITerm RESET_B] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                dict set nets $net 1
+            } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [dict keys $nets]
 }
 
 # Scan links of the core_clk chains: a flop's scan input fed by the output
@@ -342,7 +377,8 @@ foreach {name type unit inputs} $change {
     # and scan enable nets beside it, and the nearest core_clk scan link
     set point [centre $inst]
     lassign [nearest_net $ungated_leaves $point] clock clock_distance
-    lassign [nearest_net [dict keys $reset_nets] $point] reset reset_distance
+    set reference [register [lindex [dict get $unit_registers $unit] 0]]
+    lassign [nearest_net [reset_tree $reference] $point] reset reset_distance
     lassign [nearest_net [dict keys $enable_nets] $point] enable enable_distance
     foreach {pin net} [list CLK $clock RESET_B $reset SCE $enable] {
         set iterm [$inst findITerm $pin]
