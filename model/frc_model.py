@@ -531,3 +531,152 @@ def hsync_loss(entry, period=None, width=None):
 def frame_loss(entry, measurement):
     """Loss at a frame measurement that no longer matches the entry in use."""
     return not entry_matches(entry, measurement)
+
+
+# --------------------------------------------------------------------------
+# Publication of a width-set entry's frames
+# --------------------------------------------------------------------------
+
+RELEASE_1_3 = (1, 3)
+RELEASE_1_4 = (1, 4)
+
+# Core cycles from the vsync edge to the close word at the head of the
+# write path, when the capture FIFO holds no backlog
+CLOSE_DELAY = 10
+
+
+def width_held(entry):
+    """A frame of this entry waits at its close word for a width in the window."""
+    return entry.width != 0 and entry.width + width_tolerance(entry.period) < WIDTH_LIMIT
+
+
+def span_cycles(span_ps, core_ps):
+    """A time span in core cycles, rounded to the nearest."""
+    return math.floor(Fraction(span_ps) / core_ps + Fraction(1, 2))
+
+
+@dataclass(frozen=True)
+class SourceMode:
+    """Line timing and active window of a source mode."""
+    h_total: int
+    h_sync: int
+    pixel_ps: Fraction
+    v_total: int
+    h_start: int = 0
+    h_width: int = 0
+    v_start: int = 0
+    v_height: int = 0
+
+    @property
+    def line_ps(self):
+        return self.h_total * Fraction(self.pixel_ps)
+
+    @property
+    def sync_ps(self):
+        return self.h_sync * Fraction(self.pixel_ps)
+
+    @property
+    def window_end_ps(self):
+        """Time after the frame start at which the last window sample ends."""
+        last_line = self.v_start + self.v_height - 1
+        return last_line * self.line_ps + (self.h_start + self.h_width) * Fraction(self.pixel_ps)
+
+    def entry(self, core_ps, width_set=True):
+        return ModeEntry(lines=self.v_total,
+                         period=core_cycles(self.h_total, self.pixel_ps, core_ps),
+                         width=core_cycles(self.h_sync, self.pixel_ps, core_ps) if width_set else 0)
+
+
+def change_pulses(old, new, line, pixel, lines_after=2):
+    """Active hsync runs (start, end) in ps from the start of the frame in
+    which the source changes from `old` to `new` at `pixel` of `line`.
+
+    The new mode's line `line` starts where the old one does, so its next
+    hsync edge comes at the old mode's next line start when the line times
+    agree. The runs begin with the old mode's last line of the frame before
+    and end `lines_after` lines into the next frame.
+    """
+    change = line * old.line_ps + pixel * Fraction(old.pixel_ps)
+    anchor = line * old.line_ps
+    frame_end = anchor + (new.v_total - line) * new.line_ps
+
+    def active(time):
+        if time < change:
+            return (time % old.line_ps) < old.sync_ps
+        return ((time - anchor) % new.line_ps) < new.sync_ps
+
+    # level changes can fall only on these times
+    times = {change}
+    for index in range(-1, line + 1):
+        times.update((index * old.line_ps, index * old.line_ps + old.sync_ps))
+    for index in range(new.v_total - line + lines_after + 1):
+        start = anchor + index * new.line_ps
+        times.update((start, start + new.sync_ps))
+    stop = frame_end + lines_after * new.line_ps
+    times = sorted(time for time in times if -old.line_ps <= time <= stop)
+
+    runs = []
+    run_start = None
+    for time, following in zip(times, times[1:]):
+        level = active(time + (following - time) / 2)
+        if level and run_start is None:
+            run_start = time
+        elif not level and run_start is not None:
+            runs.append((run_start, time))
+            run_start = None
+    return runs, change, frame_end
+
+
+@dataclass(frozen=True)
+class FrameOutcome:
+    """Fate of the frame in which the source changed, times in core cycles."""
+    torn: bool
+    published: bool
+    loss: object = None
+    publication: object = None
+
+
+def change_outcome(entry, old, new, line, pixel, core_ps, release=RELEASE_1_4,
+                   close_delay=CLOSE_DELAY):
+    """Frame in progress at a source change, captured under `entry`.
+
+    The hsync period and width are checked at every run, and the first one
+    outside the entry's windows is the loss, which aborts a frame that is
+    not yet published. The frame's close word reaches the write path
+    `close_delay` cycles after the vsync edge that ends the frame. Release
+    1.3 then takes it at once. Release 1.4 takes it, for an entry that holds,
+    only at the first width measured after that which lies in the window.
+    Times in the result count from the change (loss) and from the vsync
+    edge (publication).
+    """
+    runs, change, frame_end = change_pulses(old, new, line, pixel)
+    torn = change < old.window_end_ps
+    close = frame_end + close_delay * Fraction(core_ps)
+
+    # first period or width outside the entry's windows
+    loss = None
+    for previous, run in zip(runs, runs[1:]):
+        start, end = run
+        period = span_cycles(start - previous[0], core_ps)
+        if hsync_loss(entry, period=period):
+            loss = start
+            break
+        if hsync_loss(entry, width=span_cycles(end - start, core_ps)):
+            loss = end
+            break
+
+    if loss is not None and loss <= close:
+        published_at = None
+    elif release >= RELEASE_1_4 and width_held(entry):
+        confirming = [end for start, end in runs[1:] if end >= close]
+        if not confirming:
+            raise ValueError("no hsync width after the close word")
+        published_at = None if loss is not None and loss <= confirming[0] else confirming[0]
+    else:
+        published_at = close
+
+    def cycles(time, origin):
+        return None if time is None else span_cycles(time - origin, core_ps)
+
+    return FrameOutcome(torn=torn, published=published_at is not None,
+                        loss=cycles(loss, change), publication=cycles(published_at, frame_end))

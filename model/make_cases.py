@@ -185,7 +185,12 @@ WIDTH_MODES = {
                    h_start=122, width=720),
 }
 WIDTH_FRAME = dict(v_total=5, hsync_high=0, vsync_high=0)
+WIDTH_WINDOW = dict(v_start=1, v_height=2)
 WIDTH_ENTRIES = {"first": 5, "second": 6}
+
+# The first mode's window moved to the last two lines, and the change to
+# the second mode at pixel 300 of the last line (design review W2)
+WIDTH_LATE = dict(late_v_start=3, late_line=4, late_pixel=300)
 
 
 def width_entry(mode, core_ps, width_set):
@@ -202,6 +207,14 @@ def width_measurement(mode, core_ps):
     return model.Measurement(lines=entry.lines, period=entry.period,
                              width=entry.width, hsync_high=entry.hsync_high,
                              vsync_high=entry.vsync_high)
+
+
+def scaled_mode(role, late=False):
+    mode = WIDTH_MODES[role]
+    v_start = WIDTH_LATE["late_v_start"] if late else WIDTH_WINDOW["v_start"]
+    return model.SourceMode(mode["h_total"], mode["h_sync"], mode["pixel_ps"],
+                            WIDTH_FRAME["v_total"], mode["h_start"], mode["width"],
+                            v_start, WIDTH_WINDOW["v_height"])
 
 
 def width_case():
@@ -234,6 +247,22 @@ def width_case():
                 measured = width_measurement(WIDTH_MODES[new], core_ps)
                 loss = model.hsync_loss(entry, measured.period, measured.width)
                 keys[f"loss_{old}_{new}_{setting}_{suffix[-3:]}"] = int(loss)
+
+    # change in the last line, inside the late window
+    keys.update(WIDTH_LATE)
+    first = scaled_mode("first", late=True)
+    second = scaled_mode("second")
+    if first.v_start + first.v_height != first.v_total:
+        raise ValueError("the late window must end at the last line")
+    for suffix, core_ps in CORE_PERIODS_PS.items():
+        for setting, width_set in (("unset", False), ("set", True)):
+            outcome = model.change_outcome(first.entry(core_ps, width_set), first, second,
+                                           WIDTH_LATE["late_line"], WIDTH_LATE["late_pixel"], core_ps)
+            if not outcome.torn:
+                raise ValueError("the last-line change leaves the window whole")
+            keys[f"late_published_first_second_{setting}_{suffix[-3:]}"] = int(outcome.published)
+            if width_set:
+                keys[f"late_loss_first_second_{suffix[-3:]}"] = outcome.loss
     return keys
 
 

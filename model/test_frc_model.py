@@ -771,3 +771,158 @@ def test_cvt_pair_not_separated():
     assert abs(low.width - high.width) <= 2 * model.width_tolerance(low.period)
     assert model.match_entry([low, high], measure(low)) == 0
     assert model.match_entry([low, high], measure(high)) == 0
+
+
+# --------------------------------------------------------------------------
+# Publication of a width-set entry's frames
+# --------------------------------------------------------------------------
+
+def vga_mode(v_start=45, v_height=480):
+    return model.SourceMode(800, 96, model.pixel_ps_of(VGA_CLOCK), 525, 144, 640, v_start, v_height)
+
+
+def sd_mode(v_start=36, v_height=480):
+    return model.SourceMode(858, 62, model.pixel_ps_of(SD_CLOCK), 525, 122, 720, v_start, v_height)
+
+
+def both_releases(entry, old, new, line, pixel, core_ps=7500, close_delay=model.CLOSE_DELAY):
+    return [model.change_outcome(entry, old, new, line, pixel, core_ps, release, close_delay)
+            for release in (model.RELEASE_1_3, model.RELEASE_1_4)]
+
+
+def test_width_held_only_below_the_saturated_window():
+    assert not model.width_held(model.ModeEntry(lines=525, period=4237))
+    assert model.width_held(model.ModeEntry(lines=525, period=4237, width=508))
+    assert model.width_held(model.ModeEntry(lines=525, period=4237, width=4059))
+    assert not model.width_held(model.ModeEntry(lines=525, period=4237, width=4060))
+    assert not model.width_held(model.ModeEntry(lines=525, period=4237, width=4095))
+
+
+def test_last_line_change_of_design_review_w2():
+    # window ends at line 524; 720x480 from pixel 300 of that line, whose
+    # next hsync edge comes with the vsync edge
+    vga = vga_mode()
+    entry = vga.entry(7500)
+    assert (entry.width, model.width_tolerance(entry.period)) == (508, 35)
+    assert vga.v_start + vga.v_height == vga.v_total
+    old, new = both_releases(entry, vga, sd_mode(), 524, 300)
+    assert old == model.FrameOutcome(torn=True, published=True, loss=2954, publication=10)
+    assert new == model.FrameOutcome(torn=True, published=False, loss=2954)
+
+    # the loss is the end of the first new pulse, 306 cycles after the edge
+    remaining = model.span_cycles(500 * model.pixel_ps_of(VGA_CLOCK), 7500)
+    assert new.loss == remaining + 306
+
+
+@pytest.mark.parametrize("pixel, loss, published_1_3", [
+    (10, 253, False),      # pulse stretched to the new width in the line
+    (70, 0, False),        # pulse cut to 371 cycles at the change
+    (93, 4051, True),      # pulse cut inside the window, loss at the edge
+    (100, 4014, True),     # early, just after the pulse
+    (300, 2954, True),     # mid
+    (780, 412, True),      # late, at the last active pixels
+])
+def test_change_in_the_last_line_is_never_published(pixel, loss, published_1_3):
+    entry = vga_mode().entry(7500)
+    old, new = both_releases(entry, vga_mode(), sd_mode(), 524, pixel)
+    assert old.torn and new.torn
+    assert old.published == published_1_3 and old.loss == new.loss == loss
+    assert not new.published and new.publication is None
+
+
+@pytest.mark.parametrize("line", [0, 10, 44, 300])
+def test_change_before_the_last_line_aborts_in_both_releases(line):
+    # first line, vertical blanking and active lines: the next line's
+    # pulse ends before the vsync edge
+    entry = vga_mode().entry(7500)
+    for outcome in both_releases(entry, vga_mode(), sd_mode(), line, 300):
+        assert outcome.torn and not outcome.published and outcome.loss == 2954
+
+
+def test_change_back_to_the_wider_pulse():
+    sd = sd_mode()
+    entry = sd.entry(7500)
+    assert (entry.width, model.width_tolerance(entry.period)) == (306, 35)
+
+    # mid-line: the pulse at the vsync edge is 508 cycles wide
+    old, new = both_releases(entry, sd, vga_mode(), 524, 400)
+    assert old.published and not new.published and new.loss == old.loss
+
+    # just after the old pulse the new level is active: the extra edge
+    # gives a short period, a loss in the line
+    for outcome in both_releases(entry, sd, vga_mode(), 524, 70):
+        assert not outcome.published and outcome.loss == 0
+
+
+def test_release_1_3_rule_window_before_the_last_line():
+    # an entry that keeps line 524 out of its window: release 1.3 publishes
+    # the frame of whole old lines, and release 1.4 aborts it as well
+    vga = vga_mode(v_start=44)
+    old, new = both_releases(vga.entry(7500), vga, sd_mode(), 524, 300)
+    assert not old.torn and old.published
+    assert not new.torn and not new.published
+
+
+def test_without_a_width_nothing_differs():
+    # neither release sees the change: the torn frame is published at the
+    # close word, as in release 1.2
+    entry = vga_mode().entry(7500, width_set=False)
+    assert not model.width_held(entry)
+    for pixel in (10, 300, 780):
+        old, new = both_releases(entry, vga_mode(), sd_mode(), 524, pixel)
+        assert old == new
+        assert new.torn and new.published and new.loss is None and new.publication == model.CLOSE_DELAY
+
+    # nor do frames without a change
+    vga = vga_mode()
+    old, new = both_releases(entry, vga, vga, 524, 300)
+    assert old == new == model.FrameOutcome(torn=True, published=True, publication=model.CLOSE_DELAY)
+
+
+def test_held_frame_waits_for_the_pulse_at_the_vsync_edge():
+    vga = vga_mode()
+    for core_ps, width in ((7500, 508), (7220, 528)):
+        entry = vga.entry(core_ps)
+        old, new = both_releases(entry, vga, vga, 524, 300, core_ps)
+        assert old.published and old.publication == model.CLOSE_DELAY
+        assert new.published and new.publication == width and new.loss is None
+
+
+def test_backlog_is_confirmed_by_the_next_line():
+    # the close word reaches the head after the pulse at the edge has
+    # ended, so the pulse of line 1 confirms it
+    vga = vga_mode()
+    entry = vga.entry(7500)
+    late = model.change_outcome(entry, vga, vga, 524, 300, 7500, close_delay=600)
+    assert late.published and late.publication == entry.period + entry.width
+
+    # and a change in the last line is still aborted
+    late = model.change_outcome(entry, vga, sd_mode(), 524, 300, 7500, close_delay=600)
+    assert not late.published
+
+
+def test_saturated_window_is_not_held():
+    # hsync pulses of 44 and 43 us both read 4095, which a window reaching
+    # 4095 takes, and such an entry is not held
+    long_sync = model.SourceMode(1000, 440, 100_000, 20, 480, 512, 10, 10)
+    shorter = model.SourceMode(1000, 430, 100_000, 20, 480, 512, 10, 10)
+    entry = model.ModeEntry(lines=20, period=13333, width=4060)
+    assert entry.period == long_sync.entry(7500).period
+    assert model.width_tolerance(entry.period) == 106 and not model.width_held(entry)
+    old, new = both_releases(entry, long_sync, shorter, 19, 500)
+    assert old == new
+    assert new.published and new.loss is None and new.publication == model.CLOSE_DELAY
+
+
+def test_scaled_pair_of_the_testbench():
+    keys = make_cases.width_case()
+    first, second = (make_cases.scaled_mode(role, late=(role == "first")) for role in ("first", "second"))
+    assert first.v_start + first.v_height == first.v_total
+    for suffix, core_ps in (("750", 7500), ("722", 7220)):
+        entry = first.entry(core_ps)
+        old, new = both_releases(entry, first, second, keys["late_line"], keys["late_pixel"], core_ps)
+        assert new.torn and old.published and not new.published
+        assert keys[f"late_loss_first_second_{suffix}"] == new.loss
+        assert keys[f"late_published_first_second_set_{suffix}"] == 0
+        assert keys[f"late_published_first_second_unset_{suffix}"] == 1
+    assert keys["late_loss_first_second_750"] == 511
