@@ -53,6 +53,14 @@ module adc_source (
   source_frame record;
   longint     last_pixel_index  = -2;
 
+  // Hsync runs for the frame buffer model. Runs that start at the first two
+  // active edges after a reset are not taken as measured, which is never
+  // near a close word.
+  longint     run_start_ps      = -1;
+  bit         run_measured      = '0;
+  int         edges_unmeasured  = 2;
+  longint     last_sample_ps    = '0;
+
   // position of the last sample, for tests that act at a point of the frame
   int         line_in_frame = '0;
   int         pixel_in_line = '0;
@@ -90,6 +98,7 @@ module adc_source (
     last_pixel_index = -2;
     pattern_on       = 1'b0;
     pattern_frame    = -1;
+    run_start_ps     = -1;
     enabled          = 1'b1;
   endtask
 
@@ -115,28 +124,33 @@ module adc_source (
     pattern_first    = 0;
   endtask
 
-  // A mode change at the start of a line of the frame in progress, between
-  // modes of one line time: the hsync edges keep their period and the new
-  // mode goes on from the same line, so the frame keeps its record and
-  // holds lines of both modes. Such a frame must never be published.
-  task automatic switch_at_line(int index, longint pixel_ps, int line);
+  // A mode change at a pixel of a line of the frame in progress, between
+  // modes of one line time: the new mode's line starts where the old one
+  // did, so the hsync edges keep their period and the new mode goes on from
+  // the same line. The frame keeps its record and holds pixels of both
+  // modes. Such a frame must never be published.
+  task automatic switch_at_line(int index, longint pixel_ps, int line, int pixel = 0);
     longint line_ps;
     longint frame_ps;
+    longint line_start_ps;
     longint boundary_ps;
     longint now;
-    now         = now_ps();
-    line_ps     = longint'(source.src_h_total) * source_pixel_ps;
-    frame_ps    = line_ps * longint'(source.src_v_total);
-    boundary_ps = source_origin_ps + (now - source_origin_ps) / frame_ps * frame_ps + longint'(line) * line_ps;
-    if (boundary_ps <= now)
-      boundary_ps += frame_ps;
+    now           = now_ps();
+    line_ps       = longint'(source.src_h_total) * source_pixel_ps;
+    frame_ps      = line_ps * longint'(source.src_v_total);
+    line_start_ps = source_origin_ps + (now - source_origin_ps) / frame_ps * frame_ps + longint'(line) * line_ps;
+    boundary_ps   = line_start_ps + longint'(pixel) * source_pixel_ps;
+    if (boundary_ps <= now) begin
+      line_start_ps += frame_ps;
+      boundary_ps   += frame_ps;
+    end
     #(real'(boundary_ps - now) / 1000.0);
     if (record != null)
       record.junk_allowed = 1'b1;
     case_index       = index;
     source           = cases[index];
     source_pixel_ps  = pixel_ps;
-    source_origin_ps = boundary_ps - longint'(line) * longint'(source.src_h_total) * pixel_ps;
+    source_origin_ps = line_start_ps - longint'(line) * longint'(source.src_h_total) * pixel_ps;
     source_h_total   = source.src_h_total;
     frame_index      = 0;
     last_pixel_index = -2;
@@ -284,6 +298,22 @@ module adc_source (
       adc_vsync <= vsync_next;
       if (hsync_next != adc_hsync && hsync_next == source.src_hsync_high)
         hsync_active_cycle = core_cycle;
+
+      // hsync runs
+      if (!cap_rst_n)
+        edges_unmeasured = 2;
+      if (hsync_next != adc_hsync && hsync_next == source.src_hsync_high) begin
+        run_start_ps = now;
+        run_measured = edges_unmeasured == 0;
+        if (edges_unmeasured > 0)
+          edges_unmeasured--;
+      end else if (hsync_next != adc_hsync && run_start_ps >= 0) begin
+        hsync_runs.push_back('{core_cycle, now - run_start_ps, now - last_sample_ps, run_measured});
+        if (hsync_runs.size() > RUNS_KEPT)
+          void'(hsync_runs.pop_front());
+        run_start_ps = -1;
+      end
+      last_sample_ps = now;
 
       // stop after this edge
       if (stop_requested && hsync_next != adc_hsync &&

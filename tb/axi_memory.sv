@@ -237,6 +237,8 @@ module axi_memory (
     record.entry_lines      = entry.src_v_total;
     record.entry_hsync_high = entry.src_hsync_high;
     record.entry_vsync_high = entry.src_vsync_high;
+    record.entry_sync_width = entry_sync_width;
+    record.entry_tolerance  = entry_tolerance;
   endfunction
 
   // A publication moves W, and nothing else moves it outside a core reset,
@@ -319,13 +321,16 @@ module axi_memory (
   // The frame in W takes its close word from the measurement of the vsync
   // edge that ends it, and is published at the second edge after the later
   // of that word and its last response. A close word that differs from the
-  // entry, or a capture stop before the publication, aborts it.
+  // entry, or a capture stop before the publication, aborts it. Where the
+  // entry has a width set, the close word is taken only with the first
+  // hsync width after it, and a width outside the window is a loss.
   function automatic void follow_open_frame();
     source_frame     record;
     measured_frame_t measured;
     int              position;
     int              pair;
     int              slot;
+    int              verdict;
     longint          early;
     longint          late;
     longint          stop;
@@ -356,6 +361,31 @@ module axi_memory (
           slot_state[slot] = SLOT_ABORTED;
         return;
       end
+    end
+
+    // close word held for a width
+    if (record.entry_tolerance > 0 && !record.width_known) begin
+      verdict = width_after_close(record, early, late);
+      if (verdict == WIDTH_WAITING) begin
+        stop = capture_stop(record.start_cycle, core_cycle - 1);
+        if (stop >= 0) begin
+          abort_frame(slot, stop, stop, "capture stopped before the publication");
+          if (record.whole_cycle >= 0)
+            slot_state[slot] = SLOT_ABORTED;
+        end
+        return;
+      end
+      record.width_known = 1'b1;
+      trace_note($sformatf("frame %0d: hsync width %s the window after its close word, cycles %0d to %0d",
+                           last_frame_written, verdict == WIDTH_INSIDE ? "inside" : "outside", early, late));
+      if (verdict == WIDTH_OUTSIDE) begin
+        abort_frame(slot, early, late + 4, "hsync width outside the entry's window after the close word");
+        if (record.whole_cycle >= 0)
+          slot_state[slot] = SLOT_ABORTED;
+        return;
+      end
+      record.close_early = early;
+      record.close_cycle = late;
     end
     if (record.whole_cycle < 0)
       return;

@@ -261,6 +261,8 @@ module frc_tb;
       fail($sformatf("case %s lists hsync period %0d, the testbench derives %0d", source.name, listed, hsync_period_cycles(source)));
     u_config.write_register(base + 0, {16'd0, valid, 1'b0, source.src_vsync_high, source.src_hsync_high, 1'b0, 11'(source.src_v_total)});
     u_config.write_register(base + 1, 32'(hsync_period_cycles(source)));
+    source.table_width     = 0;
+    source.table_tolerance = 0;
     u_config.write_register(base + 2, 32'(divider));
     u_config.write_register(base + 3, {4'd0, 12'(source.src_width), 4'd0, 12'(source.src_h_start)});
     u_config.write_register(base + 4, {5'd0, 11'(source.src_height), 5'd0, 11'(source.src_v_start - line_shift(source))});
@@ -794,19 +796,25 @@ module frc_tb;
   always @(pll_div or pll_lock or pll_phase)
     trace_note($sformatf("pll_div %0d lock %b phase %0d", pll_div, pll_lock, pll_phase));
 
-  // the entry in use follows the divider that the controller writes
+  // The entry in use follows the divider that the controller writes, and
+  // its hsync width is the one in the table at the match
   always @(pll_div)
     for (int index = 0; index < 2; index++)
-      if (cases[index] != null && int'(pll_div) == cases[index].src_h_total)
-        entry_case = index;
+      if (cases[index] != null && int'(pll_div) == cases[index].src_h_total) begin
+        entry_case       = index;
+        entry_sync_width = cases[index].table_width;
+        entry_tolerance  = cases[index].table_tolerance;
+      end
 
   // A capture reset aborts the frame that is open. A core reset also
   // disables capture, and drops N like a disable.
   always @(negedge cap_rst_n)
     capture_reset_cycles.push_back(core_cycle);
 
-  always @(negedge core_rst_n)
+  always @(negedge core_rst_n) begin
     disable_cycles.push_back(core_cycle);
+    u_source.edges_unmeasured = 2;
+  end
 
   // divider held from the first lock on, in runs without a mode change
   bit watch_divider = '0;
@@ -2347,6 +2355,11 @@ module frc_tb;
                      mode.name, period, hsync_period_cycles(mode)));
     write_mode_entry(entry, mode, 1'b1, mode.src_h_total);
     u_config.write_register(REG_MODE + 8'(8 * entry) + 8'd1, {4'd0, 12'(width), 16'(period)});
+    mode.table_width     = width;
+    mode.table_tolerance = width_set ? (period >> 7) + 2 : 0;
+    if (width_set && mode.table_tolerance != width_key({role, "_tolerance_", core_suffix()}))
+      fail($sformatf("the model gives %s a width tolerance of %0d cycles, the testbench %0d",
+                     mode.name, width_key({role, "_tolerance_", core_suffix()}), mode.table_tolerance));
   endtask
 
   // The new entry matches and its divider follows the safe one. From the
@@ -2393,41 +2406,32 @@ module frc_tb;
     return 1'b0;
   endfunction
 
-  // With a width in both entries the first pulse of the new mode that ends
-  // while capture runs is a loss, so the frame in progress is aborted
-  task automatic change_width(int index, string role, string old_role, int line, string place);
+  // The source changes at a pixel of a line of a frame that capture writes.
+  // The loss must come loss cycles after the change, within the old
+  // entry's tolerance and 24 cycles for the compare, and the torn frame
+  // must be neither published nor shown.
+  task automatic tear_frame(int index, int entry, int line, int pixel, int loss, int tolerance, string name);
     test_case mode;
-    string    name;
-    string    suffix;
     longint   change_cycle;
     longint   early;
     longint   late;
-    int       entry;
     int       first_value;
     int       shown_from;
     int       torn;
-    mode   = cases[index];
-    suffix = core_suffix();
-    name   = $sformatf("%s in %s", mode.name, place);
-    entry  = width_key({"match_", role, "_set_", suffix});
-    if (width_key({"loss_", old_role, "_", role, "_set_", suffix}) != 1)
-      fail($sformatf("%s: the model finds no loss, so the case tests nothing", name));
+    mode = cases[index];
     first_value = divider_values.size();
     wait_captured_frame();
-    u_source.switch_at_line(index, mode.pixel_ps, line);
+    u_source.switch_at_line(index, mode.pixel_ps, line, pixel);
     change_cycle = core_cycle;
     torn         = u_source.record_index;
-    note($sformatf("source changes to %s at line %0d, in source frame %0d", mode.name, line, torn));
+    note($sformatf("source changes to %s at pixel %0d of line %0d, in source frame %0d", mode.name, pixel, line, torn));
 
-    // The new pulse reaches the core through the port register and the
-    // synchronizer, and its width is compared when it ends. The window
-    // allows the tolerance for that path and 24 cycles for the compare.
-    early = change_cycle + width_key({role, "_hwidth_", suffix}) - width_key({old_role, "_tolerance_", suffix});
-    late  = change_cycle + width_key({role, "_hwidth_", suffix}) + width_key({old_role, "_tolerance_", suffix}) + 24;
+    early = change_cycle + loss - tolerance;
+    late  = change_cycle + loss + tolerance + 24;
     while (int'(pll_div) != safe_divider && core_cycle < late)
       @(posedge core_clk);
     if (int'(pll_div) != safe_divider) begin
-      fail($sformatf("%s: pll_div is %0d %0d cycles after the change, expected the safe divider %0d at the end of the first hsync pulse",
+      fail($sformatf("%s: pll_div is %0d %0d cycles after the change, expected the safe divider %0d at the end of the first hsync pulse of the new mode",
                      name, pll_div, core_cycle - change_cycle, safe_divider));
       finish_run();
     end
@@ -2440,22 +2444,63 @@ module frc_tb;
 
     recover_on_entry(index, entry, first_value, shown_from, name, 1'b1);
     if (frames[torn].published || frames[torn].publish_seen)
-      fail($sformatf("%s: source frame %0d, which holds lines of both modes, was published", name, torn));
+      fail($sformatf("%s: source frame %0d, which holds pixels of both modes, was published", name, torn));
     if (frame_shown(torn))
-      fail($sformatf("%s: source frame %0d, which holds lines of both modes, was shown", name, torn));
+      fail($sformatf("%s: source frame %0d, which holds pixels of both modes, was shown", name, torn));
+  endtask
+
+  // With a width in both entries the first pulse of the new mode that ends
+  // while capture runs is a loss, so the frame in progress is aborted
+  task automatic change_width(int index, string role, string old_role, int line, string place);
+    string suffix;
+    suffix = core_suffix();
+    if (width_key({"loss_", old_role, "_", role, "_set_", suffix}) != 1)
+      fail($sformatf("%s in %s: the model finds no loss, so the case tests nothing", cases[index].name, place));
+    tear_frame(index, width_key({"match_", role, "_set_", suffix}), line, 0,
+               width_key({role, "_hwidth_", suffix}), width_key({old_role, "_tolerance_", suffix}),
+               $sformatf("%s in %s", cases[index].name, place));
+  endtask
+
+  // Design review W2: the entry in use ends its window at the frame's last
+  // line, and the source changes inside that line. The first pulse of the
+  // new mode starts at the vsync edge that writes the frame's close word,
+  // so only a close word that waits for that pulse's width keeps the torn
+  // frame from being published.
+  task automatic change_in_last_line(int index, string role, string old_role);
+    test_case entry_mode;
+    string    suffix;
+    string    name;
+    int       line;
+    int       pixel;
+    suffix     = core_suffix();
+    entry_mode = cases[entry_case];
+    line       = width_key("late_line");
+    pixel      = width_key("late_pixel");
+    name       = $sformatf("%s from pixel %0d of the last line", cases[index].name, pixel);
+    if (width_key({"late_published_", old_role, "_", role, "_set_", suffix}) != 0)
+      fail($sformatf("%s: the model publishes the torn frame, so the case tests nothing", name));
+    if (entry_mode.table_width == 0 || line != entry_mode.src_v_total - 1 ||
+        entry_mode.src_v_start + entry_mode.src_height != entry_mode.src_v_total)
+      fail($sformatf("%s: the entry of %s in use has no width or a window that ends before line %0d",
+                     name, entry_mode.name, line));
+    tear_frame(index, width_key({"match_", role, "_set_", suffix}), line, pixel,
+               width_key({"late_loss_", old_role, "_", role, "_", suffix}),
+               width_key({old_role, "_tolerance_", suffix}), name);
   endtask
 
   // 640x480 at 60 Hz and 720x480 at 59.94 Hz at one line time, equal line
   // counts and polarities. With both widths unset the first entry takes
   // both modes, as in release 1.2: the torn frame is published and the
   // other mode is captured at the first entry's divider and window. With
-  // both widths set each change is a loss, inside the active lines and in
-  // the vertical blanking, where the frame that the next vsync edge would
-  // close is aborted although its active lines are whole. The pair's frames
-  // are shorter than an output frame, so some published frames are skipped.
+  // both widths set each change is a loss: inside the active lines, in the
+  // last line of a window that ends there, and in the vertical blanking,
+  // where the frame that the next vsync edge would close is aborted
+  // although its active lines are whole. The pair's frames are shorter
+  // than an output frame, so some published frames are skipped.
   task automatic run_width_pair(test_case base);
     test_case  first;
     test_case  second;
+    test_case  late;
     string     suffix;
     int        first_value;
     int        shown_from;
@@ -2531,11 +2576,20 @@ module frc_tb;
     recover_on_entry(0, width_key({"match_second_set_", suffix}), first_value, shown_from,
                      {second.name, " after the widths were set"}, 1'b0);
 
+    // The first mode's entry moves its window to the last two lines. Entry
+    // 6 is in use, so the write acts at the first mode's next match.
+    late = width_mode(base, "first");
+    late.name        = {first.name, "_late"};
+    late.src_v_start = width_key("late_v_start");
+    cases[1] = late;
+    write_width_entry(late, "first", 1'b1);
+
     change_width(1, "first", "second", 2, "the active lines");
-    change_width(0, "second", "first", 3, "the vertical blanking");
+    change_in_last_line(0, "second", "first");
+    change_width(1, "first", "second", 3, "the vertical blanking");
     check_counters();
-    short_pulse_after_capture_reset(second);
-    stop_syncs(second, 1'b1, 1'b1);
+    short_pulse_after_capture_reset(late);
+    stop_syncs(late, 1'b1, 1'b1);
   endtask
 
   // A capture reset in line 1, then a pulse of half the width in line 3.

@@ -200,6 +200,11 @@ package frc_tb_pkg;
     // source pixel period of a mode with its own line rate, else 0
     longint pixel_ps = 0;
 
+    // hsync width of the mode's table entry and its tolerance, in core
+    // cycles, both 0 while the entry leaves the width unset
+    int     table_width     = 0;
+    int     table_tolerance = 0;
+
     bit [63:0] vcoef[64];
     bit [63:0] hcoef[64];
     bit [23:0] expected[];
@@ -381,6 +386,8 @@ package frc_tb_pkg;
     int      entry_lines      = 0;
     bit      entry_hsync_high = 1'b0;
     bit      entry_vsync_high = 1'b0;
+    int      entry_sync_width = 0;
+    int      entry_tolerance  = 0;
 
     // frame buffer model: first burst, last response, close word read
     // (a window, as for the publication) and abort
@@ -389,6 +396,7 @@ package frc_tb_pkg;
     longint  close_early = -1;
     longint  close_cycle = -1;
     bit      close_match = 1'b0;
+    bit      width_known = 1'b0;
     bit      aborted     = 1'b0;
 
     // publication as the ports show it, and its judgement
@@ -448,8 +456,11 @@ package frc_tb_pkg;
   // ------------------------------------------------------------------------
 
   // case whose table entry the block captures with, from the divider last
-  // written to pll_div
-  int entry_case = 0;
+  // written to pll_div, and the hsync width and tolerance that the entry
+  // held when it matched
+  int entry_case       = 0;
+  int entry_sync_width = 0;
+  int entry_tolerance  = 0;
 
   typedef struct {
     longint start_ps;
@@ -551,6 +562,72 @@ package frc_tb_pkg;
       else
         position++;
     end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Hsync widths after a close word
+  // ------------------------------------------------------------------------
+
+  // Active hsync runs at the ADC port, newest last, with the core cycle of
+  // the port sample that ends them and the cap_clk period there
+  typedef struct {
+    longint end_cycle;
+    longint length_ps;
+    longint cap_period_ps;
+    bit     measured;
+  } hsync_run_t;
+
+  localparam int RUNS_KEPT = 16;
+
+  hsync_run_t hsync_runs[$];
+
+  // A close word of an entry with a width set waits at the head of the
+  // write path until the block measures an hsync width. The width reaches
+  // the controller through the port register and the synchronizer, is
+  // judged two cycles later and releases the close word one cycle after
+  // that, so the close word is taken CONFIRM_EARLY to CONFIRM_LATE core
+  // cycles plus one cap_clk period after the run ends at the port.
+  localparam int CONFIRM_EARLY = 3;
+  localparam int CONFIRM_LATE  = 8;
+
+  localparam int WIDTH_WAITING = 0;
+  localparam int WIDTH_INSIDE  = 1;
+  localparam int WIDTH_OUTSIDE = 2;
+
+  // The first measured run that reaches the controller after the close word
+  // was read decides. Its width lies inside or outside the entry's window
+  // only if it does so with the error of the measurement on either side.
+  function automatic int width_after_close(source_frame record, output longint early, output longint late);
+    foreach (hsync_runs[index]) begin
+      hsync_run_t run;
+      real        capture_cycles;
+      real        width;
+      real        distance;
+      real        margin;
+      run = hsync_runs[index];
+      if (!run.measured)
+        continue;
+      capture_cycles = real'(run.cap_period_ps) / 1000.0 / core_period_ns;
+      early = run.end_cycle + longint'($floor(capture_cycles)) + CONFIRM_EARLY;
+      late  = run.end_cycle + longint'($ceil(capture_cycles)) + CONFIRM_LATE;
+      if (late < record.close_early)
+        continue;
+      if (early <= record.close_cycle)
+        fail($sformatf("the hsync run that ends in cycle %0d may come before or after the close word of %s, read in cycles %0d to %0d",
+                       run.end_cycle, cases[record.case_index].name, record.close_early, record.close_cycle));
+      width    = real'(run.length_ps) / 1000.0 / core_period_ns;
+      distance = width > real'(record.entry_sync_width) ? width - real'(record.entry_sync_width)
+                                                        : real'(record.entry_sync_width) - width;
+      margin   = capture_cycles + 1.0;
+      if (distance + margin <= real'(record.entry_tolerance))
+        return WIDTH_INSIDE;
+      if (distance - margin > real'(record.entry_tolerance))
+        return WIDTH_OUTSIDE;
+      fail($sformatf("an hsync run of %.1f cycles lies too near the edge of the window %0d +- %0d of %s to be judged",
+                     width, record.entry_sync_width, record.entry_tolerance, record.entry_name));
+      return WIDTH_INSIDE;
+    end
+    return WIDTH_WAITING;
   endfunction
 
   // ------------------------------------------------------------------------
