@@ -60,6 +60,14 @@ name  = "width_check_removed"
 build = "make p3-rtl && patch -p1 < tests/cases/faults/width_check_removed.patch"
 fails = "bench:run/test=same_rate"
 
+# Release 1.4 holds the close word of a width-set entry's frame for an
+# hsync width in the window. The patch is written against rtl/ holding
+# release 1.4's files.
+[[fault]]
+name  = "width_confirmation_removed"
+patch = "tests/cases/faults/width_confirmation_removed.patch"
+fails = "bench:run/test=same_rate"
+
 # --------------------------------------------------------------------------
 # Frozen design
 # --------------------------------------------------------------------------
