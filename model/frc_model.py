@@ -650,7 +650,7 @@ def change_outcome(entry, old, new, line, pixel, core_ps, release=RELEASE_1_4,
     edge (publication).
     """
     runs, change, frame_end = change_pulses(old, new, line, pixel)
-    torn = change < old.window_end_ps
+    torn = old != new and change < old.window_end_ps
     close = frame_end + close_delay * Fraction(core_ps)
 
     # first period or width outside the entry's windows

@@ -876,7 +876,7 @@ def test_without_a_width_nothing_differs():
     # nor do frames without a change
     vga = vga_mode()
     old, new = both_releases(entry, vga, vga, 524, 300)
-    assert old == new == model.FrameOutcome(torn=True, published=True, publication=model.CLOSE_DELAY)
+    assert old == new == model.FrameOutcome(torn=False, published=True, publication=model.CLOSE_DELAY)
 
 
 def test_held_frame_waits_for_the_pulse_at_the_vsync_edge():
