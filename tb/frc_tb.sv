@@ -2362,6 +2362,54 @@ module frc_tb;
                      mode.name, width_key({role, "_tolerance_", core_suffix()}), mode.table_tolerance));
   endtask
 
+  // COUNT_PUBLISHED is read back to back until it has risen count times.
+  // A read returns the count of the cycle after its header, so each rise
+  // places a publication between two headers, which must overlap the
+  // window of a publication of the frame buffer model. That shows at the
+  // port whether a close word waited for an hsync width or was taken at
+  // once.
+  localparam int COUNT_MARGIN = 4;
+
+  task automatic poll_publications(int count, longint limit, string name);
+    bit [31:0] value;
+    bit [31:0] last;
+    longint    low;
+    longint    high;
+    longint    deadline;
+    int        matched;
+    int        window;
+    int        seen;
+    deadline = core_cycle + limit;
+    matched  = publish_cycles.size() - 1;
+    seen     = 0;
+    u_config.read_register(REG_COUNT_PUBLISHED, last);
+    low = u_config.header_cycle;
+    while (seen < count && core_cycle < deadline) begin
+      u_config.read_register(REG_COUNT_PUBLISHED, value);
+      high = u_config.header_cycle;
+      if (value != last) begin
+        wait_cycles(COUNT_MARGIN);
+        window = -1;
+        for (int index = matched + 1; index < publish_cycles.size() && window < 0; index++)
+          if (publish_early_cycles[index] <= high + COUNT_MARGIN && publish_cycles[index] >= low - COUNT_MARGIN)
+            window = index;
+        if (window < 0)
+          fail($sformatf("%s: COUNT_PUBLISHED rose from %0d to %0d between cycles %0d and %0d, where the frame buffer model publishes no frame%s",
+                         name, last, value, low, high,
+                         publish_cycles.size() > matched + 1
+                           ? $sformatf(" (next window %0d to %0d)", publish_early_cycles[matched + 1], publish_cycles[matched + 1])
+                           : ""));
+        else
+          matched = window;
+        seen += int'(value - last);
+        last = value;
+      end
+      low = high;
+    end
+    if (seen < count)
+      fail($sformatf("%s: COUNT_PUBLISHED rose %0d times in %0d cycles, expected %0d", name, seen, limit, count));
+  endtask
+
   // The new entry matches and its divider follows the safe one. From the
   // output frame after the loss only background or frames of the new mode
   // are shown, and with wait_shown set one of them is.
@@ -2483,6 +2531,7 @@ module frc_tb;
         entry_mode.src_v_start + entry_mode.src_height != entry_mode.src_v_total)
       fail($sformatf("%s: the entry of %s in use has no width or a window that ends before line %0d",
                      name, entry_mode.name, line));
+    poll_publications(1, 2 * frame_cycles(entry_mode), {entry_mode.name, " before the change"});
     tear_frame(index, width_key({"match_", role, "_set_", suffix}), line, pixel,
                width_key({"late_loss_", old_role, "_", role, "_", suffix}),
                width_key({old_role, "_tolerance_", suffix}), name);
@@ -2544,6 +2593,7 @@ module frc_tb;
     torn = u_source.record_index;
     note($sformatf("source changes to %s at line 2 with both widths unset, in source frame %0d", second.name, torn));
     deadline = core_cycle + 3 * frame_cycles(second);
+    poll_publications(1, 2 * frame_cycles(second), {second.name, " with both widths unset"});
     while (!frames[torn].publish_seen && core_cycle < deadline)
       @(posedge core_clk);
     if (!frames[torn].publish_seen)
