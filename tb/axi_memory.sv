@@ -376,8 +376,9 @@ module axi_memory (
         return;
       end
       record.width_known = 1'b1;
-      trace_note($sformatf("frame %0d: hsync width %s the window after its close word, cycles %0d to %0d",
-                           last_frame_written, verdict == WIDTH_INSIDE ? "inside" : "outside", early, late));
+      if (verdict == WIDTH_INSIDE)
+        trace_note($sformatf("frame %0d: hsync width in the window after its close word, cycles %0d to %0d",
+                             last_frame_written, early, late));
       if (verdict == WIDTH_OUTSIDE) begin
         abort_frame(slot, early, late + 4, "hsync width outside the entry's window after the close word");
         if (record.whole_cycle >= 0)
