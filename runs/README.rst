@@ -170,4 +170,8 @@ Record                      Decision
                             descriptor copy proved under the frame buffer's
                             take, the coefficient read and S1 undecided but
                             for S1's sample stage
+``bench_1_4.rst``           the model and runs for the width confirmation of
+                            release 1.4 (design review W2), the last-line
+                            change in same_rate, its planted fault, and the
+                            bench on releases 1.3 and 1.4
 ==========================  ==================================================
