@@ -16,20 +16,26 @@ release 1.4 RTL was therefore proved to change no output from reset on
 against release 1.3, while no ``MODE_HPERIOD`` write sets bits 27:16. The
 runs were made with::
 
-    make p4-proof P4_CANDIDATE=build/p4/source
-    make p4-proof-case P4_CANDIDATE=build/p4/source
+    make p4-proof
+    make p4-proof-case
 
-at commit fa890eb, on 2 threads per proof, three proofs side by side and
-a wall budget of 1,800 s each. The trees were the following.
+at commit 1c54c66, on 2 threads per proof, three proofs side by side and
+a wall budget of 1,800 s each, on the trees that make derives and checks
+against their manifests (``eco/sources``). They are listed below.
 
 =========  ============================================  ==============
 Release    Tree                                          RTL sha256
 =========  ============================================  ==============
-1.2        ``rtl/`` of the checkout (``P4_BASE``)        f4566a8e457f
-1.3        ``build/p3/source`` after ``make p3-rtl``     62b6121ea5c5
-1.4        the release 1.3 tree with the release 1.4     94717d064713
-           RTL patch (sha256 b21bb9f57605) applied
+1.2        ``build/frc/source`` (``P4_BASE``)            f4566a8e457f
+1.3        ``build/p3/source`` (``P4_GOLDEN``)           62b6121ea5c5
+1.4        ``build/p4/source`` (``P4_CANDIDATE``), a     bf9a9bce3d21
+           checked copy of ``rtl/``
 =========  ============================================  ==============
+
+An earlier run at fa890eb proved the same four points on the first form
+of the change (RTL sha256 94717d064713), in which ``width_held`` was a
+wire rather than a register. Its times are close to those below, and the
+direct proof of section 3 was made on that form.
 
 ``scripts/p4_proof.sh`` copies the trees, puts the unit's harness into
 each copy and hands each pair to ``tools/rtl_equivalence.sh``, as the
@@ -75,30 +81,31 @@ checker verified each certificate, so the passes are unbounded proofs.
 =========================================  ==========  ===========  ==========  ==========
 Proof                                      Result      Script (s)   Proof (s)   CPU (s)
 =========================================  ==========  ===========  ==========  ==========
-whole_1_2_to_1_3                           proved      152          130         247
-whole_1_2_to_1_4                           proved      140          118         224
-timing_controller                          proved      10           7           17
-frame_buffer                               proved      2            0           1
-case every_frame_held, timing_controller   rejected    5            2           3
-case close_released_by_width_alone,        rejected    5            4           5
+whole_1_2_to_1_3                           proved      134          not kept    not kept
+whole_1_2_to_1_4                           proved      135          not kept    not kept
+timing_controller                          proved      11           not kept    not kept
+frame_buffer                               proved      2            not kept    not kept
+case every_frame_held, timing_controller   rejected    3            not kept    not kept
+case close_released_by_width_alone,        rejected    5            not kept    not kept
 frame_buffer
 =========================================  ==========  ===========  ==========  ==========
 
 The block's proofs compared 254 output bits and 4,556 macro pins each,
 the timing controller's 319 output bits and the frame buffer's 309. The
-whole run took 152 s of wall time. The script reports::
+whole run took 136 s of wall time. The script reports::
 
-    p4_proof: whole_1_2_to_1_3 (1.2 against 1.3) changes no output from reset on, proved in 152 s
-    p4_proof: whole_1_2_to_1_4 (1.2 against 1.4) changes no output from reset on, proved in 140 s
-    p4_proof: timing_controller (1.3 against 1.4) changes no output from reset on, proved in 10 s
+    p4_proof: whole_1_2_to_1_3 (1.2 against 1.3) changes no output from reset on, proved in 134 s
+    p4_proof: whole_1_2_to_1_4 (1.2 against 1.4) changes no output from reset on, proved in 135 s
+    p4_proof: timing_controller (1.3 against 1.4) changes no output from reset on, proved in 11 s
     p4_proof: frame_buffer (1.3 against 1.4) changes no output from reset on, proved in 2 s
 
-The case ``every_frame_held.patch`` ties ``width_held`` high in the timing
-controller, so every frame waits for a width. The checker reported "Found
-difference for PO: width_held" nine frames after reset. The case
+The case ``every_frame_held.patch`` loads ``width_held`` with 1 in the
+timing controller, so every frame waits for a width. The checker reported
+"Found difference for PO: width_held" (nine frames after reset in the
+run at fa890eb, where the case tied the wire high). The case
 ``close_released_by_width_alone.patch`` drops ``width_held`` from the
 writer's release, which holds every close word as well. The checker
-reported "Found difference for PO: event_aborted" in frame 18 and named
+reported "Found difference for PO: event_aborted" (in frame 18 at fa890eb) and named
 ``width_confirmed`` and ``head_close`` of the writer as the suspects::
 
     p4_proof: the proof rejected every_frame_held, as it must
