@@ -13,7 +13,7 @@ MODES := func shift
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: all release-sources release-sources-case release-manifests p3-rtl p3-proof p3-proof-case p4-trees p4-proof p4-proof-case eco spares metal-eco frozen-except eco-picture spare-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
-        signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
+        signoff signoff-run signoff-spares-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
@@ -473,19 +473,20 @@ model:
 # Sign-off
 # ==========================================================================
 
-# The sign-off command on both revisions side by side, then the project's
-# own checks of the targets that it does not measure, the scan shift
-# simulation and the four-state reset simulation. Every step runs, and the
-# target fails if any of them failed. SIGNOFF_FLAGS may add --release or
-# --record to both sign-off runs.
+# The sign-off command on both revisions and on the spare layout r39 side
+# by side, then the project's own checks of the targets that it does not
+# measure, the scan shift simulation and the four-state reset simulation.
+# Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS may add --release or --record to every sign-off run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 7
+SIGNOFF_JOBS  ?= 5
 SIGNOFF_CHECKS := check-floorplan check-clocks check-cells unit-cells check-reset-domains scan-check reset-check \
                   check-loads
 
 signoff: final raised
 	@failed=; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-run signoff-raised-run || failed=" signoff-run or signoff-raised-run"; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-raised-run signoff-spares-run \
+	    || failed=" signoff-run, signoff-raised-run or signoff-spares-run"; \
 	for step in $(SIGNOFF_CHECKS) $(RAISED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -494,6 +495,11 @@ signoff: final raised
 signoff-run: final
 	signoff run signoff/frc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc.log 2>&1; \
 	    status=$$?; tail -40 build/signoff-frc.log; exit $$status
+
+# r39, the base layout of release 1.3 with spare cells, against r38
+signoff-spares-run: final
+	signoff run signoff/frc_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc_spares.log 2>&1; \
+	    status=$$?; tail -40 build/signoff-frc_spares.log; exit $$status
 
 check-floorplan: final
 	python3 scripts/check_floorplan.py $(FINAL)/frc.def --settings flow/settings.tcl --stage routed
