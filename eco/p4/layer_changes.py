@@ -46,7 +46,9 @@ def wiring(path):
                 elif word in ("+", ";", "MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE", "SHAPE", "USE", "WEIGHT"):
                     index += 2 if word in ("MASK", "TAPERRULE", "STYLE", "SHAPE", "USE", "WEIGHT") else 1
                 else:
-                    items.add((word, "via", point))
+                    # A via counts on its cut layer, named in its own name
+                    cut = re.match(r"(Top)?Via\d", word)
+                    items.add((cut.group(0) if cut else word, "via", word, point))
                     index += 1
         nets[name] = items
     return nets
