@@ -4,6 +4,7 @@
 
 import math
 import random
+from fractions import Fraction
 from pathlib import Path
 
 import numpy
@@ -926,3 +927,233 @@ def test_scaled_pair_of_the_testbench():
         assert keys[f"late_published_first_second_set_{suffix}"] == 0
         assert keys[f"late_published_first_second_unset_{suffix}"] == 1
     assert keys["late_loss_first_second_750"] == 511
+
+
+# --------------------------------------------------------------------------
+# Review of the held close word
+# --------------------------------------------------------------------------
+
+XGA_CLOCK = 65_000_000
+RB_CLOCK = 119_000_000
+FIFO_WORDS = 256
+OUTPUT_FRAME = 2000 * 1111
+
+
+def xga_mode():
+    return model.SourceMode(1344, 136, model.pixel_ps_of(XGA_CLOCK), 806)
+
+
+def pulses_with_new_frame_at_next_line(old, new, line, pixel, lines_after=2):
+    """Hsync runs, change and vsync edge, as model.change_pulses gives them,
+    for a new mode whose hsync and vsync edges come together where the old
+    mode's line `line` + 1 would start."""
+    change = line * old.line_ps + pixel * Fraction(old.pixel_ps)
+    frame_end = (line + 1) * old.line_ps
+
+    def active(time):
+        if time < change:
+            return (time % old.line_ps) < old.sync_ps
+        return ((time - frame_end) % new.line_ps) < new.sync_ps
+
+    times = {change}
+    for index in range(-1, line + 1):
+        times.update((index * old.line_ps, index * old.line_ps + old.sync_ps))
+    for index in range(-2, lines_after + 1):
+        start = frame_end + index * new.line_ps
+        times.update((start, start + new.sync_ps))
+    stop = frame_end + lines_after * new.line_ps
+    times = sorted(time for time in times if -old.line_ps <= time <= stop)
+
+    runs = []
+    run_start = None
+    for time, following in zip(times, times[1:]):
+        level = active(time + (following - time) / 2)
+        if level and run_start is None:
+            run_start = time
+        elif not level and run_start is not None:
+            runs.append((run_start, time))
+            run_start = None
+    return runs, change, frame_end
+
+
+@pytest.fixture
+def new_frame_at_next_line(monkeypatch):
+    # change_pulses starts the new mode's line where the old one starts,
+    # so the review's edge alignment is put in as the source's own runs
+    monkeypatch.setattr(model, "change_pulses", pulses_with_new_frame_at_next_line)
+
+
+def loss_after_edge(outcome, old, pixel, core_ps):
+    """Loss of a change in the last line, in core cycles after the vsync edge."""
+    remaining = (old.h_total - pixel) * Fraction(old.pixel_ps)
+    return outcome.loss - model.span_cycles(remaining, core_ps)
+
+
+@pytest.mark.parametrize("core_ps, period, width, tolerance, xga_width, xga_period, loss", [
+    (7500, 4237, 306, 35, 279, 2757, 3142),
+    (7220, 4401, 318, 36, 290, 2864, 3264),
+])
+def test_x1_rule_broken_published(new_frame_at_next_line, core_ps, period, width,
+                                  tolerance, xga_width, xga_period, loss):
+    # 720x480 window to line 524, 1024x768 from pixel 780 of that line
+    sd = sd_mode(v_start=45)
+    entry = sd.entry(core_ps)
+    assert (entry.period, entry.width, model.width_tolerance(entry.period)) == (period, width, tolerance)
+    assert sd.v_start + sd.v_height == sd.v_total
+    assert sd.h_start + sd.h_width - 780 == 62
+    xga = xga_mode().entry(core_ps)
+    assert (xga.width, xga.period) == (xga_width, xga_period)
+    assert model.width_matches(entry, xga.width)
+
+    old, new = both_releases(entry, sd, xga_mode(), 524, 780, core_ps)
+    assert old == model.FrameOutcome(torn=True, published=True, loss=loss, publication=model.CLOSE_DELAY)
+    assert new == model.FrameOutcome(torn=True, published=True, loss=loss, publication=xga_width)
+
+    # period at the vsync edge matches, the next one is the loss
+    assert loss_after_edge(new, sd, 780, core_ps) == xga_period
+    assert model.period_matches(entry, period)
+    assert model.hsync_loss(entry, period=xga_period)
+
+    # an output frame start between publication and loss shows the torn frame
+    slots = model.SlotManager()
+    fill(slots, "whole")
+    slots.step(take=True)
+    slots.step(start=(DESCRIPTOR, "torn"))
+    slots.step(publish=True)
+    slots.step(take=True)
+    slots.step(disable=True)
+    assert slots.output_valid and slots.read_frame == "torn"
+    slots.step(take=True)
+    assert not slots.output_valid
+
+
+@pytest.mark.parametrize("pixel", [357, 400, 600, 780, 841, 842, 857])
+def test_x1_window_to_line_523(new_frame_at_next_line, pixel):
+    # pixels from the end of the new mode's earlier pulse to the line end,
+    # where the window to line 524 publishes a torn frame
+    broken_mode, kept_mode = sd_mode(v_start=45), sd_mode(v_start=45, v_height=479)
+    for core_ps in (7500, 7220):
+        entry = broken_mode.entry(core_ps)
+        xga = xga_mode().entry(core_ps)
+        broken, kept = (model.change_outcome(entry, mode, xga_mode(), 524, pixel, core_ps)
+                        for mode in (broken_mode, kept_mode))
+        assert broken.published and broken.torn == (pixel < 842)
+        assert kept.published and not kept.torn
+        assert kept.publication == broken.publication == xga.width
+
+        # the next frame is lost at its line 1, before its window at line 45
+        assert loss_after_edge(kept, kept_mode, pixel, core_ps) == xga.period
+        assert model.hsync_loss(entry, period=xga.period)
+        assert model.frame_loss(entry, model.Measurement(lines=806, period=entry.period, width=xga.width))
+
+
+def rb_mode(v_start):
+    return model.SourceMode(1840, 32, model.pixel_ps_of(RB_CLOCK), 1080, 112, 1680, v_start, 1080 - v_start)
+
+
+def window_words_by(mode, time):
+    """Window words of a frame captured by `time` ps after its vsync edge."""
+    word = 2 * Fraction(mode.pixel_ps)
+    count = 0
+    for line in range(mode.v_start, mode.v_start + mode.v_height):
+        first = line * mode.line_ps + mode.h_start * Fraction(mode.pixel_ps)
+        if time < first:
+            break
+        count += min(mode.h_width // 2, math.floor((time - first) / word) + 1)
+    return count
+
+
+@pytest.mark.parametrize("close_ns", [500, 1000])
+def test_x2_line_0_exceeds_fifo(close_ns):
+    # the stall ends after the pulse at the vsync edge, so line 1's confirms
+    mode = rb_mode(v_start=0)
+    entry = mode.entry(7500)
+    assert (entry.period, entry.width, model.width_tolerance(entry.period)) == (2062, 36, 18)
+    close_delay = model.span_cycles(close_ns * 1000, 7500)
+    old, new = both_releases(entry, mode, mode, 1079, 0, close_delay=close_delay)
+    assert old.publication == close_delay
+    assert new.publication == 2097
+
+    # line 0 queues behind the waiting close word, whose own entry makes
+    # the 256th word the first one lost
+    assert window_words_by(mode, new.publication * 7500) == 840
+    overflow = next(cycle for cycle in range(new.publication)
+                    if window_words_by(mode, cycle * 7500) >= FIFO_WORDS)
+    assert overflow == 697
+
+    # release 1.3 takes the close word with four words of line 0 at most
+    assert window_words_by(mode, old.publication * 7500) <= 4
+
+
+@pytest.mark.parametrize("close_ns", [500, 1000])
+def test_x2_line_1_within_fifo(close_ns):
+    mode = rb_mode(v_start=1)
+    entry = mode.entry(7500)
+    close_delay = model.span_cycles(close_ns * 1000, 7500)
+    held = model.change_outcome(entry, mode, mode, 1079, 0, 7500, close_delay=close_delay)
+    assert held.publication == 2097
+    assert window_words_by(mode, held.publication * 7500) == 0
+    assert window_words_by(mode, 2187 * 7500) == 0
+    assert window_words_by(mode, 2188 * 7500) == 1
+
+    # without a backlog the pulse at the edge confirms it
+    early = model.change_outcome(entry, mode, mode, 1079, 0, 7500)
+    assert early.publication == entry.width
+
+
+def shown_frames(release, stalled, stall_ns=4000, start_after_edge=4000):
+    """Frames taken at five output frame starts around the stalled frame.
+
+    The close word of frame `stalled` reaches the read end `stall_ns` after
+    its vsync edge (None for no stall), and an output frame start comes
+    `start_after_edge` core cycles after that edge. Returns the frames
+    shown and the repeat and skip counts.
+    """
+    vga = vga_mode()
+    entry = vga.entry(7500)
+    source_frame = vga.v_total * vga.line_ps / 7500
+    frames = range(stalled - 2, stalled + 3)
+
+    publications = {}
+    for frame in frames:
+        delay = model.CLOSE_DELAY
+        if frame == stalled and stall_ns is not None:
+            delay = model.span_cycles(stall_ns * 1000, 7500)
+        outcome = model.change_outcome(entry, vga, vga, 524, 300, 7500, release, delay)
+        edge = math.floor((frame - stalled) * source_frame + Fraction(1, 2))
+        publications[edge + outcome.publication] = frame
+    starts = {start_after_edge + index * OUTPUT_FRAME for index in range(-2, 3)}
+
+    slots = model.SlotManager()
+    slots.step(start=(DESCRIPTOR, frames[0]))
+    shown = []
+    for cycle in sorted(set(publications) | starts):
+        frame = publications.get(cycle)
+        following = None if frame is None else (DESCRIPTOR, frame + 1)
+        slots.step(take=cycle in starts, publish=frame is not None, start=following)
+        if cycle in starts:
+            shown.append(slots.read_frame)
+    return shown, slots.repeated, slots.skipped
+
+
+def test_x3_release_1_3_one_repeat():
+    assert shown_frames(model.RELEASE_1_3, 10) == ([8, 9, 10, 11, 11], 1, 0)
+
+    # without the stall release 1.4 shows the same frames
+    assert shown_frames(model.RELEASE_1_4, 10, stall_ns=None) == ([8, 9, 10, 11, 11], 1, 0)
+
+
+def test_x3_two_repeats_one_skip():
+    assert shown_frames(model.RELEASE_1_4, 10) == ([8, 9, 9, 11, 11], 2, 1)
+
+    # frame k waits for line 1's pulse, and frame k + 1 is published 1063
+    # cycles before the next start, which comes 2429 cycles earlier
+    # against the vsync edge
+    vga = vga_mode()
+    entry = vga.entry(7500)
+    stalled, steady = (model.change_outcome(entry, vga, vga, 524, 300, 7500, close_delay=delay)
+                       for delay in (model.span_cycles(4_000_000, 7500), model.CLOSE_DELAY))
+    assert stalled.publication == entry.period + entry.width == 4745
+    next_edge = model.span_cycles(vga.v_total * vga.line_ps, 7500)
+    assert next_edge - OUTPUT_FRAME == 2429
+    assert 4000 + OUTPUT_FRAME - (next_edge + steady.publication) == 1063
