@@ -214,18 +214,19 @@ relock and the phase search, resets during the wait, a FIFO backlog ahead
 of the close word, and the wait against the take, repeat and skip rules
 and against the next frame's first words, at 7.50 ns and 7.22 ns. Section
 numbers in the table are those of the interface specification unless the
-specification is named. The faults found are listed below. None of the
-tests in the last column has been written yet.
+specification is named. The faults found are listed below. The model
+tests in the last column cover each case as far as the model reaches, and
+the bench cases named there are not written yet.
 
 =====  ========  ===========================================================  ===========================================================  ==================================
 ID     Severity  Failing case                                                 Fix or reason for none                                       Test or run
 =====  ========  ===========================================================  ===========================================================  ==================================
-X1     medium    A 720x480 entry (P 4237, W 306 and T 35 at 7.50 ns, so       Keep the rule of release 1.3 for every entry with a width    To be written: a case in the
-                 widths 271 to 341) with ``v_start`` 45 and ``v_height`` 480  set: the window ends before the frame's last line, so a      ``same_rate`` run with this
-                 may now end at line 524. The source changes to 1024x768 at   change in that line leaves no new-mode pixel in a frame.     switch. Window to line 524: the
-                 60 Hz (65 MHz, hsync 136 pixels or 279 cycles, both syncs    The wait can stay, but it closes a change in the last line   frame is published. Window to line
-                 active low as in 720x480) at pixel 780 of line 524, and its  only toward a mode whose width lies outside the window, and  523: no published frame holds a
-                 hsync and vsync edges come together where the next 720x480   sections 4.3 and 4.4 should say so. An entry with ``W + T``  new-mode pixel.
+X1     medium    A 720x480 entry (P 4237, W 306 and T 35 at 7.50 ns, so       Keep the rule of release 1.3 for every entry with a width    Model tests, window to line 524 in
+                 widths 271 to 341) with ``v_start`` 45 and ``v_height`` 480  set: the window ends before the frame's last line, so a      ``test_x1_rule_broken_published``
+                 may now end at line 524. The source changes to 1024x768 at   change in that line leaves no new-mode pixel in a frame.     and to line 523 in
+                 60 Hz (65 MHz, hsync 136 pixels or 279 cycles, both syncs    The wait can stay, but it closes a change in the last line   ``test_x1_window_to_line_523``.
+                 active low as in 720x480) at pixel 780 of line 524, and its  only toward a mode whose width lies outside the window, and  The ``same_rate`` case with this
+                 hsync and vsync edges come together where the next 720x480   sections 4.3 and 4.4 should say so. An entry with ``W + T``  switch is not written.
                  line would start, 31.78 us after the edge of line 524        of 4095 or more, which is not held, lost the rule as well.
                  (within the period window of 20 cycles). Line count,
                  polarities, the period at that edge and the new pulse's
@@ -235,24 +236,24 @@ X1     medium    A 720x480 entry (P 4237, W 306 and T 35 at 7.50 ns, so       Ke
                  (period 2757), and an output frame start in between shows
                  the frame. Section 4.4 says that it is aborted. At 7.22 ns
                  the width is 290 against 282 to 354.
-X2     low       ``v_start`` 0 is allowed (only ``h_start`` 0 on line 0 is    Specification rule (section 4.3): an entry with a width set  To be written: bench run with this
-                 not captured). A 1680x1050 reduced-blanking entry at 60 Hz   starts its window at line 1 or later. The hold then keeps    entry and an AXI write stall over
-                 (119 MHz, 1840 x 1080, hsync 32 pixels, P 2062, W 36, T 18   the next frame's first word waiting only when the backlog    the vsync edge (overflow counted),
-                 at 7.50 ns) with ``v_start`` 0, ``v_height`` 1080,           outlasts the hsync pulse of line ``v_start``, which needs a  and with ``v_start`` 1 (none).
-                 ``h_start`` 112 and ``h_width`` 1680 ends at the last line,  write stall of more than one line. Section 2.3 of the
-                 0.41 us before the vsync edge. A write stall of about 1 us   specification claims this for windows from line 1 on but
-                 that ends 0.5 us after the edge leaves about 60 words ahead  states no rule.
+X2     low       ``v_start`` 0 is allowed (only ``h_start`` 0 on line 0 is    Specification rule (section 4.3): an entry with a width set  Model tests, with the words
+                 not captured). A 1680x1050 reduced-blanking entry at 60 Hz   starts its window at line 1 or later. The hold then keeps    counted from the window timing,
+                 (119 MHz, 1840 x 1080, hsync 32 pixels, P 2062, W 36, T 18   the next frame's first word waiting only when the backlog    because the model has no FIFO:
+                 at 7.50 ns) with ``v_start`` 0, ``v_height`` 1080,           outlasts the hsync pulse of line ``v_start``, which needs a  ``test_x2_line_0_exceeds_fifo``,
+                 ``h_start`` 112 and ``h_width`` 1680 ends at the last line,  write stall of more than one line. Section 2.3 of the        ``test_x2_line_1_within_fifo``.
+                 0.41 us before the vsync edge. A write stall of about 1 us   specification claims this for windows from line 1 on but     The bench run with a write stall
+                 that ends 0.5 us after the edge leaves about 60 words ahead  states no rule.                                              is not written.
                  of the close word, which reaches the read end about 1 us
                  after the edge, after the 0.27 us pulse has ended. It then
                  waits for the pulse of line 1 (15.7 us). Line 0, 840 words
                  from 0.94 us on, fills the 256-word FIFO in 4.3 us, so the
                  next frame overflows and is aborted. Release 1.3 read the
                  close word at about 1 us and drained line 0.
-X3     low       The wait is about W after the vsync edge, or a line more     None needed in the design: the extra repeat and skip follow  To be written: model test of the
-                 behind a backlog, so publication moves by up to a line,      a backlog at the close word, which needs a window at or      slot policy with these publication
-                 more than the output frame start drifts per source frame. A  near the last line, and cost one source frame. Section 2.3   times and output frame starts (two
-                 640x480 source (59.94 Hz) feeds the 7.50 ns raster (60.006   of the specification should state them, and also that a      repeats and one skip, against one
-                 Hz), whose frame start comes 18.3 us earlier against the     start inside the wait takes an older N that is still         repeat).
+X3     low       The wait is about W after the vsync edge, or a line more     None needed in the design: the extra repeat and skip follow  Model tests of the slot manager
+                 behind a backlog, so publication moves by up to a line,      a backlog at the close word, which needs a window at or      at these times, release 1.4 in
+                 more than the output frame start drifts per source frame. A  near the last line, and cost one source frame. Section 2.3   ``test_x3_two_repeats_one_skip``
+                 640x480 source (59.94 Hz) feeds the 7.50 ns raster (60.006   of the specification should state them, and also that a      and release 1.3 in
+                 Hz), whose frame start comes 18.3 us earlier against the     start inside the wait takes an older N that is still         ``test_x3_release_1_3_one_repeat``
                  vsync edge in each frame. With the W2 entry (window to line  untaken rather than repeating R. With the rule of X1 the
                  524), a write stall until 4 us after the vsync edge of       backlog needs a write stall of more than one line.
                  frame k, and the next output frame start 30 us after that
