@@ -108,7 +108,7 @@ output at the same output frame start as in release 1.3 or one later, and
 the rates of repeats and skips, which the source and output frame rates
 set, do not change. A backlog at the close word moves publication by up
 to a line, more than the output frame start drifts against the source in
-one frame (18.3 us for 640x480 at 59.94 Hz into the 60.006 Hz raster), so
+one frame (18.2 us for 640x480 at 59.94 Hz into the 60.006 Hz raster), so
 it can add one repeat and one skip (design review X3). With the window
 ending before the last line (interface specification section 4.3) such a
 backlog needs a write stall of more than one line. The next frame's words
