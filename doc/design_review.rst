@@ -267,6 +267,21 @@ X3     low       The wait is about W after the vsync edge, or a line more     No
                  rates of repeats and skips do not change.
 =====  ========  ===========================================================  ===========================================================  ==================================
 
+The fixes of X1 and X2 were taken into section 4.3 of the interface
+specification (the last-line rule kept, windows from line 1 on), and the
+wording of X3 into section 2.3 of the specification. The design was not
+changed for them. The model tests of X1 compute the hsync edges of the
+switch in the tests themselves, because the model starts a new mode's
+line where the old one starts, and X2's overflow is counted in the test
+from the window's words, because the model holds no FIFO.
+
+Two weaknesses were found while the bench was written and are left as
+they are. A width measured in the cycle before the close word reaches
+the head of the write path still confirms it, which would need a pulse
+that started about ``W`` cycles before the vsync edge. After a core reset
+the first two active hsync edges start no width, where section 4.3 says
+one (release 1.3 behaves alike).
+
 The review found no fault in the cases below.
 
 - A steady 640x480 source at 7.50 ns is published about 520 core cycles
