@@ -163,7 +163,7 @@ W1     medium    1400x1050 and 1680x1050 at 60 Hz (CVT) both have 1089        No
                  separates no CVT pair of equal line rate.
 W2     low       A 640x480 entry with ``v_start`` 45 and ``v_height`` 480     Release 1.4: while the entry in use checks widths (W + T     ``same_rate`` (window to line 524,
                  ends at line 524, which section 4.3 allows. The source       below 4095), its close word waits until a width measured     the switch at pixel 300 of that
-                 changes to 720x480 at pixel 300 of line 524, and its next    while it waits lies in the window, so a change in the last   line, both ways), and ``make
+                 changes to 720x480 at pixel 300 of line 524, and its next    while it waits lies in the window, so a change in the last   line, from 640x480), and ``make
                  hsync edge comes with the vsync edge. The close word         line toward a mode whose width lies outside the window is a  p4-proof`` (no width written,
                  carries 525 lines and is read and matched within a few       loss before publication. The rule of section 4.3 stays,      nothing changes)
                  capture cycles of that edge, and the first new pulse ends    because a change toward a mode whose width lies inside the
