@@ -513,17 +513,17 @@ check-loads: final
 	python3 scripts/check_loads.py $(FINAL)/frc.v --report $(FINAL)/loads.rpt
 
 # Asynchronous set and clear pins fed only from their own clock domain
-check-reset-domains: $(P3)/synth/frc.v
+check-reset-domains: $(P4)/synth/frc.v
 	python3 scripts/check_reset_domains.py $<
 
-# Logic as synthesized from the release 1.3 RTL, before the layout's
+# Logic as synthesized from the release 1.4 RTL, before the layout's
 # buffers and inverter pairs
-check-cells: $(P3)/synth/frc.v
+check-cells: $(P4)/synth/frc.v
 	python3 scripts/check_cells.py $< --settings flow/settings.tcl
 
 # Logic cells and flops of each unit, for the specification's size table
-unit-cells: $(P3)/synth/frc.v
-	python3 scripts/unit_cells.py $< | tee $(P3)/synth/unit_cells.rpt
+unit-cells: $(P4)/synth/frc.v
+	python3 scripts/unit_cells.py $< | tee $(P4)/synth/unit_cells.rpt
 
 # Sign-off power of each unit, ungated register group and clock gate. It
 # reads a finished sign-off run and builds nothing, so a missing input stops
