@@ -507,9 +507,10 @@ cells) for the whole block, before the RTL existed, and gave no figure
 for each unit. The synthesized netlist of release 1.1 held 38,293 logic
 cells, so the planned size is that count, with a tolerance of 5%, and the
 estimate is kept below for comparison. The counts below are those of the
-synthesized netlist of release 1.3, 38,626 logic cells, 1% over the
-planned size (37,921 in release 1.2). The routed base database holds r37's
-cells with those of the functional ECO (section 10), not this netlist.
+synthesized netlist of release 1.4, 38,495 logic cells, 0.5% over the
+planned size (38,626 in release 1.3, 37,921 in release 1.2). The routed
+base database holds r37's cells with those of the functional ECO (section
+10) and the spares (section 6.6), not this netlist.
 Logic cells are all standard cells except
 buffers, tie cells, antenna diodes and fill, and the 16 macros are counted
 apart. ``make unit-cells`` assigns each register, clock gate and macro to
@@ -519,20 +520,20 @@ it feeds. The counts of each unit are listed below.
 ==========================  ===========  ======  ============  ==============================================
 Unit                        Logic cells  Flops   Clock gates   Largest register groups (flops)
 ==========================  ===========  ======  ============  ==============================================
-``capture``                 2,701        646     12            Sums of differences (264), word register (54),
+``capture``                 2,694        646     12            Sums of differences (264), word register (54),
                                                                port registers (48), measurement bus
 ``capture_fifo``            436          190     0             Pointers and their synchronizers, skid word
-``timing_controller``       3,080        722     15            Measurement bank (185), phase search sums
+``timing_controller``       3,110        724     15            Measurement bank (185), phase search sums
                                                                (101), width windows (82)
-``frame_buffer``            2,797        1,191   24            Pack and beat registers (336), AXI slices
+``frame_buffer``            2,789        1,192   24            Pack and beat registers (336), AXI slices
                                                                (286), slot descriptors (236)
-``vertical_scaler``         18,978       3,459   55            Filter registers (3 x 350), sample FIFO
+``vertical_scaler``         18,880       3,459   55            Filter registers (3 x 350), sample FIFO
                                                                (784), line-port read words (768)
-``horizontal_scaler``       6,495        954     24            Filter registers (3 x 254)
-``raster_generator``        522          99      0             Counters and timing delay line
-``config_port``             3,517        1,302   76            Mode table (800), event counters (128)
-Wrappers, synchronizers     100          6       0             Reset and lock synchronizers
-Total                       38,626       8,569   206
+``horizontal_scaler``       6,460        954     24            Filter registers (3 x 254)
+``raster_generator``        517          99      0             Counters and timing delay line
+``config_port``             3,497        1,302   76            Mode table (800), event counters (128)
+Wrappers, synchronizers     112          6       0             Reset and lock synchronizers
+Total                       38,495       8,572   206
 Estimate                    30,000       5,000
 ==========================  ===========  ======  ============  ==============================================
 
@@ -545,11 +546,12 @@ half of the cells and 40% of the flops. The mode table holds eight
 entries of 100 bits in flops. The frame buffer packs three colors into
 64-bit beats and keeps a descriptor for each slot and the reader. These
 registers are needed for one pixel per clock with the stated tap counts,
-and the estimate had not counted them. Of the 8,569 flops, 7,880 are on
+and the estimate had not counted them. Of the 8,572 flops, 7,883 are on
 ``core_clk`` and 689 on ``cap_clk``, and every flop is a scan flop. Of
 them, 7,454 sit behind one of the 206 clock gates, which each open only
-with their register group's load condition, and 1,115 are clocked on
-every cycle.
+with their register group's load condition, and 1,118 are clocked on
+every cycle, among them the three registers of release 1.4's width
+confirmation.
 
 A review of the table removed registers that duplicated another register
 of the same unit exactly, and the capture word's unused tag bits. The
