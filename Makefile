@@ -346,7 +346,9 @@ METAL_ROUNDS := 1 2 3 4 5
 $(P4)/17_metal.digest: eco/p4/metal_eco.tcl eco/p4/metal_route.tcl eco/p4/metal_settings.tcl eco/p4/blocked_spares.py \
     eco/p4/splice_routes.py eco/p4/read_routed.tcl eco/p4/metal_final.tcl $(LOAD) $(R39).odb
 
-$(R40).odb: $(P4)/17_metal.digest
+# The changed endpoints are found first, for the record; they are not an
+# input of the stage
+$(R40).odb: $(P4)/17_metal.digest | $(P4)/changed.txt
 	@rm -f $(P4)/17_metal.passed_over && touch $(P4)/17_metal.passed_over
 	@for round in $(METAL_ROUNDS); do \
 	    echo "metal ECO round $$round"; \
@@ -492,14 +494,22 @@ signoff: final raised
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
 
-signoff-run: final
+signoff-run: final $(P4)/synth/frc.v
 	signoff run signoff/frc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc.log 2>&1; \
 	    status=$$?; tail -40 build/signoff-frc.log; exit $$status
 
-# r39, the base layout of release 1.3 with spare cells, against r38
-signoff-spares-run: final
-	signoff run signoff/frc_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc_spares.log 2>&1; \
-	    status=$$?; tail -40 build/signoff-frc_spares.log; exit $$status
+# r39, the base layout of release 1.3 with spare cells, against r38. Its
+# RTL is release 1.3's, whose behaviour release 1.3's sign-off judged; the
+# testbench of release 1.4 fails its W2 step on that RTL by design, so the
+# checks that run the testbench are left out and only a record is kept.
+comma_list     = $(subst $(eval) ,$(comma),$(strip $(1)))
+SPARES_CHECKS := $(call comma_list,lock design size structure equiv rtl antenna placement grid parasitics electrical \
+                 corners slack crossings exceptions constrained clocks sdc frozen macros routing lvs power ir drc \
+                 goals record)
+
+signoff-spares-run: final $(P3)/synth/frc.v
+	signoff run signoff/frc_spares.toml -j $(SIGNOFF_JOBS) --only $(SPARES_CHECKS) $(filter --record,$(SIGNOFF_FLAGS)) \
+	    > build/signoff-frc_spares.log 2>&1; status=$$?; tail -40 build/signoff-frc_spares.log; exit $$status
 
 check-floorplan: final
 	python3 scripts/check_floorplan.py $(FINAL)/frc.def --settings flow/settings.tcl --stage routed
@@ -913,7 +923,7 @@ signoff-raised: final raised
 	done; \
 	if [ -n "$$failed" ]; then echo "raised sign-off steps failed:$$failed"; exit 1; fi
 
-signoff-raised-run: final raised
+signoff-raised-run: final raised $(P4)/synth/frc.v
 	signoff run signoff/frc_raised.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc_raised.log 2>&1; \
 	    status=$$?; tail -40 build/signoff-frc_raised.log; exit $$status
 

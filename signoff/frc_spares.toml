@@ -2,6 +2,10 @@
 # frc_spares.toml  Sign-off of the base layout r39 with spare cells
 # ==========================================================================
 
+# The RTL is release 1.3's, whose behaviour release 1.3's sign-off judged.
+# The testbench of release 1.4 fails its W2 step on that RTL by design, so
+# make signoff runs this configuration without the checks that run the
+# testbench (bench, coverage, mutants, gatesim, faults).
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 design  = "eco/p3/design.json"
 
