@@ -13,4 +13,14 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
     }
 }
 read_def $::env(FLOW_INPUT)
+
+# The DEF holds the supply connections but not the rules that made them,
+# which the raised revision's round needs for the fill that it puts back
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+
 write_db $::env(FLOW_OUTPUT).odb
