@@ -896,6 +896,11 @@ endef
 
 $(eval $(call eco_round,1,$(ROUTED).odb))
 
+# A database counts by its DEF, but r40's database also carries the supply
+# connection rules that its DEF lacks, so the round follows the metal-only
+# ECO's own inputs as well
+$(RAISED)/round_1.digest: $(P4)/17_metal.digest
+
 raised: $(RAISED_FINAL)/frc.gds
 
 $(RAISED_FINAL)/frc.def: $(LAST_ROUND).odb
