@@ -501,11 +501,11 @@ signoff-run: final $(P4)/synth/frc.v
 # r39, the base layout of release 1.3 with spare cells, against r38. Its
 # RTL is release 1.3's, whose behaviour release 1.3's sign-off judged; the
 # testbench of release 1.4 fails its W2 step on that RTL by design, so the
-# checks that run the testbench are left out and only a record is kept.
+# checks that run the testbench, and the goals on its figures, are left
+# out, and a release run compares the record.
 comma_list     = $(subst $(eval) ,$(comma),$(strip $(1)))
 SPARES_CHECKS := $(call comma_list,lock design size structure equiv rtl antenna placement grid parasitics electrical \
-                 corners slack crossings exceptions constrained clocks sdc frozen macros routing lvs power ir drc \
-                 goals record)
+                 corners slack crossings exceptions constrained clocks sdc frozen macros routing lvs power ir drc record)
 
 signoff-spares-run: final $(P3)/synth/frc.v
 	signoff run signoff/frc_spares.toml -j $(SIGNOFF_JOBS) --only $(SPARES_CHECKS) $(filter --record,$(SIGNOFF_FLAGS)) \
