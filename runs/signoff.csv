@@ -7,19 +7,19 @@ frc,bench_workload_cap_clk_ns,12.12
 frc,bench_workload_end_ns,2.55081e+06
 frc,bench_workload_start_ns,1.35084e+06
 frc,bench_workload_write_stall_cycles,369
-frc,cell_area_um2,996332
+frc,cell_area_um2,1.0037e+06
 frc,core_area_um2,4.80951e+06
 frc,die_area_um2,4.91112e+06
 frc,excepted_endpoints,2174
 frc,exceptions,20
-frc,hold_slack_ns,0.077339
+frc,hold_slack_ns,0.07634
 frc,max_delays_ns,7.22
 frc,period_ns,7.5
-frc,power_mw,21.5571
-frc,setup_slack_ns,0.56186
-frc,synth_cells,40430
-frc,timed_endpoints,45667
-frc,wire_length_um,3.93382e+06
+frc,power_mw,21.5885
+frc,setup_slack_ns,0.556435
+frc,synth_cells,40325
+frc,timed_endpoints,45682
+frc,wire_length_um,3.94891e+06
 frc_raised,bench_capture_dropped_samples,0
 frc_raised,bench_cycles,340108
 frc_raised,bench_output_pixels_per_cycle,1
@@ -28,16 +28,29 @@ frc_raised,bench_workload_cap_clk_ns,12.12
 frc_raised,bench_workload_end_ns,2.55081e+06
 frc_raised,bench_workload_start_ns,1.35084e+06
 frc_raised,bench_workload_write_stall_cycles,369
-frc_raised,cell_area_um2,1.00035e+06
+frc_raised,cell_area_um2,1.00792e+06
 frc_raised,core_area_um2,4.80951e+06
 frc_raised,die_area_um2,4.91112e+06
 frc_raised,excepted_endpoints,2174
 frc_raised,exceptions,20
-frc_raised,hold_slack_ns,0.077304
+frc_raised,hold_slack_ns,0.064607
 frc_raised,max_delays_ns,7.22
 frc_raised,period_ns,7.22
-frc_raised,power_mw,21.2986
-frc_raised,setup_slack_ns,0.42594
-frc_raised,synth_cells,40430
-frc_raised,timed_endpoints,45667
-frc_raised,wire_length_um,3.94278e+06
+frc_raised,power_mw,21.329
+frc_raised,setup_slack_ns,0.465104
+frc_raised,synth_cells,40325
+frc_raised,timed_endpoints,45682
+frc_raised,wire_length_um,3.9584e+06
+frc_spares,cell_area_um2,1.0037e+06
+frc_spares,core_area_um2,4.80951e+06
+frc_spares,die_area_um2,4.91112e+06
+frc_spares,excepted_endpoints,2174
+frc_spares,exceptions,20
+frc_spares,hold_slack_ns,0.077324
+frc_spares,max_delays_ns,7.22
+frc_spares,period_ns,7.5
+frc_spares,power_mw,21.5595
+frc_spares,setup_slack_ns,0.560376
+frc_spares,synth_cells,40430
+frc_spares,timed_endpoints,45667
+frc_spares,wire_length_um,3.94058e+06
