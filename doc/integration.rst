@@ -15,10 +15,14 @@ pin placement and clock tree. The base revision runs at 7.50 ns
 7.22 ns (138.5 MHz, v1 raster) is a timing ECO round on the routed base
 layout. Outline, pins and abstract are the same in both, so the chip can
 take either revision without a change of floorplan. The base layout of
-release 1.3, r38, is a functional ECO of release 1.2's r37 that adds the
-mode table's hsync width. ``rtl/`` holds the RTL of release 1.3, and the
-build derives that of release 1.2 from it. Both revisions pass the
-sign-off command and every project check (``runs/signoff_r38.rst``).
+release 1.4, r40, is a metal-only ECO on r39, which is release 1.3's r38
+with 627 spare cells; the ECO holds a width-checked frame's close word
+until a width in the window confirms it. ``rtl/`` holds the RTL of
+release 1.4, and the build derives those of releases 1.3 and 1.2 from it.
+Both revisions pass the sign-off command; the raised revision misses the
+project's own clock skew target by 7 ps (``runs/signoff_r40.rst``). Idle
+spare cells, named ``spare_cNN_*`` with inputs tied and outputs open, are
+left for later metal-only fixes.
 Ports, registers and packets are specified in the interface document.
 
 2 Outline, keep-out and PLL
@@ -173,21 +177,23 @@ unlocks it.
 4.2 Insertion delay and skew
 ----------------------------
 
-The figures below were measured on the base layout r38 by
+The figures below were measured on the base layout r40 by
 ``scripts/check_clocks.py`` (``make check-clocks``), which passed. Skew is
 taken over every sink, macro clock pins included. The mean is that of the
 register sinks in the check's per-sink report. The typical corner is not
-measured. The clock tree is frozen in the raised revision, and its slow
-corner figures there are the same.
+measured. The clock tree's cells are frozen in the raised revision, but
+its round moved the wiring of 20 clock nets, and there core_clk reads
+1.730 to 2.098 ns and 0.368 ns of skew at the slow corner, 7 ps over the
+project's target of 5% of 7.22 ns.
 
 ========  ======  =========  =====  ==================  ========
 Clock     Corner  Registers  Macro  Insertion delay     Skew
                              pins
 ========  ======  =========  =====  ==================  ========
-core_clk  slow    7,880      16     1.730 to 2.078 ns   0.347 ns
-core_clk  fast    7,880      16     0.870 to 1.046 ns   0.175 ns
-cap_clk   slow    689        2      1.011 to 1.115 ns   0.105 ns
-cap_clk   fast    689        2      0.448 to 0.506 ns   0.058 ns
+core_clk  slow    7,883      16     1.730 to 2.082 ns   0.352 ns
+core_clk  fast    7,883      16     0.871 to 1.046 ns   0.175 ns
+cap_clk   slow    689        2      1.016 to 1.129 ns   0.114 ns
+cap_clk   fast    689        2      0.449 to 0.514 ns   0.064 ns
 ========  ======  =========  =====  ==================  ========
 
 4.3 Resets
@@ -290,15 +296,15 @@ any drop above those pins, in the chip grid and its vias, takes the rest
 of the budget. The shares are listed below.
 
 ======================================  ====================  ====================
-Share per rail                          Base (r38)            Raised (round 1)
+Share per rail                          Base (r40)            Raised (round 1)
 ======================================  ====================  ====================
 Limit                                   3% (36.0 mV)          3% (36.0 mV)
 Block, from its TopMetal1 pins          0.06% (0.74 mV)       0.06% (0.76 mV)
 Left for the chip grid                  2.94% (35.26 mV)      2.94% (35.24 mV)
 ======================================  ====================  ====================
 
-The block's figures are from the sign-off of r38 and of its raised
-revision (``runs/signoff_r38.rst``). The block draws 21.6 mW (base) and
+The block's figures are from the sign-off of r40 and of its raised
+revision (``runs/signoff_r40.rst``). The block draws 21.6 mW (base) and
 21.3 mW (raised) on the sign-off workload at the typical corner.
 
 6 Test
@@ -306,8 +312,9 @@ revision (``runs/signoff_r38.rst``). The block draws 21.6 mW (base) and
 
 The block has full scan with 8 chains. Scan flops are stitched after
 placement, and the chains below were traced through the routed netlist
-(``build/p3/final/frc.v``) by ``scripts/scan_chains.py``. All 8,569 scan
-flops are on a chain, no chain inverts between its ports, and the clock of
+(``build/p4/final/frc.v``) by ``scripts/scan_chains.py``. All 8,572 scan
+flops are on a chain (the 30 idle spare flops are not scan flops of the
+design until a fix joins them), no chain inverts between its ports, and the clock of
 each chain agrees with the constraints (chain 7 is timed on ``cap_clk``).
 
 =====  ========  =====  ============  =============
@@ -316,10 +323,10 @@ Chain  Clock     Flops  Scan in       Scan out
 0      core_clk  1,126  scan_in[0]    scan_out[0]
 1      core_clk  1,126  scan_in[1]    scan_out[1]
 2      core_clk  1,126  scan_in[2]    scan_out[2]
-3      core_clk  1,127  scan_in[3]    scan_out[3]
+3      core_clk  1,128  scan_in[3]    scan_out[3]
 4      core_clk  1,126  scan_in[4]    scan_out[4]
 5      core_clk  1,126  scan_in[5]    scan_out[5]
-6      core_clk  1,123  scan_in[6]    scan_out[6]
+6      core_clk  1,125  scan_in[6]    scan_out[6]
 7      cap_clk   689    scan_in[7]    scan_out[7]
 =====  ========  =====  ============  =============
 
@@ -390,26 +397,26 @@ base layout, and ``make raised-equivalence`` proves each round's netlist
 equal to the base netlist register by register.
 
 One round is kept. Its margins and figures are listed below, from
-``eco/settings.tcl`` and ``runs/signoff_r38.rst``. The slack before the
-round is the round's own view of the base layout r38 at 7.22 ns, and the
+``eco/settings.tcl`` and ``runs/signoff_r40.rst``. The slack before the
+round is the round's own view of the base layout r40 at 7.22 ns, and the
 slack after it is sign-off's. On r31 a second round with a setup margin of
 1.10 ns inserted 252 buffers and left the worst path, a line-buffer read
 with no cell between macro and register, at the same slack, so it was
 dropped.
 
 =================================  ====================  ====================
-Figure                             Before (r38)          Round 1
+Figure                             Before (r40)          Round 1
 =================================  ====================  ====================
 Setup margin                                             0.60 ns
 Hold margin                                              0.00 ns
 Hold buffers, at most                                    1% of instances
-Instances added                                          493 (482 setup,
+Instances added                                          510 (499 setup,
                                                          11 hold)
 Instances resized                                        0
 Instances moved                                          0
-Setup, func, slow                  +0.53 ns (round)      +0.426 ns
-Setup, func, fast                                        +2.111 ns
-Hold, func, fast                   +0.07 ns (round)      +0.077 ns
+Setup, func, slow                  +0.53 ns (round)      +0.465 ns
+Setup, func, fast                                        +2.105 ns
+Hold, func, fast                   +0.08 ns (round)      +0.065 ns
 =================================  ====================  ====================
 
 8 Hand-off views

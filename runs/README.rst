@@ -28,7 +28,11 @@ clock gating of release 1.2, and their slack is the flow's own on the
 extracted block. r37 gates every register group of release 1.2 and is its
 base layout. r38 is no new flow run: it is the functional ECO of release
 1.3 on r37 (``eco_p3.rst``), its cells those of the new synthesized
-netlist, and its figures those of its sign-off.
+netlist, and its figures those of its sign-off. r39 is r38 with 627 spare
+cells in its free sites (``spares_r39.rst``), and r40 is the metal-only
+ECO of release 1.4 on r39's spares (``metal_eco_1_4.rst``); their cells
+are those of the synthesized netlist of the RTL that each implements,
+and their figures those of their sign-off.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -71,6 +75,8 @@ r35  40,186  routed        +0.73     0.00      +0.05      not kept  not kept    
 r36  39,872  routed        +0.41     0.00      +0.06      1         0           not kept
 r37  39,736  GDS           +0.744    0.00      +0.094     1         0           0.974
 r38  40,446  GDS (ECO)     +0.562    0.00      +0.077     ECO       0           0.996
+r39  40,446  GDS (spares)  +0.560    0.00      +0.077     ECO       0           1.004
+r40  40,325  GDS (metal)   +0.556    0.00      +0.076     ECO       0           1.004
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -91,6 +97,7 @@ Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved    
 1      r32     0.60 / 0.00                +0.888    +0.068     5 / 0             0
 1      r37     0.60 / 0.00                +0.463    +0.094     446 / 0           0
 1      r38     0.60 / 0.00                +0.426    +0.077     493 / 0           0
+1      r40     0.60 / 0.00                +0.465    +0.065     510 / 0           0
 =====  ======  =========================  ========  =========  ================  ==========
 
 Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
@@ -178,4 +185,14 @@ Record                      Decision
                             release 1.4 (design review W2), the last-line
                             change in same_rate, its planted fault, and the
                             bench on releases 1.3 and 1.4
+``sources_1_4.rst``         rtl/ holding the newest RTL, the older releases'
+                            trees derived and checked against their hashes
+``spares_r39.rst``          the spare cell clusters placed into r38 (r39),
+                            with every r38 cell in place, and its sign-off
+``metal_eco_1_4.rst``       the width confirmation counted against the
+                            spares, wired from 25 of them with every other
+                            net held (r40): rounds, spares, layers, timing
+``signoff_r40.rst``         full sign-off and release 1.4 of r40, its raised
+                            revision and r39, against release 1.3; the
+                            raised revision's skew over the project target
 ==========================  ==================================================
