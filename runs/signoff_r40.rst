@@ -161,8 +161,16 @@ removed (``same_rate``, ``bench_1_4.rst``).
 The kit's extra DRC rules ran on their own (``signoff run
 signoff/frc_drc_extra.toml --only drc`` and ``-D revision=frc_raised``,
 3 threads each, after the release run) on the release checkout's GDS of
-both revisions: @DRC_TEXT@. r39's release run ran them as well, since
-its configuration keeps the extra rules: 0 markers.
+both revisions: 862 rules, 0 markers each, in 2,517 s and 2,477 s,
+with the GDS equal to the database in wires and cells::
+
+    PASS  drc          3 of 3 items passed, 2517 s
+            note: density was not checked
+
+The runs were stopped once while the release run used the machine and
+started again after it, because the machine's memory could not hold
+both. r39's release run ran the extra rules as well, since its
+configuration keeps them: 0 markers.
 
 6 Not checked
 --------------
