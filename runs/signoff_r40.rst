@@ -23,13 +23,14 @@ unchanged) the raised revision was built again (7de0cbd3...) and recorded
 on its own. ``runs/signoff.csv`` was committed from both in 48298eb, and
 the release run at that commit judged the same layouts.
 
-==========  =======  ===================================  ===================================  ===================================
-Commit      Flags    Base, ``signoff/frc.toml``           Raised, ``frc_raised.toml``          r39, ``frc_spares.toml`` (--only)
-==========  =======  ===================================  ===================================  ===================================
-6b4ac50     record   SIGNOFF PASS, 31 checks              failed grid (fill unconnected)       25 passed, goals failed (not run)
-6cac072     record                                        SIGNOFF PASS, 30 checks
-48298eb     release  SIGNOFF PASS, 32 checks                           SIGNOFF PASS, 31 checks                         26 passed (record 14 of 14)
-==========  =======  ===================================  ===================================  ===================================
+==========  =======  ============================  ============================  ==============================
+Commit      Flags    Base, ``frc.toml``            Raised, ``frc_raised.toml``   r39, ``frc_spares.toml``
+==========  =======  ============================  ============================  ==============================
+6b4ac50     record   SIGNOFF PASS, 31 checks       failed grid (fill without     25 passed, goals failed (the
+                                                   supply connections)           bench figures not run)
+6cac072     record                                 SIGNOFF PASS, 30 checks
+48298eb     release  SIGNOFF PASS, 32 checks       SIGNOFF PASS, 31 checks       26 passed (record 14 of 14)
+==========  =======  ============================  ============================  ==============================
 
 r39 is judged without the checks that run the testbench (bench,
 coverage, mutants, gate-level simulation, faults) and without the goals

@@ -43,21 +43,22 @@ and clock tree. The first run of the working build failed only the clock
 tree item: the check listed each of the 33 spare flops as an added
 register, although its clock pin is tied low and no clock net reaches it.
 They are excepted by their name with that reason. With the exception the
-frozen check passes, and the figures of the working build's run against
-r38 are listed below (the release runs are in ``signoff_r40.rst``).
+frozen check passes. The figures against r38 are listed below; the
+record and release runs of the clean checkout gave the same
+(``signoff_r40.rst``).
 
-==============================  ==============  ==============
-Figure                          r38             r39
-==============================  ==============  ==============
-Setup, func, slow (ns)          +0.562          +0.560
-Setup, func, typical, fast      +1.743, +2.237  +1.743, +2.237
-Hold, func, slow, typ, fast     +0.259, +0.172, +0.259, +0.172,
-                                +0.077          +0.077
-Power, workload, typical (mW)   21.56           21.56
-Static IR drop (mV)             0.74            0.74
-core_clk skew (ns)              0.347           0.347
-Nets rerouted against r38                       370
-==============================  ==============  ==============
+==============================  =====================  =====================
+Figure                          r38                    r39
+==============================  =====================  =====================
+Setup, func, slow (ns)          +0.562                 +0.560
+Setup, func, typical, fast      +1.743, +2.237         +1.743, +2.237
+Hold, func, slow, typ, fast     +0.259, +0.172,        +0.259, +0.172,
+                                +0.077                 +0.077
+Power, workload, typical (mW)   21.56                  21.56
+Static IR drop (mV)             0.74                   0.74
+core_clk skew (ns)              0.347                  0.347
+Nets rerouted against r38                              370
+==============================  =====================  =====================
 
 The spares' inputs are tied and their outputs open, so they add leakage
 alone (within the rounding of the power figure) and no load to any signal
