@@ -50,10 +50,17 @@ delay does not change what is published.
 ---------
 
 ``make metal-eco`` (``make final`` runs it after r39) ran the change on
-r39 in three rounds of assignment and routing, at 8 threads. In the first
-two rounds the router left violations at the pins of four spares, which
-were passed over in the next round. A fifth violation in the first round
-lay at a spare tie net's pin beside the same NOR gate.
+r39 in the working build in three rounds of assignment and routing, at 8
+threads. In the first two rounds the router left violations at the pins
+of four spares, which were passed over in the next round. A fifth
+violation in the first round lay at a spare tie net's pin beside the same
+NOR gate. The release checkout's build, from the same r39 DEF, took four
+rounds: the second round's violation named ``spare_c32_inv_2_0``, the
+third's lay at no used spare, and the fourth routed clean, so the
+released r40 (``signoff_r40.rst``) passes over five spares, puts
+``confirmed_n`` on ``spare_c04_inv_2_0`` and routes 74 nets. The ECO does
+not repeat exactly between builds; the tables below are the working
+build's, and the released layout differs in that inverter and one net.
 
 ==========================  ============================================================
 Round                       Spares passed over (router violation at their pins)
@@ -153,3 +160,14 @@ Nets rerouted                   370             75
 
 The change's own paths keep +0.43 ns (``outside_window`` to
 ``width_confirmed``) and more at the slow corner in the flow's timing.
+
+5 Weaknesses
+------------
+
+``eco/p4/blocked_spares.py`` ends with status 1 where it cannot name a
+spare at a violation (``sys.exit`` with a message), the status that the
+make loop reads as new spares to pass over. In the release checkout's
+third round it therefore ran a fourth round with no new exclusion, which
+the router happened to route clean. The script should end with status 2
+there, so that the loop stops. It was not changed after the release
+run, because a change of it builds r40 again.

@@ -14,14 +14,30 @@ with 627 spare cells (``spares_r39.rst``, ``metal_eco_1_4.rst``). A clean
 checkout of commit 6b4ac50 ran ``make signoff SIGNOFF_FLAGS=--record``,
 which rebuilt r37 from release 1.2's derived tree, r38, r39, r40 and the
 raised round, and judged the three layouts side by side at 5 jobs each.
-Each DEF is byte for byte the working build's (SHA-256 882fc68a... for
-r38, 4c4a7c02... for r39, 4c67ef2d... for r40). That run's raised
-revision failed the grid check: r40's database, read from its spliced
-DEF, lacked the supply connection rules, and the round's fill was left
-unconnected (285,972 pins). After the fix (commit 6cac072, r40's DEF
-unchanged) the raised revision was built again (7de0cbd3...) and recorded
-on its own. ``runs/signoff.csv`` was committed from both in 48298eb, and
-the release run at that commit judged the same layouts.
+r37, r38 and r39 are byte for byte the working build's (SHA-256
+882fc68a... for r38, release 1.3's, and 4c4a7c02... for r39). That
+run's raised revision failed the grid check: r40's database, read from
+its spliced DEF, lacked the supply connection rules, and the round's
+fill was left unconnected (285,972 pins). The fix (commit 6cac072) was
+pulled into the release checkout while the record run's project checks
+were still running there, and those checks and a separate make of the
+raised revision rebuilt the metal-only ECO in the same build folder at
+the same time. The first make failed at the splice, and the other left
+r40 with SHA-256 3844a20f... after four routing rounds with five spares
+passed over. The raised revision was built on it (7de0cbd3...) and
+recorded on its own. ``runs/signoff.csv`` was committed from both in
+48298eb, and the release run at that commit judged these layouts: r40
+3844a20f... and the raised revision 7de0cbd3....
+
+The metal-only ECO did not repeat exactly between builds from the same
+r39 DEF. The working build and the first record attempt took three
+routing rounds, passed over four spares and routed 75 nets (r40
+4c67ef2d...); the release checkout's builds took four rounds and passed
+over five (``spare_c32_inv_2_0`` as well), and the router's violations
+differed between rounds. Both layouts were judged by the frozen, equiv,
+rtl, slack, routing, LVS and DRC checks with the same results. The
+cause is not found; the scratch session's routing of the touched nets
+may depend on database order that the DEF does not fix.
 
 ==========  =======  ============================  ============================  ==============================
 Commit      Flags    Base, ``frc.toml``            Raised, ``frc_raised.toml``   r39, ``frc_spares.toml``

@@ -138,6 +138,13 @@ Open, and listed where they are described:
   release. A backlog at the close word can add one repeat and one skip
   (X3). Two weaknesses found while the bench was written are listed in
   [doc/design_review.rst](doc/design_review.rst) section 5.
+- The metal-only ECO does not repeat exactly between builds from the same
+  r39 DEF: the working build took three routing rounds (r40 4c67ef2d...),
+  the release checkout four (r40 3844a20f..., the released layout), which
+  put one inverter of the change on another spare; and the spare finder
+  ends with the wrong status where it cannot name a spare
+  ([runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst),
+  [runs/signoff_r40.rst](runs/signoff_r40.rst)).
 - The direct proof of release 1.4 against release 1.3 on the whole block
   stayed undecided at 2,320 s; the block is proved equal through release
   1.2 from both sides ([runs/p4_proof.rst](runs/p4_proof.rst)).
