@@ -36,8 +36,12 @@ routing rounds, passed over four spares and routed 75 nets (r40
 over five (``spare_c32_inv_2_0`` as well), and the router's violations
 differed between rounds. Both layouts were judged by the frozen, equiv,
 rtl, slack, routing, LVS and DRC checks with the same results. The
-cause is not found; the scratch session's routing of the touched nets
-may depend on database order that the DEF does not fix.
+input databases of r38 and r39 are byte for byte the same in both
+builds, and a later run of the ECO's rounds in a scratch folder, with the
+machine otherwise idle, repeated the working build's r40 byte for byte
+(three rounds, 75 nets). The release checkout's builds ran beside other
+jobs, so the router's threads likely met in another order; this was not
+shown.
 
 ==========  =======  ============================  ============================  ==============================
 Commit      Flags    Base, ``frc.toml``            Raised, ``frc_raised.toml``   r39, ``frc_spares.toml``
