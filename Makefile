@@ -19,7 +19,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
         raised-handoff mutant-proof mutant-proof-case module-proof module-proof-case \
-        spare-scan-case handoff clean FORCE
+        spare-scan-case blocked-spares-case handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks
@@ -455,7 +455,7 @@ ci-flow: checks equivalence
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
-    unit-cells-case check-loads-case power-units-case release-sources-case
+    unit-cells-case check-loads-case power-units-case release-sources-case blocked-spares-case
 
 model-test:
 	python3 -m pytest model
@@ -737,6 +737,29 @@ check-loads-case:
 	else \
 	    echo "load check gave status $$status on a joined spare without a load"; exit 1; \
 	fi
+
+# The spare finder of the metal-only ECO names the spare at a violation
+# (status 1, passed over in the next round) and stops the stage (status 2)
+# at a violation by no used spare or a report it can't read
+BLOCKED_CASE := tests/cases/blocked_spares
+
+blocked-spares-case:
+	@python3 eco/p4/blocked_spares.py $(BLOCKED_CASE)/at_spare.rpt $(BLOCKED_CASE)/spares.txt $(BLOCKED_CASE)/touched.txt \
+	    > build/blocked_spares_case.log; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^spare_c03_nor2_1_2 Short" build/blocked_spares_case.log; then \
+	    echo "spare finder named the spare at the short, as it must"; \
+	else \
+	    echo "spare finder gave status $$status on a short at a used spare"; exit 1; \
+	fi
+	@for report in at_no_spare unread; do \
+	    python3 eco/p4/blocked_spares.py $(BLOCKED_CASE)/$$report.rpt $(BLOCKED_CASE)/spares.txt \
+	        $(BLOCKED_CASE)/touched.txt > /dev/null 2>&1; status=$$?; \
+	    if [ $$status -eq 2 ]; then \
+	        echo "spare finder stopped on $$report.rpt with status 2, as it must"; \
+	    else \
+	        echo "spare finder gave status $$status on $$report.rpt"; exit 1; \
+	    fi; \
+	done
 
 # A spare flop joined to a net other than its tie net must be on a chain:
 # the case renames one cluster's tie net in the delivered base layout

@@ -10,6 +10,14 @@ import sys
 REACH = 5.0
 
 
+def fail(message):
+    """A report this script can't read, or a violation at no used spare,
+    ends the stage: status 2, which the round loop never takes for a
+    list of spares to pass over (status 1)."""
+    print(f"blocked_spares: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Name the used spares at the violations of a routing round.")
     parser.add_argument("drc_report")
@@ -23,7 +31,7 @@ def main():
     for line in open(arguments.spares):
         match = re.fullmatch(r"(\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+) \{?(.*?)\}?", line.strip())
         if not match:
-            sys.exit(f"blocked_spares: unread line: {line.strip()}")
+            fail(f"unread line: {line.strip()}")
         name = match.group(1)
         box = [int(value) / arguments.dbu for value in match.group(2, 3, 4, 5)]
         nets = {net.strip("{}").replace("\\", "") for net in match.group(6).split()}
@@ -32,7 +40,7 @@ def main():
     text = open(arguments.drc_report).read()
     violations = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", text)
     if text.count("violation type") != len(violations):
-        sys.exit("blocked_spares: unread violations in the report")
+        fail("unread violations in the report")
     if not violations:
         return 0
 
@@ -51,7 +59,7 @@ def main():
             if distance <= REACH and (best is None or distance < best[0]):
                 best = (distance, name)
         if best is None:
-            sys.exit(f"blocked_spares: {kind} of {sorted(nets)} at ({x:.2f}, {y:.2f}) on {layer} is at no used spare")
+            fail(f"{kind} of {sorted(nets)} at ({x:.2f}, {y:.2f}) on {layer} is at no used spare")
         blocked.setdefault(best[1], f"{kind} of {' '.join(sorted(nets))} at ({x:.2f}, {y:.2f}) on {layer}")
     for name, reason in sorted(blocked.items()):
         print(f"{name} {reason}")
