@@ -344,7 +344,7 @@ R40          := $(P4)/17_metal
 METAL_ROUNDS := 1 2 3 4 5
 
 $(P4)/17_metal.digest: eco/p4/metal_eco.tcl eco/p4/metal_route.tcl eco/p4/metal_settings.tcl eco/p4/blocked_spares.py \
-    eco/p4/splice_routes.py eco/p4/read_routed.tcl eco/p4/metal_final.tcl $(LOAD) $(R39).odb
+    eco/splice_routes.py eco/read_routed.tcl eco/p4/metal_final.tcl $(LOAD) $(R39).odb
 
 # The changed endpoints are found first, for the record; they are not an
 # input of the stage
@@ -365,9 +365,9 @@ $(R40).odb: $(P4)/17_metal.digest | $(P4)/changed.txt
 	    fi; \
 	    cat $(P4)/17_metal.blocked >> $(P4)/17_metal.passed_over; \
 	done
-	python3 eco/p4/splice_routes.py $(P4)/17_metal_edit.def $(P4)/17_metal_route.def $(P4)/17_metal_edit.touched \
+	python3 eco/splice_routes.py $(P4)/17_metal_edit.def $(P4)/17_metal_route.def $(P4)/17_metal_edit.touched \
 	    $(P4)/17_metal_spliced.def
-	$(call layout_stage,eco/p4/read_routed.tcl,$(P4)/17_metal_spliced.def,$(P4)/17_metal_spliced,)
+	$(call layout_stage,eco/read_routed.tcl,$(P4)/17_metal_spliced.def,$(P4)/17_metal_spliced,)
 	$(call layout_stage,eco/p4/metal_final.tcl,$(P4)/17_metal_spliced.odb,$(R40),$(SDC))
 
 metal-eco: $(R40).odb $(P4)/changed.txt
@@ -898,23 +898,36 @@ handoff-check-case: handoff $(FINAL)/frc.def
 # Raised revision
 # ==========================================================================
 
-# Timing rounds at 7.22 ns, each a run of eco/round.tcl on the database of
-# the round before, the first on the base routed database. The base RTL,
-# scripts and database stay as they are, so make rebuilds the base first.
+# Timing rounds at 7.22 ns, each on the database of the round before, the
+# first on the base routed database. The base RTL, scripts and database
+# stay as they are, so make rebuilds the base first. A round repairs and
+# places fill (eco/round.tcl), routes the signal nets with the clock nets'
+# wiring held (eco/round_route.tcl), copies the clock nets' wiring back
+# from its edited DEF (eco/splice_routes.py) and checks and times the
+# result (eco/read_routed.tcl, eco/round_final.tcl).
 RAISED         := build/frc_raised
 RAISED_FINAL   := $(RAISED)/final
 RAISED_HANDOFF := $(RAISED)/handoff
 RAISED_ENV     := CORE_PERIOD=7.22 CORE_UNCERTAINTY=0.225
 ECO_ROUNDS     := 1
 LAST_ROUND     := $(RAISED)/round_$(lastword $(ECO_ROUNDS))
+ROUND_SCRIPTS  := eco/round.tcl eco/round_report.tcl eco/round_route.tcl eco/splice_routes.py eco/read_routed.tcl \
+                  eco/round_final.tcl eco/settings.tcl
 
 $(RAISED)/%.digest: FORCE
 	$(digest)
 
 define eco_round
-$(RAISED)/round_$(1).digest: eco/round.tcl eco/settings.tcl $(ECO_HOOK) $(LOAD) $(2)
+$(RAISED)/round_$(1).digest: $(ROUND_SCRIPTS) $(ECO_HOOK) $(LOAD) $(2)
 $(RAISED)/round_$(1).odb: $(RAISED)/round_$(1).digest
-	$(RAISED_ENV) ECO_ROUND=$(1) ECO_HOOK=$(ECO_HOOK) $$(call layout_stage,eco/round.tcl,$(2),$(RAISED)/round_$(1),$(SDC))
+	$(RAISED_ENV) ECO_ROUND=$(1) ECO_HOOK=$(ECO_HOOK) \
+	    $$(call layout_stage,eco/round.tcl,$(2),$(RAISED)/round_$(1)_edit,$(SDC))
+	ECO_TOUCHED=$(RAISED)/round_$(1)_edit.touched \
+	    $$(call layout_stage,eco/round_route.tcl,$(RAISED)/round_$(1)_edit.def,$(RAISED)/round_$(1)_route,)
+	python3 eco/splice_routes.py $(RAISED)/round_$(1)_route.def $(RAISED)/round_$(1)_edit.def \
+	    $(RAISED)/round_$(1)_route.held $(RAISED)/round_$(1)_spliced.def
+	$$(call layout_stage,eco/read_routed.tcl,$(RAISED)/round_$(1)_spliced.def,$(RAISED)/round_$(1)_spliced,)
+	$(RAISED_ENV) $$(call layout_stage,eco/round_final.tcl,$(RAISED)/round_$(1)_spliced.odb,$(RAISED)/round_$(1),$(SDC))
 endef
 
 $(eval $(call eco_round,1,$(ROUTED).odb))

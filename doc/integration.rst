@@ -390,7 +390,10 @@ database. A round may resize cells, insert buffers and move up to 3% of
 the instances (1,645 of the 54,835 placed instances of the base layout,
 fill aside). It locks every placed cell, repairs setup and then hold to
 the margins of ``eco/settings.tcl``, legalizes only new and resized cells
-and routes again the nets whose pins were added, changed or moved. The
+and routes again the nets whose pins were added, changed or moved, with
+the clock nets' wiring held and no new cell under it
+(``eco/round_route.tcl``), so that the clock nets keep the base layout's
+wiring. The
 RTL, floorplan, macros, ports, pins and their order, outline, logic and
 clock tree are frozen. ``signoff/frc_raised.toml`` checks them against the
 base layout, and ``make raised-equivalence`` proves each round's netlist

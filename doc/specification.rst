@@ -379,8 +379,13 @@ the round before, with the constraints at 7.22 ns and the setup
 uncertainty kept at the locked 0.225 ns. It locks every placed cell,
 repairs setup and hold to the margins of ``eco/settings.tcl`` by sizing
 and buffering only, legalizes the new and resized cells, and routes again
-the nets whose pins were added, changed or moved. Logic cones, the clock
-tree and the other cells stay as they are. Each round's netlist is proved
+the nets whose pins were added, changed or moved. From release 1.4 the
+clock nets keep the base layout's wiring: new cells are legalized off
+their Metal1 and Metal2 shapes (widened by a track), the signal nets are
+routed in a scratch session that holds the clock nets' wiring
+(``eco/round_route.tcl``), and that wiring is copied back into the
+round's database (``eco/splice_routes.py``). Logic cones, the clock tree
+and the other cells stay as they are. Each round's netlist is proved
 equal to the base netlist register by register, and
 ``signoff/frc_raised.toml`` checks the frozen logic, ports, pins, outline
 and clock tree against the base layout. At most 3% of the instances may
@@ -737,7 +742,7 @@ Step   Script                                  Action
                                                nets are routed, antennas cured by metal bridges alone
 4      ``eco/p4/blocked_spares.py``            A spare at whose pins the router left a violation is passed
                                                over, and steps 2 and 3 run again (five rounds at most)
-5      ``eco/p4/splice_routes.py``             The touched nets' routes are copied into the edited DEF
+5      ``eco/splice_routes.py``                The touched nets' routes are copied into the edited DEF
 6      ``eco/p4/metal_final.tcl``              Placement, wiring and antenna checks, parasitics and timing
 =====  ======================================  ==============================================================
 

@@ -3,9 +3,14 @@
 # ==========================================================================
 
 # The round reads the routed database named by FLOW_INPUT, repairs setup
-# and hold at the raised period with the margins of eco/settings.tcl, and
-# routes what it changed. Cells of the frozen design stay where they are
-# unless they were resized.
+# and hold at the raised period with the margins of eco/settings.tcl,
+# places fill again and writes the edited database with the list of nets
+# whose wiring it took away. Cells of the frozen design stay where they
+# are unless they were resized. The router would move the clock trunks
+# and leaves as well, so the signal nets are routed in a scratch session
+# that holds the clock nets' wiring (eco/round_route.tcl), the clock
+# wiring is copied back from the edited DEF (eco/splice_routes.py), and
+# eco/round_final.tcl checks and times the result.
 set clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
@@ -16,17 +21,7 @@ if {[info exists ::env(ECO_HOOK)]} {
 set report $::env(FLOW_OUTPUT)
 set round  $::env(ECO_ROUND)
 
-# Functional mode for the reports, with scan_en held at 0
-proc report_round {prefix} {
-    set_case_analysis 0 [get_ports scan_en]
-    extract_parasitics -for_timing -ext_model_file $::platform/IHP_rcx_patterns.rules
-    report_worst_slack -max                            > $prefix.wns.rpt
-    report_worst_slack -min                            > $prefix.hold_wns.rpt
-    report_tns                                         > $prefix.tns.rpt
-    report_checks -path_delay max -group_path_count 10 > $prefix.setup.rpt
-    report_checks -path_delay min -group_path_count 10 > $prefix.hold.rpt
-    unset_case_analysis [get_ports scan_en]
-}
+source [file join [file dirname [file normalize [info script]]] round_report.tcl]
 
 # --------------------------------------------------------------------------
 # Timing before the round
@@ -60,14 +55,43 @@ dict with round_margins $round {
     repair_timing -hold  -hold_margin  $hold  {*}$repair_options -max_buffer_percent $buffer_percent
 }
 
-# New and resized cells are legalized; the others stay locked
+# New and resized cells are legalized; the others stay locked. The clock
+# nets keep their wiring through the round, so a new cell may not lie
+# under their shapes on Metal1 and Metal2, or on a via that lands there,
+# widened by a track on each side: a pin there has no way out. Their
+# footprints are placement blockages while the new cells are legalized.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
     }
 }
+set clock_blockages {}
+set shape [odb::dbShape]
+set pad [microns $track_pitch_x]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set walker [odb::dbWireShapeItr]
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [[$via getBottomLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {Metal1 Metal2}} continue
+        lappend clock_blockages [odb::dbBlockage_create $block \
+            [expr {[$shape xMin] - $pad}] [expr {[$shape yMin] - $pad}] \
+            [expr {[$shape xMax] + $pad}] [expr {[$shape yMax] + $pad}]]
+    }
+}
+puts "round $round: [llength $clock_blockages] clock wiring shapes on Metal1 and Metal2 kept free of new cells"
 detailed_placement
+foreach blockage $clock_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -101,21 +125,17 @@ puts "round $round: [llength $changed] cells added, resized or moved, [dict size
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 
 # --------------------------------------------------------------------------
-# Fill and detailed routing
+# Fill, and the nets to route
 # --------------------------------------------------------------------------
 
 filler_placement $fill_cells
 global_connect
 check_placement
 
-route_in_detail $report.drc.rpt
-check_antennas -report_file $report.antenna.rpt
+set channel [open $report.touched w]
+foreach name [lsort [dict keys $touched_nets]] {
+    puts $channel $name
+}
+close $channel
 
 save_stage
-write_verilog $report.v
-
-# --------------------------------------------------------------------------
-# Timing after the round
-# --------------------------------------------------------------------------
-
-report_round $report

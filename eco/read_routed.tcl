@@ -1,5 +1,5 @@
 # ==========================================================================
-# read_routed.tcl  Spliced DEF of the metal-only ECO to a database
+# read_routed.tcl  Spliced DEF of an ECO to a database
 # ==========================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -15,7 +15,7 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
 read_def $::env(FLOW_INPUT)
 
 # The DEF holds the supply connections but not the rules that made them,
-# which the raised revision's round needs for the fill that it puts back
+# which a later round needs for the fill that it puts back
 add_global_connection -net VDD -pin_pattern {^VDD$}       -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power

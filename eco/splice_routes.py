@@ -3,6 +3,12 @@
 # splice_routes.py  Routes of the touched nets copied into a DEF
 # ==========================================================================
 
+# The metal-only ECO routes the nets it touched in a scratch session that
+# holds every other net, and copies those routes, and nothing else, into
+# the DEF that it edited. The raised revision's rounds route in a session
+# that holds the clock nets, and copy the clock nets' wiring from their
+# edited DEF into the routed one.
+
 import argparse
 import re
 import sys
