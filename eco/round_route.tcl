@@ -69,6 +69,36 @@ foreach net [$block getNets] {
     $net setSpecial
     lappend held [$net getName]
 }
+# The tree's upper nets carry a non-default rule of wider spacing, which
+# the router keeps only from regular wiring: from special wiring it keeps
+# the layer's own spacing, and signal nets then ran beside core_clk's
+# trunk at that spacing and added 23 fF to it. Each of their shapes on
+# Metal3 to Metal5 gets an obstruction widened by the difference between
+# the two spacings while the signal nets are routed.
+set halos {}
+foreach name $held {
+    set net  [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni {Metal3 Metal4 Metal5}} continue
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} continue
+            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            if {$extra <= 0} continue
+            lappend halos [odb::dbObstruction_create $block $layer \
+                [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+                [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+        }
+    }
+}
+puts "obstructions beside the shapes of clock nets with a non-default rule: [llength $halos]"
+
+set held_set {}
+foreach name $held { dict set held_set $name 1 }
 set channel [open $report.held w]
 foreach name [lsort $held] { puts $channel $name }
 close $channel
@@ -83,22 +113,36 @@ dict for {layer adjustment} $route_adjustment {
 }
 global_route -verbose -congestion_report_file $report.congestion.rpt
 
-# Nets named in the router's report, found by their names as written or
-# with the escapes taken off
+# Violations in the router's report and the nets that they name, found by
+# their names as written or with the escapes taken off. A violation
+# between a held clock net and the obstructions beside it is one of the
+# router's final checks between fixed shapes, which the obstructions, gone
+# before the DEF is written, make alone; it is counted apart.
 proc reported_nets {file} {
     set channel [open $file]
     set text [read $channel]
     close $channel
+    set violations 0
+    set fixed_only 0
     set nets {}
     foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-        foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+        set fixed 1
+        foreach word [split [string trim $sources] " "] {
+            if {$word eq "" || [string match obstruction:* $word]} continue
+            if {![regexp {^net:(\S+)$} $word -> name]} { set fixed 0; continue }
             set net [$::block findNet $name]
             if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
             if {$net eq "NULL"} { error "the router's report names net $name, which is not in the design" }
             dict set nets [$net getName] $net
+            if {![dict exists $::held_set [$net getName]]} { set fixed 0 }
         }
+        if {$fixed} { incr fixed_only } else { incr violations }
     }
-    return [list [regexp -all {violation type} $text] $nets]
+    if {$violations + $fixed_only != [regexp -all {violation type} $text]} {
+        error "unread violations in $file"
+    }
+    puts "router's report: $violations violations, $fixed_only between held clock wiring and its obstructions"
+    return [list $violations $nets]
 }
 
 # A signal net left in a violation is routed again from its guides, as in
@@ -124,8 +168,11 @@ for {set attempt 1} {$attempt <= $reroute_attempts} {incr attempt} {
 lassign [reported_nets $report.drc.rpt] violations nets
 check_antennas -report_file $report.antenna.rpt
 
-# The held wiring is dropped before the DEF is written; the splice puts it
-# back from the edited DEF
+# The held wiring and the obstructions are dropped before the DEF is
+# written; the splice puts the wiring back from the edited DEF
+foreach halo $halos {
+    odb::dbObstruction_destroy $halo
+}
 foreach name $held {
     set net [$block findNet $name]
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
