@@ -382,9 +382,10 @@ and buffering only, legalizes the new and resized cells, and routes again
 the nets whose pins were added, changed or moved. From release 1.4 the
 clock nets keep the base layout's wiring: new cells are legalized off
 their Metal1 and Metal2 shapes (widened by a track), the signal nets are
-routed in a scratch session that holds the clock nets' wiring
-(``eco/round_route.tcl``), and that wiring is copied back into the
-round's database (``eco/splice_routes.py``). Logic cones, the clock tree
+routed in a scratch session that holds the clock nets' wiring and keeps
+the tree's non-default spacing beside it (``eco/round_route.tcl``), and
+that wiring is copied back into the round's database
+(``eco/splice_routes.py``). Logic cones, the clock tree
 and the other cells stay as they are. Each round's netlist is proved
 equal to the base netlist register by register, and
 ``signoff/frc_raised.toml`` checks the frozen logic, ports, pins, outline
