@@ -54,13 +54,15 @@ r39 in the working build in three rounds of assignment and routing, at 8
 threads. In the first two rounds the router left violations at the pins
 of four spares, which were passed over in the next round. A fifth
 violation in the first round lay at a spare tie net's pin beside the same
-NOR gate. The release checkout's build, from the same r39 DEF, took four
-rounds: the second round's violation named ``spare_c32_inv_2_0``, the
-third's lay at no used spare, and the fourth routed clean, so the
-released r40 (``signoff_r40.rst``) passes over five spares, puts
-``confirmed_n`` on ``spare_c04_inv_2_0`` and routes 74 nets. The ECO does
-not repeat exactly between builds; the tables below are the working
-build's, and the released layout differs in that inverter and one net.
+NOR gate. The first release checkout of release 1.4 (commit 48298eb)
+took four rounds from the same r39 DEF while two makes ran in its build
+folder at once (``signoff_r40.rst``): the second round's violation named
+``spare_c32_inv_2_0``, the third's lay at no used spare, and the fourth
+routed clean, so that layout (3844a20f...) passes over five spares, puts
+``confirmed_n`` on ``spare_c04_inv_2_0`` and routes 74 nets. A clean
+clone of commit 72b97a5, built from an empty folder with one make at a
+time, took the three rounds below and gave the working build's r40
+(4c67ef2d...) byte for byte; that layout is the one released.
 
 ==========================  ============================================================
 Round                       Spares passed over (router violation at their pins)
@@ -164,10 +166,12 @@ The change's own paths keep +0.43 ns (``outside_window`` to
 5 Weaknesses
 ------------
 
-``eco/p4/blocked_spares.py`` ends with status 1 where it cannot name a
-spare at a violation (``sys.exit`` with a message), the status that the
-make loop reads as new spares to pass over. In the release checkout's
-third round it therefore ran a fourth round with no new exclusion, which
-the router happened to route clean. The script should end with status 2
-there, so that the loop stops. It was not changed after the release
-run, because a change of it builds r40 again.
+``eco/p4/blocked_spares.py`` ended with status 1 where it could not name
+a spare at a violation (``sys.exit`` with a message), the status that the
+make loop reads as new spares to pass over; in the first release
+checkout's third round it therefore ran a fourth round with no new
+exclusion. It ends with status 2 there since commit ef1bf39, which stops
+the stage, and ``make blocked-spares-case`` (in ``make ci``) shows status
+1 on a short at a used spare and status 2 on a short at no used spare
+and on a report it cannot read; the old script gave 1 on the second. The
+three rounds of the released r40 never reach that case.
