@@ -33,14 +33,14 @@ frc_raised,core_area_um2,4.80951e+06
 frc_raised,die_area_um2,4.91112e+06
 frc_raised,excepted_endpoints,2174
 frc_raised,exceptions,20
-frc_raised,hold_slack_ns,0.064607
+frc_raised,hold_slack_ns,0.077345
 frc_raised,max_delays_ns,7.22
 frc_raised,period_ns,7.22
-frc_raised,power_mw,21.329
-frc_raised,setup_slack_ns,0.465104
+frc_raised,power_mw,21.3336
+frc_raised,setup_slack_ns,0.443204
 frc_raised,synth_cells,40325
 frc_raised,timed_endpoints,45682
-frc_raised,wire_length_um,3.9584e+06
+frc_raised,wire_length_um,3.9586e+06
 frc_spares,cell_area_um2,1.0037e+06
 frc_spares,core_area_um2,4.80951e+06
 frc_spares,die_area_um2,4.91112e+06
