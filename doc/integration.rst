@@ -19,8 +19,8 @@ release 1.4, r40, is a metal-only ECO on r39, which is release 1.3's r38
 with 627 spare cells; the ECO holds a width-checked frame's close word
 until a width in the window confirms it. ``rtl/`` holds the RTL of
 release 1.4, and the build derives those of releases 1.3 and 1.2 from it.
-Both revisions pass the sign-off command; the raised revision misses the
-project's own clock skew target by 7 ps (``runs/signoff_r40.rst``). Idle
+Both revisions pass the sign-off command and the project's own checks
+(``runs/signoff_r40.rst``). Idle
 spare cells, named ``spare_cNN_*`` with inputs tied and outputs open, are
 left for later metal-only fixes.
 Ports, registers and packets are specified in the interface document.
@@ -181,10 +181,12 @@ The figures below were measured on the base layout r40 by
 ``scripts/check_clocks.py`` (``make check-clocks``), which passed. Skew is
 taken over every sink, macro clock pins included. The mean is that of the
 register sinks in the check's per-sink report. The typical corner is not
-measured. The clock tree's cells are frozen in the raised revision, but
-its round moved the wiring of 20 clock nets, and there core_clk reads
-1.730 to 2.098 ns and 0.368 ns of skew at the slow corner, 7 ps over the
-project's target of 5% of 7.22 ns.
+measured. The raised revision keeps the clock tree's cells and wiring as
+they are in r40; its new cells and rerouted signal nets change the
+clock's load a little, and there core_clk reads 1.731 to 2.085 ns and
+0.353 ns of skew at the slow corner (target 5% of 7.22 ns, 0.361 ns),
+0.871 to 1.047 ns and 0.176 ns at the fast corner, and cap_clk 1.011 to
+1.122 ns and 0.112 ns at the slow corner.
 
 ========  ======  =========  =====  ==================  ========
 Clock     Corner  Registers  Macro  Insertion delay     Skew
@@ -417,9 +419,9 @@ Instances added                                          510 (499 setup,
                                                          11 hold)
 Instances resized                                        0
 Instances moved                                          0
-Setup, func, slow                  +0.53 ns (round)      +0.465 ns
-Setup, func, fast                                        +2.105 ns
-Hold, func, fast                   +0.08 ns (round)      +0.065 ns
+Setup, func, slow                  +0.53 ns (round)      +0.443 ns
+Setup, func, fast                                        +2.111 ns
+Hold, func, fast                   +0.07 ns (round)      +0.077 ns
 =================================  ====================  ====================
 
 8 Hand-off views

@@ -97,7 +97,7 @@ Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved    
 1      r32     0.60 / 0.00                +0.888    +0.068     5 / 0             0
 1      r37     0.60 / 0.00                +0.463    +0.094     446 / 0           0
 1      r38     0.60 / 0.00                +0.426    +0.077     493 / 0           0
-1      r40     0.60 / 0.00                +0.465    +0.065     510 / 0           0
+1      r40     0.60 / 0.00                +0.443    +0.077     510 / 0           0
 =====  ======  =========================  ========  =========  ================  ==========
 
 Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
@@ -194,5 +194,6 @@ Record                      Decision
                             net held (r40): rounds, spares, layers, timing
 ``signoff_r40.rst``         full sign-off and release 1.4 of r40, its raised
                             revision and r39, against release 1.3; the
-                            raised revision's skew over the project target
+                            raised round that holds the clock wiring and
+                            its non-default spacing
 ==========================  ==================================================

@@ -11,17 +11,15 @@ closed at 7.50 ns (CVT reduced-blanking v2 raster) and raised to 7.22 ns by a
 timing ECO round on the routed base database.
 
 Release 1.4 holds both revisions, judged in a release run at commit
-48298eb: the base layout r40 and its raised revision. r39 is release
+3ce0d90: the base layout r40 and its raised revision. r39 is release
 1.3's routed base database r38 with 627 spare cells in its free sites,
 and r40 is a metal-only ECO on r39 that holds a width-checked frame's
 close word until an hsync width in the window confirms it (design review
 W2), wired from 25 of the spares with no cell added, removed, moved or
-resized. `rtl/` holds release 1.4's RTL. Each revision gives SIGNOFF PASS
+resized. The raised revision's timing round keeps r40's clock wiring as
+it is. `rtl/` holds release 1.4's RTL. Each revision gives SIGNOFF PASS
 in a release run of the sign-off command, and every project check passes
-but one: the raised revision's core_clk skew of 0.368 ns exceeds the
-project's own target of 5% of the period (0.361 ns) by 7 ps, and stands
-in `signoff/pending`. The base revision is signed off; the raised
-revision passes the sign-off command and misses that project target.
+on both.
 
 ![Routed base layout r40 of release 1.4](doc/images/frc_layout.png)
 
@@ -34,28 +32,28 @@ added to r37 in [doc/images/frc_eco_p3.png](doc/images/frc_eco_p3.png).
 
 The table gives the specification's targets against the results of the base
 layout r40 and of the raised revision's round 1 on it. Both were built by
-`make signoff` in a clean checkout and judged by `signoff run
+`make signoff` in a clean clone and judged by `signoff run
 signoff/frc.toml` and `signoff run signoff/frc_raised.toml`, with
-`--record` at commits 6b4ac50 and 6cac072 and with `--release` at commit
-48298eb (each DEF byte for byte the same in all three), recorded in
-[runs/signoff_r40.rst](runs/signoff_r40.rst), unless the row names another
-source. Release 1.3's figures (r38) are given in brackets where they
+`--record` at commits 72b97a5 (base) and 80e8179 (raised) and with
+`--release` at commit 3ce0d90 (each DEF byte for byte the same in record
+and release), recorded in [runs/signoff_r40.rst](runs/signoff_r40.rst),
+unless the row names another source. Release 1.3's figures (r38) are given in brackets where they
 moved.
 
 | Target | Specification | Base, 7.50 ns (r40) | Raised, 7.22 ns (round 1) | Source |
 |---|---|---|---|---|
-| Setup, func, slow corner with 5% OCV | >= 0, release 1.4: >= +0.10 ns | +0.556 ns, TNS 0 (r38 +0.562) | +0.465 ns, TNS 0 (+0.426) | sign-off |
-| Setup, func, typical and fast | >= 0 | +1.743 ns, +2.237 ns | +1.613 ns, +2.105 ns | sign-off |
-| Hold, func, slow, typical and fast | >= 0, release 1.4: >= +0.030 ns fast | +0.259, +0.170, +0.076 ns (r38 fast +0.077) | +0.259, +0.157, +0.065 ns (+0.077) | sign-off |
-| Setup and hold, shift at 40 ns | >= 0 | +1.206 ns, +0.076 ns (fast) | +1.206 ns, +0.065 ns (fast) | sign-off |
-| Timing on the hand-off views | >= 0, release 1.4: setup >= +0.10 ns slow, hold >= +0.030 ns fast | setup +0.415, +1.737, +2.222 ns (r38 slow +0.421); hold +0.236, +0.139, +0.050 ns (+0.051) | setup +0.308, +1.609, +2.092 ns (+0.263); hold +0.237, +0.125, +0.038 ns (+0.051) | `make handoff-check`, `make raised-handoff-check` |
-| Power, workload, typical | release 1.4: within 3% of release 1.3 (21.56 and 21.30 mW) | 21.59 mW (+0.1%) | 21.33 mW (+0.1%) | sign-off |
+| Setup, func, slow corner with 5% OCV | >= 0, release 1.4: >= +0.10 ns | +0.556 ns, TNS 0 (r38 +0.562) | +0.443 ns, TNS 0 (+0.426) | sign-off |
+| Setup, func, typical and fast | >= 0 | +1.743 ns, +2.237 ns | +1.614 ns, +2.111 ns | sign-off |
+| Hold, func, slow, typical and fast | >= 0, release 1.4: >= +0.030 ns fast | +0.259, +0.170, +0.076 ns (r38 fast +0.077) | +0.259, +0.172, +0.077 ns (+0.077) | sign-off |
+| Setup and hold, shift at 40 ns | >= 0 | +1.206 ns, +0.076 ns (fast) | +1.206 ns, +0.077 ns (fast) | sign-off |
+| Timing on the hand-off views | >= 0, release 1.4: setup >= +0.10 ns slow, hold >= +0.030 ns fast | setup +0.415, +1.737, +2.222 ns (r38 slow +0.421); hold +0.236, +0.139, +0.050 ns (+0.051) | setup +0.293, +1.609, +2.096 ns (+0.263); hold +0.237, +0.140, +0.051 ns (+0.051) | `make handoff-check`, `make raised-handoff-check` |
+| Power, workload, typical | release 1.4: within 3% of release 1.3 (21.56 and 21.30 mW) | 21.59 mW (+0.1%) | 21.33 mW (+0.2%) | sign-off |
 | Power by group: clock, sequential, combinational, macros, leakage | | 7.73, 9.25, 2.30, 2.31, 0.016 mW | 7.90, 9.21, 2.17, 2.05, 0.016 mW | sign-off |
 | Static IR drop per rail | <= 3% | 0.06% (0.74 mV) | 0.06% (0.76 mV) | sign-off, fed at all TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
 | DRC, the kit's extra rules | clean | 0 markers, 862 rules (2,517 s) | 0 markers (2,477 s) | `signoff/frc_drc_extra.toml`, [runs/signoff_r40.rst](runs/signoff_r40.rst) |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
-| Frozen design against its start | release 1.4: r39 against r38 in placement and clock tree, r40 against r39 in base layers (metal only); raised: <= 3% moved | r39 kept: 627 spares added, 0 removed, resized or moved; r40 kept: 0 added, removed, resized or moved, 74 nets rerouted on Metal1 to Metal5 and Via1 to Via4 | r40 kept: 510 added (499 setup, 11 hold), 0 resized, 0 moved (goal 1,680; 493 on r38) | sign-off `frozen`, `goals`, [runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst), [runs/spares_r39.rst](runs/spares_r39.rst) |
+| Frozen design against its start | release 1.4: r39 against r38 in placement and clock tree, r40 against r39 in base layers (metal only); raised: <= 3% moved | r39 kept: 627 spares added, 0 removed, resized or moved; r40 kept: 0 added, removed, resized or moved, 75 nets rerouted on Metal1 to Metal5 and Via1 to Via4 | r40 kept: 510 added (499 setup, 11 hold), 0 resized, 0 moved (goal 1,680; 493 on r38), 1,211 nets rerouted, r40's clock wiring unchanged | sign-off `frozen`, `goals`, [runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst), [runs/spares_r39.rst](runs/spares_r39.rst) |
 | Layout netlist against the new RTL and its synthesized netlist | equal | `equiv` and `rtl` pass | pass | sign-off |
 | Round equal to its start's netlist | proved | | equivalent, register by register | `make raised-equivalence` |
 | Release 1.4 RTL, widths never written, against release 1.3 | no output changed from reset on | proved through release 1.2: whole block 135 s (1.2 against 1.4) and 134 s (1.2 against 1.3); timing controller 11 s and frame buffer 2 s against 1.3 directly; the direct block proof undecided at 2,320 s | same RTL | `make p4-proof`, [runs/p4_proof.rst](runs/p4_proof.rst) |
@@ -65,7 +63,7 @@ moved.
 | Utilization, core less keep-out | 54% (1 point) | 54.8% of the design's cells, 55.0% with the spares (sign-off figure 50.2%) | same | `make check-floorplan` |
 | Outline | near 1.3:1 | 2525 x 1945 um (1.298:1) | same | `make check-floorplan` |
 | Keep-out, south-west | about a tenth, empty | 700 x 635 um (9.1%), empty on every layer | same | `make check-floorplan`, LEF and GDS read back |
-| Clock skew, macro pins included | project target 0.375 ns (base), 0.361 ns (raised) | core_clk 0.352 ns (r38 0.347), cap_clk 0.114 ns (slow) | core_clk 0.368 ns, over the target by 7 ps and listed in `signoff/pending` (r38's round: 0.347 ns); cap_clk 0.146 ns | `make check-clocks`, `make check-clocks-raised` |
+| Clock skew, macro pins included | project target 0.375 ns (base), 0.361 ns (raised) | core_clk 0.352 ns (r38 0.347), cap_clk 0.114 ns (slow) | core_clk 0.353 ns (r38's round: 0.347 ns; 0.368 ns in the first release run of 1.4, whose round moved clock wiring); cap_clk 0.112 ns | `make check-clocks`, `make check-clocks-raised` |
 | Spare cells | 1 to 2% of the logic cells | 627 in 33 clusters (462 logic cells, 1.2%, and 165 tie cells), 25 joined by the ECO | same | [runs/spares_r39.rst](runs/spares_r39.rst), [runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst) |
 | Clock gates, ungated flops | | 206 gates, 1,118 of 8,572 flops ungated | same | synthesized netlist |
 | Size | see below | 38,495 logic cells, 8,572 flops | same netlist | `make check-cells`, `make unit-cells` |
@@ -102,7 +100,7 @@ Metal5, and its paths keep +0.43 ns and more in the flow's timing
 | 1.1 | af67dc6 | Base layout r32: a timing round on the routed block gives 52 ps of fast-corner hold on the hand-off views (8 ps before), no cell without a load, the GDS read back, the workload counted at 12.12 ns with the FIFO's backlog, the bench 16% shorter (about 22 s idle), design review P4 run, mutant survivor 1 proved, the power broken down by unit |
 | 1.2 | 516d9ad | Base layout r37: clock gating of the filter pipelines and quiet registers (197 gates, 1,113 flops left ungated), macro read enables with the memory enable, gates placed among their registers, the routed round sized by the release margins; power 21.4 mW (base) and 21.1 mW (raised) against 43.1 and 43.7 mW, the counted window measured by the flow's power step |
 | 1.3 | 762b59d | Base layout r38, a functional ECO of r37: the mode table's hsync width (design review P3), 1,683 cells added and every r37 cell in place, the RTL change held as a patch and proved against release 1.2 with no width written, its review round (W1 to W4), mutant survivor 99 caught, the horizontal filters' gating proved on the scaler alone |
-| 1.4 | 48298eb | Base layout r40: 627 spare cells in r38's free sites (r39), and the close word of a width-checked frame held for a width in the window (design review W2) as a metal-only ECO on 25 spares, no cell added, removed, moved or resized; `rtl/` holds the delivered RTL and the older releases' trees are derived and checked against their file hashes; the review round of the change (X1 to X3), the last-line rule kept |
+| 1.4 | 3ce0d90 | Base layout r40: 627 spare cells in r38's free sites (r39), and the close word of a width-checked frame held for a width in the window (design review W2) as a metal-only ECO on 25 spares, no cell added, removed, moved or resized; `rtl/` holds the delivered RTL and the older releases' trees are derived and checked against their file hashes; the review round of the change (X1 to X3), the last-line rule kept; the raised revision's round holds the clock wiring and its non-default spacing (first judged at 48298eb, where the raised skew missed the project's target) |
 
 Releases 1.0 to 1.3 stay buildable at their commits.
 
@@ -116,7 +114,10 @@ release 1.4's, [runs/bench_1_4.rst](runs/bench_1_4.rst); planted fault
 `width_confirmation_removed`); the last-line rule for software stays
 (review X1), and windows of width-set entries start at line 1 or later
 (X2). `rtl/` holds the delivered RTL, and the base layout carries spare
-cells for later metal-only fixes.
+cells for later metal-only fixes. The raised revision's timing round
+keeps r40's clock wiring and the tree's non-default spacing, so its
+core_clk skew stays at 0.353 ns (0.368 ns in the first release run of
+1.4, over the project's 0.361 ns).
 
 Closed in release 1.3: design review P3, a change between two modes of
 equal hsync period, line count and polarities (640x480 at 60 Hz and
@@ -138,13 +139,17 @@ Open, and listed where they are described:
   release. A backlog at the close word can add one repeat and one skip
   (X3). Two weaknesses found while the bench was written are listed in
   [doc/design_review.rst](doc/design_review.rst) section 5.
-- The metal-only ECO does not repeat exactly between builds from the same
-  r39 DEF: the working build took three routing rounds (r40 4c67ef2d...),
-  the release checkout four (r40 3844a20f..., the released layout), which
-  put one inverter of the change on another spare; and the spare finder
-  ends with the wrong status where it cannot name a spare
-  ([runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst),
-  [runs/signoff_r40.rst](runs/signoff_r40.rst)).
+- Release 1.4 was first judged at commit 48298eb on an r40 (3844a20f...)
+  that a release checkout built while two makes ran in one build folder,
+  in four routing rounds where the working build took three, and its
+  raised revision's core_clk skew (0.368 ns) missed the project's target.
+  The release run at 3ce0d90 judges the r40 that the working build, an
+  idle rerun and a clean clone all built (4c67ef2d...), and a round that
+  holds the clock wiring ([runs/signoff_r40.rst](runs/signoff_r40.rst)).
+- The raised revision's round keeps the clock tree's non-default spacing
+  beside its trunk on Metal3 to Metal5 only; at the trunk nets' Metal1
+  and Metal2 ends the signal nets it routes keep the layer's own spacing
+  ([runs/signoff_r40.rst](runs/signoff_r40.rst) section 2).
 - The direct proof of release 1.4 against release 1.3 on the whole block
   stayed undecided at 2,320 s; the block is proved equal through release
   1.2 from both sides ([runs/p4_proof.rst](runs/p4_proof.rst)).
@@ -183,7 +188,7 @@ Open, and listed where they are described:
   engine adds the clock pin's table without a condition to the
   conditional ones ([runs/power_window_r32.rst](runs/power_window_r32.rst));
   it was not run on r38 or r40.
-- The hand-off views read setup 0.14 ns (base) and 0.16 ns (raised) under
+- The hand-off views read setup 0.14 ns (base) and 0.15 ns (raised) under
   sign-off at the slow corner, because the kit's cell views are slower on
   the vertical filters' paths; both keep over +0.10 ns.
 - The IR drop is fed at the block's TopMetal1 pins, not at bump positions,
@@ -202,7 +207,7 @@ clean checkout by the make target named.
 | Routed database and DEF | `make final`: `build/p4/17_metal.odb` (r37, r38 and r39 first, in `build/frc/`, `build/p3/` and `build/p4/`) | `make raised`: `build/frc_raised/round_1.odb` |
 | GDS | `make final`: `build/p4/final/frc.gds` | `make raised`: `build/frc_raised/final/frc.gds` |
 | Sign-off results | `make signoff`: `build/signoff/frc/` (r39: `build/signoff/frc_spares/`) | `make signoff`: `build/signoff/frc_raised/` |
-| ECO scripts and their figures | `eco/p4/` (spare cells, metal-only ECO and its routing with every other net held), [runs/spares_r39.rst](runs/spares_r39.rst), [runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst); release 1.3's functional ECO in `eco/p3/`, [runs/eco_p3.rst](runs/eco_p3.rst) | `eco/round.tcl`, `eco/settings.tcl`, [runs/signoff_r40.rst](runs/signoff_r40.rst) |
+| ECO scripts and their figures | `eco/p4/` (spare cells, metal-only ECO and its routing with every other net held), [runs/spares_r39.rst](runs/spares_r39.rst), [runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst); release 1.3's functional ECO in `eco/p3/`, [runs/eco_p3.rst](runs/eco_p3.rst) | `eco/round.tcl`, `eco/round_route.tcl` (routing with the clock wiring held), `eco/round_final.tcl`, `eco/settings.tcl`, [runs/signoff_r40.rst](runs/signoff_r40.rst) |
 | LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner | `make handoff`: `build/frc/handoff/` | `make raised-handoff`: `build/frc_raised/handoff/` |
 | Views read back at every corner, GDS included | `make handoff-check` | `make raised-handoff-check` |
 | Integration notes | [doc/integration.rst](doc/integration.rst) | same |
@@ -284,7 +289,7 @@ committed files.
 | `flow/` | Layout stages and settings |
 | `eco/` | The functional ECO of release 1.3 (`eco/p3/`), the spare cells and metal-only ECO of release 1.4 (`eco/p4/`), the releases' file hashes (`eco/sources/`), and the raised revision's timing rounds and their margins |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits and pending list |
+| `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, design review, slot protocol, integration notes |
 | `runs/` | Run table, run records and sign-off excerpts |
 | `tools/` | Tool commands, synthesis script and tool versions |
