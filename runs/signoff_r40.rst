@@ -236,17 +236,18 @@ removed (``same_rate``, ``bench_1_4.rst``).
 
 The kit's extra DRC rules ran on their own (``signoff run
 signoff/frc_drc_extra.toml --only drc`` and ``-D revision=frc_raised``,
-3 threads each, after the release run) on the release checkout's GDS of
-both revisions: 862 rules, 0 markers each, in 2,517 s and 2,477 s,
-with the GDS equal to the database in wires and cells::
+3 threads each) on the release clone's GDS of both revisions, the base
+beside the record runs and the raised revision beside the release run:
+862 rules and 0 markers on each, in 3,518 s and 3,873 s, with the GDS
+equal to the database in wires and cells::
 
-    PASS  drc          3 of 3 items passed, 2517 s
+    PASS  drc          3 of 3 items passed, 3518 s
             note: density was not checked
 
-The runs were stopped once while the release run used the machine and
-started again after it, because the machine's memory could not hold
-both. r39's release run ran the extra rules as well, since its
-configuration keeps them: 0 markers.
+The raised run was stopped once when the machine's free memory fell under
+5 GB during the release run, and started again from the start. r39's
+release run ran the extra rules as well, since its configuration keeps
+them: 0 markers.
 
 7 Not checked
 -------------

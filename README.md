@@ -51,7 +51,7 @@ moved.
 | Power by group: clock, sequential, combinational, macros, leakage | | 7.73, 9.25, 2.30, 2.31, 0.016 mW | 7.90, 9.21, 2.17, 2.05, 0.016 mW | sign-off |
 | Static IR drop per rail | <= 3% | 0.06% (0.74 mV) | 0.06% (0.76 mV) | sign-off, fed at all TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
-| DRC, the kit's extra rules | clean | 0 markers, 862 rules (2,517 s) | 0 markers (2,477 s) | `signoff/frc_drc_extra.toml`, [runs/signoff_r40.rst](runs/signoff_r40.rst) |
+| DRC, the kit's extra rules | clean | 0 markers, 862 rules (3,518 s) | 0 markers (3,873 s) | `signoff/frc_drc_extra.toml`, [runs/signoff_r40.rst](runs/signoff_r40.rst) |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | sign-off |
 | Frozen design against its start | release 1.4: r39 against r38 in placement and clock tree, r40 against r39 in base layers (metal only); raised: <= 3% moved | r39 kept: 627 spares added, 0 removed, resized or moved; r40 kept: 0 added, removed, resized or moved, 75 nets rerouted on Metal1 to Metal5 and Via1 to Via4 | r40 kept: 510 added (499 setup, 11 hold), 0 resized, 0 moved (goal 1,680; 493 on r38), 1,211 nets rerouted, r40's clock wiring unchanged | sign-off `frozen`, `goals`, [runs/metal_eco_1_4.rst](runs/metal_eco_1_4.rst), [runs/spares_r39.rst](runs/spares_r39.rst) |
 | Layout netlist against the new RTL and its synthesized netlist | equal | `equiv` and `rtl` pass | pass | sign-off |
