@@ -230,25 +230,31 @@ p4-proof-case: p4-trees
 # Layout stages
 # ==========================================================================
 
-# Each stage reads the one before it and writes its database and DEF
+# Each stage reads the one before it and writes its database and DEF.
+# $(call stage,FOLDER,NAME,SCRIPT,INPUT,ENVIRONMENT,SETTINGS)
 define stage
-$(BUILD)/$(1).digest: flow/$(2).tcl $(LOAD) $(3)
-$(BUILD)/$(1).odb: $(BUILD)/$(1).digest
-	$$(call layout_stage,flow/$(2).tcl,$(3),$(BUILD)/$(1),$(SDC))
+$(1)/$(2).digest: flow/$(3).tcl $(LOAD) $(6) $(4)
+$(1)/$(2).odb: $(1)/$(2).digest
+	$(5) $$(call layout_stage,flow/$(3).tcl,$(4),$(1)/$(2),$(SDC))
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(BUILD)/synth/frc.v))
-$(eval $(call stage,2_macros,macros,$(BUILD)/1_floorplan.odb))
-$(eval $(call stage,3_pins,pins,$(BUILD)/2_macros.odb))
-$(eval $(call stage,4_scan_swap,scan_swap,$(BUILD)/3_pins.odb))
-$(eval $(call stage,5_grid,grid,$(BUILD)/4_scan_swap.odb))
-$(eval $(call stage,6_global_place,global_place,$(BUILD)/5_grid.odb))
-$(eval $(call stage,7_scan_stitch,scan_stitch,$(BUILD)/6_global_place.odb))
-$(eval $(call stage,8_detail_place,detail_place,$(BUILD)/7_scan_stitch.odb))
-$(eval $(call stage,9_route_estimate,route_estimate,$(BUILD)/8_detail_place.odb))
-$(eval $(call stage,10_clock_tree,clock_tree,$(BUILD)/8_detail_place.odb))
-$(eval $(call stage,11_post_cts,post_cts,$(BUILD)/10_clock_tree.odb))
-$(eval $(call stage,12_route,route,$(BUILD)/11_post_cts.odb))
+# The stages up to routing, in a folder: $(call stages,FOLDER,ENVIRONMENT,SETTINGS)
+define stages
+$(eval $(call stage,$(1),1_floorplan,floorplan,$(1)/synth/frc.v,$(2),$(3)))
+$(eval $(call stage,$(1),2_macros,macros,$(1)/1_floorplan.odb,$(2),$(3)))
+$(eval $(call stage,$(1),3_pins,pins,$(1)/2_macros.odb,$(2),$(3)))
+$(eval $(call stage,$(1),4_scan_swap,scan_swap,$(1)/3_pins.odb,$(2),$(3)))
+$(eval $(call stage,$(1),5_grid,grid,$(1)/4_scan_swap.odb,$(2),$(3)))
+$(eval $(call stage,$(1),6_global_place,global_place,$(1)/5_grid.odb,$(2),$(3)))
+$(eval $(call stage,$(1),7_scan_stitch,scan_stitch,$(1)/6_global_place.odb,$(2),$(3)))
+$(eval $(call stage,$(1),8_detail_place,detail_place,$(1)/7_scan_stitch.odb,$(2),$(3)))
+$(eval $(call stage,$(1),9_route_estimate,route_estimate,$(1)/8_detail_place.odb,$(2),$(3)))
+$(eval $(call stage,$(1),10_clock_tree,clock_tree,$(1)/8_detail_place.odb,$(2),$(3)))
+$(eval $(call stage,$(1),11_post_cts,post_cts,$(1)/10_clock_tree.odb,$(2),$(3)))
+$(eval $(call stage,$(1),12_route,route,$(1)/11_post_cts.odb,$(2),$(3)))
+endef
+
+$(eval $(call stages,$(BUILD),))
 
 # The timing round on the routed block takes the layout tool's own repair
 # options from its hook
@@ -650,7 +656,8 @@ reset-check: final
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
-	    gating-proof-case p3-proof-case module-proof-case p4-proof-case release-sources-case spare-scan-case
+	    gating-proof-case p3-proof-case module-proof-case p4-proof-case release-sources-case spare-scan-case \
+	    lef-compare-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -1011,6 +1018,128 @@ $(RAISED_HANDOFF)/frc_%.lib: $(LAST_ROUND).odb $(RAISED_HANDOFF)/frc_%.spef $(BU
 
 raised-handoff-check: raised-handoff $(RAISED_FINAL)/frc.def
 	python3 scripts/check_handoff.py $(RAISED_HANDOFF) --def $(RAISED_FINAL)/frc.def --out $(RAISED)/handoff_check
+
+# ==========================================================================
+# Fast grade
+# ==========================================================================
+
+# A new implementation of release 1.4's synthesized netlist at 6.734 ns on
+# the base floorplan, macros, pins and power grid: placement, scan, clock
+# trees, routing and the routed timing round as in the base flow, with the
+# fast grade's settings read over the base's, then the base's spare plan
+# in the routed block's free sites
+FAST          := build/frc_fast
+FAST_FINAL    := $(FAST)/final
+FAST_HANDOFF  := $(FAST)/handoff
+FAST_PERIOD   := 6.734
+FAST_ENV      := CORE_PERIOD=$(FAST_PERIOD) CORE_UNCERTAINTY=0.202 FLOW_REVISION=fast
+FAST_SETTINGS := flow/settings_fast.tcl
+
+.PHONY: fast fast-handoff fast-handoff-check signoff-fast signoff-fast-run check-floorplan-fast \
+        check-clocks-fast check-loads-fast scan-check-fast reset-check-fast lef-compare lef-compare-case
+
+$(FAST)/%.digest: FORCE
+	$(digest)
+
+$(FAST)/synth/frc.v: $(P4)/synth/frc.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call stages,$(FAST),$(FAST_ENV),$(FAST_SETTINGS)))
+
+$(FAST)/13_repair.digest: flow/repair_routed.tcl $(LOAD) $(FAST_SETTINGS) $(ROUTED_HOOK) $(FAST)/12_route.odb
+$(FAST)/13_repair.odb: $(FAST)/13_repair.digest
+	$(FAST_ENV) FLOW_HOOK=$(ROUTED_HOOK) \
+	    $(call layout_stage,flow/repair_routed.tcl,$(FAST)/12_route.odb,$(FAST)/13_repair,$(SDC))
+
+$(FAST)/14_spares.digest: eco/p4/spares.tcl eco/p4/settings.tcl $(LOAD) $(FAST_SETTINGS) $(FAST)/13_repair.odb
+$(FAST)/14_spares.odb: $(FAST)/14_spares.digest
+	$(FAST_ENV) $(call layout_stage,eco/p4/spares.tcl,$(FAST)/13_repair.odb,$(FAST)/14_spares,$(SDC))
+
+fast: $(FAST_FINAL)/frc.gds
+
+$(FAST_FINAL)/frc.def: $(FAST)/14_spares.odb
+	@mkdir -p $(@D)
+	cp $(FAST)/14_spares.def $@
+	cp $(FAST)/14_spares.v $(FAST_FINAL)/frc.v
+
+$(FAST_FINAL)/frc.gds: $(FAST_FINAL)/frc.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(FAST_FINAL)/merge_gds.log 2>&1 \
+	    || (tail -20 $(FAST_FINAL)/merge_gds.log; exit 1)
+
+# Hand-off views of the fast grade, constrained at 6.734 ns
+fast-handoff: $(call VIEWS,$(FAST_HANDOFF))
+
+# Abstract and the parasitics of every corner from one extraction
+$(FAST_HANDOFF)/frc.lef $(foreach corner,$(CORNERS),$(FAST_HANDOFF)/frc_$(corner).spef) &: \
+        $(FAST)/14_spares.odb flow/views.tcl $(LOAD) $(FAST_SETTINGS)
+	@mkdir -p $(FAST_HANDOFF)
+	$(FAST_ENV) $(call layout_stage,flow/views.tcl,$(FAST)/14_spares.odb,$(FAST_HANDOFF)/frc,$(SDC))
+
+$(FAST_HANDOFF)/frc.gds: $(FAST_FINAL)/frc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FAST_HANDOFF)/frc.v: $(FAST_FINAL)/frc.def
+	@mkdir -p $(@D)
+	cp $(FAST_FINAL)/frc.v $@
+
+$(FAST_HANDOFF)/frc_%.sdc: $(FAST)/14_spares.odb constraints/frc_%.sdc flow/constraints_view.tcl $(LOAD) $(FAST_SETTINGS)
+	@mkdir -p $(@D)
+	$(FAST_ENV) FLOW_MODE=$* \
+	    $(call layout_stage,flow/constraints_view.tcl,$(FAST)/14_spares.odb,$(FAST_HANDOFF)/frc_$*,constraints/frc_$*.sdc)
+
+$(FAST_HANDOFF)/frc_%.lib: $(FAST)/14_spares.odb $(FAST_HANDOFF)/frc_%.spef $(BUILD)/timing_view.sdc flow/timing_view.tcl \
+        $(LOAD) $(FAST_SETTINGS)
+	$(FAST_ENV) FLOW_CORNER=$* FLOW_SPEF=$(FAST_HANDOFF)/frc_$*.spef \
+	    $(call layout_stage,flow/timing_view.tcl,$(FAST)/14_spares.odb,$(FAST_HANDOFF)/frc_$*,$(BUILD)/timing_view.sdc)
+
+fast-handoff-check: fast-handoff $(FAST_FINAL)/frc.def
+	python3 scripts/check_handoff.py $(FAST_HANDOFF) --def $(FAST_FINAL)/frc.def --out $(FAST)/handoff_check
+
+# The abstract against the base's, which must be equal in outline, pins
+# and obstructions; the case moves one pin by a track and must be rejected
+lef-compare: fast-handoff handoff
+	python3 scripts/compare_lef.py $(FAST_HANDOFF)/frc.lef $(HANDOFF)/frc.lef
+
+lef-compare-case: handoff
+	@mkdir -p build/lef_compare_case
+	sed -f tests/cases/lef_compare/moved_pin.sed $(HANDOFF)/frc.lef > build/lef_compare_case/frc.lef
+	@if cmp -s build/lef_compare_case/frc.lef $(HANDOFF)/frc.lef; then \
+	    echo "lef compare case: moved_pin.sed changes nothing"; exit 2; fi
+	@python3 scripts/compare_lef.py build/lef_compare_case/frc.lef $(HANDOFF)/frc.lef; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "LEF comparison rejected the moved pin, as it must"; \
+	else echo "LEF comparison gave status $$status on the moved pin"; exit 1; fi
+
+# Sign-off of the fast grade and the project's checks on its layout
+FAST_CHECKS := check-floorplan-fast check-clocks-fast check-loads-fast scan-check-fast reset-check-fast \
+               lef-compare fast-handoff-check
+
+signoff-fast: fast
+	@failed=; for step in signoff-fast-run $(FAST_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fast grade sign-off steps failed:$$failed"; exit 1; fi
+
+signoff-fast-run: fast final $(P4)/synth/frc.v
+	signoff run signoff/frc_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc_fast.log 2>&1; \
+	    status=$$?; tail -40 build/signoff-frc_fast.log; exit $$status
+
+check-floorplan-fast: fast
+	python3 scripts/check_floorplan.py $(FAST_FINAL)/frc.def --settings flow/settings.tcl --stage routed
+
+check-clocks-fast: fast
+	python3 scripts/check_clocks.py $(FAST_FINAL)/frc.def --settings flow/settings.tcl \
+	    --period core_clk=$(FAST_PERIOD) --report $(FAST_FINAL)/clock_sinks.rpt
+
+check-loads-fast: fast
+	python3 scripts/check_loads.py $(FAST_FINAL)/frc.v --report $(FAST_FINAL)/loads.rpt
+
+scan-check-fast: fast
+	scripts/scan_check.sh $(FAST_FINAL)/frc.v
+
+reset-check-fast: fast
+	scripts/reset_check.sh netlist $(FAST_FINAL)/frc.v
 
 clean:
 	rm -rf $(BUILD) $(RAISED)

@@ -153,3 +153,12 @@ set hold_margin            0.1
 set post_route_setup_margin     0.20
 set post_route_kit_setup_margin 0.20
 set post_route_hold_margin      0.05
+
+# --------------------------------------------------------------------------
+# Revision
+# --------------------------------------------------------------------------
+
+# A revision other than the base reads its own values over these
+if {[info exists ::env(FLOW_REVISION)]} {
+    source [file join [file dirname [info script]] settings_$::env(FLOW_REVISION).tcl]
+}
