@@ -29,6 +29,10 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 MODES = ["func", "shift"]
+
+# Least slack of the netlist on its views, in every mode; the release
+# bounds of hold at the fast corner leave room for the chip's own wires
+BOUNDS = {"setup": 0.0, "hold_slow": 0.0, "hold_typ": 0.0, "hold_fast": 0.030}
 DESIGN = "frc"
 
 # The chip's layers above the block
@@ -523,6 +527,10 @@ def check_netlist(folder, out, corner, mode, report, sdc=None):
     if sdc is None and (warnings or (int(setup_check[0][1]) and not unclocked)):
         failures.append(f"check_setup reports {warnings} warnings beyond idle spare flops, see {name}.log")
     setup, hold = slacks(lines, name)
+    if sdc is None and setup < BOUNDS["setup"]:
+        failures.append(f"setup slack {setup:.3f} ns under {BOUNDS['setup']:.3f} ns")
+    if sdc is None and hold < BOUNDS["hold_" + corner]:
+        failures.append(f"hold slack {hold:.3f} ns under {BOUNDS['hold_' + corner]:.3f} ns")
     result = "FAIL" if failures else "pass"
     if sdc is None:
         figures = f"setup {setup:7.3f}  hold {hold:7.3f}"
@@ -997,7 +1005,11 @@ def main():
                         help="routed DEF of the views, for the die area and the placed pins")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--case", help="sed script, or GDS edit list, in a folder named as the view it edits")
+    parser.add_argument("--setup-min", type=float, default=0.0, help="least setup slack at every corner (ns)")
+    parser.add_argument("--hold-min", type=float, default=0.0, help="least hold slack at the slow and typical corners (ns)")
+    parser.add_argument("--fast-hold-min", type=float, default=0.030, help="least hold slack at the fast corner (ns)")
     args = parser.parse_args()
+    BOUNDS.update(setup=args.setup_min, hold_slow=args.hold_min, hold_typ=args.hold_min, hold_fast=args.fast_hold_min)
 
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
