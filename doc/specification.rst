@@ -17,7 +17,11 @@ reduced-blanking v2 raster (2000 x 1111 total) at 133.33 MHz (7.50 ns).
 The raised revision drives the v1 raster (2080 x 1111 total) at 138.5 MHz
 (7.22 ns) from the same RTL, floorplan, macros, pins and clock-tree
 structure, reached by timing ECO rounds on the routed base database. The
-RTL is therefore pipelined for 7.22 ns from its first synthesis.
+RTL is therefore pipelined for 7.22 ns from its first synthesis. From
+release 1.5 a third revision, the fast grade, drives the CEA-861 1080p60
+raster (2200 x 1125 total) at 148.5 MHz (6.734 ns). It is a new layout of
+the same netlist on the base floorplan, with the base revision's abstract
+(section 12).
 
 Ports, packets and registers are specified in the interface document
 (``doc/interface.rst``). This document gives the structure, clocking,
@@ -230,12 +234,14 @@ other.
 ============  ======================================  ====================================================
 Clock         Period                                  Contents
 ============  ======================================  ====================================================
-core_clk      7.50 ns base, 7.22 ns raised            Every unit but capture, FIFO read port
+core_clk      7.50 ns base, 7.22 ns raised,           Every unit but capture, FIFO read port
+              6.734 ns fast grade
 cap_clk       12.12 ns (82.5 MHz) or slower           Capture, FIFO write port
 ============  ======================================  ====================================================
 
 The core period comes from the output pixel rate: 2000 x 1111 x 60 Hz is
-133.32 MHz, and 2080 x 1111 x 60 Hz is 138.65 MHz, rounded to 7.22 ns.
+133.32 MHz, 2080 x 1111 x 60 Hz is 138.65 MHz, rounded to 7.22 ns, and
+the CEA-861 pixel clock of 148.5 MHz is 6.734 ns.
 
 3.2 Resets
 ----------
@@ -341,16 +347,16 @@ of the period and hold uncertainty 50 ps.
 Every input and output has a register at the port. The input and output
 delays are the specification's share of the port clock's period.
 
-====================  =========  ==========  ========  ===================  ===================
-Interface             Edge       Clock       Share     At 7.50 ns           At 7.22 ns
-====================  =========  ==========  ========  ===================  ===================
-AXI4                  north      core_clk    55%       4.13 ns              3.97 ns
-Video out             east       core_clk    40%       3.00 ns              2.89 ns
-Configuration         south      core_clk    45%       3.38 ns              3.25 ns
-PLL control           west       core_clk    35%       2.63 ns              2.53 ns
-ADC and syncs         west       cap_clk     40%       4.85 ns              4.85 ns
-Scan                  south      both        40%       16.0 ns in shift     16.0 ns in shift
-====================  =========  ==========  ========  ===================  ===================
+====================  =========  ==========  ========  ================  ================  ================
+Interface             Edge       Clock       Share     At 7.50 ns        At 7.22 ns        At 6.734 ns
+====================  =========  ==========  ========  ================  ================  ================
+AXI4                  north      core_clk    55%       4.13 ns           3.97 ns           3.70 ns
+Video out             east       core_clk    40%       3.00 ns           2.89 ns           2.69 ns
+Configuration         south      core_clk    45%       3.38 ns           3.25 ns           3.03 ns
+PLL control           west       core_clk    35%       2.63 ns           2.53 ns           2.36 ns
+ADC and syncs         west       cap_clk     40%       4.85 ns           4.85 ns           4.85 ns
+Scan                  south      both        40%       16.0 ns in shift  16.0 ns in shift  16.0 ns in shift
+====================  =========  ==========  ========  ================  ================  ================
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF.
 
@@ -766,3 +772,141 @@ scan link: the link's scan input moves to the spare's output, and the
 spare's scan input takes the link's net. The loads of the close-word tag
 register move to the gated tag, except its scan successor and the
 change's own cells.
+
+12 Fast grade
+=============
+
+The fast grade drives the CEA-861 1080p60 raster (2200 x 1125 total,
+1920 x 1080 active) at 148.5 MHz. It is signed off at 6.734 ns with a
+setup uncertainty of 0.202 ns (3% of the period) and every other limit of
+the base revision. Its RTL is release 1.4's, unchanged, and its abstract
+is the base revision's: ports, pins and pin order, outline, keep-out,
+macros with their places and orientations, and the power grid. The
+register values of the raster are given in the integration document.
+
+12.1 Paths of the released layouts at 6.734 ns
+----------------------------------------------
+
+Before the fast grade was laid out, r40 and the raised revision were
+timed at 6.734 ns and 0.202 ns by the sign-off command (``signoff run
+signoff/frc_fast.toml -D layout=...  --only timing``) and by the flow's
+own extraction with the kit's cell views, which the hand-off views are
+timed with (``flow/endpoints.tcl``). The table below gives the worst
+setup slack of each path class at the slow corner.
+
+=================================  ===========  ============  ===========  ============
+Path class                         r40          r40           Raised       Raised
+                                   sign-off     kit's views   sign-off     kit's views
+=================================  ===========  ============  ===========  ============
+Configuration read (mode table)    -0.187 ns    -0.328 ns     -0.014 ns    -0.171 ns
+Width window compare               -0.152 ns    -0.240 ns     +0.159 ns    +0.022 ns
+Line-buffer write (macro access)   0.000 ns     -0.135 ns     -0.019 ns    -0.154 ns
+Vertical filter multiply           +0.4 ns      -0.073 ns     +0.4 ns      +0.106 ns
+Raster to vertical scaler          +0.165 ns    -0.061 ns     +0.249 ns    +0.075 ns
+Clock-gate enables                 over 0.4 ns  over 0.4 ns   over 0.4 ns  over 0.4 ns
+Endpoints below zero               3            14            2            3
+=================================  ===========  ============  ===========  ============
+
+Hold was met at every corner (fast corner +0.076 ns on r40, +0.077 ns
+raised), and the views at 6.734 ns read setup -0.328 ns on r40 at the
+slow corner, +1.416 ns typical and +1.900 ns fast.
+
+The causes are these.
+
+- The configuration read and the width window compare run through the
+  cones that release 1.3's functional ECO placed into r37's free sites
+  (the ``p3_cone`` cells). They were sized for 7.50 ns, so a minimum
+  NAND4 drives 60 fF at the mode table's read multiplexer (1.18 ns in one
+  stage), and the window compare is a chain of ten AOI stages between
+  registers 300 um apart.
+- The line-buffer write is the SRAM's 0.4 ns data setup behind a data
+  register that the tree clocks 0.1 ns later than the macro.
+- The kit's cell views read the filters' multiplier trees and the long
+  nets across the bank's channels 0.13 to 0.14 ns slower than the
+  sign-off command's views, which are an older revision of the same
+  library.
+- r40's clock tree spans 1.730 to 2.082 ns at the slow corner, so it
+  misses the fast grade's clock targets (section 12.3) by 15 ps of skew
+  and 62 ps of insertion delay.
+
+12.2 Start
+----------
+
+The fast grade is a new implementation of release 1.4's synthesized
+netlist on the base floorplan: new placement, scan stitching, clock trees,
+routing and a routed timing round, with the base revision's scripts and
+the fast grade's settings read over the base's (``flow/settings_fast.tcl``).
+The two other starts were set aside for these reasons.
+
+- Timing rounds on r40, as the raised revision's, keep its placement and
+  its clock tree. The tree already misses the fast grade's skew and
+  insertion targets, and the worst paths sit in ECO cones whose cells are
+  placed where free sites were, so a round could only size and buffer
+  them. The raised revision's round gained 0.16 ns at 7.22 ns, and the
+  fast grade needs 0.33 ns on r40's views.
+- Synthesis again at 6.734 ns changes the netlist, which the equivalence
+  proofs, the unit cell counts and the spare plan of release 1.4 are made
+  on. The late paths above are set by placement, wires and clock arrival,
+  not by logic depth: every class but the ECO cones meets 6.734 ns with
+  margin on the base revision's netlist.
+
+The new implementation keeps the floorplan scripts as they are, so
+ports, pins, macros, keep-out and grid are built as the base revision's,
+and places the base's spare plan (section 6.6) into the routed block's
+free sites with every design cell in place, as r39 was made.
+
+12.3 Path classes and margins
+-----------------------------
+
+Each class is met at its cause.
+
+=================================  ==================================================================
+Path class                         Fix
+=================================  ==================================================================
+Configuration read, window compare The synthesized cones are placed with their registers, and the
+                                   repair behind the tree sizes the read multiplexer for 6.734 ns
+Line-buffer write                  The repair behind the tree works to 0.20 ns (setup_margin), which
+                                   covers the macro's setup and the write register's later clock
+Filters, nets across the channels  The routed round repairs to 0.20 ns at the slow corner with the
+                                   sign-off command's cell views and with the kit's
+                                   (post_route_kit_setup_margin), so the views' 0.14 ns gap is
+                                   inside the margin
+Clock-gate enables                 Reported by the routed round; each gate sits among its registers
+Hold at the fast corner            The route stage pads to 0.10 ns and the routed round to 0.05 ns
+                                   on the extracted wires, after the setup repair has sized cells
+=================================  ==================================================================
+
+The clock tree keeps the base revision's settings. Its targets are the
+project's shares of the period: skew over every sink, macro clock pins
+included, at most 5% (0.337 ns), and the latest insertion delay at most
+30% (2.020 ns). With the setup uncertainty of 3% the tree and the
+uncertainty take no more than 8% of the cycle, as in the base and raised
+revisions, and the insertion bound keeps the late clock's share of the
+5% derate under 0.1 ns. The base flow's tree on release 1.2's netlist
+(r37) spanned 1.723 to 2.047 ns (0.324 ns), which meets the skew target
+and misses the insertion target by 27 ps, so the tree had to be judged
+after the first run.
+
+12.4 Figures expected and reached
+---------------------------------
+
+The flow's own timing reads the fast grade's slack at each stage as
+below. The first column is what the plan expected: the base flow's
+stages on r37 at 7.50 ns (-0.16, +0.81, +0.76 and +0.61 ns) moved by the
+period and the uncertainty (0.743 ns), and the repair margins where a
+stage repairs. The second is the first fast grade run
+(``runs/fast_1_5.rst``), whose placement stage already repairs to the
+shorter period.
+
+================================  ==================  ==================
+Stage (flow timing, slow corner)  Expected            Run 1
+================================  ==================  ==================
+Placement, ideal clocks           -0.9 ns             -0.28 ns
+Behind the tree, repaired         +0.20 ns (margin)   +0.28 ns
+Routed, before the round          +0.02 ns            -0.03 ns
+After the routed round            +0.20 ns            +0.34 ns
+Sign-off, slow corner             +0.20 ns            +0.446 ns
+================================  ==================  ==================
+
+Utilization is expected to stay within the target of 54% (one point),
+since the repair adds buffers in place of the ECO cones' duplicates.
