@@ -103,6 +103,13 @@ KEY_ORDER = [
 ]
 
 
+# The fast grade's workload is the workload case with its hsync periods
+# listed at 7.50 and 6.734 ns. The testbench reads the second key for every
+# core period under 7.4 ns, so that key holds the 6.734 ns value here.
+CASES_TABLE["workload_fast"] = dict(CASES_TABLE["workload"],
+                                    core_periods={"hperiod_750": 7500, "hperiod_722": 6734})
+
+
 def check_case(name, case):
     def require(condition, text):
         if not condition:
@@ -144,9 +151,10 @@ def nominal_hperiod(h_total, core_period_ps):
 
 def complete_case(case):
     case = dict(case)
+    periods = case.pop("core_periods", CORE_PERIODS_PS)
     case["hstep"] = model.scale_step(case["src_width"], case["out_h_active"])
     case["vstep"] = model.scale_step(case["src_height"], case["out_v_active"])
-    for key, period in CORE_PERIODS_PS.items():
+    for key, period in periods.items():
         case[key] = nominal_hperiod(case["src_h_total"], period)
     return case
 

@@ -35,9 +35,12 @@ sdc  = ["constraints/frc_shift.sdc"]
 # Power
 # --------------------------------------------------------------------------
 
-# The workload run at the fast grade's period gives the activity
+# The workload run at the fast grade's period gives the activity. The
+# locked workload case lists its hsync period at 7.50 and 7.22 ns only, and
+# the testbench compares the listed value with the one it derives, so the
+# run reads workload_fast, the same case with the value at 6.734 ns.
 [power]
-workload = "test=workload +period_ns=6.734"
+workload = "test=workload +period_ns=6.734 +case=workload_fast"
 
 # --------------------------------------------------------------------------
 # Frozen design
