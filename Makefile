@@ -491,11 +491,13 @@ SIGNOFF_JOBS  ?= 5
 SIGNOFF_CHECKS := check-floorplan check-clocks check-cells unit-cells check-reset-domains scan-check reset-check \
                   check-loads
 
-signoff: final raised
+# Three sign-off runs at a time fit the machine's memory; the fourth
+# starts when one of them ends
+signoff: final raised fast
 	@failed=; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-raised-run signoff-spares-run \
-	    || failed=" signoff-run, signoff-raised-run or signoff-spares-run"; \
-	for step in $(SIGNOFF_CHECKS) $(RAISED_CHECKS); do \
+	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-raised-run signoff-fast-run signoff-spares-run \
+	    || failed=" signoff-run, signoff-raised-run, signoff-fast-run or signoff-spares-run"; \
+	for step in $(SIGNOFF_CHECKS) $(RAISED_CHECKS) $(FAST_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
@@ -1036,7 +1038,8 @@ FAST_ENV      := CORE_PERIOD=$(FAST_PERIOD) CORE_UNCERTAINTY=0.202 FLOW_REVISION
 FAST_SETTINGS := flow/settings_fast.tcl
 
 .PHONY: fast fast-handoff fast-handoff-check signoff-fast signoff-fast-run check-floorplan-fast \
-        check-clocks-fast check-loads-fast scan-check-fast reset-check-fast lef-compare lef-compare-case
+        check-clocks-fast check-loads-fast scan-check-fast reset-check-fast lef-compare lef-compare-case \
+        fast-picture
 
 $(FAST)/%.digest: FORCE
 	$(digest)
@@ -1110,6 +1113,10 @@ lef-compare-case: handoff
 	@python3 scripts/compare_lef.py build/lef_compare_case/frc.lef $(HANDOFF)/frc.lef; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "LEF comparison rejected the moved pin, as it must"; \
 	else echo "LEF comparison gave status $$status on the moved pin"; exit 1; fi
+
+fast-picture: $(FAST_FINAL)/frc.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=doc/images/frc_fast_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(FAST_FINAL)/picture.log 2>&1 || (tail -20 $(FAST_FINAL)/picture.log; exit 1)
 
 # Sign-off of the fast grade and the project's checks on its layout
 FAST_CHECKS := check-floorplan-fast check-clocks-fast check-loads-fast scan-check-fast reset-check-fast \
