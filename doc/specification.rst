@@ -860,21 +860,21 @@ free sites with every design cell in place, as r39 was made.
 
 Each class is met at its cause.
 
-=================================  ==================================================================
-Path class                         Fix
-=================================  ==================================================================
-Configuration read, window compare The synthesized cones are placed with their registers, and the
-                                   repair behind the tree sizes the read multiplexer for 6.734 ns
-Line-buffer write                  The repair behind the tree works to 0.20 ns (setup_margin), which
-                                   covers the macro's setup and the write register's later clock
-Filters, nets across the channels  The routed round repairs to 0.20 ns at the slow corner with the
-                                   sign-off command's cell views and with the kit's
-                                   (post_route_kit_setup_margin), so the views' 0.14 ns gap is
-                                   inside the margin
-Clock-gate enables                 Reported by the routed round; each gate sits among its registers
-Hold at the fast corner            The route stage pads to 0.10 ns and the routed round to 0.05 ns
-                                   on the extracted wires, after the setup repair has sized cells
-=================================  ==================================================================
+====================================  ==================================================================
+Path class                            Fix
+====================================  ==================================================================
+Configuration read, window compare    The synthesized cones are placed with their registers, and the
+                                      repair behind the tree sizes the read multiplexer for 6.734 ns
+Line-buffer write                     The repair behind the tree works to 0.20 ns (setup_margin), which
+                                      covers the macro's setup and the write register's later clock
+Filters, nets across the channels     The routed round repairs to 0.20 ns at the slow corner with the
+                                      sign-off command's cell views and with the kit's
+                                      (post_route_kit_setup_margin), so the views' 0.14 ns gap is
+                                      inside the margin
+Clock-gate enables                    Reported by the routed round, each gate placed among its registers
+Hold at the fast corner               The route stage pads to 0.10 ns and the routed round to 0.05 ns
+                                      on the extracted wires, after the setup repair has sized cells
+====================================  ==================================================================
 
 The clock tree keeps the base revision's settings. Its targets are the
 project's shares of the period: skew over every sink, macro clock pins
