@@ -161,4 +161,6 @@ if [ "$mode" = case ]; then
 fi
 
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+if [ $failed -gt 0 ]; then
+  exit 1
+fi
