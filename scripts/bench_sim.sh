@@ -89,17 +89,21 @@ for name in design["bench"]["files"]:
     print(f"{name}")
 EOF
 
+# The kit's cell models set `timescale 1ns/10ps, which carries over to every
+# file listed after them. They go last, so that the bench keeps the 1 ps
+# precision of its own timescale. Listed first, they made a core half period
+# of 3.367 ns run as 3.37 ns.
 {
   echo "+define+FUNCTIONAL"
   echo "+define+UNIT_DELAY="
-  for file in "${kit_files[@]}"; do
-    need_file "$file"
-    echo "$file"
-  done
   while read -r file; do
     need_file "$file"
     echo "$file"
   done < "$build/design_files.txt"
+  for file in "${kit_files[@]}"; do
+    need_file "$file"
+    echo "$file"
+  done
 } > "$list"
 
 # ==========================================================================
