@@ -16,6 +16,7 @@ LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
         signoff signoff-run signoff-spares-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
+        bench-fast bench-fast-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
         raised-handoff mutant-proof mutant-proof-case module-proof module-proof-case \
@@ -649,7 +650,7 @@ reset-check: final
 
 # Each project check must reject its bad case
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
-	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case \
+	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case bench-fast-case \
 	    gating-proof-case p3-proof-case module-proof-case p4-proof-case release-sources-case spare-scan-case
 
 check-floorplan-case: check-floorplan-bounds-case
@@ -716,6 +717,29 @@ bench-sim:
 
 bench-sim-case:
 	scripts/bench_sim.sh case tests/cases/faults/abort_wins_publication_tie.patch slot_collision
+
+# The fast grade's workload at the core period of its limits, judged on the
+# clock that ran, its throughput figures and the FIFO backlog. Each case log
+# misses one bound and must be rejected on it.
+BENCH_FAST_CASES := "slow_clock|core_clk period" "dropped_samples|capture dropped samples" \
+                    "pixels_short|output pixels per cycle" "backlog_over_fifo|FIFO backlog" \
+                    "unexpected_error|bench errors"
+
+bench-fast:
+	python3 scripts/bench_fast.py
+
+bench-fast-case:
+	@mkdir -p build/bench_fast
+	@failed=; for case in $(BENCH_FAST_CASES); do \
+	    name=$${case%|*}; bound=$${case#*|}; \
+	    python3 scripts/bench_fast.py --log tests/cases/bench_fast/$$name.log > build/bench_fast/$$name.out 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL $$bound\$$" build/bench_fast/$$name.out; then \
+	        echo "fast workload check rejected $$name on its $$bound, as it must"; \
+	    else \
+	        echo "fast workload check gave status $$status on $$name without a $$bound failure"; failed=1; \
+	    fi; \
+	done; [ -z "$$failed" ]
 
 # The reset check must reject RTL whose response valid has no reset
 reset-check-case:
