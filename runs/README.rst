@@ -196,4 +196,8 @@ Record                      Decision
                             revision and r39, against release 1.3; the
                             raised round that holds the clock wiring and
                             its non-default spacing
+``bench_1_5.rst``           the testbench's twelve runs at the fast grade's
+                            6.734 ns, the kit's timescale that ran them at
+                            6.740 ns, the cause and class of each error, and
+                            the fast workload check
 ==========================  ==================================================
