@@ -273,6 +273,7 @@ The tools the project needs are installed on the build machine:
 | `make module-proof` | The changed scaler modules, one change group at a time, proved alone against the last release with free inputs; `make module-proof-case` for its bad input |
 | `make power-window` | Power of a routed layout from the workload on its own netlist, over the whole run and over the counted window, by group, unit and part of the clock tree; `make power-window-case` for its bad input |
 | `make bench-sim` | The testbench's twelve runs in the team's simulator |
+| `make bench-fast` | The workload at the fast grade's 6.734 ns in the team's simulator, judged on the clock that ran, pixels per cycle, dropped samples and FIFO backlog ([runs/bench_1_5.rst](runs/bench_1_5.rst)); `make bench-fast-case` for its bad inputs |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
 committed files.
