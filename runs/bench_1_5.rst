@@ -231,7 +231,7 @@ FIFO backlog (of 256 words)     238           237
 Longest write stall             408 cycles    408 cycles
 Cycles                          380,107       380,107
 Bench verdict                   FAIL (5)      FAIL (4), all accepted
-Wall time of ``bench-fast``                   14.0 s and 20.4 s
+Wall time of ``bench-fast``                   14.0 to 20.4 s
 ==============================  ============  =====================
 
 At 7.50 and 7.22 ns the same run gives 1.000000 pixels per cycle, 0
@@ -245,7 +245,8 @@ dropped samples and a backlog of 238 words. ``make bench-fast`` printed::
     bench_fast: PASS
 
 The wall times include the simulator's build of the bench and were taken
-on a machine with other work running.
+on a machine with other work running (load average about 5). Three runs
+took 14.0, 15.1 and 20.4 s.
 
 4 Open
 ------
