@@ -462,7 +462,8 @@ ci-flow: checks equivalence
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
-    unit-cells-case check-loads-case power-units-case release-sources-case blocked-spares-case
+    unit-cells-case check-loads-case power-units-case release-sources-case blocked-spares-case \
+    bench-fast bench-fast-case
 
 model-test:
 	python3 -m pytest model

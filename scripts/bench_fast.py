@@ -22,11 +22,12 @@ BENCH_LOG = REPOSITORY / "build" / "bench_sim" / "rtl"
 FIFO_WORDS = 256
 PERIOD_TOLERANCE_NS = 0.0005
 
-# The workload case lists its hsync period for 7.50 and 7.22 ns only, and
-# the bench compares the 7.22 ns value with its own at every period under
-# 7.4 ns. It programs its own value, so this line changes nothing that the
-# block is given, and it is the only error accepted.
-ACCEPTED_ERROR = "case workload lists hsync period 1847, the testbench derives 1980"
+# The locked workload case lists its hsync period for 7.50 and 7.22 ns
+# only, and the bench compares the 7.22 ns value with its own at every
+# period under 7.4 ns, so the run reads workload_fast, the same case with
+# the value at 6.734 ns. No bench error is accepted.
+WORKLOAD = "+test=workload +case=workload_fast"
+RUN_NAME = "test=workload,case=workload_fast"
 
 STAMP = re.compile(r"^\[(\d+(?:\.\d+)?) ns\]")
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)$")
@@ -69,10 +70,11 @@ def run_workload(period_ns):
     design = json.loads((REPOSITORY / "design.json").read_text())
     design["clocks"][0]["period_ns"] = period_ns
     design["clocks"][0]["target_ns"] = period_ns
+    design["bench"]["plusargs"] = [WORKLOAD]
     design_file = BUILD / "design.json"
     design_file.write_text(json.dumps(design, indent=2) + "\n")
 
-    command = ["scripts/bench_sim.sh", "rtl", "workload"]
+    command = ["scripts/bench_sim.sh", "rtl"]
     environment = {**os.environ, "DESIGN": str(design_file), "BENCH_SIM_JOBS": "1"}
     start = time.monotonic()
     result = subprocess.run(command, cwd=REPOSITORY, env=environment,
@@ -84,8 +86,8 @@ def run_workload(period_ns):
 
     log = BUILD / "workload.log"
     try:
-        shutil.copy(BENCH_LOG / "test=workload.log", log)
-        status = (BENCH_LOG / "test=workload.status").read_text().strip()
+        shutil.copy(BENCH_LOG / f"{RUN_NAME}.log", log)
+        status = (BENCH_LOG / f"{RUN_NAME}.status").read_text().strip()
     except OSError as error:
         raise CannotRun(f"the workload left no log or status: {error}")
     return log, status, wall
@@ -156,7 +158,7 @@ def judge(path, status, period_ns, pixels_min, dropped_max):
     # The bench takes its period from the plusarg, so the clock that it
     # really ran is measured from the cycles and the time of its last line
     clock_ns = last_ns / cycles
-    unexpected = [error for error in errors if error != ACCEPTED_ERROR]
+    unexpected = list(errors)
     counted = 0 if verdict.group(1) == "PASS" else int(verdict.group(2))
     rows = [
         ("core_clk period", f"{clock_ns:.5f} ns", f"{period_ns} ns",
@@ -164,7 +166,7 @@ def judge(path, status, period_ns, pixels_min, dropped_max):
         ("output pixels per cycle", f"{pixels:.6f}", f">= {pixels_min}", pixels >= pixels_min),
         ("capture dropped samples", str(dropped), f"<= {dropped_max}", dropped <= dropped_max),
         ("FIFO backlog", f"{backlog} words", f"<= {FIFO_WORDS} words", backlog <= FIFO_WORDS),
-        ("bench errors", f"{len(errors)}, {len(unexpected)} not accepted", "0 not accepted",
+        ("bench errors", f"{len(errors)}", "0",
          not unexpected and not alarms and counted == len(errors) and verdict.group(3) is None),
     ]
 
