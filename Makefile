@@ -239,11 +239,13 @@ $(1)/$(2).odb: $(1)/$(2).digest
 	$(5) $$(call layout_stage,flow/$(3).tcl,$(4),$(1)/$(2),$(SDC))
 endef
 
-# The stages up to routing, in a folder: $(call stages,FOLDER,ENVIRONMENT,SETTINGS)
+# The stages up to routing, in a folder. The pin stage runs SCRIPT, which
+# may read the files named after it.
+# $(call stages,FOLDER,ENVIRONMENT,SETTINGS,PIN_SCRIPT,PIN_ENVIRONMENT,PIN_INPUTS)
 define stages
 $(eval $(call stage,$(1),1_floorplan,floorplan,$(1)/synth/frc.v,$(2),$(3)))
 $(eval $(call stage,$(1),2_macros,macros,$(1)/1_floorplan.odb,$(2),$(3)))
-$(eval $(call stage,$(1),3_pins,pins,$(1)/2_macros.odb,$(2),$(3)))
+$(eval $(call stage,$(1),3_pins,$(4),$(1)/2_macros.odb,$(2) $(5),$(3) $(6)))
 $(eval $(call stage,$(1),4_scan_swap,scan_swap,$(1)/3_pins.odb,$(2),$(3)))
 $(eval $(call stage,$(1),5_grid,grid,$(1)/4_scan_swap.odb,$(2),$(3)))
 $(eval $(call stage,$(1),6_global_place,global_place,$(1)/5_grid.odb,$(2),$(3)))
@@ -255,7 +257,7 @@ $(eval $(call stage,$(1),11_post_cts,post_cts,$(1)/10_clock_tree.odb,$(2),$(3)))
 $(eval $(call stage,$(1),12_route,route,$(1)/11_post_cts.odb,$(2),$(3)))
 endef
 
-$(eval $(call stages,$(BUILD),))
+$(eval $(call stages,$(BUILD),,,pins))
 
 # The timing round on the routed block takes the layout tool's own repair
 # options from its hook
@@ -1073,7 +1075,9 @@ $(FAST)/synth/frc.v: $(P4)/synth/frc.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(eval $(call stages,$(FAST),$(FAST_ENV),$(FAST_SETTINGS)))
+# Its ports take the base layout's pin shapes, so that its abstract is the
+# base's
+$(eval $(call stages,$(FAST),$(FAST_ENV),$(FAST_SETTINGS),pins_base,FLOW_PINS_DEF=$(BUILD)/3_pins.def,$(BUILD)/3_pins.odb))
 
 $(FAST)/13_repair.digest: flow/repair_routed.tcl $(LOAD) $(FAST_SETTINGS) $(ROUTED_HOOK) $(FAST)/12_route.odb
 $(FAST)/13_repair.odb: $(FAST)/13_repair.digest
