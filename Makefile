@@ -1036,7 +1036,8 @@ FAST_ENV      := CORE_PERIOD=$(FAST_PERIOD) CORE_UNCERTAINTY=0.202 FLOW_REVISION
 FAST_SETTINGS := flow/settings_fast.tcl
 
 .PHONY: fast fast-handoff fast-handoff-check signoff-fast signoff-fast-run check-floorplan-fast \
-        check-clocks-fast check-loads-fast scan-check-fast reset-check-fast lef-compare lef-compare-case
+        check-clocks-fast check-loads-fast scan-check-fast reset-check-fast lef-compare lef-compare-case \
+        check-crossing-bounds check-crossing-bounds-case
 
 $(FAST)/%.digest: FORCE
 	$(digest)
@@ -1110,6 +1111,28 @@ lef-compare-case: handoff
 	@python3 scripts/compare_lef.py build/lef_compare_case/frc.lef $(HANDOFF)/frc.lef; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "LEF comparison rejected the moved pin, as it must"; \
 	else echo "LEF comparison gave status $$status on the moved pin"; exit 1; fi
+
+# Every crossing bound against the shortest clock period of each revision
+# and of the shift mode
+check-crossing-bounds:
+	@failed=; for period in 7.50 7.22 $(FAST_PERIOD); do \
+	    tclsh scripts/check_crossing_bounds.tcl constraints/frc_func.sdc $$period || failed="$$failed func@$$period"; \
+	done; \
+	tclsh scripts/check_crossing_bounds.tcl constraints/frc_shift.sdc || failed="$$failed shift"; \
+	if [ -n "$$failed" ]; then echo "crossing bounds failed:$$failed"; exit 1; fi
+
+# Status 1 is a rejection, and any other status means the check did not run
+check-crossing-bounds-case:
+	@mkdir -p build/crossing_bounds_case
+	sed -f tests/cases/crossing_bounds/fixed_bound.sed constraints/frc_func.sdc \
+	    > build/crossing_bounds_case/frc_func.sdc
+	@tclsh scripts/check_crossing_bounds.tcl build/crossing_bounds_case/frc_func.sdc $(FAST_PERIOD); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "crossing bound check rejected the fixed 7.22 ns bound, as it must"; \
+	else \
+	    echo "crossing bound check gave status $$status on the fixed 7.22 ns bound"; exit 1; \
+	fi
 
 # Sign-off of the fast grade and the project's checks on its layout
 FAST_CHECKS := check-floorplan-fast check-clocks-fast check-loads-fast scan-check-fast reset-check-fast \
