@@ -613,6 +613,7 @@ def measure(entry, width=None, period=None):
 @pytest.mark.parametrize("core_ps, period, vga_width, sd_width, tolerance", [
     (7500, 4237, 508, 306, 35),
     (7220, 4401, 528, 318, 36),
+    (6734, 4719, 566, 341, 38),
 ])
 def test_vga_and_sd_480_line_figures(core_ps, period, vga_width, sd_width, tolerance):
     vga = real_entry(800, 96, VGA_CLOCK, core_ps)
@@ -992,6 +993,7 @@ def loss_after_edge(outcome, old, pixel, core_ps):
 @pytest.mark.parametrize("core_ps, period, width, tolerance, xga_width, xga_period, loss", [
     (7500, 4237, 306, 35, 279, 2757, 3142),
     (7220, 4401, 318, 36, 290, 2864, 3264),
+    (6734, 4719, 341, 38, 311, 3071, 3500),
 ])
 def test_x1_rule_broken_published(new_frame_at_next_line, core_ps, period, width,
                                   tolerance, xga_width, xga_period, loss):
