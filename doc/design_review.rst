@@ -313,3 +313,178 @@ between the confirming width and the take. One figure is wrong without a
 fault. Section 2.4 of the specification gives 30 us as the shortest hsync
 that is not held. That holds at 7.50 ns, but at 7.22 ns a 15.7 kHz entry
 (``T`` of 70) is not held from ``W`` of 4025 cycles, or 29.1 us.
+
+
+6 Review of the fast grade
+==========================
+
+Release 1.5 adds a third revision, the fast grade, which drives the
+CEA-861 1080p60 raster at 6.734 ns as a new layout of release 1.4's
+netlist (section 12 of the specification). Its plan was worked through by
+the same method, against the requirements, the specification, the
+interface specification and the integration notes. The cases were the
+CEA-861 raster and the testbench workload at 6.734 ns, hold at the fast
+corner after the setup repair, scan shift, the crossings at the new clock
+ratio, a FIFO backlog and a mode change while the core drains it, and the
+budgets of setup, IR drop, power and the clock tree. The fast grade's
+layout was read in its final DEF and netlist, in the reports of its
+routed round (``build/frc_fast/13_repair.*``), in the clock check's sink
+report, in the sign-off command's timing groups on it (``signoff run
+signoff/frc_fast.toml --only timing``) and in its power and ir groups.
+For this review the bench group of the same configuration was run, the
+workload was run in the simulator at ``+period_ns=6.734``, and the scan
+chains and the floorplan of the final netlist and DEF were checked by the
+project's scripts. The RTL was not reviewed. Section numbers are those of
+the specification unless another document is named. The faults found are
+listed below.
+
+=====  ========  ===========================================================  ===========================================================  ======================================
+ID     Severity  Failing case                                                 Fix or reason for none                                       Test or run
+=====  ========  ===========================================================  ===========================================================  ======================================
+F1     medium    The functional constraints fix every crossing bound at 7.22  The functional constraints bound every crossing by the core  ``make check-crossing-bounds`` (fails
+                 ns, and the fast grade reads them at 6.734 ns. The Gray      period in force (``crossing_bound`` set from                 at 6.734 ns with 4 bounds over, passes
+                 read pointer steps on consecutive core edges while the       ``core_period``), so the hand-off constraints of each        at 7.50 and 7.22 ns and in shift),
+                 frame buffer drains a backlog, so two steps can now cross    revision follow. The shift constraints can keep 7.22 ns,     ``make check-crossing-bounds-case``.
+                 in the wrong order. With 7.10 ns on bit 0 and 0.30 ns on     under their 40 ns periods. The integration notes and         The sign-off timing run reads bounds
+                 bit 1, the steps to entries 1 and 2 (Gray 001 and 011)       section 12 state the bound. The layout needs no change,      of 7.220 ns and a worst path delay
+                 arrive reversed, the capture side samples 010 (entry 3)      because its worst crossing, a static window register into    slack of +0.786 ns
+                 while the read pointer is at 2, and a nearly full FIFO       the capture writer, keeps +0.300 ns at 6.734 ns, and the
+                 overwrites entry 2 before it is read. This is R7 at the new  pointer bits take at most 0.83 ns with the setup time.
+                 period. The integration notes (section 3) still call 7.22
+                 ns shorter than either source period.
+F2     medium    Section 12 does not say at which period the testbench        Section 12 adds the fast grade's verification: the runs      ``signoff run signoff/frc_fast.toml
+                 judges the fast grade. The bench group of                    judged at 6.734 ns (at least the workload, for throughput    --only bench`` (16 items passed at
+                 ``signoff/frc_fast.toml`` runs at the 7.50 ns of             and activity), how sign-off applies that period to the       7.50 ns), the workload at
+                 ``design.json`` ("period_ns is 7.5; the runs applied 7.5     bench, where the mode-table values at 6.734 ns come from     ``+period_ns=6.734`` in the simulator
+                 ns"), so the fast grade's throughput figures are those of    while the case files hold only 7.50 and 7.22 ns values, and  (the case error four times and one
+                 the base period. Its power and ir groups run the workload    the pending rows until then. The table of section 12.4 adds  period error), the power and ir groups
+                 at 6.734 ns, where the testbench rejects the case file's     throughput, power and IR drop.                               on the fast grade's layout (ERROR)
+                 hsync period, listed for 7.22 ns (1,847 against 1,980), and
+                 both groups stop with ERROR. The fast grade therefore
+                 cannot reach SIGNOFF PASS, and its power and IR drop are
+                 not measured.
+F3     low       Section 12.3 derives the clock targets as 5% of skew and 3%  The derivation counts the derate on both clock paths, net    Sign-off timing run (worst setup
+                 of uncertainty, 8% of the cycle, with the late clock's       of the shared trunk, and states about 10%. The targets can   path), ``make check-clocks-fast``
+                 share of the 5% derate under 0.1 ns. At the 2.020 ns         stay. The fast grade's tree meets them, 1.705 to 1.996 ns    (sink report)
+                 insertion target that share is 0.101 ns, and the capture     with 0.291 ns of skew at the slow corner.
+                 clock's early derate adds as much, less the pessimism
+                 removed on the shared trunk. On the fast grade's worst
+                 setup path (capture FIFO read) the derate costs 0.108 ns
+                 beyond the skew (launch clock 1.935 ns late, capture clock
+                 1.669 ns early, 0.072 ns removed). At the insertion target
+                 it costs 0.13 to 0.17 ns, by how much trunk the two clocks
+                 share, so the tree, its derate and the uncertainty take
+                 about 10% of the cycle.
+F4     low       Section 12 says that the raster's register values are given  The integration notes give the fast grade's raster           Model tests
+                 in the integration notes, which give only the base raster    (``OUT_H_TOTAL`` 2200, ``OUT_H_ACTIVE`` 1920,                ``test_vga_and_sd_480_line_figures``
+                 and the v1 raster. The interface specification gives         ``OUT_H_SYNC_START`` 2008, ``OUT_H_SYNC_END`` 2052,          and ``test_x1_rule_broken_published``
+                 ``core_clk`` as 7.50 or 7.22 ns, and the integration notes'  ``OUT_V_TOTAL`` 1125, ``OUT_V_ACTIVE`` 1080,                 at 6,734 ps
+                 clock, port budget, crossing and hand-off tables have no     ``OUT_V_SYNC_START`` 1084, ``OUT_V_SYNC_END`` 1089,
+                 fast grade. A chip team finds no ``OUT_*`` or                ``OUT_POLARITY`` 0x3) and a 6.734 ns column in each of
+                 ``MODE_HPERIOD`` value for 6.734 ns.                         those tables. Mode-table values scale with the period, for
+                                                                              example 640x480 with ``P`` 4719 and ``W`` 566, and 720x480
+                                                                              with ``P`` 4719 and ``W`` 341, both with ``T`` of 38.
+=====  ========  ===========================================================  ===========================================================  ======================================
+
+The fixes have not been taken into the plan. None of the four needs a
+change of the layout. F1 needs the constraints, the integration notes and
+a timing run with the corrected bound. F2 needs the plan's verification
+and the settlement of the workload's two errors at 6.734 ns, whose
+analysis is not part of this review.
+
+The workload at 6.734 ns reports two errors: the case file's hsync period
+for 7.22 ns, and ``MEAS_HSYNC_PERIOD`` reading 1,978 where the testbench
+expects 1,979 to 1,982. The review judged only whether the specifications
+define these values. The first is defined. Section 4.3 of the interface
+specification has each revision's table hold its own periods, and the
+workload's line of 1,100 capture cycles (13,332 ns) is 1,980 core cycles
+at 6.734 ns, rounded to the nearest. The second is not defined exactly.
+Section 4.3 of the interface specification counts core cycles between
+active edges of one synchronized hsync, but states neither which line's
+period the register shows at a read nor the spread of a reading. A steady
+line of 1,979.8 cycles reads 1,979 or 1,980, and a line that holds a
+phase step, which moves one capture edge by less than a pixel (6.06 ns),
+reads 1,978 to 1,981, so whether 1,978 is allowed depends on the line
+that was read.
+
+The review found no fault in the cases below.
+
+- The raster. A line is 2,200 cycles (14.815 us) and a frame 2,475,000
+  cycles (16.667 ms, 60.000 Hz). The hsync pulse lasts 44 cycles from
+  pixel 2008 and the vsync pulse covers lines 1084 to 1088, both active
+  high. The blanking of 280 pixels and 45 lines lies above the 64 and 8
+  that section 4.7 of the interface specification requires, and
+  ``output_line_start`` comes 280 cycles ahead of a line's first request.
+- The read path. Two new source lines per output line are 1,536 beats in
+  2,200 cycles, 70% of the read channel (77% at 7.50 ns). In time this is
+  829 MB/s against 819 MB/s at 7.50 ns, so the DRAM sees almost the same
+  demand. The testbench's memory returns a beat in 95% of the cycles,
+  1,129 MB/s at 6.734 ns, of which the demand takes 73%. Capture writes
+  take 42% of the write channel, and the line-buffer macros are busy in
+  81% of the worst line's cycles (90% at 7.50 ns).
+- The workload at 6.734 ns, apart from the two errors above, gives
+  1.000000 pixels per cycle, no dropped sample, 3 frames published, 1
+  repeated and no underrun. The backlog peaks at 238 of 256 FIFO words
+  after a write stall of 408 cycles (2.75 us), about the time of the 369
+  cycles that the bench group reads at 7.50 ns, because the testbench
+  sets the stall in capture words. The final netlist gives the same
+  figures in the power group's run (238 words after 410 cycles).
+- Hold at the fast corner. The route stage's setup repair resized 467
+  cells (402 up), and its hold repair then padded 411 endpoints to +0.100
+  ns on global routes. On the extracted routed wires hold read +0.04 ns
+  at a line-buffer data input. The routed round turned three delay cells
+  into buffers, added 179 setup buffers without resizing and one hold
+  buffer, and left +0.05 ns. Sign-off reads +0.071 ns at the fast corner
+  (capture writer into a FIFO macro) and +0.227 ns at the slow corner,
+  against the 0.030 ns that the release needs.
+- Scan shift at 40 ns. Setup in shift is +0.786 ns on the crossing bound
+  and at least +19.58 ns on every other path, and hold is +0.071 ns. The
+  seven ``core_clk`` chains hold 1,126 or 1,127 flops and the ``cap_clk``
+  chain 689, and no chain ends on a synchronizer's first stage.
+- The other crossings at the ratio of 1.80. The Gray write pointer steps
+  every 12.12 ns, longer than its bound. The measurement bus is loaded at
+  least three core cycles (20.2 ns) after the synchronized toggle, after
+  its bound has passed, and holds for a frame. The bit synchronizers
+  carry single bits, and the window registers are static while capture
+  runs.
+- A backlog and a mode change. The core reads at most one word per cycle,
+  1.8 words per capture cycle, so a backlog drains faster than at 7.50
+  ns. On a loss the read side clears from its reset synchronizer at once
+  and the write side 2 to 4 capture cycles later, and the frame is
+  aborted. When capture is enabled again the read side leaves reset after
+  two core cycles (13.5 ns) and the write side at least four capture
+  cycles later, so the write side never runs ahead of a cleared read
+  side. The close word's wait is ``W`` core cycles, the same time as at
+  the other periods.
+- Setup. Sign-off reads +0.446 ns at the slow corner (capture FIFO read),
+  +1.440 ns typical and +1.972 ns fast. The routed round reads +0.34 ns
+  with the kit's cells (a vertical filter product), 0.24 ns over the 0.10
+  ns that the release needs on the views.
+- IR drop and power. Scaled by frequency from the raised revision (0.76
+  mV and 21.33 mW at 7.22 ns), the fast grade draws about 22.9 mW with a
+  drop of about 0.81 mV (0.07% of the supply), far inside 3%. Neither is
+  measured (F2).
+- The clock targets' figures. 5% and 30% of 6.734 ns are 0.337 and 2.020
+  ns, r40 misses them by 15 and 62 ps, and r37 misses the insertion
+  target by 27 ps. The fast grade meets them with 0.291 ns of skew and
+  1.996 ns of insertion at the slow corner (0.176 and 0.960 ns at the
+  fast corner). The floorplan check reads 54.6% utilization.
+
+Three figures of the specification were not carried to 6.734 ns, without
+a fault. The SRAM read path (5.67 ns with the derate) leaves about 0.5 ns
+for the wire and the macro's clock, where section 5.3 gives about 1.0 ns
+at 7.22 ns, and it is the fast grade's worst sign-off path. The shortest
+hsync that is not held (section 2.4) is 27.6 us, and a 15.7 kHz entry
+(``T`` of 75) is not held from ``W`` of 4020 cycles, or 27.1 us. The
+bandwidth table of section 2.2 is given at 7.50 ns only.
+
+Some cases were not checked. The fast grade's hand-off views were not
+built, so setup and hold on them rest on the routed round's own timing
+with the kit's cells, before the spares were placed. Power and IR drop
+were not measured (F2). The position of the vsync edges within the line
+was not compared with CEA-861. The interface specification changes vsync
+at h = 0, 192 cycles after the hsync leading edge of the line before.
+Synchronizer failure rates at 148.5 MHz were not computed. The scan shift
+simulation, gate-level runs other than the power group's, equivalence,
+the crossing structure, DRC, LVS and antenna checks were not run on the
+fast grade.
