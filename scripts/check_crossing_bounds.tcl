@@ -86,9 +86,9 @@ interp delete $reader
 # Bounds against the shortest period
 # --------------------------------------------------------------------------
 
-# A Gray pointer or a qualified bus keeps its skew under one step only while
-# its bound stays under the period of the clock that launches it, and the
-# core clock is the shorter of the two.
+# A Gray pointer keeps its bits within one step only while its bound stays
+# under the period of the clock that launches it, so every bound is held to
+# the shortest period that the file creates
 if {![llength $clocks]} {
     stop "$sdc creates no clock"
 }
