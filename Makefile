@@ -1066,7 +1066,11 @@ FAST_SETTINGS := flow/settings_fast.tcl
 
 .PHONY: fast fast-handoff fast-handoff-check signoff-fast signoff-fast-run check-floorplan-fast \
         check-clocks-fast check-loads-fast scan-check-fast reset-check-fast lef-compare lef-compare-case \
+<<<<<<< HEAD
         fast-picture
+=======
+        check-crossing-bounds check-crossing-bounds-case
+>>>>>>> review-fast
 
 $(FAST)/%.digest: FORCE
 	$(digest)
@@ -1143,9 +1147,33 @@ lef-compare-case: handoff
 	if [ $$status -eq 1 ]; then echo "LEF comparison rejected the moved pin, as it must"; \
 	else echo "LEF comparison gave status $$status on the moved pin"; exit 1; fi
 
+<<<<<<< HEAD
 fast-picture: $(FAST_FINAL)/frc.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=doc/images/frc_fast_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(FAST_FINAL)/picture.log 2>&1 || (tail -20 $(FAST_FINAL)/picture.log; exit 1)
+=======
+# Every crossing bound against the shortest clock period of each revision
+# and of the shift mode
+check-crossing-bounds:
+	@failed=; for period in 7.50 7.22 $(FAST_PERIOD); do \
+	    tclsh scripts/check_crossing_bounds.tcl constraints/frc_func.sdc $$period || failed="$$failed func@$$period"; \
+	done; \
+	tclsh scripts/check_crossing_bounds.tcl constraints/frc_shift.sdc || failed="$$failed shift"; \
+	if [ -n "$$failed" ]; then echo "crossing bounds failed:$$failed"; exit 1; fi
+
+# Status 1 is a rejection, and any other status means the check did not run
+check-crossing-bounds-case:
+	@mkdir -p build/crossing_bounds_case
+	sed -f tests/cases/crossing_bounds/fixed_bound.sed constraints/frc_func.sdc \
+	    > build/crossing_bounds_case/frc_func.sdc
+	@tclsh scripts/check_crossing_bounds.tcl build/crossing_bounds_case/frc_func.sdc $(FAST_PERIOD); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "crossing bound check rejected the fixed 7.22 ns bound, as it must"; \
+	else \
+	    echo "crossing bound check gave status $$status on the fixed 7.22 ns bound"; exit 1; \
+	fi
+>>>>>>> review-fast
 
 # Sign-off of the fast grade and the project's checks on its layout
 FAST_CHECKS := check-floorplan-fast check-clocks-fast check-loads-fast scan-check-fast reset-check-fast \
