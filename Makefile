@@ -465,7 +465,7 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
     unit-cells-case check-loads-case power-units-case release-sources-case blocked-spares-case \
-    bench-fast bench-fast-case
+    bench-fast bench-fast-case check-crossing-bounds check-crossing-bounds-case
 
 model-test:
 	python3 -m pytest model
@@ -1066,11 +1066,7 @@ FAST_SETTINGS := flow/settings_fast.tcl
 
 .PHONY: fast fast-handoff fast-handoff-check signoff-fast signoff-fast-run check-floorplan-fast \
         check-clocks-fast check-loads-fast scan-check-fast reset-check-fast lef-compare lef-compare-case \
-<<<<<<< HEAD
-        fast-picture
-=======
-        check-crossing-bounds check-crossing-bounds-case
->>>>>>> review-fast
+        fast-picture check-crossing-bounds check-crossing-bounds-case
 
 $(FAST)/%.digest: FORCE
 	$(digest)
@@ -1147,11 +1143,10 @@ lef-compare-case: handoff
 	if [ $$status -eq 1 ]; then echo "LEF comparison rejected the moved pin, as it must"; \
 	else echo "LEF comparison gave status $$status on the moved pin"; exit 1; fi
 
-<<<<<<< HEAD
 fast-picture: $(FAST_FINAL)/frc.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=doc/images/frc_fast_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(FAST_FINAL)/picture.log 2>&1 || (tail -20 $(FAST_FINAL)/picture.log; exit 1)
-=======
+
 # Every crossing bound against the shortest clock period of each revision
 # and of the shift mode
 check-crossing-bounds:
@@ -1173,7 +1168,6 @@ check-crossing-bounds-case:
 	else \
 	    echo "crossing bound check gave status $$status on the fixed 7.22 ns bound"; exit 1; \
 	fi
->>>>>>> review-fast
 
 # Sign-off of the fast grade and the project's checks on its layout
 FAST_CHECKS := check-floorplan-fast check-clocks-fast check-loads-fast scan-check-fast reset-check-fast \

@@ -133,9 +133,11 @@ set_output_delay {*}$cap_outside -min 0.0                         [get_ports {sc
 # Asynchronous inputs and crossings
 # ==========================================================================
 
-# Every crossing is bounded by the raised revision's core_clk period, which
-# is shorter than either source period at both revisions
-set crossing_bound 7.22
+# Every crossing is bounded by one core_clk period, and by no more than the
+# raised revision's 7.22 ns, so the base revision keeps that bound too. The
+# read pointer steps every core cycle, and a longer bound would let two of
+# its steps arrive at the capture side in the wrong order.
+set crossing_bound [expr {min(7.22, $core_period)}]
 
 # Each reset port enters a synchronizer of its own domain only, so only a
 # bound on its wire is needed
