@@ -66,7 +66,10 @@ FIFO, and the horizontal scaler emits exactly one output pixel per core
 cycle in active video.
 
 The bandwidth figures below follow from the worst source (2048 x 1200 at
-165 Msample/s) and the base raster.
+165 Msample/s) and the base raster. On the fast grade's raster two new
+source lines per output line take 1,536 beats in 2,200 cycles, 70% of the
+read channel (829 MB/s against 819 MB/s at 7.50 ns), and the line-buffer
+macros are busy in 81% of the worst line's cycles.
 
 ===============================================  ==================================  =======================
 Quantity                                         Derivation                          Value
@@ -193,7 +196,7 @@ stored flag. The bound is a register that exists already and stays static
 while capture runs, while a flag would be a new scan register with its own
 clock leaf and load enable. The price is that an entry with
 ``W + (P >> 7) + 2`` of 4095 or more, an hsync of 4095 core cycles or more
-(29.6 us at 7.22 ns, 30.7 us at 7.50 ns), is not held. An entry without a width has the bound 4095, so with no width
+(27.6 us at 6.734 ns, 29.6 us at 7.22 ns, 30.7 us at 7.50 ns), is not held. An entry without a width has the bound 4095, so with no width
 written the block behaves as release 1.3 from reset on.
 
 2.5 Scalers
@@ -283,8 +286,10 @@ internal resets are held inactive.
 
 Every signal that crosses between the clock domains uses one of the
 schemes below. Each crossing path is bounded by a
-``set_max_delay -ignore_clock_latency`` of one core_clk period, which is
-shorter than either source period, with a false path for hold.
+``set_max_delay -ignore_clock_latency`` of one core_clk period, at most
+7.22 ns (7.22 ns in the base and raised revisions, 6.734 ns in the fast
+grade), which is shorter than either source period, with a false path
+for hold.
 
 ===============================  ==============  ================================================
 Signal                           Direction       Scheme
@@ -368,7 +373,9 @@ repair.
 
 - SRAM read to register: 5.67 ns with OCV leaves about 1.3 ns at 7.22 ns,
   less 0.22 ns of uncertainty and the flop's setup, so about 1.0 ns for
-  the wire from the macro pin to the flop.
+  the wire from the macro pin to the flop. At 6.734 ns about 0.5 ns is
+  left, and the capture FIFO's read is the fast grade's worst sign-off
+  path.
 - SRAM inputs: hold up to 1.38 ns at the slow corner, met by delay cells
   on the macro side of each input register.
 - Horizontal phase accumulator to the delay-line shift: the look-ahead
@@ -874,15 +881,19 @@ Filters, nets across the channels     The routed round repairs to 0.20 ns at the
 Clock-gate enables                    Reported by the routed round, each gate placed among its registers
 Hold at the fast corner               The route stage pads to 0.10 ns and the routed round to 0.05 ns
                                       on the extracted wires, after the setup repair has sized cells
+Crossings                             Bounded by one core_clk period, 6.734 ns (section 3.3), since the
+                                      Gray read pointer steps every core cycle
 ====================================  ==================================================================
 
 The clock tree keeps the base revision's settings. Its targets are the
 project's shares of the period: skew over every sink, macro clock pins
 included, at most 5% (0.337 ns), and the latest insertion delay at most
-30% (2.020 ns). With the setup uncertainty of 3% the tree and the
-uncertainty take no more than 8% of the cycle, as in the base and raised
-revisions, and the insertion bound keeps the late clock's share of the
-5% derate under 0.1 ns. The base flow's tree on release 1.2's netlist
+30% (2.020 ns). The 5% derate acts on both clock paths of a setup check
+below their common trunk, late on the launch side and early on the
+capture side, which costs 0.13 to 0.17 ns at the insertion target, by how
+much trunk the two share (0.108 ns on run 1's worst path). With the 3%
+setup uncertainty, the tree and its derate take about 10% of the cycle,
+as in the base and raised revisions. The base flow's tree on release 1.2's netlist
 (r37) spanned 1.723 to 2.047 ns (0.324 ns), which meets the skew target
 and misses the insertion target by 27 ps, so the tree had to be judged
 after the first run.
@@ -910,3 +921,29 @@ Sign-off, slow corner             +0.20 ns            +0.446 ns
 
 Utilization is expected to stay within the target of 54% (one point),
 since the repair adds buffers in place of the ECO cones' duplicates.
+
+12.5 Verification
+-----------------
+
+The fast grade's RTL is release 1.4's, so the testbench, its coverage and
+mutants and the sign-off command's bench group judge it at the 7.50 ns of
+``design.json``, as for the base revision. Three runs judge it at
+6.734 ns.
+
+- The sign-off command's power step runs the workload on the routed
+  netlist at 6.734 ns for the activity.
+- ``make bench-fast`` runs the workload on the RTL in the team's
+  simulator and judges output pixels per cycle, dropped capture samples,
+  the FIFO's backlog and the core period that the run really had.
+- ``make cea861-check`` programs the CEA-861 raster at 6.734 ns and
+  checks two output frames against the model.
+
+Both workload runs read the case ``workload_fast``, the workload case
+with its hsync period listed at 6.734 ns, because the testbench compares
+the period that a case lists for 7.22 ns with its own for every core
+period under 7.4 ns (``model/make_cases.py`` writes the case). For the
+same reason the testbench's ``same_rate`` run finds no mode at 6.734 ns,
+since its width pair lists only the 7.50 and 7.22 ns table values. With
+copies of the cases that list 6.734 ns values all twelve runs pass at
+6.734 ns, which is recorded as a diagnostic and is no project check
+(``runs/bench_1_5.rst``).
