@@ -147,8 +147,8 @@ proc mouth_regions {} {
     lassign [filter_strip] strip_x0 strip_y0 strip_x1 strip_y1
     set regions {}
     for {set pair 0} {$pair < 3} {incr pair} {
-        set y0 [expr {$::bank_y + $pair * $pair_pitch + $height}]
-        set y1 [expr {$y0 + $::bank_channel}]
+        set y0 [expr {$::bank_y + $pair * $pair_pitch + $height - $::mouth_overhang}]
+        set y1 [expr {$y0 + $::bank_channel + 2 * $::mouth_overhang}]
         lappend regions [list $strip_x0 $y0 [expr {$strip_x0 + $::mouth_width}] $y1]
         lappend regions [list [expr {$strip_x1 - $::mouth_width}] $y0 $strip_x1 $y1]
     }

@@ -16,8 +16,8 @@ if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
 
 set placed 0
 foreach entry [lrange [split [string map {"\n    - " \x01} "\n$section"] \x01] 1 end] {
-    set pattern {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
-    if {![regexp $pattern [string trim $entry] -> name layer_name x0 y0 x1 y1 x y]} {
+    set pattern {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    if {![regexp $pattern [string trim $entry] -> name layer_name x0 y0 x1 y1 status x y]} {
         error "cannot read the pin entry: [string range $entry 0 80]"
     }
     set name [string map {\\ {}} $name]
@@ -34,7 +34,7 @@ foreach entry [lrange [split [string map {"\n    - " \x01} "\n$section"] \x01] 1
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-    $bpin setPlacementStatus PLACED
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
     incr placed
 }
 

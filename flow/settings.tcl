@@ -121,8 +121,10 @@ set utilization_target           54.0
 set utilization_tolerance        1.0
 set utilization_placed_allowance 2.0
 
-# Strip edge kept free of cells where each channel opens into it (um)
+# Strip edge kept free of cells where each channel opens into it, and how
+# far the free area reaches past the channel's edges along the macros (um)
 set mouth_width            24.0
+set mouth_overhang         0.0
 
 # --------------------------------------------------------------------------
 # Clock tree and repair (ns, um)
