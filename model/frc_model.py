@@ -680,3 +680,110 @@ def change_outcome(entry, old, new, line, pixel, core_ps, release=RELEASE_1_4,
 
     return FrameOutcome(torn=torn, published=published_at is not None,
                         loss=cycles(loss, change), publication=cycles(published_at, frame_end))
+
+
+# --------------------------------------------------------------------------
+# Output raster
+# --------------------------------------------------------------------------
+
+H_BLANK_MIN = 64
+V_BLANK_MIN = 8
+H_FIELD     = 1 << 12
+V_FIELD     = 1 << 11
+
+
+@dataclass(frozen=True)
+class Raster:
+    """OUT_H_TOTAL to OUT_POLARITY, counted as the interface specification's
+    section 4.7 counts them: h and v from 0, sync end the first inactive
+    pixel or line."""
+    h_total: int
+    h_active: int
+    h_sync_start: int
+    h_sync_end: int
+    v_total: int
+    v_active: int
+    v_sync_start: int
+    v_sync_end: int
+    hsync_high: bool
+    vsync_high: bool
+
+    def check(self):
+        horizontal = (self.h_total, self.h_active, self.h_sync_start, self.h_sync_end)
+        vertical = (self.v_total, self.v_active, self.v_sync_start, self.v_sync_end)
+        if not all(0 <= value < H_FIELD for value in horizontal):
+            raise ValueError("horizontal count outside its 12-bit field")
+        if not all(0 <= value < V_FIELD for value in vertical):
+            raise ValueError("vertical count outside its 11-bit field")
+        if self.h_active > MAX_WIDTH:
+            raise ValueError("OUT_H_ACTIVE above 2048")
+        if self.h_total - self.h_active < H_BLANK_MIN:
+            raise ValueError("horizontal blanking below 64 pixels")
+        if self.v_total - self.v_active < V_BLANK_MIN:
+            raise ValueError("vertical blanking below 8 lines")
+
+        # the figures below assume one pulse of each sync per line and frame
+        if not 0 <= self.h_sync_start < self.h_sync_end <= self.h_total:
+            raise ValueError("hsync is not one pulse inside the line")
+        if not 0 <= self.v_sync_start < self.v_sync_end <= self.v_total:
+            raise ValueError("vsync is not one pulse inside the frame")
+
+    def polarity_word(self):
+        return int(self.hsync_high) | int(self.vsync_high) << 1
+
+    def levels(self, h, v):
+        """vid_de, vid_hsync and vid_vsync at raster position (h, v)."""
+        de = h < self.h_active and v < self.v_active
+        hsync = (self.h_sync_start <= h < self.h_sync_end) == self.hsync_high
+        vsync = (self.v_sync_start <= v < self.v_sync_end) == self.vsync_high
+        return de, hsync, vsync
+
+
+def active_run(levels, active):
+    """First index at the active level and first index after that run."""
+    first = levels.index(active)
+    after = first
+    while after < len(levels) and levels[after] == active:
+        after += 1
+    if active in levels[after:]:
+        raise ValueError("more than one run at the active level")
+    return first, after
+
+
+def raster_figures(raster):
+    """Figures of one frame at the video port, in core cycles, pixels and
+    lines counted from the frame's first active pixel.
+
+    They are read off the port levels of a line and of a frame's h = 0
+    cycles, so they follow the levels rather than the register names.
+    """
+    raster.check()
+    line = [raster.levels(h, 0) for h in range(raster.h_total)]
+    column = [raster.levels(0, v) for v in range(raster.v_total)]
+    de_line = [de for de, _, _ in line]
+    de_column = [de for de, _, _ in column]
+    hsync_first, hsync_after = active_run([hsync for _, hsync, _ in line], raster.hsync_high)
+    vsync_first, vsync_after = active_run([vsync for _, _, vsync in column], raster.vsync_high)
+    pixels_first, pixels_after = active_run(de_line, True)
+    lines_first, lines_after = active_run(de_column, True)
+    return {
+        "frame_cycles":            raster.h_total * raster.v_total,
+        "line_cycles":             raster.h_total,
+        "active_first_pixel":      pixels_first,
+        "active_pixels_per_line":  pixels_after - pixels_first,
+        "active_first_line":       lines_first,
+        "active_lines":            lines_after - lines_first,
+        "active_pixels":           de_line.count(True) * de_column.count(True),
+        "hsync_start":             hsync_first,
+        "hsync_end":               hsync_after,
+        "hsync_pulses":            raster.v_total,
+        "hsync_high":              int(raster.hsync_high),
+        "vsync_start_line":        vsync_first,
+        "vsync_end_line":          vsync_after,
+        "vsync_pulses":            1,
+        "vsync_high":              int(raster.vsync_high),
+    }
+
+
+def frame_rate_hz(raster, core_ps):
+    return Fraction(10 ** 12, raster.h_total * raster.v_total * core_ps)

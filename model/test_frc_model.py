@@ -12,6 +12,7 @@ import pytest
 
 import frc_model as model
 import make_cases
+import make_raster
 
 ONE = 1 << 16
 
@@ -1157,3 +1158,66 @@ def test_x3_two_repeats_one_skip():
     next_edge = model.span_cycles(vga.v_total * vga.line_ps, 7500)
     assert next_edge - OUTPUT_FRAME == 2429
     assert 4000 + OUTPUT_FRAME - (next_edge + steady.publication) == 1063
+
+
+# --------------------------------------------------------------------------
+# Output raster
+# --------------------------------------------------------------------------
+
+CEA861 = make_raster.RASTERS["cea861"]["raster"]
+
+# register reset values, hsync active high and vsync active low
+RESET_RASTER = model.Raster(2000, 1920, 1928, 1960, 1111, 1080, 1098, 1106, True, False)
+
+
+def test_cea861_figures():
+    figures = model.raster_figures(CEA861)
+    assert figures["frame_cycles"] == 2_475_000
+    assert figures["line_cycles"] == 2200
+    assert figures["active_pixels"] == 1920 * 1080
+    assert (figures["active_first_pixel"], figures["active_pixels_per_line"]) == (0, 1920)
+    assert (figures["active_first_line"], figures["active_lines"]) == (0, 1080)
+    assert (figures["hsync_start"], figures["hsync_end"]) == (2008, 2052)
+    assert (figures["vsync_start_line"], figures["vsync_end_line"]) == (1084, 1089)
+    assert (figures["hsync_high"], figures["vsync_high"]) == (1, 1)
+    assert CEA861.polarity_word() == 3
+
+    # 6.734 ns is 148.50015 MHz, 1 ppm above the standard's 60 Hz
+    assert abs(model.frame_rate_hz(CEA861, 6734) - 60) < Fraction(1, 10000)
+
+
+def test_raster_levels_at_the_edges():
+    assert CEA861.levels(2007, 0) == (False, False, False)
+    assert CEA861.levels(2008, 0) == (False, True, False)
+    assert CEA861.levels(2051, 1084) == (False, True, True)
+    assert CEA861.levels(2052, 1088) == (False, False, True)
+    assert CEA861.levels(0, 1089) == (False, False, False)
+    assert CEA861.levels(1919, 1079) == (True, False, False)
+    assert CEA861.levels(1920, 1079) == (False, False, False)
+
+    # active-low vsync idles high and drops on lines 1098 to 1105
+    assert RESET_RASTER.levels(0, 1097) == (False, False, True)
+    assert RESET_RASTER.levels(0, 1098) == (False, False, False)
+    assert RESET_RASTER.levels(0, 1106) == (False, False, True)
+    figures = model.raster_figures(RESET_RASTER)
+    assert (figures["vsync_start_line"], figures["vsync_end_line"], figures["vsync_high"]) == (1098, 1106, 0)
+
+
+@pytest.mark.parametrize("change", [
+    dict(h_total=1983),
+    dict(v_total=1087),
+    dict(h_active=2049, h_total=2200),
+    dict(h_sync_end=2008),
+    dict(v_sync_end=1126),
+    dict(h_total=4096),
+])
+def test_raster_rules(change):
+    fields = {name: getattr(CEA861, name) for name in CEA861.__dataclass_fields__}
+    fields.update(change)
+    with pytest.raises(ValueError):
+        model.raster_figures(model.Raster(**fields))
+
+
+def test_raster_case_file_is_current():
+    path = Path(make_raster.CASES) / "cea861" / "raster.txt"
+    assert path.read_text() == make_raster.raster_text("cea861", make_raster.RASTERS["cea861"])
