@@ -23,5 +23,6 @@ shift
 # unknown in a run that never pulses cap_rst_n (overspeed), and the
 # controller never sees a frame.
 threads=${SIM_THREADS:-1}
-exec poppy sim -f "$list" --top frc_tb --seed 1 --timescale 1ns/1ps --x-initial 0 \
+top=${SIM_TOP:-frc_tb}
+exec poppy sim -f "$list" --top "$top" --seed 1 --timescale 1ns/1ps --x-initial 0 \
   --threads "$threads" --build-threads "$threads" "$@"
