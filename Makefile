@@ -455,7 +455,7 @@ ci-flow: checks equivalence
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
-    unit-cells-case check-loads-case power-units-case release-sources-case blocked-spares-case
+    unit-cells-case check-loads-case power-units-case release-sources-case blocked-spares-case cea861-check-case
 
 model-test:
 	python3 -m pytest model
@@ -720,6 +720,18 @@ bench-sim-case:
 # The reset check must reject RTL whose response valid has no reset
 reset-check-case:
 	scripts/reset_check.sh case tests/cases/reset_check/config_port_no_reset.patch
+
+# The CEA-861 1080p60 raster of the fast grade at 6.734 ns, held for two
+# whole frames to the reference model's figures. The case must see an hsync
+# end one pixel late rejected. The full run takes about 5 minutes, so CI
+# runs the case alone.
+.PHONY: cea861-check cea861-check-case
+
+cea861-check:
+	scripts/cea861_check.sh run
+
+cea861-check-case:
+	scripts/cea861_check.sh case tests/cases/cea861/hsync_end_one_late.txt
 
 # Status 1 is a rejection, and any other status means the check did not run
 check-loads-case:
