@@ -252,9 +252,9 @@ raster runs with the background color. Software starts the block as
 follows.
 
 1. Write ``SLOT_BASE0`` to ``SLOT_BASE2`` (aligned to 4 KB, 7.37 MB per
-   slot) and ``BACKGROUND``. For the raised revision, write the v1
-   raster's counts (2080 x 1111 total) to the ``OUT_*`` registers, whose
-   reset values give the base raster (2000 x 1111).
+   slot) and ``BACKGROUND``. For the raised revision or the fast grade,
+   write its raster's counts (section 4.5) to the ``OUT_*`` registers,
+   whose reset values give the base raster (2000 x 1111).
 2. Load the coefficient tables through ``COEF_SELECT``, ``COEF_DATA_LOW``
    and ``COEF_DATA_HIGH``. Each word is stored at the next blanking of its
    direction.
@@ -280,6 +280,44 @@ steady lock and enables capture, so the first captured frame is the third
 after the divider write at the earliest. The phase search then takes 32
 frames. On a mode loss the controller writes ``SAFE_DIVIDER`` back and
 starts again by itself.
+
+4.5 Output rasters
+------------------
+
+The base and raised revisions and the fast grade each drive one output
+raster, listed below, with ``core_clk`` as its pixel clock. The counts are written to the ``OUT_*``
+registers in step 1 of the start sequence. The base raster is the
+registers' reset state. The raised raster's sync counts are those of the
+CVT reduced-blanking timing (v1) for 1920 x 1080 at 60 Hz. The fast grade,
+added in release 1.5 at 6.734 ns (148.5 MHz), drives the CEA-861 1080p60
+raster. Sync ends are the first pixel or line after the pulse, as the
+interface specification counts them.
+
+====================  ===============  ===============  ==================
+Register              Base             Raised           Fast
+                      (7.50 ns)        (7.22 ns)        (6.734 ns)
+====================  ===============  ===============  ==================
+Raster                CVT RB v2        CVT RB v1        CEA-861 1080p60
+``OUT_H_TOTAL``       2000             2080             2200
+``OUT_H_ACTIVE``      1920             1920             1920
+``OUT_H_SYNC_START``  1928             1968             2008
+``OUT_H_SYNC_END``    1960             2000             2052
+``OUT_V_TOTAL``       1111             1111             1125
+``OUT_V_ACTIVE``      1080             1080             1080
+``OUT_V_SYNC_START``  1098             1083             1084
+``OUT_V_SYNC_END``    1106             1088             1089
+``OUT_POLARITY``      0x1 (hsync       0x1 (hsync       0x3 (both
+                      high, vsync      high, vsync      high)
+                      low)             low)
+Frame rate            60.006 Hz        59.936 Hz        60.000 Hz
+====================  ===============  ===============  ==================
+
+Only the fast grade's raster has been simulated at its full height. The
+RTL simulation of ``make cea861-check`` held two whole frames to the
+reference model's figures at 6.734 ns, with no stall in active video
+(``runs/cea861_1_5.rst``). The testbench's workload run drives the base
+raster's horizontal counts and polarities in frames of 20 lines (8
+active), and no run drives the raised raster's counts.
 
 5 Supply pins and IR drop
 =========================
