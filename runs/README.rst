@@ -196,4 +196,8 @@ Record                      Decision
                             revision and r39, against release 1.3; the
                             raised round that holds the clock wiring and
                             its non-default spacing
+``cea861_1_5.rst``          the CEA-861 1080p60 raster of the fast grade at
+                            6.734 ns held for two whole frames to the
+                            reference model, its bad case, and why the
+                            check stays out of CI
 ==========================  ==================================================
