@@ -200,4 +200,8 @@ Record                      Decision
                             6.734 ns, the kit's timescale that ran them at
                             6.740 ns, the cause and class of each error, and
                             the fast workload check
+``cea861_1_5.rst``          the CEA-861 1080p60 raster of the fast grade at
+                            6.734 ns held for two whole frames to the
+                            reference model, its bad case, and why the
+                            check stays out of CI
 ==========================  ==================================================
