@@ -663,7 +663,7 @@ reset-check: final
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case bench-fast-case \
 	    gating-proof-case p3-proof-case module-proof-case p4-proof-case release-sources-case spare-scan-case \
-	    lef-compare-case
+	    lef-compare-case cea861-check-case check-crossing-bounds-case bench-fast-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -1183,7 +1183,7 @@ check-crossing-bounds-case:
 
 # Sign-off of the fast grade and the project's checks on its layout
 FAST_CHECKS := check-floorplan-fast check-clocks-fast check-loads-fast scan-check-fast reset-check-fast \
-               lef-compare fast-handoff-check
+               lef-compare fast-handoff-check cea861-check
 
 signoff-fast: fast
 	@failed=; for step in signoff-fast-run $(FAST_CHECKS); do \
