@@ -9,20 +9,44 @@ The FRC block (``frc``) is the pixel-clock regenerator and frame-rate
 converter of the KVM capture bridge. It is a flat hard macro in IHP SG13G2
 with 16 SRAM macros. It captures the triple ADC on ``cap_clk``, stores
 frames in DRAM through a 64-bit AXI4 master and drives a 1920 x 1080
-raster on ``core_clk``. Two revisions are built from one RTL, floorplan,
-pin placement and clock tree. The base revision runs at 7.50 ns
-(133.33 MHz, CVT reduced-blanking v2 raster), and the raised revision at
-7.22 ns (138.5 MHz, v1 raster) is a timing ECO round on the routed base
-layout. Outline, pins and abstract are the same in both, so the chip can
-take either revision without a change of floorplan. The base layout of
-release 1.4, r40, is a metal-only ECO on r39, which is release 1.3's r38
-with 627 spare cells; the ECO holds a width-checked frame's close word
-until a width in the window confirms it. ``rtl/`` holds the RTL of
-release 1.4, and the build derives those of releases 1.3 and 1.2 from it.
-Both revisions pass the sign-off command and the project's own checks
-(``runs/signoff_r40.rst``). Idle
-spare cells, named ``spare_cNN_*`` with inputs tied and outputs open, are
-left for later metal-only fixes.
+raster on ``core_clk``. Three revisions are built from one RTL, floorplan
+and pin placement. They are listed below.
+
+==========  ============  ================  ========================================
+Revision    core_clk      Output raster     Layout
+==========  ============  ================  ========================================
+Base        7.50 ns       CVT RB v2,        r40, release 1.4
+            (133.33 MHz)  2000 x 1111
+Raised      7.22 ns       CVT RB v1,        Timing ECO round on the routed r40
+            (138.5 MHz)   2080 x 1111
+Fast grade  6.734 ns      CEA-861 1080p60,  New layout of release 1.4's synthesized
+            (148.5 MHz)   2200 x 1125       netlist on the base floorplan
+==========  ============  ================  ========================================
+
+The raised revision keeps r40's placement and clock tree and only adds
+cells. The fast grade, added in release 1.5, is placed, stitched, given a
+clock tree and routed anew, with the base revision's ports, pins and pin
+order, outline, keep-out, macros and power grid (specification, section
+12). Its LEF abstract is therefore a drop-in for the base revision's.
+``scripts/compare_lef.py`` (``make lef-compare``), run on the hand-off
+views of the fast grade's layout of commit dd9e330 and of r40, found the
+two abstracts equal in outline, pins (429 with the supplies) and
+obstructions (23 shapes on 12 layers). Only the pins' antenna figures
+differ, and they are not compared, so the chip's antenna check must read
+the abstract of the revision that it takes. Otherwise the chip can take
+any of the three revisions without a change of floorplan.
+
+The base layout of release 1.4, r40, is a metal-only ECO on r39, which is
+release 1.3's r38 with 627 spare cells. The ECO holds a width-checked
+frame's close word until a width in the window confirms it. ``rtl/`` holds
+the RTL of release 1.4, and the build derives those of releases 1.3 and
+1.2 from it. The base and raised revisions pass the sign-off command and
+the project's own checks (``runs/signoff_r40.rst``). The sign-off
+command's timing groups passed on the fast grade's first layout at
+6.734 ns (``runs/fast_1_5.rst``), but no full sign-off of the fast grade
+is recorded yet. Every revision carries idle spare cells, named
+``spare_cNN_*`` with inputs tied and outputs open, for later metal-only
+fixes.
 Ports, registers and packets are specified in the interface document.
 
 2 Outline, keep-out and PLL
@@ -35,8 +59,9 @@ The outline is 2,525 x 1,945 um, with its origin at the south-west corner.
 That corner, 700 x 635 um (9.1% of the outline), is kept out for the pixel
 PLL and its guard ring. The block has no cells, macros, rows, grid, pins
 or wires there on any layer, as ``make check-floorplan`` confirms on the
-routed layout, so the chip places the PLL with its guard ring inside this
-corner and wires it there on any layer.
+routed layout (``make check-floorplan-fast`` on the fast grade's), so the
+chip places the PLL with its guard ring inside this corner and wires it
+there on any layer.
 
 The LEF abstract describes the block as an L shape. Its OVERLAP polygon is
 (700, 0) (2525, 0) (2525, 1945) (0, 1945) (0, 635) (700, 635) in um. Every
@@ -85,36 +110,36 @@ east of the keep-out.
 ===================
 
 Every functional input and output has a register at the port. The
-budgets below are
-the outside share of the port clock's period set by
+budgets below are the outside share of the port clock's period set by
 ``constraints/frc_func.sdc`` and ``constraints/frc_shift.sdc``. The func
 columns give the input and output delay at each revision's core period,
-and the shift column gives 40% of the 40 ns shift period.
+rounded to the picosecond, and the shift column gives 40% of the 40 ns
+shift period.
 
-==================  =============================================  =====  ========  ========  ========  ========  =======
-Interface           Ports                                          Edge   Clock     Func      7.50 ns   7.22 ns   Shift
+==================  =============================================  =====  ========  ========  ========  ========  ========  =======
+Interface           Ports                                          Edge   Clock     Func      7.50 ns   7.22 ns   6.734 ns  Shift
                                                                                     share
-==================  =============================================  =====  ========  ========  ========  ========  =======
-AXI4 master         ``axi_aw*``, ``axi_w*``, ``axi_b*``,           north  core_clk  55% in,   4.125 ns  3.971 ns  16.0 ns
+==================  =============================================  =====  ========  ========  ========  ========  ========  =======
+AXI4 master         ``axi_aw*``, ``axi_w*``, ``axi_b*``,           north  core_clk  55% in,   4.125 ns  3.971 ns  3.704 ns  16.0 ns
                     ``axi_ar*``, ``axi_r*``                                         55% out
-Video out           ``vid_data[23:0]``, ``vid_hsync``,             east   core_clk  40% out   3.000 ns  2.888 ns  16.0 ns
+Video out           ``vid_data[23:0]``, ``vid_hsync``,             east   core_clk  40% out   3.000 ns  2.888 ns  2.694 ns  16.0 ns
                     ``vid_vsync``, ``vid_de``
-Configuration       ``cfg_req_data[31:0]``, ``cfg_req_valid``,     south  core_clk  45% in,   3.375 ns  3.249 ns  16.0 ns
+Configuration       ``cfg_req_data[31:0]``, ``cfg_req_valid``,     south  core_clk  45% in,   3.375 ns  3.249 ns  3.030 ns  16.0 ns
                     ``cfg_req_ready``, ``cfg_rsp_data[31:0]``,                      45% out
                     ``cfg_rsp_valid``, ``cfg_rsp_ready``
-PLL control         ``pll_div[11:0]``, ``pll_phase[4:0]``,         west   core_clk  35% in,   2.625 ns  2.527 ns  16.0 ns
+PLL control         ``pll_div[11:0]``, ``pll_phase[4:0]``,         west   core_clk  35% in,   2.625 ns  2.527 ns  2.357 ns  16.0 ns
                     ``pll_lock``                                                    35% out
-ADC                 ``adc_pixel0[23:0]``, ``adc_pixel1[23:0]``,    west   cap_clk   40% in    4.848 ns  4.848 ns  16.0 ns
+ADC                 ``adc_pixel0[23:0]``, ``adc_pixel1[23:0]``,    west   cap_clk   40% in    4.848 ns  4.848 ns  4.848 ns  16.0 ns
                     ``adc_hsync``, ``adc_vsync``
-Scan, chains 0      ``scan_en``, ``scan_mode``,                    south  core_clk  40% in,   3.000 ns  2.888 ns  16.0 ns
+Scan, chains 0      ``scan_en``, ``scan_mode``,                    south  core_clk  40% in,   3.000 ns  2.888 ns  2.694 ns  16.0 ns
 to 6                ``scan_in[6:0]``, ``scan_out[6:0]``                             40% out
-Scan, chain 7       ``scan_in[7]``, ``scan_out[7]``                south  cap_clk   40% in,   4.848 ns  4.848 ns  16.0 ns
+Scan, chain 7       ``scan_in[7]``, ``scan_out[7]``                south  cap_clk   40% in,   4.848 ns  4.848 ns  4.848 ns  16.0 ns
                                                                                     40% out
-Core reset          ``core_rst_n``                                 south  core_clk  0% in     0 ns      0 ns      0 ns
-Capture reset       ``cap_rst_n``                                  west   cap_clk   0% in     0 ns      0 ns      0 ns
-==================  =============================================  =====  ========  ========  ========  ========  =======
+Core reset          ``core_rst_n``                                 south  core_clk  0% in     0 ns      0 ns      0 ns      0 ns
+Capture reset       ``cap_rst_n``                                  west   cap_clk   0% in     0 ns      0 ns      0 ns      0 ns
+==================  =============================================  =====  ========  ========  ========  ========  ========  =======
 
-The ADC budget is against ``cap_clk`` at 12.12 ns in both revisions. In
+The ADC budget is against ``cap_clk`` at 12.12 ns in every revision. In
 shift, ``pll_lock`` has an input delay of 0 ns, as the resets do. The
 minimum input and output delay is 0 ns on every port. Inputs are driven
 by ``sg13g2_buf_4`` and outputs carry 20 fF. The delays are set against
@@ -131,18 +156,23 @@ published only after the response of its last burst has returned and the
 frame's own end-of-frame measurement has matched the mode entry in use.
 
 The asynchronous inputs and the crossings between the two clocks are
-bounded as listed below, in both modes and at both revisions. Each bound
-is a ``set_max_delay -ignore_clock_latency`` of 7.22 ns, the raised core
-period, which is shorter than either source period.
+bounded as listed below, in both modes and in every revision. Each bound
+is a ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period,
+at most 7.22 ns, which is no longer than either clock's period. The bound is
+held to the core period because the Gray read pointer of the capture FIFO
+steps on consecutive core cycles while the FIFO drains, and a longer
+bound would let two of its steps reach the capture side in the wrong
+order. In shift the bound stays at 7.22 ns in every revision.
 
-======================================  ======================================  ==============
-From                                    To                                      Hold
-======================================  ======================================  ==============
-``core_rst_n``, ``cap_rst_n``           First synchronizer stage of own domain  false path
-``pll_lock``                            Bit synchronizer on ``core_clk``        false path
-``cap_clk`` registers                   ``core_clk`` registers                  false path
-``core_clk`` registers                  ``cap_clk`` registers                   false path
-======================================  ======================================  ==============
+======================================  ======================================  ============  ==========  ===========
+From                                    To                                      Bound, base   Bound,      Hold
+                                                                                and raised    fast grade
+======================================  ======================================  ============  ==========  ===========
+``core_rst_n``, ``cap_rst_n``           First synchronizer stage of own domain  7.22 ns       6.734 ns    false path
+``pll_lock``                            Bit synchronizer on ``core_clk``        7.22 ns       6.734 ns    false path
+``cap_clk`` registers                   ``core_clk`` registers                  7.22 ns       6.734 ns    false path
+``core_clk`` registers                  ``cap_clk`` registers                   7.22 ns       6.734 ns    false path
+======================================  ======================================  ============  ==========  ===========
 
 These four hold checks are the only false paths. No setup path is false
 and no clock group is declared, so every crossing is timed against its
@@ -159,15 +189,19 @@ The block has two functional clocks, asynchronous to each other, listed
 below. Hold uncertainty is 0.05 ns on both, and timing is signed off with
 5% OCV on cells and nets.
 
-============  ====================  ============================  ===========  ====================
+============  ====================  ============================  ===========  ============================
 Clock         Port                  Period, func                  Period,      Setup uncertainty
                                                                   shift
-============  ====================  ============================  ===========  ====================
-core_clk      South edge,           7.50 ns base, 7.22 ns raised  40 ns        0.225 ns (func),
-              x 1262.4 um                                                      1.2 ns (shift)
+============  ====================  ============================  ===========  ============================
+core_clk      South edge,           7.50 ns base, 7.22 ns         40 ns        0.225 ns (func, base and
+              x 1262.4 um           raised, 6.734 ns fast grade                raised), 0.202 ns (func,
+                                                                               fast grade), 1.2 ns (shift)
 cap_clk       West edge,            12.12 ns (82.5 MHz) or        40 ns        0.364 ns (func),
               y 700.14 um           slower                                     1.2 ns (shift)
-============  ====================  ============================  ===========  ====================
+============  ====================  ============================  ===========  ============================
+
+The raised revision keeps the base revision's 0.225 ns, and the fast
+grade's 0.202 ns is 3% of its period.
 
 ``core_clk`` is the output pixel clock. ``cap_clk`` is half the PLL's
 pixel clock, which is ``pll_div`` times the source line rate. The PLL must
@@ -177,26 +211,50 @@ unlocks it.
 4.2 Insertion delay and skew
 ----------------------------
 
-The figures below were measured on the base layout r40 by
-``scripts/check_clocks.py`` (``make check-clocks``), which passed. Skew is
+The figures below were measured by ``scripts/check_clocks.py``. Skew is
 taken over every sink, macro clock pins included. The mean is that of the
 register sinks in the check's per-sink report. The typical corner is not
-measured. The raised revision keeps the clock tree's cells and wiring as
-they are in r40; its new cells and rerouted signal nets change the
-clock's load a little, and there core_clk reads 1.731 to 2.085 ns and
-0.353 ns of skew at the slow corner (target 5% of 7.22 ns, 0.361 ns),
-0.871 to 1.047 ns and 0.176 ns at the fast corner, and cap_clk 1.011 to
-1.122 ns and 0.112 ns at the slow corner.
+measured.
 
-========  ======  =========  =====  ==================  ========
-Clock     Corner  Registers  Macro  Insertion delay     Skew
-                             pins
-========  ======  =========  =====  ==================  ========
-core_clk  slow    7,883      16     1.730 to 2.082 ns   0.352 ns
-core_clk  fast    7,883      16     0.871 to 1.046 ns   0.175 ns
-cap_clk   slow    689        2      1.016 to 1.129 ns   0.114 ns
-cap_clk   fast    689        2      0.449 to 0.514 ns   0.064 ns
-========  ======  =========  =====  ==================  ========
+The base layout r40 was measured by ``make check-clocks``, which passed.
+The raised revision keeps the clock tree's cells and wiring as they are in
+r40. Its new cells and rerouted signal nets change the clock's load a
+little, and there core_clk reads 1.731 to 2.085 ns and 0.353 ns of skew at
+the slow corner (target 5% of 7.22 ns, 0.361 ns), 0.871 to 1.047 ns and
+0.176 ns at the fast corner, and cap_clk 1.011 to 1.122 ns and 0.112 ns at
+the slow corner.
+
+The fast grade has a clock tree of its own, built with the base
+revision's settings. Its targets at 6.734 ns are 0.337 ns of skew (5%) and
+a latest insertion delay of 2.020 ns (30%). It was measured on the fast
+grade's layout of commit dd9e330 with the check of ``make
+check-clocks-fast``, run as below, which reported no failure.
+
+::
+
+    python3 scripts/check_clocks.py build/frc_fast/final/frc.def --settings flow/settings.tcl \
+        --period core_clk=6.734 --report build/clock_sinks_fast.rpt
+
+The figures of both layouts are listed below.
+
+==========  ========  ======  =========  =====  ==================  ========
+Revision    Clock     Corner  Registers  Macro  Insertion delay     Skew
+                                         pins
+==========  ========  ======  =========  =====  ==================  ========
+Base r40    core_clk  slow    7,883      16     1.730 to 2.082 ns   0.352 ns
+Base r40    core_clk  fast    7,883      16     0.871 to 1.046 ns   0.175 ns
+Base r40    cap_clk   slow    689        2      1.016 to 1.129 ns   0.114 ns
+Base r40    cap_clk   fast    689        2      0.449 to 0.514 ns   0.064 ns
+Fast grade  core_clk  slow    7,883      16     1.627 to 1.910 ns   0.284 ns
+Fast grade  core_clk  fast    7,883      16     0.765 to 0.907 ns   0.142 ns
+Fast grade  cap_clk   slow    689        2      1.078 to 1.161 ns   0.083 ns
+Fast grade  cap_clk   fast    689        2      0.491 to 0.520 ns   0.029 ns
+==========  ========  ======  =========  =====  ==================  ========
+
+The fast grade's first layout (run 1 of ``runs/fast_1_5.rst``, commit
+368c1fb) read 1.705 to 1.996 ns and 0.291 ns on core_clk at the slow
+corner. The layout of commit dd9e330 is a later build, and its figures
+above are the ones that apply.
 
 4.3 Resets
 ----------
@@ -260,13 +318,14 @@ follows.
    direction.
 3. Write the mode table entries. ``MODE_HPERIOD`` holds the hsync period
    and, from release 1.3, the hsync width, both counted in ``core_clk``
-   cycles, so its values differ between the revisions. Set the width of
-   every entry that shares its period, line count and polarities with
-   another, such as 640x480 at 60 Hz and 720x480 at 59.94 Hz. Such an
-   entry needs a divider of 384 or more, and its window must start at
-   line 1 or later and end before the frame's last line. From release 1.4
-   such an entry's frames are published about one hsync width after the
-   vsync edge that ends them. A width of zero matches as in release 1.2.
+   cycles, so its values differ between the revisions (table below). Set
+   the width of every entry that shares its period, line count and
+   polarities with another, such as 640x480 at 60 Hz and 720x480 at
+   59.94 Hz. Such an entry needs a divider of 384 or more, and its
+   window must start at line 1 or later and end before the frame's last
+   line. From release 1.4 such an entry's frames are published about one
+   hsync width after the vsync edge that ends them. A width of zero
+   matches as in release 1.2.
 4. Write ``SAFE_DIVIDER`` so that ``cap_clk`` stays below 82.5 MHz at the
    highest line rate in the table, that is ``SAFE_DIVIDER`` x line rate
    below 165 MHz, and at 384 or more while any entry has a width. The
@@ -281,36 +340,78 @@ after the divider write at the earliest. The phase search then takes 32
 frames. On a mode loss the controller writes ``SAFE_DIVIDER`` back and
 starts again by itself.
 
+Because ``MODE_HPERIOD`` counts ``core_clk`` cycles, each revision's mode
+table holds its own values. The table below gives them for the pair named
+in step 3, 640x480 at 60 Hz (25.175 MHz, 800 pixels a line, hsync 96
+pixels) and 720x480 at 59.94 Hz (27.000 MHz, 858 pixels, hsync 62
+pixels). The values were computed with the reference model
+(``model/frc_model.py``): ``core_cycles`` gives the period ``P`` and the
+widths ``W`` rounded to the nearest core cycle, ``width_tolerance`` gives
+``T``, ``period_window`` gives the period match window and
+``ModeEntry.hperiod_word`` the register word. The model test
+``test_vga_and_sd_480_line_figures`` checks ``P``, ``W`` and ``T`` at all
+three periods.
+
+==============================  ============  ============  ============
+Value                           7.50 ns       7.22 ns       6.734 ns
+==============================  ============  ============  ============
+Period ``P``, both modes        4237          4401          4719
+Period match window, +/-        20            21            22
+Width ``W``, 640x480            508           528           566
+Width ``W``, 720x480            306           318           341
+Width tolerance ``T``           35            36            38
+``MODE_HPERIOD``, 640x480       0x01FC108D    0x02101131    0x0236126F
+``MODE_HPERIOD``, 720x480       0x0132108D    0x013E1131    0x0155126F
+==============================  ============  ============  ============
+
+The widths lie more than ``2T`` apart at every period, so with both
+widths set the pair is told apart in every revision.
+
 4.5 Output rasters
 ------------------
 
-The base and raised revisions and the fast grade each drive one output
-raster, listed below, with ``core_clk`` as its pixel clock. The counts are written to the ``OUT_*``
-registers in step 1 of the start sequence. The base raster is the
-registers' reset state. The raised raster's sync counts are those of the
-CVT reduced-blanking timing (v1) for 1920 x 1080 at 60 Hz. The fast grade,
-added in release 1.5 at 6.734 ns (148.5 MHz), drives the CEA-861 1080p60
-raster. Sync ends are the first pixel or line after the pulse, as the
-interface specification counts them.
+Each revision drives one output raster, listed below, with ``core_clk``
+as its pixel clock. The counts are written to the ``OUT_*`` registers in
+step 1 of the start sequence. Sync ends are the first pixel or line after
+the pulse, as section 4.7 of the interface specification counts them. The
+frame rate is one over ``OUT_H_TOTAL`` x ``OUT_V_TOTAL`` core periods.
 
 ====================  ===============  ===============  ==================
-Register              Base             Raised           Fast
+Register              Base             Raised           Fast grade
                       (7.50 ns)        (7.22 ns)        (6.734 ns)
 ====================  ===============  ===============  ==================
 Raster                CVT RB v2        CVT RB v1        CEA-861 1080p60
 ``OUT_H_TOTAL``       2000             2080             2200
 ``OUT_H_ACTIVE``      1920             1920             1920
-``OUT_H_SYNC_START``  1928             1968             2008
-``OUT_H_SYNC_END``    1960             2000             2052
+``OUT_H_SYNC_START``  1928             not given        2008
+``OUT_H_SYNC_END``    1960             not given        2052
 ``OUT_V_TOTAL``       1111             1111             1125
 ``OUT_V_ACTIVE``      1080             1080             1080
-``OUT_V_SYNC_START``  1098             1083             1084
-``OUT_V_SYNC_END``    1106             1088             1089
-``OUT_POLARITY``      0x1 (hsync       0x1 (hsync       0x3 (both
-                      high, vsync      high, vsync      high)
-                      low)             low)
+``OUT_V_SYNC_START``  1098             not given        1084
+``OUT_V_SYNC_END``    1106             not given        1089
+``OUT_POLARITY``      0x1 (hsync       not given        0x3 (both
+                      high, vsync                       high)
+                      low)
 Frame rate            60.006 Hz        59.936 Hz        60.000 Hz
 ====================  ===============  ===============  ==================
+
+The values come from the sources below.
+
+- Base. Every value is the register's reset value, as the register map of
+  the interface specification (section 4.1) gives it and
+  ``rtl/config_port.sv`` sets it. The vsync values, ``OUT_V_SYNC_START``
+  1098 and ``OUT_V_SYNC_END`` 1106, rest on these reset values alone. No
+  project file derives them from the CVT reduced-blanking v2 timing.
+- Raised. The specification gives the totals, 2080 x 1111 (sections 1 and
+  3.1), and the active size is the block's fixed 1920 x 1080. The sync
+  positions and polarities are not given by the specification, nor by any
+  other file of the project. They are to be set by the integrator from
+  the raster's standard (CVT reduced-blanking v1 for 1920 x 1080 at
+  60 Hz), within the limits of section 4.7 of the interface
+  specification.
+- Fast grade. Every value is that of the reference model's CEA-861 raster
+  (``model/make_raster.py``, written to ``tests/cases/cea861/raster.txt``),
+  to which ``make cea861-check`` holds the block.
 
 Only the fast grade's raster has been simulated at its full height. The
 RTL simulation of ``make cea861-check`` held two whole frames to the
@@ -327,7 +428,8 @@ north-south across the core from y 11 to 1932 um, and those over the
 keep-out's columns start at y 636.64 um. The straps are 2.2 um wide at a
 pitch of 37.8 um for each net (``flow/settings.tcl``), with each VDD strap
 18.9 um east of a VSS strap, 66 of each net. The chip connects its grid on
-TopMetal2 through TopVia2 wherever it crosses the straps.
+TopMetal2 through TopVia2 wherever it crosses the straps. The fast grade
+has the same straps, which the abstract comparison of section 1 covers.
 
 The specification limits the static IR drop to 3% per rail, 36.0 mV of the
 1.20 V nominal supply (the kit's typical corner). Sign-off computes the
@@ -335,48 +437,54 @@ block's own drop with the supply applied at all of its TopMetal1 pins, so
 any drop above those pins, in the chip grid and its vias, takes the rest
 of the budget. The shares are listed below.
 
-======================================  ====================  ====================
-Share per rail                          Base (r40)            Raised (round 1)
-======================================  ====================  ====================
-Limit                                   3% (36.0 mV)          3% (36.0 mV)
-Block, from its TopMetal1 pins          0.06% (0.74 mV)       0.06% (0.76 mV)
-Left for the chip grid                  2.94% (35.26 mV)      2.94% (35.24 mV)
-======================================  ====================  ====================
+======================================  ====================  ====================  ====================
+Share per rail                          Base (r40)            Raised (round 1)      Fast grade
+======================================  ====================  ====================  ====================
+Limit                                   3% (36.0 mV)          3% (36.0 mV)          3% (36.0 mV)
+Block, from its TopMetal1 pins          0.06% (0.74 mV)       0.06% (0.76 mV)       not measured
+Left for the chip grid                  2.94% (35.26 mV)      2.94% (35.24 mV)      not given
+======================================  ====================  ====================  ====================
 
 The block's figures are from the sign-off of r40 and of its raised
 revision (``runs/signoff_r40.rst``). The block draws 21.6 mW (base) and
-21.3 mW (raised) on the sign-off workload at the typical corner.
+21.3 mW (raised) on the sign-off workload at the typical corner. The fast
+grade's IR drop and power have not yet been measured by a full sign-off
+(see ``runs/fast_1_5.rst``), so the chip grid's share for it is not given.
 
 6 Test
 ======
 
 The block has full scan with 8 chains. Scan flops are stitched after
-placement, and the chains below were traced through the routed netlist
-(``build/p4/final/frc.v``) by ``scripts/scan_chains.py``. All 8,572 scan
-flops are on a chain (the 30 idle spare flops are not scan flops of the
-design until a fix joins them), no chain inverts between its ports, and the clock of
-each chain agrees with the constraints (chain 7 is timed on ``cap_clk``).
+placement, and the chains below were traced by ``scripts/scan_chains.py``
+through the routed netlists of the base layout (``build/p4/final/frc.v``)
+and of the fast grade's layout of commit dd9e330
+(``build/frc_fast/final/frc.v``), which is stitched after its own
+placement. In both, all 8,572 scan flops are on a chain, no chain inverts
+between its ports, and the clock of each chain agrees with the
+constraints (chain 7 is timed on ``cap_clk``). The idle spare flops (30
+in the base layout, 33 in the fast grade's) are not scan flops of the
+design until a fix joins them.
 
-=====  ========  =====  ============  =============
-Chain  Clock     Flops  Scan in       Scan out
-=====  ========  =====  ============  =============
-0      core_clk  1,126  scan_in[0]    scan_out[0]
-1      core_clk  1,126  scan_in[1]    scan_out[1]
-2      core_clk  1,126  scan_in[2]    scan_out[2]
-3      core_clk  1,128  scan_in[3]    scan_out[3]
-4      core_clk  1,126  scan_in[4]    scan_out[4]
-5      core_clk  1,126  scan_in[5]    scan_out[5]
-6      core_clk  1,125  scan_in[6]    scan_out[6]
-7      cap_clk   689    scan_in[7]    scan_out[7]
-=====  ========  =====  ============  =============
+=====  ========  ===========  ===========  ============  =============
+Chain  Clock     Flops, base  Flops, fast  Scan in       Scan out
+                              grade
+=====  ========  ===========  ===========  ============  =============
+0      core_clk  1,126        1,126        scan_in[0]    scan_out[0]
+1      core_clk  1,126        1,126        scan_in[1]    scan_out[1]
+2      core_clk  1,126        1,126        scan_in[2]    scan_out[2]
+3      core_clk  1,128        1,126        scan_in[3]    scan_out[3]
+4      core_clk  1,126        1,126        scan_in[4]    scan_out[4]
+5      core_clk  1,126        1,126        scan_in[5]    scan_out[5]
+6      core_clk  1,125        1,127        scan_in[6]    scan_out[6]
+7      cap_clk   689          689          scan_in[7]    scan_out[7]
+=====  ========  ===========  ===========  ============  =============
 
 Shift runs at 25 MHz (40 ns) on both clocks with ``scan_en`` and
 ``scan_mode`` high. ``scan_en`` is also the test enable of the clock
 gates. ``scan_mode`` holds the internal resets inactive, but
 ``core_rst_n`` still clears its own reset synchronizer and that of the
-FIFO read side, whose flops are on chain 3, so it must be held high in
-test. Only the func and
-shift modes are timed. In functional operation ``scan_en`` and
+FIFO read side, whose flops are on the ``core_clk`` chains, so it must be
+held high in test. Only the func and shift modes are timed. In functional operation ``scan_en`` and
 ``scan_mode`` must be 0.
 
 The SRAM test pins are tied inside the block, in the SRAM wrappers, as
@@ -402,9 +510,11 @@ The block therefore has no memory test port, and the macro arrays are
 reached only through the functional logic.
 
 The macro outputs below drive nothing. Every other output of a macro and
-every standard cell of both routed netlists drives a load, which ``make
-check-loads`` and ``make check-loads-raised`` check on each build
-(``scripts/check_loads.py``).
+every standard cell of the three routed netlists drives a load, which
+``make check-loads``, ``make check-loads-raised`` and ``make
+check-loads-fast`` check on each build (``scripts/check_loads.py``). On
+the fast grade's netlist of commit dd9e330 the script found no unloaded
+standard cell and the same 132 unused macro output bits.
 
 ==============================================  =================  ====  ===========================================================
 Macro instance                                  Pins               Bits  Reason
@@ -466,22 +576,35 @@ Hold, func, fast                   +0.07 ns (round)      +0.077 ns
 ================
 
 Each revision's views are generated by make and are not kept in the
-repository. They are listed below with the make target that builds
-them.
+repository. The make targets and the folder of each revision are listed
+below.
 
-=========  ====================================  ==========================================
-View       Base, ``make handoff``                Raised, ``make raised-handoff``
-=========  ====================================  ==========================================
-GDS        ``build/frc/handoff/frc.gds``         ``build/frc_raised/handoff/frc.gds``
-LEF        ``build/frc/handoff/frc.lef``         ``build/frc_raised/handoff/frc.lef``
-Netlist    ``build/frc/handoff/frc.v``           ``build/frc_raised/handoff/frc.v``
-SPEF       ``frc_slow.spef``, ``frc_typ.spef``,  The same names in
-           ``frc_fast.spef`` in the same folder  ``build/frc_raised/handoff/``
-SDC        ``frc_func.sdc``, ``frc_shift.sdc``   The same names, func at 7.22 ns with
-                                                 0.225 ns setup uncertainty
-Liberty    ``frc_slow.lib``, ``frc_typ.lib``,    The same names
-           ``frc_fast.lib``
-=========  ====================================  ==========================================
+==========  ===============  ===========================  =============================  ===============================
+Revision    Layout           Views                        Folder                         Checks
+==========  ===============  ===========================  =============================  ===============================
+Base        ``make final``   ``make handoff``             ``build/frc/handoff/``         ``make handoff-check``
+Raised      ``make raised``  ``make raised-handoff``      ``build/frc_raised/handoff/``  ``make raised-handoff-check``
+Fast grade  ``make fast``    ``make fast-handoff``        ``build/frc_fast/handoff/``    ``make fast-handoff-check``,
+                                                                                         ``make lef-compare``
+==========  ===============  ===========================  =============================  ===============================
+
+Every folder holds the views below, under the same names.
+
+=========  ======================================================
+View       Files
+=========  ======================================================
+GDS        ``frc.gds``
+LEF        ``frc.lef``
+Netlist    ``frc.v``
+SPEF       ``frc_slow.spef``, ``frc_typ.spef``, ``frc_fast.spef``
+SDC        ``frc_func.sdc``, ``frc_shift.sdc``
+Liberty    ``frc_slow.lib``, ``frc_typ.lib``, ``frc_fast.lib``
+=========  ======================================================
+
+Each revision's ``frc_func.sdc`` holds its own core period, setup
+uncertainty and crossing bound (sections 3 and 4.1). ``make lef-compare``
+builds the base and fast grade views and compares the two abstracts in
+outline, pins and obstructions (section 1).
 
 The GDS merges the routed layout with the kit's cells and SRAM macros. The
 netlist is the routed one, with scan. The LEF is the abstract of
@@ -498,8 +621,8 @@ libraries loaded and its own corner's SPEF. The corners are slow (1.08 V,
 models at -55 C). Shift-mode timing
 is given by the netlist with ``frc_shift.sdc``, not by the Liberty.
 
-``make handoff-check`` (``make raised-handoff-check`` for the raised
-revision) reads every view back. It checks that the LEF leaves the
+``make handoff-check`` (``make raised-handoff-check`` and ``make
+fast-handoff-check`` for the other revisions) reads every view back. It checks that the LEF leaves the
 keep-out free on every layer, covers the L shape on Metal1 to TopMetal1
 with the OVERLAP outline, leaves TopVia2 and TopMetal2 free and has a pin
 for every netlist port and both supplies. It reads the GDS with KLayout
@@ -513,4 +636,5 @@ without parasitics or a constraint warning. It links each corner's
 Liberty in a wrapper and compares its port slacks with the netlist's
 within 0.02 ns. ``make handoff-check-case`` must see it reject ten
 planted faults. The results on r31 are recorded in
-``runs/handoff_r31.rst``.
+``runs/handoff_r31.rst``. No run of ``make fast-handoff-check`` is
+recorded yet.
