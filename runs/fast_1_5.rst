@@ -123,5 +123,66 @@ and 689 on cap_clk. The layout holds 55,508 placed instances without
 fill (r40 56,653): 7,439 buffers against r40's 8,754, and 3,164 clock
 tree cells against 3,007.
 
-The first run met every target of the plan, so no second attempt was
-made.
+Run 1 met every timing and clock target of the plan, but its abstract
+was no drop-in for the base's (section 3).
+
+3 Runs 2 and 3
+--------------
+
+The LEF comparison of run 1's abstract with r40's (``make lef-compare``)
+failed on 381 of 427 ports:
+
+::
+
+    FAIL pin adc_pixel1[15]: shapes differ, ('Metal3', 'RECT', (0.0, 958.34, 0.72, 958.54)) against ('Metal3', 'RECT', (0.0, 956.66, 0.72, 956.86))
+    FAIL and 361 more
+    compare_lef: FAIL
+
+The pin placer orders each edge's pins by the netlist that it reads, and
+release 1.4's netlist is not release 1.2's, from which r37's pins were
+placed. The fast grade's pin stage now takes every port's shape from the
+base layout's pin stage (``flow/pins_base.tcl``). Design review F1 moved
+the crossing bound to 6.734 ns in the same rebuild.
+
+Run 2 stopped in the route stage, whose check found the repairs on
+global routes leaving one gcell edge over capacity:
+
+::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    Error: route.tcl, 68 repairs leave 1 gcell edges over capacity
+
+The edge (capacity 16, usage 17, upright layers) lies at the mouth of the
+east column's green channel, at the strip's edge beside
+``u_line_buffer_3_green``'s pin edge (x 1,649 to 1,656 um, y 1,310 to
+1,318 um). The macro's write data drivers (``A_DIN[0]`` to ``A_DIN[4]``)
+were placed on that corner, just past the channel's end, where the
+mouth blockage stops. A trial with Metal4's reserve halved moved the
+capacity to 17 and the usage to 18 at the same edge, so it was dropped.
+Run 3 extends the fast grade's mouth blockages 7.2 um (one gcell) past
+each channel along the macros (``mouth_overhang``; 0 in the base).
+
+===============================  ================  ================
+Stage (flow timing, ns)          Run 1             Run 3
+===============================  ================  ================
+Placement, WNS                   -0.28             -0.70
+Behind the tree, WNS / hold      +0.28 / +0.10     +0.49 / +0.10
+Routed, WNS / hold               +0.17 / +0.06     +0.49 / +0.05
+Routed round, after              +0.34 / +0.05     +0.45 / +0.06
+Global route, edges over         0 after repair    0, and 0 after repair
+Router violations, antennas      0, 0              0, 0
+Routed round: added              180               2 (hold)
+Placed instances without fill    55,508            55,798
+===============================  ================  ================
+
+Run 3's placement stage reads worse than run 1's at ideal clocks, on the
+fetch's read request into the vertical scaler's collision register
+(-0.70 ns) and the write data clock gate (-0.41 ns), which the repair
+behind the tree closes. That repair ends 0.21 ns better than run 1's,
+so the routed round needed no setup buffers. The hand-off views of run 3 (``make fast-handoff-check``
+at commit dd9e330) read setup +0.455, +1.678 and +2.065 ns and hold
++0.210, +0.118 and +0.056 ns at the slow, typical and fast corners, and
+the project's clock check reads core_clk 1.627 to 1.910 ns with 0.284 ns
+of skew at the slow corner. The abstract equals r40's in outline, pins
+and obstructions (``make lef-compare``: 429 pins, 0 with other shapes,
+23 obstruction shapes; antenna figures differ on 356 pins).
