@@ -1,0 +1,285 @@
+=====================================
+FRC block build and releases
+=====================================
+
+1 Building
+==========
+
+The tools the project needs are installed on the build machine:
+
+- ``signoff``, the sign-off command, which judges every level
+- the synthesis, place-and-route, simulation and equivalence tools named in
+  ``tools/README.rst``, with their versions and steps
+- OpenROAD and KLayout for pictures, views and the GDS merge
+- Python 3 with pytest, and rumur for the slot-protocol models
+
+The make targets are listed below. ``make ci`` is the test command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - The test command: model tests, testbench with coverage and mutants, flow through placement with its checks, equivalence, early sign-off, floorplan check
+   * - ``make final``
+     - r37 from release 1.2's derived tree (synthesis to routed database and the timing round on it), the functional ECO of release 1.3 on it (r38), the spare cells (r39) and the metal-only ECO of release 1.4 (r40), each to GDS in its ``final/`` folder
+   * - ``make raised``
+     - The raised revision's timing rounds on the base routed database, to GDS in ``build/frc_raised/final/``
+   * - ``make fast``
+     - The fast grade at 6.734 ns: release 1.4's synthesized netlist laid out on the base floorplan with the base's pins, spare cells in its free sites, to GDS in ``build/frc_fast/final/``
+   * - ``make release-sources``
+     - Each older release's RTL tree derived from ``rtl/`` and checked against its file hashes; ``make release-sources-case`` for its bad inputs
+   * - ``make spares``, ``make metal-eco``, ``make spare-picture``
+     - r39 and r40 alone, and the picture of r40's spares
+   * - ``make p3-proof``
+     - Release 1.3's RTL with no mode width written, proved to change no output from reset on against release 1.2; ``make p3-proof-case`` for its bad input
+   * - ``make p4-proof``
+     - Release 1.4's RTL with no mode width written, proved against release 1.3 (the block through release 1.2); ``make p4-proof-case`` for its bad inputs
+   * - ``make frozen-except``, ``make eco-picture``
+     - The base sign-off's frozen exceptions from the ECO's figures, and the picture of the cells that the ECO added
+   * - ``make signoff``
+     - The three revisions and r39, the sign-off command on each, three at a time, and the project's own checks; ``SIGNOFF_FLAGS=--record`` or ``--release`` passes through
+   * - ``signoff run signoff/frc_drc_extra.toml --only drc``
+     - DRC with the kit's extra rules on the base (``-D revision=frc_raised`` or ``frc_fast`` for the others), about an hour
+   * - ``make handoff``
+     - GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode in ``build/frc/handoff/``
+   * - ``make raised-handoff``
+     - The same views of the raised revision, constrained at 7.22 ns, in ``build/frc_raised/handoff/``
+   * - ``make fast-handoff``
+     - The same views of the fast grade, constrained at 6.734 ns, in ``build/frc_fast/handoff/``
+   * - ``make handoff-check``, ``make raised-handoff-check``, ``make fast-handoff-check``
+     - Every view read back at every corner, setup at least 0 and hold at least 0.030 ns at the fast corner, and ``make handoff-check-case`` for its bad inputs
+   * - ``make lef-compare``
+     - The fast grade's abstract against the base's: outline, pins and obstructions; ``make lef-compare-case`` for its bad input
+   * - ``make check-crossing-bounds``
+     - Every crossing bound of the constraints against the core period of each revision and the shift mode; ``make check-crossing-bounds-case`` for its bad input
+   * - ``make unit-cells``
+     - Logic cells and flops of each unit, for the specification's size table
+   * - ``make model``
+     - The slot-protocol models, outside CI
+   * - ``make check-cases``
+     - Each of the project's own checks rejecting its bad input
+   * - ``make mutant-proof``
+     - Proof that each mutant survivor listed in the Makefile changes no output from reset on
+   * - ``make check-loads``, ``make check-loads-raised``
+     - Every standard cell of the routed netlist drives a load; unused macro outputs listed
+   * - ``make power-units POWER_SIGNOFF=... POWER_NETLIST=...``
+     - Sign-off's power by group, unit, ungated register and clock gate
+   * - ``make gating-proof``
+     - Each unit's RTL in the last release's tree, proved to change no output from reset on; ``make gating-proof-case`` for its bad input
+   * - ``make module-proof``
+     - The changed scaler modules, one change group at a time, proved alone against the last release with free inputs; ``make module-proof-case`` for its bad input
+   * - ``make power-window``
+     - Power of a routed layout from the workload on its own netlist, over the whole run and over the counted window, by group, unit and part of the clock tree; ``make power-window-case`` for its bad input
+   * - ``make bench-sim``
+     - The testbench's twelve runs in the team's simulator
+   * - ``make bench-fast``
+     - The workload at the fast grade's 6.734 ns in the team's simulator, judged on the clock that ran, pixels per cycle, dropped samples and FIFO backlog (``runs/bench_1_5.rst``); ``make bench-fast-case`` for its bad inputs
+
+``build/`` may be a link to a cache folder. Every result rebuilds from the
+committed files.
+
+2 Deliverables
+==============
+
+Integration receives the items below for each revision, each built from a
+clean checkout by the make target named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base, 7.50 ns
+     - Raised, 7.22 ns
+     - Fast grade, 6.734 ns
+   * - Routed database and DEF
+     - ``make final``: ``build/p4/17_metal.odb`` (r37, r38 and r39 first, in ``build/frc/``, ``build/p3/`` and ``build/p4/``)
+     - ``make raised``: ``build/frc_raised/round_1.odb``
+     - ``make fast``: ``build/frc_fast/14_spares.odb``
+   * - GDS
+     - ``make final``: ``build/p4/final/frc.gds``
+     - ``make raised``: ``build/frc_raised/final/frc.gds``
+     - ``make fast``: ``build/frc_fast/final/frc.gds``
+   * - Sign-off results
+     - ``make signoff``: ``build/signoff/frc/`` (r39: ``build/signoff/frc_spares/``)
+     - ``make signoff``: ``build/signoff/frc_raised/``
+     - ``make signoff``: ``build/signoff/frc_fast/``
+   * - Scripts and their figures
+     - ``eco/p4/`` (spare cells, metal-only ECO and its routing with every other net held), ``runs/spares_r39.rst``, ``runs/metal_eco_1_4.rst``; release 1.3's functional ECO in ``eco/p3/``, ``runs/eco_p3.rst``
+     - ``eco/round.tcl``, ``eco/round_route.tcl`` (routing with the clock wiring held), ``eco/round_final.tcl``, ``eco/settings.tcl``, ``runs/signoff_r40.rst``
+     - ``flow/`` with ``flow/settings_fast.tcl`` and ``flow/pins_base.tcl``, ``eco/p4/spares.tcl``, ``runs/fast_1_5.rst``
+   * - LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner
+     - ``make handoff``: ``build/frc/handoff/``
+     - ``make raised-handoff``: ``build/frc_raised/handoff/``
+     - ``make fast-handoff``: ``build/frc_fast/handoff/``
+   * - Views read back at every corner, GDS included
+     - ``make handoff-check``
+     - ``make raised-handoff-check``
+     - ``make fast-handoff-check``, and ``make lef-compare`` against the base's abstract
+   * - Integration notes
+     - ``doc/integration.rst``
+     - same
+     - same
+
+Releases 1.0 to 1.4 stay buildable at their commits 249b7e2, af67dc6,
+516d9ad, 762b59d and 3ce0d90.
+
+3 RTL freeze
+============
+
+The RTL was frozen at commit 81d7f78. It changed after freeze for four
+reasons, each named in its commit and without a change of ports, macros or
+floorplan: the reset-domain fix of design review R16 (commit 2775298), the
+publication rule of design review R12, the registers that the size
+table showed to serve no function, and the clock gating of release 1.2,
+each group's commit naming the power report (section and saving) that
+gives its reason. An RTL change needs a reason from a report, a review or
+a failing test. Release 1.3's change, the mode table's hsync width of
+design review P3, was made after sign-off as a functional ECO, and
+release 1.4's, the width confirmation of design review W2, as a
+metal-only ECO on spare cells. ``rtl/`` holds release 1.4's RTL. Each
+change is kept as a patch (``eco/p3/rtl.patch``, ``eco/p4/rtl.patch``), and
+make derives release 1.3's and release 1.2's trees from ``rtl/`` by
+reversing them, each checked against its release's file hashes in
+``eco/sources/`` before it is read, so that ``make final`` rebuilds r37 from
+release 1.2's tree. At freeze the placed cells took
+0.961 mm2 and the macros 1.412 mm2. At 54% utilization of the core less the
+keep-out this needs 4.39 mm2 of core less keep-out, so with the 700 x 635 um
+keep-out (0.44 mm2) and a 10 um core margin the outline at 1.3:1 is
+2525 x 1945 um, the locked outline.
+
+4 Repository
+============
+
+The folders of the repository hold the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Content
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file, top ``frc``
+   * - ``tb/``
+     - Self-checking testbench and the reset and scan checks' benches
+   * - ``model/``
+     - Python reference model, case generator, slot-protocol models
+   * - ``tests/cases/``
+     - Generated test cases and the hand-written bad inputs
+   * - ``constraints/``
+     - SDC for the ``func`` and ``shift`` modes
+   * - ``flow/``
+     - Layout stages and settings
+   * - ``eco/``
+     - The functional ECO of release 1.3 (``eco/p3/``), the spare cells and metal-only ECO of release 1.4 (``eco/p4/``), the releases' file hashes (``eco/sources/``), and the raised revision's timing rounds and their margins
+   * - ``scripts/``
+     - The project's own checks
+   * - ``signoff/``
+     - Sign-off configuration and locked limits
+   * - ``doc/``
+     - Specification, interface, design review, slot protocol, integration notes
+   * - ``runs/``
+     - Run table, run records and sign-off excerpts
+   * - ``tools/``
+     - Tool commands, synthesis script and tool versions
+
+The block is flat, so there is no timing across a hierarchy to run.
+
+5 Closed and open items
+=======================
+
+5.1 Closed
+----------
+
+Closed in release 1.5: the fast grade at 6.734 ns (``runs/fast_1_5.rst``),
+the crossing bound taken from the core period in force (design review
+F1), and the testbench's runs keeping 1 ps of precision in the team's
+simulator (``runs/bench_1_5.rst``).
+
+Closed in release 1.4: design review W2, a change in the last line of a
+window that ends there, now held at the close word until a width in the
+window confirms the frame (``same_rate`` switches 640x480 to 720x480 at
+pixel 300 of line 524: it fails on release 1.3's RTL and passes on
+release 1.4's, ``runs/bench_1_4.rst``; planted fault
+``width_confirmation_removed``); the last-line rule for software stays
+(review X1), and windows of width-set entries start at line 1 or later
+(X2). ``rtl/`` holds the delivered RTL, and the base layout carries spare
+cells for later metal-only fixes. The raised revision's timing round
+keeps r40's clock wiring and the tree's non-default spacing, so its
+core_clk skew stays at 0.353 ns (0.368 ns in the first release run of
+1.4, over the project's 0.361 ns).
+
+Closed in release 1.3: design review P3, a change between two modes of
+equal hsync period, line count and polarities (640x480 at 60 Hz and
+720x480 at 59.94 Hz), now told apart by the hsync width, with the torn
+frame aborted (``same_rate``, planted fault ``width_check_removed``); the
+review of the change, whose rules for W2 and W4 entered the interface
+specification and whose W3 is run (``mode_change``, ``same_rate``); mutant
+survivor 99, the phase not cleared when a search restarts, caught by
+``sync_coincident``; and the gating of the horizontal filters (S3), proved
+on the horizontal scaler alone with free inputs
+(``runs/module_proof_1_3.rst``).
+
+5.2 Open
+--------
+
+The items below are open. Each is described where the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Item
+     - Described in
+   * - O1
+     - A change in a window's last line toward a mode whose hsync width lies inside the entry's window is published where an entry breaks the last-line rule (review X1), and a backlog at the close word can add one repeat and one skip (X3). The rule stays for software.
+     - ``doc/design_review.rst`` section 5
+   * - O2
+     - Two weaknesses found while the release 1.4 bench was written: a width one cycle before the close word reaches the head counts, and after a core reset two edges start no width.
+     - ``doc/design_review.rst`` section 5
+   * - O3
+     - Modes that agree in period, line count, polarities and hsync width within twice the tolerance stay indistinguishable, such as CVT pairs of one line rate (design review W1).
+     - ``doc/design_review.rst`` section 4
+   * - O4
+     - The vertical filter pipelines' gating (S1) is not proved against release 1.1, and the horizontal coefficient read's proof at the sampled pixels stayed undecided. The read enables of the single-port macros rest on the macro's operation table.
+     - ``runs/module_proof_1_3.rst``
+   * - O5
+     - The direct proof of release 1.4 against release 1.3 on the whole block stayed undecided at 2,320 s. The block is proved equal through release 1.2 from both sides.
+     - ``runs/p4_proof.rst``
+   * - O6
+     - Six mutants of release 1.1 survive in the draw (survivor 1 proved by ``make mutant-proof``).
+     - ``runs/mutants_r30.rst``
+   * - O7
+     - The testbench's twelve runs take about 43.5 s, over the 40 s that sign-off notes.
+     - ``runs/bench_1_4.rst``
+   * - O8
+     - The locked testbench cannot run ``same_rate`` at 6.734 ns, because its width pair lists only the 7.50 and 7.22 ns table values, so the W2 step is not run at the fast grade's period. With cases that list 6.734 ns values all twelve runs pass (a diagnostic, no project check).
+     - ``runs/bench_1_5.rst`` section 2
+   * - O9
+     - The interface specification does not state which line's period ``MEAS_HSYNC_PERIOD`` shows at a read, nor the spread of a reading.
+     - ``doc/design_review.rst`` section 6
+   * - O10
+     - ``scripts/power_activity.sh`` lists the kit's cell models ahead of the bench, whose 10 ps precision would run 6.734 ns as 6.740 ns. The flow's power step was not run on r40 or on the fast grade.
+     - ``runs/bench_1_5.rst`` section 4, ``runs/power_window_r32.rst``
+   * - O11
+     - r39 was judged without the checks that run the testbench, whose W2 step fails on release 1.3's RTL by design.
+     - ``runs/spares_r39.rst``
+   * - O12
+     - The raised revision's round keeps the clock tree's non-default spacing beside its trunk on Metal3 to Metal5 only.
+     - ``runs/signoff_r40.rst`` section 2
+   * - O13
+     - The hand-off views read setup 0.13 to 0.15 ns under sign-off at the slow corner, because the kit's cell views are slower than sign-off's on the vertical filters' paths.
+     - ``runs/fast_1_5.rst``, ``runs/signoff_r40.rst``
+   * - O14
+     - The IR drop is fed at the block's TopMetal1 pins, not at bump positions, and the density rules were not run.
+     - ``runs/signoff_r40.rst``
+   * - O15
+     - The overspeed run has no planted fault that it catches at RTL, and cannot pass in four states in the team's simulator.
+     - ``runs/bench_1_4.rst``
+   * - O16
+     - Release 1.4 was first judged at commit 48298eb on an r40 built while two makes ran in one build folder. The release run at 3ce0d90 judges the r40 that every clean build gives.
+     - ``runs/signoff_r40.rst``
+   * - O17
+     - The fast grade's spare cells are placed into the routed block's free sites, as r39's were, not ahead of routing.
+     - ``runs/fast_1_5.rst``
