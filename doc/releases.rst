@@ -283,3 +283,6 @@ The items below are open. Each is described where the last column says.
    * - O17
      - The fast grade's spare cells are placed into the routed block's free sites, as r39's were, not ahead of routing.
      - ``runs/fast_1_5.rst``
+   * - O18
+     - No project document gives the raised raster's sync positions, and the base raster's vertical sync (lines 1098 to 1106) is the register reset value, not compared with the CVT reduced-blanking v2 timing.
+     - ``doc/integration.rst`` section 4.5

@@ -105,6 +105,26 @@ read with no cell between macro and register, kept the same slack
 (``raised_r31.rst``). Its slack is sign-off's slack check on its routed
 database.
 
+The fast grade's runs at 6.734 ns are listed below. Each is a new layout
+of release 1.4's synthesized netlist (40,325 cells) on the base
+floorplan, with 8 threads. Slack is the flow's own, on the extracted
+routed block after the routed round, with sign-off's cell views and the
+kit's; area is the placed cell area without macros and fill, spares
+included, counted as in ``fast_1_5.rst``.
+
+===  ======  ============  ========  ========  =========  ========  ==========  ==========
+Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
+===  ======  ============  ========  ========  =========  ========  ==========  ==========
+f1   40,325  GDS           +0.34     0.00      +0.05      0         0           0.983
+f2   40,325  global route  not kept  not kept  not kept   1         not routed  not kept
+f3   40,325  GDS           +0.45     0.00      +0.06      0         0           0.986
+===  ======  ============  ========  ========  =========  ========  ==========  ==========
+
+Run f1 placed its own pins, so its abstract was no drop-in for the
+base's; f2 took the base's pins and stopped on one gcell edge over
+capacity after the repairs on global routes; f3 is the released fast
+grade (``fast_1_5.rst``). Overflow is that left after the repairs.
+
 The records below cover the runs that decided something.
 
 ==========================  ==================================================
@@ -204,4 +224,11 @@ Record                      Decision
                             6.734 ns held for two whole frames to the
                             reference model, its bad case, and why the
                             check stays out of CI
+``fast_1_5.rst``            r40 and the raised revision timed at 6.734 ns
+                            by path class, and the fast grade's runs f1 to
+                            f3: the pins taken from the base, the channel
+                            mouths kept free past each channel
+``signoff_1_5.rst``         record and release runs of release 1.5: the
+                            three revisions and r39, the project checks,
+                            the hand-off views and the extra DRC rules
 ==========================  ==================================================
