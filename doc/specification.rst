@@ -905,19 +905,21 @@ The flow's own timing reads the fast grade's slack at each stage as
 below. The first column is what the plan expected: the base flow's
 stages on r37 at 7.50 ns (-0.16, +0.81, +0.76 and +0.61 ns) moved by the
 period and the uncertainty (0.743 ns), and the repair margins where a
-stage repairs. The second is the first fast grade run
-(``runs/fast_1_5.rst``), whose placement stage already repairs to the
-shorter period.
+stage repairs. The others are the first fast grade run and the released
+one, run 3, which takes the base's pins and keeps the channel mouths free
+one gcell past each channel (``runs/fast_1_5.rst``). Their placement
+stages already repair to the shorter period.
 
-================================  ==================  ==================
-Stage (flow timing, slow corner)  Expected            Run 1
-================================  ==================  ==================
-Placement, ideal clocks           -0.9 ns             -0.28 ns
-Behind the tree, repaired         +0.20 ns (margin)   +0.28 ns
-Routed, before the round          +0.02 ns            -0.03 ns
-After the routed round            +0.20 ns            +0.34 ns
-Sign-off, slow corner             +0.20 ns            +0.446 ns
-================================  ==================  ==================
+================================  ==================  ==================  ==================
+Stage (flow timing, slow corner)  Expected            Run 1               Run 3
+================================  ==================  ==================  ==================
+Placement, ideal clocks           -0.9 ns             -0.28 ns            -0.70 ns
+Behind the tree, repaired         +0.20 ns (margin)   +0.28 ns            +0.49 ns
+Routed, before the round          +0.02 ns            -0.03 ns            +0.45 ns
+After the routed round            +0.20 ns            +0.34 ns            +0.45 ns
+Sign-off, slow corner             +0.20 ns            +0.446 ns           +0.522 ns
+Hand-off views, slow corner       +0.06 ns            not built           +0.455 ns
+================================  ==================  ==================  ==================
 
 Utilization is expected to stay within the target of 54% (one point),
 since the repair adds buffers in place of the ECO cones' duplicates.
