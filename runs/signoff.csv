@@ -20,6 +20,27 @@ frc,setup_slack_ns,0.556435
 frc,synth_cells,40325
 frc,timed_endpoints,45682
 frc,wire_length_um,3.94891e+06
+frc_fast,bench_capture_dropped_samples,0
+frc_fast,bench_cycles,340108
+frc_fast,bench_output_pixels_per_cycle,1
+frc_fast,bench_workload_backlog_words,238
+frc_fast,bench_workload_cap_clk_ns,12.12
+frc_fast,bench_workload_end_ns,2.55081e+06
+frc_fast,bench_workload_start_ns,1.35084e+06
+frc_fast,bench_workload_write_stall_cycles,369
+frc_fast,cell_area_um2,994342
+frc_fast,core_area_um2,4.80951e+06
+frc_fast,die_area_um2,4.91112e+06
+frc_fast,excepted_endpoints,2174
+frc_fast,exceptions,20
+frc_fast,hold_slack_ns,0.068479
+frc_fast,max_delays_ns,13.954
+frc_fast,period_ns,6.734
+frc_fast,power_mw,21.5864
+frc_fast,setup_slack_ns,0.522197
+frc_fast,synth_cells,40325
+frc_fast,timed_endpoints,45674
+frc_fast,wire_length_um,3.77162e+06
 frc_raised,bench_capture_dropped_samples,0
 frc_raised,bench_cycles,340108
 frc_raised,bench_output_pixels_per_cycle,1
