@@ -192,10 +192,16 @@ The block is flat, so there is no timing across a hierarchy to run.
 5.1 Closed
 ----------
 
-Closed in release 1.5: the fast grade at 6.734 ns (``runs/fast_1_5.rst``),
-the crossing bound taken from the core period in force (design review
-F1), and the testbench's runs keeping 1 ps of precision in the team's
-simulator (``runs/bench_1_5.rst``).
+Closed in release 1.5: the fast grade at 6.734 ns for the CEA-861
+1080p60 raster, a new layout of release 1.4's netlist on the base
+floorplan whose abstract equals the base's, signed off with +0.522 ns of
+setup at the slow corner and +0.455 ns on its hand-off views
+(``runs/fast_1_5.rst``, ``runs/signoff_1_5.rst``); the review of its plan
+(design review F1 to F4), with the crossing bound taken from the core
+period in force; the CEA-861 raster held to the model for two frames
+(``runs/cea861_1_5.rst``); the workload judged at 6.734 ns; and the
+testbench's runs keeping 1 ps of precision in the team's simulator
+(``runs/bench_1_5.rst``).
 
 Closed in release 1.4: design review W2, a change in the last line of a
 window that ends there, now held at the close word until a width in the
@@ -269,7 +275,7 @@ The items below are open. Each is described where the last column says.
      - The raised revision's round keeps the clock tree's non-default spacing beside its trunk on Metal3 to Metal5 only.
      - ``runs/signoff_r40.rst`` section 2
    * - O13
-     - The hand-off views read setup 0.13 to 0.15 ns under sign-off at the slow corner, because the kit's cell views are slower than sign-off's on the vertical filters' paths.
+     - The hand-off views read setup 0.07 ns (fast grade) to 0.15 ns (raised) under sign-off at the slow corner, because the kit's cell views are slower than sign-off's.
      - ``runs/fast_1_5.rst``, ``runs/signoff_r40.rst``
    * - O14
      - The IR drop is fed at the block's TopMetal1 pins, not at bump positions, and the density rules were not run.
