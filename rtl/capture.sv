@@ -86,6 +86,7 @@ module capture
   logic                 vsync_polarity;
   logic [11:0]          hsync_width;
   logic [LINE_BITS-1:0] vsync_width;
+  logic                 vsync_settled;
   logic                 line_start;
   logic                 vsync_edge;
 
@@ -100,7 +101,8 @@ module capture
     .level_previous (hsync_previous),
     .count_enable   (1'b1),
     .polarity       (hsync_polarity),
-    .active_width   (hsync_width)
+    .active_width   (hsync_width),
+    .settled        ()
   );
 
   // vsync runs are counted in lines
@@ -114,20 +116,24 @@ module capture
     .level_previous (vsync_previous),
     .count_enable   (line_start),
     .polarity       (vsync_polarity),
-    .active_width   (vsync_width)
+    .active_width   (vsync_width),
+    .settled        (vsync_settled)
   );
 
   // active edges
   // While capture runs the matched entry's polarities are used. A capture
   // reset clears the measured ones, and an active-high vsync would then
-  // move the first frame start after the reset by a whole frame.
+  // move the first frame start after the reset by a whole frame. Otherwise
+  // vsync edges count only once both vsync levels have a whole run, so
+  // that no frame is measured from an edge of the wrong level.
   logic hsync_active_level;
   logic vsync_active_level;
 
   assign hsync_active_level = fifo_reset_n ? window_hsync_polarity : hsync_polarity;
   assign vsync_active_level = fifo_reset_n ? window_vsync_polarity : vsync_polarity;
   assign line_start         = hsync == hsync_active_level && hsync_previous != hsync_active_level;
-  assign vsync_edge         = vsync == vsync_active_level && vsync_previous != vsync_active_level;
+  assign vsync_edge         = vsync == vsync_active_level && vsync_previous != vsync_active_level
+                              && (fifo_reset_n || vsync_settled);
 
   // ------------------------------------------------------------------------
   // Position of the present pair

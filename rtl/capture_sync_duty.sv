@@ -15,7 +15,8 @@ module capture_sync_duty #(
   input  logic             count_enable,
 
   output logic             polarity,
-  output logic [WIDTH-1:0] active_width
+  output logic [WIDTH-1:0] active_width,
+  output logic             settled
 );
 
   localparam logic [WIDTH-1:0] RUN_MAX = '1;
@@ -24,6 +25,11 @@ module capture_sync_duty #(
   logic [WIDTH-1:0] run_length;
   logic [WIDTH-1:0] high_length;
   logic [WIDTH-1:0] low_length;
+  logic             run_whole;
+  logic             high_whole;
+  logic             low_whole;
+  logic [WIDTH-1:0] high_compared;
+  logic [WIDTH-1:0] low_compared;
 
   logic             run_clock;
   logic             high_clock;
@@ -55,6 +61,16 @@ module capture_sync_duty #(
     end
   end
 
+  // A reset cuts the run in progress, so the run counts as whole only
+  // from the first transition after the reset
+  always_ff @(posedge run_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      run_whole <= 1'b0;
+    end else if (transition) begin
+      run_whole <= 1'b1;
+    end
+  end
+
   // last complete run of each level
   clock_gate u_high_gate (
     .clock       (cap_clk),
@@ -73,25 +89,36 @@ module capture_sync_duty #(
   always_ff @(posedge high_clock or negedge reset_n) begin
     if (!reset_n) begin
       high_length <= '0;
+      high_whole  <= 1'b0;
     end else begin
       high_length <= run_length;
+      high_whole  <= run_whole;
     end
   end
 
   always_ff @(posedge low_clock or negedge reset_n) begin
     if (!reset_n) begin
       low_length <= '0;
+      low_whole  <= 1'b0;
     end else begin
       low_length <= run_length;
+      low_whole  <= run_whole;
     end
   end
 
-  // The shorter level is the active one, and a tie reads as active low
+  // The shorter level is the active one, and a tie reads as active low.
+  // A level with no whole run since reset counts as saturated, so that a
+  // run cut by a capture reset is never taken for the active one.
+  assign high_compared = high_whole ? high_length : RUN_MAX;
+  assign low_compared  = low_whole ? low_length : RUN_MAX;
+
   always_ff @(posedge cap_clk or negedge reset_n) begin
     if (!reset_n) begin
       polarity <= 1'b0;
+      settled  <= 1'b0;
     end else begin
-      polarity <= high_length < low_length;
+      polarity <= high_compared < low_compared;
+      settled  <= high_whole && low_whole;
     end
   end
 

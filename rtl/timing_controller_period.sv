@@ -73,8 +73,13 @@ module timing_controller_period (
         settling <= 1'b1;
         count    <= '0;
       end else if (hsync_polarity != polarity_last) begin
+        // The count runs on from the last edge, so that the period still
+        // saturates 65,535 cycles after it. A saturation load that this
+        // cycle skips is made in the next one.
         counting <= 1'b0;
-        count    <= '0;
+        if (!count_end && count != 16'hFFFF) begin
+          count <= count + 16'd1;
+        end
       end else if (active_edge && settling) begin
         settling <= 1'b0;
       end else if (active_edge) begin
