@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 60000                       # size ceiling; first estimate about 30,000
+cells = 30000                       # about 30,000 cells; sign-off allows 1.5 times
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
