@@ -286,7 +286,7 @@ Addr     Name                    Access  Reset        Fields
 0x32     ``COUNT_SKIPPED``       RO      0            15:0 published frames never shown
 0x33     ``COUNT_REPEATED``      RO      0            15:0 output frames that repeated a slot
 0x34     ``COUNT_UNDERRUN``      RO      0            15:0 output lines with a substituted pixel
-0x35     ``COUNT_OVERFLOW``      RO      0            15:0 capture FIFO overflows
+0x35     ``COUNT_OVERFLOW``      RO      0            15:0 frames ended by a capture FIFO overflow
 0x36     ``COUNT_WRITE_ERROR``   RO      0            15:0 write responses other than OKAY
 0x37     ``COUNT_READ_ERROR``    RO      0            15:0 read beats other than OKAY
 0x38     ``COEF_SELECT``         RW      0            5:0 phase, 6 direction (0 vertical, 1 horizontal)
@@ -302,6 +302,31 @@ Addr     Name                    Access  Reset        Fields
 The mode table has 8 entries (i = 0 to 7) at addresses 0x40 to 0x7F.
 Addresses 0x45+8i to 0x47+8i hold no register. Counters saturate at
 0xFFFF.
+
+Each counter changes one or two ``core_clk`` edges after the edge of its
+event, as listed below.
+
+=====================  ==================================================================  =====
+Counter                Edge of the event                                                   Delay
+=====================  ==================================================================  =====
+``COUNT_PUBLISHED``    Publication (section 4.5)                                           1
+``COUNT_ABORTED``      Abort (section 4.5)                                                 1
+``COUNT_SKIPPED``      Publication that replaces an N not yet taken                        1
+``COUNT_REPEATED``     Take, which samples ``output_frame_start``                          1
+``COUNT_UNDERRUN``     Sampling of the ``pixel_request`` of the line's first substituted   2
+                       pixel (section 5.1)
+``COUNT_OVERFLOW``     Read of an abort word with the overflow bit from the capture FIFO   1
+``COUNT_WRITE_ERROR``  Transfer of a write response other than OKAY                        2
+``COUNT_READ_ERROR``   Transfer of a read beat other than OKAY                             2
+=====================  ==================================================================  =====
+
+``COUNT_OVERFLOW`` gains one for each abort word with the overflow bit
+(section 5.4) that the frame buffer takes, so an abort word that a capture
+disable or a reset drops from the FIFO is not counted.
+
+A clear acts at the edge that takes its data word (section 3.3). A count
+that falls on the same edge is applied after the clear, so the counter
+then holds 1.
 
 4.2 Status
 ----------
@@ -679,7 +704,9 @@ taps are source lines ``floor(ys) - 1`` to ``floor(ys) + 2``, and the
 horizontal taps are columns ``floor(xs) + j - (HTAPS - 1) / 2`` for j = 0
 to HTAPS - 1 (integer division). Taps outside the frame are replaced by
 its first or last line or column. The phase of each direction is bits
-15:10 of its position.
+15:10 of its position. ``H_OFFSET`` is taken for each output line in the
+cycle of its ``output_line_start`` (section 5.1), so each output line
+uses one value throughout.
 
 A coefficient word holds one signed 10-bit coefficient for each tap, tap
 j in bits ``10j + 9`` to ``10j``, and unity is 256. Each direction has 64
@@ -712,7 +739,8 @@ In active video, a pixel that the scalers could not produce in time (a
 late source line) or that uses a sample read with an error is replaced by
 the background color, and the rest of that line is also background after
 a late pixel. ``COUNT_UNDERRUN`` counts each output line with any such
-pixel.
+pixel. A ``BACKGROUND`` write reaches the video port two cycles after it
+takes effect (section 3.3), also inside a line.
 
 5 Internal interfaces
 =====================
@@ -726,9 +754,12 @@ The raster generator runs lead counters ahead of the video port. The
 port shows lead-counter cycle t in cycle t + ``PIXEL_LATENCY`` + 1
 (``PIXEL_LATENCY`` is 7, in ``frc_pkg``), and until the first lead cycle
 reaches it the port shows ``vid_de`` and ``vid_data`` at zero and both
-syncs inactive. ``pixel_request`` is high for ``OUT_H_ACTIVE`` cycles on
-each active line, and the horizontal scaler returns the pixel for each
-request ``PIXEL_LATENCY`` cycles later on ``pixel_data``.
+syncs inactive. After a core reset, lead cycle 0 (h = 0, v = 0) reaches
+the port at the 11th rising edge of ``core_clk`` after ``core_rst_n``
+rises, so the 12th edge is the first to sample it. ``pixel_request`` is
+high for ``OUT_H_ACTIVE`` cycles on each active line, and the horizontal
+scaler returns the pixel for each request ``PIXEL_LATENCY`` cycles later
+on ``pixel_data``.
 ``output_line_start`` pulses with ``output_line`` = y at the first
 blanking cycle (h = ``OUT_H_ACTIVE``, in the lead counter) of the line
 before line y, so it comes at least 64 cycles ahead of the first request
@@ -760,11 +791,20 @@ high, never in the cycle of ``output_line_start`` or
 ``output_frame_start``. At each ``output_line_start`` both scalers drop
 what is left of the previous line.
 
-Each stored source line keeps the first and the last 8-pixel group that
-holds a beat read with an error. ``sample_error`` marks every entry whose
-group lies in that span for any of its four tap lines. This is exact for
-one run of bad beats in a line, such as one bad burst, and marks the
-groups between two separate runs as well.
+The vertical scaler fetches each tap line once per output frame, in
+order, up to the last tap of the next output line. A tap line outside the
+frame is fetched as a line of its own, so the first and the last source
+lines are fetched once for each tap line that clamps to them. After the
+last active output line, the tap lines of line ``OUT_V_ACTIVE`` are
+fetched as well, until the output frame start.
+
+Each fetch keeps its own span from the first to the last 8-pixel group
+that holds a beat read with an error. ``sample_error`` marks every entry
+whose group, at the time it is read, lies in that span for any of its four
+tap lines. This is exact for one run of bad beats in a line, such as one
+bad burst, and can mark the groups between two separate runs as well.
+``COUNT_READ_ERROR`` counts the bad beats of every fetch, padding beats
+and dropped beats included.
 
 The vertical scaler takes ``V_OFFSET`` in the cycle after
 ``output_frame_start`` and holds it for the frame. It accepts coefficient
