@@ -363,35 +363,48 @@ line count is the number of hsync edges from one vsync edge (included) to
 the next (excluded), saturating at 2047.
 
 The active level of each sync is the level of the shorter of its last
-complete high and low runs (a tie reads as active low, and the value
-after reset is 0). The hsync width is the last active run in capture
-cycles (saturating at 4095), and the vsync width the last active run in
-lines (saturating at 2047). Active edges are the first and last pixel,
-and the first and last line, over whole lines, in which any color sample
-exceeds 32. A frame with no such sample reports first pixel 4095, first
-line 2047 and zero for the last pixel and line. The sums of differences
-add, for each color, the absolute difference of every pair of
-horizontally neighbouring pixels inside the active window of one line,
-and saturate at 2^32 - 1. The first vsync edge after a capture reset
-only opens a frame and reports nothing. The ADC port registers and the
-measurement bus have no reset, so a capture reset changes neither the
-sampled hsync that the core times nor a measurement that the core is
-loading.
+complete high and low runs. A tie reads as active low, and the value after
+reset is 0. Runs are counted in capture cycles for hsync and in lines for
+vsync, and saturate at 4095 and 2047, so two vsync runs of 2047 lines or
+more tie and read as active low. A run is complete when it starts at a
+transition, so the run that a capture reset cuts is not. A level with no
+complete run since the capture reset counts as saturated, so the tie rule
+applies while neither level has one. A run that ends in sample T, the
+first sample of the next run, counts in the active level from sample
+T + 2. An edge sampled in T or T + 1 is therefore found with the active
+level from before that run ended. The hsync width is the last active run of
+hsync and the vsync width that of vsync. Active edges are the first and
+last pixel, and the first and last line, over whole lines, in which any
+color sample exceeds 32. A frame with no such sample reports first pixel
+4095, first line 2047 and zero for the last pixel and line. The sums of
+differences add, for each color, the absolute difference of every pair of
+horizontally neighbouring pixels inside the active window of one line, and
+saturate at 2^32 - 1. The ADC port registers and the measurement bus have
+no reset, so a capture reset changes neither the sampled hsync that the
+core times nor a measurement that the core is loading.
 
 While capture runs, line and frame starts follow the polarities of the
-matched entry rather than the measured ones, so a capture reset, which
-clears the measured polarities, does not move the first frame start after
-it. The capture writer starts at the first vsync edge after its FIFO side
-leaves reset, including an edge in the first cycle. A word that meets a
-full FIFO is dropped, and the frame ends with an abort word (tag bits 3
-and 4) in the first later cycle with room. A vsync edge before the last
-word of a frame, or an hsync edge inside an unfinished window line, ends
-the frame with an abort word (tag bit 3 only). The writer then waits for
-the next frame start, so every frame in the FIFO is whole or ends with an
-abort word. The pixel bits of an abort word are zero. An edge that cuts a
-frame starts none, so the next frame starts at the following edge. An
-entry whose ``v_start + v_height`` exceeds its line count therefore has
-every frame cut, and each of them counts in ``COUNT_ABORTED``.
+matched entry rather than the measured ones, and every vsync edge counts.
+Capture therefore resumes at the first frame start after a capture reset.
+While capture does not run, a vsync edge opens or closes a frame only once
+vsync has settled, which is when both vsync levels have a complete run
+since the capture reset. Settling takes effect with the same delay as the
+active level, so an edge that completes the second of these runs does not
+count. No frame is then measured from an edge of the wrong level, and the
+first report after a capture reset comes about three to four source frames
+after it. The first counted vsync edge after a capture reset only opens a
+frame and reports nothing. The capture writer starts at the first vsync
+edge after its FIFO side leaves reset, including an edge in the first
+cycle. A word that meets a full FIFO is dropped, and the frame ends with
+an abort word (tag bits 3 and 4) in the first later cycle with room. A
+vsync edge before the last word of a frame, or an hsync edge inside an
+unfinished window line, ends the frame with an abort word (tag bit 3
+only). The writer then waits for the next frame start, so every frame in
+the FIFO is whole or ends with an abort word. The pixel bits of an abort
+word are zero. An edge that cuts a frame starts none, so the next frame
+starts at the following edge. An entry whose ``v_start + v_height``
+exceeds its line count therefore has every frame cut, and each of them
+counts in ``COUNT_ABORTED``.
 
 The vsync edge that follows the last word of a whole frame writes one
 close word (tag bit 5) and starts the next frame. The close word carries
@@ -400,25 +413,41 @@ count and the measured hsync and vsync polarities (section 5.4). No close
 word is written at an edge with no frame open, which is the first edge
 after the FIFO side or the capture domain leaves reset and the first edge
 after an aborted frame. A close word that meets a full FIFO is lost like
-any other word, and an abort word with the overflow bit follows it. A
-window that starts at pixel 0 of line 0 puts its first word in the cycle
-of the close word, so such a frame is not captured.
+any other word, and an abort word with the overflow bit follows it. An
+entry's window must not start at pixel 0 of line 0. The close word takes
+the cycle of the first word of such a window, and the frame after each
+whole frame is skipped without an abort word or a count, which halves the
+frame rate.
 
 The hsync period is measured in core cycles between active edges of one
-synchronized copy of hsync. An entry matches when it is valid, its line
-count equals the measured one, its polarities equal the measured ones,
-and the measured period lies within ``(nominal >> 8) + (nominal >> 10)``
-core cycles of its nominal period (about 0.49%). An entry whose hsync
-width field is not zero must also match the measured hsync width, as
-below. The first matching entry, lowest index first, wins.
+synchronized copy of hsync, at the hsync polarity of the last frame
+measurement (``MEAS_POLARITY``). ``MEAS_HSYNC_PERIOD`` shows the period of
+the last line that ended. It is loaded at the third ``core_clk`` edge
+after the ``cap_clk`` edge that samples the line's closing hsync edge, or
+at the fourth when the synchronizer resolves late. A reading lies within
+``3P / D + 1`` core cycles of the true line period, for the reasons given
+for the width below, where ``P`` is the period and ``D`` the divider in
+force. With the PLL locked at an even divider a line is a whole number of
+capture cycles, so a line that holds no phase step reads the true period
+rounded down or up. An entry matches when it is valid, its line count
+equals the measured one, its polarities equal the measured ones, and the
+measured period lies within ``(nominal >> 8) + (nominal >> 10)`` core
+cycles of its nominal period (about 0.49%). An entry whose hsync width
+field is not zero must also match the measured hsync width, as below. The
+first matching entry, lowest index first, wins. The match compares one
+entry per core cycle, entry i at 8 + i core cycles after the controller
+sees the synchronized toggle change (section 5.5), each with the period
+and width held in that cycle. This is the last line that ended before the
+match, normally the one that ends at the hsync edge sampled with the
+closing vsync edge.
 
 The hsync width is measured in core cycles on the same synchronized copy
 of hsync as the period. It is the number of cycles in which that copy
 shows the active level, from a counted active edge to the next inactive
 edge, saturating at 4095, and it is updated at every such inactive edge.
-Only an edge at which a period count runs on starts a width, so the first
-active edge after a core reset or a change of the measured polarity, and
-the first two after a capture reset, start none. The width is not
+Only an active edge that loads a period starts a width. The first active
+edge after a core reset or a change of the measured polarity, and the
+first two after a capture reset, load none. The width is not
 readable, so the table value is computed from the mode's timing: hsync
 pixels divided by the pixel clock, in core periods of the revision
 (``W``). A width of zero turns the check off, so an entry that leaves it
@@ -473,10 +502,14 @@ word was written. A source whose hsync stops while the close word waits
 leaves the frame unpublished until the period saturates and the mode is
 lost, as below.
 
-With no active hsync edge for 65,535 core cycles the period reads
-0xFFFF, which lies in no entry's window, so a source whose hsync stops at
-either level is lost within 0.5 ms, whether or not a width is set. A
-frame whose close word is waiting for a width is then aborted.
+With no active hsync edge for 65,535 core cycles after the last one, or
+after the end of an ignored capture reset (section 4.4), the period reads
+0xFFFF whether or not the measured polarity changes in between. 0xFFFF
+lies in no entry's window, so a source whose hsync stops at either level
+is lost within 0.5 ms, whether or not a width is set. A frame whose close
+word is waiting for a width is then aborted. The period count stays at
+0xFFFF, so an active edge that ends it and loads a period loads 0xFFFF
+again.
 
 Two entries that differ only in width are told apart when their widths
 differ by more than ``2T``. A measured width that lies in both windows
