@@ -529,16 +529,24 @@ controller runs as follows.
 1. It waits for a frame measurement that matches an entry, with
    ``CONTROL.capture_enable`` set. Lock is not needed for this step, and
    ``pll_div`` follows ``SAFE_DIVIDER``.
-2. It latches the entry's window and divider, writes the divider to
-   ``pll_div`` at that measurement (M0) and computes the steps. Lock is not
-   looked at until the next measurement (M1), so a lock detector that
-   reacts late within that frame is not seen. The controller then waits
-   for a whole source frame, from one frame measurement to the next (M1
-   to M2 at the earliest), in which the synchronized ``pll_lock`` stays
-   high in every cycle and whose measurement still matches the entry. A
-   frame with a lock drop restarts the wait. With a PLL that drops lock
-   within one frame of a divider change this happens only when the PLL
-   loses lock for another reason.
+2. It latches the entry's window, divider, line count and polarities,
+   writes the divider to ``pll_div`` at that measurement (M0) and computes
+   the steps. Line and frame starts follow the latched polarities while
+   capture runs, close words are compared with the latched line count and
+   polarities (section 4.5), and the frame timeout counts against the
+   latched line count. The period and width windows are latched in the
+   match, when the entry is compared. A later frame measurement is
+   compared with the entry's registers as they stand, so a rewrite of the
+   entry in use acts at the next frame measurement, which is a loss if it
+   no longer matches. The latched values change only at the next match in
+   step 1. Lock is not looked at until the next measurement (M1), so a
+   lock detector that reacts late within that frame is not seen. The
+   controller then waits for a whole source frame, from one frame
+   measurement to the next (M1 to M2 at the earliest), in which the
+   synchronized ``pll_lock`` stays high in every cycle and whose
+   measurement still matches the entry. A frame with a lock drop restarts
+   the wait. With a PLL that drops lock within one frame of a divider
+   change this happens only when the PLL loses lock for another reason.
 3. It enables capture at M2 or a later measurement. Both sides of the
    capture FIFO leave reset, and capture starts at the next frame start,
    so the first captured frame is the third after the divider write at
@@ -547,35 +555,53 @@ controller runs as follows.
    31, one step at each frame end. The frame after a step is measured for
    that phase, and the phase with the largest sum of the three sums of
    differences is kept (the lowest phase wins a tie) and driven from then
-   on. With ``phase_search`` clear, ``pll_phase`` follows ``PHASE``.
+   on. A search starts at the measurement that enables capture, or at the
+   next frame end when ``phase_search`` is set while capture runs, and
+   ``pll_phase`` holds its value until then. A mode loss or a cleared
+   ``phase_search`` ends a search at once and clears
+   ``phase_search_done``, and ``best_phase`` keeps the result of the last
+   completed search. With ``phase_search`` clear, ``pll_phase`` follows
+   ``PHASE``.
 
-While capture runs, the mode is lost at the first hsync period outside
-the matched window, at the first hsync width outside the entry's width
-window (an entry with a width set), when the synchronized ``pll_lock``
-falls, at a frame measurement that no longer matches the entry in use
-(line count, polarity, period or width), at a frame timeout, or when
-``CONTROL.capture_enable`` is cleared. During step 2 only a cleared
-``CONTROL.capture_enable`` ends the wait at once, and a bad period or
-width or a non-matching frame counts only inside a frame of steady lock,
-because measurements taken while the PLL relocks are not valid. A reset of
-the capture domain alone is not a loss. The controller ignores the hsync
-period and the frame measurement while the capture reset is seen low and
-for four core cycles after, and skips the first hsync edge after it,
-because the reset restarts the measurement and toggles its qualifier. On a
-loss the controller writes ``SAFE_DIVIDER`` to ``pll_div`` and disables
-capture on the same clock edge. Disabling capture holds both sides of the
-capture FIFO in reset, so nothing captured at the old divider is kept, and
-the frame in progress is never published. The controller then starts
-again at step 1.
+While capture runs, the mode is lost at the first hsync period outside the
+matched window, at the first hsync width outside the entry's width window
+(an entry with a width set), when the synchronized ``pll_lock`` falls, at
+a frame measurement that no longer matches the entry in use (line count,
+polarity, period or width), at a frame timeout, or when
+``CONTROL.capture_enable`` is cleared. During step 2 a cleared
+``CONTROL.capture_enable`` ends the wait at once. A bad period or width,
+or a frame measurement that does not match the entry, is a loss at once
+when lock was high at the last frame measurement after M0 and has stayed
+high since, because measurements taken while the PLL relocks are not
+valid. A reset of the capture domain alone is not a loss. The controller
+ignores the hsync period and the frame measurement while the capture reset
+is seen low and for four core cycles after, and skips the first hsync edge
+after it, because the reset restarts the measurement and toggles its
+qualifier. On a loss the controller writes ``SAFE_DIVIDER`` to ``pll_div``
+and disables capture on the same clock edge. Disabling capture holds both
+sides of the capture FIFO in reset, so nothing captured at the old divider
+is kept, and the frame in progress is never published. The controller then
+starts again at step 1.
+
+The measurement that causes a loss may itself match an entry, so
+``SAFE_DIVIDER`` can stand on ``pll_div`` for a few cycles only. This
+happens when the loss comes before the match of a frame measurement ends,
+as for a period outside the window at the line that ends at the closing
+vsync edge, which that match then uses. The period and width windows are
+latched only if the loss came before the matching entry was compared
+(section 4.3), and the windows of the previous entry stay in force
+otherwise. A frame measurement that causes a loss is not matched again,
+so ``SAFE_DIVIDER`` then stands at least until the next one.
 
 The frame timeout catches a source that stops vsync but keeps hsync, as in
 DPMS suspend, which keeps the period in the window and the PLL locked. It
 fires when twice the line count of the entry in use has been counted in
 active hsync edges without a frame measurement. The edges are those that
-the period measurement counts. The count restarts at every frame
-measurement and while the capture reset is ignored as above, because the
-first vsync edge after a capture reset closes no frame and the next
-measurement can then come up to two frames later.
+load a period. The count restarts at every frame measurement and while a
+capture reset is ignored as above. While capture runs every vsync edge
+counts, and the first one after a capture reset only opens a frame, so
+the next measurement comes up to two frames after the reset, before the
+count can reach its limit.
 
 A mode change of equal line rate, such as 640x480 at 60 Hz to 720x400 at
 70 Hz (both 31.47 kHz), keeps the hsync period inside the window and the
