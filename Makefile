@@ -12,15 +12,15 @@ MODES := func shift
 
 LOAD   := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: all release-sources release-sources-case release-manifests p3-rtl p3-proof p3-proof-case p4-trees p4-proof p4-proof-case eco spares metal-eco frozen-except eco-picture spare-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
-        signoff signoff-run signoff-spares-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
+.PHONY: all release-sources release-sources-case release-manifests p3-rtl p3-proof p3-proof-case p4-trees p4-proof p4-proof-case spares spare-picture synth place route_estimate clock_tree route repair final picture checks floorplan_check equivalence ci-flow \
+        signoff signoff-run check-floorplan check-clocks check-cells scan-check reset-check check-cases check-floorplan-case check-floorplan-bounds-case check-clocks-case check-cells-case unit-cells unit-cells-case \
         power-units power-units-case power-window power-window-case \
         ci model-test bench-check early model scan-check-case reset-check-case bench-sim bench-sim-case \
         bench-fast bench-fast-case \
         check-reset-domains check-reset-domains-case raised raised-equivalence signoff-raised \
         signoff-raised-run check-floorplan-raised check-clocks-raised scan-check-raised reset-check-raised \
         raised-handoff mutant-proof mutant-proof-case module-proof module-proof-case \
-        spare-scan-case blocked-spares-case handoff clean FORCE
+        spare-scan-case handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks
@@ -52,7 +52,8 @@ $(BUILD)/%.digest: FORCE
 # to this one, and the tree lies in FOLDER/source/rtl.
 RELEASE_CHAIN := 1_2:build/frc \
                  1_3:build/p3:eco/p3/rtl.patch \
-                 1_4:build/p4:eco/p4/rtl.patch
+                 1_4:build/p4:eco/p4/rtl.patch \
+                 1_6:build/p6:eco/p6/rtl.patch
 
 release_name   = $(word 1,$(subst :, ,$(1)))
 release_folder = $(word 2,$(subst :, ,$(1)))
@@ -130,7 +131,7 @@ $(RTL): $(call release_check,$(BASE_RELEASE))
 # Synthesis
 # ==========================================================================
 
-synth: $(BUILD)/synth/frc.v
+synth: $(P6)/synth/frc.v
 
 $(BUILD)/synth.digest: $(RTL) $(SDC) tools/synthesize.tcl
 
@@ -138,46 +139,32 @@ $(BUILD)/synth/frc.v: $(BUILD)/synth.digest
 	$(call synthesize,$(BUILD)/synth,$(SDC),$(RTL))
 
 # ==========================================================================
-# Release 1.3 RTL
+# Release 1.6 RTL
 # ==========================================================================
 
-# The mode-width change of release 1.3 is an ECO on r37. Its tree is derived
-# with the other releases, and eco/p3/design.json names its files.
-P3     := build/p3
-P3_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/p3/design.json"))["files"]))')
+# rtl/ holds release 1.6, the repair of the capture measurement, which is
+# laid out anew on the base floorplan. design.json names its files.
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+P6           := build/p6
+P6_RTL       := $(DESIGN_FILES)
+
+$(P6)/%.digest: FORCE
+	$(digest)
+
+$(P6)/synth.digest: $(P6_RTL) $(SDC) tools/synthesize.tcl
+
+$(P6)/synth/frc.v: $(P6)/synth.digest
+	$(call synthesize,$(P6)/synth,$(SDC),$(P6_RTL))
+
+# The trees of releases 1.3 and 1.4, for the proofs
+P3 := build/p3
+P4 := build/p4
 
 p3-rtl: $(call release_check,1_3:$(P3))
 
-$(P3_RTL): $(call release_check,1_3:$(P3))
-
-# The release 1.3 tree through the same synthesis script
-$(P3)/synth.digest: $(P3_RTL) $(SDC) tools/synthesize.tcl FORCE
-	$(digest)
-
-$(P3)/synth/frc.v: $(P3)/synth.digest
-	$(call synthesize,$(P3)/synth,$(SDC),$(P3_RTL))
-
 # ==========================================================================
-# Release 1.4 RTL
+# Release 1.3 proof
 # ==========================================================================
-
-# rtl/ holds release 1.4, whose width confirmation is a metal-only ECO on
-# r39. design.json names its files.
-P4     := build/p4
-P4_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-$(P4)/%.digest: FORCE
-	$(digest)
-
-$(P4)/synth.digest: $(P4_RTL) $(SDC) tools/synthesize.tcl
-
-$(P4)/synth/frc.v: $(P4)/synth.digest
-	$(call synthesize,$(P4)/synth,$(SDC),$(P4_RTL))
-
-# The endpoints whose function release 1.4 changes against release 1.3,
-# for the record of the metal-only ECO
-$(P4)/changed.txt: $(P3)/synth/frc.v $(P4)/synth/frc.v eco/p3/cones.py tools/changed_points.sh
-	THREADS=$(THREADS) tools/changed_points.sh $(P3)/synth/frc.v $(P4)/synth/frc.v $(P4)/changed $@
 
 # The release 1.3 tree, with the width field of every MODE_HPERIOD write
 # cleared, proved to change no output from reset on against the release 1.2
@@ -257,160 +244,48 @@ $(eval $(call stage,$(1),11_post_cts,post_cts,$(1)/10_clock_tree.odb,$(2),$(3)))
 $(eval $(call stage,$(1),12_route,route,$(1)/11_post_cts.odb,$(2),$(3)))
 endef
 
+# Release 1.2's layout r37 is kept up to its pin stage, whose pin shapes
+# every later layout takes so that the abstract stays the base's
 $(eval $(call stages,$(BUILD),,,pins))
 
-# The timing round on the routed block takes the layout tool's own repair
-# options from its hook
-$(BUILD)/13_repair.digest: flow/repair_routed.tcl $(LOAD) $(ROUTED_HOOK) $(BUILD)/12_route.odb
-$(BUILD)/13_repair.odb: $(BUILD)/13_repair.digest
-	FLOW_HOOK=$(ROUTED_HOOK) $(call layout_stage,flow/repair_routed.tcl,$(BUILD)/12_route.odb,$(BUILD)/13_repair,$(SDC))
-
-place: $(BUILD)/8_detail_place.odb
-route_estimate: $(BUILD)/9_route_estimate.odb
-clock_tree: $(BUILD)/11_post_cts.odb
-route: $(BUILD)/12_route.odb
-repair: $(BUILD)/13_repair.odb
-
-# The routed base database of release 1.2, r37, from the frozen RTL
-R37 := $(BUILD)/13_repair
-
 # ==========================================================================
-# Functional ECO of release 1.3 on r37
+# Base layout r41
 # ==========================================================================
 
-# The endpoints whose function the patched RTL changes, by register
-# comparison of the two synthesized netlists; then the edit list that
-# carries the new cones into r37
-PLATFORM_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-STDCELL_LEF      := $(PLATFORM_LEF)/sg13g2_stdcell.lef
-SRAM_LEFS        := $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) \
-                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
-TYPICAL_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-P3_LEFS           = $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef))
+# Release 1.6's netlist laid out on the base floorplan with r37's pins: the
+# stages up to routing, the routed timing round, whose repair options come
+# from the layout tool's hook, and the spare plan in the routed block's
+# free sites. Releases 1.3 and 1.4 reached r38 to r40 by ECOs on r37, which
+# commit 2ea7aec builds.
+$(eval $(call stages,$(P6),,,pins_base,FLOW_PINS_DEF=$(BUILD)/3_pins.def,$(BUILD)/3_pins.odb))
 
-$(P3)/changed.txt: $(BUILD)/synth/frc.v $(P3)/synth/frc.v eco/p3/cones.py tools/changed_points.sh
-	THREADS=$(THREADS) tools/changed_points.sh $(BUILD)/synth/frc.v $(P3)/synth/frc.v $(P3)/changed $@
+$(P6)/13_repair.digest: flow/repair_routed.tcl $(LOAD) $(ROUTED_HOOK) $(P6)/12_route.odb
+$(P6)/13_repair.odb: $(P6)/13_repair.digest
+	FLOW_HOOK=$(ROUTED_HOOK) $(call layout_stage,flow/repair_routed.tcl,$(P6)/12_route.odb,$(P6)/13_repair,$(SDC))
 
-$(P3)/edits.txt: $(P3)/changed.txt $(R37).odb eco/p3/cones.py
-	python3 eco/p3/cones.py edits --old $(BUILD)/synth/frc.v --new $(P3)/synth/frc.v --routed $(R37).v \
-	    --liberty $(TYPICAL_CELL_LIB) $(P3_LEFS) --changed $< --edits $@ --report $(P3)/cones.rpt
+$(P6)/14_spares.digest: eco/p4/spares.tcl eco/p4/settings.tcl $(LOAD) $(P6)/13_repair.odb
+$(P6)/14_spares.odb: $(P6)/14_spares.digest
+	$(call layout_stage,eco/p4/spares.tcl,$(P6)/13_repair.odb,$(P6)/14_spares,$(SDC))
 
-# The patch on the routed database, then the routed timing round with the
-# release margins
-$(P3)/%.digest: FORCE
-	$(digest)
-
-$(P3)/14_eco.digest: eco/p3/patch.tcl eco/p3/settings.tcl $(LOAD) $(P3)/edits.txt $(R37).odb
-$(P3)/14_eco.odb: $(P3)/14_eco.digest
-	ECO_EDITS=$(P3)/edits.txt $(call layout_stage,eco/p3/patch.tcl,$(R37).odb,$(P3)/14_eco,$(SDC))
-
-$(P3)/15_repair.digest: flow/repair_routed.tcl $(LOAD) $(ROUTED_HOOK) $(P3)/14_eco.odb
-$(P3)/15_repair.odb: $(P3)/15_repair.digest
-	FLOW_HOOK=$(ROUTED_HOOK) $(call layout_stage,flow/repair_routed.tcl,$(P3)/14_eco.odb,$(P3)/15_repair,$(SDC))
-
-eco: $(P3)/15_repair.odb
-
-# The base sign-off's frozen exceptions, committed, from the ECO's figures
-frozen-except: $(P3)/14_eco.odb
-	python3 eco/p3/frozen_except.py $(P3)/14_eco.figures.rpt signoff/frc_eco_frozen.toml
-
-# The routed base database of release 1.3, r38
-R38 := $(P3)/15_repair
-
-# ==========================================================================
-# Spare cells: base layout r39
-# ==========================================================================
-
-# Clusters of spare cells go into r38's free sites, every r38 cell in place
-$(P4)/16_spares.digest: eco/p4/spares.tcl eco/p4/settings.tcl $(LOAD) $(R38).odb
-$(P4)/16_spares.odb: $(P4)/16_spares.digest
-	$(call layout_stage,eco/p4/spares.tcl,$(R38).odb,$(P4)/16_spares,$(SDC))
-
-spares: $(P4)/16_spares.odb
-
-# r39 as judged by its own sign-off configuration, signoff/frc_spares.toml
-R39       := $(P4)/16_spares
-R39_FINAL := $(P4)/spares
-
-$(R39_FINAL)/frc.def: $(R39).odb
-	@mkdir -p $(@D)
-	cp $(R39).def $@
-	cp $(R39).v $(R39_FINAL)/frc.v
-
-$(R39_FINAL)/frc.gds: $(R39_FINAL)/frc.def flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(R39_FINAL)/merge_gds.log 2>&1 \
-	    || (tail -20 $(R39_FINAL)/merge_gds.log; exit 1)
-
-# ==========================================================================
-# Metal-only ECO: base layout r40
-# ==========================================================================
-
-# The release 1.4 change is wired from r39's spares. Each round assigns
-# spares and routes the touched nets with every other net held; a spare at
-# whose pins the router leaves a violation is passed over in the next
-# round. The routes are then spliced into the edited DEF.
-R40          := $(P4)/17_metal
-METAL_ROUNDS := 1 2 3 4 5
-
-$(P4)/17_metal.digest: eco/p4/metal_eco.tcl eco/p4/metal_route.tcl eco/p4/metal_settings.tcl eco/p4/blocked_spares.py \
-    eco/splice_routes.py eco/read_routed.tcl eco/p4/metal_final.tcl $(LOAD) $(R39).odb
-
-# The changed endpoints are found first, for the record; they are not an
-# input of the stage
-$(R40).odb: $(P4)/17_metal.digest | $(P4)/changed.txt
-	@rm -f $(P4)/17_metal.passed_over && touch $(P4)/17_metal.passed_over
-	@for round in $(METAL_ROUNDS); do \
-	    echo "metal ECO round $$round"; \
-	    ECO_EXCLUDE=$(P4)/17_metal.passed_over \
-	        $(call layout_stage,eco/p4/metal_eco.tcl,$(R39).odb,$(P4)/17_metal_edit,$(SDC)) || exit 1; \
-	    ECO_TOUCHED=$(P4)/17_metal_edit.touched \
-	        $(call layout_stage,eco/p4/metal_route.tcl,$(P4)/17_metal_edit.def,$(P4)/17_metal_route,) || exit 1; \
-	    python3 eco/p4/blocked_spares.py $(P4)/17_metal_route.drc.rpt $(P4)/17_metal_edit.spares \
-	        $(P4)/17_metal_edit.touched > $(P4)/17_metal.blocked; status=$$?; \
-	    cat $(P4)/17_metal.blocked; \
-	    if [ $$status -eq 0 ]; then break; fi; \
-	    if [ $$status -ne 1 ] || [ $$round = $(lastword $(METAL_ROUNDS)) ]; then \
-	        echo "metal ECO: violations left after round $$round"; exit 1; \
-	    fi; \
-	    cat $(P4)/17_metal.blocked >> $(P4)/17_metal.passed_over; \
-	done
-	python3 eco/splice_routes.py $(P4)/17_metal_edit.def $(P4)/17_metal_route.def $(P4)/17_metal_edit.touched \
-	    $(P4)/17_metal_spliced.def
-	$(call layout_stage,eco/read_routed.tcl,$(P4)/17_metal_spliced.def,$(P4)/17_metal_spliced,)
-	$(call layout_stage,eco/p4/metal_final.tcl,$(P4)/17_metal_spliced.odb,$(R40),$(SDC))
-
-metal-eco: $(R40).odb $(P4)/changed.txt
+place: $(P6)/8_detail_place.odb
+route_estimate: $(P6)/9_route_estimate.odb
+clock_tree: $(P6)/11_post_cts.odb
+route: $(P6)/12_route.odb
+repair: $(P6)/13_repair.odb
+spares: $(P6)/14_spares.odb
 
 # The routed base database as delivered
-ROUTED := $(R40)
+ROUTED := $(P6)/14_spares
 
 # ==========================================================================
 # Final views
 # ==========================================================================
 
-# DEF and netlist of a routed database, and the GDS merged from the DEF
-# with the kit's cell and SRAM layouts, read from the PDK at run time. Each
-# earlier base layout is the start of the next one's frozen comparison:
-# r37 of r38, r38 of r39 and r39 of the delivered r40.
-R37_FINAL := $(BUILD)/final
-R38_FINAL := $(P3)/final
-FINAL     := $(P4)/final
+# DEF and netlist of the routed database, and the GDS merged from the DEF
+# with the kit's cell and SRAM layouts, read from the PDK at run time
+FINAL := $(P6)/final
 
-final: $(R37_FINAL)/frc.def $(R38_FINAL)/frc.gds $(R39_FINAL)/frc.gds $(FINAL)/frc.gds
-
-$(R37_FINAL)/frc.def: $(R37).odb
-	@mkdir -p $(@D)
-	cp $(R37).def $@
-	cp $(R37).v $(R37_FINAL)/frc.v
-
-$(R38_FINAL)/frc.def: $(R38).odb
-	@mkdir -p $(@D)
-	cp $(R38).def $@
-	cp $(R38).v $(R38_FINAL)/frc.v
-
-$(R38_FINAL)/frc.gds: $(R38_FINAL)/frc.def flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(R38_FINAL)/merge_gds.log 2>&1 \
-	    || (tail -20 $(R38_FINAL)/merge_gds.log; exit 1)
+final: $(FINAL)/frc.gds
 
 $(FINAL)/frc.def: $(ROUTED).odb
 	@mkdir -p $(@D)
@@ -421,13 +296,15 @@ $(FINAL)/frc.gds: $(FINAL)/frc.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(FINAL)/merge_gds.log 2>&1 \
 	    || (tail -20 $(FINAL)/merge_gds.log; exit 1)
 
-# Placement picture of the ECO with the cells that r37 lacks marked
-eco-picture: $(R38_FINAL)/frc.def $(R37_FINAL)/frc.def eco/p3/picture.py
-	python3 eco/p3/picture.py $(R38_FINAL)/frc.def $(R37_FINAL)/frc.def doc/images/frc_eco_p3.png $(P3_LEFS)
+# Placement picture with the idle and joined spares marked
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+STDCELL_LEF  := $(PLATFORM_LEF)/sg13g2_stdcell.lef
+SRAM_LEFS    := $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
+PICTURE_LEFS  = $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef))
 
-# Placement picture of r40 with its idle and joined spares marked
 spare-picture: $(FINAL)/frc.def eco/p4/picture.py eco/p3/picture.py
-	python3 eco/p4/picture.py $(FINAL)/frc.def doc/images/frc_spares_r40.png $(P3_LEFS)
+	python3 eco/p4/picture.py $(FINAL)/frc.def doc/images/frc_spares.png $(PICTURE_LEFS)
 
 # Picture of the routed block for the documents
 picture: $(FINAL)/frc.def flow/picture.tcl
@@ -439,16 +316,16 @@ picture: $(FINAL)/frc.def flow/picture.tcl
 # ==========================================================================
 
 # Constraints in every mode, macros and supplies on the placed design
-$(BUILD)/checks_%.rpt: $(BUILD)/8_detail_place.odb constraints/frc_%.sdc flow/checks.tcl $(LOAD)
+$(P6)/checks_%.rpt: $(P6)/8_detail_place.odb constraints/frc_%.sdc flow/checks.tcl $(LOAD)
 	$(call layout_stage,flow/checks.tcl,$<,$(basename $@),constraints/frc_$*.sdc)
 
-checks: $(foreach mode,$(MODES),$(BUILD)/checks_$(mode).rpt) floorplan_check check-reset-domains
+checks: $(foreach mode,$(MODES),$(P6)/checks_$(mode).rpt) floorplan_check check-reset-domains
 
-floorplan_check: $(BUILD)/8_detail_place.odb scripts/check_floorplan.py flow/settings.tcl
-	python3 scripts/check_floorplan.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl --stage placed
+floorplan_check: $(P6)/8_detail_place.odb scripts/check_floorplan.py flow/settings.tcl
+	python3 scripts/check_floorplan.py $(P6)/8_detail_place.def --settings flow/settings.tcl --stage placed
 
-equivalence: $(BUILD)/8_detail_place.odb
-	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/8_detail_place.v,$(BUILD)/synth/stages,$(RTL))
+equivalence: $(P6)/8_detail_place.odb
+	$(call equivalence,$(P6)/equivalence,$(P6)/8_detail_place.v,$(P6)/synth/stages,$(P6_RTL))
 
 ci-flow: checks equivalence
 
@@ -464,7 +341,7 @@ ci-flow: checks equivalence
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
-    unit-cells-case check-loads-case power-units-case release-sources-case blocked-spares-case \
+    unit-cells-case check-loads-case power-units-case release-sources-case \
     bench-fast bench-fast-case check-crossing-bounds check-crossing-bounds-case cea861-check-case
 
 model-test:
@@ -473,8 +350,8 @@ model-test:
 bench-check:
 	signoff run signoff/frc.toml --only $(SIGNOFF_CI) --out build/signoff-ci
 
-early: $(BUILD)/8_detail_place.odb
-	signoff run signoff/frc.toml --early $(BUILD)/8_detail_place.def --out build/signoff-early
+early: $(P6)/8_detail_place.odb
+	signoff run signoff/frc.toml --early $(P6)/8_detail_place.def --out build/signoff-early
 
 # Slot protocol models, outside CI; the model checker comes from Debian
 model:
@@ -485,43 +362,28 @@ model:
 # Sign-off
 # ==========================================================================
 
-# The sign-off command on both revisions and on the spare layout r39 side
-# by side, then the project's own checks of the targets that it does not
-# measure, the scan shift simulation and the four-state reset simulation.
-# Every step runs, and the target fails if any of them failed.
+# The sign-off command on the three revisions side by side, then the
+# project's own checks of the targets that it does not measure, the scan
+# shift simulation and the four-state reset simulation. Every step runs,
+# and the target fails if any of them failed.
 # SIGNOFF_FLAGS may add --release or --record to every sign-off run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 5
 SIGNOFF_CHECKS := check-floorplan check-clocks check-cells unit-cells check-reset-domains scan-check reset-check \
                   check-loads
 
-# Three sign-off runs at a time fit the machine's memory; the fourth
-# starts when one of them ends
 signoff: final raised fast
 	@failed=; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-raised-run signoff-fast-run signoff-spares-run \
-	    || failed=" signoff-run, signoff-raised-run, signoff-fast-run or signoff-spares-run"; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-raised-run signoff-fast-run \
+	    || failed=" signoff-run, signoff-raised-run or signoff-fast-run"; \
 	for step in $(SIGNOFF_CHECKS) $(RAISED_CHECKS) $(FAST_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
 
-signoff-run: final $(P4)/synth/frc.v
+signoff-run: final $(P6)/synth/frc.v
 	signoff run signoff/frc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc.log 2>&1; \
 	    status=$$?; tail -40 build/signoff-frc.log; exit $$status
-
-# r39, the base layout of release 1.3 with spare cells, against r38. Its
-# RTL is release 1.3's, whose behaviour release 1.3's sign-off judged; the
-# testbench of release 1.4 fails its W2 step on that RTL by design, so the
-# checks that run the testbench, and the goals on its figures, are left
-# out, and a release run compares the record.
-comma_list     = $(subst $(eval) ,$(comma),$(strip $(1)))
-SPARES_CHECKS := $(call comma_list,lock design size structure equiv rtl antenna placement grid parasitics electrical \
-                 corners slack crossings exceptions constrained clocks sdc frozen macros routing lvs power ir drc record)
-
-signoff-spares-run: final $(P3)/synth/frc.v
-	signoff run signoff/frc_spares.toml -j $(SIGNOFF_JOBS) --only $(SPARES_CHECKS) $(filter --record,$(SIGNOFF_FLAGS)) \
-	    > build/signoff-frc_spares.log 2>&1; status=$$?; tail -40 build/signoff-frc_spares.log; exit $$status
 
 check-floorplan: final
 	python3 scripts/check_floorplan.py $(FINAL)/frc.def --settings flow/settings.tcl --stage routed
@@ -535,16 +397,16 @@ check-loads: final
 	python3 scripts/check_loads.py $(FINAL)/frc.v --report $(FINAL)/loads.rpt
 
 # Asynchronous set and clear pins fed only from their own clock domain
-check-reset-domains: $(P4)/synth/frc.v
+check-reset-domains: $(P6)/synth/frc.v
 	python3 scripts/check_reset_domains.py $<
 
-# Logic as synthesized from the release 1.4 RTL, before the layout's
+# Logic as synthesized from the release 1.6 RTL, before the layout's
 # buffers and inverter pairs
-check-cells: $(P4)/synth/frc.v
+check-cells: $(P6)/synth/frc.v
 	python3 scripts/check_cells.py $< --settings flow/settings.tcl
 
 # Logic cells and flops of each unit, for the specification's size table
-unit-cells: $(P4)/synth/frc.v
+unit-cells: $(P6)/synth/frc.v
 	python3 scripts/unit_cells.py $< | tee $(P4)/synth/unit_cells.rpt
 
 # Sign-off power of each unit, ungated register group and clock gate. It
@@ -681,12 +543,12 @@ FLOORPLAN_BOUNDS := "--stage routed|utilization" \
                     "--stage placed --set aspect_target=1.32|aspect ratio" \
                     "--stage placed --set keepout_share=0.115|keep-out share"
 
-check-floorplan-bounds-case: $(BUILD)/8_detail_place.odb
+check-floorplan-bounds-case: $(P6)/8_detail_place.odb
 	@failed=; for case in $(FLOORPLAN_BOUNDS); do \
 	    options=$${case%|*}; name=$${case#*|}; \
-	    python3 scripts/check_floorplan.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl \
-	        $$options > $(BUILD)/floorplan_bound.log; status=$$?; \
-	    if [ $$status -eq 1 ] && grep -q "^FAIL $$name" $(BUILD)/floorplan_bound.log; then \
+	    python3 scripts/check_floorplan.py $(P6)/8_detail_place.def --settings flow/settings.tcl \
+	        $$options > $(P6)/floorplan_bound.log; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL $$name" $(P6)/floorplan_bound.log; then \
 	        echo "floorplan check rejected the layout on its $$name bound, as it must"; \
 	    else \
 	        echo "floorplan check gave status $$status without a $$name failure"; failed=1; \
@@ -694,8 +556,8 @@ check-floorplan-bounds-case: $(BUILD)/8_detail_place.odb
 	done; [ -z "$$failed" ]
 
 # The placed design has no clock tree yet
-check-clocks-case: $(BUILD)/8_detail_place.odb
-	@if python3 scripts/check_clocks.py $(BUILD)/8_detail_place.def --settings flow/settings.tcl; then \
+check-clocks-case: $(P6)/8_detail_place.odb
+	@if python3 scripts/check_clocks.py $(P6)/8_detail_place.def --settings flow/settings.tcl; then \
 	    echo "clock check passed a design without clock trees"; exit 1; \
 	else \
 	    echo "clock check rejected the design without clock trees, as it must"; \
@@ -704,10 +566,10 @@ check-clocks-case: $(BUILD)/8_detail_place.odb
 # The scan check must reject each faulty copy of the placed netlist
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_check/*.sed))
 
-scan-check-case: $(BUILD)/8_detail_place.odb
+scan-check-case: $(P6)/8_detail_place.odb
 	@[ -n "$(SCAN_CASES)" ] || { echo "no scan check cases"; exit 2; }
 	@failed=; for fault in $(SCAN_CASES); do \
-	    scripts/scan_check.sh case $$fault $(BUILD)/8_detail_place.v || failed="$$failed $$fault"; \
+	    scripts/scan_check.sh case $$fault $(P6)/8_detail_place.v || failed="$$failed $$fault"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "scan check cases failed:$$failed"; exit 1; fi
 
@@ -786,29 +648,6 @@ check-loads-case:
 	    echo "load check gave status $$status on a joined spare without a load"; exit 1; \
 	fi
 
-# The spare finder of the metal-only ECO names the spare at a violation
-# (status 1, passed over in the next round) and stops the stage (status 2)
-# at a violation by no used spare or a report it can't read
-BLOCKED_CASE := tests/cases/blocked_spares
-
-blocked-spares-case:
-	@python3 eco/p4/blocked_spares.py $(BLOCKED_CASE)/at_spare.rpt $(BLOCKED_CASE)/spares.txt $(BLOCKED_CASE)/touched.txt \
-	    > build/blocked_spares_case.log; status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "^spare_c03_nor2_1_2 Short" build/blocked_spares_case.log; then \
-	    echo "spare finder named the spare at the short, as it must"; \
-	else \
-	    echo "spare finder gave status $$status on a short at a used spare"; exit 1; \
-	fi
-	@for report in at_no_spare unread; do \
-	    python3 eco/p4/blocked_spares.py $(BLOCKED_CASE)/$$report.rpt $(BLOCKED_CASE)/spares.txt \
-	        $(BLOCKED_CASE)/touched.txt > /dev/null 2>&1; status=$$?; \
-	    if [ $$status -eq 2 ]; then \
-	        echo "spare finder stopped on $$report.rpt with status 2, as it must"; \
-	    else \
-	        echo "spare finder gave status $$status on $$report.rpt"; exit 1; \
-	    fi; \
-	done
-
 # A spare flop joined to a net other than its tie net must be on a chain:
 # the case renames one cluster's tie net in the delivered base layout
 spare-scan-case: final
@@ -854,7 +693,7 @@ power-units-case:
 	    echo "power breakdown gave status $$status on a per-instance file that disagrees with report.json"; exit 1; \
 	fi
 
-check-cells-case: $(BUILD)/synth/frc.v
+check-cells-case: $(P6)/synth/frc.v
 	@if python3 scripts/check_cells.py tests/cases/cells_bad/frc.v --settings flow/settings.tcl; then \
 	    echo "cell check passed a netlist far off the plan"; exit 1; \
 	else \
@@ -873,7 +712,7 @@ check-cells-case: $(BUILD)/synth/frc.v
 # GDS, netlist, abstract, parasitics at each corner's RC, constraints of
 # each mode and a timing model at each corner. handoff-check reads them all
 # back, and handoff-check-case must see it reject each planted fault.
-HANDOFF  := $(BUILD)/handoff
+HANDOFF  := $(P6)/handoff
 CORNERS  := slow typ fast
 VIEWS     = $(1)/frc.gds $(1)/frc.lef $(1)/frc.v \
             $(foreach corner,$(CORNERS),$(1)/frc_$(corner).spef $(1)/frc_$(corner).lib) \
@@ -922,7 +761,7 @@ abstract-picture: $(HANDOFF)/frc.lef flow/abstract_picture.py
 # Every view read back, the timing views at each corner in sessions of
 # their own, and the GDS against the routed DEF's die and pins
 handoff-check: handoff $(FINAL)/frc.def
-	python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL)/frc.def --out $(BUILD)/handoff_check
+	python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL)/frc.def --out $(P6)/handoff_check
 
 # Each planted fault must be rejected: status 1, where 2 means the check
 # could not run. A GDS fault is a list of edits instead of a sed script.
@@ -931,12 +770,12 @@ handoff-check-case: handoff $(FINAL)/frc.def
 	@failed=; for fault in $(HANDOFF_CASES); do \
 	    case_file=$$(basename $$fault); name=$$(basename $$(dirname $$fault))_$${case_file%.*}; \
 	    python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL)/frc.def --case $$fault \
-	        --out $(BUILD)/handoff_case/$$name > $(BUILD)/handoff_case_$$name.log 2>&1; \
+	        --out $(P6)/handoff_case/$$name > $(P6)/handoff_case_$$name.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 1 ]; then \
-	        echo "hand-off check rejected $$fault, as it must"; grep '^FAIL' $(BUILD)/handoff_case_$$name.log; \
+	        echo "hand-off check rejected $$fault, as it must"; grep '^FAIL' $(P6)/handoff_case_$$name.log; \
 	    else \
-	        echo "hand-off check gave status $$status on $$fault"; tail -5 $(BUILD)/handoff_case_$$name.log; \
+	        echo "hand-off check gave status $$status on $$fault"; tail -5 $(P6)/handoff_case_$$name.log; \
 	        failed="$$failed $$fault"; \
 	    fi; \
 	done; \
@@ -980,10 +819,10 @@ endef
 
 $(eval $(call eco_round,1,$(ROUTED).odb))
 
-# A database counts by its DEF, but r40's database also carries the supply
-# connection rules that its DEF lacks, so the round follows the metal-only
-# ECO's own inputs as well
-$(RAISED)/round_1.digest: $(P4)/17_metal.digest
+# A database counts by its DEF, but the routed base database also carries
+# the supply connection rules that its DEF lacks, so the round follows the
+# spare stage's own inputs as well
+$(RAISED)/round_1.digest: $(P6)/14_spares.digest
 
 raised: $(RAISED_FINAL)/frc.gds
 
@@ -1012,7 +851,7 @@ signoff-raised: final raised
 	done; \
 	if [ -n "$$failed" ]; then echo "raised sign-off steps failed:$$failed"; exit 1; fi
 
-signoff-raised-run: final raised $(P4)/synth/frc.v
+signoff-raised-run: final raised $(P6)/synth/frc.v
 	signoff run signoff/frc_raised.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc_raised.log 2>&1; \
 	    status=$$?; tail -40 build/signoff-frc_raised.log; exit $$status
 
@@ -1064,7 +903,7 @@ raised-handoff-check: raised-handoff $(RAISED_FINAL)/frc.def
 # Fast grade
 # ==========================================================================
 
-# A new implementation of release 1.4's synthesized netlist at 6.734 ns on
+# A new implementation of release 1.6's synthesized netlist at 6.734 ns on
 # the base floorplan, macros, pins and power grid: placement, scan, clock
 # trees, routing and the routed timing round as in the base flow, with the
 # fast grade's settings read over the base's, then the base's spare plan
@@ -1083,7 +922,7 @@ FAST_SETTINGS := flow/settings_fast.tcl
 $(FAST)/%.digest: FORCE
 	$(digest)
 
-$(FAST)/synth/frc.v: $(P4)/synth/frc.v
+$(FAST)/synth/frc.v: $(P6)/synth/frc.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -1191,7 +1030,7 @@ signoff-fast: fast
 	done; \
 	if [ -n "$$failed" ]; then echo "fast grade sign-off steps failed:$$failed"; exit 1; fi
 
-signoff-fast-run: fast final $(P4)/synth/frc.v
+signoff-fast-run: fast final $(P6)/synth/frc.v
 	signoff run signoff/frc_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-frc_fast.log 2>&1; \
 	    status=$$?; tail -40 build/signoff-frc_fast.log; exit $$status
 
@@ -1212,6 +1051,6 @@ reset-check-fast: fast
 	scripts/reset_check.sh netlist $(FAST_FINAL)/frc.v
 
 clean:
-	rm -rf $(BUILD) $(RAISED)
+	rm -rf $(BUILD) $(P3) $(P4) $(P6) $(RAISED) $(FAST)
 
 FORCE:

@@ -122,9 +122,15 @@ set utilization_tolerance        1.0
 set utilization_placed_allowance 2.0
 
 # Strip edge kept free of cells where each channel opens into it, and how
-# far the free area reaches past the channel's edges along the macros (um)
-set mouth_width            24.0
-set mouth_overhang         0.0
+# far the free area reaches past the channel's edges along the macros (um).
+# A free area that ended at the channel's edges let a macro's write data
+# drivers sit at the strip's edge on the macro's pin corner, one gcell past
+# each edge keeps them off it. At 24 um wide the cells beside the mouth
+# still ran their upright wires in the gcell column at the strip's edge,
+# one track over its capacity at the channel's corner (east column, red
+# channel), so the free area is five gcells wide.
+set mouth_width            36.0
+set mouth_overhang         7.2
 
 # --------------------------------------------------------------------------
 # Clock tree and repair (ns, um)

@@ -21,7 +21,8 @@ import tempfile
 RELEASES = {
     "1_2": ("516d9ad", []),
     "1_3": ("762b59d", ["eco/p3/rtl.patch"]),
-    "1_4": (None, []),
+    "1_4": ("3ce0d90", []),
+    "1_6": (None, []),
 }
 
 FOLDER = "eco/sources"

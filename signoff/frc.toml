@@ -6,9 +6,9 @@ include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/p4/synth/frc.v"
-def   = "build/p4/final/frc.def"
-gds   = "build/p4/final/frc.gds"
+synth = "build/p6/synth/frc.v"
+def   = "build/p6/final/frc.def"
+gds   = "build/p6/final/frc.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -64,18 +64,13 @@ fails = "bench:run/test=same_rate"
 # Frozen design
 # --------------------------------------------------------------------------
 
-# Release 1.4 is a metal-only ECO on r39, the routed base database of
-# release 1.3 with spare cells. Every cell, fill included, keeps its master
-# and place. The change's nets run from the timing controller to the frame
-# buffer's writer, 1.5 mm apart, and reach the spares' Metal1 pins, so
-# wires and vias of every signal layer may change: Metal1 to Metal5 and
-# Via1 to Via4. The grid's layers above them, TopVia1, TopMetal1 and
-# TopVia2, and TopMetal2, which belongs to the chip, are held unchanged.
+# r41 lays out release 1.6's netlist anew on the base floorplan, so what
+# its abstract shares with the earlier base layouts is held: ports, pin
+# shapes, pin order and outline, all from r37's pin stage.
 [frozen]
-start  = "build/p4/spares/frc.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the width confirmation is a metal-only ECO on the spare cells of the routed base database r39"
+start  = "build/frc/3_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the base revision's abstract stays a drop-in for the layouts of releases 1.2 to 1.5"
 
 # --------------------------------------------------------------------------
 # Decks

@@ -3,16 +3,16 @@
 # ==========================================================================
 
 # signoff run signoff/frc_drc_extra.toml --only drc -D revision=frc_raised
-# (the base revision, the metal-only ECO of release 1.4, lies in build/p4)
+# (the base revision, r41, lies in build/p6)
 include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 name    = "frc-drc-extra-$revision"
 design  = "design.json"
 
 [vars]
-revision = "p4"
+revision = "p6"
 
 [files]
-synth = "build/p4/synth/frc.v"
+synth = "build/p6/synth/frc.v"
 def   = "build/$revision/final/frc.def"
 gds   = "build/$revision/final/frc.gds"
 

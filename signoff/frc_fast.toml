@@ -6,12 +6,12 @@ include = ["signoff/frc_fast.limits.toml", "signoff/frc_common.toml"]
 design  = "design.json"
 
 # The layout folder can be pointed at another revision's final views to
-# time it at the fast grade's period: -D layout=build/p4/final
+# time it at the fast grade's period: -D layout=build/p6/final
 [vars]
 layout = "build/frc_fast/final"
 
 [files]
-synth = "build/p4/synth/frc.v"
+synth = "build/p6/synth/frc.v"
 def   = "$layout/frc.def"
 gds   = "$layout/frc.gds"
 
@@ -46,13 +46,13 @@ workload = "test=workload +period_ns=6.734 +case=workload_fast"
 # Frozen design
 # --------------------------------------------------------------------------
 
-# The fast grade is a new implementation of release 1.4's netlist on the
-# base floorplan, so only what its abstract shares with r40 is held: ports,
+# The fast grade is a new implementation of release 1.6's netlist on the
+# base floorplan, so only what its abstract shares with r41 is held: ports,
 # pin shapes, pin order and outline. Macros, keep-out and power grid come
 # from the same floorplan scripts; the abstracts are compared by
 # scripts/compare_lef.py.
 [frozen]
-start  = "build/p4/final/frc.def"
+start  = "build/p6/final/frc.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the fast grade must be a drop-in for the base revision's abstract"
 

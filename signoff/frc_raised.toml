@@ -6,7 +6,7 @@ include = ["signoff/frc.limits.toml", "signoff/frc_common.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/p4/synth/frc.v"
+synth = "build/p6/synth/frc.v"
 def   = "build/frc_raised/final/frc.def"
 gds   = "build/frc_raised/final/frc.gds"
 
@@ -40,7 +40,7 @@ workload = "test=workload +period_ns=7.22"
 # RTL, floorplan, macros, pins and clock tree stay as in the base revision.
 # The rounds only resize cells, add buffers and move cells.
 [frozen]
-start  = "build/p4/final/frc.def"
+start  = "build/p6/final/frc.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the raised revision is a timing ECO on the base routed database"
 
