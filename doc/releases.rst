@@ -23,27 +23,25 @@ The make targets are listed below. ``make ci`` is the test command.
    * - ``make ci``
      - The test command: model tests, testbench with coverage and mutants, flow through placement with its checks, equivalence, early sign-off, floorplan check
    * - ``make final``
-     - r37 from release 1.2's derived tree (synthesis to routed database and the timing round on it), the functional ECO of release 1.3 on it (r38), the spare cells (r39) and the metal-only ECO of release 1.4 (r40), each to GDS in its ``final/`` folder
+     - The base layout r41: release 1.6's netlist from synthesis to the routed database on the base floorplan with r37's pins (r37 from release 1.2's derived tree up to its pin stage), the routed timing round and the spare cells, to GDS in ``build/p6/final/``
    * - ``make raised``
      - The raised revision's timing rounds on the base routed database, to GDS in ``build/frc_raised/final/``
    * - ``make fast``
-     - The fast grade at 6.734 ns: release 1.4's synthesized netlist laid out on the base floorplan with the base's pins, spare cells in its free sites, to GDS in ``build/frc_fast/final/``
+     - The fast grade at 6.734 ns: release 1.6's synthesized netlist laid out on the base floorplan with the base's pins, spare cells in its free sites, to GDS in ``build/frc_fast/final/``
    * - ``make release-sources``
      - Each older release's RTL tree derived from ``rtl/`` and checked against its file hashes; ``make release-sources-case`` for its bad inputs
-   * - ``make spares``, ``make metal-eco``, ``make spare-picture``
-     - r39 and r40 alone, and the picture of r40's spares
+   * - ``make spares``, ``make spare-picture``
+     - r41 up to its spare stage, and the picture of its spares
    * - ``make p3-proof``
      - Release 1.3's RTL with no mode width written, proved to change no output from reset on against release 1.2; ``make p3-proof-case`` for its bad input
    * - ``make p4-proof``
      - Release 1.4's RTL with no mode width written, proved against release 1.3 (the block through release 1.2); ``make p4-proof-case`` for its bad inputs
-   * - ``make frozen-except``, ``make eco-picture``
-     - The base sign-off's frozen exceptions from the ECO's figures, and the picture of the cells that the ECO added
    * - ``make signoff``
-     - The three revisions and r39, the sign-off command on each, three at a time, and the project's own checks; ``SIGNOFF_FLAGS=--record`` or ``--release`` passes through
+     - The three revisions, the sign-off command on each side by side, and the project's own checks; ``SIGNOFF_FLAGS=--record`` or ``--release`` passes through
    * - ``signoff run signoff/frc_drc_extra.toml --only drc``
      - DRC with the kit's extra rules on the base (``-D revision=frc_raised`` or ``frc_fast`` for the others), about an hour
    * - ``make handoff``
-     - GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode in ``build/frc/handoff/``
+     - GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode in ``build/p6/handoff/``
    * - ``make raised-handoff``
      - The same views of the raised revision, constrained at 7.22 ns, in ``build/frc_raised/handoff/``
    * - ``make fast-handoff``
@@ -90,27 +88,27 @@ clean checkout by the make target named.
    :header-rows: 1
 
    * - Item
-     - Base, 7.50 ns
+     - Base, 7.50 ns (r41)
      - Raised, 7.22 ns
      - Fast grade, 6.734 ns
    * - Routed database and DEF
-     - ``make final``: ``build/p4/17_metal.odb`` (r37, r38 and r39 first, in ``build/frc/``, ``build/p3/`` and ``build/p4/``)
+     - ``make final``: ``build/p6/14_spares.odb``
      - ``make raised``: ``build/frc_raised/round_1.odb``
      - ``make fast``: ``build/frc_fast/14_spares.odb``
    * - GDS
-     - ``make final``: ``build/p4/final/frc.gds``
+     - ``make final``: ``build/p6/final/frc.gds``
      - ``make raised``: ``build/frc_raised/final/frc.gds``
      - ``make fast``: ``build/frc_fast/final/frc.gds``
    * - Sign-off results
-     - ``make signoff``: ``build/signoff/frc/`` (r39: ``build/signoff/frc_spares/``)
+     - ``make signoff``: ``build/signoff/frc/``
      - ``make signoff``: ``build/signoff/frc_raised/``
      - ``make signoff``: ``build/signoff/frc_fast/``
    * - Scripts and their figures
-     - ``eco/p4/`` (spare cells, metal-only ECO and its routing with every other net held), ``runs/spares_r39.rst``, ``runs/metal_eco_1_4.rst``; release 1.3's functional ECO in ``eco/p3/``, ``runs/eco_p3.rst``
+     - ``flow/`` with ``flow/settings.tcl`` and ``flow/pins_base.tcl``, ``eco/p4/spares.tcl``, ``runs/release_1_6.rst``
      - ``eco/round.tcl``, ``eco/round_route.tcl`` (routing with the clock wiring held), ``eco/round_final.tcl``, ``eco/settings.tcl``, ``runs/signoff_r40.rst``
      - ``flow/`` with ``flow/settings_fast.tcl`` and ``flow/pins_base.tcl``, ``eco/p4/spares.tcl``, ``runs/fast_1_5.rst``
    * - LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner
-     - ``make handoff``: ``build/frc/handoff/``
+     - ``make handoff``: ``build/p6/handoff/``
      - ``make raised-handoff``: ``build/frc_raised/handoff/``
      - ``make fast-handoff``: ``build/frc_fast/handoff/``
    * - Views read back at every corner, GDS included
@@ -122,8 +120,12 @@ clean checkout by the make target named.
      - same
      - same
 
-Releases 1.0 to 1.4 stay buildable at their commits 249b7e2, af67dc6,
-516d9ad, 762b59d and 3ce0d90.
+Releases 1.0 to 1.5 stay buildable at their commits 249b7e2, af67dc6,
+516d9ad, 762b59d, 3ce0d90 and f4ab8d5. The functional ECO of release 1.3
+(``eco/p3/``), the spare cells and metal-only ECO of release 1.4
+(``eco/p4/``), and the base layouts r37 to r40 that they made are built by
+``make final`` at commit 2ea7aec. Their scripts stay in the tree, outside
+the build and CI.
 
 3 RTL freeze
 ============
@@ -138,12 +140,14 @@ gives its reason. An RTL change needs a reason from a report, a review or
 a failing test. Release 1.3's change, the mode table's hsync width of
 design review P3, was made after sign-off as a functional ECO, and
 release 1.4's, the width confirmation of design review W2, as a
-metal-only ECO on spare cells. ``rtl/`` holds release 1.4's RTL. Each
-change is kept as a patch (``eco/p3/rtl.patch``, ``eco/p4/rtl.patch``), and
-make derives release 1.3's and release 1.2's trees from ``rtl/`` by
-reversing them, each checked against its release's file hashes in
-``eco/sources/`` before it is read, so that ``make final`` rebuilds r37 from
-release 1.2's tree. At freeze the placed cells took
+metal-only ECO on spare cells. Release 1.6's, the repair of two faults of
+the capture measurement found by tests that fail on release 1.4's RTL, is
+laid out anew on the base floorplan. ``rtl/`` holds release 1.6's RTL.
+Each change is kept as a patch (``eco/p3/rtl.patch``,
+``eco/p4/rtl.patch``, ``eco/p6/rtl.patch``), and make derives the older
+releases' trees from ``rtl/`` by reversing them, each checked against its
+release's file hashes in ``eco/sources/`` before it is read, so that
+``make final`` builds r37's pin stage from release 1.2's tree. At freeze the placed cells took
 0.961 mm2 and the macros 1.412 mm2. At 54% utilization of the core less the
 keep-out this needs 4.39 mm2 of core less keep-out, so with the 700 x 635 um
 keep-out (0.44 mm2) and a 10 um core margin the outline at 1.3:1 is
@@ -172,7 +176,7 @@ The folders of the repository hold the following.
    * - ``flow/``
      - Layout stages and settings
    * - ``eco/``
-     - The functional ECO of release 1.3 (``eco/p3/``), the spare cells and metal-only ECO of release 1.4 (``eco/p4/``), the releases' file hashes (``eco/sources/``), and the raised revision's timing rounds and their margins
+     - The spare cell stage and, outside the build, the metal-only ECO of release 1.4 (``eco/p4/``), the functional ECO of release 1.3 (``eco/p3/``, outside the build), the patch of release 1.6 (``eco/p6/``), the releases' file hashes (``eco/sources/``), and the raised revision's timing rounds and their margins
    * - ``scripts/``
      - The project's own checks
    * - ``signoff/``

@@ -521,15 +521,17 @@ macros, rows, grid or routing on any layer.
 6.5 Size
 --------
 
-The plan estimated about 30,000 cells (5,000 scan flops and 25,000 other
-cells) for the whole block, before the RTL existed, and gave no figure
-for each unit. The synthesized netlist of release 1.1 held 38,293 logic
-cells, so the planned size is that count, with a tolerance of 5%, and the
-estimate is kept below for comparison. The counts below are those of the
-synthesized netlist of release 1.4, 38,495 logic cells, 0.5% over the
-planned size (38,626 in release 1.3, 37,921 in release 1.2). The routed
-base database holds r37's cells with those of the functional ECO (section
-10) and the spares (section 6.6), not this netlist.
+The requirements give the block as about 30,000 cells (5,000 scan flops
+and 25,000 other cells), an estimate made before the RTL existed with no
+figure for each unit, and sign-off allows 1.5 times that, 45,000
+synthesized cells. The synthesized netlist of release 1.1 held 38,293
+logic cells, and the project plans its size as that count, with a
+tolerance of 5%. The counts below are those of the synthesized netlist of
+release 1.6, 38,509 logic cells and 40,420 cells in all, 0.6% over the
+project's plan and 28% and 35% over the requirements' 30,000 (38,495 and
+40,325 in release 1.4, 38,626 logic cells in release 1.3, 37,921 in
+release 1.2). Every revision's routed database is laid out from this
+netlist.
 Logic cells are all standard cells except
 buffers, tie cells, antenna diodes and fill, and the 16 macros are counted
 apart. ``make unit-cells`` assigns each register, clock gate and macro to
@@ -539,24 +541,24 @@ it feeds. The counts of each unit are listed below.
 ==========================  ===========  ======  ============  ==============================================
 Unit                        Logic cells  Flops   Clock gates   Largest register groups (flops)
 ==========================  ===========  ======  ============  ==============================================
-``capture``                 2,694        646     12            Sums of differences (264), word register (54),
+``capture``                 2,697        653     12            Sums of differences (264), word register (54),
                                                                port registers (48), measurement bus
-``capture_fifo``            436          190     0             Pointers and their synchronizers, skid word
-``timing_controller``       3,110        724     15            Measurement bank (185), phase search sums
+``capture_fifo``            435          190     0             Pointers and their synchronizers, skid word
+``timing_controller``       3,113        724     15            Measurement bank (185), phase search sums
                                                                (101), width windows (82)
-``frame_buffer``            2,789        1,192   24            Pack and beat registers (336), AXI slices
+``frame_buffer``            2,804        1,192   24            Pack and beat registers (336), AXI slices
                                                                (286), slot descriptors (236)
-``vertical_scaler``         18,880       3,459   55            Filter registers (3 x 350), sample FIFO
+``vertical_scaler``         18,839       3,459   55            Filter registers (3 x 350), sample FIFO
                                                                (784), line-port read words (768)
-``horizontal_scaler``       6,460        954     24            Filter registers (3 x 254)
-``raster_generator``        517          99      0             Counters and timing delay line
-``config_port``             3,497        1,302   76            Mode table (800), event counters (128)
-Wrappers, synchronizers     112          6       0             Reset and lock synchronizers
-Total                       38,495       8,572   206
+``horizontal_scaler``       6,487        954     24            Filter registers (3 x 254)
+``raster_generator``        524          99      0             Counters and timing delay line
+``config_port``             3,504        1,302   76            Mode table (800), event counters (128)
+Wrappers, synchronizers     106          6       0             Reset and lock synchronizers
+Total                       38,509       8,579   206
 Estimate                    30,000       5,000
 ==========================  ===========  ======  ============  ==============================================
 
-The count is 29% over the estimate. The flops are 71% over it and the
+The count is 28% over the estimate. The flops are 72% over it and the
 other cells 20%. Each color of the vertical scaler holds a 4-tap filter
 with eight 9 x 10 bit multipliers, two pairs per tap, and its pipeline
 registers, and the scaler buffers 16 entries of samples and one 64-bit
@@ -565,12 +567,8 @@ half of the cells and 40% of the flops. The mode table holds eight
 entries of 100 bits in flops. The frame buffer packs three colors into
 64-bit beats and keeps a descriptor for each slot and the reader. These
 registers are needed for one pixel per clock with the stated tap counts,
-and the estimate had not counted them. Of the 8,572 flops, 7,883 are on
-``core_clk`` and 689 on ``cap_clk``, and every flop is a scan flop. Of
-them, 7,454 sit behind one of the 206 clock gates, which each open only
-with their register group's load condition, and 1,118 are clocked on
-every cycle, among them the three registers of release 1.4's width
-confirmation.
+and the estimate had not counted them. Of the 8,579 flops, 7,883 are on
+``core_clk`` and 696 on ``cap_clk``, and every flop is a scan flop.
 
 A review of the table removed registers that duplicated another register
 of the same unit exactly, and the capture word's unused tag bits. The
@@ -582,7 +580,7 @@ in its own part of the strip.
 6.6 Spare cells
 ---------------
 
-From release 1.4 the base layout carries spare cells, so that a logic fix
+From release 1.4 every layout carries spare cells, so that a logic fix
 found late can be made by a change of the metal and via layers alone. A
 spare is a standard cell placed in a free site of the routed layout, its
 inputs tied through tie cells of its own cluster and its output open. The
@@ -630,9 +628,11 @@ logic cells of the synthesized netlist.
 Every spare instance is named ``spare_cNN_CELL_K`` and every tie net
 ``spare_cNN_low_K`` or ``spare_cNN_high_0``, and the project's checks
 (unloaded cells, cell counts, scan chains) know spares by that prefix
-alone. ``eco/p4/spares.tcl`` places them into r38 with every r38 cell
-locked, so the legalizer moves only the spares into the nearest free
-sites, and routes their tie nets. The result is the base layout r39.
+alone. ``eco/p4/spares.tcl`` places them into the routed block after its
+routed timing round, with every design cell locked, so the legalizer moves
+only the spares into the nearest free sites, and routes their tie nets.
+In release 1.4 this made r39 from r38. In release 1.6 it is the last stage
+of the base layout r41 and of the fast grade.
 
 7 Power
 =======
@@ -674,21 +674,25 @@ Figure                               Meaning                                    
 ===================================  =============================================================  =============
 
 Each fault of the design review (``doc/design_review.rst``) has its named
-test or run.
+test or run. The testbench's files are locked with the limits, so a test
+added later stands in a bench top of the project's own that uses the same
+source, memory, PLL and monitor models: the CEA-861 raster check
+(section 12.5) and the capture measurement check of section 13.
 
 10 Functional ECO of release 1.3
 ================================
 
 The mode-width change (section 2.4) was made after sign-off of release
 1.2 as a functional ECO on its routed base database r37. ``rtl/`` holds
-the newest release (1.4 from section 11 on). Each release's change is kept
-as a patch (``eco/p3/rtl.patch`` from 1.2 to 1.3, ``eco/p4/rtl.patch``
-from 1.3 to 1.4), and make derives the RTL of each older release from a
-copy of ``rtl/`` by reversing the newer patches, so that ``make final``
-rebuilds r37 first.
-Each derived tree must match the file hashes of its release in
-``eco/sources`` before it is read. The raised revision's timing round then
-runs on the ECO's database.
+the newest release. Each release's change is kept as a patch
+(``eco/p3/rtl.patch`` from 1.2 to 1.3, ``eco/p4/rtl.patch`` from 1.3 to
+1.4, ``eco/p6/rtl.patch`` from 1.4 to 1.6), and make derives the RTL of
+each older release from a copy of ``rtl/`` by reversing the newer
+patches. Each derived tree must match the file hashes of its release in
+``eco/sources`` before it is read. The ECO, its base layout r38 and the
+ECO of section 11 are built by ``make final`` at commit 2ea7aec. From
+release 1.6 on they are kept in the tree but are no longer built
+(section 13).
 
 The ECO takes these steps, each a stage of the flow with its own
 database.
@@ -734,8 +738,9 @@ ECO's figures), which release 1.3's sign-off read.
 11 Metal-only ECO of release 1.4
 ================================
 
-The width confirmation (section 2.4) is made in the metal and via layers
-alone, on the spare cells of r39 (section 6.6). No cell is added,
+The width confirmation (section 2.4) was made in the metal and via layers
+alone, on the spare cells of r39 (section 6.6), and is built at commit
+2ea7aec. No cell is added,
 removed, moved or resized, fill included, and every net that the change
 does not touch keeps its wiring. The result is the base layout r40.
 
@@ -786,7 +791,7 @@ change's own cells.
 The fast grade drives the CEA-861 1080p60 raster (2200 x 1125 total,
 1920 x 1080 active) at 148.5 MHz. It is signed off at 6.734 ns with a
 setup uncertainty of 0.202 ns (3% of the period) and every other limit of
-the base revision. Its RTL is release 1.4's, unchanged, and its abstract
+the base revision. Its RTL is the base revision's, and its abstract
 is the base revision's: ports, pins and pin order, outline, keep-out,
 macros with their places and orientations, and the power grid. The
 register values of the raster are given in the integration document.
@@ -839,8 +844,8 @@ The causes are these.
 12.2 Start
 ----------
 
-The fast grade is a new implementation of release 1.4's synthesized
-netlist on the base floorplan: new placement, scan stitching, clock trees,
+The fast grade is a new implementation of the synthesized netlist on the
+base floorplan (release 1.4's in release 1.5, release 1.6's from then on): new placement, scan stitching, clock trees,
 routing and a routed timing round, with the base revision's scripts and
 the fast grade's settings read over the base's (``flow/settings_fast.tcl``).
 The two other starts were set aside for these reasons.
@@ -927,7 +932,7 @@ since the repair adds buffers in place of the ECO cones' duplicates.
 12.5 Verification
 -----------------
 
-The fast grade's RTL is release 1.4's, so the testbench, its coverage and
+The fast grade's RTL is the base revision's, so the testbench, its coverage and
 mutants and the sign-off command's bench group judge it at the 7.50 ns of
 ``design.json``, as for the base revision. Three runs judge it at
 6.734 ns.
