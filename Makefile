@@ -342,7 +342,8 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
     unit-cells-case check-loads-case power-units-case release-sources-case \
-    bench-fast bench-fast-case check-crossing-bounds check-crossing-bounds-case cea861-check-case
+    bench-fast bench-fast-case check-crossing-bounds check-crossing-bounds-case cea861-check-case \
+    capture-check capture-check-case
 
 model-test:
 	python3 -m pytest model
@@ -525,7 +526,7 @@ reset-check: final
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case bench-fast-case \
 	    gating-proof-case p3-proof-case module-proof-case p4-proof-case release-sources-case spare-scan-case \
-	    lef-compare-case cea861-check-case check-crossing-bounds-case bench-fast-case
+	    lef-compare-case cea861-check-case check-crossing-bounds-case bench-fast-case capture-check-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -630,6 +631,22 @@ cea861-check:
 
 cea861-check-case:
 	scripts/cea861_check.sh case tests/cases/cea861/hsync_end_one_late.txt
+
+# Capture measurement after capture resets near the vsync pulse and with
+# hsync held high, in the project's own testbench top. CAPTURE_CASES=NAME
+# runs one case, and each case must fail on the RTL with its fix reverted.
+CAPTURE_CASES := capture_reset_near_vsync hsync_period_saturation
+
+.PHONY: capture-check capture-check-case
+
+capture-check:
+	scripts/capture_check.sh run $(CAPTURE_CASES)
+
+capture-check-case:
+	@failed=; for name in $(CAPTURE_CASES); do \
+	    scripts/capture_check.sh case tests/cases/capture_check/$$name.patch $$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "capture check cases failed:$$failed"; exit 1; fi
 
 # Status 1 is a rejection, and any other status means the check did not run
 check-loads-case:
