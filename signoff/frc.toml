@@ -61,6 +61,24 @@ patch = "tests/cases/faults/width_confirmation_removed.patch"
 fails = "bench:run/test=same_rate"
 
 # --------------------------------------------------------------------------
+# Faults of the capture measurement, caught by the own testbench top
+# --------------------------------------------------------------------------
+
+# A vsync run cut by a capture reset is taken as whole, and the mode is lost
+[[fault]]
+name    = "capture_reset_near_vsync"
+patch   = "tests/cases/capture_check/capture_reset_near_vsync.patch"
+command = "make capture-check CAPTURE_CASES=capture_reset_near_vsync"
+says    = "so the capture reset was taken as a mode loss"
+
+# A change of the measured hsync polarity restarts the period's saturation
+[[fault]]
+name    = "hsync_period_saturation"
+patch   = "tests/cases/capture_check/hsync_period_saturation.patch"
+command = "make capture-check CAPTURE_CASES=hsync_period_saturation"
+says    = "MEAS_HSYNC_PERIOD is not saturated"
+
+# --------------------------------------------------------------------------
 # Frozen design
 # --------------------------------------------------------------------------
 
