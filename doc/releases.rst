@@ -72,6 +72,8 @@ The make targets are listed below. ``make ci`` is the test command.
      - Power of a routed layout from the workload on its own netlist, over the whole run and over the counted window, by group, unit and part of the clock tree; ``make power-window-case`` for its bad input
    * - ``make bench-sim``
      - The testbench's twelve runs in the team's simulator
+   * - ``make capture-check``
+     - The capture measurement cases of the own testbench top in the team's simulator (section 9 of the specification); ``make capture-check-case`` for their faults
    * - ``make bench-fast``
      - The workload at the fast grade's 6.734 ns in the team's simulator, judged on the clock that ran, pixels per cycle, dropped samples and FIFO backlog (``runs/bench_1_5.rst``); ``make bench-fast-case`` for its bad inputs
 

@@ -679,6 +679,34 @@ added later stands in a bench top of the project's own that uses the same
 source, memory, PLL and monitor models: the CEA-861 raster check
 (section 12.5) and the capture measurement check of section 13.
 
+The sign-off bench's files are locked, so a check that needs runs of its
+own has a testbench top of the project, which instantiates the block with
+the same bench parts. The capture check (``tb/frc_capture_check.sv``,
+``make capture-check``) drives a source of 24 lines of 160 capture cycles
+at 12.16 ns, with hsync of 8 capture cycles active high and vsync of 2
+lines. Entry 0 holds it with vsync active high and entry 1 with vsync
+active low (period 259, no width, divider 320, a window of 128 x 16 from
+pixel 40 of line 4). Its two cases are listed below.
+
+============================  ==================================================  ==================================================
+Case                          Stimulus                                            Passes when
+============================  ==================================================  ==================================================
+``capture_reset_near_vsync``  ``cap_rst_n`` low for six ``cap_clk`` edges and     No ``SAFE_DIVIDER`` write, and the frame that the
+                              released 240 capture cycles (1.5 lines) before      reset opens carries the source's polarities and
+                              the vsync pulse, for each vsync polarity, with      vsync width and is published and shown. In the
+                              capture running, in the mode search and in the      mode search every measurement up to the match is
+                              lock wait (one frame after the match)               one of the source's frames, and the match is the
+                                                                                  source's entry.
+``hsync_period_saturation``   ``adc_hsync`` held high from pixel 18 of line 2,    A loss within 64 cycles. ``MEAS_HSYNC_PERIOD`` is
+                              two pixels after its pulse                          not 0xFFFF 60,000 cycles after the last active
+                                                                                  edge and is 0xFFFF 65,551 cycles after it, after
+                                                                                  the measured hsync polarity has turned to active
+                                                                                  low.
+============================  ==================================================  ==================================================
+
+Each case must fail on the RTL with its fix reverted
+(``tests/cases/capture_check/``, ``make capture-check-case``).
+
 10 Functional ECO of release 1.3
 ================================
 
