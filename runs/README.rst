@@ -231,4 +231,7 @@ Record                      Decision
 ``signoff_1_5.rst``         record and release runs of release 1.5: the
                             three revisions and r39, the project checks,
                             the hand-off views and the extra DRC rules
+``capture_check.rst``       the capture reset near the vsync pulse and the
+                            hsync period across a polarity change, before
+                            and after their fix, in the capture check top
 ==========================  ==================================================

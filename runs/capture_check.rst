@@ -1,0 +1,80 @@
+.. ==========================================================================
+.. capture_check.rst  Capture measurement faults and their check
+.. ==========================================================================
+
+Capture measurement faults
+==========================
+
+1 Cause and fix
+---------------
+
+Two faults of the capture measurement were present in the RTL of commit
+2ea7aec and are fixed at ee2bb48. The locked bench cannot gain a run, so
+both are checked by the capture check top (section 9 of the
+specification), run at commit ee2bb48 with the top added::
+
+    make capture-check            # both cases on rtl/
+    make capture-check-case       # each case on rtl/ with its fix reverted
+
+A capture reset cuts the vsync run in progress. ``capture_sync_duty``
+stored the cut run as a whole one at the first transition after the
+reset, so a reset that ended less than one vsync width before the pulse
+made the inactive run read shorter than the pulse. The measured vsync
+polarity then turned, and the frame measurement and close word of the
+first frame after the reset no longer matched the entry. The fix counts a
+run as whole only from a transition, takes a level without a whole run as
+saturated, and counts vsync edges only once both levels have one while
+capture does not run.
+
+``timing_controller_period`` cleared its count when the measured hsync
+polarity changed. With hsync held at one level the next frame measurement
+turns the polarity, so the period saturated 65,535 cycles after that
+measurement instead of after the last active edge. The count now runs on
+through the change.
+
+2 Results
+---------
+
+The case ``capture_reset_near_vsync`` runs six steps, one reset each, and
+``hsync_period_saturation`` one. Their outcome on both RTLs is listed
+below.
+
+==================================  ======================================  ========================================
+Step                                2ea7aec (fix reverted)                  ee2bb48
+==================================  ======================================  ========================================
+vsync high, capture running         loss, ``MEAS_POLARITY`` 0x1, vsync      no loss, frame published and shown
+                                    width 1, frame not published
+vsync high, mode search             a 46-line frame measured                every measurement 24 lines, entry 0
+vsync high, lock wait               loss                                    no loss, 4th frame after the pulse taken
+vsync low, capture running          loss, ``MEAS_POLARITY`` 0x3, vsync      no loss, frame published and shown
+                                    width 1, frame not published
+vsync low, mode search              a 48-line frame measured                every measurement 24 lines, entry 1
+vsync low, lock wait                loss                                    no loss, 4th frame after the pulse taken
+Period 65,551 cycles after the      14                                      0xFFFF
+last active hsync edge
+Verdict (status of the run)         CAPTURE FAIL (1)                        CAPTURE PASS (0)
+==================================  ======================================  ========================================
+
+The lines below are from the reverted RTL::
+
+    ERROR: capture reset 240 capture cycles before an active-high vsync pulse, capture running: pll_div went from 320 to 280 with lock 0, so the capture reset was taken as a mode loss
+    ERROR: capture reset 240 capture cycles before an active-high vsync pulse, in the mode search: MEAS_LINES 46, MEAS_POLARITY 0x3 and vsync width 2 lines before the match, expected 24, 0x3 and 2
+    ERROR: MEAS_HSYNC_PERIOD is not saturated 65551 cycles after the last active hsync edge: it reads 14, expected 65535
+
+On ee2bb48 the period reads 0xFFFF from 65,539 cycles after the edge at
+the ADC port, which the port register and the synchronizer delay by about
+four cycles, so the read at 65,551 cycles has 12 cycles in hand. The
+early read, 60,001 cycles after the edge, returns 14 on both RTLs.
+``make capture-check`` took 18 s of wall time and ``make
+capture-check-case`` 29 s. The testbench's twelve runs pass on ee2bb48 in
+the simulator (``make bench-sim``).
+
+3 Not checked
+-------------
+
+The faults were not planted by the sign-off command, whose own-test
+entries in ``signoff/frc.toml`` were only validated. The capture check
+top was not run in Verilator, and a reset released earlier than one vsync
+width before the pulse, or inside it, is not among the steps. In the mode
+search the reverted RTL still matches the right entry, so only the
+measurement registers show the fault there.
