@@ -558,24 +558,24 @@ module frc_capture_check;
 
   // The reset is released 240 capture cycles (1.5 lines) before the next
   // vsync pulse, which is less than the pulse's 2 lines
-  localparam int RESET_LEAD  = 240;
+  localparam int RESET_GAP   = 240;
   localparam int RESET_EDGES = 6;
 
-  // cap_rst_n falls after the first cap_clk edge at or past lead + 6
+  // cap_rst_n falls after the first cap_clk edge at or past gap + 6
   // capture cycles of the locked divider before the source's vsync edge,
   // is low for six rising edges and rises after the sixth. At another
   // divider the release moves by a few pixels, and it must still lie
   // between one and two lines before the edge.
   longint release_position = -1;
 
-  task automatic capture_reset_before_vsync(int lead);
+  task automatic capture_reset_before_vsync(int gap);
     test_case source;
     longint   target;
     longint   position;
     longint   previous;
     longint   edges;
     source   = cases[u_source.case_index];
-    target   = frame_pixels(source) - 2 * longint'(lead + RESET_EDGES);
+    target   = frame_pixels(source) - 2 * longint'(gap + RESET_EDGES);
     previous = frame_pixels(source);
     edges    = 0;
     forever begin
@@ -612,10 +612,10 @@ module frc_capture_check;
     bit [31:0] value;
     mode = cases[u_source.case_index];
     step = $sformatf("capture reset %0d capture cycles before an active-%s vsync pulse, capture running",
-                     RESET_LEAD, level_text(mode.src_vsync_high));
+                     RESET_GAP, level_text(mode.src_vsync_high));
     wait_capture_running(12);
     hold_mode(step);
-    capture_reset_before_vsync(RESET_LEAD);
+    capture_reset_before_vsync(RESET_GAP);
     wait_source_frames(1);
     opened = frames.size() - 1;
     wait_source_frames(1);
@@ -680,12 +680,12 @@ module frc_capture_check;
     longint    deadline;
     mode = cases[u_source.case_index];
     step = $sformatf("capture reset %0d capture cycles before an active-%s vsync pulse, in the mode search",
-                     RESET_LEAD, level_text(mode.src_vsync_high));
+                     RESET_GAP, level_text(mode.src_vsync_high));
     wait_capture_running(12);
     u_config.write_register(REG_CONTROL, 32'h0);
     wait_safe_divider(64, "capture disabled");
     first = divider_values.size();
-    capture_reset_before_vsync(RESET_LEAD);
+    capture_reset_before_vsync(RESET_GAP);
     u_config.write_register(REG_CONTROL, 32'h1);
 
     // measurements up to the match
@@ -726,7 +726,7 @@ module frc_capture_check;
     int       reset_frame;
     mode = cases[u_source.case_index];
     step = $sformatf("capture reset %0d capture cycles before an active-%s vsync pulse, in the lock wait",
-                     RESET_LEAD, level_text(mode.src_vsync_high));
+                     RESET_GAP, level_text(mode.src_vsync_high));
     if (frames.size() - 1 != match_frame) begin
       fail($sformatf("%s: the match was seen too late to place the reset in the frame of steady lock", step));
       finish_run();
@@ -736,7 +736,7 @@ module frc_capture_check;
       fail($sformatf("%s: pll_lock is low at M1", step));
     hold_mode(step);
     reset_frame = frames.size() - 1;
-    capture_reset_before_vsync(RESET_LEAD);
+    capture_reset_before_vsync(RESET_GAP);
 
     // capture starts at a report that matches, and the frame after it is
     // captured, published and shown
