@@ -65,8 +65,8 @@ On ee2bb48 the period reads 0xFFFF from 65,539 cycles after the edge at
 the ADC port, which the port register and the synchronizer delay by about
 four cycles, so the read at 65,551 cycles has 12 cycles in hand. The
 early read, 60,001 cycles after the edge, returns 14 on both RTLs.
-``make capture-check`` took 18 s of wall time and ``make
-capture-check-case`` 29 s. The testbench's twelve runs pass on ee2bb48 in
+``make capture-check`` took 18 to 23 s of wall time over three runs and
+``make capture-check-case`` 29 to 30 s. The testbench's twelve runs pass on ee2bb48 in
 the simulator (``make bench-sim``).
 
 3 Not checked
