@@ -674,10 +674,7 @@ Figure                               Meaning                                    
 ===================================  =============================================================  =============
 
 Each fault of the design review (``doc/design_review.rst``) has its named
-test or run. The testbench's files are locked with the limits, so a test
-added later stands in a bench top of the project's own that uses the same
-source, memory, PLL and monitor models: the CEA-861 raster check
-(section 12.5) and the capture measurement check of section 13.
+test or run.
 
 The sign-off bench's files are locked, so a check that needs runs of its
 own has a testbench top of the project, which instantiates the block with
