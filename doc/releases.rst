@@ -198,6 +198,24 @@ The block is flat, so there is no timing across a hierarchy to run.
 5.1 Closed
 ----------
 
+Closed in release 1.6: two faults of the capture measurement. A capture
+reset that ended less than one vsync width before the vsync pulse made
+the next frame measurement read the wrong vsync polarity, and the mode was
+lost; a run cut by the capture reset now never counts as complete, and
+while capture does not run no frame is measured before both vsync levels
+have a complete run. ``MEAS_HSYNC_PERIOD`` saturated 65,535 core cycles
+after a change of the measured hsync polarity rather than after the last
+active edge; the period count now runs on through the change. Both are
+checked by ``make capture-check``, whose cases fail on release 1.4's RTL
+(``runs/capture_check.rst``), and planted by the sign-off command as its
+faults ``capture_reset_near_vsync`` and ``hsync_period_saturation``. Each
+revision is a new layout of release 1.6's netlist (``runs/release_1_6.rst``).
+The interface specification now gives the rules after a capture reset,
+the period reading and its spread (open item O9 of release 1.5), the
+controller's latches, the phase search's start and end, the counters'
+timing and the line fetches. The limits plan the requirements' 30,000
+cells again, with sign-off's bound of 1.5 times.
+
 Closed in release 1.5: the fast grade at 6.734 ns for the CEA-861
 1080p60 raster, a new layout of release 1.4's netlist on the base
 floorplan whose abstract equals the base's, signed off with +0.522 ns of
@@ -268,15 +286,9 @@ The items below are open. Each is described where the last column says.
    * - O8
      - The locked testbench cannot run ``same_rate`` at 6.734 ns, because its width pair lists only the 7.50 and 7.22 ns table values, so the W2 step is not run at the fast grade's period. With cases that list 6.734 ns values all twelve runs pass (a diagnostic, no project check).
      - ``runs/bench_1_5.rst`` section 2
-   * - O9
-     - The interface specification does not state which line's period ``MEAS_HSYNC_PERIOD`` shows at a read, nor the spread of a reading.
-     - ``doc/design_review.rst`` section 6
    * - O10
-     - ``scripts/power_activity.sh`` lists the kit's cell models ahead of the bench, whose 10 ps precision would run 6.734 ns as 6.740 ns. The flow's power step was not run on r40 or on the fast grade.
+     - ``scripts/power_activity.sh`` lists the kit's cell models ahead of the bench, whose 10 ps precision would run 6.734 ns as 6.740 ns. The flow's power step was not run on r41 or on the fast grade.
      - ``runs/bench_1_5.rst`` section 4, ``runs/power_window_r32.rst``
-   * - O11
-     - r39 was judged without the checks that run the testbench, whose W2 step fails on release 1.3's RTL by design.
-     - ``runs/spares_r39.rst``
    * - O12
      - The raised revision's round keeps the clock tree's non-default spacing beside its trunk on Metal3 to Metal5 only.
      - ``runs/signoff_r40.rst`` section 2
@@ -289,12 +301,18 @@ The items below are open. Each is described where the last column says.
    * - O15
      - The overspeed run has no planted fault that it catches at RTL, and cannot pass in four states in the team's simulator.
      - ``runs/bench_1_4.rst``
-   * - O16
-     - Release 1.4 was first judged at commit 48298eb on an r40 built while two makes ran in one build folder. The release run at 3ce0d90 judges the r40 that every clean build gives.
-     - ``runs/signoff_r40.rst``
    * - O17
-     - The fast grade's spare cells are placed into the routed block's free sites, as r39's were, not ahead of routing.
-     - ``runs/fast_1_5.rst``
+     - The spare cells of r41 and of the fast grade are placed into the routed block's free sites, not ahead of routing.
+     - ``doc/specification.rst`` section 6.6
    * - O18
      - No project document gives the raised raster's sync positions, and the base raster's vertical sync (lines 1098 to 1106) is the register reset value, not compared with the CVT reduced-blanking v2 timing.
      - ``doc/integration.rst`` section 4.5
+   * - O19
+     - The match latches the period and width windows when it compares the winning entry. A loss that lands inside the match after that compare (a width loss or an hsync edge about 7 to 14 core cycles after the closing vsync edge) leaves the new entry with the previous entry's windows until a loss after one frame of steady lock. The RTL is unchanged.
+     - ``doc/interface.rst`` section 4.4
+   * - O20
+     - ``make capture-check`` releases the capture reset at one point only, 1.5 lines before the pulse, and not earlier or inside the pulse. In the mode search the fault shows only in the measurement registers. The saturation read at 65,551 cycles has 12 cycles in hand, and the early read at 60,001 cycles does not tell the two RTLs apart. The check top was run in the team's simulator only.
+     - ``runs/capture_check.rst`` section 3
+   * - O21
+     - While capture does not run, the first frame measurement after a capture reset comes three to four source frames after it, and while only one level of a sync has a complete run that level reads as active even when it is the longer one (an active-high hsync read active low for about one line in a trial).
+     - ``doc/interface.rst`` section 4.3

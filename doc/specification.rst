@@ -527,10 +527,10 @@ figure for each unit, and sign-off allows 1.5 times that, 45,000
 synthesized cells. The synthesized netlist of release 1.1 held 38,293
 logic cells, and the project plans its size as that count, with a
 tolerance of 5%. The counts below are those of the synthesized netlist of
-release 1.6, 38,509 logic cells and 40,420 cells in all, 0.6% over the
-project's plan and 28% and 35% over the requirements' 30,000 (38,495 and
-40,325 in release 1.4, 38,626 logic cells in release 1.3, 37,921 in
-release 1.2). Every revision's routed database is laid out from this
+release 1.6, 38,509 logic cells and 40,404 synthesized cells with the
+macros aside, 0.6% over the project's plan and 28% and 35% over the
+requirements' 30,000 (38,495 and 40,325 in release 1.4, 38,626 logic cells
+in release 1.3, 37,921 in release 1.2). Every revision's routed database is laid out from this
 netlist.
 Logic cells are all standard cells except
 buffers, tie cells, antenna diodes and fill, and the 16 macros are counted
