@@ -408,7 +408,7 @@ check-cells: $(P6)/synth/frc.v
 
 # Logic cells and flops of each unit, for the specification's size table
 unit-cells: $(P6)/synth/frc.v
-	python3 scripts/unit_cells.py $< | tee $(P4)/synth/unit_cells.rpt
+	python3 scripts/unit_cells.py $< | tee $(P6)/synth/unit_cells.rpt
 
 # Sign-off power of each unit, ungated register group and clock gate. It
 # reads a finished sign-off run and builds nothing, so a missing input stops
