@@ -34,7 +34,10 @@ module frc_capture_check;
   logic        adc_hsync;
   logic        adc_vsync;
   logic        source_hsync;
-  logic        hsync_held = 1'b0;
+  logic        source_vsync;
+  logic        hsync_held   = 1'b0;
+  logic        vsync_driven = 1'b0;
+  logic        vsync_level  = 1'b0;
   logic [11:0] pll_div;
   logic [4:0]  pll_phase;
   logic        pll_lock;
@@ -80,9 +83,10 @@ module frc_capture_check;
   longint      source_origin_ps;
   logic        overclock_allowed = 1'b1;
 
-  // The source model has no control that holds hsync, so the level is
-  // forced here, between the model and the block's port
+  // The source model has no control over its sync levels, so hsync is
+  // held and vsync driven here, between the model and the block's port
   assign adc_hsync = hsync_held ? 1'b1 : source_hsync;
+  assign adc_vsync = vsync_driven ? vsync_level : source_vsync;
 
   frc dut (
     .core_clk      (core_clk),
@@ -154,7 +158,7 @@ module frc_capture_check;
     .adc_pixel0       (adc_pixel0),
     .adc_pixel1       (adc_pixel1),
     .adc_hsync        (source_hsync),
-    .adc_vsync        (adc_vsync),
+    .adc_vsync        (source_vsync),
     .source_h_total   (source_h_total),
     .source_pixel_ps  (source_pixel_ps),
     .source_origin_ps (source_origin_ps)
@@ -855,6 +859,120 @@ module frc_capture_check;
   endtask
 
   // ------------------------------------------------------------------------
+  // capture_reset_near_hsync
+  // ------------------------------------------------------------------------
+
+  // Capture stays disabled, so SAFE_DIVIDER is in force. It is set to the
+  // source's divider, which keeps lines of 160 capture cycles with an
+  // hsync pulse of 8. A cut low run read as complete is shorter than the
+  // pulse, or ties with it, for a reset that ends 2 to 9 capture cycles
+  // before the pulse, so the gap of 4 has margin on both sides.
+  localparam int CUT_LINE          = 8;
+  localparam int CUT_GAP           = 4;
+  localparam int TOGGLE_PIXEL      = 24;
+  localparam int TOGGLE_SPACING    = 4;
+  localparam int VSYNC_TRANSITIONS = 6;
+
+  task automatic wait_pixel(longint target, string step);
+    test_case source;
+    longint   edges;
+    source = cases[u_source.case_index];
+    edges  = 0;
+    do begin
+      @(posedge cap_clk);
+      edges++;
+      if (edges > frame_pixels(source)) begin
+        fail($sformatf("%s: cap_clk never met pixel %0d of the frame, so the PLL is not aligned to the source", step, target));
+        finish_run();
+      end
+    end while (source_position(source) != target);
+  endtask
+
+  // first frame measurement after the block reset
+  task automatic measure_source();
+    bit [31:0] lines;
+    bit [31:0] polarity;
+    longint    deadline;
+    u_source.start(0, PIXEL_PS, 64'd20_000_000);
+    reset_block();
+    u_config.write_register(REG_SAFE_DIVIDER, 32'(safe_divider));
+    wait_cycles(8);
+    overclock_allowed = 1'b0;
+    deadline = core_cycle + 8 * frame_cycles(main_case);
+    do begin
+      wait_cycles(200);
+      u_config.read_register(REG_MEAS_LINES, lines);
+      if (core_cycle > deadline) begin
+        fail($sformatf("MEAS_LINES is %0d 8 source frames after the reset, expected %0d", lines, main_case.src_v_total));
+        finish_run();
+      end
+    end while (int'(lines) != main_case.src_v_total);
+    u_config.read_register(REG_MEAS_POLARITY, polarity);
+    if (polarity != {30'd0, main_case.src_vsync_high, main_case.src_hsync_high})
+      fail($sformatf("MEAS_POLARITY is 0x%0x in the first measurement of the source, expected 0x%0x",
+                     polarity, {main_case.src_vsync_high, main_case.src_hsync_high}));
+    if (!pll_lock || int'(pll_div) != safe_divider)
+      fail($sformatf("pll_div is %0d with lock %b before the capture reset, expected %0d and locked", pll_div, pll_lock, safe_divider));
+  endtask
+
+  // The reset cuts the low hsync run 4 capture cycles before the pulse.
+  // Inside the same line, after the pulse, three vsync transitions settle
+  // vsync, and the fourth and sixth open and close a frame of no lines
+  // whose measurement must read hsync active high.
+  task automatic run_capture_reset_near_hsync();
+    test_case  source;
+    longint    line_pixel;
+    bit [31:0] lines;
+    bit [31:0] polarity;
+    string     step;
+    load_modes();
+    source       = main_case;
+    safe_divider = source.src_h_total;
+    measure_source();
+    step       = $sformatf("capture reset %0d capture cycles before the hsync pulse of line %0d, capture disabled",
+                           CUT_GAP, CUT_LINE);
+    line_pixel = longint'(CUT_LINE) * longint'(source.src_h_total);
+
+    // capture reset
+    wait_pixel(line_pixel - 2 * longint'(CUT_GAP + RESET_EDGES), step);
+    #(3.3);
+    cap_rst_n = 1'b0;
+    repeat (RESET_EDGES)
+      @(posedge cap_clk);
+    release_position = source_position(source);
+    #(3.3);
+    cap_rst_n = 1'b1;
+    if (release_position != line_pixel - 2 * CUT_GAP)
+      fail($sformatf("%s: the reset ended at pixel %0d, planned %0d", step, release_position, line_pixel - 2 * CUT_GAP));
+
+    // vsync transitions after the pulse
+    wait_pixel(line_pixel + TOGGLE_PIXEL, step);
+    vsync_level  = source_vsync;
+    vsync_driven = 1'b1;
+    repeat (VSYNC_TRANSITIONS) begin
+      repeat (TOGGLE_SPACING)
+        @(posedge cap_clk);
+      vsync_level <= !vsync_level;
+    end
+    repeat (TOGGLE_SPACING)
+      @(posedge cap_clk);
+    vsync_driven <= 1'b0;
+
+    // measurement of the frame that the transitions closed
+    wait_cycles(32);
+    u_config.read_register(REG_MEAS_LINES, lines);
+    u_config.read_register(REG_MEAS_POLARITY, polarity);
+    if (lines != 0 || polarity[1] != 1'b0)
+      fail($sformatf("%s: MEAS_LINES %0d and MEAS_POLARITY 0x%0x, so the frame of the vsync transitions was not loaded, expected 0 lines and vsync active low",
+                     step, lines, polarity));
+    else if (polarity[0] != source.src_hsync_high)
+      fail($sformatf("%s: MEAS_POLARITY is 0x%0x, so the low run that the reset cut was taken as complete, expected hsync active %s",
+                     step, polarity, level_text(source.src_hsync_high)));
+    note($sformatf("%s: MEAS_LINES %0d and MEAS_POLARITY 0x%0x after the vsync transitions", step, lines, polarity));
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Verdict
   // ------------------------------------------------------------------------
 
@@ -900,6 +1018,7 @@ module frc_capture_check;
     case (test_name)
       "capture_reset_near_vsync": run_capture_reset_near_vsync();
       "hsync_period_saturation":  run_hsync_period_saturation();
+      "capture_reset_near_hsync": run_capture_reset_near_hsync();
       default:                    cannot_run($sformatf("unknown case %s", test_name));
     endcase
   end
