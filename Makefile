@@ -632,10 +632,11 @@ cea861-check:
 cea861-check-case:
 	scripts/cea861_check.sh case tests/cases/cea861/hsync_end_one_late.txt
 
-# Capture measurement after capture resets near the vsync pulse and with
-# hsync held high, in the project's own testbench top. CAPTURE_CASES=NAME
-# runs one case, and each case must fail on the RTL with its fix reverted.
-CAPTURE_CASES := capture_reset_near_vsync hsync_period_saturation
+# Capture measurement after capture resets near the vsync and hsync pulses
+# and with hsync held high, in the project's own testbench top.
+# CAPTURE_CASES=NAME runs one case, and each case must fail on its bad RTL
+# (a reverted fix or a planted mutant) in tests/cases/capture_check/.
+CAPTURE_CASES := capture_reset_near_vsync hsync_period_saturation capture_reset_near_hsync
 
 .PHONY: capture-check capture-check-case
 
