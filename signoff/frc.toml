@@ -78,6 +78,13 @@ patch   = "tests/cases/capture_check/hsync_period_saturation.patch"
 command = "make capture-check CAPTURE_CASES=hsync_period_saturation"
 says    = "MEAS_HSYNC_PERIOD is not saturated"
 
+# The hsync run that a capture reset cuts is marked whole at once
+[[fault]]
+name    = "capture_reset_near_hsync"
+patch   = "tests/cases/capture_check/capture_reset_near_hsync.patch"
+command = "make capture-check CAPTURE_CASES=capture_reset_near_hsync"
+says    = "so the low run that the reset cut was taken as complete"
+
 # --------------------------------------------------------------------------
 # Frozen design
 # --------------------------------------------------------------------------
