@@ -683,7 +683,7 @@ the same bench parts. The capture check (``tb/frc_capture_check.sv``,
 at 12.16 ns, with hsync of 8 capture cycles active high and vsync of 2
 lines. Entry 0 holds it with vsync active high and entry 1 with vsync
 active low (period 259, no width, divider 320, a window of 128 x 16 from
-pixel 40 of line 4). Its two cases are listed below.
+pixel 40 of line 4). Its three cases are listed below.
 
 ============================  ==================================================  ==================================================
 Case                          Stimulus                                            Passes when
@@ -699,10 +699,17 @@ Case                          Stimulus                                          
                                                                                   edge and is 0xFFFF 65,551 cycles after it, after
                                                                                   the measured hsync polarity has turned to active
                                                                                   low.
+``capture_reset_near_hsync``  With capture disabled and ``SAFE_DIVIDER`` at       ``MEAS_LINES`` reads 0 and ``MEAS_POLARITY`` 0x1
+                              320, ``cap_rst_n`` low for six ``cap_clk`` edges    (hsync active high, the vsync tie read as active
+                              and released 4 capture cycles before the hsync      low) once the core has loaded the frame that the
+                              pulse of line 8, then six ``adc_vsync``             fourth and sixth transitions open and close.
+                              transitions 4 capture cycles apart from pixel 24
+                              of that line
 ============================  ==================================================  ==================================================
 
-Each case must fail on the RTL with its fix reverted
-(``tests/cases/capture_check/``, ``make capture-check-case``).
+Each case must fail on the RTL of its patch in
+``tests/cases/capture_check/``, which reverts a fix or plants a mutant
+that survived the sign-off draw (``make capture-check-case``).
 
 10 Functional ECO of release 1.3
 ================================
