@@ -69,12 +69,51 @@ early read, 60,001 cycles after the edge, returns 14 on both RTLs.
 ``make capture-check-case`` 29 to 30 s. The testbench's twelve runs pass on ee2bb48 in
 the simulator (``make bench-sim``).
 
+Survivor 16 of release 1.6's mutant draw
+(``tests/cases/mutant_proof/hsync_run_whole_at_reset.patch``) marks the
+hsync run that a capture reset cuts as whole at the first clock after
+the reset, and both cases above pass it. The case
+``capture_reset_near_hsync``, run at commit bed32c2, keeps capture
+disabled with ``SAFE_DIVIDER`` at 320, releases the reset 4 capture cycles
+before the hsync pulse of line 8 and closes a frame of no lines with six
+vsync transitions after the pulse. The mutant stores the cut low run of 3
+capture cycles as complete, and it is shorter than the pulse of 8. The
+outcome of each case on both RTLs is listed below.
+
+============================  ===============================  ===============================
+Case                          Mutant 16                        e771dce
+============================  ===============================  ===============================
+``capture_reset_near_vsync``  CAPTURE PASS, fault missed       CAPTURE PASS
+``hsync_period_saturation``   CAPTURE PASS, fault missed       CAPTURE PASS
+``capture_reset_near_hsync``  ``MEAS_POLARITY`` 0x0,           ``MEAS_LINES`` 0,
+                              CAPTURE FAIL (1)                 ``MEAS_POLARITY`` 0x1,
+                                                               CAPTURE PASS (0)
+============================  ===============================  ===============================
+
+The mutant fails with this line::
+
+    ERROR: capture reset 4 capture cycles before the hsync pulse of line 8, capture disabled: MEAS_POLARITY is 0x0, so the low run that the reset cut was taken as complete, expected hsync active high
+
+With the gap changed by hand, a reset that ends 2 to 9 capture cycles
+before the pulse fails the mutant and one at 1 or 10 cycles passes it, as
+the run counts predict. The correct RTL passed at every gap tried (1, 2,
+3, 5, 8, 9 and 10). With three cases side by side on one simulator thread
+each (``CAPTURE_CHECK_JOBS=3 SIM_THREADS=1``), ``make capture-check``
+took 13 to 16 s of wall time over three runs and ``make
+capture-check-case`` 28 s, in which all three cases reject their patches.
+The new case alone takes about 3 s.
+
 3 Not checked
 -------------
 
 The faults were not planted by the sign-off command, whose own-test
-entries in ``signoff/frc.toml`` were only validated. The capture check
+entries in ``signoff/frc.toml`` were only validated. The entry of
+``capture_reset_near_hsync`` was tried by applying its patch to an
+exported copy and running its command, which ended with status 1 from the
+script and the line above. The capture check
 top was not run in Verilator, and a reset released earlier than one vsync
 width before the pulse, or inside it, is not among the steps. In the mode
 search the reverted RTL still matches the right entry, so only the
-measurement registers show the fault there.
+measurement registers show the fault there. The hsync case covers a
+source with both syncs active high only, on the divider that fits the
+source.
