@@ -537,10 +537,10 @@ check-floorplan-case: check-floorplan-bounds-case
 	fi
 
 # Each bound must reject the placed layout when the layout misses it by an
-# amount that the earlier, looser bounds accepted: judged as routed (1.3
-# points under the target), an outline at 1.32:1 and a keep-out share of
-# 0.115. The failure must name the bound.
-FLOORPLAN_BOUNDS := "--stage routed|utilization" \
+# amount that the earlier, looser bounds accepted: judged as routed against
+# a target of 54.5% (1.5 points over r41's placed 53.0%), an outline at
+# 1.32:1 and a keep-out share of 0.115. The failure must name the bound.
+FLOORPLAN_BOUNDS := "--stage routed --set utilization_target=54.5|utilization" \
                     "--stage placed --set aspect_target=1.32|aspect ratio" \
                     "--stage placed --set keepout_share=0.115|keep-out share"
 
