@@ -986,3 +986,48 @@ since its width pair lists only the 7.50 and 7.22 ns table values. With
 copies of the cases that list 6.734 ns values all twelve runs pass at
 6.734 ns, which is recorded as a diagnostic and is no project check
 (``runs/bench_1_5.rst``).
+
+13 Release 1.6
+==============
+
+Release 1.6 repairs two faults of the capture measurement. A run that a
+capture reset cuts no longer counts as complete, and while capture does
+not run a vsync edge counts only once both vsync levels have a complete
+run (interface specification section 4.3). The hsync period count runs
+on through a change of the measured hsync polarity, so the period
+saturates 65,535 core cycles after the last active edge. The repair adds
+seven ``cap_clk`` flops to the capture unit and changes cones of the
+capture unit and the timing controller.
+
+The spare flops of r40 have their clocks tied low, off the ``cap_clk``
+tree, which serves the west strip only, and the fast grade was already a
+new layout. Every revision of release 1.6 is therefore a new layout of its
+synthesized netlist on the base floorplan, by the stages of section 12.2.
+
+======================  ==========================================================
+Revision                Layout
+======================  ==========================================================
+Base r41, 7.50 ns       The flow's stages with r37's pin shapes
+                        (``flow/pins_base.tcl``), the routed timing round and the
+                        spare plan of section 6.6, in ``build/p6/``
+Raised, 7.22 ns         The timing round of section 5.4 on r41
+Fast grade, 6.734 ns    The same stages with ``flow/settings_fast.tcl``
+======================  ==========================================================
+
+Three settings of the flow changed for these layouts, each for a failure
+that a run showed (``runs/release_1_6.rst``).
+
+- The free area at each channel mouth is 36 um wide (five gcells), because
+  at 24 um r41's first route left one gcell edge at the strip's edge a
+  track over its capacity.
+- The clock tree stage puts a buffer in front of a macro clock pin that
+  lies more than a quarter of the skew target ahead of its registers' mean
+  arrival, because the capture FIFO's read ports of r41 arrived 0.189 ns
+  ahead, over the half of the target that section 8's check allows.
+- The fast grade's tree is built with a 0.20 ns skew bound and 90 um leaf
+  clusters, because with the base's settings its insertion delay reached
+  2.102 ns against 2.020 ns (30% of 6.734 ns).
+
+r37 is built up to its pin stage only, and r38 to r40 are built at commit
+2ea7aec. The figures reached are given in the README and in
+``runs/signoff_1_6.rst``.

@@ -32,7 +32,9 @@ netlist, and its figures those of its sign-off. r39 is r38 with 627 spare
 cells in its free sites (``spares_r39.rst``), and r40 is the metal-only
 ECO of release 1.4 on r39's spares (``metal_eco_1_4.rst``); their cells
 are those of the synthesized netlist of the RTL that each implements,
-and their figures those of their sign-off.
+and their figures those of their sign-off. r41 is a new layout of release
+1.6's netlist on the base floorplan with r37's pins (``release_1_6.rst``),
+and its figures are the flow's own after the routed round.
 
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Area (mm2)
@@ -77,6 +79,7 @@ r37  39,736  GDS           +0.744    0.00      +0.094     1         0           
 r38  40,446  GDS (ECO)     +0.562    0.00      +0.077     ECO       0           0.996
 r39  40,446  GDS (spares)  +0.560    0.00      +0.077     ECO       0           1.004
 r40  40,325  GDS (metal)   +0.556    0.00      +0.076     ECO       0           1.004
+r41  40,404  GDS           +0.85     0.00      +0.05      1         0           0.988
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Runs r07 to r09 were stopped by the overflow check ahead of detailed
@@ -98,6 +101,7 @@ Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved    
 1      r37     0.60 / 0.00                +0.463    +0.094     446 / 0           0
 1      r38     0.60 / 0.00                +0.426    +0.077     493 / 0           0
 1      r40     0.60 / 0.00                +0.443    +0.077     510 / 0           0
+1      r41     0.60 / 0.00                {{RAISED_WNS}}    {{RAISED_HOLD}}     3 / 0             0
 =====  ======  =========================  ========  =========  ================  ==========
 
 Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
@@ -106,8 +110,9 @@ read with no cell between macro and register, kept the same slack
 database.
 
 The fast grade's runs at 6.734 ns are listed below. Each is a new layout
-of release 1.4's synthesized netlist (40,325 cells) on the base
-floorplan, with 8 threads. Slack is the flow's own, on the extracted
+of the synthesized netlist on the base floorplan (release 1.4's, 40,325
+cells, up to f3, and release 1.6's, 40,404 cells, from f4), with 8
+threads. Slack is the flow's own, on the extracted
 routed block after the routed round, with sign-off's cell views and the
 kit's; area is the placed cell area without macros and fill, spares
 included, counted as in ``fast_1_5.rst``.
@@ -118,12 +123,14 @@ Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         
 f1   40,325  GDS           +0.34     0.00      +0.05      0         0           0.983
 f2   40,325  global route  not kept  not kept  not kept   1         not routed  not kept
 f3   40,325  GDS           +0.45     0.00      +0.06      0         0           0.986
+f4   40,404  GDS           +0.35     0.00      +0.06      0         0           {{FAST_AREA}}
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Run f1 placed its own pins, so its abstract was no drop-in for the
 base's; f2 took the base's pins and stopped on one gcell edge over
 capacity after the repairs on global routes; f3 is the released fast
-grade (``fast_1_5.rst``). Overflow is that left after the repairs.
+grade of release 1.5 (``fast_1_5.rst``), and f4 that of release 1.6
+(``release_1_6.rst``). Overflow is that left after the repairs.
 
 The records below cover the runs that decided something.
 
@@ -234,4 +241,10 @@ Record                      Decision
 ``capture_check.rst``       the capture reset near the vsync pulse and the
                             hsync period across a polarity change, before
                             and after their fix, in the capture check top
+``release_1_6.rst``         the layouts of release 1.6: r41's route stage
+                            and the channel mouths, the macro clock pins and
+                            the fast grade's tree, the flow's figures
+``signoff_1_6.rst``         record and release runs of release 1.6: the
+                            three revisions, the project checks, the
+                            hand-off views and the mutant draw
 ==========================  ==================================================

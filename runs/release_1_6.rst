@@ -67,6 +67,46 @@ now the setting of every revision (``mouth_width`` in
 ``flow/settings.tcl``). The fast grade took the same stages and settings
 and routed with no edge over capacity at its first run.
 
+Sign-off of these layouts (``signoff_1_6.rst``) passed, but two project
+checks failed on them. ``make check-clocks`` found the capture FIFO's read
+ports of r41 0.189 ns ahead of their registers' mean at the slow corner,
+over the 0.1875 ns (7.50 ns) and 0.1805 ns (7.22 ns) that half the skew
+target allows::
+
+    FAIL core_clk at slow: u_capture_fifo.u_memory_high.u_macro/B_CLK at 1.861 ns, -0.189 ns from its registers' mean
+    FAIL core_clk at slow: u_capture_fifo.u_memory_low.u_macro/B_CLK at 1.862 ns, -0.189 ns from its registers' mean
+
+and ``make check-clocks-fast`` found the fast grade's insertion delay at
+2.102 ns against 2.020 ns. The clock tree stage now puts a buffer in front
+of each macro clock pin that lies more than a quarter of the skew target
+ahead of the mean on placement estimates (8 pins of r41, among them the
+two read ports, and 12 of the fast grade). For the fast grade, tree-stage
+trials from its placement gave these latencies at the slow corner:
+
+=====================================  ===================
+Tree settings (skew bound, cluster)    Latency (ns)
+=====================================  ===================
+0.15 ns, 60 um (base)                  1.92 to 2.07
+0.25 ns, 60 um                         1.72 to 1.98
+0.35 ns, 60 um                         1.60 to 1.95
+0.15 ns, 90 um                         1.93 to 2.06
+0.20 ns, 90 um                         1.69 to 1.91
+0.25 ns, 90 um                         1.85 to 2.09
+=====================================  ===================
+
+The fast grade takes 0.20 ns and 90 um (``flow/settings_fast.tcl``). A
+trial with the mouth's free area back at 24 um gave 1.95 to 2.11 ns, so
+the wider mouth is not the cause. After the change the project's clock
+check passes on all three revisions:
+
+==================  ======================  =========  ===================
+Layout              core_clk insertion      Skew       Target
+==================  ======================  =========  ===================
+r41                 1.877 to 2.135 ns       0.258 ns   0.375 / 2.250 ns
+Raised              1.877 to 2.135 ns       0.258 ns   0.361 / 2.166 ns
+Fast grade          1.584 to 1.878 ns       0.294 ns   0.337 / 2.020 ns
+==================  ======================  =========  ===================
+
 The flow's own figures of the delivered layouts are listed below, with 8
 threads. Slack is that on the extracted routed block after the routed
 round, with sign-off's cell views and the kit's.
@@ -74,11 +114,13 @@ round, with sign-off's cell views and the kit's.
 =================  ========  ==========  =========  ========  ========  ===============
 Layout             Period    WNS (ns)    Hold (ns)  Overflow  DRC       Routed round
 =================  ========  ==========  =========  ========  ========  ===============
-r41                7.50 ns   +0.78       +0.06      0         0         1 hold buffer,
-                                                                        1 cell resized
-raised, round 1    7.22 ns   +0.66       +0.06      ECO       0         1 cell
-f4                 6.734 ns  +0.33       +0.06      0         0         2 hold buffers
+r41                7.50 ns   +0.85       +0.05      1         0         1 hold buffer
+raised, round 1    7.22 ns   +0.73       +0.05      ECO       0         3 cells
+f4                 6.734 ns  +0.35       +0.06      0         0         3 hold buffers
 =================  ========  ==========  =========  ========  ========  ===============
 
-The raised revision's round works to a setup margin of 0.60 ns, which r41
-already holds at 7.22 ns, so it changed one cell and rerouted two nets.
+Overflow is that of the first global route, in gcell edges; r41's one edge
+was cleared by the repairs on global routes, so no edge was left for the
+detailed router. The raised revision's round works to a setup margin of
+0.60 ns, which r41 almost holds at 7.22 ns, so it changed three cells and
+rerouted six nets.
