@@ -9,44 +9,47 @@ The FRC block (``frc``) is the pixel-clock regenerator and frame-rate
 converter of the KVM capture bridge. It is a flat hard macro in IHP SG13G2
 with 16 SRAM macros. It captures the triple ADC on ``cap_clk``, stores
 frames in DRAM through a 64-bit AXI4 master and drives a 1920 x 1080
-raster on ``core_clk``. Three revisions are built from one RTL, floorplan
-and pin placement. They are listed below.
+raster on ``core_clk``. Three revisions are built from the synthesized
+netlist of release 1.6 on one floorplan with one pin placement. They are
+listed below.
 
 ==========  ============  ================  ========================================
 Revision    core_clk      Output raster     Layout
 ==========  ============  ================  ========================================
-Base        7.50 ns       CVT RB v2,        r40, release 1.4
+Base        7.50 ns       CVT RB v2,        r41, release 1.6
             (133.33 MHz)  2000 x 1111
-Raised      7.22 ns       CVT RB v1,        Timing ECO round on the routed r40
+Raised      7.22 ns       CVT RB v1,        Timing ECO round on the routed r41
             (138.5 MHz)   2080 x 1111
-Fast grade  6.734 ns      CEA-861 1080p60,  New layout of release 1.4's synthesized
+Fast grade  6.734 ns      CEA-861 1080p60,  New layout of release 1.6's synthesized
             (148.5 MHz)   2200 x 1125       netlist on the base floorplan
 ==========  ============  ================  ========================================
 
-The raised revision keeps r40's placement and clock tree and only adds
-cells. The fast grade, added in release 1.5, is placed, stitched, given a
-clock tree and routed anew, with the base revision's ports, pins and pin
-order, outline, keep-out, macros and power grid (specification, section
-12). Its LEF abstract is therefore a drop-in for the base revision's.
-``scripts/compare_lef.py`` (``make lef-compare``), run on the hand-off
-views of the fast grade's layout of commit dd9e330 and of r40, found the
-two abstracts equal in outline, pins (429 with the supplies) and
-obstructions (23 shapes on 12 layers). Only the pins' antenna figures
-differ, and they are not compared, so the chip's antenna check must read
-the abstract of the revision that it takes. Otherwise the chip can take
-any of the three revisions without a change of floorplan.
+The raised revision keeps r41's placement and clock tree and only adds
+cells. The fast grade is placed, stitched, given a clock tree and routed
+anew, with the base revision's ports, pins and pin order, outline,
+keep-out, macros and power grid (specification, section 12). Its LEF
+abstract is therefore a drop-in for the base revision's. In the release
+run at commit ee2e6ad, ``make lef-compare`` (``scripts/compare_lef.py``)
+found the abstracts of the fast grade's and r41's hand-off views equal in
+outline, pins (429 with the supplies) and obstructions (23 shapes on 12
+layers). Only the antenna figures of 332 pins differ, and they are not
+compared, so the chip's antenna check must read the abstract of the
+revision that it takes. Otherwise the chip can take any of the three
+revisions without a change of floorplan.
 
-The base layout of release 1.4, r40, is a metal-only ECO on r39, which is
-release 1.3's r38 with 627 spare cells. The ECO holds a width-checked
-frame's close word until a width in the window confirms it. ``rtl/`` holds
-the RTL of release 1.4, and the build derives those of releases 1.3 and
-1.2 from it. The base and raised revisions pass the sign-off command and
-the project's own checks (``runs/signoff_r40.rst``). The sign-off
-command's timing groups passed on the fast grade's first layout at
-6.734 ns (``runs/fast_1_5.rst``), but no full sign-off of the fast grade
-is recorded yet. Every revision carries idle spare cells, named
-``spare_cNN_*`` with inputs tied and outputs open, for later metal-only
-fixes.
+r41 is laid out by the flow's own stages with r37's pin shapes
+(``flow/pins_base.tcl``), and its last stage places the spare cells of
+the specification (section 6.6). Every revision carries these idle spare
+cells, named ``spare_cNN_*`` with inputs tied and outputs open, for later
+metal-only fixes. ``rtl/`` holds the RTL of release 1.6, and the build
+derives those of releases 1.4, 1.3 and 1.2 from it (release 1.5 has
+release 1.4's RTL).
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone at commit ee2e6ad. In it all three revisions pass the sign-off
+command (SIGNOFF PASS) and every project check of ``make signoff`` passes
+(``runs/signoff_1_6.rst``).
+
 Ports, registers and packets are specified in the interface document.
 
 2 Outline, keep-out and PLL
@@ -211,50 +214,41 @@ unlocks it.
 4.2 Insertion delay and skew
 ----------------------------
 
-The figures below were measured by ``scripts/check_clocks.py``. Skew is
-taken over every sink, macro clock pins included. The mean is that of the
-register sinks in the check's per-sink report. The typical corner is not
-measured.
+The clock tree stage puts a buffer in front of every macro clock pin that
+runs more than a quarter of the skew target ahead of its registers' mean
+arrival, so that the macros stay within the half of the target that the
+clock check allows. The raised revision keeps r41's clock tree cells and
+wiring. The fast grade has a tree of its own, built with a skew bound of
+0.20 ns and leaf clusters of 90 um (``flow/settings_fast.tcl``) to keep
+its latest insertion delay within 30% of 6.734 ns.
 
-The base layout r40 was measured by ``make check-clocks``, which passed.
-The raised revision keeps the clock tree's cells and wiring as they are in
-r40. Its new cells and rerouted signal nets change the clock's load a
-little, and there core_clk reads 1.731 to 2.085 ns and 0.353 ns of skew at
-the slow corner (target 5% of 7.22 ns, 0.361 ns), 0.871 to 1.047 ns and
-0.176 ns at the fast corner, and cap_clk 1.011 to 1.122 ns and 0.112 ns at
-the slow corner.
-
-The fast grade has a clock tree of its own, built with the base
-revision's settings. Its targets at 6.734 ns are 0.337 ns of skew (5%) and
-a latest insertion delay of 2.020 ns (30%). It was measured on the fast
-grade's layout of commit dd9e330 with the check of ``make
-check-clocks-fast``, run as below, which reported no failure.
-
-::
-
-    python3 scripts/check_clocks.py build/frc_fast/final/frc.def --settings flow/settings.tcl \
-        --period core_clk=6.734 --report build/clock_sinks_fast.rpt
-
-The figures of both layouts are listed below.
+The figures below were measured by ``scripts/check_clocks.py`` on each
+layout's final DEF at its own core period, as ``make check-clocks``,
+``make check-clocks-raised`` and ``make check-clocks-fast`` run it, and
+no check reported a failure. Skew is taken over every sink, macro clock
+pins included. The mean is that of the register sinks in the check's
+per-sink report. The typical corner is not measured. The targets at the
+slow corner are 5% of the core period for skew and 30% for the latest
+insertion delay: 0.375 and 2.250 ns (base), 0.361 and 2.166 ns (raised),
+and 0.337 and 2.020 ns (fast grade).
 
 ==========  ========  ======  =========  =====  ==================  ========
 Revision    Clock     Corner  Registers  Macro  Insertion delay     Skew
                                          pins
 ==========  ========  ======  =========  =====  ==================  ========
-Base r40    core_clk  slow    7,883      16     1.730 to 2.082 ns   0.352 ns
-Base r40    core_clk  fast    7,883      16     0.871 to 1.046 ns   0.175 ns
-Base r40    cap_clk   slow    689        2      1.016 to 1.129 ns   0.114 ns
-Base r40    cap_clk   fast    689        2      0.449 to 0.514 ns   0.064 ns
-Fast grade  core_clk  slow    7,883      16     1.627 to 1.910 ns   0.284 ns
-Fast grade  core_clk  fast    7,883      16     0.765 to 0.907 ns   0.142 ns
-Fast grade  cap_clk   slow    689        2      1.078 to 1.161 ns   0.083 ns
-Fast grade  cap_clk   fast    689        2      0.491 to 0.520 ns   0.029 ns
+Base r41    core_clk  slow    7,883      16     1.877 to 2.135 ns   0.258 ns
+Base r41    core_clk  fast    7,883      16     0.881 to 1.004 ns   0.124 ns
+Base r41    cap_clk   slow    696        2      1.047 to 1.148 ns   0.101 ns
+Base r41    cap_clk   fast    696        2      0.463 to 0.523 ns   0.060 ns
+Raised      core_clk  slow    7,883      16     1.877 to 2.135 ns   0.258 ns
+Raised      core_clk  fast    7,883      16     0.881 to 1.004 ns   0.124 ns
+Raised      cap_clk   slow    696        2      1.047 to 1.149 ns   0.101 ns
+Raised      cap_clk   fast    696        2      0.463 to 0.523 ns   0.060 ns
+Fast grade  core_clk  slow    7,883      16     1.584 to 1.878 ns   0.294 ns
+Fast grade  core_clk  fast    7,883      16     0.768 to 0.932 ns   0.163 ns
+Fast grade  cap_clk   slow    696        2      1.185 to 1.281 ns   0.097 ns
+Fast grade  cap_clk   fast    696        2      0.517 to 0.591 ns   0.074 ns
 ==========  ========  ======  =========  =====  ==================  ========
-
-The fast grade's first layout (run 1 of ``runs/fast_1_5.rst``, commit
-368c1fb) read 1.705 to 1.996 ns and 0.291 ns on core_clk at the slow
-corner. The layout of commit dd9e330 is a later build, and its figures
-above are the ones that apply.
 
 4.3 Resets
 ----------
@@ -438,46 +432,46 @@ any drop above those pins, in the chip grid and its vias, takes the rest
 of the budget. The shares are listed below.
 
 ======================================  ====================  ====================  ====================
-Share per rail                          Base (r40)            Raised (round 1)      Fast grade
+Share per rail                          Base (r41)            Raised (round 1)      Fast grade
 ======================================  ====================  ====================  ====================
 Limit                                   3% (36.0 mV)          3% (36.0 mV)          3% (36.0 mV)
-Block, from its TopMetal1 pins          0.06% (0.74 mV)       0.06% (0.76 mV)       not measured
-Left for the chip grid                  2.94% (35.26 mV)      2.94% (35.24 mV)      not given
+Block, from its TopMetal1 pins          0.08% (0.942 mV)      0.08% (0.975 mV)      0.06% (0.674 mV)
+Left for the chip grid                  2.92% (35.058 mV)     2.92% (35.025 mV)     2.94% (35.326 mV)
 ======================================  ====================  ====================  ====================
 
-The block's figures are from the sign-off of r40 and of its raised
-revision (``runs/signoff_r40.rst``). The block draws 21.6 mW (base) and
-21.3 mW (raised) on the sign-off workload at the typical corner. The fast
-grade's IR drop and power have not yet been measured by a full sign-off
-(see ``runs/fast_1_5.rst``), so the chip grid's share for it is not given.
+The block's figures are those of its worse rail (VSS in the base and
+raised revisions, VDD in the fast grade) in the release run of the
+sign-off command at commit ee2e6ad. The block draws 20.22 mW (base),
+19.91 mW (raised) and 20.95 mW (fast grade) on the sign-off workload at
+the typical corner, each at its own core period.
 
 6 Test
 ======
 
 The block has full scan with 8 chains. Scan flops are stitched after
 placement, and the chains below were traced by ``scripts/scan_chains.py``
-through the routed netlists of the base layout (``build/p4/final/frc.v``)
-and of the fast grade's layout of commit dd9e330
+through the routed netlists of the base layout r41
+(``build/p6/final/frc.v``) and of the fast grade
 (``build/frc_fast/final/frc.v``), which is stitched after its own
-placement. In both, all 8,572 scan flops are on a chain, no chain inverts
-between its ports, and the clock of each chain agrees with the
-constraints (chain 7 is timed on ``cap_clk``). The idle spare flops (30
-in the base layout, 33 in the fast grade's) are not scan flops of the
-design until a fix joins them.
+placement. The raised revision keeps r41's chains. In both netlists all
+8,579 scan flops are on a chain, no chain inverts between its ports, and
+the clock of each chain agrees with the constraints (chain 7 is timed on
+``cap_clk``). The chains have the same lengths in both, although the
+flops are ordered differently. The 33 idle spare flops of each layout are
+not scan flops of the design until a fix joins them.
 
-=====  ========  ===========  ===========  ============  =============
-Chain  Clock     Flops, base  Flops, fast  Scan in       Scan out
-                              grade
-=====  ========  ===========  ===========  ============  =============
-0      core_clk  1,126        1,126        scan_in[0]    scan_out[0]
-1      core_clk  1,126        1,126        scan_in[1]    scan_out[1]
-2      core_clk  1,126        1,126        scan_in[2]    scan_out[2]
-3      core_clk  1,128        1,126        scan_in[3]    scan_out[3]
-4      core_clk  1,126        1,126        scan_in[4]    scan_out[4]
-5      core_clk  1,126        1,126        scan_in[5]    scan_out[5]
-6      core_clk  1,125        1,127        scan_in[6]    scan_out[6]
-7      cap_clk   689          689          scan_in[7]    scan_out[7]
-=====  ========  ===========  ===========  ============  =============
+=====  ========  =====  ============  =============
+Chain  Clock     Flops  Scan in       Scan out
+=====  ========  =====  ============  =============
+0      core_clk  1,126  scan_in[0]    scan_out[0]
+1      core_clk  1,126  scan_in[1]    scan_out[1]
+2      core_clk  1,126  scan_in[2]    scan_out[2]
+3      core_clk  1,126  scan_in[3]    scan_out[3]
+4      core_clk  1,126  scan_in[4]    scan_out[4]
+5      core_clk  1,126  scan_in[5]    scan_out[5]
+6      core_clk  1,127  scan_in[6]    scan_out[6]
+7      cap_clk   696    scan_in[7]    scan_out[7]
+=====  ========  =====  ============  =============
 
 Shift runs at 25 MHz (40 ns) on both clocks with ``scan_en`` and
 ``scan_mode`` high. ``scan_en`` is also the test enable of the clock
@@ -513,8 +507,9 @@ The macro outputs below drive nothing. Every other output of a macro and
 every standard cell of the three routed netlists drives a load, which
 ``make check-loads``, ``make check-loads-raised`` and ``make
 check-loads-fast`` check on each build (``scripts/check_loads.py``). On
-the fast grade's netlist of commit dd9e330 the script found no unloaded
-standard cell and the same 132 unused macro output bits.
+the routed netlists of r41, the raised revision and the fast grade the
+script finds no unloaded standard cell and the same 132 unused macro
+output bits.
 
 ==============================================  =================  ====  ===========================================================
 Macro instance                                  Pins               Bits  Reason
@@ -537,39 +532,39 @@ crossing bounds are those of the base revision.
 The revision is made by ECO rounds, each a run of ``eco/round.tcl`` on the
 routed database of the round before, the first on the base routed
 database. A round may resize cells, insert buffers and move up to 3% of
-the instances (1,645 of the 54,835 placed instances of the base layout,
-fill aside). It locks every placed cell, repairs setup and then hold to
-the margins of ``eco/settings.tcl``, legalizes only new and resized cells
-and routes again the nets whose pins were added, changed or moved, with
-the clock nets' wiring held and no new cell under it
-(``eco/round_route.tcl``), so that the clock nets keep the base layout's
-wiring. The
-RTL, floorplan, macros, ports, pins and their order, outline, logic and
-clock tree are frozen. ``signoff/frc_raised.toml`` checks them against the
-base layout, and ``make raised-equivalence`` proves each round's netlist
-equal to the base netlist register by register.
+the instances (1,650 of the 55,027 placed cells of r41, fill aside). It
+locks every placed cell, repairs setup and then hold to the margins of
+``eco/settings.tcl``, legalizes only new and resized cells and routes
+again the nets whose pins were added, changed or moved, with the clock
+nets' wiring held and no new cell under it (``eco/round_route.tcl``), so
+that the clock nets keep the base layout's wiring. The RTL, floorplan,
+macros, ports, pins and their order, outline, logic and clock tree are
+frozen. ``signoff/frc_raised.toml`` checks them against the base layout,
+and ``make raised-equivalence`` proves each round's netlist equal to the
+base netlist register by register.
 
 One round is kept. Its margins and figures are listed below, from
-``eco/settings.tcl`` and ``runs/signoff_r40.rst``. The slack before the
-round is the round's own view of the base layout r40 at 7.22 ns, and the
-slack after it is sign-off's. On r31 a second round with a setup margin of
-1.10 ns inserted 252 buffers and left the worst path, a line-buffer read
-with no cell between macro and register, at the same slack, so it was
-dropped.
+``eco/settings.tcl``, the round's log and the release run of the sign-off
+command at commit ee2e6ad. The slack before the round is the round's own
+view of r41 at 7.22 ns, and the slack after it is sign-off's. r41 already
+meets the round's setup margin at 7.22 ns, so the round added only hold
+buffers, at endpoints that met hold narrowly. On r31 a second round with
+a setup margin of 1.10 ns inserted 252 buffers and left the worst path, a
+line-buffer read with no cell between macro and register, at the same
+slack, so it was dropped.
 
 =================================  ====================  ====================
-Figure                             Before (r40)          Round 1
+Figure                             Before (r41)          Round 1
 =================================  ====================  ====================
 Setup margin                                             0.60 ns
 Hold margin                                              0.00 ns
 Hold buffers, at most                                    1% of instances
-Instances added                                          510 (499 setup,
-                                                         11 hold)
+Instances added                                          3 (hold buffers)
 Instances resized                                        0
 Instances moved                                          0
-Setup, func, slow                  +0.53 ns (round)      +0.443 ns
-Setup, func, fast                                        +2.111 ns
-Hold, func, fast                   +0.07 ns (round)      +0.077 ns
+Setup, func, slow                  +0.73 ns (round)      +0.764 ns
+Setup, func, fast                                        +2.270 ns
+Hold, func, fast                   +0.05 ns (round)      +0.061 ns
 =================================  ====================  ====================
 
 8 Hand-off views
@@ -582,7 +577,7 @@ below.
 ==========  ===============  ===========================  =============================  ===============================
 Revision    Layout           Views                        Folder                         Checks
 ==========  ===============  ===========================  =============================  ===============================
-Base        ``make final``   ``make handoff``             ``build/frc/handoff/``         ``make handoff-check``
+Base        ``make final``   ``make handoff``             ``build/p6/handoff/``          ``make handoff-check``
 Raised      ``make raised``  ``make raised-handoff``      ``build/frc_raised/handoff/``  ``make raised-handoff-check``
 Fast grade  ``make fast``    ``make fast-handoff``        ``build/frc_fast/handoff/``    ``make fast-handoff-check``,
                                                                                          ``make lef-compare``
@@ -636,5 +631,7 @@ without parasitics or a constraint warning. It links each corner's
 Liberty in a wrapper and compares its port slacks with the netlist's
 within 0.02 ns. ``make handoff-check-case`` must see it reject ten
 planted faults. The results on r31 are recorded in
-``runs/handoff_r31.rst``. No run of ``make fast-handoff-check`` is
-recorded yet.
+``runs/handoff_r31.rst``, and those on the layouts of release 1.5 in
+``runs/signoff_1_5.rst`` and ``runs/fast_1_5.rst``. In the release run of
+release 1.6 at commit ee2e6ad ``make fast-handoff-check`` passed;
+``make handoff-check`` and ``make raised-handoff-check`` were not run in it.

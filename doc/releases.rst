@@ -316,3 +316,9 @@ The items below are open. Each is described where the last column says.
    * - O21
      - While capture does not run, the first frame measurement after a capture reset comes three to four source frames after it, and while only one level of a sync has a complete run that level reads as active even when it is the longer one (an active-high hsync read active low for about one line in a trial).
      - ``doc/interface.rst`` section 4.3
+   * - O22
+     - Release 1.6's mutant draw leaves survivors 14 (a line port's held-beat flag never reset) and 28 (the first stage of the capture FIFO's write reset synchronizer stuck at 1) with no test. Their proofs (``tests/cases/mutant_proof/``) were undecided after about 1,500 s. Survivor 16 (the hsync run cut by a capture reset marked whole) changes an output and is caught by ``make capture-check``, which the sign-off command's mutant check does not run, so it still counts as a survivor there.
+     - ``runs/signoff_1_6.rst``
+   * - O23
+     - The kit's extra DRC rules (``signoff/frc_drc_extra.toml``) were not run on release 1.6's GDS. The sign-off command's own DRC passed on all three revisions.
+     - ``runs/signoff_1_6.rst``

@@ -101,7 +101,7 @@ Round  Start   Margins setup / hold (ns)  WNS (ns)  Hold (ns)  Added / moved    
 1      r37     0.60 / 0.00                +0.463    +0.094     446 / 0           0
 1      r38     0.60 / 0.00                +0.426    +0.077     493 / 0           0
 1      r40     0.60 / 0.00                +0.443    +0.077     510 / 0           0
-1      r41     0.60 / 0.00                {{RAISED_WNS}}    {{RAISED_HOLD}}     3 / 0             0
+1      r41     0.60 / 0.00                +0.764    +0.061     3 / 0             0
 =====  ======  =========================  ========  =========  ================  ==========
 
 Round 2 on r31 was tried and dropped, because its worst path, a line-buffer
@@ -123,7 +123,7 @@ Run  Cells   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         
 f1   40,325  GDS           +0.34     0.00      +0.05      0         0           0.983
 f2   40,325  global route  not kept  not kept  not kept   1         not routed  not kept
 f3   40,325  GDS           +0.45     0.00      +0.06      0         0           0.986
-f4   40,404  GDS           +0.35     0.00      +0.06      0         0           {{FAST_AREA}}
+f4   40,404  GDS           +0.35     0.00      +0.06      0         0           0.997
 ===  ======  ============  ========  ========  =========  ========  ==========  ==========
 
 Run f1 placed its own pins, so its abstract was no drop-in for the

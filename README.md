@@ -9,57 +9,60 @@ a fixed 1920 x 1080 raster with a 4-tap vertical and a 3-tap horizontal
 filter, one pixel per core clock. It is a flat block in IHP SG13G2 with 16
 SRAM macros.
 
-Release 1.5 holds three revisions of release 1.4's RTL (`rtl/`), each
-signed off by the sign-off command and the project's own checks in one
-release run at commit f4ab8d5:
+Release 1.6 repairs two faults of the capture measurement: a capture
+reset that ended less than one vsync width before the vsync pulse lost the
+mode, and `MEAS_HSYNC_PERIOD` saturated late after a change of the
+measured hsync polarity. It holds three revisions of release 1.6's RTL
+(`rtl/`), each a new layout of its synthesized netlist on the base
+floorplan with the base's pins, and each signed off by the sign-off
+command and the project's own checks in one release run at commit
+ee2e6ad:
 
-- the base layout r40 at 7.50 ns (CVT reduced-blanking v2 raster), release
-  1.4's, rebuilt byte for byte;
-- the raised revision at 7.22 ns (v1 raster), a timing round on r40,
-  rebuilt byte for byte;
-- the fast grade at 6.734 ns (CEA-861 1080p60 raster, 148.5 MHz), a new
-  layout of release 1.4's synthesized netlist on the base floorplan whose
+- the base layout r41 at 7.50 ns (CVT reduced-blanking v2 raster);
+- the raised revision at 7.22 ns (v1 raster), a timing round on r41;
+- the fast grade at 6.734 ns (CEA-861 1080p60 raster, 148.5 MHz), whose
   abstract equals the base's in outline, pins and obstructions
-  ([doc/specification.rst](doc/specification.rst) section 12,
-  [runs/fast_1_5.rst](runs/fast_1_5.rst)).
+  ([doc/specification.rst](doc/specification.rst) sections 12 and 13,
+  [runs/release_1_6.rst](runs/release_1_6.rst)).
 
-![Routed fast grade of release 1.5](doc/images/frc_fast_layout.png)
+![Routed base layout r41 of release 1.6](doc/images/frc_layout.png)
 
-The base layout r40 is drawn in
-[doc/images/frc_layout.png](doc/images/frc_layout.png) and its spare cells
-in [doc/images/frc_spares_r40.png](doc/images/frc_spares_r40.png).
+The fast grade is drawn in
+[doc/images/frc_fast_layout.png](doc/images/frc_fast_layout.png) and r41's
+spare cells in [doc/images/frc_spares.png](doc/images/frc_spares.png).
 
 ## Targets and results
 
 The table gives the specification's targets against each revision. Every
 figure comes from the release run of `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone at commit f4ab8d5
-([runs/signoff_1_5.rst](runs/signoff_1_5.rst)), unless its row names
+SIGNOFF_FLAGS=--release` in a clean clone at commit ee2e6ad
+([runs/signoff_1_6.rst](runs/signoff_1_6.rst)), unless its row names
 another source.
 
-| Target | Specification | Base, 7.50 ns (r40) | Raised, 7.22 ns | Fast grade, 6.734 ns | Source |
+| Target | Specification | Base, 7.50 ns (r41) | Raised, 7.22 ns | Fast grade, 6.734 ns | Source |
 |---|---|---|---|---|---|
-| Setup, func, slow / typical / fast, 5% OCV | >= 0; release aim +0.10 ns at slow | +0.556 / +1.743 / +2.237 ns | +0.443 / +1.614 / +2.111 ns | +0.522 / +1.713 / +2.099 ns | sign-off |
-| Hold, func, slow / typical / fast | >= 0; release >= +0.030 ns at fast | +0.259 / +0.170 / +0.076 ns | +0.259 / +0.172 / +0.077 ns | +0.275 / +0.155 / +0.068 ns | sign-off |
-| Setup and hold, shift at 40 ns | >= 0 | +1.206, +0.076 ns | +1.206, +0.077 ns | +1.341, +0.068 ns | sign-off |
-| Setup on the hand-off views, slow / typical / fast | >= 0 | +0.415 / +1.737 / +2.222 ns | +0.293 / +1.609 / +2.096 ns | +0.455 / +1.678 / +2.065 ns | `make handoff-check`, `raised-handoff-check` (clone of 075dc84), `fast-handoff-check` |
-| Hold on the hand-off views, slow / typical / fast | >= 0; >= +0.030 ns at fast | +0.236 / +0.139 / +0.050 ns | +0.237 / +0.140 / +0.051 ns | +0.210 / +0.118 / +0.056 ns | the same |
-| Power, workload at the revision's period, typical | fast grade against the raised revision | 21.59 mW | 21.33 mW | 21.59 mW (+1.2%) | sign-off |
-| Static IR drop per rail | <= 3% | 0.06% (0.74 mV) | 0.06% (0.76 mV) | 0.07% (0.85 mV) | sign-off, fed at the TopMetal1 pins |
+| Setup, func, slow / typical / fast, 5% OCV | >= 0; release aim +0.10 ns at slow | +1.044 / +1.995 / +2.396 ns | +0.764 / +1.869 / +2.270 ns | +0.501 / +1.392 / +1.892 ns | sign-off |
+| Hold, func, slow / typical / fast | >= 0; release >= +0.030 ns at fast | +0.196 / +0.106 / +0.061 ns | +0.196 / +0.106 / +0.061 ns | +0.206 / +0.153 / +0.077 ns | sign-off |
+| Setup and hold, shift at 40 ns | >= 0 | +1.434, +0.061 ns | +1.433, +0.061 ns | +1.681, +0.077 ns | sign-off |
+| Setup on the hand-off views, slow / typical / fast | >= 0 | `handoff-check` not run in the release run | `raised-handoff-check` not run in the release run | `fast-handoff-check` passed | `make handoff-check`, `raised-handoff-check`, `fast-handoff-check` |
+| Hold on the hand-off views, slow / typical / fast | >= 0; >= +0.030 ns at fast | not run in the release run | not run in the release run | passed | the same |
+| Power, workload at the revision's period, typical | fast grade against the raised revision | 20.22 mW | 19.91 mW | 20.95 mW (+5.2%) | sign-off |
+| Static IR drop per rail | <= 3% | 0.08% (0.94 mV) | 0.08% (0.98 mV) | 0.06% (0.67 mV) | sign-off, fed at the TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
-| DRC, the kit's extra rules | clean | 0 markers on release 1.4's GDS of this DEF, not run again | the same | 0 markers, 862 rules (3,911 s) | `signoff/frc_drc_extra.toml` on the GDS of 075dc84, [runs/signoff_1_5.rst](runs/signoff_1_5.rst) |
+| DRC, the kit's extra rules | clean | not run on release 1.6 | not run on release 1.6 | not run on release 1.6 | `signoff/frc_drc_extra.toml` |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | 0 router violations | sign-off |
-| Frozen against the start | base: release 1.4's r40; raised: <= 3% moved; fast: ports, pins, pin order, outline of r40 | r40 against r39: metal only | 510 added, 0 moved or resized, clock wiring unchanged | ports, pins, pin order and outline equal to r40's | sign-off `frozen` |
-| Abstract against the base's | the fast grade is a drop-in | | | outline, 429 pins and 23 obstruction shapes equal | `make lef-compare` |
+| Frozen against the start | base and fast: ports, pins, pin order, outline of the base's; raised: <= 3% moved, logic and clock tree kept | equal to r37's pin stage | 3 cells added, 0 moved or resized, 30 nets rerouted, logic and clock tree unchanged | equal to r41's | sign-off `frozen` |
+| Abstract against the base's | the fast grade is a drop-in | | | equal (`lef-compare` passed) | `make lef-compare` |
 | Layout netlist against the RTL and the synthesized netlist | equal | `equiv`, `rtl` pass | pass | pass | sign-off |
-| Clock skew and latest insertion, core_clk, slow (project targets 5% and 30% of the period) | 0.375 / 0.361 / 0.337 ns; 2.250 / 2.166 / 2.020 ns | 0.352 ns, 2.082 ns | 0.353 ns, 2.085 ns | 0.284 ns, 1.910 ns | `make check-clocks`, `-raised`, `-fast` |
-| Utilization of the core less the keep-out | 54% (1 point) | 54.8% (55.0% with spares) | 54.9% (55.1%) | 54.6% (54.8%) | `make check-floorplan`, `-raised`, `-fast` |
-| Size | planned 38,293 logic cells (5%) | 38,495 logic cells, 8,572 flops; 56,637 placed instances | the same netlist; 57,147 placed | the same netlist; 55,782 placed | `make check-cells`, sign-off |
-| Scan, 8 chains | full scan | 7 x 1,125-1,128 (core_clk), 689 (cap_clk) | the same | 6 x 1,126, 1 x 1,127, 689; shift simulated through every chain | `make scan-check`, `-raised`, `-fast` |
-| Spare cells | 1 to 2% of logic cells, plan of the specification section 6.6 | 627 in 33 clusters, 25 joined by release 1.4's ECO | the same | 627 in 33 clusters, all idle | [runs/spares_r39.rst](runs/spares_r39.rst), [runs/fast_1_5.rst](runs/fast_1_5.rst) |
-| Output pixels per cycle, dropped capture samples | >= 1.0, 0 | 1.000, 0 (backlog 238 of 256 words) | the same | 1.000, 0 at 6.734 ns (backlog 237) | testbench workload; fast grade: `make bench-fast` and the power step's run at 6.734 ns |
-| CEA-861 1080p60 raster at 6.734 ns | sync positions, polarities, window, period, one pixel a cycle | | | 2 frames of 2,475,000 cycles, 0 stalls, 4,147,200 pixels equal to the reference | `make cea861-check`, [runs/cea861_1_5.rst](runs/cea861_1_5.rst) |
-| Coverage, mutants, planted faults | 90%; 85% of 30 and 70% of 20 control; every one | 99.6% lines, 98.7% branches; 28 of 30, 17 of 20; 7 of 7 | same RTL, passed | same RTL, passed | sign-off |
+| Clock skew and latest insertion, core_clk, slow (project targets 5% and 30% of the period) | 0.375 / 0.361 / 0.337 ns; 2.250 / 2.166 / 2.020 ns | 0.258 ns, 2.135 ns | 0.258 ns, 2.135 ns | 0.294 ns, 1.878 ns | `make check-clocks`, `-raised`, `-fast` |
+| Utilization of the core less the keep-out | 54% (1 point) | 54.5% (54.7% with spares) | 54.5% (54.7%) | 54.7% (54.9%) | `make check-floorplan`, `-raised`, `-fast` |
+| Size | about 30,000 cells; sign-off allows 1.5 times (45,000) | 38,509 logic cells (28% over 30,000) and 40,404 synthesized cells (35% over), 8,579 flops; the cause is in [doc/specification.rst](doc/specification.rst) section 6.5. The project plans 38,293 logic cells (5%), and the netlist is 0.6% over that | the same netlist | the same netlist | sign-off `size`, `make check-cells` |
+| Scan, 8 chains | full scan | 6 x 1,126, 1 x 1,127 (core_clk), 696 (cap_clk); shift simulated through every chain | the same | the same | `make scan-check`, `-raised`, `-fast` |
+| Spare cells | 1 to 2% of logic cells, plan of the specification section 6.6 | 627 in 33 clusters, all idle | the same | 627 in 33 clusters, all idle | [runs/release_1_6.rst](runs/release_1_6.rst) |
+| Output pixels per cycle, dropped capture samples | >= 1.0, 0 | 1.000, 0 (backlog 238 of 256 words) | the same | 1.000, 0 at 6.734 ns | testbench workload; fast grade: `make bench-fast` and the power step's run at 6.734 ns |
+| CEA-861 1080p60 raster at 6.734 ns | sync positions, polarities, window, period, one pixel a cycle | | | passed (211 s) | `make cea861-check` |
+| Capture reset and hsync saturation | a capture reset alone is no loss; 0xFFFF 65,535 cycles after the last active edge | 3 cases pass, each rejects its fault | same RTL | same RTL | `make capture-check`, `capture-check-case`, sign-off `faults` |
+| Coverage, mutants, planted faults | 90%; 85% of 30 and 70% of 20 control; every one | lines 99.6%, branches 98.6%; 26 of 30, 17 of 20 control; 10 of 10 faults | same RTL, passed | same RTL, passed | sign-off |
 
 ## Release history
 
@@ -71,8 +74,11 @@ another source.
 | 1.3 | 762b59d | Base layout r38, a functional ECO of r37: the mode table's hsync width (design review P3), every r37 cell in place |
 | 1.4 | 3ce0d90 | Base layout r40: 627 spare cells (r39) and the close word of a width-checked frame held for a width in the window (design review W2) as a metal-only ECO on 25 spares; the raised round holds the clock wiring |
 | 1.5 | f4ab8d5 | Fast grade at 6.734 ns for the CEA-861 1080p60 raster: a new layout of release 1.4's netlist with the base's abstract, its review (F1 to F4) and the crossing bound taken from the core period, the CEA-861 raster check, the workload judged at 6.734 ns |
+| 1.6 | ee2e6ad | The capture measurement repaired (a capture reset near the vsync pulse, `MEAS_HSYNC_PERIOD` after a polarity change), checked by the capture check top; each revision a new layout of the new netlist, base r41; the limits at the requirements' 30,000 cells; the interface specification's rules after a capture reset, for the period, the controller's latches and the counters |
 
-Releases 1.0 to 1.4 stay buildable at their commits. Release notes, the
+Releases 1.0 to 1.5 stay buildable at their commits, and commit 2ea7aec
+builds the ECOs of releases 1.3 and 1.4 and the base layouts r37 to r40,
+whose scripts stay in `eco/` outside the build and CI. Release notes, the
 deliverables of each revision and the build commands are in
 [doc/releases.rst](doc/releases.rst).
 
@@ -89,16 +95,18 @@ Each item is described in [doc/releases.rst](doc/releases.rst) section
 - O6 Six mutants of release 1.1 survive in the draw.
 - O7 The testbench's twelve runs take about 43.5 s, over sign-off's 40 s note.
 - O8 The locked testbench's `same_rate` run cannot run at 6.734 ns, so its W2 step is not run at the fast grade's period.
-- O9 The interface specification does not define which line `MEAS_HSYNC_PERIOD` shows, nor its spread.
-- O10 The power window's activity run keeps the kit's 10 ps precision, and the flow's power step was not run on r40 or the fast grade.
-- O11 r39 was judged without the checks that run the testbench.
+- O10 The power window's activity run keeps the kit's 10 ps precision, and the flow's power step was not run on r41 or the fast grade.
 - O12 The raised round keeps the tree's non-default spacing on Metal3 to Metal5 only.
 - O13 The kit's cell views read 0.07 to 0.15 ns slower than sign-off's at the slow corner.
 - O14 The IR drop is fed at the TopMetal1 pins, not at bumps, and density was not run.
 - O15 The overspeed run has no planted fault and cannot pass in four states in the team's simulator.
-- O16 Release 1.4 was first judged on an r40 built by two makes in one folder.
-- O17 The fast grade's spares are placed after routing, as r39's were.
+- O17 The spares of r41 and the fast grade are placed after routing.
 - O18 No document gives the raised raster's sync positions, and the base raster's vsync lines are the reset values.
+- O19 A loss inside a match after the winning entry was compared leaves that entry with the previous entry's period and width windows.
+- O20 The capture check releases the capture reset at one point before each pulse only, and was run in the team's simulator only.
+- O21 While capture does not run, the first measurement after a capture reset comes three to four frames later, and one level of a sync can read as active for about a line.
+- O22 Survivors 14 and 28 of release 1.6's mutant draw have no test, and their proofs were undecided after 1,500 s. Survivor 16 is caught only by the capture check.
+- O23 The kit's extra DRC rules were not run on release 1.6's GDS.
 
 ## Building
 
