@@ -583,11 +583,10 @@ sides of the capture FIFO in reset, so nothing captured at the old divider
 is kept, and the frame in progress is never published. The controller then
 starts again at step 1.
 
-The measurement that causes a loss may itself match an entry, so
-``SAFE_DIVIDER`` can stand on ``pll_div`` for a few cycles only. This
-happens when the loss comes before the match of a frame measurement ends,
-as for a period outside the window at the line that ends at the closing
-vsync edge, which that match then uses. The period and width windows are
+A loss that comes before the match of a frame measurement ends, such as a
+period outside the window at the line that ends at the closing vsync edge,
+leaves that measurement to be matched, so ``SAFE_DIVIDER`` can stand on
+``pll_div`` for a few cycles only. The period and width windows are
 latched only if the loss came before the matching entry was compared
 (section 4.3), and the windows of the previous entry stay in force
 otherwise. A frame measurement that causes a loss is not matched again,
