@@ -343,7 +343,7 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 ci: model-test bench-check ci-flow early check-floorplan-case check-reset-domains-case check-cells-case \
     unit-cells-case check-loads-case power-units-case release-sources-case \
     bench-fast bench-fast-case check-crossing-bounds check-crossing-bounds-case cea861-check-case \
-    capture-check capture-check-case
+    capture-check capture-check-case unit-check unit-check-case
 
 model-test:
 	python3 -m pytest model
@@ -526,7 +526,8 @@ reset-check: final
 check-cases: check-floorplan-case check-clocks-case check-cells-case unit-cells-case power-units-case scan-check-case \
 	    reset-check-case check-reset-domains-case check-loads-case mutant-proof-case bench-sim-case bench-fast-case \
 	    gating-proof-case p3-proof-case module-proof-case p4-proof-case release-sources-case spare-scan-case \
-	    lef-compare-case cea861-check-case check-crossing-bounds-case bench-fast-case capture-check-case
+	    lef-compare-case cea861-check-case check-crossing-bounds-case bench-fast-case capture-check-case \
+	    unit-check-case
 
 check-floorplan-case: check-floorplan-bounds-case
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def \
@@ -648,6 +649,25 @@ capture-check-case:
 	    scripts/capture_check.sh case tests/cases/capture_check/$$name.patch $$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "capture check cases failed:$$failed"; exit 1; fi
+
+# Unit testbenches of the line port and the capture FIFO resets. Each must
+# fail on the mutant survivor in tests/cases/mutant_proof/ that it was
+# written for.
+UNIT_BENCHES := vertical_scaler_line_port_check capture_fifo_reset_check
+UNIT_CASES   := vertical_scaler_line_port_check:line_port_pending_no_reset \
+                capture_fifo_reset_check:fifo_write_reset_one_stage
+
+.PHONY: unit-check unit-check-case
+
+unit-check:
+	scripts/unit_check.sh run $(UNIT_BENCHES)
+
+unit-check-case:
+	@failed=; for pair in $(UNIT_CASES); do \
+	    bench=$${pair%%:*}; patch=$${pair#*:}; \
+	    scripts/unit_check.sh case tests/cases/mutant_proof/$$patch.patch $$bench || failed="$$failed $$patch"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit check cases failed:$$failed"; exit 1; fi
 
 # Status 1 is a rejection, and any other status means the check did not run
 check-loads-case:

@@ -206,7 +206,10 @@ The vertical scaler maps output line y to ``ys = y * vstep + voffset``
 and filters source lines floor(ys) - 1 to floor(ys) + 2. All 12 line-buffer
 macros are read at one address at once (four 192-bit words), each word is
 registered at its macro, and a 4:1 select beside the macro passes two
-samples per cycle into two filter lanes per color. A line that leaves the
+samples per cycle into two filter lanes per color. A write beat that
+meets a read is written one cycle later from held registers. A reset
+drops a held beat, and a request seen while the reset is asserted leaves
+no macro access after it. A line that leaves the
 tap window is overwritten behind the current line's read address, and
 the next line's read waits for that write. The window advances by at most
 two lines per output line.
@@ -266,6 +269,8 @@ The capture FIFO sides are cleared as follows.
 - The write side is cleared from a reset synchronizer of ``cap_clk`` whose
   input is ``capture_enable`` after a bit synchronizer, so a core reset
   or a capture disable clears it two to four ``cap_clk`` cycles later.
+  After ``capture_enable`` rises, the write side leaves reset at the
+  fourth ``cap_clk`` edge, counted from the first that samples it high.
 - A capture reset clears the capture writer but neither pointer, because
   a write pointer cleared under a running read side would cross as a
   multi-bit jump. While the core sees the capture reset, the read pointer
