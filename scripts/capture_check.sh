@@ -158,7 +158,7 @@ for name in "${cases[@]}"; do
     0) passed=$((passed + 1)); echo "capture_check: PASS $name" ;;
     1) failed=$((failed + 1)); echo "capture_check: FAIL $name, see $log" ;;
     *) missing=$((missing + 1))
-       tail -5 "$log" 2>/dev/null >&2 || true
+       tail -5 "$log" >&2 2>/dev/null || true
        echo "capture_check: $name did not run (status $status), see $log" >&2 ;;
   esac
 done
