@@ -2,5 +2,6 @@
 # net_removed.sed  One loaded net loses its parasitics
 # ==========================================================================
 
-# Net _00104_ runs from a capture FIFO data output to a flop
-/^\*D_NET \*104 /,/^\*END$/d
+# Net _00128_ runs from the capture FIFO's low macro (B_DOUT[0]) to the
+# flop memory_word[0]
+/^\*D_NET \*128 /,/^\*END$/d
