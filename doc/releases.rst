@@ -74,6 +74,8 @@ The make targets are listed below. ``make ci`` is the test command.
      - The testbench's twelve runs in the team's simulator
    * - ``make capture-check``
      - The capture measurement cases of the own testbench top in the team's simulator (section 9 of the specification); ``make capture-check-case`` for their faults
+   * - ``make unit-check``
+     - Testbenches of single modules in the team's simulator: the line port's held beat and accesses around a reset, and the capture FIFO's write side reset edges; ``make unit-check-case`` for the mutant survivors that each must reject
    * - ``make bench-fast``
      - The workload at the fast grade's 6.734 ns in the team's simulator, judged on the clock that ran, pixels per cycle, dropped samples and FIFO backlog (``runs/bench_1_5.rst``); ``make bench-fast-case`` for its bad inputs
 
