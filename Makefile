@@ -634,10 +634,14 @@ cea861-check-case:
 	scripts/cea861_check.sh case tests/cases/cea861/hsync_end_one_late.txt
 
 # Capture measurement after capture resets near the vsync and hsync pulses
-# and with hsync held high, in the project's own testbench top.
-# CAPTURE_CASES=NAME runs one case, and each case must fail on its bad RTL
-# (a reverted fix or a planted mutant) in tests/cases/capture_check/.
-CAPTURE_CASES := capture_reset_near_vsync hsync_period_saturation capture_reset_near_hsync
+# and over the frame, and with hsync held high, in the project's own
+# testbench top. CAPTURE_CASES=NAME runs one case, and each case must fail
+# on its bad RTL (a reverted fix or a planted mutant) in
+# tests/cases/capture_check/, the patch of its own name unless
+# CAPTURE_PATCHES pairs it with another case's patch.
+CAPTURE_CASES   := capture_reset_near_vsync hsync_period_saturation capture_reset_near_hsync \
+                   capture_reset_positions
+CAPTURE_PATCHES := capture_reset_positions:capture_reset_near_vsync
 
 .PHONY: capture-check capture-check-case
 
@@ -646,7 +650,11 @@ capture-check:
 
 capture-check-case:
 	@failed=; for name in $(CAPTURE_CASES); do \
-	    scripts/capture_check.sh case tests/cases/capture_check/$$name.patch $$name || failed="$$failed $$name"; \
+	    patch=$$name; \
+	    for pair in $(CAPTURE_PATCHES); do \
+	        if [ "$${pair%%:*}" = "$$name" ]; then patch=$${pair#*:}; fi; \
+	    done; \
+	    scripts/capture_check.sh case tests/cases/capture_check/$$patch.patch $$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "capture check cases failed:$$failed"; exit 1; fi
 

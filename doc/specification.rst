@@ -688,7 +688,7 @@ the same bench parts. The capture check (``tb/frc_capture_check.sv``,
 at 12.16 ns, with hsync of 8 capture cycles active high and vsync of 2
 lines. Entry 0 holds it with vsync active high and entry 1 with vsync
 active low (period 259, no width, divider 320, a window of 128 x 16 from
-pixel 40 of line 4). Its three cases are listed below.
+pixel 40 of line 4). Its four cases are listed below.
 
 ============================  ==================================================  ==================================================
 Case                          Stimulus                                            Passes when
@@ -710,6 +710,12 @@ Case                          Stimulus                                          
                               pulse of line 8, then six ``adc_vsync``             fourth and sixth transitions open and close.
                               transitions 4 capture cycles apart from pixel 24
                               of that line
+``capture_reset_positions``   With capture running and for each vsync polarity,   No ``SAFE_DIVIDER`` write. The frame that the
+                              ``cap_rst_n`` low for six ``cap_clk`` edges and     first vsync edge after the reset opens reads 24
+                              released in the middle of the window, 3.5 lines,    lines, the source's polarities and a vsync width
+                              150 and 4 capture cycles before the vsync pulse,    of 2 lines, and it is published and shown before
+                              240 cycles into it and 8 cycles after it, and once  the second source frame after it starts. The
+                              low from 8 cycles before the pulse to 8 after it    frame that the reset cuts may be dropped.
 ============================  ==================================================  ==================================================
 
 Each case must fail on the RTL of its patch in

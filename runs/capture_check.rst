@@ -103,7 +103,44 @@ took 13 to 16 s of wall time over three runs and ``make
 capture-check-case`` 28 s, in which all three cases reject their patches.
 The new case alone takes about 3 s.
 
-3 Not checked
+3 Capture resets over the frame
+-------------------------------
+
+The case ``capture_reset_positions`` releases the capture reset at seven
+points of the frame, with capture running, for each vsync polarity. The
+points are counted in capture cycles from the leading edge of the vsync
+pulse (2 lines of 160 cycles).
+
+==========================================  ==============  ======================================
+Point                                       Release         Reverted RTL (fix of ee2bb48 removed)
+==========================================  ==============  ======================================
+Middle of the window (line 12, pixel 104)   +1972           passes
+3.5 lines before the pulse                  -560            passes
+Just under one line before the pulse        -150            loss, ``MEAS_POLARITY`` turned,
+                                                            vsync width 0, frame not published
+4 cycles before the pulse                   -4              the same
+Inside the pulse                            +240            passes
+8 cycles after the pulse                    +328            passes
+Low from 8 cycles before to 8 after         -8 to +328      passes
+==========================================  ==============  ======================================
+
+On ``rtl/`` every point passes for both polarities. The frame that the
+first vsync edge after the reset opens reads 24 lines, the source's
+polarities and a vsync width of 2 lines, ``pll_div`` is held, and the
+frame is published and shown before the second source frame after it
+starts. The frame that the reset cuts is allowed to be dropped, since a
+padded burst of the cut frame is an abort. Only the two points that
+release the reset less than one vsync width before the pulse can see the
+reverted fault, as the run lengths predict, and both fail it for each
+polarity::
+
+    ERROR: capture reset released just under one line before the vsync pulse, vsync active high, capture running: pll_div went from 320 to 280 with lock 0, so the capture reset was taken as a mode loss
+
+``make capture-check`` with the four cases took 13.6 s of wall time and
+``make capture-check-case`` 25.3 s, and each case rejected its patch. The
+new case takes about 12 s.
+
+4 Not checked
 -------------
 
 The faults were not planted by the sign-off command, whose own-test
@@ -111,8 +148,11 @@ entries in ``signoff/frc.toml`` were only validated. The entry of
 ``capture_reset_near_hsync`` was tried by applying its patch to an
 exported copy and running its command, which ended with status 1 from the
 script and the line above. The capture check
-top was not run in Verilator, and a reset released earlier than one vsync
-width before the pulse, or inside it, is not among the steps. In the mode
+top was not run in Verilator. The mode search and the lock wait are
+reset at one point only (240 capture cycles before the pulse), no reset
+is released one or two cycles before the pulse, where the synchronizer
+decides whether the edge counts, and the source has one geometry and an
+entry without an hsync width. In the mode
 search the reverted RTL still matches the right entry, so only the
 measurement registers show the fault there. The hsync case covers a
 source with both syncs active high only, on the divider that fits the

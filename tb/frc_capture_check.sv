@@ -565,21 +565,21 @@ module frc_capture_check;
   localparam int RESET_GAP   = 240;
   localparam int RESET_EDGES = 6;
 
-  // cap_rst_n falls after the first cap_clk edge at or past gap + 6
-  // capture cycles of the locked divider before the source's vsync edge,
-  // is low for six rising edges and rises after the sixth. At another
-  // divider the release moves by a few pixels, and it must still lie
-  // between one and two lines before the edge.
+  // cap_rst_n falls after the first cap_clk edge at or past two pixels per
+  // low edge before the release pixel of the frame, is low for that many
+  // rising edges and rises after the last. With mark_cut set, the frame
+  // that the reset cuts is marked, so that the zero beats of its padded
+  // burst are taken as an abort.
   longint release_position = -1;
 
-  task automatic capture_reset_before_vsync(int gap);
+  task automatic capture_reset_at(longint release_pixel, int low_edges, bit mark_cut = 1'b0);
     test_case source;
     longint   target;
     longint   position;
     longint   previous;
     longint   edges;
     source   = cases[u_source.case_index];
-    target   = frame_pixels(source) - 2 * longint'(gap + RESET_EDGES);
+    target   = (release_pixel - 2 * longint'(low_edges) + frame_pixels(source)) % frame_pixels(source);
     previous = frame_pixels(source);
     edges    = 0;
     forever begin
@@ -595,12 +595,24 @@ module frc_capture_check;
       end
     end
     #(3.3);
+    if (mark_cut && active_frame >= 0 && !frames[active_frame].published)
+      frames[active_frame].abort_expected = 1'b1;
     cap_rst_n = 1'b0;
-    repeat (RESET_EDGES)
+    repeat (low_edges)
       @(posedge cap_clk);
     release_position = source_position(source);
     #(3.3);
     cap_rst_n = 1'b1;
+  endtask
+
+  // At the locked divider the reset falls gap + 6 capture cycles before
+  // the source's vsync edge and ends gap cycles before it. At another
+  // divider the release moves by a few pixels, and it must still lie
+  // between one and two lines before the edge.
+  task automatic capture_reset_before_vsync(int gap);
+    test_case source;
+    source = cases[u_source.case_index];
+    capture_reset_at(frame_pixels(source) - 2 * longint'(gap), RESET_EDGES);
     if (frame_pixels(source) - release_position <= source.src_h_total ||
         frame_pixels(source) - release_position >= longint'(source.src_v_sync * source.src_h_total))
       fail($sformatf("the capture reset ended %0d pixels before the vsync edge, outside the vsync width of %0d lines",
@@ -973,6 +985,102 @@ module frc_capture_check;
   endtask
 
   // ------------------------------------------------------------------------
+  // capture_reset_positions
+  // ------------------------------------------------------------------------
+
+  // Release points in capture cycles from the leading edge of the vsync
+  // pulse, which lasts 2 lines of 160 cycles. The window point is pixel
+  // 104 of line 12. A reset released 150 cycles before the pulse follows
+  // the last hsync edge before it. One released 4 cycles before it lets
+  // the capture logic run three cycles before the block takes the edge.
+  // The last point falls 8 cycles before the pulse and ends 8 cycles
+  // after it.
+  typedef struct {
+    string name;
+    int    release_cycle;
+    int    low_edges;
+  } reset_point_t;
+
+  localparam int POINTS = 7;
+
+  reset_point_t reset_points[POINTS] = '{
+    '{"released in the middle of the window",                 1972, RESET_EDGES},
+    '{"released 3.5 lines before the vsync pulse",            -560, RESET_EDGES},
+    '{"released just under one line before the vsync pulse",  -150, RESET_EDGES},
+    '{"released 4 capture cycles before the vsync pulse",       -4, RESET_EDGES},
+    '{"released inside the vsync pulse",                       240, RESET_EDGES},
+    '{"released 8 capture cycles after the vsync pulse",       328, RESET_EDGES},
+    '{"held low across the vsync pulse",                       328, 336}
+  };
+
+  // Wherever the reset falls, the frame it cuts may be dropped, and the
+  // first frame start after it only opens a frame. That frame is the first
+  // whole one and is closed one source frame later. Its close word is read
+  // about 60 ns after the closing edge, and the reader takes it at the next
+  // output frame start, less than one output frame (38.4 us) later. The
+  // source frame is 46.7 us, so the frame must be shown before the second
+  // source frame after it starts.
+  task automatic reset_at_point(int entry, reset_point_t point);
+    test_case  mode;
+    string     step;
+    longint    planned;
+    int        first;
+    int        opened;
+    bit [31:0] lines;
+    bit [31:0] polarity;
+    bit [31:0] widths;
+    mode    = cases[u_source.case_index];
+    step    = $sformatf("capture reset %s, vsync active %s, capture running", point.name, level_text(mode.src_vsync_high));
+    planned = (2 * longint'(point.release_cycle) + frame_pixels(mode)) % frame_pixels(mode);
+    wait_capture_running(12);
+    first = divider_values.size();
+    hold_mode(step);
+    capture_reset_at(planned, point.low_edges, 1'b1);
+    if (release_position != planned)
+      fail($sformatf("%s: the reset ended at pixel %0d of the frame, planned %0d", step, release_position, planned));
+
+    // measurement of the first whole frame
+    wait_source_frames(1);
+    opened = frames.size() - 1;
+    wait_source_frames(1);
+    wait_cycles(64);
+    u_config.read_register(REG_MEAS_LINES, lines);
+    u_config.read_register(REG_MEAS_POLARITY, polarity);
+    u_config.read_register(REG_MEAS_SYNC_WIDTH, widths);
+    if (int'(lines) != mode.src_v_total || polarity != {30'd0, mode.src_vsync_high, mode.src_hsync_high} ||
+        int'(widths[26:16]) != mode.src_v_sync)
+      fail($sformatf("%s: MEAS_LINES %0d, MEAS_POLARITY 0x%0x and vsync width %0d lines after source frame %0d, expected %0d, 0x%0x and %0d",
+                     step, lines, polarity, widths[26:16], opened, mode.src_v_total,
+                     {mode.src_vsync_high, mode.src_hsync_high}, mode.src_v_sync));
+
+    // publication and take
+    while (!(frames[opened].publish_seen && frames[opened].displayed) && frames.size() <= opened + 2)
+      @(posedge core_clk);
+    if (!(frames[opened].publish_seen && frames[opened].displayed))
+      fail($sformatf("%s: source frame %0d was %s when source frame %0d started", step, opened,
+                     !frames[opened].written ? "not captured" :
+                     !frames[opened].publish_seen ? "captured but not published" : "published but not shown",
+                     opened + 2));
+    release_mode();
+    if (!loss_seen)
+      check_status(entry, step);
+    note($sformatf("%s: reset ended at pixel %0d, source frame %0d opened with MEAS_LINES %0d, MEAS_POLARITY 0x%0x and vsync width %0d, %s",
+                   step, release_position, opened, lines, polarity, widths[26:16],
+                   divider_values.size() == first ? "pll_div held" : {"pll_div took", divider_text(first)}));
+  endtask
+
+  task automatic run_capture_reset_positions();
+    load_modes();
+    start_capture();
+    foreach (reset_points[point])
+      reset_at_point(MAIN_ENTRY, reset_points[point]);
+    switch_to_vsync_low();
+    foreach (reset_points[point])
+      reset_at_point(LOW_ENTRY, reset_points[point]);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Verdict
   // ------------------------------------------------------------------------
 
@@ -1019,6 +1127,7 @@ module frc_capture_check;
       "capture_reset_near_vsync": run_capture_reset_near_vsync();
       "hsync_period_saturation":  run_hsync_period_saturation();
       "capture_reset_near_hsync": run_capture_reset_near_hsync();
+      "capture_reset_positions":  run_capture_reset_positions();
       default:                    cannot_run($sformatf("unknown case %s", test_name));
     endcase
   end
