@@ -371,7 +371,7 @@ model:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 5
 SIGNOFF_CHECKS := check-floorplan check-clocks check-cells unit-cells check-reset-domains scan-check reset-check \
-                  check-loads
+                  check-loads handoff-check
 
 signoff: final raised fast
 	@failed=; \
@@ -889,7 +889,7 @@ $(RAISED)/equivalence_%/report.json: $(RAISED)/round_%.odb $(FINAL)/frc.def
 
 # Sign-off of the raised revision and the project's checks on its layout
 RAISED_CHECKS := raised-equivalence check-floorplan-raised check-clocks-raised \
-                 scan-check-raised reset-check-raised check-loads-raised
+                 scan-check-raised reset-check-raised check-loads-raised raised-handoff-check
 
 signoff-raised: final raised
 	@failed=; for step in signoff-raised-run $(RAISED_CHECKS); do \

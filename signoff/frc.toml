@@ -85,6 +85,32 @@ patch   = "tests/cases/capture_check/capture_reset_near_hsync.patch"
 command = "make capture-check CAPTURE_CASES=capture_reset_near_hsync"
 says    = "so the low run that the reset cut was taken as complete"
 
+# A capture reset just before the vsync pulse, among seven points of the
+# frame, is taken as a loss when the cut vsync run counts as whole
+[[fault]]
+name    = "capture_reset_positions"
+patch   = "tests/cases/capture_check/capture_reset_near_vsync.patch"
+command = "make capture-check CAPTURE_CASES=capture_reset_positions"
+says    = "released just under one line before the vsync pulse"
+
+# --------------------------------------------------------------------------
+# Mutant survivors of release 1.6, caught by the unit testbenches
+# --------------------------------------------------------------------------
+
+# A line port's held-beat flag never reset
+[[fault]]
+name    = "line_port_pending_no_reset"
+patch   = "tests/cases/mutant_proof/line_port_pending_no_reset.patch"
+command = "make unit-check"
+says    = "unexpected macro access"
+
+# The capture FIFO's write side leaves reset one cap_clk edge early
+[[fault]]
+name    = "fifo_write_reset_one_stage"
+patch   = "tests/cases/mutant_proof/fifo_write_reset_one_stage.patch"
+command = "make unit-check"
+says    = "expected edge 4"
+
 # --------------------------------------------------------------------------
 # Frozen design
 # --------------------------------------------------------------------------
