@@ -29,7 +29,7 @@ cells. The fast grade is placed, stitched, given a clock tree and routed
 anew, with the base revision's ports, pins and pin order, outline,
 keep-out, macros and power grid (specification, section 12). Its LEF
 abstract is therefore a drop-in for the base revision's. In the release
-run at commit ee2e6ad, ``make lef-compare`` (``scripts/compare_lef.py``)
+run at commit 5d919d0, ``make lef-compare`` (``scripts/compare_lef.py``)
 found the abstracts of the fast grade's and r41's hand-off views equal in
 outline, pins (429 with the supplies) and obstructions (23 shapes on 12
 layers). Only the antenna figures of 332 pins differ, and they are not
@@ -46,7 +46,8 @@ derives those of releases 1.4, 1.3 and 1.2 from it (release 1.5 has
 release 1.4's RTL).
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
-clone at commit ee2e6ad. In it all three revisions pass the sign-off
+clone at commit 5d919d0, whose layouts are those of commit ee2e6ad byte
+for byte. In it all three revisions pass the sign-off
 command (SIGNOFF PASS) and every project check of ``make signoff`` passes
 (``runs/signoff_1_6.rst``).
 
@@ -441,7 +442,7 @@ Left for the chip grid                  2.92% (35.058 mV)     2.92% (35.025 mV) 
 
 The block's figures are those of its worse rail (VSS in the base and
 raised revisions, VDD in the fast grade) in the release run of the
-sign-off command at commit ee2e6ad. The block draws 20.22 mW (base),
+sign-off command at commit 5d919d0. The block draws 20.22 mW (base),
 19.91 mW (raised) and 20.95 mW (fast grade) on the sign-off workload at
 the typical corner, each at its own core period.
 
@@ -545,7 +546,7 @@ base netlist register by register.
 
 One round is kept. Its margins and figures are listed below, from
 ``eco/settings.tcl``, the round's log and the release run of the sign-off
-command at commit ee2e6ad. The slack before the round is the round's own
+command at commit 5d919d0. The slack before the round is the round's own
 view of r41 at 7.22 ns, and the slack after it is sign-off's. r41 already
 meets the round's setup margin at 7.22 ns, so the round added only hold
 buffers, at endpoints that met hold narrowly. On r31 a second round with
@@ -629,9 +630,11 @@ name inside its pin shape. It times the netlist with each corner's SPEF
 and each mode's SDC in a session of its own and fails on a driven net
 without parasitics or a constraint warning. It links each corner's
 Liberty in a wrapper and compares its port slacks with the netlist's
-within 0.02 ns. ``make handoff-check-case`` must see it reject ten
+within 0.02 ns. ``make handoff-check-case`` must see it reject 12
 planted faults. The results on r31 are recorded in
 ``runs/handoff_r31.rst``, and those on the layouts of release 1.5 in
 ``runs/signoff_1_5.rst`` and ``runs/fast_1_5.rst``. In the release run of
-release 1.6 at commit ee2e6ad ``make fast-handoff-check`` passed;
-``make handoff-check`` and ``make raised-handoff-check`` were not run in it.
+release 1.6 at commit 5d919d0 ``make handoff-check``,
+``make raised-handoff-check`` and ``make fast-handoff-check`` passed, and
+``make handoff-check-case`` rejected all 12 planted faults in the working
+build (``runs/signoff_1_6.rst`` section 4.1).

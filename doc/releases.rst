@@ -200,6 +200,13 @@ The block is flat, so there is no timing across a hierarchy to run.
 5.1 Closed
 ----------
 
+Closed after release 1.6's first release run: open item O23, the kit's
+extra DRC rules, which gave 0 markers on all three GDS, and the hand-off
+views of the base and raised revisions, read back at every corner with
+every planted fault rejected (``runs/signoff_1_6.rst`` section 4).
+Survivors 14 and 28 of the mutant draw now fail unit testbenches, and the
+capture check releases the capture reset at seven points of the frame.
+
 Closed in release 1.6: two faults of the capture measurement. A capture
 reset that ended less than one vsync width before the vsync pulse made
 the next frame measurement read the wrong vsync polarity, and the mode was
@@ -295,8 +302,8 @@ The items below are open. Each is described where the last column says.
      - The raised revision's round keeps the clock tree's non-default spacing beside its trunk on Metal3 to Metal5 only.
      - ``runs/signoff_r40.rst`` section 2
    * - O13
-     - The hand-off views read setup 0.07 ns (fast grade) to 0.15 ns (raised) under sign-off at the slow corner, because the kit's cell views are slower than sign-off's.
-     - ``runs/fast_1_5.rst``, ``runs/signoff_r40.rst``
+     - The hand-off views of release 1.6 read setup 0.155 ns (fast grade) to 0.195 ns (base and raised) under sign-off at the slow corner, because the kit's cell views are slower than sign-off's.
+     - ``runs/signoff_1_6.rst`` section 4.1, ``runs/fast_1_5.rst``
    * - O14
      - The IR drop is fed at the block's TopMetal1 pins, not at bump positions, and the density rules were not run.
      - ``runs/signoff_r40.rst``
@@ -313,14 +320,11 @@ The items below are open. Each is described where the last column says.
      - The match latches the period and width windows when it compares the winning entry. A loss that lands inside the match after that compare (a width loss or an hsync edge about 7 to 14 core cycles after the closing vsync edge) leaves the new entry with the previous entry's windows until a loss after one frame of steady lock. The RTL is unchanged.
      - ``doc/interface.rst`` section 4.4
    * - O20
-     - ``make capture-check`` releases the capture reset at one point only, 1.5 lines before the pulse, and not earlier or inside the pulse. In the mode search the fault shows only in the measurement registers. The saturation read at 65,551 cycles has 12 cycles in hand, and the early read at 60,001 cycles does not tell the two RTLs apart. The check top was run in the team's simulator only.
-     - ``runs/capture_check.rst`` section 3
+     - ``make capture-check`` releases the capture reset at seven points of the frame with capture running, but at one point only (1.5 lines before the pulse) in the mode search and the lock wait, and at no point one or two cycles before the pulse. In the mode search the fault shows only in the measurement registers. The saturation read at 65,551 cycles has 12 cycles in hand, and the early read at 60,001 cycles does not tell the two RTLs apart. The check top was run in the team's simulator only.
+     - ``runs/capture_check.rst`` sections 3 and 4
    * - O21
      - While capture does not run, the first frame measurement after a capture reset comes three to four source frames after it, and while only one level of a sync has a complete run that level reads as active even when it is the longer one (an active-high hsync read active low for about one line in a trial).
      - ``doc/interface.rst`` section 4.3
    * - O22
-     - Release 1.6's mutant draw leaves survivors 14 (a line port's held-beat flag never reset) and 28 (the first stage of the capture FIFO's write reset synchronizer stuck at 1) with no test. Their proofs (``tests/cases/mutant_proof/``) were undecided after about 1,500 s. Survivor 16 (the hsync run cut by a capture reset marked whole) changes an output and is caught by ``make capture-check``, which the sign-off command's mutant check does not run, so it still counts as a survivor there.
-     - ``runs/signoff_1_6.rst``
-   * - O23
-     - The kit's extra DRC rules (``signoff/frc_drc_extra.toml``) were not run on release 1.6's GDS. The sign-off command's own DRC passed on all three revisions.
-     - ``runs/signoff_1_6.rst``
+     - Survivors 14 (a line port's held-beat flag never reset) and 28 (the first stage of the capture FIFO's write reset synchronizer stuck at 1) of release 1.6's mutant draw are caught only by the unit testbenches (``make unit-check``), and survivor 16 (the hsync run cut by a capture reset marked whole) only by ``make capture-check``. The sign-off command's mutant check runs the locked bench alone, so it still counts all three as survivors, and the proofs of 14 and 28 were undecided after about 1,500 s. Survivor 14 shows in the unit bench only where both requests are still high at the last edge in reset.
+     - ``runs/signoff_1_6.rst`` sections 3 and 4.3

@@ -67,5 +67,118 @@ Survivor    Mutant                                                            Ou
 Survivor 16 changes ``MEAS_POLARITY`` (the proof found ``cfg_rsp_data[0]``
 different in 77 s), so it was given a test: the capture check's third
 case. The sign-off command's mutant check runs only the locked bench, so
-it still counts 16 as a survivor. Survivors 14 and 28 have no test, and
-neither proof was decided (open item O22).
+it still counts 16 as a survivor. Survivors 14 and 28 have no test in
+the locked bench, and neither proof was decided. Each now fails a unit
+testbench of its module (section 4.3), which the sign-off command's
+mutant check does not run either.
+
+4 Checks after the release run
+------------------------------
+
+The checks below were left out of the release run at ee2e6ad. They ran
+in the working build at commit f7ea445, whose RTL, constraints and flow
+are those of ee2e6ad. ``make final raised fast`` (8 threads, 1 min 37 s)
+rebuilt the DEFs byte for byte (r41 f08012a3..., raised b4e945f5..., fast
+4b9affd4...).
+
+4.1 Hand-off views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check``, ``raised-handoff-check`` and
+``fast-handoff-check`` (4 threads) read every view back at each corner
+and passed. Their worst slacks are listed below in ns.
+
+=====================  ===========================  ===========================  ================
+Revision               Setup, func, slow/typ/fast   Hold, slow/typ/fast          Shift setup, slow
+=====================  ===========================  ===========================  ================
+Base r41, 7.50 ns      +0.849 / +1.941 / +2.342     +0.187 / +0.098 / +0.051     +1.175
+Raised, 7.22 ns        +0.569 / +1.815 / +2.216     +0.187 / +0.098 / +0.052     +1.175
+Fast grade, 6.734 ns   +0.346 / +1.342 / +1.867     +0.183 / +0.132 / +0.059     +1.447
+=====================  ===========================  ===========================  ================
+
+Each Liberty view is written in a session that loads only its own
+corner, so the fast view carries the fast clock to output. The views
+read 0.155 to 0.195 ns under sign-off's setup at the slow corner (open item
+O13).
+
+``make handoff-check-case`` first stopped with status 2::
+
+    check_handoff: could not run: CannotRun: tests/cases/handoff_check/frc_slow.spef/net_removed.sed changes nothing in frc_slow.spef
+
+The planted SPEF fault named net ``_00104_``, which release 1.6's
+netlist no longer has. The case now removes ``_00128_`` (the capture
+FIFO's low macro output ``B_DOUT[0]`` to the flop ``memory_word[0]``), and
+all 12 planted faults were rejected::
+
+    FAIL slow func: 1 driven nets without parasitics, such as u_capture_fifo.u_memory_low.u_macro/B_DOUT[0]
+
+4.2 Extra DRC rules
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/frc_drc_extra.toml --only drc -D revision=...``
+ran on the three GDS side by side, 3 threads each. Each ran 862 KLayout
+rules with 0 markers, and each GDS equals its database in wires and
+cells. The macros are black boxes, and density was not checked.
+
+====================  ========  =======  ===========
+Revision              Rules     Markers  Time
+====================  ========  =======  ===========
+Base r41              862       0        2,439 s
+Raised                862       0        2,466 s
+Fast grade            862       0        2,475 s
+====================  ========  =======  ===========
+
+4.3 Unit testbenches and capture resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two unit testbenches in the team's simulator (``make unit-check``) test
+rules that the specification now states. The line port bench
+(``tb/vertical_scaler_line_port_check.sv``) checks every access against
+the requests, the held beat written one cycle later from the held
+registers, the read-back of all four sample pairs, and 32 resets, 18 of
+them with requests held while the reset is asserted. The capture FIFO
+bench (``tb/capture_fifo_reset_check.sv``) checks that the write side
+leaves reset at the fourth ``cap_clk`` edge from the first that samples
+``capture_enable`` high, and is cleared two to four edges after a capture
+disable or a core reset, over 24 phases and the three core periods.
+``make unit-check-case`` runs each bench on its survivor's patch::
+
+    ERROR: unexpected macro access (enable 1, write 1, address 0) in cycle 1276 (9570.000 ns)
+    ERROR: write side left reset 24.240 ns after edge 1 (edge 3), expected edge 4 (385.080 ns)
+
+Survivor 14 shows only where both requests are still high at the last
+edge in reset (3 of the 18 cases), because an earlier drop loads the
+unreset flag with 0 before the release. Both benches run from one seed,
+the FIFO bench at one capture period and with the capture reset and scan
+inactive.
+
+The capture check's fourth case, ``capture_reset_positions``, releases
+the capture reset at seven points of the frame (``runs/capture_check.rst``
+section 3). It passes on ``rtl/`` and rejects the RTL without the capture
+reset fix.
+
+``make ci`` through ``.ci/run`` in a clean clone of d6a43a6 with an empty
+HOME passed in 7 min 41 s, the unit checks included.
+
+
+5 Release run at 5d919d0
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran in a clean clone of
+5d919d0, which adds the unit testbenches, the fourth capture case, three
+faults for the sign-off command (``capture_reset_positions``,
+``line_port_pending_no_reset``, ``fifo_write_reset_one_stage``) and the
+base and raised hand-off checks to ``make signoff``. The clone rebuilt the
+DEFs byte for byte (f08012a3..., b4e945f5..., 4b9affd4...), and the run
+took 60 min 16 s. Its verdict lines are::
+
+    SIGNOFF PASS frc_fast: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS frc_raised: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  faults       13 of 13 items passed, 379 s
+    SIGNOFF PASS frc: 32 passed; not applicable: rebuilt, levels
+
+Every project check of ``make signoff`` passed, the three hand-off checks
+among them with the slacks of section 4.1, and ``cea861-check`` in 299 s.
+The sign-off figures equal those of the run at ee2e6ad (section 2). The
+mutant check names the same survivors (1, 14, 16, 28 and control 95,
+100, 106), since it runs the locked bench alone.

@@ -16,7 +16,7 @@ measured hsync polarity. It holds three revisions of release 1.6's RTL
 (`rtl/`), each a new layout of its synthesized netlist on the base
 floorplan with the base's pins, and each signed off by the sign-off
 command and the project's own checks in one release run at commit
-ee2e6ad:
+5d919d0, whose layouts are those of release 1.6 (ee2e6ad) byte for byte:
 
 - the base layout r41 at 7.50 ns (CVT reduced-blanking v2 raster);
 - the raised revision at 7.22 ns (v1 raster), a timing round on r41;
@@ -35,21 +35,21 @@ spare cells in [doc/images/frc_spares.png](doc/images/frc_spares.png).
 
 The table gives the specification's targets against each revision. Every
 figure comes from the release run of `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone at commit ee2e6ad
-([runs/signoff_1_6.rst](runs/signoff_1_6.rst)), unless its row names
-another source.
+SIGNOFF_FLAGS=--release` in a clean clone at commit 5d919d0
+([runs/signoff_1_6.rst](runs/signoff_1_6.rst) section 5), unless its row
+names another source.
 
 | Target | Specification | Base, 7.50 ns (r41) | Raised, 7.22 ns | Fast grade, 6.734 ns | Source |
 |---|---|---|---|---|---|
 | Setup, func, slow / typical / fast, 5% OCV | >= 0; release aim +0.10 ns at slow | +1.044 / +1.995 / +2.396 ns | +0.764 / +1.869 / +2.270 ns | +0.501 / +1.392 / +1.892 ns | sign-off |
 | Hold, func, slow / typical / fast | >= 0; release >= +0.030 ns at fast | +0.196 / +0.106 / +0.061 ns | +0.196 / +0.106 / +0.061 ns | +0.206 / +0.153 / +0.077 ns | sign-off |
 | Setup and hold, shift at 40 ns | >= 0 | +1.434, +0.061 ns | +1.433, +0.061 ns | +1.681, +0.077 ns | sign-off |
-| Setup on the hand-off views, slow / typical / fast | >= 0 | `handoff-check` not run in the release run | `raised-handoff-check` not run in the release run | `fast-handoff-check` passed | `make handoff-check`, `raised-handoff-check`, `fast-handoff-check` |
-| Hold on the hand-off views, slow / typical / fast | >= 0; >= +0.030 ns at fast | not run in the release run | not run in the release run | passed | the same |
+| Setup on the hand-off views, slow / typical / fast | >= 0 | +0.849 / +1.941 / +2.342 ns | +0.569 / +1.815 / +2.216 ns | +0.346 / +1.342 / +1.867 ns | `make handoff-check`, `raised-handoff-check`, `fast-handoff-check` |
+| Hold on the hand-off views, slow / typical / fast | >= 0; >= +0.030 ns at fast | +0.187 / +0.098 / +0.051 ns | +0.187 / +0.098 / +0.052 ns | +0.183 / +0.132 / +0.059 ns | the same |
 | Power, workload at the revision's period, typical | fast grade against the raised revision | 20.22 mW | 19.91 mW | 20.95 mW (+5.2%) | sign-off |
 | Static IR drop per rail | <= 3% | 0.08% (0.94 mV) | 0.08% (0.98 mV) | 0.06% (0.67 mV) | sign-off, fed at the TopMetal1 pins |
 | DRC and LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off (main rules) |
-| DRC, the kit's extra rules | clean | not run on release 1.6 | not run on release 1.6 | not run on release 1.6 | `signoff/frc_drc_extra.toml` |
+| DRC, the kit's extra rules | clean | 862 rules, 0 markers | 862 rules, 0 markers | 862 rules, 0 markers | `signoff/frc_drc_extra.toml`, [runs/signoff_1_6.rst](runs/signoff_1_6.rst) section 4.2 |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations | 0 router violations | sign-off |
 | Frozen against the start | base and fast: ports, pins, pin order, outline of the base's; raised: <= 3% moved, logic and clock tree kept | equal to r37's pin stage | 3 cells added, 0 moved or resized, 30 nets rerouted, logic and clock tree unchanged | equal to r41's | sign-off `frozen` |
 | Abstract against the base's | the fast grade is a drop-in | | | equal (`lef-compare` passed) | `make lef-compare` |
@@ -60,9 +60,10 @@ another source.
 | Scan, 8 chains | full scan | 6 x 1,126, 1 x 1,127 (core_clk), 696 (cap_clk); shift simulated through every chain | the same | the same | `make scan-check`, `-raised`, `-fast` |
 | Spare cells | 1 to 2% of logic cells, plan of the specification section 6.6 | 627 in 33 clusters, all idle | the same | 627 in 33 clusters, all idle | [runs/release_1_6.rst](runs/release_1_6.rst) |
 | Output pixels per cycle, dropped capture samples | >= 1.0, 0 | 1.000, 0 (backlog 238 of 256 words) | the same | 1.000, 0 at 6.734 ns | testbench workload; fast grade: `make bench-fast` and the power step's run at 6.734 ns |
-| CEA-861 1080p60 raster at 6.734 ns | sync positions, polarities, window, period, one pixel a cycle | | | passed (211 s) | `make cea861-check` |
-| Capture reset and hsync saturation | a capture reset alone is no loss; 0xFFFF 65,535 cycles after the last active edge | 3 cases pass, each rejects its fault | same RTL | same RTL | `make capture-check`, `capture-check-case`, sign-off `faults` |
-| Coverage, mutants, planted faults | 90%; 85% of 30 and 70% of 20 control; every one | lines 99.6%, branches 98.6%; 26 of 30, 17 of 20 control; 10 of 10 faults | same RTL, passed | same RTL, passed | sign-off |
+| CEA-861 1080p60 raster at 6.734 ns | sync positions, polarities, window, period, one pixel a cycle | | | passed (299 s) | `make cea861-check` |
+| Capture reset and hsync saturation | a capture reset alone is no loss; 0xFFFF 65,535 cycles after the last active edge | 4 cases pass, each rejects its fault | same RTL | same RTL | `make capture-check`, `capture-check-case`, sign-off `faults` |
+| Mutant survivors 14 and 28 | a test that fails on each | 2 unit testbenches pass, each rejects its survivor | same RTL | same RTL | `make unit-check`, `unit-check-case`, sign-off `faults` |
+| Coverage, mutants, planted faults | 90%; 85% of 30 and 70% of 20 control; every one | lines 99.6%, branches 98.6%; 26 of 30, 17 of 20 control; 13 of 13 faults | same RTL, passed | same RTL, passed | sign-off |
 
 ## Release history
 
@@ -97,16 +98,15 @@ Each item is described in [doc/releases.rst](doc/releases.rst) section
 - O8 The locked testbench's `same_rate` run cannot run at 6.734 ns, so its W2 step is not run at the fast grade's period.
 - O10 The power window's activity run keeps the kit's 10 ps precision, and the flow's power step was not run on r41 or the fast grade.
 - O12 The raised round keeps the tree's non-default spacing on Metal3 to Metal5 only.
-- O13 The kit's cell views read 0.07 to 0.15 ns slower than sign-off's at the slow corner.
+- O13 The hand-off views read setup 0.155 to 0.195 ns under sign-off's at the slow corner, because the kit's cell views are slower.
 - O14 The IR drop is fed at the TopMetal1 pins, not at bumps, and density was not run.
 - O15 The overspeed run has no planted fault and cannot pass in four states in the team's simulator.
 - O17 The spares of r41 and the fast grade are placed after routing.
 - O18 No document gives the raised raster's sync positions, and the base raster's vsync lines are the reset values.
 - O19 A loss inside a match after the winning entry was compared leaves that entry with the previous entry's period and width windows.
-- O20 The capture check releases the capture reset at one point before each pulse only, and was run in the team's simulator only.
+- O20 The capture check releases the capture reset at seven points of the frame with capture running, but at one point in the mode search and the lock wait, and was run in the team's simulator only.
 - O21 While capture does not run, the first measurement after a capture reset comes three to four frames later, and one level of a sync can read as active for about a line.
-- O22 Survivors 14 and 28 of release 1.6's mutant draw have no test, and their proofs were undecided after 1,500 s. Survivor 16 is caught only by the capture check.
-- O23 The kit's extra DRC rules were not run on release 1.6's GDS.
+- O22 Survivors 14 and 28 of release 1.6's mutant draw are caught only by the unit testbenches, and survivor 16 only by the capture check, so sign-off's mutant check, which runs the locked bench alone, still counts them.
 
 ## Building
 
